@@ -1,0 +1,21 @@
+# dryas-reasm build and checks
+
+SHELL := /bin/bash
+BUILD := build
+
+.PHONY: ci lock signoff-function model clean
+
+ci: lock signoff-function
+
+lock:
+	signoff lock
+
+signoff-function:
+	signoff run signoff/reasm_top.toml --only lock,design,bench --out $(BUILD)/ci/reasm_top
+
+# Murphi models, outside CI
+model:
+	$(MAKE) -C model
+
+clean:
+	rm -rf $(BUILD)/ci

@@ -1,0 +1,84 @@
+# dryas-reasm
+
+dryas-reasm is the IPv4 fragment reassembly engine of a NAT64 gateway. It
+takes fragments on a 256-bit stream, stores their payload as 64-byte cells in
+four buffer banks, merges each fragment into a context of up to four holes,
+and sends every complete datagram out translated to IPv6. It is built in ASAP7
+at 1.0 GHz as a top level (`reasm_top`) with four hardened cell buffer banks
+(`reasm_buf`) and one hardened context engine (`reasm_ctx`), 32 SRAMs in all.
+
+**Status: not signed off.** The design is at its specification stage. No
+level has been synthesized or placed yet, so there is no layout picture and no
+measured figure.
+
+## Targets and results
+
+| target | specification | measured |
+|---|---|---|
+| clock | 1.0 GHz core, 500 MHz AXI4-Lite | not built |
+| setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | slack >= 0 | not built |
+| hold at SS and FF, 8 ps uncertainty | slack >= 0 | not built |
+| clock insertion | <= 595 ps (`clk`), <= 714 ps (`axi_clk`), skew <= 100 ps | not built |
+| SLVT share | <= 35% of cells | not built |
+| outline | rectangle, 1.5:1 | not built |
+| starting utilization | 54% buf, 52% ctx | not built |
+| top channels | <= 12 um | not built |
+| routing layers | partitions M1-M5, top M1-M7, power M8-M9 | not built |
+| static IR drop | 1.0% per partition, 2.0% top | not built |
+| `in_rate` | >= 0.98 | not built |
+| `out_rate` | >= 0.98 | not built |
+| `fragment_cycles` | <= 4.0 | not built |
+| size (estimate) | 20,000 cells a bank, 22,000 ctx, 12,000 top | not built |
+
+## Documents
+
+- `doc/plan.rst`: the specification (function, fragment rules, memories and
+  record layouts, partition interfaces, resets).
+- `doc/interface.rst`: ports, streams, register map, reset timing and the
+  outcome wherever requests meet.
+- `doc/design_review.rst`: the review cases and what covers each.
+- `doc/ctx.rst`: the context engine's merge pipeline and SRAM schedule.
+
+## Tools
+
+The project needs the installed `signoff` command, which is its sign-off:
+only SIGNOFF PASS is signed off. It also uses Verilator, Yosys (with
+`read_slang`), OpenROAD and OpenROAD-flow-scripts with the ASAP7 platform, and
+`rumur` from Debian for the Murphi models (`make model`, outside CI).
+
+## Test command
+
+```
+bash .ci/run
+```
+
+It runs `make ci`: the lock check and
+`signoff run signoff/reasm_top.toml --only lock,design,bench`. Items that fail
+stand in `signoff/pending` with their reason.
+
+## What is closed and open
+
+Closed:
+
+- Specification, interface and review table (`doc/`), with the second
+  review's cases S1 to S5 settled in the specification.
+- Shared package, SRAM wrappers, clock gate and synchronizer wrappers, and the
+  project's own models of the four SRAM types.
+- The specification's limits copied in `signoff/` and included by
+  `signoff/reasm_top.toml`.
+
+Open (the trial netlist, in progress):
+
+- RTL of the top and the context engine. The bank's RTL (`rtl/buf`) is
+  written and lints, but its unit bench (`tb/unit`) has not been run to a
+  pass here, nor has it been synthesized. The context engine's pipeline and
+  SRAM schedule are written (`doc/ctx.rst`) with its Murphi model
+  (`model/murphi/pipeline.m`), whose run is not recorded yet.
+- Top-level testbench and reference model (started, not yet runnable).
+- Murphi model of the messages (`model/murphi/messages.m`, written, run not
+  recorded) and `make model` for both models.
+- Constraints, synthesis and the flow through placement at every level, the
+  floorplan and scan check script, `signoff run --early` in CI, and `runs/`.
+- Sign-off configurations of `reasm_buf` and `reasm_ctx`.
+- Everything of the first full pass: scan, clock trees, routing, GDS, power,
+  flat timing, coverage and mutants.
