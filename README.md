@@ -75,8 +75,8 @@ Open (the trial netlist, in progress):
   SRAM schedule are written (`doc/ctx.rst`) with its Murphi model
   (`model/murphi/pipeline.m`), whose run is not recorded yet.
 - Top-level testbench and reference model (started, not yet runnable).
-- Murphi model of the messages (`model/murphi/messages.m`, written, run not
-  recorded) and `make model` for both models.
+- Murphi model of the messages (`model/murphi/messages.m`, in progress). The
+  runs of both models by `make model` are not recorded yet.
 - Constraints, synthesis and the flow through placement at every level, the
   floorplan and scan check script, `signoff run --early` in CI, and `runs/`.
 - Sign-off configurations of `reasm_buf` and `reasm_ctx`.
