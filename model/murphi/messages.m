@@ -13,22 +13,23 @@ const
   HOLES: 2;
   LAST_UNIT: 4;
   MAX_LENGTH: 2;
-  CELLS: 4;
-  DESCS: 3;
+  CELLS: 3;
+  DESCS: 2;
 
   -- queue depths
-  FRAG_DEPTH: 1;
+  FRAG_DEPTH: 2;
   DONE_DEPTH: WAYS;
-  DROP_DEPTH: 1;
-  CHAIN_DEPTH: 1;
-  JOB_DEPTH: 1;
-  DESC_DEPTH: 1;
+  DROP_DEPTH: 2;
+  CHAIN_DEPTH: 2;
+  JOB_DEPTH: 2;
+  DESC_DEPTH: 2;
 
 type
   key_t: scalarset(KEYS);
   cell_t: scalarset(CELLS);
   desc_t: scalarset(DESCS);
   way_t: 0..WAYS-1;
+  rank_t: 0..DONE_DEPTH+JOB_DEPTH;
   unit_t: 0..LAST_UNIT;
   length_t: 1..MAX_LENGTH;
   total_t: 0..LAST_UNIT+1;
@@ -75,10 +76,12 @@ type
     key: key_t;
   end;
 
-  -- kind is the decision that queued the context, kept for the job engine's check
+  -- kind is the decision that queued the context and rank the number of
+  -- context jobs queued before it, both kept for checks
   done_r: record
     way: way_t;
     kind: kind_t;
+    rank: rank_t;
   end;
 
   -- head is the next descriptor to send, single a one-fragment drop
@@ -92,6 +95,7 @@ type
     kind: kind_t;
     key: key_t;
     total: total_t;
+    rank: rank_t;
   end;
 
   out_r: record
@@ -136,6 +140,20 @@ var
 
 -- Queues
 
+function context_jobs(): rank_t;
+var n: rank_t;
+begin
+  n := done_count;
+  for i := 0 to JOB_DEPTH-1 do
+    if i < job_count then
+      if job_queue[i].kind != DROP_FRAGMENT then
+        n := n + 1;
+      end;
+    end;
+  end;
+  return n;
+end;
+
 procedure push_done(w: way_t; kind: kind_t);
 begin
   if done_count = DONE_DEPTH then
@@ -143,6 +161,7 @@ begin
   end;
   done_queue[done_count].way := w;
   done_queue[done_count].kind := kind;
+  done_queue[done_count].rank := context_jobs();
   done_count := done_count + 1;
 end;
 
@@ -158,66 +177,72 @@ end;
 procedure pop_frag();
 begin
   for i := 0 to FRAG_DEPTH-1 do
-    if i + 1 < FRAG_DEPTH then
+    if i + 1 < frag_count then
       frag_queue[i] := frag_queue[i+1];
+    else
+      undefine frag_queue[i];
     end;
   end;
-  undefine frag_queue[FRAG_DEPTH-1];
   frag_count := frag_count - 1;
 end;
 
 procedure pop_done();
 begin
   for i := 0 to DONE_DEPTH-1 do
-    if i + 1 < DONE_DEPTH then
+    if i + 1 < done_count then
       done_queue[i] := done_queue[i+1];
+    else
+      undefine done_queue[i];
     end;
   end;
-  undefine done_queue[DONE_DEPTH-1];
   done_count := done_count - 1;
 end;
 
 procedure pop_drop();
 begin
   for i := 0 to DROP_DEPTH-1 do
-    if i + 1 < DROP_DEPTH then
+    if i + 1 < drop_count then
       drop_queue[i] := drop_queue[i+1];
+    else
+      undefine drop_queue[i];
     end;
   end;
-  undefine drop_queue[DROP_DEPTH-1];
   drop_count := drop_count - 1;
 end;
 
 procedure pop_chain();
 begin
   for i := 0 to CHAIN_DEPTH-1 do
-    if i + 1 < CHAIN_DEPTH then
+    if i + 1 < chain_count then
       chain_queue[i] := chain_queue[i+1];
+    else
+      undefine chain_queue[i];
     end;
   end;
-  undefine chain_queue[CHAIN_DEPTH-1];
   chain_count := chain_count - 1;
 end;
 
 procedure pop_job();
 begin
   for i := 0 to JOB_DEPTH-1 do
-    if i + 1 < JOB_DEPTH then
+    if i + 1 < job_count then
       job_queue[i] := job_queue[i+1];
+    else
+      undefine job_queue[i];
     end;
   end;
-  undefine job_queue[JOB_DEPTH-1];
   job_count := job_count - 1;
 end;
 
 procedure pop_out();
 begin
   for i := 0 to DESC_DEPTH-1 do
-    if i + 1 < DESC_DEPTH then
+    if i + 1 < out_count then
       out_queue[i] := out_queue[i+1];
+    else
+      undefine out_queue[i];
     end;
   end;
-  undefine out_queue[DESC_DEPTH-1];
   out_count := out_count - 1;
 end;
 
@@ -254,6 +279,7 @@ var
 begin
   -- bad frame
   if f.bad then
+    cover "short frame dropped" true;
     push_drop(f.cell);
     return;
   end;
@@ -281,6 +307,7 @@ begin
       end;
     end;
     if !found then
+      cover "table_full" true;
       push_drop(f.cell);
       return;
     end;
@@ -310,10 +337,12 @@ begin
   inside := found;
   if FIX_FALSE_LAST & !f.mf & found then
     if c.last_seen | c.hole[h].last != LAST_UNIT then
+      cover "false last fragment refused" true;
       inside := false;
     end;
   end;
   if !inside then
+    cover "overlap" true;
     push_drop(f.cell);
     return;
   end;
@@ -347,6 +376,7 @@ begin
     if !hit then
       error "a new context makes too many holes";
     end;
+    cover "too_many_holes" true;
     ctx[w].queued := true;
     push_done(w, DROP_DATAGRAM);
     if FIX_TRIGGER_DROP then
@@ -357,9 +387,14 @@ begin
 
   -- no descriptor
   if desc[d].used then
+    cover "no_resource for a descriptor" true;
     push_drop(f.cell);
     return;
   end;
+  cover "descriptor taken while a freed one's cell is still with the walker"
+    out_count > 0 & !isundefined(out_queue[0].key);
+  cover "last fragment splits a hole of a full list"
+    !f.mf & c.holes = HOLES & n = HOLES & stop < c.hole[h].last;
 
   -- link in offset order behind the hole's predecessor
   desc[d].used := true;
@@ -405,6 +440,7 @@ begin
     if !c.last_seen then
       error "datagram complete without its last fragment";
     end;
+    cover "datagram complete" true;
     c.queued := true;
     push_done(w, COMPLETE);
   end;
@@ -584,6 +620,7 @@ end;
 ruleset k: key_t; offset: unit_t; length: length_t; mf: boolean; c: cell_t do
   rule "fragment stored"
     cell_free[c] & frag_count < FRAG_DEPTH &
+    (mf | offset > 0) &
     (mf -> offset + length <= LAST_UNIT) &
     offset + length <= LAST_UNIT + 1
   ==>
@@ -633,6 +670,7 @@ ruleset w: way_t do
     ctx[w].valid & !skipped(ctx[w])
   ==>
   begin
+    cover "context aged" true;
     ctx[w].queued := true;
     push_done(w, DROP_DATAGRAM);
   end;
@@ -663,6 +701,7 @@ begin
 
   job_queue[job_count].kind := kind;
   job_queue[job_count].key := ctx[e.way].key;
+  job_queue[job_count].rank := e.rank;
   if kind = COMPLETE then
     job_queue[job_count].total := ctx[e.way].total;
   end;
@@ -727,6 +766,25 @@ rule "job taken"
   !walker.active & job_count > 0
 ==>
 begin
+  -- order
+  if job_queue[0].kind != DROP_FRAGMENT then
+    if job_queue[0].rank != 0 then
+      error "context job overtakes an earlier one";
+    end;
+    for i := 0 to DONE_DEPTH-1 do
+      if i < done_count then
+        done_queue[i].rank := done_queue[i].rank - 1;
+      end;
+    end;
+    for i := 0 to JOB_DEPTH-1 do
+      if 0 < i & i < job_count then
+        if job_queue[i].kind != DROP_FRAGMENT then
+          job_queue[i].rank := job_queue[i].rank - 1;
+        end;
+      end;
+    end;
+  end;
+
   walker.active := true;
   walker.kind := job_queue[0].kind;
   if walker.kind != DROP_FRAGMENT then
@@ -772,6 +830,7 @@ begin
     if o.last & walker.kind = COMPLETE & walker.covered != walker.total then
       error "complete datagram length differs from its total";
     end;
+    cover "complete datagram streamed" o.last & walker.kind = COMPLETE;
   end;
 
   -- cells back to the free list
@@ -840,6 +899,12 @@ invariant "one open context for each key"
         -> ctx[w].key != ctx[v].key
     end
   end;
+
+cover "every cell in use"
+  forall c: cell_t do !cell_free[c] end;
+
+cover "both queues hold a job"
+  done_count > 0 & drop_count > 0;
 
 liveness "everything drains"
   frag_count = 0 & done_count = 0 & drop_count = 0 & chain_count = 0 &

@@ -1,0 +1,343 @@
+Reassembly models
+=================
+
+The reassembly rules are model-checked in Murphi with rumur before the
+context engine's RTL is written. There are two models. The message model
+(``model/murphi/messages.m``) treats every step of the context engine, the
+job engine, the chain reader and the walker as one atomic message, and checks
+the rules of *dryas-reasm design plan* (Fragment rules, Aging, Drop codes and
+Partition interfaces) at the smallest size at which requests collide. The
+pipeline model (``model/murphi/pipeline.m``) follows the merge pipeline cycle
+by cycle and is described in *Context engine*, Model. This page covers the
+message model.
+
+Running the models
+------------------
+
+``make model`` at the top of the repository, or ``make -C model``, translates
+every ``model/murphi/*.m`` with ``rumur --threads 4``, compiles the verifier
+with ``cc -O2 -mcx16`` and runs it. A run fails on any error, on a ``cover``
+that is never reached and on a run of more than five minutes. Build products
+and logs go to ``MODEL_BUILD`` (``/var/cache/dryas-reasm/scratch/model`` by
+default). ``make -C model counterexamples`` turns each rule switch of the
+message model off in turn and fails unless each one gives its counterexample.
+rumur is the Debian package ``rumur``, and ``make -C model tools`` installs
+it. These runs are not part of CI.
+
+What the message model contains
+-------------------------------
+
+A fragment enters from the distribution with its cells already written, waits
+in the fragment queue and is merged by the context engine in one step. The
+merge applies the fragment rules to the set's contexts, takes a descriptor
+from the bitmap and links it into the chain behind the ``hole_pred`` of its
+hole. A completed or dropped context sets ``queued`` and pushes its way to the
+completion queue. A fragment that is discarded alone pushes its cell to the
+drop queue. The aging scanner may drop any valid context that is not queued,
+at any time. The job engine takes an entry from either queue, reads and frees
+the context, sends the job to the walker's job queue and puts the chain (or
+the single fragment) in the chain queue. The chain reader sends one
+descriptor at a time to the walker's descriptor FIFO and frees it in the
+bitmap as it goes. The walker takes one job, then its descriptors, checks
+them and frees their cells.
+
+Every cell and descriptor is an owned resource. A cell is owned by exactly one
+of the free list, a fragment in the fragment queue, a descriptor, a drop queue
+entry, a single-fragment entry of the chain queue and an entry of the
+descriptor FIFO. A descriptor is free or on exactly one chain, which starts at
+a context's ``head`` or at the chain queue's next descriptor.
+
+A message that its receiver does not expect is an error of the model. These
+are a job for a context that is not queued, a chain that reaches a free
+descriptor, a predecessor descriptor that is free, a descriptor that reaches
+the walker without a job, a job whose descriptors are of another datagram or
+of another kind, a cell freed twice, a push to a full queue and a read of a
+field that was never written.
+
+Sizes
+-----
+
+The model has one set and keys from three datagrams, so two contexts are
+enough for a third key to find the set full. Two descriptors and three cells
+are the least at which both kinds of exhaustion occur. Two chains hold both
+descriptors while a third fragment waits with the third cell. A datagram
+needs at least two fragments to complete, because a fragment with MF clear at
+offset 0 is ``malformed``. With two holes, three holes need five units (hole,
+fragment, hole, fragment, hole), so the last unit is 4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - design
+     - model
+   * - sets
+     - 64
+     - 1
+   * - ways
+     - 4
+     - 2
+   * - datagram keys
+     - any
+     - 3
+   * - holes in a context
+     - 4
+     - 2
+   * - last unit
+     - 2,047
+     - 4
+   * - fragment length
+     - 1 to 185 units
+     - 1 or 2 units
+   * - cells
+     - 1,024
+     - 3, one for all the cells of a fragment
+   * - descriptors
+     - 1,024
+     - 2
+   * - completion queue
+     - 256
+     - 2, one for each context
+   * - fragment, drop and chain queues
+     - 4 each
+     - 2 each
+   * - ``JOB_DEPTH``, ``DESC_DEPTH``
+     - 4 each
+     - 2 each
+
+A fifth hole in the design corresponds to a third hole in the model. What
+matters is a fragment that splits a hole while every hole is in use, which is
+the same at any size. With four cells and three descriptors and queues of one
+entry, the model had explored 8.9 million states after five minutes. With
+four cells and two descriptors and queues of two it had explored 10.5
+million. Neither run finished, so the model was cut down to the sizes above.
+
+Properties
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - property
+     - how it is checked
+   * - cell ownership
+     - invariant, every cell has exactly one owner
+   * - descriptor ownership
+     - invariant, every used descriptor is on exactly one chain, and no chain
+       reaches a free descriptor or loops
+   * - context contents
+     - invariant, the chain and the holes of every valid context tile units
+       0 to its end in offset order, every ``hole_pred`` is the descriptor
+       before its hole, and every descriptor on the chain is of the
+       context's datagram
+   * - queuing
+     - invariant, a queued context has exactly one completion queue entry and
+       any other context none. At most one context of a key is open.
+   * - data
+     - walker, a complete datagram's descriptors start at unit 0, follow each
+       other without gap or overlap and end at the total. A datagram drop's
+       descriptors are in offset order, and a fragment drop has exactly one.
+   * - order
+     - walker, a context job never overtakes a context job queued before it
+       (each entry carries the number of context jobs ahead of it)
+   * - job kind
+     - job engine, the kind read from the record (no hole left means
+       complete) equals the decision that queued it
+   * - completion
+     - merge, no hole is left only after the last fragment
+   * - drain
+     - liveness, from every reachable state a state with every queue empty,
+       every context invalid and every cell and descriptor free can be
+       reached
+   * - deadlock
+     - rumur's default check, some rule changes the state in every state
+
+A ``cover`` on every outcome of a merge (short frame, ``table_full``,
+``overlap`` and its false last fragment case, ``too_many_holes``,
+``no_resource``, completion), on aging, on a streamed complete datagram, on
+every cell in use, on both job queues holding work, on a descriptor taken
+while a freed descriptor's cell is still on its way to the walker, and on a
+last fragment that splits a hole of a full list, shows that each check was
+exercised.
+
+Results
+-------
+
+The runs used four threads on the shared build machine, with symmetry
+reduction on keys, cells and descriptors.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - states
+     - rules fired
+     - time
+     - result
+   * - ``messages.m``
+     - 1,087,754
+     - 3,850,771
+     - 107 s
+     - no error, every cover reached
+   * - ``FIX_FALSE_LAST`` off
+     - 6,428
+     - 14,299
+     - 1 s
+     - context contents invariant fails
+   * - ``FIX_TRIGGER_DROP`` off
+     - 9,053
+     - 19,218
+     - under 1 s
+     - cell ownership invariant fails
+   * - ``FIX_QUEUED`` off
+     - 3,600
+     - 5,892
+     - under 1 s
+     - queuing invariant fails
+   * - ``FIX_DROP_ROOM`` off
+     - 201,863
+     - 621,751
+     - 4 s
+     - drop queue overflow
+
+The four threads search in parallel, so the counts of a failing run, and the
+trace that it prints, change a little from run to run. With queues of one
+entry the model needs 673,474 states. At that size it passed 16 million
+states in five minutes without symmetry reduction, and the liveness check
+took about two thirds of the run time (50 s against 16 s without it).
+
+The rules of the plan that come from the earlier reading are all needed, and
+together with the drop queue's room rule they are sufficient at this size.
+Each one has a constant switch at the top of the model.
+
+Decisions
+---------
+
+The plan leaves some choices open, and the model takes these.
+
+* The part of a hole after a last fragment is removed before the holes are
+  counted, so a last fragment never makes a fifth hole. With four holes in use
+  a last fragment inside the final hole, not at its start, is accepted.
+* A fragment is decided in this order: bad frame, ``table_full``, rules 1 and
+  2 (``overlap``), rule 3 (``too_many_holes``), then ``no_resource`` for lack
+  of a descriptor. A fragment that would make a fifth hole drops its datagram
+  even when no descriptor is free. A new context is written only when the
+  fragment gets a descriptor, so ``no_resource`` leaves no empty context.
+* A datagram drop leaves the record as it was, without the triggering
+  fragment, and queues it. The drop job walks the chain like a completion.
+* One-fragment drops wait in a drop queue of their own, and the completion
+  queue holds only contexts. The context engine takes a fragment only while
+  the drop queue has a free entry. The order between a fragment drop job and
+  the context jobs around it is free. Context jobs keep their order.
+* The job engine of the context engine reads and frees the context as it
+  builds the job. From then on the chain is owned by the chain queue entry,
+  and the way can take a new context at once.
+* The job's kind comes from the record. A queued context with no hole left
+  was always queued by completion, because aging and ``too_many_holes`` act
+  only on contexts that still have holes.
+* A one-fragment drop takes no descriptor from the bitmap. Its one descriptor
+  is made from the fragment's first cell and length, because ``no_resource``
+  happens exactly when no descriptor is free.
+* Only a fragment with MF clear can close the final hole. The classifier
+  rules keep the last unit of a fragment with MF set at 2,046 or below, since
+  its length is a multiple of 8 and it ends by byte 16,383. The model relies
+  on this. A one-off run at three descriptors, with fragments that have MF set
+  allowed to reach the last unit, completed a datagram with no last fragment
+  and no total.
+
+Counterexamples as testbench cases
+----------------------------------
+
+Each case below is a counterexample of the model turned into a stimulus at the
+design's size, with the outcome the specification requires. Units are 8
+bytes, every fragment is of one datagram key unless stated, and "drained"
+means that the egress has sent everything and ``out_ready`` is high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - stimulus
+     - expected outcome
+   * - false last fragment
+     - Units 0 to 184 with MF set, units 370 to 554 with MF clear, then a
+       false last fragment at units 185 to 369 with MF clear. Then units 185
+       to 369 with MF set.
+     - The false last fragment is dropped as ``overlap`` (``DROPS_1`` is 1).
+       The datagram leaves once, with a payload length of 4,440 bytes and the
+       data of the three genuine fragments. When drained every bank reads 256
+       free cells.
+   * - false last fragment before its predecessor
+     - Units 370 to 554 with MF clear, then units 185 to 369 with MF clear.
+     - The second fragment is dropped as ``overlap``, and the context keeps
+       its total of 4,440 bytes.
+   * - fragment that makes a fifth hole
+     - Fragments of 8 bytes with MF set at units 1, 3 and 5, then at unit 7.
+     - The fourth fragment drops the datagram as ``too_many_holes``
+       (``DROPS_4`` is 1) and nothing leaves. When drained every bank reads
+       256 free cells and ``STATUS`` shows no context in use, so the fourth
+       fragment's cell was freed too.
+   * - last fragment in a full hole list
+     - Fragments of 8 bytes with MF set at units 1, 3 and 5, then units 10 to
+       11 with MF clear, then units 0, 2, 4 and 6 to 9.
+     - No drop. The datagram leaves with a payload length of 96 bytes.
+   * - aged context visited again
+     - Hold ``out_ready`` low and complete enough datagrams to fill the egress
+       buffer and the walker's job queue. Then set ``AGE_TICK`` to 1 and
+       ``AGE_LIMIT`` to 1, send one fragment of a datagram A and wait 1,000
+       cycles, so that the scanner visits A's set several times while its drop
+       waits in the completion queue. Then raise ``out_ready``.
+     - ``DROPS_5`` is exactly 1. Every completed datagram leaves once, none
+       of them is aged, and when drained every bank reads 256 free cells and
+       no context is in use.
+   * - drop queue full
+     - With ``out_ready`` low and the walker's job queue full as above, send
+       ten copies of units 0 to 184 with MF set, four frames that end short
+       and units 185 to 369 with MF clear. Then raise ``out_ready``.
+     - ``in_ready`` falls while the drops wait. No beat is lost, ``DROPS_1``
+       is 9, ``DROPS_0`` is 4, the datagram leaves once with a payload length
+       of 2,960 bytes, and when drained every bank reads 256 free cells.
+   * - fragment with MF set reaching the last unit
+     - Units 0 to 2,039 in fragments with MF set, then 64 bytes with MF set at
+       unit 2,040.
+     - The last fragment is dropped as ``malformed`` (``DROPS_0`` is 1). The
+       datagram never completes and is dropped as ``aged`` once its stamp is
+       older than ``AGE_LIMIT``.
+
+With its rule removed, each case fails in the model as follows. Without rule
+1 the false last fragment completes the datagram with a total of 370 units
+while its chain holds 555, so the egress would send data past the stated
+length. Before its predecessor, the false last fragment cuts the total below
+data already linked. Without the triggering fragment's own drop job its cell
+is owned by nothing and never returns to a free list. Without ``queued`` the
+scanner queues the dropped context a second time, so the job engine frees the
+way twice. Without the room rule the drop queue overflows and a fragment's
+cells are lost.
+
+What the message model leaves out
+---------------------------------
+
+* Cycles, the SRAM schedule, forwarding and the descriptor quarters, which
+  the pipeline model covers.
+* Stamps, ``AGE_TICK`` and ``AGE_LIMIT``. The scanner may drop any open
+  context at any time, which includes every timing that the stamps allow.
+* The set hash and every set but one.
+* Bytes. Lengths are whole units, and the partial last unit of a datagram is
+  not modeled. Payload data is represented by the datagram key that each
+  descriptor carries.
+* Banks, striping, link entries and the grant queues. One model cell stands
+  for all the cells of a fragment. A fragment that the distribution refuses
+  for lack of cells never owns anything, so it is not a step of the model.
+* The header queue, the translator and the session lookup. A ``no_session``
+  drop frees its cells like any job that the walker takes.
+* Credits and port registers, which appear only as queue depths.
+* Resets and initialization, the drop counters and the late change to the
+  overlap rule.
+* Four cells and three descriptors, which need more than five minutes. The
+  false last fragment at the egress and the fragment with MF set reaching the
+  last unit need three descriptors, and were seen only in one-off runs at
+  that size. At the default size the context contents invariant catches the
+  first of them earlier.
+* Progress under load. The drain property shows that everything can drain
+  once fragments stop arriving, not that a datagram completes while others
+  keep arriving.

@@ -75,8 +75,12 @@ Open (the trial netlist, in progress):
   SRAM schedule are written (`doc/ctx.rst`) with its Murphi model
   (`model/murphi/pipeline.m`), whose run is not recorded yet.
 - Top-level testbench and reference model (started, not yet runnable).
-- Murphi model of the messages (`model/murphi/messages.m`, in progress). The
-  runs of both models by `make model` are not recorded yet.
+- `make model`: the message model (`model/murphi/messages.m`) passes at its
+  size, 1,087,754 states in 107 s on 4 threads, and each rule of the second
+  review is shown needed by `make -C model counterexamples`
+  (`doc/model.rst`). The pipeline model (`model/murphi/pipeline.m`) runs past
+  the five-minute limit and is cut off, so `make model` fails until it is cut
+  down.
 - Constraints, synthesis and the flow through placement at every level, the
   floorplan and scan check script, `signoff run --early` in CI, and `runs/`.
 - Sign-off configurations of `reasm_buf` and `reasm_ctx`.
