@@ -22,11 +22,12 @@ module reasm_buf_free
   localparam int ENTRIES = LINK_W / CELL_W;
   localparam int WORDS = CELLS / ENTRIES;
   localparam int CACHE_WORDS = 2;
-  localparam logic [3:0] CACHE_FULL = 4'(CACHE_WORDS * ENTRIES);
+  localparam int CACHE_ENTRIES = CACHE_WORDS * ENTRIES;
+  localparam logic [3:0] CACHE_FULL = 4'(CACHE_ENTRIES);
   localparam logic [3:0] FILL_LEVEL = 4'd2;
   localparam logic [3:0] WORD_ENTRIES = 4'(ENTRIES);
 
-  logic [CACHE_WORDS-1:0][ENTRIES-1:0][CELL_W-1:0] cache;
+  logic [CELL_W-1:0] cache [CACHE_ENTRIES];
   logic [2:0]        top;
   logic [2:0]        top_below;
   logic [3:0]        count;
@@ -64,7 +65,7 @@ module reasm_buf_free
   assign sram_enable = initializing || spill || fill;
   assign sram_write = initializing || spill;
   assign sram_address = {2'b00, fill ? depth[5:0] - 6'd1 : depth[5:0]};
-  assign sram_wdata = initializing ? init_word : cache[bottom];
+  assign sram_wdata = initializing ? init_word : {cache[{bottom, 2'd3}], cache[{bottom, 2'd2}], cache[{bottom, 2'd1}], cache[{bottom, 2'd0}]};
 
   reasm_sram_256x32 u_free_sram (
     .clk(clk),
@@ -98,11 +99,17 @@ module reasm_buf_free
   end
 
   // Head cache
-  always_ff @(posedge clk) begin
-    if (put)
-      cache[top[2]][top[1:0]] <= push_cell;
-    if (filling)
-      cache[bottom] <= sram_rdata;
+  for (genvar e = 0; e < CACHE_ENTRIES; e++) begin : gen_cache
+    logic [CELL_W-1:0] entry;
+
+    always_ff @(posedge clk) begin
+      if (put && top == 3'(e))
+        entry <= push_cell;
+      else if (filling && bottom == 1'(e / ENTRIES))
+        entry <= sram_rdata[CELL_W * (e % ENTRIES) +: CELL_W];
+    end
+
+    assign cache[e] = entry;
   end
 
   // Grants
@@ -115,7 +122,7 @@ module reasm_buf_free
       credits <= credits - 4'(pop) + 4'(grant_return);
       grant_valid <= pop;
       if (pop)
-        grant_cell <= push_valid ? push_cell : cache[top_below[2]][top_below[1:0]];
+        grant_cell <= push_valid ? push_cell : cache[top_below];
     end
   end
 

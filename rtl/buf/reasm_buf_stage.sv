@@ -35,7 +35,7 @@ module reasm_buf_stage
   localparam int SLOTS = STAGE_BEATS;
   localparam int PAIRS = SLOTS * (SLOTS - 1) / 2;
 
-  // Up to 256 cells can wait for acknowledgment, one more than a cell index holds
+  // One bit wider than a cell index, because all 256 cells can wait for acknowledgment
   localparam int SEQUENCE_W = CELL_W + 1;
 
   // Owed credits plus up to three slots freed in one cycle
@@ -62,6 +62,7 @@ module reasm_buf_stage
   logic [SLOTS-1:0]                 busy;
   logic [SLOTS-1:0]                 allocate;
   logic [PAIRS-1:0]                 arrived_before;
+  logic [PAIRS-1:0]                 arrived_before_next;
   logic [SLOTS-1:0][SLOTS-1:0]      older;
 
   logic [SLOTS-1:0][CELL_W-1:0]     slot_cell;
@@ -131,15 +132,17 @@ module reasm_buf_stage
   end
 
   // Arrival order
-  always_comb begin
-    for (int i = 0; i < SLOTS; i++) begin
-      for (int j = 0; j < SLOTS; j++) begin
-        if (j < i)
-          older[i][j] = arrived_before[pair(j, i)];
-        else if (j > i)
-          older[i][j] = !arrived_before[pair(i, j)];
-        else
-          older[i][j] = 1'b0;
+  // Only the pairs i < j are stored, because one slot of a busy pair always
+  // arrived first.
+  for (genvar i = 0; i < SLOTS; i++) begin : gen_order_row
+    for (genvar j = 0; j < SLOTS; j++) begin : gen_order_column
+      if (j < i) begin : gen_below
+        assign older[i][j] = arrived_before[pair(j, i)];
+      end else if (j > i) begin : gen_above
+        assign older[i][j] = !arrived_before[pair(i, j)];
+        assign arrived_before_next[pair(i, j)] = !allocate[i] && (allocate[j] || arrived_before[pair(i, j)]);
+      end else begin : gen_diagonal
+        assign older[i][j] = 1'b0;
       end
     end
   end
@@ -149,18 +152,29 @@ module reasm_buf_stage
   assign lane_write[1] = lane_head_valid[1] && !lane_read[1];
   assign link_write = link_head_valid && !link_read;
 
+  for (genvar l = 0; l < 2; l++) begin : gen_lane_select
+    logic [CELL_W-1:0] cell_select;
+    logic [BEAT_W-1:0] data_select;
+
+    always_comb begin
+      cell_select = '0;
+      data_select = '0;
+      for (int i = 0; i < SLOTS; i++) begin
+        cell_select = cell_select | ({CELL_W{lane_head[l][i]}} & slot_cell[i]);
+        data_select = data_select | ({BEAT_W{lane_head[l][i]}} & slot_data[i]);
+      end
+    end
+
+    assign lane_cell[l] = cell_select;
+    assign lane_data[l] = data_select;
+  end
+
   always_comb begin
-    lane_cell = '0;
-    lane_data = '0;
     link_cell = '0;
     link_data = '0;
     for (int i = 0; i < SLOTS; i++) begin
-      for (int l = 0; l < 2; l++) begin
-        lane_cell[l] |= {CELL_W{lane_head[l][i]}} & slot_cell[i];
-        lane_data[l] |= {BEAT_W{lane_head[l][i]}} & slot_data[i];
-      end
-      link_cell |= {CELL_W{link_head[i]}} & slot_cell[i];
-      link_data |= {LINK_W{link_head[i]}} & slot_link[i];
+      link_cell = link_cell | ({CELL_W{link_head[i]}} & slot_cell[i]);
+      link_data = link_data | ({LINK_W{link_head[i]}} & slot_link[i]);
     end
   end
 
@@ -208,14 +222,7 @@ module reasm_buf_stage
     if (!rst_n) begin
       arrived_before <= '0;
     end else begin
-      for (int i = 0; i < SLOTS; i++) begin
-        for (int j = i + 1; j < SLOTS; j++) begin
-          if (allocate[i])
-            arrived_before[pair(i, j)] <= 1'b0;
-          else if (allocate[j])
-            arrived_before[pair(i, j)] <= 1'b1;
-        end
-      end
+      arrived_before <= arrived_before_next;
     end
   end
 

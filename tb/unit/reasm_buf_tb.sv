@@ -1,6 +1,4 @@
 // Unit testbench of the cell buffer bank
-`timescale 1ns / 1ps
-
 module reasm_buf_tb;
   import reasm_pkg::*;
 
@@ -15,7 +13,7 @@ module reasm_buf_tb;
 
   typedef struct {
     int             due;
-    int             cell;
+    int             cell_index;
     int             part;
     bit             check;
     logic [255:0]   data;
@@ -124,6 +122,7 @@ module reasm_buf_tb;
   int           probe_data_cell = -1;
   int           probe_link_cell = -1;
   int           probe_stale_cell = -1;
+  logic [255:0] rd_data_held;
 
   function automatic logic [255:0] random_beat();
     logic [255:0] beat;
@@ -233,15 +232,17 @@ module reasm_buf_tb;
         automatic logic [255:0] seen = (e.part == 2) ? {224'b0, link_rd_data} : rd_data;
 
         if (e.check && seen != e.data)
-          fail($sformatf("cell %0d part %0d read back wrong", e.cell, e.part));
+          fail($sformatf("cell %0d part %0d read back wrong", e.cell_index, e.part));
         if (e.check && seen == e.data)
-          checked[e.cell][e.part] = 1'b1;
-        if (e.cell >= 0)
-          reads_in_flight[e.cell]--;
+          checked[e.cell_index][e.part] = 1'b1;
+        if (e.cell_index >= 0)
+          reads_in_flight[e.cell_index]--;
       end
 
       // Release probes
-      if (since_release == READ_EDGES - 1 && probe_stale_cell >= 0 && rd_data == lane_model[probe_stale_cell][0])
+      if (since_release == READ_EDGES - 2)
+        rd_data_held = rd_data;
+      if (since_release == READ_EDGES - 1 && probe_stale_cell >= 0 && rd_data != rd_data_held)
         fail("a read sampled with the reset edge was taken");
 
       if (since_release == 0 && probe_data_cell >= 0) begin
@@ -359,8 +360,6 @@ module reasm_buf_tb;
         max_busy = busy;
       if (busy == STAGE_BEATS)
         full_cycles++;
-      if (dut.u_stage.lane_head_valid != (dut.u_stage.lane_write | dut.u_stage.lane_head_valid & ~dut.u_stage.lane_read))
-        fail("lane write decision inconsistent");
       if ((dut.u_stage.lane_head_valid & dut.u_stage.lane_read) != 2'b00)
         blocked_writes++;
       if (dut.u_free.pop && dut.u_free.push_valid)
@@ -370,6 +369,15 @@ module reasm_buf_tb;
       if (dut.u_free.fill)
         fills++;
     end
+  end
+
+  // A stalled run fails instead of hanging
+  initial begin
+    #(100 * TRAFFIC_CYCLES);
+    fail($sformatf("watchdog: %0d queued acks, %0d stored, %0d gathered, open cell %0d, %0d write credits",
+                   ack_queue.size(), stored.size(), collected.size(), open_cell, wr_credits));
+    $display("FAIL reasm_buf_tb with %0d errors", errors);
+    $finish;
   end
 
   task automatic release_reset();
@@ -408,24 +416,30 @@ module reasm_buf_tb;
     run_traffic(TRAFFIC_CYCLES);
 
     // Reset in mid-traffic, with beats staged and two cells known in SRAM
+    write_percent = 100;
+    read_percent = 100;
+    lane1_percent = 50;
+    link_percent = 60;
+    free_percent = 50;
     wait (stored.size() >= 2 && $countones(dut.u_stage.busy) >= 2);
     @(negedge clk);
     probe_data_cell = stored[0];
     probe_link_cell = stored[1];
     probe_stale_cell = stored[1];
-    if (rd_data == lane_model[probe_stale_cell][0])
-      probe_stale_cell = -1;
     rst_n = 1'b0;
     in_reset = 1'b1;
     stop_traffic();
     repeat (3) @(negedge clk);
 
-    // A read is driven to meet the release edge and must be ignored
-    rd_valid = 1'b1;
-    rd_cell = (probe_stale_cell >= 0) ? 8'(probe_stale_cell) : 8'd0;
-    rd_lane = 1'b0;
+    // A read driven to meet the release edge must be ignored
     forget_all();
-    release_reset();
+    @(negedge clk);
+    rd_valid = 1'b1;
+    rd_cell = 8'(probe_stale_cell);
+    rd_lane = 1'b0;
+    rst_n = 1'b1;
+    in_reset = 1'b0;
+    since_release = -1;
     repeat (FIRST_GRANT_EDGES + 2) @(negedge clk);
     probe_data_cell = -1;
 
@@ -435,14 +449,17 @@ module reasm_buf_tb;
     @(negedge clk);
     write_percent = 100;
     read_percent = 60;
+    lane1_percent = 50;
     link_percent = 60;
     free_percent = 0;
-    wait (open_cell < 0);
-    @(negedge clk);
+    do
+      @(negedge clk);
+    while (open_cell >= 0);
     write_percent = 0;
     wait (ack_queue.size() == 0);
     free_percent = 100;
     wait (stored.size() == 0);
+    stop_traffic();
     collect = 1'b1;
     wait (collected.size() == 256);
     repeat (10) @(negedge clk);

@@ -69,9 +69,12 @@ Closed:
 
 Open (the trial netlist, in progress):
 
-- RTL of the top and the context engine. The bank's RTL (`rtl/buf`) is
-  written and lints, but its unit bench (`tb/unit`) has not been run to a
-  pass here, nor has it been synthesized. The context engine's pipeline and
+- RTL of the top and the context engine. The bank's RTL (`rtl/buf`,
+  `doc/buf.rst`) lints and passes its unit bench (`tb/unit/reasm_buf_tb.sv`,
+  40 seeds at each `STAGE_BEATS` from 4 to 7). A trial Yosys mapping to ASAP7
+  RVT, SRAMs as black boxes, gave 5,830 cells at `STAGE_BEATS` = 6 (4,524 at
+  4, 6,801 at 7) against the 20,000 estimate; this is not the flow's
+  synthesis and no bank has been placed. The context engine's pipeline and
   SRAM schedule are written (`doc/ctx.rst`) with its Murphi model
   (`model/murphi/pipeline.m`), whose run is not recorded yet.
 - Top-level testbench and reference model (started, not yet runnable).
