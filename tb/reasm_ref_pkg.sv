@@ -1,9 +1,38 @@
 // Reference model of the reassembly engine, fed with frames in ingress order
 package reasm_ref_pkg;
 
-  import reasm_pkg::*;
-
   typedef byte unsigned bytes_t[$];
+
+  // Sizes and values of the specification, typed in here so that the bench also runs against a netlist
+  localparam int BEAT_BYTES = 32;
+  localparam int BANKS = 4;
+  localparam int CELLS = 256;
+  localparam int SETS = 64;
+  localparam int SET_W = 6;
+  localparam int WAYS = 4;
+  localparam int KEY_W = 88;
+  localparam int HOLES = 4;
+  localparam int DESCS = 1024;
+  localparam int LAST_UNIT = 2047;
+  localparam int MAX_FRAG_BYTES = 1480;
+  localparam int SESSION_SLOTS = 4;
+  localparam int SESS_REQ_W = 104;
+  localparam int SESS_RSP_W = 160;
+  localparam int AXI_ADDR_W = 12;
+  localparam int READY_CYCLE = 96;
+  localparam logic [31:0] ID_VALUE = 32'h5245_4153;
+  localparam logic [95:0] PREFIX_RESET = 96'h0064_FF9B_0000_0000_0000_0000;
+  localparam logic [31:0] AGE_TICK_RESET = 32'h0800_0000;
+  localparam logic [7:0] AGE_LIMIT_RESET = 8'd200;
+
+  // Drop codes
+  localparam logic [2:0] DROP_MALFORMED = 3'd0;
+  localparam logic [2:0] DROP_OVERLAP = 3'd1;
+  localparam logic [2:0] DROP_TABLE_FULL = 3'd2;
+  localparam logic [2:0] DROP_NO_RESOURCE = 3'd3;
+  localparam logic [2:0] DROP_TOO_MANY_HOLES = 3'd4;
+  localparam logic [2:0] DROP_AGED = 3'd5;
+  localparam logic [2:0] DROP_NO_SESSION = 3'd6;
 
   localparam int MAX_DATAGRAM = 16383;
   localparam int CELL_BYTES = 64;
@@ -34,7 +63,7 @@ package reasm_ref_pkg;
     return {16'h0, fold(sum)} + {16'h0, word};
   endfunction
 
-  function automatic logic [31:0] add_bytes(logic [31:0] sum, const ref bytes_t data, input int first, input int count);
+  function automatic logic [31:0] add_bytes(logic [31:0] sum, bytes_t data, int first, int count);
     logic [31:0] acc;
     acc = sum;
     for (int i = 0; i < count; i += 2) begin
@@ -63,11 +92,11 @@ package reasm_ref_pkg;
     return (a == b) || ((a == 16'h0000 || a == 16'hFFFF) && (b == 16'h0000 || b == 16'hFFFF));
   endfunction
 
-  function automatic logic [15:0] get16(const ref bytes_t data, input int at);
+  function automatic logic [15:0] get16(bytes_t data, int at);
     return {data[at], data[at + 1]};
   endfunction
 
-  function automatic logic [31:0] get32(const ref bytes_t data, input int at);
+  function automatic logic [31:0] get32(bytes_t data, int at);
     return {data[at], data[at + 1], data[at + 2], data[at + 3]};
   endfunction
 
@@ -80,7 +109,7 @@ package reasm_ref_pkg;
     return -1;
   endfunction
 
-  // NAT session block as the bench plays it: the answer follows from the request alone
+  // NAT session block as the bench plays it. The answer follows from the request alone.
   class reasm_session_table;
 
     bit misses[string];
@@ -107,7 +136,7 @@ package reasm_ref_pkg;
       return {request[7:0], request[15:8]} ^ 16'h3C5A ^ {8'h00, request[39:32]};
     endfunction
 
-    // Bits [15:1] are left 0 here; the bench fills them with noise
+    // Bits [15:1] are left 0 here and the bench fills them with noise
     function logic [SESS_RSP_W-1:0] answer(logic [SESS_REQ_W-1:0] request);
       return {destination(request), port(request), 15'h0, hit(request)};
     endfunction
@@ -194,6 +223,9 @@ package reasm_ref_pkg;
     reasm_ref_job timed_jobs[$];
     longint timed_cycles[$];
     string problems[$];
+    bit trace;
+    string events[$];
+    string current;
 
     // Cells by bank relative to the first fragment's starting bank
     int held_cells[BANKS];
@@ -205,6 +237,7 @@ package reasm_ref_pkg;
     int stored;
     bit rotation_known;
     int completed_count;
+    int completed_since_reset;
     longint fragments_seen;
 
     function new(reasm_session_table table_in);
@@ -239,6 +272,13 @@ package reasm_ref_pkg;
       pending_descriptors = 0;
       stored = 0;
       rotation_known = 1'b1;
+      completed_since_reset = 0;
+    endfunction
+
+    function void note_drop(logic [2:0] code, string reason);
+      drops[code]++;
+      if (trace)
+        events.push_back($sformatf("drop code %0d (%s): %s", code, reason, current));
     endfunction
 
     function void problem(string text);
@@ -397,7 +437,9 @@ package reasm_ref_pkg;
     endfunction
 
     function void age_context(reasm_ref_context owner);
-      drops[DROP_AGED]++;
+      if (trace)
+        current = $sformatf("context of key %h", owner.key);
+      note_drop(DROP_AGED, "aged");
       void'(queue_context(owner));
     endfunction
 
@@ -420,6 +462,8 @@ package reasm_ref_pkg;
           longint elapsed;
           longint earliest;
           longint latest;
+          longint margin;
+          longint window;
           owner = sets[s][i];
           if (owner.queued)
             continue;
@@ -427,13 +471,14 @@ package reasm_ref_pkg;
           elapsed = now - base;
           earliest = longint'(age_limit) * longint'(age_tick);
           latest = (longint'(age_limit) + 1) * longint'(age_tick) + 256;
-          if (elapsed > latest + age_margin) begin
-            if ((255 - int'(age_limit)) * longint'(age_tick) < 256 + age_margin)
-              problem($sformatf("aging window of %0d cycles is too short to predict",
-                                (255 - int'(age_limit)) * age_tick));
+          margin = longint'(age_margin);
+          window = (255 - longint'(age_limit)) * longint'(age_tick);
+          if (elapsed > latest + margin) begin
+            if (window < 256 + margin)
+              problem($sformatf("aging window of %0d cycles is too short to predict", window));
             age_context(owner);
           end else begin
-            owner.uncertain = (elapsed + age_margin > earliest);
+            owner.uncertain = (elapsed + margin > earliest);
           end
         end
       end
@@ -474,13 +519,21 @@ package reasm_ref_pkg;
 
     // Frame checks of the classifier
 
-    function bit header_ok(const ref bytes_t frame, input int header_bytes);
+    function string header_text(bytes_t frame);
+      string text;
+      text = "";
+      for (int i = 0; i < 20 && i < frame.size(); i++)
+        text = {text, $sformatf("%02h", frame[i])};
+      return text;
+    endfunction
+
+    function bit header_ok(bytes_t frame, int header_bytes);
       logic [31:0] sum;
       sum = add_bytes(32'h0, frame, 0, header_bytes);
       return fold(sum) == 16'hFFFF;
     endfunction
 
-    // One frame as accepted at the ingress; ended is 0 when a new in_sop cut it
+    // One frame as accepted at the ingress, with ended clear when a new in_sop cut it
     function void fragment(const ref bytes_t frame, input bit ended, input longint cycle);
       int size;
       int header_bytes;
@@ -499,10 +552,12 @@ package reasm_ref_pkg;
       advance(cycle);
       fragments_seen++;
       size = frame.size();
+      if (trace)
+        current = $sformatf("frame of %0d bytes at cycle %0d, header %s", size, cycle, header_text(frame));
 
       // Header checks at beat 0 or 1
       if (size < 1 || frame[0][7:4] != 4'd4 || frame[0][3:0] < 4'd5) begin
-        drops[DROP_MALFORMED]++;
+        note_drop(DROP_MALFORMED, "header");
         return;
       end
       header_bytes = 4 * int'(frame[0][3:0]);
@@ -510,7 +565,7 @@ package reasm_ref_pkg;
         if (held_descriptors != 0 || pending_jobs.size() != 0)
           problem("a frame shorter than its header arrived while cells were in use");
         // Whether cells were taken is not stated, so the largest fragment is assumed until the next idle point
-        drops[DROP_MALFORMED]++;
+        note_drop(DROP_MALFORMED, "frame shorter than its header");
         rotation_known = 1'b0;
         piece = new();
         piece.cell_count = 24;
@@ -526,14 +581,14 @@ package reasm_ref_pkg;
       if (!header_ok(frame, header_bytes) || (!mf && offset == 0) || payload < 1 ||
           payload > MAX_FRAG_BYTES || (mf && payload % 8 != 0) ||
           offset * 8 + payload > MAX_DATAGRAM) begin
-        drops[DROP_MALFORMED]++;
+        note_drop(DROP_MALFORMED, "header fields");
         return;
       end
       short_frame = !ended || size < total_length;
       if (!ended && size >= total_length)
         problem("a frame cut by in_sop already held its whole length");
 
-      // Distribution: stored whole or not at all
+      // Stored whole or not at all
       count = (payload + CELL_BYTES - 1) / CELL_BYTES;
       start = stored % BANKS;
       for (int b = 0; b < BANKS; b++)
@@ -546,7 +601,7 @@ package reasm_ref_pkg;
       if (room != ROOM_YES) begin
         if (short_frame)
           problem("a short frame met a lack of cells");
-        drops[DROP_NO_RESOURCE]++;
+        note_drop(DROP_NO_RESOURCE, "no cells");
         return;
       end
       stored++;
@@ -561,7 +616,7 @@ package reasm_ref_pkg;
       for (int b = 0; b < BANKS; b++)
         piece.cells[b] = need[b];
       if (short_frame) begin
-        drops[DROP_MALFORMED]++;
+        note_drop(DROP_MALFORMED, "frame ends short");
         void'(drop_fragment(piece));
         return;
       end
@@ -580,12 +635,12 @@ package reasm_ref_pkg;
       int first;
       int last;
       int hole;
-      bit before;
-      bit after;
+      bit has_before;
+      bit has_after;
       int holes_after;
       int open_ways;
 
-      set = set_hash(key, seed);
+      set = int'(set_hash(key, seed));
       owner = null;
       foreach (sets[set][i]) begin
         if (!sets[set][i].queued && sets[set][i].key == key)
@@ -603,7 +658,7 @@ package reasm_ref_pkg;
               open_ways++;
           if (open_ways < WAYS)
             problem($sformatf("set %0d is full of contexts that the walker may have freed", set));
-          drops[DROP_TABLE_FULL]++;
+          note_drop(DROP_TABLE_FULL, "no free way");
           void'(drop_fragment(piece));
           return;
         end
@@ -611,7 +666,7 @@ package reasm_ref_pkg;
         owner.key = key;
         owner.set = set;
         owner.hole_first.push_back(0);
-        owner.hole_last.push_back(int'(LAST_UNIT));
+        owner.hole_last.push_back(LAST_UNIT);
         owner.stamp_cycle = cycle;
         sets[set].push_back(owner);
       end
@@ -623,7 +678,7 @@ package reasm_ref_pkg;
       if (!piece.mf) begin
         int final_hole;
         final_hole = owner.hole_first.size() - 1;
-        if (!owner.last_seen && final_hole >= 0 && owner.hole_last[final_hole] == int'(LAST_UNIT) &&
+        if (!owner.last_seen && final_hole >= 0 && owner.hole_last[final_hole] == LAST_UNIT &&
             owner.hole_first[final_hole] <= first && last <= owner.hole_last[final_hole])
           hole = final_hole;
       end else begin
@@ -632,19 +687,19 @@ package reasm_ref_pkg;
             hole = i;
       end
       if (hole < 0) begin
-        drops[DROP_OVERLAP]++;
+        note_drop(DROP_OVERLAP, "not inside a hole");
         void'(drop_fragment(piece));
         return;
       end
-      before = first > owner.hole_first[hole];
-      after = last < owner.hole_last[hole];
-      if (!piece.mf && before && after && owner.hole_first.size() == HOLES)
+      has_before = first > owner.hole_first[hole];
+      has_after = last < owner.hole_last[hole];
+      if (!piece.mf && has_before && has_after && owner.hole_first.size() == HOLES)
         problem("a last fragment splits a hole while four holes are open");
       if (!piece.mf)
-        after = 1'b0;
-      holes_after = owner.hole_first.size() - 1 + int'(before) + int'(after);
+        has_after = 1'b0;
+      holes_after = owner.hole_first.size() - 1 + int'(has_before) + int'(has_after);
       if (holes_after > HOLES) begin
-        drops[DROP_TOO_MANY_HOLES]++;
+        note_drop(DROP_TOO_MANY_HOLES, "fifth hole");
         void'(drop_fragment(piece));
         void'(queue_context(owner));
         return;
@@ -652,7 +707,7 @@ package reasm_ref_pkg;
       if (descriptor_room() != ROOM_YES) begin
         if (descriptor_room() == ROOM_UNKNOWN)
           problem("a descriptor may or may not be free");
-        drops[DROP_NO_RESOURCE]++;
+        note_drop(DROP_NO_RESOURCE, "no descriptor");
         void'(drop_fragment(piece));
         return;
       end
@@ -665,11 +720,11 @@ package reasm_ref_pkg;
         hole_last = owner.hole_last[hole];
         owner.hole_first.delete(hole);
         owner.hole_last.delete(hole);
-        if (after) begin
+        if (has_after) begin
           owner.hole_first.insert(hole, last + 1);
           owner.hole_last.insert(hole, hole_last);
         end
-        if (before) begin
+        if (has_before) begin
           owner.hole_first.insert(hole, hole_first);
           owner.hole_last.insert(hole, first - 1);
         end
@@ -709,6 +764,7 @@ package reasm_ref_pkg;
 
       datagram = new();
       completed_count++;
+      completed_since_reset++;
       datagram.number = completed_count;
       datagram.key = owner.key;
       datagram.set = owner.set;
@@ -741,7 +797,7 @@ package reasm_ref_pkg;
         requests.push_back(datagram);
       end
       if (!datagram.emits) begin
-        drops[DROP_NO_SESSION]++;
+        note_drop(DROP_NO_SESSION, "no session");
         return;
       end
       translate(datagram, payload, tos, ttl, checksum_at);
@@ -774,7 +830,7 @@ package reasm_ref_pkg;
       old_checksum = get16(payload, checksum_at);
 
       // The input checksum is checked here so that the bench knows whether a full recomputation applies
-      check = {16'h0, protocol};
+      check = {24'h0, protocol};
       check = add_word32(check, source);
       check = add_word32(check, destination);
       check = add16(check, 16'(length));
@@ -817,7 +873,7 @@ package reasm_ref_pkg;
   endclass
 
   // Full recomputation of an output frame's L4 checksum over the IPv6 pseudo-header
-  function automatic bit ipv6_checksum_ok(const ref bytes_t frame);
+  function automatic bit ipv6_checksum_ok(bytes_t frame);
     logic [31:0] sum;
     int length;
     if (frame.size() < 40)

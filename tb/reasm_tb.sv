@@ -1,9 +1,364 @@
 // Self-checking top-level testbench of reasm_top
 module reasm_tb;
 
-  import reasm_pkg::*;
   import reasm_ref_pkg::*;
-  import reasm_tb_stim::*;
+
+  // Datagrams, fragments, frames and register accesses
+
+  typedef enum int {FILL_RANDOM, FILL_ONES, FILL_SPARSE, FILL_COUNT} fill_t;
+
+  // Own generator, so that a seed gives the same stimulus in every simulator
+  class reasm_stim_random;
+    logic [63:0] state;
+
+    function new(longint seed);
+      state = 64'h9E37_79B9_7F4A_7C15 ^ 64'(seed) * 64'hBF58_476D_1CE4_E5B9;
+      if (state == 0)
+        state = 64'h1;
+      void'(next());
+    endfunction
+
+    function logic [31:0] next();
+      state ^= state << 13;
+      state ^= state >> 7;
+      state ^= state << 17;
+      return state[63:32];
+    endfunction
+
+    function int range(int low, int high);
+      if (high <= low)
+        return low;
+      return low + int'(next() % 32'(high - low + 1));
+    endfunction
+
+    function bit chance(int percent);
+      return range(0, 99) < percent;
+    endfunction
+
+    function logic [7:0] byte_value();
+      return 8'(next() >> 24);
+    endfunction
+  endclass
+
+  // One fragment as it is to be sent
+  class reasm_stim_piece;
+    int offset;
+    int length;
+    bit mf;
+    logic [7:0] tos;
+    logic [7:0] ttl;
+    int ihl;
+    int padding;
+    logic [3:0] version;
+    bit bad_checksum;
+    int total_adjust;
+    int cut;
+    bit no_eop;
+    bit has_override;
+    bytes_t override_data;
+
+    function new(int offset_units, int length_bytes, bit more);
+      offset = offset_units;
+      length = length_bytes;
+      mf = more;
+      ihl = 5;
+      version = 4'd4;
+      cut = -1;
+    endfunction
+  endclass
+
+  class reasm_stim_datagram;
+    logic [31:0] source;
+    logic [31:0] destination;
+    logic [15:0] id;
+    logic [7:0] protocol;
+    logic [7:0] tos;
+    logic [7:0] ttl;
+    bytes_t payload;
+    reasm_stim_piece pieces[$];
+    reasm_stim_random random;
+    bit sent_any;
+
+    function new(reasm_stim_random generator);
+      random = generator;
+      tos = generator.byte_value();
+      ttl = 8'(generator.range(2, 255));
+    endfunction
+
+    function logic [KEY_W-1:0] key();
+      return {source, destination, id, protocol};
+    endfunction
+
+    function logic [SESS_REQ_W-1:0] request();
+      return {source, destination, protocol, get16(payload, 0), get16(payload, 2)};
+    endfunction
+
+    // L4 header and data with a correct checksum over the IPv4 pseudo-header
+    function void fill(int length, fill_t pattern, bit zero_udp_checksum);
+      logic [31:0] sum;
+      logic [15:0] checksum;
+      int at;
+      payload.delete();
+      for (int i = 0; i < length; i++) begin
+        case (pattern)
+          FILL_ONES: payload.push_back(8'hFF);
+          FILL_SPARSE: payload.push_back((i % 5 == 0) ? 8'(1 << (i % 8)) : 8'h00);
+          FILL_COUNT: payload.push_back(8'(i));
+          default: payload.push_back(random.byte_value());
+        endcase
+      end
+      at = checksum_offset(protocol);
+      if (at < 0 || length < at + 2)
+        return;
+      if (pattern != FILL_ONES) begin
+        payload[0] = random.byte_value();
+        payload[1] = random.byte_value();
+        payload[2] = random.byte_value();
+        payload[3] = random.byte_value();
+      end
+      if (protocol == PROTO_TCP && length >= 20 && pattern != FILL_ONES) begin
+        payload[12] = 8'h50;
+        payload[13] = 8'h18;
+      end
+      if (protocol == PROTO_UDP) begin
+        payload[4] = 8'(length >> 8);
+        payload[5] = 8'(length);
+      end
+      payload[at] = 8'h00;
+      payload[at + 1] = 8'h00;
+      sum = {16'h0, 8'h00, protocol};
+      sum = add_word32(sum, source);
+      sum = add_word32(sum, destination);
+      sum = add16(sum, 16'(length));
+      sum = add_bytes(sum, payload, 0, length);
+      checksum = ~fold(sum);
+      if (protocol == PROTO_UDP && checksum == 16'h0000)
+        checksum = 16'hFFFF;
+      if (zero_udp_checksum)
+        checksum = 16'h0000;
+      payload[at] = checksum[15:8];
+      payload[at + 1] = checksum[7:0];
+    endfunction
+
+    function reasm_stim_piece piece(int offset_bytes, int length, bit mf);
+      reasm_stim_piece made;
+      made = new(offset_bytes / 8, length, mf);
+      made.tos = tos;
+      made.ttl = ttl;
+      return made;
+    endfunction
+
+    // Fragments of at most size bytes in offset order, size a multiple of 8
+    function void split(int size);
+      int at;
+      pieces.delete();
+      at = 0;
+      while (at < payload.size()) begin
+        int length;
+        length = (payload.size() - at > size) ? size : payload.size() - at;
+        pieces.push_back(piece(at, length, at + length < payload.size()));
+        at += length;
+      end
+    endfunction
+
+    // Fragments of the given lengths in offset order, the rest in the last one
+    function void split_lengths(int lengths[$]);
+      int at;
+      pieces.delete();
+      at = 0;
+      foreach (lengths[i]) begin
+        if (at + lengths[i] >= payload.size())
+          break;
+        pieces.push_back(piece(at, lengths[i], 1'b1));
+        at += lengths[i];
+      end
+      pieces.push_back(piece(at, payload.size() - at, 1'b0));
+    endfunction
+
+    // Most holes open at once under an order of the pieces, or -1 on an overlap
+    function int order_holes(int order[$]);
+      int hole_first[$];
+      int hole_last[$];
+      int most;
+      hole_first.push_back(0);
+      hole_last.push_back(2047);
+      most = 1;
+      foreach (order[i]) begin
+        reasm_stim_piece made;
+        int first;
+        int last;
+        int hole;
+        made = pieces[order[i]];
+        first = made.offset;
+        last = made.offset + (made.length + 7) / 8 - 1;
+        hole = -1;
+        foreach (hole_first[h])
+          if (hole_first[h] <= first && last <= hole_last[h])
+            hole = h;
+        if (hole < 0)
+          return -1;
+        if (!made.mf && hole_first.size() == HOLES && first > hole_first[hole] && last < hole_last[hole])
+          return -1;
+        begin
+          int old_first;
+          int old_last;
+          old_first = hole_first[hole];
+          old_last = hole_last[hole];
+          hole_first.delete(hole);
+          hole_last.delete(hole);
+          if (last < old_last && made.mf) begin
+            hole_first.insert(hole, last + 1);
+            hole_last.insert(hole, old_last);
+          end
+          if (first > old_first) begin
+            hole_first.insert(hole, old_first);
+            hole_last.insert(hole, first - 1);
+          end
+        end
+        if (hole_first.size() > most)
+          most = hole_first.size();
+      end
+      return most;
+    endfunction
+
+    // A random order that never opens more than four holes
+    function void random_order(ref int order[$]);
+      order.delete();
+      foreach (pieces[i])
+        order.push_back(i);
+      for (int attempt = 0; attempt < 20; attempt++) begin
+        for (int i = order.size() - 1; i > 0; i--) begin
+          int j;
+          int swap;
+          j = random.range(0, i);
+          swap = order[i];
+          order[i] = order[j];
+          order[j] = swap;
+        end
+        if (order_holes(order) >= 0 && order_holes(order) <= HOLES)
+          return;
+      end
+      if (random.chance(50)) begin
+        foreach (order[i])
+          order[i] = i;
+      end else begin
+        foreach (order[i])
+          order[i] = order.size() - 1 - i;
+      end
+    endfunction
+
+    function bytes_t frame(reasm_stim_piece made);
+      bytes_t bytes;
+      int header;
+      int total;
+      logic [15:0] flags;
+      logic [31:0] sum;
+      logic [15:0] checksum;
+      header = 4 * made.ihl;
+      total = header + made.length + made.total_adjust;
+      flags = {2'b00, made.mf, 13'(made.offset)};
+      bytes.push_back({made.version, 4'(made.ihl)});
+      bytes.push_back(made.tos);
+      bytes.push_back(8'(total >> 8));
+      bytes.push_back(8'(total));
+      bytes.push_back(id[15:8]);
+      bytes.push_back(id[7:0]);
+      bytes.push_back(flags[15:8]);
+      bytes.push_back(flags[7:0]);
+      bytes.push_back(made.ttl);
+      bytes.push_back(protocol);
+      bytes.push_back(8'h00);
+      bytes.push_back(8'h00);
+      for (int i = 3; i >= 0; i--)
+        bytes.push_back(source[8*i +: 8]);
+      for (int i = 3; i >= 0; i--)
+        bytes.push_back(destination[8*i +: 8]);
+      for (int i = 20; i < header; i++)
+        bytes.push_back(8'h01);
+      sum = add_bytes(32'h0, bytes, 0, header);
+      checksum = ~fold(sum);
+      if (made.bad_checksum)
+        checksum ^= 16'h0101;
+      bytes[10] = checksum[15:8];
+      bytes[11] = checksum[7:0];
+      for (int i = 0; i < made.length; i++) begin
+        int at;
+        at = made.offset * 8 + i;
+        if (made.has_override && i < made.override_data.size())
+          bytes.push_back(made.override_data[i]);
+        else if (at < payload.size())
+          bytes.push_back(payload[at]);
+        else
+          bytes.push_back(random.byte_value());
+      end
+      for (int i = 0; i < made.padding; i++)
+        bytes.push_back(random.byte_value());
+      if (made.cut >= 0)
+        while (bytes.size() > made.cut)
+          void'(bytes.pop_back());
+      return bytes;
+    endfunction
+  endclass
+
+  // One frame in the ingress queue, with what the bench saw of it
+  class reasm_stim_frame;
+    bytes_t bytes;
+    bit no_eop;
+    int gap;
+    int hold_after;
+    int first_set;
+    longint offer_edge;
+    longint sop_edge;
+    longint eop_edge;
+
+    function new(bytes_t data);
+      bytes = data;
+      hold_after = -1;
+      first_set = -1;
+      offer_edge = -1;
+      sop_edge = -1;
+      eop_edge = -1;
+    endfunction
+
+    function int beats();
+      return (bytes.size() + BEAT_BYTES - 1) / BEAT_BYTES;
+    endfunction
+  endclass
+
+  // One register access; a write and a read together are offered at one edge
+  class reasm_stim_axi_op;
+    bit write;
+    bit read;
+    bit address_only;
+    logic [AXI_ADDR_W-1:0] address;
+    logic [AXI_ADDR_W-1:0] read_address;
+    logic [31:0] data;
+    logic [3:0] strobe;
+    bit write_done;
+    bit read_done;
+    bit lost;
+    logic [1:0] bresp;
+    logic [1:0] rresp;
+    logic [31:0] rdata;
+    longint write_edge;
+    longint read_edge;
+    longint b_edge;
+    longint r_edge;
+    longint start_cycle;
+
+    function new();
+      strobe = 4'hF;
+      write_edge = -1;
+      read_edge = -1;
+      b_edge = -1;
+      r_edge = -1;
+    endfunction
+
+    function bit done();
+      return lost || ((!write || write_done) && (!read || read_done));
+    endfunction
+  endclass
+
 
   // Register map
   localparam logic [11:0] REG_ID = 12'h000;
@@ -132,6 +487,10 @@ module reasm_tb;
   reasm_stim_random random;
   int next_id;
   int unsent_keys[SETS];
+  int key_ways;
+  bit background_on;
+  bit background_pause;
+  int background_max_length;
 
   // Values just before the coming clk edge
   logic s_in_valid;
@@ -165,7 +524,6 @@ module reasm_tb;
   logic [31:0] s_rdata;
   logic s_axi_clk;
   logic s_rst_n;
-  logic s_axi_rst_n;
   bit stall_seen;
 
   // Reporting
@@ -185,6 +543,8 @@ module reasm_tb;
   function automatic void model_problems();
     while (model.problems.size() > 0)
       fail($sformatf("stimulus: %s", model.problems.pop_front()));
+    while (model.events.size() > 0)
+      note(model.events.pop_front());
   endfunction
 
   // Clock and the two points of every cycle. Inputs change a quarter period after a rising edge and outputs are
@@ -228,6 +588,7 @@ module reasm_tb;
   int axi_rises;
   bit axi_first_check;
   bit axi_first_offered;
+  bit axi_gate_check;
 
   task automatic assert_rst();
     rst_n = 1'b0;
@@ -239,12 +600,13 @@ module reasm_tb;
     rst_n = 1'b1;
     rst_release_cycle = cycle;
     rst_timing_check = exact;
-    rst_first_beat_check = exact;
+    rst_first_beat_check = exact && !ingress_idle();
     out_quiet_check = 1'b1;
   endtask
 
   task automatic assert_axi_rst();
     axi_rst_n = 1'b0;
+    axi_gate_check = 1'b1;
     axi_assert_cycle = cycle;
     axi_timing_check = 1'b0;
     axi_abort();
@@ -258,7 +620,7 @@ module reasm_tb;
     axi_first_check = exact;
   endtask
 
-  // axi_clk_out phases: each at least one clk period
+  // Phase widths of axi_clk_out
 
   realtime axi_last_change;
   bit axi_change_valid;
@@ -309,7 +671,7 @@ module reasm_tb;
     in_last_accept = cycle;
     if (rst_first_beat_check) begin
       rst_first_beat_check = 1'b0;
-      if (cycle - (rst_release_cycle + 1) != READY_CYCLE)
+      if (cycle - (rst_release_cycle + 1) != longint'(READY_CYCLE))
         fail($sformatf("first beat after rst_n accepted at edge %0d, expected edge %0d",
                        cycle - (rst_release_cycle + 1), READY_CYCLE));
     end
@@ -427,7 +789,7 @@ module reasm_tb;
     return $sformatf("datagram byte %0d", at - 40);
   endfunction
 
-  function automatic string bytes_text(const ref bytes_t data, input int first, input int count);
+  function automatic string bytes_text(bytes_t data, int first, int count);
     string text;
     text = "";
     for (int i = first; i < first + count && i < data.size(); i++)
@@ -559,7 +921,7 @@ module reasm_tb;
                        expected.name(), s_sess_req_data, expected.request));
     end
     answer = sessions.answer(s_sess_req_data);
-    due = cycle + random.range(session_latency_min, session_latency_max);
+    due = cycle + longint'(random.range(session_latency_min, session_latency_max));
     if (due <= last_response_cycle)
       due = last_response_cycle + 1;
     last_response_cycle = due;
@@ -575,12 +937,14 @@ module reasm_tb;
   endfunction
 
   function automatic void session_drive();
+    logic [255:0] noise;
     if (s_sess_rsp_valid && s_rst_n && outstanding > 0)
       outstanding--;
     if (s_sess_req_valid && s_sess_req_ready && s_rst_n && !egress_ignore)
       session_request();
+    noise = noise_beat();
     sess_rsp_valid = 1'b0;
-    sess_rsp_data = {noise_beat()[159:0]};
+    sess_rsp_data = noise[159:0];
     if (response_cycle.size() > 0 && response_cycle[0] == cycle + 1) begin
       sess_rsp_valid = 1'b1;
       sess_rsp_data = response_data.pop_front();
@@ -612,6 +976,7 @@ module reasm_tb;
   endfunction
 
   function automatic void axi_start(reasm_stim_axi_op op);
+    op.start_cycle = cycle;
     if (op.write) begin
       axi_write_op = op;
       s_axi_awvalid = 1'b1;
@@ -692,20 +1057,21 @@ module reasm_tb;
     s_axi_rready = 1'b1;
   endfunction
 
+  // An access that hangs is given up in drive_all
   task automatic axi_wait(reasm_stim_axi_op op);
-    int waited;
-    waited = 0;
-    while (!op.done()) begin
+    while (!op.done())
       @(tick);
-      waited++;
-      if (waited > 3000) begin
-        fail($sformatf("AXI access to %03h got no response", op.write ? op.address : op.read_address));
-        op.lost = 1'b1;
-        axi_queue.delete();
-        axi_abort();
-      end
-    end
   endtask
+
+  function automatic void axi_watch();
+    reasm_stim_axi_op op;
+    op = axi_write_op != null ? axi_write_op : axi_read_op;
+    if (op == null || cycle - op.start_cycle <= 3000)
+      return;
+    fail($sformatf("AXI access to %03h got no response", op.write ? op.address : op.read_address));
+    axi_queue.delete();
+    axi_abort();
+  endfunction
 
   task automatic axi_write(logic [11:0] address, logic [31:0] data, logic [1:0] expect_resp);
     reasm_stim_axi_op op;
@@ -788,10 +1154,9 @@ module reasm_tb;
     s_rdata = s_axi_rdata;
     s_axi_clk = axi_clk_out;
     s_rst_n = rst_n;
-    s_axi_rst_n = axi_rst_n;
     stall_seen = out_valid === 1'b1 && out_ready === 1'b0;
 
-    // clk reset: quiet ports
+    // Quiet ports in rst_n
     if (!rst_n && cycle >= rst_assert_cycle + 3) begin
       if (in_ready !== 1'b0 || out_valid !== 1'b0 || sess_req_valid !== 1'b0)
         fail($sformatf("in rst_n: in_ready %b out_valid %b sess_req_valid %b, expected all 0",
@@ -799,7 +1164,7 @@ module reasm_tb;
     end
     if (rst_n && rst_timing_check) begin
       edge_index = cycle - rst_release_cycle;
-      if (edge_index <= READY_CYCLE - 1) begin
+      if (edge_index <= longint'(READY_CYCLE) - 1) begin
         if (in_ready !== 1'b0 || sess_req_valid !== 1'b0)
           fail($sformatf("at edge %0d after rst_n: in_ready %b sess_req_valid %b, expected 0", edge_index,
                          in_ready, sess_req_valid));
@@ -810,12 +1175,12 @@ module reasm_tb;
       end
     end
     if (rst_n && out_quiet_check && cycle >= rst_assert_cycle + 3) begin
-      if (model.completed_count == 0 && out_valid !== 1'b0)
+      if (model.completed_since_reset == 0 && out_valid !== 1'b0)
         fail("out_valid rose before any datagram completed");
     end
 
-    // AXI reset: ready outputs gated and axi_clk_out standing low
-    if (!axi_rst_n && cycle > axi_assert_cycle) begin
+    // Ready outputs and axi_clk_out in axi_rst_n
+    if (!axi_rst_n && axi_gate_check && cycle >= axi_assert_cycle) begin
       if (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0 || s_axi_bvalid !== 1'b0 ||
           s_axi_rvalid !== 1'b0)
         fail("AXI ready or response valid high during axi_rst_n");
@@ -848,6 +1213,7 @@ module reasm_tb;
     session_drive();
     if (axi_rose && axi_rst_n)
       axi_edge();
+    axi_watch();
     model.advance(cycle);
     model_problems();
     if (cycle > watchdog_cycles && !finished) begin
@@ -868,7 +1234,7 @@ module reasm_tb;
       datagram.destination = random.next();
       datagram.id = 16'(next_id);
       next_id++;
-      if (set_has_room(set_hash(datagram.key(), model.seed), ways))
+      if (set_has_room(int'(set_hash(datagram.key(), model.seed)), ways))
         return;
     end
     fail("no set with a free way for a new key");
@@ -879,9 +1245,9 @@ module reasm_tb;
     reasm_stim_datagram datagram;
     datagram = new(random);
     datagram.protocol = protocol;
-    choose_key(datagram, WAYS);
+    choose_key(datagram, key_ways);
     datagram.fill(length, pattern, zero_udp);
-    unsent_keys[set_hash(datagram.key(), model.seed)]++;
+    unsent_keys[int'(set_hash(datagram.key(), model.seed))]++;
     return datagram;
   endfunction
 
@@ -895,7 +1261,7 @@ module reasm_tb;
     frame = new(datagram.frame(piece));
     frame.no_eop = piece.no_eop;
     if (!datagram.sent_any) begin
-      frame.first_set = set_hash(datagram.key(), model.seed);
+      frame.first_set = int'(set_hash(datagram.key(), model.seed));
       datagram.sent_any = 1'b1;
     end
     in_queue.push_back(frame);
@@ -912,6 +1278,13 @@ module reasm_tb;
       void'(send_piece(datagram, datagram.pieces[order[i]]));
   endfunction
 
+  function automatic reasm_stim_frame frame_of(reasm_stim_datagram datagram, reasm_stim_piece piece);
+    reasm_stim_frame frame;
+    frame = new(datagram.frame(piece));
+    frame.no_eop = piece.no_eop;
+    return frame;
+  endfunction
+
   // A frame that the classifier must drop, outside any datagram
   function automatic void send_raw(reasm_stim_datagram datagram, reasm_stim_piece piece);
     reasm_stim_frame frame;
@@ -920,15 +1293,19 @@ module reasm_tb;
     in_queue.push_back(frame);
   endfunction
 
+  // Waits end with a failure when nothing moves for limit cycles
   task automatic wait_ingress(int limit);
-    int waited;
-    waited = 0;
+    int still;
+    longint seen;
+    still = 0;
+    seen = in_beats;
     while (!ingress_idle()) begin
       @(tick);
-      waited++;
-      if (waited > limit) begin
-        fail($sformatf("ingress did not take %0d queued frames within %0d cycles (in_ready %b)",
-                       in_queue.size() + (in_current != null ? 1 : 0), limit, in_ready));
+      still = (in_beats == seen) ? still + 1 : 0;
+      seen = in_beats;
+      if (still > limit) begin
+        fail($sformatf("ingress took no beat for %0d cycles with %0d frames queued (in_ready %b)", limit,
+                       in_queue.size() + (in_current != null ? 1 : 0), in_ready));
         ingress_abort();
         return;
       end
@@ -936,13 +1313,16 @@ module reasm_tb;
   endtask
 
   task automatic wait_outputs(int limit);
-    int waited;
-    waited = 0;
+    int still;
+    longint seen;
+    still = 0;
+    seen = out_beats + session_requests;
     while (model.outputs.size() > 0 || outstanding > 0 || out_frame_open || mandatory_requests() > 0) begin
       @(tick);
-      waited++;
-      if (waited > limit) begin
-        fail($sformatf("%0d expected datagrams and %0d session requests not seen within %0d cycles",
+      still = (out_beats + session_requests == seen) ? still + 1 : 0;
+      seen = out_beats + session_requests;
+      if (still > limit) begin
+        fail($sformatf("%0d expected datagrams and %0d session requests not seen, nothing moved for %0d cycles",
                        model.outputs.size(), mandatory_requests(), limit));
         if (model.outputs.size() > 0)
           note($sformatf("next expected output: %s", model.outputs[0].name()));
@@ -962,8 +1342,30 @@ module reasm_tb;
     return count;
   endfunction
 
-  // Every count read back from the block equals the model's, once the walker has given everything back
+  // Settling runs in a process of its own, so that its code exists once and not at every call
+  string settle_where;
+  bit settle_request;
+
+  initial begin
+    settle_request = 1'b0;
+    forever begin
+      @(tick);
+      if (settle_request) begin
+        settle_now(settle_where);
+        settle_request = 1'b0;
+      end
+    end
+  end
+
   task automatic settle(string where);
+    settle_where = where;
+    settle_request = 1'b1;
+    while (settle_request)
+      @(tick);
+  endtask
+
+  // Every count read back from the block equals the model's, once the walker has given everything back
+  task automatic settle_now(string where);
     logic [31:0] free01;
     logic [31:0] free23;
     logic [31:0] status;
@@ -971,8 +1373,8 @@ module reasm_tb;
     int free[4];
     bit match;
     int polls;
-    wait_ingress(40000);
-    wait_outputs(40000);
+    wait_ingress(3000);
+    wait_outputs(3000);
     model.requests.delete();
     polls = 0;
     forever begin
@@ -992,8 +1394,12 @@ module reasm_tb;
       for (int n = 0; n < 8; n++)
         if (longint'(counts[n]) != model.drops[n])
           match = 1'b0;
-      if (match)
+      if (match) begin
+        note($sformatf("settled after %s: %0d contexts open, drops %0d %0d %0d %0d %0d %0d %0d %0d", where,
+                       model.open_contexts(), counts[0], counts[1], counts[2], counts[3], counts[4], counts[5],
+                       counts[6], counts[7]));
         break;
+      end
       polls++;
       if (polls > 60) begin
         fail($sformatf("%s: block does not settle: free cells %0d %0d %0d %0d, contexts %0d, init_done %b",
@@ -1044,41 +1450,92 @@ module reasm_tb;
     model.set_aging(tick_cycles, limit, cycle);
   endtask
 
+  // Gate-level runs fill uninitialized variables at random, so every one is set here
+  function automatic void clear_state();
+    errors = 0;
+    finished = 1'b0;
+    for (int s = 0; s < SETS; s++)
+      unsent_keys[s] = 0;
+    background_on = 1'b0;
+    background_pause = 1'b0;
+    stall_seen = 1'b0;
+    rst_release_cycle = 0;
+    rst_timing_check = 1'b0;
+    rst_first_beat_check = 1'b0;
+    out_quiet_check = 1'b0;
+    axi_release_cycle = 0;
+    axi_timing_check = 1'b0;
+    axi_rises = 0;
+    axi_first_check = 1'b0;
+    axi_first_offered = 1'b0;
+    axi_gate_check = 1'b0;
+    axi_last_change = 0;
+    axi_change_valid = 1'b0;
+    in_current = null;
+    in_beat = 0;
+    in_presented = 1'b0;
+    in_hold_percent = 0;
+    in_hold_release = 1'b0;
+    in_frame_open = 1'b0;
+    in_beats = 0;
+    in_last_accept = 0;
+    egress_ignore = 1'b0;
+    out_frame_open = 1'b0;
+    out_sop_cycle = 0;
+    out_frame_beats = 0;
+    out_beats = 0;
+    out_frames = 0;
+    backlog_max = 0;
+    last_response_cycle = 0;
+    outstanding = 0;
+    outstanding_max = 0;
+    session_requests = 0;
+    session_noise = 1'b0;
+    settle_request = 1'b0;
+    s_axi_clk = 1'b0;
+    s_rst_n = 1'b0;
+    s_in_valid = 1'b0;
+    s_in_ready = 1'b0;
+    s_out_valid = 1'b0;
+    s_out_ready = 1'b0;
+    s_sess_req_valid = 1'b0;
+    s_sess_req_ready = 1'b0;
+    s_sess_rsp_valid = 1'b0;
+    s_awvalid = 1'b0;
+    s_awready = 1'b0;
+    s_wvalid = 1'b0;
+    s_wready = 1'b0;
+    s_bvalid = 1'b0;
+    s_bready = 1'b0;
+    s_arvalid = 1'b0;
+    s_arready = 1'b0;
+    s_rvalid = 1'b0;
+    s_rready = 1'b0;
+  endfunction
+
   // Start of every run
 
-  task automatic power_on(bit exact, bit offer_axi);
+  // The AXI side leaves reset first. Its exact timing is checked on later pulses only, because an asynchronous
+  // reset held from time 0 gives no edge to a flop that starts from a random value.
+  task automatic power_on(bit exact);
+    int waited;
     rst_n = 1'b0;
     axi_rst_n = 1'b0;
     rst_assert_cycle = 0;
     axi_assert_cycle = 0;
     cycles(8);
-    release_axi_rst(exact);
-    if (offer_axi) begin
-      reasm_stim_axi_op op;
-      op = new();
-      op.read = 1'b1;
-      op.read_address = REG_ID;
-      axi_first_offered = 1'b1;
-      axi_start(op);
-      cycles(10);
-      axi_wait(op);
-      if (op.rdata != ID_VALUE)
-        fail($sformatf("ID reads %h after axi_rst_n release, expected %h", op.rdata, ID_VALUE));
-    end
+    release_axi_rst(1'b0);
+    cycles(8);
     release_rst(exact);
     model.reset(cycle);
-    begin
-      int waited;
-      waited = 0;
-      while (in_ready !== 1'b1) begin
-        @(tick);
-        waited++;
-        if (waited > 400) begin
-          fail("in_ready never rose after reset");
-          break;
-        end
-      end
+    waited = 0;
+    while (in_ready !== 1'b1 && waited <= 400) begin
+      @(tick);
+      waited++;
     end
+    if (waited > 400)
+      fail("in_ready never rose after reset");
+    reg_expect(REG_ID, '1, ID_VALUE, "ID after reset");
   endtask
 
   function automatic void finish_run();
@@ -1094,20 +1551,1192 @@ module reasm_tb;
     $finish;
   endfunction
 
-  `include "reasm_tb_runs.svh"
+  // Helpers of the runs
+
+  function automatic int round8(int value);
+    return ((value + 7) / 8) * 8;
+  endfunction
+
+  // Fragments of a random size, at least two and at most about max_pieces of them
+  function automatic void split_random(reasm_stim_datagram datagram, int max_pieces);
+    int size;
+    int least;
+    size = 8 * random.range(1, 185);
+    least = round8((datagram.payload.size() + max_pieces - 1) / max_pieces);
+    if (size < least)
+      size = least;
+    if (size > MAX_FRAG_BYTES)
+      size = MAX_FRAG_BYTES;
+    if (size > ((datagram.payload.size() - 1) / 8) * 8)
+      size = ((datagram.payload.size() - 1) / 8) * 8;
+    datagram.split(size);
+  endfunction
+
+  function automatic reasm_stim_datagram random_datagram(int shortest, int longest);
+    logic [7:0] protocol;
+    int length;
+    protocol = tcp_or_udp();
+    length = random.range(shortest, longest);
+    if (protocol == PROTO_TCP && length < 20)
+      length = 20;
+    return make_datagram(protocol, length, FILL_RANDOM, 1'b0);
+  endfunction
+
+  // Keys of one empty set
+  function automatic void same_set(int count, logic [7:0] protocol, int length, ref reasm_stim_datagram found[$]);
+    int set;
+    reasm_stim_datagram first;
+    key_ways = 1;
+    first = make_datagram(protocol, length, FILL_RANDOM, 1'b0);
+    key_ways = WAYS;
+    set = int'(set_hash(first.key(), model.seed));
+    found.delete();
+    found.push_back(first);
+    while (found.size() < count) begin
+      reasm_stim_datagram other;
+      other = new(random);
+      other.protocol = protocol;
+      other.source = random.next();
+      other.destination = random.next();
+      other.id = 16'(next_id);
+      next_id++;
+      if (int'(set_hash(other.key(), model.seed)) != set)
+        continue;
+      other.fill(length, FILL_RANDOM, 1'b0);
+      unsent_keys[set]++;
+      found.push_back(other);
+    end
+  endfunction
+
+  function automatic real rate_of(int first_number, int last_number, output int beats, output longint span);
+    longint first_sop;
+    longint last_eop;
+    beats = 0;
+    first_sop = -1;
+    last_eop = -1;
+    foreach (out_log_number[i]) begin
+      if (out_log_number[i] >= first_number && out_log_number[i] <= last_number) begin
+        beats += out_log_beats[i];
+        if (first_sop < 0 || out_log_sop[i] < first_sop)
+          first_sop = out_log_sop[i];
+        if (out_log_eop[i] > last_eop)
+          last_eop = out_log_eop[i];
+      end
+    end
+    span = last_eop - first_sop + 1;
+    if (first_sop < 0)
+      return 0.0;
+    return real'(beats) / real'(span);
+  endfunction
+
+  task automatic background_traffic();
+    while (background_on) begin
+      if (in_queue.size() < 3 && !background_pause) begin
+        reasm_stim_datagram datagram;
+        int order[$];
+        datagram = random_datagram(9, background_max_length);
+        split_random(datagram, 8);
+        datagram.random_order(order);
+        send_order(datagram, order);
+      end
+      @(tick);
+    end
+  endtask
+
+  task automatic moderate_load();
+    in_hold_percent = 10;
+    out_mode = OUT_RANDOM;
+    out_ready_percent = 85;
+    session_latency_min = 2;
+    session_latency_max = 12;
+    session_ready_percent = 90;
+  endtask
+
+  task automatic clear_counter(int code);
+    reg_write(REG_DROPS + 12'(4 * code), random.next());
+    model.drops[code] = 0;
+  endtask
+
+  // Throughput on fragments of 1,480 bytes, then steady minimum fragments
+
+  task automatic run_workload();
+    reasm_stim_datagram datagram;
+    reasm_stim_frame frames[$];
+    int first_number;
+    int last_number;
+    int beats;
+    longint span;
+    longint start;
+    longint first_sop;
+    longint last_sop;
+    bit behind;
+    watchdog_cycles = 60000;
+    session_latency_min = 8;
+    session_latency_max = 8;
+    power_on(1'b0);
+    set_seed(random.next());
+
+    // Fragments of 1,480 bytes offered in every cycle
+    in_beats = 0;
+    in_first_offer = -1;
+    for (int i = 0; i < 36; i++) begin
+      datagram = make_datagram(tcp_or_udp(), MAX_FRAG_BYTES * random.range(2, 3), FILL_RANDOM, 1'b0);
+      datagram.split(MAX_FRAG_BYTES);
+      send_all(datagram);
+    end
+    wait_ingress(3000);
+    $display("FIGURE in_rate %0.4f", real'(in_beats) / real'(in_last_accept - in_first_offer + 1));
+    note($sformatf("%0d beats accepted in %0d cycles", in_beats, in_last_accept - in_first_offer + 1));
+    settle("1,480-byte load");
+
+    // Completed datagrams drain with out_ready high
+    out_mode = OUT_LOW;
+    first_number = model.completed_count + 1;
+    for (int i = 0; i < 8; i++) begin
+      datagram = make_datagram(tcp_or_udp(), MAX_FRAG_BYTES * (2 + i % 2), FILL_RANDOM, 1'b0);
+      datagram.split(MAX_FRAG_BYTES);
+      send_all(datagram);
+    end
+    wait_ingress(3000);
+    cycles(400);
+    last_number = model.completed_count;
+    out_mode = OUT_HIGH;
+    wait_outputs(3000);
+    $display("FIGURE out_rate %0.4f", rate_of(first_number, last_number, beats, span));
+    note($sformatf("%0d beats sent in %0d cycles", beats, span));
+    settle("1,480-byte drain");
+
+    // Fragments of four beats back to back, the activity for power
+    start = cycle;
+    behind = 1'b0;
+    $display("FIGURE steady_start_ns %0d", longint'($realtime / 1ns));
+    while (cycle < start + 20400) begin
+      if (in_queue.size() < 8) begin
+        datagram = make_datagram(tcp_or_udp(), 96 * random.range(4, 8), FILL_RANDOM, 1'b0);
+        datagram.split(96);
+        foreach (datagram.pieces[i])
+          frames.push_back(send_piece(datagram, datagram.pieces[i]));
+      end
+      if (model.outputs.size() > 12 && !behind) begin
+        fail($sformatf("egress falls behind back-to-back minimum fragments: %0d completed datagrams wait",
+                       model.outputs.size()));
+        behind = 1'b1;
+      end
+      @(tick);
+    end
+    $display("FIGURE steady_end_ns %0d", longint'($realtime / 1ns));
+    wait_ingress(2000);
+    first_sop = frames[0].sop_edge;
+    last_sop = frames[frames.size() - 1].sop_edge;
+    $display("FIGURE fragment_cycles %0.3f", real'(last_sop - first_sop) / real'(frames.size() - 1));
+    note($sformatf("%0d fragments of 4 beats in %0d cycles, most datagrams waiting for egress %0d", frames.size(),
+                   last_sop - first_sop, backlog_max));
+    settle("minimum fragments");
+    for (int n = 0; n < 8; n++)
+      if (model.drops[n] != 0)
+        fail($sformatf("the workload dropped %0d fragments or datagrams with code %0d", model.drops[n], n));
+  endtask
+
+  // Drops of every kind, and every cell and descriptor comes back
+
+  task automatic run_drops();
+    reasm_stim_datagram datagram;
+    reasm_stim_datagram group[$];
+    reasm_stim_piece piece;
+    int waited;
+    watchdog_cycles = 60000;
+    power_on(1'b0);
+
+    // Duplicates and overlaps
+    key_ways = 2;
+    datagram = make_datagram(PROTO_UDP, 3 * MAX_FRAG_BYTES, FILL_RANDOM, 1'b0);
+    key_ways = WAYS;
+    datagram.split(MAX_FRAG_BYTES);
+    void'(send_piece(datagram, datagram.pieces[0]));
+    void'(send_piece(datagram, datagram.pieces[0]));
+    void'(send_piece(datagram, datagram.pieces[1]));
+    piece = datagram.piece(MAX_FRAG_BYTES, MAX_FRAG_BYTES, 1'b1);
+    piece.has_override = 1'b1;
+    for (int i = 0; i < MAX_FRAG_BYTES; i++)
+      piece.override_data.push_back(random.byte_value());
+    void'(send_piece(datagram, piece));
+    void'(send_piece(datagram, datagram.piece(2 * MAX_FRAG_BYTES - 8, 16, 1'b1)));
+    void'(send_piece(datagram, datagram.pieces[2]));
+    send_order(datagram, '{2, 0, 1});
+
+    datagram = make_datagram(PROTO_TCP, 2 * MAX_FRAG_BYTES + 600, FILL_RANDOM, 1'b0);
+    datagram.split(MAX_FRAG_BYTES);
+    void'(send_piece(datagram, datagram.pieces[2]));
+    void'(send_piece(datagram, datagram.pieces[2]));
+    void'(send_piece(datagram, datagram.piece(0, 200, 1'b0)));
+    send_order(datagram, '{0, 1});
+
+    datagram = make_datagram(PROTO_UDP, 1000, FILL_RANDOM, 1'b0);
+    datagram.split(504);
+    void'(send_piece(datagram, datagram.pieces[1]));
+    void'(send_piece(datagram, datagram.piece(1000, 64, 1'b1)));
+    void'(send_piece(datagram, datagram.piece(992, 16, 1'b1)));
+    void'(send_piece(datagram, datagram.pieces[0]));
+    settle("duplicates and overlaps");
+
+    // Cells of many large duplicates come back
+    datagram = make_datagram(PROTO_UDP, 2 * MAX_FRAG_BYTES, FILL_RANDOM, 1'b0);
+    datagram.split(MAX_FRAG_BYTES);
+    void'(send_piece(datagram, datagram.pieces[0]));
+    for (int batch = 0; batch < 2; batch++) begin
+      for (int i = 0; i < 25; i++)
+        void'(send_piece(datagram, datagram.pieces[0]));
+      settle("duplicates of 1,480 bytes");
+    end
+    void'(send_piece(datagram, datagram.pieces[1]));
+    settle("after duplicates");
+
+    // Five keys of one set under a non-zero seed
+    set_seed(random.next() | 32'h1);
+    same_set(5, PROTO_UDP, 164, group);
+    foreach (group[i])
+      group[i].split(64);
+    for (int i = 0; i < 5; i++)
+      void'(send_piece(group[i], group[i].pieces[0]));
+    void'(send_piece(group[0], group[0].pieces[1]));
+    void'(send_piece(group[0], group[0].pieces[2]));
+    settle("table full");
+    send_order(group[4], '{0, 1, 2});
+    for (int i = 1; i < 4; i++)
+      send_order(group[i], '{1, 2});
+    settle("table free again");
+
+    // Frames that the classifier drops
+    datagram = make_datagram(PROTO_UDP, 2000, FILL_RANDOM, 1'b0);
+    datagram.split(MAX_FRAG_BYTES);
+    piece = datagram.piece(0, MAX_FRAG_BYTES, 1'b1);
+    piece.ihl = 15;
+    piece.cut = 40;
+    send_raw(datagram, piece);
+    settle("frame shorter than its header");
+    piece = datagram.piece(0, MAX_FRAG_BYTES, 1'b1);
+    piece.bad_checksum = 1'b1;
+    send_raw(datagram, piece);
+    piece = datagram.piece(0, MAX_FRAG_BYTES, 1'b1);
+    piece.version = 4'd6;
+    send_raw(datagram, piece);
+    piece = datagram.piece(0, MAX_FRAG_BYTES, 1'b1);
+    piece.ihl = 4;
+    send_raw(datagram, piece);
+    send_raw(datagram, datagram.piece(0, 100, 1'b0));
+    piece = datagram.piece(0, 64, 1'b1);
+    piece.total_adjust = -64;
+    send_raw(datagram, piece);
+    send_raw(datagram, datagram.piece(0, MAX_FRAG_BYTES + 8, 1'b1));
+    send_raw(datagram, datagram.piece(0, 100, 1'b1));
+    send_raw(datagram, datagram.piece(2040 * 8, 72, 1'b1));
+    send_raw(datagram, datagram.piece(2047 * 8, 8, 1'b0));
+    piece = datagram.piece(0, MAX_FRAG_BYTES, 1'b1);
+    piece.cut = 20 + MAX_FRAG_BYTES - 10;
+    send_raw(datagram, piece);
+    piece = datagram.piece(0, MAX_FRAG_BYTES, 1'b1);
+    piece.cut = 500;
+    piece.no_eop = 1'b1;
+    send_raw(datagram, piece);
+    piece = datagram.piece(0, MAX_FRAG_BYTES, 1'b1);
+    piece.ihl = 15;
+    piece.padding = 40;
+    void'(send_piece(datagram, piece));
+    piece = datagram.piece(MAX_FRAG_BYTES, 2000 - MAX_FRAG_BYTES, 1'b0);
+    piece.padding = 7;
+    piece.ihl = 6;
+    void'(send_piece(datagram, piece));
+    settle("malformed frames");
+
+    // 42 fragments of 24 cells hold 252 cells of every bank
+    group.delete();
+    for (int i = 0; i < 4; i++) begin
+      datagram = make_datagram(PROTO_UDP, 10 * MAX_FRAG_BYTES + 8, FILL_RANDOM, 1'b0);
+      datagram.split(MAX_FRAG_BYTES);
+      group.push_back(datagram);
+    end
+    datagram = make_datagram(PROTO_TCP, 2 * MAX_FRAG_BYTES + 3 * 256 + 8, FILL_RANDOM, 1'b0);
+    datagram.split_lengths('{MAX_FRAG_BYTES, MAX_FRAG_BYTES, 256, 256, 256});
+    group.push_back(datagram);
+    for (int i = 0; i < 10; i++)
+      for (int g = 0; g < 4; g++)
+        void'(send_piece(group[g], group[g].pieces[i]));
+    send_order(group[4], '{0, 1});
+    settle("4 cells left in every bank");
+    datagram = make_datagram(PROTO_UDP, 3000, FILL_RANDOM, 1'b0);
+    void'(send_piece(datagram, datagram.piece(0, MAX_FRAG_BYTES, 1'b1)));
+    send_order(group[4], '{2, 3, 4});
+    void'(send_piece(datagram, datagram.piece(MAX_FRAG_BYTES, 320, 1'b1)));
+    settle("1 cell left in every bank");
+    void'(send_piece(group[0], group[0].pieces[10]));
+    settle("first datagram out");
+    for (int g = 1; g < 4; g++)
+      void'(send_piece(group[g], group[g].pieces[10]));
+    void'(send_piece(group[4], group[4].pieces[5]));
+    settle("cells back");
+
+    // 1,024 fragments of one cell hold every descriptor
+    group.delete();
+    for (int g = 0; g < 4; g++) begin
+      datagram = make_datagram(PROTO_UDP, 2056, FILL_COUNT, 1'b0);
+      datagram.split(8);
+      group.push_back(datagram);
+    end
+    for (int i = 0; i < 256; i++)
+      for (int g = 0; g < 4; g++)
+        void'(send_piece(group[g], group[g].pieces[i]));
+    settle("1,024 fragments held");
+    void'(send_piece(group[0], group[0].pieces[256]));
+    settle("no cell left");
+    set_aging(32, 2);
+    waited = 0;
+    while (model.open_contexts() > 0 && waited < 3000) begin
+      cycles(16);
+      waited += 16;
+    end
+    settle("aged out");
+    set_aging(AGE_TICK_RESET, AGE_LIMIT_RESET);
+    settle("end");
+  endtask
+
+  // One long datagram, then short ones that complete while it streams
+
+  task automatic run_long_short();
+    reasm_stim_datagram datagram;
+    int order[$];
+    watchdog_cycles = 40000;
+    power_on(1'b0);
+    session_latency_min = 2;
+    session_latency_max = 10;
+    out_mode = OUT_RANDOM;
+    out_ready_percent = 95;
+
+    datagram = make_datagram(PROTO_UDP, 16000, FILL_RANDOM, 1'b0);
+    datagram.split(MAX_FRAG_BYTES);
+    send_all(datagram);
+    for (int i = 0; i < 60; i++) begin
+      datagram = random_datagram(9, 300);
+      split_random(datagram, 4);
+      datagram.random_order(order);
+      send_order(datagram, order);
+    end
+    datagram = make_datagram(PROTO_TCP, MAX_DATAGRAM, FILL_RANDOM, 1'b0);
+    datagram.split(MAX_FRAG_BYTES);
+    order.delete();
+    for (int i = datagram.pieces.size() - 1; i >= 0; i--)
+      order.push_back(i);
+    send_order(datagram, order);
+    for (int i = 0; i < 30; i++) begin
+      datagram = random_datagram(9, 300);
+      split_random(datagram, 4);
+      datagram.random_order(order);
+      send_order(datagram, order);
+    end
+    settle("long and short");
+  endtask
+
+  // An 8,200-byte datagram in fragments of a 576-byte MTU
+
+  task automatic run_mtu576();
+    reasm_stim_datagram datagram;
+    int order[$];
+    int number;
+    int beats;
+    longint span;
+    watchdog_cycles = 30000;
+    power_on(1'b0);
+    session_latency_min = 6;
+    session_latency_max = 6;
+
+    datagram = make_datagram(PROTO_TCP, 8200, FILL_RANDOM, 1'b0);
+    datagram.split(552);
+    send_all(datagram);
+    wait_ingress(3000);
+    number = model.completed_count;
+    for (int i = 0; i < 6; i++) begin
+      datagram = random_datagram(600, 6000);
+      datagram.split(552);
+      datagram.random_order(order);
+      send_order(datagram, order);
+    end
+    wait_outputs(3000);
+    $display("FIGURE out_rate_mtu576 %0.4f", rate_of(number, number, beats, span));
+    note($sformatf("8,200-byte datagram at a 576-byte MTU: %0d beats in %0d cycles", beats, span));
+    settle("576-byte MTU");
+  endtask
+
+  // AXI reset alone, in the middle of a write and under traffic
+
+  task automatic axi_pulse(int low_cycles, reasm_stim_axi_op offered);
+    assert_axi_rst();
+    cycles(low_cycles);
+    release_axi_rst(1'b1);
+    axi_first_offered = offered != null;
+    if (offered != null) begin
+      axi_start(offered);
+      axi_wait(offered);
+    end
+  endtask
+
+  task automatic run_axi_reset();
+    reasm_stim_axi_op op;
+    logic [95:0] prefix;
+    logic [31:0] seed_value;
+    logic [31:0] tick_value;
+    watchdog_cycles = 40000;
+    power_on(1'b1);
+    prefix = {random.next(), random.next(), random.next()};
+    seed_value = random.next();
+    set_prefix(prefix);
+    set_seed(seed_value);
+    tick_value = 32'h0400_0000;
+    set_aging(tick_value, 8'd250);
+    moderate_load();
+    background_max_length = 3000;
+    background_on = 1'b1;
+    fork
+      background_traffic();
+    join_none
+    cycles(300);
+
+    // A write offered from the first cycle after release
+    tick_value = 32'h0500_0000;
+    op = new();
+    op.write = 1'b1;
+    op.address = REG_AGE_TICK;
+    op.data = tick_value;
+    axi_pulse(6, op);
+    model.set_aging(tick_value, 8'd250, cycle);
+    reg_expect(REG_AGE_TICK, '1, tick_value, "AGE_TICK written in the first transfer");
+
+    // A read offered from the first cycle after release
+    op = new();
+    op.read = 1'b1;
+    op.read_address = REG_HASH_SEED;
+    axi_pulse(20, op);
+    if (op.rdata != seed_value)
+      fail($sformatf("HASH_SEED reads %h in the first transfer after axi_rst_n, expected %h", op.rdata, seed_value));
+    cycles(200);
+
+    // A write whose data never came is lost, and the next write lands on its own address
+    op = new();
+    op.write = 1'b1;
+    op.address_only = 1'b1;
+    op.address = REG_AGE_TICK;
+    op.data = 32'h0600_0000;
+    axi_queue.push_back(op);
+    cycles(12);
+    op = new();
+    op.write = 1'b1;
+    op.address = REG_AGE_LIMIT;
+    op.data = 32'd251;
+    axi_pulse(8, op);
+    model.set_aging(tick_value, 8'd251, cycle);
+    reg_expect(REG_AGE_TICK, '1, tick_value, "AGE_TICK after a lost write");
+    reg_expect(REG_AGE_LIMIT, 32'hFF, 32'd251, "AGE_LIMIT written after a lost write");
+    cycles(150);
+
+    // A write whose response is held off by bready
+    axi_bready_percent = 0;
+    op = new();
+    op.write = 1'b1;
+    op.address = REG_AGE_LIMIT;
+    op.data = 32'd252;
+    axi_queue.push_back(op);
+    cycles(16);
+    axi_bready_percent = 100;
+    axi_pulse(10, null);
+    cycles(4);
+    reg_write(REG_AGE_LIMIT, 32'd250);
+    model.set_aging(tick_value, 8'd250, cycle);
+
+    // Pulses at random points of the traffic, each with a status read offered at release
+    for (int i = 0; i < 4; i++) begin
+      cycles(random.range(50, 400));
+      op = new();
+      op.read = 1'b1;
+      op.read_address = REG_STATUS;
+      axi_pulse(random.range(4, 40), op);
+      if (op.rresp != RESP_OKAY || op.rdata[0] != 1'b1)
+        fail($sformatf("STATUS reads %h (response %0d) in the first transfer after axi_rst_n", op.rdata, op.rresp));
+    end
+    cycles(300);
+    background_on = 1'b0;
+    cycles(2);
+    settle("traffic through AXI resets");
+    reg_expect(REG_PREFIX_HI, '1, prefix[95:64], "PREFIX_HI after AXI resets");
+    reg_expect(REG_PREFIX_MID, '1, prefix[63:32], "PREFIX_MID after AXI resets");
+    reg_expect(REG_PREFIX_LO, '1, prefix[31:0], "PREFIX_LO after AXI resets");
+    reg_expect(REG_HASH_SEED, '1, seed_value, "HASH_SEED after AXI resets");
+    reg_expect(REG_AGE_TICK, '1, tick_value, "AGE_TICK after AXI resets");
+    reg_expect(REG_AGE_LIMIT, 32'hFF, 32'd250, "AGE_LIMIT after AXI resets");
+    reg_expect(REG_CONTROL, 32'h1, 32'h1, "CONTROL after AXI resets");
+  endtask
+
+  // clk reset in mid-traffic, then the old keys again
+
+  task automatic run_rst_reset();
+    reasm_stim_datagram datagram;
+    reasm_stim_datagram old[$];
+    int waited;
+    watchdog_cycles = 40000;
+
+    // A fragment offered from cycle 0 is taken at edge 96
+    datagram = make_datagram(PROTO_UDP, 3000, FILL_RANDOM, 1'b0);
+    datagram.split(MAX_FRAG_BYTES);
+    void'(send_piece(datagram, datagram.pieces[0]));
+    power_on(1'b1);
+    send_order(datagram, '{1, 2});
+    settle("after power-on");
+
+    set_prefix({random.next(), random.next(), random.next()});
+    set_seed(random.next());
+    set_aging(AGE_TICK_RESET, 8'd240);
+    moderate_load();
+    out_ready_percent = 95;
+    background_max_length = 6000;
+    background_on = 1'b1;
+    fork
+      background_traffic();
+    join_none
+    for (int i = 0; i < 4; i++) begin
+      datagram = make_datagram(tcp_or_udp(), 3 * 400, FILL_RANDOM, 1'b0);
+      datagram.split(400);
+      send_order(datagram, '{1, 2});
+      old.push_back(datagram);
+    end
+    cycles(400);
+    waited = 0;
+    while (!(out_frame_open && out_valid && in_current != null && in_beat > 0) && waited < 4000) begin
+      @(tick);
+      waited++;
+    end
+    if (waited >= 4000)
+      note("no cycle with both streams inside a frame; the reset goes in anyway");
+
+    // Reset with both streams busy
+    background_pause = 1'b1;
+    session_noise = 1'b1;
+    assert_rst();
+    ingress_abort();
+    egress_ignore = 1'b1;
+    egress_reset();
+    session_reset();
+    model.reset(cycle);
+    cycles(4);
+    reg_expect(REG_STATUS, '1, 32'h0, "STATUS during rst_n");
+    reg_expect(REG_FREE_01, '1, 32'h0, "FREE_CELLS_01 during rst_n");
+    reg_expect(REG_FREE_23, '1, 32'h0, "FREE_CELLS_23 during rst_n");
+    for (int n = 0; n < 8; n++)
+      reg_expect(REG_DROPS + 12'(4 * n), '1, 32'h0, $sformatf("DROPS_%0d during rst_n", n));
+    axi_write(REG_HASH_SEED, 32'h1234_5678, RESP_OKAY);
+    cycles(10);
+
+    // Release with a fragment of an old key offered from cycle 0
+    void'(send_piece(old[0], old[0].pieces[1]));
+    egress_ignore = 1'b0;
+    session_noise = 1'b0;
+    release_rst(1'b1);
+    model.reset(cycle);
+    wait_ingress(2000);
+    reg_expect(REG_PREFIX_HI, '1, PREFIX_RESET[95:64], "PREFIX_HI after rst_n");
+    reg_expect(REG_PREFIX_MID, '1, PREFIX_RESET[63:32], "PREFIX_MID after rst_n");
+    reg_expect(REG_PREFIX_LO, '1, PREFIX_RESET[31:0], "PREFIX_LO after rst_n");
+    reg_expect(REG_HASH_SEED, '1, 32'h0, "HASH_SEED after a write during rst_n");
+    reg_expect(REG_AGE_TICK, '1, AGE_TICK_RESET, "AGE_TICK after rst_n");
+    reg_expect(REG_AGE_LIMIT, '1, {24'h0, AGE_LIMIT_RESET}, "AGE_LIMIT after rst_n");
+    reg_expect(REG_CONTROL, '1, 32'h1, "CONTROL after rst_n");
+
+    // The rest of the old datagrams opens new contexts only
+    void'(send_piece(old[0], old[0].pieces[2]));
+    for (int i = 1; i < 4; i++)
+      send_order(old[i], '{1, 2});
+    settle("old keys after rst_n");
+    foreach (old[i])
+      void'(send_piece(old[i], old[i].pieces[0]));
+    settle("old keys completed");
+    background_pause = 1'b0;
+    cycles(1500);
+    background_on = 1'b0;
+    cycles(2);
+    settle("traffic after rst_n");
+  endtask
+
+  // Aging drops, never of a completed context
+
+  task automatic wait_aged(longint count, int limit);
+    int waited;
+    waited = 0;
+    while (model.drops[DROP_AGED] < count && waited < limit) begin
+      cycles(16);
+      waited += 16;
+    end
+    if (model.drops[DROP_AGED] < count)
+      fail("stimulus: contexts expected to age did not within the wait");
+  endtask
+
+  task automatic run_aging();
+    reasm_stim_datagram datagram;
+    reasm_stim_datagram stalled;
+    reasm_stim_datagram shorts[$];
+    logic [31:0] count;
+    longint aged;
+    watchdog_cycles = 40000;
+    power_on(1'b0);
+    set_aging(64, 3);
+
+    // Incomplete datagrams age out and complete ones do not
+    for (int i = 0; i < 6; i++) begin
+      datagram = random_datagram(200, 4000);
+      datagram.split(round8((datagram.payload.size() + 2) / 3));
+      for (int p = 0; p < datagram.pieces.size() - 1; p++)
+        void'(send_piece(datagram, datagram.pieces[p]));
+      datagram = random_datagram(100, 3000);
+      split_random(datagram, 6);
+      send_all(datagram);
+    end
+    wait_aged(6, 3000);
+    settle("aged datagrams");
+
+    // Fragments 100 cycles apart keep the stamp fresh
+    datagram = make_datagram(PROTO_UDP, 1000, FILL_RANDOM, 1'b0);
+    datagram.split(200);
+    foreach (datagram.pieces[i]) begin
+      void'(send_piece(datagram, datagram.pieces[i]));
+      wait_ingress(200);
+      if (i < datagram.pieces.size() - 1)
+        cycles(100);
+    end
+    settle("refreshed datagram");
+
+    // An aged context queued behind a datagram stalled on out_ready
+    out_mode = OUT_LOW;
+    datagram = make_datagram(PROTO_UDP, 2 * MAX_FRAG_BYTES, FILL_RANDOM, 1'b0);
+    datagram.split(MAX_FRAG_BYTES);
+    send_all(datagram);
+    key_ways = 2;
+    stalled = make_datagram(PROTO_UDP, 2000, FILL_RANDOM, 1'b0);
+    key_ways = WAYS;
+    stalled.split(1000);
+    void'(send_piece(stalled, stalled.pieces[0]));
+    for (int i = 0; i < 8; i++) begin
+      datagram = make_datagram(PROTO_UDP, 100, FILL_RANDOM, 1'b0);
+      datagram.split(56);
+      send_all(datagram);
+      shorts.push_back(datagram);
+    end
+    aged = model.drops[DROP_AGED];
+    wait_aged(aged + 1, 2000);
+    reg_read(REG_DROPS + 12'(4 * DROP_AGED), count);
+    if (longint'(count) != model.drops[DROP_AGED])
+      fail($sformatf("DROPS_5 reads %0d once the stalled-behind context is past its limit, expected %0d", count,
+                     model.drops[DROP_AGED]));
+    void'(send_piece(stalled, stalled.pieces[0]));
+    wait_aged(aged + 2, 2000);
+    cycles(400);
+    out_mode = OUT_HIGH;
+    settle("aged behind a stall");
+
+    // AGE_LIMIT of 255: nothing ages
+    set_aging(4, 8'd255);
+    datagram = make_datagram(PROTO_TCP, 400, FILL_RANDOM, 1'b0);
+    datagram.split(200);
+    void'(send_piece(datagram, datagram.pieces[0]));
+    cycles(2500);
+    void'(send_piece(datagram, datagram.pieces[1]));
+    settle("limit 255");
+
+    // AGE_TICK of 0 stops the counter
+    set_aging(0, 8'd3);
+    datagram = make_datagram(PROTO_UDP, 400, FILL_RANDOM, 1'b0);
+    datagram.split(200);
+    void'(send_piece(datagram, datagram.pieces[0]));
+    cycles(1500);
+    void'(send_piece(datagram, datagram.pieces[1]));
+    settle("tick 0");
+  endtask
+
+  // Session misses, other protocols and checksums in a later fragment
+
+  task automatic run_session();
+    reasm_stim_datagram datagram;
+    int order[$];
+    int kind;
+    watchdog_cycles = 40000;
+    power_on(1'b0);
+    set_prefix({random.next(), random.next(), random.next()});
+    session_latency_min = 1;
+    session_latency_max = 24;
+    session_ready_percent = 70;
+    out_mode = OUT_RANDOM;
+    out_ready_percent = 90;
+
+    for (int i = 0; i < 60; i++) begin
+      kind = random.range(0, 99);
+      if (kind < 12) begin
+        datagram = random_datagram(20, 2000);
+        sessions.add_miss(datagram.request());
+        split_random(datagram, 6);
+      end else if (kind < 22) begin
+        logic [7:0] protocols[5];
+        protocols = '{8'd1, 8'd47, 8'd50, 8'd132, 8'd58};
+        datagram = make_datagram(protocols[random.range(0, 4)], random.range(100, 2000), FILL_RANDOM, 1'b0);
+        split_random(datagram, 6);
+      end else if (kind < 28) begin
+        datagram = make_datagram(PROTO_UDP, random.range(20, 2000), FILL_RANDOM, 1'b1);
+        split_random(datagram, 6);
+      end else if (kind < 50) begin
+        int firsts[$];
+        datagram = make_datagram(PROTO_TCP, random.range(40, 1500), FILL_RANDOM, 1'b0);
+        case (random.range(0, 3))
+          0: firsts = '{8, 8};
+          1: firsts = '{8};
+          2: firsts = '{16};
+          default: firsts = '{8, 24};
+        endcase
+        firsts.push_back(8 * random.range(1, 60));
+        datagram.split_lengths(firsts);
+      end else begin
+        datagram = random_datagram(20, 3000);
+        split_random(datagram, 6);
+      end
+      datagram.random_order(order);
+      send_order(datagram, order);
+    end
+    settle("mixed lookups");
+
+    // Tiny datagrams against a slow session block
+    session_latency_min = 20;
+    session_latency_max = 20;
+    session_ready_percent = 100;
+    out_mode = OUT_HIGH;
+    outstanding_max = 0;
+    for (int i = 0; i < 24; i++) begin
+      datagram = make_datagram(PROTO_UDP, 24, FILL_RANDOM, 1'b0);
+      datagram.split(8);
+      send_all(datagram);
+    end
+    settle("lookups outstanding");
+    note($sformatf("%0d session requests, at most %0d outstanding", session_requests, outstanding_max));
+  endtask
+
+  // Register values, access, errors, counters and enable
+
+  task automatic axi_write_read(logic [11:0] address, logic [31:0] data, output logic [31:0] value);
+    reasm_stim_axi_op op;
+    op = new();
+    op.write = 1'b1;
+    op.read = 1'b1;
+    op.address = address;
+    op.read_address = address;
+    op.data = data;
+    axi_queue.push_back(op);
+    axi_wait(op);
+    value = op.rdata;
+    if (op.bresp != RESP_OKAY || op.rresp != RESP_OKAY)
+      fail($sformatf("write and read of %03h at one edge answered %0d and %0d", address, op.bresp, op.rresp));
+    if (op.read_edge < op.b_edge)
+      fail($sformatf("read of %03h taken at cycle %0d, before the response of the write offered with it (cycle %0d)",
+                     address, op.read_edge, op.b_edge));
+  endtask
+
+  task automatic check_reset_values(string what);
+    reg_expect(REG_ID, '1, ID_VALUE, what);
+    reg_expect(REG_CONTROL, '1, 32'h1, what);
+    reg_expect(REG_STATUS, '1, 32'h1, what);
+    reg_expect(REG_FREE_01, '1, 32'h0100_0100, what);
+    reg_expect(REG_FREE_23, '1, 32'h0100_0100, what);
+    reg_expect(REG_PREFIX_HI, '1, PREFIX_RESET[95:64], what);
+    reg_expect(REG_PREFIX_MID, '1, PREFIX_RESET[63:32], what);
+    reg_expect(REG_PREFIX_LO, '1, PREFIX_RESET[31:0], what);
+    reg_expect(REG_HASH_SEED, '1, 32'h0, what);
+    reg_expect(REG_AGE_TICK, '1, AGE_TICK_RESET, what);
+    reg_expect(REG_AGE_LIMIT, '1, {24'h0, AGE_LIMIT_RESET}, what);
+    for (int n = 0; n < 8; n++)
+      reg_expect(REG_DROPS + 12'(4 * n), '1, 32'h0, what);
+  endtask
+
+  task automatic run_registers();
+    logic [11:0] writable[7];
+    logic [31:0] masks[7];
+    logic [31:0] patterns[4];
+    logic [11:0] unmapped[12];
+    logic [31:0] value;
+    reasm_stim_axi_op op;
+    reasm_stim_datagram datagram;
+    reasm_stim_datagram group[$];
+    reasm_stim_piece piece;
+    reasm_stim_frame first;
+    reasm_stim_frame second;
+    int waited;
+    watchdog_cycles = 40000;
+    power_on(1'b0);
+    check_reset_values("reset value");
+
+    // Read and write of every writable register
+    writable = '{REG_CONTROL, REG_PREFIX_HI, REG_PREFIX_MID, REG_PREFIX_LO, REG_HASH_SEED, REG_AGE_TICK,
+                 REG_AGE_LIMIT};
+    masks = '{32'h1, '1, '1, '1, '1, '1, 32'hFF};
+    patterns = '{32'hFFFF_FFFF, 32'h0000_0000, 32'hA5A5_5A5A, 32'h5A5A_A5A5};
+    foreach (writable[r]) begin
+      foreach (patterns[p]) begin
+        reg_write(writable[r], patterns[p]);
+        reg_expect(writable[r], masks[r], patterns[p], "written value");
+      end
+    end
+    op = new();
+    op.write = 1'b1;
+    op.address = REG_AGE_LIMIT;
+    op.data = 32'h0000_003C;
+    op.strobe = 4'b0010;
+    axi_queue.push_back(op);
+    axi_wait(op);
+    reg_expect(REG_AGE_LIMIT, 32'hFF, 32'h3C, "write with wstrb 0010");
+    op = new();
+    op.write = 1'b1;
+    op.address = REG_PREFIX_LO;
+    op.data = 32'h1234_5678;
+    op.strobe = 4'b0000;
+    axi_queue.push_back(op);
+    axi_wait(op);
+    reg_expect(REG_PREFIX_LO, '1, 32'h1234_5678, "write with wstrb 0000");
+    reg_write(REG_CONTROL, 32'h1);
+    reg_write(REG_PREFIX_HI, PREFIX_RESET[95:64]);
+    reg_write(REG_PREFIX_MID, PREFIX_RESET[63:32]);
+    reg_write(REG_PREFIX_LO, PREFIX_RESET[31:0]);
+    reg_write(REG_HASH_SEED, 32'h0);
+    reg_write(REG_AGE_TICK, AGE_TICK_RESET);
+    reg_write(REG_AGE_LIMIT, {24'h0, AGE_LIMIT_RESET});
+
+    // Read-only registers and unmapped addresses
+    reg_write(REG_ID, 32'hDEAD_BEEF);
+    reg_write(REG_STATUS, 32'hDEAD_BEEF);
+    reg_write(REG_FREE_01, 32'hDEAD_BEEF);
+    reg_write(REG_FREE_23, 32'hDEAD_BEEF);
+    unmapped = '{12'h014, 12'h018, 12'h01C, 12'h02C, 12'h03C, 12'h060, 12'h064, 12'h080, 12'h100, 12'h400,
+                 12'h7FC, 12'hFFC};
+    foreach (unmapped[i]) begin
+      axi_read(unmapped[i], RESP_SLVERR, value);
+      axi_write(unmapped[i], 32'hFFFF_FFFF, RESP_SLVERR);
+    end
+    check_reset_values("after writes to read-only and unmapped addresses");
+
+    // Counters count, clear alone and count again
+    for (int i = 0; i < 3; i++) begin
+      datagram = make_datagram(PROTO_UDP, 200, FILL_RANDOM, 1'b0);
+      piece = datagram.piece(0, 200, 1'b1);
+      piece.bad_checksum = 1'b1;
+      send_raw(datagram, piece);
+    end
+    datagram = make_datagram(PROTO_TCP, 300, FILL_RANDOM, 1'b0);
+    datagram.split(160);
+    send_order(datagram, '{0, 0, 1});
+    datagram = make_datagram(PROTO_UDP, 300, FILL_RANDOM, 1'b0);
+    datagram.split(160);
+    send_order(datagram, '{1, 1, 0});
+    same_set(5, PROTO_UDP, 100, group);
+    foreach (group[i]) begin
+      group[i].split(56);
+      void'(send_piece(group[i], group[i].pieces[0]));
+    end
+    for (int i = 0; i < 4; i++)
+      void'(send_piece(group[i], group[i].pieces[1]));
+    datagram = make_datagram(PROTO_UDP, 10 * 64, FILL_RANDOM, 1'b0);
+    datagram.split(64);
+    send_order(datagram, '{1, 3, 5, 8});
+    datagram = make_datagram(PROTO_UDP, 300, FILL_RANDOM, 1'b0);
+    sessions.add_miss(datagram.request());
+    datagram.split(160);
+    send_all(datagram);
+    datagram = make_datagram(8'd47, 300, FILL_RANDOM, 1'b0);
+    datagram.split(160);
+    send_all(datagram);
+    settle("counted drops");
+    clear_counter(int'(DROP_MALFORMED));
+    settle("one counter cleared");
+    datagram = make_datagram(PROTO_UDP, 200, FILL_RANDOM, 1'b0);
+    piece = datagram.piece(0, 200, 1'b1);
+    piece.version = 4'd5;
+    send_raw(datagram, piece);
+    settle("counting after a clear");
+    for (int n = 0; n < 8; n++)
+      clear_counter(n);
+    settle("every counter cleared");
+
+    // A write and a read offered at one edge
+    axi_write_read(REG_HASH_SEED, 32'hC0DE_0042, value);
+    if (value != 32'hC0DE_0042)
+      fail($sformatf("read offered with a write of HASH_SEED returns %h, expected the new value", value));
+    model.seed = 32'hC0DE_0042;
+    datagram = make_datagram(PROTO_UDP, 200, FILL_RANDOM, 1'b0);
+    piece = datagram.piece(0, 200, 1'b1);
+    piece.bad_checksum = 1'b1;
+    send_raw(datagram, piece);
+    settle("a drop to clear");
+    axi_write_read(REG_DROPS, 32'h0, value);
+    model.drops[DROP_MALFORMED] = 0;
+    if (value != 32'h0)
+      fail($sformatf("read offered with a clear of DROPS_0 returns %h, expected 0", value));
+    axi_write_read(REG_AGE_LIMIT, 32'h0000_00C7, value);
+    if (value[7:0] != 8'hC7)
+      fail($sformatf("read offered with a write of AGE_LIMIT returns %h, expected C7", value));
+    reg_write(REG_AGE_LIMIT, {24'h0, AGE_LIMIT_RESET});
+
+    // CONTROL.enable stops ingress at the next frame boundary
+    datagram = make_datagram(PROTO_UDP, 2 * MAX_FRAG_BYTES, FILL_RANDOM, 1'b0);
+    datagram.split(MAX_FRAG_BYTES);
+    in_hold_release = 1'b0;
+    first = send_piece(datagram, datagram.pieces[0]);
+    first.hold_after = 10;
+    waited = 0;
+    while (!(in_current == first && in_beat == 11) && waited < 2000) begin
+      @(tick);
+      waited++;
+    end
+    reg_write(REG_CONTROL, 32'h0);
+    cycles(8);
+    second = send_piece(datagram, datagram.pieces[1]);
+    in_hold_release = 1'b1;
+    cycles(200);
+    if (first.eop_edge < 0)
+      fail("the frame in progress when CONTROL.enable fell was not taken to its end");
+    cycles(300);
+    if (second.sop_edge >= 0)
+      fail($sformatf("a frame was taken at cycle %0d with CONTROL.enable at 0", second.sop_edge));
+    reg_expect(REG_CONTROL, 32'h1, 32'h0, "CONTROL.enable");
+    reg_write(REG_CONTROL, 32'h1);
+    cycles(200);
+    if (second.sop_edge < 0)
+      fail("ingress did not resume after CONTROL.enable rose");
+    in_hold_release = 1'b0;
+    settle("enable");
+
+    // Contexts in use, as STATUS reports them
+    for (int i = 0; i < 3; i++) begin
+      datagram = make_datagram(PROTO_TCP, 400, FILL_RANDOM, 1'b0);
+      datagram.split(200);
+      void'(send_piece(datagram, datagram.pieces[0]));
+      group.push_back(datagram);
+    end
+    settle("three open contexts");
+    for (int i = 5; i < 8; i++)
+      void'(send_piece(group[i], group[i].pieces[1]));
+    settle("contexts closed");
+  endtask
+
+  // Orders of fragments, holes, false last fragments, forwarding and rewritten memory words
+
+  task automatic run_order();
+    reasm_stim_datagram datagram;
+    reasm_stim_datagram group[$];
+    int order[$];
+    watchdog_cycles = 50000;
+    power_on(1'b0);
+    session_latency_min = 3;
+    session_latency_max = 8;
+
+    // Every order of four fragments
+    for (int a = 0; a < 4; a++)
+      for (int b = 0; b < 4; b++)
+        for (int c = 0; c < 4; c++)
+          for (int d = 0; d < 4; d++) begin
+            if (a == b || a == c || a == d || b == c || b == d || c == d)
+              continue;
+            datagram = make_datagram(tcp_or_udp(), 3 * 64 + 40, FILL_RANDOM, 1'b0);
+            datagram.split(64);
+            send_order(datagram, '{a, b, c, d});
+          end
+    settle("every order of four");
+
+    // Holes opened in the middle, four at most
+    datagram = make_datagram(PROTO_UDP, 10 * 64, FILL_RANDOM, 1'b0);
+    datagram.split(64);
+    order = '{5, 2, 8, 0, 9, 3, 7, 1, 4, 6};
+    if (datagram.order_holes(order) != HOLES)
+      fail("stimulus: the middle-first order does not open four holes");
+    send_order(datagram, order);
+
+    // False last fragments inside a hole before held data and after the true one
+    datagram = make_datagram(PROTO_UDP, 6 * 64, FILL_RANDOM, 1'b0);
+    datagram.split(64);
+    void'(send_piece(datagram, datagram.pieces[4]));
+    void'(send_piece(datagram, datagram.piece(2 * 64, 64, 1'b0)));
+    void'(send_piece(datagram, datagram.pieces[5]));
+    void'(send_piece(datagram, datagram.piece(64, 64, 1'b0)));
+    void'(send_piece(datagram, datagram.pieces[5]));
+    send_order(datagram, '{0, 1, 2, 3});
+
+    // A fifth hole drops the datagram, and the key then starts afresh
+    key_ways = 2;
+    datagram = make_datagram(PROTO_TCP, 12 * 64, FILL_RANDOM, 1'b0);
+    key_ways = WAYS;
+    datagram.split(64);
+    send_order(datagram, '{1, 3, 5, 8});
+    send_order(datagram, '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11});
+    settle("holes and false last fragments");
+
+    // Fragments of one context back to back
+    datagram = make_datagram(PROTO_UDP, 64 * 8, FILL_RANDOM, 1'b0);
+    datagram.split(8);
+    send_all(datagram);
+    datagram = make_datagram(PROTO_TCP, 64 * 8, FILL_RANDOM, 1'b0);
+    datagram.split(8);
+    order.delete();
+    for (int i = 63; i >= 0; i--)
+      order.push_back(i);
+    send_order(datagram, order);
+    datagram = make_datagram(PROTO_UDP, 40 * 96, FILL_RANDOM, 1'b0);
+    datagram.split(96);
+    send_all(datagram);
+    same_set(2, PROTO_UDP, 20 * 8, group);
+    foreach (group[i])
+      group[i].split(8);
+    for (int i = 0; i < 20; i++) begin
+      void'(send_piece(group[0], group[0].pieces[i]));
+      void'(send_piece(group[1], group[1].pieces[i]));
+    end
+    settle("back-to-back fragments");
+
+    // Cells and descriptors written with all ones, then reused with sparse data
+    for (int round = 0; round < 2; round++) begin
+      out_mode = OUT_LOW;
+      for (int i = 0; i < 8; i++) begin
+        datagram = new(random);
+        datagram.protocol = PROTO_UDP;
+        forever begin
+          datagram.source = round == 0 ? (random.next() | 32'hFFFF_FF00) : (random.next() & 32'h0100_0001);
+          datagram.destination = round == 0 ? (random.next() | 32'hFFFF_F000) : (random.next() & 32'h0000_0300);
+          datagram.id = round == 0 ? 16'(16'hFF00 | next_id) : 16'(next_id);
+          next_id++;
+          if (set_has_room(int'(set_hash(datagram.key(), model.seed)), WAYS))
+            break;
+        end
+        unsent_keys[int'(set_hash(datagram.key(), model.seed))]++;
+        datagram.fill(5 * MAX_FRAG_BYTES, round == 0 ? FILL_ONES : FILL_SPARSE, 1'b0);
+        datagram.split(MAX_FRAG_BYTES);
+        send_all(datagram);
+      end
+      wait_ingress(3000);
+      cycles(100);
+      out_mode = OUT_HIGH;
+      settle(round == 0 ? "all-ones data" : "sparse data");
+    end
+  endtask
+
+  // A random mix at moderate load, settled after every batch
+
+  task automatic run_random();
+    reasm_stim_datagram datagram;
+    reasm_stim_frame lists[$][$];
+    int order[$];
+    int budget;
+    int count;
+    logic [31:0] status;
+    watchdog_cycles = 60000;
+    power_on(1'b0);
+    for (int epoch = 0; epoch < 9; epoch++) begin
+      in_hold_percent = random.range(0, 30);
+      out_mode = OUT_RANDOM;
+      out_ready_percent = random.range(50, 100);
+      session_latency_min = random.range(1, 5);
+      session_latency_max = session_latency_min + random.range(0, 20);
+      session_ready_percent = random.range(60, 100);
+      if (random.chance(40))
+        set_seed(random.next());
+      if (random.chance(30))
+        set_prefix({random.next(), random.next(), random.next()});
+
+      // Datagrams of the batch, each with its own frame list
+      lists.delete();
+      budget = 0;
+      count = random.range(6, 16);
+      for (int i = 0; i < count && budget < 150; i++) begin
+        reasm_stim_frame frames[$];
+        int kind;
+        int size_class;
+        int length;
+        logic [7:0] protocol;
+        size_class = random.range(0, 99);
+        length = size_class < 60 ? random.range(9, 600) : (size_class < 90 ? random.range(600, 4000) :
+                                                           random.range(4000, MAX_DATAGRAM));
+        kind = random.range(0, 99);
+        protocol = tcp_or_udp();
+        if (kind < 5)
+          protocol = 8'(random.range(1, 5));
+        if (protocol == PROTO_TCP && length < 20)
+          length = 20;
+        datagram = make_datagram(protocol, length, FILL_RANDOM, kind >= 5 && kind < 8 && protocol == PROTO_UDP);
+        if (kind >= 8 && kind < 15 && checksum_offset(protocol) >= 0)
+          sessions.add_miss(datagram.request());
+        split_random(datagram, random.range(1, 12));
+        datagram.random_order(order);
+        if (kind >= 15 && kind < 20 && datagram.pieces.size() >= 10)
+          order = '{1, 3, 5, 7};
+        foreach (order[j])
+          frames.push_back(frame_of(datagram, datagram.pieces[order[j]]));
+        frames[0].first_set = int'(set_hash(datagram.key(), model.seed));
+        datagram.sent_any = 1'b1;
+
+        // Duplicates, damaged copies and frames cut short
+        if (random.chance(12) && order.size() >= 2) begin
+          int at;
+          at = random.range(1, order.size() - 1);
+          frames.insert(at, frame_of(datagram, datagram.pieces[order[random.range(0, at - 1)]]));
+        end
+        if (random.chance(8)) begin
+          reasm_stim_piece piece;
+          piece = datagram.piece(datagram.pieces[0].offset * 8, datagram.pieces[0].length, datagram.pieces[0].mf);
+          piece.bad_checksum = 1'b1;
+          frames.insert(random.range(1, frames.size()), frame_of(datagram, piece));
+        end
+        if (random.chance(5)) begin
+          reasm_stim_piece piece;
+          reasm_stim_frame cut_frame;
+          piece = datagram.piece(datagram.pieces[0].offset * 8, datagram.pieces[0].length, datagram.pieces[0].mf);
+          piece.cut = random.range(20, 20 + piece.length - 1);
+          cut_frame = new(datagram.frame(piece));
+          cut_frame.no_eop = random.chance(40);
+          frames.insert(random.range(0, frames.size() - 1), cut_frame);
+        end
+        foreach (frames[j])
+          budget += ((frames[j].bytes.size() + 63) / 64 + 3) / 4;
+        lists.push_back(frames);
+      end
+
+      // Interleave the batch, each datagram keeping its own order
+      while (lists.size() > 0) begin
+        int pick;
+        pick = random.range(0, lists.size() - 1);
+        if (random.chance(25))
+          lists[pick][0].gap = random.range(1, 6);
+        in_queue.push_back(lists[pick].pop_front());
+        if (lists[pick].size() == 0)
+          lists.delete(pick);
+      end
+      while (!ingress_idle()) begin
+        cycles(150);
+        reg_read(REG_STATUS, status);
+        if (status[0] != 1'b1 || status[24:16] > 9'd256)
+          fail($sformatf("STATUS reads %h under traffic", status));
+      end
+      settle($sformatf("batch %0d", epoch));
+    end
+  endtask
 
   initial begin
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
-    errors = 0;
-    finished = 1'b0;
+    clear_state();
     watchdog_cycles = 60000;
-    random = new(seed);
+    random = new(longint'(seed));
     sessions = new();
     model = new(sessions);
+    model.trace = $test$plusargs("trace");
     next_id = 1;
+    key_ways = WAYS;
+    background_max_length = 3000;
     rst_n = 1'b0;
     axi_rst_n = 1'b0;
     test_mode = 1'b0;

@@ -1,8 +1,9 @@
 -- Merge pipeline of reasm_ctx, cycle by cycle, at collision size
 
 const
+  SETS: 2;
   WAYS: 2;
-  KEYS: 3;
+  KEYS: 4;
   LAST_UNIT: 4;
   HOLES: 2;
   QUARTERS: 2;
@@ -12,15 +13,18 @@ const
   CELLS: 4;
   FRAG_DEPTH: 2;
   DROP_DEPTH: 1;
-  DONE_DEPTH: 2;
-  CHAIN_DEPTH: 1;
-  JOB_DEPTH: 1;
+  DONE_DEPTH: 4;
+  CHAIN_DEPTH: 2;
+  JOB_DEPTH: 2;
   DESC_DEPTH: 1;
   AGES: 4;
   AGE_LIMIT: 1;
-  MENU: 8;
+  MENU: 9;
+  SCENARIOS: 10;
+  STEPS: 4;
 
 type
+  set_t: 0..SETS-1;
   way_t: 0..WAYS-1;
   key_t: 0..KEYS-1;
   unit_t: 0..LAST_UNIT;
@@ -34,6 +38,8 @@ type
   cell_t: 0..CELLS-1;
   age_t: 0..AGES-1;
   menu_t: 1..MENU;
+  scenario_t: 1..SCENARIOS;
+  step_t: 0..STEPS;
 
   hole_r: record
     first: unit_t;
@@ -75,6 +81,7 @@ type
   lookup_r: record
     valid: boolean;
     kind: op_t;
+    set: set_t;
     frag: frag_r;
   end;
 
@@ -82,6 +89,7 @@ type
   merge_r: record
     valid: boolean;
     kind: op_t;
+    set: set_t;
     frag: frag_r;
     rec: context_r;
     way: way_t;
@@ -96,6 +104,7 @@ type
     kind: op_t;
     frag: frag_r;
     write: boolean;
+    set: set_t;
     way: way_t;
     rec: context_r;
     link: boolean;
@@ -161,6 +170,9 @@ type
     even: boolean;
 
     -- top side
+    scenario: scenario_t;
+    sent: step_t;
+    draining: boolean;
     frag_credits: 0..FRAG_DEPTH;
     cell_held: array [cell_t] of boolean;
     cell_frag: array [cell_t] of frag_r;
@@ -172,9 +184,10 @@ type
     frag_queue: array [0..FRAG_DEPTH-1] of frag_r;
     frag_credit_out: boolean;
     frag_wait: 0..3;
+    scan_set: set_t;
 
     -- SRAMs and their read registers
-    ctx: array [way_t] of context_r;
+    ctx: array [set_t] of array [way_t] of context_r;
     ctx_rd: array [way_t] of context_r;
     desc: array [desc_index_t] of desc_r;
     desc_rd: array [quarter_t] of desc_r;
@@ -194,12 +207,14 @@ type
 
     -- queues
     done_count: 0..DONE_DEPTH;
+    done_set: array [0..DONE_DEPTH-1] of set_t;
     done_queue: array [0..DONE_DEPTH-1] of way_t;
     drop_count: 0..DROP_DEPTH;
     drop_queue: array [0..DROP_DEPTH-1] of frag_r;
 
     -- job engine
     job_state: job_state_t;
+    job_set: set_t;
     job_way: way_t;
     job_key: key_t;
     job_total: total_t;
@@ -228,7 +243,7 @@ type
     walker: walker_r;
 
     -- sequential view of the table
-    shadow: array [way_t] of context_r;
+    shadow: array [set_t] of array [way_t] of context_r;
   end;
 
 var
@@ -239,6 +254,11 @@ var
 function quarter_of(d: desc_index_t): quarter_t;
 begin
   return d / PER_QUARTER;
+end;
+
+function set_of(k: key_t): set_t;
+begin
+  return k = 3 ? 1 : 0;
 end;
 
 function aged(stamp: age_t; now: age_t): boolean;
@@ -328,15 +348,60 @@ begin
       f.last := 4;
       f.mf := false;
     case 7:
-      f.key := 1;
-      f.first := 0;
-      f.last := 0;
-    case 8:
       f.first := 0;
       f.last := 1;
       f.bad := true;
+    case 8:
+      f.key := 1;
+      f.first := 0;
+      f.last := 0;
+    case 9:
+      f.key := 3;
+      f.first := 1;
+      f.last := 4;
+      f.mf := false;
   endswitch;
   return f;
+end;
+
+-- Fragment sequences, one collision each; 0 ends the sequence
+function scenario_step(sc: scenario_t; i: step_t): 0..MENU;
+begin
+  if i = STEPS then
+    return 0;
+  endif;
+  switch sc
+    case 1:
+      -- in order, chain across quarters
+      return i = 0 ? 1 : (i = 1 ? 2 : 0);
+    case 2:
+      -- last fragment first, head insertion
+      return i = 0 ? 2 : (i = 1 ? 1 : 0);
+    case 3:
+      -- a third hole drops the datagram, then a new context
+      return i = 0 ? 3 : (i = 1 ? 4 : (i = 2 ? 1 : 0));
+    case 4:
+      -- both ways taken by other keys
+      return i = 0 ? 5 : (i = 1 ? 6 : (i = 2 ? 1 : 0));
+    case 5:
+      -- overlap with received data, then completion
+      return i = 0 ? 1 : (i = 1 ? 3 : (i = 2 ? 2 : 0));
+    case 6:
+      -- a bad fragment ahead of a datagram
+      return i = 0 ? 7 : (i = 1 ? 1 : (i = 2 ? 2 : 0));
+    case 7:
+      -- duplicate
+      return i = 0 ? 1 : (i = 1 ? 1 : (i = 2 ? 2 : 0));
+    case 8:
+      -- quarter 0 held by a queued chain, so the predecessor's quarter is the only one left
+      return i = 0 ? 5 : (i = 1 ? 8 : (i = 2 ? 1 : (i = 3 ? 2 : 0)));
+    case 9:
+      -- a context of the other set on the job's way
+      return i = 0 ? 1 : (i = 1 ? 9 : (i = 2 ? 2 : 0));
+    case 10:
+      -- fragment drops faster than a stalled walker takes jobs
+      return i < 4 ? 7 : 0;
+  endswitch;
 end;
 
 function cell_free_any(): boolean;
@@ -377,13 +442,19 @@ begin
       return false;
     endif;
   endfor;
-  for w: way_t do
-    if s.ctx[w].valid then
-      return false;
-    endif;
+  for st: set_t do
+    for w: way_t do
+      if s.ctx[st][w].valid then
+        return false;
+      endif;
+    endfor;
   endfor;
-  return !s.in_reg_valid & s.frag_count = 0 & !s.lookup.valid & !s.merge.valid &
-         !s.wr.valid & !s.link.valid & !s.link_write.valid & s.done_count = 0 &
+  -- the scanner keeps the pipeline busy, so only fragments count
+  if s.lookup.valid & s.lookup.kind = OP_FRAG | s.merge.valid & s.merge.kind = OP_FRAG |
+     s.wr.valid & s.wr.kind = OP_FRAG then
+    return false;
+  endif;
+  return !s.in_reg_valid & s.frag_count = 0 & !s.link.valid & !s.link_write.valid & s.done_count = 0 &
          s.drop_count = 0 & s.job_state = J_IDLE & s.chain_count = 0 &
          !s.walker.active;
 end;
@@ -447,31 +518,40 @@ begin
     src := o.in_reg;
   endif;
   issue_frag := o.even & src_valid & o.frag_wait = 0 & o.drop_count < DROP_DEPTH;
+  cover "fragment held back by a full drop queue"
+    o.even & src_valid & o.frag_wait = 0 & o.drop_count = DROP_DEPTH;
+  cover "fragment issued from the input register" issue_frag & !src_from_queue;
+  cover "fragment issued from the queue" issue_frag & src_from_queue;
   if o.frag_wait > 0 then
     s.frag_wait := o.frag_wait - 1;
   endif;
   undefine s.lookup;
   s.lookup.valid := false;
   if o.even then
-    for w: way_t do
-      s.ctx_rd[w] := o.ctx[w];
-      ctx_access[w] := ctx_access[w] + 1;
-    endfor;
     s.lookup.valid := true;
     if issue_frag then
       s.lookup.kind := OP_FRAG;
       s.lookup.frag := src;
+      s.lookup.set := set_of(src.key);
       s.frag_wait := 3;
     else
       s.lookup.kind := OP_SCAN;
+      s.lookup.set := o.scan_set;
+      s.scan_set := (o.scan_set + 1) % SETS;
     endif;
+    for w: way_t do
+      s.ctx_rd[w] := o.ctx[s.lookup.set][w];
+      ctx_access[w] := ctx_access[w] + 1;
+    endfor;
   endif;
 
   -- Fragment queue and credit
   s.frag_credit_out := issue_frag;
   if src_from_queue & issue_frag then
-    for i: 0..FRAG_DEPTH-2 do
-      s.frag_queue[i] := o.frag_queue[i+1];
+    for i: 0..FRAG_DEPTH-1 do
+      if i + 1 < o.frag_count then
+        s.frag_queue[i] := o.frag_queue[i+1];
+      endif;
     endfor;
     undefine s.frag_queue[FRAG_DEPTH-1];
     s.frag_count := o.frag_count - 1;
@@ -487,15 +567,18 @@ begin
   s.merge.valid := false;
   if o.lookup.valid then
     for w: way_t do
-      if o.wr.valid & o.wr.write & o.wr.way = w then
+      if o.wr.valid & o.wr.write & o.wr.set = o.lookup.set & o.wr.way = w then
         view[w] := o.wr.rec;
+        cover "record forwarded to a fragment" o.lookup.kind = OP_FRAG;
+        cover "record forwarded to a scan" o.lookup.kind = OP_SCAN;
       else
         view[w] := o.ctx_rd[w];
       endif;
-      assert same_context(view[w], o.shadow[w]) "lookup differs from the sequential table";
+      assert same_context(view[w], o.shadow[o.lookup.set][w]) "lookup differs from the sequential table";
     endfor;
     s.merge.valid := true;
     s.merge.kind := o.lookup.kind;
+    s.merge.set := o.lookup.set;
     if o.lookup.kind = OP_FRAG then
       f := o.lookup.frag;
       s.merge.frag := f;
@@ -542,11 +625,13 @@ begin
   if o.merge.valid then
     s.wr.valid := true;
     s.wr.kind := o.merge.kind;
+    s.wr.set := o.merge.set;
     s.wr.write := false;
     s.wr.link := false;
     s.wr.done_push := false;
     s.wr.drop_push := false;
     if o.merge.kind = OP_SCAN then
+      cover "aged" o.merge.found;
       if o.merge.found then
         r := o.merge.rec;
         r.queued := true;
@@ -559,6 +644,8 @@ begin
       f := o.merge.frag;
       s.wr.frag := f;
       r := o.merge.rec;
+      cover "bad fragment" f.bad;
+      cover "table full" !f.bad & o.merge.full;
       if f.bad | o.merge.full then
         s.wr.drop_push := true;
       else
@@ -575,6 +662,7 @@ begin
         if inside & !f.mf then
           overlap := r.last_seen | r.hole[h].last != LAST_UNIT;
         endif;
+        cover "overlap" overlap;
         if overlap then
           s.wr.drop_push := true;
         else
@@ -597,6 +685,8 @@ begin
             q := (q + 1) % QUARTERS;
             tries := tries + 1;
           endwhile;
+          cover "too many holes" too_many;
+          cover "no descriptor outside the predecessor's quarter" !too_many & !new_found;
           if too_many then
             r.queued := true;
             s.wr.write := true;
@@ -650,6 +740,8 @@ begin
               r.total := f.last + 1;
             endif;
             r.stamp := o.now;
+            cover "complete" n = 0;
+            cover "new descriptor becomes the head" pred = NONE & r.head != NONE & o.merge.rec.head != NONE;
             if n = 0 then
               r.queued := true;
               s.wr.done_push := true;
@@ -662,7 +754,7 @@ begin
       endif;
     endif;
     if s.wr.write then
-      s.shadow[s.wr.way] := s.wr.rec;
+      s.shadow[s.wr.set][s.wr.way] := s.wr.rec;
     endif;
   endif;
 
@@ -672,11 +764,12 @@ begin
   if o.wr.valid then
     assert !o.even "write stage in an even cycle";
     if o.wr.write then
-      s.ctx[o.wr.way] := o.wr.rec;
+      s.ctx[o.wr.set][o.wr.way] := o.wr.rec;
       ctx_access[o.wr.way] := ctx_access[o.wr.way] + 1;
     endif;
     if o.wr.done_push then
       assert s.done_count < DONE_DEPTH "completion queue overflow";
+      s.done_set[s.done_count] := o.wr.set;
       s.done_queue[s.done_count] := o.wr.way;
       s.done_count := s.done_count + 1;
     endif;
@@ -751,25 +844,33 @@ begin
         endif;
       endif;
       if job_start_done then
+        s.job_set := o.done_set[0];
         s.job_way := o.done_queue[0];
-        for i: 0..DONE_DEPTH-2 do
-          s.done_queue[i] := s.done_queue[i+1];
+        for i: 0..DONE_DEPTH-1 do
+          if i + 1 < s.done_count then
+            s.done_set[i] := s.done_set[i+1];
+            s.done_queue[i] := s.done_queue[i+1];
+          endif;
         endfor;
         s.done_count := s.done_count - 1;
+        undefine s.done_set[s.done_count];
         undefine s.done_queue[s.done_count];
         s.job_state := J_ACCESS;
         s.job_last_drop := false;
       endif;
       if job_start_drop then
         f := o.drop_queue[0];
-        for i: 0..DROP_DEPTH-2 do
-          s.drop_queue[i] := s.drop_queue[i+1];
+        for i: 0..DROP_DEPTH-1 do
+          if i + 1 < s.drop_count then
+            s.drop_queue[i] := s.drop_queue[i+1];
+          endif;
         endfor;
         s.drop_count := s.drop_count - 1;
         undefine s.drop_queue[s.drop_count];
         s.job_out.valid := true;
         s.job_out.kind := 2;
         s.job_out.key := f.key;
+        s.job_out.total := 0;
         s.job_out.cell := f.cell;
         s.job_credits := s.job_credits - 1;
         s.chain_queue[o.chain_count].inline := true;
@@ -778,10 +879,12 @@ begin
         s.job_last_drop := true;
       endif;
     case J_ACCESS:
+      cover "job access waits for a record write on its way"
+        !o.even & o.wr.valid & o.wr.write & o.wr.way = o.job_way;
       if !o.even & !(o.wr.valid & o.wr.write & o.wr.way = o.job_way) then
-        s.ctx_rd[o.job_way] := o.ctx[o.job_way];
-        s.ctx[o.job_way] := empty_context();
-        s.shadow[o.job_way] := empty_context();
+        s.ctx_rd[o.job_way] := o.ctx[o.job_set][o.job_way];
+        s.ctx[o.job_set][o.job_way] := empty_context();
+        s.shadow[o.job_set][o.job_way] := empty_context();
         ctx_access[o.job_way] := ctx_access[o.job_way] + 1;
         s.job_state := J_RECORD;
       endif;
@@ -806,6 +909,8 @@ begin
       data := o.desc_rd[quarter_of(o.job_head)];
       s.job_out.valid := true;
       s.job_out.kind := o.job_complete ? 0 : 1;
+      cover "datagram drop job" !o.job_complete;
+      cover "complete job" o.job_complete;
       s.job_out.key := o.job_key;
       s.job_out.total := o.job_total;
       s.job_out.cell := data.cell;
@@ -820,6 +925,7 @@ begin
       undefine s.job_complete;
   endswitch;
   if s.job_state = J_IDLE then
+    undefine s.job_set;
     undefine s.job_way;
   endif;
 
@@ -839,8 +945,10 @@ begin
     s.desc_out.cell := data.cell;
     s.chain_wait := false;
     if data.next = NONE then
-      for i: 0..CHAIN_DEPTH-2 do
-        s.chain_queue[i] := s.chain_queue[i+1];
+      for i: 0..CHAIN_DEPTH-1 do
+        if i + 1 < s.chain_count then
+          s.chain_queue[i] := s.chain_queue[i+1];
+        endif;
       endfor;
       s.chain_count := s.chain_count - 1;
       undefine s.chain_queue[s.chain_count];
@@ -860,14 +968,18 @@ begin
         s.desc_out.last_unit := f.last;
         s.desc_out.cell := f.cell;
         s.desc_credits := s.desc_credits - 1;
-        for i: 0..CHAIN_DEPTH-2 do
-          s.chain_queue[i] := s.chain_queue[i+1];
+        for i: 0..CHAIN_DEPTH-1 do
+          if i + 1 < s.chain_count then
+            s.chain_queue[i] := s.chain_queue[i+1];
+          endif;
         endfor;
         s.chain_count := s.chain_count - 1;
         undefine s.chain_queue[s.chain_count];
       endif;
     elsif o.even then
       ptr := o.chain_started ? o.chain_ptr : o.chain_queue[0].head;
+      cover "chain reader yields to the job engine"
+        o.desc_credits > 0 & job_read & job_quarter = quarter_of(ptr);
       if o.desc_credits > 0 & !(job_read & job_quarter = quarter_of(ptr)) then
         s.desc_rd[quarter_of(ptr)] := o.desc[ptr];
         desc_access[quarter_of(ptr)] := desc_access[quarter_of(ptr)] + 1;
@@ -917,8 +1029,10 @@ begin
     s.walker.total := o.walker_jobs[0].total;
     s.walker.cell := o.walker_jobs[0].cell;
     s.walker.expect := 0;
-    for i: 0..JOB_DEPTH-2 do
-      s.walker_jobs[i] := o.walker_jobs[i+1];
+    for i: 0..JOB_DEPTH-1 do
+      if i + 1 < o.walker_job_count then
+        s.walker_jobs[i] := o.walker_jobs[i+1];
+      endif;
     endfor;
     s.walker_job_count := o.walker_job_count - 1;
     undefine s.walker_jobs[s.walker_job_count];
@@ -950,8 +1064,10 @@ begin
       undefine s.walker;
       s.walker.active := false;
     endif;
-    for i: 0..DESC_DEPTH-2 do
-      s.walker_descs[i] := o.walker_descs[i+1];
+    for i: 0..DESC_DEPTH-1 do
+      if i + 1 < o.walker_desc_count then
+        s.walker_descs[i] := o.walker_descs[i+1];
+      endif;
     endfor;
     s.walker_desc_count := o.walker_desc_count - 1;
     undefine s.walker_descs[s.walker_desc_count];
@@ -977,6 +1093,7 @@ begin
     s.cell_held[s.in_reg.cell] := true;
     s.cell_frag[s.in_reg.cell] := s.in_reg;
     s.frag_credits := s.frag_credits - 1;
+    s.sent := o.sent + 1;
   endif;
 
   if tick then
@@ -984,10 +1101,13 @@ begin
   endif;
 end;
 
-startstate "after initialization"
+procedure reset(sc: scenario_t);
 begin
   undefine s;
+  s.scenario := sc;
+  s.draining := false;
   s.even := true;
+  s.sent := 0;
   s.frag_credits := FRAG_DEPTH;
   for c: cell_t do
     s.cell_held[c] := false;
@@ -996,10 +1116,13 @@ begin
   s.frag_count := 0;
   s.frag_credit_out := false;
   s.frag_wait := 0;
-  for w: way_t do
-    s.ctx[w] := empty_context();
-    s.shadow[w] := empty_context();
+  for st: set_t do
+    for w: way_t do
+      s.ctx[st][w] := empty_context();
+      s.shadow[st][w] := empty_context();
+    endfor;
   endfor;
+  s.scan_set := 0;
   s.lookup.valid := false;
   s.merge.valid := false;
   s.wr.valid := false;
@@ -1032,18 +1155,124 @@ begin
   s.walker.active := false;
 end;
 
-ruleset send: 0..MENU; take: boolean; tick: boolean do
+ruleset sc: scenario_t do
+  startstate "after initialization"
+  begin
+    reset(sc);
+  end;
+end;
+
+-- Free choice of the sending time, walker stalls and age ticks
+ruleset send: boolean; take: boolean; tick: boolean do
   rule "cycle"
-    send = 0 | (s.frag_credits > 0 & cell_free_any())
+    !s.draining & (!tick | s.even) &
+    (!send | (scenario_step(s.scenario, s.sent) > 0 & s.frag_credits > 0 & cell_free_any()))
   ==>
   begin
-    cycle(send, take, tick);
+    cycle(send ? scenario_step(s.scenario, s.sent) : 0, take, tick);
   end;
+end;
+
+-- After the last fragment the walker may take in every cycle. A drain step is
+-- eight cycles with two age ticks, so every set is scanned at both ages and a
+-- stuck engine shows as a step that changes nothing, which the checker
+-- reports as a deadlock.
+rule "start draining"
+  !s.draining & scenario_step(s.scenario, s.sent) = 0
+==>
+begin
+  s.draining := true;
+end;
+
+rule "drain"
+  s.draining & !drained()
+==>
+begin
+  for i: 0..7 do
+    cycle(0, true, s.even & (i < 2 | (i >= 4 & i < 6)));
+  endfor;
+end;
+
+rule "restart"
+  s.draining & drained()
+==>
+begin
+  reset(s.scenario);
+end;
+
+-- Every held cell is referenced exactly once, a free cell nowhere
+function cell_refs(c: cell_t): 0..20;
+var n: 0..20;
+begin
+  n := 0;
+  if s.in_reg_valid & s.in_reg.cell = c then
+    n := n + 1;
+  endif;
+  for i: 0..FRAG_DEPTH-1 do
+    if i < s.frag_count then
+      if s.frag_queue[i].cell = c then
+        n := n + 1;
+      endif;
+    endif;
+  endfor;
+  if s.lookup.valid & s.lookup.kind = OP_FRAG then
+    if s.lookup.frag.cell = c then
+      n := n + 1;
+    endif;
+  endif;
+  if s.merge.valid & s.merge.kind = OP_FRAG then
+    if s.merge.frag.cell = c then
+      n := n + 1;
+    endif;
+  endif;
+  if s.wr.valid & s.wr.kind = OP_FRAG then
+    if s.wr.frag.cell = c then
+      n := n + 1;
+    endif;
+  endif;
+  if s.link.valid & s.link.data.cell = c then
+    n := n + 1;
+  endif;
+  if s.link_write.valid & s.link_write.new_data.cell = c then
+    n := n + 1;
+  endif;
+  for d: desc_index_t do
+    if s.used[d] & !isundefined(s.desc[d].cell) then
+      if s.desc[d].cell = c then
+        n := n + 1;
+      endif;
+    endif;
+  endfor;
+  for i: 0..DROP_DEPTH-1 do
+    if i < s.drop_count then
+      if s.drop_queue[i].cell = c then
+        n := n + 1;
+      endif;
+    endif;
+  endfor;
+  for i: 0..CHAIN_DEPTH-1 do
+    if i < s.chain_count then
+      if s.chain_queue[i].inline then
+        if s.chain_queue[i].frag.cell = c then
+          n := n + 1;
+        endif;
+      endif;
+    endif;
+  endfor;
+  if s.desc_out.valid & s.desc_out.cell = c then
+    n := n + 1;
+  endif;
+  for i: 0..DESC_DEPTH-1 do
+    if i < s.walker_desc_count then
+      if s.walker_descs[i].cell = c then
+        n := n + 1;
+      endif;
+    endif;
+  endfor;
+  return n;
 end;
 
 invariant "cell ownership"
   forall c: cell_t do
-    s.cell_held[c] | (forall w: way_t do !s.ctx[w].valid | s.ctx[w].key != 3 end)
+    cell_refs(c) = (s.cell_held[c] ? 1 : 0)
   end;
-
-liveness "the engine can always drain" drained();

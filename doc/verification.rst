@@ -1,0 +1,286 @@
+dryas-reasm verification
+========================
+
+The top-level testbench ``reasm_tb`` (``tb/reasm_tb.sv``) drives ``reasm_top``
+as ``dut`` through its ports only and checks everything it sees against a
+reference model of the whole function (``tb/reasm_ref_pkg.sv``). Both were
+written from *dryas-reasm design plan* and *dryas-reasm interface* alone. The
+bench uses no DPI, writes no files, overrides no parameter and never looks
+inside the design.
+
+Bench structure
+---------------
+
+Every ``clk`` cycle has two bench points. A quarter period after a rising edge
+the bench drives new inputs, and a quarter period before the next edge it
+samples every output. A transfer at an edge is decided from the values sampled
+just before it, so no bench action races the design. The AXI4-Lite master acts
+only at rising edges of ``axi_clk_out``, which it detects from the same two
+points.
+
+The ingress driver sends frames from a queue as 256-bit beats, with noise on
+``in_data``, ``in_empty``, ``in_sop`` and ``in_eop`` whenever ``in_valid`` is
+low and on ``in_empty`` of every beat but the last. An ingress monitor rebuilds
+each frame from the accepted beats and hands it to the model, so the model
+judges what the design actually took. The egress monitor collects frames and
+compares them with the model's next expected datagram. The session block is
+played by the bench. It answers every request in order after a latency drawn
+per run, with noise in the unused response bits, and its answer is a fixed
+function of the request, so the model knows it in advance. Misses are chosen
+per datagram.
+
+The model follows the fragment rules in their stated order, keeps contexts in
+sets of four ways, and holds the cells of every fragment by bank, relative to
+the starting bank of the first fragment. It builds the expected IPv6 frame
+with the RFC 1624 update of the L4 checksum. Every output checksum is also
+recomputed in full over the IPv6 pseudo-header whenever the input checksum was
+correct.
+
+Some outcomes depend on timing that the ports do not show, for example whether
+the walker has already freed a queued context or returned the cells of a drop
+job. The model tracks such resources as pending until the bench has seen them
+come back, and it reports stimulus that would make an outcome depend on that
+timing. Such a report fails the run, because it means the bench itself is
+wrong. The runs are built so that this never happens.
+
+A run settles at chosen points. It waits until ingress is idle and every
+expected datagram and session request has been seen, then polls
+``FREE_CELLS_01``, ``FREE_CELLS_23``, ``STATUS`` and all eight ``DROPS_n``
+until they equal the model (free cells in some rotation of the banks). A block
+that does not settle within about 8,000 cycles fails with both sets of values
+printed.
+
+Checks in every run
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - failure reported
+   * - every output frame equals the model's, byte by byte, in completion order
+     - datagram, field, frame offset and 16 bytes expected and seen
+   * - L4 checksum of every output verifies over the IPv6 pseudo-header
+     - datagram
+   * - ``out_sop`` opens and ``out_eop`` closes every frame
+     - beat without ``out_sop``, ``out_sop`` inside a frame
+   * - egress data and side signals hold while ``out_ready`` is low
+     - cycle of the change
+   * - session requests match the model's, in completion order
+     - request seen and expected
+   * - at most four session requests outstanding
+     - count
+   * - ``awready`` and ``wready`` together, no response without a transfer
+     - cycle
+   * - every ``axi_clk_out`` phase lasts at least one ``clk`` period
+     - phase width
+   * - counters, free cells, contexts in use and ``init_done`` at each settle
+     - values read and expected
+   * - watchdog on the run's cycle budget
+     - run name and budget
+
+Runs
+----
+
+Each run is one entry of the bench's plusargs. The runner adds
+``+period_ns``, which sets the ``clk`` period. The last column names the
+cases of *dryas-reasm design review* that the run covers. ``+trace`` prints every drop
+that the model decides, and ``+seed`` changes the bench's own generator.
+
+.. list-table::
+   :header-rows: 1
+
+   * - plusargs
+     - what it does and checks
+     - review case
+   * - ``+test=workload``
+     - Fragments of 1,480 bytes offered in every cycle (``in_rate``). Eight
+       datagrams of two or three such fragments complete behind a low
+       ``out_ready`` and then drain (``out_rate``). Then 20,400 cycles of
+       4-beat fragments back to back in datagrams of 4 to 8 fragments
+       (``fragment_cycles``), failing if more than 12 completed datagrams
+       ever wait for egress, and no drop in the whole run. The session
+       latency is 8 cycles. This is also the run for power.
+     - R1, R3
+   * - ``+test=drops``
+     - Duplicates, straddling fragments, a duplicate last fragment, data past
+       the end, and a datagram sent again after it completed. Fifty
+       duplicates of a 1,480-byte fragment with a settle after each 25. Five
+       keys of one set under a non-zero seed. Every malformed case of the
+       fragment rules, frames cut short by ``in_eop`` and by ``in_sop``, a
+       header cut short, and legal frames with options and padding. 42
+       fragments of 24 cells then leave 4 cells a bank (``FREE_CELLS`` reads
+       4), a 1,480-byte fragment and a 5-cell fragment are dropped as
+       ``no_resource``, and the held datagrams complete. Last, 1,024
+       fragments of one cell are held in four contexts with no drop (every
+       cell and descriptor in use), one more is dropped, and aging clears
+       them.
+     - R2
+   * - ``+test=long_short``
+     - A 16,000-byte datagram, 60 short datagrams, a 16,383-byte datagram sent
+       last fragment first, and 30 more short ones.
+     - R4
+   * - ``+test=mtu576``
+     - An 8,200-byte datagram in fragments of 552 bytes and six more at that
+       MTU. Its egress rate is printed as ``out_rate_mtu576``, not bounded.
+     - R5
+   * - ``+test=axi_reset``
+     - ``axi_rst_n`` pulses under moderate traffic. Pulses with a write and a
+       read offered from the cycle of release, a write whose data never came
+       followed by a write to another register, a write whose response is
+       held by ``bready``, and four pulses of 4 to 40 cycles at random
+       points. Checks the timing below, that no register changed, and that
+       all traffic completes unchanged.
+     - R6, R9, S5
+   * - ``+test=rst_reset``
+     - A fragment offered from cycle 0 after power-on. ``rst_n`` then falls
+       while both streams are inside a frame. During the reset, status and
+       counters read 0, a write is answered OKAY and lost, and session
+       responses are ignored. After release, with a fragment offered from
+       cycle 0, configuration reads its reset values, fragments of four old
+       keys open new contexts only, and the datagrams complete once their
+       missing fragments come.
+     - R8
+   * - ``+test=aging``
+     - ``AGE_TICK`` 64 and ``AGE_LIMIT`` 3. Six incomplete datagrams age out.
+       Fragments 100 cycles apart keep a datagram alive. A context ages
+       while its drop job waits behind a datagram stalled on ``out_ready``,
+       its key then opens and ages a second context, and eight completed
+       datagrams wait past the limit without aging. ``AGE_LIMIT`` 255 and
+       ``AGE_TICK`` 0 age nothing.
+     - S3
+   * - ``+test=session``
+     - Latency 1 to 24 cycles with ``sess_req_ready`` low a third of the
+       time. Misses, other protocols, UDP checksum 0, TCP datagrams whose
+       first fragment has 8 or 16 bytes so that the checksum lies in a later
+       fragment, and a burst of tiny datagrams against a 20-cycle latency.
+     - S1, R3
+   * - ``+test=registers``
+     - Reset values, four patterns through every writable register, writes
+       with partial strobes, writes to read-only registers, SLVERR on twelve
+       unmapped addresses, each counter cleared alone and counting again, a
+       write and read offered at one edge, ``CONTROL.enable`` falling inside
+       a frame, and contexts in use.
+     -
+   * - ``+test=order``
+     - All 24 orders of four fragments, a middle-first order that opens four
+       holes, false last fragments, a fifth hole followed by the same key
+       again, 64 one-beat fragments of one datagram in each direction, 40
+       back-to-back 4-beat fragments, two contexts of one set alternating,
+       and cells and descriptors written with all ones and then reused with
+       sparse data.
+     - R10, S2, S4
+   * - ``+test=random +seed=1``, ``+test=random +seed=2``
+     - Nine batches of 6 to 16 datagrams at moderate load, interleaved, with
+       random sizes, orders, protocols, misses, duplicates, damaged copies,
+       frames cut short and fifth holes, random ``in_valid``, ``out_ready``
+       and session timing, and a new seed or prefix between batches.
+     -
+
+Reset timing
+------------
+
+``rst_reset`` checks that ``in_ready`` and ``sess_req_valid`` are low through
+edge 95, that ``in_ready`` is high at edge 96, and that the fragment offered
+from cycle 0 is taken at edge 96. While ``rst_n`` is low, ``in_ready``,
+``out_valid`` and ``sess_req_valid`` must be low from the third ``clk`` edge
+after it fell.
+
+``axi_reset`` checks on every pulse that the AXI ready outputs, ``bvalid`` and
+``rvalid`` are low from the first sample after ``axi_rst_n`` falls until the second
+``axi_clk_out`` edge after release, that ``axi_clk_out`` is low from the third
+``clk`` edge after the fall, that its first rising edge is the third ``clk``
+edge after release, and that the access offered at release is taken at the
+third ``axi_clk_out`` edge. These exact checks are not made at power-on,
+because a flop that starts from a random value in a gate-level run sees no
+edge on a reset that is held from time 0.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - line
+     - run
+     - meaning
+   * - ``FIGURE in_rate``
+     - workload
+     - accepted beats over the cycles from the first offered beat to the last
+       accepted one
+   * - ``FIGURE out_rate``
+     - workload
+     - egress beats over the cycles from the first ``out_sop`` to the last
+       ``out_eop`` of the drained datagrams
+   * - ``FIGURE fragment_cycles``
+     - workload
+     - cycles between the first and last accepted 4-beat fragment, over the
+       fragment count less one
+   * - ``FIGURE steady_start_ns``, ``FIGURE steady_end_ns``
+     - workload
+     - the window of steady 4-beat traffic, for the power activity
+   * - ``FIGURE out_rate_mtu576``
+     - mtu576
+     - egress rate of the 8,200-byte datagram
+   * - ``FIGURE cycles``
+     - every run
+     - cycles to the end of the run
+
+The back-to-back fragments of the workload carry 96 bytes each. Such a
+fragment is 4 beats on the ingress and takes 3 read beats in the walker, so
+the run measures the context engine and the descriptor chain at one fragment
+every four cycles. A 104-byte fragment would need four read beats and leave
+the walker no cycle for the change of datagram, which the specification does
+not promise to hide.
+
+Rules the bench assumes
+-----------------------
+
+Where the specification leaves a choice, the bench takes the reading below.
+The runs avoid the cases in which the choice would change the outcome, unless
+noted.
+
+* A fragment reaches the context engine in ingress order, so datagrams
+  complete in the order in which their last fragments were accepted.
+* The starting bank advances for every fragment that passed the checks at
+  beat 0, including one that later ends short.
+* A frame that ends short, or is cut by ``in_sop``, counts once as
+  ``malformed``. A frame shorter than its own header may hold cells until the
+  next settle.
+* A fragment discarded alone does not refresh its context's stamp.
+* A write to ``AGE_TICK`` makes the age counter step within the new number of
+  cycles, whatever the cycle count was.
+* A write to a read-only register in the table answers OKAY and changes
+  nothing. Unused bits of ``CONTROL``, ``STATUS`` and ``AGE_LIMIT`` are not
+  checked.
+* The read offered with a write is taken no earlier than the write's response.
+* The L4 checksum is compared up to the sign of zero (0x0000 and 0xFFFF).
+* A UDP datagram with checksum 0 may or may not send a session request.
+* A last fragment that would split a hole while four holes are open is never
+  sent, because rule 3 and rule 4 disagree on whether it makes a fifth hole.
+
+What is not covered
+-------------------
+
+* A counter incremented in the cycle of its clear or of its read, because the
+  bench cannot place a drop on a given cycle from the ports.
+* A ``no_resource`` drop for lack of a descriptor. Descriptors are freed before
+  their cells, so cells always run out first.
+* Counter saturation at 0xFFFF_FFFF.
+* Scan, ``test_mode`` and the ``shift`` mode.
+* Aging during the random runs, whose timing the ports do not fix.
+
+Running
+-------
+
+The bench types in the few sizes and reset values it needs instead of
+importing ``reasm_pkg``, so the same files also run against a netlist. It
+needs the design's sources, the macro models in ``tb/models`` and Verilator 5
+with ``--binary --timing``::
+
+    verilator --binary --timing -j 4 --top reasm_tb tb/models/*.sv rtl/reasm_pkg.sv \
+        rtl/common/*.sv rtl/buf/*.sv rtl/ctx/*.sv rtl/top/*.sv tb/reasm_ref_pkg.sv tb/reasm_tb.sv
+    obj_dir/Vreasm_tb +test=workload +period_ns=1
+
+A run passes when its last bench line is ``BENCH PASS``. Every failure prints
+a ``BENCH FAIL`` line with its cycle, and the run ends with ``BENCH FAIL``.

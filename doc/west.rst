@@ -1,0 +1,468 @@
+West side, registers, clocks and resets
+=======================================
+
+The west side takes IPv4 fragments from the ingress stream, checks and hashes
+their headers, strips the headers and writes the payload as 64-byte cells into
+the four banks. Once every cell of a fragment is in SRAM, it hands the fragment
+to the context engine. Beside it sit the register slave, the clock divider and
+the reset synchronizers, and ``reasm_top`` ties all of this to the partitions.
+The rules that a fragment must meet and the port and register behaviour are
+those of *dryas-reasm design plan* and *dryas-reasm interface*. This page
+explains how the RTL implements them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - job
+   * - ``reasm_classifier``
+     - input register, header checks and set hash, payload shift, beat queue
+   * - ``reasm_distribute``
+     - fragment table, admission, striping and link entries, bank write
+       ports, acknowledgments, hand-off to the context engine
+   * - ``reasm_regs``, ``reasm_west_axi``
+     - register map, drop counters, age counter, and the AXI4-Lite handshake
+   * - ``reasm_clock_div``
+     - ``axi_clk`` from ``clk``, the scan bypass and ``axi_clk_out``
+   * - ``reasm_reset``
+     - the three synchronizers, the reset registers and the ingress start time
+   * - ``reasm_west_fifo``
+     - the beat queue, one clock gate for each entry
+   * - ``reasm_top``
+     - partitions, walker, translator, edge and return registers
+
+Classifier
+----------
+
+Every accepted beat lands in the input register. A first beat (``in_sop``)
+starts a frame, and its header feeds two pipelines that run side by side: the
+header pipeline, which decides whether the fragment is legal and computes its
+key and set, and the payload path, which shifts the data into place.
+
+Header pipeline
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - work
+   * - 1
+     - fields of beat 0, the header words of the beat reduced to a sum and a
+       carry vector, and the hash input
+       ``x = source ^ destination ^ {identification, protocol, 8'h00} ^ seed``
+   * - 2
+     - word sum of the beat, plus the beat 0 sum when this is beat 1 of a
+       header longer than 32 bytes, the length and offset rules, and the 19
+       shifted copies of ``x`` reduced to two vectors
+   * - decision
+     - checksum fold and compare, the entry for the fragment table
+   * - set
+     - the final hash add, one cycle after the entry
+
+When IHL is above 8, the header ends in beat 1, so the entry waits in stage 2
+for that beat's words. If the next frame starts first, the waiting frame is
+decided as malformed. Every frame that starts with ``in_sop`` produces exactly
+one table entry, marked as a drop when a rule fails, and every drop decided
+here counts once as ``malformed``.
+
+The set hash only needs the top six bits of ``x * 32'h9E37_79B1``, but those
+bits depend on every lower carry. We therefore add all 19 shifted copies of
+``x`` in carry-save form in stage 2 and propagate the carry once, in a stage of
+its own. The set is only needed when the fragment leaves for the context
+engine, so it is written into its table entry a cycle after the entry itself.
+
+Payload path
+~~~~~~~~~~~~
+
+The header is 20 to 60 bytes, a multiple of 4. With ``H`` the header length,
+output beat ``j`` holds frame bytes ``H + 32j`` to ``H + 32j + 31``. For a
+header of ``h`` bytes within a beat (``h = H mod 32``), it takes bytes ``h``
+to 31 of one input beat followed by bytes 0 to ``h-1`` of the next. The shifter
+is a funnel over the previous beat and the current one, with eight positions
+of 4 bytes. As an example, with a 20-byte header, output beat 0 is bytes 20 to
+31 of beat 0 and bytes 0 to 19 of beat 1, and is written when beat 1 arrives.
+
+The last output beat is marked when it reaches the total length, and later
+beats of the frame are padding and are consumed without output. At the end of
+a frame, one more beat may be due from the tail of the last input beat. It
+leaves in the following cycle, which is the cycle of the next frame's first
+beat, and that beat produces no output. A fragment therefore never costs an
+extra input cycle, and a 1,500-byte frame of 47 beats leaves 47 beats (23 full
+cells and one cell of 8 bytes).
+
+A frame ends short when ``in_eop`` comes before the total length, or when a new
+``in_sop`` arrives inside it. Its last output beat is then marked bad and
+carries the number of valid bytes, so the distribution knows the length that
+was written. A frame that ends before its first payload byte leaves a single
+token entry without data, so every table entry is matched by at least one
+queue entry.
+
+Beat queue and ``in_ready``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The queue between the classifier and the distribution holds four beats. A
+first beat waits there about two cycles for its fragment's admission, and
+four entries keep one beat per cycle moving through that wait. When the queue
+is full, a registered hold flag stops the input register and the shifter. The
+same flag is computed into ``in_ready``, so ``in_ready`` is high only when the
+input register will be free at the next edge, and no skid buffer is needed.
+
+``in_ready`` also needs a free slot in the fragment table for a frame that
+might start, the start time after reset, and ``CONTROL.enable`` at 1.
+``CONTROL.enable`` at 0 lowers ``in_ready`` once the frame in progress has
+ended.
+
+Distribution
+------------
+
+The fragment table has six slots, in ingress order. A slot is taken when the
+classifier decides a frame, and it is released when the fragment has gone to
+the context engine or has been dropped. Six slots cover fragments of four
+beats arriving every four cycles, including the acknowledgment and credit
+round trips. The bench needs five.
+
+Admission
+~~~~~~~~~
+
+Admission works one fragment ahead of the beats. For the next slot it computes
+how many cells the fragment takes in each bank. A fragment of ``n`` cells
+starting in bank ``b0`` takes ``(n + 3 - p) / 4`` cells in the bank at position
+``p = (b - b0) mod 4`` (rounded down), for example 6, 6, 6 and 6 for 24 cells,
+or 1, 1, 0 and 0 for 2 cells. If every bank has that many free cells, the
+fragment is admitted, its cells are reserved and ``b0`` advances by one.
+Otherwise the fragment is dropped whole as ``no_resource`` and its beats are
+consumed without writing. Dropped and malformed fragments never move ``b0``.
+
+Striping and link entries
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Output beat ``k`` of a fragment is lane ``k mod 2`` of cell ``i = k / 2``, and
+cell ``i`` goes to bank ``(b0 + i) mod 4``. A lane 0 beat takes the head of
+that bank's grant queue as its cell. Since only the distribution takes cells
+and it writes one fragment at a time, the next cell of the fragment in the
+same bank is the queue's second entry, and the first cells in the other banks
+are their queue heads. The link entry is built from these, so a lane 0 beat
+waits until every entry that it names is in its queue.
+
+.. list-table::
+   :header-rows: 1
+
+   * - a lane 0 beat of cell ``i`` needs
+     - when
+   * - the head of its own bank's grant queue
+     - always
+   * - the second entry of that queue
+     - a cell ``i + 4`` exists
+   * - the head of the grant queue of bank ``b0 + p``
+     - ``i`` is 0 and a cell ``p`` exists (``p`` from 1 to 3)
+   * - a staging credit of its bank
+     - always, also for lane 1
+
+Entries of the link that the fragment does not use are written as zero.
+
+Each bank has one write port register set, placed at the bank's edge, and a
+``grant_credit`` pulse for every cell taken from its grant queue.
+
+Acknowledgment and hand-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each bank acknowledges its cells in write order, so a counter of unconsumed
+acknowledgments per bank is enough. The oldest finished slot leaves when every
+bank has acknowledged that slot's cells and the context engine has a free
+fragment slot (``FRAG_DEPTH`` credits). A short fragment leaves with
+``frag_bad`` and the written length, so the context engine queues a
+one-fragment drop job that frees its cells. A short fragment that wrote no
+cell, a malformed fragment and a ``no_resource`` fragment release their slot
+without reaching the context engine.
+
+Free-count bookkeeping
+~~~~~~~~~~~~~~~~~~~~~~
+
+The distribution keeps a free count for each bank. It counts the cells that are
+on the bank's free list or in the grant queue, and not the cells reserved by an
+admitted fragment.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - change of the count
+   * - reset
+     - set to 256
+   * - admission of a fragment
+     - minus its cells in that bank, one edge after the admission
+   * - a cell pushed back by the walker
+     - plus 1, from the edge register of ``free_valid``
+   * - a short fragment ends
+     - plus its reserved cells in that bank that were not written
+
+A cell taken from the grant queue changes nothing, because it was reserved
+already. As an example, a 1,480-byte fragment starting in bank 2 takes 6 cells
+in every bank, so each count drops by 6 at admission. The walker later frees
+the 24 cells one by one, and every count is back at 256. ``FREE_CELLS_01`` and
+``FREE_CELLS_23`` show these counts, which are zero until every partition has
+finished its initialization.
+
+The reservation may land one edge after the admission, because the next
+admission can come at the earliest two edges later. Admission compares against
+the counts without the frees of the current cycle, which can only delay a
+fragment, never let one in without cells.
+
+Drops
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - counted as
+     - by
+   * - a rule of the header fails, including a header that never completes
+     - ``malformed``
+     - classifier, at the decision
+   * - a legal header, frame ends short
+     - ``malformed``
+     - distribution, at the last beat
+   * - not enough free cells in a bank
+     - ``no_resource``
+     - distribution, at admission
+
+A fragment counts once. A ``no_resource`` fragment that also ends short is not
+counted again. The context engine does not count ``frag_bad``.
+
+Registers
+---------
+
+Every register behind the slave is a ``clk`` domain register reset by
+``rst_n`` only. The AXI handshake runs on ``axi_clk`` and is reset by
+``axi_rst_n`` only. The two clocks come from one source and are timed together,
+so values pass between them as plain synchronous paths. The only rule is that a
+value that the slave reads must not change on an ``axi_clk`` edge. Every
+readable register therefore changes only on the ``clk`` edge in the middle of
+an ``axi_clk`` cycle, which we call the update edge. While the divider is
+stopped there is no ``axi_clk`` edge, and every edge is an update edge.
+
+Writes
+~~~~~~
+
+With nothing in progress, ``awready``, ``wready`` and ``arready`` are all high.
+A write whose address and data come together is taken on one edge, and its
+response follows with ``bvalid`` from that edge. The write is committed to its
+register on the update edge after the response has been taken. A write cut by
+``axi_rst_n`` before its response is therefore lost and changes nothing. An
+address that arrives without its data, or the reverse, is held until the other
+half comes.
+
+When a read and a write are offered on one edge, both addresses are taken on
+that edge. The read is answered only after the write's response has been taken
+and the write committed, so it returns the written value and its response
+follows the write's.
+
+An address outside the map answers SLVERR and changes nothing. A write to
+``ID``, ``STATUS`` or ``FREE_CELLS_*`` answers OKAY and changes nothing.
+``wstrb`` is ignored.
+
+Reads
+~~~~~
+
+A read captures its data on the edge that takes its address, from the port's
+address directly, so a counter reads as it stood before that edge. While
+``rst_n`` is low, every register reads its reset value (counters, status and
+free counts zero) from the asynchronous synchronizer output, even in the two
+cycles before the synchronous resets act.
+
+Counters
+~~~~~~~~
+
+A drop seen on an ``axi_clk`` edge is held and added on the following update
+edge, so a counter adds up to six in one step and saturates at all ones. A
+write clears the counter on its commit edge and keeps the drops of that edge
+and of the ``axi_clk`` edge before it, so a single increment in the cycle of the
+clear reads 1.
+
+Age counter
+~~~~~~~~~~~
+
+``age_now`` advances once every ``AGE_TICK`` cycles. A down counter reloads
+from ``AGE_TICK`` at each step, and a write of ``AGE_TICK`` restarts it at
+once. With ``AGE_TICK`` at 0 the counter stops.
+
+Clocks
+------
+
+``reasm_clock_div`` divides ``clk`` by 2 with one flip-flop. ``axi_clk`` rises
+on every other ``clk`` edge, and ``axi_clk_out`` is the same net on the south
+edge. In scan shift (``test_mode`` at 1), a multiplexer passes ``clk`` instead.
+The multiplexer is plain logic in the RTL for now and belongs behind a cell
+wrapper like the clock gate.
+
+The divider runs only while its enable, ``axi_rst_n`` synchronized to ``clk``
+at both edges, is high. When the enable falls, the flip-flop is cleared on the
+next edge. A high phase in progress then ends on time and the clock stays low,
+so no pulse is shorter than one ``clk`` period, whatever the phase of the reset.
+
+Resets
+------
+
+``rst_n`` goes through a two-stage synchronizer with asynchronous assertion.
+Its output gates ``in_ready``, ``out_valid`` and ``sess_req_valid`` at once and
+drives the read data of the slave. It is then registered once for the top's
+logic and once beside each partition, and each partition registers it again.
+
+``axi_rst_n`` has two synchronizers. The one on ``clk`` passes a clean level in
+both directions and enables the divider. The one on ``axi_clk`` asserts
+asynchronously, gates every AXI ready output and ``bvalid`` and ``rvalid`` at
+once, and holds the AXI domain in reset for two ``axi_clk`` edges after the
+divider starts, so that its synchronous resets act.
+
+Timeline after ``rst_n``
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Edge 0 is the first rising ``clk`` edge at which ``rst_n`` is high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - event
+   * - 0
+     - the first synchronizer stage takes 1
+   * - 1
+     - the synchronizer output rises, the output gates open
+   * - 2
+     - the core reset register and the partition reset registers rise
+   * - 3
+     - the top's logic runs, the start counter reads 1 after this edge, and
+       each partition's own reset register rises
+   * - about 70
+     - the banks and the context engine report ``init_done`` (their own
+       timing, through the edge registers)
+   * - 94
+     - the start counter has reached 91 and the start time is set
+   * - 95
+     - ``in_ready`` is registered high
+   * - 96
+     - the first beat can be accepted
+
+If a partition's ``init_done`` rises later than edge 92, ``in_ready`` is
+registered high on the third edge after it instead.
+
+Timeline after ``axi_rst_n``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Here ``A1`` is the first rising ``clk`` edge after ``axi_rst_n`` rises, and
+``X1`` is the first rising edge of ``axi_clk_out``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``clk`` edge
+     - ``axi_clk`` edge
+     - event
+   * - A1
+     - 
+     - the ``clk`` synchronizer's first stage takes 1
+   * - A2
+     - 
+     - the divider enable rises
+   * - A3
+     - X1
+     - the divider rises, the AXI synchronizer's first stage takes 1, and the
+       AXI flip-flops see their reset
+   * - A5
+     - X2
+     - the AXI synchronizer output rises, and ready outputs are high after
+       this edge
+   * - A7
+     - X3
+     - the first transfer is accepted
+
+When ``axi_rst_n`` falls, the AXI outputs drop at once. Two ``clk`` edges later
+the divider enable falls, and on the next edge the divider ends its high phase
+or stays low.
+
+Top level
+---------
+
+``reasm_top`` holds ``u_buf0`` to ``u_buf3``, ``u_ctx``, ``u_walker``,
+``u_translator`` and the west modules. Every partition port has a register on
+the top side, placed at that partition's edge, so a signal between the top's
+logic and a partition crosses two register stages. The distribution's write
+ports, ``grant_credit`` and fragment port are those registers. The walker's
+bank read and link read requests are its own request registers and go to the
+banks directly. The read data and link data of each bank pass one return
+register and go to the translator and the walker. The walker's cell frees pass
+the bank's edge register and feed both the bank and the free counts. The
+context engine's drop port and the translator's ``no_session`` pulse go to the
+drop counters.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``scan_in``, ``scan_out`` bits
+     - chains of
+   * - 0 to 11
+     - bank ``n`` on bits ``3n`` to ``3n+2``
+   * - 12 to 17
+     - the context engine
+   * - 18 to 25
+     - the top's own logic, ``scan_out`` tied low until scan insertion
+
+Verification
+------------
+
+``tb/unit/reasm_west_tb.sv`` is a unit bench for the west modules, wired as in
+the top, with behavioural models of the four banks, the context engine and the
+walker. It builds with ``verilator --binary --timing``. The bank models hand out
+grants under credit, write staged beats at a random rate and acknowledge cells
+in order, and the top's edge register delays are modelled. The context engine
+model takes one fragment every four cycles and returns credits three cycles
+later. A reference model in the bench builds each frame, decides its fate by
+the fragment rules, and checks every fragment that reaches the context engine
+by rebuilding its payload from the bank memories through the link entries.
+
+.. list-table::
+   :header-rows: 1
+
+   * - test
+     - checks
+   * - reset timing
+     - ``in_ready`` low through edge 95 and high at edge 96, first frame stored
+   * - AXI reset timing
+     - first ``axi_clk_out`` edge at A3, first transfer at X3, no runt pulse
+       for 20 phases of the assertion
+   * - registers
+     - reset values, SLVERR, read and write on one edge, writes to read-only
+       registers
+   * - counters
+     - increments, saturation, clear under increments, a read against an
+       increment on its address edge and on the edge before
+   * - AXI reset in a write
+     - no response and no change
+   * - mixed frames
+     - 650 frames of every malformed kind, short, padded and without
+       ``in_eop``, with slow banks and input gaps in part, and a changed seed
+   * - rates
+     - ``in_rate`` for 1,480-byte payloads, ``fragment_cycles`` for 4-beat
+       fragments
+   * - no cells
+     - ``no_resource`` drops with the walker held, all cells back after
+   * - enable and ``rst_n``
+     - ``CONTROL.enable`` at 0, registers and counters while ``rst_n`` is low
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - bench result
+     - bound
+   * - ``in_rate``
+     - 1.000
+     - at least 0.98
+   * - ``fragment_cycles``
+     - 4.000
+     - at most 4.0
+
+These figures come from the bench's models, not from the real partitions. The
+top-level bench and sign-off measure the block itself.

@@ -1,0 +1,220 @@
+# Holds a placed level and the flow's settings to the floorplan and scan targets
+source flow/common.tcl
+
+read_db $::env(ODB)
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set faults 0
+
+proc fault {message} {
+  global faults
+  puts "FAULT $message"
+  incr faults
+}
+
+proc microns {value} {
+  global dbu
+  return [expr {$value / $dbu}]
+}
+
+# Targets
+set utilization_target [dict get {reasm_buf 0.54 reasm_ctx 0.52 reasm_top 0.0} $level]
+set utilization_tolerance 0.02
+set placed_growth 0.10
+set halo 1.0
+set channel_limit 12.0
+
+# Routing layers: the flow's setting against the locked limit
+set limits [read [open signoff/$level.limits.toml]]
+regexp {top_layer = "(M[0-9])"} $limits -> locked_layer
+if {$top_layer ne $locked_layer} {
+  fault "the flow routes up to $top_layer, the limit is $locked_layer"
+}
+set top_routing [[[$block getTech] findLayer $top_layer] getRoutingLevel]
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[[$box getTechLayer] getRoutingLevel] > $top_routing} {
+        fault "pin [$bterm getName] is on [[$box getTechLayer] getName], above $top_layer"
+      }
+    }
+  }
+}
+if {$level ne "reasm_top"} {
+  foreach net {VDD VSS} {
+    set layers {}
+    foreach bpin [[$block findBTerm $net] getBPins] {
+      foreach box [$bpin getBoxes] {
+        lappend layers [[$box getTechLayer] getName]
+      }
+    }
+    if {[lsort -unique $layers] ne "M5"} {
+      fault "supply pins of $net are on [lsort -unique $layers], not M5 alone"
+    }
+  }
+}
+
+# Utilization: the starting figure from the floorplan stage, and the growth
+# from scan and repair since
+set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
+set cell_area 0.0
+set macros {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    lappend macros $inst
+  }
+  if {[$master getType] in {CORE_WELLTAP ENDCAP}} continue
+  set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+set placed_utilization [expr {$cell_area / $core_area}]
+set record [read [open $build/reports/floorplan.txt]]
+regexp {utilization ([0-9.]+)} $record -> starting_utilization
+puts [format "utilization: starting %.3f, placed %.3f" $starting_utilization $placed_utilization]
+if {$level ne "reasm_top"} {
+  if {abs($starting_utilization - $utilization_target) > $utilization_tolerance} {
+    fault [format "starting utilization %.3f is not within %.2f of %.2f" \
+      $starting_utilization $utilization_tolerance $utilization_target]
+  }
+  if {$placed_utilization > $starting_utilization + $placed_growth} {
+    fault [format "placed utilization %.3f grew more than %.2f" $placed_utilization $placed_growth]
+  }
+}
+
+# Keep-outs: no cell within the halo of a macro
+set near 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
+  set box [$inst getBBox]
+  foreach macro $macros {
+    set keep [$macro getBBox]
+    set margin [expr {round($halo * $dbu) - 1}]
+    if {[$box xMax] > [$keep xMin] - $margin && [$box xMin] < [$keep xMax] + $margin &&
+        [$box yMax] > [$keep yMin] - $margin && [$box yMin] < [$keep yMax] + $margin} {
+      incr near
+      if {$near <= 10} {
+        fault "[$inst getName] lies within $halo um of [$macro getName]"
+      }
+    }
+  }
+}
+if {$near > 10} {
+  fault "[expr {$near - 10}] more cells lie within a macro halo"
+}
+
+# Pin sides: ports by pattern, and the edge they must be on
+proc edge_of {bterm} {
+  global die
+  set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  if {[$box xMin] <= [$die xMin]} { return left }
+  if {[$box xMax] >= [$die xMax]} { return right }
+  if {[$box yMin] <= [$die yMin]} { return bottom }
+  if {[$box yMax] >= [$die yMax]} { return top }
+  return inside
+}
+set sides [dict create \
+  reasm_buf {* bottom} \
+  reasm_ctx {job_* right desc_* right * left} \
+  reasm_top {in_* left out_* right sess_* top * bottom}]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set name [$bterm getName]
+  foreach {pattern side} [dict get $sides $level] {
+    if {[string match $pattern $name]} break
+  }
+  if {[edge_of $bterm] ne $side} {
+    fault "pin $name is on the [edge_of $bterm] edge, not $side"
+  }
+}
+
+# Macro orientation: every SRAM's pin edge faces logic or its pair, never the
+# outline, and a pair's channel is at most the channel limit
+proc pin_side {inst} {
+  if {[$inst getOrient] in {MY R180}} {
+    return east
+  }
+  return west
+}
+foreach inst $macros {
+  set name [$inst getName]
+  set box [$inst getBBox]
+  set orient [$inst getOrient]
+  if {$orient ni {R0 MY MX R180}} {
+    fault "$name is turned by 90 degrees"
+    continue
+  }
+  if {$level eq "reasm_top"} continue
+  set side [pin_side $inst]
+  if {$side eq "west" && [$box xMin] <= [$core xMin]} {
+    fault "$name has its pins against the west edge"
+  }
+  if {$side eq "east" && [$box xMax] >= [$core xMax]} {
+    fault "$name has its pins against the east edge"
+  }
+}
+if {$level eq "reasm_buf"} {
+  foreach inst $macros {
+    if {[pin_side $inst] ne "east"} continue
+    set box [$inst getBBox]
+    set partner ""
+    foreach other $macros {
+      set next [$other getBBox]
+      if {[pin_side $other] eq "west" && [$next xMin] > [$box xMax] &&
+          [microns [expr {[$next xMin] - [$box xMax]}]] <= $channel_limit + 4.0} {
+        set partner $other
+      }
+    }
+    if {$partner eq ""} {
+      fault "[$inst getName] has no SRAM facing it across a shared channel"
+    }
+  }
+}
+if {$level eq "reasm_ctx"} {
+  foreach inst $macros {
+    set master [[$inst getMaster] getName]
+    set box [$inst getBBox]
+    if {$master eq "fakeram7_64x256" && ([pin_side $inst] ne "east" || [$box xMin] > [$core xMin])} {
+      fault "context SRAM [$inst getName] is not against the west edge with its pins east"
+    }
+    if {$master eq "fakeram_256x64" && ([pin_side $inst] ne "west" || [$box xMax] < [$core xMax])} {
+      fault "descriptor SRAM [$inst getName] is not against the east edge with its pins west"
+    }
+  }
+}
+if {$level eq "reasm_top"} {
+  set spine_low [expr {[$die yMax]}]
+  foreach inst $macros {
+    if {[[$inst getMaster] getName] ne "reasm_buf"} continue
+    set box [$inst getBBox]
+    set north [expr {[$box yMin] > ([$die yMin] + [$die yMax]) / 2}]
+    set expected [expr {$north ? "R0" : "MX"}]
+    if {[$inst getOrient] ne $expected} {
+      fault "bank [$inst getName] is [$inst getOrient], not $expected"
+    }
+  }
+}
+
+# Scan: no plain flop left, every scan flop enabled by scan_en
+set scan_enable [[$block findBTerm scan_en] getNet]
+set scan_flops 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^(DFFHQN|DFFLQN|DFFHQ)x} $master]} {
+    fault "[$inst getName] is a plain flop ($master)"
+  }
+  if {[string match SDF* $master]} {
+    incr scan_flops
+    if {[[$inst findITerm SE] getNet] ne $scan_enable} {
+      fault "scan flop [$inst getName] has SE off scan_en"
+    }
+  }
+}
+puts "scan flops: $scan_flops"
+
+if {$faults > 0} {
+  puts "CHECK FAIL $level: $faults faults"
+  exit 1
+}
+puts "CHECK PASS $level"

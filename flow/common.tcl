@@ -1,0 +1,136 @@
+# Libraries, loading and checks shared by the flow's stages
+
+set level $::env(LEVEL)
+set build build/$level
+set platform $::env(FLOW_HOME)/platforms/asap7
+
+# Threshold voltages, LVT first for flops and clock buffers
+set vts {L R SL}
+
+# Macros by level
+set partitions {reasm_buf reasm_ctx}
+set macro_masters [dict create \
+  reasm_buf {fakeram_256x128 fakeram7_256x32} \
+  reasm_ctx {fakeram7_64x256 fakeram_256x64} \
+  reasm_top $partitions]
+
+# Routing layers by level
+set top_layer [expr {$level eq "reasm_top" ? "M7" : "M5"}]
+
+proc read_lefs {} {
+  global platform vts level macro_masters build
+
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach vt $vts {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  foreach master [dict get $macro_masters $level] {
+    if {$level eq "reasm_top"} {
+      read_lef build/$master/$master.lef
+    } else {
+      read_lef $platform/lef/$master.lef
+    }
+  }
+}
+
+# Slow corner only: placement is judged at SS
+proc read_libraries {} {
+  global platform vts level macro_masters
+
+  suppress_message STA 1212
+  foreach vt $vts {
+    set groups {AO INVBUF OA SIMPLE SEQ}
+    foreach group $groups {
+      foreach file [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_SS_nldm_2*.lib*] {
+        read_liberty $file
+      }
+    }
+  }
+  foreach master [dict get $macro_masters $level] {
+    if {$level eq "reasm_top"} {
+      read_liberty build/$master/$master.lib
+    } else {
+      read_liberty $platform/lib/NLDM/$master.lib
+    }
+  }
+}
+
+# A constraint that matches nothing only warns in OpenSTA, so the flow stops
+# on any warning while the SDC is read.
+proc read_constraints {} {
+  foreach sdc $::env(SDC_FILES) {
+    tee -variable messages "read_sdc $sdc"
+    if {[regexp {\[WARNING STA-[0-9]+\][^\n]*} $messages warning]} {
+      error "$sdc: $warning"
+    }
+  }
+}
+
+proc set_layers {} {
+  global platform top_layer
+
+  source $platform/setRC.tcl
+  set_routing_layers -signal M2-$top_layer -clock M2-$top_layer
+
+  # The platform's clock wire estimate is for M2, but clock trees run on M5
+  set_wire_rc -clock -layer M5
+}
+
+proc load_stage {odb} {
+  read_libraries
+  read_db $odb
+  read_constraints
+  set_layers
+}
+
+proc save_stage {name} {
+  global build
+  write_db $build/$name.odb
+}
+
+# Every endpoint must be timed and no clock may be missing
+proc check_constrained {} {
+  tee -variable problems {check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -generated_clocks -loops}
+  if {[string trim $problems] ne ""} {
+    error "check_setup found unconstrained or unclocked logic"
+  }
+}
+
+# Every supply pin of every instance on VDD or VSS, and both grids whole
+proc check_supplies {} {
+  set block [ord::get_db_block]
+  set floating 0
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {$type ni {POWER GROUND}} continue
+      if {[$iterm getNet] eq "NULL"} {
+        incr floating
+        puts "unconnected supply pin [$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  if {$floating > 0} {
+    error "$floating supply pins are unconnected"
+  }
+  check_power_grid -net VDD
+  check_power_grid -net VSS
+}
+
+# Placement WNS and TNS at SS after a parasitic estimate from placement
+proc report_placed_timing {name} {
+  global build
+
+  estimate_parasitics -placement
+  report_worst_slack -max
+  report_tns
+  report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \
+    -fields {slew cap fanout} -format full_clock_expanded > $build/reports/$name.paths.txt
+  report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end \
+    > $build/reports/$name.endpoints.txt
+  set file [open $build/reports/$name.timing.txt w]
+  puts $file "wns_ps [sta::format_time [sta::worst_slack_cmd max] 2]"
+  puts $file "tns_ps [sta::format_time [sta::total_negative_slack_cmd max] 2]"
+  puts $file "hold_ps [sta::format_time [sta::worst_slack_cmd min] 2]"
+  close $file
+}

@@ -1,0 +1,16 @@
+# Detailed placement: electrical repair on the global placement, then legal
+# rows, and the placed timing at SS
+source flow/common.tcl
+load_stage $build/global_place.odb
+
+estimate_parasitics -placement
+repair_design
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+check_constrained
+report_placed_timing place
+report_design_area
+save_stage place

@@ -1,0 +1,67 @@
+# Cell buffer bank: SRAMs along the north edge, logic and pins along the south
+# edge, which faces the spine when the bank is placed north of it.
+
+# Outline from the physical plan
+set die_width 125.064
+set die_height 112.86
+set margin 0.54
+initialize_floorplan \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]] \
+  -site asap7sc7p5t
+source $platform/openRoad/make_tracks.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_left [expr {double([$core xMin]) / $dbu}]
+set core_right [expr {double([$core xMax]) / $dbu}]
+set core_top [expr {double([$core yMax]) / $dbu}]
+
+# Macros by role, found from the wrappers' instance names
+proc find_macro {pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
+      lappend found [$inst getName]
+    }
+  }
+  if {[llength $found] != 1} {
+    error "expected one macro for $pattern, found [llength $found]"
+  }
+  return [lindex $found 0]
+}
+set lane0_high [find_macro *u_cell_sram0*]
+set lane0_low [find_macro *u_cell_sram1*]
+set lane1_high [find_macro *u_cell_sram2*]
+set lane1_low [find_macro *u_cell_sram3*]
+set link [find_macro *u_link_sram*]
+set free [find_macro *u_free_sram*]
+
+# Three mirrored pairs across the north edge, each with its pin edges facing a
+# shared channel, and backs abutting between pairs or against the side edges.
+# MY turns the pins east, R0 leaves them west.
+set cell_width 16.72
+set list_width 8.36
+set channel [expr {($core_right - $core_left - 4 * $cell_width - 2 * $list_width) / 3.0}]
+# place_macro moves a macro by up to one M4 pitch to put its pins on tracks
+set cell_y [expr {$core_top - 84.0 - 0.048}]
+set list_y [expr {$core_top - 42.0 - 0.048}]
+
+set x $core_left
+place_macro -macro_name $lane0_high -location [list $x $cell_y] -orientation MY
+set x [expr {$x + $cell_width + $channel}]
+place_macro -macro_name $lane0_low -location [list $x $cell_y] -orientation R0
+set x [expr {$x + $cell_width}]
+place_macro -macro_name $lane1_high -location [list $x $cell_y] -orientation MY
+set x [expr {$x + $cell_width + $channel}]
+place_macro -macro_name $lane1_low -location [list $x $cell_y] -orientation R0
+set x [expr {$x + $cell_width}]
+place_macro -macro_name $link -location [list $x $list_y] -orientation MY
+set x [expr {$x + $list_width + $channel}]
+place_macro -macro_name $free -location [list $x $list_y] -orientation R0
+
+# Rows stop this far from a macro
+set row_halo 1.0
+
+source flow/reasm_buf/pins.tcl

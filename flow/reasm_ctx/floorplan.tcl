@@ -1,0 +1,57 @@
+# Context engine: a full-height column between the banks. The context SRAMs
+# stand against the west edge with their pins east, the descriptor SRAMs
+# against the east edge with their pins west, and the merge, descriptor and
+# aging logic between them. Both columns leave a window at mid-height, where
+# the pins face the spine.
+
+# Outline from the physical plan
+set die_width 101.088
+set die_height 242.19
+set margin 0.54
+initialize_floorplan \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]] \
+  -site asap7sc7p5t
+source $platform/openRoad/make_tracks.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_left [expr {double([$core xMin]) / $dbu}]
+set core_right [expr {double([$core xMax]) / $dbu}]
+set core_bottom [expr {double([$core yMin]) / $dbu}]
+set core_top [expr {double([$core yMax]) / $dbu}]
+
+# Macros of one master, by instance name
+proc find_macros {master} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master} {
+      lappend found [$inst getName]
+    }
+  }
+  if {[llength $found] != 4} {
+    error "expected four $master macros, found [llength $found]"
+  }
+  return [lsort -dictionary $found]
+}
+
+# Two SRAMs of each column above the window and two below, flush with the
+# north and south edges. place_macro moves a macro by up to one M4 pitch to put
+# its pins on tracks, so the upper ones start one pitch lower.
+proc place_column {names x height orientation} {
+  global core_bottom core_top
+  lassign $names first second third fourth
+  place_macro -macro_name $first -location [list $x [expr {$core_top - $height - 0.048}]] -orientation $orientation
+  place_macro -macro_name $second -location [list $x [expr {$core_top - 2 * $height - 0.048}]] -orientation $orientation
+  place_macro -macro_name $third -location [list $x [expr {$core_bottom + $height}]] -orientation $orientation
+  place_macro -macro_name $fourth -location [list $x $core_bottom] -orientation $orientation
+}
+
+place_column [find_macros fakeram7_64x256] $core_left 46.8 MY
+place_column [find_macros fakeram_256x64] [expr {$core_right - 16.72}] 42.0 R0
+
+# Rows stop this far from a macro
+set row_halo 1.0
+
+source flow/reasm_ctx/pins.tcl

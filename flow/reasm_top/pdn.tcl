@@ -1,0 +1,38 @@
+# Power grid of the top: M1 and M2 rails in the spine and channels, M5 straps
+# between them, and an M8 and M9 mesh over the whole die with via stacks down
+# to the rails and to the partitions' M5 supply pins
+source flow/common.tcl
+load_stage $build/floorplan.odb
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+# Rails, straps and mesh
+define_pdn_grid -name core
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 24.0 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 24.0 -offset 4.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+
+# The deck's via spacing on V6 and V8 is wider than pdngen's default arrays
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# Partitions: via stacks from the M8 mesh onto their M5 pins
+define_pdn_grid -name partitions -macro -cells $partitions \
+  -orient {R0 MX MY R180} -halo {1.0 1.0 1.0 1.0}
+add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch {0.078 0.078}
+
+pdngen
+
+# The platform gives M8 and M9 no resistance, which the grid checks need
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 0
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 0
+check_supplies
+
+save_stage pdn

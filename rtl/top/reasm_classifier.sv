@@ -1,0 +1,521 @@
+// Ingress classifier. Each frame's IPv4 header is checked and hashed in a
+// pipeline beside the payload path, which ends in one entry for the fragment
+// table. The payload is shifted by the header length so that it starts at byte
+// 0 of a beat, cut at the total length, and queued for the distribution. Every
+// frame leaves at least one queue entry, the last one marked, and a frame that
+// ends before its first payload byte leaves a single token entry. When the
+// queue is full the input register and the shifter hold, and in_ready is low.
+module reasm_classifier
+  import reasm_pkg::*;
+#(
+  parameter int FRAGMENT_SLOTS = 6
+) (
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  test_enable,
+
+  input  logic                  in_valid,
+  output logic                  in_ready,
+  input  logic [BEAT_W-1:0]     in_data,
+  input  logic                  in_sop,
+  input  logic                  in_eop,
+  input  logic [EMPTY_W-1:0]    in_empty,
+
+  input  logic                  start,
+  input  logic                  cfg_enable,
+  input  logic [31:0]           cfg_seed,
+
+  output logic                  entry_valid,
+  output logic                  entry_drop,
+  output logic [KEY_W-1:0]      entry_key,
+  output logic [UNIT_W-1:0]     entry_offset,
+  output logic [UNIT_W-1:0]     entry_length,
+  output logic                  entry_mf,
+  output logic [7:0]            entry_tos,
+  output logic [7:0]            entry_ttl,
+  output logic [4:0]            entry_cells,
+  output logic                  set_valid,
+  output logic [SET_W-1:0]      set_index,
+  input  logic                  slot_release,
+
+  output logic                  beat_valid,
+  output logic [BEAT_W-1:0]     beat_data,
+  output logic                  beat_first,
+  output logic                  beat_last,
+  output logic                  beat_bad,
+  output logic                  beat_token,
+  output logic [5:0]            beat_bytes,
+  input  logic                  beat_pop,
+
+  output logic                  drop_malformed
+);
+
+  // A first beat waits two cycles in the queue for its admission, so four
+  // entries keep one beat in each cycle moving.
+  localparam int QUEUE_DEPTH = 4;
+  localparam int QUEUE_W = BEAT_W + 10;
+  localparam int QUEUE_COUNT_W = $clog2(QUEUE_DEPTH + 1);
+  localparam int SLOT_W = $clog2(FRAGMENT_SLOTS + 1);
+  localparam logic [15:0] MAX_PAYLOAD = 16'(MAX_FRAG_BYTES);
+  localparam logic [31:0] HASH_FACTOR = 32'h9E37_79B1;
+  localparam int HASH_TERMS = $countones(HASH_FACTOR);
+
+  // Input register
+  logic                      input_clk;
+  logic                      ir_valid;
+  logic [BEAT_W-1:0]         ir_data;
+  logic                      ir_sop;
+  logic                      ir_eop;
+  logic [EMPTY_W-1:0]        ir_empty;
+
+  // Ingress flow control
+  logic                      accept;
+  logic                      in_frame;
+  logic                      in_frame_next;
+  logic [SLOT_W-1:0]         slots_used;
+  logic [SLOT_W-1:0]         slots_next;
+  logic [QUEUE_COUNT_W-1:0]  queue_count;
+  logic [QUEUE_COUNT_W-1:0]  queue_next;
+  logic                      hold;
+  logic                      hold_next;
+  logic                      ready_next;
+
+  // Frame in the payload path
+  logic                      frame_open;
+  logic [5:0]                frame_beat;
+  logic                      frame_long;
+  logic [2:0]                frame_shift;
+  logic                      frame_emit;
+  logic [5:0]                frame_last;
+  logic [5:0]                frame_end_beat;
+  logic [5:0]                frame_end_bytes;
+  logic [5:0]                frame_count;
+  logic                      frame_done;
+  logic                      end_pending;
+  logic [EMPTY_W-1:0]        end_empty;
+  logic                      previous_clk;
+  logic [BEAT_W-1:0]         previous;
+
+  // Fields of a first beat in the input register
+  logic [3:0]                head_version;
+  logic [3:0]                head_ihl;
+  logic [15:0]               head_total;
+  logic [16:0]               head_payload_minus_one;
+  logic [15:0]               head_total_minus_one;
+  logic                      head_emit;
+
+  // Payload step
+  logic                      step;
+  logic                      continuing;
+  logic [5:0]                beat_index;
+  logic [5:0]                header_bytes;
+  logic                      emit_beat;
+  logic                      beat_tail;
+  logic                      beat_short;
+  logic                      end_now;
+  logic [EMPTY_W-1:0]        end_unused;
+  logic                      end_tail;
+  logic                      end_flush;
+  logic                      end_token;
+  logic                      end_short;
+  logic                      push;
+  logic [BEAT_W-1:0]         shifted;
+  logic                      push_first;
+  logic                      push_last;
+  logic                      push_bad;
+  logic [5:0]                push_bytes;
+  logic [QUEUE_W-1:0]        queue_head;
+
+  // Header pipeline, first stage
+  logic                      header_beat1;
+  logic [4:0]                word_limit;
+  logic [1:0][31:0]          header_words;
+  logic                      c1_first;
+  logic                      c1_second;
+  logic                      c1_ended;
+  logic [1:0][19:0]          c1_words;
+  logic                      c1_version_ok;
+  logic [3:0]                c1_ihl;
+  logic [15:0]               c1_payload;
+  logic                      c1_mf;
+  logic [12:0]               c1_offset;
+  logic [KEY_W-1:0]          c1_key;
+  logic [7:0]                c1_tos;
+  logic [7:0]                c1_ttl;
+  logic [31:0]               c1_mixed;
+
+  // Header pipeline, second stage
+  logic [16:0]               fragment_end;
+  logic                      c1_rules_ok;
+  logic [20:0]               checksum_sum;
+  logic                      c2_valid;
+  logic                      c2_waiting;
+  logic [20:0]               c2_sum;
+  logic                      c2_header_ok;
+  logic                      c2_rules_ok;
+  logic [KEY_W-1:0]          c2_key;
+  logic [UNIT_W-1:0]         c2_offset;
+  logic [UNIT_W-1:0]         c2_length;
+  logic                      c2_mf;
+  logic [7:0]                c2_tos;
+  logic [7:0]                c2_ttl;
+  logic [4:0]                c2_cells;
+  logic [1:0][31:0]          c2_hash;
+
+  // Decision
+  logic                      decide;
+  logic [16:0]               checksum_fold;
+  logic                      legal;
+
+  function automatic logic [15:0] header_word(logic [BEAT_W-1:0] data, int w);
+    return data[BEAT_W-1-16*w -: 16];
+  endfunction
+
+  // Carry-save reduction of up to 19 operands to a sum and a carry vector,
+  // without carry propagation
+  function automatic logic [1:0][31:0] carry_save(logic [18:0][31:0] operands, int count);
+    logic [18:0][31:0] terms;
+    int                left;
+
+    terms = operands;
+    left = count;
+    while (left > 2) begin
+      int groups;
+
+      groups = left / 3;
+      for (int g = 0; g < groups; g++) begin
+        logic [31:0] a;
+        logic [31:0] b;
+        logic [31:0] c;
+
+        a = terms[3 * g];
+        b = terms[3 * g + 1];
+        c = terms[3 * g + 2];
+        terms[2 * g] = a ^ b ^ c;
+        terms[2 * g + 1] = ((a & b) | (a & c) | (b & c)) << 1;
+      end
+      for (int r = 0; r < left - 3 * groups; r++)
+        terms[2 * groups + r] = terms[3 * groups + r];
+      left = left - groups;
+    end
+    return {terms[1], terms[0]};
+  endfunction
+
+  // Header words of one beat, masked to the header length
+  function automatic logic [18:0][31:0] masked_words(logic [BEAT_W-1:0] data, logic [4:0] limit);
+    logic [18:0][31:0] words;
+
+    words = '0;
+    for (int w = 0; w < 16; w++) begin
+      if (5'(w) < limit)
+        words[w] = 32'(data[BEAT_W-1-16*w -: 16]);
+    end
+    return words;
+  endfunction
+
+  // x times HASH_FACTOR, low 32 bits, as one shifted copy of x for each set bit
+  function automatic logic [18:0][31:0] hash_terms(logic [31:0] x);
+    logic [18:0][31:0] terms;
+    int                n;
+
+    terms = '0;
+    n = 0;
+    for (int i = 0; i < 32; i++) begin
+      if (HASH_FACTOR[i]) begin
+        terms[n] = x << i;
+        n++;
+      end
+    end
+    return terms;
+  endfunction
+
+  // Input register
+  // The register takes a beat only with in_ready high, so it keeps a beat that
+  // is held by a full queue.
+  assign accept = in_valid && in_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      ir_valid <= 1'b0;
+    else if (in_ready)
+      ir_valid <= in_valid;
+    else if (!hold)
+      ir_valid <= 1'b0;
+  end
+
+  reasm_clock_gate u_input_gate (
+    .clk(clk),
+    .enable(in_ready),
+    .test_enable(test_enable),
+    .gated_clk(input_clk)
+  );
+
+  always_ff @(posedge input_clk) begin
+    ir_data <= in_data;
+    ir_sop <= in_sop;
+    ir_eop <= in_eop;
+    ir_empty <= in_empty;
+  end
+
+  // Ingress flow control
+  // A frame may start only with a free fragment slot. The payload path holds
+  // while the queue is full, and the same flag keeps in_ready low, so the input
+  // register is free whenever in_ready is high. CONTROL.enable acts at frame
+  // boundaries.
+  assign queue_next = queue_count + QUEUE_COUNT_W'(push) - QUEUE_COUNT_W'(beat_pop);
+  assign hold_next = queue_next == QUEUE_COUNT_W'(QUEUE_DEPTH);
+  assign in_frame_next = accept ? ((in_sop || in_frame) && !in_eop) : in_frame;
+  assign slots_next = slots_used + SLOT_W'(accept && in_sop) - SLOT_W'(slot_release);
+  assign ready_next = start
+                   && (cfg_enable || in_frame_next)
+                   && slots_next < SLOT_W'(FRAGMENT_SLOTS)
+                   && !hold_next;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_frame <= 1'b0;
+      slots_used <= '0;
+      hold <= 1'b0;
+      in_ready <= 1'b0;
+    end else begin
+      in_frame <= in_frame_next;
+      slots_used <= slots_next;
+      hold <= hold_next;
+      in_ready <= ready_next;
+    end
+  end
+
+  // First beat fields
+  assign head_version = ir_data[255:252];
+  assign head_ihl = ir_data[251:248];
+  assign head_total = ir_data[239:224];
+  assign head_payload_minus_one = {1'b0, head_total} - {11'd0, head_ihl, 2'b00} - 17'd1;
+  assign head_total_minus_one = head_total - 16'd1;
+  assign head_emit = head_version == 4'd4
+                  && head_ihl >= 4'd5
+                  && !head_payload_minus_one[16]
+                  && head_payload_minus_one[15:0] < MAX_PAYLOAD;
+
+  // Payload step
+  assign step = ir_valid && !hold;
+  assign continuing = step && !ir_sop && frame_open;
+  assign beat_index = frame_beat == 6'd63 ? frame_beat : frame_beat + 6'd1;
+  assign header_bytes = {1'b0, frame_shift, 2'b00};
+  assign emit_beat = continuing && frame_emit && !frame_done && beat_index > 6'(frame_long);
+  assign beat_tail = 6'd32 - 6'(ir_empty) > header_bytes;
+  assign beat_short = beat_index < frame_end_beat
+                   || (beat_index == frame_end_beat && 6'd32 - 6'(ir_empty) < frame_end_bytes);
+
+  // End of frame, a cycle after its last beat or with the first beat of the
+  // next frame when in_eop was missing
+  assign end_now = !hold && (end_pending || (step && ir_sop && frame_open));
+  assign end_unused = end_pending ? end_empty : '0;
+  assign end_tail = 6'd32 - 6'(end_unused) > header_bytes;
+  assign end_flush = frame_emit && !frame_done && frame_beat >= 6'(frame_long) && end_tail;
+  assign end_token = !end_flush && frame_count == '0;
+  assign end_short = frame_beat < frame_end_beat
+                  || (frame_beat == frame_end_beat && 6'd32 - 6'(end_unused) < frame_end_bytes);
+
+  // Queue entry
+  assign shifted = BEAT_W'({previous, ir_data} << (32 * frame_shift) >> BEAT_W);
+  assign push = emit_beat || (end_now && (end_flush || end_token));
+  assign push_first = frame_count == '0;
+  assign push_last = emit_beat ? frame_count == frame_last || (ir_eop && !beat_tail) : 1'b1;
+  assign push_bad = emit_beat ? ir_eop && !beat_tail && beat_short : end_token || end_short;
+
+  // Valid bytes of a last beat, used only when the frame ended short
+  always_comb begin
+    if (emit_beat)
+      push_bytes = 6'(7'd64 - 7'(ir_empty) - 7'(header_bytes));
+    else if (end_token)
+      push_bytes = '0;
+    else
+      push_bytes = 6'd32 - 6'(end_unused) - header_bytes;
+  end
+
+  // Frame state
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      frame_open <= 1'b0;
+      end_pending <= 1'b0;
+    end else if (step && ir_sop) begin
+      frame_open <= !ir_eop;
+      end_pending <= ir_eop;
+    end else if (continuing) begin
+      frame_open <= !ir_eop;
+      end_pending <= ir_eop;
+    end else if (!hold) begin
+      end_pending <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (step && ir_sop) begin
+      frame_beat <= '0;
+      frame_long <= head_ihl[3];
+      frame_shift <= head_ihl[2:0];
+      frame_emit <= head_emit;
+      frame_last <= head_payload_minus_one[10:5];
+      frame_end_beat <= |head_total_minus_one[15:11] ? 6'd63 : head_total_minus_one[10:5];
+      frame_end_bytes <= 6'(head_total_minus_one[4:0]) + 6'd1;
+      frame_count <= '0;
+      frame_done <= 1'b0;
+      end_empty <= ir_empty;
+    end else if (continuing) begin
+      frame_beat <= beat_index;
+      frame_count <= frame_count + 6'(emit_beat);
+      frame_done <= frame_done || (emit_beat && frame_count == frame_last);
+      end_empty <= ir_empty;
+    end
+  end
+
+  // Previous beat
+  reasm_clock_gate u_previous_gate (
+    .clk(clk),
+    .enable(step),
+    .test_enable(test_enable),
+    .gated_clk(previous_clk)
+  );
+
+  always_ff @(posedge previous_clk) begin
+    previous <= ir_data;
+  end
+
+  // Queue toward the distribution
+  reasm_west_fifo #(
+    .WIDTH(QUEUE_W),
+    .DEPTH(QUEUE_DEPTH)
+  ) u_queue (
+    .clk(clk),
+    .rst_n(rst_n),
+    .test_enable(test_enable),
+    .push(push),
+    .push_data({shifted, push_first, push_last, push_bad, end_token && !emit_beat, push_bytes}),
+    .pop(beat_pop),
+    .head_valid(beat_valid),
+    .head_data(queue_head),
+    .count(queue_count)
+  );
+
+  assign {beat_data, beat_first, beat_last, beat_bad, beat_token, beat_bytes} = queue_head;
+
+  // Header words of the first beat, or of the second beat when IHL is above 8
+  assign header_beat1 = continuing && frame_beat == '0 && frame_long;
+
+  always_comb begin
+    if (ir_sop)
+      word_limit = head_ihl[3] ? 5'd16 : {1'b0, head_ihl[2:0], 1'b0};
+    else
+      word_limit = {1'b0, frame_shift, 1'b0};
+  end
+
+  assign header_words = carry_save(masked_words(ir_data, word_limit), 16);
+
+  // Header stage 1
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      c1_first <= 1'b0;
+      c1_second <= 1'b0;
+    end else begin
+      c1_first <= step && ir_sop;
+      c1_second <= header_beat1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if ((step && ir_sop) || header_beat1)
+      c1_words <= {header_words[1][19:0], header_words[0][19:0]};
+    if (step && ir_sop) begin
+      c1_ended <= ir_eop;
+      c1_version_ok <= head_version == 4'd4;
+      c1_ihl <= head_ihl;
+      c1_payload <= head_total - {10'd0, head_ihl, 2'b00};
+      c1_mf <= ir_data[205];
+      c1_offset <= ir_data[204:192];
+      c1_key <= {ir_data[159:128], ir_data[127:96], ir_data[223:208], ir_data[183:176]};
+      c1_tos <= ir_data[247:240];
+      c1_ttl <= ir_data[191:184];
+      c1_mixed <= ir_data[159:128] ^ ir_data[127:96] ^ {ir_data[223:208], ir_data[183:176], 8'h00} ^ cfg_seed;
+    end
+  end
+
+  // Fragment rules on the header fields
+  assign fragment_end = {1'b0, c1_offset, 3'b000} + {1'b0, c1_payload};
+  assign c1_rules_ok = c1_payload != '0
+                    && c1_payload <= MAX_PAYLOAD
+                    && !(c1_mf && c1_payload[2:0] != 3'd0)
+                    && (c1_mf || c1_offset != '0)
+                    && fragment_end <= 17'd16383;
+
+  // Checksum of the header words so far
+  assign checksum_sum = 21'(c1_words[0]) + 21'(c1_words[1]) + (c1_second ? c2_sum : 21'd0);
+
+  // Header stage 2
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      c2_valid <= 1'b0;
+      c2_waiting <= 1'b0;
+    end else if (c1_first) begin
+      c2_valid <= 1'b1;
+      c2_waiting <= c1_ihl[3] && !c1_ended;
+    end else if (c1_second) begin
+      c2_valid <= 1'b1;
+      c2_waiting <= 1'b0;
+    end else if (decide) begin
+      c2_valid <= 1'b0;
+      c2_waiting <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (c1_first || c1_second)
+      c2_sum <= checksum_sum;
+    if (c1_first) begin
+      c2_header_ok <= c1_version_ok && c1_ihl >= 4'd5;
+      c2_rules_ok <= c1_rules_ok;
+      c2_key <= c1_key;
+      c2_offset <= c1_offset[UNIT_W-1:0];
+      c2_length <= c1_payload[UNIT_W-1:0];
+      c2_mf <= c1_mf;
+      c2_tos <= c1_tos;
+      c2_ttl <= c1_ttl;
+      c2_cells <= 5'((c1_payload[UNIT_W-1:0] + 11'd63) >> 6);
+      c2_hash <= carry_save(hash_terms(c1_mixed), HASH_TERMS);
+    end
+  end
+
+  // Decision
+  // A frame with IHL above 8 waits here for its second header beat. A new
+  // first beat behind it means that the frame ended without one.
+  assign decide = c2_valid && (!c2_waiting || c1_first);
+  assign checksum_fold = 17'(c2_sum[15:0]) + 17'(c2_sum[20:16]);
+  assign legal = c2_header_ok && c2_rules_ok && !c2_waiting && checksum_fold == 17'h0FFFF;
+
+  assign entry_valid = decide;
+  assign entry_drop = !legal;
+  assign entry_key = c2_key;
+
+  assign entry_offset = c2_offset;
+  assign entry_length = c2_length;
+  assign entry_mf = c2_mf;
+  assign entry_tos = c2_tos;
+  assign entry_ttl = c2_ttl;
+  assign entry_cells = c2_cells;
+
+  // The set index follows its table entry by one cycle
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drop_malformed <= 1'b0;
+      set_valid <= 1'b0;
+    end else begin
+      drop_malformed <= decide && !legal;
+      set_valid <= decide;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (decide)
+      set_index <= SET_W'((c2_hash[0] + c2_hash[1]) >> (32 - SET_W));
+  end
+
+endmodule

@@ -1,0 +1,75 @@
+// Reset synchronizers of both domains and the ingress start time.
+// rst_n is released through a synchronizer and a register that feeds the top's
+// logic, with one more register beside each partition. axi_rst_n is taken into
+// the clk domain at both edges for the divider, and into the axi_clk domain for
+// the slave, where it asserts at once and releases after two axi_clk edges.
+module reasm_reset
+  import reasm_pkg::*;
+(
+  input  logic       clk,
+  input  logic       axi_clk,
+  input  logic       rst_n,
+  /* verilator lint_off SYNCASYNCNET */
+  input  logic       axi_rst_n,
+  /* verilator lint_on SYNCASYNCNET */
+
+  output logic       rst_sync_n,
+  output logic       core_rst_n,
+  output logic [4:0] part_rst_n,
+  output logic       divider_run,
+  output logic       axi_run_n,
+  output logic       start_time
+);
+
+  // Edges from release to the first ingress acceptance: two synchronizer
+  // stages, the core reset register, start_time and the in_ready register.
+  localparam int START_COUNT = READY_CYCLE - 5;
+  localparam int COUNT_W = $clog2(START_COUNT + 1);
+
+  logic [COUNT_W-1:0] warm_count;
+
+  // clk domain
+  reasm_sync u_core_sync (
+    .clk(clk),
+    .rst_n(rst_n),
+    .d(1'b1),
+    .q(rst_sync_n)
+  );
+
+  always_ff @(posedge clk) begin
+    core_rst_n <= rst_sync_n;
+    part_rst_n <= {5{rst_sync_n}};
+  end
+
+  // Start time
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      warm_count <= '0;
+      start_time <= 1'b0;
+    end else begin
+      if (!start_time)
+        warm_count <= warm_count + 1'b1;
+      if (warm_count == COUNT_W'(START_COUNT))
+        start_time <= 1'b1;
+    end
+  end
+
+  // Divider enable, synchronous at both edges so that the divider flip-flop
+  // never sees the reset change inside its setup window. axi_rst_n is taken
+  // here as data and below as an asynchronous reset, on purpose.
+  reasm_sync u_divider_sync (
+    .clk(clk),
+    .rst_n(1'b1),
+    .d(axi_rst_n),
+    .q(divider_run)
+  );
+
+  // AXI domain
+  reasm_sync u_axi_sync (
+    .clk(axi_clk),
+    .rst_n(axi_rst_n),
+    .d(1'b1),
+    .q(axi_run_n)
+  );
+
+endmodule

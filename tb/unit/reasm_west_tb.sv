@@ -1,0 +1,1431 @@
+// Unit bench of the west side: resets, divider, register slave, classifier and distribution
+`timescale 1ns / 1ps
+
+module reasm_west_tb;
+  import reasm_pkg::*;
+
+  localparam int FRAGMENT_SLOTS = 6;
+  localparam int BANK_INIT_CYCLES = 72;
+  localparam int CTX_INIT_CYCLES = 66;
+  localparam int CTX_SERVICE = 4;
+  localparam logic [31:0] HASH_FACTOR = 32'h9E37_79B1;
+
+  // Clocks, resets and test controls
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic axi_rst_n = 1'b0;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+
+  always #0.5 clk = !clk;
+
+  // Ingress
+  logic                  in_valid = 1'b0;
+  logic                  in_ready;
+  logic [BEAT_W-1:0]     in_data = '0;
+  logic                  in_sop = 1'b0;
+  logic                  in_eop = 1'b0;
+  logic [EMPTY_W-1:0]    in_empty = '0;
+
+  // AXI
+  logic [AXI_ADDR_W-1:0] s_axi_awaddr = '0;
+  logic                  s_axi_awvalid = 1'b0;
+  logic                  s_axi_awready;
+  logic [31:0]           s_axi_wdata = '0;
+  logic                  s_axi_wvalid = 1'b0;
+  logic                  s_axi_wready;
+  logic [1:0]            s_axi_bresp;
+  logic                  s_axi_bvalid;
+  logic                  s_axi_bready = 1'b0;
+  logic [AXI_ADDR_W-1:0] s_axi_araddr = '0;
+  logic                  s_axi_arvalid = 1'b0;
+  logic                  s_axi_arready;
+  logic [31:0]           s_axi_rdata;
+  logic [1:0]            s_axi_rresp;
+  logic                  s_axi_rvalid;
+  logic                  s_axi_rready = 1'b0;
+
+  // West side wiring, as in the top level
+  logic                  axi_clk;
+  logic                  axi_clk_out;
+  logic                  phase;
+  logic                  rst_sync_n;
+  logic                  core_rst_n;
+  logic [4:0]            part_rst_n;
+  logic                  divider_run;
+  logic                  axi_run_n;
+  logic                  start_time;
+  logic                  start;
+  logic                  init_all;
+  logic                  classifier_ready;
+  logic                  cfg_enable;
+  logic [95:0]           cfg_prefix;
+  logic [31:0]           cfg_seed;
+  logic [AGE_W-1:0]      cfg_age_limit;
+  logic [AGE_W-1:0]      age_now;
+
+  logic                  entry_valid;
+  logic                  entry_drop;
+  logic [KEY_W-1:0]      entry_key;
+  logic [UNIT_W-1:0]     entry_offset;
+  logic [UNIT_W-1:0]     entry_length;
+  logic                  entry_mf;
+  logic [7:0]            entry_tos;
+  logic [7:0]            entry_ttl;
+  logic [4:0]            entry_cells;
+  logic                  set_valid;
+  logic [SET_W-1:0]      set_index;
+  logic                  slot_release;
+  logic                  beat_valid;
+  logic [BEAT_W-1:0]     beat_data;
+  logic                  beat_first;
+  logic                  beat_last;
+  logic                  beat_bad;
+  logic                  beat_token;
+  logic [5:0]            beat_bytes;
+  logic                  beat_pop;
+  logic                  drop_malformed;
+  logic                  drop_short;
+  logic                  drop_no_resource;
+
+  logic [BANKS-1:0]                   grant_valid = '0;
+  logic [BANKS-1:0][CELL_W-1:0]       grant_cell = '0;
+  logic [BANKS-1:0]                   grant_credit;
+  logic [BANKS-1:0]                   wr_valid;
+  logic [BANKS-1:0][CELL_W-1:0]       wr_cell;
+  logic [BANKS-1:0]                   wr_lane;
+  logic [BANKS-1:0]                   wr_end;
+  logic [BANKS-1:0][BEAT_W-1:0]       wr_data;
+  logic [BANKS-1:0][LINK_W-1:0]       wr_link;
+  logic [BANKS-1:0]                   wr_credit = '0;
+  logic [BANKS-1:0]                   cell_ack = '0;
+  logic [BANKS-1:0]                   free_valid = '0;
+  logic [BANKS-1:0][FREE_COUNT_W-1:0] free_cells;
+  logic [BANKS-1:0]                   bank_init = '0;
+  logic                               ctx_init = 1'b0;
+
+  logic                  frag_valid;
+  logic [SET_W-1:0]      frag_set;
+  logic [KEY_W-1:0]      frag_key;
+  logic [UNIT_W-1:0]     frag_offset;
+  logic [LEN_W-1:0]      frag_length;
+  logic                  frag_mf;
+  logic [GCELL_W-1:0]    frag_first_cell;
+  logic [7:0]            frag_tos;
+  logic [7:0]            frag_ttl;
+  logic                  frag_bad;
+  logic                  frag_credit = 1'b0;
+  logic                  ctx_drop_valid = 1'b0;
+  logic [2:0]            ctx_drop_code = '0;
+  logic                  drop_no_session = 1'b0;
+
+  int errors = 0;
+
+  reasm_reset u_reset (
+    .clk(clk),
+    .axi_clk(axi_clk),
+    .rst_n(rst_n),
+    .axi_rst_n(axi_rst_n),
+    .rst_sync_n(rst_sync_n),
+    .core_rst_n(core_rst_n),
+    .part_rst_n(part_rst_n),
+    .divider_run(divider_run),
+    .axi_run_n(axi_run_n),
+    .start_time(start_time)
+  );
+
+  reasm_clock_div u_clock_div (
+    .clk(clk),
+    .run(divider_run),
+    .test_mode(test_mode),
+    .axi_clk(axi_clk),
+    .axi_clk_out(axi_clk_out),
+    .phase(phase)
+  );
+
+  reasm_regs u_regs (
+    .clk(clk),
+    .rst_n(core_rst_n),
+    .rst_sync_n(rst_sync_n),
+    .phase(phase),
+    .divider_run(divider_run),
+    .axi_clk(axi_clk),
+    .axi_run_n(axi_run_n),
+    .s_axi_awaddr(s_axi_awaddr),
+    .s_axi_awvalid(s_axi_awvalid),
+    .s_axi_awready(s_axi_awready),
+    .s_axi_wstrb(4'hF),
+    .s_axi_wdata(s_axi_wdata),
+    .s_axi_wvalid(s_axi_wvalid),
+    .s_axi_wready(s_axi_wready),
+    .s_axi_bresp(s_axi_bresp),
+    .s_axi_bvalid(s_axi_bvalid),
+    .s_axi_bready(s_axi_bready),
+    .s_axi_araddr(s_axi_araddr),
+    .s_axi_arvalid(s_axi_arvalid),
+    .s_axi_arready(s_axi_arready),
+    .s_axi_rdata(s_axi_rdata),
+    .s_axi_rresp(s_axi_rresp),
+    .s_axi_rvalid(s_axi_rvalid),
+    .s_axi_rready(s_axi_rready),
+    .init_done(init_all),
+    .contexts_used(9'd0),
+    .free_cells(free_cells),
+    .drop_malformed(drop_malformed),
+    .drop_short(drop_short),
+    .drop_no_resource(drop_no_resource),
+    .ctx_drop_valid(ctx_drop_valid),
+    .ctx_drop_code(ctx_drop_code),
+    .drop_no_session(drop_no_session),
+    .cfg_enable(cfg_enable),
+    .cfg_prefix(cfg_prefix),
+    .cfg_seed(cfg_seed),
+    .cfg_age_limit(cfg_age_limit),
+    .age_now(age_now)
+  );
+
+  // Start register and partition edge registers of the top level
+  logic [BANKS-1:0] bank_init_q;
+  logic             ctx_init_q;
+
+  always @(posedge clk) begin
+    if (!core_rst_n) begin
+      bank_init_q <= '0;
+      ctx_init_q <= 1'b0;
+      init_all <= 1'b0;
+    end else begin
+      bank_init_q <= bank_init;
+      ctx_init_q <= ctx_init;
+      init_all <= (&bank_init_q) && ctx_init_q;
+    end
+  end
+
+  assign start = start_time && init_all;
+
+  reasm_classifier #(
+    .FRAGMENT_SLOTS(FRAGMENT_SLOTS)
+  ) u_classifier (
+    .clk(clk),
+    .rst_n(core_rst_n),
+    .test_enable(scan_en),
+    .in_valid(in_valid),
+    .in_ready(classifier_ready),
+    .in_data(in_data),
+    .in_sop(in_sop),
+    .in_eop(in_eop),
+    .in_empty(in_empty),
+    .start(start),
+    .cfg_enable(cfg_enable),
+    .cfg_seed(cfg_seed),
+    .entry_valid(entry_valid),
+    .entry_drop(entry_drop),
+    .entry_key(entry_key),
+    .entry_offset(entry_offset),
+    .entry_length(entry_length),
+    .entry_mf(entry_mf),
+    .entry_tos(entry_tos),
+    .entry_ttl(entry_ttl),
+    .entry_cells(entry_cells),
+    .set_valid(set_valid),
+    .set_index(set_index),
+    .slot_release(slot_release),
+    .beat_valid(beat_valid),
+    .beat_data(beat_data),
+    .beat_first(beat_first),
+    .beat_last(beat_last),
+    .beat_bad(beat_bad),
+    .beat_token(beat_token),
+    .beat_bytes(beat_bytes),
+    .beat_pop(beat_pop),
+    .drop_malformed(drop_malformed)
+  );
+
+  assign in_ready = classifier_ready && rst_sync_n;
+
+  reasm_distribute #(
+    .FRAGMENT_SLOTS(FRAGMENT_SLOTS)
+  ) u_distribute (
+    .clk(clk),
+    .rst_n(core_rst_n),
+    .test_enable(scan_en),
+    .entry_valid(entry_valid),
+    .entry_drop(entry_drop),
+    .entry_key(entry_key),
+    .entry_offset(entry_offset),
+    .entry_length(entry_length),
+    .entry_mf(entry_mf),
+    .entry_tos(entry_tos),
+    .entry_ttl(entry_ttl),
+    .entry_cells(entry_cells),
+    .set_valid(set_valid),
+    .set_index(set_index),
+    .slot_release(slot_release),
+    .beat_valid(beat_valid),
+    .beat_data(beat_data),
+    .beat_first(beat_first),
+    .beat_last(beat_last),
+    .beat_bad(beat_bad),
+    .beat_token(beat_token),
+    .beat_bytes(beat_bytes),
+    .beat_pop(beat_pop),
+    .grant_valid(grant_valid),
+    .grant_cell(grant_cell),
+    .grant_credit(grant_credit),
+    .wr_valid(wr_valid),
+    .wr_cell(wr_cell),
+    .wr_lane(wr_lane),
+    .wr_end(wr_end),
+    .wr_data(wr_data),
+    .wr_link(wr_link),
+    .wr_credit(wr_credit),
+    .cell_ack(cell_ack),
+    .free_valid(free_valid),
+    .frag_valid(frag_valid),
+    .frag_set(frag_set),
+    .frag_key(frag_key),
+    .frag_offset(frag_offset),
+    .frag_length(frag_length),
+    .frag_mf(frag_mf),
+    .frag_first_cell(frag_first_cell),
+    .frag_tos(frag_tos),
+    .frag_ttl(frag_ttl),
+    .frag_bad(frag_bad),
+    .frag_credit(frag_credit),
+    .free_cells(free_cells),
+    .drop_short(drop_short),
+    .drop_no_resource(drop_no_resource)
+  );
+
+  task automatic fail(string message);
+    errors++;
+    $display("ERROR %0t ns: %s", $realtime, message);
+  endtask
+
+  // -------------------------------------------------------------------------
+  // Bank models: free list, grants under credit, staging with a random write
+  // rate, in-order acknowledgment, and the top's edge register delays
+  // -------------------------------------------------------------------------
+  typedef struct packed {
+    logic [CELL_W-1:0] index;
+    logic              lane;
+    logic              last;
+    logic [BEAT_W-1:0] data;
+    logic [LINK_W-1:0] link;
+  } staged_t;
+
+  int           bank_free_list[BANKS][$];
+  int           bank_grant_credits[BANKS];
+  int           bank_init_count[BANKS];
+  staged_t      bank_staged[BANKS][$];
+  logic [BEAT_W-1:0] bank_memory[BANKS][CELLS][2];
+  logic [LINK_W-1:0] bank_links[BANKS][CELLS];
+  int           write_percent = 100;
+  logic [2:0]   grant_delay_valid[BANKS];
+  logic [2:0][CELL_W-1:0] grant_delay_cell[BANKS];
+  logic [1:0]   credit_delay[BANKS];
+  logic [1:0]   ack_delay[BANKS];
+  logic [BANKS-1:0] grant_credit_q;
+  logic [BANKS-1:0] wr_valid_q;
+  staged_t      wr_q[BANKS];
+  int           free_queue[BANKS][$];
+  bit           walker_hold = 0;
+
+  always @(posedge clk) begin
+    for (int b = 0; b < BANKS; b++) begin
+      // Bank input registers
+      grant_credit_q[b] <= grant_credit[b];
+      wr_valid_q[b] <= wr_valid[b];
+      wr_q[b] <= '{index: wr_cell[b], lane: wr_lane[b], last: wr_end[b], data: wr_data[b], link: wr_link[b]};
+
+      if (!part_rst_n[b]) begin
+        bank_free_list[b].delete();
+        for (int c = 0; c < CELLS; c++)
+          bank_free_list[b].push_back(c);
+        bank_grant_credits[b] = GRANT_DEPTH;
+        bank_init_count[b] = 0;
+        bank_init[b] <= 1'b0;
+        bank_staged[b].delete();
+        grant_delay_valid[b] = '0;
+        credit_delay[b] = '0;
+        ack_delay[b] = '0;
+        grant_valid[b] <= 1'b0;
+        wr_credit[b] <= 1'b0;
+        cell_ack[b] <= 1'b0;
+      end else begin
+        logic pop;
+        logic written;
+        logic acked;
+
+        if (bank_init_count[b] < BANK_INIT_CYCLES)
+          bank_init_count[b]++;
+        bank_init[b] <= bank_init_count[b] == BANK_INIT_CYCLES;
+
+        // Grants, out register and top edge register
+        if (grant_credit_q[b])
+          bank_grant_credits[b]++;
+        pop = bank_init_count[b] == BANK_INIT_CYCLES && bank_grant_credits[b] > 0
+           && bank_free_list[b].size() > 0;
+        grant_valid[b] <= grant_delay_valid[b][1];
+        grant_cell[b] <= grant_delay_cell[b][1];
+        grant_delay_valid[b] = {grant_delay_valid[b][1:0], pop};
+        grant_delay_cell[b] = {grant_delay_cell[b][1:0], pop ? CELL_W'(bank_free_list[b][0]) : 8'h00};
+        if (pop) begin
+          void'(bank_free_list[b].pop_front());
+          bank_grant_credits[b]--;
+        end
+
+        // Staging and writes
+        if (wr_valid_q[b])
+          bank_staged[b].push_back(wr_q[b]);
+        written = 1'b0;
+        acked = 1'b0;
+        if (bank_staged[b].size() > 0 && $urandom_range(99) < write_percent) begin
+          staged_t s;
+
+          s = bank_staged[b].pop_front();
+          bank_memory[b][s.index][s.lane] = s.data;
+          if (!s.lane)
+            bank_links[b][s.index] = s.link;
+          written = 1'b1;
+          acked = s.last;
+        end
+        if (bank_staged[b].size() > STAGE_BEATS)
+          fail($sformatf("bank %0d staging overflow", b));
+        wr_credit[b] <= credit_delay[b][1];
+        cell_ack[b] <= ack_delay[b][1];
+        credit_delay[b] = {credit_delay[b][0], written};
+        ack_delay[b] = {ack_delay[b][0], acked};
+
+        // Grant queue bound
+        if (u_distribute.grant_count[b] > GRANT_DEPTH)
+          fail($sformatf("bank %0d grant queue overflow", b));
+      end
+    end
+  end
+
+  // Walker model: returns the cells of every fragment handed to the context engine
+  always @(posedge clk) begin
+    for (int b = 0; b < BANKS; b++) begin
+      free_valid[b] <= 1'b0;
+      if (!core_rst_n) begin
+        free_queue[b].delete();
+      end else if (!walker_hold && free_queue[b].size() > 0) begin
+        int c;
+
+        c = free_queue[b].pop_front();
+        free_valid[b] <= 1'b1;
+        bank_free_list[b].push_back(c);
+      end
+    end
+  end
+
+  // Context engine model: credits at its service rate
+  // Its input register, credit register and the top's edge register delay
+  // each credit by three cycles.
+  int         ctx_busy = 0;
+  int         ctx_queue = 0;
+  int         ctx_init_count = 0;
+  logic [2:0] ctx_credit_delay = '0;
+
+  always @(posedge clk) begin
+    frag_credit <= ctx_credit_delay[2];
+    ctx_credit_delay = {ctx_credit_delay[1:0], 1'b0};
+    if (!core_rst_n) begin
+      ctx_busy = 0;
+      ctx_queue = 0;
+      ctx_init_count = 0;
+      ctx_init <= 1'b0;
+    end else begin
+      if (ctx_init_count < CTX_INIT_CYCLES)
+        ctx_init_count++;
+      ctx_init <= ctx_init_count == CTX_INIT_CYCLES;
+      if (frag_valid)
+        ctx_queue++;
+      if (ctx_queue > FRAG_DEPTH)
+        fail("fragment queue toward the context engine overflows");
+      if (ctx_busy > 0)
+        ctx_busy--;
+      if (ctx_busy == 0 && ctx_queue > 0) begin
+        ctx_queue--;
+        ctx_busy = CTX_SERVICE;
+        ctx_credit_delay[0] = 1'b1;
+      end
+    end
+  end
+
+  // -------------------------------------------------------------------------
+  // Reference model of the classifier
+  // -------------------------------------------------------------------------
+  typedef byte unsigned bytes_t[$];
+
+  typedef struct {
+    int          version;
+    int          ihl;
+    int          total;
+    bit          mf;
+    int          offset;
+    int          payload;
+    int          padding;
+    int          cut;
+    bit          no_eop;
+    bit          bad_checksum;
+    logic [15:0] id;
+  } spec_t;
+
+  typedef struct {
+    logic [KEY_W-1:0] key;
+    logic [SET_W-1:0] set;
+    int               offset;
+    int               length;
+    bit               mf;
+    logic [7:0]       tos;
+    logic [7:0]       ttl;
+    bit               bad;
+    bit               may_drop;
+    bytes_t           payload;
+  } expect_t;
+
+  bytes_t    frames[$];
+  bit        frame_no_eop[$];
+  expect_t   expected[$];
+  int        expected_malformed = 0;
+  int        sent_fragments = 0;
+  int        seen_fragments = 0;
+  int        seen_no_resource = 0;
+  int        seen_malformed = 0;
+  logic [31:0] seed_value = 32'h0;
+  int        next_id = 1;
+
+  function automatic logic [15:0] checksum(bytes_t header);
+    logic [31:0] sum;
+
+    sum = 0;
+    for (int i = 0; i < header.size(); i += 2)
+      sum += {header[i], header[i + 1]};
+    while (sum[31:16] != 0)
+      sum = sum[15:0] + sum[31:16];
+    return ~sum[15:0];
+  endfunction
+
+  // Builds one frame from its description and records what the block must do with it
+  task automatic add_frame(spec_t s, bit may_drop = 0);
+    bytes_t      frame;
+    bytes_t      header;
+    logic [31:0] source;
+    logic [31:0] destination;
+    logic [7:0]  protocol;
+    logic [7:0]  tos;
+    logic [7:0]  ttl;
+    logic [15:0] sum;
+    logic [31:0] mixed;
+    logic [31:0] product;
+    int          header_bytes;
+    int          declared;
+    int          frame_bytes;
+    bit          legal;
+    expect_t     e;
+
+    source = $urandom();
+    destination = $urandom();
+    protocol = 8'($urandom_range(255));
+    tos = 8'($urandom_range(255));
+    ttl = 8'($urandom_range(255));
+    header_bytes = 4 * s.ihl;
+    declared = s.total;
+    header = {};
+    header.push_back(8'({4'(s.version), 4'(s.ihl)}));
+    header.push_back(tos);
+    header.push_back(8'(declared >> 8));
+    header.push_back(8'(declared));
+    header.push_back(s.id[15:8]);
+    header.push_back(s.id[7:0]);
+    header.push_back(8'({1'b0, 1'b0, s.mf, 13'(s.offset)} >> 8));
+    header.push_back(8'(s.offset));
+    header.push_back(ttl);
+    header.push_back(protocol);
+    header.push_back(8'h00);
+    header.push_back(8'h00);
+    for (int i = 3; i >= 0; i--)
+      header.push_back(8'(source >> (8 * i)));
+    for (int i = 3; i >= 0; i--)
+      header.push_back(8'(destination >> (8 * i)));
+    while (header.size() < header_bytes)
+      header.push_back(8'($urandom_range(255)));
+    sum = checksum(header) ^ (s.bad_checksum ? 16'h0100 : 16'h0000);
+    header[10] = sum[15:8];
+    header[11] = sum[7:0];
+
+    frame = header;
+    for (int i = 0; i < s.payload + s.padding; i++)
+      frame.push_back(8'($urandom_range(255)));
+    if (s.cut > 0)
+      frame = frame[0:s.cut - 1];
+    while (s.no_eop && frame.size() % BEAT_BYTES != 0)
+      frame.push_back(8'($urandom_range(255)));
+    frame_bytes = frame.size();
+
+    legal = s.version == 4 && s.ihl >= 5 && !s.bad_checksum
+         && (s.mf || s.offset != 0)
+         && declared - header_bytes >= 1 && declared - header_bytes <= MAX_FRAG_BYTES
+         && !(s.mf && (declared - header_bytes) % 8 != 0)
+         && s.offset * 8 + declared - header_bytes <= 16383;
+
+    mixed = source ^ destination ^ {s.id, protocol, 8'h00} ^ seed_value;
+    product = mixed * HASH_FACTOR;
+    e.key = {source, destination, s.id, protocol};
+    e.set = product[31:26];
+    e.offset = s.offset;
+    e.mf = s.mf;
+    e.tos = tos;
+    e.ttl = ttl;
+    e.may_drop = may_drop;
+    if (!legal) begin
+      expected_malformed++;
+    end else if (frame_bytes >= declared) begin
+      e.length = declared - header_bytes;
+      e.bad = 0;
+      e.payload = frame[header_bytes:declared - 1];
+      expected.push_back(e);
+    end else begin
+      expected_malformed++;
+      if (frame_bytes > header_bytes) begin
+        e.length = frame_bytes - header_bytes;
+        e.bad = 1;
+        e.payload = frame[header_bytes:frame_bytes - 1];
+        expected.push_back(e);
+      end
+    end
+    frames.push_back(frame);
+    frame_no_eop.push_back(s.no_eop);
+  endtask
+
+  function automatic spec_t legal_spec(int payload);
+    spec_t s;
+
+    s.version = 4;
+    s.ihl = 5;
+    s.payload = payload;
+    s.total = 20 + payload;
+    s.mf = 1;
+    s.offset = $urandom_range(100);
+    s.padding = 0;
+    s.cut = 0;
+    s.no_eop = 0;
+    s.bad_checksum = 0;
+    s.id = 16'(next_id);
+    next_id++;
+    return s;
+  endfunction
+
+  // Ingress driver: frames from the queue, with a gap chance in percent
+  int gap_percent = 0;
+  bit driver_busy = 0;
+  int accepted_beats = 0;
+  int first_accept = -1;
+  int last_accept = -1;
+  int cycle = 0;
+  int accepted_sops = 0;
+
+  bit take = 0;
+
+  always @(negedge clk) begin
+    take = in_valid && in_ready;
+  end
+
+  always @(posedge clk) begin
+    cycle++;
+    if (take) begin
+      accepted_beats++;
+      if (first_accept < 0)
+        first_accept = cycle;
+      last_accept = cycle;
+      if (in_sop)
+        accepted_sops++;
+    end
+  end
+
+  task automatic start_driver();
+    driver_busy = 1;
+    fork
+      drive_frames();
+    join_none
+  endtask
+
+  task automatic drive_frames();
+    @(posedge clk);
+    #0.1;
+    while (frames.size() > 0) begin
+      bytes_t frame;
+      bit     no_eop;
+      int     beats;
+
+      frame = frames.pop_front();
+      no_eop = frame_no_eop.pop_front();
+      beats = (frame.size() + BEAT_BYTES - 1) / BEAT_BYTES;
+      for (int i = 0; i < beats; i++) begin
+        logic [BEAT_W-1:0] data;
+
+        data = '0;
+        for (int j = 0; j < BEAT_BYTES; j++) begin
+          if (32 * i + j < frame.size())
+            data[BEAT_W - 1 - 8 * j -: 8] = frame[32 * i + j];
+        end
+        while (gap_percent > 0 && $urandom_range(99) < gap_percent) begin
+          in_valid = 1'b0;
+          @(posedge clk);
+          #0.1;
+        end
+        in_valid = 1'b1;
+        in_data = data;
+        in_sop = i == 0;
+        in_eop = i == beats - 1 && !no_eop;
+        in_empty = (i == beats - 1 && !no_eop) ? EMPTY_W'(32 * beats - frame.size()) : '0;
+        do @(posedge clk); while (!take);
+        #0.1;
+      end
+    end
+    in_valid = 1'b0;
+    in_sop = 1'b0;
+    in_eop = 1'b0;
+    driver_busy = 0;
+  endtask
+
+  // Fragment checker: rebuilds each fragment from the bank memories by its links
+  always @(posedge clk) begin
+    if (frag_valid) begin
+      expect_t e;
+      bit      found;
+      int      cells;
+      int      bank0;
+      int      bank;
+      int      cell_of[24];
+
+      seen_fragments++;
+      found = 0;
+      while (expected.size() > 0 && !found) begin
+        e = expected.pop_front();
+        if (e.key == frag_key)
+          found = 1;
+        else if (e.may_drop)
+          seen_no_resource++;
+        else
+          fail($sformatf("fragment %h arrived, %h expected", frag_key, e.key));
+      end
+      if (!found) begin
+        fail("unexpected fragment");
+      end else begin
+        if (frag_set != e.set || frag_offset != UNIT_W'(e.offset) || frag_length != LEN_W'(e.length)
+            || frag_mf != e.mf || frag_tos != e.tos || frag_ttl != e.ttl || frag_bad != e.bad)
+          fail($sformatf("fragment %h fields: set %0d/%0d offset %0d/%0d length %0d/%0d bad %0d/%0d",
+                         frag_key, frag_set, e.set, frag_offset, e.offset, frag_length, e.length,
+                         frag_bad, e.bad));
+        cells = (e.length + 63) / 64;
+        bank0 = frag_first_cell[9:8];
+        for (int i = 0; i < cells; i++) begin
+          bank = (bank0 + i) % BANKS;
+          if (i == 0)
+            cell_of[i] = frag_first_cell[7:0];
+          else if (i < BANKS)
+            cell_of[i] = bank_links[bank0][cell_of[0]][31 - 8 * i -: 8];
+          else
+            cell_of[i] = bank_links[bank][cell_of[i - BANKS]][31:24];
+          for (int j = 0; j < 64 && 64 * i + j < e.length; j++) begin
+            byte unsigned value;
+
+            value = bank_memory[bank][cell_of[i]][j / 32][BEAT_W - 1 - 8 * (j % 32) -: 8];
+            if (value !== e.payload[64 * i + j]) begin
+              fail($sformatf("fragment %h byte %0d: %h, %h expected", frag_key, 64 * i + j,
+                             value, e.payload[64 * i + j]));
+              break;
+            end
+          end
+          free_queue[bank].push_back(cell_of[i]);
+        end
+      end
+    end
+    if (drop_malformed || drop_short)
+      seen_malformed += int'(drop_malformed) + int'(drop_short);
+  end
+
+  // -------------------------------------------------------------------------
+  // AXI master, sampling the slave's outputs between clk edges
+  // -------------------------------------------------------------------------
+  logic awready_s;
+  logic wready_s;
+  logic arready_s;
+  logic bvalid_s;
+  logic rvalid_s;
+
+  always @(negedge clk) begin
+    awready_s <= s_axi_awready;
+    wready_s <= s_axi_wready;
+    arready_s <= s_axi_arready;
+    bvalid_s <= s_axi_bvalid;
+    rvalid_s <= s_axi_rvalid;
+  end
+
+  task automatic axi_write(logic [11:0] addr, logic [31:0] data, output logic [1:0] resp);
+    @(posedge axi_clk_out);
+    #0.2;
+    s_axi_awaddr = addr;
+    s_axi_awvalid = 1'b1;
+    s_axi_wdata = data;
+    s_axi_wvalid = 1'b1;
+    do @(posedge axi_clk_out); while (!(awready_s && wready_s));
+    #0.2;
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    s_axi_bready = 1'b1;
+    do @(posedge axi_clk_out); while (!bvalid_s);
+    resp = s_axi_bresp;
+    #0.2;
+    s_axi_bready = 1'b0;
+  endtask
+
+  task automatic axi_read(logic [11:0] addr, output logic [31:0] data, output logic [1:0] resp);
+    @(posedge axi_clk_out);
+    #0.2;
+    s_axi_araddr = addr;
+    s_axi_arvalid = 1'b1;
+    do @(posedge axi_clk_out); while (!arready_s);
+    #0.2;
+    s_axi_arvalid = 1'b0;
+    s_axi_rready = 1'b1;
+    do @(posedge axi_clk_out); while (!rvalid_s);
+    data = s_axi_rdata;
+    resp = s_axi_rresp;
+    #0.2;
+    s_axi_rready = 1'b0;
+  endtask
+
+  task automatic expect_read(logic [11:0] addr, logic [31:0] value, logic [1:0] resp_value, string what);
+    logic [31:0] data;
+    logic [1:0]  resp;
+
+    axi_read(addr, data, resp);
+    if (data !== value || resp !== resp_value)
+      fail($sformatf("%s: read %03h gave %h/%0d, %h/%0d expected", what, addr, data, resp, value, resp_value));
+  endtask
+
+  task automatic expect_write(logic [11:0] addr, logic [31:0] value, logic [1:0] resp_value, string what);
+    logic [1:0] resp;
+
+    axi_write(addr, value, resp);
+    if (resp !== resp_value)
+      fail($sformatf("%s: write %03h answered %0d, %0d expected", what, addr, resp, resp_value));
+  endtask
+
+  // axi_clk_out pulse widths
+  realtime rise_time = 0;
+  realtime fall_time = 0;
+  int      runt_pulses = 0;
+
+  always @(posedge axi_clk_out) begin
+    if (fall_time > 0 && $realtime - fall_time < 0.999 && !test_mode)
+      runt_pulses++;
+    rise_time = $realtime;
+  end
+
+  always @(negedge axi_clk_out) begin
+    if ($realtime - rise_time < 0.999 || $realtime - rise_time > 1.001)
+      runt_pulses++;
+    fall_time = $realtime;
+  end
+
+  // -------------------------------------------------------------------------
+  // Tests
+  // -------------------------------------------------------------------------
+  task automatic wait_cycles(int n);
+    repeat (n) @(posedge clk);
+  endtask
+
+  function automatic bit busy();
+    foreach (expected[i])
+      if (!expected[i].may_drop)
+        return 1;
+    for (int b = 0; b < BANKS; b++)
+      if (free_queue[b].size() > 0)
+        return 1;
+    return driver_busy || u_distribute.slots_used != 0;
+  endfunction
+
+  task automatic drain(int limit);
+    int waited;
+
+    waited = 0;
+    while (busy() && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    wait_cycles(40);
+  endtask
+
+  task automatic check_free_counts(string what);
+    for (int b = 0; b < BANKS; b++) begin
+      if (free_cells[b] != FREE_COUNT_W'(CELLS) || bank_free_list[b].size() + u_distribute.grant_count[b] != CELLS)
+        fail($sformatf("%s: bank %0d free count %0d, free list %0d", what, b, free_cells[b],
+                       bank_free_list[b].size() + u_distribute.grant_count[b]));
+    end
+  endtask
+
+  task automatic check_counts(string what);
+    $display("CHECK %s: %0d fragments to the context engine, %0d malformed", what, seen_fragments,
+             seen_malformed);
+    if (expected.size() != 0)
+      fail($sformatf("%s: %0d fragments never reached the context engine", what, expected.size()));
+    if (seen_malformed != expected_malformed)
+      fail($sformatf("%s: %0d malformed drops, %0d expected", what, seen_malformed, expected_malformed));
+    check_free_counts(what);
+  endtask
+
+  // Resets to the first accepted beat
+  task automatic test_rst_n_timing();
+    int edge_count;
+    int first_high;
+    spec_t s;
+
+    rst_n = 1'b0;
+    axi_rst_n = 1'b0;
+    wait_cycles(5);
+    @(negedge clk);
+    axi_rst_n = 1'b1;
+    s = legal_spec(200);
+    add_frame(s);
+    start_driver();
+    @(negedge clk);
+    rst_n = 1'b1;
+
+    // Edge 0 is the first rising edge with rst_n high
+    edge_count = -1;
+    first_high = -1;
+    while (edge_count < 100) begin
+      @(negedge clk);
+      edge_count++;
+      if (in_ready === 1'bx)
+        fail("in_ready unknown after reset");
+      if (in_ready && first_high < 0)
+        first_high = edge_count + 1;
+    end
+    if (first_high != READY_CYCLE)
+      fail($sformatf("in_ready first sampled high at edge %0d, %0d expected", first_high, READY_CYCLE));
+    else
+      $display("PASS in_ready low through edge %0d, high from edge %0d", READY_CYCLE - 1, READY_CYCLE);
+    drain(5000);
+    check_counts("first frame after reset");
+  endtask
+
+  task automatic test_axi_reset_timing();
+    realtime release_time;
+    int      clk_edges;
+    int      axi_edges;
+    bit      seen;
+
+    // First axi_clk_out edge after release
+    @(negedge clk);
+    axi_rst_n = 1'b0;
+    wait_cycles(4);
+    #0.3;
+    axi_rst_n = 1'b1;
+    release_time = $realtime;
+    clk_edges = 0;
+    s_axi_araddr = 12'h004;
+    s_axi_arvalid = 1'b1;
+    seen = 0;
+    while (!seen) begin
+      @(posedge clk);
+      clk_edges++;
+      #0.01;
+      if (axi_clk_out)
+        seen = 1;
+    end
+    if (clk_edges != 3)
+      fail($sformatf("first axi_clk_out edge at clk edge %0d after release, 3 expected", clk_edges));
+    else
+      $display("PASS first axi_clk_out rising edge at the third clk edge after axi_rst_n rises");
+
+    // First transfer at the third axi_clk_out edge
+    axi_edges = 1;
+    seen = arready_s;
+    if (seen)
+      fail("arready high before the first axi_clk_out edge");
+    while (!seen && axi_edges < 6) begin
+      @(posedge axi_clk_out);
+      axi_edges++;
+      seen = arready_s && s_axi_arvalid;
+    end
+    if (axi_edges != 3)
+      fail($sformatf("first transfer at axi_clk_out edge %0d, 3 expected", axi_edges));
+    else
+      $display("PASS first AXI transfer accepted at the third axi_clk_out edge");
+    #0.2;
+    s_axi_arvalid = 1'b0;
+    s_axi_rready = 1'b1;
+    do @(posedge axi_clk_out); while (!rvalid_s);
+    #0.2;
+    s_axi_rready = 1'b0;
+
+    // No runt pulse whatever the phase of the assertion
+    runt_pulses = 0;
+    for (int step = 0; step < 20; step++) begin
+      @(posedge clk);
+      #(0.05 + 0.1 * step);
+      axi_rst_n = 1'b0;
+      wait_cycles(6);
+      if (axi_clk_out !== 1'b0)
+        fail("axi_clk_out not low during axi_rst_n");
+      #0.37;
+      axi_rst_n = 1'b1;
+      wait_cycles(7);
+    end
+    if (runt_pulses != 0)
+      fail($sformatf("%0d axi_clk_out pulses of the wrong width", runt_pulses));
+    else
+      $display("PASS no runt pulse on axi_clk_out for 20 assertion phases");
+    wait_cycles(10);
+  endtask
+
+  task automatic test_registers();
+    logic [31:0] data;
+    logic [1:0]  resp;
+
+    expect_read(12'h000, ID_VALUE, 2'b00, "ID");
+    expect_read(12'h004, 32'd1, 2'b00, "CONTROL reset");
+    expect_read(12'h008, 32'd1, 2'b00, "STATUS");
+    expect_read(12'h00C, {7'd0, 9'd256, 7'd0, 9'd256}, 2'b00, "FREE_CELLS_01");
+    expect_read(12'h010, {7'd0, 9'd256, 7'd0, 9'd256}, 2'b00, "FREE_CELLS_23");
+    expect_read(12'h020, 32'h0064_FF9B, 2'b00, "PREFIX_HI reset");
+    expect_read(12'h034, AGE_TICK_RESET, 2'b00, "AGE_TICK reset");
+    expect_read(12'h038, 32'd200, 2'b00, "AGE_LIMIT reset");
+    expect_read(12'h014, 32'd0, 2'b10, "unmapped read");
+    expect_read(12'h002, 32'd0, 2'b10, "unaligned read");
+    expect_read(12'h060, 32'd0, 2'b10, "read past the map");
+    expect_write(12'h014, 32'hFFFF_FFFF, 2'b10, "unmapped write");
+    expect_write(12'h006, 32'h0, 2'b10, "unaligned write");
+    expect_read(12'h004, 32'd1, 2'b00, "CONTROL after an unaligned write");
+    expect_write(12'h028, 32'h1234_5678, 2'b00, "PREFIX_LO write");
+    expect_read(12'h028, 32'h1234_5678, 2'b00, "PREFIX_LO");
+    if (cfg_prefix[31:0] != 32'h1234_5678)
+      fail("prefix output");
+    expect_write(12'h038, 32'hFFFF_FF17, 2'b00, "AGE_LIMIT write");
+    expect_read(12'h038, 32'h17, 2'b00, "AGE_LIMIT keeps 8 bits");
+    expect_write(12'h000, 32'h0, 2'b00, "ID write");
+    expect_read(12'h000, ID_VALUE, 2'b00, "ID unchanged");
+
+    // A write and a read offered at one edge
+    @(posedge axi_clk_out);
+    #0.2;
+    s_axi_awaddr = 12'h030;
+    s_axi_wdata = 32'hCAFE_0001;
+    s_axi_awvalid = 1'b1;
+    s_axi_wvalid = 1'b1;
+    s_axi_araddr = 12'h030;
+    s_axi_arvalid = 1'b1;
+    s_axi_bready = 1'b1;
+    s_axi_rready = 1'b1;
+    begin
+      bit w_seen;
+      bit a_seen;
+      bit b_seen;
+      bit r_seen;
+
+      w_seen = 0;
+      a_seen = 0;
+      b_seen = 0;
+      r_seen = 0;
+      while (!r_seen) begin
+        @(posedge axi_clk_out);
+        if (awready_s && wready_s && !w_seen) begin
+          w_seen = 1;
+          #0.2;
+          s_axi_awvalid = 1'b0;
+          s_axi_wvalid = 1'b0;
+        end
+        if (arready_s && !a_seen) begin
+          a_seen = 1;
+          #0.2;
+          s_axi_arvalid = 1'b0;
+        end
+        if (rvalid_s) begin
+          r_seen = 1;
+          if (!b_seen)
+            fail("read response before the write response");
+          if (s_axi_rdata !== 32'hCAFE_0001)
+            fail($sformatf("read with a write at one edge gave %h", s_axi_rdata));
+        end
+        if (bvalid_s)
+          b_seen = 1;
+      end
+    end
+    #0.2;
+    s_axi_bready = 1'b0;
+    s_axi_rready = 1'b0;
+    $display("PASS write first when a read and a write meet");
+    expect_write(12'h030, 32'h0, 2'b00, "HASH_SEED back to 0");
+    axi_read(12'h030, data, resp);
+  endtask
+
+  task automatic test_counters();
+    logic [31:0] data;
+    logic [1:0]  resp;
+
+    // Count, saturate, clear
+    expect_write(12'h05C, 32'h0, 2'b00, "clear DROPS_7");
+    repeat (3) begin
+      @(posedge clk);
+      #0.1;
+      ctx_drop_valid = 1'b1;
+      ctx_drop_code = 3'd7;
+      @(posedge clk);
+      #0.1;
+      ctx_drop_valid = 1'b0;
+    end
+    wait_cycles(4);
+    expect_read(12'h05C, 32'd3, 2'b00, "DROPS_7 after three drops");
+    @(negedge clk);
+    u_regs.drops[7] = 32'hFFFF_FFFE;
+    wait_cycles(1);
+    @(posedge clk);
+    #0.1;
+    ctx_drop_valid = 1'b1;
+    ctx_drop_code = 3'd7;
+    repeat (4) @(posedge clk);
+    #0.1;
+    ctx_drop_valid = 1'b0;
+    wait_cycles(4);
+    expect_read(12'h05C, 32'hFFFF_FFFF, 2'b00, "DROPS_7 saturates");
+
+    // Increment in every cycle around a clear. The clear acts on the clk edge
+    // inside the axi_clk cycle after the response and keeps the increments of
+    // that edge and of the axi_clk edge before it.
+    begin
+      int clear_edge;
+      int edge_number;
+      int after;
+
+      edge_number = 0;
+      clear_edge = -1;
+      fork
+        begin
+          logic [1:0] r;
+
+          axi_write(12'h05C, 32'h0, r);
+        end
+        begin
+          for (int i = 0; i < 40; i++) begin
+            @(posedge clk);
+            edge_number++;
+            #0.1;
+            ctx_drop_valid = 1'b1;
+            ctx_drop_code = 3'd7;
+            @(negedge clk);
+            if (u_regs.commit && u_regs.commit_word == 10'h017 && clear_edge < 0)
+              clear_edge = edge_number + 1;
+          end
+          @(posedge clk);
+          #0.1;
+          ctx_drop_valid = 1'b0;
+        end
+      join
+      wait_cycles(4);
+      // Pulses are sampled on edges 2 to 41
+      after = 41 - clear_edge + 2;
+      axi_read(12'h05C, data, resp);
+      if (clear_edge < 0 || data != 32'(after))
+        fail($sformatf("clear under increments: %0d, %0d expected", data, after));
+      else
+        $display("PASS counter cleared under increments keeps those of its own axi_clk cycle");
+    end
+
+    // A read returns the count before an increment on its address edge
+    begin
+      int mismatches;
+
+      mismatches = 0;
+      for (int k = 0; k < 4; k++) begin
+        logic [31:0] earlier;
+
+        axi_read(12'h05C, earlier, resp);
+        wait_cycles(4);
+        @(posedge axi_clk_out);
+        #0.2;
+        s_axi_araddr = 12'h05C;
+        s_axi_arvalid = 1'b1;
+        // The address is taken two clk edges later. Odd k: pulse sampled one
+        // edge before it; even k: pulse sampled on it.
+        ctx_drop_code = 3'd7;
+        ctx_drop_valid = k % 2 == 1;
+        #1.0;
+        ctx_drop_valid = k % 2 == 0;
+        #1.0;
+        ctx_drop_valid = 1'b0;
+        if (!arready_s)
+          fail("read address not taken on the first edge");
+        s_axi_arvalid = 1'b0;
+        s_axi_rready = 1'b1;
+        do @(posedge axi_clk_out); while (!rvalid_s);
+        if (s_axi_rdata !== earlier + 32'(k % 2 == 1))
+          mismatches++;
+        #0.2;
+        s_axi_rready = 1'b0;
+      end
+      if (mismatches != 0)
+        fail($sformatf("%0d of 4 reads wrong around an increment on the address edge", mismatches));
+      else
+        $display("PASS read excludes an increment on its address edge");
+    end
+  endtask
+
+  // AXI reset in the middle of a write: no response, no change
+  task automatic test_axi_reset_mid_write();
+    logic [31:0] earlier;
+    logic [1:0]  resp;
+
+    axi_read(12'h024, earlier, resp);
+    @(posedge axi_clk_out);
+    #0.2;
+    s_axi_awaddr = 12'h024;
+    s_axi_wdata = ~earlier;
+    s_axi_awvalid = 1'b1;
+    s_axi_wvalid = 1'b1;
+    s_axi_bready = 1'b0;
+    do @(posedge axi_clk_out); while (!(awready_s && wready_s));
+    #0.2;
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    #0.6;
+    axi_rst_n = 1'b0;
+    #0.1;
+    if (s_axi_bvalid || s_axi_awready || s_axi_arready)
+      fail("AXI outputs not cleared at once by axi_rst_n");
+    wait_cycles(8);
+    #0.3;
+    axi_rst_n = 1'b1;
+    repeat (4) @(posedge axi_clk_out);
+    if (bvalid_s)
+      fail("write response after axi_rst_n");
+    expect_read(12'h024, earlier, 2'b00, "PREFIX_MID after an interrupted write");
+    $display("PASS write cut by axi_rst_n leaves no response and no change");
+  endtask
+
+  // clk-domain reset seen from the slave
+  task automatic test_rst_n_from_axi();
+    logic [1:0] resp;
+
+    expect_write(12'h04C, 32'h0, 2'b00, "clear DROPS_3");
+    expect_write(12'h028, 32'hAAAA_5555, 2'b00, "PREFIX_LO");
+    @(posedge clk);
+    #0.1;
+    ctx_drop_valid = 1'b1;
+    ctx_drop_code = 3'd3;
+    @(posedge clk);
+    #0.1;
+    ctx_drop_valid = 1'b0;
+    wait_cycles(4);
+    expect_read(12'h04C, 32'd1, 2'b00, "DROPS_3 counts");
+    #0.3;
+    rst_n = 1'b0;
+    expect_read(12'h04C, 32'd0, 2'b00, "counter while rst_n is low");
+    expect_read(12'h028, 32'd0, 2'b00, "PREFIX_LO while rst_n is low");
+    expect_read(12'h00C, 32'd0, 2'b00, "FREE_CELLS while rst_n is low");
+    expect_read(12'h008, 32'd0, 2'b00, "STATUS while rst_n is low");
+    axi_write(12'h028, 32'h1111_2222, resp);
+    if (resp != 2'b00)
+      fail("write during rst_n not answered OKAY");
+    @(negedge clk);
+    rst_n = 1'b1;
+    wait_cycles(110);
+    expect_read(12'h028, 32'd0, 2'b00, "PREFIX_LO after rst_n");
+    expect_read(12'h020, 32'h0064_FF9B, 2'b00, "PREFIX_HI after rst_n");
+    $display("PASS clk reset seen from the slave");
+  endtask
+
+  // A mix of legal and malformed frames
+  task automatic test_mix(int count);
+    spec_t s;
+
+    for (int n = 0; n < count; n++) begin
+      int kind;
+
+      kind = $urandom_range(15);
+      s = legal_spec(8 * $urandom_range(1, 185));
+      s.ihl = $urandom_range(5, 15);
+      s.total = 4 * s.ihl + s.payload;
+      case (kind)
+        0: s.bad_checksum = 1;
+        1: s.version = 6;
+        2: begin s.mf = 0; s.offset = 0; end
+        3: begin s.payload = s.payload - 3; s.total = 4 * s.ihl + s.payload; end
+        4: s.padding = $urandom_range(1, 80);
+        5: s.cut = $urandom_range(1, 4 * s.ihl + s.payload - 1);
+        6: begin s.cut = $urandom_range(4 * s.ihl + 1, 4 * s.ihl + s.payload - 1); s.no_eop = 1; end
+        7: begin s.mf = 0; s.payload = $urandom_range(1, 1480 - 1); s.total = 4 * s.ihl + s.payload; end
+        8: s.offset = 2047;
+        9: begin s.ihl = $urandom_range(0, 4); s.total = 20 + s.payload; end
+        10: begin s.payload = 8 * $urandom_range(186, 200); s.total = 4 * s.ihl + s.payload; end
+        11: s.cut = $urandom_range(1, 4 * s.ihl);
+        default: ;
+      endcase
+      if (s.ihl < 5 && kind != 9)
+        s.ihl = 5;
+      if (s.cut >= 4 * s.ihl + s.payload + s.padding)
+        s.cut = 0;
+      add_frame(s);
+    end
+    s = legal_spec(64);
+    add_frame(s);
+  endtask
+
+  task automatic test_rates();
+    spec_t s;
+    int    frames_sent;
+    real   rate;
+
+    // 1,480-byte payloads offered in every cycle
+    walker_hold = 0;
+    write_percent = 100;
+    gap_percent = 0;
+    for (int n = 0; n < 150; n++) begin
+      s = legal_spec(1480);
+      add_frame(s);
+    end
+    accepted_beats = 0;
+    first_accept = -1;
+    start_driver();
+    wait (!driver_busy);
+    rate = real'(accepted_beats) / real'(last_accept - first_accept + 1);
+    $display("FIGURE in_rate %0.4f", rate);
+    if (rate < 0.98)
+      fail("in_rate below 0.98");
+    drain(20000);
+    check_counts("1,480-byte fragments");
+
+    // Back-to-back 4-beat fragments
+    frames_sent = 2000;
+    for (int n = 0; n < frames_sent; n++) begin
+      s = legal_spec(104);
+      add_frame(s);
+    end
+    accepted_sops = 0;
+    first_accept = -1;
+    start_driver();
+    wait (!driver_busy);
+    rate = real'(last_accept - first_accept + 1) / real'(accepted_sops);
+    $display("FIGURE fragment_cycles %0.3f", rate);
+    if (rate > 4.0)
+      fail("fragment_cycles above 4.0");
+    drain(20000);
+    check_counts("4-beat fragments");
+  endtask
+
+  task automatic test_no_resource();
+    spec_t s;
+    int    legal_count;
+
+    walker_hold = 1;
+    legal_count = 0;
+    for (int n = 0; n < 60; n++) begin
+      s = legal_spec(8 * $urandom_range(100, 185));
+      add_frame(s, 1);
+      legal_count++;
+    end
+    seen_fragments = 0;
+    seen_no_resource = 0;
+    begin
+      int drops_before;
+
+      drops_before = u_regs.drops[DROP_NO_RESOURCE];
+      start_driver();
+      wait (!driver_busy);
+      wait_cycles(300);
+      walker_hold = 0;
+      drain(20000);
+      while (expected.size() > 0) begin
+        void'(expected.pop_front());
+        seen_no_resource++;
+      end
+      if (u_regs.drops[DROP_NO_RESOURCE] - drops_before == 0)
+        fail("no fragment was dropped for lack of cells");
+      if (seen_fragments + (u_regs.drops[DROP_NO_RESOURCE] - drops_before) != legal_count)
+        fail($sformatf("%0d stored and %0d dropped of %0d", seen_fragments,
+                       u_regs.drops[DROP_NO_RESOURCE] - drops_before, legal_count));
+      else
+        $display("PASS %0d fragments stored and %0d dropped as no_resource", seen_fragments,
+                 u_regs.drops[DROP_NO_RESOURCE] - drops_before);
+    end
+    check_free_counts("after no_resource");
+  endtask
+
+  task automatic test_enable();
+    logic [1:0] resp;
+    spec_t      s;
+    int         beats_before;
+
+    expect_write(12'h004, 32'h0, 2'b00, "CONTROL.enable 0");
+    wait_cycles(4);
+    if (in_ready)
+      fail("in_ready high with CONTROL.enable at 0");
+    s = legal_spec(64);
+    add_frame(s);
+    beats_before = accepted_beats;
+    start_driver();
+    wait_cycles(50);
+    if (accepted_beats != beats_before)
+      fail("a beat was taken with CONTROL.enable at 0");
+    axi_write(12'h004, 32'h1, resp);
+    drain(5000);
+    check_counts("CONTROL.enable");
+    $display("PASS CONTROL.enable holds the ingress");
+  endtask
+
+  initial begin
+    test_rst_n_timing();
+    test_axi_reset_timing();
+    test_registers();
+    test_counters();
+    test_axi_reset_mid_write();
+
+    // Classifier and distribution
+    seed_value = 32'h0;
+    test_mix(300);
+    start_driver();
+    drain(100000);
+    check_counts("mixed frames");
+
+    write_percent = 60;
+    gap_percent = 20;
+    test_mix(300);
+    start_driver();
+    drain(100000);
+    check_counts("mixed frames with gaps and slow banks");
+
+    // New seed for every later fragment
+    begin
+      logic [1:0] resp;
+
+      axi_write(12'h030, 32'h1357_9BDF, resp);
+      seed_value = 32'h1357_9BDF;
+      test_mix(50);
+      start_driver();
+      drain(50000);
+      check_counts("hash seed");
+    end
+
+    test_rates();
+    test_no_resource();
+    test_enable();
+    test_rst_n_from_axi();
+
+    if (errors == 0)
+      $display("RESULT PASS");
+    else
+      $display("RESULT FAIL %0d errors", errors);
+    $finish;
+  end
+
+  initial begin
+    #5ms;
+    $display("RESULT FAIL time-out");
+    $finish;
+  end
+
+endmodule

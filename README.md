@@ -69,7 +69,14 @@ Closed:
 
 Open (the trial netlist, in progress):
 
-- RTL of the top and the context engine. The bank's RTL (`rtl/buf`,
+- RTL of the context engine (`rtl/ctx`), not written yet.
+- RTL of the top (`rtl/top`: classifier, distribution, registers, AXI slave,
+  clock divider, resets, walker, translator and `reasm_top`) is drafted. Each
+  module lints alone; the unit benches of the west and east sides
+  (`tb/unit/reasm_west_tb.sv`, `tb/unit/reasm_east_tb.sv`) have no recorded
+  run yet, and the top does not elaborate until the context engine exists.
+  The translator's trial size is far above the top's 12,000-cell estimate.
+- The bank's RTL (`rtl/buf`,
   `doc/buf.rst`) lints and passes its unit bench (`tb/unit/reasm_buf_tb.sv`,
   40 seeds at each `STAGE_BEATS` from 4 to 7). A trial Yosys mapping to ASAP7
   RVT, SRAMs as black boxes, gave 5,830 cells at `STAGE_BEATS` = 6 (4,524 at
@@ -77,14 +84,17 @@ Open (the trial netlist, in progress):
   synthesis and no bank has been placed. The context engine's pipeline and
   SRAM schedule are written (`doc/ctx.rst`) with its Murphi model
   (`model/murphi/pipeline.m`), whose run is not recorded yet.
-- Top-level testbench and reference model (started, not yet runnable).
+- Top-level testbench and reference model (`tb/reasm_tb.sv`,
+  `tb/reasm_ref_pkg.sv`, `doc/verification.rst`): written, not yet run on the
+  RTL.
 - `make model`: the message model (`model/murphi/messages.m`) passes at its
   size, 1,087,754 states in 107 s on 4 threads, and each rule of the second
   review is shown needed by `make -C model counterexamples`
   (`doc/model.rst`). The pipeline model (`model/murphi/pipeline.m`) runs past
   the five-minute limit and is cut off, so `make model` fails until it is cut
   down.
-- Constraints, synthesis and the flow through placement at every level, the
+- Constraints (`constraints/`) and flow scripts (`flow/`) are drafted and have
+  not run yet. Synthesis and placement at every level, the
   floorplan and scan check script, `signoff run --early` in CI, and `runs/`.
 - Sign-off configurations of `reasm_buf` and `reasm_ctx`.
 - Everything of the first full pass: scan, clock trees, routing, GDS, power,
