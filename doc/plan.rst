@@ -88,7 +88,30 @@ drop. The walker frees its cells and nothing else.
 A context that is complete or is dropped sets its ``queued`` flag. Lookups and
 the aging scanner skip a queued context, so a context is queued once only and
 the completion queue (256 entries of set and way) can never overflow. The
-walker's job engine frees the context after it has read the record.
+context engine's job engine reads the record as it builds the walker's job and
+frees the context in the same access. From then on the chain belongs to the
+job, and the way can take a new context at once.
+
+The context engine decides each fragment in a fixed order: a bad frame first,
+then ``table_full``, then rules 1 and 2 (``overlap``), rule 3
+(``too_many_holes``), and last ``no_resource`` for lack of a descriptor. A
+fragment that would make a fifth hole drops its datagram even when no
+descriptor is free. A new context is written only when its first fragment gets
+a descriptor, so ``no_resource`` never leaves an empty context behind. A
+datagram drop leaves the record as it was, without the triggering fragment.
+
+One-fragment drops wait in a drop queue of four entries, apart from the
+completion queue, and the context engine takes a fragment only while that
+queue has a free entry. A one-fragment drop takes no descriptor from the
+bitmap: its single descriptor is made from the fragment's first cell and
+length. The order between a one-fragment drop job and the context jobs around
+it is free, and context jobs keep their order. A job's kind comes from the
+record: a queued context with no hole left was queued by completion (kind 0),
+any other by a datagram drop (kind 1).
+
+Only a fragment with MF clear can close the final hole. With MF set the length
+is a multiple of 8 and the fragment ends by byte 16,383, so its last unit is
+2,046 at most and unit 2,047 stays in a hole.
 
 Aging
 -----
@@ -328,6 +351,13 @@ addresses the SRAM at edge ``k+1`` and is in the bank's output register at edge
 ``k+2``, where the top's return register samples it at edge ``k+3``. Reads
 always win a lane or the link SRAM. Staged writes go to a lane in any cycle in
 which that lane is not read.
+
+The distribution sends a cell's beats in order: lane 0 with ``wr_link``
+first, then lane 1 with ``wr_end`` if the cell has one. A cell is read only
+after its ``cell_ack``, and no cell is pushed with ``free_valid`` before
+``init_done``. The bank drops a request at the first edge after its reset is
+released, raises ``init_done`` 64 cycles later (edge 64) and sends its first
+grant at edge 67. The scan ports are exempt from the edge-register rule.
 
 Context engine
 ~~~~~~~~~~~~~~
