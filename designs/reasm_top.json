@@ -1,17 +1,103 @@
-{"top": "reasm_top",
- "files": ["rtl/reasm_pkg.sv",
-           "rtl/common/reasm_sram_256x128.sv", "rtl/common/reasm_sram_256x32.sv",
-           "rtl/common/reasm_sram_64x256.sv", "rtl/common/reasm_sram_256x64.sv",
-           "rtl/common/reasm_sync.sv", "rtl/common/reasm_clock_gate.sv"],
+{
+ "top": "reasm_top",
+ "files": [
+  "rtl/reasm_pkg.sv",
+  "rtl/common/reasm_clock_gate.sv",
+  "rtl/common/reasm_sram_256x128.sv",
+  "rtl/common/reasm_sram_256x32.sv",
+  "rtl/common/reasm_sram_256x64.sv",
+  "rtl/common/reasm_sram_64x256.sv",
+  "rtl/common/reasm_sync.sv",
+  "rtl/buf/reasm_buf.sv",
+  "rtl/buf/reasm_buf_free.sv",
+  "rtl/buf/reasm_buf_stage.sv",
+  "rtl/ctx/reasm_ctx.sv",
+  "rtl/ctx/reasm_ctx_bitmap.sv",
+  "rtl/ctx/reasm_ctx_chain.sv",
+  "rtl/ctx/reasm_ctx_done_queue.sv",
+  "rtl/ctx/reasm_ctx_drop_queue.sv",
+  "rtl/ctx/reasm_ctx_frag_queue.sv",
+  "rtl/ctx/reasm_ctx_holes.sv",
+  "rtl/ctx/reasm_ctx_job.sv",
+  "rtl/ctx/reasm_ctx_merge.sv",
+  "rtl/top/reasm_classifier.sv",
+  "rtl/top/reasm_clock_div.sv",
+  "rtl/top/reasm_distribute.sv",
+  "rtl/top/reasm_regs.sv",
+  "rtl/top/reasm_reset.sv",
+  "rtl/top/reasm_top.sv",
+  "rtl/top/reasm_translator.sv",
+  "rtl/top/reasm_walker.sv",
+  "rtl/top/reasm_west_axi.sv",
+  "rtl/top/reasm_west_fifo.sv",
+  "rtl/top/reasm_xlat_packer.sv",
+  "rtl/top/reasm_xlat_session.sv"
+ ],
  "inc": [],
- "clocks": [{"port": "clk", "period_ns": 1.0, "target_ns": 1.0}],
- "reset": {"port": "rst_n", "active": "low", "sync": false},
- "more_resets": [{"port": "axi_rst_n", "active": "low", "sync": false}],
- "bench": {"top": "reasm_tb", "files": ["tb/reasm_tb.sv"], "inc": [], "data": [], "seconds": 40,
-           "plusargs": ["+test=workload"]},
- "spec": "doc/plan.rst", "model": "tb/reasm_ref_pkg.sv",
- "macros": ["fakeram_256x128", "fakeram7_256x32", "fakeram7_64x256", "fakeram_256x64"],
+ "clocks": [
+  {
+   "port": "clk",
+   "period_ns": 1.0,
+   "target_ns": 1.0
+  }
+ ],
+ "reset": {
+  "port": "rst_n",
+  "active": "low",
+  "sync": false
+ },
+ "more_resets": [
+  {
+   "port": "axi_rst_n",
+   "active": "low",
+   "sync": false
+  }
+ ],
+ "bench": {
+  "top": "reasm_tb",
+  "files": [
+   "tb/reasm_ref_pkg.sv",
+   "tb/reasm_tb.sv"
+  ],
+  "inc": [],
+  "data": [],
+  "seconds": 40,
+  "plusargs": [
+   "+test=workload",
+   "+test=drops",
+   "+test=long_short",
+   "+test=mtu576",
+   "+test=axi_reset",
+   "+test=rst_reset",
+   "+test=aging",
+   "+test=session",
+   "+test=registers",
+   "+test=order",
+   "+test=random +seed=1",
+   "+test=random +seed=2"
+  ]
+ },
+ "spec": "doc/plan.rst",
+ "model": "tb/reasm_ref_pkg.sv",
+ "macros": [
+  "fakeram_256x128",
+  "fakeram7_256x32",
+  "fakeram7_64x256",
+  "fakeram_256x64"
+ ],
  "platform": "asap7",
- "flow": {"config": "flow/reasm_top/config.mk", "sdc": ["constraints/reasm_top.func.sdc"]},
- "goal": {"figure": null, "claimed": null},
- "lineage": {"kind": "own", "documents": []}}
+ "flow": {
+  "config": "flow/reasm_top/config.mk",
+  "sdc": [
+   "constraints/reasm_top.func.sdc"
+  ]
+ },
+ "goal": {
+  "figure": null,
+  "claimed": null
+ },
+ "lineage": {
+  "kind": "own",
+  "documents": []
+ }
+}

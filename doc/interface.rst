@@ -172,8 +172,9 @@ low. ``in_ready`` and ``sess_req_valid`` are low through edge 95 and
 ``in_ready`` is high from edge 96 with ``CONTROL.enable`` at 1, so the first
 beat can be accepted at edge 96. ``out_valid`` is low until a datagram
 completes. While ``rst_n`` is low, ``in_ready``, ``out_valid`` and
-``sess_req_valid`` are low, responses are ignored, and status and counters
-read as zero.
+``sess_req_valid`` are low from the first ``clk`` edge after ``rst_n`` falls
+(they are registers), responses are ignored, and status and counters read as
+zero.
 
 ``axi_clk_out`` stands low while ``axi_rst_n`` is low, after ending the high
 phase in progress. After release, the first rising edge of ``axi_clk_out``
@@ -192,13 +193,17 @@ register while ``rst_n`` is low is answered OKAY and lost.
 Registers
 ---------
 
-The AXI4-Lite slave has a 12-bit address space of 32-bit registers. A write
-needs ``awvalid`` and ``wvalid`` together and takes both in the same cycle.
-``wstrb`` is ignored (every write is of the whole word). One transfer is in
-progress at a time. When a read and a write are both offered at one edge, the
-write is taken first and the read is taken after its response, so it returns
-the written value. An address not in the table answers SLVERR on read and
-write and changes nothing.
+The AXI4-Lite slave has a 12-bit address space of 32-bit registers. With
+nothing in progress ``awready``, ``wready`` and ``arready`` are high. A write
+address that arrives without its data, or data without its address, is taken
+and held until the other half comes, as AXI4-Lite allows. ``wstrb`` is ignored
+(every write is of the whole word). At most one write and one read are in
+progress. When a read and a write are both offered at one edge, both addresses
+are taken at that edge, and the read is answered only after the write's
+response has been taken, so it returns the written value. The write lands in
+its register after its response has been taken, so a write cut by
+``axi_rst_n`` changes nothing. An address not in the table answers SLVERR on
+read and write and changes nothing.
 
 .. list-table::
    :header-rows: 1

@@ -7,22 +7,27 @@ context engine's RTL is written. There are two models. The message model
 job engine, the chain reader and the walker as one atomic message, and checks
 the rules of *dryas-reasm design plan* (Fragment rules, Aging, Drop codes and
 Partition interfaces) at the smallest size at which requests collide. The
-pipeline model (``model/murphi/pipeline.m``) follows the merge pipeline cycle
-by cycle and is described in *Context engine*, Model. This page covers the
+pipeline model (``model/murphi/pipeline.m``) follows the merge pipeline of
+*Context engine* (Schedule, Forwarding, Queues and credits) cycle by cycle,
+with the SRAMs, the descriptor bitmap and every queue. It checks that every
+operation sees the table as an engine taking one operation at a time would
+show it, and that cells, descriptors, data and drain come out as in the
 message model.
 
 Running the models
 ------------------
 
 ``make model`` at the top of the repository, or ``make -C model``, translates
-every ``model/murphi/*.m`` with ``rumur --threads 4``, compiles the verifier
-with ``cc -O2 -mcx16`` and runs it. A run fails on any error, on a ``cover``
-that is never reached and on a run of more than five minutes. Build products
-and logs go to ``MODEL_BUILD`` (``/var/cache/dryas-reasm/scratch/model`` by
-default). ``make -C model counterexamples`` turns each rule switch of the
-message model off in turn and fails unless each one gives its counterexample.
-rumur is the Debian package ``rumur``, and ``make -C model tools`` installs
-it. These runs are not part of CI.
+every ``model/murphi/*.m`` with ``rumur --threads 2``, compiles the verifier
+with ``cc -O2 -mcx16`` and runs it. ``THREADS`` sets another thread count. A
+run fails on any error, on a ``cover`` that is never reached and on a run of
+more than five minutes. Build products and logs go to ``MODEL_BUILD``
+(``/var/cache/dryas-reasm/scratch/model`` by default). ``make -C model
+counterexamples`` turns each rule switch of both models off in turn and fails
+unless each one gives its counterexample. rumur is the Debian package
+``rumur``, and ``make -C model tools`` installs it. These runs are not part of
+CI. Translating and compiling the pipeline model take about two minutes
+before its run starts.
 
 What the message model contains
 -------------------------------
@@ -54,8 +59,8 @@ the walker without a job, a job whose descriptors are of another datagram or
 of another kind, a cell freed twice, a push to a full queue and a read of a
 field that was never written.
 
-Sizes
------
+Message model sizes
+-------------------
 
 The model has one set and keys from three datagrams, so two contexts are
 enough for a third key to find the set full. Two descriptors and three cells
@@ -112,8 +117,8 @@ entry, the model had explored 8.9 million states after five minutes. With
 four cells and two descriptors and queues of two it had explored 10.5
 million. Neither run finished, so the model was cut down to the sizes above.
 
-Properties
-----------
+Message model properties
+------------------------
 
 .. list-table::
    :header-rows: 1
@@ -160,11 +165,12 @@ while a freed descriptor's cell is still on its way to the walker, and on a
 last fragment that splits a hole of a full list, shows that each check was
 exercised.
 
-Results
--------
+Message model results
+---------------------
 
-The runs used four threads on the shared build machine, with symmetry
-reduction on keys, cells and descriptors.
+The figures come from ``make -C model`` and ``make -C model counterexamples``
+on two threads with an empty build folder. The model uses symmetry reduction
+on keys, cells and descriptors.
 
 .. list-table::
    :header-rows: 1
@@ -177,30 +183,30 @@ reduction on keys, cells and descriptors.
    * - ``messages.m``
      - 1,087,754
      - 3,850,771
-     - 107 s
+     - 135 s
      - no error, every cover reached
    * - ``FIX_FALSE_LAST`` off
-     - 6,428
-     - 14,299
-     - 1 s
+     - 9,792
+     - 17,513
+     - under 1 s
      - context contents invariant fails
    * - ``FIX_TRIGGER_DROP`` off
-     - 9,053
-     - 19,218
-     - under 1 s
+     - 6,182
+     - 11,918
+     - 1 s
      - cell ownership invariant fails
    * - ``FIX_QUEUED`` off
-     - 3,600
-     - 5,892
+     - 1,625
+     - 3,179
      - under 1 s
      - queuing invariant fails
    * - ``FIX_DROP_ROOM`` off
-     - 201,863
-     - 621,751
-     - 4 s
+     - 126,016
+     - 364,605
+     - 5 s
      - drop queue overflow
 
-The four threads search in parallel, so the counts of a failing run, and the
+The threads search in parallel, so the counts of a failing run, and the
 trace that it prints, change a little from run to run. With queues of one
 entry the model needs 673,474 states. At that size it passed 16 million
 states in five minutes without symmetry reduction, and the liveness check
@@ -341,3 +347,315 @@ What the message model leaves out
 * Progress under load. The drain property shows that everything can drain
   once fragments stop arriving, not that a datagram completes while others
   keep arriving.
+
+What the pipeline model contains
+--------------------------------
+
+One rule of the pipeline model is one clock cycle of ``reasm_ctx``. The model
+keeps the two-cycle beat and the issue rule of *Context engine*, Schedule. A
+fragment issues in an even cycle at least four cycles after the fragment
+before it and only while the drop queue has room, and every other even cycle
+issues a scan of the next set. An operation then passes the issue, lookup,
+merge, write, link and link write stages of that section. Each SRAM is an
+array with a read register and is written at the end of its cycle, so the
+lookup stage takes a record from the write stage exactly where the
+forwarding rule says so. The model also contains the descriptor bitmap with
+one ready register for each quarter, the fragment, drop, completion and chain
+queues, the job engine with its single read-and-free access, the chain reader
+and the job and descriptor credits. It adds no stall or bypass of its own.
+Like the RTL, it marks a new descriptor used in the write stage and decides
+rule 1 for a fragment with MF clear from its hole alone. A read register
+holds data only in the cycle after its access, so a stage that used an SRAM
+output later would read an undefined value, which rumur reports as an error.
+
+The top sends the fragments of one of ten fixed sequences, each in any cycle
+in which it holds a fragment credit and a free cell. The walker may take a
+job or a descriptor in any cycle or stall, and the age counter may step at
+the end of any even cycle. At any point of the sequence the model may stop
+sending and drain, in steps of eight cycles in which the walker takes in
+every cycle and the counter steps twice. Draining ends when every context,
+cell and descriptor is free and every credit is back, and then the sequence
+starts again.
+
+Each sequence sets up one collision. Units run from 0 to 4, "last" means MF
+clear, and a fragment is of key 0 unless stated. Keys 0 to 2 fall in set 0
+and key 3 in set 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - sequence
+     - fragments
+     - what collides
+   * - 1
+     - 0-1, 2-4 last
+     - in order, the second links behind the first across quarters
+   * - 2
+     - 2-4 last, 0-1
+     - last fragment first, the new head takes the old head as its ``next``
+   * - 3
+     - 1-1, 3-3, 0-1
+     - the second makes a third hole (``too_many_holes``) while the scanner
+       may age the same context, then a new context
+   * - 4
+     - key 1 1-4 last, key 2 1-4 last, 0-1
+     - both ways of set 0 in use (``table_full``), and a way freed just after
+       the read
+   * - 5
+     - 0-1, 1-1, 2-4 last
+     - ``overlap``, then completion
+   * - 6
+     - bad frame, 0-1, 2-4 last
+     - a fragment drop job ahead of a datagram
+   * - 7
+     - 0-1, 0-1, 2-4 last
+     - a duplicate
+   * - 8
+     - key 1 1-4 last, key 1 0-0, 0-1, 2-4 last
+     - quarter 0 is held by a queued chain, so only the predecessor's quarter
+       has a free descriptor (``no_resource``)
+   * - 9
+     - 0-1, key 3 1-4 last, 2-4 last
+     - a context of set 1 in the way that the job engine frees in set 0
+   * - 10
+     - four bad frames
+     - drops arrive faster than a stalled walker takes jobs, so the full drop
+       queue holds issue back
+
+Pipeline model checks
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - property
+     - how it is checked
+   * - lookup
+     - every way that the lookup stage sees, from the SRAM or forwarded,
+       equals the record in a sequential copy of the table that the merge
+       stage updates and the job engine's free clears
+   * - SRAM ports
+     - at most one access to each context SRAM and each descriptor SRAM in a
+       cycle, and record writes only in odd cycles
+   * - descriptors
+     - the merge never takes a descriptor in use, the chain reader never
+       sends a free one, and the job engine reads only queued contexts that
+       have a head
+   * - queues and credits
+     - no queue overflows, and no job or descriptor leaves without a credit
+   * - cell ownership
+     - invariant, a held cell is referenced exactly once (queue, stage,
+       descriptor, drop job or the walker's FIFO) and a free cell nowhere
+   * - data
+     - walker, every descriptor belongs to the job's datagram and matches
+       its fragment's units and cell. A complete datagram starts at unit 0
+       with the job's head cell, has no gap and ends at the total. A
+       datagram drop is in offset order, and a fragment drop has its one
+       descriptor.
+   * - drain
+     - from every reachable state the engine drains. A drain step that
+       changes nothing is a deadlock in rumur's default check.
+
+The covers show that the collisions happen. A fragment looks up the set that
+the fragment four cycles ahead of it wrote, a record is forwarded to a
+fragment and to a scan, a fragment finds its context queued by the scan ahead
+and starts a new one, and a scan ages the record that the fragment ahead has
+just merged. The job engine waits for a record write on its way, a
+``table_full`` decision is taken in a set whose way is freed one cycle after
+the read, and the chain reader yields a quarter to the job engine's head
+read. Every outcome of the merge, both job kinds and a fragment held back by
+the full drop queue are covered too.
+
+Pipeline model sizes
+--------------------
+
+Two sets let the scanner alternate and let the job engine free a way of one
+set while the pipeline writes the same way of the other. Two quarters of two
+descriptors are the fewest at which the quarter rule can leave free
+descriptors only in the predecessor's quarter. Four cells let sequence 8 hold
+four fragments at once, one cell for all the cells of a fragment.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - design
+     - model
+   * - sets
+     - 64
+     - 2
+   * - ways
+     - 4
+     - 2
+   * - datagram keys
+     - any
+     - 4
+   * - holes in a context
+     - 4
+     - 2
+   * - last unit
+     - 2,047
+     - 4
+   * - descriptors
+     - 4 quarters of 256
+     - 2 quarters of 2
+   * - cells
+     - 1,024
+     - 4
+   * - fragment queue (``FRAG_DEPTH``)
+     - 4
+     - 2
+   * - drop queue
+     - 4
+     - 1
+   * - completion queue
+     - 256
+     - 4, one for each context
+   * - chain queue and ``JOB_DEPTH``
+     - 4 each
+     - 2 each
+   * - ``DESC_DEPTH``
+     - 4
+     - 1
+   * - age
+     - 8-bit stamp, any ``AGE_LIMIT``
+     - age since the last merge, ``AGE_LIMIT`` 0
+
+Cutting the pipeline model down
+-------------------------------
+
+The first version kept a 2-bit stamp in every record and a counter, with a
+limit of 1. Run by hand without a time limit, it explored 11,608,854 states
+and fired 30,304,312 rules in 524 s on two threads, without error, so ``make
+model`` stopped it at five minutes. Only the comparison with the limit
+matters to the scanner, while the counter value multiplied the states. A
+record now holds its age since the last merge, held at one past the limit,
+and a step of the counter raises the age of every record in the SRAMs, the
+read registers and the stages. Sizes and sequences stayed as they were.
+
+The limit is 0, which is a legal ``AGE_LIMIT``. Because the counter steps
+freely, the aged contexts at any time are those merged before some step, so
+a larger limit gives no order of aging that the limit of 0 misses. The limit
+of 0 adds one case, a scan right behind a merge that finds the forwarded
+record aged. At a limit of 1 that cover is never reached.
+
+The first version drained only after the last fragment of a sequence, so an
+engine that lost a fragment credit would have stopped the sequence without
+an error. Draining may now start in any state and must return every credit.
+A copy of the model that returns no credit for a fragment issued straight
+from the port register stops with a deadlock after 996 states, while the
+model itself grew by 5%. Every run below used two threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pipeline model
+     - states
+     - rules fired
+     - time
+   * - stamps, limit 1
+     - 11,608,854
+     - 30,304,312
+     - 524 s
+   * - ages, limit 1
+     - 1,169,451
+     - 3,080,864
+     - 61 s
+   * - ages, limit 0
+     - 957,767
+     - 2,531,084
+     - 43 s
+   * - ages, limit 0, drain from any state
+     - 1,005,256
+     - 2,626,062
+     - 50 s
+
+Pipeline model results
+----------------------
+
+``make -C model MODEL_BUILD=DIR`` with an empty ``DIR`` ran both models on two
+threads in 438 s, translation and compiling included. The message model took
+135 s and the pipeline model 49 s, with no error and every cover reached.
+Other jobs shared the machine, and an earlier run of the message model took
+106 s on a quieter one.
+``make -C model counterexamples`` gave the results below for the pipeline
+model's rule switches.
+
+.. list-table::
+   :header-rows: 1
+
+   * - switch off
+     - states
+     - rules fired
+     - time
+     - result
+   * - ``FIX_FORWARD``
+     - 144
+     - 427
+     - under 1 s
+     - lookup check fails, a scan two cycles behind the fragment that
+       completes sequence 1 reads the set without that fragment's write
+   * - ``FIX_JOB_WAIT``
+     - 2,550
+     - 7,455
+     - under 1 s
+     - two accesses to one context SRAM, the free of way 0 in set 0 meets a
+       record write to way 0 of set 1 (sequence 9)
+   * - ``FIX_OTHER_QUARTER``
+     - 4,757
+     - 14,197
+     - under 1 s
+     - two accesses to one descriptor SRAM, a new descriptor in its
+       predecessor's quarter (sequence 8)
+   * - ``FIX_DROP_ROOM``
+     - 27,937
+     - 73,049
+     - 1 s
+     - drop queue overflow (sequence 10)
+
+The whole counterexample target, both models included, took 629 s. No run
+found an error in the design of *Context engine*, so no rule was added to it.
+
+The first two counterexamples become one testbench case at the design's
+size, listed below. The drop queue's case is the message model's "drop queue
+full". The quarter case needs more than 768 descriptors in use and a chain
+whose predecessor sits in the only quarter with free descriptors, and it is
+checked in the model only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - stimulus
+     - expected outcome
+   * - scans and frees against merges
+     - ``AGE_TICK`` 1 and ``AGE_LIMIT`` 0. N datagrams of two 4-beat
+       fragments, alternating between two sets, the second fragment 4 to 20
+       cycles after the first. The gap between datagrams changes by 2 cycles
+       from one to the next, so that scans and frees meet every stage of the
+       merges.
+     - A context holds one fragment when aged and two when complete, so
+       ``DROPS_5`` plus twice the datagrams that leave equals 2N. Every
+       datagram that leaves is whole and leaves once. When drained every
+       bank reads 256 free cells and no context is in use.
+
+What the pipeline model leaves out
+----------------------------------
+
+* Fragments outside the ten sequences. The fragment rules with a free choice
+  of fragments are checked by the message model.
+* The wrap of the 8-bit stamp difference. A context that the scanner misses
+  while its age is between ``AGE_LIMIT`` + 1 and 255 looks young again after
+  the wrap. The scanner visits a set at least once in 256 cycles, so aging is
+  certain only while (255 - ``AGE_LIMIT``) times ``AGE_TICK`` is at least 256.
+  With ``AGE_TICK`` at 1 and ``AGE_LIMIT`` at 254 a context can stay open under
+  a full load.
+* Steps of the age counter in odd cycles. Such a step acts on the scanner
+  like a step one cycle earlier or later, depending on whether a fragment or
+  a scan issued in the even cycle before it.
+* The set hash, 62 of the sets, two of the ways and two of the quarters.
+* The reserved descriptor 1,023. The model ends a chain with a value of its
+  own, so both of its quarters have the same size.
+* Bytes, banks, initialization, resets, drop codes and their counters, and
+  the late change to the overlap rule.
+* Progress under load, as in the message model.

@@ -233,7 +233,8 @@ The context record (256 bits), from bit 255 down:
      - hole bounds in 8-byte units, hole 0 at the lowest offset
    * - ``hole_pred[4]``
      - 4 x 10
-     - descriptor that precedes each hole, all ones for none
+     - descriptor that precedes each hole, meaningful only when the hole
+       starts after unit 0
    * - ``head``
      - 10
      - first descriptor of the chain
@@ -252,9 +253,13 @@ The context record (256 bits), from bit 255 down:
 
 The three flags and the hole count use the record's spare bits.
 
-The descriptor (64 bits): ``next`` (10, all ones at the end of the chain),
-``offset`` (11, in 8-byte units), ``length`` (14, bytes), ``first_cell`` (10,
-bank in the top two bits), ``tos`` (8), ``ttl`` (8) and 3 spare bits.
+The descriptor (64 bits): ``next`` (10), ``offset`` (11, in 8-byte units),
+``length`` (14, bytes), ``first_cell`` (10, bank in the top two bits), ``tos``
+(8), ``ttl`` (8), ``more`` (1) and 2 spare bits. ``next`` is meaningful only
+when ``more`` is set, and the descriptor with ``more`` clear ends the chain.
+All 1,024 descriptor indices are usable, so no index stands for "none". A hole
+that starts at unit 0 has no preceding descriptor, and any other hole has one,
+because the unit before its start holds data.
 
 The link entry (32 bits) of a cell holds the next cell of the same fragment in
 the same bank in bits [31:24]. For a fragment's first cell, bits [23:0] hold
@@ -465,7 +470,8 @@ The bank read takes 6 register stages: the walker's request register, the
 bank's input register, the SRAM, the bank's output register, the return
 register in the top spine beside that bank, and the translator's input
 register. Reads cannot stall, so the walker issues a read only when the egress
-buffer has room for every beat in flight. The egress buffer holds 16 beats.
+buffer has room for every beat in flight. The egress buffer holds 8 beats, enough for the 8-cycle credit loop from the
+walker's request to a beat leaving the buffer.
 
 The translator builds the 40-byte IPv6 header: version 6, traffic class from
 TOS, flow label 0, payload length equal to the datagram length, next header

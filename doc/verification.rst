@@ -46,9 +46,11 @@ wrong. The runs are built so that this never happens.
 A run settles at chosen points. It waits until ingress is idle and every
 expected datagram and session request has been seen, then polls
 ``FREE_CELLS_01``, ``FREE_CELLS_23``, ``STATUS`` and all eight ``DROPS_n``
-until they equal the model (free cells in some rotation of the banks). A block
-that does not settle within about 8,000 cycles fails with both sets of values
-printed.
+until they equal the model (free cells in some rotation of the banks) on two
+polls in a row. A single agreeing poll is not enough, because a fragment can
+still be on its way to the context engine when the first registers are read.
+A block that does not settle within about 8,000 cycles fails with both sets of
+values printed.
 
 Checks in every run
 -------------------
@@ -70,7 +72,8 @@ Checks in every run
      - request seen and expected
    * - at most four session requests outstanding
      - count
-   * - ``awready`` and ``wready`` together, no response without a transfer
+   * - ``awready`` and ``wready`` together, no write address taken without
+       its data, no response without a transfer
      - cycle
    * - every ``axi_clk_out`` phase lasts at least one ``clk`` period
      - phase width
@@ -111,7 +114,9 @@ that the model decides, and ``+seed`` changes the bench's own generator.
        header cut short, and legal frames with options and padding. 42
        fragments of 24 cells then leave 4 cells a bank (``FREE_CELLS`` reads
        4), a 1,480-byte fragment and a 5-cell fragment are dropped as
-       ``no_resource``, and the held datagrams complete. Last, 1,024
+       ``no_resource``, and the held datagrams complete. Then drop jobs queue
+       up behind a stalled egress, as in the drop queue full case below.
+       Last, 1,024
        fragments of one cell are held in four contexts with no drop (every
        cell and descriptor in use), one more is dropped, and aging clears
        them.
@@ -129,8 +134,12 @@ that the model decides, and ``+seed`` changes the bench's own generator.
        read offered from the cycle of release, a write whose data never came
        followed by a write to another register, a write whose response is
        held by ``bready``, and four pulses of 4 to 40 cycles at random
-       points. Checks the timing below, that no register changed, and that
-       all traffic completes unchanged.
+       points. Then eight pulses asserted at 0.05, 0.3, 0.6 and 0.7 of a
+       ``clk`` period after the bench's drive point, each with
+       ``axi_clk_out`` high and with it low, and a read of ``ID`` offered at
+       every release. Checks the timing below, every phase width of
+       ``axi_clk_out``, that no register changed, and that all traffic
+       completes unchanged.
      - R6, R9, S5
    * - ``+test=rst_reset``
      - A fragment offered from cycle 0 after power-on. ``rst_n`` then falls
@@ -146,14 +155,16 @@ that the model decides, and ``+seed`` changes the bench's own generator.
        Fragments 100 cycles apart keep a datagram alive. A context ages
        while its drop job waits behind a datagram stalled on ``out_ready``,
        its key then opens and ages a second context, and eight completed
-       datagrams wait past the limit without aging. ``AGE_LIMIT`` 255 and
-       ``AGE_TICK`` 0 age nothing.
+       datagrams wait past the limit without aging. A datagram of units 0 to
+       2,039 whose fragment with MF set at unit 2,040 is malformed ages out.
+       ``AGE_LIMIT`` 255 and ``AGE_TICK`` 0 age nothing.
      - S3
    * - ``+test=session``
      - Latency 1 to 24 cycles with ``sess_req_ready`` low a third of the
        time. Misses, other protocols, UDP checksum 0, TCP datagrams whose
        first fragment has 8 or 16 bytes so that the checksum lies in a later
-       fragment, and a burst of tiny datagrams against a 20-cycle latency.
+       fragment, and a burst of tiny datagrams against a 60-cycle latency,
+       which must keep four requests outstanding at some point.
      - S1, R3
    * - ``+test=registers``
      - Reset values, four patterns through every writable register, writes
@@ -163,12 +174,13 @@ that the model decides, and ``+seed`` changes the bench's own generator.
        a frame, and contexts in use.
      -
    * - ``+test=order``
-     - All 24 orders of four fragments, a middle-first order that opens four
-       holes, false last fragments, a fifth hole followed by the same key
+     - All 24 orders of four fragments, the first four cases of the table
+       below at their stated units, a middle-first order that opens four
+       holes, more false last fragments, a fifth hole followed by the same key
        again, 64 one-beat fragments of one datagram in each direction, 40
        back-to-back 4-beat fragments, two contexts of one set alternating,
-       and cells and descriptors written with all ones and then reused with
-       sparse data.
+       and cells, descriptors and context records written with all ones
+       (data, TOS, TTL and most key bits) and then reused with sparse values.
      - R10, S2, S4
    * - ``+test=random +seed=1``, ``+test=random +seed=2``
      - Nine batches of 6 to 16 datagrams at moderate load, interleaved, with
@@ -176,6 +188,35 @@ that the model decides, and ``+seed`` changes the bench's own generator.
        frames cut short and fifth holes, random ``in_valid``, ``out_ready``
        and session timing, and a new seed or prefix between batches.
      -
+
+Cases of the message model
+--------------------------
+
+Each counterexample case of *Reassembly models* is sent with the stimulus that
+it states, and the model predicts the outcome from the fragment rules.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - run
+   * - false last fragment
+     - ``order``
+   * - false last fragment before its predecessor
+     - ``order``, then completed with the two missing fragments, so the
+       output shows the total of 4,440 bytes
+   * - fragment that makes a fifth hole
+     - ``order``
+   * - last fragment in a full hole list
+     - ``order``
+   * - aged context visited again
+     - ``aging``, with ``AGE_TICK`` 64 and ``AGE_LIMIT`` 3 instead of 1 and
+       1, because the bench cannot predict an aging window shorter than a
+       scanner round
+   * - drop queue full
+     - ``drops``, where ``in_ready`` must fall at least once
+   * - fragment with MF set reaching the last unit
+     - ``aging``
 
 Reset timing
 ------------
@@ -187,11 +228,14 @@ from cycle 0 is taken at edge 96. While ``rst_n`` is low, ``in_ready``,
 after it fell.
 
 ``axi_reset`` checks on every pulse that the AXI ready outputs, ``bvalid`` and
-``rvalid`` are low from the first sample after ``axi_rst_n`` falls until the second
-``axi_clk_out`` edge after release, that ``axi_clk_out`` is low from the third
-``clk`` edge after the fall, that its first rising edge is the third ``clk``
-edge after release, and that the access offered at release is taken at the
-third ``axi_clk_out`` edge. These exact checks are not made at power-on,
+``rvalid`` are low from the first sample after ``axi_rst_n`` falls until the
+second ``axi_clk_out`` edge after release, that ``axi_clk_out`` is low from the
+third ``clk`` edge after the fall, that its first rising edge is the third
+``clk`` edge after release, and that the access offered at release is taken at
+the third ``axi_clk_out`` edge. The specification gives no cycle for the stop,
+so the third edge is the bench's reading of a two-stage synchronizer followed
+by the end of the high phase in progress. Every phase of ``axi_clk_out`` must
+last at least one ``clk`` period, which is how a runt pulse shows. These exact checks are not made at power-on,
 because a flop that starts from a random value in a gate-level run sees no
 edge on a reset that is held from time 0.
 
@@ -256,19 +300,136 @@ noted.
 * The read offered with a write is taken no earlier than the write's response.
 * The L4 checksum is compared up to the sign of zero (0x0000 and 0xFFFF).
 * A UDP datagram with checksum 0 may or may not send a session request.
-* A last fragment that would split a hole while four holes are open is never
-  sent, because rule 3 and rule 4 disagree on whether it makes a fifth hole.
+* A last fragment removes the hole after it before the holes are counted, as
+  *Reassembly models* decides, so it never makes a fifth hole.
+* A write whose address is offered without its data is not taken, because a
+  write takes both in the same cycle.
 
 What is not covered
 -------------------
 
 * A counter incremented in the cycle of its clear or of its read, because the
   bench cannot place a drop on a given cycle from the ports.
-* A ``no_resource`` drop for lack of a descriptor. Descriptors are freed before
-  their cells, so cells always run out first.
+* A ``no_resource`` drop for lack of a descriptor at the top level. The
+  descriptor quarter rule can raise it with fewer than 1,024 descriptors in
+  use, but the bench cannot place fragments in given quarters from the ports.
+  The context engine's unit bench covers it.
 * Counter saturation at 0xFFFF_FFFF.
 * Scan, ``test_mode`` and the ``shift`` mode.
 * Aging during the random runs, whose timing the ports do not fix.
+
+Results
+-------
+
+The runs below were made on the RTL with Verilator 5.046 at a 1.0 ns period,
+built as in Running. The wall time is for one run on the shared build machine,
+and the twelve runs took about 11 s together.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - cycles
+     - wall time
+     - result
+   * - ``workload``
+     - 27,665
+     - 2.3 s
+     - pass
+   * - ``drops``
+     - 43,301
+     - 3.4 s
+     - fail, 1,023 descriptors (below)
+   * - ``long_short``
+     - 2,913
+     - 0.3 s
+     - pass
+   * - ``mtu576``
+     - 1,435
+     - 0.1 s
+     - pass
+   * - ``axi_reset``
+     - 3,200
+     - 0.3 s
+     - fail, write address taken alone (below)
+   * - ``rst_reset``
+     - 3,959
+     - 0.3 s
+     - pass
+   * - ``aging``
+     - 10,321
+     - 0.7 s
+     - pass
+   * - ``session``
+     - 3,503
+     - 0.3 s
+     - pass
+   * - ``registers``
+     - 3,641
+     - 0.3 s
+     - fail, read taken with a write (below)
+   * - ``order``
+     - 11,081
+     - 0.8 s
+     - pass
+   * - ``random +seed=1``
+     - 13,155
+     - 1.0 s
+     - pass
+   * - ``random +seed=2``
+     - 17,503
+     - 1.2 s
+     - pass
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - measured
+     - bound
+   * - ``in_rate``
+     - 1.0000 (4,042 beats in 4,042 cycles)
+     - at least 0.98
+   * - ``out_rate``
+     - 0.9957 (936 beats in 940 cycles)
+     - at least 0.98
+   * - ``fragment_cycles``
+     - 4.000 (5,108 fragments in 20,428 cycles, no drop)
+     - at most 4.0
+   * - ``out_rate_mtu576``
+     - 0.9627 (258 beats in 268 cycles)
+     - none
+
+The three failing runs stay in the list, and each one has a row in
+``signoff/pending``.
+
+In ``drops`` the 1,024th fragment of one cell is dropped as ``no_resource``
+and its cell comes back, so the settle after the 1,024 fragments reads
+``DROPS_3`` one higher than the model and one free cell. With 256 fragments
+of four cells holding all 1,024 cells the same steps pass, so the limit is the
+descriptors, not the cells. Descriptor 1,023 has the all-ones index that the
+record layouts use for "none", and the block gives out 1,023 descriptors where
+*dryas-reasm design plan* states 1,024. The specification has to settle which
+is meant.
+
+In ``axi_reset`` the slave takes ``awvalid`` while ``wvalid`` is low (cycle
+707), where *dryas-reasm interface*, Registers, says a write takes both in
+the same cycle. The write that follows still lands on its own address and no
+register changes, so the outcome of the reset case holds.
+
+In ``registers`` a write and a read offered at one edge are taken at the same
+``axi_clk_out`` edge (cycle 1,947, write response at 1,949). The read returns
+the new value, but *dryas-reasm interface*, Registers, has the read taken only
+after the write's response, with one transfer in progress at a time.
+
+Every check of the bench was seen to fail on a bad input at least once: each
+of the three faults above, a one-byte change of an output frame, a drop count
+the model did not expect and a 0.3 ns pulse added to ``axi_clk_out`` in a
+scratch copy of the bench, and a context engine that never answers. Beyond
+the list, ``random`` also passed with seeds 3 to 8, and ``workload``,
+``long_short``, ``mtu576``, ``rst_reset``, ``aging``, ``session`` and ``order``
+passed with seeds 2 to 4, while ``axi_reset`` showed only its known fault with
+those seeds. No run was made on a netlist or with four-state values.
 
 Running
 -------
@@ -278,7 +439,7 @@ importing ``reasm_pkg``, so the same files also run against a netlist. It
 needs the design's sources, the macro models in ``tb/models`` and Verilator 5
 with ``--binary --timing``::
 
-    verilator --binary --timing -j 4 --top reasm_tb tb/models/*.sv rtl/reasm_pkg.sv \
+    verilator --binary --timing -j 3 --top reasm_tb tb/models/*.sv rtl/reasm_pkg.sv \
         rtl/common/*.sv rtl/buf/*.sv rtl/ctx/*.sv rtl/top/*.sv tb/reasm_ref_pkg.sv tb/reasm_tb.sv
     obj_dir/Vreasm_tb +test=workload +period_ns=1
 

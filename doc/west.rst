@@ -48,13 +48,13 @@ Header pipeline
    * - stage
      - work
    * - 1
-     - fields of beat 0, the header words of the beat reduced to a sum and a
-       carry vector, and the hash input
+     - fields of beat 0, the header words of the beat reduced to four
+       carry-save vectors, and the hash input
        ``x = source ^ destination ^ {identification, protocol, 8'h00} ^ seed``
    * - 2
-     - word sum of the beat, plus the beat 0 sum when this is beat 1 of a
-       header longer than 32 bytes, the length and offset rules, and the 19
-       shifted copies of ``x`` reduced to two vectors
+     - word sum of the beat from its four vectors, plus the beat 0 sum when
+       this is beat 1 of a header longer than 32 bytes, the length and offset
+       rules, and the 19 shifted copies of ``x`` reduced to two vectors
    * - decision
      - checksum fold and compare, the entry for the fragment table
    * - set
@@ -65,6 +65,12 @@ for that beat's words. If the next frame starts first, the waiting frame is
 decided as malformed. Every frame that starts with ``in_sop`` produces exactly
 one table entry, marked as a drop when a rule fails, and every drop decided
 here counts once as ``malformed``.
+
+The 16 header words of a beat pass an adder tree of six carry-save levels,
+which is too deep for one cycle after the word masks. Stage 1 therefore stops
+at four vectors and stage 2 finishes the tree before its carry-propagate add.
+The word mask of a second header beat is registered with the first beat, so
+only a first beat decodes its mask in front of the tree.
 
 The set hash only needs the top six bits of ``x * 32'h9E37_79B1``, but those
 bits depend on every lower carry. We therefore add all 19 shifted copies of
@@ -101,12 +107,19 @@ queue entry.
 Beat queue and ``in_ready``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The queue between the classifier and the distribution holds four beats. A
-first beat waits there about two cycles for its fragment's admission, and
-four entries keep one beat per cycle moving through that wait. When the queue
-is full, a registered hold flag stops the input register and the shifter. The
-same flag is computed into ``in_ready``, so ``in_ready`` is high only when the
-input register will be free at the next edge, and no skid buffer is needed.
+The queue between the classifier and the distribution holds five beats. A
+first beat waits there about two cycles for its fragment's admission. When the
+queue is full, a registered hold flag stops the input register and the
+shifter. The same flag is computed into ``in_ready``, so ``in_ready`` is high
+only when the input register will be free at the next edge, and no skid buffer
+is needed. The flag counts the queue as if nothing were popped in the current
+cycle, because the pop is the end of the distribution's longest decision and
+would otherwise run on into ``in_ready``. Counting the pop an edge late costs
+one entry, so the queue has five entries where four would do with the pop
+counted at once. The queue also keeps its valid flag and the
+control bits of its head entry (first, last, bad, token and byte count) in
+registers of their own, so the distribution's decision on the head starts
+from flip-flops and not from the read multiplexer.
 
 ``in_ready`` also needs a free slot in the fragment table for a frame that
 might start, the start time after reset, and ``CONTROL.enable`` at 1.
@@ -306,9 +319,14 @@ Resets
 ------
 
 ``rst_n`` goes through a two-stage synchronizer with asynchronous assertion.
-Its output gates ``in_ready``, ``out_valid`` and ``sess_req_valid`` at once and
-drives the read data of the slave. It is then registered once for the top's
-logic and once beside each partition, and each partition registers it again.
+Its output drives the read data of the slave at once. It also feeds the port
+registers of ``in_ready``, ``out_valid`` and ``sess_req_valid``, which are
+therefore low from the first ``clk`` edge after ``rst_n`` falls. That is one
+edge before the synchronous resets act, so no port takes a transfer while the
+logic behind it is in reset, and every output of ``reasm_top`` but
+``axi_clk_out`` and the AXI handshake outputs comes straight from a register.
+The synchronizer output is then registered once for the top's logic and once
+beside each partition, and each partition registers it again.
 
 ``axi_rst_n`` has two synchronizers. The one on ``clk`` passes a clean level in
 both directions and enables the divider. The one on ``axi_clk`` asserts
@@ -386,9 +404,10 @@ Top level
 ---------
 
 ``reasm_top`` holds ``u_buf0`` to ``u_buf3``, ``u_ctx``, ``u_walker``,
-``u_translator`` and the west modules. Every partition port has a register on
-the top side, placed at that partition's edge, so a signal between the top's
-logic and a partition crosses two register stages. The distribution's write
+``u_translator`` and the west modules. The walker and the translator are
+described in *East side: walker and translator*. Every partition port has a
+register on the top side, placed at that partition's edge, so a signal between
+the top's logic and a partition crosses two register stages. The distribution's write
 ports, ``grant_credit`` and fragment port are those registers. The walker's
 bank read and link read requests are its own request registers and go to the
 banks directly. The read data and link data of each bank pass one return
@@ -449,7 +468,8 @@ by rebuilding its payload from the bank memories through the link entries.
    * - no cells
      - ``no_resource`` drops with the walker held, all cells back after
    * - enable and ``rst_n``
-     - ``CONTROL.enable`` at 0, registers and counters while ``rst_n`` is low
+     - ``CONTROL.enable`` at 0, ``in_ready`` low from the first edge after
+       ``rst_n`` falls, registers and counters while ``rst_n`` is low
 
 .. list-table::
    :header-rows: 1

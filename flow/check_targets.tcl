@@ -20,9 +20,10 @@ proc microns {value} {
 }
 
 # Targets
-set utilization_target [dict get {reasm_buf 0.54 reasm_ctx 0.52 reasm_top 0.0} $level]
-set utilization_tolerance 0.02
+set utilization_targets {reasm_buf 0.54 reasm_ctx 0.52}
+set utilization_tolerance 0.005
 set placed_growth 0.10
+set slvt_limit 0.35
 set halo 1.0
 set channel_limit 12.0
 
@@ -73,7 +74,8 @@ set placed_utilization [expr {$cell_area / $core_area}]
 set record [read [open $build/reports/floorplan.txt]]
 regexp {utilization ([0-9.]+)} $record -> starting_utilization
 puts [format "utilization: starting %.3f, placed %.3f" $starting_utilization $placed_utilization]
-if {$level ne "reasm_top"} {
+if {[dict exists $utilization_targets $level]} {
+  set utilization_target [dict get $utilization_targets $level]
   if {abs($starting_utilization - $utilization_target) > $utilization_tolerance} {
     fault [format "starting utilization %.3f is not within %.2f of %.2f" \
       $starting_utilization $utilization_tolerance $utilization_target]
@@ -81,6 +83,23 @@ if {$level ne "reasm_top"} {
   if {$placed_utilization > $starting_utilization + $placed_growth} {
     fault [format "placed utilization %.3f grew more than %.2f" $placed_utilization $placed_growth]
   }
+}
+
+# Threshold voltage mix: SLVT cells among all standard cells
+set cells 0
+set slvt 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] in {CORE_WELLTAP ENDCAP}} continue
+  incr cells
+  if {[string match *_ASAP7_75t_SL [$master getName]]} {
+    incr slvt
+  }
+}
+set slvt_share [expr {double($slvt) / $cells}]
+puts [format "threshold voltage: %d of %d cells SLVT (%.1f%%)" $slvt $cells [expr {100 * $slvt_share}]]
+if {$slvt_share > $slvt_limit} {
+  fault [format "SLVT share %.3f is above %.2f" $slvt_share $slvt_limit]
 }
 
 # Keep-outs: no cell within the halo of a macro
@@ -130,7 +149,7 @@ foreach bterm [$block getBTerms] {
 }
 
 # Macro orientation: every SRAM's pin edge faces logic or its pair, never the
-# outline, and a pair's channel is at most the channel limit
+# outline
 proc pin_side {inst} {
   if {[$inst getOrient] in {MY R180}} {
     return east
@@ -159,15 +178,16 @@ if {$level eq "reasm_buf"} {
     if {[pin_side $inst] ne "east"} continue
     set box [$inst getBBox]
     set partner ""
+    set gap inf
     foreach other $macros {
       set next [$other getBBox]
-      if {[pin_side $other] eq "west" && [$next xMin] > [$box xMax] &&
-          [microns [expr {[$next xMin] - [$box xMax]}]] <= $channel_limit + 4.0} {
+      if {[$next xMin] >= [$box xMax] && [$next xMin] - [$box xMax] < $gap} {
+        set gap [expr {[$next xMin] - [$box xMax]}]
         set partner $other
       }
     }
-    if {$partner eq ""} {
-      fault "[$inst getName] has no SRAM facing it across a shared channel"
+    if {$partner eq "" || [pin_side $partner] ne "west"} {
+      fault "[$inst getName] has no SRAM facing it across its channel"
     }
   }
 }
@@ -184,7 +204,6 @@ if {$level eq "reasm_ctx"} {
   }
 }
 if {$level eq "reasm_top"} {
-  set spine_low [expr {[$die yMax]}]
   foreach inst $macros {
     if {[[$inst getMaster] getName] ne "reasm_buf"} continue
     set box [$inst getBBox]
@@ -194,24 +213,96 @@ if {$level eq "reasm_top"} {
       fault "bank [$inst getName] is [$inst getOrient], not $expected"
     }
   }
+
+  # Channels between side-by-side partitions. The spine between a north and
+  # a south bank holds the top's logic and is not a channel.
+  foreach inst $macros {
+    set box [$inst getBBox]
+    set neighbour ""
+    set gap inf
+    foreach other $macros {
+      set next [$other getBBox]
+      set overlap [expr {min([$box yMax], [$next yMax]) - max([$box yMin], [$next yMin])}]
+      if {$overlap <= 0 || [$next xMin] < [$box xMax]} continue
+      if {[microns [expr {[$next xMin] - [$box xMax]}]] < $gap} {
+        set gap [microns [expr {[$next xMin] - [$box xMax]}]]
+        set neighbour [$other getName]
+      }
+    }
+    if {$neighbour ne "" && $gap > $channel_limit} {
+      fault [format "channel of %.2f um between %s and %s" $gap [$inst getName] $neighbour]
+    }
+  }
 }
 
-# Scan: no plain flop left, every scan flop enabled by scan_en
-set scan_enable [[$block findBTerm scan_en] getNet]
-set scan_flops 0
+# Scan: no plain flop left, the scan and clock gate enables from scan_en, and
+# chains traced back from each scan_out through their flops to the scan_in of
+# the same bit
+set chain_target [dict get {reasm_buf 3 reasm_ctx 6 reasm_top 8} $level]
+set chain_limit 1000
+set scan_flops {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[regexp {^(DFFHQN|DFFLQN|DFFHQ)x} $master]} {
     fault "[$inst getName] is a plain flop ($master)"
   }
   if {[string match SDF* $master]} {
-    incr scan_flops
-    if {[[$inst findITerm SE] getNet] ne $scan_enable} {
-      fault "scan flop [$inst getName] has SE off scan_en"
-    }
+    lappend scan_flops $inst
+  }
+  if {[regexp {^(SDF|ICG)} $master] && [driving_port [[$inst findITerm SE] getNet]] ne "scan_en"} {
+    fault "[$inst getName] ($master) has SE off scan_en"
   }
 }
-puts "scan flops: $scan_flops"
+
+proc driver_through_buffers {net} {
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      return $driver
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+set chained 0
+set own_chains 0
+foreach bterm [$block getBTerms] {
+  if {![regexp {^scan_out\[([0-9]+)\]$} [$bterm getName] -> bit]} continue
+  set length 0
+  set driver [driver_through_buffers [$bterm getNet]]
+  while {$driver ne "" && [string match SDF* [[[$driver getInst] getMaster] getName]]} {
+    incr length
+    set driver [driver_through_buffers [[[$driver getInst] findITerm SI] getNet]]
+  }
+  if {$driver ne "" && [[[$driver getInst] getMaster] isBlock]} continue
+  set source [driving_port [[$block findBTerm "scan_in\[$bit\]"] getNet]]
+  if {$length == 0 || $driver ne "" || $source ne "scan_in\[$bit\]"} {
+    fault "scan_out\[$bit\] does not trace back to scan_in\[$bit\] through scan flops"
+    continue
+  }
+  if {$length > $chain_limit} {
+    fault "chain $bit has $length flops, more than $chain_limit"
+  }
+  incr own_chains
+  incr chained $length
+}
+puts "scan: [llength $scan_flops] flops, $own_chains chains holding $chained"
+if {$own_chains != $chain_target} {
+  fault "$own_chains chains, not $chain_target"
+}
+if {$chained != [llength $scan_flops]} {
+  fault "[expr {[llength $scan_flops] - $chained}] scan flops are on no chain"
+}
 
 if {$faults > 0} {
   puts "CHECK FAIL $level: $faults faults"

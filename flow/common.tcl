@@ -33,22 +33,24 @@ proc read_lefs {} {
   }
 }
 
-# Slow corner only: placement is judged at SS
+# One corner per session, SS unless CORNER says otherwise: placement is
+# judged at SS, and each timing view is written alone
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
+
 proc read_libraries {} {
-  global platform vts level macro_masters
+  global platform vts level macro_masters corner
 
   suppress_message STA 1212
+  # The platform's release of each group; SIMPLE at FF has a second one
+  set releases {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz SEQ 220123.lib}
   foreach vt $vts {
-    set groups {AO INVBUF OA SIMPLE SEQ}
-    foreach group $groups {
-      foreach file [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_SS_nldm_2*.lib*] {
-        read_liberty $file
-      }
+    foreach {group release} $releases {
+      read_liberty $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_$release
     }
   }
   foreach master [dict get $macro_masters $level] {
     if {$level eq "reasm_top"} {
-      read_liberty build/$master/$master.lib
+      read_liberty build/$master/${master}_$corner.lib
     } else {
       read_liberty $platform/lib/NLDM/$master.lib
     }
@@ -76,11 +78,18 @@ proc set_layers {} {
   set_wire_rc -clock -layer M5
 }
 
+# The same cells as in synthesis stay out of repair: the weak xp cells,
+# and DFFHQx4, which has no scan twin
+proc set_cell_choice {} {
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*}
+}
+
 proc load_stage {odb} {
   read_libraries
   read_db $odb
   read_constraints
   set_layers
+  set_cell_choice
 }
 
 proc save_stage {name} {
@@ -88,11 +97,56 @@ proc save_stage {name} {
   write_db $build/$name.odb
 }
 
-# Every endpoint must be timed and no clock may be missing
+# The input port that drives a net, through buffers at most
+proc driving_port {net} {
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+# Every endpoint must be timed and no clock may be missing. check_setup also
+# lists an asynchronous input's first register, which a set_max_delay bounds,
+# and a forwarded clock's own port, so those two kinds are let through.
 proc check_constrained {} {
-  tee -variable problems {check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -generated_clocks -loops}
+  tee -quiet -variable problems {check_setup -verbose -no_clock -multiple_clock -generated_clocks -loops}
   if {[string trim $problems] ne ""} {
-    error "check_setup found unconstrained or unclocked logic"
+    puts $problems
+    error "check_setup found unclocked registers, clock faults or loops"
+  }
+
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  tee -quiet -variable listing {check_setup -verbose -unconstrained_endpoints}
+  set loose 0
+  foreach line [split $listing "\n"] {
+    set name [string trim $line]
+    if {$name eq "" || [string match "Warning:*" $name] || $name in $clock_ports} continue
+    tee -quiet -variable bound [list report_checks -to $name -format end]
+    if {[string first "max_delay" $bound] >= 0 && [string first $name $bound] >= 0} continue
+    puts "unconstrained endpoint $name"
+    incr loose
+  }
+  if {$loose > 0} {
+    error "$loose endpoints are not constrained"
   }
 }
 

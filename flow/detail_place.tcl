@@ -1,10 +1,12 @@
-# Detailed placement: electrical repair on the global placement, then legal
-# rows, and the placed timing at SS
+# Detailed placement: electrical and setup repair on the global placement,
+# then legal rows, and the placed timing at SS
 source flow/common.tcl
 load_stage $build/global_place.odb
 
 estimate_parasitics -placement
+buffer_ports
 repair_design
+repair_timing -setup
 
 detailed_placement
 optimize_mirroring

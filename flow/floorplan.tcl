@@ -6,6 +6,7 @@ read_libraries
 read_verilog $build/synth/1_2_yosys.v
 link_design $level
 read_constraints
+set_cell_choice
 check_constrained
 
 # Outline, macros and pin sides of this level
@@ -53,9 +54,13 @@ foreach inst $macros {
     incr illegal
   }
 
-  # Signal pins must sit on the M4 tracks
+  # An SRAM's signal pins must sit on the M4 tracks
   set dbu [$block getDbUnitsPerMicron]
-  foreach iterm [$inst getITerms] {
+  set pins {}
+  if {[string match fakeram* [[$inst getMaster] getName]]} {
+    set pins [$inst getITerms]
+  }
+  foreach iterm $pins {
     if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
     set pin [$iterm getBBox]
     set center [expr {([$pin yMin] + [$pin yMax]) / 2.0 / $dbu}]

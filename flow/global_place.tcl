@@ -1,11 +1,15 @@
 # Global placement: a pass without the pins, the pins placed on their edges
-# against it, then the full timing-driven pass
+# and the scan chains stitched against it, then the full timing-driven pass
 source flow/common.tcl
 load_stage $build/scan.odb
 
-set density 0.60
+# Target density by level. The bank's logic is small beside its SRAMs and
+# crowded the SRAM channels at 0.60 (a trial global route overflowed on M2),
+# so it is spread further. The top's own logic fills most of its free area.
+set density [dict get {reasm_buf 0.40 reasm_ctx 0.60 reasm_top 0.75} $level]
 global_placement -skip_io -density $density -pad_left 1 -pad_right 1
 source flow/$level/pins.tcl
+source flow/scan_chains.tcl
 global_placement -timing_driven -routability_driven -density $density -pad_left 1 -pad_right 1
 
 check_constrained

@@ -1,6 +1,14 @@
 # Placed layout picture without the power grid
 read_db $::env(ODB)
-save_image -width $::env(WIDTH) \
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set area [list 0 0 [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]]
+
+# Offscreen, save_image needs the area and a resolution in um per pixel
+set resolution [expr {[lindex $area 2] / $::env(WIDTH)}]
+save_image -resolution $resolution -area $area \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   $::env(PICTURE)
+exit

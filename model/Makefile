@@ -1,18 +1,26 @@
 # Murphi models of the reassembly rules, checked with rumur
 
 MODEL_BUILD ?= /var/cache/dryas-reasm/scratch/model
-THREADS := 4
+THREADS ?= 2
 TIME_LIMIT := 300
 
 MODELS := $(basename $(notdir $(wildcard murphi/*.m)))
 RESULTS := $(addprefix $(MODEL_BUILD)/,$(addsuffix .log,$(MODELS)))
 
-# Each switch of messages.m turned off on its own, with the error it must give
-SWITCHES := FIX_FALSE_LAST FIX_TRIGGER_DROP FIX_QUEUED FIX_DROP_ROOM
-EXPECT_FIX_FALSE_LAST := invariant "chain and holes tile every context" failed
-EXPECT_FIX_TRIGGER_DROP := invariant "every cell has exactly one owner" failed
-EXPECT_FIX_QUEUED := invariant "a queued context is queued once" failed
-EXPECT_FIX_DROP_ROOM := drop queue overflow
+# Each rule switch turned off on its own, with the error it must give
+MESSAGE_SWITCHES := FIX_FALSE_LAST FIX_TRIGGER_DROP FIX_QUEUED FIX_DROP_ROOM
+PIPELINE_SWITCHES := FIX_FORWARD FIX_JOB_WAIT FIX_OTHER_QUARTER FIX_DROP_ROOM
+EXPECT_messages-FIX_FALSE_LAST := invariant "chain and holes tile every context" failed
+EXPECT_messages-FIX_TRIGGER_DROP := invariant "every cell has exactly one owner" failed
+EXPECT_messages-FIX_QUEUED := invariant "a queued context is queued once" failed
+EXPECT_messages-FIX_DROP_ROOM := drop queue overflow
+EXPECT_pipeline-FIX_FORWARD := lookup differs from the sequential table
+EXPECT_pipeline-FIX_JOB_WAIT := two accesses to one context SRAM in a cycle
+EXPECT_pipeline-FIX_OTHER_QUARTER := two accesses to one descriptor SRAM in a cycle
+EXPECT_pipeline-FIX_DROP_ROOM := drop queue overflow
+
+MESSAGE_TRACES := $(addprefix $(MODEL_BUILD)/messages-,$(addsuffix .trace,$(MESSAGE_SWITCHES)))
+PIPELINE_TRACES := $(addprefix $(MODEL_BUILD)/pipeline-,$(addsuffix .trace,$(PIPELINE_SWITCHES)))
 
 # The verifiers use every thread they are given, so run one at a time.
 .NOTPARALLEL:
@@ -38,22 +46,31 @@ $(MODEL_BUILD)/%.log: murphi/%.m
 	mv $@.run $@
 	@echo "$*: no error found"
 
-counterexamples: $(addprefix $(MODEL_BUILD)/messages-,$(addsuffix .trace,$(SWITCHES)))
+counterexamples: $(MESSAGE_TRACES) $(PIPELINE_TRACES)
 
-$(MODEL_BUILD)/messages-%.trace: murphi/messages.m
+# One recipe for both models, which are told apart by the target's name
+define counterexample
+	@command -v rumur >/dev/null || { echo "rumur not found (apt-get install -y rumur)"; exit 1; }
 	mkdir -p $(MODEL_BUILD)
-	sed 's/^  $*: true;/  $*: false;/' $< > $(MODEL_BUILD)/messages-$*.m
-	grep -q '^  $*: false;' $(MODEL_BUILD)/messages-$*.m
-	rumur --threads $(THREADS) $(MODEL_BUILD)/messages-$*.m --output $(MODEL_BUILD)/messages-$*.c
-	cc -O2 -mcx16 -o $(MODEL_BUILD)/messages-$* $(MODEL_BUILD)/messages-$*.c -lpthread
+	sed 's/^  $*: true;/  $*: false;/' $< > $(MODEL_BUILD)/$(@F:.trace=.m)
+	grep -q '^  $*: false;' $(MODEL_BUILD)/$(@F:.trace=.m)
+	rumur --threads $(THREADS) $(MODEL_BUILD)/$(@F:.trace=.m) --output $(MODEL_BUILD)/$(@F:.trace=.c)
+	cc -O2 -mcx16 -o $(MODEL_BUILD)/$(@F:.trace=) $(MODEL_BUILD)/$(@F:.trace=.c) -lpthread
 	@rm -f $@
-	@timeout $(TIME_LIMIT) $(MODEL_BUILD)/messages-$* > $@.run 2>&1; status=$$?; \
-	if [ $$status -ne 1 ] || ! grep -qF '$(EXPECT_$*)' $@.run; then \
-	  echo '$*: expected $(EXPECT_$*)'; exit 1; \
+	@timeout $(TIME_LIMIT) $(MODEL_BUILD)/$(@F:.trace=) > $@.run 2>&1; status=$$?; \
+	if [ $$status -ne 1 ] || ! grep -qF '$(EXPECT_$(@F:.trace=))' $@.run; then \
+	  echo '$(@F:.trace=): expected $(EXPECT_$(@F:.trace=))'; exit 1; \
 	fi
 	mv $@.run $@
 	@grep -E "^(Rule|Startstate)" $@
-	@echo '$* off: $(EXPECT_$*)'
+	@echo '$(@F:.trace=) off: $(EXPECT_$(@F:.trace=))'
+endef
+
+$(MESSAGE_TRACES): $(MODEL_BUILD)/messages-%.trace: murphi/messages.m
+	$(counterexample)
+
+$(PIPELINE_TRACES): $(MODEL_BUILD)/pipeline-%.trace: murphi/pipeline.m
+	$(counterexample)
 
 tools:
 	apt-get update

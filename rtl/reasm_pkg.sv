@@ -1,4 +1,6 @@
 // Shared sizes, record layouts and drop codes
+// Some sizes are read only by the testbenches, so unused-parameter lint is off here.
+// verilator lint_off UNUSEDPARAM
 package reasm_pkg;
 
   // Sizing parameter: write staging depth of one bank, in 256-bit beats
@@ -31,7 +33,6 @@ package reasm_pkg;
   localparam int LEN_W = 14;
   localparam int DESCS = 1024;
   localparam int DESC_W = 10;
-  localparam logic [DESC_W-1:0] DESC_NONE = '1;
   localparam int RECORD_W = 256;
   localparam int DESC_REC_W = 64;
   localparam int AGE_W = 8;
@@ -46,7 +47,7 @@ package reasm_pkg;
 
   // Walker and translator
   localparam int HEADER_QUEUE = 4;
-  localparam int EGRESS_BEATS = 16;
+  localparam int EGRESS_BEATS = 8;
   localparam int SESSION_SLOTS = 4;
   localparam int SESS_REQ_W = 104;
   localparam int SESS_RSP_W = 160;
@@ -82,7 +83,8 @@ package reasm_pkg;
     logic [1:0] spare;
   } context_t;
 
-  // Descriptor, bit 63 down
+  // Descriptor, bit 63 down. The descriptor with more clear ends its chain,
+  // and its next is never read.
   typedef struct packed {
     logic [DESC_W-1:0] next;
     logic [UNIT_W-1:0] offset;
@@ -90,7 +92,8 @@ package reasm_pkg;
     logic [GCELL_W-1:0] first_cell;
     logic [7:0] tos;
     logic [7:0] ttl;
-    logic [2:0] spare;
+    logic more;
+    logic [1:0] spare;
   } descriptor_t;
 
   // Register map
@@ -104,3 +107,4 @@ package reasm_pkg;
   localparam int READY_CYCLE = 96;
 
 endpackage
+// verilator lint_on UNUSEDPARAM

@@ -639,6 +639,7 @@ package reasm_ref_pkg;
       bit has_after;
       int holes_after;
       int open_ways;
+      bit fresh;
 
       set = int'(set_hash(key, seed));
       owner = null;
@@ -649,7 +650,8 @@ package reasm_ref_pkg;
       if (owner != null && owner.uncertain)
         problem($sformatf("a fragment of key %h met its context inside the aging window", key));
 
-      // A new key takes a free way
+      // A new key takes a free way, and its context is kept only once the fragment has a descriptor
+      fresh = owner == null;
       if (owner == null) begin
         if (sets[set].size() >= WAYS) begin
           open_ways = 0;
@@ -668,7 +670,6 @@ package reasm_ref_pkg;
         owner.hole_first.push_back(0);
         owner.hole_last.push_back(LAST_UNIT);
         owner.stamp_cycle = cycle;
-        sets[set].push_back(owner);
       end
 
       // Holes, in the order of the fragment rules
@@ -693,8 +694,7 @@ package reasm_ref_pkg;
       end
       has_before = first > owner.hole_first[hole];
       has_after = last < owner.hole_last[hole];
-      if (!piece.mf && has_before && has_after && owner.hole_first.size() == HOLES)
-        problem("a last fragment splits a hole while four holes are open");
+      // The hole after a last fragment goes before the holes are counted, so it never makes a fifth hole
       if (!piece.mf)
         has_after = 1'b0;
       holes_after = owner.hole_first.size() - 1 + int'(has_before) + int'(has_after);
@@ -711,6 +711,9 @@ package reasm_ref_pkg;
         void'(drop_fragment(piece));
         return;
       end
+
+      if (fresh)
+        sets[set].push_back(owner);
 
       // Split the hole and link the descriptor in offset order
       begin

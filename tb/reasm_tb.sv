@@ -197,8 +197,6 @@ module reasm_tb;
             hole = h;
         if (hole < 0)
           return -1;
-        if (!made.mf && hole_first.size() == HOLES && first > hole_first[hole] && last < hole_last[hole])
-          return -1;
         begin
           int old_first;
           int old_last;
@@ -618,17 +616,21 @@ module reasm_tb;
     axi_rises = 0;
     axi_timing_check = exact;
     axi_first_check = exact;
+    axi_first_offered = 1'b0;
   endtask
 
   // Phase widths of axi_clk_out
 
   realtime axi_last_change;
   bit axi_change_valid;
+  longint axi_phases;
 
   always @(axi_clk_out) begin
     if (axi_change_valid && cycle > 8 && ($realtime - axi_last_change) < 0.999 * period_ns * 1ns)
       fail($sformatf("axi_clk_out phase of %0.3f ns is shorter than a clk period",
                      ($realtime - axi_last_change) / 1ns));
+    if (axi_change_valid && cycle > 8)
+      axi_phases++;
     axi_last_change = $realtime;
     axi_change_valid = !$isunknown(axi_clk_out);
   end
@@ -646,6 +648,7 @@ module reasm_tb;
   longint in_beats;
   longint in_first_offer;
   longint in_last_accept;
+  longint in_stalls;
 
   function automatic logic [255:0] noise_beat();
     logic [255:0] value;
@@ -693,6 +696,8 @@ module reasm_tb;
   endfunction
 
   function automatic void ingress_drive();
+    if (s_in_valid && !s_in_ready && s_rst_n)
+      in_stalls++;
     if (s_in_valid && s_in_ready && s_rst_n && in_current != null) begin
       if (in_beat == 0) begin
         in_current.sop_edge = cycle;
@@ -1373,10 +1378,12 @@ module reasm_tb;
     int free[4];
     bit match;
     int polls;
+    int agreed;
     wait_ingress(3000);
     wait_outputs(3000);
     model.requests.delete();
     polls = 0;
+    agreed = 0;
     forever begin
       model.advance(cycle);
       model_problems();
@@ -1394,7 +1401,9 @@ module reasm_tb;
       for (int n = 0; n < 8; n++)
         if (longint'(counts[n]) != model.drops[n])
           match = 1'b0;
-      if (match) begin
+      // A match must hold on the next poll too, so that counts caught in passing are not taken for the end state
+      agreed = match ? agreed + 1 : 0;
+      if (agreed == 2) begin
         note($sformatf("settled after %s: %0d contexts open, drops %0d %0d %0d %0d %0d %0d %0d %0d", where,
                        model.open_contexts(), counts[0], counts[1], counts[2], counts[3], counts[4], counts[5],
                        counts[6], counts[7]));
@@ -1471,6 +1480,7 @@ module reasm_tb;
     axi_gate_check = 1'b0;
     axi_last_change = 0;
     axi_change_valid = 1'b0;
+    axi_phases = 0;
     in_current = null;
     in_beat = 0;
     in_presented = 1'b0;
@@ -1479,6 +1489,7 @@ module reasm_tb;
     in_frame_open = 1'b0;
     in_beats = 0;
     in_last_accept = 0;
+    in_stalls = 0;
     egress_ignore = 1'b0;
     out_frame_open = 1'b0;
     out_sop_cycle = 0;
@@ -1744,6 +1755,7 @@ module reasm_tb;
     reasm_stim_datagram group[$];
     reasm_stim_piece piece;
     int waited;
+    longint stalls;
     watchdog_cycles = 60000;
     power_on(1'b0);
 
@@ -1847,6 +1859,37 @@ module reasm_tb;
     piece.ihl = 6;
     void'(send_piece(datagram, piece));
     settle("malformed frames");
+
+    // Drop jobs behind a stalled egress
+    out_mode = OUT_LOW;
+    for (int i = 0; i < 12; i++) begin
+      datagram = make_datagram(PROTO_UDP, 200, FILL_RANDOM, 1'b0);
+      datagram.split(104);
+      send_all(datagram);
+    end
+    wait_ingress(3000);
+    cycles(200);
+    datagram = make_datagram(PROTO_TCP, 2 * MAX_FRAG_BYTES, FILL_RANDOM, 1'b0);
+    datagram.split(MAX_FRAG_BYTES);
+    stalls = in_stalls;
+    for (int i = 0; i < 10; i++)
+      void'(send_piece(datagram, datagram.pieces[0]));
+    for (int i = 0; i < 4; i++) begin
+      piece = datagram.piece(0, MAX_FRAG_BYTES, 1'b1);
+      piece.cut = 100 + 300 * i;
+      send_raw(datagram, piece);
+    end
+    void'(send_piece(datagram, datagram.pieces[1]));
+    waited = 0;
+    while (!ingress_idle() && waited < 1500) begin
+      @(tick);
+      waited++;
+    end
+    if (in_stalls == stalls)
+      fail("in_ready never fell while drop jobs waited behind a stalled egress");
+    note($sformatf("in_ready low for %0d cycles while drop jobs waited", in_stalls - stalls));
+    out_mode = OUT_HIGH;
+    settle("drop jobs behind a stall");
 
     // 42 fragments of 24 cells hold 252 cells of every bank
     group.delete();
@@ -2060,6 +2103,28 @@ module reasm_tb;
       if (op.rresp != RESP_OKAY || op.rdata[0] != 1'b1)
         fail($sformatf("STATUS reads %h (response %0d) in the first transfer after axi_rst_n", op.rdata, op.rresp));
     end
+
+    // Assertion across the clk period, axi_clk_out high and low
+    for (int i = 0; i < 8; i++) begin
+      real offsets[4];
+      offsets = '{0.05, 0.3, 0.6, 0.7};
+      while (axi_clk_out !== 1'(i % 2))
+        @(tick);
+      #(offsets[i / 2] * period_ns * 1ns);
+      assert_axi_rst();
+      cycles(random.range(3, 12));
+      op = new();
+      op.read = 1'b1;
+      op.read_address = REG_ID;
+      release_axi_rst(1'b1);
+      axi_first_offered = 1'b1;
+      axi_start(op);
+      axi_wait(op);
+      if (op.rresp != RESP_OKAY || op.rdata != ID_VALUE)
+        fail($sformatf("ID reads %h (response %0d) in the first transfer after axi_rst_n", op.rdata, op.rresp));
+      cycles(random.range(8, 40));
+    end
+    note($sformatf("%0d axi_clk_out phases checked", axi_phases));
     cycles(300);
     background_on = 1'b0;
     cycles(2);
@@ -2237,6 +2302,16 @@ module reasm_tb;
     out_mode = OUT_HIGH;
     settle("aged behind a stall");
 
+    // MF set past unit 2,039
+    datagram = make_datagram(PROTO_UDP, 16320, FILL_RANDOM, 1'b0);
+    for (int i = 0; i < 11; i++)
+      void'(send_piece(datagram, datagram.piece(MAX_FRAG_BYTES * i, MAX_FRAG_BYTES, 1'b1)));
+    void'(send_piece(datagram, datagram.piece(11 * MAX_FRAG_BYTES, 40, 1'b1)));
+    send_raw(datagram, datagram.piece(8 * 2040, 64, 1'b1));
+    aged = model.drops[DROP_AGED];
+    wait_aged(aged + 1, 3000);
+    settle("fragment past the last unit");
+
     // AGE_LIMIT of 255: nothing ages
     set_aging(4, 8'd255);
     datagram = make_datagram(PROTO_TCP, 400, FILL_RANDOM, 1'b0);
@@ -2305,9 +2380,9 @@ module reasm_tb;
     end
     settle("mixed lookups");
 
-    // Tiny datagrams against a slow session block
-    session_latency_min = 20;
-    session_latency_max = 20;
+    // Tiny datagrams against a slow session block, which must fill every request slot
+    session_latency_min = 60;
+    session_latency_max = 60;
     session_ready_percent = 100;
     out_mode = OUT_HIGH;
     outstanding_max = 0;
@@ -2318,6 +2393,9 @@ module reasm_tb;
     end
     settle("lookups outstanding");
     note($sformatf("%0d session requests, at most %0d outstanding", session_requests, outstanding_max));
+    if (outstanding_max < SESSION_SLOTS)
+      fail($sformatf("stimulus: at most %0d session requests were outstanding, so the limit of %0d was not reached",
+                     outstanding_max, SESSION_SLOTS));
   endtask
 
   // Register values, access, errors, counters and enable
@@ -2336,8 +2414,8 @@ module reasm_tb;
     if (op.bresp != RESP_OKAY || op.rresp != RESP_OKAY)
       fail($sformatf("write and read of %03h at one edge answered %0d and %0d", address, op.bresp, op.rresp));
     if (op.read_edge < op.b_edge)
-      fail($sformatf("read of %03h taken at cycle %0d, before the response of the write offered with it (cycle %0d)",
-                     address, op.read_edge, op.b_edge));
+      fail($sformatf("read of %03h taken at cycle %0d, write taken at %0d and answered at %0d: %s", address,
+                     op.read_edge, op.write_edge, op.b_edge, "the read must wait for the write's response"));
   endtask
 
   task automatic check_reset_values(string what);
@@ -2566,6 +2644,31 @@ module reasm_tb;
     void'(send_piece(datagram, datagram.pieces[5]));
     send_order(datagram, '{0, 1, 2, 3});
 
+    // False last fragments at their model units
+    datagram = make_datagram(PROTO_UDP, 3 * MAX_FRAG_BYTES, FILL_RANDOM, 1'b0);
+    datagram.split(MAX_FRAG_BYTES);
+    send_order(datagram, '{0, 2});
+    void'(send_piece(datagram, datagram.piece(MAX_FRAG_BYTES, MAX_FRAG_BYTES, 1'b0)));
+    void'(send_piece(datagram, datagram.pieces[1]));
+    datagram = make_datagram(PROTO_TCP, 3 * MAX_FRAG_BYTES, FILL_RANDOM, 1'b0);
+    datagram.split(MAX_FRAG_BYTES);
+    void'(send_piece(datagram, datagram.pieces[2]));
+    void'(send_piece(datagram, datagram.piece(MAX_FRAG_BYTES, MAX_FRAG_BYTES, 1'b0)));
+    send_order(datagram, '{1, 0});
+
+    // Fifth hole and full hole list
+    datagram = make_datagram(PROTO_UDP, 96, FILL_RANDOM, 1'b0);
+    for (int unit = 1; unit <= 7; unit += 2)
+      void'(send_piece(datagram, datagram.piece(8 * unit, 8, 1'b1)));
+    datagram = make_datagram(PROTO_UDP, 96, FILL_RANDOM, 1'b0);
+    for (int unit = 1; unit <= 5; unit += 2)
+      void'(send_piece(datagram, datagram.piece(8 * unit, 8, 1'b1)));
+    void'(send_piece(datagram, datagram.piece(80, 16, 1'b0)));
+    for (int unit = 0; unit <= 4; unit += 2)
+      void'(send_piece(datagram, datagram.piece(8 * unit, 8, 1'b1)));
+    void'(send_piece(datagram, datagram.piece(48, 32, 1'b1)));
+    settle("cases of the message model");
+
     // A fifth hole drops the datagram, and the key then starts afresh
     key_ways = 2;
     datagram = make_datagram(PROTO_TCP, 12 * 64, FILL_RANDOM, 1'b0);
@@ -2612,6 +2715,8 @@ module reasm_tb;
             break;
         end
         unsent_keys[int'(set_hash(datagram.key(), model.seed))]++;
+        datagram.tos = round == 0 ? 8'hFF : 8'h01;
+        datagram.ttl = round == 0 ? 8'hFF : 8'h02;
         datagram.fill(5 * MAX_FRAG_BYTES, round == 0 ? FILL_ONES : FILL_SPARSE, 1'b0);
         datagram.split(MAX_FRAG_BYTES);
         send_all(datagram);

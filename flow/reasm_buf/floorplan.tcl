@@ -1,10 +1,22 @@
 # Cell buffer bank: SRAMs along the north edge, logic and pins along the south
 # edge, which faces the spine when the bank is placed north of it.
 
-# Outline from the physical plan
-set die_width 125.064
-set die_height 112.86
+# Outline. The core is 414 rows tall (111.78 um), the cell SRAMs' 84 um and a
+# logic band along the south edge. The width gives the starting utilization.
+set utilization 0.54
 set margin 0.54
+set row 0.27
+set site 0.054
+set core_height [expr {414 * $row}]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set instance_area 0.0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  set instance_area [expr {$instance_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+set core_width [expr {ceil($instance_area / $utilization / $core_height / $site) * $site}]
+set die_width [expr {$core_width + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin}]
 initialize_floorplan \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]] \
@@ -12,7 +24,6 @@ initialize_floorplan \
 source $platform/openRoad/make_tracks.tcl
 
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set core_left [expr {double([$core xMin]) / $dbu}]
 set core_right [expr {double([$core xMax]) / $dbu}]

@@ -3,9 +3,15 @@
 # North banks are placed as built, with their pin edge down to the spine, and
 # south banks mirrored about x, so their pin edge faces up to it.
 
-# Outline from the physical plan
-set channel 6.0
+# Outline from the partitions' abstracts. The spine takes what the context
+# engine's height leaves between the banks, and the channels beside it are as
+# wide as the specification allows, because the top's own logic needs them.
+# place_macro moves a partition by up to a track pitch to put its pins on
+# tracks, so the channels stay a track short of 12 um and one row is left
+# between the partitions and the core edge.
+set channel 11.934
 set margin 0.54
+set clearance 0.27
 set bank [[ord::get_db] findMaster reasm_buf]
 set context [[ord::get_db] findMaster reasm_ctx]
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -14,9 +20,10 @@ set bank_height [expr {double([$bank getHeight]) / $dbu}]
 set context_width [expr {double([$context getWidth]) / $dbu}]
 set context_height [expr {double([$context getHeight]) / $dbu}]
 set spine [expr {$context_height - 2 * $bank_height}]
-set core_width [expr {2 * $bank_width + $context_width + 2 * $channel}]
+set core_width [expr {2 * $bank_width + $context_width + 2 * $channel + 2 * $clearance}]
+set core_height [expr {$context_height + 2 * $clearance}]
 set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$context_height + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin}]
 initialize_floorplan \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]] \
@@ -38,11 +45,11 @@ if {[llength $banks] != 4} {
 }
 lassign [lsort -dictionary $banks] north_west south_west north_east south_east
 
-set west $margin
-set middle [expr {$margin + $bank_width + $channel}]
+set west [expr {$margin + $clearance}]
+set middle [expr {$west + $bank_width + $channel}]
 set east [expr {$middle + $context_width + $channel}]
-set south $margin
-set north [expr {$margin + $bank_height + $spine}]
+set south [expr {$margin + $clearance}]
+set north [expr {$south + $bank_height + $spine}]
 
 place_macro -macro_name $context_name -location [list $middle $south] -orientation R0
 place_macro -macro_name $north_west -location [list $west $north] -orientation R0

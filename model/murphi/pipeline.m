@@ -1,6 +1,13 @@
 -- Merge pipeline of reasm_ctx, cycle by cycle, at collision size
 
 const
+  -- rule switches
+  FIX_FORWARD: true;
+  FIX_JOB_WAIT: true;
+  FIX_OTHER_QUARTER: true;
+  FIX_DROP_ROOM: true;
+
+  -- sizes
   SETS: 2;
   WAYS: 2;
   KEYS: 4;
@@ -17,8 +24,7 @@ const
   CHAIN_DEPTH: 2;
   JOB_DEPTH: 2;
   DESC_DEPTH: 1;
-  AGES: 4;
-  AGE_LIMIT: 1;
+  AGE_LIMIT: 0;
   MENU: 9;
   SCENARIOS: 10;
   STEPS: 4;
@@ -36,7 +42,10 @@ type
   quarter_t: 0..QUARTERS-1;
   slot_t: 0..PER_QUARTER-1;
   cell_t: 0..CELLS-1;
-  age_t: 0..AGES-1;
+  -- A record keeps its age since the last merge instead of a stamp, held at
+  -- one past the limit. That folds the 256 counter values into two, and the
+  -- wrap of the stamp difference is left out.
+  age_t: 0..AGE_LIMIT+1;
   menu_t: 1..MENU;
   scenario_t: 1..SCENARIOS;
   step_t: 0..STEPS;
@@ -50,13 +59,12 @@ type
   context_r: record
     valid: boolean;
     queued: boolean;
-    last_seen: boolean;
     key: key_t;
     holes: hole_count_t;
     hole: array [hole_index_t] of hole_r;
     head: desc_t;
     total: total_t;
-    stamp: age_t;
+    age: age_t;
   end;
 
   frag_r: record
@@ -198,7 +206,6 @@ type
     wr: write_r;
     link: link_r;
     link_write: link_write_r;
-    now: age_t;
 
     -- descriptor bitmap
     used: array [desc_index_t] of boolean;
@@ -261,9 +268,16 @@ begin
   return k = 3 ? 1 : 0;
 end;
 
-function aged(stamp: age_t; now: age_t): boolean;
+function aged(age: age_t): boolean;
 begin
-  return ((now + AGES - stamp) % AGES) > AGE_LIMIT;
+  return age > AGE_LIMIT;
+end;
+
+procedure grow_older(var c: context_r);
+begin
+  if c.valid & c.age <= AGE_LIMIT then
+    c.age := c.age + 1;
+  endif;
 end;
 
 function empty_context(): context_r;
@@ -282,9 +296,9 @@ begin
   if !a.valid then
     return true;
   endif;
-  if a.queued != b.queued | a.last_seen != b.last_seen | a.key != b.key |
+  if a.queued != b.queued | a.key != b.key |
      a.holes != b.holes | a.head != b.head | a.total != b.total |
-     a.stamp != b.stamp then
+     a.age != b.age then
     return false;
   endif;
   for i: hole_index_t do
@@ -304,7 +318,6 @@ begin
   undefine c;
   c.valid := true;
   c.queued := false;
-  c.last_seen := false;
   c.key := key;
   c.holes := 1;
   c.hole[0].first := 0;
@@ -312,7 +325,7 @@ begin
   c.hole[0].pred := NONE;
   c.head := NONE;
   c.total := 0;
-  c.stamp := 0;
+  c.age := 0;
   return c;
 end;
 
@@ -456,7 +469,8 @@ begin
   endif;
   return !s.in_reg_valid & s.frag_count = 0 & !s.link.valid & !s.link_write.valid & s.done_count = 0 &
          s.drop_count = 0 & s.job_state = J_IDLE & s.chain_count = 0 &
-         !s.walker.active;
+         !s.walker.active & s.frag_credits = FRAG_DEPTH & s.job_credits = JOB_DEPTH &
+         s.desc_credits = DESC_DEPTH;
 end;
 
 -- One clock cycle
@@ -517,7 +531,7 @@ begin
   else
     src := o.in_reg;
   endif;
-  issue_frag := o.even & src_valid & o.frag_wait = 0 & o.drop_count < DROP_DEPTH;
+  issue_frag := o.even & src_valid & o.frag_wait = 0 & (o.drop_count < DROP_DEPTH | !FIX_DROP_ROOM);
   cover "fragment held back by a full drop queue"
     o.even & src_valid & o.frag_wait = 0 & o.drop_count = DROP_DEPTH;
   cover "fragment issued from the input register" issue_frag & !src_from_queue;
@@ -567,15 +581,22 @@ begin
   s.merge.valid := false;
   if o.lookup.valid then
     for w: way_t do
-      if o.wr.valid & o.wr.write & o.wr.set = o.lookup.set & o.wr.way = w then
+      if FIX_FORWARD & o.wr.valid & o.wr.write & o.wr.set = o.lookup.set & o.wr.way = w then
         view[w] := o.wr.rec;
         cover "record forwarded to a fragment" o.lookup.kind = OP_FRAG;
         cover "record forwarded to a scan" o.lookup.kind = OP_SCAN;
+        cover "fragment sees its context queued by the scan ahead"
+          o.lookup.kind = OP_FRAG & o.wr.kind = OP_SCAN & o.wr.rec.key = o.lookup.frag.key;
+        cover "scan ages the record that the fragment ahead merged"
+          o.lookup.kind = OP_SCAN & o.wr.kind = OP_FRAG & !o.wr.rec.queued & aged(o.wr.rec.age);
       else
         view[w] := o.ctx_rd[w];
       endif;
       assert same_context(view[w], o.shadow[o.lookup.set][w]) "lookup differs from the sequential table";
     endfor;
+    cover "fragment reads the set that the fragment ahead wrote"
+      o.lookup.kind = OP_FRAG & o.link_write.valid &
+      set_of(o.cell_frag[o.link_write.new_data.cell].key) = o.lookup.set;
     s.merge.valid := true;
     s.merge.kind := o.lookup.kind;
     s.merge.set := o.lookup.set;
@@ -610,7 +631,7 @@ begin
     else
       s.merge.found := false;
       for w: way_t do
-        if !s.merge.found & view[w].valid & !view[w].queued & aged(view[w].stamp, o.now) then
+        if !s.merge.found & view[w].valid & !view[w].queued & aged(view[w].age) then
           s.merge.found := true;
           s.merge.way := w;
           s.merge.rec := view[w];
@@ -659,8 +680,10 @@ begin
           endif;
         endfor;
         overlap := !inside;
+        -- No hole ends at the last unit once a last fragment is in, so the
+        -- hole alone decides, as in the RTL.
         if inside & !f.mf then
-          overlap := r.last_seen | r.hole[h].last != LAST_UNIT;
+          overlap := r.hole[h].last != LAST_UNIT;
         endif;
         cover "overlap" overlap;
         if overlap then
@@ -678,7 +701,7 @@ begin
           endif;
           tries := 0;
           while !new_found & tries < QUARTERS do
-            if (pred = NONE | q != quarter_of(pred)) & o.ready_valid[q] then
+            if (pred = NONE | q != quarter_of(pred) | !FIX_OTHER_QUARTER) & o.ready_valid[q] then
               new_found := true;
               new_desc := q * PER_QUARTER + o.ready_slot[q];
             endif;
@@ -697,8 +720,6 @@ begin
           elsif !new_found then
             s.wr.drop_push := true;
           else
-            assert !o.used[new_desc] "descriptor taken twice";
-            s.used[new_desc] := true;
             s.wr.link := true;
             s.wr.pred := pred;
             s.wr.new_desc := new_desc;
@@ -736,10 +757,9 @@ begin
             endfor;
             r.holes := n;
             if !f.mf then
-              r.last_seen := true;
               r.total := f.last + 1;
             endif;
-            r.stamp := o.now;
+            r.age := 0;
             cover "complete" n = 0;
             cover "new descriptor becomes the head" pred = NONE & r.head != NONE & o.merge.rec.head != NONE;
             if n = 0 then
@@ -758,7 +778,7 @@ begin
     endif;
   endif;
 
-  -- Write: record, predecessor read, queue pushes
+  -- Write: record, descriptor used, predecessor read, queue pushes
   undefine s.link;
   s.link.valid := false;
   if o.wr.valid then
@@ -779,6 +799,8 @@ begin
       s.drop_count := s.drop_count + 1;
     endif;
     if o.wr.link then
+      assert !o.used[o.wr.new_desc] "descriptor taken twice";
+      s.used[o.wr.new_desc] := true;
       if o.wr.pred != NONE then
         s.desc_rd[quarter_of(o.wr.pred)] := o.desc[o.wr.pred];
         desc_access[quarter_of(o.wr.pred)] := desc_access[quarter_of(o.wr.pred)] + 1;
@@ -881,12 +903,14 @@ begin
     case J_ACCESS:
       cover "job access waits for a record write on its way"
         !o.even & o.wr.valid & o.wr.write & o.wr.way = o.job_way;
-      if !o.even & !(o.wr.valid & o.wr.write & o.wr.way = o.job_way) then
+      if !o.even & !(FIX_JOB_WAIT & o.wr.valid & o.wr.write & o.wr.way = o.job_way) then
         s.ctx_rd[o.job_way] := o.ctx[o.job_set][o.job_way];
         s.ctx[o.job_set][o.job_way] := empty_context();
         s.shadow[o.job_set][o.job_way] := empty_context();
         ctx_access[o.job_way] := ctx_access[o.job_way] + 1;
         s.job_state := J_RECORD;
+        cover "table full in a set whose way is freed after the read"
+          o.lookup.valid & o.lookup.kind = OP_FRAG & o.lookup.set = o.job_set & s.merge.full;
       endif;
     case J_RECORD:
       r := o.ctx_rd[o.job_way];
@@ -1096,8 +1120,25 @@ begin
     s.sent := o.sent + 1;
   endif;
 
+  -- Age tick on every stored and staged record
   if tick then
-    s.now := (o.now + 1) % AGES;
+    for st: set_t do
+      for w: way_t do
+        grow_older(s.ctx[st][w]);
+        grow_older(s.shadow[st][w]);
+      endfor;
+    endfor;
+    for w: way_t do
+      if !isundefined(s.ctx_rd[w].valid) then
+        grow_older(s.ctx_rd[w]);
+      endif;
+    endfor;
+    if s.merge.valid & !isundefined(s.merge.rec.valid) then
+      grow_older(s.merge.rec);
+    endif;
+    if s.wr.valid & s.wr.write then
+      grow_older(s.wr.rec);
+    endif;
   endif;
 end;
 
@@ -1128,7 +1169,6 @@ begin
   s.wr.valid := false;
   s.link.valid := false;
   s.link_write.valid := false;
-  s.now := 0;
   for d: desc_index_t do
     s.used[d] := false;
   endfor;
@@ -1173,12 +1213,13 @@ ruleset send: boolean; take: boolean; tick: boolean do
   end;
 end;
 
--- After the last fragment the walker may take in every cycle. A drain step is
--- eight cycles with two age ticks, so every set is scanned at both ages and a
--- stuck engine shows as a step that changes nothing, which the checker
--- reports as a deadlock.
+-- Draining may start at any point of the sequence, and the rest of it is not
+-- sent. The walker then takes in every cycle. A drain step is eight cycles
+-- with two age ticks, so every set is scanned at both ages and a stuck engine
+-- shows as a step that changes nothing, which the checker reports as a
+-- deadlock.
 rule "start draining"
-  !s.draining & scenario_step(s.scenario, s.sent) = 0
+  !s.draining
 ==>
 begin
   s.draining := true;

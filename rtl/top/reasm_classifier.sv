@@ -21,6 +21,7 @@ module reasm_classifier
   input  logic                  in_eop,
   input  logic [EMPTY_W-1:0]    in_empty,
 
+  input  logic                  port_enable,
   input  logic                  start,
   input  logic                  cfg_enable,
   input  logic [31:0]           cfg_seed,
@@ -50,10 +51,12 @@ module reasm_classifier
   output logic                  drop_malformed
 );
 
-  // A first beat waits two cycles in the queue for its admission, so four
-  // entries keep one beat in each cycle moving.
-  localparam int QUEUE_DEPTH = 4;
-  localparam int QUEUE_W = BEAT_W + 10;
+  // A first beat waits two cycles in the queue for its admission, and the
+  // hold flag counts a pop only an edge late, so five entries keep one beat
+  // in each cycle moving.
+  localparam int QUEUE_DEPTH = 5;
+  localparam int QUEUE_MARK_W = 10;
+  localparam int QUEUE_W = BEAT_W + QUEUE_MARK_W;
   localparam int QUEUE_COUNT_W = $clog2(QUEUE_DEPTH + 1);
   localparam int SLOT_W = $clog2(FRAGMENT_SLOTS + 1);
   localparam logic [15:0] MAX_PAYLOAD = 16'(MAX_FRAG_BYTES);
@@ -128,12 +131,14 @@ module reasm_classifier
 
   // Header pipeline, first stage
   logic                      header_beat1;
-  logic [4:0]                word_limit;
-  logic [1:0][31:0]          header_words;
+  logic [15:0]               head_mask;
+  logic [15:0]               frame_mask;
+  logic [15:0]               word_mask;
+  logic [3:0][31:0]          header_words;
   logic                      c1_first;
   logic                      c1_second;
   logic                      c1_ended;
-  logic [1:0][19:0]          c1_words;
+  logic [3:0][19:0]          c1_words;
   logic                      c1_version_ok;
   logic [3:0]                c1_ihl;
   logic [15:0]               c1_payload;
@@ -147,6 +152,8 @@ module reasm_classifier
   // Header pipeline, second stage
   logic [16:0]               fragment_end;
   logic                      c1_rules_ok;
+  logic [18:0][31:0]         checksum_operands;
+  logic [3:0][31:0]          checksum_terms;
   logic [20:0]               checksum_sum;
   logic                      c2_valid;
   logic                      c2_waiting;
@@ -160,6 +167,7 @@ module reasm_classifier
   logic [7:0]                c2_tos;
   logic [7:0]                c2_ttl;
   logic [4:0]                c2_cells;
+  logic [3:0][31:0]          hash_vectors;
   logic [1:0][31:0]          c2_hash;
 
   // Decision
@@ -171,15 +179,15 @@ module reasm_classifier
     return data[BEAT_W-1-16*w -: 16];
   endfunction
 
-  // Carry-save reduction of up to 19 operands to a sum and a carry vector,
+  // Carry-save reduction of up to 19 operands to at most four vectors,
   // without carry propagation
-  function automatic logic [1:0][31:0] carry_save(logic [18:0][31:0] operands, int count);
+  function automatic logic [3:0][31:0] carry_save(logic [18:0][31:0] operands, int count, int target);
     logic [18:0][31:0] terms;
     int                left;
 
     terms = operands;
     left = count;
-    while (left > 2) begin
+    while (left > target) begin
       int groups;
 
       groups = left / 3;
@@ -198,16 +206,27 @@ module reasm_classifier
         terms[2 * groups + r] = terms[3 * groups + r];
       left = left - groups;
     end
-    return {terms[1], terms[0]};
+    for (int r = left; r < 4; r++)
+      terms[r] = '0;
+    return {terms[3], terms[2], terms[1], terms[0]};
+  endfunction
+
+  // Header words below a limit
+  function automatic logic [15:0] limit_mask(logic [4:0] limit);
+    logic [15:0] mask;
+
+    for (int w = 0; w < 16; w++)
+      mask[w] = 5'(w) < limit;
+    return mask;
   endfunction
 
   // Header words of one beat, masked to the header length
-  function automatic logic [18:0][31:0] masked_words(logic [BEAT_W-1:0] data, logic [4:0] limit);
+  function automatic logic [18:0][31:0] masked_words(logic [BEAT_W-1:0] data, logic [15:0] mask);
     logic [18:0][31:0] words;
 
     words = '0;
     for (int w = 0; w < 16; w++) begin
-      if (5'(w) < limit)
+      if (mask[w])
         words[w] = 32'(data[BEAT_W-1-16*w -: 16]);
     end
     return words;
@@ -261,8 +280,12 @@ module reasm_classifier
   // A frame may start only with a free fragment slot. The payload path holds
   // while the queue is full, and the same flag keeps in_ready low, so the input
   // register is free whenever in_ready is high. CONTROL.enable acts at frame
-  // boundaries.
-  assign queue_next = queue_count + QUEUE_COUNT_W'(push) - QUEUE_COUNT_W'(beat_pop);
+  // boundaries. port_enable falls with rst_n, so in_ready is low from the
+  // first edge after it, one edge before the synchronous resets act.
+  // The hold flag leaves out the distribution's pop of the same cycle. The
+  // pop ends a long decision in the distribution, and taking it here as well
+  // made a path of about 24 gates into in_ready.
+  assign queue_next = queue_count + QUEUE_COUNT_W'(push);
   assign hold_next = queue_next == QUEUE_COUNT_W'(QUEUE_DEPTH);
   assign in_frame_next = accept ? ((in_sop || in_frame) && !in_eop) : in_frame;
   assign slots_next = slots_used + SLOT_W'(accept && in_sop) - SLOT_W'(slot_release);
@@ -281,7 +304,7 @@ module reasm_classifier
       in_frame <= in_frame_next;
       slots_used <= slots_next;
       hold <= hold_next;
-      in_ready <= ready_next;
+      in_ready <= ready_next && port_enable;
     end
   end
 
@@ -354,6 +377,7 @@ module reasm_classifier
       frame_beat <= '0;
       frame_long <= head_ihl[3];
       frame_shift <= head_ihl[2:0];
+      frame_mask <= limit_mask({1'b0, head_ihl[2:0], 1'b0});
       frame_emit <= head_emit;
       frame_last <= head_payload_minus_one[10:5];
       frame_end_beat <= |head_total_minus_one[15:11] ? 6'd63 : head_total_minus_one[10:5];
@@ -384,7 +408,8 @@ module reasm_classifier
   // Queue toward the distribution
   reasm_west_fifo #(
     .WIDTH(QUEUE_W),
-    .DEPTH(QUEUE_DEPTH)
+    .DEPTH(QUEUE_DEPTH),
+    .MARK_W(QUEUE_MARK_W)
   ) u_queue (
     .clk(clk),
     .rst_n(rst_n),
@@ -402,14 +427,14 @@ module reasm_classifier
   // Header words of the first beat, or of the second beat when IHL is above 8
   assign header_beat1 = continuing && frame_beat == '0 && frame_long;
 
-  always_comb begin
-    if (ir_sop)
-      word_limit = head_ihl[3] ? 5'd16 : {1'b0, head_ihl[2:0], 1'b0};
-    else
-      word_limit = {1'b0, frame_shift, 1'b0};
-  end
+  // The mask of a second header beat is kept from the first, so that only
+  // a first beat decodes its mask in front of the adder tree.
+  assign head_mask = limit_mask(head_ihl[3] ? 5'd16 : {1'b0, head_ihl[2:0], 1'b0});
+  assign word_mask = ir_sop ? head_mask : frame_mask;
 
-  assign header_words = carry_save(masked_words(ir_data, word_limit), 16);
+  // The 16 words are reduced to four vectors here and to two in stage 2,
+  // which splits the adder tree evenly over the two stages.
+  assign header_words = carry_save(masked_words(ir_data, word_mask), 16, 4);
 
   // Header stage 1
   always_ff @(posedge clk) begin
@@ -424,7 +449,7 @@ module reasm_classifier
 
   always_ff @(posedge clk) begin
     if ((step && ir_sop) || header_beat1)
-      c1_words <= {header_words[1][19:0], header_words[0][19:0]};
+      c1_words <= {header_words[3][19:0], header_words[2][19:0], header_words[1][19:0], header_words[0][19:0]};
     if (step && ir_sop) begin
       c1_ended <= ir_eop;
       c1_version_ok <= head_version == 4'd4;
@@ -448,7 +473,21 @@ module reasm_classifier
                     && fragment_end <= 17'd16383;
 
   // Checksum of the header words so far
-  assign checksum_sum = 21'(c1_words[0]) + 21'(c1_words[1]) + (c1_second ? c2_sum : 21'd0);
+  always_comb begin
+    checksum_operands = '0;
+    for (int k = 0; k < 4; k++)
+      checksum_operands[k] = 32'(c1_words[k]);
+    checksum_operands[4] = c1_second ? 32'(c2_sum) : 32'd0;
+  end
+
+  assign checksum_terms = carry_save(checksum_operands, 5, 2);
+  assign checksum_sum = 21'(checksum_terms[0]) + 21'(checksum_terms[1]);
+
+  assign hash_vectors = carry_save(hash_terms(c1_mixed), HASH_TERMS, 2);
+
+  // Reductions to two vectors leave the upper two at zero
+  logic unused_vectors;
+  assign unused_vectors = ^{checksum_terms[3:2], hash_vectors[3:2]};
 
   // Header stage 2
   always_ff @(posedge clk) begin
@@ -480,7 +519,7 @@ module reasm_classifier
       c2_tos <= c1_tos;
       c2_ttl <= c1_ttl;
       c2_cells <= 5'((c1_payload[UNIT_W-1:0] + 11'd63) >> 6);
-      c2_hash <= carry_save(hash_terms(c1_mixed), HASH_TERMS);
+      c2_hash <= hash_vectors[1:0];
     end
   end
 

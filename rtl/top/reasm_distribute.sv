@@ -127,6 +127,7 @@ module reasm_distribute
   bank_counts_t                            cur_need;
   logic [5:0]                              cur_beat;
   logic [CELL_W-1:0]                       cur_cell;
+  logic                                    first_written;
 
   // Dispatch of the head beat
   logic [SLOT_W-1:0]                       head_slot;
@@ -419,11 +420,20 @@ module reasm_distribute
       cur_cell <= grant_head[head_bank];
   end
 
-  // First cell of each fragment
+  // First cell of each fragment, from the current-fragment registers an edge
+  // after its first write, which keeps the table's 60 enables off the write
+  // decision. The slot is read only once its cells are acknowledged.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      first_written <= 1'b0;
+    else
+      first_written <= write && head_beat == '0;
+  end
+
   always_ff @(posedge clk) begin
     for (int i = 0; i < FRAGMENT_SLOTS; i++) begin
-      if (write && head_beat == '0 && head_slot == SLOT_W'(i))
-        slot_first_cell[i] <= {head_bank, grant_head[head_bank]};
+      if (first_written && cur_slot == SLOT_W'(i))
+        slot_first_cell[i] <= {cur_bank, cur_cell};
     end
   end
 

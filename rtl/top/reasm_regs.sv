@@ -196,13 +196,19 @@ module reasm_regs
     drop_events[DROP_NO_SESSION] = drop_events[DROP_NO_SESSION] + 2'(drop_no_session);
   end
 
-  // Drop counters
+  // Drop counters. The step is added to the low three bits only, and their
+  // carry selects the upper bits or their increment, which is computed from
+  // the counter alone, so the event decode never meets a 32-bit carry chain.
   for (genvar c = 0; c < CODES; c++) begin : gen_drops
     logic [2:0]  step;
+    logic [3:0]  low_sum;
+    logic [29:0] high_next;
     logic [32:0] sum;
 
     assign step = 3'(drop_held[c]) + 3'(drop_events[c]);
-    assign sum = {1'b0, drops[c]} + 33'(step);
+    assign low_sum = {1'b0, drops[c][2:0]} + {1'b0, step};
+    assign high_next = {1'b0, drops[c][31:3]} + 30'd1;
+    assign sum = low_sum[3] ? {high_next, low_sum[2:0]} : {1'b0, drops[c][31:3], low_sum[2:0]};
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin

@@ -75,7 +75,6 @@ module reasm_top
   logic [AGE_W-1:0]                   age_now;
 
   // Classifier to distribution
-  logic                               classifier_ready;
   logic                               entry_valid;
   logic                               entry_drop;
   logic [KEY_W-1:0]                   entry_key;
@@ -215,8 +214,6 @@ module reasm_top
   logic                               walk_verdict_drop;
   logic                               walk_entry_release;
   logic                               walk_egress_credit;
-  logic                               translator_out_valid;
-  logic                               translator_req_valid;
   logic                               drop_no_session;
 
   // The top's own chains are stitched by scan insertion
@@ -310,11 +307,12 @@ module reasm_top
     .rst_n(core_rst_n),
     .test_enable(scan_en),
     .in_valid(in_valid),
-    .in_ready(classifier_ready),
+    .in_ready(in_ready),
     .in_data(in_data),
     .in_sop(in_sop),
     .in_eop(in_eop),
     .in_empty(in_empty),
+    .port_enable(rst_sync_n),
     .start(start),
     .cfg_enable(cfg_enable),
     .cfg_seed(cfg_seed),
@@ -341,8 +339,6 @@ module reasm_top
     .drop_malformed(drop_malformed)
   );
 
-  // The ingress handshake stops as soon as rst_n falls
-  assign in_ready = classifier_ready && rst_sync_n;
 
   reasm_distribute #(
     .FRAGMENT_SLOTS(FRAGMENT_SLOTS)
@@ -684,6 +680,7 @@ module reasm_top
   reasm_translator u_translator (
     .clk(clk),
     .rst_n(core_rst_n),
+    .port_enable(rst_sync_n),
     .test_enable(scan_en),
     .bank_rd_data(rd_data_q),
     .entry_valid(walk_entry_valid),
@@ -714,12 +711,12 @@ module reasm_top
     .verdict_drop(walk_verdict_drop),
     .entry_release(walk_entry_release),
     .egress_credit(walk_egress_credit),
-    .sess_req_valid(translator_req_valid),
+    .sess_req_valid(sess_req_valid),
     .sess_req_ready(sess_req_ready),
     .sess_req_data(sess_req_data),
     .sess_rsp_valid(sess_rsp_valid),
     .sess_rsp_data(sess_rsp_data),
-    .out_valid(translator_out_valid),
+    .out_valid(out_valid),
     .out_ready(out_ready),
     .out_data(out_data),
     .out_sop(out_sop),
@@ -728,9 +725,5 @@ module reasm_top
     .cfg_prefix(cfg_prefix),
     .drop_no_session(drop_no_session)
   );
-
-  // Egress and session requests stop as soon as rst_n falls
-  assign out_valid = translator_out_valid && rst_sync_n;
-  assign sess_req_valid = translator_req_valid && rst_sync_n;
 
 endmodule

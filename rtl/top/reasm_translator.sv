@@ -1,13 +1,15 @@
-// Translator. Data beats from the banks pass an input register, a checksum
-// stage and a patch stage that never stall, then wait in the egress buffer,
-// where the walker has reserved a place for each of them. The packer puts the
-// IPv6 header in front and closes the gaps between fragments. The job entries
-// look every complete datagram up and decide whether it is sent.
+// Translator. Data beats from the banks pass an input register and a stage
+// that patches the port and checksum, neither of which stalls, then wait in
+// the egress buffer, where the walker has reserved a place for each of them.
+// The packer puts the IPv6 header in front and closes the gaps between
+// fragments. The job entries look every complete datagram up and decide
+// whether it is sent.
 module reasm_translator
   import reasm_pkg::*;
 (
   input  logic                             clk,
   input  logic                             rst_n,
+  input  logic                             port_enable,
   input  logic                             test_enable,
 
   input  logic [BANKS-1:0][BEAT_W-1:0]     bank_rd_data,
@@ -124,6 +126,8 @@ module reasm_translator
   logic [BEAT_W-1:0]  in_data;
   beat_mark_t         in_mark;
   logic [15:0]        in_checksum;
+  logic [15:0]        in_diff;
+  logic [15:0]        diff_value;
 
   assign arrive_data = bank_rd_data[beat_delay_bank[MARK_DELAY-1]];
 
@@ -155,51 +159,40 @@ module reasm_translator
     in_data <= arrive_data;
     in_mark <= arrive_mark;
     in_checksum <= arrive_checksum;
+    in_diff <= diff_value;
   end
 
-  // Checksum stage: ~old + difference, end-around carry
-  logic [15:0]  diff_value;
-  logic [15:0]  old_inverse;
-  logic [16:0]  raw_sum;
-
-  logic               mid_valid;
-  logic [BEAT_W-1:0]  mid_data;
-  beat_mark_t         mid_mark;
-  logic [15:0]        mid_sum;
-
-  assign old_inverse = ~in_checksum;
-  assign raw_sum = 17'(old_inverse) + 17'(diff_value);
-
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      mid_valid <= 1'b0;
-    else
-      mid_valid <= in_valid;
-  end
-
-  always_ff @(posedge clk) begin
-    mid_data <= in_data;
-    mid_mark <= in_mark;
-    mid_sum <= raw_sum[15:0] + 16'(raw_sum[16]);
-  end
-
-  // Patch stage. A UDP checksum that comes out as zero is sent as all ones,
-  // because zero means no checksum.
-  logic [15:0]        port_value;
+  // Checksum and patch stage: ~old + difference with the end-around carry
+  // taken by a carry select, so the sum is one adder deep. A UDP checksum
+  // that comes out as zero is sent as all ones, because zero means no
+  // checksum. That sum is all ones exactly when the difference equals the
+  // old checksum, or when the old checksum is 0 and the difference all ones,
+  // so the test runs beside the adder.
+  logic [15:0]        old_inverse;
+  logic [16:0]        plain_sum;
+  logic [15:0]        carried_sum;
+  logic [15:0]        checksum_sum;
+  logic               sum_all_ones;
   logic [15:0]        new_checksum;
+  logic [15:0]        port_value;
   logic [BEAT_W-1:0]  patched;
 
-  assign new_checksum = (mid_mark.udp && &mid_sum) ? 16'hFFFF : ~mid_sum;
+  assign old_inverse = ~in_checksum;
+  assign plain_sum = 17'(old_inverse) + 17'(in_diff);
+  assign carried_sum = old_inverse + in_diff + 16'd1;
+  assign checksum_sum = plain_sum[16] ? carried_sum : plain_sum[15:0];
+  assign sum_all_ones = in_diff == in_checksum || (in_checksum == '0 && &in_diff);
+  assign new_checksum = (in_mark.udp && sum_all_ones) ? 16'hFFFF : ~checksum_sum;
 
   always_comb begin
-    patched = mid_data;
-    if (mid_mark.first)
+    patched = in_data;
+    if (in_mark.first)
       patched[239:224] = port_value;
-    if (mid_mark.checksum) begin
-      if (mid_mark.udp)
+    if (in_mark.checksum) begin
+      if (in_mark.udp)
         patched[207:192] = new_checksum;
       else
-        patched[BEAT_W-1-64*int'(mid_mark.checksum_word) -: 16] = new_checksum;
+        patched[BEAT_W-1-64*int'(in_mark.checksum_word) -: 16] = new_checksum;
     end
   end
 
@@ -219,12 +212,12 @@ module reasm_translator
   logic                                 buffer_pop;
   stored_mark_t                         take_mark;
   stored_mark_t                         next_mark;
-  stored_mark_t                         mid_stored;
+  stored_mark_t                         in_stored;
   logic [BUFFER_INDEX_W-1:0]            take_next;
   logic [BEAT_W-1:0]                    take_data;
 
-  assign mid_stored = '{words: mid_mark.words, first: mid_mark.first,
-                        last: mid_mark.last, index: mid_mark.index};
+  assign in_stored = '{words: in_mark.words, first: in_mark.first,
+                       last: in_mark.last, index: in_mark.index};
 
   // One clock gate for each entry, because an enable multiplexer on every
   // stored bit would cost more than the flops
@@ -233,7 +226,7 @@ module reasm_translator
 
     reasm_clock_gate u_gate (
       .clk(clk),
-      .enable(mid_valid && buffer_put[BUFFER_INDEX_W-1:0] == BUFFER_INDEX_W'(i)),
+      .enable(in_valid && buffer_put[BUFFER_INDEX_W-1:0] == BUFFER_INDEX_W'(i)),
       .test_enable(test_enable),
       .gated_clk(entry_clk)
     );
@@ -243,7 +236,7 @@ module reasm_translator
 
     always_ff @(posedge entry_clk) begin
       data_q <= patched;
-      mark_q <= mid_stored;
+      mark_q <= in_stored;
     end
 
     assign buffer_data[i] = data_q;
@@ -256,7 +249,7 @@ module reasm_translator
       buffer_take <= '0;
       take_select <= EGRESS_BEATS'(1);
     end else begin
-      if (mid_valid)
+      if (in_valid)
         buffer_put <= buffer_put + 1'b1;
       if (buffer_pop) begin
         buffer_take <= buffer_take + 1'b1;
@@ -273,8 +266,8 @@ module reasm_translator
     next_mark = buffer_mark[buffer_take[BUFFER_INDEX_W-1:0]];
     if (buffer_pop)
       next_mark = buffer_mark[take_next];
-    if (mid_valid && buffer_put[BUFFER_INDEX_W-1:0] == (buffer_pop ? take_next : buffer_take[BUFFER_INDEX_W-1:0]))
-      next_mark = mid_stored;
+    if (in_valid && buffer_put[BUFFER_INDEX_W-1:0] == (buffer_pop ? take_next : buffer_take[BUFFER_INDEX_W-1:0]))
+      next_mark = in_stored;
   end
 
   always_ff @(posedge clk)
@@ -287,7 +280,7 @@ module reasm_translator
   end
 
   // The credit goes back in the cycle of the pop, which keeps the walker's
-  // loop at nine cycles
+  // loop at eight cycles, the depth of the buffer
   assign egress_credit = buffer_pop;
 
   // Packer and session slots
@@ -299,6 +292,7 @@ module reasm_translator
   reasm_xlat_packer u_packer (
     .clk(clk),
     .rst_n(rst_n),
+    .port_enable(port_enable),
     .test_enable(test_enable),
     .head_valid(buffer_put != buffer_take),
     .head_data(take_data),
@@ -322,6 +316,7 @@ module reasm_translator
   reasm_xlat_session u_session (
     .clk(clk),
     .rst_n(rst_n),
+    .port_enable(port_enable),
     .test_enable(test_enable),
     .entry_valid(entry_valid),
     .entry_index(entry_index),
@@ -348,17 +343,17 @@ module reasm_translator
     .verdict_drop(verdict_drop),
     .entry_release(entry_release),
     .drop_no_session(drop_no_session),
-    .diff_index(in_mark.index),
+    .diff_index(arrive_mark.index),
     .diff_value(diff_value),
-    .port_index(mid_mark.index),
+    .port_index(in_mark.index),
     .port_value(port_value),
     .header_index(take_mark.index),
     .header_words(header_words),
     .header_empty(header_empty),
     .frame_open(frame_open),
     .frame_open_index(frame_index),
-    .frame_passed(mid_valid && mid_mark.last),
-    .frame_passed_index(mid_mark.index)
+    .frame_passed(in_valid && in_mark.last),
+    .frame_passed_index(in_mark.index)
   );
 
 endmodule

@@ -8,6 +8,7 @@ module reasm_xlat_packer
 (
   input  logic                             clk,
   input  logic                             rst_n,
+  input  logic                             port_enable,
   input  logic                             test_enable,
 
   input  logic                             head_valid,
@@ -136,13 +137,16 @@ module reasm_xlat_packer
     end
   end
 
-  // Port register
+  // Port register. port_enable falls with rst_n, so out_valid is low from
+  // the first edge after it, before the synchronous resets act.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
       out_sop <= 1'b0;
       out_eop <= 1'b0;
       out_empty <= '0;
+    end else if (!port_enable) begin
+      out_valid <= 1'b0;
     end else if (can_emit) begin
       out_valid <= emit;
       if (emit) begin

@@ -8,6 +8,7 @@ module reasm_xlat_session
 (
   input  logic                             clk,
   input  logic                             rst_n,
+  input  logic                             port_enable,
   input  logic                             test_enable,
 
   input  logic                             entry_valid,
@@ -122,10 +123,13 @@ module reasm_xlat_session
   logic                               response_hit;
   logic [INDEX_W-1:0]                 sum1_index;
   logic                               sum1_valid;
-  logic [3:0][17:0]                   sum1;
+  logic [4:0][17:0]                   sum1;
   logic [INDEX_W-1:0]                 sum2_index;
   logic                               sum2_valid;
-  logic [19:0]                        sum2;
+  logic [1:0][19:0]                   sum2;
+  logic [INDEX_W-1:0]                 sum3_index;
+  logic                               sum3_valid;
+  logic [19:0]                        sum3;
   logic [16:0]                        fold;
   logic [15:0]                        folded;
 
@@ -150,9 +154,9 @@ module reasm_xlat_session
   assign request_skip = request_ready && !lookup_q[request_index];
 
   // Verdicts in job order, for complete jobs only. A verdict may be given in
-  // the cycle its response arrives: the checksum difference follows three
-  // cycles later, at least five cycles before the datagram's first beat can
-  // reach the checksum stage.
+  // the cycle its response arrives: the checksum difference follows four
+  // cycles later, still two cycles before the datagram's first beat can
+  // reach the translator's input register, where the difference is taken.
   assign judge_ready = busy[judge_index] && !judged[judge_index]
                        && (!complete_q[judge_index] || ports_ok[judge_index]);
   assign judge_answer = response_valid && response_index == judge_index;
@@ -206,7 +210,7 @@ module reasm_xlat_session
 
     reasm_clock_gate u_diff_gate (
       .clk(clk),
-      .enable(sum2_valid && sum2_index == INDEX_W'(i)),
+      .enable(sum3_valid && sum3_index == INDEX_W'(i)),
       .test_enable(test_enable),
       .gated_clk(diff_clk)
     );
@@ -347,14 +351,17 @@ module reasm_xlat_session
   assign verdict_drop = judge_miss;
   assign entry_release = release_go;
 
-  // Session request
+  // Session request. port_enable falls with rst_n, so the request is
+  // withdrawn from the first edge after it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sess_req_valid <= 1'b0;
       asked_put <= '0;
       asked_take <= '0;
     end else begin
-      if (request_go)
+      if (!port_enable)
+        sess_req_valid <= 1'b0;
+      else if (request_go)
         sess_req_valid <= 1'b1;
       else if (sess_req_ready)
         sess_req_valid <= 1'b0;
@@ -407,9 +414,11 @@ module reasm_xlat_session
     if (!rst_n) begin
       sum1_valid <= 1'b0;
       sum2_valid <= 1'b0;
+      sum3_valid <= 1'b0;
     end else begin
       sum1_valid <= response_valid;
       sum2_valid <= sum1_valid;
+      sum3_valid <= sum2_valid;
     end
   end
 
@@ -417,14 +426,18 @@ module reasm_xlat_session
     sum1[0] <= 18'(address_words[7]) + 18'(address_words[6]) + 18'(address_words[5]);
     sum1[1] <= 18'(address_words[4]) + 18'(address_words[3]) + 18'(address_words[2]);
     sum1[2] <= 18'(address_words[1]) + 18'(address_words[0]) + 18'(response_port);
-    sum1[3] <= 18'(prefix_sum) + 18'(inverse_high) + 18'(inverse_low) + 18'(inverse_port);
+    sum1[3] <= 18'(prefix_sum) + 18'(inverse_high);
+    sum1[4] <= 18'(inverse_low) + 18'(inverse_port);
     sum1_index <= response_index;
-    sum2 <= 20'(sum1[0]) + 20'(sum1[1]) + 20'(sum1[2]) + 20'(sum1[3]);
+    sum2[0] <= 20'(sum1[0]) + 20'(sum1[1]) + 20'(sum1[2]);
+    sum2[1] <= 20'(sum1[3]) + 20'(sum1[4]);
     sum2_index <= sum1_index;
+    sum3 <= sum2[0] + sum2[1];
+    sum3_index <= sum2_index;
   end
 
   // End-around fold of the 20-bit sum; the second carry cannot carry again
-  assign fold = 17'(sum2[15:0]) + 17'(sum2[19:16]);
+  assign fold = 17'(sum3[15:0]) + 17'(sum3[19:16]);
   assign folded = fold[15:0] + 16'(fold[16]);
 
   // Prefix. A change waits until no looked-up datagram is in flight, so a

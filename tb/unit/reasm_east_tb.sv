@@ -161,6 +161,7 @@ module reasm_east_tb;
   reasm_translator u_translator (
     .clk(clk),
     .rst_n(rst_n),
+    .port_enable(rst_n),
     .test_enable(1'b0),
     .bank_rd_data(bank_rd_data),
     .entry_valid(entry_valid),

@@ -57,7 +57,6 @@ module reasm_west_tb;
   logic                  start_time;
   logic                  start;
   logic                  init_all;
-  logic                  classifier_ready;
   logic                  cfg_enable;
   logic [95:0]           cfg_prefix;
   logic [31:0]           cfg_seed;
@@ -209,11 +208,12 @@ module reasm_west_tb;
     .rst_n(core_rst_n),
     .test_enable(scan_en),
     .in_valid(in_valid),
-    .in_ready(classifier_ready),
+    .in_ready(in_ready),
     .in_data(in_data),
     .in_sop(in_sop),
     .in_eop(in_eop),
     .in_empty(in_empty),
+    .port_enable(rst_sync_n),
     .start(start),
     .cfg_enable(cfg_enable),
     .cfg_seed(cfg_seed),
@@ -239,8 +239,6 @@ module reasm_west_tb;
     .beat_pop(beat_pop),
     .drop_malformed(drop_malformed)
   );
-
-  assign in_ready = classifier_ready && rst_sync_n;
 
   reasm_distribute #(
     .FRAGMENT_SLOTS(FRAGMENT_SLOTS)
@@ -1223,7 +1221,15 @@ module reasm_west_tb;
     wait_cycles(4);
     expect_read(12'h04C, 32'd1, 2'b00, "DROPS_3 counts");
     #0.3;
+    if (!in_ready)
+      fail("in_ready low before rst_n falls");
     rst_n = 1'b0;
+
+    // in_ready is a register, low from the first edge after rst_n falls
+    @(posedge clk);
+    #0.1;
+    if (in_ready)
+      fail("in_ready high after the first edge with rst_n low");
     expect_read(12'h04C, 32'd0, 2'b00, "counter while rst_n is low");
     expect_read(12'h028, 32'd0, 2'b00, "PREFIX_LO while rst_n is low");
     expect_read(12'h00C, 32'd0, 2'b00, "FREE_CELLS while rst_n is low");

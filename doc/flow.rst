@@ -1,0 +1,171 @@
+dryas-reasm physical plan
+=========================
+
+The die is a rectangle about 1.5 times as wide as it is tall. The context
+engine ``u_ctx`` is a full-height column in the middle. On each side of it
+two banks stand one above the other, with a horizontal spine of top logic
+between them. The spine holds the classifier, distribution and registers on
+the west side and the walker, return registers and translator on the east
+side. Ingress enters on the west edge, egress leaves on the east edge, the
+session lookup is on the north edge and the register and test ports are on
+the south edge.
+
+Every size below comes from the first synthesis of each level (ORFS, corner
+WC, SRAMs by their kit views) and is rebuilt by the floorplan scripts from
+the netlist, so the numbers move when the RTL does.
+
+Sizes
+-----
+
+A partition's outline is derived from one fixed dimension and its starting
+utilization, taken as the area of cells and SRAMs over the core area. The
+margin between die and core is two rows (0.54 um) on every side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - cells at synthesis
+     - cells and SRAMs (um\ :sup:`2`)
+     - utilization
+     - core (um)
+     - die (um)
+   * - ``reasm_buf``
+     - 7,796
+     - 7,624
+     - 54%
+     - 126.31 x 111.78
+     - 127.39 x 112.86
+   * - ``reasm_ctx``
+     - 31,830
+     - 13,096
+     - 52%
+     - 100.39 x 251.10
+     - 101.47 x 252.18
+   * - ``reasm_top``
+     - 50,981 own
+     - 7,201 own
+     -
+     - 380.21 x 252.18
+     - 381.29 x 253.26
+
+The bank's height is fixed by its cell SRAMs, which are 84 um tall, plus a
+logic band of about 28 um along its pin edge, 414 rows in all. Its width
+follows from 54%. The context engine is as tall as two banks and the spine
+(930 rows), and its width follows from 52%.
+
+The top's width is two banks, the context engine and two channels of
+11.99 um. The spine is what the context engine's height leaves between the
+banks, 26.46 um. With these the die comes to 381.29 x 253.26 um, a ratio of
+1.506. The top's own logic turned out at about four times its estimate, so
+the spine and channels are as large as the outline and the 12 um channel
+limit allow. Note that the area left for it (spine, channels and the strips
+beside the partitions, about 13,500 um\ :sup:`2` before halos) puts the top's
+cells near 55% before scan and repair.
+
+Bank
+----
+
+The six SRAMs stand against the north edge, which is the edge away from the
+spine when the bank is placed north of it. A ``fakeram`` has all its pins on
+its west edge on M4, so the four cell SRAMs are placed as two mirrored pairs
+whose pin edges face a shared channel. The link and free-list SRAMs form a
+third pair. Between pairs the SRAMs stand back to back. The channels are
+about 14 um wide and take the staging and read logic. Every port is on the
+south edge, on M3 and M5.
+
+The south banks are the same abstract mirrored about the x axis (``MX``), so
+their pin edge also faces the spine.
+
+Context engine
+--------------
+
+The four context SRAMs stand in a column against the west edge with their
+pins facing east, and the four descriptor SRAMs against the east edge with
+their pins facing west. Each column leaves a window at mid-height, where the
+ports face the channels at the spine. The merge, descriptor and aging logic
+sits between the columns. The fragment, drop, aging and status ports are on
+the west side, jobs and descriptors leave on the east side, all within 15 um
+of mid-height.
+
+Top
+---
+
+North banks are placed ``R0`` and south banks ``MX``. The top's pins are on
+M6 on the west and east edges and on M7 on the north and south edges. The
+stream pins sit within 30 um of the spine's middle, the session pins above
+the north-east bank and the register and test pins below the south-west
+bank. Rows stop 1 um from every partition and SRAM, and the same halo is a
+placement blockage.
+
+Power grid
+----------
+
+In a partition, M1 and M2 rails follow the rows, and M5 straps (0.12 um wide,
+two nets every 5.4 um) carry the supply and are also the partition's supply
+pins. The SRAMs' own M4 rails are joined to the M5 straps that cross them.
+
+The top has the same rails and M5 straps in its own logic, and an M8 and M9
+mesh (1.6 um straps, 24 um pitch) over the whole die, with via stacks down to
+the rails and to the partitions' M5 pins. The specification's IR-drop limit
+of 3% is shared as 2.0% for the top and 1.0% for each partition, because the
+drops add. The via arrays between M5 and M8 and between M8 and M9 get a wider
+cut pitch than the default (0.078 and 0.114 um) to meet the deck's via
+spacing.
+
+Clocking
+--------
+
+``clk`` enters on the south edge. The insertion budget of 595 ps is shared as
+at most 240 ps from ``clk`` to a partition's clock pin and at most 290 ps
+inside a partition, 530 ps in all. The 5% late derate then adds about 27 ps,
+which leaves room under 595 ps. The top's own registers are balanced to the
+same 530 ps.
+
+The divider is clocked from an early branch (at most 250 ps). The divider
+flop and its bypass mux take about 160 ps, and the ``axi_clk`` tree is sized
+so that its registers also land near 530 ps, inside 714 ps and within 100 ps
+of the ``clk`` registers. ``axi_clk`` is defined on the bypass mux's output,
+because a generated clock on the divider flop's own output stops the tree
+builder. Up to placement every clock is ideal.
+
+Constraints and margins
+-----------------------
+
+Every level is timed at SS with 5% early and late derates on cells and nets,
+30 ps setup and 8 ps hold uncertainty. The SRAMs have a typical view only,
+so their cell delays get 10%.
+
+The top's port budgets are the specification's (ingress 400 ps, egress
+450 ps, session lookup 550 ps, AXI and scan 1.0 ns), counted from the mean
+clock arrival at the registers, except the AXI ports, which count from the
+``axi_clk_out`` pin. A partition's ports all have a register beside the edge,
+so we give the top 70% of each crossing cycle (700 ps at 1.0 GHz, 7 ns in
+shift) and keep 270 ps inside for the clock-to-output and the wire to the
+pin.
+
+The constraints come in two modes for sign-off, ``func`` and ``shift``
+(100 MHz, ``test_mode`` and ``scan_en`` at 1 by case analysis). The flow's
+stages read a third file of each level, the functional clock with
+``scan_en`` left free, so that repair buffers its net and sees the shift
+paths. ``scan_en`` gets ten functional cycles there, because it only
+changes around a shift burst.
+
+Scan
+----
+
+After the power grid every ``DFFHQN`` flop is replaced by its scan twin
+``SDFH`` with ``SE`` on ``scan_en``. The synchronizers' flops keep their
+asynchronous reset and stay off the chains. Every clock gate's test enable
+comes from ``scan_en``. After a first global placement the chains are
+stitched in a serpentine order over 10 um bands, in equal parts: 3 chains in
+a bank, 6 in the context engine and 8 in the top's own logic. ``SDFH`` has
+only ``QN``, so every chain inverts at each flop.
+
+Checks
+------
+
+``flow/check_targets.tcl`` holds a placed level to this plan: the starting
+and placed utilization, the halos, the pin edges, the SRAM orientations, the
+routing layers against the locked limits, supply pins on M5 in a partition,
+and the scan chains traced from each ``scan_out`` to its ``scan_in``.

@@ -1,0 +1,82 @@
+Runs
+====
+
+Every run of the flow on this machine that decided something. Slack is at
+SS from placement parasitics with ideal clocks, 5% derates and 30 ps setup
+uncertainty. Hold is the same estimate at SS with 8 ps uncertainty, before
+any hold repair. Nothing has been routed, so there is no DRC count, and
+overflow is only given where a trial global route finished.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um\ :sup:`2`)
+     - record
+   * - 1
+     - ``reasm_buf``
+     - detailed placement
+     - 103.5
+     - 0
+     - -7.7
+     -
+     -
+     - 7,906
+     - *Bank, first placements*
+   * - 2
+     - ``reasm_buf``
+     - detailed placement
+     - -7.2
+     - -7.2
+     - 40.9
+     -
+     -
+     - 7,975
+     - *Bank, first placements*
+   * - 3
+     - ``reasm_buf``
+     - detailed placement
+     - 76.3
+     - 0
+     - 12.0
+     -
+     -
+     - 7,967
+     - *Bank, first placements*
+   * - 4
+     - ``reasm_ctx``
+     - detailed placement
+     - -41.0
+     - -6,361
+     - 11.2
+     -
+     -
+     - 13,711
+     - *Context engine, first placements*
+   * - 5
+     - ``reasm_ctx``
+     - detailed placement
+     - -84.8
+     - -5,953
+     - 11.1
+     -
+     -
+     - 13,722
+     - *Context engine, first placements*
+   * - 6
+     - ``reasm_ctx``
+     - detailed placement
+     - -3.2
+     - -28.9
+     - 11.0
+     -
+     -
+     - 13,603
+     - *Context engine, first placements*
