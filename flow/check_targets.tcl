@@ -35,6 +35,7 @@ if {$top_layer ne $locked_layer} {
 }
 set top_routing [[[$block getTech] findLayer $top_layer] getRoutingLevel]
 foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
   foreach bpin [$bterm getBPins] {
     foreach box [$bpin getBoxes] {
       if {[[$box getTechLayer] getRoutingLevel] > $top_routing} {
