@@ -2110,7 +2110,9 @@ module reasm_tb;
       offsets = '{0.05, 0.3, 0.6, 0.7};
       while (axi_clk_out !== 1'(i % 2))
         @(tick);
+      /* verilator lint_off ZERODLY */
       #(offsets[i / 2] * period_ns * 1ns);
+      /* verilator lint_on ZERODLY */
       assert_axi_rst();
       cycles(random.range(3, 12));
       op = new();

@@ -69,33 +69,35 @@ Closed:
 
 Open (the trial netlist, in progress):
 
-- RTL of the context engine (`rtl/ctx`), not written yet.
-- RTL of the top (`rtl/top`: classifier, distribution, registers, AXI slave,
-  clock divider, resets, walker, translator and `reasm_top`) is drafted. Each
-  module lints alone; the unit benches of the west and east sides
-  (`tb/unit/reasm_west_tb.sv`, `tb/unit/reasm_east_tb.sv`) have no recorded
-  run yet, and the top does not elaborate until the context engine exists.
-  The translator's trial size is far above the top's 12,000-cell estimate.
-- The bank's RTL (`rtl/buf`,
-  `doc/buf.rst`) lints and passes its unit bench (`tb/unit/reasm_buf_tb.sv`,
-  40 seeds at each `STAGE_BEATS` from 4 to 7). A trial Yosys mapping to ASAP7
-  RVT, SRAMs as black boxes, gave 5,830 cells at `STAGE_BEATS` = 6 (4,524 at
-  4, 6,801 at 7) against the 20,000 estimate; this is not the flow's
-  synthesis and no bank has been placed. The context engine's pipeline and
-  SRAM schedule are written (`doc/ctx.rst`) with its Murphi model
-  (`model/murphi/pipeline.m`), whose run is not recorded yet.
-- Top-level testbench and reference model (`tb/reasm_tb.sv`,
-  `tb/reasm_ref_pkg.sv`, `doc/verification.rst`): written, not yet run on the
-  RTL.
+- The whole RTL is written and `reasm_top` lints clean with Verilator
+  `-Wall`. Unit benches pass: bank (`tb/unit/reasm_buf_tb.sv`, 40 seeds at
+  each `STAGE_BEATS` from 4 to 7), context engine (`tb/unit/reasm_ctx_tb.sv`,
+  13 cases), west and east sides of the top (`tb/unit/reasm_west_tb.sv`,
+  `tb/unit/reasm_east_tb.sv`).
+- Top-level bench (`tb/reasm_tb.sv`, model `tb/reasm_ref_pkg.sv`,
+  `doc/verification.rst`): 9 of its 12 runs pass on the RTL in CI. The three
+  others (`axi_reset`, `registers`, `random +seed=2`) are listed in
+  `signoff/pending`: the first two still check the AXI rules that the
+  interface had before this commit, and the third has a stimulus fault. The
+  workload run gives `in_rate` 1.000, `out_rate` 0.9957 and
+  `fragment_cycles` 4.000 (CI run at this commit, RTL only). Mutants are not
+  run yet.
+- Size, from trial Yosys mappings to ASAP7 RVT (SRAMs as black boxes, not the
+  flow's synthesis): context engine 23,354 cells; top's own logic 37,551
+  cells with 12,761 flops, above the specification's 36,000-cell limit for the
+  top and far above the 12,000 estimate, and being reduced. Bank: see below.
+- The bank's trial mapping gave 5,830 cells at `STAGE_BEATS` = 6 (4,524 at
+  4, 6,801 at 7) against the 20,000 estimate.
 - `make model`: the message model (`model/murphi/messages.m`) passes at its
   size, 1,087,754 states in 107 s on 4 threads, and each rule of the second
   review is shown needed by `make -C model counterexamples`
   (`doc/model.rst`). The pipeline model (`model/murphi/pipeline.m`) runs past
   the five-minute limit and is cut off, so `make model` fails until it is cut
   down.
-- Constraints (`constraints/`) and flow scripts (`flow/`) are drafted and have
-  not run yet. Synthesis and placement at every level, the
-  floorplan and scan check script, `signoff run --early` in CI, and `runs/`.
+- Constraints (`constraints/`) and flow scripts (`flow/`) are being brought up
+  level by level (first bank placements in `runs/`, not yet final).
+  Placement at every level, the floorplan and scan check script in CI,
+  `signoff run --early` in CI.
 - Sign-off configurations of `reasm_buf` and `reasm_ctx`.
 - Everything of the first full pass: scan, clock trees, routing, GDS, power,
   flat timing, coverage and mutants.
