@@ -430,10 +430,10 @@ Model
 ``model/murphi/pipeline.m`` models the pipeline cycle by cycle, with the
 SRAMs, forwarding, bitmap and ready registers, all queues and credits, the
 job engine, the chain reader and a walker that takes jobs and descriptors at
-any time. It keeps the schedule above and adds no stall or bypass of its own, with
-one difference: the model marks a taken descriptor used in the merge stage,
-a cycle earlier than the RTL, which is still two cycles ahead of the next
-fragment's merge stage. The walker checks that every job's descriptors are those of the
+any time. It keeps the schedule above and adds no stall or bypass of its own.
+It keeps ages rather than stamps, runs at an ``AGE_LIMIT`` of 0 and a fixed set
+of four-fragment sequences, as *dryas-reasm reassembly models* explains. The
+walker checks that every job's descriptors are those of the
 fragments merged into that datagram, in offset order, that a complete
 datagram covers every unit up to its end, and that every cell is freed once.
 The model checks that the lookup stage sees the set exactly as a sequential

@@ -186,24 +186,24 @@ on keys, cells and descriptors.
      - 135 s
      - no error, every cover reached
    * - ``FIX_FALSE_LAST`` off
-     - 9,792
-     - 17,513
+     - 10,028
+     - 17,681
      - under 1 s
      - context contents invariant fails
    * - ``FIX_TRIGGER_DROP`` off
-     - 6,182
-     - 11,918
-     - 1 s
+     - 832
+     - 2,045
+     - under 1 s
      - cell ownership invariant fails
    * - ``FIX_QUEUED`` off
-     - 1,625
-     - 3,179
+     - 1,656
+     - 3,425
      - under 1 s
      - queuing invariant fails
    * - ``FIX_DROP_ROOM`` off
-     - 126,016
-     - 364,605
-     - 5 s
+     - 141,984
+     - 392,617
+     - 6 s
      - drop queue overflow
 
 The threads search in parallel, so the counts of a failing run, and the
@@ -439,8 +439,9 @@ Pipeline model checks
        cycle, and record writes only in odd cycles
    * - descriptors
      - the merge never takes a descriptor in use, the chain reader never
-       sends a free one, and the job engine reads only queued contexts that
-       have a head
+       sends a free one, the job engine reads only queued contexts that
+       have a head, and a hole has no predecessor exactly when it starts at
+       unit 0
    * - queues and credits
      - no queue overflows, and no job or descriptor leaves without a credit
    * - cell ownership
@@ -577,9 +578,13 @@ Pipeline model results
 threads in 438 s, translation and compiling included. The message model took
 135 s and the pipeline model 49 s, with no error and every cover reached.
 Other jobs shared the machine, and an earlier run of the message model took
-106 s on a quieter one.
+106 s on a quieter one. The check that a hole has no predecessor exactly when
+it starts at unit 0 was added after that run. The pipeline model alone then
+gave the same 1,005,256 states in 43 s, and a copy that gives the part of a
+hole before a fragment the new descriptor as predecessor fails that check.
 ``make -C model counterexamples`` gave the results below for the pipeline
-model's rule switches.
+model's rule switches, and a second run with the new check gave the same
+errors.
 
 .. list-table::
    :header-rows: 1
@@ -590,35 +595,36 @@ model's rule switches.
      - time
      - result
    * - ``FIX_FORWARD``
-     - 144
-     - 427
+     - 237
+     - 571
      - under 1 s
      - lookup check fails, a scan two cycles behind the fragment that
-       completes sequence 1 reads the set without that fragment's write
+       completes a datagram reads the set without that fragment's write
+       (sequence 2)
    * - ``FIX_JOB_WAIT``
-     - 2,550
-     - 7,455
+     - 793
+     - 1,796
      - under 1 s
-     - two accesses to one context SRAM, the free of way 0 in set 0 meets a
-       record write to way 0 of set 1 (sequence 9)
+     - two accesses to one context SRAM, the job engine's free meets a
+       record write to the same way (sequence 9)
    * - ``FIX_OTHER_QUARTER``
-     - 4,757
-     - 14,197
-     - under 1 s
+     - 7,755
+     - 19,100
+     - 1 s
      - two accesses to one descriptor SRAM, a new descriptor in its
        predecessor's quarter (sequence 8)
    * - ``FIX_DROP_ROOM``
-     - 27,937
-     - 73,049
-     - 1 s
+     - 30,562
+     - 73,475
+     - 2 s
      - drop queue overflow (sequence 10)
 
-The whole counterexample target, both models included, took 629 s. No run
+The whole counterexample target, both models included, took 762 s. No run
 found an error in the design of *Context engine*, so no rule was added to it.
 
 The first two counterexamples become one testbench case at the design's
 size, listed below. The drop queue's case is the message model's "drop queue
-full". The quarter case needs more than 768 descriptors in use and a chain
+full". The quarter case needs at least 768 descriptors in use and a chain
 whose predecessor sits in the only quarter with free descriptors, and it is
 checked in the model only.
 
@@ -654,8 +660,10 @@ What the pipeline model leaves out
   like a step one cycle earlier or later, depending on whether a fragment or
   a scan issued in the even cycle before it.
 * The set hash, 62 of the sets, two of the ways and two of the quarters.
-* The reserved descriptor 1,023. The model ends a chain with a value of its
-  own, so both of its quarters have the same size.
+* The ``more`` bit of a descriptor. The model ends a chain and marks a hole
+  without a predecessor with a value of its own, and checks at every merge
+  that a hole has no predecessor exactly when it starts at unit 0 and that
+  only hole 0 can, which is the test the RTL makes instead.
 * Bytes, banks, initialization, resets, drop codes and their counters, and
   the late change to the overlap rule.
 * Progress under load, as in the message model.

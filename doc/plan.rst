@@ -124,6 +124,12 @@ every 256 cycles. A context that is valid and not queued, with
 ``(now - stamp) mod 256 > AGE_LIMIT``, is dropped as ``aged``. With
 ``AGE_LIMIT`` at 255 nothing ages.
 
+A stale context is certain to age only when ``(255 - AGE_LIMIT) * AGE_TICK``
+is at least 256 cycles, so that the scanner visits its set while the 8-bit
+difference is still above the limit. With smaller values a context under full
+load can be missed until the difference wraps. The reset values (``AGE_TICK``
+2^27, ``AGE_LIMIT`` 200) meet this, and software must keep to it.
+
 Drop codes
 ----------
 

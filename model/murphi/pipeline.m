@@ -693,6 +693,9 @@ begin
           after := f.mf & f.last < r.hole[h].last;
           too_many := r.holes = HOLES & before & after;
           pred := r.hole[h].pred;
+          -- The RTL keeps no value for "none" and tests hole 0 for unit 0.
+          assert (pred = NONE) = (r.hole[h].first = 0) & (h = 0 | r.hole[h].first != 0)
+            "predecessor differs from the hole's start";
           new_found := false;
           if pred = NONE then
             q := 0;

@@ -88,12 +88,10 @@ Open (the trial netlist, in progress):
   top and far above the 12,000 estimate, and being reduced. Bank: see below.
 - The bank's trial mapping gave 5,830 cells at `STAGE_BEATS` = 6 (4,524 at
   4, 6,801 at 7) against the 20,000 estimate.
-- `make model`: the message model (`model/murphi/messages.m`) passes at its
-  size, 1,087,754 states in 107 s on 4 threads, and each rule of the second
-  review is shown needed by `make -C model counterexamples`
-  (`doc/model.rst`). The pipeline model (`model/murphi/pipeline.m`) runs past
-  the five-minute limit and is cut off, so `make model` fails until it is cut
-  down.
+- `make model` (outside CI) passes: the message model in about 106 to 135 s
+  and the cut-down pipeline model (1,005,256 states) in about 45 s, each on 2
+  threads, and `make -C model counterexamples` shows each rule needed
+  (`doc/model.rst`).
 - Constraints (`constraints/`) and flow scripts (`flow/`) are being brought up
   level by level (first bank placements in `runs/`, not yet final).
   Placement at every level, the floorplan and scan check script in CI,
