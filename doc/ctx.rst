@@ -432,7 +432,7 @@ SRAMs, forwarding, bitmap and ready registers, all queues and credits, the
 job engine, the chain reader and a walker that takes jobs and descriptors at
 any time. It keeps the schedule above and adds no stall or bypass of its own.
 It keeps ages rather than stamps, runs at an ``AGE_LIMIT`` of 0 and a fixed set
-of four-fragment sequences, as *dryas-reasm reassembly models* explains. The
+of four-fragment sequences, as *Reassembly models* explains. The
 walker checks that every job's descriptors are those of the
 fragments merged into that datagram, in offset order, that a complete
 datagram covers every unit up to its end, and that every cell is freed once.
