@@ -115,7 +115,9 @@ while the fragment queue toward the context engine is full, or while
 
 ``in_empty`` is read on the ``in_eop`` beat alone. A frame of one beat has
 ``in_sop`` and ``in_eop`` high together. A beat with ``in_sop`` high inside a
-frame ends that frame as short (``malformed``) and starts a new one.
+frame ends that frame and starts a new one. The frame that it ends is short
+(``malformed``) unless it already holds its total length, in which case it is
+a legal fragment whose padding ended early.
 
 Egress stream
 -------------

@@ -16,7 +16,9 @@ the bench drives new inputs, and a quarter period before the next edge it
 samples every output. A transfer at an edge is decided from the values sampled
 just before it, so no bench action races the design. The AXI4-Lite master acts
 only at rising edges of ``axi_clk_out``, which it detects from the same two
-points.
+points. It can offer either half of a write some edges ahead of the other. A
+half that is not offered yet, or was already taken, carries noise on its
+address or data, and so does ``araddr`` once the read address was taken.
 
 The ingress driver sends frames from a queue as 256-bit beats, with noise on
 ``in_data``, ``in_empty``, ``in_sop`` and ``in_eop`` whenever ``in_valid`` is
@@ -72,9 +74,15 @@ Checks in every run
      - request seen and expected
    * - at most four session requests outstanding
      - count
-   * - ``awready`` and ``wready`` together, no write address taken without
-       its data, no response without a transfer
+   * - ``awready``, ``wready`` and ``arready`` high at every ``axi_clk_out``
+       edge with no access in progress, from the third edge after release
+     - cycle and the three values
+   * - no write response before both the address and the data of its write
+       were taken, no read response before its address was taken
      - cycle
+   * - the read offered with a write answered only after the write's
+       response was taken
+     - cycle and address
    * - every ``axi_clk_out`` phase lasts at least one ``clk`` period
      - phase width
    * - counters, free cells, contexts in use and ``init_done`` at each settle
@@ -131,10 +139,14 @@ that the model decides, and ``+seed`` changes the bench's own generator.
      - R5
    * - ``+test=axi_reset``
      - ``axi_rst_n`` pulses under moderate traffic. Pulses with a write and a
-       read offered from the cycle of release, a write whose data never came
-       followed by a write to another register, a write whose response is
-       held by ``bready``, and four pulses of 4 to 40 cycles at random
-       points. Then eight pulses asserted at 0.05, 0.3, 0.6 and 0.7 of a
+       read offered from the cycle of release, and pulses that cut three
+       writes: one whose address was taken and held without data, one whose
+       data was taken and held without an address (followed at release by an
+       address alone, which must get no response), and one whose response is
+       held off by ``bready``. Each cut write must leave its register as it
+       was, and the write after it must land at its own address with its own
+       data. Four pulses of 4 to 40 cycles follow at random points, and
+       then eight pulses asserted at 0.05, 0.3, 0.6 and 0.7 of a
        ``clk`` period after the bench's drive point, each with
        ``axi_clk_out`` high and with it low, and a read of ``ID`` offered at
        every release. Checks the timing below, every phase width of
@@ -169,9 +181,16 @@ that the model decides, and ``+seed`` changes the bench's own generator.
    * - ``+test=registers``
      - Reset values, four patterns through every writable register, writes
        with partial strobes, writes to read-only registers, SLVERR on twelve
-       unmapped addresses, each counter cleared alone and counting again, a
-       write and read offered at one edge, ``CONTROL.enable`` falling inside
-       a frame, and contexts in use.
+       unmapped addresses, each counter cleared alone and counting again,
+       ``CONTROL.enable`` falling inside a frame, and contexts in use. Four
+       split writes in a row, with the address 3 and 1 edges ahead of the
+       data and the data 4 and 2 edges ahead of the address, then a plain
+       write, and each register reads back its own value, so a half held
+       over from one write would show in the next. The first half must be
+       taken at the edge it is offered. Three writes with a read of the same
+       register offered at one edge, with ``bready`` held low for 0, 3 and 6
+       edges, where both addresses must be taken at that edge and the read
+       must return the new value after the write's response.
      -
    * - ``+test=order``
      - All 24 orders of four fragments, the first four cases of the table
@@ -224,7 +243,7 @@ Reset timing
 ``rst_reset`` checks that ``in_ready`` and ``sess_req_valid`` are low through
 edge 95, that ``in_ready`` is high at edge 96, and that the fragment offered
 from cycle 0 is taken at edge 96. While ``rst_n`` is low, ``in_ready``,
-``out_valid`` and ``sess_req_valid`` must be low from the third ``clk`` edge
+``out_valid`` and ``sess_req_valid`` must be low from the first ``clk`` edge
 after it fell.
 
 ``axi_reset`` checks on every pulse that the AXI ready outputs, ``bvalid`` and
@@ -297,13 +316,10 @@ noted.
 * A write to a read-only register in the table answers OKAY and changes
   nothing. Unused bits of ``CONTROL``, ``STATUS`` and ``AGE_LIMIT`` are not
   checked.
-* The read offered with a write is taken no earlier than the write's response.
 * The L4 checksum is compared up to the sign of zero (0x0000 and 0xFFFF).
 * A UDP datagram with checksum 0 may or may not send a session request.
 * A last fragment removes the hole after it before the holes are counted, as
   *Reassembly models* decides, so it never makes a fifth hole.
-* A write whose address is offered without its data is not taken, because a
-  write takes both in the same cycle.
 
 What is not covered
 -------------------
@@ -317,13 +333,23 @@ What is not covered
 * Counter saturation at 0xFFFF_FFFF.
 * Scan, ``test_mode`` and the ``shift`` mode.
 * Aging during the random runs, whose timing the ports do not fix.
+* A frame cut by ``in_sop`` after it already holds its whole total length,
+  which *dryas-reasm interface*, Ingress stream, takes as a legal fragment. The
+  model does not know this rule yet, so the bench sends no such frame. A cut
+  frame without ``in_eop`` is
+  taken in whole beats, so ``random`` cuts it at least one beat short of its
+  total length.
+* A read offered while a write is already in progress, or a write while a
+  read is, because the specification states the outcome only for the two
+  offered at one edge. The bench never offers them apart.
 
 Results
 -------
 
 The runs below were made on the RTL with Verilator 5.046 at a 1.0 ns period,
-built as in Running. The wall time is for one run on the shared build machine,
-and the twelve runs took about 11 s together.
+built as in Running. The wall time is for one run on the shared build machine.
+The twelve runs took 12.0 s of run time together, or 6.2 s when run three at a
+time.
 
 .. list-table::
    :header-rows: 1
@@ -333,52 +359,52 @@ and the twelve runs took about 11 s together.
      - wall time
      - result
    * - ``workload``
-     - 27,665
-     - 2.3 s
+     - 27,769
+     - 2.7 s
      - pass
    * - ``drops``
-     - 43,301
-     - 3.4 s
-     - fail, 1,023 descriptors (below)
+     - 20,727
+     - 1.7 s
+     - pass
    * - ``long_short``
-     - 2,913
+     - 2,865
      - 0.3 s
      - pass
    * - ``mtu576``
-     - 1,435
+     - 1,421
      - 0.1 s
      - pass
    * - ``axi_reset``
-     - 3,200
-     - 0.3 s
-     - fail, write address taken alone (below)
-   * - ``rst_reset``
-     - 3,959
-     - 0.3 s
-     - pass
-   * - ``aging``
-     - 10,321
+     - 3,712
      - 0.7 s
      - pass
+   * - ``rst_reset``
+     - 3,911
+     - 0.5 s
+     - pass
+   * - ``aging``
+     - 10,391
+     - 1.4 s
+     - pass
    * - ``session``
-     - 3,503
-     - 0.3 s
+     - 3,731
+     - 0.6 s
      - pass
    * - ``registers``
-     - 3,641
-     - 0.3 s
-     - fail, read taken with a write (below)
+     - 3,735
+     - 0.4 s
+     - pass
    * - ``order``
-     - 11,081
-     - 0.8 s
+     - 11,077
+     - 1.2 s
      - pass
    * - ``random +seed=1``
-     - 13,155
-     - 1.0 s
+     - 10,631
+     - 1.1 s
      - pass
    * - ``random +seed=2``
-     - 17,503
-     - 1.2 s
+     - 13,043
+     - 1.3 s
      - pass
 
 .. list-table::
@@ -388,48 +414,81 @@ and the twelve runs took about 11 s together.
      - measured
      - bound
    * - ``in_rate``
-     - 1.0000 (4,042 beats in 4,042 cycles)
+     - 1.0000 (4,136 beats in 4,136 cycles)
      - at least 0.98
    * - ``out_rate``
      - 0.9957 (936 beats in 940 cycles)
      - at least 0.98
    * - ``fragment_cycles``
-     - 4.000 (5,108 fragments in 20,428 cycles, no drop)
+     - 4.000 (5,110 fragments in 20,436 cycles, no drop)
      - at most 4.0
    * - ``out_rate_mtu576``
      - 0.9627 (258 beats in 268 cycles)
      - none
 
-The three failing runs stay in the list, and each one has a row in
-``signoff/pending``.
+The context engine now gives out all 1,024 descriptors, as *dryas-reasm
+design plan*, Record layouts, states. In ``drops`` the 1,024 fragments of one
+cell are held in four contexts with no drop, and the settle after them agrees
+with the model (cycle 17,421). Only the fragment after them is dropped as
+``no_resource``, and aging then clears the four contexts::
 
-In ``drops`` the 1,024th fragment of one cell is dropped as ``no_resource``
-and its cell comes back, so the settle after the 1,024 fragments reads
-``DROPS_3`` one higher than the model and one free cell. With 256 fragments
-of four cells holding all 1,024 cells the same steps pass, so the limit is the
-descriptors, not the cells. Descriptor 1,023 has the all-ones index that the
-record layouts use for "none", and the block gives out 1,023 descriptors where
-*dryas-reasm design plan* states 1,024. The specification has to settle which
-is meant.
+    cycle 17421: settled after 1,024 fragments held: 4 contexts open, drops 17 65 1 2 0 0 0 0
+    cycle 17595: settled after no cell left: 4 contexts open, drops 17 65 1 3 0 0 0 0
+    cycle 20543: settled after aged out: 0 contexts open, drops 17 65 1 3 0 4 0 0
 
-In ``axi_reset`` the slave takes ``awvalid`` while ``wvalid`` is low (cycle
-707), where *dryas-reasm interface*, Registers, says a write takes both in
-the same cycle. The write that follows still lands on its own address and no
-register changes, so the outcome of the reset case holds.
+The slave follows the new text of *dryas-reasm interface*, Registers. In
+``registers`` the first half of every split write is taken at the edge it is
+offered and held until the other half comes, each split write is answered
+once with OKAY, and every register reads back its own value afterwards. The
+read offered with a write is taken at the same edge and answered after the
+write's response, with ``bready`` held low for up to 6 edges. In
+``axi_reset`` the held address, the held data and the write waiting on
+``bready`` are each cut by a pulse and leave their registers as they were, and
+an address offered alone after the held data was cut gets no response.
 
-In ``registers`` a write and a read offered at one edge are taken at the same
-``axi_clk_out`` edge (cycle 1,947, write response at 1,949). The read returns
-the new value, but *dryas-reasm interface*, Registers, has the read taken only
-after the write's response, with one transfer in progress at a time.
+``random +seed=2`` used to cut a frame by ``in_sop`` after its last beat had
+already carried its whole total length, because a frame without ``in_eop`` is
+taken in whole beats. Its own model reported this as a stimulus fault. The
+stimulus now cuts such a frame at least one beat short, and the cut frames
+remain in both ``random`` runs (two in seed 1 and three in seed 2).
 
-Every check of the bench was seen to fail on a bad input at least once: each
-of the three faults above, a one-byte change of an output frame, a drop count
-the model did not expect and a 0.3 ns pulse added to ``axi_clk_out`` in a
-scratch copy of the bench, and a context engine that never answers. Beyond
-the list, ``random`` also passed with seeds 3 to 8, and ``workload``,
-``long_short``, ``mtu576``, ``rst_reset``, ``aging``, ``session`` and ``order``
-passed with seeds 2 to 4, while ``axi_reset`` showed only its known fault with
-those seeds. No run was made on a netlist or with four-state values.
+Every check added for the new register and reset text was seen to fail in a scratch
+copy of the bench that alters the AXI and reset signals between the bench and
+the design, one fault per run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault put between bench and design
+     - checks that failed
+   * - write address taken only with its data, and the reverse
+     - ready with no access in progress, held address and held data not
+       taken, split write halves taken together
+   * - ``awready`` low for one edge after each write response
+     - ready with no access in progress
+   * - every data beat taken twice, or only data that came first
+     - write response before its write was taken, written values,
+       registers after split writes and after the following plain write
+   * - a held write address kept after use
+     - write response before its write was taken, written values
+   * - ``bready`` ignored
+     - read answered before the write's response, the write cut while it
+       waited on ``bready`` changed its register
+   * - read address taken only after the write address
+     - read not taken at the edge of the write offered with it
+   * - write taken only while ``bready`` is high
+     - the write to be cut was not taken
+   * - address acknowledged alone but read with the data, and the mirror
+       case for data
+     - SLVERR on split writes, registers after split writes
+   * - ``rst_n`` reaching the design one edge late
+     - ports quiet from the first edge of ``rst_n``
+
+The checks kept from before were seen to fail earlier on a one-byte change of
+an output frame, a drop count that the model did not expect, a 0.3 ns pulse
+added to ``axi_clk_out`` and a context engine that never answers. Beyond the
+list, ``random`` also passed with seeds 3 to 10, and every other run passed
+with seeds 2 to 4. No run was made on a netlist or with four-state values.
 
 Running
 -------

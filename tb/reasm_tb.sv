@@ -327,7 +327,9 @@ module reasm_tb;
   class reasm_stim_axi_op;
     bit write;
     bit read;
-    bit address_only;
+    int address_delay;
+    int data_delay;
+    int b_hold;
     logic [AXI_ADDR_W-1:0] address;
     logic [AXI_ADDR_W-1:0] read_address;
     logic [31:0] data;
@@ -338,18 +340,30 @@ module reasm_tb;
     logic [1:0] bresp;
     logic [1:0] rresp;
     logic [31:0] rdata;
-    longint write_edge;
+    int edges;
+    longint address_edge;
+    longint data_edge;
     longint read_edge;
     longint b_edge;
     longint r_edge;
     longint start_cycle;
 
+    // A delay of -1 never offers that half
     function new();
       strobe = 4'hF;
-      write_edge = -1;
+      address_edge = -1;
+      data_edge = -1;
       read_edge = -1;
       b_edge = -1;
       r_edge = -1;
+    endfunction
+
+    function bit write_started();
+      return write && (address_edge >= 0 || data_edge >= 0);
+    endfunction
+
+    function bit write_taken(longint limit);
+      return write && address_edge >= 0 && address_edge < limit && data_edge >= 0 && data_edge < limit;
     endfunction
 
     function bit done();
@@ -576,6 +590,7 @@ module reasm_tb;
   // Reset tracking
 
   longint rst_assert_cycle;
+  longint rst_quiet_cycle;
   longint rst_release_cycle;
   bit rst_timing_check;
   bit rst_first_beat_check;
@@ -584,6 +599,7 @@ module reasm_tb;
   longint axi_release_cycle;
   bit axi_timing_check;
   int axi_rises;
+  int axi_ready_edge;
   bit axi_first_check;
   bit axi_first_offered;
   bit axi_gate_check;
@@ -591,6 +607,7 @@ module reasm_tb;
   task automatic assert_rst();
     rst_n = 1'b0;
     rst_assert_cycle = cycle;
+    rst_quiet_cycle = cycle + 1;
     rst_timing_check = 1'b0;
   endtask
 
@@ -614,6 +631,8 @@ module reasm_tb;
     axi_rst_n = 1'b1;
     axi_release_cycle = cycle;
     axi_rises = 0;
+    // After power-on the ready check starts a few edges late, because the exact timing is not checked there
+    axi_ready_edge = exact ? 3 : 6;
     axi_timing_check = exact;
     axi_first_check = exact;
     axi_first_offered = 1'b0;
@@ -980,15 +999,25 @@ module reasm_tb;
     s_axi_arvalid = 1'b0;
   endfunction
 
+  // A half of a write that is not offered, or already taken, carries noise
+  function automatic void axi_offer_write(reasm_stim_axi_op op);
+    if (!s_axi_awvalid) begin
+      s_axi_awvalid = op.address_edge < 0 && op.address_delay >= 0 && op.edges >= op.address_delay;
+      s_axi_awaddr = s_axi_awvalid ? op.address : AXI_ADDR_W'(random.next());
+    end
+    if (!s_axi_wvalid) begin
+      s_axi_wvalid = op.data_edge < 0 && op.data_delay >= 0 && op.edges >= op.data_delay;
+      s_axi_wdata = s_axi_wvalid ? op.data : random.next();
+      s_axi_wstrb = s_axi_wvalid ? op.strobe : 4'(random.next());
+    end
+  endfunction
+
   function automatic void axi_start(reasm_stim_axi_op op);
     op.start_cycle = cycle;
+    op.edges = 0;
     if (op.write) begin
       axi_write_op = op;
-      s_axi_awvalid = 1'b1;
-      s_axi_awaddr = op.address;
-      s_axi_wvalid = !op.address_only;
-      s_axi_wdata = op.data;
-      s_axi_wstrb = op.strobe;
+      axi_offer_write(op);
     end
     if (op.read) begin
       axi_read_op = op;
@@ -1001,36 +1030,55 @@ module reasm_tb;
     bit aw_taken;
     bit w_taken;
     bit ar_taken;
+    bit write_busy;
+    bit read_busy;
+    bit answered;
     aw_taken = s_awvalid && s_awready;
     w_taken = s_wvalid && s_wready;
     ar_taken = s_arvalid && s_arready;
+    write_busy = 1'b0;
+    read_busy = 1'b0;
+    if (axi_write_op != null)
+      write_busy = axi_write_op.write_started();
+    if (axi_read_op != null)
+      read_busy = axi_read_op.read_edge >= 0;
     axi_rises++;
-    if (s_awvalid && s_wvalid && s_awready != s_wready)
-      fail("awready and wready differ while a write is offered");
-    if (s_awvalid && !s_wvalid && aw_taken)
-      fail("write address accepted without its data");
     if (axi_first_check) begin
       if (axi_rises < 3 && (aw_taken || w_taken || ar_taken))
         fail($sformatf("AXI transfer accepted at axi_clk_out edge %0d after release, expected edge 3", axi_rises));
       if (axi_rises == 3) begin
-        if (axi_first_offered && !(aw_taken || ar_taken))
+        if (axi_first_offered && !(aw_taken || w_taken || ar_taken))
           fail("AXI transfer offered from release not accepted at the third axi_clk_out edge");
         axi_first_check = 1'b0;
       end
     end
+    if (axi_rises >= axi_ready_edge && !write_busy && !read_busy &&
+        (s_awready !== 1'b1 || s_wready !== 1'b1 || s_arready !== 1'b1))
+      fail($sformatf("awready %b wready %b arready %b with no access in progress, expected all 1", s_awready, s_wready,
+                     s_arready));
 
     // Write
     if (axi_write_op != null) begin
       if (aw_taken) begin
         s_axi_awvalid = 1'b0;
-        axi_write_op.write_edge = cycle;
+        axi_write_op.address_edge = cycle;
       end
-      if (w_taken)
+      if (w_taken) begin
         s_axi_wvalid = 1'b0;
+        axi_write_op.data_edge = cycle;
+      end
+      axi_write_op.edges++;
+      axi_offer_write(axi_write_op);
     end
+    if (s_rvalid && axi_read_op != null && axi_read_op.write && !axi_read_op.write_done)
+      fail($sformatf("read of %03h answered before the response of the write offered with it was taken",
+                     axi_read_op.read_address));
     if (s_bvalid && s_bready) begin
-      if (axi_write_op == null || axi_write_op.write_edge < 0 || axi_write_op.write_edge == cycle) begin
-        fail("bvalid without a write in progress");
+      answered = 1'b0;
+      if (axi_write_op != null)
+        answered = axi_write_op.write_taken(cycle);
+      if (!answered) begin
+        fail("bvalid without a write whose address and data were both taken");
       end else begin
         axi_write_op.bresp = s_bresp;
         axi_write_op.b_edge = cycle;
@@ -1042,6 +1090,7 @@ module reasm_tb;
     // Read
     if (axi_read_op != null && ar_taken) begin
       s_axi_arvalid = 1'b0;
+      s_axi_araddr = AXI_ADDR_W'(random.next());
       axi_read_op.read_edge = cycle;
     end
     if (s_rvalid && s_rready) begin
@@ -1059,6 +1108,12 @@ module reasm_tb;
     if (axi_write_op == null && axi_read_op == null && axi_queue.size() > 0)
       axi_start(axi_queue.pop_front());
     s_axi_bready = random.chance(axi_bready_percent);
+    if (axi_write_op != null) begin
+      if (axi_write_op.write_taken(cycle + 1) && axi_write_op.b_hold > 0) begin
+        s_axi_bready = 1'b0;
+        axi_write_op.b_hold--;
+      end
+    end
     s_axi_rready = 1'b1;
   endfunction
 
@@ -1162,7 +1217,7 @@ module reasm_tb;
     stall_seen = out_valid === 1'b1 && out_ready === 1'b0;
 
     // Quiet ports in rst_n
-    if (!rst_n && cycle >= rst_assert_cycle + 3) begin
+    if (!rst_n && cycle >= rst_quiet_cycle) begin
       if (in_ready !== 1'b0 || out_valid !== 1'b0 || sess_req_valid !== 1'b0)
         fail($sformatf("in rst_n: in_ready %b out_valid %b sess_req_valid %b, expected all 0",
                        in_ready, out_valid, sess_req_valid));
@@ -1469,12 +1524,14 @@ module reasm_tb;
     background_pause = 1'b0;
     stall_seen = 1'b0;
     rst_release_cycle = 0;
+    rst_quiet_cycle = 3;
     rst_timing_check = 1'b0;
     rst_first_beat_check = 1'b0;
     out_quiet_check = 1'b0;
     axi_release_cycle = 0;
     axi_timing_check = 1'b0;
     axi_rises = 0;
+    axi_ready_edge = 6;
     axi_first_check = 1'b0;
     axi_first_offered = 1'b0;
     axi_gate_check = 1'b0;
@@ -1533,6 +1590,7 @@ module reasm_tb;
     rst_n = 1'b0;
     axi_rst_n = 1'b0;
     rst_assert_cycle = 0;
+    rst_quiet_cycle = 3;
     axi_assert_cycle = 0;
     cycles(8);
     release_axi_rst(1'b0);
@@ -2023,6 +2081,7 @@ module reasm_tb;
 
   task automatic run_axi_reset();
     reasm_stim_axi_op op;
+    reasm_stim_axi_op held;
     logic [95:0] prefix;
     logic [31:0] seed_value;
     logic [31:0] tick_value;
@@ -2061,25 +2120,56 @@ module reasm_tb;
       fail($sformatf("HASH_SEED reads %h in the first transfer after axi_rst_n, expected %h", op.rdata, seed_value));
     cycles(200);
 
-    // A write whose data never came is lost, and the next write lands on its own address
-    op = new();
-    op.write = 1'b1;
-    op.address_only = 1'b1;
-    op.address = REG_AGE_TICK;
-    op.data = 32'h0600_0000;
-    axi_queue.push_back(op);
+    // A held write address is lost with the reset, and the next write lands on its own address
+    held = new();
+    held.write = 1'b1;
+    held.data_delay = -1;
+    held.address = REG_AGE_TICK;
+    held.data = 32'h0600_0000;
+    axi_queue.push_back(held);
     cycles(12);
+    if (held.address_edge < 0)
+      fail("a write address offered without its data was not taken");
     op = new();
     op.write = 1'b1;
     op.address = REG_AGE_LIMIT;
     op.data = 32'd251;
     axi_pulse(8, op);
     model.set_aging(tick_value, 8'd251, cycle);
-    reg_expect(REG_AGE_TICK, '1, tick_value, "AGE_TICK after a lost write");
-    reg_expect(REG_AGE_LIMIT, 32'hFF, 32'd251, "AGE_LIMIT written after a lost write");
-    cycles(150);
+    reg_expect(REG_AGE_TICK, '1, tick_value, "AGE_TICK after a lost write address");
+    reg_expect(REG_AGE_LIMIT, 32'hFF, 32'd251, "AGE_LIMIT written after a lost write address");
+    cycles(100);
 
-    // A write whose response is held off by bready
+    // Held write data is lost the same way
+    held = new();
+    held.write = 1'b1;
+    held.address_delay = -1;
+    held.data = ~seed_value;
+    axi_queue.push_back(held);
+    cycles(12);
+    if (held.data_edge < 0)
+      fail("write data offered without its address was not taken");
+    op = new();
+    op.write = 1'b1;
+    op.address = REG_AGE_TICK;
+    op.data = tick_value;
+    op.data_delay = -1;
+    assert_axi_rst();
+    cycles(8);
+    release_axi_rst(1'b1);
+
+    // An address alone at release would complete a write if the held data had survived
+    axi_first_offered = 1'b1;
+    axi_start(op);
+    cycles(12);
+    if (op.address_edge < 0)
+      fail("a write address offered alone after the held data was cut was not taken");
+    axi_pulse(6, null);
+    reg_expect(REG_HASH_SEED, '1, seed_value, "HASH_SEED after lost write data");
+    reg_expect(REG_AGE_TICK, '1, tick_value, "AGE_TICK after lost write data and a lost address");
+    cycles(100);
+
+    // A write cut while its response waits for bready changes nothing
     axi_bready_percent = 0;
     op = new();
     op.write = 1'b1;
@@ -2087,9 +2177,12 @@ module reasm_tb;
     op.data = 32'd252;
     axi_queue.push_back(op);
     cycles(16);
+    if (!op.write_taken(cycle))
+      fail("the write whose response is held was not taken");
     axi_bready_percent = 100;
     axi_pulse(10, null);
     cycles(4);
+    reg_expect(REG_AGE_LIMIT, 32'hFF, 32'd251, "AGE_LIMIT after a write cut before its response was taken");
     reg_write(REG_AGE_LIMIT, 32'd250);
     model.set_aging(tick_value, 8'd250, cycle);
 
@@ -2402,7 +2495,8 @@ module reasm_tb;
 
   // Register values, access, errors, counters and enable
 
-  task automatic axi_write_read(logic [11:0] address, logic [31:0] data, output logic [31:0] value);
+  // The bench holds bready low for some edges, so that a read answered too early shows
+  task automatic axi_write_read(logic [11:0] address, logic [31:0] data, int b_hold, output logic [31:0] value);
     reasm_stim_axi_op op;
     op = new();
     op.write = 1'b1;
@@ -2410,14 +2504,36 @@ module reasm_tb;
     op.address = address;
     op.read_address = address;
     op.data = data;
+    op.b_hold = b_hold;
     axi_queue.push_back(op);
     axi_wait(op);
     value = op.rdata;
     if (op.bresp != RESP_OKAY || op.rresp != RESP_OKAY)
       fail($sformatf("write and read of %03h at one edge answered %0d and %0d", address, op.bresp, op.rresp));
-    if (op.read_edge < op.b_edge)
-      fail($sformatf("read of %03h taken at cycle %0d, write taken at %0d and answered at %0d: %s", address,
-                     op.read_edge, op.write_edge, op.b_edge, "the read must wait for the write's response"));
+    if (op.read_edge != op.address_edge)
+      fail($sformatf("read of %03h taken at cycle %0d and the write address offered with it at %0d", address,
+                     op.read_edge, op.address_edge));
+  endtask
+
+  // One half of a write offered some axi_clk_out edges before the other
+  task automatic axi_split_write(logic [11:0] address, logic [31:0] data, int address_delay, int data_delay);
+    reasm_stim_axi_op op;
+    op = new();
+    op.write = 1'b1;
+    op.address = address;
+    op.data = data;
+    op.address_delay = address_delay;
+    op.data_delay = data_delay;
+    axi_queue.push_back(op);
+    axi_wait(op);
+    if (op.bresp != RESP_OKAY)
+      fail($sformatf("split write of %h to %03h answered %0d", data, address, op.bresp));
+    if (address_delay > data_delay && op.data_edge >= op.address_edge)
+      fail($sformatf("write data to %03h taken at cycle %0d, not ahead of its address at %0d", address,
+                     op.data_edge, op.address_edge));
+    if (data_delay > address_delay && op.address_edge >= op.data_edge)
+      fail($sformatf("write address %03h taken at cycle %0d, not ahead of its data at %0d", address,
+                     op.address_edge, op.data_edge));
   endtask
 
   task automatic check_reset_values(string what);
@@ -2464,6 +2580,19 @@ module reasm_tb;
         reg_expect(writable[r], masks[r], patterns[p], "written value");
       end
     end
+
+    // Split writes, each landing once and at its own address
+    axi_split_write(REG_PREFIX_MID, 32'h1357_9BDF, 0, 3);
+    axi_split_write(REG_PREFIX_LO, 32'h2468_ACE0, 4, 0);
+    axi_split_write(REG_HASH_SEED, 32'h0F1E_2D3C, 0, 1);
+    axi_split_write(REG_AGE_TICK, 32'h0123_4567, 2, 0);
+    reg_write(REG_PREFIX_HI, 32'h89AB_CDEF);
+    reg_expect(REG_PREFIX_MID, '1, 32'h1357_9BDF, "write address 3 edges ahead of its data");
+    reg_expect(REG_PREFIX_LO, '1, 32'h2468_ACE0, "write data 4 edges ahead of its address");
+    reg_expect(REG_HASH_SEED, '1, 32'h0F1E_2D3C, "write address 1 edge ahead of its data");
+    reg_expect(REG_AGE_TICK, '1, 32'h0123_4567, "write data 2 edges ahead of its address");
+    reg_expect(REG_PREFIX_HI, '1, 32'h89AB_CDEF, "write after split writes");
+
     op = new();
     op.write = 1'b1;
     op.address = REG_AGE_LIMIT;
@@ -2544,7 +2673,7 @@ module reasm_tb;
     settle("every counter cleared");
 
     // A write and a read offered at one edge
-    axi_write_read(REG_HASH_SEED, 32'hC0DE_0042, value);
+    axi_write_read(REG_HASH_SEED, 32'hC0DE_0042, 3, value);
     if (value != 32'hC0DE_0042)
       fail($sformatf("read offered with a write of HASH_SEED returns %h, expected the new value", value));
     model.seed = 32'hC0DE_0042;
@@ -2553,11 +2682,11 @@ module reasm_tb;
     piece.bad_checksum = 1'b1;
     send_raw(datagram, piece);
     settle("a drop to clear");
-    axi_write_read(REG_DROPS, 32'h0, value);
+    axi_write_read(REG_DROPS, 32'h0, 0, value);
     model.drops[DROP_MALFORMED] = 0;
     if (value != 32'h0)
       fail($sformatf("read offered with a clear of DROPS_0 returns %h, expected 0", value));
-    axi_write_read(REG_AGE_LIMIT, 32'h0000_00C7, value);
+    axi_write_read(REG_AGE_LIMIT, 32'h0000_00C7, 6, value);
     if (value[7:0] != 8'hC7)
       fail($sformatf("read offered with a write of AGE_LIMIT returns %h, expected C7", value));
     reg_write(REG_AGE_LIMIT, {24'h0, AGE_LIMIT_RESET});
@@ -2799,10 +2928,17 @@ module reasm_tb;
         if (random.chance(5)) begin
           reasm_stim_piece piece;
           reasm_stim_frame cut_frame;
+          bit no_eop;
           piece = datagram.piece(datagram.pieces[0].offset * 8, datagram.pieces[0].length, datagram.pieces[0].mf);
-          piece.cut = random.range(20, 20 + piece.length - 1);
+          no_eop = 20 + piece.length > BEAT_BYTES && random.chance(40);
+
+          // Without in_eop the whole last beat is taken, so that beat must end short of the total length
+          if (no_eop)
+            piece.cut = random.range(20, (20 + piece.length - 1) / BEAT_BYTES * BEAT_BYTES);
+          else
+            piece.cut = random.range(20, 20 + piece.length - 1);
           cut_frame = new(datagram.frame(piece));
-          cut_frame.no_eop = random.chance(40);
+          cut_frame.no_eop = no_eop;
           frames.insert(random.range(0, frames.size() - 1), cut_frame);
         end
         foreach (frames[j])
