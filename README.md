@@ -75,13 +75,10 @@ Open (the trial netlist, in progress):
   13 cases), west and east sides of the top (`tb/unit/reasm_west_tb.sv`,
   `tb/unit/reasm_east_tb.sv`).
 - Top-level bench (`tb/reasm_tb.sv`, model `tb/reasm_ref_pkg.sv`,
-  `doc/verification.rst`): 9 of its 12 runs pass on the RTL in CI. The three
-  others (`axi_reset`, `registers`, `random +seed=2`) are listed in
-  `signoff/pending`: the first two still check the AXI rules that the
-  interface had before this commit, and the third has a stimulus fault. The
-  workload run gives `in_rate` 1.000, `out_rate` 0.9957 and
-  `fragment_cycles` 4.000 (CI run at this commit, RTL only). Mutants are not
-  run yet.
+  `doc/verification.rst`): all 12 runs pass on the RTL in CI, in about 12 s of
+  simulation. The workload run gives `in_rate` 1.000, `out_rate` 0.9957 and
+  `fragment_cycles` 4.000 (CI run of commit "Bench follows the interface's
+  AXI4-Lite rules", RTL only). Mutants are not in CI yet.
 - Size, from trial Yosys mappings to ASAP7 RVT (SRAMs as black boxes, not the
   flow's synthesis): context engine 23,354 cells; top's own logic 37,551
   cells with 12,761 flops, above the specification's 36,000-cell limit for the
