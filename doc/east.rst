@@ -54,9 +54,11 @@ reads no data. A cell is pushed back to its bank's free list with its last
 step. A descriptor credit is returned when a fragment starts and a job credit
 when the translator releases the entry.
 
-Header reads share a bank's data port with the stream, and link fetches share
-its link port. The stream always wins, so the read latency never changes, and
-the header read or fetch waits for the next cycle in which its bank is free.
+Header reads share the return register of a side with the stream, and link
+fetches share a bank's link port. The stream always wins, so the read latency
+never changes. A header read waits for a cycle in which the stream reads
+neither bank on its side of the context engine, and a link fetch waits for a
+cycle in which its bank's link port is free.
 
 The checksum position is found here, because only the walker knows each
 fragment's offset. The TCP checksum is in bytes 16 and 17 of the L4 header and
@@ -72,6 +74,15 @@ A bank read takes 6 register stages from the walker's request register to the
 translator's input register. Beat marks (words, first, last, checksum position,
 job index) leave the walker in step with the request and are delayed by four
 registers in the translator, so they meet their data at the return register.
+
+The two banks on one side of the context engine (``u_buf0`` and ``u_buf1`` on
+the west, ``u_buf2`` and ``u_buf3`` on the east) share one 256-bit return
+register in the spine between them. It is an AND-OR of the two banks' read
+data, and each bank's term is enabled by its read request delayed by three
+registers to the bank's output register. The walker never reads both banks of
+one side in a cycle, so one term at most is enabled. The translator selects
+the side for its input register with a one-hot select carried with the beat
+marks, and the header read takes the L4 ports from its side in the same way.
 
 .. list-table::
    :header-rows: 1
@@ -92,8 +103,8 @@ registers in the translator, so they meet their data at the return register.
      - bank output register
      - ``reasm_buf``
    * - 4
-     - return register
-     - top spine, beside the bank
+     - return register of the bank's side
+     - top spine, between the two banks of a side
    * - 5
      - translator input register
      - translator
@@ -176,7 +187,9 @@ Verification
 ``tb/unit/reasm_east_tb.sv`` is a unit bench for the walker and translator. It
 builds with ``verilator --binary --timing`` from the package, the wrappers and
 models, the four east modules and the bench. Bank models answer reads at the
-plan's latency and check that no free cell is read or freed again.
+plan's latency through a return register for each side, check that no free
+cell is read or freed again, and fail when both banks of one side are read in
+one cycle.
 The context engine model sends jobs and descriptors under credits, and the
 session model answers in order after a random latency. A reference model
 builds every egress frame, recomputes the L4 checksum in full, and checks
@@ -217,8 +230,11 @@ each output beat and the hold of a beat while ``out_ready`` is low.
      - 1.000
      - none
    * - ``out_rate`` at 104-byte fragments
-     - 0.841
+     - 0.804
      - none
 
 The figures come from the bench's models of the banks, the context engine and
-the session block. The top-level bench measures the block itself.
+the session block. The top-level bench measures the block itself. The rate at
+104-byte fragments was 0.841 with a return register for each bank. Those
+datagrams are a single cell each, and their header reads now also wait while
+the stream reads the other bank of their side.

@@ -474,10 +474,14 @@ job it frees the cells without reading their data.
 
 The bank read takes 6 register stages: the walker's request register, the
 bank's input register, the SRAM, the bank's output register, the return
-register in the top spine beside that bank, and the translator's input
-register. Reads cannot stall, so the walker issues a read only when the egress
-buffer has room for every beat in flight. The egress buffer holds 8 beats, enough for the 8-cycle credit loop from the
-walker's request to a beat leaving the buffer.
+register in the top spine, and the translator's input register. The two banks
+on one side of the context engine share one return register, which ORs their
+data under a select delayed from the walker's requests, so the walker never
+reads both banks of one side in the same cycle. They also share one write
+register set from the distribution, with a write valid for each bank. Reads
+cannot stall, so the walker issues a read only when the egress buffer has room
+for every beat in flight. The egress buffer holds 8 beats, enough for the
+8-cycle credit loop from the walker's request to a beat leaving the buffer.
 
 The translator builds the 40-byte IPv6 header: version 6, traffic class from
 TOS, flow label 0, payload length equal to the datagram length, next header

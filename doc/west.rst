@@ -19,7 +19,8 @@ explains how the RTL implements them.
      - input register, header checks and set hash, payload shift, beat queue
    * - ``reasm_distribute``
      - fragment table, admission, striping and link entries, bank write
-       ports, acknowledgments, hand-off to the context engine
+       registers (one for each side of the context engine), acknowledgments,
+       hand-off to the context engine
    * - ``reasm_regs``, ``reasm_west_axi``
      - register map, drop counters, age counter, and the AXI4-Lite handshake
    * - ``reasm_clock_div``
@@ -48,11 +49,11 @@ Header pipeline
    * - stage
      - work
    * - 1
-     - fields of beat 0, the header words of the beat reduced to four
+     - fields of beat 0, the header words of the beat reduced to three
        carry-save vectors, and the hash input
        ``x = source ^ destination ^ {identification, protocol, 8'h00} ^ seed``
    * - 2
-     - word sum of the beat from its four vectors, plus the beat 0 sum when
+     - word sum of the beat from its three vectors, plus the beat 0 sum when
        this is beat 1 of a header longer than 32 bytes, the length and offset
        rules, and the 19 shifted copies of ``x`` reduced to two vectors
    * - decision
@@ -66,9 +67,11 @@ decided as malformed. Every frame that starts with ``in_sop`` produces exactly
 one table entry, marked as a drop when a rule fails, and every drop decided
 here counts once as ``malformed``.
 
-The 16 header words of a beat pass an adder tree of six carry-save levels,
-which is too deep for one cycle after the word masks. Stage 1 therefore stops
-at four vectors and stage 2 finishes the tree before its carry-propagate add.
+The 16 header words of a beat pass a carry-save adder tree that is too deep
+for one cycle after the word masks. Stage 1 therefore stops at three vectors
+(five levels), and stage 2 adds the beat 0 sum and finishes the tree in two
+levels before its carry-propagate add. Stage 2 gets the smaller share because
+of that add.
 The word mask of a second header beat is registered with the first beat, so
 only a first beat decodes its mask in front of the tree.
 
@@ -86,8 +89,11 @@ output beat ``j`` holds frame bytes ``H + 32j`` to ``H + 32j + 31``. For a
 header of ``h`` bytes within a beat (``h = H mod 32``), it takes bytes ``h``
 to 31 of one input beat followed by bytes 0 to ``h-1`` of the next. The shifter
 is a funnel over the previous beat and the current one, with eight positions
-of 4 bytes. As an example, with a 20-byte header, output beat 0 is bytes 20 to
-31 of beat 0 and bytes 0 to 19 of beat 1, and is written when beat 1 arrives.
+of 4 bytes. It is built as an AND-OR of the eight alignments, selected by a
+one-hot copy of the header length taken at the frame's first beat, because
+that maps to about 1,000 fewer cells than a binary barrel shifter. As an
+example, with a 20-byte header, output beat 0 is bytes 20 to 31 of beat 0 and
+bytes 0 to 19 of beat 1, and is written when beat 1 arrives.
 
 The last output beat is marked when it reaches the total length, and later
 beats of the frame are padding and are consumed without output. At the end of
@@ -174,8 +180,18 @@ waits until every entry that it names is in its queue.
 
 Entries of the link that the fragment does not use are written as zero.
 
-Each bank has one write port register set, placed at the bank's edge, and a
-``grant_credit`` pulse for every cell taken from its grant queue.
+Only one bank takes a beat in a cycle, so the two banks on each side of the
+context engine share one write register set (cell, lane, end, data and link),
+placed in the spine between them, and only ``wr_valid`` is per bank. The data
+register for ``u_buf2`` and ``u_buf3`` sits on the east side, across the
+context engine from the distribution. Each bank also has a ``grant_credit``
+pulse for every cell taken from its grant queue.
+
+The decision to send the head beat must close in one cycle, because it pops
+the classifier's queue. Its inputs are therefore worked out a cycle ahead: the
+bank and the grant entries of a first beat at the admission, and those of
+every later beat with the beat before it. The decision itself compares these
+registers with the grant counts and the staging credits.
 
 Acknowledgment and hand-off
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -410,8 +426,10 @@ register on the top side, placed at that partition's edge, so a signal between
 the top's logic and a partition crosses two register stages. The distribution's write
 ports, ``grant_credit`` and fragment port are those registers. The walker's
 bank read and link read requests are its own request registers and go to the
-banks directly. The read data and link data of each bank pass one return
-register and go to the translator and the walker. The walker's cell frees pass
+banks directly. The link data of each bank pass one return register and go
+to the walker. The read data of the two banks on a side share one return
+register, an AND-OR of the two banks enabled by their delayed read requests,
+and go to the translator. The walker's cell frees pass
 the bank's edge register and feed both the bank and the free counts. The
 context engine's drop port and the translator's ``no_session`` pulse go to the
 drop counters.

@@ -88,6 +88,7 @@ module reasm_classifier
   logic [5:0]                frame_beat;
   logic                      frame_long;
   logic [2:0]                frame_shift;
+  logic [7:0]                frame_shift_select;
   logic                      frame_emit;
   logic [5:0]                frame_last;
   logic [5:0]                frame_end_beat;
@@ -138,7 +139,7 @@ module reasm_classifier
   logic                      c1_first;
   logic                      c1_second;
   logic                      c1_ended;
-  logic [3:0][19:0]          c1_words;
+  logic [2:0][19:0]          c1_words;
   logic                      c1_version_ok;
   logic [3:0]                c1_ihl;
   logic [15:0]               c1_payload;
@@ -340,7 +341,18 @@ module reasm_classifier
                   || (frame_beat == frame_end_beat && 6'd32 - 6'(end_unused) < frame_end_bytes);
 
   // Queue entry
-  assign shifted = BEAT_W'({previous, ir_data} << (32 * frame_shift) >> BEAT_W);
+  // Payload shifter, an AND-OR of the eight word alignments
+  always_comb begin
+    shifted = '0;
+    for (int k = 0; k < 8; k++) begin
+      for (int w = 0; w < 8; w++) begin
+        if (k + w < 8)
+          shifted[BEAT_W-1-32*k -: 32] |= previous[BEAT_W-1-32*(k+w) -: 32] & {32{frame_shift_select[w]}};
+        else
+          shifted[BEAT_W-1-32*k -: 32] |= ir_data[BEAT_W-1-32*(k+w-8) -: 32] & {32{frame_shift_select[w]}};
+      end
+    end
+  end
   assign push = emit_beat || (end_now && (end_flush || end_token));
   assign push_first = frame_count == '0;
   assign push_last = emit_beat ? frame_count == frame_last || (ir_eop && !beat_tail) : 1'b1;
@@ -377,6 +389,7 @@ module reasm_classifier
       frame_beat <= '0;
       frame_long <= head_ihl[3];
       frame_shift <= head_ihl[2:0];
+      frame_shift_select <= 8'b1 << head_ihl[2:0];
       frame_mask <= limit_mask({1'b0, head_ihl[2:0], 1'b0});
       frame_emit <= head_emit;
       frame_last <= head_payload_minus_one[10:5];
@@ -432,9 +445,9 @@ module reasm_classifier
   assign head_mask = limit_mask(head_ihl[3] ? 5'd16 : {1'b0, head_ihl[2:0], 1'b0});
   assign word_mask = ir_sop ? head_mask : frame_mask;
 
-  // The 16 words are reduced to four vectors here and to two in stage 2,
-  // which splits the adder tree evenly over the two stages.
-  assign header_words = carry_save(masked_words(ir_data, word_mask), 16, 4);
+  // The 16 words are reduced to three vectors here and to two in stage 2,
+  // which leaves stage 2, with its carry-propagate adder, the shorter half.
+  assign header_words = carry_save(masked_words(ir_data, word_mask), 16, 3);
 
   // Header stage 1
   always_ff @(posedge clk) begin
@@ -449,7 +462,7 @@ module reasm_classifier
 
   always_ff @(posedge clk) begin
     if ((step && ir_sop) || header_beat1)
-      c1_words <= {header_words[3][19:0], header_words[2][19:0], header_words[1][19:0], header_words[0][19:0]};
+      c1_words <= {header_words[2][19:0], header_words[1][19:0], header_words[0][19:0]};
     if (step && ir_sop) begin
       c1_ended <= ir_eop;
       c1_version_ok <= head_version == 4'd4;
@@ -475,19 +488,19 @@ module reasm_classifier
   // Checksum of the header words so far
   always_comb begin
     checksum_operands = '0;
-    for (int k = 0; k < 4; k++)
+    for (int k = 0; k < 3; k++)
       checksum_operands[k] = 32'(c1_words[k]);
-    checksum_operands[4] = c1_second ? 32'(c2_sum) : 32'd0;
+    checksum_operands[3] = c1_second ? 32'(c2_sum) : 32'd0;
   end
 
-  assign checksum_terms = carry_save(checksum_operands, 5, 2);
+  assign checksum_terms = carry_save(checksum_operands, 4, 2);
   assign checksum_sum = 21'(checksum_terms[0]) + 21'(checksum_terms[1]);
 
   assign hash_vectors = carry_save(hash_terms(c1_mixed), HASH_TERMS, 2);
 
-  // Reductions to two vectors leave the upper two at zero
+  // Reductions leave the upper vectors at zero
   logic unused_vectors;
-  assign unused_vectors = ^{checksum_terms[3:2], hash_vectors[3:2]};
+  assign unused_vectors = ^{header_words[3], checksum_terms[3:2], hash_vectors[3:2]};
 
   // Header stage 2
   always_ff @(posedge clk) begin

@@ -1,9 +1,10 @@
 // Bank distribution. Fragments are admitted in order from the fragment table:
 // each one reserves its cells in every bank at once or is dropped whole as
 // no_resource. The payload beats are then striped, cell i to bank (b0 + i) mod
-// 4, through one registered write port per bank, taking cells from the grant
-// queues and building each cell's link entry. Once every cell of a fragment is
-// acknowledged, the fragment goes to the context engine under credit.
+// 4, through a write register shared by the two banks on each side of the
+// context engine, taking cells from the grant queues and building each cell's
+// link entry. Once every cell of a fragment is acknowledged, the fragment goes
+// to the context engine under credit.
 module reasm_distribute
   import reasm_pkg::*;
 #(
@@ -76,6 +77,7 @@ module reasm_distribute
   localparam int ACK_W = $clog2(FRAGMENT_SLOTS * MAX_CELLS_PER_BANK + 1);
 
   typedef logic [BANKS-1:0][2:0] bank_counts_t;
+  typedef logic [BANKS-1:0][1:0] bank_grants_t;
 
   typedef struct packed {
     logic              drop;
@@ -100,7 +102,8 @@ module reasm_distribute
   bank_counts_t [FRAGMENT_SLOTS-1:0]       slot_cells;
   logic [SLOT_W-1:0]                       write_slot;
   logic [SLOT_W-1:0]                       admit_slot;
-  logic [SLOT_W-1:0]                       retire_slot;
+  logic [FRAGMENT_SLOTS-1:0]               retire_select;
+  logic [KEY_W+SET_W+UNIT_W+1+16+LEN_W+GCELL_W:0] retire_fields;
   logic [USED_W-1:0]                       slots_used;
   logic [USED_W-1:0]                       slots_waiting;
 
@@ -118,6 +121,7 @@ module reasm_distribute
   logic [BANK_W-1:0]                       adm_bank;
   logic [4:0]                              adm_cells;
   bank_counts_t                            adm_need;
+  bank_grants_t                            adm_grants;
 
   // Fragment being written
   logic [SLOT_W-1:0]                       cur_slot;
@@ -126,6 +130,8 @@ module reasm_distribute
   logic [4:0]                              cur_cells;
   bank_counts_t                            cur_need;
   logic [5:0]                              cur_beat;
+  logic [BANK_W-1:0]                       cur_head_bank;
+  bank_grants_t                            cur_grants;
   logic [CELL_W-1:0]                       cur_cell;
   logic                                    first_written;
 
@@ -141,7 +147,9 @@ module reasm_distribute
   logic [BANK_W-1:0]                       head_bank;
   logic                                    head_discard;
   logic                                    has_next;
-  logic [BANKS-1:0][1:0]                   grants_needed;
+  bank_grants_t                            head_grants;
+  logic [BANK_W-1:0]                       next_head_bank;
+  bank_grants_t                            next_grants;
   logic                                    grants_ok;
   logic                                    credit_ok;
   logic                                    go;
@@ -179,6 +187,7 @@ module reasm_distribute
 
   // Retirement
   logic                                    retire_ready;
+  logic                                    retire_stored;
   logic                                    retire_acked;
   logic                                    retire;
   logic                                    send;
@@ -195,6 +204,24 @@ module reasm_distribute
       counts[b] = 3'((6'(cells) + 6'd3 - 6'(position)) >> 2);
     end
     return counts;
+  endfunction
+
+  // Grant entries that a lane 0 beat uses: its own cell, the next cell of the
+  // fragment in the same bank, and for cell 0 the first cell in each other
+  // bank. These are those of cell 0.
+  function automatic bank_grants_t first_grants(logic [4:0] cells, logic [BANK_W-1:0] bank0);
+    bank_grants_t grants;
+
+    for (int b = 0; b < BANKS; b++) begin
+      logic [BANK_W-1:0] position;
+
+      position = BANK_W'(b) - bank0;
+      if (position == '0)
+        grants[b] = 2'd1 + 2'(cells > 5'd4);
+      else
+        grants[b] = 2'(5'(position) < cells);
+    end
+    return grants;
   endfunction
 
   function automatic logic [SLOT_W-1:0] advance(logic [SLOT_W-1:0] slot);
@@ -234,7 +261,7 @@ module reasm_distribute
     if (!rst_n) begin
       write_slot <= '0;
       admit_slot <= '0;
-      retire_slot <= '0;
+      retire_select <= FRAGMENT_SLOTS'(1);
       slots_used <= '0;
       slots_waiting <= '0;
       slot_release <= 1'b0;
@@ -246,7 +273,7 @@ module reasm_distribute
       if (admit)
         admit_slot <= advance(admit_slot);
       if (retire)
-        retire_slot <= advance(retire_slot);
+        retire_select <= {retire_select[FRAGMENT_SLOTS-2:0], retire_select[FRAGMENT_SLOTS-1]};
       slots_used <= slots_used + USED_W'(entry_valid) - USED_W'(retire);
       slots_waiting <= slots_waiting + USED_W'(entry_valid) - USED_W'(admit);
       slot_release <= retire;
@@ -308,6 +335,7 @@ module reasm_distribute
       adm_bank <= next_bank;
       adm_cells <= admit_cells;
       adm_need <= admit_need;
+      adm_grants <= first_grants(admit_cells, next_bank);
     end
   end
 
@@ -320,23 +348,18 @@ module reasm_distribute
   assign head_beat = beat_first ? 6'd0 : cur_beat;
   assign head_cell_index = head_beat[5:1];
   assign head_lane = head_beat[0];
-  assign head_bank = head_bank0 + head_cell_index[BANK_W-1:0];
+  assign head_bank = beat_first ? adm_bank : cur_head_bank;
+  assign head_grants = beat_first ? adm_grants : cur_grants;
   assign head_discard = head_skip || beat_token;
   assign has_next = 6'(head_cell_index) + 6'd4 < 6'(head_cells);
 
-  // Grant entries that a lane 0 beat uses: its own cell, the next cell of the
-  // fragment in the same bank, and for cell 0 the first cell in each other bank
+  // The bank and the grant entries of each beat are worked out a cycle ahead,
+  // at the admission for a first beat and with the beat before it otherwise,
+  // so that the decision starts from registers.
   always_comb begin
     grants_ok = 1'b1;
     for (int b = 0; b < BANKS; b++) begin
-      logic [BANK_W-1:0] position;
-
-      position = BANK_W'(b) - head_bank0;
-      if (BANK_W'(b) == head_bank)
-        grants_needed[b] = 2'd1 + 2'(has_next);
-      else
-        grants_needed[b] = 2'(head_cell_index == '0 && 5'(position) < head_cells);
-      if (grant_count[b] < GRANT_COUNT_W'(grants_needed[b]))
+      if (grant_count[b] < GRANT_COUNT_W'(head_grants[b]))
         grants_ok = 1'b0;
     end
   end
@@ -365,36 +388,42 @@ module reasm_distribute
     end
   end
 
-  // Write ports, one register set at each bank's edge
-  for (genvar b = 0; b < BANKS; b++) begin : gen_port
-    logic              port_clk;
-    logic [CELL_W-1:0] port_cell;
-    logic              port_lane;
-    logic              port_end;
-    logic [BEAT_W-1:0] port_data;
-    logic [LINK_W-1:0] port_link;
+  // Write ports. Only one bank takes a beat in a cycle, so the two banks on
+  // each side of the context engine share one data register, placed in the
+  // spine between them, and only the valid bit is per bank.
+  for (genvar s = 0; s < BANKS / 2; s++) begin : gen_side
+    logic              side_clk;
+    logic [CELL_W-1:0] side_cell;
+    logic              side_lane;
+    logic              side_end;
+    logic [BEAT_W-1:0] side_data;
+    logic [LINK_W-1:0] side_link;
 
     reasm_clock_gate u_clock_gate (
       .clk(clk),
-      .enable(bank_load[b]),
+      .enable(bank_load[2 * s] || bank_load[2 * s + 1]),
       .test_enable(test_enable),
-      .gated_clk(port_clk)
+      .gated_clk(side_clk)
     );
 
-    always_ff @(posedge port_clk) begin
-      port_cell <= head_lane ? cur_cell : grant_head[b];
-      port_lane <= head_lane;
-      port_end <= head_lane || beat_last;
-      port_data <= beat_data;
-      port_link <= head_lane ? '0 : {head_next, head_cell_index == '0 ? head_others : 24'd0};
+    always_ff @(posedge side_clk) begin
+      side_cell <= head_lane ? cur_cell : grant_head[head_bank];
+      side_lane <= head_lane;
+      side_end <= head_lane || beat_last;
+      side_data <= beat_data;
+      side_link <= head_lane ? '0 : {head_next, head_cell_index == '0 ? head_others : 24'd0};
     end
 
-    assign wr_cell[b] = port_cell;
-    assign wr_lane[b] = port_lane;
-    assign wr_end[b] = port_end;
-    assign wr_data[b] = port_data;
-    assign wr_link[b] = port_link;
+    for (genvar b = 2 * s; b < 2 * s + 2; b++) begin : gen_bank
+      assign wr_cell[b] = side_cell;
+      assign wr_lane[b] = side_lane;
+      assign wr_end[b] = side_end;
+      assign wr_data[b] = side_data;
+      assign wr_link[b] = side_link;
+    end
+  end
 
+  for (genvar b = 0; b < BANKS; b++) begin : gen_port
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         wr_valid[b] <= 1'b0;
@@ -403,6 +432,17 @@ module reasm_distribute
         wr_valid[b] <= write && head_bank == BANK_W'(b);
         grant_credit[b] <= grant_take[b];
       end
+    end
+  end
+
+  // Bank and grant entries of the beat after the head. Lane 1 of a cell
+  // takes no grant, and a later cell uses its own and the next in its bank.
+  always_comb begin
+    next_head_bank = head_lane ? head_bank + 1'b1 : head_bank;
+    next_grants = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      if (head_lane && BANK_W'(b) == next_head_bank)
+        next_grants[b] = 2'd1 + 2'(6'(head_cell_index) + 6'd5 < 6'(head_cells));
     end
   end
 
@@ -415,6 +455,8 @@ module reasm_distribute
       cur_cells <= head_cells;
       cur_need <= head_need;
       cur_beat <= head_beat + 6'd1;
+      cur_head_bank <= next_head_bank;
+      cur_grants <= next_grants;
     end
     if (write && !head_lane)
       cur_cell <= grant_head[head_bank];
@@ -535,8 +577,14 @@ module reasm_distribute
   end
 
   // Retirement in table order
-  assign retire_counts = slot_cells[retire_slot];
-  assign retire_ready = slots_used != '0 && slot_done[retire_slot];
+  always_comb begin
+    retire_counts = '0;
+    for (int i = 0; i < FRAGMENT_SLOTS; i++)
+      retire_counts |= slot_cells[i] & {$bits(bank_counts_t){retire_select[i]}};
+  end
+
+  assign retire_stored = |(slot_stored & retire_select);
+  assign retire_ready = slots_used != '0 && |(slot_done & retire_select);
 
   always_comb begin
     retire_acked = 1'b1;
@@ -546,8 +594,8 @@ module reasm_distribute
     end
   end
 
-  assign send = retire_ready && slot_stored[retire_slot] && retire_acked && frag_credits != '0;
-  assign retire = send || (retire_ready && !slot_stored[retire_slot]);
+  assign send = retire_ready && retire_stored && retire_acked && frag_credits != '0;
+  assign retire = send || (retire_ready && !retire_stored);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -559,17 +607,19 @@ module reasm_distribute
     end
   end
 
-  // Fragment port to the context engine, at its edge
+  // Fragment port to the context engine, at its edge, read from the table
+  // through a one-hot AND-OR
+  always_comb begin
+    retire_fields = '0;
+    for (int i = 0; i < FRAGMENT_SLOTS; i++)
+      retire_fields |= {slot_entry[i].key, slot_set[i], slot_entry[i].offset, slot_entry[i].mf,
+                        slot_entry[i].tos, slot_entry[i].ttl, slot_length[i], slot_first_cell[i],
+                        slot_bad[i]} & {$bits(retire_fields){retire_select[i]}};
+  end
+
   always_ff @(posedge clk) begin
-    frag_key <= slot_entry[retire_slot].key;
-    frag_set <= slot_set[retire_slot];
-    frag_offset <= slot_entry[retire_slot].offset;
-    frag_mf <= slot_entry[retire_slot].mf;
-    frag_tos <= slot_entry[retire_slot].tos;
-    frag_ttl <= slot_entry[retire_slot].ttl;
-    frag_length <= slot_length[retire_slot];
-    frag_first_cell <= slot_first_cell[retire_slot];
-    frag_bad <= slot_bad[retire_slot];
+    {frag_key, frag_set, frag_offset, frag_mf, frag_tos, frag_ttl, frag_length, frag_first_cell,
+     frag_bad} <= retire_fields;
   end
 
 endmodule

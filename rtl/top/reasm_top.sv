@@ -2,7 +2,8 @@
 // top's own classifier, distribution, walker, translator and registers. Every
 // partition port has a register on the top side at that partition's edge,
 // except the walker's bank read requests, which leave from the walker's own
-// request registers, and each bank's read data has one return register.
+// request registers. The two banks on each side of the context engine share
+// one write data register and one read return register.
 module reasm_top
   import reasm_pkg::*;
 (
@@ -121,7 +122,8 @@ module reasm_top
   logic [BANKS-1:0][LINK_W-1:0]       wr_link;
   logic [BANKS-1:0]                   free_valid_q;
   logic [BANKS-1:0][CELL_W-1:0]       free_cell_q;
-  logic [BANKS-1:0][BEAT_W-1:0]       rd_data_q;
+  logic [BANKS-1:0][2:0]              read_delay;
+  logic [1:0][BEAT_W-1:0]             side_rd_data;
   logic [BANKS-1:0][LINK_W-1:0]       link_rd_data_q;
   logic [BANKS-1:0][FREE_COUNT_W-1:0] free_cells;
 
@@ -196,12 +198,12 @@ module reasm_top
   logic [7:0]                         walk_entry_tos;
   logic [7:0]                         walk_entry_ttl;
   logic                               walk_head_valid;
-  logic [BANK_W-1:0]                  walk_head_bank;
+  logic                               walk_head_side;
   logic [$clog2(JOB_DEPTH)-1:0]       walk_head_index;
   logic                               walk_start_valid;
   logic [$clog2(JOB_DEPTH)-1:0]       walk_start_index;
   logic                               walk_beat_valid;
-  logic [BANK_W-1:0]                  walk_beat_bank;
+  logic                               walk_beat_side;
   logic [1:0]                         walk_beat_words;
   logic                               walk_beat_first;
   logic                               walk_beat_last;
@@ -416,9 +418,15 @@ module reasm_top
     free_cell_q <= bank_free_cell;
   end
 
-  // Return registers
+  // Return registers. The walker never reads both banks of one side in a
+  // cycle, so each side register is an AND-OR of its two banks, selected by
+  // the read requests delayed to the banks' output registers.
   always_ff @(posedge clk) begin
-    rd_data_q <= buf_rd_data;
+    for (int b = 0; b < BANKS; b++)
+      read_delay[b] <= {read_delay[b][1:0], bank_rd_valid[b]};
+    for (int s = 0; s < 2; s++)
+      side_rd_data[s] <= (buf_rd_data[2 * s] & {BEAT_W{read_delay[2 * s][2]}})
+                       | (buf_rd_data[2 * s + 1] & {BEAT_W{read_delay[2 * s + 1][2]}});
     link_rd_data_q <= buf_link_rd_data;
   end
 
@@ -656,12 +664,12 @@ module reasm_top
     .entry_tos(walk_entry_tos),
     .entry_ttl(walk_entry_ttl),
     .head_valid(walk_head_valid),
-    .head_bank(walk_head_bank),
+    .head_side(walk_head_side),
     .head_index(walk_head_index),
     .start_valid(walk_start_valid),
     .start_index(walk_start_index),
     .beat_valid(walk_beat_valid),
-    .beat_bank(walk_beat_bank),
+    .beat_side(walk_beat_side),
     .beat_words(walk_beat_words),
     .beat_first(walk_beat_first),
     .beat_last(walk_beat_last),
@@ -682,7 +690,7 @@ module reasm_top
     .rst_n(core_rst_n),
     .port_enable(rst_sync_n),
     .test_enable(scan_en),
-    .bank_rd_data(rd_data_q),
+    .side_rd_data(side_rd_data),
     .entry_valid(walk_entry_valid),
     .entry_index(walk_entry_index),
     .entry_complete(walk_entry_complete),
@@ -693,12 +701,12 @@ module reasm_top
     .entry_tos(walk_entry_tos),
     .entry_ttl(walk_entry_ttl),
     .head_valid(walk_head_valid),
-    .head_bank(walk_head_bank),
+    .head_side(walk_head_side),
     .head_index(walk_head_index),
     .start_valid(walk_start_valid),
     .start_index(walk_start_index),
     .beat_valid(walk_beat_valid),
-    .beat_bank(walk_beat_bank),
+    .beat_side(walk_beat_side),
     .beat_words(walk_beat_words),
     .beat_first(walk_beat_first),
     .beat_last(walk_beat_last),

@@ -12,7 +12,7 @@ module reasm_translator
   input  logic                             port_enable,
   input  logic                             test_enable,
 
-  input  logic [BANKS-1:0][BEAT_W-1:0]     bank_rd_data,
+  input  logic [1:0][BEAT_W-1:0]           side_rd_data,
 
   input  logic                             entry_valid,
   input  logic [$clog2(JOB_DEPTH)-1:0]     entry_index,
@@ -25,14 +25,14 @@ module reasm_translator
   input  logic [7:0]                       entry_ttl,
 
   input  logic                             head_valid,
-  input  logic [BANK_W-1:0]                head_bank,
+  input  logic                             head_side,
   input  logic [$clog2(JOB_DEPTH)-1:0]     head_index,
 
   input  logic                             start_valid,
   input  logic [$clog2(JOB_DEPTH)-1:0]     start_index,
 
   input  logic                             beat_valid,
-  input  logic [BANK_W-1:0]                beat_bank,
+  input  logic                             beat_side,
   input  logic [1:0]                       beat_words,
   input  logic                             beat_first,
   input  logic                             beat_last,
@@ -81,23 +81,31 @@ module reasm_translator
   } beat_mark_t;
 
   typedef struct packed {
-    logic [BANK_W-1:0]  bank;
+    logic [1:0]         select;
     logic [INDEX_W-1:0]  index;
   } head_mark_t;
 
   logic [MARK_DELAY-1:0]               beat_delay_valid;
-  logic [MARK_DELAY-1:0][BANK_W-1:0]   beat_delay_bank;
+  logic [MARK_DELAY-1:0][1:0]          beat_delay_select;
   beat_mark_t [MARK_DELAY-1:0]         beat_delay;
   logic [MARK_DELAY-1:0]               head_delay_valid;
   head_mark_t [MARK_DELAY-1:0]         head_delay;
 
   beat_mark_t                          beat_mark;
+  logic [1:0]                          beat_select;
+  logic [1:0]                          head_select;
+  logic [63:0]                         arrive_ports;
   beat_mark_t                          arrive_mark;
   head_mark_t                          arrive_head;
 
   assign beat_mark = '{words: beat_words, first: beat_first, last: beat_last,
                        checksum: beat_checksum, checksum_word: beat_checksum_word,
                        udp: beat_udp, index: beat_index};
+
+  // Return register selects, one-hot, so that the side multiplexers are
+  // AND-OR gates
+  assign beat_select = {beat_valid && beat_side, beat_valid && !beat_side};
+  assign head_select = {head_valid && head_side, head_valid && !head_side};
   assign arrive_mark = beat_delay[MARK_DELAY-1];
   assign arrive_head = head_delay[MARK_DELAY-1];
 
@@ -113,8 +121,8 @@ module reasm_translator
 
   always_ff @(posedge clk) begin
     beat_delay <= {beat_delay[MARK_DELAY-2:0], beat_mark};
-    beat_delay_bank <= {beat_delay_bank[MARK_DELAY-2:0], beat_bank};
-    head_delay <= {head_delay[MARK_DELAY-2:0], head_mark_t'{bank: head_bank, index: head_index}};
+    beat_delay_select <= {beat_delay_select[MARK_DELAY-2:0], beat_select};
+    head_delay <= {head_delay[MARK_DELAY-2:0], head_mark_t'{select: head_select, index: head_index}};
   end
 
   // Input register, the sixth stage of the bank read. The old checksum is
@@ -129,7 +137,10 @@ module reasm_translator
   logic [15:0]        in_diff;
   logic [15:0]        diff_value;
 
-  assign arrive_data = bank_rd_data[beat_delay_bank[MARK_DELAY-1]];
+  assign arrive_data = (side_rd_data[0] & {BEAT_W{beat_delay_select[MARK_DELAY-1][0]}})
+                     | (side_rd_data[1] & {BEAT_W{beat_delay_select[MARK_DELAY-1][1]}});
+  assign arrive_ports = (side_rd_data[0][BEAT_W-1 -: 64] & {64{arrive_head.select[0]}})
+                      | (side_rd_data[1][BEAT_W-1 -: 64] & {64{arrive_head.select[1]}});
 
   // Field select decoded one stage early: TCP words 0 to 3, then UDP
   logic [4:0] field_select;
@@ -329,7 +340,7 @@ module reasm_translator
     .entry_ttl(entry_ttl),
     .ports_valid(head_delay_valid[MARK_DELAY-1]),
     .ports_index(arrive_head.index),
-    .ports_data(bank_rd_data[arrive_head.bank][BEAT_W-1 -: 64]),
+    .ports_data(arrive_ports),
     .start_valid(start_valid),
     .start_index(start_index),
     .sess_req_valid(sess_req_valid),

@@ -5,7 +5,9 @@
 // up early, and its data streams once the translator's verdict is in. Drop jobs
 // walk the same cells through their link entries without reading data. The
 // translator keeps the job fields in its own entry of the same index and
-// frees the entry, which returns the job credit.
+// frees the entry, which returns the job credit. The two banks on one side of
+// the context engine share a return register, so a header read waits while
+// the stream reads that side.
 module reasm_walker
   import reasm_pkg::*;
 (
@@ -48,14 +50,14 @@ module reasm_walker
   output logic [7:0]                       entry_ttl,
 
   output logic                             head_valid,
-  output logic [BANK_W-1:0]                head_bank,
+  output logic                             head_side,
   output logic [$clog2(JOB_DEPTH)-1:0]     head_index,
 
   output logic                             start_valid,
   output logic [$clog2(JOB_DEPTH)-1:0]     start_index,
 
   output logic                             beat_valid,
-  output logic [BANK_W-1:0]                beat_bank,
+  output logic                             beat_side,
   output logic [1:0]                       beat_words,
   output logic                             beat_first,
   output logic                             beat_last,
@@ -249,8 +251,8 @@ module reasm_walker
     end
   end
 
-  // Header reads share a bank's data port with the stream, which wins
-  assign head_go = look_pending && look_complete && !(step_data && step_bank == look_bank);
+  // Header reads share a side's return register with the stream, which wins
+  assign head_go = look_pending && look_complete && !(step_data && step_bank[1] == look_bank[1]);
   assign look_advance = look_pending && (!look_complete || head_go);
 
   // First link entries share a bank's link port with the stream, which wins
@@ -481,7 +483,7 @@ module reasm_walker
   end
 
   always_ff @(posedge clk) begin
-    beat_bank <= step_bank;
+    beat_side <= step_bank[1];
     beat_words <= step_words;
     beat_first <= !frag_active && !job_active;
     beat_last <= step_frag_end && step_frag_last;
@@ -501,7 +503,7 @@ module reasm_walker
 
   always_ff @(posedge clk) begin
     if (head_go) begin
-      head_bank <= look_bank;
+      head_side <= look_bank[1];
       head_index <= look_index;
     end
   end

@@ -35,6 +35,8 @@ module reasm_xlat_packer
   // Accumulator, by word in stream order
   logic [4:0][63:0]    acc;
   logic [2:0]          count;
+  logic [2:0]          count_next;
+  logic [3:0]          count_select;
   logic                flush;
   logic [EMPTY_W-1:0]  frame_empty;
 
@@ -43,7 +45,7 @@ module reasm_xlat_packer
   logic                consume;
   logic [4:0][63:0]    acc_now;
   logic [2:0]          count_now;
-  logic [1:0]          shift;
+  logic [3:0]          shift_select;
   logic [3:0][63:0]    in_words;
   logic [3:0][63:0]    rotated;
   logic [3:0][63:0]    merged;
@@ -67,17 +69,18 @@ module reasm_xlat_packer
   end
 
   assign count_now = use_header ? 3'd5 : count;
-  assign shift = count_now[1:0];
+  assign shift_select = use_header ? 4'b0010 : count_select;
   assign total = 4'(count_now) + 4'(head_words) + 4'd1;
 
-  // Rotate the incoming words behind the ones already held
+  // Rotate the incoming words behind the ones already held, as an AND-OR
+  // with a one-hot copy of the word count
   always_comb begin
     for (int k = 0; k < 4; k++)
       in_words[k] = head_data[BEAT_W-1-64*k -: 64];
     for (int k = 0; k < 4; k++) begin
-      logic [1:0] source;
-      source = 2'(k) - shift;
-      rotated[k] = in_words[source];
+      rotated[k] = '0;
+      for (int s = 0; s < 4; s++)
+        rotated[k] |= in_words[(k - s) & 3] & {64{shift_select[s]}};
     end
     for (int k = 0; k < 4; k++)
       merged[k] = 3'(k) < count_now ? acc_now[k] : rotated[k];
@@ -92,25 +95,32 @@ module reasm_xlat_packer
   assign emit_eop = flush ? count <= 3'd4 : consume && head_last && total <= 4'd4;
   assign emit_empty = frame_empty;
 
+  always_comb begin
+    count_next = count;
+    if (flush && can_emit)
+      count_next = count > 3'd4 ? count - 3'd4 : 3'd0;
+    if (consume) begin
+      if (total >= 4'd4)
+        count_next = 3'(total - 4'd4);
+      else
+        count_next = head_last ? 3'd0 : 3'(total);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       count <= '0;
+      count_select <= 4'b0001;
       flush <= 1'b0;
       frame_open <= 1'b0;
     end else begin
       frame_open <= consume && head_first;
-      if (flush && can_emit) begin
+      count <= count_next;
+      count_select <= 4'b0001 << count_next[1:0];
+      if (flush && can_emit)
         flush <= count > 3'd4;
-        count <= count > 3'd4 ? count - 3'd4 : 3'd0;
-      end
-      if (consume) begin
-        if (total >= 4'd4) begin
-          count <= 3'(total - 4'd4);
-          flush <= head_last && total > 4'd4;
-        end else begin
-          count <= head_last ? 3'd0 : 3'(total);
-        end
-      end
+      if (consume && total >= 4'd4)
+        flush <= head_last && total > 4'd4;
     end
   end
 

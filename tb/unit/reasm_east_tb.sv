@@ -58,7 +58,8 @@ module reasm_east_tb;
   logic [BANKS-1:0][LINK_W-1:0]  bank_link_rd_data = '0;
   logic [BANKS-1:0]              bank_free_valid;
   logic [BANKS-1:0][CELL_W-1:0]  bank_free_cell;
-  logic [BANKS-1:0][BEAT_W-1:0]  bank_rd_data = '0;
+  logic [1:0][BEAT_W-1:0]        side_rd_data = '0;
+  logic [BANKS-1:0][2:0]         read_pipe = '0;
 
   logic              entry_valid;
   logic [1:0]        entry_index;
@@ -70,12 +71,12 @@ module reasm_east_tb;
   logic [7:0]        entry_tos;
   logic [7:0]        entry_ttl;
   logic              head_valid;
-  logic [1:0]        head_bank;
+  logic              head_side;
   logic [1:0]        head_index;
   logic              start_valid;
   logic [1:0]        start_index;
   logic              beat_valid;
-  logic [1:0]        beat_bank;
+  logic              beat_side;
   logic [1:0]        beat_words;
   logic              beat_first;
   logic              beat_last;
@@ -138,12 +139,12 @@ module reasm_east_tb;
     .entry_tos(entry_tos),
     .entry_ttl(entry_ttl),
     .head_valid(head_valid),
-    .head_bank(head_bank),
+    .head_side(head_side),
     .head_index(head_index),
     .start_valid(start_valid),
     .start_index(start_index),
     .beat_valid(beat_valid),
-    .beat_bank(beat_bank),
+    .beat_side(beat_side),
     .beat_words(beat_words),
     .beat_first(beat_first),
     .beat_last(beat_last),
@@ -163,7 +164,7 @@ module reasm_east_tb;
     .rst_n(rst_n),
     .port_enable(rst_n),
     .test_enable(1'b0),
-    .bank_rd_data(bank_rd_data),
+    .side_rd_data(side_rd_data),
     .entry_valid(entry_valid),
     .entry_index(entry_index),
     .entry_complete(entry_complete),
@@ -174,12 +175,12 @@ module reasm_east_tb;
     .entry_tos(entry_tos),
     .entry_ttl(entry_ttl),
     .head_valid(head_valid),
-    .head_bank(head_bank),
+    .head_side(head_side),
     .head_index(head_index),
     .start_valid(start_valid),
     .start_index(start_index),
     .beat_valid(beat_valid),
-    .beat_bank(beat_bank),
+    .beat_side(beat_side),
     .beat_words(beat_words),
     .beat_first(beat_first),
     .beat_last(beat_last),
@@ -465,11 +466,17 @@ module reasm_east_tb;
     errors++;
   endtask
 
-  // Banks: fixed latency, request register at edge t, data after edge t+4
+  // Banks: fixed latency, request register at edge t, data after edge t+4.
+  // The two banks of a side share one return register.
   always @(posedge clk) begin
+    for (int s = 0; s < 2; s++) begin
+      if (read_pipe[2 * s][2] && read_pipe[2 * s + 1][2])
+        fail($sformatf("banks %0d and %0d read in one cycle", 2 * s, 2 * s + 1));
+      side_rd_data[s] <= read_pipe[2 * s + 1][2] ? data_pipe[2 * s + 1][2] : data_pipe[2 * s][2];
+    end
     for (int b = 0; b < BANKS; b++) begin
-      bank_rd_data[b] <= data_pipe[b][2];
       bank_link_rd_data[b] <= link_pipe[b][2];
+      read_pipe[b] = {read_pipe[b][1:0], rst_n && bank_rd_valid[b]};
       data_pipe[b][2] = data_pipe[b][1];
       data_pipe[b][1] = data_pipe[b][0];
       link_pipe[b][2] = link_pipe[b][1];

@@ -80,9 +80,11 @@ Open (the trial netlist, in progress):
   `fragment_cycles` 4.000 (CI run of commit "Bench follows the interface's
   AXI4-Lite rules", RTL only). Mutants are not in CI yet.
 - Size, from trial Yosys mappings to ASAP7 RVT (SRAMs as black boxes, not the
-  flow's synthesis): context engine 23,354 cells; top's own logic 37,551
-  cells with 12,761 flops, above the specification's 36,000-cell limit for the
-  top and far above the 12,000 estimate, and being reduced. Bank: see below.
+  flow's synthesis): context engine 23,354 cells; top's own logic 34,614
+  cells with 11,688 flops, under the specification's 36,000-cell limit for
+  the top but far above the 12,000 estimate (the egress buffer, the
+  classifier's beat queue, the session slots and the fragment table hold most
+  of the flops). Bank: see below.
 - The bank's trial mapping gave 5,830 cells at `STAGE_BEATS` = 6 (4,524 at
   4, 6,801 at 7) against the 20,000 estimate.
 - `make model` (outside CI) passes: the message model in about 106 to 135 s
