@@ -199,11 +199,15 @@ module reasm_translator
     patched = in_data;
     if (in_mark.first)
       patched[239:224] = port_value;
-    if (in_mark.checksum) begin
-      if (in_mark.udp)
-        patched[207:192] = new_checksum;
-      else
-        patched[BEAT_W-1-64*int'(in_mark.checksum_word) -: 16] = new_checksum;
+    if (in_mark.checksum && in_mark.udp)
+      patched[207:192] = new_checksum;
+
+    // TCP checksum, one fixed slice for each word. We keep the position out
+    // of the part-select because synthesis turns a variable one into a shift
+    // past the vector's ends, which a simulator can read as all unknown.
+    for (int k = 0; k < 4; k++) begin
+      if (in_mark.checksum && !in_mark.udp && in_mark.checksum_word == 2'(k))
+        patched[BEAT_W-1-64*k -: 16] = new_checksum;
     end
   end
 
