@@ -11,7 +11,7 @@ lock:
 	signoff lock
 
 signoff-function:
-	signoff run signoff/reasm_top.toml --only lock,design,bench --out $(BUILD)/ci/reasm_top
+	signoff run signoff/reasm_top.toml --only lock,design,bench,mutants --out $(BUILD)/ci/reasm_top
 
 # Murphi models, outside CI
 model:

@@ -37,31 +37,36 @@ margin between die and core is two rows (0.54 um) on every side.
      - 126.31 x 111.78
      - 127.39 x 112.86
    * - ``reasm_ctx``
-     - 31,830
-     - 13,096
+     - 31,968
+     - 13,092
      - 52%
-     - 100.39 x 251.10
-     - 101.47 x 252.18
+     - 97.15 x 259.20
+     - 98.23 x 260.28
    * - ``reasm_top``
-     - 50,981 own
-     - 7,201 own
+     - 51,261 own
+     - 7,301 own
      -
-     - 380.21 x 252.18
-     - 381.29 x 253.26
+     - 391.77 x 260.82
+     - 392.85 x 261.90
 
 The bank's height is fixed by its cell SRAMs, which are 84 um tall, plus a
 logic band of about 28 um along its pin edge, 414 rows in all. Its width
 follows from 54%. The context engine is as tall as two banks and the spine
-(930 rows), and its width follows from 52%.
+(960 rows), and its width follows from 52%.
 
-The top's width is two banks, the context engine and two channels of
-11.99 um. The spine is what the context engine's height leaves between the
-banks, 26.46 um. With these the die comes to 381.29 x 253.26 um, a ratio of
-1.506. The top's own logic turned out at about four times its estimate, so
-the spine and channels are as large as the outline and the 12 um channel
-limit allow. Note that the area left for it (spine, channels and the strips
-beside the partitions, about 13,500 um\ :sup:`2` before halos) puts the top's
-cells near 55% before scan and repair.
+The top's own logic came out at four times its estimate (51,261 cells
+against 12,000), so it needs about 14,000 um\ :sup:`2` at 60%. We give it
+three places: the spine between the banks, the two channels beside the
+context engine, and a strip along the west and east edges. The channels are
+one track short of the 12 um limit (11.93 um), because place_macro may move
+a partition by a track. The spine is 34.56 um, which sets the context
+engine's height. The strips then take what the 1.5:1 outline leaves, 7.45 um
+each. For example, the die height is 260.28 + 2 x 0.27 + 2 x 0.54 = 261.90 um,
+so the width is 392.85 um, of which the partitions and channels take
+376.87 um.
+
+With these the top has about 16,500 um\ :sup:`2` outside the partitions and
+their halos, and its cells start near 50% of that before scan and repair.
 
 Bank
 ----
@@ -91,12 +96,14 @@ of mid-height.
 Top
 ---
 
-North banks are placed ``R0`` and south banks ``MX``. The top's pins are on
-M6 on the west and east edges and on M7 on the north and south edges. The
-stream pins sit within 30 um of the spine's middle, the session pins above
-the north-east bank and the register and test pins below the south-west
-bank. Rows stop 1 um from every partition and SRAM, and the same halo is a
-placement blockage.
+North banks are placed ``R0`` and south banks ``MX``. One row is left
+between the partitions and the north and south core edges. The stream pins
+are on M6 on the west and east edges, within 30 um of the spine's middle.
+The session pins are on the north edge and the register, clock, reset and
+test pins on the south edge, on M5 and M7, over the east and the west
+channel. The banks reach both edges and leave no rows there, and every port
+needs a buffer near its pin. Rows stop 1 um from every partition and SRAM,
+and the same halo is a placement blockage.
 
 Power grid
 ----------
@@ -166,6 +173,13 @@ Checks
 ------
 
 ``flow/check_targets.tcl`` holds a placed level to this plan: the starting
-and placed utilization, the halos, the pin edges, the SRAM orientations, the
-routing layers against the locked limits, supply pins on M5 in a partition,
-and the scan chains traced from each ``scan_out`` to its ``scan_in``.
+and placed utilization, the SLVT share (at most 35% of the cells), the halo
+blockages and rows, and on a legal placement the cells inside a halo, the
+pin edges, the SRAM orientations, the top's channels, the routing layers
+against the locked limits, supply pins on M5 in a partition, and the scan
+chains traced from each ``scan_out`` to its ``scan_in`` with at most 1,000
+flops each. Every stage also stops on an unconstrained endpoint, an SDC line
+that matches nothing, an illegal macro or an unconnected supply pin.
+
+The top's 12,804 flops on its 8 chains come to 1,601 a chain, so the top
+fails the chain length until it gets more chains or fewer flops.

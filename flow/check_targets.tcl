@@ -103,16 +103,43 @@ if {$slvt_share > $slvt_limit} {
   fault [format "SLVT share %.3f is above %.2f" $slvt_share $slvt_limit]
 }
 
-# Keep-outs: no cell within the halo of a macro
+# Keep-outs: a placement blockage over every macro's halo, no row inside it,
+# and once the cells are legal, no cell inside it either. Global placement
+# leaves the buffers of its own repair where their drivers are.
+proc inside_halo {box keep} {
+  global halo dbu
+  set margin [expr {round($halo * $dbu) - 1}]
+  return [expr {[$box xMax] > [$keep xMin] - $margin && [$box xMin] < [$keep xMax] + $margin &&
+                [$box yMax] > [$keep yMin] - $margin && [$box yMin] < [$keep yMax] + $margin}]
+}
+set legal [expr {[file tail $::env(ODB)] ne "global_place.odb"}]
+foreach macro $macros {
+  set keep [$macro getBBox]
+  set covered 0
+  foreach blockage [$block getBlockages] {
+    set area [$blockage getBBox]
+    if {[$area xMin] <= max([$keep xMin] - round($halo * $dbu), [$core xMin]) &&
+        [$area xMax] >= min([$keep xMax] + round($halo * $dbu), [$core xMax]) &&
+        [$area yMin] <= max([$keep yMin] - round($halo * $dbu), [$core yMin]) &&
+        [$area yMax] >= min([$keep yMax] + round($halo * $dbu), [$core yMax])} {
+      set covered 1
+    }
+  }
+  if {!$covered} {
+    fault "no placement blockage covers the halo of [$macro getName]"
+  }
+  foreach row [$block getRows] {
+    if {[inside_halo [$row getBBox] $keep]} {
+      fault "row [$row getName] runs inside the halo of [$macro getName]"
+      break
+    }
+  }
+}
 set near 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
-  set box [$inst getBBox]
+  if {!$legal || [[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
   foreach macro $macros {
-    set keep [$macro getBBox]
-    set margin [expr {round($halo * $dbu) - 1}]
-    if {[$box xMax] > [$keep xMin] - $margin && [$box xMin] < [$keep xMax] + $margin &&
-        [$box yMax] > [$keep yMin] - $margin && [$box yMin] < [$keep yMax] + $margin} {
+    if {[inside_halo [$inst getBBox] [$macro getBBox]]} {
       incr near
       if {$near <= 10} {
         fault "[$inst getName] lies within $halo um of [$macro getName]"

@@ -22,6 +22,9 @@ SDC_flow_reasm_buf := constraints/partition.flow.sdc constraints/partition.sdc
 SDC_flow_reasm_ctx := $(SDC_flow_reasm_buf)
 SDC_flow_reasm_top := constraints/reasm_top.flow.sdc
 
+# Files that the flow's SDC sources, for make's dependencies only
+SDC_sourced_reasm_top := constraints/reasm_top.func.sdc
+
 # Synthesis reads only the functional clock
 SDC_synth_reasm_buf := constraints/partition.func.sdc
 SDC_synth_reasm_ctx := constraints/partition.func.sdc
@@ -66,7 +69,7 @@ build/$(1)/synth/1_2_yosys.v: $(RTL_$(1)) $(wildcard flow/$(1)/*.mk flow/$(1)/bl
 	  OBJECTS_DIR=$(CURDIR)/build/$(1)/synth/objects \
 	  $(CURDIR)/build/$(1)/synth/1_2_yosys.v
 
-build/$(1)/floorplan.odb: build/$(1)/synth/1_2_yosys.v flow/floorplan.tcl flow/$(1)/floorplan.tcl flow/$(1)/pins.tcl $(SDC_flow_$(1)) $(FLOW_COMMON) \
+build/$(1)/floorplan.odb: build/$(1)/synth/1_2_yosys.v flow/floorplan.tcl flow/$(1)/floorplan.tcl flow/$(1)/pins.tcl $(SDC_flow_$(1)) $(SDC_sourced_$(1)) $(FLOW_COMMON) \
     $(if $(filter reasm_top,$(1)),$(foreach part,$(PARTITIONS),build/$(part)/$(part).lef build/$(part)/$(part)_SS.lib))
 	mkdir -p build/$(1)/logs build/$(1)/reports
 	LEVEL=$(1) SDC_FILES="$(SDC_flow_$(1))" $(OPENROAD_RUN) -log build/$(1)/logs/floorplan.log flow/floorplan.tcl
@@ -97,9 +100,11 @@ check-$(1): build/$(1)/place.odb
 early-$(1): build/$(1)/place.odb
 	signoff run signoff/$(1).toml --early build/$(1)/place.odb --out build/early/$(1)
 
+# Layout picture of the placed level, reduced to 16 colours for the record
 picture-$(1): build/$(1)/place.odb flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen ODB=build/$(1)/place.odb WIDTH=700 PICTURE=$(CURDIR)/runs/$(1)_place.png \
-	  openroad -no_init -no_splash -gui flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen ODB=build/$(1)/place.odb WIDTH=520 PICTURE=$(CURDIR)/runs/$(1)_place.png \
+	  timeout 300 openroad -no_init -no_splash -gui flow/picture.tcl
+	convert runs/$(1)_place.png -colors 16 PNG8:runs/$(1)_place.png
 
 clean-$(1):
 	rm -rf build/$(1)

@@ -10,7 +10,15 @@ set density [dict get {reasm_buf 0.40 reasm_ctx 0.60 reasm_top 0.75} $level]
 global_placement -skip_io -density $density -pad_left 1 -pad_right 1
 source flow/$level/pins.tcl
 source flow/scan_chains.tcl
-global_placement -timing_driven -routability_driven -density $density -pad_left 1 -pad_right 1
+
+# The top's timing-driven pass aborts in the timer during its virtual repair
+# (an index assertion on sta::Delay, after 18 minutes), so the top places by
+# routability alone and leaves timing to the repair in detailed placement.
+if {$level eq "reasm_top"} {
+  global_placement -routability_driven -density $density -pad_left 1 -pad_right 1
+} else {
+  global_placement -timing_driven -routability_driven -density $density -pad_left 1 -pad_right 1
+}
 
 check_constrained
 report_placed_timing global_place

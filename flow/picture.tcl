@@ -1,4 +1,4 @@
-# Placed layout picture without the power grid
+# Placed layout picture: cells and macros, without the supply nets and cell pins
 read_db $::env(ODB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -10,5 +10,6 @@ set resolution [expr {[lindex $area 2] / $::env(WIDTH)}]
 save_image -resolution $resolution -area $area \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
+  -display_option {Misc/Instances/Pins false} \
   $::env(PICTURE)
 exit

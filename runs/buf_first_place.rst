@@ -76,14 +76,45 @@ from placement parasitics. The worst path of the last run is the output
 ``grant_cell[4]`` from the free list's grant register, whose 700 ps outside
 budget leaves 270 ps.
 
-Not checked
------------
+Channel congestion
+------------------
 
-A trial global route of the last placement (M2 to M5, 0.25 adjustment, not
-part of the flow) was still in its extra iterations to remove overflow after
-25 of 50 rounds and was stopped. The logic gathers in the 14 um channels
-between the SRAM pairs, where the SRAM pins are, so routing congestion there
-is open.
+A trial global route of the third run (M2 to M5, 0.25 adjustment, not part
+of the flow) ran all 50 extra rounds and ended with 16,329 overflows, 12,000
+of them on M2. The logic gathers in the 14 um channels between the SRAM
+pairs, where the SRAM pins are, while the logic band along the south edge
+stays nearly empty (see ``reasm_buf_place.png``). The global placement
+target density was then lowered from 0.60 to 0.40 for the bank. The same
+trial route of that placement gave::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              205308        107407           52.32%             5 /  0 / 10944
+    M3              274898        169789           61.76%             0 /  7 / 2377
+    Total           892533        354539           39.72%             7 / 12 / 14782
+
+.. list-table::
+   :header-rows: 1
+
+   * - density
+     - WNS (ps)
+     - hold (ps)
+     - area (um\ :sup:`2`)
+     - trial route overflow
+   * - 0.60
+     - 76.3
+     - 12.0
+     - 7,967
+     - 16,329
+   * - 0.40
+     - 85.6
+     - 11.7
+     - 7,988
+     - 14,782
+
+The lower density helped little, so the bank is not yet routable as placed.
+The channels take four SRAM pin edges of 128 data bits each way. What is
+left to try is wider channels, which at 54% means a taller bank, or soft
+blockages that keep the staging logic out of the channels.
 
 Size against ``STAGE_BEATS``
 ----------------------------

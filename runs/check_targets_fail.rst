@@ -10,15 +10,29 @@ things were changed in the copy: ``u_cell_sram0`` was turned from ``MY`` to
 
 The check found all three and exited with status 1::
 
-    utilization: starting 0.540, placed 0.559
+    utilization: starting 0.540, placed 0.561
+    threshold voltage: 897 of 8884 cells SLVT (10.1%)
     FAULT pin init_done is on the top edge, not bottom
     FAULT u_cell_sram0/u_macro has its pins against the west edge
-    scan: 2622 flops, 3 chains holding 1832
-    FAULT 790 scan flops are on no chain
+    scan: 2622 flops, 3 chains holding 1953
+    FAULT 669 scan flops are on no chain
     CHECK FAIL reasm_buf: 3 faults
 
 On the unspoiled database it prints ``scan: 2622 flops, 3 chains holding
 2622`` and ``CHECK PASS reasm_buf``.
+
+The check also failed once on a good database: run on the context engine's
+global placement, it counted 65 buffers inside SRAM halos. The timing-driven
+global placement puts the buffers of its own repair at their drivers, and
+only detailed placement moves them out. The keep-out check now looks for
+the halo's placement blockage and for rows inside a halo at every stage, and
+for cells inside a halo only on a legalized database.
+
+The flow's own stage checks were tried the same way in a scratch session on
+the bank's netlist. Reading the clock file without the port delays stopped
+with ``632 endpoints are not constrained``, and an extra SDC line naming a
+missing port stopped with ``[WARNING STA-0366] port 'no_such_port' not
+found``.
 
 A first attempt at the spoiled copy turned the SRAM without moving it back.
 odb keeps the instance origin when the orientation changes, so the SRAM

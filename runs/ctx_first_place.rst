@@ -72,10 +72,34 @@ The slack after legalization is -3.2 ps.
      - -28.9
      - 11.0
      - 13,603
+   * - 960 rows, newer RTL, setup repair
+     - 97.15 x 259.20
+     - 4.5
+     - 0
+     - 11.2
+     - 13,612
 
-The global placement of the last run had -102.8 ps before repair, so the
+The global placement of the third run had -102.8 ps before repair, so the
 repair, not the RTL change, made the difference. Repair took about 8 of the
 run's 21 minutes.
+
+The fourth run followed the top's first placement, which had too little
+room for the top's logic (see *Top, first placement*). The spine grew to
+34.56 um, and the context engine with it to 960 rows (259.2 um). That run
+also took the RTL as it then stood (31,968 cells, 28% SLVT at synthesis). Its
+global placement had -76.9 ps, again from ``u_merge/merge_first`` to
+``u_merge/write_record``. After repair the worst path is the SRAM read into
+the key compare and way select::
+
+    gen_way[1].u_ctx_sram/u_macro/rd_out[249] (fakeram7_64x256)   239.8
+    u_merge/_08940_/Y (XNOR2x2_ASAP7_75t_SL)                         32.8
+    u_merge/_08941_/Y (OR4x1_ASAP7_75t_R)                            64.0
+    ... 10 more gates ...
+    u_merge/held[162]$_DFF_P_/D                                  slack 4.5
+
+That is the one-cycle SRAM path that the specification names as a risk,
+with 13 gates after a 240 ps SRAM read and 5 ps to spare before the clock
+tree and the SRAM's hold buffers.
 
 Not checked
 -----------

@@ -46,7 +46,7 @@ overflow is only given where a trial global route finished.
      - 76.3
      - 0
      - 12.0
-     -
+     - 16,329
      -
      - 7,967
      - *Bank, first placements*
@@ -80,3 +80,63 @@ overflow is only given where a trial global route finished.
      -
      - 13,603
      - *Context engine, first placements*
+   * - 7
+     - ``reasm_buf``
+     - detailed placement
+     - 85.6
+     - 0
+     - 11.7
+     - 14,782
+     -
+     - 7,988
+     - *Bank, first placements*
+   * - 8
+     - ``reasm_ctx``
+     - detailed placement
+     - 4.5
+     - 0
+     - 11.2
+     -
+     -
+     - 13,612
+     - *Context engine, first placements*
+   * - 9
+     - ``reasm_top``
+     - floorplan, stopped (partitions outside the core)
+     -
+     -
+     -
+     -
+     -
+     -
+     - *Top, first placement*
+   * - 10
+     - ``reasm_top``
+     - global placement, detailed placement failed
+     - -195.7
+     - -10,246
+     - -8,891
+     -
+     -
+     -
+     - *Top, first placement*
+   * - 11
+     - ``reasm_top``
+     - global placement aborted
+     -
+     -
+     -
+     -
+     -
+     -
+     - *Top, first placement*
+   * - 12
+     - ``reasm_top``
+     - detailed placement failed (port buffers)
+     -
+     -
+     -
+     -
+     -
+     -
+     - *Top, first placement*

@@ -4,13 +4,13 @@
 # aging logic between them. Both columns leave a window at mid-height, where
 # the pins face the spine.
 
-# Outline. The core is 930 rows tall (251.1 um), the height of two banks and
+# Outline. The core is 960 rows tall (259.2 um), the height of two banks and
 # the spine between them. The width gives the starting utilization.
 set utilization 0.52
 set margin 0.54
 set row 0.27
 set site 0.054
-set core_height [expr {930 * $row}]
+set core_height [expr {960 * $row}]
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set instance_area 0.0
 foreach inst [[ord::get_db_block] getInsts] {

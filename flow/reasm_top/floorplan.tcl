@@ -1,5 +1,6 @@
 # Top: the context engine as a full-height column in the middle, and on each
-# side two banks, one above and one below a horizontal spine of top logic.
+# side two banks, one above and one below a horizontal spine of top logic,
+# with a strip of top logic along the west and east edges.
 # North banks are placed as built, with their pin edge down to the spine, and
 # south banks mirrored about x, so their pin edge faces up to it.
 
@@ -8,7 +9,7 @@
 # wide as the specification allows, because the top's own logic needs them.
 # place_macro moves a partition by up to a track pitch to put its pins on
 # tracks, so the channels stay a track short of 12 um and one row is left
-# between the partitions and the core edge.
+# between the partitions and the north and south core edges.
 set channel 11.934
 set margin 0.54
 set clearance 0.27
@@ -20,10 +21,16 @@ set bank_height [expr {double([$bank getHeight]) / $dbu}]
 set context_width [expr {double([$context getWidth]) / $dbu}]
 set context_height [expr {double([$context getHeight]) / $dbu}]
 set spine [expr {$context_height - 2 * $bank_height}]
-set core_width [expr {2 * $bank_width + $context_width + 2 * $channel + 2 * $clearance}]
 set core_height [expr {$context_height + 2 * $clearance}]
-set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
+
+# Strips of top logic along the west and east edges take the rest of the
+# 1.5:1 outline, in whole sites
+set site 0.054
+set partitions_width [expr {2 * $bank_width + $context_width + 2 * $channel}]
+set strip [expr {floor((1.5 * $die_height - $partitions_width - 2 * $margin) / 2 / $site) * $site}]
+set core_width [expr {$partitions_width + 2 * $strip}]
+set die_width [expr {$core_width + 2 * $margin}]
 initialize_floorplan \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]] \
@@ -45,7 +52,7 @@ if {[llength $banks] != 4} {
 }
 lassign [lsort -dictionary $banks] north_west south_west north_east south_east
 
-set west [expr {$margin + $clearance}]
+set west [expr {$margin + $strip}]
 set middle [expr {$west + $bank_width + $channel}]
 set east [expr {$middle + $context_width + $channel}]
 set south [expr {$margin + $clearance}]

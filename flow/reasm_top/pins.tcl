@@ -1,5 +1,7 @@
-# Pins of the top, above the partitions' layers: M6 on the west and east
-# edges, M7 on the north and south edges
+# Pins of the top. The stream pins are on M6 on the west and east edges, in
+# a window at the spine. The session, register and test pins are on M5 and
+# M7 over the channels beside the context engine, because a port buffer
+# needs rows near its pin and the banks reach the north and south edges.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set outline [$block getDieArea]
@@ -7,19 +9,36 @@ set spine_middle [expr {([$outline yMin] + [$outline yMax]) / 2.0 / $dbu}]
 set spine_low [expr {$spine_middle - 30.0}]
 set spine_high [expr {$spine_middle + 30.0}]
 
-# Session pins above the north-east bank, registers and test pins below the
-# south-west bank, next to the logic that serves them
+# Channels: between the west banks and the context engine, and between the
+# context engine and the east banks
+set bank_boxes {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "reasm_ctx"} {
+  set master [[$inst getMaster] getName]
+  if {$master eq "reasm_ctx"} {
     set context_box [$inst getBBox]
+  } elseif {$master eq "reasm_buf"} {
+    lappend bank_boxes [$inst getBBox]
   }
 }
-set context_east [expr {double([$context_box xMax]) / $dbu}]
 set context_west [expr {double([$context_box xMin]) / $dbu}]
+set context_east [expr {double([$context_box xMax]) / $dbu}]
+set west_channel_start 0.0
+set east_channel_end [expr {double([$outline xMax]) / $dbu}]
+foreach box $bank_boxes {
+  set bank_west [expr {double([$box xMin]) / $dbu}]
+  set bank_east [expr {double([$box xMax]) / $dbu}]
+  if {$bank_east <= $context_west} {
+    set west_channel_start [expr {max($west_channel_start, $bank_east)}]
+  } else {
+    set east_channel_end [expr {min($east_channel_end, $bank_west)}]
+  }
+}
 
+# The floorplan stage's constraints are kept in the database
+clear_io_pin_constraints
 set_io_pin_constraint -region left:$spine_low-$spine_high -pin_names [get_ports in_*]
 set_io_pin_constraint -region right:$spine_low-$spine_high -pin_names [get_ports out_*]
-set_io_pin_constraint -region top:$context_east-[expr {$context_east + 90.0}] -pin_names [get_ports sess_*]
-set_io_pin_constraint -region bottom:[expr {$context_west - 90.0}]-$context_west \
+set_io_pin_constraint -region top:$context_east-$east_channel_end -pin_names [get_ports sess_*]
+set_io_pin_constraint -region bottom:$west_channel_start-$context_west \
   -pin_names [get_ports {clk rst_n axi_rst_n axi_clk_out test_mode scan_* s_axi_*}]
-place_pins -hor_layers M6 -ver_layers M7 -min_distance 2 -min_distance_in_tracks
+place_pins -hor_layers M6 -ver_layers {M5 M7} -min_distance 1 -min_distance_in_tracks

@@ -53,7 +53,7 @@ bash .ci/run
 ```
 
 It runs `make ci`: the lock check and
-`signoff run signoff/reasm_top.toml --only lock,design,bench`. Items that fail
+`signoff run signoff/reasm_top.toml --only lock,design,bench,mutants`. Items that fail
 stand in `signoff/pending` with their reason.
 
 ## What is closed and open
@@ -78,7 +78,14 @@ Open (the trial netlist, in progress):
   `doc/verification.rst`): all 12 runs pass on the RTL in CI, in about 12 s of
   simulation. The workload run gives `in_rate` 1.000, `out_rate` 0.9957 and
   `fragment_cycles` 4.000 (CI run of commit "Bench follows the interface's
-  AXI4-Lite rules", RTL only). Mutants are not in CI yet.
+  AXI4-Lite rules", RTL only). Mutants run in CI: 27 of 30 caught over all
+  modules (26 needed) and 20 of 20 in control logic (14 needed); the three
+  survivors are listed below.
+- Mutant survivors, each to get a better test: an inverted bit of
+  `end_unused` in the classifier's byte count (`reasm_classifier.sv`), the
+  same-context forwarding's way compare on ways 1 and 3
+  (`reasm_ctx_merge.sv`), and a session entry's `looked` flag set on entry
+  (`reasm_xlat_session.sv`).
 - Size, from trial Yosys mappings to ASAP7 RVT (SRAMs as black boxes, not the
   flow's synthesis): context engine 23,354 cells; top's own logic 34,614
   cells with 11,688 flops, under the specification's 36,000-cell limit for
