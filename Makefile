@@ -5,7 +5,9 @@ BUILD := build
 
 .PHONY: ci lock signoff-function model clean
 
-ci: lock signoff-function
+include flow/flow.mk
+
+ci: lock signoff-function ci-flow
 
 lock:
 	signoff lock

@@ -10,9 +10,9 @@ side. Ingress enters on the west edge, egress leaves on the east edge, the
 session lookup is on the north edge and the register and test ports are on
 the south edge.
 
-Every size below comes from the first synthesis of each level (ORFS, corner
-WC, SRAMs by their kit views) and is rebuilt by the floorplan scripts from
-the netlist, so the numbers move when the RTL does.
+Every size below comes from the synthesis of each level that was last
+placed (ORFS, corner WC, SRAMs by their kit views). The floorplan scripts
+derive the outlines from the netlist, so the numbers move when the RTL does.
 
 Sizes
 -----
@@ -46,8 +46,8 @@ margin between die and core is two rows (0.54 um) on every side.
      - 51,261 own
      - 7,301 own
      -
-     - 391.77 x 260.82
-     - 392.85 x 261.90
+     - 391.66 x 260.82
+     - 392.74 x 261.90
 
 The bank's height is fixed by its cell SRAMs, which are 84 um tall, plus a
 logic band of about 28 um along its pin edge, 414 rows in all. Its width
@@ -60,13 +60,14 @@ three places: the spine between the banks, the two channels beside the
 context engine, and a strip along the west and east edges. The channels are
 one track short of the 12 um limit (11.93 um), because place_macro may move
 a partition by a track. The spine is 34.56 um, which sets the context
-engine's height. The strips then take what the 1.5:1 outline leaves, 7.45 um
-each. For example, the die height is 260.28 + 2 x 0.27 + 2 x 0.54 = 261.90 um,
-so the width is 392.85 um, of which the partitions and channels take
-376.87 um.
+engine's height. The strips then take what the 1.5:1 outline leaves. For
+example, the die height is 260.28 + 2 x 0.27 + 2 x 0.54 = 261.90 um, so the
+width may be 392.85 um. The partitions and channels take 376.87 um of it,
+and two strips of 7.40 um, in whole sites, make the die 392.74 um wide.
 
-With these the top has about 16,500 um\ :sup:`2` outside the partitions and
-their halos, and its cells start near 50% of that before scan and repair.
+The top then has 16,637 um\ :sup:`2` of free area outside the partitions
+and their halos. Its cells take 44% of that at the floorplan and 55% once
+placed, with scan, port buffers and repair.
 
 Bank
 ----

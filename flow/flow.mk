@@ -102,7 +102,7 @@ early-$(1): build/$(1)/place.odb
 
 # Layout picture of the placed level, reduced to 16 colours for the record
 picture-$(1): build/$(1)/place.odb flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen ODB=build/$(1)/place.odb WIDTH=520 PICTURE=$(CURDIR)/runs/$(1)_place.png \
+	QT_QPA_PLATFORM=offscreen ODB=build/$(1)/place.odb PICTURE=$(CURDIR)/runs/$(1)_place.png \
 	  timeout 300 openroad -no_init -no_splash -gui flow/picture.tcl
 	convert runs/$(1)_place.png -colors 16 PNG8:runs/$(1)_place.png
 

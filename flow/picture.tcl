@@ -5,9 +5,9 @@ set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set area [list 0 0 [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]]
 
-# Offscreen, save_image needs the area and a resolution in um per pixel
-set resolution [expr {[lindex $area 2] / $::env(WIDTH)}]
-save_image -resolution $resolution -area $area \
+# Offscreen, save_image needs the area and a resolution. Standard cells are
+# drawn only at about 0.2 um per pixel or finer.
+save_image -resolution 0.2 -area $area \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   -display_option {Misc/Instances/Pins false} \

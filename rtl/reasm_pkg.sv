@@ -4,7 +4,7 @@
 package reasm_pkg;
 
   // Sizing parameter: write staging depth of one bank, in 256-bit beats
-  localparam int STAGE_BEATS = 6;
+  localparam int STAGE_BEATS = 7;
 
   // Stream
   localparam int BEAT_W = 256;

@@ -4,8 +4,10 @@ Runs
 Every run of the flow on this machine that decided something. Slack is at
 SS from placement parasitics with ideal clocks, 5% derates and 30 ps setup
 uncertainty. Hold is the same estimate at SS with 8 ps uncertainty, before
-any hold repair. Nothing has been routed, so there is no DRC count, and
-overflow is only given where a trial global route finished.
+any hold repair. Area is the design area of cells and macros. Nothing has
+been routed, so there is no DRC count, and overflow is only given where a
+trial global route finished. The spoiled-database test of the target check
+is in *Target check on a spoiled bank*.
 
 .. list-table::
    :header-rows: 1
@@ -139,4 +141,14 @@ overflow is only given where a trial global route finished.
      -
      -
      -
+     - *Top, first placement*
+   * - 13
+     - ``reasm_top``
+     - detailed placement
+     - -38.1
+     - -365.6
+     - 11.6
+     -
+     -
+     - 92,391
      - *Top, first placement*

@@ -24,3 +24,10 @@ model = ["tb/models/fakeram7_64x256.sv"]
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
+
+# Hardened partitions, placed from their own abstracts and timing views
+[[macro]]
+name = "reasm_buf"
+
+[[macro]]
+name = "reasm_ctx"
