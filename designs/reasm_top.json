@@ -83,7 +83,9 @@
   "fakeram_256x128",
   "fakeram7_256x32",
   "fakeram7_64x256",
-  "fakeram_256x64"
+  "fakeram_256x64",
+  "reasm_buf",
+  "reasm_ctx"
  ],
  "platform": "asap7",
  "flow": {
