@@ -119,7 +119,11 @@ that the model decides, and ``+seed`` changes the bench's own generator.
        duplicates of a 1,480-byte fragment with a settle after each 25. Five
        keys of one set under a non-zero seed. Every malformed case of the
        fragment rules, frames cut short by ``in_eop`` and by ``in_sop``, a
-       header cut short, and legal frames with options and padding. 42
+       header cut short, and legal frames with options and padding. Frames
+       of a 128-byte fragment that end short on ``in_eop`` after every
+       payload length from 33 to 96 bytes, under IHL 5, 6, 7, 8 and 15, so
+       that the cells written are one or two and the last beat's
+       ``in_empty`` takes every value, with a settle after each IHL. 42
        fragments of 24 cells then leave 4 cells a bank (``FREE_CELLS`` reads
        4), a 1,480-byte fragment and a 5-cell fragment are dropped as
        ``no_resource``, and the held datagrams complete. Then drop jobs queue
@@ -169,6 +173,12 @@ that the model decides, and ``+seed`` changes the bench's own generator.
        its key then opens and ages a second context, and eight completed
        datagrams wait past the limit without aging. A datagram of units 0 to
        2,039 whose fragment with MF set at unit 2,040 is malformed ages out.
+       Four keys of one set with ``AGE_TICK`` 32 and ``AGE_LIMIT`` 3, where
+       one key gets 350 fragments of 8 bytes back to back while the
+       other three age, so that every scan of the set that drops a context
+       runs between two fragments of the live key. Each of the four keys is
+       the live one in turn, because the ports do not show which way a key
+       was given.
        ``AGE_LIMIT`` 255 and ``AGE_TICK`` 0 age nothing.
      - S3
    * - ``+test=session``
@@ -339,6 +349,11 @@ What is not covered
   frame without ``in_eop`` is
   taken in whole beats, so ``random`` cuts it at least one beat short of its
   total length.
+* A prefix write while datagrams are in the translator. *dryas-reasm
+  interface*, Registers, says that it takes effect on the next fragment that
+  the classifier or the context engine sees, but the prefix is used by the
+  translator, so the text does not fix which datagram first carries a new
+  prefix. The runs change the prefix only while the block is idle.
 * A read offered while a write is already in progress, or a write while a
   read is, because the specification states the outcome only for the two
   offered at one edge. The bench never offers them apart.
@@ -347,9 +362,9 @@ Results
 -------
 
 The runs below were made on the RTL with Verilator 5.046 at a 1.0 ns period,
-built as in Running. The wall time is for one run on the shared build machine.
-The twelve runs took 12.0 s of run time together, or 6.2 s when run three at a
-time.
+built as in Running, three at a time on the shared build machine. The wall
+time is for one run. The twelve runs took 15.2 s of run time together, or 5.7 s
+of wall time.
 
 .. list-table::
    :header-rows: 1
@@ -360,51 +375,51 @@ time.
      - result
    * - ``workload``
      - 27,769
-     - 2.7 s
+     - 4.0 s
      - pass
    * - ``drops``
-     - 20,727
-     - 1.7 s
+     - 23,359
+     - 3.1 s
      - pass
    * - ``long_short``
      - 2,865
-     - 0.3 s
+     - 0.5 s
      - pass
    * - ``mtu576``
      - 1,421
-     - 0.1 s
+     - 0.2 s
      - pass
    * - ``axi_reset``
      - 3,712
-     - 0.7 s
+     - 0.5 s
      - pass
    * - ``rst_reset``
      - 3,911
      - 0.5 s
      - pass
    * - ``aging``
-     - 10,391
-     - 1.4 s
+     - 20,419
+     - 1.7 s
      - pass
    * - ``session``
      - 3,731
-     - 0.6 s
+     - 0.5 s
      - pass
    * - ``registers``
      - 3,735
-     - 0.4 s
+     - 0.3 s
      - pass
    * - ``order``
      - 11,077
-     - 1.2 s
+     - 0.9 s
      - pass
    * - ``random +seed=1``
      - 10,631
-     - 1.1 s
+     - 1.4 s
      - pass
    * - ``random +seed=2``
      - 13,043
-     - 1.3 s
+     - 1.7 s
      - pass
 
 .. list-table::
@@ -426,15 +441,57 @@ time.
      - 0.9627 (258 beats in 268 cycles)
      - none
 
+Two cases were added for mutants of the design that no run caught. Each was
+seen to fail with its mutant applied to a scratch copy of the RTL and to pass
+without it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - behaviour at the ports
+     - run and failure seen
+   * - bit 3 of the last beat's unused bytes inverted where the classifier
+       counts the bytes written by a frame that ends short
+     - a frame that ends short on ``in_eop`` gives back exactly the cells it
+       wrote
+     - ``drops``, at the settle after the IHL 5 frames the free cells read
+       257, 255, 257 and 257 against 256
+   * - bit 0 of the write stage's way held at 0 where the lookup takes a
+       record from the write stage
+     - a fragment issued right after a scan that dropped a context of its set
+       sees that context as queued (*Context engine*, Forwarding)
+     - ``aging``, with the first key live one of its fragments was dropped as
+       ``table_full``, its datagram never came out and ``DROPS_5`` read 10
+       against 9
+
+A fragment never takes its record from another fragment's write stage,
+because a fragment issues only in a slot that follows a scan (*Context
+engine*, Schedule). The second case therefore feeds one key of a full set
+while the others age, and every scan of that set then sits between two of its
+fragments.
+
+A third mutant marks a translator entry as looked up as soon as its job
+arrives, so a prefix write waits for every datagram in the translator and not
+only for those whose session request has gone out. It changes only which
+datagram first carries a new prefix, which the specification leaves open, so
+no run checks it (see What is not covered).
+
+With the two cases in, the sign-off command's mutant check on ``reasm_top``
+caught 29 of the 30 mutants drawn over all modules and 20 of the 20 in control
+logic. The one survivor is the translator mutant above. One mutant of the
+draw (the end of a fragment in the distribution taken in every cycle) was
+replaced as proved to change no output.
+
 The context engine now gives out all 1,024 descriptors, as *dryas-reasm
 design plan*, Record layouts, states. In ``drops`` the 1,024 fragments of one
 cell are held in four contexts with no drop, and the settle after them agrees
-with the model (cycle 17,421). Only the fragment after them is dropped as
+with the model (cycle 20,053). Only the fragment after them is dropped as
 ``no_resource``, and aging then clears the four contexts::
 
-    cycle 17421: settled after 1,024 fragments held: 4 contexts open, drops 17 65 1 2 0 0 0 0
-    cycle 17595: settled after no cell left: 4 contexts open, drops 17 65 1 3 0 0 0 0
-    cycle 20543: settled after aged out: 0 contexts open, drops 17 65 1 3 0 4 0 0
+    cycle 20053: settled after 1,024 fragments held: 4 contexts open, drops 337 65 1 2 0 0 0 0
+    cycle 20227: settled after no cell left: 4 contexts open, drops 337 65 1 3 0 0 0 0
+    cycle 23175: settled after aged out: 0 contexts open, drops 337 65 1 3 0 4 0 0
 
 The slave follows the new text of *dryas-reasm interface*, Registers. In
 ``registers`` the first half of every split write is taken at the edge it is
@@ -488,7 +545,8 @@ The checks kept from before were seen to fail earlier on a one-byte change of
 an output frame, a drop count that the model did not expect, a 0.3 ns pulse
 added to ``axi_clk_out`` and a context engine that never answers. Beyond the
 list, ``random`` also passed with seeds 3 to 10, and every other run passed
-with seeds 2 to 4. No run was made on a netlist or with four-state values.
+with seeds 2 to 4 (``drops`` and ``aging`` again after the cases above were
+added). No run was made on a netlist or with four-state values.
 
 Running
 -------

@@ -1812,6 +1812,7 @@ module reasm_tb;
     reasm_stim_datagram datagram;
     reasm_stim_datagram group[$];
     reasm_stim_piece piece;
+    int short_ihl[$] = '{5, 6, 7, 8, 15};
     int waited;
     longint stalls;
     watchdog_cycles = 60000;
@@ -1917,6 +1918,21 @@ module reasm_tb;
     piece.ihl = 6;
     void'(send_piece(datagram, piece));
     settle("malformed frames");
+
+    // Frames ending short around a cell boundary
+    // We cut at every byte from the middle of the first cell to the middle of
+    // the second, so both cell counts and every in_empty are met under each
+    // header length.
+    datagram = make_datagram(PROTO_UDP, 2 * CELL_BYTES, FILL_RANDOM, 1'b0);
+    foreach (short_ihl[h]) begin
+      for (int written = CELL_BYTES / 2 + 1; written <= 3 * CELL_BYTES / 2; written++) begin
+        piece = datagram.piece(0, 2 * CELL_BYTES, 1'b1);
+        piece.ihl = short_ihl[h];
+        piece.cut = 4 * short_ihl[h] + written;
+        send_raw(datagram, piece);
+      end
+      settle($sformatf("frames of IHL %0d ending short", short_ihl[h]));
+    end
 
     // Drop jobs behind a stalled egress
     out_mode = OUT_LOW;
@@ -2339,9 +2355,10 @@ module reasm_tb;
     reasm_stim_datagram datagram;
     reasm_stim_datagram stalled;
     reasm_stim_datagram shorts[$];
+    reasm_stim_datagram group[$];
     logic [31:0] count;
     longint aged;
-    watchdog_cycles = 40000;
+    watchdog_cycles = 50000;
     power_on(1'b0);
     set_aging(64, 3);
 
@@ -2357,6 +2374,26 @@ module reasm_tb;
     end
     wait_aged(6, 3000);
     settle("aged datagrams");
+
+    // Scans that drop a context between fragments of its set
+    // One key of a full set is fed at the full fragment rate while the other
+    // three age, so every scan of the set runs between two of its fragments.
+    // The live key moves through all four, because the ports do not show
+    // which way a key was given.
+    set_aging(32, 3);
+    for (int live = 0; live < WAYS; live++) begin
+      same_set(WAYS, PROTO_UDP, 2800, group);
+      aged = model.drops[DROP_AGED];
+      foreach (group[i]) begin
+        group[i].split(8);
+        void'(send_piece(group[i], group[i].pieces[0]));
+      end
+      for (int p = 1; p < group[live].pieces.size(); p++)
+        void'(send_piece(group[live], group[live].pieces[p]));
+      wait_aged(aged + 3, 3000);
+      settle($sformatf("three keys aged beside live key %0d", live));
+    end
+    set_aging(64, 3);
 
     // Fragments 100 cycles apart keep the stamp fresh
     datagram = make_datagram(PROTO_UDP, 1000, FILL_RANDOM, 1'b0);
