@@ -284,10 +284,17 @@ It reads 256 for every bank once the block is idle.
 A counter that is incremented in the cycle of a clear reads 1 afterwards. A
 read returns the counter as it stood at the ``clk`` edge on which the read
 address was taken, and an increment at that edge is not included. Writes to
-``PREFIX_*``, ``HASH_SEED`` and ``AGE_LIMIT`` take effect on the next fragment
-that the classifier or the context engine sees, and a fragment already past
-the classifier keeps its set. A changed seed therefore splits datagrams in
+``HASH_SEED`` and ``AGE_LIMIT`` take effect on the next fragment that the
+classifier or the context engine sees, and a fragment already past the
+classifier keeps its set. A changed seed therefore splits datagrams in
 flight.
+
+The translator takes a new prefix in the first cycle in which no datagram
+whose session request has been sent is waiting for its response, streaming
+or being walked. Every datagram whose session request is sent after that
+cycle uses the new prefix, in its IPv6 source and in its L4 checksum alike. A
+complete datagram whose request has not been sent yet (for example while
+``sess_req_ready`` is low) never delays the change.
 
 Set hash
 --------
