@@ -115,7 +115,9 @@ of the plan. The plan was fixed for each one before the units were written.
      - low
      - Three chains in each bank, six in the context engine and eight in the
        top, 26 in all.
-     - scan chain script and scan shift simulation (not built yet)
+     - ``flow/check_targets.tcl`` on the placed top, which fails: the top
+       has 11,723 scan flops, 1,466 on each of its eight chains (listed in
+       ``signoff/pending``); the scan shift simulation is not built yet
    * - S1
      - A TCP first fragment of 8 bytes leaves the checksum (L4 bytes 16 and
        17) in the second fragment's cell, so updating it from the header

@@ -152,3 +152,23 @@ is in *Target check on a spoiled bank*.
      -
      - 92,391
      - *Top, first placement*
+   * - 14
+     - ``reasm_buf``
+     - detailed placement
+     - 96.6
+     - 0
+     - 10.9
+     -
+     -
+     - 8,221
+     - *Second placements*
+   * - 15
+     - ``reasm_top``
+     - detailed placement
+     - -33.3
+     - -70.6
+     - 11.8
+     -
+     -
+     - 92,652
+     - *Second placements*
