@@ -6,6 +6,8 @@ BUILD := build
 .PHONY: ci lock signoff-function model clean
 
 include flow/flow.mk
+include tb/gate/gate.mk
+include flow/checks.mk
 
 ci: lock signoff-function ci-flow
 
