@@ -25,6 +25,8 @@
  "bench": {
   "top": "reasm_tb",
   "files": [
+   "tb/models/fakeram_256x64.sv",
+   "tb/models/fakeram7_64x256.sv",
    "rtl/common/reasm_sram_64x256.sv",
    "rtl/common/reasm_sram_256x64.sv",
    "rtl/common/reasm_sync.sv",

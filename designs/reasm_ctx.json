@@ -23,6 +23,8 @@
  "bench": {
   "top": "reasm_tb",
   "files": [
+   "tb/models/fakeram7_256x32.sv",
+   "tb/models/fakeram_256x128.sv",
    "rtl/common/reasm_sram_256x128.sv",
    "rtl/common/reasm_sram_256x32.sv",
    "rtl/common/reasm_sync.sv",

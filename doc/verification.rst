@@ -126,8 +126,14 @@ that the model decides, and ``+seed`` changes the bench's own generator.
        ``in_empty`` takes every value, with a settle after each IHL. 42
        fragments of 24 cells then leave 4 cells a bank (``FREE_CELLS`` reads
        4), a 1,480-byte fragment and a 5-cell fragment are dropped as
-       ``no_resource``, and the held datagrams complete. Then drop jobs queue
-       up behind a stalled egress, as in the drop queue full case below.
+       ``no_resource``, and the held datagrams complete. After the first of
+       them, a datagram of two 1,480-byte fragments takes cell 0 in three
+       banks. A free list gives out cell 0 last, so this is where its link
+       entry is written and read back by the walker. A frame of 2,420
+       bytes (malformed, payload over 1,480) and a 124-byte fragment padded
+       to 67 beats take the classifier past its 64th beat. Then drop jobs
+       queue up behind a stalled egress, as in the drop queue full case
+       below.
        Last, 1,024
        fragments of one cell are held in four contexts with no drop (every
        cell and descriptor in use), one more is dropped, and aging clears
@@ -159,12 +165,14 @@ that the model decides, and ``+seed`` changes the bench's own generator.
      - R6, R9, S5
    * - ``+test=rst_reset``
      - A fragment offered from cycle 0 after power-on. ``rst_n`` then falls
-       while both streams are inside a frame. During the reset, status and
-       counters read 0, a write is answered OKAY and lost, and session
-       responses are ignored. After release, with a fragment offered from
-       cycle 0, configuration reads its reset values, fragments of four old
-       keys open new contexts only, and the datagrams complete once their
-       missing fragments come.
+       while both streams are inside a frame, with a read of ``PREFIX_HI``
+       taken at the first ``axi_clk_out`` edge of the reset. During the
+       reset, status and counters read 0, every configuration register
+       reads its reset value (that first read included), a write is
+       answered OKAY and lost, and session responses are ignored. After
+       release, with a fragment offered from cycle 0, configuration reads its
+       reset values, fragments of four old keys open new contexts only, and
+       the datagrams complete once their missing fragments come.
      - R8
    * - ``+test=aging``
      - ``AGE_TICK`` 64 and ``AGE_LIMIT`` 3. Six incomplete datagrams age out.
@@ -186,7 +194,8 @@ that the model decides, and ``+seed`` changes the bench's own generator.
        time. Misses, other protocols, UDP checksum 0, TCP datagrams whose
        first fragment has 8 or 16 bytes so that the checksum lies in a later
        fragment, and a burst of tiny datagrams against a 60-cycle latency,
-       which must keep four requests outstanding at some point.
+       which must keep four requests outstanding at some point. Then four
+       rounds of a prefix write under traffic, as in Prefix changes below.
      - S1, R3
    * - ``+test=registers``
      - Reset values, four patterns through every writable register, writes
@@ -246,6 +255,36 @@ it states, and the model predicts the outcome from the fragment rules.
      - ``drops``, where ``in_ready`` must fall at least once
    * - fragment with MF set reaching the last unit
      - ``aging``
+
+Prefix changes
+--------------
+
+In each round of ``session`` a 3,000-byte datagram completes and its session
+request is taken. The bench then writes a new prefix to ``PREFIX_HI``,
+``PREFIX_MID`` and ``PREFIX_LO`` while the response is held back (100 cycles)
+and ``out_ready`` is low. A 200-byte datagram completes behind it, and 200
+cycles later ``out_ready`` rises. Once both are out, a 600-byte datagram is
+sent. The bench decides each datagram's prefix from the cycle in which its
+request was first seen valid:
+
+.. list-table::
+   :header-rows: 1
+
+   * - request first seen
+     - expected prefix
+   * - before the first prefix write was offered
+     - old
+   * - more than 16 cycles after the last write response, with every datagram
+       requested earlier already out
+     - new
+   * - otherwise
+     - either, but the same one in the IPv6 source and in the L4 checksum
+
+A round in which no datagram is held to the old prefix or none to the new one
+fails as a stimulus fault. Every round takes three translator entries, so over
+the four rounds the held datagram and the waiting one each meet all four
+entries. On the RTL the waiting datagram and the last one were both held to
+the new prefix in every round.
 
 Reset timing
 ------------
@@ -328,6 +367,11 @@ noted.
   checked.
 * The L4 checksum is compared up to the sign of zero (0x0000 and 0xFFFF).
 * A UDP datagram with checksum 0 may or may not send a session request.
+* A session request is sent in the first cycle in which ``sess_req_valid`` is
+  high, and a prefix write reaches the translator within 16 cycles after its
+  write response.
+* A register read whose address is taken while ``rst_n`` is low returns the
+  reset value, from the first ``axi_clk_out`` edge after ``rst_n`` fell.
 * A last fragment removes the hole after it before the holes are counted, as
   *Reassembly models* decides, so it never makes a fifth hole.
 
@@ -349,11 +393,6 @@ What is not covered
   frame without ``in_eop`` is
   taken in whole beats, so ``random`` cuts it at least one beat short of its
   total length.
-* A prefix write while datagrams are in the translator. *dryas-reasm
-  interface*, Registers, says that it takes effect on the next fragment that
-  the classifier or the context engine sees, but the prefix is used by the
-  translator, so the text does not fix which datagram first carries a new
-  prefix. The runs change the prefix only while the block is idle.
 * A read offered while a write is already in progress, or a write while a
   read is, because the specification states the outcome only for the two
   offered at one edge. The bench never offers them apart.
@@ -362,9 +401,9 @@ Results
 -------
 
 The runs below were made on the RTL with Verilator 5.046 at a 1.0 ns period,
-built as in Running, three at a time on the shared build machine. The wall
-time is for one run. The twelve runs took 15.2 s of run time together, or 5.7 s
-of wall time.
+built as in Running, one at a time. The cycle counts are those of the
+sign-off command's bench check, which reported 10.5 s of simulation for the
+twelve runs together.
 
 .. list-table::
    :header-rows: 1
@@ -375,34 +414,34 @@ of wall time.
      - result
    * - ``workload``
      - 27,769
-     - 4.0 s
+     - 2.5 s
      - pass
    * - ``drops``
-     - 23,359
-     - 3.1 s
+     - 23,861
+     - 1.6 s
      - pass
    * - ``long_short``
      - 2,865
-     - 0.5 s
+     - 0.3 s
      - pass
    * - ``mtu576``
      - 1,421
-     - 0.2 s
+     - 0.1 s
      - pass
    * - ``axi_reset``
      - 3,712
-     - 0.5 s
+     - 0.3 s
      - pass
    * - ``rst_reset``
-     - 3,911
-     - 0.5 s
+     - 4,039
+     - 0.3 s
      - pass
    * - ``aging``
      - 20,419
-     - 1.7 s
+     - 1.5 s
      - pass
    * - ``session``
-     - 3,731
+     - 6,975
      - 0.5 s
      - pass
    * - ``registers``
@@ -411,15 +450,15 @@ of wall time.
      - pass
    * - ``order``
      - 11,077
-     - 0.9 s
+     - 0.8 s
      - pass
    * - ``random +seed=1``
      - 10,631
-     - 1.4 s
+     - 1.1 s
      - pass
    * - ``random +seed=2``
      - 13,043
-     - 1.7 s
+     - 1.4 s
      - pass
 
 .. list-table::
@@ -441,7 +480,7 @@ of wall time.
      - 0.9627 (258 beats in 268 cycles)
      - none
 
-Two cases were added for mutants of the design that no run caught. Each was
+Three cases were added for mutants of the design that no run caught. Each was
 seen to fail with its mutant applied to a scratch copy of the RTL and to pass
 without it.
 
@@ -464,6 +503,13 @@ without it.
      - ``aging``, with the first key live one of its fragments was dropped as
        ``table_full``, its datagram never came out and ``DROPS_5`` read 10
        against 9
+   * - the link write of the staging buffer enabled in every cycle
+       (``link_head_valid`` held at 1 after reset)
+     - with no link entry waiting, the bank writes zero into the link entry
+       of cell 0, and a fragment that leaves cell 0 for a later cell of the
+       same bank reads the wrong cells
+     - ``drops``, the datagram on cell 0 came out wrong from datagram byte
+       192 (cycle 15,011)
 
 A fragment never takes its record from another fragment's write stage,
 because a fragment issues only in a slot that follows a scan (*Context
@@ -472,26 +518,51 @@ while the others age, and every scan of that set then sits between two of its
 fragments.
 
 A third mutant marks a translator entry as looked up as soon as its job
-arrives, so a prefix write waits for every datagram in the translator and not
-only for those whose session request has gone out. It changes only which
-datagram first carries a new prefix, which the specification leaves open, so
-no run checks it (see What is not covered).
+arrives (``looked`` set at the entry's arrival instead of cleared). *dryas-reasm
+interface*, Registers, now says when a new prefix takes effect, and that a
+complete datagram whose request has not been sent never delays the change.
+With the mutant such a datagram holds the change off, while its own request
+waits for the change, so the translator stops. The prefix rounds of
+``session`` were run on scratch copies of the RTL with this mutant and with
+three more faults of the same flag. Each failed, and the clean RTL passed.
 
-With the two cases in, the sign-off command's mutant check on ``reasm_top``
-caught 29 of the 30 mutants drawn over all modules and 20 of the 20 in control
-logic. The one survivor is the translator mutant above. One mutant of the
+.. list-table::
+   :header-rows: 1
+
+   * - change in ``reasm_xlat_session``
+     - failure seen in ``session``
+   * - ``looked`` set when the job arrives
+     - round 0, the waiting datagram's request never came (cycle 6,188,
+       nothing moved for 2,000 cycles)
+   * - ``looked`` never set by a request
+     - round 0, the held datagram came out with the new prefix in its IPv6
+       source (cycle 4,187)
+   * - ``looked`` of entry 0 ignored by the prefix switch
+     - as the line above, the held datagram was in entry 0
+   * - ``looked`` of entry 2 taken as 1 by the prefix switch
+     - round 3, the waiting datagram was in entry 2 and its request never
+       came (cycle 8,492)
+
+The read of ``PREFIX_HI`` at the first edge of ``rst_n`` in ``rst_reset`` was
+seen to fail on a scratch copy of the RTL whose read path returns the live
+``PREFIX_HI`` while ``rst_n`` is low. It returned the prefix written before
+the reset (0xEFE2_2693 against 0x0064_FF9B).
+
+With these cases in, the sign-off command's mutant check on ``reasm_top``
+caught 30 of the 30 mutants drawn over all modules and 20 of the 20 in control
+logic. ``session`` catches the translator mutant above. One mutant of the
 draw (the end of a fragment in the distribution taken in every cycle) was
 replaced as proved to change no output.
 
 The context engine now gives out all 1,024 descriptors, as *dryas-reasm
 design plan*, Record layouts, states. In ``drops`` the 1,024 fragments of one
 cell are held in four contexts with no drop, and the settle after them agrees
-with the model (cycle 20,053). Only the fragment after them is dropped as
+with the model (cycle 20,555). Only the fragment after them is dropped as
 ``no_resource``, and aging then clears the four contexts::
 
-    cycle 20053: settled after 1,024 fragments held: 4 contexts open, drops 337 65 1 2 0 0 0 0
-    cycle 20227: settled after no cell left: 4 contexts open, drops 337 65 1 3 0 0 0 0
-    cycle 23175: settled after aged out: 0 contexts open, drops 337 65 1 3 0 4 0 0
+    cycle 20555: settled after 1,024 fragments held: 4 contexts open, drops 338 65 1 2 0 0 0 0
+    cycle 20729: settled after no cell left: 4 contexts open, drops 338 65 1 3 0 0 0 0
+    cycle 23677: settled after aged out: 0 contexts open, drops 338 65 1 3 0 4 0 0
 
 The slave follows the new text of *dryas-reasm interface*, Registers. In
 ``registers`` the first half of every split write is taken at the edge it is
@@ -547,6 +618,118 @@ added to ``axi_clk_out`` and a context engine that never answers. Beyond the
 list, ``random`` also passed with seeds 3 to 10, and every other run passed
 with seeds 2 to 4 (``drops`` and ``aging`` again after the cases above were
 added). No run was made on a netlist or with four-state values.
+
+Coverage
+--------
+
+The sign-off command's coverage check counts all twelve runs together. The
+partition configurations use the same top-level bench and observe
+``dut.u_buf0`` and ``dut.u_ctx``. The figures come from ``signoff run
+signoff/reasm_top.toml --only design,bench,mutants,coverage`` and the same
+checks on ``signoff/reasm_buf.toml`` and ``signoff/reasm_ctx.toml``, all on
+the RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - lines
+     - branches
+     - mutants caught (all, control)
+   * - ``reasm_top``
+     - 1,707 of 1,707 (100%)
+     - 665 of 667 (99.7%)
+     - 30 of 30, 20 of 20
+   * - ``reasm_buf``
+     - 139 of 139 (100%)
+     - 37 of 37 (100%)
+     - 21 of 30 (fails, at least 26), 17 of 20
+   * - ``reasm_ctx``
+     - 427 of 427 (100%)
+     - 140 of 140 (100%)
+     - 28 of 30, 17 of 20
+
+The partition configurations build the bench only when their bench file
+lists name the macro models of the other partitions
+(``tb/models/fakeram7_64x256.sv`` and ``tb/models/fakeram_256x64.sv`` for
+``reasm_buf``, ``tb/models/fakeram_256x128.sv`` and
+``tb/models/fakeram7_256x32.sv`` for ``reasm_ctx``). Without them the check
+stops on a missing module. Their figures were taken with these lists.
+
+Before the stimulus in the table below was added, ``reasm_top`` stood at
+1,701 of 1,707 lines (99.6%) and 657 of 667 branches (98.5%).
+
+.. list-table::
+   :header-rows: 1
+
+   * - missed before
+     - reached now by
+   * - classifier beat count held at 63, and the end beat of a frame whose
+       total length is over 2,048 bytes
+     - ``drops``, the 2,420-byte frame and the fragment padded to 67 beats
+   * - reset values of ``CONTROL``, ``PREFIX_*``, ``AGE_TICK`` and
+       ``AGE_LIMIT`` read while ``rst_n`` is low
+     - ``rst_reset``, reads during the reset and at its first edge
+
+The two branches left are the scan bypass of ``reasm_clock_div``
+(``test_mode`` is 0 in every run) and the saturation of a drop counter, which
+takes 2\ :sup:`32` drops. Both are listed in What is not covered, and no
+exclusion is configured.
+
+The mutant check on ``reasm_buf`` still fails, and no stimulus at the top's
+ports can make it pass. Every survivor over all modules shows at the ports
+only with a beat in slot 3 or above of the write staging buffer
+(``reasm_buf_stage``), or with three beats waiting at once for one lane or for
+the link SRAM. They are a slot's clock gate held off, the arrival order
+between slots, the oldest-entry select of a lane and of the link SRAM, and a
+bit of slot 4's link entry. The top never fills the buffer
+that far. A bank takes one read per cycle, so at most one of its lanes is
+blocked in any cycle, and the walker reads lane 0 of one bank for only a few
+cycles in a row (its descriptor FIFO of four one-beat fragments, drained
+after an egress stall). Meanwhile the distribution sends a bank one cell in
+about every 8 beats at full rate, so a waiting beat is written long before
+the next cell arrives.
+
+We measured this with a probe bound to ``reasm_buf_stage`` in a scratch copy
+of the bench, which is not part of the repository. It counted the busy slots
+of every bank in every cycle of the twelve runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - runs
+     - most slots busy in one bank
+     - beats that took slot 2, per bank
+     - beats that took slot 3 or above
+     - longest run of lane-0 reads
+   * - ``workload``
+     - 3
+     - 41 to 56
+     - 0
+     - 3 cycles
+   * - the other eleven
+     - 2
+     - 0 to 2
+     - 0
+     - 3 cycles
+
+A run made for the purpose, with three datagrams of 8-byte fragments kept in
+one bank each and ``out_ready`` high 30% of the time, read lane 0 of a bank
+for 4 cycles in a row and still filled only 2 slots. Only a bench at the
+bank's own ports can starve a lane for long. The bank's unit testbench does,
+but it reads state inside the design, which a bench of the sign-off command
+must not do.
+
+The three control survivors change only when ``cell_ack`` and ``wr_credit``
+pulse. A credit returned in every cycle, or every cycle counted as the end of
+a cell, never shows at the ports, because the distribution never finds a
+staging buffer full and every cell is in SRAM long before the walker reads
+it. The link write enabled in every cycle was a fourth control survivor until
+``drops`` put cell 0 into a long fragment (see the mutant table above).
+
+The survivors of ``reasm_ctx`` are two done-queue entry enables, the merge's
+forwarding select, the chain reader's room and the reset of the fragment
+input register.
 
 Running
 -------

@@ -192,6 +192,15 @@ package reasm_ref_pkg;
     logic [SESS_REQ_W-1:0] request;
     reasm_ref_job job;
 
+    // Translator inputs, kept so that the frame can be built again under another prefix
+    bytes_t payload;
+    logic [7:0] tos;
+    logic [7:0] ttl;
+    int payload_checksum_at;
+
+    // The frame under the other prefix, when a prefix write leaves the choice open
+    bytes_t other_frame;
+
     function string name();
       return $sformatf("datagram %0d (src %h dst %h id %h proto %0d, %0d bytes in %0d fragments)",
                        number, key[87:56], key[55:24], key[23:8], key[7:0],
@@ -803,12 +812,20 @@ package reasm_ref_pkg;
         note_drop(DROP_NO_SESSION, "no session");
         return;
       end
-      translate(datagram, payload, tos, ttl, checksum_at);
+      datagram.payload = payload;
+      datagram.tos = tos;
+      datagram.ttl = ttl;
+      datagram.payload_checksum_at = checksum_at;
+      translate(datagram, payload, tos, ttl, checksum_at, prefix);
       outputs.push_back(datagram);
     endfunction
 
+    function void retranslate(reasm_ref_datagram datagram, logic [95:0] with_prefix);
+      translate(datagram, datagram.payload, datagram.tos, datagram.ttl, datagram.payload_checksum_at, with_prefix);
+    endfunction
+
     function void translate(reasm_ref_datagram datagram, bytes_t payload, logic [7:0] tos,
-                            logic [7:0] ttl, int checksum_at);
+                            logic [7:0] ttl, int checksum_at, logic [95:0] with_prefix);
       logic [31:0] source;
       logic [31:0] destination;
       logic [127:0] destination6;
@@ -827,7 +844,7 @@ package reasm_ref_pkg;
       protocol = datagram.key[7:0];
       length = payload.size();
       destination6 = sessions.destination(datagram.request);
-      source6 = {prefix, source};
+      source6 = {with_prefix, source};
       new_port = sessions.port(datagram.request);
       old_port = get16(payload, 2);
       old_checksum = get16(payload, checksum_at);

@@ -830,6 +830,17 @@ module reasm_tb;
       return;
     end
     expected = model.outputs.pop_front();
+    if (requests_open > 0)
+      requests_open--;
+    if (expected.other_frame.size() > 0 && out_bytes.size() >= 20) begin
+      bit other;
+      other = 1'b1;
+      for (int i = 8; i < 20; i++)
+        if (out_bytes[i] != expected.other_frame[i])
+          other = 1'b0;
+      if (other)
+        expected.frame = expected.other_frame;
+    end
     mismatch = -1;
     for (int i = 0; i < out_bytes.size() && i < expected.frame.size(); i++) begin
       if (i == expected.checksum_at) begin
@@ -920,11 +931,50 @@ module reasm_tb;
   longint session_requests;
   bit session_noise;
 
+  // Requests of emitting datagrams whose frame has not come out yet, and the
+  // cycle in which the request on the port was first seen valid
+  int requests_open;
+  longint request_seen_cycle;
+  int request_seen_open;
+
+  // A prefix write under traffic. A datagram whose request was seen before
+  // the first write must carry the old prefix. One whose request was seen
+  // after the writes landed, with every earlier datagram already out, must
+  // carry the new one. In between either is allowed.
+  bit prefix_watch;
+  bit prefix_unsure;
+  logic [95:0] prefix_before;
+  longint prefix_offer_cycle;
+  longint prefix_land_cycle;
+  int prefix_old_checked;
+  int prefix_new_checked;
+  int prefix_either_checked;
+
   function automatic void session_reset();
     response_data.delete();
     response_cycle.delete();
     outstanding = 0;
     last_response_cycle = cycle;
+    requests_open = 0;
+    request_seen_cycle = -1;
+    request_seen_open = 0;
+    prefix_watch = 1'b0;
+  endfunction
+
+  function automatic void choose_prefix(reasm_ref_datagram datagram, longint seen, int open_before);
+    datagram.other_frame.delete();
+    if (seen < prefix_offer_cycle) begin
+      model.retranslate(datagram, prefix_before);
+      prefix_old_checked++;
+    end else if (seen > prefix_land_cycle && open_before == 0 && !prefix_unsure) begin
+      model.retranslate(datagram, model.prefix);
+      prefix_new_checked++;
+    end else begin
+      model.retranslate(datagram, prefix_before);
+      datagram.other_frame = datagram.frame;
+      model.retranslate(datagram, model.prefix);
+      prefix_either_checked++;
+    end
   endfunction
 
   function automatic void session_request();
@@ -944,6 +994,14 @@ module reasm_tb;
         fail($sformatf("session request of %s is %h, expected %h (src dst proto sport dport)",
                        expected.name(), s_sess_req_data, expected.request));
     end
+    if (expected != null && expected.emits) begin
+      if (prefix_watch)
+        choose_prefix(expected, request_seen_cycle, request_seen_open);
+      requests_open++;
+    end else if (prefix_watch) begin
+      prefix_unsure = 1'b1;
+    end
+    request_seen_cycle = -1;
     answer = sessions.answer(s_sess_req_data);
     due = cycle + longint'(random.range(session_latency_min, session_latency_max));
     if (due <= last_response_cycle)
@@ -964,6 +1022,10 @@ module reasm_tb;
     logic [255:0] noise;
     if (s_sess_rsp_valid && s_rst_n && outstanding > 0)
       outstanding--;
+    if (s_sess_req_valid && s_rst_n && request_seen_cycle < 0) begin
+      request_seen_cycle = cycle;
+      request_seen_open = requests_open;
+    end
     if (s_sess_req_valid && s_sess_req_ready && s_rst_n && !egress_ignore)
       session_request();
     noise = noise_beat();
@@ -1508,6 +1570,21 @@ module reasm_tb;
     model.prefix = value;
   endtask
 
+  // We allow 16 cycles after the last write response for the value to reach the translator
+  task automatic set_prefix_live(logic [95:0] value);
+    prefix_before = model.prefix;
+    prefix_offer_cycle = cycle;
+    prefix_land_cycle = longint'(1) << 62;
+    prefix_unsure = 1'b0;
+    prefix_watch = 1'b1;
+    prefix_old_checked += requests_open;
+    model.prefix = value;
+    reg_write(REG_PREFIX_HI, value[95:64]);
+    reg_write(REG_PREFIX_MID, value[63:32]);
+    reg_write(REG_PREFIX_LO, value[31:0]);
+    prefix_land_cycle = cycle + 16;
+  endtask
+
   task automatic set_aging(logic [31:0] tick_cycles, logic [7:0] limit);
     reg_write(REG_AGE_TICK, tick_cycles);
     reg_write(REG_AGE_LIMIT, {24'h0, limit});
@@ -1559,6 +1636,17 @@ module reasm_tb;
     outstanding_max = 0;
     session_requests = 0;
     session_noise = 1'b0;
+    requests_open = 0;
+    request_seen_cycle = -1;
+    request_seen_open = 0;
+    prefix_watch = 1'b0;
+    prefix_unsure = 1'b0;
+    prefix_before = '0;
+    prefix_offer_cycle = 0;
+    prefix_land_cycle = 0;
+    prefix_old_checked = 0;
+    prefix_new_checked = 0;
+    prefix_either_checked = 0;
     settle_request = 1'b0;
     s_axi_clk = 1'b0;
     s_rst_n = 1'b0;
@@ -1909,6 +1997,7 @@ module reasm_tb;
     piece.cut = 500;
     piece.no_eop = 1'b1;
     send_raw(datagram, piece);
+    send_raw(datagram, datagram.piece(0, 2400, 1'b1));
     piece = datagram.piece(0, MAX_FRAG_BYTES, 1'b1);
     piece.ihl = 15;
     piece.padding = 40;
@@ -1917,6 +2006,10 @@ module reasm_tb;
     piece.padding = 7;
     piece.ihl = 6;
     void'(send_piece(datagram, piece));
+    datagram = make_datagram(PROTO_UDP, 200, FILL_RANDOM, 1'b0);
+    datagram.split(104);
+    datagram.pieces[0].padding = 2000;
+    send_all(datagram);
     settle("malformed frames");
 
     // Frames ending short around a cell boundary
@@ -1987,6 +2080,14 @@ module reasm_tb;
     settle("1 cell left in every bank");
     void'(send_piece(group[0], group[0].pieces[10]));
     settle("first datagram out");
+
+    // Cell 0 leaves a free list last, so three banks now grant it first. In a
+    // fragment of 24 cells it has a next cell in its bank, and the walker
+    // reads its link entry back.
+    datagram = make_datagram(PROTO_UDP, 2 * MAX_FRAG_BYTES, FILL_RANDOM, 1'b0);
+    datagram.split(MAX_FRAG_BYTES);
+    send_all(datagram);
+    settle("24 cells from the bottom of the free lists");
     for (int g = 1; g < 4; g++)
       void'(send_piece(group[g], group[g].pieces[10]));
     void'(send_piece(group[4], group[4].pieces[5]));
@@ -2254,6 +2355,7 @@ module reasm_tb;
   task automatic run_rst_reset();
     reasm_stim_datagram datagram;
     reasm_stim_datagram old[$];
+    reasm_stim_axi_op early_read;
     int waited;
     watchdog_cycles = 40000;
 
@@ -2291,6 +2393,16 @@ module reasm_tb;
       note("no cycle with both streams inside a frame; the reset goes in anyway");
 
     // Reset with both streams busy
+    // A read of PREFIX_HI is offered a cycle before rst_n falls, so that its
+    // address is taken at the first clk edge of the reset, before the
+    // synchronous resets have acted.
+    early_read = new();
+    early_read.read = 1'b1;
+    early_read.read_address = REG_PREFIX_HI;
+    axi_queue.push_back(early_read);
+    while (axi_read_op != early_read)
+      @(tick);
+    @(tick);
     background_pause = 1'b1;
     session_noise = 1'b1;
     assert_rst();
@@ -2299,13 +2411,29 @@ module reasm_tb;
     egress_reset();
     session_reset();
     model.reset(cycle);
+    axi_wait(early_read);
+    if (early_read.read_edge != rst_assert_cycle + 1)
+      fail($sformatf("stimulus: the read at the fall of rst_n was taken at edge %0d after it",
+                     early_read.read_edge - rst_assert_cycle));
+    if (early_read.rdata != PREFIX_RESET[95:64])
+      fail($sformatf("PREFIX_HI read at the first edge of rst_n returned %h, expected %h", early_read.rdata,
+                     PREFIX_RESET[95:64]));
     cycles(4);
     reg_expect(REG_STATUS, '1, 32'h0, "STATUS during rst_n");
     reg_expect(REG_FREE_01, '1, 32'h0, "FREE_CELLS_01 during rst_n");
     reg_expect(REG_FREE_23, '1, 32'h0, "FREE_CELLS_23 during rst_n");
     for (int n = 0; n < 8; n++)
       reg_expect(REG_DROPS + 12'(4 * n), '1, 32'h0, $sformatf("DROPS_%0d during rst_n", n));
+    reg_expect(REG_ID, '1, ID_VALUE, "ID during rst_n");
+    reg_expect(REG_CONTROL, '1, 32'h1, "CONTROL during rst_n");
+    reg_expect(REG_PREFIX_HI, '1, PREFIX_RESET[95:64], "PREFIX_HI during rst_n");
+    reg_expect(REG_PREFIX_MID, '1, PREFIX_RESET[63:32], "PREFIX_MID during rst_n");
+    reg_expect(REG_PREFIX_LO, '1, PREFIX_RESET[31:0], "PREFIX_LO during rst_n");
+    reg_expect(REG_HASH_SEED, '1, 32'h0, "HASH_SEED during rst_n");
+    reg_expect(REG_AGE_TICK, '1, AGE_TICK_RESET, "AGE_TICK during rst_n");
+    reg_expect(REG_AGE_LIMIT, '1, {24'h0, AGE_LIMIT_RESET}, "AGE_LIMIT during rst_n");
     axi_write(REG_HASH_SEED, 32'h1234_5678, RESP_OKAY);
+    reg_expect(REG_HASH_SEED, '1, 32'h0, "HASH_SEED after a write during rst_n");
     cycles(10);
 
     // Release with a fragment of an old key offered from cycle 0
@@ -2528,6 +2656,59 @@ module reasm_tb;
     if (outstanding_max < SESSION_SLOTS)
       fail($sformatf("stimulus: at most %0d session requests were outstanding, so the limit of %0d was not reached",
                      outstanding_max, SESSION_SLOTS));
+
+    // Prefix writes under traffic
+    // The first datagram's request goes out before the writes, and its
+    // response and its frame are held back until the writes have landed, so
+    // it must keep the old prefix. Another datagram completes behind it while
+    // it is held and must not delay the change, and the datagram after them
+    // must carry the new prefix. Each round takes three translator entries,
+    // so over four rounds each of the three roles meets every entry.
+    session_latency_min = 100;
+    session_latency_max = 100;
+    for (int round = 0; round < 4; round++) begin
+      reasm_stim_datagram first;
+      reasm_stim_datagram after;
+      int waited;
+      longint asked;
+      out_mode = OUT_LOW;
+      first = make_datagram(tcp_or_udp(), 3000, FILL_RANDOM, 1'b0);
+      first.split(MAX_FRAG_BYTES);
+      send_all(first);
+      waited = 0;
+      asked = session_requests;
+      while (session_requests == asked && waited < 2000) begin
+        @(tick);
+        waited++;
+      end
+      if (waited >= 2000)
+        fail("stimulus: no session request for the datagram ahead of a prefix write");
+      prefix_old_checked = 0;
+      prefix_new_checked = 0;
+      prefix_either_checked = 0;
+      set_prefix_live({random.next(), random.next(), random.next()});
+      if (outstanding == 0)
+        fail("stimulus: the session response came before the prefix writes ended");
+      datagram = make_datagram(tcp_or_udp(), 200, FILL_RANDOM, 1'b0);
+      datagram.split(104);
+      send_all(datagram);
+      wait_ingress(2000);
+      cycles(200);
+      out_mode = OUT_HIGH;
+      wait_outputs(2000);
+      after = make_datagram(tcp_or_udp(), 600, FILL_RANDOM, 1'b0);
+      after.split(304);
+      send_all(after);
+      wait_ingress(2000);
+      wait_outputs(2000);
+      prefix_watch = 1'b0;
+      note($sformatf("prefix round %0d: %0d datagrams held to the old prefix, %0d to the new, %0d to either", round,
+                     prefix_old_checked, prefix_new_checked, prefix_either_checked));
+      if (prefix_old_checked == 0 || prefix_new_checked == 0)
+        fail($sformatf("stimulus: prefix round %0d checked %0d datagrams for the old prefix and %0d for the new",
+                       round, prefix_old_checked, prefix_new_checked));
+    end
+    settle("prefix written in flight");
   endtask
 
   // Register values, access, errors, counters and enable
