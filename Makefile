@@ -3,7 +3,7 @@
 SHELL := /bin/bash
 BUILD := build
 
-.PHONY: ci lock signoff-function model clean
+.PHONY: ci lock signoff-function signoff model clean
 
 include flow/flow.mk
 include tb/gate/gate.mk
@@ -15,7 +15,20 @@ lock:
 	signoff lock
 
 signoff-function:
-	signoff run signoff/reasm_top.toml --only lock,design,bench,mutants --out $(BUILD)/ci/reasm_top
+	signoff run signoff/reasm_top.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/ci/reasm_top
+
+# Every level to GDS, then the whole sign-off of each level in order (a
+# partition's run is read by the top's), and the project's own checks. Every
+# step runs even when an earlier one fails, and the target fails if any did.
+signoff: gds-all
+	set -o pipefail; status=0; \
+	for level in reasm_buf reasm_ctx reasm_top; do \
+	  signoff run signoff/$$level.toml | tee $(BUILD)/signoff_$$level.log || status=1; \
+	  LEVEL=$$level ODB=$(BUILD)/$$level/final.odb $(OPENROAD_RUN) -log $(BUILD)/$$level/logs/check_final.log \
+	    flow/check_targets.tcl || status=1; \
+	done; \
+	$(MAKE) -k gate flat-timing clock-tree || status=1; \
+	exit $$status
 
 # Murphi models, outside CI
 model:

@@ -76,9 +76,18 @@ The six SRAMs stand against the north edge, which is the edge away from the
 spine when the bank is placed north of it. A ``fakeram`` has all its pins on
 its west edge on M4, so the four cell SRAMs are placed as two mirrored pairs
 whose pin edges face a shared channel. The link and free-list SRAMs form a
-third pair. Between pairs the SRAMs stand back to back. The channels are
-about 14 um wide and take the staging and read logic. Every port is on the
+third pair. Between pairs the SRAMs stand back to back. Every port is on the
 south edge, on M3 and M5.
+
+The channels are about 15 um wide and hold no cells. The SRAMs block M2 to
+M4, so a wire can cross them only on M5, which runs north and south. The
+staging slots write both lanes and the read path takes both, and with cells
+in the channels the first global route sent 544 nets straight across the
+SRAMs. The channels are therefore placement blockages with no rows, from
+the first row above the SRAMs' bottom edge up to the core edge, and carry
+only the wires from the band to the SRAM pins. All logic sits in the band
+of about 28 um along the south edge and under the small SRAMs, which the
+global placer fills to a target density of 0.70.
 
 The south banks are the same abstract mirrored about the x axis (``MX``), so
 their pin edge also faces the spine.
@@ -135,7 +144,67 @@ flop and its bypass mux take about 160 ps, and the ``axi_clk`` tree is sized
 so that its registers also land near 530 ps, inside 714 ps and within 100 ps
 of the ``clk`` registers. ``axi_clk`` is defined on the bypass mux's output,
 because a generated clock on the divider flop's own output stops the tree
-builder. Up to placement every clock is ideal.
+builder. Up to placement every clock is ideal. The first partition trees
+came out well over this plan, at 346 to 511 ps in the bank and 348 to
+432 ps in the context engine at SS (*Partition clock trees*).
+
+Clock trees and routing
+-----------------------
+
+After detailed placement every level goes through the same stages, each
+saved as a database under ``build/LEVEL``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - script
+     - work
+   * - ``cts``
+     - ``flow/cts.tcl``
+     - tree, port budgets from the built tree, setup repair at SS, hold
+       repair at FF with a 10 ps margin
+   * - ``global_route``
+     - ``flow/global_route.tcl``
+     - global route with its overflow recorded, repair on its parasitics
+   * - ``route``
+     - ``flow/detail_route.tcl``
+     - detailed route
+   * - ``final``
+     - ``flow/final.tcl``
+     - fill and decap cells, netlist, extracted SPEF, routed timing, and the
+       registers' clock latency
+   * - GDS
+     - ``make gds-LEVEL``
+     - the DEF streamed with the cells' layouts in KLayout
+
+From the tree on, each session loads SS and FF together. Hold repair may
+use the platform's hold delay cells (``HB*xp67``), which synthesis and
+placement do not. Most hold buffers go on scan links between gated branches.
+
+The SRAMs stay on the tree builder's own macro tree. Hung on register
+leaves after the tree, their clock pins, which sit at the far corner of the
+pin edge, came 150 ps late at FF (*Partition clock trees*).
+
+Global routing keeps half of M2 in reserve for pin access, 20% of M3 and
+15% above. The tree's double-spacing rules are cleared before global
+routing, because the router started over for each clock net whose rule it
+relaxed. A level that global routing leaves with overflow is still routed
+in detail in this pass, with at most 10 passes, so that the whole flow runs
+through and its violations are counted.
+
+A partition's views for the top come from its final database: the abstract
+LEF, and a Liberty view of each corner in a session of its own, from
+extracted parasitics and the propagated tree. The views of a placed
+partition were no use for the top's tree, because the clock pin then
+carried the whole unbuffered clock net (2.4 pF in the context engine).
+
+At the top, the partitions' clock pins and the divider flop are taken off
+the tree builder. After the tree a root buffer at the ``clk`` port drives
+the tree and one buffer beside the port for each partition and for the
+divider, and a chain of buffers in front of the top's own tree brings its
+registers up to the partitions' mean register latency plus 60 ps for the
+trunk (``flow/reasm_top/clock_trunk.tcl``).
 
 Constraints and margins
 -----------------------
@@ -168,7 +237,9 @@ asynchronous reset and stay off the chains. Every clock gate's test enable
 comes from ``scan_en``. After a first global placement the chains are
 stitched in a serpentine order over 10 um bands, in equal parts: 3 chains in
 a bank, 6 in the context engine and 8 in the top's own logic. ``SDFH`` has
-only ``QN``, so every chain inverts at each flop.
+only ``QN``, so every chain inverts at each flop. At the top the ``clk``
+flops come first and the ``axi_clk`` flops last, so that one link changes
+clock, and it gets a lockup latch (``DLLx1``, open while ``clk`` is low).
 
 Checks
 ------

@@ -264,8 +264,8 @@ if {$level eq "reasm_top"} {
 }
 
 # Scan: no plain flop left, the scan and clock gate enables from scan_en, and
-# chains traced back from each scan_out through their flops to the scan_in of
-# the same bit
+# chains traced back from each scan_out through their flops, buffers, hold
+# delay cells and lockup latches to the scan_in of the same bit
 set chain_target [dict get {reasm_buf 3 reasm_ctx 6 reasm_top 8} $level]
 set chain_limit 1000
 set scan_flops {}
@@ -294,10 +294,14 @@ proc driver_through_buffers {net} {
       return ""
     }
     set inst [$driver getInst]
-    if {![string match BUF* [[$inst getMaster] getName]]} {
+    set master [[$inst getMaster] getName]
+    if {[string match DLL* $master]} {
+      set net [[$inst findITerm D] getNet]
+    } elseif {[string match BUF* $master] || [string match HB* $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
       return $driver
     }
-    set net [[$inst findITerm A] getNet]
   }
   return ""
 }

@@ -37,22 +37,33 @@ proc read_lefs {} {
 # judged at SS, and each timing view is written alone
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
 
-proc read_libraries {} {
+proc read_libraries {{corners {}}} {
   global platform vts level macro_masters corner
 
   suppress_message STA 1212
+  if {$corners eq ""} {
+    set corners [list $corner]
+    set flag {}
+  } else {
+    define_corners {*}$corners
+  }
   # The platform's release of each group; SIMPLE at FF has a second one
   set releases {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz SEQ 220123.lib}
-  foreach vt $vts {
-    foreach {group release} $releases {
-      read_liberty $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_$release
+  foreach this $corners {
+    if {[llength $corners] > 1} {
+      set flag [list -corner $this]
     }
-  }
-  foreach master [dict get $macro_masters $level] {
-    if {$level eq "reasm_top"} {
-      read_liberty build/$master/${master}_$corner.lib
-    } else {
-      read_liberty $platform/lib/NLDM/$master.lib
+    foreach vt $vts {
+      foreach {group release} $releases {
+        read_liberty {*}$flag $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${this}_nldm_$release
+      }
+    }
+    foreach master [dict get $macro_masters $level] {
+      if {$level eq "reasm_top"} {
+        read_liberty {*}$flag build/$master/${master}_$this.lib
+      } else {
+        read_liberty {*}$flag $platform/lib/NLDM/$master.lib
+      }
     }
   }
 }
@@ -92,12 +103,25 @@ proc load_stage {odb} {
   set_cell_choice
 }
 
+# Stages from the clock tree on: setup at SS and hold at FF in one session,
+# with propagated clocks, so the port budgets count from the built tree
+proc load_clocked_stage {odb} {
+  read_libraries {SS FF}
+  read_db $odb
+  set ::clock_tree_built 1
+  read_constraints
+  set_propagated_clock [all_clocks]
+  set_layers
+  set_cell_choice
+}
+
 proc save_stage {name} {
   global build
   write_db $build/$name.odb
 }
 
-# The input port that drives a net, through buffers at most
+# The input port that drives a net, through buffers and hold delay cells at
+# most
 proc driving_port {net} {
   while {$net ne "NULL"} {
     foreach bterm [$net getBTerms] {
@@ -111,7 +135,11 @@ proc driving_port {net} {
         set driver [$iterm getInst]
       }
     }
-    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+    if {$driver eq ""} {
+      return ""
+    }
+    set master [[$driver getMaster] getName]
+    if {!([string match BUF* $master] || [string match HB* $master])} {
       return ""
     }
     set net [[$driver findITerm A] getNet]
@@ -173,9 +201,15 @@ proc check_supplies {} {
 
 # Placement WNS and TNS at SS after a parasitic estimate from placement
 proc report_placed_timing {name} {
+  estimate_parasitics -placement
+  report_stage_timing $name
+}
+
+# WNS, TNS and hold on the parasitics already in place, with the worst paths
+# and endpoints in the stage's reports
+proc report_stage_timing {name} {
   global build
 
-  estimate_parasitics -placement
   report_worst_slack -max
   report_tns
   report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \
@@ -187,4 +221,32 @@ proc report_placed_timing {name} {
   puts $file "tns_ps [sta::format_time [sta::total_negative_slack_cmd max] 2]"
   puts $file "hold_ps [sta::format_time [sta::worst_slack_cmd min] 2]"
   close $file
+}
+
+# Global routing with its overflow counted from the router's own report,
+# which no command returns
+proc global_route_counted {name args} {
+  global build
+
+  tee -variable messages [list global_route {*}$args]
+  set overflow -1
+  foreach line [split $messages "\n"] {
+    if {[regexp {^Total\s.*\s([0-9]+)\s*/\s*([0-9]+)\s*/\s*([0-9]+)\s*$} $line -> horizontal vertical total]} {
+      set overflow $total
+    }
+  }
+  if {$overflow < 0} {
+    error "global routing printed no overflow total"
+  }
+  set file [open $build/reports/$name.overflow.txt w]
+  puts $file "overflow $overflow"
+  close $file
+  return $overflow
+}
+
+# Legal rows. Repair puts buffers at SRAM pins, and in a bank those sit in
+# channels that are kept free of cells, up to 84 um from the nearest row
+# that may hold them.
+proc legalize {} {
+  detailed_placement -max_displacement {1000 400}
 }

@@ -8,7 +8,7 @@ buffer_ports
 repair_design
 repair_timing -setup
 
-detailed_placement
+legalize
 optimize_mirroring
 check_placement -verbose
 

@@ -20,8 +20,28 @@ tapcell \
   -halo_width_x $row_halo \
   -halo_width_y $row_halo
 
-# Macro legality
+# Rows wholly inside a level's own placement blockage hold no cells, so they
+# go, with their tap and end cells
 set block [ord::get_db_block]
+proc inside {inner outer} {
+  expr {[$inner xMin] >= [$outer xMin] && [$inner xMax] <= [$outer xMax] &&
+        [$inner yMin] >= [$outer yMin] && [$inner yMax] <= [$outer yMax]}
+}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  foreach row [$block getRows] {
+    if {[inside [$row getBBox] $box]} {
+      odb::dbRow_destroy $row
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] in {CORE_WELLTAP ENDCAP} && [inside [$inst getBBox] $box]} {
+      odb::dbInst_destroy $inst
+    }
+  }
+}
+
+# Macro legality
 set core [$block getCoreArea]
 set macros {}
 foreach inst [$block getInsts] {

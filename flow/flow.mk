@@ -6,7 +6,7 @@ export FLOW_HOME
 FLOW_THREADS := 4
 LEVELS := reasm_buf reasm_ctx reasm_top
 PARTITIONS := reasm_buf reasm_ctx
-STAGES := floorplan pdn scan global_place place
+STAGES := floorplan pdn scan global_place place cts global_route route final
 
 OPENROAD_RUN = openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
 
@@ -36,15 +36,24 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
 FLOW_COMMON := flow/common.tcl flow/orfs.mk
 
+# Layouts and abstracts for the GDS
+ASAP7 := $(FLOW_HOME)/platforms/asap7
+CELL_LEFS := $(foreach vt,L R SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CELL_GDS := $(foreach vt,L R SL,$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+LEFS_reasm_buf := $(ASAP7)/lef/fakeram_256x128.lef $(ASAP7)/lef/fakeram7_256x32.lef
+LEFS_reasm_ctx := $(ASAP7)/lef/fakeram7_64x256.lef $(ASAP7)/lef/fakeram_256x64.lef
+LEFS_reasm_top := $(foreach part,$(PARTITIONS),$(CURDIR)/build/$(part)/$(part).lef)
+
 .PHONY: flow-help
 flow-help:
 	@echo "synth-LEVEL floorplan-LEVEL pdn-LEVEL scan-LEVEL global_place-LEVEL place-LEVEL"
-	@echo "abstract-LEVEL check-LEVEL early-LEVEL picture-LEVEL, for LEVEL in $(LEVELS); place-all; ci-flow"
+	@echo "cts-LEVEL global_route-LEVEL route-LEVEL final-LEVEL gds-LEVEL"
+	@echo "abstract-LEVEL check-LEVEL early-LEVEL picture-LEVEL, for LEVEL in $(LEVELS); place-all; gds-all; ci-flow"
 
 # Stages of one level. The top's floorplan needs the partitions' abstracts.
 define level_rules
 
-.PHONY: synth-$(1) $(foreach stage,$(STAGES),$(stage)-$(1)) abstract-$(1) check-$(1) early-$(1) picture-$(1) clean-$(1)
+.PHONY: synth-$(1) $(foreach stage,$(STAGES),$(stage)-$(1)) gds-$(1) abstract-$(1) check-$(1) early-$(1) picture-$(1) clean-$(1)
 
 synth-$(1): build/$(1)/synth/1_2_yosys.v
 floorplan-$(1): build/$(1)/floorplan.odb
@@ -52,6 +61,11 @@ pdn-$(1): build/$(1)/pdn.odb
 scan-$(1): build/$(1)/scan.odb
 global_place-$(1): build/$(1)/global_place.odb
 place-$(1): build/$(1)/place.odb
+cts-$(1): build/$(1)/cts.odb
+global_route-$(1): build/$(1)/global_route.odb
+route-$(1): build/$(1)/route.odb
+final-$(1): build/$(1)/final.odb
+gds-$(1): build/$(1)/final.gds
 abstract-$(1): build/$(1)/$(1).lef build/$(1)/$(1)_SS.lib
 
 build/$(1)/synth/1_2_yosys.v: $(RTL_$(1)) $(wildcard flow/$(1)/*.mk flow/$(1)/blackboxes.tcl) flow/orfs.mk $(SDC_synth_$(1))
@@ -87,8 +101,40 @@ build/$(1)/global_place.odb: build/$(1)/scan.odb flow/global_place.tcl flow/scan
 build/$(1)/place.odb: build/$(1)/global_place.odb flow/detail_place.tcl $(SDC_flow_$(1)) $(FLOW_COMMON)
 	LEVEL=$(1) SDC_FILES="$(SDC_flow_$(1))" $(OPENROAD_RUN) -log build/$(1)/logs/place.log flow/detail_place.tcl
 
-# Views of a partition, each corner in a session of its own
-build/$(1)/$(1).lef build/$(1)/$(1)_SS.lib build/$(1)/$(1)_TT.lib build/$(1)/$(1)_FF.lib &: build/$(1)/place.odb flow/abstract.tcl $(FLOW_COMMON)
+build/$(1)/cts.odb: build/$(1)/place.odb flow/cts.tcl $(wildcard flow/$(1)/clock_trunk.tcl) $(SDC_flow_$(1)) $(FLOW_COMMON) \
+    $(if $(filter reasm_top,$(1)),$(foreach part,$(PARTITIONS),build/$(part)/final.latency.txt))
+	LEVEL=$(1) SDC_FILES="$(SDC_flow_$(1))" $(OPENROAD_RUN) -log build/$(1)/logs/cts.log flow/cts.tcl
+
+build/$(1)/global_route.odb: build/$(1)/cts.odb flow/global_route.tcl $(SDC_flow_$(1)) $(FLOW_COMMON)
+	LEVEL=$(1) SDC_FILES="$(SDC_flow_$(1))" $(OPENROAD_RUN) -log build/$(1)/logs/global_route.log flow/global_route.tcl
+
+build/$(1)/route.odb: build/$(1)/global_route.odb flow/detail_route.tcl $(FLOW_COMMON)
+	LEVEL=$(1) SDC_FILES="$(SDC_flow_$(1))" $(OPENROAD_RUN) -log build/$(1)/logs/route.log flow/detail_route.tcl
+
+build/$(1)/final.odb build/$(1)/final.def build/$(1)/final.v build/$(1)/final.spef build/$(1)/final.latency.txt &: build/$(1)/route.odb flow/final.tcl $(FLOW_COMMON)
+	LEVEL=$(1) SDC_FILES="$(SDC_flow_$(1))" $(OPENROAD_RUN) -log build/$(1)/logs/final.log flow/final.tcl
+
+# GDS: the DEF streamed with the cells' layouts, and at the top the
+# partitions'. The kit ships the SRAMs as abstracts only.
+build/$(1)/final.gds: build/$(1)/final.def $(if $(filter reasm_top,$(1)),$(foreach part,$(PARTITIONS),build/$(part)/final.gds))
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(ASAP7)/KLayout/asap7.lyt \
+	  --output build/$(1)/klayout.lyt \
+	  --lef-files $(ASAP7)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(LEFS_$(1)) \
+	  --reference-dir build/$(1)
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz \
+	  -rd design_name=$(1) \
+	  -rd in_def=build/$(1)/final.def \
+	  -rd in_files="$(CELL_GDS) $(if $(filter reasm_top,$(1)),$(foreach part,$(PARTITIONS),build/$(part)/final.gds))" \
+	  -rd seal_file="" \
+	  -rd out_file=build/$(1)/final.gds \
+	  -rd tech_file=build/$(1)/klayout.lyt \
+	  -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee build/$(1)/logs/gds.log
+	! grep -q ERROR build/$(1)/logs/gds.log
+
+# Views of a routed partition, each corner in a session of its own
+build/$(1)/$(1).lef build/$(1)/$(1)_SS.lib build/$(1)/$(1)_TT.lib build/$(1)/$(1)_FF.lib &: build/$(1)/final.odb flow/abstract.tcl $(FLOW_COMMON)
 	LEVEL=$(1) CORNER=SS $(OPENROAD_RUN) -log build/$(1)/logs/abstract_SS.log flow/abstract.tcl
 	LEVEL=$(1) CORNER=TT $(OPENROAD_RUN) -log build/$(1)/logs/abstract_TT.log flow/abstract.tcl
 	LEVEL=$(1) CORNER=FF $(OPENROAD_RUN) -log build/$(1)/logs/abstract_FF.log flow/abstract.tcl
@@ -100,11 +146,16 @@ check-$(1): build/$(1)/place.odb
 early-$(1): build/$(1)/place.odb
 	signoff run signoff/$(1).toml --early build/$(1)/place.odb --out build/early/$(1)
 
-# Layout picture of the placed level, reduced to 16 colours for the record
-picture-$(1): build/$(1)/place.odb flow/picture.tcl
+# Layout pictures for the record, reduced to 16 colours: the placed and the
+# routed level, and the global routing with its overflow markers
+picture-$(1): build/$(1)/place.odb build/$(1)/final.odb build/$(1)/global_route.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen ODB=build/$(1)/place.odb PICTURE=$(CURDIR)/runs/$(1)_place.png \
 	  timeout 300 openroad -no_init -no_splash -gui flow/picture.tcl
-	convert runs/$(1)_place.png -colors 16 PNG8:runs/$(1)_place.png
+	QT_QPA_PLATFORM=offscreen ODB=build/$(1)/final.odb PICTURE=$(CURDIR)/runs/$(1)_route.png \
+	  timeout 600 openroad -no_init -no_splash -gui flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen ODB=build/$(1)/global_route.odb MARKERS=build/$(1)/reports/congestion.rpt \
+	  PICTURE=$(CURDIR)/runs/$(1)_congestion.png timeout 600 openroad -no_init -no_splash -gui flow/picture.tcl
+	for kind in place route congestion; do convert runs/$(1)_$$$${kind}.png -colors 16 PNG8:runs/$(1)_$$$${kind}.png; done
 
 clean-$(1):
 	rm -rf build/$(1)
@@ -113,9 +164,10 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
-.PHONY: place-all ci-flow
+.PHONY: place-all gds-all ci-flow
 
 place-all: place-reasm_top
+gds-all: gds-reasm_top
 
 # CI: the context engine through global placement and its targets, then the
 # early sign-off of every level, the others on their synthesized netlists.

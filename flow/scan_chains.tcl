@@ -4,6 +4,29 @@ set dbu [$block getDbUnitsPerMicron]
 
 # Scan flops in a serpentine order: bands 10 um wide from west to east, going
 # up one band and down the next, so each link is short. Tcl sorts are stable.
+# Flops of the clk domain come first and those of axi_clk last, so that at
+# most one link changes clock and takes a lockup latch.
+proc clock_root {net} {
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} break
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$driver findITerm CLK] getNet]
+    } elseif {[string match BUF* $master]} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      break
+    }
+  }
+  return [$net getName]
+}
+
 set band [expr {10.0 * $dbu}]
 set flops {}
 foreach inst [$block getInsts] {
@@ -11,10 +34,12 @@ foreach inst [$block getInsts] {
   lassign [$inst getLocation] x y
   set column [expr {int($x / $band)}]
   set height [expr {$column % 2 ? -$y : $y}]
-  lappend flops [list $column $height $inst]
+  set domain [expr {[clock_root [[$inst findITerm CLK] getNet]] eq "clk" ? 0 : 1}]
+  lappend flops [list $column $height $inst $domain]
 }
 set flops [lsort -integer -index 1 $flops]
 set flops [lsort -integer -index 0 $flops]
+set flops [lsort -integer -index 3 $flops]
 
 # One chain per scan_in bit that the RTL leaves free. At the top, the other
 # bits already run through the partitions' own chains.
@@ -42,12 +67,31 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     $scan_in connect $previous
   }
 
+  set previous_domain ""
+  set previous_clock ""
   foreach entry [lrange $flops [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]] {
-    set flop [lindex $entry 2]
+    lassign $entry column height flop domain
+
+    # Lockup latch, open while the launching clock is low, so the shifted
+    # bit holds through the later clock's edge
+    if {$previous_domain ne "" && $domain ne $previous_domain} {
+      set latch [odb::dbInst_create $block [[ord::get_db] findMaster DLLx1_ASAP7_75t_L] scan_lockup_$bit]
+      set held [odb::dbNet_create $block scan_lockup_${bit}_q]
+      [$latch findITerm D] connect $previous
+      [$latch findITerm CLK] connect $previous_clock
+      [$latch findITerm Q] connect $held
+      $latch setLocation {*}[$flop getLocation]
+      $latch setPlacementStatus PLACED
+      set previous $held
+      puts "scan chain $bit changes clock at [$flop getName], lockup latch added"
+    }
+
     set si [$flop findITerm SI]
     $si disconnect
     $si connect $previous
     set previous [[$flop findITerm QN] getNet]
+    set previous_domain $domain
+    set previous_clock [[$flop findITerm CLK] getNet]
   }
 
   # The RTL ties scan_out low, so the tie cell loses this load

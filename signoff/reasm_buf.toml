@@ -3,7 +3,8 @@ design = "designs/reasm_buf.json"
 
 [files]
 synth = "build/reasm_buf/synth/1_2_yosys.v"
-odb = "build/reasm_buf/place.odb"
+odb = "build/reasm_buf/final.odb"
+gds = "build/reasm_buf/final.gds"
 
 [[mode]]
 name = "func"

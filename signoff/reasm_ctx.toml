@@ -3,7 +3,8 @@ design = "designs/reasm_ctx.json"
 
 [files]
 synth = "build/reasm_ctx/synth/1_2_yosys.v"
-odb = "build/reasm_ctx/place.odb"
+odb = "build/reasm_ctx/final.odb"
+gds = "build/reasm_ctx/final.gds"
 
 [[mode]]
 name = "func"

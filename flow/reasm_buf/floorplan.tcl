@@ -75,4 +75,25 @@ place_macro -macro_name $free -location [list $x $list_y] -orientation R0
 # Rows stop this far from a macro
 set row_halo 1.0
 
-source flow/reasm_buf/pins.tcl
+# The staging slots write both lanes and the read path takes both, so logic
+# placed in one SRAM channel drove the other lane's SRAMs straight across the
+# SRAMs, which block M2 to M4. The channels above the band are kept free of
+# cells and carry only the wires up to the SRAM pins.
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend srams [list [$box xMin] [$box xMax] [$box yMin]]
+  }
+}
+set srams [lsort -integer -index 0 $srams]
+foreach left [lrange $srams 0 end-1] right [lrange $srams 1 end] {
+  lassign $left left_x0 left_x1 left_y0
+  lassign $right right_x0 right_x1 right_y0
+  if {$right_x0 - $left_x1 < 2 * $row_halo * $dbu} continue
+  # From the first row boundary at or above the SRAMs' bottom edge
+  set row_dbu [expr {round($row * $dbu)}]
+  set bottom [expr {max($left_y0, $right_y0) - [$core yMin]}]
+  set bottom [expr {[$core yMin] + (($bottom + $row_dbu - 1) / $row_dbu) * $row_dbu}]
+  odb::dbBlockage_create $block $left_x1 $bottom $right_x0 [$core yMax]
+}
