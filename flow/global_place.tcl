@@ -8,7 +8,7 @@ load_stage $build/scan.odb
 # crowded the middle of its column at 0.60 and overflowed vertically at
 # global routing, so it is spread further. The top's own logic fills most of
 # its free area.
-set density [dict get {reasm_buf 0.70 reasm_ctx 0.50 reasm_top 0.75} $level]
+set density [dict get {reasm_buf 0.70 reasm_ctx 0.50 reasm_top 0.85} $level]
 global_placement -skip_io -density $density -pad_left 1 -pad_right 1
 source flow/$level/pins.tcl
 source flow/scan_chains.tcl

@@ -2,11 +2,13 @@ Runs
 ====
 
 Every run of the flow on this machine that decided something. Slack is at
-SS from placement parasitics with ideal clocks, 5% derates and 30 ps setup
-uncertainty. Hold is the same estimate at SS with 8 ps uncertainty, before
-any hold repair. Area is the design area of cells and macros. Nothing has
-been routed, so there is no DRC count, and overflow is only given where a
-trial global route finished. The spoiled-database test of the target check
+SS with 5% derates and 30 ps setup uncertainty. Up to run 15 it comes from
+placement parasitics with ideal clocks, and hold is the same estimate at SS
+with 8 ps uncertainty, before any hold repair. From run 16 on, clocks are
+propagated, hold is at FF after repair, and the parasitics are those of the
+stage reached (placement up to the tree, then global route). Overflow is the
+global router's total, at the start where the route was stopped. Area is the
+design area of cells and macros. The spoiled-database test of the target check
 is in *Target check on a spoiled bank*.
 
 .. list-table::
@@ -172,3 +174,133 @@ is in *Target check on a spoiled bank*.
      -
      - 92,652
      - *Second placements*
+   * - 16
+     - ``reasm_buf``
+     - clock tree, stopped at the hold buffer limit (SRAMs on register leaves)
+     -
+     -
+     - -152.2
+     -
+     -
+     -
+     - *Partition clock trees*
+   * - 17
+     - ``reasm_buf``
+     - clock tree, stopped at the hold buffer limit (buffers only)
+     -
+     -
+     - -42.2
+     -
+     -
+     -
+     - *Partition clock trees*
+   * - 18
+     - ``reasm_buf``
+     - clock tree
+     - 4.7
+     - 0
+     - 7.2
+     -
+     -
+     - 8,617
+     - *Partition clock trees*
+   * - 19
+     - ``reasm_ctx``
+     - clock tree
+     - -2.8
+     - -2.8
+     - 3.2
+     -
+     -
+     - 14,255
+     - *Partition clock trees*
+   * - 20
+     - ``reasm_buf``
+     - global route, stopped (did not converge)
+     -
+     -
+     -
+     - 28,669 at the start
+     -
+     -
+     - *Partition routing*
+   * - 21
+     - ``reasm_ctx``
+     - global route, stopped (did not converge)
+     -
+     -
+     -
+     - 39,000 at the start
+     -
+     -
+     - *Partition routing*
+   * - 22
+     - ``reasm_buf``
+     - global placement failed (region, ``GPL-0305``)
+     -
+     -
+     -
+     -
+     -
+     -
+     - *Partition routing*
+   * - 23
+     - ``reasm_buf``
+     - detailed placement failed (cells in blocked rows)
+     -
+     -
+     -
+     -
+     -
+     -
+     - *Partition routing*
+   * - 24
+     - ``reasm_buf``
+     - clock tree, channels empty
+     - -25.1
+     - -50.9
+     - -0.7
+     - 16,086 at the start
+     -
+     -
+     - *Partition routing*
+   * - 25
+     - ``reasm_ctx``
+     - global route, density 0.50, new adjustments
+     - 0.8
+     - 0
+     - -3.9
+     - 0
+     -
+     -
+     - *Partition routing*
+   * - 26
+     - ``reasm_buf``
+     - global route, no non-default rules
+     - 0.0
+     - 0
+     - -35.0
+     - 4,003
+     -
+     - 8,895
+     - *Partition routing*
+   * - 27
+     - ``reasm_top``
+     - clock tree on unrouted partition views, stopped
+     - -7,436
+     -
+     - -8,168
+     -
+     -
+     -
+     - *Top clock trunk*
+   * - 28
+     - ``reasm_top``
+     - detailed placement, chains with a lockup latch
+     - -24.5
+     - -48.7
+     - 11.7
+     -
+     -
+     - 92,650
+     - *Top clock trunk*

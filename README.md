@@ -10,27 +10,31 @@ at 1.0 GHz as a top level (`reasm_top`) with four hardened cell buffer banks
 <img src="runs/reasm_top_place.png" width="420" alt="reasm_top after detailed placement">
 
 **Status: not signed off.** Every level is synthesized and placed at full
-size (runs 6, 14 and 15 in `runs/runs.rst`). Nothing is routed yet. The
-figures below are from placement parasitics at SS with ideal clocks and a
-typical-only SRAM view, so they are estimates.
+size, and the partitions go through clock tree, routing and GDS with
+`make gds-reasm_buf` and `make gds-reasm_ctx` (the first full pass,
+`runs/runs.rst` from run 16). The top has been taken through its clock tree
+only on views of unrouted partitions, which are no use for its tree. The
+figures below are estimates where they rest on placement or global-route
+parasitics or on the typical-only SRAM view.
 
 ## Targets and results
 
 | target | specification | measured (run) |
 |---|---|---|
 | clock | 1.0 GHz core, 500 MHz AXI4-Lite | constrained at 1.0 GHz in every run |
-| setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 | placed WNS: bank +96.6 ps (14), context engine +4.5 ps (6), top -33.3 ps (15) |
-| hold at SS and FF, 8 ps uncertainty | slack >= 0 | SS before repair: +10.9, +11.0, +11.8 ps; FF not run |
-| clock insertion | <= 595 ps (`clk`), <= 714 ps (`axi_clk`), skew <= 100 ps | no clock tree yet |
-| SLVT share | <= 35% of cells | bank 18%, context engine 20.6%, top 20.4% |
+| setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 | after global route: bank 0.0 ps (26), context engine +0.8 ps (25); top placed -24.5 ps (28) |
+| hold at FF, 8 ps uncertainty | slack >= 0 | after global route and repair: bank -35.0 ps (26), context engine -3.9 ps (25); top not run |
+| clock insertion | <= 595 ps (`clk`), <= 714 ps (`axi_clk`), skew <= 100 ps | inside the partitions alone at SS: bank 346 to 513 ps, context engine 348 to 432 ps (25, 26); top not measured on routed views |
+| SLVT share | <= 35% of cells | bank 6.2% (26), context engine 20.5% (25), top 20.4% (15) |
 | outline | rectangle, 1.5:1 | top 392.74 x 261.90 um (1.4996) |
 | starting utilization | 54% buf, 52% ctx | 54.0%, 52.0% |
-| top channels | <= 12 um | 11.95 and 11.99 um |
-| routing layers | partitions M1-M5, top M1-M7, power M8-M9 | set in the flow; not routed |
+| top channels | <= 12 um | 11.97 and 11.99 um |
+| routing layers | partitions M1-M5, top M1-M7, power M8-M9 | partitions globally routed on M2-M5: bank 4,003 overflows (26), context engine none (25); detailed routing not finished |
 | static IR drop | 1.0% per partition, 2.0% top | not run |
 | `in_rate` | >= 0.98 | 1.000 (bench, RTL) |
 | `out_rate` | >= 0.98 | 0.9957 (bench, RTL) |
 | `fragment_cycles` | <= 4.0 | 4.000 (bench, RTL) |
+| coverage | >= 90% of lines and branches | top 100% and 99.7% (sign-off coverage check, RTL) |
 | size at synthesis | 20,000 a bank, 22,000 ctx, 12,000 top (estimates); top at most 36,000 | bank 8,794 at `STAGE_BEATS` 7; context engine 31,968; top's own logic 46,215 (miss) |
 
 ## Documents
@@ -41,8 +45,11 @@ typical-only SRAM view, so they are estimates.
   outcome wherever requests meet.
 - `doc/design_review.rst`: the review cases and what covers each.
 - `doc/ctx.rst`, `doc/buf.rst`, `doc/west.rst`, `doc/east.rst`: the units.
-- `doc/flow.rst`: floorplan, power grid, clocking and the derived sizes.
+- `doc/flow.rst`: floorplan, power grid, clocking, the stages from the
+  clock tree to GDS, and the derived sizes.
 - `doc/verification.rst`, `doc/model.rst`: the bench and the Murphi models.
+- `doc/gate.rst`, `doc/flat.rst`: the gate-level simulations, and flat
+  timing and clock tree across both levels.
 - `runs/runs.rst`: every flow run that decided something, with records.
 
 ## Tools
@@ -50,8 +57,9 @@ typical-only SRAM view, so they are estimates.
 The project needs the installed `signoff` command, which is its sign-off:
 only SIGNOFF PASS is signed off. It also uses Verilator, Yosys (with
 `read_slang`), OpenROAD and OpenROAD-flow-scripts with the ASAP7 platform,
-and
-`rumur` from Debian for the Murphi models (`make model`, outside CI).
+KLayout for the GDS, Icarus Verilog for the gate-level runs, OpenSTA for
+flat timing, and `rumur` from Debian for the Murphi models (`make model`,
+outside CI).
 
 ## Test command
 
@@ -60,13 +68,16 @@ bash .ci/run
 ```
 
 It runs `make -j4 ci`: the lock check,
-`signoff run signoff/reasm_top.toml --only lock,design,bench,mutants`, and
-`make ci-flow`, which takes the context engine through global placement,
+`signoff run signoff/reasm_top.toml --only lock,design,bench,mutants,coverage`,
+and `make ci-flow`, which takes the context engine through global placement,
 runs `flow/check_targets.tcl` on it and `signoff run --early` on every level
 (the bank and the top on their synthesized netlists). Items that fail stand
-in `signoff/pending` with their figure. The placed bank and top come from
-`make place-reasm_top` outside CI. The layout pictures come from
-`make picture-LEVEL`, which needs ImageMagick's `convert`.
+in `signoff/pending` with their figure.
+
+Outside CI, `make gds-LEVEL` builds a level to GDS (the top needs both
+partitions' GDS and views), `make signoff` runs every level to GDS and then
+the whole sign-off and the project's checks, and `make picture-LEVEL`
+writes the layout pictures (it needs ImageMagick's `convert`).
 
 ## What is closed and open
 
@@ -77,26 +88,46 @@ Closed:
 - The whole RTL (`rtl/`): lint clean with Verilator `-Wall`; unit benches
   of the bank, the context engine and both sides of the top pass.
 - The top-level bench and reference model (`tb/`, `doc/verification.rst`):
-  all 12 runs pass in CI in about 15 s of simulation, and the mutant check
-  passes (29 of 30 caught over all modules, 20 of 20 in control logic).
+  all 12 runs pass in CI, the mutant check catches 30 of 30 over all
+  modules and 20 of 20 in control logic, and coverage of the RTL is 100% of
+  lines and 99.7% of branches (in CI).
 - `make model` (outside CI): the message model and the cut-down pipeline
   model pass (`doc/model.rst`).
 - Constraints by mode and the flow through detailed placement at every
-  level (`constraints/`, `flow/`, `doc/flow.rst`, `runs/`), with
-  `STAGE_BEATS` set to 7 from the measured counts.
-- CI: the function checks with mutants, the context engine through global
-  placement with its floorplan and scan check, and `signoff run --early` on
-  every level (about 16 minutes).
+  level, and the stages from the clock tree to GDS (`flow/`,
+  `doc/flow.rst`), with the bank's channels kept free of cells and the
+  context engine globally routed without overflow.
+- Scan stitching by location with a lockup latch where a top chain changes
+  clock, and the project's own checks, each seen to fail on a bad input:
+  the four-state reset and scan shift simulations (`tb/gate`,
+  `doc/gate.rst`), flat timing and clock tree across both levels
+  (`doc/flat.rst`), and the floorplan and scan target check. So far they
+  have run on netlists written from placed databases only.
+- `make signoff`: every level to GDS, the whole sign-off run of each, and
+  those checks.
+- CI: the function checks with mutants and coverage, the context engine
+  through global placement with its floorplan and scan check, and
+  `signoff run --early` on every level.
 
 Open:
 
+- Detailed routing of the partitions is running for the first time; no
+  level has a GDS yet, and no whole `signoff run` has been made on any
+  level. The top is to be rebuilt on the routed partitions' views.
+- The bank's own mutant check: 21 of 30 caught (26 needed). Its survivors
+  are in staging slots 3 to 6, which traffic through the top never fills
+  (at most 3 of 7 slots busy); a bench at the bank's ports is being
+  written.
+- Clock trees: the partitions' own latency is 346 to 513 ps (bank) and 348
+  to 432 ps (context engine) at SS, over the plan's 290 ps, and the top's
+  tree on placed views reached 722 ps. The insertion and skew targets are
+  not met on any measured tree.
+- Hold after global route: bank -35.0 ps and context engine -3.9 ps at FF.
 - The top's size: 46,215 cells at synthesis against at most 36,000, and
   11,723 scan flops, which make eight chains of 1,466 against about 1,000
   (both in `signoff/pending`).
-- The bank does not route as placed: a trial global route at `STAGE_BEATS`
-  6 ended with 14,782 overflows, mostly on M2 between the SRAM pairs.
-- The one remaining mutant survivor (a session entry's `looked` flag) needs
-  the prefix rule that the interface now states; no test for it yet.
-- Everything of the first full pass: scan stitching and the shift
-  simulation, clock trees, routing, GDS, power and IR drop, flat timing,
-  coverage, and a whole `signoff run` on each level.
+- Unused logic found by the flat timing script: 16 bits of `job_key_q` at
+  the top and 16 bits of the translator's `arrive_ports` drive nothing but
+  the scan chain, and `s_axi_wstrb[3:0]` and `sess_rsp_data[15:1]` are
+  read by nothing.
+- Power, IR drop, and RTL freeze.
