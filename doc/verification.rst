@@ -640,10 +640,14 @@ the RTL.
      - 1,707 of 1,707 (100%)
      - 665 of 667 (99.7%)
      - 30 of 30, 20 of 20
-   * - ``reasm_buf``
+   * - ``reasm_buf``, top bench alone
      - 139 of 139 (100%)
      - 37 of 37 (100%)
      - 21 of 30 (fails, at least 26), 17 of 20
+   * - ``reasm_buf``, with the bank port bench
+     - 139 of 139 (100%)
+     - 37 of 37 (100%)
+     - 30 of 30, 20 of 20
    * - ``reasm_ctx``
      - 427 of 427 (100%)
      - 140 of 140 (100%)
@@ -676,8 +680,9 @@ The two branches left are the scan bypass of ``reasm_clock_div``
 takes 2\ :sup:`32` drops. Both are listed in What is not covered, and no
 exclusion is configured.
 
-The mutant check on ``reasm_buf`` still fails, and no stimulus at the top's
-ports can make it pass. Every survivor over all modules shows at the ports
+With the top-level bench alone the mutant check on ``reasm_buf`` fails, and
+no stimulus at the top's ports can make it pass. The bank port bench below
+catches every one of these survivors. Every survivor over all modules shows at the ports
 only with a beat in slot 3 or above of the write staging buffer
 (``reasm_buf_stage``), or with three beats waiting at once for one lane or for
 the link SRAM. They are a slot's clock gate held off, the arrival order
@@ -730,6 +735,202 @@ it. The link write enabled in every cycle was a fourth control survivor until
 The survivors of ``reasm_ctx`` are two done-queue entry enables, the merge's
 forwarding select, the chain reader's room and the reset of the fragment
 input register.
+
+Bank port bench
+---------------
+
+The bank port bench ``reasm_buf_port_tb`` (``tb/buf/reasm_buf_port_tb.sv``)
+drives one ``reasm_buf`` as ``dut`` through its ports alone and plays the top.
+The top-level bench reaches a bank only through the distribution and the
+walker, which never keep more than three staging slots busy. This bench can
+hold a lane or the link SRAM with reads for as long as it likes while beats
+arrive back to back, so all seven slots fill and free in every order. It keeps
+to *dryas-reasm cell buffer bank, Rules for the top* and never looks inside the
+design. Like ``reasm_tb`` it types in the sizes it needs (``STAGE_BEATS`` = 7,
+``GRANT_DEPTH`` = 8) instead of importing ``reasm_pkg``.
+
+The bench acts once in every cycle, a quarter period after the rising edge. It
+compares the outputs of that edge with its model, takes grants, write credits
+and acknowledgments as the top would, drives the next requests and then steps
+the model by one edge with the requests now on the pins. We leave out the top's
+port registers, so the bench answers a grant, a credit or an acknowledgment one
+cycle sooner than the top can. The credit rules hold for any loop latency, and
+the tighter loop is what fills the buffer fastest.
+
+Reference model
+~~~~~~~~~~~~~~~
+
+The model is written from *dryas-reasm cell buffer bank* and *dryas-reasm
+design plan, Cell buffer bank*. It predicts every output in every cycle, and a
+difference fails the run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - output
+     - expected
+   * - ``rd_data``, ``link_rd_data``
+     - the word that the SRAM held when the request reached the input
+       register, two edges after that, and the last returned word between
+       reads
+   * - ``wr_credit``
+     - high at the edge after any cycle that begins with owed credits. A slot
+       adds one owed credit at the edge at which its last part is written.
+   * - ``cell_ack``
+     - high at the edge after a cycle in which the oldest unacknowledged cell
+       is complete and no staged beat belongs to it
+   * - ``grant_valid``, ``grant_cell``
+     - a pop in every cycle with ``init_done``, a grant credit and a free
+       cell, the top of the stack or the cell pushed in that cycle
+   * - ``init_done``
+     - high from edge 64
+
+The model keeps the staged beats as a list in arrival order, not in slots. In
+each cycle a lane that is not read writes its oldest waiting beat, and the link
+SRAM writes its oldest waiting entry unless it is read. Slot numbers never show
+at the ports, so a wrong slot, a wrong arrival order or a wrong oldest-entry
+select shows only as a ``cell_ack`` or ``wr_credit`` in another cycle or as a
+wrong word read back. That is why both pulses are checked in the exact cycle.
+
+The free list is a stack with cell 255 on top after reset. The head cache is
+not modelled. It holds cells from edge 66 and keeps up with one pop per cycle,
+so from then on only an empty stack or a lack of grant credits stops a grant.
+
+The model also tracks which SRAM words it knows. Reset clears neither the cell
+nor the link SRAMs, so stored cells are still checked after a reset, while the
+words of beats that were staged at the reset become unknown. A read of an
+unknown word is not checked, and neither is ``rd_data`` until the next known
+word returns.
+
+Besides the model, the bench fails on a cell granted while it holds it, a grant
+beyond ``GRANT_DEPTH``, a write credit beyond ``STAGE_BEATS``, a ``cell_ack``
+with no cell written and a beat that arrives with every slot busy. Inputs that
+are not valid carry random values. Reads go to the cells the bench holds or to
+any cell that has no write staged. Every run ends with a drain: the open cells
+are finished and freed, grants are taken until the bank has none left, the 256
+gathered cells must be 0 to 255, and after all are freed again the grant queue
+must refill to 8 and all 7 write credits must be back.
+
+Runs
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stimulus
+     - cycles
+   * - ``fill``
+     - Lane 0, lane 1, the link SRAM or two of them are held for 60 cycles
+       while cells arrive back to back, so the buffer fills and writes stop
+       under credit. A short release and a second hold then put new beats in
+       low slots below older ones.
+     - 3,643
+   * - ``order``
+     - short random holds on both lanes and the link SRAM, so slots free out
+       of order
+     - 8,676
+   * - ``credits``
+     - A full grant queue with no credit returned, write bursts started only
+       with all 7 credits back, every cell taken and freed at one a cycle
+       (pushes meet pops), then slow grant returns.
+     - 3,916
+   * - ``reset``
+     - ``rst_n`` pulsed four times with at least four beats staged and
+       requests of every kind offered during reset, once during
+       initialization. A read at the release edge must be dropped, and a
+       read and a link read at edge 1 return a cell stored before the reset.
+     - 2,597
+   * - ``random +seed=N``
+     - 60 phases of 150 cycles with random loads, holds and bursts
+     - about 9,700
+
+Every run reaches 7 busy slots. A run takes well under 0.1 s.
+
+Sign-off
+~~~~~~~~
+
+The bench is an extra bench of the bank's sign-off configuration::
+
+    [[extra_bench]]
+    top = "reasm_buf_port_tb"
+    files = ["tb/buf/reasm_buf_port_tb.sv"]
+    plusargs = ["+test=fill", "+test=order", "+test=credits", "+test=reset",
+                "+test=random +seed=1", "+test=random +seed=2"]
+
+The sign-off command's bench check does not list these runs. The mutant check
+runs them with no mutant, once from zero and once from random initial values,
+and they pass. An extra bench counts for
+coverage and mutants but not at a release, where the top-level bench through
+``u_buf0`` binds alone.
+
+The figures below come from ``signoff run --only design,bench,mutants,coverage``
+on a copy of ``signoff/reasm_buf.toml`` with this entry added, on the RTL. The
+second draw was taken with ``--seed 2``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - benches
+     - mutants, first draw (all, control)
+     - mutants, second draw (all, control)
+     - lines, branches
+   * - ``reasm_tb`` alone
+     - 21 of 30 (fails), 17 of 20
+     - 21 of 30 (fails), 19 of 20
+     - 139 of 139, 37 of 37
+   * - ``reasm_tb`` and the port bench
+     - 30 of 30, 20 of 20
+     - 29 of 30, 20 of 20
+     - 139 of 139, 37 of 37
+
+In the first draw the port bench catches all nine survivors over all modules
+and three of the four control survivors. The fourth (the link head valid stuck
+at 1) is caught by the top-level run ``drops``. The survivor of the second
+draw inverts the clock of the free-list SRAM. Its address and data are stable
+from the rising edge, so a zero-delay simulation cannot tell the two edges
+apart.
+
+Each hand-made mutation below was applied to a scratch copy of the RTL and run
+through the seven runs (``random`` with seeds 1 to 3).
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutation
+     - runs that fail
+     - first failure
+   * - slot 3 never loads (its clock gate enable held low)
+     - all seven
+     - ``cell_ack`` in the wrong cycle, later a wrong ``rd_data``
+   * - arrival order of slots 1 and 6 inverted
+     - six, all but ``credits``
+     - ``cell_ack`` late
+   * - ``wr_credit`` stuck at 1
+     - all seven
+     - ``wr_credit`` high right after reset, too many credits
+   * - every beat counted as the end of a cell
+     - all seven
+     - ``cell_ack`` with no cell written
+   * - a read at the release edge is taken
+     - ``reset``
+     - wrong ``rd_data``
+   * - a push meeting a pop grants the cache top
+     - all seven
+     - wrong ``grant_cell``, then a cell granted twice
+
+What the bench does not cover
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scan_en`` is held at 0 and ``scan_out`` is not checked. ``grant_cell``
+between grants is not checked. The model follows the stated timing exactly, so
+a change of ``cell_ack`` or ``wr_credit`` timing that the top would accept
+still fails the bench, and its sizes must follow ``STAGE_BEATS`` by hand.
+
+The six runs also pass on the synthesized netlist of the bank in the sign-off
+command's gate simulation, from three random starts and from all ones. That
+was run with the port bench as the bank's own bench in a trial configuration.
+No run was made on the final netlist, which has not been built yet.
 
 Running
 -------

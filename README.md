@@ -90,7 +90,8 @@ Closed:
 - The top-level bench and reference model (`tb/`, `doc/verification.rst`):
   all 12 runs pass in CI, the mutant check catches 30 of 30 over all
   modules and 20 of 20 in control logic, and coverage of the RTL is 100% of
-  lines and 99.7% of branches (in CI).
+  lines and 99.7% of branches (in CI). A bench at the bank's own ports
+  (`tb/buf`) fills every staging slot.
 - `make model` (outside CI): the message model and the cut-down pipeline
   model pass (`doc/model.rst`).
 - Constraints by mode and the flow through detailed placement at every
@@ -114,10 +115,11 @@ Open:
 - Detailed routing of the partitions is running for the first time; no
   level has a GDS yet, and no whole `signoff run` has been made on any
   level. The top is to be rebuilt on the routed partitions' views.
-- The bank's own mutant check: 21 of 30 caught (26 needed). Its survivors
-  are in staging slots 3 to 6, which traffic through the top never fills
-  (at most 3 of 7 slots busy); a bench at the bank's ports is being
-  written.
+- The bank's own mutant check passes only with the bank port bench as an
+  extra bench (30 of 30, 20 of 20), which a release run does not count; the
+  top bench alone catches 21 of 30, because traffic through the top keeps
+  at most 3 of the 7 staging slots busy. Its model was written after the
+  staging RTL had been read, so it is not independent of it.
 - Clock trees: the partitions' own latency is 346 to 513 ps (bank) and 348
   to 432 ps (context engine) at SS, over the plan's 290 ps, and the top's
   tree on placed views reached 722 ps. The insertion and skew targets are
