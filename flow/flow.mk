@@ -153,7 +153,7 @@ picture-$(1): build/$(1)/place.odb build/$(1)/final.odb build/$(1)/global_route.
 	  timeout 300 openroad -no_init -no_splash -gui flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen ODB=build/$(1)/final.odb PICTURE=$(CURDIR)/runs/$(1)_route.png \
 	  timeout 600 openroad -no_init -no_splash -gui flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen ODB=build/$(1)/global_route.odb MARKERS=build/$(1)/reports/congestion.rpt \
+	QT_QPA_PLATFORM=offscreen ODB=build/$(1)/global_route.odb MARKERS="Global route" \
 	  PICTURE=$(CURDIR)/runs/$(1)_congestion.png timeout 600 openroad -no_init -no_splash -gui flow/picture.tcl
 	for kind in place route congestion; do convert runs/$(1)_$$$${kind}.png -colors 16 PNG8:runs/$(1)_$$$${kind}.png; done
 

@@ -41,6 +41,14 @@ of them on M2 in the band::
     M4  244327  86800  35.53%  5 / 0 / 780
     Total 919724 393704 42.81% 8 / 2 / 4003
 
+The router's markers of the overflow left (``runs/reasm_buf_congestion.png``)
+still lie mostly over the back-to-back SRAMs between the two cell channels
+and over ``u_cell_sram3``, with the rest in columns of the band under the
+channels. The nets between the lanes still take the straight way across.
+
+.. image:: reasm_buf_congestion.png
+   :width: 400
+
 The bank is detail-routed with a bounded number of passes in this pass, and
 its violations are recorded.
 
@@ -66,4 +74,9 @@ with no overflow (run 25), with 59.6% of M3 in use::
     Total 1810709 849133 46.90%  0 / 0 / 0
 
 After repair on the global-route parasitics the setup slack was +0.8 ps and
-hold -3.9 ps at FF (with the 10 ps repair margin not met everywhere).
+hold -3.9 ps at FF (with the 10 ps repair margin not met everywhere). The
+router's own table counts no overflow, but its report and markers hold 24
+tiles of one unit each, at capacity 0 beside the south-east descriptor SRAM,
+all on the net ``gen_quarter[2].u_desc_sram/net9604``
+(``runs/reasm_ctx_congestion.png``). The flow counts overflow from the
+table, so this net is left to detailed routing.

@@ -304,3 +304,13 @@ is in *Target check on a spoiled bank*.
      -
      - 92,650
      - *Top clock trunk*
+   * - 29
+     - ``reasm_top``
+     - clock tree on global-route views of the partitions
+     - -224.3
+     - -18,000
+     - -259.0
+     -
+     -
+     -
+     - *Top clock trunk*

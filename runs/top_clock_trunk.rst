@@ -36,3 +36,24 @@ The views are now written from the routed partition with the propagated
 tree, where the same pin has 17.5 fF, and the run was stopped. The top's own
 tree latency of about 720 ps, before any delay chain, is the figure to work
 on. It was not worked on in this pass.
+
+Views from the partitions' trees
+--------------------------------
+
+While the partitions were in detailed routing, the top was placed and its
+tree built again on views written from the partitions' global-route
+databases, which carry their trees (run 29). The banks are 2.4 um wider
+than before, and the top's global placement diverged at a target density of
+0.75 (``GPL-0305`` after the overflow had come down to 0.20). It placed at
+0.85. With the root buffer at the port, the top's own tree still came out
+far above the partitions::
+
+    clock trunk: top registers at 695.8 ps, target 499.3 ps
+
+The delay chain can only add delay, so it added none. The top's registers
+then sit about 165 ps behind the partitions' (469 ps in a bank, 409 ps in the
+context engine, plus the trunk), which shows as setup misses into the
+partitions and hold misses out of them. Repair left -224.3 ps of setup and
+-259.0 ps of hold at FF after 9,725 hold buffers. The top's tree latency,
+about 700 ps at SS for 11,700 registers spread over the spine, the channels
+and the strips, is the first thing to fix at the top.
