@@ -57,3 +57,6 @@ partitions and hold misses out of them. Repair left -224.3 ps of setup and
 -259.0 ps of hold at FF after 9,725 hold buffers. The top's tree latency,
 about 700 ps at SS for 11,700 registers spread over the spine, the channels
 and the strips, is the first thing to fix at the top.
+Its global route, started on that tree, was still removing overflow after
+eight passes when it was stopped to free the machine for the partitions'
+detailed routing.
