@@ -10,10 +10,10 @@ at 1.0 GHz as a top level (`reasm_top`) with four hardened cell buffer banks
 <img src="runs/reasm_top_place.png" width="420" alt="reasm_top after detailed placement">
 
 **Status: not signed off.** Every level is synthesized and placed at full
-size, and the partitions go through clock tree, routing and GDS with
-`make gds-reasm_buf` and `make gds-reasm_ctx` (the first full pass,
-`runs/runs.rst` from run 16). The top has been taken through its clock tree
-only on views of unrouted partitions, which are no use for its tree. The
+size. The partitions have been taken through their clock trees and global
+routing in the first full pass (`runs/runs.rst` from run 16), and their
+detailed routing has not finished. The top has been taken through its clock
+tree only on interim views of the partitions. The
 figures below are estimates where they rest on placement or global-route
 parasitics or on the typical-only SRAM view.
 
@@ -112,8 +112,9 @@ Closed:
 
 Open:
 
-- Detailed routing of the partitions is running for the first time; no
-  level has a GDS yet, and no whole `signoff run` has been made on any
+- Detailed routing of the partitions has been started once and has not
+  finished (the bank with at most 10 passes, because of its overflow), so
+  no level has a GDS yet and no whole `signoff run` has been made on any
   level. The top is to be rebuilt on the routed partitions' views.
 - The bank's own mutant check passes only with the bank port bench as an
   extra bench (30 of 30, 20 of 20), which a release run does not count; the
