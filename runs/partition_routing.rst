@@ -33,7 +33,10 @@ Three fixes were tried in turn:
   rows inside them removed before taps are placed. This placed, with all
   logic in the band at a target density of 0.70.
 
-The starting pass then showed 16,086 overflows (run 24). After 30 passes
+.. image:: reasm_buf_place.png
+   :width: 400
+
+The starting pass then showed 16,086 overflows (run 24, placed as above). After 30 passes
 with the tree's non-default rules taken off (run 26), 4,003 were left, 3,155
 of them on M2 in the band::
 
