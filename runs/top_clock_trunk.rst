@@ -45,13 +45,14 @@ tree built again on views written from the partitions' global-route
 databases, which carry their trees (run 29). The top's global placement
 diverged at a target density of 0.75 (``GPL-0305``, after the overflow had
 come down to 0.20 and the wirelength then jumped thirtyfold), although the
-same density had placed the top in run 28. It placed at 0.85, filling the spine and part of the channels beside the
-context engine.
+same density had placed the top in run 28. It placed at 0.85, filling the
+spine and part of the channels beside the context engine.
 
 .. image:: reasm_top_place.png
    :width: 500
- With the root buffer at the port, the top's own tree still came out
-far above the partitions::
+
+With the root buffer at the port, the top's own tree still came out far
+above the partitions::
 
     clock trunk: top registers at 695.8 ps, target 499.3 ps
 
