@@ -130,6 +130,13 @@ drops add. The via arrays between M5 and M8 and between M8 and M9 get a wider
 cut pitch than the default (0.078 and 0.114 um) to meet the deck's via
 spacing.
 
+The top's drop is judged from the bumps, not from every strap. Each rail's
+bumps stand on a 48 um grid, VDD's from (7.7, 24) um and VSS's offset by
+half a pitch in both directions, 45 and 40 bumps in all. A bump's 16 um pad
+lands on the M9 strap of its rail under it, which is fed at three points
+along the pad. ``flow/bumps.py`` writes these feed points into the top's
+sign-off configuration. A partition is fed over its own M5 supply pins.
+
 Clocking
 --------
 
@@ -189,9 +196,10 @@ pin edge, came 150 ps late at FF (*Partition clock trees*).
 Global routing keeps half of M2 in reserve for pin access, 20% of M3 and
 15% above. The tree's double-spacing rules are cleared before global
 routing, because the router started over for each clock net whose rule it
-relaxed. A level that global routing leaves with overflow is still routed
-in detail in this pass, with at most 10 passes, so that the whole flow runs
-through and its violations are counted.
+relaxed. In the first full pass, detailed routing stops after a number of
+passes set for each level in ``flow/flow.mk`` (3 in the bank, 4 in the
+context engine and at the top), so that every level reaches a GDS in a day.
+The violations left are counted by sign-off, not worked off.
 
 A partition's views for the top come from its final database: the abstract
 LEF, and a Liberty view of each corner in a session of its own, from
@@ -202,9 +210,15 @@ carried the whole unbuffered clock net (2.4 pF in the context engine).
 At the top, the partitions' clock pins and the divider flop are taken off
 the tree builder. After the tree a root buffer at the ``clk`` port drives
 the tree and one buffer beside the port for each partition and for the
-divider, and a chain of buffers in front of the top's own tree brings its
-registers up to the partitions' mean register latency plus 60 ps for the
-trunk (``flow/reasm_top/clock_trunk.tcl``).
+divider (``flow/reasm_top/clock_trunk.tcl``). Where the top's own tree is
+early, a chain of buffers in front of it brings its registers up to the
+partitions' mean register latency plus 60 ps for the trunk. Where it is
+late, as in every run so far, each partition's branch gets buffers in front
+of its clock pin until its registers land within one stage of the top's
+mean. The ``axi_clk`` net behind the bypass mux then gets buffers until the
+AXI registers reach the mean of the ``clk`` registers, and the forwarded
+``axi_clk_out`` gets buffers of its own in front of its port buffer, so that
+the AXI port delays count from an edge that lands with the AXI registers.
 
 Constraints and margins
 -----------------------

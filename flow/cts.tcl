@@ -44,6 +44,8 @@ set_propagated_clock [all_clocks]
 repair_clock_nets
 if {$level eq "reasm_top"} {
   delay_top_tree
+  delay_partitions
+  delay_axi_tree
 }
 save_stage cts_tree
 legalize

@@ -2,14 +2,18 @@
 source flow/common.tcl
 load_clocked_stage $build/global_route.odb
 
-# A level that global routing left with overflow is still routed, so that the
-# whole flow runs through, but with a bounded number of passes: its violations
-# are recorded, not worked off here.
+# The first full pass routes every level with a bounded number of passes
+# (ROUTE_PASSES from flow/flow.mk), so that the whole flow runs through in a
+# working day; the violations left are recorded, not worked off here. A level
+# that global routing left with overflow gets the bound in any case.
 set file [open $build/reports/global_route.overflow.txt]
 set overflow [lindex [read $file] 1]
 close $file
 set passes {}
-if {$overflow != 0} {
+if {[info exists ::env(ROUTE_PASSES)] && $::env(ROUTE_PASSES) ne ""} {
+  puts "detailed routing stops after $::env(ROUTE_PASSES) passes"
+  set passes [list -droute_end_iter $::env(ROUTE_PASSES)]
+} elseif {$overflow != 0} {
   puts "global routing left $overflow overflows: detailed routing stops after 10 passes"
   set passes {-droute_end_iter 10}
 }

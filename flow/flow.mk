@@ -6,6 +6,14 @@ export FLOW_HOME
 FLOW_THREADS := 4
 LEVELS := reasm_buf reasm_ctx reasm_top
 PARTITIONS := reasm_buf reasm_ctx
+# Detailed routing passes of the first full pass, by level (see
+# flow/detail_route.tcl): the bank's and the context engine's routes were
+# still at 18,800 and 1,750 violations after three passes of 23 and 30
+# minutes, so each level stops after a number of passes that fits a day.
+ROUTE_PASSES_reasm_buf := 3
+ROUTE_PASSES_reasm_ctx := 4
+ROUTE_PASSES_reasm_top := 4
+
 STAGES := floorplan pdn scan global_place place cts global_route route final
 
 OPENROAD_RUN = openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
@@ -109,7 +117,7 @@ build/$(1)/global_route.odb: build/$(1)/cts.odb flow/global_route.tcl $(SDC_flow
 	LEVEL=$(1) SDC_FILES="$(SDC_flow_$(1))" $(OPENROAD_RUN) -log build/$(1)/logs/global_route.log flow/global_route.tcl
 
 build/$(1)/route.odb: build/$(1)/global_route.odb flow/detail_route.tcl $(FLOW_COMMON)
-	LEVEL=$(1) SDC_FILES="$(SDC_flow_$(1))" $(OPENROAD_RUN) -log build/$(1)/logs/route.log flow/detail_route.tcl
+	LEVEL=$(1) SDC_FILES="$(SDC_flow_$(1))" ROUTE_PASSES=$(ROUTE_PASSES_$(1)) $(OPENROAD_RUN) -log build/$(1)/logs/route.log flow/detail_route.tcl
 
 build/$(1)/final.odb build/$(1)/final.def build/$(1)/final.v build/$(1)/final.spef build/$(1)/final.latency.txt &: build/$(1)/route.odb flow/final.tcl $(FLOW_COMMON)
 	LEVEL=$(1) SDC_FILES="$(SDC_flow_$(1))" $(OPENROAD_RUN) -log build/$(1)/logs/final.log flow/final.tcl

@@ -102,3 +102,138 @@ proc delay_top_tree {} {
   # repaired
   estimate_parasitics -placement
 }
+
+# Effective latency of a partition's registers: the arrival at its clock pin
+# plus the mean latency inside it
+proc partition_arrival {inst} {
+  set pin [get_pins [$inst getName]/clk]
+  set master [[$inst getMaster] getName]
+  return [expr {[get_property $pin arrival_max_rise] + [partition_latency $master]}]
+}
+
+# Where the top's own tree is later than a partition's registers, the
+# partition's branch gets stages in front of its clock pin, one a round,
+# until its registers land within one stage of the top's mean. The delay
+# chain in front of the top's tree covers the opposite case.
+proc delay_partitions {} {
+  global partitions
+  set block [ord::get_db_block]
+  set location [port_location]
+  set insts {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $partitions} {
+      lappend insts $inst
+    }
+  }
+  set serial 0
+  for {set round 1} {$round <= 30} {incr round} {
+    set top [top_latency]
+    set added 0
+    foreach inst $insts {
+      set latency [partition_arrival $inst]
+      if {$round == 1 || $latency + 13.0 < $top} {
+        puts [format "clock trunk: %s registers at %.1f ps, top registers at %.1f ps" \
+          [$inst getName] $latency $top]
+      }
+      if {$latency + 13.0 >= $top} continue
+      set iterm [$inst findITerm clk]
+      set net [$iterm getNet]
+      $iterm disconnect
+      set delayed [trunk_stage clk_partition_delay_[incr serial] $net $location]
+      $iterm connect $delayed
+      incr added
+    }
+    if {$added == 0} break
+  }
+  global_connect
+  estimate_parasitics -placement
+}
+
+# Mean latency of one clock's registers at SS
+proc clock_mean {clock} {
+  estimate_parasitics -placement
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  if {$count == 0} {
+    error "no registers on clock $clock"
+  }
+  return [expr {$total / $count}]
+}
+
+# One stage in front of every load of a net, beside the net's driver
+proc delay_net {net name} {
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } else {
+      lappend loads $iterm
+    }
+  }
+  set location [$driver getLocation]
+  set delayed [trunk_stage $name $net $location]
+  foreach load $loads {
+    $load disconnect
+    $load connect $delayed
+  }
+  return $delayed
+}
+
+# The axi_clk tree lands on the clk registers (the divider sits on an early
+# branch, so without this the AXI registers come about 300 ps ahead of the
+# core's). Stages go on the axi_clk net behind the bypass mux, one a round,
+# until the AXI registers reach the top's clk registers. The forwarded
+# axi_clk_out, which the AXI port delays count from, then gets stages of its
+# own in front of its port buffer until it lands with the AXI registers.
+proc delay_axi_tree {} {
+  set block [ord::get_db_block]
+  set net [$block findNet axi_clk]
+  if {$net eq "NULL"} {
+    error "no axi_clk net"
+  }
+  # After the first stage, each round adds 60% of the stages that the
+  # measured delay of one suggests, since every estimate takes most of a
+  # minute and later stages come out slower than the first
+  set target [clock_mean clk]
+  set stage 0
+  set added 1
+  set previous ""
+  for {set round 1} {$round <= 10} {incr round} {
+    set latency [clock_mean axi_clk]
+    puts [format "axi clock: AXI registers at %.1f ps, clk registers at %.1f ps" $latency $target]
+    if {$latency + 13.0 >= $target} break
+    if {$previous ne "" && $latency > $previous} {
+      set step [expr {($latency - $previous) / $added}]
+      set added [expr {max(1, int(0.6 * ($target - $latency) / $step))}]
+    }
+    for {set count 0} {$count < $added && $stage < 40} {incr count} {
+      set net [delay_net $net clk_axi_delay_[incr stage]]
+    }
+    set previous $latency
+  }
+
+  set port_buffer [$block findInst u_clock_div/_7_]
+  if {$port_buffer eq "NULL"} {
+    error "no port buffer of axi_clk_out"
+  }
+  set registers [clock_mean axi_clk]
+  for {set stage 1} {$stage <= 40} {incr stage} {
+    set port [get_property [get_pins u_clock_div/_7_/Y] arrival_max_rise]
+    puts [format "axi clock: axi_clk_out at %.1f ps, AXI registers at %.1f ps" $port $registers]
+    if {$port + 13.0 >= $registers} break
+    set input [$port_buffer findITerm A]
+    set net [$input getNet]
+    $input disconnect
+    set location [$port_buffer getLocation]
+    $input connect [trunk_stage clk_axi_out_delay_$stage $net $location]
+    estimate_parasitics -placement
+  }
+  global_connect
+  estimate_parasitics -placement
+}
