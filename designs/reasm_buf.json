@@ -23,39 +23,24 @@
   "sync": true
  },
  "bench": {
-  "top": "reasm_tb",
+  "top": "reasm_buf_port_tb",
   "files": [
-   "tb/models/fakeram_256x64.sv",
-   "tb/models/fakeram7_64x256.sv",
-   "rtl/common/reasm_sram_64x256.sv",
-   "rtl/common/reasm_sram_256x64.sv",
-   "rtl/common/reasm_sync.sv",
-   "rtl/ctx/*.sv",
-   "rtl/top/*.sv",
-   "tb/reasm_ref_pkg.sv",
-   "tb/reasm_tb.sv"
+   "tb/buf/reasm_buf_port_tb.sv"
   ],
-  "instance": "dut.u_buf0",
   "inc": [],
   "data": [],
-  "seconds": 40,
+  "seconds": 5,
   "plusargs": [
-   "+test=workload",
-   "+test=drops",
-   "+test=long_short",
-   "+test=mtu576",
-   "+test=axi_reset",
-   "+test=rst_reset",
-   "+test=aging",
-   "+test=session",
-   "+test=registers",
+   "+test=fill",
    "+test=order",
+   "+test=credits",
+   "+test=reset",
    "+test=random +seed=1",
    "+test=random +seed=2"
   ]
  },
  "spec": "doc/buf.rst",
- "model": "tb/reasm_ref_pkg.sv",
+ "model": "tb/buf/reasm_buf_port_tb.sv",
  "macros": [
   "fakeram_256x128",
   "fakeram7_256x32"

@@ -623,8 +623,9 @@ Coverage
 --------
 
 The sign-off command's coverage check counts all twelve runs together. The
-partition configurations use the same top-level bench and observe
-``dut.u_buf0`` and ``dut.u_ctx``. The figures come from ``signoff run
+context engine's configuration uses the same top-level bench and observes
+``dut.u_ctx``, and the bank's uses its own port bench (*Bank port bench*).
+The figures come from ``signoff run
 signoff/reasm_top.toml --only design,bench,mutants,coverage`` and the same
 checks on ``signoff/reasm_buf.toml`` and ``signoff/reasm_ctx.toml``, all on
 the RTL.
@@ -644,7 +645,7 @@ the RTL.
      - 139 of 139 (100%)
      - 37 of 37 (100%)
      - 21 of 30 (fails, at least 26), 17 of 20
-   * - ``reasm_buf``, with the bank port bench
+   * - ``reasm_buf``, with its own bench (the bank port bench)
      - 139 of 139 (100%)
      - 37 of 37 (100%)
      - 30 of 30, 20 of 20
@@ -653,12 +654,10 @@ the RTL.
      - 140 of 140 (100%)
      - 28 of 30, 17 of 20
 
-The partition configurations build the bench only when their bench file
-lists name the macro models of the other partitions
-(``tb/models/fakeram7_64x256.sv`` and ``tb/models/fakeram_256x64.sv`` for
-``reasm_buf``, ``tb/models/fakeram_256x128.sv`` and
-``tb/models/fakeram7_256x32.sv`` for ``reasm_ctx``). Without them the check
-stops on a missing module. Their figures were taken with these lists.
+The context engine's configuration builds the top-level bench only when its
+bench file list names the banks' macro models (``tb/models/fakeram_256x128.sv``
+and ``tb/models/fakeram7_256x32.sv``). Without them the check stops on a
+missing module.
 
 Before the stimulus in the table below was added, ``reasm_top`` stood at
 1,701 of 1,707 lines (99.6%) and 657 of 667 branches (98.5%).
@@ -740,7 +739,8 @@ Bank port bench
 ---------------
 
 The bank port bench ``reasm_buf_port_tb`` (``tb/buf/reasm_buf_port_tb.sv``)
-drives one ``reasm_buf`` as ``dut`` through its ports alone and plays the top.
+is the bank's own testbench in its sign-off configuration. It drives one
+``reasm_buf`` as ``dut`` through its ports alone and plays the top.
 The top-level bench reaches a bank only through the distribution and the
 walker, which never keep more than three staging slots busy. This bench can
 hold a lane or the link SRAM with reads for as long as it likes while beats
@@ -850,46 +850,69 @@ Every run reaches 7 busy slots. A run takes well under 0.1 s.
 Sign-off
 ~~~~~~~~
 
-The bench is an extra bench of the bank's sign-off configuration::
+The port bench is the bench of ``designs/reasm_buf.json``::
 
-    [[extra_bench]]
-    top = "reasm_buf_port_tb"
-    files = ["tb/buf/reasm_buf_port_tb.sv"]
-    plusargs = ["+test=fill", "+test=order", "+test=credits", "+test=reset",
-                "+test=random +seed=1", "+test=random +seed=2"]
+    "bench": {"top": "reasm_buf_port_tb", "files": ["tb/buf/reasm_buf_port_tb.sv"],
+              "inc": [], "data": [], "seconds": 5,
+              "plusargs": ["+test=fill", "+test=order", "+test=credits", "+test=reset",
+                           "+test=random +seed=1", "+test=random +seed=2"]},
+    "model": "tb/buf/reasm_buf_port_tb.sv",
 
-The sign-off command's bench check does not list these runs. The mutant check
-runs them with no mutant, once from zero and once from random initial values,
-and they pass. An extra bench counts for
-coverage and mutants but not at a release, where the top-level bench through
-``u_buf0`` binds alone.
+The design's model is the bench file, because the reference model lives
+inside it. The SRAM models come from the ``[[macro]]`` entries of
+``signoff/reasm_buf.toml`` and the clock gate from the kit, so the bench names
+no other file. There is no ``instance`` key. The sign-off command takes it only
+for a block tested in the bench of the level above, and with ``"dut"`` it
+stopped the bench check with ``the bench's "instance" is for a block in
+designs/NAME.json, and reads "dut.u_block"``. The six runs take 0.35 s of
+simulation together.
 
-The figures below come from ``signoff run --only design,bench,mutants,coverage``
-on a copy of ``signoff/reasm_buf.toml`` with this entry added, on the RTL. The
-second draw was taken with ``--seed 2``.
+The top-level bench is not an extra bench of the bank. Its twelve runs already
+reach all four banks as RTL under ``signoff/reasm_top.toml``. Kept as an extra
+bench of the bank, it caught no mutant that the port bench missed and made
+every run of the bank's configuration about five minutes longer, most of it
+spent building the whole design. An extra bench does not count at a release
+either.
+
+The figures below come from ``signoff run --only
+lock,design,bench,mutants,coverage -j 3`` on the RTL. The first row is the
+earlier configuration, in which the top-level bench through ``u_buf0`` was
+the bank's bench, judged by that bench alone as at a release.
 
 .. list-table::
    :header-rows: 1
 
-   * - benches
-     - mutants, first draw (all, control)
-     - mutants, second draw (all, control)
-     - lines, branches
+   * - bank's benches
+     - mutants (all, control)
+     - lines
+     - branches
+     - run time
    * - ``reasm_tb`` alone
      - 21 of 30 (fails), 17 of 20
-     - 21 of 30 (fails), 19 of 20
-     - 139 of 139, 37 of 37
-   * - ``reasm_tb`` and the port bench
+     - 139 of 139
+     - 37 of 37
+     - not recorded
+   * - port bench, with ``reasm_tb`` as an extra bench
      - 30 of 30, 20 of 20
+     - 139 of 139
+     - 37 of 37
+     - 6 min 36 s
+   * - port bench alone (``signoff/reasm_buf.toml``)
+     - 30 of 30, 20 of 20
+     - 139 of 139
+     - 37 of 37
+     - 1 min 26 s
+   * - port bench alone, second draw (``--seed 2``, mutants only)
      - 29 of 30, 20 of 20
-     - 139 of 139, 37 of 37
+     - not run
+     - not run
+     - 1 min 10 s
 
-In the first draw the port bench catches all nine survivors over all modules
-and three of the four control survivors. The fourth (the link head valid stuck
-at 1) is caught by the top-level run ``drops``. The survivor of the second
-draw inverts the clock of the free-list SRAM. Its address and data are stable
-from the rising edge, so a zero-delay simulation cannot tell the two edges
-apart.
+In the first draw one control mutant was set aside by the command's rule for
+RAM pins and redrawn, and in the second draw two were. The survivor of the
+second draw inverts the clock of the free-list SRAM. Its address and data are
+stable from the rising edge, so a zero-delay simulation cannot tell the two
+edges apart.
 
 Each hand-made mutation below was applied to a scratch copy of the RTL and run
 through the seven runs (``random`` with seeds 1 to 3).
@@ -927,10 +950,11 @@ between grants is not checked. The model follows the stated timing exactly, so
 a change of ``cell_ack`` or ``wr_credit`` timing that the top would accept
 still fails the bench, and its sizes must follow ``STAGE_BEATS`` by hand.
 
-The six runs also pass on the synthesized netlist of the bank in the sign-off
-command's gate simulation, from three random starts and from all ones. That
-was run with the port bench as the bank's own bench in a trial configuration.
-No run was made on the final netlist, which has not been built yet.
+The six runs also passed on the synthesized netlist of the bank in the sign-off
+command's gate simulation, from three random starts and from all ones, in a
+run made before the port bench became the bank's bench. The gate simulation
+was not repeated with ``signoff/reasm_buf.toml``. No run was made on the final
+netlist, which has not been built yet.
 
 Running
 -------

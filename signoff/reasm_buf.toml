@@ -23,13 +23,6 @@ output_pct = [0, 70]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
-# A bench at the bank's own ports fills all seven staging slots, which
-# traffic through the top never does
-[[extra_bench]]
-top = "reasm_buf_port_tb"
-files = ["tb/buf/reasm_buf_port_tb.sv"]
-plusargs = ["+test=fill", "+test=order", "+test=credits", "+test=reset", "+test=random +seed=1", "+test=random +seed=2"]
-
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
