@@ -165,8 +165,9 @@ never looked at, so the write takes them from the write stage's record
 instead of a constant, which saves a gate for each of the 1,024 data bits.
 In a four-state simulation these bits stay unknown after initialization
 until a way is first written, and every use of them is gated by ``valid``.
-The key, length and kind go straight into the job port registers, and the
-engine keeps only the head until the job leaves.
+The addresses, protocol, length and kind go straight into the job port
+registers, and the engine keeps only the head until the job leaves. The
+identification is not sent, because nothing after the lookup uses it.
 
 Forwarding
 ----------
@@ -363,8 +364,8 @@ kind 1 otherwise, two cycles after the head read.
    * - job field
      - kind 0 (complete) and 1 (datagram drop)
      - kind 2 (fragment drop)
-   * - ``job_key``
-     - the record's key
+   * - ``job_source``, ``job_destination``, ``job_protocol``
+     - the record's key, bits [87:56], [55:24] and [7:0]
      - 0
    * - ``job_length``
      - the record's ``total`` (0 for a drop before the last fragment)

@@ -33,10 +33,12 @@ Walker
 Jobs arrive from the context engine's edge registers into a four-entry queue
 under ``JOB_DEPTH`` credits. The queue has three pointers. The put pointer
 takes new jobs, the look pointer starts the header read of each complete job,
-and the take pointer starts the walk. The job's key, length, TOS and TTL go
-straight into the translator's entry of the same index, so the walker keeps
-only the kind, the protocol and the head cell. The entry is freed by the
-translator, and that release returns the job credit.
+and the take pointer starts the walk. The job's source, destination,
+protocol, length, TOS and TTL go straight into the translator's entry of the
+same index, so the walker keeps only the kind, the protocol and the head cell.
+The context engine does not send the identification, which only selects the
+context. The entry is freed by the translator, and that release returns the
+job credit.
 
 Descriptors arrive into a four-entry FIFO under ``DESC_DEPTH`` credits. A
 fragment of more than one cell needs the link entry of its first cell before

@@ -412,10 +412,14 @@ Context engine
      - out
      - 1, 2
      - a job for the walker: 0 complete, 1 datagram drop, 2 fragment drop
-   * - ``job_key``, ``job_length``
+   * - ``job_source``, ``job_destination``, ``job_protocol``
      - out
-     - 88, 14
-     - key, and datagram length in bytes (fragment length for kind 2)
+     - 32, 32, 8
+     - the key without its identification
+   * - ``job_length``
+     - out
+     - 14
+     - datagram length in bytes (fragment length for kind 2)
    * - ``job_head_cell``, ``job_tos``, ``job_ttl``
      - out
      - 10, 8, 8

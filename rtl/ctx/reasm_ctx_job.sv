@@ -2,8 +2,9 @@
 // both wait, under a job credit and with room in the chain queue. A fragment
 // drop leaves at once. For a queued context it reads and frees the way in one
 // write with the flags clear, then reads the head descriptor, and sends the
-// job with the key, length and kind loaded into the job port registers on the
-// way.
+// job with the addresses, protocol, length and kind loaded into the job port
+// registers on the way. The identification stays in the engine, because it
+// only selects the context.
 module reasm_ctx_job
   import reasm_pkg::*;
 (
@@ -44,7 +45,9 @@ module reasm_ctx_job
   input  logic                    job_credit,
   output logic                    job_valid,
   output logic [1:0]              job_kind,
-  output logic [KEY_W-1:0]        job_key,
+  output logic [31:0]             job_source,
+  output logic [31:0]             job_destination,
+  output logic [7:0]              job_protocol,
   output logic [LEN_W-1:0]        job_length,
   output logic [GCELL_W-1:0]      job_head_cell,
   output logic [7:0]              job_tos,
@@ -69,8 +72,8 @@ module reasm_ctx_job
   logic                take_drop;
   logic                take_done;
   logic                emit;
-  // Only the key, length, head and hole count of a record make the job, and
-  // only the first cell, TOS and TTL of its head descriptor
+  // Only the addresses, protocol, length, head and hole count of a record
+  // make the job, and only the first cell, TOS and TTL of its head descriptor
   /* verilator lint_off UNUSEDSIGNAL */
   context_t            record;
   descriptor_t         head_data;
@@ -136,7 +139,9 @@ module reasm_ctx_job
   always_ff @(posedge clk) begin
     if (take_drop) begin
       job_kind <= JOB_DROP_FRAGMENT;
-      job_key <= '0;
+      job_source <= '0;
+      job_destination <= '0;
+      job_protocol <= '0;
       job_length <= drop_length;
       job_head_cell <= drop_first_cell;
       job_tos <= '0;
@@ -144,7 +149,9 @@ module reasm_ctx_job
     end
     if (state == RECORD) begin
       job_kind <= record.holes == '0 ? JOB_COMPLETE : JOB_DROP_DATAGRAM;
-      job_key <= record.key;
+      job_source <= record.key[87:56];
+      job_destination <= record.key[55:24];
+      job_protocol <= record.key[7:0];
       job_length <= record.total;
     end
     if (emit) begin

@@ -143,7 +143,9 @@ module reasm_top
   logic [2:0]                         ctx_drop_code;
   logic                               ctx_job_valid;
   logic [1:0]                         ctx_job_kind;
-  logic [KEY_W-1:0]                   ctx_job_key;
+  logic [31:0]                        ctx_job_source;
+  logic [31:0]                        ctx_job_destination;
+  logic [7:0]                         ctx_job_protocol;
   logic [LEN_W-1:0]                   ctx_job_length;
   logic [GCELL_W-1:0]                 ctx_job_head_cell;
   logic [7:0]                         ctx_job_tos;
@@ -160,7 +162,9 @@ module reasm_top
   logic [2:0]                         drop_code_q;
   logic                               job_valid_q;
   logic [1:0]                         job_kind_q;
-  logic [KEY_W-1:0]                   job_key_q;
+  logic [31:0]                        job_source_q;
+  logic [31:0]                        job_destination_q;
+  logic [7:0]                         job_protocol_q;
   logic [LEN_W-1:0]                   job_length_q;
   logic [GCELL_W-1:0]                 job_head_cell_q;
   logic [7:0]                         job_tos_q;
@@ -577,7 +581,9 @@ module reasm_top
   always_ff @(posedge clk) begin
     drop_code_q <= ctx_drop_code;
     job_kind_q <= ctx_job_kind;
-    job_key_q <= ctx_job_key;
+    job_source_q <= ctx_job_source;
+    job_destination_q <= ctx_job_destination;
+    job_protocol_q <= ctx_job_protocol;
     job_length_q <= ctx_job_length;
     job_head_cell_q <= ctx_job_head_cell;
     job_tos_q <= ctx_job_tos;
@@ -610,7 +616,9 @@ module reasm_top
     .drop_code(ctx_drop_code),
     .job_valid(ctx_job_valid),
     .job_kind(ctx_job_kind),
-    .job_key(ctx_job_key),
+    .job_source(ctx_job_source),
+    .job_destination(ctx_job_destination),
+    .job_protocol(ctx_job_protocol),
     .job_length(ctx_job_length),
     .job_head_cell(ctx_job_head_cell),
     .job_tos(ctx_job_tos),
@@ -634,7 +642,9 @@ module reasm_top
     .rst_n(core_rst_n),
     .job_valid(job_valid_q),
     .job_kind(job_kind_q),
-    .job_key(job_key_q),
+    .job_source(job_source_q),
+    .job_destination(job_destination_q),
+    .job_protocol(job_protocol_q),
     .job_length(job_length_q),
     .job_head_cell(job_head_cell_q),
     .job_tos(job_tos_q),

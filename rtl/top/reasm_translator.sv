@@ -94,7 +94,8 @@ module reasm_translator
   beat_mark_t                          beat_mark;
   logic [1:0]                          beat_select;
   logic [1:0]                          head_select;
-  logic [63:0]                         arrive_ports;
+  logic [31:0]                         arrive_ports;
+  logic [15:0]                         arrive_udp_checksum;
   beat_mark_t                          arrive_mark;
   head_mark_t                          arrive_head;
 
@@ -139,8 +140,10 @@ module reasm_translator
 
   assign arrive_data = (side_rd_data[0] & {BEAT_W{beat_delay_select[MARK_DELAY-1][0]}})
                      | (side_rd_data[1] & {BEAT_W{beat_delay_select[MARK_DELAY-1][1]}});
-  assign arrive_ports = (side_rd_data[0][BEAT_W-1 -: 64] & {64{arrive_head.select[0]}})
-                      | (side_rd_data[1][BEAT_W-1 -: 64] & {64{arrive_head.select[1]}});
+  assign arrive_ports = (side_rd_data[0][255:224] & {32{arrive_head.select[0]}})
+                      | (side_rd_data[1][255:224] & {32{arrive_head.select[1]}});
+  assign arrive_udp_checksum = (side_rd_data[0][207:192] & {16{arrive_head.select[0]}})
+                             | (side_rd_data[1][207:192] & {16{arrive_head.select[1]}});
 
   // Field select decoded one stage early: TCP words 0 to 3, then UDP
   logic [4:0] field_select;
@@ -345,6 +348,7 @@ module reasm_translator
     .ports_valid(head_delay_valid[MARK_DELAY-1]),
     .ports_index(arrive_head.index),
     .ports_data(arrive_ports),
+    .ports_udp_checksum(arrive_udp_checksum),
     .start_valid(start_valid),
     .start_index(start_index),
     .sess_req_valid(sess_req_valid),

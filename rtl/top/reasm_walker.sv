@@ -16,7 +16,9 @@ module reasm_walker
 
   input  logic                             job_valid,
   input  logic [1:0]                       job_kind,
-  input  logic [KEY_W-1:0]                 job_key,
+  input  logic [31:0]                      job_source,
+  input  logic [31:0]                      job_destination,
+  input  logic [7:0]                       job_protocol,
   input  logic [LEN_W-1:0]                 job_length,
   input  logic [GCELL_W-1:0]               job_head_cell,
   input  logic [7:0]                       job_tos,
@@ -82,10 +84,6 @@ module reasm_walker
   localparam logic [LEN_W-1:0] BEAT_LENGTH = LEN_W'(BEAT_BYTES);
   localparam logic [LEN_W-1:0] CELL_LENGTH = LEN_W'(2 * BEAT_BYTES);
   localparam logic [LEN_W-1:0] FOUR_CELLS = LEN_W'(8 * BEAT_BYTES);
-
-  // The identification only selects the context, so it stops here
-  logic unused_identification;
-  assign unused_identification = ^job_key[23:8];
 
   // Job queue; the other job fields wait in the translator's entries
   logic [JOB_DEPTH-1:0]                job_complete_q;
@@ -264,8 +262,8 @@ module reasm_walker
   always_ff @(posedge clk) begin
     if (job_valid) begin
       job_complete_q[job_put[JOB_INDEX_W-1:0]] <= job_kind == JOB_COMPLETE;
-      job_tcp_q[job_put[JOB_INDEX_W-1:0]] <= job_key[7:0] == PROTOCOL_TCP;
-      job_udp_q[job_put[JOB_INDEX_W-1:0]] <= job_key[7:0] == PROTOCOL_UDP;
+      job_tcp_q[job_put[JOB_INDEX_W-1:0]] <= job_protocol == PROTOCOL_TCP;
+      job_udp_q[job_put[JOB_INDEX_W-1:0]] <= job_protocol == PROTOCOL_UDP;
       job_cell_q[job_put[JOB_INDEX_W-1:0]] <= job_head_cell;
     end
   end
@@ -298,9 +296,9 @@ module reasm_walker
   assign entry_valid = job_valid;
   assign entry_index = job_put[JOB_INDEX_W-1:0];
   assign entry_complete = job_kind == JOB_COMPLETE;
-  assign entry_source = job_key[87:56];
-  assign entry_destination = job_key[55:24];
-  assign entry_protocol = job_key[7:0];
+  assign entry_source = job_source;
+  assign entry_destination = job_destination;
+  assign entry_protocol = job_protocol;
   assign entry_length = job_length;
   assign entry_tos = job_tos;
   assign entry_ttl = job_ttl;

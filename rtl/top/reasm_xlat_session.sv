@@ -23,7 +23,8 @@ module reasm_xlat_session
 
   input  logic                             ports_valid,
   input  logic [$clog2(JOB_DEPTH)-1:0]     ports_index,
-  input  logic [63:0]                      ports_data,
+  input  logic [31:0]                      ports_data,
+  input  logic [15:0]                      ports_udp_checksum,
 
   input  logic                             start_valid,
   input  logic [$clog2(JOB_DEPTH)-1:0]     start_index,
@@ -61,9 +62,9 @@ module reasm_xlat_session
   localparam int PREFIX_STEPS = 8;
   localparam int STEP_W = $clog2(PREFIX_STEPS + 1);
 
-  // Unused response bits, and L4 bytes 4 and 5 of the first cell
+  // Unused response bits
   logic unused_bits;
-  assign unused_bits = ^{sess_rsp_data[15:1], ports_data[31:16]};
+  assign unused_bits = ^sess_rsp_data[15:1];
 
   // Entry fields
   logic [JOB_DEPTH-1:0][31:0]         source_q;
@@ -247,9 +248,9 @@ module reasm_xlat_session
     end
 
     always_ff @(posedge ports_clk) begin
-      source_port <= ports_data[63:48];
-      destination_port <= ports_data[47:32];
-      udp_zero <= ports_data[15:0] == '0;
+      source_port <= ports_data[31:16];
+      destination_port <= ports_data[15:0];
+      udp_zero <= ports_udp_checksum == '0;
     end
 
     always_ff @(posedge answer_clk) begin

@@ -31,7 +31,9 @@ module gate_reset_ctx_tb;
   wire [2:0]    drop_code;
   wire          job_valid;
   wire [1:0]    job_kind;
-  wire [87:0]   job_key;
+  wire [31:0]   job_source;
+  wire [31:0]   job_destination;
+  wire [7:0]    job_protocol;
   wire [13:0]   job_length;
   wire [9:0]    job_head_cell;
   wire [7:0]    job_tos;
@@ -69,7 +71,9 @@ module gate_reset_ctx_tb;
     .drop_code(drop_code),
     .job_valid(job_valid),
     .job_kind(job_kind),
-    .job_key(job_key),
+    .job_source(job_source),
+    .job_destination(job_destination),
+    .job_protocol(job_protocol),
     .job_length(job_length),
     .job_head_cell(job_head_cell),
     .job_tos(job_tos),
@@ -98,8 +102,8 @@ module gate_reset_ctx_tb;
 
   // Data outputs under their valid
   gate_output_check #(.NAME("drop_code"), .WIDTH(3)) check_drop_code (.clk(clk), .enable(checking), .qualifier(drop_valid), .value(drop_code), .failed(failed[6]));
-  gate_output_check #(.NAME("job"), .WIDTH(130)) check_job (.clk(clk), .enable(checking), .qualifier(job_valid),
-    .value({job_kind, job_key, job_length, job_head_cell, job_tos, job_ttl}), .failed(failed[7]));
+  gate_output_check #(.NAME("job"), .WIDTH(114)) check_job (.clk(clk), .enable(checking), .qualifier(job_valid),
+    .value({job_kind, job_source, job_destination, job_protocol, job_length, job_head_cell, job_tos, job_ttl}), .failed(failed[7]));
   gate_output_check #(.NAME("desc"), .WIDTH(36)) check_desc (.clk(clk), .enable(checking), .qualifier(desc_valid),
     .value({desc_last, desc_offset, desc_length, desc_first_cell}), .failed(failed[8]));
 

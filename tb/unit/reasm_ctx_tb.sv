@@ -22,9 +22,10 @@ module reasm_ctx_tb;
     int               ttl;
   } fragment_t;
 
+  // A job's key is the datagram key without its identification
   typedef struct {
     int               kind;
-    logic [KEY_W-1:0] key;
+    logic [71:0]      key;
     int               length;
     int               head_cell;
     int               tos;
@@ -56,7 +57,9 @@ module reasm_ctx_tb;
   logic [2:0]                 drop_code;
   logic                       job_valid;
   logic [1:0]                 job_kind;
-  logic [KEY_W-1:0]           job_key;
+  logic [31:0]                job_source;
+  logic [31:0]                job_destination;
+  logic [7:0]                 job_protocol;
   logic [LEN_W-1:0]           job_length;
   logic [GCELL_W-1:0]         job_head_cell;
   logic [7:0]                 job_tos;
@@ -95,7 +98,9 @@ module reasm_ctx_tb;
     .drop_code(drop_code),
     .job_valid(job_valid),
     .job_kind(job_kind),
-    .job_key(job_key),
+    .job_source(job_source),
+    .job_destination(job_destination),
+    .job_protocol(job_protocol),
     .job_length(job_length),
     .job_head_cell(job_head_cell),
     .job_tos(job_tos),
@@ -150,6 +155,13 @@ module reasm_ctx_tb;
     return {32'hC0A8_0000 | 32'(n), 32'h0A00_0001 ^ 32'(n * 7), 16'(n), 8'd17};
   endfunction
 
+  function automatic logic [71:0] make_job_key(int n);
+    logic [KEY_W-1:0] key;
+
+    key = make_key(n);
+    return {key[87:24], key[7:0]};
+  endfunction
+
   // Outputs are sampled and inputs driven at the falling edge, clear of the
   // design's rising edge
   always @(negedge clk) begin
@@ -194,7 +206,7 @@ module reasm_ctx_tb;
       job_t j;
 
       j.kind = int'(job_kind);
-      j.key = job_key;
+      j.key = {job_source, job_destination, job_protocol};
       j.length = int'(job_length);
       j.head_cell = int'(job_head_cell);
       j.tos = int'(job_tos);
@@ -318,7 +330,7 @@ module reasm_ctx_tb;
     job_t j;
 
     j.kind = kind;
-    j.key = make_key(n);
+    j.key = make_job_key(n);
     j.length = length;
     j.head_cell = chain[0].first_cell;
     j.tos = chain[0].tos;
