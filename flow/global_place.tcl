@@ -4,12 +4,11 @@ source flow/common.tcl
 load_stage $build/scan.odb
 
 # Target density by level. The bank's logic all sits in the band along its
-# south edge, which it fills to about 0.55, and at 0.70 it overflowed M2 in
-# columns under the SRAM channels. The context engine's logic
+# south edge, which it fills to about 0.55. The context engine's logic
 # crowded the middle of its column at 0.60 and overflowed vertically at
 # global routing, so it is spread further. The top's own logic fills most of
 # its free area.
-set density [dict get {reasm_buf 0.60 reasm_ctx 0.50 reasm_top 0.85} $level]
+set density [dict get {reasm_buf 0.70 reasm_ctx 0.50 reasm_top 0.85} $level]
 global_placement -skip_io -density $density -pad_left 1 -pad_right 1
 source flow/$level/pins.tcl
 source flow/scan_chains.tcl

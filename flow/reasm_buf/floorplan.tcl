@@ -54,45 +54,22 @@ set free [find_macro *u_free_sram*]
 # MY turns the pins east, R0 leaves them west.
 set cell_width 16.72
 set list_width 8.36
-
-# Each channel carries the wires of the pins that face it, so the free width
-# is shared in proportion to those pins. Equal channels left the two cell
-# channels with 534 pins in 14.2 um each, and detailed routing did not
-# converge there, while the list channel carried 150.
-proc signal_pins {name} {
-  set count 0
-  foreach mterm [[[[ord::get_db_block] findInst $name] getMaster] getMTerms] {
-    if {[$mterm getSigType] in {SIGNAL CLOCK}} {
-      incr count
-    }
-  }
-  return $count
-}
-set lane0_pins [expr {[signal_pins $lane0_high] + [signal_pins $lane0_low]}]
-set lane1_pins [expr {[signal_pins $lane1_high] + [signal_pins $lane1_low]}]
-set list_pins [expr {[signal_pins $link] + [signal_pins $free]}]
-set free_width [expr {$core_right - $core_left - 4 * $cell_width - 2 * $list_width}]
-set pin_total [expr {double($lane0_pins + $lane1_pins + $list_pins)}]
-set lane0_channel [expr {floor($free_width * $lane0_pins / $pin_total / 0.054) * 0.054}]
-set lane1_channel [expr {floor($free_width * $lane1_pins / $pin_total / 0.054) * 0.054}]
-set list_channel [expr {$free_width - $lane0_channel - $lane1_channel}]
-puts [format "channels %.3f %.3f %.3f um for %d %d %d pins" \
-  $lane0_channel $lane1_channel $list_channel $lane0_pins $lane1_pins $list_pins]
+set channel [expr {($core_right - $core_left - 4 * $cell_width - 2 * $list_width) / 3.0}]
 # place_macro moves a macro by up to one M4 pitch to put its pins on tracks
 set cell_y [expr {$core_top - 84.0 - 0.048}]
 set list_y [expr {$core_top - 42.0 - 0.048}]
 
 set x $core_left
 place_macro -macro_name $lane0_high -location [list $x $cell_y] -orientation MY
-set x [expr {$x + $cell_width + $lane0_channel}]
+set x [expr {$x + $cell_width + $channel}]
 place_macro -macro_name $lane0_low -location [list $x $cell_y] -orientation R0
 set x [expr {$x + $cell_width}]
 place_macro -macro_name $lane1_high -location [list $x $cell_y] -orientation MY
-set x [expr {$x + $cell_width + $lane1_channel}]
+set x [expr {$x + $cell_width + $channel}]
 place_macro -macro_name $lane1_low -location [list $x $cell_y] -orientation R0
 set x [expr {$x + $cell_width}]
 place_macro -macro_name $link -location [list $x $list_y] -orientation MY
-set x [expr {$x + $list_width + $list_channel}]
+set x [expr {$x + $list_width + $channel}]
 place_macro -macro_name $free -location [list $x $list_y] -orientation R0
 
 # Rows stop this far from a macro
