@@ -12,7 +12,7 @@ PARTITIONS := reasm_buf reasm_ctx
 # minutes, so each level stops after a number of passes that fits a day.
 ROUTE_PASSES_reasm_buf := 3
 ROUTE_PASSES_reasm_ctx := 4
-ROUTE_PASSES_reasm_top := 4
+ROUTE_PASSES_reasm_top := 3
 
 STAGES := floorplan pdn scan global_place place cts global_route route final
 
