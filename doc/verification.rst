@@ -134,14 +134,17 @@ that the model decides, and ``+seed`` changes the bench's own generator.
        to 67 beats take the classifier past its 64th beat. Then drop jobs
        queue up behind a stalled egress, as in the drop queue full case
        below.
-       Last, 1,024
+       Then 1,024
        fragments of one cell are held in four contexts with no drop (every
        cell and descriptor in use), one more is dropped, and aging clears
-       them.
+       them. Last, a fifth hole drops a datagram of 103 fragments and eight
+       fragment drops follow it (see Context engine cases below).
      - R2
    * - ``+test=long_short``
      - A 16,000-byte datagram, 60 short datagrams, a 16,383-byte datagram sent
-       last fragment first, and 30 more short ones.
+       last fragment first, and 30 more short ones. Then all 256 contexts
+       complete behind a stalled egress, twice (see Context engine cases
+       below).
      - R4
    * - ``+test=mtu576``
      - An 8,200-byte datagram in fragments of 552 bytes and six more at that
@@ -187,7 +190,10 @@ that the model decides, and ``+seed`` changes the bench's own generator.
        runs between two fragments of the live key. Each of the four keys is
        the live one in turn, because the ports do not show which way a key
        was given.
-       ``AGE_LIMIT`` 255 and ``AGE_TICK`` 0 age nothing.
+       ``AGE_LIMIT`` 255 and ``AGE_TICK`` 0 age nothing. Last, with
+       ``AGE_TICK`` 1 and ``AGE_LIMIT`` 4, a datagram of 250 fragments of 8
+       bytes sent back to back must come out whole (see Context engine
+       cases below).
      - S3
    * - ``+test=session``
      - Latency 1 to 24 cycles with ``sess_req_ready`` low a third of the
@@ -285,6 +291,91 @@ fails as a stimulus fault. Every round takes three translator entries, so over
 the four rounds the held datagram and the waiting one each meet all four
 entries. On the RTL the waiting datagram and the last one were both held to
 the new prefix in every round.
+
+Context engine cases
+--------------------
+
+Three cases at the ends of ``long_short``, ``drops`` and ``aging`` take the
+context engine's completion queue, chain queue and record forwarding to their
+limits (*Context engine*, Queues and credits, and Forwarding). The sign-off
+command allows twelve runs at most, so they extend existing runs instead of
+adding new ones, and everything before them is sent as before.
+
+**Every context in the completion queue** (``long_short``). With
+``out_ready`` held low, 256 UDP datagrams of two 8-byte fragments complete,
+one in every way of every set. The walker holds four jobs, so up to 252
+contexts wait in the completion queue at once. The first four entries of a
+round leave the queue as soon as they are written and the last is followed
+by no write, so eight more datagrams complete before a second round. Between
+the two rounds every one of the 256 entries holds a waiting context while a
+later entry is written. The datagrams must come out in completion order once
+``out_ready`` rises.
+
+**Fragment drops behind a long chain** (``drops``). A datagram gets 100
+fragments of 8 bytes in order, then fragments at units 101, 103, 105 and 107.
+The last makes a fifth hole, so the datagram is dropped as
+``too_many_holes`` with a chain of 103 descriptors, which leaves at one
+descriptor every two cycles. The walker releases a drop job's entry, and with
+it the job credit, as soon as it starts the job. Eight copies of the held
+first fragment of another key follow, each dropped as ``overlap``. The job
+engine then holds a credit while the chain queue holds the long chain and
+three fragment drops, and it must wait for room. The run settles with every
+cell and descriptor back and with one more ``too_many_holes`` and eight more
+``overlap`` drops.
+
+**Scans right behind fragments** (``aging``). With ``AGE_TICK`` 1 the age
+counter steps every cycle. A datagram fed one fragment every four cycles is
+one step old at the scan that follows each fragment, and would be five steps
+old to a scan that read the stamp of the fragment before (*dryas-reasm
+interface*, Where requests meet, says the scanner sees the new stamp).
+``AGE_LIMIT`` 4 lies between the two. The datagram has 250 fragments of 8
+bytes, sent back to back, and the scanner passes its set once in every 256
+cycles of full load, so about four times. It must come out whole with
+nothing aged. The model cannot time a window of a few cycles, so the bench
+tells it that the counter is stopped while this datagram is the only context
+open. Note that the case rests on the engine issuing a fragment every four
+cycles. Should the scanner reach the set three slots after a fragment, that
+is in a pause of four cycles or more, the datagram would age on a correct
+design too and the run would fail.
+
+The cases answer survivors of the mutant check on ``reasm_ctx``. Each was
+seen to fail on a scratch copy of the RTL with its mutant applied by hand, and
+to pass without it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant in ``reasm_ctx``
+     - run
+     - failure seen
+   * - completion queue entry 192 written at every push (its clock gate
+       enable reduced to ``push``)
+     - ``long_short``
+     - datagram 193, in the first round, got the session request and frame
+       of another datagram (cycle 5,996), and the round did not settle
+   * - the same for entry 136
+     - ``long_short``
+     - datagram 137, as above (cycle 5,474)
+   * - ``merge_valid`` inverted in the forwarding select of the lookup stage,
+       so no record is ever forwarded
+     - ``aging``
+     - the 250-fragment datagram came out with 56 bytes against 2,040
+       (cycle 21,480), and the block did not settle
+   * - chain queue ``room`` held at 1
+     - ``drops``
+     - the held key's datagram came out with 824 bytes against 56 (cycle
+       24,606), and one cell was never freed
+
+A fifth survivor of that check takes away the reset of the fragment port
+register ``frag_valid_q``, which then follows ``frag_valid`` while the
+engine's own reset register is low. It is equivalent at every legal input.
+The fragment queue and the pipeline are held in reset by the same register,
+so only the value taken at the last edge of that reset can matter, and only
+if ``frag_valid`` was high then. The top drives ``frag_valid`` from a register
+reset by ``core_rst_n``, which falls and rises at the same edges as the
+engine's ``rst_n`` and so one edge ahead of its reset register, and it sends
+no fragment before it sees ``init_done``, 65 edges after release. With this
+mutant applied, ``rst_reset`` and ``axi_reset`` pass.
 
 Reset timing
 ------------
@@ -400,10 +491,12 @@ What is not covered
 Results
 -------
 
-The runs below were made on the RTL with Verilator 5.046 at a 1.0 ns period,
-built as in Running, one at a time. The cycle counts are those of the
-sign-off command's bench check, which reported 10.5 s of simulation for the
-twelve runs together.
+The runs below were made on the RTL with Verilator 5.046 at a 1.0 ns period
+by the bench check of ``signoff run signoff/reasm_ctx.toml --only
+lock,design,bench,mutants,coverage -j 3``, which reported 12.2 s of simulation
+for the twelve runs together. The bench check of ``signoff run
+signoff/reasm_top.toml --only lock,design,bench -j 3`` passed the same runs
+with the same cycle counts in 10.7 s of simulation.
 
 .. list-table::
    :header-rows: 1
@@ -414,15 +507,15 @@ twelve runs together.
      - result
    * - ``workload``
      - 27,769
-     - 2.5 s
+     - 2.2 s
      - pass
    * - ``drops``
-     - 23,861
-     - 1.6 s
+     - 24,783
+     - 3.1 s
      - pass
    * - ``long_short``
-     - 2,865
-     - 0.3 s
+     - 12,741
+     - 1.2 s
      - pass
    * - ``mtu576``
      - 1,421
@@ -437,28 +530,28 @@ twelve runs together.
      - 0.3 s
      - pass
    * - ``aging``
-     - 20,419
-     - 1.5 s
+     - 22,283
+     - 1.6 s
      - pass
    * - ``session``
      - 6,975
-     - 0.5 s
+     - 0.6 s
      - pass
    * - ``registers``
      - 3,735
-     - 0.3 s
+     - 0.2 s
      - pass
    * - ``order``
      - 11,077
-     - 0.8 s
+     - 0.7 s
      - pass
    * - ``random +seed=1``
      - 10,631
-     - 1.1 s
+     - 0.8 s
      - pass
    * - ``random +seed=2``
      - 13,043
-     - 1.4 s
+     - 0.9 s
      - pass
 
 .. list-table::
@@ -628,7 +721,10 @@ context engine's configuration uses the same top-level bench and observes
 The figures come from ``signoff run
 signoff/reasm_top.toml --only design,bench,mutants,coverage`` and the same
 checks on ``signoff/reasm_buf.toml`` and ``signoff/reasm_ctx.toml``, all on
-the RTL.
+the RTL. The ``reasm_ctx`` row is from ``signoff run signoff/reasm_ctx.toml
+--only lock,design,bench,mutants,coverage -j 3`` with the cases of Context
+engine cases in, which took 12 min 40 s. Before them the same check caught
+28 of 30 and 17 of 20.
 
 .. list-table::
    :header-rows: 1
@@ -650,9 +746,9 @@ the RTL.
      - 37 of 37 (100%)
      - 30 of 30, 20 of 20
    * - ``reasm_ctx``
-     - 427 of 427 (100%)
+     - 431 of 431 (100%)
      - 140 of 140 (100%)
-     - 28 of 30, 17 of 20
+     - 30 of 30, 19 of 20
 
 The context engine's configuration builds the top-level bench only when its
 bench file list names the banks' macro models (``tb/models/fakeram_256x128.sv``
@@ -731,9 +827,10 @@ staging buffer full and every cell is in SRAM long before the walker reads
 it. The link write enabled in every cycle was a fourth control survivor until
 ``drops`` put cell 0 into a long fragment (see the mutant table above).
 
-The survivors of ``reasm_ctx`` are two done-queue entry enables, the merge's
+The survivors of ``reasm_ctx`` were two done-queue entry enables, the merge's
 forwarding select, the chain reader's room and the reset of the fragment
-input register.
+input register. The cases in Context engine cases catch the first four. The
+last one is left, because no legal input shows it (see the same section).
 
 Bank port bench
 ---------------

@@ -2115,6 +2115,25 @@ module reasm_tb;
     settle("aged out");
     set_aging(AGE_TICK_RESET, AGE_LIMIT_RESET);
     settle("end");
+
+    // Fragment drops behind a long chain
+    // A fifth hole drops a datagram of 103 one-cell fragments. A drop job
+    // returns its job credit as soon as the walker starts it, while its chain
+    // takes about 200 cycles to leave, so the eight fragment drops that follow
+    // find the chain queue full behind it.
+    group.delete();
+    group.push_back(make_datagram(PROTO_UDP, 2000, FILL_RANDOM, 1'b0));
+    group.push_back(make_datagram(PROTO_UDP, 16, FILL_RANDOM, 1'b0));
+    foreach (group[g])
+      group[g].split(8);
+    for (int i = 0; i < 100; i++)
+      void'(send_piece(group[0], group[0].pieces[i]));
+    void'(send_piece(group[1], group[1].pieces[0]));
+    send_order(group[0], '{101, 103, 105, 107});
+    for (int i = 0; i < 8; i++)
+      void'(send_piece(group[1], group[1].pieces[0]));
+    void'(send_piece(group[1], group[1].pieces[1]));
+    settle("fragment drops behind a long chain");
   endtask
 
   // One long datagram, then short ones that complete while it streams
@@ -2151,6 +2170,32 @@ module reasm_tb;
       send_order(datagram, order);
     end
     settle("long and short");
+
+    // Every context waits in the completion queue
+    // Behind a stalled egress all 256 contexts complete. The first four of a
+    // round leave the queue at once and the last is followed by no write, so
+    // the second round starts eight entries further on and every entry holds
+    // a waiting context while later ones are written in one round or the other.
+    for (int round = 0; round < 2; round++) begin
+      out_mode = OUT_LOW;
+      for (int i = 0; i < SETS * WAYS; i++) begin
+        datagram = make_datagram(PROTO_UDP, 16, FILL_RANDOM, 1'b0);
+        datagram.split(8);
+        send_all(datagram);
+      end
+      wait_ingress(3000);
+      cycles(200);
+      out_mode = OUT_RANDOM;
+      settle($sformatf("every context queued, round %0d", round));
+      if (round == 0) begin
+        for (int i = 0; i < 8; i++) begin
+          datagram = random_datagram(9, 300);
+          split_random(datagram, 4);
+          send_all(datagram);
+        end
+        settle("eight entries on");
+      end
+    end
   endtask
 
   // An 8,200-byte datagram in fragments of a 576-byte MTU
@@ -2589,6 +2634,22 @@ module reasm_tb;
     cycles(1500);
     void'(send_piece(datagram, datagram.pieces[1]));
     settle("tick 0");
+
+    // A scan right behind a fragment of its set
+    // With one step a cycle and a limit of 4, a context fed every 4 cycles
+    // is one step old at each scan, but would be five steps old to a scan
+    // that missed the stamp of the fragment just before it. The scanner
+    // passes the set about four times during the 250 fragments.
+    reg_write(REG_AGE_TICK, 32'd1);
+    reg_write(REG_AGE_LIMIT, 32'd4);
+    // The model cannot time a window of a few cycles, so it is told that
+    // nothing ages. This datagram is the only context open.
+    model.set_aging(0, 8'd4, cycle);
+    datagram = make_datagram(PROTO_UDP, 2000, FILL_RANDOM, 1'b0);
+    datagram.split(8);
+    send_all(datagram);
+    settle("scans behind fragments");
+    set_aging(AGE_TICK_RESET, AGE_LIMIT_RESET);
   endtask
 
   // Session misses, other protocols and checksums in a later fragment
