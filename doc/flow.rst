@@ -197,8 +197,9 @@ Global routing keeps half of M2 in reserve for pin access, 20% of M3 and
 15% above. The tree's double-spacing rules are cleared before global
 routing, because the router started over for each clock net whose rule it
 relaxed. In the first full pass, detailed routing stops after a number of
-passes set for each level in ``flow/flow.mk`` (3 in the bank and at the
-top, 4 in the context engine), so that every level reaches a GDS in a day.
+passes set for each level in ``flow/flow.mk`` (3 in the bank, 4 in the
+context engine and 1 at the top, where the router's ``-droute_end_iter``
+counts from its first pass), so that every level reaches a GDS in a day.
 The violations left are counted by sign-off, not worked off.
 
 A partition's views for the top come from its final database: the abstract

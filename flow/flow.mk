@@ -9,10 +9,11 @@ PARTITIONS := reasm_buf reasm_ctx
 # Detailed routing passes of the first full pass, by level (see
 # flow/detail_route.tcl): the bank's and the context engine's routes were
 # still at 18,800 and 1,750 violations after three passes of 23 and 30
-# minutes, so each level stops after a number of passes that fits a day.
+# minutes, and the top's global route alone took two hours, so each level
+# stops after a number of passes that fits a day.
 ROUTE_PASSES_reasm_buf := 3
 ROUTE_PASSES_reasm_ctx := 4
-ROUTE_PASSES_reasm_top := 3
+ROUTE_PASSES_reasm_top := 1
 
 STAGES := floorplan pdn scan global_place place cts global_route route final
 
