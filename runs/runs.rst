@@ -314,3 +314,53 @@ is in *Target check on a spoiled bank*.
      -
      -
      - *Top clock trunk*
+   * - 30
+     - ``reasm_buf``
+     - global route, channels by pins, density 0.60 (reverted)
+     -
+     -
+     -
+     - 5,770
+     -
+     -
+     - *First full pass*
+   * - 31
+     - ``reasm_top``
+     - clock tree, partitions and axi_clk delayed to the top's tree
+     - -175.0
+     - -2,755
+     - -282.7
+     -
+     -
+     - 94,096
+     - *First full pass*
+   * - 32
+     - ``reasm_buf``
+     - GDS and whole sign-off (FAIL)
+     - -107.8
+     -
+     - -24.2
+     - 4,003
+     - 13,229
+     - 8,895
+     - *First full pass*
+   * - 33
+     - ``reasm_ctx``
+     - GDS and whole sign-off (FAIL)
+     - -29.1
+     -
+     - -2.3
+     - 0
+     - 25
+     - 14,415
+     - *First full pass*
+   * - 34
+     - ``reasm_top``
+     - global route on run 31, stopped in repair
+     -
+     -
+     -
+     - 536
+     -
+     -
+     - *First full pass*

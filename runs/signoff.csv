@@ -1,0 +1,40 @@
+name,figure,value
+reasm_buf,bench_beats_sent,1475
+reasm_buf,bench_cells_acknowledged,1030
+reasm_buf,bench_full_staging_cycles,1327
+reasm_buf,bench_links_checked,416
+reasm_buf,bench_max_staged,7
+reasm_buf,bench_reads_checked,685
+reasm_buf,bench_run_cycles,3643
+reasm_buf,bench_slots_freed_out_of_order,304
+reasm_buf,cell_area_um2,2549.82
+reasm_buf,core_area_um2,14390.1
+reasm_buf,die_area_um2,14651
+reasm_buf,excepted_endpoints,0
+reasm_buf,exceptions,2
+reasm_buf,hold_slack_ns,-0.02423
+reasm_buf,period_ns,1
+reasm_buf,power_mw,37.6522
+reasm_buf,setup_slack_ns,-0.107824
+reasm_buf,synth_cells,8794
+reasm_buf,timed_endpoints,13648
+reasm_buf,wire_length_um,231235
+reasm_ctx,bench_cycles,27769
+reasm_ctx,bench_fragment_cycles,4
+reasm_ctx,bench_in_rate,1
+reasm_ctx,bench_out_rate,0.9957
+reasm_ctx,bench_out_rate_mtu576,0.9627
+reasm_ctx,bench_steady_end_ns,27477
+reasm_ctx,bench_steady_start_ns,7077
+reasm_ctx,cell_area_um2,5302.8
+reasm_ctx,core_area_um2,25180.2
+reasm_ctx,die_area_um2,25566.3
+reasm_ctx,excepted_endpoints,0
+reasm_ctx,exceptions,2
+reasm_ctx,hold_slack_ns,-0.002267
+reasm_ctx,period_ns,1
+reasm_ctx,power_mw,55.9134
+reasm_ctx,setup_slack_ns,-0.029066
+reasm_ctx,synth_cells,31968
+reasm_ctx,timed_endpoints,25832
+reasm_ctx,wire_length_um,489865

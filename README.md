@@ -9,28 +9,27 @@ at 1.0 GHz as a top level (`reasm_top`) with four hardened cell buffer banks
 
 <img src="runs/reasm_top_place.png" width="420" alt="reasm_top after detailed placement">
 
-**Status: not signed off.** Every level is synthesized and placed at full
-size. The partitions have been taken through their clock trees and global
-routing in the first full pass (`runs/runs.rst` from run 16), and their
-detailed routing has not finished. The top has been taken through its clock
-tree only on interim views of the partitions. The
-figures below are estimates where they rest on placement or global-route
-parasitics or on the typical-only SRAM view.
+**Status: not signed off.** The partitions have been through the first full
+pass to GDS and a whole `signoff run` each (runs 32 and 33, both SIGNOFF
+FAIL, misses in `signoff/pending`). The top has been taken through its
+clock tree and global routing only (runs 31 and 34). RTL freeze is declared
+at commit `fcc74f9` (below). Figures that rest on the typical-only SRAM
+view are estimates.
 
 ## Targets and results
 
 | target | specification | measured (run) |
 |---|---|---|
 | clock | 1.0 GHz core, 500 MHz AXI4-Lite | constrained at 1.0 GHz in every run |
-| setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 | after global route: bank 0.0 ps (26), context engine +0.8 ps (25); top placed -24.5 ps (28) |
-| hold at FF, 8 ps uncertainty | slack >= 0 | after global route and repair: bank -35.0 ps (26), context engine -3.9 ps (25); top not run |
+| setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 | sign-off: bank -107.8 ps (32), context engine -29.1 ps (33); top after its tree -175.0 ps (31) |
+| hold at FF, 8 ps uncertainty | slack >= 0 | sign-off: bank -24.2 ps (32), context engine -2.3 ps (33); top after its tree -282.7 ps (31) |
 | clock insertion | <= 595 ps (`clk`), <= 714 ps (`axi_clk`), skew <= 100 ps | inside the partitions alone at SS: bank 346 to 513 ps, context engine 348 to 432 ps (25, 26); top not measured on routed views |
 | SLVT share | <= 35% of cells | bank 6.2% (26), context engine 20.5% (25), top 20.4% (15) |
 | outline | rectangle, 1.5:1 | top 392.74 x 261.90 um (1.4996) |
 | starting utilization | 54% buf, 52% ctx | 54.0%, 52.0% |
 | top channels | <= 12 um | 11.97 and 11.99 um |
 | routing layers | partitions M1-M5, top M1-M7, power M8-M9 | partitions globally routed on M2-M5: bank 4,003 overflows (26), context engine none (25); detailed routing not finished |
-| static IR drop | 1.0% per partition, 2.0% top | not run |
+| static IR drop | 1.0% per partition, 2.0% top | bank 2.59% (miss), context engine within 1.0% (32, 33); top not run |
 | `in_rate` | >= 0.98 | 1.000 (bench, RTL) |
 | `out_rate` | >= 0.98 | 0.9957 (bench, RTL) |
 | `fragment_cycles` | <= 4.0 | 4.000 (bench, RTL) |
@@ -112,19 +111,27 @@ Closed:
 
 Open:
 
-- Detailed routing of the partitions has been started once and has not
-  finished (the bank with at most 10 passes, because of its overflow), so
-  no level has a GDS yet and no whole `signoff run` has been made on any
-  level. The top is to be rebuilt on the routed partitions' views.
-- The bank port bench, now the bank's own bench (30 of 30 and 20 of 20
-  mutants, 100% of lines and branches), has a model that was written after
-  the staging RTL had been read, so it is not independent of it.
-- Clock trees: the partitions' own latency is 346 to 513 ps (bank) and 348
-  to 432 ps (context engine) at SS, over the plan's 290 ps, and the top's
-  tree on placed views reached 722 ps. The insertion and skew targets are
-  not met on any measured tree.
-- Hold after global route: bank -35.0 ps and context engine -3.9 ps at FF.
+- The top's first pass: its global route (536 overflows, run 34) was
+  stopped in repair, so it has no detailed route, GDS or whole sign-off run,
+  and the project's flat timing, clock tree, gate-level and target checks
+  have not run on final netlists.
+- Bank routing: detailed routing of the bank does not converge (13,229
+  violations after four passes, run 32), because the band under the SRAMs
+  lacks horizontal capacity; sharing the channels by pin count made global
+  routing worse (run 30). Its LVS, DRC, slew and IR drop (2.59%) fail.
+- Context engine: 25 routing markers at SRAM pins, 4 LVS shorts, 92 slew
+  pins and small setup and hold misses (run 33).
+- Clock trees: the top's own tree is about 700 ps at SS, over the 595 ps
+  limit, and every branch is delayed to it; the partitions' trees came out
+  at 216 to 382 ps (bank) and 204 to 296 ps (context engine) once routed.
 - The top's size: 46,215 cells at synthesis against at most 36,000, and
-  11,723 scan flops, which make eight chains of 1,466 against about 1,000
-  (both in `signoff/pending`).
-- Power, IR drop, and RTL freeze.
+  eight chains of about 1,466 flops against about 1,000 (`signoff/pending`).
+- The bank port bench's model was written after the staging RTL had been
+  read, so it is not independent of it. One context engine mutant
+  (`frag_valid_q` without reset) survives and is argued equivalent in
+  `doc/verification.rst`.
+- The first pass ran on the trial netlist; every level is to be rebuilt on
+  the frozen RTL.
+
+RTL freeze: the RTL of commit `fcc74f9` is frozen. Later RTL changes need a
+reason from a report, a review or a failing test, written in the commit.
