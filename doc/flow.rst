@@ -194,12 +194,20 @@ leaves after the tree, their clock pins, which sit at the far corner of the
 pin edge, came 150 ps late at FF (*Partition clock trees*).
 
 Global routing keeps half of M2 in reserve for pin access, 20% of M3 and
-15% above. The tree's double-spacing rules are cleared before global
+15% of M4 and M5. At the top, M6 and M7 keep 5%. M6 is the only horizontal
+layer over the partitions, so every wire between the west and east halves
+crosses the context engine on it, and the first top route kept 536 overflows
+there, one track each, after 30 passes (run 34). No pins are reached on
+these layers. Repair on the global route's parasitics fixes slew to 15%
+and load to 10% below the library's limits, because the first routed
+context engine had 92 pins over sign-off's 0.32 ns at SS (run 33). The tree's double-spacing rules are cleared before global
 routing, because the router started over for each clock net whose rule it
 relaxed. In the first full pass, detailed routing stops after a number of
 passes set for each level in ``flow/flow.mk`` (3 in the bank, 4 in the
 context engine and 1 at the top, where the router's ``-droute_end_iter``
 counts from its first pass), so that every level reaches a GDS in a day.
+Detailed routing runs on 8 threads in the context engine and at the top
+and on 4 in the bank, and a route repeats exactly only at the same count.
 The violations left are counted by sign-off, not worked off.
 
 A partition's views for the top come from its final database: the abstract

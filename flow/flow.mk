@@ -14,6 +14,11 @@ PARTITIONS := reasm_buf reasm_ctx
 ROUTE_PASSES_reasm_buf := 3
 ROUTE_PASSES_reasm_ctx := 4
 ROUTE_PASSES_reasm_top := 1
+# Detailed routing is the one stage that scales with threads, and a route
+# repeats exactly only at the same count
+ROUTE_THREADS_reasm_buf := 4
+ROUTE_THREADS_reasm_ctx := 8
+ROUTE_THREADS_reasm_top := 8
 
 STAGES := floorplan pdn scan global_place place cts global_route route final
 
@@ -118,7 +123,8 @@ build/$(1)/global_route.odb: build/$(1)/cts.odb flow/global_route.tcl $(SDC_flow
 	LEVEL=$(1) SDC_FILES="$(SDC_flow_$(1))" $(OPENROAD_RUN) -log build/$(1)/logs/global_route.log flow/global_route.tcl
 
 build/$(1)/route.odb: build/$(1)/global_route.odb flow/detail_route.tcl $(FLOW_COMMON)
-	LEVEL=$(1) SDC_FILES="$(SDC_flow_$(1))" ROUTE_PASSES=$(ROUTE_PASSES_$(1)) $(OPENROAD_RUN) -log build/$(1)/logs/route.log flow/detail_route.tcl
+	LEVEL=$(1) SDC_FILES="$(SDC_flow_$(1))" ROUTE_PASSES=$(ROUTE_PASSES_$(1)) \
+	  openroad -no_init -no_splash -threads $(ROUTE_THREADS_$(1)) -exit -log build/$(1)/logs/route.log flow/detail_route.tcl
 
 build/$(1)/final.odb build/$(1)/final.def build/$(1)/final.v build/$(1)/final.spef build/$(1)/final.latency.txt &: build/$(1)/route.odb flow/final.tcl $(FLOW_COMMON)
 	LEVEL=$(1) SDC_FILES="$(SDC_flow_$(1))" $(OPENROAD_RUN) -log build/$(1)/logs/final.log flow/final.tcl
