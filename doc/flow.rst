@@ -202,13 +202,14 @@ these layers. Repair on the global route's parasitics fixes slew to 15%
 and load to 10% below the library's limits, because the first routed
 context engine had 92 pins over sign-off's 0.32 ns at SS (run 33). The tree's double-spacing rules are cleared before global
 routing, because the router started over for each clock net whose rule it
-relaxed. In the first full pass, detailed routing stops after a number of
-passes set for each level in ``flow/flow.mk`` (3 in the bank, 4 in the
-context engine and 1 at the top, where the router's ``-droute_end_iter``
-counts from its first pass), so that every level reaches a GDS in a day.
-Detailed routing runs on 8 threads in the context engine and at the top
-and on 4 in the bank, and a route repeats exactly only at the same count.
-The violations left are counted by sign-off, not worked off.
+relaxed. Detailed routing runs to the router's own end (64 passes) in the
+context engine. The bank stops after four passes (``ROUTE_PASSES`` in
+``flow/flow.mk``, where the router's ``-droute_end_iter`` counts from its
+first pass), because its route does not converge, and a level whose global
+route kept overflow stops after eleven. The violations left are counted by
+sign-off. Detailed routing runs on 8 threads in the context engine and at
+the top and on 4 in the bank, and a route repeats exactly only at the same
+count.
 
 A partition's views for the top come from its final database: the abstract
 LEF, and a Liberty view of each corner in a session of its own, from
@@ -216,18 +217,26 @@ extracted parasitics and the propagated tree. The views of a placed
 partition were no use for the top's tree, because the clock pin then
 carried the whole unbuffered clock net (2.4 pF in the context engine).
 
-At the top, the partitions' clock pins and the divider flop are taken off
-the tree builder. After the tree a root buffer at the ``clk`` port drives
-the tree and one buffer beside the port for each partition and for the
-divider (``flow/reasm_top/clock_trunk.tcl``). Where the top's own tree is
-early, a chain of buffers in front of it brings its registers up to the
-partitions' mean register latency plus 60 ps for the trunk. Where it is
-late, as in every run so far, each partition's branch gets buffers in front
-of its clock pin until its registers land within one stage of the top's
-mean. The ``axi_clk`` net behind the bypass mux then gets buffers until the
-AXI registers reach the mean of the ``clk`` registers, and the forwarded
-``axi_clk_out`` gets buffers of its own in front of its port buffer, so that
-the AXI port delays count from an edge that lands with the AXI registers.
+At the top, the partitions' clock pins, the divider flop and the divider's
+scan bypass input are taken off the tree builder. Left on the tree, the
+bypass input made the builder balance the ``axi_clk`` tree behind it and pad
+every other branch with about 135 ps of delay buffers. The clock gates are
+sized to ICGx4 LVT, and a gate whose registers lie on both sides of the
+context engine gets a copy on the far side, so that no gated subtree crosses
+it. The trunk is built by ``flow/reasm_top/clock_trunk.tcl`` before the
+tree: a BUFx24 root at the ``clk`` port drives a BUFx24 on the spine in the
+port's channel, which drives four taps, one for each side's ungated
+registers and one for each side's clock gates. The builder then grows a tree
+below each tap, each gate and ``axi_clk`` alone (``-clk_nets``), with leaf
+clusters of 30 within 60 um and a buffer every 60 um, and the trunk brings
+each gated branch and each side's registers to within 13 ps of the latest
+one. Each partition's branch gets buffers beside its pin net's driver until
+its registers land within one stage of the top's mean, using the mean
+latency from the partition's final database. The ``axi_clk`` net behind the
+bypass mux then gets buffers until the AXI registers reach the mean of the
+``clk`` registers, and the forwarded ``axi_clk_out`` gets buffers of its own
+in front of its port buffer, so that the AXI port delays count from an edge
+that lands with the AXI registers (*Top clock tree*).
 
 Constraints and margins
 -----------------------

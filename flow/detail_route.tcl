@@ -2,10 +2,9 @@
 source flow/common.tcl
 load_clocked_stage $build/global_route.odb
 
-# The first full pass routes every level with a bounded number of passes
-# (ROUTE_PASSES from flow/flow.mk), so that the whole flow runs through in a
-# working day; the violations left are recorded, not worked off here. A level
-# that global routing left with overflow gets the bound in any case.
+# A level may stop after a number of passes (ROUTE_PASSES from
+# flow/flow.mk), and one that global routing left with overflow stops after
+# eleven in any case. The violations left are recorded, not worked off here.
 set file [open $build/reports/global_route.overflow.txt]
 set overflow [lindex [read $file] 1]
 close $file

@@ -6,14 +6,14 @@ export FLOW_HOME
 FLOW_THREADS := 4
 LEVELS := reasm_buf reasm_ctx reasm_top
 PARTITIONS := reasm_buf reasm_ctx
-# Detailed routing passes of the first full pass, by level (see
-# flow/detail_route.tcl): the bank's and the context engine's routes were
-# still at 18,800 and 1,750 violations after three passes of 23 and 30
-# minutes, and the top's global route alone took two hours, so each level
-# stops after a number of passes that fits a day.
+# Detailed routing passes by level, empty for the router's own end (see
+# flow/detail_route.tcl). The bank's route was still at 18,800 violations
+# after three passes of 23 minutes in the first full pass, so it stops after
+# four. The context engine routes to the end, 64 passes in 74 minutes on 8
+# threads. The top's bound comes from its global route's overflow.
 ROUTE_PASSES_reasm_buf := 3
-ROUTE_PASSES_reasm_ctx := 4
-ROUTE_PASSES_reasm_top := 1
+ROUTE_PASSES_reasm_ctx :=
+ROUTE_PASSES_reasm_top :=
 # Detailed routing is the one stage that scales with threads, and a route
 # repeats exactly only at the same count
 ROUTE_THREADS_reasm_buf := 4
