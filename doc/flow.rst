@@ -58,12 +58,14 @@ The top's own logic came out at four times its estimate (51,261 cells
 against 12,000), so it needs about 14,000 um\ :sup:`2` at 60%. We give it
 three places: the spine between the banks, the two channels beside the
 context engine, and a strip along the west and east edges. The channels are
-one track short of the 12 um limit (11.93 um), because place_macro may move
-a partition by a track. The spine is 34.56 um, which sets the context
+drawn at 11.80 um, 0.2 um short of the 12 um limit, because place_macro may
+move both partitions beside a channel by a track each. At 11.93 um the
+channel east of the context engine came out at 12.01 um (run 36). The spine is 34.56 um, which sets the context
 engine's height. The strips then take what the 1.5:1 outline leaves. For
 example, the die height is 260.28 + 2 x 0.27 + 2 x 0.54 = 261.90 um, so the
-width may be 392.85 um. The partitions and channels take 376.87 um of it,
-and two strips of 7.40 um, in whole sites, make the die 392.74 um wide.
+width may be 392.85 um. The partitions and channels take 381.13 um of it
+(banks 129.82 um and the context engine 97.90 um wide, run 38), and two
+strips of 5.29 um, in whole sites, make the die 392.80 um wide.
 
 The top then has 16,637 um\ :sup:`2` of free area outside the partitions
 and their halos. Its cells take 44% of that at the floorplan and 55% once
@@ -75,7 +77,13 @@ Bank
 The six SRAMs stand against the north edge, which is the edge away from the
 spine when the bank is placed north of it. A ``fakeram`` has all its pins on
 its west edge on M4, so the four cell SRAMs are placed as two mirrored pairs
-whose pin edges face a shared channel. The link and free-list SRAMs form a
+whose pin edges face a shared channel. A pair holds the same half of both
+lanes (``u_cell_sram0`` and ``u_cell_sram2`` for bits 255 to 128, then
+``u_cell_sram1`` and ``u_cell_sram3``), because bit ``i`` of a staging slot
+goes to bit ``i`` of either lane, and the read register takes it from both.
+With a lane to each channel, 664 to 697 nets ran along the band between the
+two cell channels, and global routing kept twice the overflow
+(*Bank channels by half beat*). The link and free-list SRAMs form a
 third pair. Between pairs the SRAMs stand back to back. Every port is on the
 south edge, on M3 and M5.
 

@@ -364,3 +364,73 @@ is in *Target check on a spoiled bank*.
      -
      -
      - *First full pass*
+   * - 35
+     - ``reasm_ctx``
+     - frozen RTL, GDS and whole sign-off (FAIL), five route passes
+     - -42.4
+     -
+     - -9.1
+     - 0
+     - 36
+     - 14,394
+     - *Rebuild on the frozen RTL*
+   * - 36
+     - ``reasm_top``
+     - frozen RTL, clock tree with the first-pass trunk, global route stopped
+     - -272.3
+     - -5,332
+     - -130.6
+     -
+     -
+     - 94,157
+     - *Top clock tree latency*
+   * - 37
+     - ``reasm_top``
+     - clock tree with the own trunk
+     - -142.9
+     - -5,152
+     - -101.2
+     -
+     -
+     - 93,905
+     - *Top clock tree latency*
+   * - 38
+     - ``reasm_ctx``
+     - route to the router's end, GDS and whole sign-off (FAIL)
+     - -44.8
+     -
+     - -9.1
+     - 0
+     - 4
+     - 14,394
+     - *Rebuild on the frozen RTL*
+   * - 39
+     - ``reasm_buf``
+     - global route, channels by half beat
+     -
+     -
+     -
+     - 2,076
+     -
+     -
+     - *Bank channels by half beat*
+   * - 40
+     - ``reasm_buf``
+     - global route, list SRAMs in the middle (dropped)
+     -
+     -
+     -
+     - 8,189
+     -
+     -
+     - *Bank channels by half beat*
+   * - 41
+     - ``reasm_buf``
+     - run 39 with a 5% M4 reserve, first route pass (dropped)
+     - 0.9
+     -
+     - -52.5
+     - 1,036
+     - 50,585
+     - 8,862
+     - *Bank channels by half beat*

@@ -52,6 +52,9 @@ set free [find_macro *u_free_sram*]
 # Three mirrored pairs across the north edge, each with its pin edges facing a
 # shared channel, and backs abutting between pairs or against the side edges.
 # MY turns the pins east, R0 leaves them west.
+# A cell channel holds the same half of both lanes, so a slot bit, the two
+# lane selects it feeds and the read mux of that bit all sit under one
+# channel. With a lane to a channel, every slot bit had to reach both.
 set cell_width 16.72
 set list_width 8.36
 set channel [expr {($core_right - $core_left - 4 * $cell_width - 2 * $list_width) / 3.0}]
@@ -62,9 +65,9 @@ set list_y [expr {$core_top - 42.0 - 0.048}]
 set x $core_left
 place_macro -macro_name $lane0_high -location [list $x $cell_y] -orientation MY
 set x [expr {$x + $cell_width + $channel}]
-place_macro -macro_name $lane0_low -location [list $x $cell_y] -orientation R0
+place_macro -macro_name $lane1_high -location [list $x $cell_y] -orientation R0
 set x [expr {$x + $cell_width}]
-place_macro -macro_name $lane1_high -location [list $x $cell_y] -orientation MY
+place_macro -macro_name $lane0_low -location [list $x $cell_y] -orientation MY
 set x [expr {$x + $cell_width + $channel}]
 place_macro -macro_name $lane1_low -location [list $x $cell_y] -orientation R0
 set x [expr {$x + $cell_width}]
@@ -75,10 +78,9 @@ place_macro -macro_name $free -location [list $x $list_y] -orientation R0
 # Rows stop this far from a macro
 set row_halo 1.0
 
-# The staging slots write both lanes and the read path takes both, so logic
-# placed in one SRAM channel drove the other lane's SRAMs straight across the
-# SRAMs, which block M2 to M4. The channels above the band are kept free of
-# cells and carry only the wires up to the SRAM pins.
+# Logic placed in one SRAM channel drove the SRAMs of the other channel
+# straight across the SRAMs, which block M2 to M4. The channels above the
+# band are kept free of cells and carry only the wires up to the SRAM pins.
 set srams {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {

@@ -8,9 +8,11 @@
 # engine's height leaves between the banks, and the channels beside it are as
 # wide as the specification allows, because the top's own logic needs them.
 # place_macro moves a partition by up to a track pitch to put its pins on
-# tracks, so the channels stay a track short of 12 um and one row is left
-# between the partitions and the north and south core edges.
-set channel 11.934
+# tracks, and both partitions beside a channel may move apart: at 11.934 um
+# the channel east of the context engine came out at 12.01 um once its
+# width changed. The channels are drawn 0.2 um short of 12 um, and one row
+# is left between the partitions and the north and south core edges.
+set channel 11.80
 set margin 0.54
 set clearance 0.27
 set bank [[ord::get_db] findMaster reasm_buf]

@@ -9,32 +9,34 @@ at 1.0 GHz as a top level (`reasm_top`) with four hardened cell buffer banks
 
 <img src="runs/reasm_top_place.png" width="420" alt="reasm_top after detailed placement">
 
-**Status: not signed off.** The partitions have been through the first full
-pass to GDS and a whole `signoff run` each (runs 32 and 33, both SIGNOFF
-FAIL, misses in `signoff/pending`). The top has been taken through its
-clock tree and global routing only (runs 31 and 34). RTL freeze is declared
-at commit `fcc74f9` (below). Figures that rest on the typical-only SRAM
-view are estimates.
+**Status: not signed off.** The context engine has been rebuilt on the
+frozen RTL to GDS and a whole `signoff run` (run 38, SIGNOFF FAIL on four
+routing markers, setup, hold and slew). The bank, whose RTL did not change
+at freeze, has its first-pass GDS and sign-off run (run 32, SIGNOFF FAIL).
+The top has been rebuilt on the frozen RTL through its clock tree (run 37),
+and its global route is in progress. Misses stand in `signoff/pending`.
+RTL freeze is declared at commit `fcc74f9` (below). Figures that rest on the
+typical-only SRAM view are estimates.
 
 ## Targets and results
 
 | target | specification | measured (run) |
 |---|---|---|
 | clock | 1.0 GHz core, 500 MHz AXI4-Lite | constrained at 1.0 GHz in every run |
-| setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 | sign-off: bank -107.8 ps (32), context engine -29.1 ps (33); top after its tree -175.0 ps (31) |
-| hold at FF, 8 ps uncertainty | slack >= 0 | sign-off: bank -24.2 ps (32), context engine -2.3 ps (33); top after its tree -282.7 ps (31) |
-| clock insertion | <= 595 ps (`clk`), <= 714 ps (`axi_clk`), skew <= 100 ps | inside the partitions alone at SS: bank 346 to 513 ps, context engine 348 to 432 ps (25, 26); top not measured on routed views |
-| SLVT share | <= 35% of cells | bank 6.2% (26), context engine 20.5% (25), top 20.4% (15) |
-| outline | rectangle, 1.5:1 | top 392.74 x 261.90 um (1.4996) |
+| setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 | sign-off: bank -107.8 ps (32), context engine -44.8 ps (38); top after its tree -6.7 ps on `clk` and -142.9 ps on `axi_clk` (37, flow's estimate) |
+| hold at FF, 8 ps uncertainty | slack >= 0 | sign-off: bank -24.2 ps (32), context engine -9.1 ps (38); top after its tree -101.2 ps on the AXI side (37, flow's two-corner estimate, not trusted) |
+| clock insertion | <= 595 ps (`clk`), <= 714 ps (`axi_clk`), skew <= 100 ps | routed partitions alone at SS: bank 216 to 382 ps (32), context engine 132 to 280 ps (38); top's own registers at a mean of 511.9 ps after its tree, partitions' registers 479 to 536 ps (37, placement estimates); not measured through both levels on routed views |
+| SLVT share | <= 35% of cells | bank 6.2% (26), context engine 20.5% (25), top 20.6% (36) |
+| outline | rectangle, 1.5:1 | top 392.85 x 261.90 um (1.5000, run 36) |
 | starting utilization | 54% buf, 52% ctx | 54.0%, 52.0% |
-| top channels | <= 12 um | 11.97 and 11.99 um |
-| routing layers | partitions M1-M5, top M1-M7, power M8-M9 | partitions globally routed on M2-M5: bank 4,003 overflows (26), context engine none (25); detailed routing not finished |
-| static IR drop | 1.0% per partition, 2.0% top | bank 2.59% (miss), context engine within 1.0% (32, 33); top not run |
+| top channels | <= 12 um | 12.01 um east of the context engine (36, miss; the floorplan now draws 11.80 um) |
+| routing layers | partitions M1-M5, top M1-M7, power M8-M9 | context engine routed on M2-M5 with 4 markers (38); bank 13,229 violations after four passes (32), global route 2,076 overflows with channels by half beat (39); top not routed |
+| static IR drop | 1.0% per partition, 2.0% top | bank 2.59% (32, miss), context engine within 1.0% (38); top not run |
 | `in_rate` | >= 0.98 | 1.000 (bench, RTL) |
 | `out_rate` | >= 0.98 | 0.9957 (bench, RTL) |
 | `fragment_cycles` | <= 4.0 | 4.000 (bench, RTL) |
 | coverage | >= 90% of lines and branches | top 100% and 99.7% (sign-off coverage check, RTL) |
-| size at synthesis | 20,000 a bank, 22,000 ctx, 12,000 top (estimates); top at most 36,000 | bank 8,794 at `STAGE_BEATS` 7; context engine 31,968; top's own logic 46,215 (miss) |
+| size at synthesis | 20,000 a bank, 22,000 ctx, 12,000 top (estimates); top at most 36,000 | bank 8,794 at `STAGE_BEATS` 7; context engine 31,332; top's own logic 46,247 (miss) |
 
 ## Documents
 
@@ -111,27 +113,39 @@ Closed:
 
 Open:
 
-- The top's first pass: its global route (536 overflows, run 34) was
-  stopped in repair, so it has no detailed route, GDS or whole sign-off run,
-  and the project's flat timing, clock tree, gate-level and target checks
-  have not run on final netlists.
+- The top's first pass: rebuilt on the frozen RTL through its clock tree
+  (run 37), with its global route in progress when this was written. It has
+  no detailed route, GDS or whole sign-off run, so the project's flat
+  timing, clock tree, gate-level and target checks have not run on final
+  netlists. Its placement (run 36) has a 12.01 um channel east of the
+  context engine; the floorplan now draws 11.80 um channels, so the top is
+  to be placed again.
 - Bank routing: detailed routing of the bank does not converge (13,229
-  violations after four passes, run 32), because the band under the SRAMs
-  lacks horizontal capacity; sharing the channels by pin count made global
-  routing worse (run 30). Its LVS, DRC, slew and IR drop (2.59%) fail.
-- Context engine: 25 routing markers at SRAM pins, 4 LVS shorts, 92 slew
-  pins and small setup and hold misses (run 33).
-- Clock trees: the top's own tree is about 700 ps at SS, over the 595 ps
-  limit, and every branch is delayed to it; the partitions' trees came out
-  at 216 to 382 ps (bank) and 204 to 296 ps (context engine) once routed.
-- The top's size: 46,215 cells at synthesis against at most 36,000, and
-  eight chains of about 1,466 flops against about 1,000 (`signoff/pending`).
+  violations after four passes, run 32). Two of three attempts are made.
+  Sharing the channels by pin count made global routing worse (run 30).
+  Pairing the cell SRAMs by half beat halved the global route's overflow to
+  2,076 (run 39) and is now the bank's floorplan, but the bank has not been
+  rebuilt with it, so its GDS and sign-off run (run 32) are still of the
+  earlier floorplan, and the top's view of the bank will change. The rest
+  sits in the east part of the band, beside 4,398 hold buffers in front of
+  the staging flops' scan inputs. The bank's LVS, DRC, slew and IR drop
+  (2.59%) fail.
+- Context engine: four routing markers, each at the lowest read-data pin of
+  an SRAM, setup -44.8 ps into the hole merge, hold -9.1 ps on a scan input
+  and 16 slew pins (run 38).
+- Clock trees: the top now builds its own trunk and taps (run 37, top
+  registers at 511.9 ps on placement estimates). The insertion through both
+  levels on routed views, and skew, are not measured yet. The copied clock
+  gate of the new trunk has not been through sign-off.
+- The top's size: 46,247 cells at synthesis against at most 36,000, and
+  eight chains of about 1,464 flops against about 1,000 (`signoff/pending`).
 - The bank port bench's model was written after the staging RTL had been
   read, so it is not independent of it. One context engine mutant
   (`frag_valid_q` without reset) survives and is argued equivalent in
   `doc/verification.rst`.
-- The first pass ran on the trial netlist; every level is to be rebuilt on
-  the frozen RTL.
+- The unit benches print their verdict but exit 0 on a failure, and their
+  documented commands need `-Wno-fatal` on the installed Verilator. No bench
+  case sends two datagrams whose keys differ only in the identification.
 
 RTL freeze: the RTL of commit `fcc74f9` is frozen. Later RTL changes need a
 reason from a report, a review or a failing test, written in the commit.
