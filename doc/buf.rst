@@ -265,15 +265,17 @@ sampled at the release edge is ignored and that a read and a link read at the
 first edge after it return the stored data, and at the end gathers all 256
 cells from the grants and frees them again. It is built with::
 
-    verilator --binary --timing --timescale 1ns/1ps -j 4 \
+    verilator --binary --timing --timescale 1ns/1ps -j 4 -Wno-fatal \
       rtl/reasm_pkg.sv rtl/common/reasm_clock_gate.sv \
       rtl/common/reasm_sram_256x128.sv rtl/common/reasm_sram_256x32.sv \
       rtl/buf/*.sv tb/models/*.sv tb/unit/reasm_buf_tb.sv \
       --top-module reasm_buf_tb
 
-and prints ``PASS reasm_buf_tb`` or ``FAIL`` with an error count, plus a few
-``FIGURE`` lines (maximum acknowledgment latency, staging occupancy, push and
-pop meetings, spills and fills).
+and prints ``PASS reasm_buf_tb`` and a few ``FIGURE`` lines (maximum
+acknowledgment latency, staging occupancy, push and pop meetings, spills and
+fills). On a failure it stops with ``FAIL`` and an error count and exits
+non-zero. The installed Verilator stops a build on lint warnings, hence
+``-Wno-fatal``.
 
 Size
 ----

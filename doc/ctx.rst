@@ -454,7 +454,7 @@ ports have been quiet for 300 cycles and then compares the drops of every
 code and ``contexts_used``. It also checks that ``init_done`` rises at edge
 65. It runs in Verilator::
 
-    verilator --binary --timing -j 2 --top reasm_ctx_tb tb/models/fakeram7_64x256.sv \
+    verilator --binary --timing -Wno-fatal -j 2 --top reasm_ctx_tb tb/models/fakeram7_64x256.sv \
         tb/models/fakeram_256x64.sv tb/models/ICGx1_ASAP7_75t_R.sv rtl/reasm_pkg.sv \
         rtl/common/reasm_sram_64x256.sv rtl/common/reasm_sram_256x64.sv \
         rtl/common/reasm_clock_gate.sv rtl/ctx/*.sv tb/unit/reasm_ctx_tb.sv

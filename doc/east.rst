@@ -187,7 +187,7 @@ Verification
 ------------
 
 ``tb/unit/reasm_east_tb.sv`` is a unit bench for the walker and translator. It
-builds with ``verilator --binary --timing`` from the package, the wrappers and
+builds with ``verilator --binary --timing -Wno-fatal`` from the package, the wrappers and
 models, the four east modules and the bench. Bank models answer reads at the
 plan's latency through a return register for each side, check that no free
 cell is read or freed again, and fail when both banks of one side are read in

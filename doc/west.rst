@@ -451,7 +451,7 @@ Verification
 
 ``tb/unit/reasm_west_tb.sv`` is a unit bench for the west modules, wired as in
 the top, with behavioural models of the four banks, the context engine and the
-walker. It builds with ``verilator --binary --timing``. The bank models hand out
+walker. It builds with ``verilator --binary --timing -Wno-fatal``. The bank models hand out
 grants under credit, write staged beats at a random rate and acknowledge cells
 in order, and the top's edge register delays are modelled. The context engine
 model takes one fragment every four cycles and returns credits three cycles

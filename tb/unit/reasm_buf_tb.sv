@@ -376,8 +376,7 @@ module reasm_buf_tb;
     #(100 * TRAFFIC_CYCLES);
     fail($sformatf("watchdog: %0d queued acks, %0d stored, %0d gathered, open cell %0d, %0d write credits",
                    ack_queue.size(), stored.size(), collected.size(), open_cell, wr_credits));
-    $display("FAIL reasm_buf_tb with %0d errors", errors);
-    $finish;
+    $fatal(1, "FAIL reasm_buf_tb with %0d errors", errors);
   end
 
   task automatic release_reset();
@@ -508,7 +507,7 @@ module reasm_buf_tb;
     if (errors == 0)
       $display("PASS reasm_buf_tb");
     else
-      $display("FAIL reasm_buf_tb with %0d errors", errors);
+      $fatal(1, "FAIL reasm_buf_tb with %0d errors", errors);
     $finish;
   end
 

@@ -754,7 +754,7 @@ module reasm_ctx_tb;
     if (errors == 0)
       $display("BENCH PASS");
     else
-      $display("BENCH FAIL %0d errors", errors);
+      $fatal(1, "BENCH FAIL %0d errors", errors);
     $finish;
   end
 

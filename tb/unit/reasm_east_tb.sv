@@ -709,8 +709,7 @@ module reasm_east_tb;
         quiet = 0;
       if (cycle > WATCHDOG_CYCLES) begin
         fail("watchdog");
-        $display("BENCH FAIL");
-        $finish;
+        $fatal(1, "BENCH FAIL");
       end
     end
   endtask
@@ -925,7 +924,7 @@ module reasm_east_tb;
     if (errors == 0)
       $display("BENCH PASS");
     else
-      $display("BENCH FAIL");
+      $fatal(1, "BENCH FAIL");
     $finish;
   end
 

@@ -1424,14 +1424,13 @@ module reasm_west_tb;
     if (errors == 0)
       $display("RESULT PASS");
     else
-      $display("RESULT FAIL %0d errors", errors);
+      $fatal(1, "RESULT FAIL %0d errors", errors);
     $finish;
   end
 
   initial begin
     #5ms;
-    $display("RESULT FAIL time-out");
-    $finish;
+    $fatal(1, "RESULT FAIL time-out");
   end
 
 endmodule

@@ -143,9 +143,8 @@ Open:
   read, so it is not independent of it. One context engine mutant
   (`frag_valid_q` without reset) survives and is argued equivalent in
   `doc/verification.rst`.
-- The unit benches print their verdict but exit 0 on a failure, and their
-  documented commands need `-Wno-fatal` on the installed Verilator. No bench
-  case sends two datagrams whose keys differ only in the identification.
+- No bench case sends two datagrams whose keys differ only in the
+  identification.
 
 RTL freeze: the RTL of commit `fcc74f9` is frozen. Later RTL changes need a
 reason from a report, a review or a failing test, written in the commit.
