@@ -96,12 +96,19 @@ still fails on eight chains of 1,459 to 1,464 flops.
 .. image:: reasm_top_place.png
    :width: 500
 
-The tree stage and the global route of the top are in
-*Top clock tree latency*. With the tree of run 37, the top's global route
-was still removing overflow in its 22nd pass after 100 minutes, with M6 at
-20% derating though its reserve is 5%, so most of M6's loss is blockage
-that was not traced. Run 36's global route on the old tree was stopped in
-its 19th pass.
+The tree stage of the top is in *Top clock tree latency*. On run 37's tree
+the top's global route took 2 hours 50 minutes for its 30 passes and kept
+more overflow than run 34's (536), nearly all of it on M6 (run 42)::
+
+    M6   1217377   436324   35.84%   2 / 0 / 1354
+    Total 5785384 1996612   34.51%   8 / 1 / 1475
+
+M6 is derated by 20% although its reserve at the top is 5%, so most of its
+loss is blockage that was not traced, and its overflow is local, since the
+layer is only 36% used on average. Run 36's global route on the old tree was
+stopped in its 19th pass. Repair on run 42's route was still running when
+these records were written, and detailed routing (bounded to eleven passes
+by the overflow) is to follow on that database.
 
 Not run: the top's detailed route, GDS and sign-off, and the project's flat
 timing, clock-tree and gate-level checks on final netlists.

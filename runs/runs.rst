@@ -434,3 +434,13 @@ is in *Target check on a spoiled bank*.
      - 50,585
      - 8,862
      - *Bank channels by half beat*
+   * - 42
+     - ``reasm_top``
+     - global route on run 37, 30 passes, repair running at landing
+     -
+     -
+     -
+     - 1,475
+     -
+     -
+     - *Rebuild on the frozen RTL*

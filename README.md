@@ -13,8 +13,8 @@ at 1.0 GHz as a top level (`reasm_top`) with four hardened cell buffer banks
 frozen RTL to GDS and a whole `signoff run` (run 38, SIGNOFF FAIL on four
 routing markers, setup, hold and slew). The bank, whose RTL did not change
 at freeze, has its first-pass GDS and sign-off run (run 32, SIGNOFF FAIL).
-The top has been rebuilt on the frozen RTL through its clock tree (run 37),
-and its global route is in progress. Misses stand in `signoff/pending`.
+The top has been rebuilt on the frozen RTL through its clock tree (run 37)
+and globally routed with 1,475 overflows (run 42). Misses stand in `signoff/pending`.
 RTL freeze is declared at commit `fcc74f9` (below). Figures that rest on the
 typical-only SRAM view are estimates.
 
@@ -114,7 +114,9 @@ Closed:
 Open:
 
 - The top's first pass: rebuilt on the frozen RTL through its clock tree
-  (run 37), with its global route in progress when this was written. It has
+  (run 37). Its global route kept 1,475 overflows, 1,354 of them on M6,
+  after 30 passes (run 42), and its repair was running when this was
+  written. It has
   no detailed route, GDS or whole sign-off run, so the project's flat
   timing, clock tree, gate-level and target checks have not run on final
   netlists. Its placement (run 36) has a 12.01 um channel east of the
