@@ -202,13 +202,22 @@ leaves after the tree, their clock pins, which sit at the far corner of the
 pin edge, came 150 ps late at FF (*Partition clock trees*).
 
 Global routing keeps half of M2 in reserve for pin access, 20% of M3 and
-15% of M4 and M5. At the top, M6 and M7 keep 5%. M6 is the only horizontal
-layer over the partitions, so every wire between the west and east halves
-crosses the context engine on it, and the first top route kept 536 overflows
-there, one track each, after 30 passes (run 34). No pins are reached on
-these layers. Repair on the global route's parasitics fixes slew to 15%
+15% of M4 and M5. At the top, M6 and M7 keep no reserve. M6 is the only
+horizontal layer over the partitions, so every wire between the west and
+east halves crosses the context engine on it. The router derates each gcell
+edge in whole tracks, and an M6 edge of the top holds about five: any
+reserve from 0.01 to 0.1 cost one whole track, 20% of the layer, and M7
+lost 11% (measured on the top's floorplan with no cells and no grid). With
+5%, the top's routes kept 536 and 1,354 overflows on M6 (runs 34 and 42);
+with none, 16 (run 45). No pins are reached on these layers. The stage
+saves its route before repair (``global_route_first.odb``). Repair on the
+global route's parasitics fixes slew to 15%
 and load to 10% below the library's limits, because the first routed
-context engine had 92 pins over sign-off's 0.32 ns at SS (run 33). The tree's double-spacing rules are cleared before global
+context engine had 92 pins over sign-off's 0.32 ns at SS (run 33). At the
+top, repair runs on placement parasitics instead, inside an incremental
+route that takes every changed net once at the end: on global-route
+parasitics each repeater made the router rerun its overflow passes, and
+``repair_design`` had not ended after 40 minutes (run 45). The tree's double-spacing rules are cleared before global
 routing, because the router started over for each clock net whose rule it
 relaxed. Detailed routing runs to the router's own end (64 passes) in the
 context engine. The bank stops after four passes (``ROUTE_PASSES`` in

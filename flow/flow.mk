@@ -10,10 +10,12 @@ PARTITIONS := reasm_buf reasm_ctx
 # flow/detail_route.tcl). The bank's route was still at 18,800 violations
 # after three passes of 23 minutes in the first full pass, so it stops after
 # four. The context engine routes to the end, 64 passes in 74 minutes on 8
-# threads. The top's bound comes from its global route's overflow.
+# threads. The top's first pass stops after four as well, so that it
+# reaches its GDS and a whole sign-off run; its global route took 1 hour
+# 20 minutes of the stage (run 48).
 ROUTE_PASSES_reasm_buf := 3
 ROUTE_PASSES_reasm_ctx :=
-ROUTE_PASSES_reasm_top :=
+ROUTE_PASSES_reasm_top := 3
 # Detailed routing is the one stage that scales with threads, and a route
 # repeats exactly only at the same count
 ROUTE_THREADS_reasm_buf := 4

@@ -11,11 +11,13 @@ set_global_routing_layer_adjustment M4-M5 0.15
 
 # At the top, M6 is the only horizontal layer over the partitions, and every
 # wire between the west and east halves crosses the context engine on it.
-# The first top route kept 536 overflows there after 30 passes, all
-# horizontal and all over the context engine. M6 and M7 have no pins to reach
-# there, so they keep only 5% in reserve.
+# The router derates each gcell edge in whole tracks, and an M6 edge holds
+# about five of them here: any reserve from 0.01 to 0.1 took one whole
+# track, 20% of the layer, and M7 lost 11% (measured on the top's floorplan
+# with no cells and no grid). M6 and M7 have no pins to reach at the top, so
+# they keep no reserve. With 0.05, the top kept 1,354 overflows on M6.
 if {$level eq "reasm_top"} {
-  set_global_routing_layer_adjustment M6-M7 0.05
+  set_global_routing_layer_adjustment M6-M7 0.0
 }
 
 # The tree's non-default rules only made the router start over once for
@@ -32,8 +34,22 @@ global_route_counted global_route \
   -allow_congestion \
   -verbose
 
+# The route before repair, for a restart of the repair alone
+save_stage global_route_first
 estimate_parasitics -global_routing
 report_stage_timing global_route_first
+
+# At the top, each buffer that repair adds on global-route parasitics makes
+# the router rerun its overflow passes over the whole grid (a backtrace of
+# run 45 stood in FastRouteCore::run under updateDirtyRoutes, from
+# repair_design), and repair_design had not ended after 40 minutes. The top
+# repairs on placement parasitics within the same margins, and the router
+# takes every net that repair and legalization changed in one incremental
+# pass at the end.
+if {$level eq "reasm_top"} {
+  estimate_parasitics -placement
+  global_route -start_incremental
+}
 
 # Routed wires came out longer than these estimates: at 0.32 ns, sign-off's
 # slew limit at SS, the first routed context engine had 92 pins over it, the
@@ -50,7 +66,9 @@ check_placement -verbose
 # writes one, replaces the first route's count; where it writes none, the
 # first route's count stands, since repair moves few nets.
 file delete -force $build/reports/congestion_repair.rpt
-global_route -start_incremental
+if {$level ne "reasm_top"} {
+  global_route -start_incremental
+}
 global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/congestion_repair.rpt
 if {[file exists $build/reports/congestion_repair.rpt]} {
   set overflow 0
