@@ -112,7 +112,8 @@ Scan shift run
 
 ``tb/gate/chains.tcl`` reads the netlists and traces every chain backwards,
 from ``scan_out[b]`` to the ``scan_in`` bit that feeds it. The trace steps from
-a scan flop's ``QN`` to its ``SI``, through buffers and inverters, through
+a scan flop's ``QN`` to its ``SI``, through buffers, the platform's hold
+delay cells (``HB*xp67``, buffers in function) and inverters, through
 ``assign`` aliases, and at the top into a partition's netlist from its
 ``scan_out`` pin to its ``scan_in`` pin. The chain length is the number of scan
 flops passed. Every ``SDFH`` flop and every inverter is an inverting stage, so
@@ -164,6 +165,12 @@ These are the chains of netlists written from the placed databases.
 
 The top holds 29,037 scan flops in all, 11,723 of them its own. No chain
 contains a buffer or inverter yet.
+
+On the partitions' final netlists (runs 43 and 44), hold repair has put
+delay cells on scan links. Both partitions' reset and scan runs pass there:
+the bank's chains hold 980, 980 and 979 flops (true, true, inverted), the
+context engine's 924 (chains 0 to 4) and 922, all true. The top has no
+final netlist yet (*First top route* in ``runs/``).
 
 Runs so far
 -----------

@@ -59,7 +59,9 @@ if {$level ne "reasm_top"} {
 }
 
 # Utilization: the starting figure from the floorplan stage, and the growth
-# from scan and repair since
+# from scan and repair since. The final stage's fill and decap cells (class
+# CORE SPACER) fill the rows and are counted nowhere here: counted, they put
+# the final context engine at 0.977.
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 set cell_area 0.0
 set macros {}
@@ -68,7 +70,7 @@ foreach inst [$block getInsts] {
   if {[$master isBlock]} {
     lappend macros $inst
   }
-  if {[$master getType] in {CORE_WELLTAP ENDCAP}} continue
+  if {[$master getType] in {CORE_WELLTAP ENDCAP CORE_SPACER}} continue
   set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
 set placed_utilization [expr {$cell_area / $core_area}]
@@ -91,7 +93,7 @@ set cells 0
 set slvt 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock] || [$master getType] in {CORE_WELLTAP ENDCAP}} continue
+  if {[$master isBlock] || [$master getType] in {CORE_WELLTAP ENDCAP CORE_SPACER}} continue
   incr cells
   if {[string match *_ASAP7_75t_SL [$master getName]]} {
     incr slvt

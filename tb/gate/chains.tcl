@@ -165,7 +165,8 @@ proc trace {module port_bit path} {
       incr inversions
       lappend passed $path$instance
       set net [lindex [dict get $pins $module $instance SI] 0]
-    } elseif {[string match BUF* $cell]} {
+    } elseif {[string match BUF* $cell] || [string match HB*xp67_* $cell]} {
+      # HB*xp67 are the platform's hold delay cells, buffers in function
       set net [lindex [dict get $pins $module $instance A] 0]
     } elseif {[string match INV* $cell]} {
       incr inversions
