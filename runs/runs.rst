@@ -444,3 +444,63 @@ is in *Target check on a spoiled bank*.
      -
      -
      - *Rebuild on the frozen RTL*
+   * - 43
+     - ``reasm_buf``
+     - sign-off, channels by half beat, four route passes
+     - -136.2
+     -
+     - -52.1
+     - 2,076
+     - 18,607
+     -
+     - *First top route*
+   * - 44
+     - ``reasm_ctx``
+     - sign-off, rebuilt as run 38
+     - -44.8
+     -
+     - -9.1
+     - 0
+     - 4
+     -
+     - *First top route*
+   * - 45
+     - ``reasm_top``
+     - global route, no M6 and M7 reserve, partitions' tree-stage views (stopped in repair)
+     - -1,258.6
+     - -321,241
+     - -674.8
+     - 19
+     -
+     -
+     - *First top route*
+   * - 46
+     - ``reasm_buf``
+     - tree probe, ``-no_insertion_delay``
+     -
+     -
+     -
+     -
+     -
+     -
+     - *First top route*
+   * - 47
+     - ``reasm_buf``
+     - tree probe, run 46 with ICGx4 LVT gates
+     -
+     -
+     -
+     -
+     -
+     -
+     - *First top route*
+   * - 48
+     - ``reasm_top``
+     - global route on the final partition views, repair running at landing
+     - -1,075.3
+     - -149,305
+     - -361.8
+     - 65
+     -
+     -
+     - *First top route*

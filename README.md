@@ -9,12 +9,14 @@ at 1.0 GHz as a top level (`reasm_top`) with four hardened cell buffer banks
 
 <img src="runs/reasm_top_place.png" width="420" alt="reasm_top after detailed placement">
 
-**Status: not signed off.** The context engine has been rebuilt on the
-frozen RTL to GDS and a whole `signoff run` (run 38, SIGNOFF FAIL on four
-routing markers, setup, hold and slew). The bank, whose RTL did not change
-at freeze, has its first-pass GDS and sign-off run (run 32, SIGNOFF FAIL).
-The top has been rebuilt on the frozen RTL through its clock tree (run 37)
-and globally routed with 1,475 overflows (run 42). Misses stand in `signoff/pending`.
+**Status: not signed off.** The context engine is built on the frozen RTL
+to GDS with a whole `signoff run` (run 38, repeated exactly in run 44:
+SIGNOFF OPEN on routing, slack and slew). The bank is built with its cell
+SRAMs paired by half beat to GDS with a whole `signoff run` (run 43,
+SIGNOFF FAIL on its clock port skew, with routing, LVS, DRC, slack, slew
+and IR drop open). The top is built on both partitions' final views
+through global routing, with 65 overflows (run 48), and has no detailed
+route, GDS or sign-off run yet. Misses stand in `signoff/pending`.
 RTL freeze is declared at commit `fcc74f9` (below). Figures that rest on the
 typical-only SRAM view are estimates.
 
@@ -23,15 +25,15 @@ typical-only SRAM view are estimates.
 | target | specification | measured (run) |
 |---|---|---|
 | clock | 1.0 GHz core, 500 MHz AXI4-Lite | constrained at 1.0 GHz in every run |
-| setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 | sign-off: bank -107.8 ps (32), context engine -44.8 ps (38); top after its tree -6.7 ps on `clk` and -142.9 ps on `axi_clk` (37, flow's estimate) |
-| hold at FF, 8 ps uncertainty | slack >= 0 | sign-off: bank -24.2 ps (32), context engine -9.1 ps (38); top after its tree -101.2 ps on the AXI side (37, flow's two-corner estimate, not trusted) |
-| clock insertion | <= 595 ps (`clk`), <= 714 ps (`axi_clk`), skew <= 100 ps | routed partitions alone at SS: bank 216 to 382 ps (32), context engine 132 to 280 ps (38); top's own registers at a mean of 511.9 ps after its tree, partitions' registers 479 to 536 ps (37, placement estimates); not measured through both levels on routed views |
-| SLVT share | <= 35% of cells | bank 6.2% (26), context engine 20.5% (25), top 20.6% (36) |
+| setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 | sign-off: bank -136.2 ps (43), context engine -44.8 ps (38, again in 44); top after its tree -6.7 ps on `clk` and -142.9 ps on `axi_clk` (37, flow's estimate) |
+| hold at FF, 8 ps uncertainty | slack >= 0 | sign-off: bank -52.1 ps (43), context engine -9.1 ps (38, again in 44); top after its tree -101.2 ps on the AXI side (37, flow's two-corner estimate, not trusted) |
+| clock insertion | <= 595 ps (`clk`), <= 714 ps (`axi_clk`), skew <= 100 ps | routed partitions alone at SS: bank 214 to 383 ps, with port-register skew of 138.6 ps against sign-off's 50 (43), context engine 132 to 280 ps (38); top's own registers at a mean of 511.9 ps after its tree, partitions' registers 479 to 536 ps (37, placement estimates); not measured through both levels on routed views |
+| SLVT share | <= 35% of cells | final netlists: bank 5.7% (43), context engine 18.6% (44); top 20.6% placed (36) |
 | outline | rectangle, 1.5:1 | top 392.85 x 261.90 um (1.5000, run 36) |
 | starting utilization | 54% buf, 52% ctx | 54.0%, 52.0% |
-| top channels | <= 12 um | 12.01 um east of the context engine (36, miss; the floorplan now draws 11.80 um) |
-| routing layers | partitions M1-M5, top M1-M7, power M8-M9 | context engine routed on M2-M5 with 4 markers (38); bank 13,229 violations after four passes (32), global route 2,076 overflows with channels by half beat (39); top not routed |
-| static IR drop | 1.0% per partition, 2.0% top | bank 2.59% (32, miss), context engine within 1.0% (38); top not run |
+| top channels | <= 12 um | drawn at 11.80 um; the target check finds none over 12 um on run 48's placement (run 36 had 12.01 um) |
+| routing layers | partitions M1-M5, top M1-M7, power M8-M9 | context engine routed on M2-M5 with 4 markers (38); bank with channels by half beat 18,607 violations after four passes (43); top global route 65 overflows, 51 on M6 (48), no detailed route |
+| static IR drop | 1.0% per partition, 2.0% top | bank 2.74% (43, miss), context engine within 1.0% (38); top not run |
 | `in_rate` | >= 0.98 | 1.000 (bench, RTL) |
 | `out_rate` | >= 0.98 | 0.9957 (bench, RTL) |
 | `fragment_cycles` | <= 4.0 | 4.000 (bench, RTL) |
@@ -103,8 +105,10 @@ Closed:
   clock, and the project's own checks, each seen to fail on a bad input:
   the four-state reset and scan shift simulations (`tb/gate`,
   `doc/gate.rst`), flat timing and clock tree across both levels
-  (`doc/flat.rst`), and the floorplan and scan target check. So far they
-  have run on netlists written from placed databases only.
+  (`doc/flat.rst`), and the floorplan and scan target check. The reset and
+  scan shift runs and the target check pass on the partitions' final
+  netlists and databases (runs 43 and 44); on the top they have run on
+  placed netlists only.
 - `make signoff`: every level to GDS, the whole sign-off run of each, and
   those checks.
 - CI: the function checks with mutants and coverage, the context engine
@@ -113,25 +117,29 @@ Closed:
 
 Open:
 
-- The top's first pass: rebuilt on the frozen RTL through its clock tree
-  (run 37). Its global route kept 1,475 overflows, 1,354 of them on M6,
-  after 30 passes (run 42), and its repair was running when this was
-  written. It has
-  no detailed route, GDS or whole sign-off run, so the project's flat
-  timing, clock tree, gate-level and target checks have not run on final
-  netlists. Its placement (run 36) has a 12.01 um channel east of the
-  context engine; the floorplan now draws 11.80 um channels, so the top is
-  to be placed again.
-- Bank routing: detailed routing of the bank does not converge (13,229
-  violations after four passes, run 32). Two of three attempts are made.
-  Sharing the channels by pin count made global routing worse (run 30).
-  Pairing the cell SRAMs by half beat halved the global route's overflow to
-  2,076 (run 39) and is now the bank's floorplan, but the bank has not been
-  rebuilt with it, so its GDS and sign-off run (run 32) are still of the
-  earlier floorplan, and the top's view of the bank will change. The rest
-  sits in the east part of the band, beside 4,398 hold buffers in front of
-  the staging flops' scan inputs. The bank's LVS, DRC, slew and IR drop
-  (2.59%) fail.
+- The top's first pass: built on the partitions' final views through
+  global routing (run 48). With no reserve on M6 and M7 (the router took a
+  whole track, 20% of M6, for any reserve), the overflow fell from 1,475
+  (run 42) to 65, 51 of them on M6, over the context engine and the east
+  banks. Repair now runs on placement parasitics; the incremental route
+  that closes it was still running at landing. The top has no detailed
+  route, GDS or whole sign-off run, so the project's flat timing, clock
+  tree, gate-level and target checks have not run on a final top netlist.
+  On the global route's parasitics before repair, setup was -1,075.3 ps,
+  on a walker path whose last net crosses the die, and the east register
+  branch's clock reached 884 ps (*First top route* in `runs/`).
+- Bank routing: detailed routing of the bank does not converge. Rebuilt
+  with the cell SRAMs paired by half beat (run 43), it kept 18,607
+  violations after four passes, all in the band's east part around
+  `u_cell_sram3`, against 13,229 on the earlier floorplan (run 32). Two of
+  three attempts are made (sharing the channels by pin count, run 30;
+  pairing by half beat, runs 39 and 43). The third is to balance the bank's
+  clock tree: the tree builder delays every branch but the read port's gate
+  by 150 to 275 ps, so those 256 registers clock about 140 ps early and the
+  scan links from them take 1,765 hold buffers in the band (*First top
+  route* in `runs/`). The bank's sign-off run (run 43) fails on its clock
+  port skew (138.6 ps against 50) and has routing, LVS, DRC, slack, slew
+  and IR drop (2.74%) open.
 - Context engine: four routing markers, each at the lowest read-data pin of
   an SRAM, setup -44.8 ps into the hole merge, hold -9.1 ps on a scan input
   and 16 slew pins (run 38).
