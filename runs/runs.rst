@@ -496,9 +496,9 @@ is in *Target check on a spoiled bank*.
      - *First top route*
    * - 48
      - ``reasm_top``
-     - global route on the final partition views, repair running at landing
-     - -1,075.3
-     - -149,305
+     - global route on the final partition views, after repair
+     - -1,073.8
+     - -228,423
      - -361.8
      - 65
      -

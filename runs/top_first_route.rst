@@ -219,15 +219,18 @@ east register branch's clock at 884 ps, 243 ps of it on one wire of the
 tree. Repair on placement parasitics then found 200 slew violations, 89
 setup endpoints and 115 hold endpoints, and took minutes.
 
-The incremental route that closes the repair was still running 15 minutes
-later. A backtrace showed it in the router's maze passes
+The incremental route that closes the repair took about 25 minutes. A
+backtrace taken during it showed the router's maze passes
 (``FastRouteCore::mazeRouteMSMD`` under ``endIncremental``), so with
-overflow left it runs the overflow passes again. It was still running when
-this record was written. Detailed routing, bounded to four passes
-(``ROUTE_PASSES_reasm_top``), the final stage and the GDS are queued behind
-it in the build. So the top has no detailed route, GDS or sign-off run in
-this record, and the project's flat timing, clock-tree, gate-level and
-target checks have not run on a final top netlist.
+overflow left it runs the overflow passes again. It wrote no new overflow
+report, so the 65 stand. At the end of the stage, on the global route's
+parasitics, setup was -1,073.8 ps (TNS -228,423 ps) and hold -361.8 ps:
+repair on placement parasitics does not see these long nets. Detailed
+routing, bounded to four passes (``ROUTE_PASSES_reasm_top``), was running
+on 8 threads when this record was written, with the final stage and the
+GDS queued behind it. So the top has no detailed route, GDS or sign-off
+run in this record, and the project's flat timing, clock-tree, gate-level
+and target checks have not run on a final top netlist.
 
 The placed top (below) uses the spine and the channels beside the context
 engine. The west and east strips and the south part of the west channel

@@ -121,13 +121,13 @@ Open:
   global routing (run 48). With no reserve on M6 and M7 (the router took a
   whole track, 20% of M6, for any reserve), the overflow fell from 1,475
   (run 42) to 65, 51 of them on M6, over the context engine and the east
-  banks. Repair now runs on placement parasitics; the incremental route
-  that closes it was still running at landing. The top has no detailed
-  route, GDS or whole sign-off run, so the project's flat timing, clock
-  tree, gate-level and target checks have not run on a final top netlist.
-  On the global route's parasitics before repair, setup was -1,075.3 ps,
-  on a walker path whose last net crosses the die, and the east register
-  branch's clock reached 884 ps (*First top route* in `runs/`).
+  banks. Repair now runs on placement parasitics, and on the global
+  route's parasitics setup stays at -1,073.8 ps and hold at -361.8 ps, on a
+  walker path whose last net crosses the die; the east register branch's
+  clock reached 884 ps (*First top route* in `runs/`). Its detailed route,
+  bounded to four passes, was running at landing. The top has no GDS or
+  whole sign-off run, so the project's flat timing, clock tree, gate-level
+  and target checks have not run on a final top netlist.
 - Bank routing: detailed routing of the bank does not converge. Rebuilt
   with the cell SRAMs paired by half beat (run 43), it kept 18,607
   violations after four passes, all in the band's east part around
