@@ -214,9 +214,9 @@ and hold at -361.8 ps. The worst path runs from ``u_walker/bank_cell[0]``,
 clocked from the east tap, to ``u_walker/bank_link_rd_cell[2]``, clocked
 from the west tap. Its last net crosses the die: 136 fF behind a BUFx16f,
 with a slew of 2.27 ns and 758 ps on the wire. Placement has spread the
-walker's registers over both halves of the spine. The same route puts the
-east register branch's clock at 884 ps, 243 ps of it on one wire of the
-tree. Repair on placement parasitics then found 200 slew violations, 89
+walker's registers over both halves of the spine. On the same route the
+launching register's clock arrives at 893 ps, 244 ps of it on one wire of
+the east register tree. Repair on placement parasitics then found 200 slew violations, 89
 setup endpoints and 115 hold endpoints, and took minutes.
 
 The incremental route that closes the repair took about 25 minutes. A

@@ -25,9 +25,9 @@ typical-only SRAM view are estimates.
 | target | specification | measured (run) |
 |---|---|---|
 | clock | 1.0 GHz core, 500 MHz AXI4-Lite | constrained at 1.0 GHz in every run |
-| setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 | sign-off: bank -136.2 ps (43), context engine -44.8 ps (38, again in 44); top after its tree -6.7 ps on `clk` and -142.9 ps on `axi_clk` (37, flow's estimate) |
-| hold at FF, 8 ps uncertainty | slack >= 0 | sign-off: bank -52.1 ps (43), context engine -9.1 ps (38, again in 44); top after its tree -101.2 ps on the AXI side (37, flow's two-corner estimate, not trusted) |
-| clock insertion | <= 595 ps (`clk`), <= 714 ps (`axi_clk`), skew <= 100 ps | routed partitions alone at SS: bank 214 to 383 ps, with port-register skew of 138.6 ps against sign-off's 50 (43), context engine 132 to 280 ps (38); top's own registers at a mean of 511.9 ps after its tree, partitions' registers 479 to 536 ps (37, placement estimates); not measured through both levels on routed views |
+| setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 | sign-off: bank -136.2 ps (43), context engine -44.8 ps (38, again in 44); top after its tree -157.3 ps (48, flow's two-corner estimate), on the global route's parasitics after repair -1,073.8 ps (48) |
+| hold at FF, 8 ps uncertainty | slack >= 0 | sign-off: bank -52.1 ps (43), context engine -9.1 ps (38, again in 44); top after its tree's hold repair -131.9 ps at `s_axi_bvalid` (48, flow's two-corner estimate, not trusted), -361.8 ps on the global route's parasitics (48) |
+| clock insertion | <= 595 ps (`clk`), <= 714 ps (`axi_clk`), skew <= 100 ps | routed partitions alone at SS: bank 214 to 383 ps, with port-register skew of 138.6 ps against sign-off's 50 (43), context engine 132 to 280 ps (38); top's own registers at a mean of 518.3 ps after its tree, the context engine's at 501.9 ps (48, placement estimates), 893 ps at one register of the east branch on the global route's parasitics (48); not measured through both levels on routed views |
 | SLVT share | <= 35% of cells | final netlists: bank 5.7% (43), context engine 18.6% (44); top 20.6% placed (36) |
 | outline | rectangle, 1.5:1 | top 392.85 x 261.90 um (1.5000, run 36) |
 | starting utilization | 54% buf, 52% ctx | 54.0%, 52.0% |
@@ -124,7 +124,7 @@ Open:
   banks. Repair now runs on placement parasitics, and on the global
   route's parasitics setup stays at -1,073.8 ps and hold at -361.8 ps, on a
   walker path whose last net crosses the die; the east register branch's
-  clock reached 884 ps (*First top route* in `runs/`). Its detailed route,
+  clock reached 893 ps at one register (*First top route* in `runs/`). Its detailed route,
   bounded to four passes, was running at landing. The top has no GDS or
   whole sign-off run, so the project's flat timing, clock tree, gate-level
   and target checks have not run on a final top netlist.
