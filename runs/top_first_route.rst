@@ -34,7 +34,7 @@ whole sign-off run's verdict is SIGNOFF FAIL, on a new item, ``clocks``
             fail port_skew/func/SS/clk: 0.1386 ns (at most 0.05), rd_data[160]$_DFF_P_/CLK at 0.3368, mean 0.4754; 349 of 635 port registers over
             fail slew/func/TT: 63.535 ps (at most 60), u_stage/gen_slot[6].stored_data[63]$_DFF_P_/CLK; 1 of 2939 pins over
     OPEN  slack: setup -136.2 ps into u_cell_sram3 wd_in (100 endpoints), hold -52.1 ps at FF (144 endpoints)
-    OPEN  routing: 24 of 27 items fail, all at x = 96 to 120 um
+    OPEN  routing: 24 of 27 items fail, 99.8% of the markers at x = 80 to 120 um
     OPEN  ir: 2.74% on VDD, 1.04% on VSS
     OPEN  lvs (59 shorts), drc (10 of 13 rules), electrical (83 slew pins)
 

@@ -130,7 +130,7 @@ Open:
   and target checks have not run on a final top netlist.
 - Bank routing: detailed routing of the bank does not converge. Rebuilt
   with the cell SRAMs paired by half beat (run 43), it kept 18,607
-  violations after four passes, all in the band's east part around
+  violations after four passes, nearly all in the band's east part around
   `u_cell_sram3`, against 13,229 on the earlier floorplan (run 32). Two of
   three attempts are made (sharing the channels by pin count, run 30;
   pairing by half beat, runs 39 and 43). The third is to balance the bank's
