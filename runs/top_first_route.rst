@@ -226,9 +226,10 @@ overflow left it runs the overflow passes again. It wrote no new overflow
 report, so the 65 stand. At the end of the stage, on the global route's
 parasitics, setup was -1,073.8 ps (TNS -228,423 ps) and hold -361.8 ps:
 repair on placement parasitics does not see these long nets. Detailed
-routing, bounded to four passes (``ROUTE_PASSES_reasm_top``), was running
-on 8 threads when this record was written, with the final stage and the
-GDS queued behind it. So the top has no detailed route, GDS or sign-off
+routing, bounded to four passes (``ROUTE_PASSES_reasm_top``), took 37
+minutes on 8 threads (19 GB) for its first pass, which left 99,803
+violations; the other three passes were running when this record was
+written, with the final stage and the GDS queued behind them. So the top has no detailed route, GDS or sign-off
 run in this record, and the project's flat timing, clock-tree, gate-level
 and target checks have not run on a final top netlist.
 

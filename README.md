@@ -125,7 +125,8 @@ Open:
   route's parasitics setup stays at -1,073.8 ps and hold at -361.8 ps, on a
   walker path whose last net crosses the die; the east register branch's
   clock reached 893 ps at one register (*First top route* in `runs/`). Its detailed route,
-  bounded to four passes, was running at landing. The top has no GDS or
+  bounded to four passes, left 99,803 violations after the first (37
+  minutes on 8 threads) and was running at landing. The top has no GDS or
   whole sign-off run, so the project's flat timing, clock tree, gate-level
   and target checks have not run on a final top netlist.
 - Bank routing: detailed routing of the bank does not converge. Rebuilt
