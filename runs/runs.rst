@@ -496,11 +496,11 @@ is in *Target check on a spoiled bank*.
      - *First top route*
    * - 48
      - ``reasm_top``
-     - global route on the final partition views, after repair
+     - global route on the final partition views, after repair; first detailed pass
      - -1,073.8
      - -228,423
      - -361.8
      - 65
-     -
+     - 99,803
      -
      - *First top route*
