@@ -168,6 +168,9 @@ proc trace {module port_bit path} {
     } elseif {[string match BUF* $cell] || [string match HB*xp67_* $cell]} {
       # HB*xp67 are the platform's hold delay cells, buffers in function
       set net [lindex [dict get $pins $module $instance A] 0]
+    } elseif {[string match DLL* $cell] && $pin eq "Q"} {
+      # Lockup latch where a chain changes clock, open while its clock is low
+      set net [lindex [dict get $pins $module $instance D] 0]
     } elseif {[string match INV* $cell]} {
       incr inversions
       set net [lindex [dict get $pins $module $instance A] 0]
@@ -180,7 +183,7 @@ proc trace {module port_bit path} {
       lappend passed {*}$inside
       set net [lindex [lreverse [dict get $pins $module $instance scan_in]] $entry]
     } else {
-      fail "$path$port_bit: net $net is driven by $cell $path$instance/$pin, not by a scan flop, buffer or inverter"
+      fail "$path$port_bit: net $net is driven by $cell $path$instance/$pin, not by a scan flop, lockup latch, buffer or inverter"
     }
     if {$net eq ""} {
       fail "$path$port_bit: an input of $path$instance is unconnected"
