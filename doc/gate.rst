@@ -113,14 +113,15 @@ Scan shift run
 ``tb/gate/chains.tcl`` reads the netlists and traces every chain backwards,
 from ``scan_out[b]`` to the ``scan_in`` bit that feeds it. The trace steps from
 a scan flop's ``QN`` to its ``SI``, through buffers, the platform's hold
-delay cells (``HB*xp67``, buffers in function) and inverters, through
+delay cells (``HB*xp67``, buffers in function), lockup latches (``DLL*``,
+from ``Q`` to ``D``, no shift stage) and inverters, through
 ``assign`` aliases, and at the top into a partition's netlist from its
 ``scan_out`` pin to its ``scan_in`` pin. The chain length is the number of scan
 flops passed. Every ``SDFH`` flop and every inverter is an inverting stage, so
 a chain returns the pattern inverted when their count is odd. The trace fails
 when a chain ends on another ``scan_in`` bit, meets a net with no driver or
-with two, meets an unconnected ``SI`` or a cell that is not a scan flop, buffer
-or inverter, loops, or leaves a scan flop on no chain or on two. The
+with two, meets an unconnected ``SI`` or a cell that is not a scan flop, lockup
+latch, buffer or inverter, loops, or leaves a scan flop on no chain or on two. The
 synchronizer flops (``DFFASRHQN``) are not scan flops and are not counted.
 
 The testbench then holds ``scan_en`` and ``test_mode`` at 1 and the resets
