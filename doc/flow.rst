@@ -197,9 +197,25 @@ From the tree on, each session loads SS and FF together. Hold repair may
 use the platform's hold delay cells (``HB*xp67``), which synthesis and
 placement do not. Most hold buffers go on scan links between gated branches.
 
-The SRAMs stay on the tree builder's own macro tree. Hung on register
-leaves after the tree, their clock pins, which sit at the far corner of the
-pin edge, came 150 ps late at FF (*Partition clock trees*).
+In the context engine the SRAMs stay on the tree builder's own macro tree.
+Hung on register leaves after the tree, their clock pins, which sit at the
+far corner of the pin edge, came 150 ps late at FF (*Partition clock
+trees*).
+
+The bank builds a trunk of its own before the tree
+(``flow/reasm_buf/clock_trunk.tcl``). Left to itself, the builder put the
+nine clock gates on its macro tree with the SRAMs and padded every branch
+but the read port's gate with 150 to 275 ps of delay buffers, so those 256
+registers clocked about 140 ps early and the band took 1,765 hold buffers
+(run 43). A BUFx24 root at the ``clk`` port now drives three taps: one for
+the ungated registers and one for the gates, each at the middle of its
+sinks, and one for the SRAMs on the band's top row. The SRAMs' clock pins
+are at the top of the channels, which hold no cells, so each pin gets a
+buffer of its own below its macro and the builder grows no tree there. The
+builder grows a tree below the register tap, the gate tap and each gate,
+and the top's ``balance_branches`` then brings every branch (each gate's
+registers, the ungated registers and the SRAMs) to within 13 ps of the
+latest at SS (*Bank clock trunk*).
 
 Global routing keeps half of M2 in reserve for pin access, 20% of M3 and
 15% of M4 and M5. At the top, M6 and M7 keep no reserve. M6 is the only
@@ -219,14 +235,14 @@ route that takes every changed net once at the end: on global-route
 parasitics each repeater made the router rerun its overflow passes, and
 ``repair_design`` had not ended after 40 minutes (run 45). The tree's double-spacing rules are cleared before global
 routing, because the router started over for each clock net whose rule it
-relaxed. Detailed routing runs to the router's own end (64 passes) in the
-context engine. The bank stops after four passes (``ROUTE_PASSES`` in
-``flow/flow.mk``, where the router's ``-droute_end_iter`` counts from its
-first pass), because its route does not converge, and a level whose global
-route kept overflow stops after eleven. The violations left are counted by
-sign-off. Detailed routing runs on 8 threads in the context engine and at
-the top and on 4 in the bank, and a route repeats exactly only at the same
-count.
+relaxed. Detailed routing runs to the router's own end in the partitions
+(64 passes in the context engine). A level whose global route kept
+overflow stops after eleven, as the bank did in run 49. The top's first
+pass stops after four (``ROUTE_PASSES`` in ``flow/flow.mk``, where the
+router's ``-droute_end_iter`` counts from its first pass). The violations
+left are counted by sign-off. Detailed routing runs on 8 threads in the
+context engine and at the top and on 6 in the bank, and a route repeats
+exactly only at the same count.
 
 A partition's views for the top come from its final database: the abstract
 LEF, and a Liberty view of each corner in a session of its own, from

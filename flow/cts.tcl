@@ -47,6 +47,10 @@ if {$level eq "reasm_top"} {
 
   split_gates
   set tree_nets [build_trunk]
+} elseif {$level eq "reasm_buf"} {
+  source flow/reasm_top/clock_trunk.tcl
+  source flow/reasm_buf/clock_trunk.tcl
+  set tree_nets [build_band_trunk]
 }
 
 # Tree options by level
@@ -62,6 +66,12 @@ if {$level eq "reasm_top"} {
     -sink_clustering_max_diameter 60 \
     -distance_between_buffers 60 \
     -repair_clock_nets \
+    -clk_nets [join $tree_nets " "]]
+} elseif {$level eq "reasm_buf"} {
+  set tree_options [list \
+    -root_buf BUFx12_ASAP7_75t_L \
+    -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+    -sink_clustering_enable \
     -clk_nets [join $tree_nets " "]]
 } else {
   set tree_options {
@@ -87,6 +97,8 @@ if {$level eq "reasm_top"} {
   delay_top_tree
   delay_partitions
   delay_axi_tree
+} elseif {$level eq "reasm_buf"} {
+  balance_branches
 }
 save_stage cts_tree
 legalize

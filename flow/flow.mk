@@ -7,18 +7,16 @@ FLOW_THREADS := 4
 LEVELS := reasm_buf reasm_ctx reasm_top
 PARTITIONS := reasm_buf reasm_ctx
 # Detailed routing passes by level, empty for the router's own end (see
-# flow/detail_route.tcl). The bank's route was still at 18,800 violations
-# after three passes of 23 minutes in the first full pass, so it stops after
-# four. The context engine routes to the end, 64 passes in 74 minutes on 8
-# threads. The top's first pass stops after four as well, so that it
-# reaches its GDS and a whole sign-off run; its global route took 1 hour
-# 20 minutes of the stage (run 48).
-ROUTE_PASSES_reasm_buf := 3
+# flow/detail_route.tcl). The partitions route to the router's own end:
+# the context engine in 64 passes and 74 minutes on 8 threads. The top's
+# first pass stops after four, so that it reaches its GDS and a whole
+# sign-off run; its global route took 1 hour 20 minutes of the stage (run 48).
+ROUTE_PASSES_reasm_buf :=
 ROUTE_PASSES_reasm_ctx :=
 ROUTE_PASSES_reasm_top := 3
 # Detailed routing is the one stage that scales with threads, and a route
 # repeats exactly only at the same count
-ROUTE_THREADS_reasm_buf := 4
+ROUTE_THREADS_reasm_buf := 6
 ROUTE_THREADS_reasm_ctx := 8
 ROUTE_THREADS_reasm_top := 8
 
@@ -118,6 +116,7 @@ build/$(1)/place.odb: build/$(1)/global_place.odb flow/detail_place.tcl $(SDC_fl
 	LEVEL=$(1) SDC_FILES="$(SDC_flow_$(1))" $(OPENROAD_RUN) -log build/$(1)/logs/place.log flow/detail_place.tcl
 
 build/$(1)/cts.odb: build/$(1)/place.odb flow/cts.tcl $(wildcard flow/$(1)/clock_trunk.tcl) $(SDC_flow_$(1)) $(FLOW_COMMON) \
+    $(if $(filter reasm_buf,$(1)),flow/reasm_top/clock_trunk.tcl) \
     $(if $(filter reasm_top,$(1)),$(foreach part,$(PARTITIONS),build/$(part)/final.latency.txt))
 	LEVEL=$(1) SDC_FILES="$(SDC_flow_$(1))" $(OPENROAD_RUN) -log build/$(1)/logs/cts.log flow/cts.tcl
 

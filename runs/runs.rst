@@ -504,3 +504,13 @@ is in *Target check on a spoiled bank*.
      - 99,803
      -
      - *First top route*
+   * - 49
+     - ``reasm_buf``
+     - sign-off, own clock trunk, route to the router's end (eleven passes)
+     - -27.6
+     - -120.4
+     - -46.0
+     - 79
+     - 727
+     - 8,754
+     - *Bank clock trunk*

@@ -231,7 +231,7 @@ proc balance_branches {} {
         dict set heads $name [$driver findITerm CLK]
         break
       }
-      if {[string match clk_tap_*_registers $name]} {
+      if {[string match clk_tap_*_registers $name] || [string match clk_tap_*_memories $name]} {
         dict lappend branches $name $pin
         dict set heads $name [$driver findITerm A]
         break
