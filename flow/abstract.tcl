@@ -14,5 +14,7 @@ if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $build/$level.lef
 }
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+# The final stage's extraction, read back: extraction alone fills only the
+# database, and the views then had no wires
+read_spef $build/final.spef
 write_timing_model -library_name ${level}_$corner -cell_name $level $build/${level}_$corner.lib

@@ -36,6 +36,12 @@ write_verilog -remove_cells {DECAP* FILLER* TAPCELL*} $build/final.v
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/final.spef
 
+# Extraction fills only the database, so timing reads the SPEF back at each
+# corner. Without it the report and the latencies below had no wires: the
+# bank's mean latency read 260 ps for 373, and its setup +83 ps for -27.6.
+read_spef -corner SS $build/final.spef
+read_spef -corner FF $build/final.spef
+
 check_constrained
 report_stage_timing final
 
