@@ -99,7 +99,7 @@ limit. FF is reported only.
 Figures on the placed databases
 -------------------------------
 
-No level has a final netlist yet. We wrote each level's netlist from its
+Before any level had a final netlist, we wrote each level's netlist from its
 ``place.odb`` and estimated its parasitics from placement
 (``estimate_parasitics -placement``), so every figure below is an estimate.
 Before clock tree synthesis the clocks are ideal.
@@ -167,6 +167,66 @@ gave -407.70 ps setup over 1,099 endpoints and -602.38 ps hold, which is
 the skew above and says nothing of the flow's own tree. Inside a
 bank the spread alone was 107 ps at SS, so the banks' own trees need work
 before the budget of 290 ps inside a partition can hold with the skew.
+
+Final netlists of run 50
+------------------------
+
+The top of run 50 is routed with four bounded detailed-route passes and
+built on run 43's bank and run 44's context engine, each copy with its own
+SPEF. Every cell linked and every loaded net had parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - setup WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - result
+   * - ``func_SS``
+     - -1,046.42
+     - -375,273.34
+     - -255.66
+     - FAIL, 4,848 endpoints
+   * - ``func_FF``
+     - -388.87
+     - -16,251.91
+     - -311.33
+     - FAIL, 3,823 endpoints
+   * - ``shift_SS``
+     - 915.23
+     - 0
+     - -192.15
+     - FAIL, 1,114 endpoints
+   * - ``shift_FF``
+     - 959.17
+     - 0
+     - -244.23
+     - FAIL, 1,827 endpoints
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock at SS
+     - sinks
+     - insertion (ps)
+     - skew (ps)
+   * - ``clk``
+     - 28,942
+     - 485.0 to 1,107.6
+     - 622.6
+   * - ``axi_clk``
+     - 101
+     - 483.8 to 491.0
+     - 7.3
+
+The banks' registers land at 485.0 to 742.9 ps, the context engine's at
+623.7 to 733.7 ps and the top's own at 560.9 to 1,107.6 ps, the latest on
+the east register branch. The worst setup path, in the translator, starts at
+a register clocked at 948 ps, behind a trunk net with 407 ps of slew.
+The top's tree was balanced to partition latencies that the final stage had
+measured without wires, about 110 ps short (*First top GDS* in
+``runs/``).
 
 Bad inputs
 ----------

@@ -70,9 +70,9 @@ Results
    * - detailed route violations
      - 18,607 after four passes
      - 727 after eleven
-   * - register clock latency at SS, final (min, mean, max)
-     - 213.5, 340.3, 383.2 ps
-     - 242.9, 260.0, 292.6 ps
+   * - register clock latency at SS on the final SPEF (min, mean, max)
+     - 362.2, 507.6, 593.5 ps
+     - 348.7, 372.8, 435.9 ps
    * - sign-off verdict
      - SIGNOFF FAIL
      - SIGNOFF OPEN
@@ -122,6 +122,10 @@ The sign-off excerpt is ``runs/signoff/reasm_buf_trunk.txt``::
 .. image:: reasm_buf_congestion.png
    :width: 400
 
+On the final netlist and database of run 49 the four-state reset run and
+the scan shift run pass (three chains, the longest 980 flops), and the
+target check passes (starting utilization 0.540, 6.0% SLVT).
+
 What is left
 ------------
 
@@ -140,5 +144,10 @@ minimum input delay counts from the mean register, against registers that
 land later at FF than at SS. The branches were balanced at SS, and the
 chains of delay buffers in front of the ungated registers scale less from
 SS to FF than the gates and their trees.
+
+The latencies above were measured with the final SPEF read back. The
+final stage's own figures (213.5 to 383.2 ps in run 43, 242.9 to 292.6 ps
+here) had no wires, since extraction fills only the database. The stage
+and the partition views now read the SPEF back (*First top GDS*).
 
 The top (run 50) was built on run 43's bank, not on this one.

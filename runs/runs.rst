@@ -514,3 +514,13 @@ is in *Target check on a spoiled bank*.
      - 727
      - 8,754
      - *Bank clock trunk*
+   * - 50
+     - ``reasm_top``
+     - GDS after four bounded detailed-route passes, sign-off in parts
+     - -1,046.4
+     - -335,300
+     - -394.8
+     - 65
+     - 25,870
+     - 93,960
+     - *First top GDS*

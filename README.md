@@ -9,31 +9,32 @@ at 1.0 GHz as a top level (`reasm_top`) with four hardened cell buffer banks
 
 <img src="runs/reasm_top_place.png" width="420" alt="reasm_top after detailed placement">
 
-**Status: not signed off.** The context engine is built on the frozen RTL
-to GDS with a whole `signoff run` (run 38, repeated exactly in run 44:
-SIGNOFF OPEN on routing, slack and slew). The bank is built with its cell
-SRAMs paired by half beat to GDS with a whole `signoff run` (run 43,
-SIGNOFF FAIL on its clock port skew, with routing, LVS, DRC, slack, slew
-and IR drop open). The top is built on both partitions' final views
-through global routing, with 65 overflows (run 48), and has no detailed
-route, GDS or sign-off run yet. Misses stand in `signoff/pending`.
-RTL freeze is declared at commit `fcc74f9` (below). Figures that rest on the
-typical-only SRAM view are estimates.
+**Status: not signed off.** Every level has been built to GDS and run
+through `signoff`. The context engine is built on the frozen RTL (run 38,
+repeated exactly in run 44: SIGNOFF OPEN on routing, slack and slew). The
+bank, with its own clock trunk, routes to 727 violations (run 49, SIGNOFF
+OPEN on routing, LVS, DRC, slack, slew, port skew and IR drop). The top is
+routed on run 43's bank with four bounded detailed-route passes and 25,870
+violations left (run 50). Its sign-off ran in parts, because the whole run
+and its lvs item alone ran out of the machine's memory; it fails on routing,
+slack, slew and IR drop. Misses stand in `signoff/pending`. RTL freeze is
+declared at commit `fcc74f9` (below). Figures that rest on the typical-only
+SRAM view are estimates.
 
 ## Targets and results
 
 | target | specification | measured (run) |
 |---|---|---|
 | clock | 1.0 GHz core, 500 MHz AXI4-Lite | constrained at 1.0 GHz in every run |
-| setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 | sign-off: bank -136.2 ps (43), context engine -44.8 ps (38, again in 44); top after its tree -157.3 ps (48, flow's two-corner estimate), on the global route's parasitics after repair -1,073.8 ps (48) |
-| hold at FF, 8 ps uncertainty | slack >= 0 | sign-off: bank -52.1 ps (43), context engine -9.1 ps (38, again in 44); top after its tree's hold repair -131.9 ps at `s_axi_bvalid` (48, flow's two-corner estimate, not trusted), -361.8 ps on the global route's parasitics (48) |
-| clock insertion | <= 595 ps (`clk`), <= 714 ps (`axi_clk`), skew <= 100 ps | routed partitions alone at SS: bank 214 to 383 ps, with port-register skew of 138.6 ps against sign-off's 50 (43), context engine 132 to 280 ps (38); top's own registers at a mean of 518.3 ps after its tree, the context engine's at 501.9 ps (48, placement estimates), 893 ps at one register of the east branch on the global route's parasitics (48); not measured through both levels on routed views |
-| SLVT share | <= 35% of cells | final netlists: bank 5.7% (43), context engine 18.6% (44); top 20.6% placed (36) |
+| setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 | sign-off: bank -27.6 ps (49), context engine -44.8 ps (38, again in 44), top -1,046.4 ps on partition views without wires (50); flat through both levels -1,046.4 ps (50) |
+| hold at FF, 8 ps uncertainty | slack >= 0 | sign-off: bank -46.0 ps (49), context engine -9.1 ps (38, again in 44), top -394.8 ps (50); flat through both levels -311.3 ps (50) |
+| clock insertion | <= 595 ps (`clk`), <= 714 ps (`axi_clk`), skew <= 100 ps | flat through both levels at SS (50): `clk` 485.0 to 1,107.6 ps, skew 622.6 ps; `axi_clk` 483.8 to 491.0 ps, skew 7.3 ps. Partitions alone at SS on their final SPEF: bank 348.7 to 435.9 ps with port-register skew 60.0 ps against sign-off's 50 (49), context engine 333.2 to 443.3 ps (38) |
+| SLVT share | <= 35% of cells | final netlists: bank 6.0% (49), context engine 18.6% (44), top 17.4% (50) |
 | outline | rectangle, 1.5:1 | top 392.85 x 261.90 um (1.5000, run 36) |
 | starting utilization | 54% buf, 52% ctx | 54.0%, 52.0% |
-| top channels | <= 12 um | drawn at 11.80 um; the target check finds none over 12 um on run 48's placement (run 36 had 12.01 um) |
-| routing layers | partitions M1-M5, top M1-M7, power M8-M9 | context engine routed on M2-M5 with 4 markers (38); bank with channels by half beat 18,607 violations after four passes (43); top global route 65 overflows, 51 on M6 (48), no detailed route |
-| static IR drop | 1.0% per partition, 2.0% top | bank 2.74% (43, miss), context engine within 1.0% (38); top not run |
+| top channels | <= 12 um | drawn at 11.80 um; the target check finds none over 12 um on run 48's placement, the placement of run 50 (run 36 had 12.01 um) |
+| routing layers | partitions M1-M5, top M1-M7, power M8-M9 | context engine routed on M2-M5 with 4 markers (38); bank 727 violations after eleven passes (49); top 25,870 after four bounded passes, 25,188 sign-off markers (50) |
+| static IR drop | 1.0% per partition, 2.0% top | bank 1.28% (49, miss), context engine within 1.0% (38); top 10.2% on VDD and 16.0% on VSS at the context engine (50, miss) |
 | `in_rate` | >= 0.98 | 1.000 (bench, RTL) |
 | `out_rate` | >= 0.98 | 0.9957 (bench, RTL) |
 | `fragment_cycles` | <= 4.0 | 4.000 (bench, RTL) |
@@ -106,9 +107,9 @@ Closed:
   the four-state reset and scan shift simulations (`tb/gate`,
   `doc/gate.rst`), flat timing and clock tree across both levels
   (`doc/flat.rst`), and the floorplan and scan target check. The reset and
-  scan shift runs and the target check pass on the partitions' final
-  netlists and databases (runs 43 and 44); on the top they have run on
-  placed netlists only.
+  scan shift runs pass on the final netlists of every level (runs 44, 49
+  and 50), and the target check passes on the partitions' final databases
+  (runs 44 and 49).
 - `make signoff`: every level to GDS, the whole sign-off run of each, and
   those checks.
 - CI: the function checks with mutants and coverage, the context engine
@@ -117,37 +118,28 @@ Closed:
 
 Open:
 
-- The top's first pass: built on the partitions' final views through
-  global routing (run 48). With no reserve on M6 and M7 (the router took a
-  whole track, 20% of M6, for any reserve), the overflow fell from 1,475
-  (run 42) to 65, 51 of them on M6, over the context engine and the east
-  banks. Repair now runs on placement parasitics, and on the global
-  route's parasitics setup stays at -1,073.8 ps and hold at -361.8 ps, on a
-  walker path whose last net crosses the die; the east register branch's
-  clock reached 893 ps at one register (*First top route* in `runs/`). Its detailed route,
-  bounded to four passes, left 99,803 violations after the first (37
-  minutes on 8 threads) and was running at landing. The top has no GDS or
-  whole sign-off run, so the project's flat timing, clock tree, gate-level
-  and target checks have not run on a final top netlist.
-- Bank routing: detailed routing of the bank does not converge. Rebuilt
-  with the cell SRAMs paired by half beat (run 43), it kept 18,607
-  violations after four passes, nearly all in the band's east part around
-  `u_cell_sram3`, against 13,229 on the earlier floorplan (run 32). Two of
-  three attempts are made (sharing the channels by pin count, run 30;
-  pairing by half beat, runs 39 and 43). The third is to balance the bank's
-  clock tree: the tree builder delays every branch but the read port's gate
-  by 150 to 275 ps, so those 256 registers clock about 140 ps early and the
-  scan links from them take 1,765 hold buffers in the band (*First top
-  route* in `runs/`). The bank's sign-off run (run 43) fails on its clock
-  port skew (138.6 ps against 50) and has routing, LVS, DRC, slack, slew
-  and IR drop (2.74%) open.
+- The top's first pass (run 50, *First top GDS* in `runs/`): routed with
+  four bounded detailed-route passes on run 43's bank, 25,870 violations
+  left, GDS written. Sign-off fails on routing (25,188 markers, most in the
+  east spine), slack (setup -1,046.4 ps, hold -394.8 ps at FF), slew (3,717
+  pins at SS) and IR drop (10.2% and 16.0% at the context engine). Its
+  lvs item ran out of the machine's 48 GB twice and has no result
+  (`tool:` row in `signoff/pending`), so the whole run was taken in parts.
+  Flat timing and the clock-tree check fail (`clk` insertion up to
+  1,107.6 ps, skew 622.6 ps). The top was balanced to partition latencies
+  and timed on partition views that had no wires, which the flow now fixes
+  by reading the SPEF back; it has not been rebuilt on that.
+- Bank routing: three attempts are made (sharing the channels by pin
+  count, run 30; pairing by half beat, runs 39 and 43; its own clock trunk,
+  run 49). The trunk took the hold buffers from 1,765 to 55, the global
+  route's overflow from 2,076 to 79 and the route from 18,607 violations to
+  727, but it does not converge: 534 markers lie in the band's south-east
+  corner and 225 where nets cross `u_cell_sram3` on M4 (*Bank clock trunk*
+  in `runs/`). Setup is -27.6 ps, hold -46.0 ps on inputs at FF, port skew
+  60.0 ps against 50 and IR drop 1.28%.
 - Context engine: four routing markers, each at the lowest read-data pin of
   an SRAM, setup -44.8 ps into the hole merge, hold -9.1 ps on a scan input
   and 16 slew pins (run 38).
-- Clock trees: the top now builds its own trunk and taps (run 37, top
-  registers at 511.9 ps on placement estimates). The insertion through both
-  levels on routed views, and skew, are not measured yet. The copied clock
-  gate of the new trunk has not been through sign-off.
 - The top's size: 46,247 cells at synthesis against at most 36,000, and
   eight chains of about 1,464 flops against about 1,000 (`signoff/pending`).
 - The bank port bench's model was written after the staging RTL had been
