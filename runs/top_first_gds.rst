@@ -38,8 +38,23 @@ minutes and was killed the same way. The other items were then run in
 groups, each with its own ``--out`` (excerpt in
 ``runs/signoff/reasm_top_first_gds.txt``). ``structure`` and ``crossings``
 failed in the whole run on ports that the interface leaves unused and on the
-resets and scan inputs; with those listed in ``signoff/reasm_top.toml``
-they pass.
+resets and scan inputs. With those listed in ``signoff/reasm_top.toml``
+they pass. The results::
+
+    FAIL  routing      3 of 40 items passed: 25,188 markers, 21,434 at x = 250 to 350 um
+    FAIL  drc          3 of 23 items passed: 5,386 markers on 216 of the die's 1,080 windows
+    FAIL  slack        setup -1,046.4 ps at SS, hold -394.8 ps at FF
+    FAIL  electrical   3,717 slew pins at SS (worst 1.531 ns), 124 capacitance pins
+    FAIL  clocks       port skew 238.4 ps at SS, clock slew 448.4 ps at TT on 381 pins
+    FAIL  ir           drop/VDD 10.202 %, drop/VSS 15.984 % (at most 2), at u_ctx (194.38, 130.956)
+    FAIL  levels       the bank's run 43 says FAIL, the context engine's OPEN
+    OPEN  size         41,734 cells (at most 36,000)
+    PASS  lock, placement, grid, design, equiv, structure, crossings, macros, bench,
+          parasitics, corners, coverage, constrained, exceptions, sdc, rtl, gatesim,
+          mutants, power
+
+The record item did not run, so ``runs/signoff.csv`` has no figures of the
+top from this run.
 
 Project checks on the final netlists
 ------------------------------------
@@ -85,6 +100,10 @@ mean register latency from 260.0 to 372.8 ps and the clock-to-output of
 to partition latencies about 110 ps short and timed against views about
 100 ps fast. The final stage and ``flow/abstract.tcl`` now read the SPEF
 back, so the top's next build starts from correct views.
+
+The IR drop peaks at the middle of the context engine on both rails. How
+the top's grid feeds the engine's M5 supply pins there was not read in this
+run.
 
 What was not run
 ----------------

@@ -17,7 +17,7 @@ OPEN on routing, LVS, DRC, slack, slew, port skew and IR drop). The top is
 routed on run 43's bank with four bounded detailed-route passes and 25,870
 violations left (run 50). Its sign-off ran in parts, because the whole run
 and its lvs item alone ran out of the machine's memory; it fails on routing,
-slack, slew and IR drop. Misses stand in `signoff/pending`. RTL freeze is
+DRC, slack, slew, port skew and IR drop. Misses stand in `signoff/pending`. RTL freeze is
 declared at commit `fcc74f9` (below). Figures that rest on the typical-only
 SRAM view are estimates.
 
@@ -121,7 +121,7 @@ Open:
 - The top's first pass (run 50, *First top GDS* in `runs/`): routed with
   four bounded detailed-route passes on run 43's bank, 25,870 violations
   left, GDS written. Sign-off fails on routing (25,188 markers, most in the
-  east spine), slack (setup -1,046.4 ps, hold -394.8 ps at FF), slew (3,717
+  east spine), DRC (5,386 markers on a fifth of the die), slack (setup -1,046.4 ps, hold -394.8 ps at FF), slew (3,717
   pins at SS) and IR drop (10.2% and 16.0% at the context engine). Its
   lvs item ran out of the machine's 48 GB twice and has no result
   (`tool:` row in `signoff/pending`), so the whole run was taken in parts.
