@@ -524,3 +524,13 @@ is in *Target check on a spoiled bank*.
      - 25,870
      - 93,960
      - *First top GDS*
+   * - 51
+     - ``reasm_top``
+     - tree, on views with wires and run 49's bank
+     - -180.0
+     - -3,587.8
+     - -134.0
+     -
+     -
+     - 93,833
+     - *First top GDS*

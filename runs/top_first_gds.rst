@@ -105,6 +105,30 @@ The IR drop peaks at the middle of the context engine on both rails. How
 the top's grid feeds the engine's M5 supply pins there was not read in this
 run.
 
+Top tree on corrected views (run 51)
+------------------------------------
+
+In a second build folder the context engine's final stage and views were
+written again with the SPEF read back, and the top was rebuilt through its
+tree on them and on run 49's bank. The partitions' mean register latency
+now reads 372.8 ps in the bank and 410.0 ps in the context engine, against
+340.3 and 248.0 ps in the files that run 48 used. From the tree stage's log (SS, placement
+parasitics)::
+
+    clock trunk: top registers at 517.2 ps, target 451.4 ps
+    clock trunk: u_buf0 registers at 570.7 ps, top registers at 517.2 ps
+    clock trunk: u_buf3 registers at 543.3 ps, top registers at 517.2 ps
+    clock trunk: u_ctx registers at 602.5 ps, top registers at 517.2 ps
+
+In run 48 the same lines gave the banks 510.3 to 537.6 ps and the context
+engine 501.9 ps, all counted without the partitions' wires. Now every
+partition lands 26 to 85 ps after the top's own registers, and the context
+engine's registers are over the 595 ps limit already at this stage. The
+trunk can only delay, so the partitions' own insertion (about 370 and
+410 ps against the 290 ps that the plan gives them) has to come down
+first. After the tree's repair, setup is -180.0 ps and hold -134.0 ps at
+``s_axi_bvalid`` (60 hold buffers), against -157.3 ps and 30 in run 48.
+
 What was not run
 ----------------
 
