@@ -128,7 +128,11 @@ Open:
   Flat timing and the clock-tree check fail (`clk` insertion up to
   1,107.6 ps, skew 622.6 ps). The top was balanced to partition latencies
   and timed on partition views that had no wires, which the flow now fixes
-  by reading the SPEF back; it has not been rebuilt on that.
+  by reading the SPEF back. Rebuilt through its tree on the corrected views
+  and run 49's bank (run 51), the partitions land 26 to 85 ps after the
+  top's registers and the context engine's at 602.5 ps, because the
+  partitions' own insertion (372.8 and 410.0 ps mean at SS) is well over
+  the plan's 290 ps.
 - Bank routing: three attempts are made (sharing the channels by pin
   count, run 30; pairing by half beat, runs 39 and 43; its own clock trunk,
   run 49). The trunk took the hold buffers from 1,765 to 55, the global
