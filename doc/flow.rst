@@ -249,6 +249,10 @@ LEF, and a Liberty view of each corner in a session of its own, from
 extracted parasitics and the propagated tree. The views of a placed
 partition were no use for the top's tree, because the clock pin then
 carried the whole unbuffered clock net (2.4 pF in the context engine).
+Both the views and the final stage read the extracted SPEF back, because
+extraction alone fills only the database. Without that, the final report,
+the latencies that the top's tree is balanced to and the views all had no
+wires, about 110 ps of latency short in the bank (*First top GDS*).
 
 At the top, the partitions' clock pins, the divider flop and the divider's
 scan bypass input are taken off the tree builder. Left on the tree, the
