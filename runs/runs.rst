@@ -526,11 +526,11 @@ is in *Target check on a spoiled bank*.
      - *First top GDS*
    * - 51
      - ``reasm_top``
-     - tree, on views with wires and run 49's bank
+     - tree, on views with wires and run 49's bank; global route's overflow
      - -180.0
      - -3,587.8
      - -134.0
-     -
+     - 70
      -
      - 93,833
      - *First top GDS*

@@ -129,6 +129,16 @@ trunk can only delay, so the partitions' own insertion (about 370 and
 first. After the tree's repair, setup is -180.0 ps and hold -134.0 ps at
 ``s_axi_bvalid`` (60 hold buffers), against -157.3 ps and 30 in run 48.
 
+Its global route kept 70 overflows after 30 passes, against 65 in run 48::
+
+    M2              308206        134912           43.77%             1 /  0 /  4
+    M4              562491        270345           48.06%             1 /  0 / 25
+    M6             1528048        429051           28.08%             1 /  0 / 41
+    Total          6424618       1916666           29.83%             3 /  0 / 70
+
+Its repair and the rest of the stage were still running when this record
+was written.
+
 What was not run
 ----------------
 

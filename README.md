@@ -132,7 +132,7 @@ Open:
   and run 49's bank (run 51), the partitions land 26 to 85 ps after the
   top's registers and the context engine's at 602.5 ps, because the
   partitions' own insertion (372.8 and 410.0 ps mean at SS) is well over
-  the plan's 290 ps.
+  the plan's 290 ps. Its global route kept 70 overflows (65 in run 48).
 - Bank routing: three attempts are made (sharing the channels by pin
   count, run 30; pairing by half beat, runs 39 and 43; its own clock trunk,
   run 49). The trunk took the hold buffers from 1,765 to 55, the global
