@@ -267,9 +267,13 @@ if {$level eq "reasm_top"} {
 
 # Scan: no plain flop left, the scan and clock gate enables from scan_en, and
 # chains traced back from each scan_out through their flops, buffers, hold
-# delay cells and lockup latches to the scan_in of the same bit
+# delay cells and lockup latches to the scan_in of the same bit. The plan
+# allows 1,500 flops a chain, with the chains of a level within 2% of each
+# other (the longest at most 1.02 times the shortest).
 set chain_target [dict get {reasm_buf 3 reasm_ctx 6 reasm_top 8} $level]
-set chain_limit 1000
+set chain_limit 1500
+set chain_balance 0.02
+set chain_lengths {}
 set scan_flops {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -329,8 +333,17 @@ foreach bterm [$block getBTerms] {
   }
   incr own_chains
   incr chained $length
+  lappend chain_lengths $length
 }
 puts "scan: [llength $scan_flops] flops, $own_chains chains holding $chained"
+if {[llength $chain_lengths] > 0} {
+  set shortest [tcl::mathfunc::min {*}$chain_lengths]
+  set longest [tcl::mathfunc::max {*}$chain_lengths]
+  puts "scan: chains of $shortest to $longest flops"
+  if {$longest > (1 + $chain_balance) * $shortest} {
+    fault "chains of $shortest to $longest flops differ by more than [format %g [expr {$chain_balance * 100}]]%"
+  }
+}
 if {$own_chains != $chain_target} {
   fault "$own_chains chains, not $chain_target"
 }

@@ -1,7 +1,7 @@
 # dryas-reasm context engine: the specification's limits
 kind = "block"
 kit = "asap7"
-cells = 44000
+cells = 32000
 
 [limits]
 ir_drop_pct = 1.0
@@ -24,3 +24,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Outline at 52% starting utilization (frozen RTL), with row and site rounding
+[[goal]]
+figure = "die_area_um2"
+max = 25610

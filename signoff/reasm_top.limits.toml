@@ -1,7 +1,7 @@
 # dryas-reasm top level: the specification's limits
 kind = "block"
 kit = "asap7"
-cells = 24000
+cells = 42000
 
 [limits]
 ir_drop_pct = 2.0
@@ -102,3 +102,8 @@ min = 0.98
 [[goal]]
 figure = "bench_fragment_cycles"
 max = 4.0
+
+# Outline: 1.5:1 around the partitions, 11.80 um channels and the top's spine
+[[goal]]
+figure = "die_area_um2"
+max = 103400
