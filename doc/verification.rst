@@ -232,6 +232,19 @@ that the model decides, and ``+seed`` changes the bench's own generator.
        frames cut short and fifth holes, random ``in_valid``, ``out_ready``
        and session timing, and a new seed or prefix between batches.
      -
+   * - ``+test=ident``, also the second half of ``+test=order``
+     - Datagrams of one flow whose keys differ only in the identification,
+       all in one set (see Keys that differ in the identification below).
+       Two UDP keys send five fragments each in four orders: alternating, the
+       second key completed between fragments of the first, last fragments
+       first, and each key filling the other's gaps. Then 15 one-beat
+       fragments of each, one key in order and the other last fragment first.
+       Four keys fill the set with their fragments interleaved, and a fifth
+       key of the set is dropped as ``table_full`` before any of them
+       completes and is then sent whole. Last, two TCP keys under a non-zero
+       seed, with the checksum in the second fragment. Every datagram must
+       come out whole and no other drop may occur.
+     -
 
 Cases of the message model
 --------------------------
@@ -377,6 +390,117 @@ engine's ``rst_n`` and so one edge ahead of its reset register, and it sends
 no fragment before it sees ``init_done``, 65 edges after release. With this
 mutant applied, ``rst_reset`` and ``axi_reset`` pass.
 
+Keys that differ in the identification
+--------------------------------------
+
+The keys of consecutive datagrams of one flow usually differ in nothing but
+the identification, and the context engine must still keep them apart when
+they share a set. Every datagram of ``ident`` has source 192.0.2.1
+(0xC000_0201), destination 198.51.100.2 (0xC633_6402), the ports, TOS and TTL
+of its protocol's flow and its own data. The identifications were chosen with
+the set hash of *dryas-reasm interface*, Set hash. With these addresses
+``x = 0x0633_6603 ^ {id, protocol, 8'h00} ^ seed``, and the set is bits 31 to
+26 of ``x * 0x9E37_79B1``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - identification
+     - protocol
+     - seed
+     - ``x``
+     - product
+     - set
+   * - 0x1234
+     - UDP
+     - 0
+     - 0x1407_7703
+     - 0xCC0E_B413
+     - 51
+   * - 0x125F
+     - UDP
+     - 0
+     - 0x146C_7703
+     - 0xCEE3_B413
+     - 51
+   * - 0x6334
+     - UDP
+     - 0
+     - 0x6507_7703
+     - 0xCD0E_B413
+     - 51
+   * - 0xB034
+     - UDP
+     - 0
+     - 0xB607_7703
+     - 0xCE0E_B413
+     - 51
+   * - 0x12D5 (fifth key)
+     - UDP
+     - 0
+     - 0x14E6_7703
+     - 0xCD3D_B413
+     - 51
+   * - 0xFFFF
+     - TCP
+     - 0xC3A5_5A3C
+     - 0x3A69_3A3F
+     - 0x84D2_0C8F
+     - 33
+   * - 0x7FEB
+     - TCP
+     - 0xC3A5_5A3C
+     - 0xBA7D_3A3F
+     - 0x86A6_0C8F
+     - 33
+
+0x125F and 0x12D5 differ from 0x1234 in the low byte only, and 0x6334 and
+0xB034 in the high byte only, so a key compare that lost either byte would
+merge them. Each UDP key is three to five bits from 0x1234, and the TCP keys
+are three bits apart. No two identifications one bit apart share a set,
+because a single bit of the identification always moves the top six bits of
+the product. The bench checks each key against its set with its own copy of
+the hash and fails the run as a stimulus fault if they disagree.
+
+The ports do not show a set, so the fifth key is what shows that the design
+places these keys in one set. A design that hashed them apart would open a
+context for it in a free way, and the settle after the four keys would fail
+on ``DROPS_2``, the contexts in use and the free cells.
+
+Each change below was applied to a scratch copy of the bench or the RTL and
+run through ``ident`` and the twelve runs of the design's bench. Every one of
+the twelve passed with every change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - ``ident``
+   * - the model's lookup compares keys without the identification
+     - fails, the design completes the first key's datagram and sends its
+       session request, which the model does not expect (cycle 196)
+   * - ``reasm_ctx_merge`` compares a stored record's key without the
+       identification
+     - fails, the datagram of 0x125F never comes out (cycle 3,226) and the
+       settle reads ``DROPS_1`` as 4 against 0
+   * - the same compare without the low byte of the identification
+     - fails as the line above
+   * - the same compare without the high byte of the identification
+     - fails in the four-key round, the datagram of 0xB034 comes out with
+       another datagram's data (cycle 1,837)
+   * - the compare of a record forwarded from the write stage without the
+       identification
+     - passes
+
+The last change cannot show at the ports. A fragment issues only in a slot
+that follows a scan (*Context engine*, Schedule), so the record forwarded to
+its lookup is a scan's, and a scan writes only a context that it drops, which
+is queued and never hit.
+
+The sign-off command takes twelve runs at most, and the design's bench
+already has twelve, so ``order`` goes on with the ``ident`` sequence after
+its own cases. ``+test=ident`` runs the sequence alone.
+
 Reset timing
 ------------
 
@@ -496,7 +620,12 @@ by the bench check of ``signoff run signoff/reasm_ctx.toml --only
 lock,design,bench,mutants,coverage -j 3``, which reported 12.2 s of simulation
 for the twelve runs together. The bench check of ``signoff run
 signoff/reasm_top.toml --only lock,design,bench -j 3`` passed the same runs
-with the same cycle counts in 10.7 s of simulation.
+with the same cycle counts in 10.7 s of simulation. ``ident`` was first run
+alone, with the binary that the bench check of ``signoff run
+signoff/reasm_top.toml --only bench`` built, on the same RTL. It was then
+added to ``order``, whose cycle count is from the bench check of ``signoff
+run signoff/reasm_top.toml --only bench -j 3`` on that RTL (15 of 15 items
+passed). Before, ``order`` alone ran 11,077 cycles in 0.7 s.
 
 .. list-table::
    :header-rows: 1
@@ -541,9 +670,9 @@ with the same cycle counts in 10.7 s of simulation.
      - 3,735
      - 0.2 s
      - pass
-   * - ``order``
-     - 11,077
-     - 0.7 s
+   * - ``order``, with ``ident`` after it
+     - 14,060
+     -
      - pass
    * - ``random +seed=1``
      - 10,631
@@ -552,6 +681,10 @@ with the same cycle counts in 10.7 s of simulation.
    * - ``random +seed=2``
      - 13,043
      - 0.9 s
+     - pass
+   * - ``ident``
+     - 2,977
+     - 0.2 s
      - pass
 
 .. list-table::

@@ -95,8 +95,6 @@ module reasm_tb;
 
     // L4 header and data with a correct checksum over the IPv4 pseudo-header
     function void fill(int length, fill_t pattern, bit zero_udp_checksum);
-      logic [31:0] sum;
-      logic [15:0] checksum;
       int at;
       payload.delete();
       for (int i = 0; i < length; i++) begin
@@ -124,13 +122,24 @@ module reasm_tb;
         payload[4] = 8'(length >> 8);
         payload[5] = 8'(length);
       end
+      seal(zero_udp_checksum);
+    endfunction
+
+    // L4 checksum of the payload as it stands
+    function void seal(bit zero_udp_checksum);
+      logic [31:0] sum;
+      logic [15:0] checksum;
+      int at;
+      at = checksum_offset(protocol);
+      if (at < 0 || payload.size() < at + 2)
+        return;
       payload[at] = 8'h00;
       payload[at + 1] = 8'h00;
       sum = {16'h0, 8'h00, protocol};
       sum = add_word32(sum, source);
       sum = add_word32(sum, destination);
-      sum = add16(sum, 16'(length));
-      sum = add_bytes(sum, payload, 0, length);
+      sum = add16(sum, 16'(payload.size()));
+      sum = add_bytes(sum, payload, 0, payload.size());
       checksum = ~fold(sum);
       if (protocol == PROTO_UDP && checksum == 16'h0000)
         checksum = 16'hFFFF;
@@ -1677,9 +1686,9 @@ module reasm_tb;
     int waited;
     rst_n = 1'b0;
     axi_rst_n = 1'b0;
-    rst_assert_cycle = 0;
-    rst_quiet_cycle = 3;
-    axi_assert_cycle = 0;
+    rst_assert_cycle = cycle;
+    rst_quiet_cycle = cycle + 3;
+    axi_assert_cycle = cycle;
     cycles(8);
     release_axi_rst(1'b0);
     cycles(8);
@@ -3138,6 +3147,124 @@ module reasm_tb;
     end
   endtask
 
+  // Keys that differ only in the identification
+
+  localparam logic [31:0] FLOW_SOURCE = 32'hC000_0201;
+  localparam logic [31:0] FLOW_DESTINATION = 32'hC633_6402;
+
+  // One datagram of the flow, with the flow's ports, TOS and TTL, so that only the identification and the data set
+  // it apart from the others
+  function automatic reasm_stim_datagram flow_datagram(logic [7:0] protocol, logic [15:0] id, int set, int length,
+                                                       int lengths[$]);
+    reasm_stim_datagram datagram;
+    datagram = new(random);
+    datagram.source = FLOW_SOURCE;
+    datagram.destination = FLOW_DESTINATION;
+    datagram.protocol = protocol;
+    datagram.id = id;
+    datagram.tos = 8'h28;
+    datagram.ttl = 8'd61;
+    datagram.fill(length, FILL_RANDOM, 1'b0);
+    {datagram.payload[0], datagram.payload[1]} = protocol == PROTO_TCP ? 16'hC350 : 16'h9C41;
+    {datagram.payload[2], datagram.payload[3]} = protocol == PROTO_TCP ? 16'h01BB : 16'h0035;
+    datagram.seal(1'b0);
+    datagram.split_lengths(lengths);
+    if (int'(set_hash(datagram.key(), model.seed)) != set)
+      fail($sformatf("stimulus: identification %h hashes to set %0d, not %0d", id,
+                     set_hash(datagram.key(), model.seed), set));
+    unsent_keys[set]++;
+    return datagram;
+  endfunction
+
+  // Each entry is 16 * datagram + piece, so 'h21 is piece 1 of group[2]
+  function automatic void send_mixed(reasm_stim_datagram group[$], int order[$]);
+    foreach (order[i])
+      void'(send_piece(group[order[i] / 16], group[order[i] / 16].pieces[order[i] % 16]));
+  endfunction
+
+  // The settles already compare the counters with the block, so this only checks that the stimulus met no other drop
+  function automatic void ident_drops(string where);
+    for (int n = 0; n < 8; n++)
+      if (model.drops[n] != (n == int'(DROP_TABLE_FULL) ? 1 : 0))
+        fail($sformatf("stimulus: %0d drops of code %0d at %s, expected the fifth key's table_full alone",
+                       model.drops[n], n, where));
+  endfunction
+
+  task automatic run_ident();
+    reasm_stim_datagram group[$];
+    reasm_stim_datagram extra;
+    int udp_lengths[$] = '{64, 192, 8, 128};
+    int tcp_lengths[$] = '{16, 104, 64, 200};
+    int unit_lengths[$];
+    watchdog_cycles = 30000;
+    power_on(1'b0);
+    session_latency_min = 3;
+    session_latency_max = 8;
+
+    // Two UDP keys of set 51 under seed 0, apart in the low byte of the identification
+    for (int round = 0; round < 4; round++) begin
+      group.delete();
+      group.push_back(flow_datagram(PROTO_UDP, 16'h1234, 51, 520, udp_lengths));
+      group.push_back(flow_datagram(PROTO_UDP, 16'h125F, 51, 520, udp_lengths));
+
+      // Alternating, the second key completed between the first's fragments, last fragments first, and each key
+      // filling the other's gaps
+      case (round)
+        0: send_mixed(group, '{'h00, 'h10, 'h01, 'h11, 'h02, 'h12, 'h03, 'h13, 'h04, 'h14});
+        1: send_mixed(group, '{'h00, 'h10, 'h01, 'h11, 'h12, 'h13, 'h14, 'h02, 'h03, 'h04});
+        2: send_mixed(group, '{'h04, 'h14, 'h00, 'h10, 'h02, 'h12, 'h01, 'h11, 'h03, 'h13});
+        default: send_mixed(group, '{'h00, 'h11, 'h02, 'h13, 'h04, 'h10, 'h01, 'h12, 'h03, 'h14});
+      endcase
+      settle($sformatf("two keys of one set, order %0d", round));
+    end
+
+    // The same keys in one-beat fragments, one key in order and the other last fragment first
+    for (int i = 0; i < 14; i++)
+      unit_lengths.push_back(8);
+    group.delete();
+    group.push_back(flow_datagram(PROTO_UDP, 16'h1234, 51, 120, unit_lengths));
+    group.push_back(flow_datagram(PROTO_UDP, 16'h125F, 51, 120, unit_lengths));
+    for (int i = 0; i < 15; i++) begin
+      void'(send_piece(group[0], group[0].pieces[i]));
+      void'(send_piece(group[1], group[1].pieces[14 - i]));
+    end
+    settle("two keys of one set, one-beat fragments");
+
+    // Four keys fill set 51, and a fifth key of the set is dropped as table_full. It comes before any of the four
+    // completes, because a way that the walker frees would make its outcome depend on timing.
+    group.delete();
+    group.push_back(flow_datagram(PROTO_UDP, 16'h1234, 51, 520, udp_lengths));
+    group.push_back(flow_datagram(PROTO_UDP, 16'h125F, 51, 520, udp_lengths));
+    group.push_back(flow_datagram(PROTO_UDP, 16'h6334, 51, 520, udp_lengths));
+    group.push_back(flow_datagram(PROTO_UDP, 16'hB034, 51, 520, udp_lengths));
+    extra = flow_datagram(PROTO_UDP, 16'h12D5, 51, 520, udp_lengths);
+    send_mixed(group, '{'h00, 'h10, 'h20, 'h30});
+    void'(send_piece(extra, extra.pieces[0]));
+    send_mixed(group, '{'h34, 'h01, 'h11, 'h21, 'h31, 'h02, 'h12, 'h22, 'h32, 'h03, 'h13, 'h23, 'h33,
+                        'h04, 'h14, 'h24});
+    settle("four keys of one set");
+    ident_drops("four keys of one set");
+    group.delete();
+    group.push_back(extra);
+    group.push_back(flow_datagram(PROTO_UDP, 16'h1234, 51, 520, udp_lengths));
+    send_mixed(group, '{'h00, 'h10, 'h01, 'h11, 'h02, 'h12, 'h03, 'h13, 'h04, 'h14});
+    settle("the fifth key");
+
+    // Two TCP keys of set 33 under another seed, the checksum in the second fragment
+    set_seed(32'hC3A5_5A3C);
+    for (int round = 0; round < 2; round++) begin
+      group.delete();
+      group.push_back(flow_datagram(PROTO_TCP, 16'hFFFF, 33, 520, tcp_lengths));
+      group.push_back(flow_datagram(PROTO_TCP, 16'h7FEB, 33, 520, tcp_lengths));
+      if (round == 0)
+        send_mixed(group, '{'h00, 'h10, 'h01, 'h11, 'h02, 'h12, 'h03, 'h13, 'h04, 'h14});
+      else
+        send_mixed(group, '{'h10, 'h01, 'h12, 'h03, 'h14, 'h00, 'h11, 'h02, 'h13, 'h04});
+      settle($sformatf("two TCP keys under a seed, order %0d", round));
+    end
+    ident_drops("the end of the run");
+  endtask
+
   // A random mix at moderate load, settled after every batch
 
   task automatic run_random();
@@ -3302,7 +3429,11 @@ module reasm_tb;
       "aging": run_aging();
       "session": run_session();
       "registers": run_registers();
-      "order": run_order();
+      "order": begin
+        run_order();
+        run_ident();
+      end
+      "ident": run_ident();
       "random": run_random();
       default: fail($sformatf("no run named %s", test_name));
     endcase

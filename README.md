@@ -94,7 +94,9 @@ Closed:
 - The top-level bench and reference model (`tb/`, `doc/verification.rst`):
   all 12 runs pass in CI, the mutant check catches 30 of 30 over all
   modules and 20 of 20 in control logic, and coverage of the RTL is 100% of
-  lines and 99.7% of branches (in CI). A bench at the bank's own ports
+  lines and 99.7% of branches (in CI). The `order` run goes on with
+  datagrams whose keys differ only in the identification, interleaved and
+  in one hash set (`doc/verification.rst`). A bench at the bank's own ports
   (`tb/buf`) fills every staging slot.
 - `make model` (outside CI): the message model and the cut-down pipeline
   model pass (`doc/model.rst`).
@@ -149,8 +151,6 @@ Open:
   read, so it is not independent of it. One context engine mutant
   (`frag_valid_q` without reset) survives and is argued equivalent in
   `doc/verification.rst`.
-- No bench case sends two datagrams whose keys differ only in the
-  identification.
 
 RTL freeze: the RTL of commit `fcc74f9` is frozen. Later RTL changes need a
 reason from a report, a review or a failing test, written in the commit.
