@@ -867,9 +867,10 @@ engine cases in, which took 12 min 40 s. Before them the same check caught
      - branches
      - mutants caught (all, control)
    * - ``reasm_top``
-     - 1,707 of 1,707 (100%)
+     - 1,713 of 1,713 (100%)
      - 665 of 667 (99.7%)
-     - 30 of 30, 20 of 20
+     - 29 of 30, 20 of 20 (the frozen RTL; the survivor is bit 5 of the
+       job's protocol held at 0)
    * - ``reasm_buf``, top bench alone
      - 139 of 139 (100%)
      - 37 of 37 (100%)
