@@ -277,6 +277,12 @@ read and write and changes nothing.
      - drops of code ``n`` (0 to 7), saturating at 0xFFFF_FFFF; a write of
        any value clears it
 
+The code ``n`` of ``DROPS_n`` is the drop code of *dryas-reasm design plan*,
+Drop codes. ``DROPS_7`` (0x05C) counts ``overlap_datagram``, one for each
+datagram dropped by the overlap rule of the ECO build. In the frozen build it
+stays at 0. The fragment that triggers a datagram drop leaves through its own
+drop job and is not counted again.
+
 Free cells counts the cells of a bank that are on its free list or in the
 distribution's grant queue, not those reserved by a fragment being written.
 It reads 256 for every bank once the block is idle.
@@ -321,6 +327,19 @@ Where requests meet
    * - a fragment and the aging scanner on one context
      - the fragment is taken first in ingress order, refreshes the stamp, and
        the scanner sees the new stamp
+   * - a fragment and received data of its open context (not inside one
+       hole)
+     - in the frozen build the fragment is dropped alone as ``overlap``. In
+       the ECO build the datagram is dropped as ``overlap_datagram``, its
+       cells and the fragment's come back, and nothing of it leaves
+   * - an overlapping fragment and the aging scanner on one context (ECO
+       build)
+     - the fragment is taken first, the datagram is counted once as
+       ``overlap_datagram``, and the scanner skips it
+   * - a fragment and a context of its key that is complete, dropped or aged
+       but not yet freed
+     - in both builds the fragment skips that context and opens a new one, or
+       is dropped as ``table_full``, and is never an overlap
    * - a push and a pop on one free list in one cycle
      - both take effect; the pushed cell may be the one granted
    * - a read and a write on one bank lane

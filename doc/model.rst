@@ -12,22 +12,28 @@ pipeline model (``model/murphi/pipeline.m``) follows the merge pipeline of
 with the SRAMs, the descriptor bitmap and every queue. It checks that every
 operation sees the table as an engine taking one operation at a time would
 show it, and that cells, descriptors, data and drain come out as in the
-message model.
+message model. Both models also hold the overlap rule of the ECO build
+(*dryas-reasm design plan*, Fragment rules, Overlap rule of the ECO build)
+behind the constant ``ECO_OVERLAP``, which is false in the model files, so
+that the frozen build and the ECO build are each checked.
 
 Running the models
 ------------------
 
 ``make model`` at the top of the repository, or ``make -C model``, translates
 every ``model/murphi/*.m`` with ``rumur --threads 2``, compiles the verifier
-with ``cc -O2 -mcx16`` and runs it. ``THREADS`` sets another thread count. A
-run fails on any error, on a ``cover`` that is never reached and on a run of
-more than five minutes. Build products and logs go to ``MODEL_BUILD``
+with ``cc -O2 -mcx16`` and runs it. It then does the same for a copy of each
+model with ``ECO_OVERLAP`` set to true, written to ``MODEL_BUILD`` as
+``messages-eco.m`` and ``pipeline-eco.m``, so one run checks both builds.
+``THREADS`` sets another thread count. A run fails on any error, on a
+``cover`` that is never reached and on a run of more than five minutes. Build
+products and logs go to ``MODEL_BUILD``
 (``/var/cache/dryas-reasm/scratch/model`` by default). ``make -C model
 counterexamples`` turns each rule switch of both models off in turn and fails
 unless each one gives its counterexample. rumur is the Debian package
 ``rumur``, and ``make -C model tools`` installs it. These runs are not part of
-CI. Translating and compiling the pipeline model take about two minutes
-before its run starts.
+CI. Translating and compiling the pipeline model take about two minutes before
+its run starts.
 
 What the message model contains
 -------------------------------
@@ -41,10 +47,13 @@ completion queue. A fragment that is discarded alone pushes its cell to the
 drop queue. The aging scanner may drop any valid context that is not queued,
 at any time. The job engine takes an entry from either queue, reads and frees
 the context, sends the job to the walker's job queue and puts the chain (or
-the single fragment) in the chain queue. The chain reader sends one
+the single fragment) in the chain queue. In the ECO build a fragment that lies
+in no hole is decided before rule 1. It sets ``queued`` on its context, pushes
+the way to the completion queue as a datagram drop and pushes its own cell to
+the drop queue, exactly as ``too_many_holes`` does. The chain reader sends one
 descriptor at a time to the walker's descriptor FIFO and frees it in the
-bitmap as it goes. The walker takes one job, then its descriptors, checks
-them and frees their cells.
+bitmap as it goes. The walker takes one job, then its descriptors, checks them
+and frees their cells.
 
 Every cell and descriptor is an owned resource. A cell is owned by exactly one
 of the free list, a fragment in the fragment queue, a descriptor, a drop queue
@@ -150,6 +159,10 @@ Message model properties
        complete) equals the decision that queued it
    * - completion
      - merge, no hole is left only after the last fragment
+   * - hole test
+     - merge, a fragment lies in no hole exactly when it touches a unit held
+       by a descriptor on the context's chain or reaches past a received
+       total, so the hole list alone decides the overlap rule
    * - drain
      - liveness, from every reachable state a state with every queue empty,
        every context invalid and every cell and descriptor free can be
@@ -163,7 +176,11 @@ A ``cover`` on every outcome of a merge (short frame, ``table_full``,
 every cell in use, on both job queues holding work, on a descriptor taken
 while a freed descriptor's cell is still on its way to the walker, and on a
 last fragment that splits a hole of a full list, shows that each check was
-exercised.
+exercised. Five more covers sort the fragments that lie in no hole, whatever
+the build does with them: a partial overlap, an exact duplicate, a fragment
+over one that closed a hole (a descriptor field ``closer``, kept only for
+this cover, marks such a fragment), a fragment over the last fragment, and
+a fragment wholly past a received total.
 
 Message model results
 ---------------------
@@ -229,6 +246,9 @@ The plan leaves some choices open, and the model takes these.
   of a descriptor. A fragment that would make a fifth hole drops its datagram
   even when no descriptor is free. A new context is written only when the
   fragment gets a descriptor, so ``no_resource`` leaves no empty context.
+* In the ECO build a fragment in no hole drops its datagram before rule 1 is
+  tried, so rule 1 sees only fragments that lie in a hole and rule 2 never
+  fires.
 * A datagram drop leaves the record as it was, without the triggering
   fragment, and queues it. The drop job walks the chain like a completion.
 * One-fragment drops wait in a drop queue of their own, and the completion
@@ -310,6 +330,10 @@ means that the egress has sent everything and ``out_ready`` is high.
        datagram never completes and is dropped as ``aged`` once its stamp is
        older than ``AGE_LIMIT``.
 
+The "drop queue full" case holds for the frozen build only. In the ECO build
+the second copy drops the context that the first one opened, and
+*Overlap rule change* gives the cases of that build.
+
 With its rule removed, each case fails in the model as follows. Without rule
 1 the false last fragment completes the datagram with a total of 370 units
 while its chain holds 555, so the egress would send data past the stated
@@ -337,8 +361,10 @@ What the message model leaves out
 * The header queue, the translator and the session lookup. A ``no_session``
   drop frees its cells like any job that the walker takes.
 * Credits and port registers, which appear only as queue depths.
-* Resets and initialization, the drop counters and the late change to the
-  overlap rule.
+* Resets and initialization and the drop counters. A datagram drop is
+  reported when its context is queued, and the queuing invariant lets that
+  happen once, which stands in for the rule that a datagram dropped for an
+  overlap counts once.
 * Four cells and three descriptors, which need more than five minutes. The
   false last fragment at the egress and the fragment with MF set reaching the
   last unit need three descriptors, and were seen only in one-off runs at
@@ -358,13 +384,15 @@ before it and only while the drop queue has room, and every other even cycle
 issues a scan of the next set. An operation then passes the issue, lookup,
 merge, write, link and link write stages of that section. Each SRAM is an
 array with a read register and is written at the end of its cycle, so the
-lookup stage takes a record from the write stage exactly where the
-forwarding rule says so. The model also contains the descriptor bitmap with
-one ready register for each quarter, the fragment, drop, completion and chain
-queues, the job engine with its single read-and-free access, the chain reader
-and the job and descriptor credits. It adds no stall or bypass of its own.
-Like the RTL, it marks a new descriptor used in the write stage and decides
-rule 1 for a fragment with MF clear from its hole alone. A read register
+lookup stage takes a record from the write stage exactly where the forwarding
+rule says so. The model also contains the descriptor bitmap with one ready
+register for each quarter, the fragment, drop, completion and chain queues,
+the job engine with its single read-and-free access, the chain reader and the
+job and descriptor credits. It adds no stall or bypass of its own. Like the
+RTL, it marks a new descriptor used in the write stage and decides rule 1 for
+a fragment with MF clear from its hole alone. In the ECO build a fragment in
+no hole takes the datagram drop path of ``too_many_holes``, and the model
+checks that such a fragment has found an existing context. A read register
 holds data only in the cycle after its access, so a stage that used an SRAM
 output later would read an undefined value, which rumur reports as an error.
 
@@ -403,13 +431,14 @@ and key 3 in set 1.
        the read
    * - 5
      - 0-1, 1-1, 2-4 last
-     - ``overlap``, then completion
+     - ``overlap``, then completion (in the ECO build the overlap drops the
+       datagram and the last fragment opens a new context)
    * - 6
      - bad frame, 0-1, 2-4 last
      - a fragment drop job ahead of a datagram
    * - 7
      - 0-1, 0-1, 2-4 last
-     - a duplicate
+     - a duplicate (in the ECO build as in sequence 5)
    * - 8
      - key 1 1-4 last, key 1 0-0, 0-1, 2-4 last
      - quarter 0 is held by a queued chain, so only the predecessor's quarter
@@ -464,8 +493,9 @@ and starts a new one, and a scan ages the record that the fragment ahead has
 just merged. The job engine waits for a record write on its way, a
 ``table_full`` decision is taken in a set whose way is freed one cycle after
 the read, and the chain reader yields a quarter to the job engine's head
-read. Every outcome of the merge, both job kinds and a fragment held back by
-the full drop queue are covered too.
+read. Every outcome of the merge, both job kinds, a fragment held back by the
+full drop queue and a fragment that opens a context beside a queued one of
+its key are covered too.
 
 Pipeline model sizes
 --------------------
@@ -664,6 +694,126 @@ What the pipeline model leaves out
   without a predecessor with a value of its own, and checks at every merge
   that a hole has no predecessor exactly when it starts at unit 0 and that
   only hole 0 can, which is the test the RTL makes instead.
-* Bytes, banks, initialization, resets, drop codes and their counters, and
-  the late change to the overlap rule.
+* Bytes, banks, initialization, resets, drop codes and their counters.
 * Progress under load, as in the message model.
+
+Overlap rule of the ECO build
+-----------------------------
+
+Both models take the overlap rule of the ECO build from the constant
+``ECO_OVERLAP``. The message model also checks at every merge, in both
+builds, that the hole test agrees with the data on the chain (the hole test
+property above), which is what lets the engine decide the rule from the hole
+list alone. ``taskset -c 0-3 make model MODEL_BUILD=DIR`` with an empty
+``DIR`` ran the four runs on two threads in 452 s, translation and compiling
+included, and a second time, after comments were edited, in 444 s with the
+same counts. The same command on the models as they were before the change
+ran the two runs in 234 s and gave the counts in the first and fourth rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - states
+     - rules fired
+     - time
+     - result
+   * - ``messages``, before the change
+     - 1,087,754
+     - 3,850,771
+     - 94 s
+     - no error, every cover reached
+   * - ``messages``, frozen build
+     - 1,090,586
+     - 3,859,733
+     - 86 s
+     - no error, every cover reached
+   * - ``messages-eco``
+     - 1,090,586
+     - 3,859,733
+     - 87 s
+     - no error, every cover reached
+   * - ``pipeline``, before the change
+     - 1,005,256
+     - 2,626,062
+     - 37 s
+     - no error, every cover reached
+   * - ``pipeline``, frozen build
+     - 1,005,256
+     - 2,626,062
+     - 35 s
+     - no error, every cover reached
+   * - ``pipeline-eco``
+     - 1,000,056
+     - 2,613,156
+     - 37 s
+     - no error, every cover reached
+
+The ``closer`` field adds 2,832 states to the message model. The ECO build
+adds none, and the two builds give the same counts. Its outcome is today's
+``overlap`` drop followed at once by an aging drop of the same context, which
+the scanner of the message model may make in any state. Today's outcome is
+reached in the ECO build too, by a short frame in the same cell. The covers
+show that the rule is taken. In the ECO build the ``overlap`` cover is hit
+13,308 times, exactly as often as the false last fragment cover, so every
+fragment in no hole went the datagram's way. The pipeline model loses 5,200
+states, because after the overlap in sequences 5 and 7 the last fragment
+opens a new context instead of completing one.
+
+``taskset -c 0-3 make -C model counterexamples MODEL_BUILD=DIR`` then ran in
+389 s, and every switch of both models, turned off in the frozen build, still
+gave its error.
+
+.. list-table::
+   :header-rows: 1
+
+   * - switch off
+     - states
+     - rules fired
+     - result
+   * - ``FIX_FALSE_LAST``
+     - 9,756
+     - 17,434
+     - context contents invariant fails
+   * - ``FIX_TRIGGER_DROP``
+     - 6,112
+     - 11,909
+     - cell ownership invariant fails
+   * - ``FIX_QUEUED``
+     - 1,683
+     - 3,479
+     - queuing invariant fails
+   * - ``FIX_DROP_ROOM`` (message model)
+     - 139,384
+     - 387,807
+     - drop queue overflow
+   * - ``FIX_FORWARD``
+     - 244
+     - 582
+     - lookup check fails
+   * - ``FIX_JOB_WAIT``
+     - 740
+     - 1,674
+     - two accesses to one context SRAM
+   * - ``FIX_OTHER_QUARTER``
+     - 7,552
+     - 18,607
+     - two accesses to one descriptor SRAM
+   * - ``FIX_DROP_ROOM`` (pipeline model)
+     - 37,059
+     - 89,086
+     - drop queue overflow
+
+``FIX_TRIGGER_DROP`` took 6,112 states against 832 in the table above. Its
+trace still goes through ``too_many_holes`` (units 1 and 3). Three more runs
+of the model as it was before the change gave 848, 6,007 and 6,112 states,
+and three of the changed model 7,319 to 7,434, so most of the spread comes
+from the threads' race.
+
+No property failed in either build, so the models found nothing to add to
+the rule. The trigger's own drop job (*dryas-reasm design review*, case S2)
+is needed under the new rule as well. A one-off copy of the message model
+with ``ECO_OVERLAP`` true and ``FIX_TRIGGER_DROP`` false fails the cell
+ownership invariant after 376 states and 1,155 rules. Units 1 to 1 of a key
+open a context, units 0 to 1 overlap them and drop the datagram, and the
+cell of the second fragment is left with no owner.

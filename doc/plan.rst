@@ -83,7 +83,8 @@ length. Merging follows these rules, checked in this order:
 A one-fragment drop job is queued for every fragment that the context engine
 discards alone (``overlap``, ``table_full``, ``no_resource`` for lack of a
 descriptor, and a bad fragment) and for the fragment that triggers a datagram
-drop. The walker frees its cells and nothing else.
+drop (``too_many_holes``, and ``overlap_datagram`` in the ECO build). The
+walker frees its cells and nothing else.
 
 A context that is complete or is dropped sets its ``queued`` flag. Lookups and
 the aging scanner skip a queued context, so a context is queued once only and
@@ -94,7 +95,8 @@ job, and the way can take a new context at once.
 
 The context engine decides each fragment in a fixed order: a bad frame first,
 then ``table_full``, then rules 1 and 2 (``overlap``), rule 3
-(``too_many_holes``), and last ``no_resource`` for lack of a descriptor. A
+(``too_many_holes``), and last ``no_resource`` for lack of a descriptor. The
+ECO build checks its overlap rule between ``table_full`` and rule 1. A
 fragment that would make a fifth hole drops its datagram even when no
 descriptor is free. A new context is written only when its first fragment gets
 a descriptor, so ``no_resource`` never leaves an empty context behind. A
@@ -112,6 +114,87 @@ any other by a datagram drop (kind 1).
 Only a fragment with MF clear can close the final hole. With MF set the length
 is a multiple of 8 and the fragment ends by byte 16,383, so its last unit is
 2,046 at most and unit 2,047 stays in a hole.
+
+Overlap rule of the ECO build
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+This is the late change. It applies to the ECO build only, and the frozen
+build keeps rules 1 to 5 as they stand above, with code 7 never raised. How
+the context engine makes the decision is described in *Overlap rule change*.
+
+In the ECO build a fragment that overlaps data already received drops its
+whole datagram. The overlap rule is checked after ``table_full`` and before
+rule 1. A fragment that does not lie wholly inside one hole of its context
+drops the datagram as ``overlap_datagram`` (code 7). The datagram is dropped
+through the same drop request as an aged context, and the fragment itself is
+queued as a one-fragment drop job.
+
+The holes of a context are exactly the units that have not been received,
+up to unit 2,047 or, after last-seen, up to the last unit of the datagram.
+Two holes never touch, because the unit between them was received. A
+fragment that is not inside one hole therefore holds at least one unit that
+was received or lies past a received last fragment, and the rule needs no
+other test. These fragments all count as overlapping:
+
+* a partial overlap, part in a hole and part on received data;
+* an exact duplicate of a fragment already merged. The record keeps the
+  holes and not the bounds of each fragment, so a duplicate cannot be told
+  apart from any other overlap;
+* a fragment over one that closed an inner hole. That hole has left the list
+  and the record keeps no trace of it, but its units are received data;
+* a fragment over the last fragment, with MF set or clear. A second copy of
+  the last fragment is an exact duplicate;
+* a fragment that reaches past a received last fragment, partly or wholly.
+  It touches no received data, but it contradicts the datagram's length and
+  the frozen build already calls it an overlap (rule 2), so the ECO build
+  drops the datagram for it too.
+
+Take a datagram of which units 0 to 184 (MF set) and 370 to 554 (MF clear,
+total 4,440 bytes) have arrived, so that one hole is left, units 185 to 369.
+Units 300 to 484, units 0 to 184 again, units 370 to 554 again and units 555
+to 739 each drop the datagram as ``overlap_datagram``. Units 185 to 369 with
+MF set complete it. Units 185 to 369 with MF clear lie in the hole, so they
+overlap nothing. Rule 1 discards them alone as ``overlap`` (code 1), and the
+datagram can still complete. A false last fragment is thus the only fragment
+that the ECO build still discards as ``overlap``, and rule 2 refuses nothing
+that the overlap rule has not already taken.
+
+Only a fragment that the context engine looks up is tested. A fragment dropped
+as ``malformed`` (a frame that ends short included, which the context engine
+discards without a lookup) or refused by the distribution as ``no_resource``
+for lack of cells never meets its context, so the datagram stays open even
+when that fragment overlaps it.
+
+The overlap rule comes before rule 1 so that a fragment with MF clear that
+overlaps data (a copy of the last fragment, for example) drops its datagram
+like any other overlap. It comes before rule 3 because a fragment that is in
+no hole splits no hole. The decision order of the ECO build is thus a bad
+frame, ``table_full``, the overlap rule (``overlap_datagram``), rule 1
+(``overlap``), rule 3 (``too_many_holes``) and ``no_resource``.
+
+A fragment that opens a context cannot overlap, because the new context's
+one hole covers every legal fragment. The dropped datagram is therefore an
+existing context with a chain, and it still has a hole, since an open
+context with no hole would have been queued. Its job has kind 1. The record
+is left as it was, without the triggering fragment and without a new stamp.
+As for ``too_many_holes``, the triggering fragment's cells come back only
+through its own drop job (*dryas-reasm design review*, case S2). ``DROPS_7``
+counts one event for each dropped datagram, and the fragment's own job adds
+nothing to any counter.
+
+Lookups skip a queued context. A fragment whose datagram is complete, has
+been dropped (for any reason, aging included) or waits for the job engine
+therefore finds no context of its key. It opens a new context, or is dropped
+as ``table_full``, as in the frozen build, and it never counts as an overlap.
+A copy of a fragment that arrives after its datagram completed opens a
+context of its own, which is dropped as ``aged`` in time unless the rest of
+the datagram is sent again. Fragments that arrive after their datagram was
+dropped for an overlap do the same, and their new context lacks the data
+already dropped. A context past
+``AGE_LIMIT`` that the scanner has not yet visited is still open. A fragment
+that merges into it refreshes its stamp, and a fragment that overlaps it
+drops it as ``overlap_datagram``, after which the scanner skips it, so the
+datagram counts once.
 
 Aging
 -----
@@ -149,7 +232,7 @@ and so does a datagram dropped whole.
      - the fragment
    * - 1
      - ``overlap``
-     - context engine
+     - context engine, rules 1 and 2 (rule 1 alone in the ECO build)
      - the fragment
    * - 2
      - ``table_full``
@@ -173,13 +256,14 @@ and so does a datagram dropped whole.
        checksum of zero
      - the datagram
    * - 7
-     - spare
-     - reserved for the overlap rule of the late change
+     - ``overlap_datagram``
+     - context engine, overlap rule of the ECO build; never raised in the
+       frozen build
      - the datagram, and the fragment by its own job
 
-Every piece that the late change needs exists now: the overlap decision, the
-drop request that the aging path takes, and code 7 on the context engine's
-drop port with its counter.
+The ECO build needs no new port or register. The overlap decision, the drop
+request that the aging path takes, code 7 on the context engine's drop port
+and its counter ``DROPS_7`` all exist in the frozen build.
 
 Memories
 --------

@@ -5,7 +5,9 @@ THREADS ?= 2
 TIME_LIMIT := 300
 
 MODELS := $(basename $(notdir $(wildcard murphi/*.m)))
-RESULTS := $(addprefix $(MODEL_BUILD)/,$(addsuffix .log,$(MODELS)))
+
+# Each model once with today's overlap rule and once with the ECO build's
+RESULTS := $(addprefix $(MODEL_BUILD)/,$(addsuffix .log,$(MODELS) $(addsuffix -eco,$(MODELS))))
 
 # Each rule switch turned off on its own, with the error it must give
 MESSAGE_SWITCHES := FIX_FALSE_LAST FIX_TRIGGER_DROP FIX_QUEUED FIX_DROP_ROOM
@@ -29,22 +31,33 @@ PIPELINE_TRACES := $(addprefix $(MODEL_BUILD)/pipeline-,$(addsuffix .trace,$(PIP
 
 all: $(RESULTS)
 
-$(MODEL_BUILD)/%.log: murphi/%.m
+# One recipe for a model file ($(1)) and the name of its run ($(2))
+define verify
 	@command -v rumur >/dev/null || { echo "rumur not found (apt-get install -y rumur)"; exit 1; }
 	mkdir -p $(MODEL_BUILD)
-	rumur --threads $(THREADS) $< --output $(MODEL_BUILD)/$*.c
-	cc -O2 -mcx16 -o $(MODEL_BUILD)/$* $(MODEL_BUILD)/$*.c -lpthread
+	rumur --threads $(THREADS) $(1) --output $(MODEL_BUILD)/$(2).c
+	cc -O2 -mcx16 -o $(MODEL_BUILD)/$(2) $(MODEL_BUILD)/$(2).c -lpthread
 	@rm -f $@
-	@timeout $(TIME_LIMIT) $(MODEL_BUILD)/$* > $@.run 2>&1; status=$$?; \
+	@timeout $(TIME_LIMIT) $(MODEL_BUILD)/$(2) > $@.run 2>&1; status=$$?; \
 	grep -E "^\s+(cover|[0-9]+ states)" $@.run; \
 	if [ $$status -eq 124 ]; then \
-	  grep "states explored" $@.run | tail -1; echo "$*: run over $(TIME_LIMIT) s"; exit 1; \
+	  grep "states explored" $@.run | tail -1; echo "$(2): run over $(TIME_LIMIT) s"; exit 1; \
 	fi; \
 	if [ $$status -ne 0 ] || ! grep -q "No error found" $@.run; then \
-	  grep -A2 "error trace for" $@.run; echo "$*: FAILED, see $@.run"; exit 1; \
+	  grep -A2 "error trace for" $@.run; echo "$(2): FAILED, see $@.run"; exit 1; \
 	fi
 	mv $@.run $@
-	@echo "$*: no error found"
+	@echo "$(2): no error found"
+endef
+
+$(MODEL_BUILD)/%.log: murphi/%.m
+	$(call verify,$<,$*)
+
+$(MODEL_BUILD)/%-eco.log: murphi/%.m
+	mkdir -p $(MODEL_BUILD)
+	sed 's/^  ECO_OVERLAP: false;/  ECO_OVERLAP: true;/' $< > $(MODEL_BUILD)/$*-eco.m
+	grep -q '^  ECO_OVERLAP: true;' $(MODEL_BUILD)/$*-eco.m
+	$(call verify,$(MODEL_BUILD)/$*-eco.m,$*-eco)
 
 counterexamples: $(MESSAGE_TRACES) $(PIPELINE_TRACES)
 

@@ -7,6 +7,9 @@ const
   FIX_QUEUED: true;
   FIX_DROP_ROOM: true;
 
+  -- late overlap rule, true in the ECO build
+  ECO_OVERLAP: false;
+
   -- sizes
   KEYS: 3;
   WAYS: 2;
@@ -66,7 +69,9 @@ type
     total: total_t;
   end;
 
-  -- key is the datagram of the fragment, kept for the walker's check
+  -- key is the datagram of the fragment, kept for the walker's check, and
+  -- closer marks a fragment that filled a hole before the final one, kept
+  -- for a cover
   desc_r: record
     used: boolean;
     next: desc_t;
@@ -74,6 +79,7 @@ type
     length: length_t;
     cell: cell_t;
     key: key_t;
+    closer: boolean;
   end;
 
   -- kind is the decision that queued the context and rank the number of
@@ -83,6 +89,8 @@ type
     kind: kind_t;
     rank: rank_t;
   end;
+
+  seen_t: enum { ANY_DATA, SAME_RANGE, CLOSER, LAST_FRAGMENT };
 
   -- head is the next descriptor to send, single a one-fragment drop
   chain_r: record
@@ -262,6 +270,52 @@ begin
   return exists d: desc_t do !desc[d].used end;
 end;
 
+-- Units first to stop against the descriptors on a context's chain, without
+-- the hole list
+function chain_touches(c: context_r; first: unit_t; stop: unit_t; which: seen_t): boolean;
+var
+  p: desc_t;
+  more: boolean;
+  touched: boolean;
+begin
+  undefine p;
+  if !isundefined(c.head) then
+    p := c.head;
+  end;
+  more := !isundefined(p);
+  while more do
+    touched := desc[p].offset <= stop & first < desc[p].offset + desc[p].length;
+    if which = SAME_RANGE then
+      touched := desc[p].offset = first & desc[p].offset + desc[p].length = stop + 1;
+    elsif which = CLOSER then
+      touched := touched & desc[p].closer;
+    elsif which = LAST_FRAGMENT then
+      touched := touched & c.last_seen & desc[p].offset + desc[p].length = c.total;
+    end;
+    if touched then
+      return true;
+    end;
+    if isundefined(desc[p].next) then
+      more := false;
+    else
+      p := desc[p].next;
+    end;
+  end;
+  return false;
+end;
+
+function hole_touched(c: context_r; first: unit_t; stop: unit_t): boolean;
+begin
+  for i := 0 to HOLES-1 do
+    if i < c.holes then
+      if c.hole[i].first <= stop & first <= c.hole[i].last then
+        return true;
+      end;
+    end;
+  end;
+  return false;
+end;
+
 -- Merge of one fragment
 
 procedure merge(f: frag_r; d: desc_t);
@@ -333,6 +387,34 @@ begin
     end;
   end;
 
+  -- A fragment lies in no hole exactly when it touches received data or runs
+  -- past a received end.
+  if found = (chain_touches(c, f.offset, stop, ANY_DATA) | c.last_seen & stop >= c.total) then
+    error "hole list differs from the received data";
+  end;
+
+  -- overlap rule of the ECO build, ahead of rule 1
+  if !found then
+    cover "partial overlap" hole_touched(c, f.offset, stop);
+    cover "exact duplicate" chain_touches(c, f.offset, stop, SAME_RANGE);
+    cover "overlap with a fragment that closed a hole"
+      chain_touches(c, f.offset, stop, CLOSER);
+    cover "overlap with the last fragment"
+      chain_touches(c, f.offset, stop, LAST_FRAGMENT);
+    cover "fragment wholly past a received end" c.last_seen & f.offset >= c.total;
+  end;
+  if ECO_OVERLAP & !found then
+    if !hit then
+      error "a new context overlaps";
+    end;
+    ctx[w].queued := true;
+    push_done(w, DROP_DATAGRAM);
+    if FIX_TRIGGER_DROP then
+      push_drop(f.cell);
+    end;
+    return;
+  end;
+
   -- rules 1 and 2
   inside := found;
   if FIX_FALSE_LAST & !f.mf & found then
@@ -402,6 +484,7 @@ begin
   desc[d].length := f.length;
   desc[d].cell := f.cell;
   desc[d].key := f.key;
+  desc[d].closer := f.mf & c.hole[h].first = f.offset & stop = c.hole[h].last;
   undefine pred;
   if !isundefined(c.hole[h].pred) then
     pred := c.hole[h].pred;

@@ -7,6 +7,9 @@ const
   FIX_OTHER_QUARTER: true;
   FIX_DROP_ROOM: true;
 
+  -- late overlap rule, true in the ECO build
+  ECO_OVERLAP: false;
+
   -- sizes
   SETS: 2;
   WAYS: 2;
@@ -494,7 +497,8 @@ var
   h: hole_index_t;
   before: boolean;
   after: boolean;
-  overlap: boolean;
+  outside: boolean;
+  false_last: boolean;
   too_many: boolean;
   pred: desc_t;
   new_found: boolean;
@@ -620,6 +624,9 @@ begin
         endfor;
       endif;
       s.merge.hit := match_any;
+      cover "fragment opens a context beside a queued one of its key"
+        !match_any & free_any &
+        exists w: way_t do view[w].valid & view[w].queued & view[w].key = f.key end;
       s.merge.full := !match_any & !free_any;
       if match_any then
         s.merge.rec := view[way];
@@ -679,14 +686,24 @@ begin
             endif;
           endif;
         endfor;
-        overlap := !inside;
+        outside := !inside;
         -- No hole ends at the last unit once a last fragment is in, so the
         -- hole alone decides, as in the RTL.
+        false_last := false;
         if inside & !f.mf then
-          overlap := r.hole[h].last != LAST_UNIT;
+          false_last := r.hole[h].last != LAST_UNIT;
         endif;
-        cover "overlap" overlap;
-        if overlap then
+        cover "overlap" outside | false_last;
+        if ECO_OVERLAP & outside then
+          -- overlap rule of the ECO build, dropped like too_many_holes
+          assert o.merge.hit "a new context overlaps";
+          r.queued := true;
+          s.wr.write := true;
+          s.wr.way := o.merge.way;
+          s.wr.rec := r;
+          s.wr.done_push := true;
+          s.wr.drop_push := true;
+        elsif outside | false_last then
           s.wr.drop_push := true;
         else
           before := f.first > r.hole[h].first;

@@ -1,0 +1,165 @@
+Overlap rule change
+===================
+
+The ECO build drops a whole datagram when one of its fragments overlaps data
+already received, and reports the drop with code 7 (``overlap_datagram``).
+The frozen build keeps today's rule, which discards the overlapping fragment
+alone as ``overlap``. The rule, the fragments it covers and its place in the
+order of the fragment rules are given in *dryas-reasm design plan*, Fragment
+rules, Overlap rule of the ECO build. The context engine makes the decision
+from the hole list that it already reads for every fragment, with no new pin.
+
+What the merge compares
+-----------------------
+
+The merge stage already holds the fragment's first and last unit in
+registers (the lookup stage computes the last unit from the offset and
+length) and the chosen record with its hole list. For every hole ``i`` in
+use, the hole merge tests ``hole_first[i] <= first`` and ``last <=
+hole_last[i]``. The fragment lies inside one hole when any test passes, and
+holes never overlap, so at most one does. That single test is the whole
+overlap decision. A fragment that passes no test holds a received unit or a
+unit past the end, for the reason the plan gives, so nothing is read from
+the descriptor chain.
+
+For example, take a record with ``holes`` at 2, hole 0 covering units 185 to
+369 and hole 1 covering units 555 to 2,047. Units 0 to 184 and 370 to 554
+have arrived, both with MF set. A fragment at units 300 to 484 passes the
+first half of hole 0's test (185 <= 300) and fails the second (484 > 369),
+and fails hole 1's test (555 > 300), so it overlaps units 370 to 484 and
+drops the datagram. A fragment at units 185 to 369 passes hole 0's test and
+closes that hole. After that the list holds hole 1 alone, and a later
+fragment at units 200 to 300 passes no test, although the record has kept
+nothing of the fragment that closed the hole.
+
+Outcome in the merge stage
+--------------------------
+
+In the frozen build the hole merge gives one flag for rules 1 and 2, a
+fragment in no hole or a fragment with MF clear outside the final hole. The
+ECO build keeps the two halves apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - decision
+     - condition
+     - outcome
+     - code
+   * - overlap rule
+     - in no hole
+     - datagram drop request and one-fragment drop job
+     - 7 (``overlap_datagram``)
+   * - rule 1
+     - inside a hole, MF clear, and the hole does not end at unit 2,047
+     - one-fragment drop job
+     - 1 (``overlap``)
+
+Both conditions exist already inside the hole merge, as the hole that holds
+the fragment and the final-hole test. The datagram drop request is the one
+that ``too_many_holes`` and the aging scanner use. The record is written back
+as it was with ``queued`` set, its set and way go to the completion queue,
+the fragment goes to the drop queue, and the code goes to the drop port in
+the write stage. The tests for ``too_many_holes`` and ``no_resource`` stay
+gated by both halves, so a fragment gets exactly one outcome. The code
+priority becomes ``table_full``, ``overlap_datagram``, ``overlap``,
+``too_many_holes`` and ``no_resource``.
+
+No port of ``reasm_ctx`` changes. ``drop_code`` is already 3 bits wide, and
+code 7 is the spare code of ``reasm_pkg``. The top already counts code 7 in
+``DROPS_7``. The outline, the SRAMs and every block outside the merge
+pipeline and the hole merge stay as they are. The rest of the engine needs
+no change for these reasons:
+
+* a fragment issues only while the drop queue has a free entry, which covers
+  the triggering fragment's own drop job;
+* a context is queued once while it is valid, so the completion queue still
+  cannot overflow;
+* the dropped context is open, so it has a hole left and the job engine gives
+  its job kind 1 from the record;
+* an overlapping fragment never opens a context, so the job has a chain.
+
+The drop request reaches the write stage at the same cycle as that of
+``too_many_holes``, so forwarding and the SRAM schedule of *Context engine*
+are unchanged. Note that *Context engine*, Fragment rules, describes the
+change as turning the whole ``overlap`` decision into a datagram drop. The
+rule of the plan is narrower, since a false last fragment in a hole touches
+no received data and stays a one-fragment drop with code 1.
+
+Choices made in the rule
+------------------------
+
+The statement of the late change leaves some cases open. The plan decides
+them as below, and these are the points to confirm before the ECO is
+signed off.
+
+* The overlap rule is checked before rule 1. A copy of the last fragment (MF
+  clear, in no hole) therefore drops its datagram as ``overlap_datagram``
+  rather than being discarded alone as a false last fragment.
+* A false last fragment that lies in a hole (MF clear, outside the final hole,
+  or a second last fragment at another end) is discarded alone as
+  ``overlap``, as in the frozen build. The genuine datagram can still
+  complete.
+* A fragment that reaches past a received last fragment drops the datagram,
+  even when it touches no received data, because the hole test cannot tell it
+  apart and the frozen build already calls it an overlap.
+* An exact duplicate drops the datagram. Telling a duplicate apart would
+  need the bounds of every merged fragment, which the record does not keep.
+* A fragment for a queued context is not an overlap. It opens a new
+  context, so the rest of a datagram dropped for an overlap, and a late copy
+  of a fragment of a completed datagram, end up dropped as ``aged`` unless
+  the whole datagram is sent again.
+
+Cases in the ECO build
+----------------------
+
+Units are 8 bytes, every fragment is of one datagram key, and "drained" means
+that the egress has sent everything and ``out_ready`` is high. A is units 0
+to 184 with MF set and C units 370 to 554 with MF clear, so A and C leave one
+hole, units 185 to 369, and a total of 4,440 bytes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - stimulus
+     - expected outcome
+   * - partial overlap
+     - A, C, then units 300 to 484 with MF set
+     - ``DROPS_7`` is 1 and nothing leaves. When drained every bank reads
+       256 free cells and no context is in use.
+   * - exact duplicate
+     - A, A again, then units 185 to 369 with MF clear
+     - ``DROPS_7`` is 1 at the copy. The last fragment opens a new context,
+       which is dropped as ``aged`` (``DROPS_5`` is 1) once older than
+       ``AGE_LIMIT``. Nothing leaves, and when drained every bank reads 256
+       free cells.
+   * - overlap after a closed inner hole
+     - A, units 370 to 554 with MF set, units 185 to 369 with MF set, then
+       units 200 to 300 with MF set
+     - ``DROPS_7`` is 1 and nothing leaves.
+   * - copy of the last fragment
+     - A, C, C again
+     - ``DROPS_7`` is 1, ``DROPS_1`` is 0, and nothing leaves.
+   * - data past the end
+     - A, C, then units 555 to 739 with MF set
+     - ``DROPS_7`` is 1 and nothing leaves.
+   * - false last fragment in a hole
+     - A, C, units 185 to 369 with MF clear, then units 185 to 369 with MF
+       set
+     - ``DROPS_1`` is 1 and ``DROPS_7`` is 0. The datagram leaves once with a
+       payload length of 4,440 bytes.
+
+The cases that verification runs today expect an overlapping fragment to be
+discarded alone, and in the ECO build their outcomes change. These are the
+unit case ``duplicate`` of *Context engine*, Unit testbench, the duplicates,
+straddling fragments, duplicate last fragment and data past the end of the
+``drops`` run of *dryas-reasm verification* with the eight copies of a held
+first fragment at its end, and the "drop queue full" case of *Reassembly
+models*. The top bench's reference model decides today's rule and must take
+the ECO build's for that build. In the ECO build every second copy of a
+fragment drops the context that the copy before it opened, and each queued
+context holds its way until the job engine frees it, so a stalled walker can
+turn later copies into ``table_full``. The false last fragment cases of the
+unit case ``false_last`` keep their outcomes, because each of those fragments
+lies in a hole.

@@ -147,6 +147,12 @@ Open:
 - Context engine: four routing markers, each at the lowest read-data pin of
   an SRAM, setup -44.8 ps into the hole merge, hold -9.1 ps on a scan input
   and 16 slew pins (run 38).
+- The late change (overlap rule, drop code 7 `overlap_datagram`) is
+  specified for the ECO build in `doc/plan.rst`, `doc/interface.rst` and
+  `doc/eco_overlap.rst`, and both Murphi models check it beside today's
+  rule (`make model`, four runs, no error). Its independent review, the RTL
+  and bench patch, and the physical ECO are still to come. Open questions
+  are listed in `doc/eco_overlap.rst` (Choices made in the rule).
 - One mutant of the top survives the bench on the frozen RTL: bit 5 of
   the job's protocol held at 0 (`rtl/top/reasm_top.sv`). No run sends a
   protocol with that bit set; a better test is being written.
