@@ -223,7 +223,12 @@ The merge stage decides one outcome for each fragment, in this order.
    * - no way matches and no way is free
      - one-fragment drop job
      - 2 (``table_full``)
-   * - rule 1 or 2 fails (the decision ``overlap``)
+   * - a fragment that is not bad finds an open context of its key and lies
+       in no hole of it (the overlap rule, ECO build only)
+     - datagram drop request and one-fragment drop job
+     - 7 (``overlap_datagram``)
+   * - rule 1 or 2 fails (the decision ``overlap``), rule 1 alone in the
+       ECO build
      - one-fragment drop job
      - 1 (``overlap``)
    * - rule 3 would make a fifth hole
@@ -294,9 +299,25 @@ Every one of the 1,024 descriptors can be handed out, since a chain ends on
 order as 8-byte fragments takes quarters 0, 1, 2, 3, 0 and so on, and its
 1,025th fragment is dropped as ``no_resource``.
 
-The late change to the overlap rule turns ``overlap`` into a datagram drop
-request with code 7 and keeps the one-fragment drop job. It changes only the
-merge stage's outcome decision.
+The row with code 7 belongs to the ECO build, which follows *dryas-reasm
+design plan*, Fragment rules, Overlap rule of the ECO build. The frozen build
+has no such row. It keeps rules 1 and 2 as the ``overlap`` decision and never
+raises code 7. The ECO build splits that decision in two. A fragment in no
+hole holds received data or data past the end, and it drops its datagram
+through the same drop request as ``too_many_holes`` and the aging scanner,
+while the fragment leaves by its own drop job. A fragment with MF clear that
+lies in a hole not ending at unit 2,047 touches no received data, so it stays
+a one-fragment drop with code 1 and the datagram can still complete. For
+example, with units 0 to 184 (MF set) and 370 to 554 (MF clear) received, a
+false last fragment at units 185 to 369 is dropped alone as ``overlap``, and
+the same units with MF set then complete the datagram.
+
+The overlap rule is gated like ``too_many_holes``, by a fragment that is not
+bad and has found an open context of its key. A fragment without a way
+reaches the merge stage with an all-zero record whose ``holes`` is 0, so it
+fails every hole test. Without the gate it would write that record with
+``queued`` set over the live context in way 0. The change touches only the
+merge stage's outcome decision, and *Overlap rule change* gives the details.
 
 Queues and credits
 ------------------

@@ -17,10 +17,10 @@ registers (the lookup stage computes the last unit from the offset and
 length) and the chosen record with its hole list. For every hole ``i`` in
 use, the hole merge tests ``hole_first[i] <= first`` and ``last <=
 hole_last[i]``. The fragment lies inside one hole when any test passes, and
-holes never overlap, so at most one does. That single test is the whole
-overlap decision. A fragment that passes no test holds a received unit or a
-unit past the end, for the reason the plan gives, so nothing is read from
-the descriptor chain.
+holes never overlap, so at most one does. For a fragment that has found an
+open context of its key, that single test is the whole overlap decision. A
+fragment that passes no test holds a received unit or a unit past the end,
+for the reason the plan gives, so nothing is read from the descriptor chain.
 
 For example, take a record with ``holes`` at 2, hole 0 covering units 185 to
 369 and hole 1 covering units 555 to 2,047. Units 0 to 184 and 370 to 554
@@ -31,6 +31,15 @@ drops the datagram. A fragment at units 185 to 369 passes hole 0's test and
 closes that hole. After that the list holds hole 1 alone, and a later
 fragment at units 200 to 300 passes no test, although the record has kept
 nothing of the fragment that closed the hole.
+
+The test must not be used for any other fragment. A fragment without a way
+(the ``table_full`` case) reaches the merge stage with an all-zero record whose
+``holes`` is 0, and a frame flagged bad can carry any offset and length, so
+both fail every hole test. The datagram drop is therefore gated exactly like
+that of ``too_many_holes``, by a fragment that is not bad and has a way. Left
+ungated, the fifth key of a full set would write the zero record with
+``queued`` set over the live context in way 0 and queue it, while the drop
+port still reported ``table_full``.
 
 Outcome in the merge stage
 --------------------------
@@ -47,7 +56,7 @@ ECO build keeps the two halves apart.
      - outcome
      - code
    * - overlap rule
-     - in no hole
+     - not bad, an open context of the key found, and in no hole
      - datagram drop request and one-fragment drop job
      - 7 (``overlap_datagram``)
    * - rule 1
@@ -81,10 +90,9 @@ no change for these reasons:
 
 The drop request reaches the write stage at the same cycle as that of
 ``too_many_holes``, so forwarding and the SRAM schedule of *Context engine*
-are unchanged. Note that *Context engine*, Fragment rules, describes the
-change as turning the whole ``overlap`` decision into a datagram drop. The
-rule of the plan is narrower, since a false last fragment in a hole touches
-no received data and stays a one-fragment drop with code 1.
+are unchanged. A false last fragment in a hole touches no received data and
+stays a one-fragment drop with code 1, as *Context engine*, Fragment rules,
+now also states (*dryas-reasm design review*, case T1).
 
 Choices made in the rule
 ------------------------
@@ -116,7 +124,11 @@ Cases in the ECO build
 Units are 8 bytes, every fragment is of one datagram key, and "drained" means
 that the egress has sent everything and ``out_ready`` is high. A is units 0
 to 184 with MF set and C units 370 to 554 with MF clear, so A and C leave one
-hole, units 185 to 369, and a total of 4,440 bytes.
+hole, units 185 to 369, and a total of 4,440 bytes. The cases run with
+``AGE_TICK`` 64 and ``AGE_LIMIT`` 3, because at the reset values a context
+ages only after more than 200 steps of 2\ :sup:`27` cycles. No other context
+is open in the set of the key, and the completed datagrams that fill the
+walker's job queue in the last case lie in other sets.
 
 .. list-table::
    :header-rows: 1
@@ -149,6 +161,23 @@ hole, units 185 to 369, and a total of 4,440 bytes.
        set
      - ``DROPS_1`` is 1 and ``DROPS_7`` is 0. The datagram leaves once with a
        payload length of 4,440 bytes.
+   * - four copies
+     - A four times
+     - ``DROPS_7`` is 2 and no other counter moves. The first and third
+       copies open a context, and the second and fourth drop it. Nothing
+       leaves, and when drained every bank reads 256 free cells and no
+       context is in use.
+   * - drop queue full
+     - With ``out_ready`` low and the walker's job queue full, as in the drop
+       queue full case of *Reassembly models*, send A twice, then twelve
+       frames that end short, then units 185 to 369 with MF clear. Then
+       raise ``out_ready``.
+     - ``in_ready`` falls while the drops wait and no beat is lost.
+       ``DROPS_7`` is 1 and ``DROPS_0`` is 12. The last fragment opens a
+       context beside the queued one, which is dropped as ``aged``
+       (``DROPS_5`` is 1). The completed datagrams leave in order and
+       nothing else does. When drained every bank reads 256 free cells and
+       no context is in use.
 
 The cases that verification runs today expect an overlapping fragment to be
 discarded alone, and in the ECO build their outcomes change. These are the
@@ -160,6 +189,13 @@ models*. The top bench's reference model decides today's rule and must take
 the ECO build's for that build. In the ECO build every second copy of a
 fragment drops the context that the copy before it opened, and each queued
 context holds its way until the job engine frees it, so a stalled walker can
-turn later copies into ``table_full``. The false last fragment cases of the
-unit case ``false_last`` keep their outcomes, because each of those fragments
-lies in a hole.
+turn later copies into ``table_full``. The outcome of ten copies behind a
+stalled walker thus depends on when the job engine frees the queued ways,
+which the specification leaves free, so the ECO build replaces the model's
+drop queue full case with the one above. The same holds for the eight copies
+of the held first fragment behind the long chain in the ``drops`` run. In the
+ECO build they become one copy and seven frames that end short, followed by
+the second fragment and the first once more, so that the datagram completes
+in a new context. The false last fragment cases of the unit case
+``false_last`` keep their outcomes, because each of those fragments lies in a
+hole.

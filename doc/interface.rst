@@ -279,9 +279,12 @@ read and write and changes nothing.
 
 The code ``n`` of ``DROPS_n`` is the drop code of *dryas-reasm design plan*,
 Drop codes. ``DROPS_7`` (0x05C) counts ``overlap_datagram``, one for each
-datagram dropped by the overlap rule of the ECO build. In the frozen build it
-stays at 0. The fragment that triggers a datagram drop leaves through its own
-drop job and is not counted again.
+context that the overlap rule of the ECO build drops. A datagram can count
+more than once, because a copy that arrives after the drop opens a new context
+of the same datagram. A fragment sent four times into a set with room counts
+two, since the third copy opens a context and the fourth drops it. In the
+frozen build ``DROPS_7`` stays at 0. The fragment that triggers a datagram
+drop leaves through its own drop job and is not counted again.
 
 Free cells counts the cells of a bank that are on its free list or in the
 distribution's grant queue, not those reserved by a fragment being written.
@@ -322,20 +325,33 @@ Where requests meet
    * - requests
      - outcome
    * - two fragments of one context back to back
-     - the second merges into the record that the first produced, taken from
-       the pipeline when the first has not been written yet
-   * - a fragment and the aging scanner on one context
-     - the fragment is taken first in ingress order, refreshes the stamp, and
-       the scanner sees the new stamp
+     - the second sees the record that the first produced and merges into it
+       while the context is open. When the first completed the context or
+       dropped it (``too_many_holes``, or ``overlap_datagram`` in the ECO
+       build), the second finds it queued, so it opens a new context or is
+       dropped as ``table_full`` and is never an overlap
+   * - a fragment inside a hole and the aging scanner on one context past
+       ``AGE_LIMIT``
+     - whichever the context engine issues first decides, and the order is
+       free. With the fragment first, it merges and refreshes the stamp, and
+       the scanner sees the new stamp. With the scan first, the context is
+       dropped as ``aged``, and the fragment finds it queued, so it opens a
+       new context or is dropped as ``table_full``
    * - a fragment and received data of its open context (not inside one
        hole)
      - in the frozen build the fragment is dropped alone as ``overlap``. In
        the ECO build the datagram is dropped as ``overlap_datagram``, its
        cells and the fragment's come back, and nothing of it leaves
-   * - an overlapping fragment and the aging scanner on one context (ECO
-       build)
-     - the fragment is taken first, the datagram is counted once as
-       ``overlap_datagram``, and the scanner skips it
+   * - an overlapping fragment and the aging scanner on one context past
+       ``AGE_LIMIT`` (ECO build)
+     - whichever the context engine issues first decides, and the order is
+       free. With the fragment first, the datagram is dropped as
+       ``overlap_datagram`` and the scanner skips it. With the scan first,
+       the datagram is dropped as ``aged``, and the fragment finds it queued,
+       so it opens a new context or is dropped as ``table_full``. Either way
+       the old context counts once, in ``DROPS_7`` or in ``DROPS_5``. A
+       context that the fragment opens is a new one, which is dropped as
+       ``aged`` in time unless the rest of the datagram is sent again
    * - a fragment and a context of its key that is complete, dropped or aged
        but not yet freed
      - in both builds the fragment skips that context and opens a new one, or

@@ -159,11 +159,15 @@ datagram can still complete. A false last fragment is thus the only fragment
 that the ECO build still discards as ``overlap``, and rule 2 refuses nothing
 that the overlap rule has not already taken.
 
-Only a fragment that the context engine looks up is tested. A fragment dropped
-as ``malformed`` (a frame that ends short included, which the context engine
-discards without a lookup) or refused by the distribution as ``no_resource``
-for lack of cells never meets its context, so the datagram stays open even
-when that fragment overlaps it.
+Only a fragment that the context engine merges against an open context of
+its key is tested. A frame that ends short is looked up like any fragment, but
+the context engine discards it without using the record that it finds, and a
+fragment dropped as ``table_full`` has no record and would pass no hole test.
+Neither raises the overlap rule, which is gated exactly like
+``too_many_holes``. A frame that ends short, a fragment dropped as
+``malformed`` by the classifier and one refused by the distribution as
+``no_resource`` for lack of cells therefore leave their datagram open even
+when they overlap it.
 
 The overlap rule comes before rule 1 so that a fragment with MF clear that
 overlaps data (a copy of the last fragment, for example) drops its datagram
@@ -179,8 +183,10 @@ context with no hole would have been queued. Its job has kind 1. The record
 is left as it was, without the triggering fragment and without a new stamp.
 As for ``too_many_holes``, the triggering fragment's cells come back only
 through its own drop job (*dryas-reasm design review*, case S2). ``DROPS_7``
-counts one event for each dropped datagram, and the fragment's own job adds
-nothing to any counter.
+counts one event for each context that the rule drops, and the fragment's own
+job adds nothing to any counter. Copies that arrive after the drop open a new
+context, as below, so a fragment sent four times into a set with room counts
+two.
 
 Lookups skip a queued context. A fragment whose datagram is complete, has
 been dropped (for any reason, aging included) or waits for the job engine
@@ -190,11 +196,21 @@ A copy of a fragment that arrives after its datagram completed opens a
 context of its own, which is dropped as ``aged`` in time unless the rest of
 the datagram is sent again. Fragments that arrive after their datagram was
 dropped for an overlap do the same, and their new context lacks the data
-already dropped. A context past
-``AGE_LIMIT`` that the scanner has not yet visited is still open. A fragment
-that merges into it refreshes its stamp, and a fragment that overlaps it
-drops it as ``overlap_datagram``, after which the scanner skips it, so the
-datagram counts once.
+already dropped. Unless the whole datagram is sent again, only aging clears
+such a context. With aging stopped (``AGE_LIMIT`` at 255 or ``AGE_TICK`` at 0)
+it keeps its way and its cells until a reset, so a duplicate followed by the
+rest of its datagram, which the frozen build completes, leaves a context
+behind in the ECO build.
+
+A context past ``AGE_LIMIT`` that the scanner has not yet visited is still
+open. A fragment that merges into it refreshes its stamp, and a fragment that
+overlaps it drops it as ``overlap_datagram``, after which the scanner skips
+it. When the scanner's issue slot comes first, the context is dropped as
+``aged`` and the overlapping fragment finds it queued, so it opens a new
+context or is dropped as ``table_full``. Which of the two comes first is
+free, and either way the old context counts once. A new context that the
+fragment opens is dropped as ``aged`` in its turn unless the rest of the
+datagram is sent again.
 
 Aging
 -----
