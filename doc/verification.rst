@@ -202,6 +202,9 @@ that the model decides, and ``+seed`` changes the bench's own generator.
        fragment, and a burst of tiny datagrams against a 60-cycle latency,
        which must keep four requests outstanding at some point. Then four
        rounds of a prefix write under traffic, as in Prefix changes below.
+       Last, a datagram of protocol 38 and one of protocol 49, which differ
+       from TCP and UDP in bit 5 alone. Neither may send a session request,
+       and both are dropped as ``no_session``.
      - S1, R3
    * - ``+test=registers``
      - Reset values, four patterns through every writable register, writes
@@ -625,7 +628,10 @@ alone, with the binary that the bench check of ``signoff run
 signoff/reasm_top.toml --only bench`` built, on the same RTL. It was then
 added to ``order``, whose cycle count is from the bench check of ``signoff
 run signoff/reasm_top.toml --only bench -j 3`` on that RTL (15 of 15 items
-passed). Before, ``order`` alone ran 11,077 cycles in 0.7 s.
+passed). Before, ``order`` alone ran 11,077 cycles in 0.7 s. The datagrams
+of protocols 38 and 49 were then added to the end of ``session``, and its
+cycle count is from the same bench check on the frozen RTL (15 of 15 items
+passed). Before, ``session`` ran 6,975 cycles in 0.6 s.
 
 .. list-table::
    :header-rows: 1
@@ -663,8 +669,8 @@ passed). Before, ``order`` alone ran 11,077 cycles in 0.7 s.
      - 1.6 s
      - pass
    * - ``session``
-     - 6,975
-     - 0.6 s
+     - 7,295
+     -
      - pass
    * - ``registers``
      - 3,735
@@ -706,7 +712,7 @@ passed). Before, ``order`` alone ran 11,077 cycles in 0.7 s.
      - 0.9627 (258 beats in 268 cycles)
      - none
 
-Three cases were added for mutants of the design that no run caught. Each was
+Four cases were added for mutants of the design that no run caught. Each was
 seen to fail with its mutant applied to a scratch copy of the RTL and to pass
 without it.
 
@@ -736,6 +742,13 @@ without it.
        same bank reads the wrong cells
      - ``drops``, the datagram on cell 0 came out wrong from datagram byte
        192 (cycle 15,011)
+   * - bit 5 of the job's protocol held at 0 in the register that takes the
+       context engine's job fields
+     - a datagram of protocol 38 or 49 is taken for TCP or UDP, so it sends
+       a session request and comes out translated instead of being dropped
+     - ``session``, unexpected session requests with protocol 6 and 17
+       (cycles 7,030 and 7,052), two unexpected output frames, and
+       ``DROPS_6`` read 21 against 23
 
 A fragment never takes its record from another fragment's write stage,
 because a fragment issues only in a slot that follows a scan (*Context
@@ -768,6 +781,11 @@ three more faults of the same flag. Each failed, and the clean RTL passed.
    * - ``looked`` of entry 2 taken as 1 by the prefix switch
      - round 3, the waiting datagram was in entry 2 and its request never
        came (cycle 8,492)
+
+The other protocols of ``session`` (1, 47, 50, 58 and 132) cannot show the
+protocol mutant of the table. Protocols 47 and 50 have bit 5 set, but
+without it they read 15 and 18, which are dropped as ``no_session`` too.
+Only 38 and 49 turn into TCP and UDP when bit 5 is lost.
 
 The read of ``PREFIX_HI`` at the first edge of ``rst_n`` in ``rst_reset`` was
 seen to fail on a scratch copy of the RTL whose read path returns the live
@@ -857,7 +875,12 @@ checks on ``signoff/reasm_buf.toml`` and ``signoff/reasm_ctx.toml``, all on
 the RTL. The ``reasm_ctx`` row is from ``signoff run signoff/reasm_ctx.toml
 --only lock,design,bench,mutants,coverage -j 3`` with the cases of Context
 engine cases in, which took 12 min 40 s. Before them the same check caught
-28 of 30 and 17 of 20.
+28 of 30 and 17 of 20. The mutant figures of ``reasm_top`` are from
+``signoff run signoff/reasm_top.toml --only mutants -j 3`` on the frozen RTL
+with the datagrams of protocols 38 and 49 in ``session``, which took 6 min
+30 s and set aside one mutant as equivalent. Before them the check caught 29
+of 30, and the survivor was bit 5 of the job's protocol held at 0. Lines and
+branches were not measured again.
 
 .. list-table::
    :header-rows: 1
@@ -869,8 +892,7 @@ engine cases in, which took 12 min 40 s. Before them the same check caught
    * - ``reasm_top``
      - 1,713 of 1,713 (100%)
      - 665 of 667 (99.7%)
-     - 29 of 30, 20 of 20 (the frozen RTL; the survivor is bit 5 of the
-       job's protocol held at 0)
+     - 30 of 30, 20 of 20
    * - ``reasm_buf``, top bench alone
      - 139 of 139 (100%)
      - 37 of 37 (100%)

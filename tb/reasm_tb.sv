@@ -2665,6 +2665,7 @@ module reasm_tb;
 
   task automatic run_session();
     reasm_stim_datagram datagram;
+    logic [7:0] near_protocols[2];
     int order[$];
     int kind;
     watchdog_cycles = 40000;
@@ -2779,6 +2780,16 @@ module reasm_tb;
                        round, prefix_old_checked, prefix_new_checked));
     end
     settle("prefix written in flight");
+
+    // Protocols 38 and 49 are TCP and UDP with bit 5 set. Each must be
+    // dropped as no_session without a session request.
+    near_protocols = '{8'd38, 8'd49};
+    foreach (near_protocols[i]) begin
+      datagram = make_datagram(near_protocols[i], 600, FILL_RANDOM, 1'b0);
+      datagram.split(304);
+      send_all(datagram);
+    end
+    settle("protocols 38 and 49");
   endtask
 
   // Register values, access, errors, counters and enable

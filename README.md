@@ -92,8 +92,10 @@ Closed:
 - The whole RTL (`rtl/`): lint clean with Verilator `-Wall`; unit benches
   of the bank, the context engine and both sides of the top pass.
 - The top-level bench and reference model (`tb/`, `doc/verification.rst`):
-  all 12 runs pass in CI, the mutant check catches 29 of 30 over all
-  modules and 20 of 20 in control logic, and coverage of the RTL is 100% of
+  all 12 runs pass in CI, the mutant check catches 30 of 30 over all
+  modules and 20 of 20 in control logic (the `session` run now sends
+  protocols 38 and 49, which catch bit 5 of the job's protocol held at 0),
+  and coverage of the RTL is 100% of
   lines and 99.7% of branches (in CI). The `order` run goes on with
   datagrams whose keys differ only in the identification, interleaved and
   in one hash set (`doc/verification.rst`). A bench at the bank's own ports
@@ -153,9 +155,6 @@ Open:
   rule (`make model`, four runs, no error). Its independent review, the RTL
   and bench patch, and the physical ECO are still to come. Open questions
   are listed in `doc/eco_overlap.rst` (Choices made in the rule).
-- One mutant of the top survives the bench on the frozen RTL: bit 5 of
-  the job's protocol held at 0 (`rtl/top/reasm_top.sv`). No run sends a
-  protocol with that bit set; a better test is being written.
 - The bank port bench's model was written after the staging RTL had been
   read, so it is not independent of it. One context engine mutant
   (`frag_valid_q` without reset) survives and is argued equivalent in
