@@ -209,25 +209,30 @@ From the tree on, each session loads SS and FF together. Hold repair may
 use the platform's hold delay cells (``HB*xp67``), which synthesis and
 placement do not. Most hold buffers go on scan links between gated branches.
 
-In the context engine the SRAMs stay on the tree builder's own macro tree.
-Hung on register leaves after the tree, their clock pins, which sit at the
-far corner of the pin edge, came 150 ps late at FF (*Partition clock
-trees*).
-
-The bank builds a trunk of its own before the tree
-(``flow/reasm_buf/clock_trunk.tcl``). Left to itself, the builder put the
-nine clock gates on its macro tree with the SRAMs and padded every branch
-but the read port's gate with 150 to 275 ps of delay buffers, so those 256
-registers clocked about 140 ps early and the band took 1,765 hold buffers
-(run 43). A BUFx24 root at the ``clk`` port now drives three taps: one for
-the ungated registers and one for the gates, each at the middle of its
-sinks, and one for the SRAMs on the band's top row. The SRAMs' clock pins
-are at the top of the channels, which hold no cells, so each pin gets a
-buffer of its own below its macro and the builder grows no tree there. The
-builder grows a tree below the register tap, the gate tap and each gate,
-and the top's ``balance_branches`` then brings every branch (each gate's
-registers, the ungated registers and the SRAMs) to within 13 ps of the
-latest at SS (*Bank clock trunk*).
+Every level's tree is built level by level by ``flow/level_tree.tcl``,
+without the tree builder, whose binary tree took eight levels of buffers
+over the context engine's registers. A BUFx24 root stands 2 um inside the
+``clk`` pin. Registers are grouped into leaves of at most 24 within 20 um,
+each on a BUFx16f, by halving each group along its longer side. Above them,
+branch buffers (BUFx24) take at most 8 loads each, in a box of 40 um at the
+first level that doubles at each level above, until the root's loads fit in
+one group. A clock gate whose registers fill more than one group of 12 gets
+a copy for each further group, placed at the middle of its registers, so
+that a gated register is a leaf's load as an ungated one is, and each gate
+and copy stands where a leaf buffer would. Gates are sized to ICGx4. The
+SRAMs hang one level above the leaves, so they clock early: their inputs'
+hold window is 50 ps wide at every corner, and their outputs start the
+slowest paths. In the bank each SRAM pin sits at the top of a channel that
+holds no cells, so it gets a stage of its own below its macro. After the
+tree, leaves that land early on placement estimates get delay stages, one
+for every 25 ps, up to the 90th percentile of the registers, and the few
+leaves that land more than 15 ps after it move up a level. The buffers and
+gates of the tree are SLVT. Clock nets route on M4 and above, whose
+resistance is 40 to 60% of M2's and M3's. The tree's insertion inside a
+partition is measured on its final SPEF by ``make clock-tree-LEVEL``
+(``flow/partition_clock_tree.tcl``), against the plan's 290 ps at SS before
+derates (*Partition trees built by level*). The bank's ``clk`` pin is in the
+middle of its pin edge, where the root stands.
 
 Global routing keeps half of M2 in reserve for pin access, 20% of M3 and
 15% of M4 and M5. At the top, M6 and M7 keep no reserve. M6 is the only
@@ -241,7 +246,9 @@ with none, 16 (run 45). No pins are reached on these layers. The stage
 saves its route before repair (``global_route_first.odb``). Repair on the
 global route's parasitics fixes slew to 15%
 and load to 10% below the library's limits, because the first routed
-context engine had 92 pins over sign-off's 0.32 ns at SS (run 33). At the
+context engine had 92 pins over sign-off's 0.32 ns at SS (run 33). Slews
+are repaired once more after hold repair, whose buffers drove the bank's
+channel wires up to the SRAM pins with 0.42 ns of slew (run 52). At the
 top, repair runs on placement parasitics instead, inside an incremental
 route that takes every changed net once at the end: on global-route
 parasitics each repeater made the router rerun its overflow passes, and
@@ -267,25 +274,19 @@ the latencies that the top's tree is balanced to and the views all had no
 wires, about 110 ps of latency short in the bank (*First top GDS*).
 
 At the top, the partitions' clock pins, the divider flop and the divider's
-scan bypass input are taken off the tree builder. Left on the tree, the
-bypass input made the builder balance the ``axi_clk`` tree behind it and pad
-every other branch with about 135 ps of delay buffers. The clock gates are
-sized to ICGx4 LVT, and a gate whose registers lie on both sides of the
-context engine gets a copy on the far side, so that no gated subtree crosses
-it. The trunk is built by ``flow/reasm_top/clock_trunk.tcl`` before the
-tree: a BUFx24 root at the ``clk`` port drives a BUFx24 on the spine in the
-port's channel, which drives four taps, one for each side's ungated
-registers and one for each side's clock gates. The builder then grows a tree
-below each tap, each gate and ``axi_clk`` alone (``-clk_nets``), with leaf
-clusters of 30 within 60 um and a buffer every 60 um, and the trunk brings
-each gated branch and each side's registers to within 13 ps of the latest
-one. Each partition's branch gets buffers beside its pin net's driver until
-its registers land within one stage of the top's mean, using the mean
-latency from the partition's final database. The ``axi_clk`` net behind the
-bypass mux then gets buffers until the AXI registers reach the mean of the
-``clk`` registers, and the forwarded ``axi_clk_out`` gets buffers of its own
-in front of its port buffer, so that the AXI port delays count from an edge
-that lands with the AXI registers (*Top clock tree*).
+scan bypass input stay off the tree, and each gets a buffer of its own on
+the root after it. The top's own registers get the same tree as a
+partition. The ``axi_clk`` net behind the bypass mux gets a buffer for the
+mux's load and levels of its own. After the leaves are balanced, the
+buffers in front of the root's loads bring the top's registers up to the
+mean of the partitions' registers, taken as each partition pin's arrival
+plus the mean latency from the partition's final database, and each
+partition's branch gets buffers beside its pin net's driver until its
+registers land within one stage of the top's. The ``axi_clk`` tree then gets
+buffers until the AXI registers reach the mean of the ``clk`` registers,
+and the forwarded ``axi_clk_out`` gets buffers of its own in front of its
+port buffer, so that the AXI port delays count from an edge that lands with
+the AXI registers. Repair at global route leaves clock nets alone.
 
 Constraints and margins
 -----------------------

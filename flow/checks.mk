@@ -38,3 +38,15 @@ clock-tree: $(FLAT_FILES) flow/clock_tree.tcl
 	  grep -E "^(CLOCK TREE|Error|clk|axi_clk)" $(FLAT_DIR)/clock_tree_$$corner.log || tail -n 5 $(FLAT_DIR)/clock_tree_$$corner.log; \
 	done; \
 	exit $$status
+
+# Insertion inside each partition, against the plan's 290 ps at SS (a
+# pattern rule, so not phony)
+clock-tree-%: $(FINAL_DIR)/%/final.v $(FINAL_DIR)/%/final.spef flow/partition_clock_tree.tcl
+	mkdir -p $(FLAT_DIR)
+	status=0; \
+	for corner in SS FF; do \
+	  LEVEL=$* CORNER=$$corner FINAL_DIR=$(FINAL_DIR) FLAT_DIR=$(FLAT_DIR) \
+	    $(STA_RUN) flow/partition_clock_tree.tcl > $(FLAT_DIR)/$*_clock_tree_$$corner.log 2>&1 || status=1; \
+	  grep -E "^(CLOCK TREE|Error|reasm_)" $(FLAT_DIR)/$*_clock_tree_$$corner.log || tail -n 5 $(FLAT_DIR)/$*_clock_tree_$$corner.log; \
+	done; \
+	exit $$status

@@ -115,8 +115,8 @@ build/$(1)/global_place.odb: build/$(1)/scan.odb flow/global_place.tcl flow/scan
 build/$(1)/place.odb: build/$(1)/global_place.odb flow/detail_place.tcl $(SDC_flow_$(1)) $(FLOW_COMMON)
 	LEVEL=$(1) SDC_FILES="$(SDC_flow_$(1))" $(OPENROAD_RUN) -log build/$(1)/logs/place.log flow/detail_place.tcl
 
-build/$(1)/cts.odb: build/$(1)/place.odb flow/cts.tcl $(wildcard flow/$(1)/clock_trunk.tcl) $(SDC_flow_$(1)) $(FLOW_COMMON) \
-    $(if $(filter reasm_buf,$(1)),flow/reasm_top/clock_trunk.tcl) \
+build/$(1)/cts.odb: build/$(1)/place.odb flow/cts.tcl $(SDC_flow_$(1)) $(FLOW_COMMON) \
+    flow/reasm_top/clock_trunk.tcl flow/level_tree.tcl \
     $(if $(filter reasm_top,$(1)),$(foreach part,$(PARTITIONS),build/$(part)/final.latency.txt))
 	LEVEL=$(1) SDC_FILES="$(SDC_flow_$(1))" $(OPENROAD_RUN) -log build/$(1)/logs/cts.log flow/cts.tcl
 

@@ -7,8 +7,9 @@ load_stage $build/scan.odb
 # south edge, which it fills to about 0.55. The context engine's logic
 # crowded the middle of its column at 0.60 and overflowed vertically at
 # global routing, so it is spread further. The top's own logic fills most of
-# its free area.
-set density [dict get {reasm_buf 0.70 reasm_ctx 0.50 reasm_top 0.85} $level]
+# its free area. At 0.85 it packed the east spine, where the first routed top
+# kept 21,434 of its 25,188 markers (run 50), so it is spread to 0.75.
+set density [dict get {reasm_buf 0.70 reasm_ctx 0.50 reasm_top 0.75} $level]
 global_placement -skip_io -density $density -pad_left 1 -pad_right 1
 source flow/$level/pins.tcl
 source flow/scan_chains.tcl

@@ -20,6 +20,11 @@ if {$level eq "reasm_top"} {
   set_global_routing_layer_adjustment M6-M7 0.0
 }
 
+# Clock nets keep to M4 and above, whose resistance is 40 to 60% of M2's and
+# M3's. On every layer from M2, the context engine's upper tree nets took up
+# to 59 ps for 24 fF (run 52).
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+
 # The tree's non-default rules only made the router start over once for
 # every clock net it relaxed, so the clock nets route on the default rule.
 foreach net [[ord::get_db_block] getNets] {
@@ -51,6 +56,14 @@ if {$level eq "reasm_top"} {
   global_route -start_incremental
 }
 
+# Repair leaves the clock nets alone. At the top it put a repeater with
+# 407 ps of slew on the trunk (run 50).
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] eq "CLOCK"} {
+    $net setDoNotTouch 1
+  }
+}
+
 # Routed wires came out longer than these estimates: at 0.32 ns, sign-off's
 # slew limit at SS, the first routed context engine had 92 pins over it, the
 # worst at 0.379 ns. Slews and loads are repaired here to 15% and 10% below
@@ -60,6 +73,11 @@ repair_timing -setup -repair_tns 100
 unset_dont_use {HB*xp67_ASAP7_75t_*}
 repair_timing -hold -hold_margin 10 -max_buffer_percent 50
 set_cell_choice
+
+# Hold buffers come after the slew repair, and in the bank they drove the
+# channel wires up to the SRAM pins with 0.42 ns of slew (run 52), so slews
+# are repaired once more
+repair_design -slew_margin 15 -cap_margin 10
 legalize
 check_placement -verbose
 # The incremental route prints no overflow table. Its report, where it

@@ -99,3 +99,13 @@ foreach left [lrange $srams 0 end-1] right [lrange $srams 1 end] {
   set bottom [expr {[$core yMin] + (($bottom + $row_dbu - 1) / $row_dbu) * $row_dbu}]
   odb::dbBlockage_create $block $left_x1 $bottom $right_x0 [$core yMax]
 }
+
+# The area east of u_cell_sram3, under the link and free-list SRAMs, holds no
+# cells either. Cells placed there reached u_cell_sram3's pins across the
+# macro on M4 (225 routing markers in run 49).
+set sram3_box [[$block findInst $lane1_low] getBBox]
+set link_box [[$block findInst $link] getBBox]
+set row_dbu [expr {round($row * $dbu)}]
+set bottom [expr {[$core yMin] + (([$sram3_box yMin] - [$core yMin] + $row_dbu - 1) / $row_dbu) * $row_dbu}]
+set top [expr {[$core yMin] + (([$link_box yMin] - [$core yMin]) / $row_dbu) * $row_dbu}]
+odb::dbBlockage_create $block [$sram3_box xMax] $bottom [$core xMax] $top
