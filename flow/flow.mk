@@ -7,11 +7,12 @@ FLOW_THREADS := 4
 LEVELS := reasm_buf reasm_ctx reasm_top
 PARTITIONS := reasm_buf reasm_ctx
 # Detailed routing passes by level, empty for the router's own end (see
-# flow/detail_route.tcl). The partitions route to the router's own end:
-# the context engine in 64 passes and 74 minutes on 8 threads. The top's
+# flow/detail_route.tcl). The context engine routes to the router's own
+# end, 64 passes. The bank stops after 30: in run 52 it reached 126
+# violations by pass 30 and 96 by its end at pass 64, an hour later. The top's
 # first pass stops after four, so that it reaches its GDS and a whole
 # sign-off run; its global route took 1 hour 20 minutes of the stage (run 48).
-ROUTE_PASSES_reasm_buf :=
+ROUTE_PASSES_reasm_buf := 30
 ROUTE_PASSES_reasm_ctx :=
 ROUTE_PASSES_reasm_top := 3
 # Detailed routing is the one stage that scales with threads, and a route

@@ -296,12 +296,15 @@ proc build_level_tree {} {
   global_connect
 }
 
-# Leaves that land early get delay stages in front, one a round for every
-# 25 ps, until they reach the latest leaves' level (the 90th percentile of
-# the registers, so that the far registers don't set it). The SRAMs stay
-# early on purpose.
+# Leaves that land early get delay stages in front, one for every 25 ps and
+# two at most, until they reach the median register. The SRAMs stay early on
+# purpose. Padded on placement estimates up to the 90th percentile, the
+# context engine's padded leaves came out latest once routed, at up to
+# 400 ps against 330 ps for the far unpadded ones (run 56).
+set pad_percentile 0.50
+set pad_stages 2
 proc balance_leaves {} {
-  global trunk_buffer partitions
+  global trunk_buffer partitions pad_percentile pad_stages
   set leaves [dict create]
   foreach pin [all_registers -clock clk -clock_pins] {
     set cell [get_cells -of_objects $pin]
@@ -318,6 +321,7 @@ proc balance_leaves {} {
   }
   promote_late_leaves $leaves
   set serial 0
+  set stages [dict create]
   for {set round 1} {$round <= 4} {incr round} {
     estimate_parasitics -placement
     set means [dict create]
@@ -332,15 +336,19 @@ proc balance_leaves {} {
       dict set means $name [expr {$total / [llength $pins]}]
     }
     set arrivals [lsort -real $arrivals]
-    set target [lindex $arrivals [expr {int(0.90 * [llength $arrivals])}]]
+    set target [lindex $arrivals [expr {int($pad_percentile * [llength $arrivals])}]]
     set added 0
     set block [ord::get_db_block]
     dict for {name mean} $means {
       set lag [expr {$target - $mean}]
       if {$lag <= 20.0} continue
+      set done [expr {[dict exists $stages $name] ? [dict get $stages $name] : 0}]
+      set count_limit [expr {min(max(1, int($lag / 25.0)), $pad_stages - $done)}]
+      if {$count_limit <= 0} continue
+      dict set stages $name [expr {$done + $count_limit}]
       set inst [$block findInst $name]
       set head [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
-      for {set count 0} {$count < max(1, int($lag / 25.0))} {incr count} {
+      for {set count 0} {$count < $count_limit} {incr count} {
         set net [$head getNet]
         $head disconnect
         $head connect [trunk_stage clk_leaf_delay_[incr serial] $net [$inst getLocation]]

@@ -1,0 +1,54 @@
+Top IR drop, read
+=================
+
+Run 50's ir item gave 10.2% on VDD and 16.0% on VSS at the middle of the
+context engine. This record reads that item's own output files
+(``ir/VDD.voltage.csv`` and ``ir/VDD.current.csv``) and the top's grid in
+run 50's final database. Nothing was changed.
+
+What the item computes
+----------------------
+
+The item gives each partition its whole power (the context engine 56.2 mW,
+each bank 37.2 mW) and the solver puts it on one node at the instance's
+middle::
+
+    u_ctx,VDD,M1,194.3800,130.9560,0.628586
+    u_buf2,VDD,M1,320.3160,204.6600,0.646270
+    u_buf0,VDD,M1,69.0360,204.6600,0.646714
+    u_buf3,VDD,M1,320.3160,57.2400,0.663156
+    u_buf1,VDD,M1,69.0360,57.2400,0.663250
+
+From that node the current enters the context engine's own M5 straps (its
+supply pins, 0.12 um wide every 5.4 um) on the row of the node, y = 130.956
+um, and runs along them to the nearest via stacks, 2.7 um lower::
+
+    M5,202.4800,128.2470,M5,202.4800,130.9560,4.710e-03
+    M5,197.0800,128.2470,M5,197.0800,130.9560,4.695e-03
+    M5,191.6800,128.2470,M5,191.6800,130.9560,3.847e-03
+
+At the M5 layer's 0.463 ohm a square, 2.7 um of a 0.12 um strap is about
+10 ohm, so 4.7 mA drops about 49 mV of the 71.4 mV there. The banks show
+the same pattern at 37 to 54 mV (5.3 to 7.7%), below the context engine
+only because their power is lower.
+
+The top's grid
+--------------
+
+The top's M8 straps (1.6 um every 24 um for each net) reach the partitions
+through M5 to M8 stacks at every crossing with a partition's straps, each
+with 20 cuts on V5 and V6 and 21 on V7. Run 50's database has 198 stacks
+on each net over the context engine and 120 over each bank, as many as the
+crossings allow, so every supply pin of every partition is reached.
+
+What is left
+------------
+
+The figure is set by where the item puts a partition's current, one node at
+its middle, and by the partition's own narrow straps next to that node, not
+by the top's mesh. In a partition's own run its current is spread over its
+cells and SRAMs, and it passes its own 1.0% (the context engine) or misses
+it narrowly (the bank, 1.17% in run 52). The pending row for the top's drop
+stays, with this reading. Wider partition straps or a denser M8 would lower
+the figure, but each costs routing tracks on M5 (the bank's channels) or M6
+(the only horizontal layer over the partitions), and neither was tried.
