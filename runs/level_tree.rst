@@ -86,14 +86,38 @@ Runs
      - 179.5, 306.9, 342.9 ps
      - sign-off: clock slew 126.6 ps at TT on the gate copies (60 ps limit)
    * - 56
-     - both
-     - gate copies of 12, slew repair after hold repair
-     - running at landing
-     -
+     - context engine
+     - gate copies of 12, slew repair after hold repair (the bank's run 56
+       was stopped)
+     - 187.4, 342.1, 400.5 ps
+     - the latest sinks are leaves padded by two or three stages
+   * - 57
+     - bank
+     - padding to the median, two stages at most, 30 detailed-route passes
+     - 154.1, 173.9, 217.9 ps (pass)
+     - 105 violations; sign-off: hold passes, setup -22.6 ps, clock slew
+       89.0 ps at TT behind the read gate's copies
+   * - 57
+     - context engine
+     - padding to the median, two stages at most
+     - 205.7, 324.1, 362.0 ps
+     - sign-off: clock slew 91.9 ps at TT, setup -32.8 ps, hold -22.4 ps
 
 The bank's detailed route went::
 
     8349 1227 1068 197 156 153 ... 109 103 100 96
+
+Run 57 is the build that the committed flow makes, and the one that the
+pending rows give. Sign-off of run 57's bank passes hold at every corner
+(-46.0 ps in run 49), DRC and the port skew, and leaves setup -22.6 ps into
+``u_cell_sram0`` write data, 10 slew pins on hold buffers that drive the
+channel wires, clock slew of 89.0 ps at TT behind the gate copies, IR drop
+1.27%, one LVS short and 135 M4 shorts at the cell SRAMs' pins. Sign-off of
+run 57's context engine passes DRC, LVS, IR drop, the mutants and the
+gate-level simulation, and fails on clock slew (91.9 ps at TT on 44 pins),
+setup -32.8 ps, output setup -29.5 ps at ``scan_out[0]``, hold -22.4 ps at
+FF and 18 slew pins. Routing keeps the four M4 spacing markers at the
+SRAMs' lowest read-data pins.
 
 Sign-off of run 52's bank (whole run, not recorded) passes ``clocks`` and
 ``drc`` for the first time, both pending before. It leaves 121 M4 shorts and
@@ -113,13 +137,36 @@ IR drop and DRC as before and fails, beside the clock slew, on setup
 output setup -14.5 ps at ``scan_out[0]``, 12 slew pins (worst 0.333 ns) and
 the four M4 markers at the SRAMs' lowest read-data pins.
 
+The top on the new trees
+------------------------
+
+Run 56 built the top through global routing on run 52's bank and run 55's
+context engine, with the same tree for its own registers. At the tree stage
+on placement estimates the top's registers landed at 444.0 ps, the
+partitions' registers at 414.0 to 461.7 ps and the AXI registers at
+447.3 ps (run 51: 517.2 ps, 543 to 602.5 ps). Setup after the tree was
+-159.7 ps (run 51: -180.0 ps), with 55 hold buffers. Global routing kept 45
+overflows (70). On global-route parasitics, though, setup is -1,598.7 ps,
+because one branch buffer of the top's tree drives eight loads over a box
+of up to 320 um, and its star of wires comes to 106 fF::
+
+     8  105.78  148.38  810.34 2028.74 ^ clk_branch_380/Y (BUFx24_ASAP7_75t_SL)
+     2   17.32   78.94  378.62 2407.36 ^ clk_branch_362/Y (BUFx24_ASAP7_75t_SL)
+
+The partitions are at most 260 um across, and their upper boxes stay small
+enough. The top's upper levels need repeaters between a branch buffer and
+its loads, or boxes that stop growing at about 80 um. This was not changed
+before the landing, and the top went no further than global routing.
+
 What is left
 ------------
 
 The context engine's tree is over 290 ps after three different attempts
-(runs 52, 53 and 55, best 330.4 ps in run 53). The latest sinks are padded
+(runs 52, 53 and 55, best 330.4 ps in run 53; 362.0 ps in run 57). The latest sinks are padded
 leaves and gate copies behind a repeater that repair put on the root wire to
 the far half of the column, where the routed wires came out slower than the
 placement estimate that the padding was set on. The padding is not redone on
-routed wires. Run 55's SLVT buffers gave 282 ps against 320 ps on placement
+routed wires. Gate copies driving 12 or 24 registers give clock slew over
+the 60 ps limit at TT in both partitions (runs 55 and 57), where run 52's
+bank, without copies, passed. Run 55's SLVT buffers gave 282 ps against 320 ps on placement
 estimates but no gain after routing.

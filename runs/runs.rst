@@ -534,3 +534,103 @@ is in *Target check on a spoiled bank*.
      -
      - 93,833
      - *First top GDS*
+   * - 52
+     - ``reasm_buf``
+     - final, levels tree, clock pin in the middle, area east of ``u_cell_sram3`` closed; sign-off whole (not recorded)
+     - -60.3
+     - -497.9
+     - -8.3
+     - 0
+     - 96
+     - 8,642
+     - *Partition trees built by level*
+   * - 52
+     - ``reasm_ctx``
+     - final, levels tree with LVT buffers
+     - -46.4
+     - -3,715.2
+     -
+     - 0
+     - 4
+     - 14,353
+     - *Partition trees built by level*
+   * - 53
+     - ``reasm_ctx``
+     - final, gate copies of 24, clock nets on M4 and M5
+     - -40.6
+     - -2,041.0
+     -
+     - 0
+     - 4
+     - 14,271
+     - *Partition trees built by level*
+   * - 54
+     - ``reasm_ctx``
+     - stopped at global route (SRAMs a level higher)
+     -
+     -
+     -
+     -
+     -
+     -
+     - *Partition trees built by level*
+   * - 55
+     - ``reasm_ctx``
+     - final, SLVT tree; sign-off whole (not recorded)
+     - -41.4
+     - -2,454.4
+     - -22.0
+     - 0
+     - 4
+     - 14,090
+     - *Partition trees built by level*
+   * - 56
+     - ``reasm_buf``
+     - stopped in detailed routing (flow changed under it)
+     -
+     -
+     -
+     - 0
+     -
+     -
+     - *Partition trees built by level*
+   * - 56
+     - ``reasm_ctx``
+     - final, gate copies of 12, slew repair after hold repair
+     - -41.8
+     - -1,074.3
+     -
+     - 0
+     - 4
+     -
+     - *Partition trees built by level*
+   * - 56
+     - ``reasm_top``
+     - global route, levels tree, on run 52's bank and run 55's context engine
+     - -1,598.7
+     - -736,466.9
+     -
+     - 45
+     -
+     - 93,775
+     - *Partition trees built by level*
+   * - 57
+     - ``reasm_buf``
+     - final, padding to the median, 30 detailed-route passes; sign-off whole (not recorded)
+     - -22.6
+     - -34.1
+     - 0.0 (passes)
+     - 0
+     - 105
+     - 8,521
+     - *Partition trees built by level*
+   * - 57
+     - ``reasm_ctx``
+     - final, padding to the median; sign-off whole (not recorded)
+     - -32.8
+     - -2,284.5
+     - -22.4
+     - 0
+     - 4
+     - 14,114
+     - *Partition trees built by level*

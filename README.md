@@ -10,31 +10,33 @@ at 1.0 GHz as a top level (`reasm_top`) with four hardened cell buffer banks
 <img src="runs/reasm_top_place.png" width="420" alt="reasm_top after detailed placement">
 
 **Status: not signed off.** Every level has been built to GDS and run
-through `signoff`. The context engine is built on the frozen RTL (run 38,
-repeated exactly in run 44: SIGNOFF OPEN on routing, slack and slew). The
-bank, with its own clock trunk, routes to 727 violations (run 49, SIGNOFF
-OPEN on routing, LVS, DRC, slack, slew, port skew and IR drop). The top is
-routed on run 43's bank with four bounded detailed-route passes and 25,870
-violations left (run 50). Its sign-off ran in parts, because the whole run
-and its lvs item alone ran out of the machine's memory; it fails on routing,
-DRC, slack, slew, port skew and IR drop. Misses stand in `signoff/pending`. RTL freeze is
-declared at commit `fcc74f9` (below). Figures that rest on the typical-only
-SRAM view are estimates.
+through `signoff`. Both partitions now build their clock trees level by
+level (run 57, the committed flow). The bank's tree is 154 to 218 ps at SS
+against the plan's 290 ps, and its sign-off fails on routing (135 M4 shorts
+at the cell SRAMs' pins), LVS (one short), setup (-22.6 ps), slew, clock
+slew and IR drop, while hold, DRC and port skew pass. The context engine's
+tree is 206 to 362 ps, and its sign-off fails on clock slew and is open on
+routing (four markers), setup (-32.8 ps), hold (-22.4 ps at FF) and slew,
+while DRC, LVS and IR drop pass. The top was last routed on older
+partitions (run 50, 25,870 violations left after four bounded passes) and
+last rebuilt through global routing in run 56. Misses stand in
+`signoff/pending`. RTL freeze is declared at commit `fcc74f9` (below).
+Figures that rest on the typical-only SRAM view are estimates.
 
 ## Targets and results
 
 | target | specification | measured (run) |
 |---|---|---|
 | clock | 1.0 GHz core, 500 MHz AXI4-Lite | constrained at 1.0 GHz in every run |
-| setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 | sign-off: bank -27.6 ps (49), context engine -44.8 ps (38, again in 44), top -1,046.4 ps on partition views without wires (50); flat through both levels -1,046.4 ps (50) |
-| hold at FF, 8 ps uncertainty | slack >= 0 | sign-off: bank -46.0 ps (49), context engine -9.1 ps (38, again in 44), top -394.8 ps (50); flat through both levels -311.3 ps (50) |
-| clock insertion | <= 595 ps (`clk`), <= 714 ps (`axi_clk`), skew <= 100 ps | flat through both levels at SS (50): `clk` 485.0 to 1,107.6 ps, skew 622.6 ps; `axi_clk` 483.8 to 491.0 ps, skew 7.3 ps. Partitions alone at SS on their final SPEF: bank 348.7 to 435.9 ps with port-register skew 60.0 ps against sign-off's 50 (49), context engine 333.2 to 443.3 ps (38) |
-| SLVT share | <= 35% of cells | final netlists: bank 6.0% (49), context engine 18.6% (44), top 17.4% (50) |
+| setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 | sign-off: bank -22.6 ps (57), context engine -32.8 ps (57), top -1,046.4 ps on partition views without wires (50); flat through both levels -1,046.4 ps (50) |
+| hold at FF, 8 ps uncertainty | slack >= 0 | sign-off: bank passes (57), context engine -22.4 ps (57), top -394.8 ps (50); flat through both levels -311.3 ps (50) |
+| clock insertion | <= 595 ps (`clk`), <= 714 ps (`axi_clk`), skew <= 100 ps | flat through both levels at SS (50): `clk` 485.0 to 1,107.6 ps, skew 622.6 ps; `axi_clk` 483.8 to 491.0 ps, skew 7.3 ps. Partitions alone at SS on their final SPEF, against the plan's 290 ps: bank 154.1 to 217.9 ps, port skew passes (57); context engine 205.7 to 362.0 ps (57), best maximum 330.4 ps (53) |
+| SLVT share | <= 35% of cells | final netlists: bank 6.0% (49), context engine 18.6% (44), top 17.4% (50); not measured again on run 57 |
 | outline | rectangle, 1.5:1; die area at most 14,720 um² (bank), 25,610 (context engine), 103,400 (top) | top 392.85 x 261.90 um (1.5000, run 36); bank 127.39 x 112.86, context engine 98.23 x 260.28 um (doc/flow.rst) |
 | starting utilization | 54% buf, 52% ctx | 54.0%, 52.0% |
 | top channels | <= 12 um | drawn at 11.80 um; the target check finds none over 12 um on run 48's placement, the placement of run 50 (run 36 had 12.01 um) |
-| routing layers | partitions M1-M5, top M1-M7, power M8-M9 | context engine routed on M2-M5 with 4 markers (38); bank 727 violations after eleven passes (49); top 25,870 after four bounded passes, 25,188 sign-off markers (50) |
-| static IR drop | 1.0% per partition, 2.0% top | bank 1.28% (49, miss), context engine within 1.0% (38); top 10.2% on VDD and 16.0% on VSS at the context engine (50, miss) |
+| routing layers | partitions M1-M5, top M1-M7, power M8-M9 | context engine routed on M2-M5 with 4 markers (57); bank 105 violations after 30 passes, 135 M4 and 32 supply shorts in sign-off (57); top 25,870 after four bounded passes, 25,188 sign-off markers (50) |
+| static IR drop | 1.0% per partition, 2.0% top | bank 1.27% (57, miss), context engine within 1.0% (57); top 10.2% on VDD and 16.0% on VSS at the context engine (50, miss) |
 | `in_rate` | >= 0.98 | 1.000 (bench, RTL) |
 | `out_rate` | >= 0.98 | 0.9957 (bench, RTL) |
 | `fragment_cycles` | <= 4.0 | 4.000 (bench, RTL) |
@@ -138,22 +140,34 @@ Open:
   top's registers and the context engine's at 602.5 ps, because the
   partitions' own insertion (372.8 and 410.0 ps mean at SS) is well over
   the plan's 290 ps. Its global route kept 70 overflows (65 in run 48).
-- Bank routing: three attempts are made (sharing the channels by pin
-  count, run 30; pairing by half beat, runs 39 and 43; its own clock trunk,
-  run 49). The trunk took the hold buffers from 1,765 to 55, the global
-  route's overflow from 2,076 to 79 and the route from 18,607 violations to
-  727, but it does not converge: 534 markers lie in the band's south-east
-  corner and 225 where nets cross `u_cell_sram3` on M4 (*Bank clock trunk*
-  in `runs/`). Setup is -27.6 ps, hold -46.0 ps on inputs at FF, port skew
-  60.0 ps against 50 and IR drop 1.28%.
-- Context engine: four routing markers, each at the lowest read-data pin of
-  an SRAM, setup -44.8 ps into the hole merge, hold -9.1 ps on a scan input
-  and 16 slew pins (run 38).
+  Rebuilt on the level-by-level trees (run 56, on run 52's bank and run
+  55's context engine), its registers land at 444.0 ps and the partitions'
+  at 414.0 to 461.7 ps on placement estimates, with 45 overflows at global
+  route, but setup on global-route parasitics is -1,598.7 ps: one branch
+  buffer of the top's tree drives eight loads over up to 320 um (106 fF).
+  The top's upper tree levels need repeaters before it is routed again
+  (*Partition trees built by level* in `runs/`).
+- Bank (run 57): the tree passes the plan's 290 ps, and global routing
+  ends with no overflow, but 105 violations remain after 30 detailed-route
+  passes. Sign-off finds 135 M4 shorts and 32 supply shorts where wires
+  reach the cell SRAMs' pins, one LVS short, setup -22.6 ps into
+  `u_cell_sram0` write data, 10 slew pins on hold buffers, clock slew of
+  89.0 ps at TT behind the read gate's copies and IR drop 1.27%. Hold, DRC
+  and port skew pass.
+- Context engine (run 57): the tree's latest register is at 362.0 ps
+  against 290 (best 330.4 ps in run 53, after three attempts). Sign-off
+  fails on clock slew (91.9 ps at TT behind the fragment queue's gate
+  copies) and is open on four routing markers at the SRAMs' lowest
+  read-data pins, setup -32.8 ps into the hole merge, hold -22.4 ps at FF
+  and 18 slew pins. DRC, LVS, IR drop, mutants and the gate-level run
+  pass.
 - The late change (overlap rule, drop code 7 `overlap_datagram`) is
   specified for the ECO build in `doc/plan.rst`, `doc/interface.rst` and
   `doc/eco_overlap.rst`, and both Murphi models check it beside today's
-  rule (`make model`, four runs, no error). Its independent review, the RTL
-  and bench patch, and the physical ECO are still to come. Open questions
+  rule (`make model`, four runs, no error). A paper review of the rule
+  found eight faults (T1 to T8 in `doc/design_review.rst`), each fixed in
+  the documents. The RTL and bench patch and the physical ECO are still to
+  come. Open questions
   are listed in `doc/eco_overlap.rst` (Choices made in the rule).
 - The bank port bench's model was written after the staging RTL had been
   read, so it is not independent of it. One context engine mutant
