@@ -105,9 +105,12 @@ staging slots write both lanes and the read path takes both, and with cells
 in the channels the first global route sent 544 nets straight across the
 SRAMs. The channels are therefore placement blockages with no rows, from
 the first row above the SRAMs' bottom edge up to the core edge, and carry
-only the wires from the band to the SRAM pins. All logic sits in the band
-of about 28 um along the south edge and under the small SRAMs, which the
-global placer fills to a target density of 0.70.
+only the wires from the band to the SRAM pins. The area under the link and
+free-list SRAMs, east of ``u_cell_sram3``, is blocked too, up to the same
+row as the channel beside it, because cells there reached
+``u_cell_sram3``'s pins across the macro on M4 (run 49). All logic sits in
+the band of about 28 um along the south edge, which the global placer fills
+to a target density of 0.70.
 
 The south banks are the same abstract mirrored about the x axis (``MX``), so
 their pin edge also faces the spine.
@@ -119,7 +122,9 @@ The four context SRAMs stand in a column against the west edge with their
 pins facing east, and the four descriptor SRAMs against the east edge with
 their pins facing west. Each column leaves a window at mid-height, where the
 ports face the channels at the spine. The merge, descriptor and aging logic
-sits between the columns. The fragment, drop, aging and status ports are on
+sits between the columns. SRAMs stacked in a column stand 0.288 um (six
+M4 pitches) apart, because abutted, the via at the upper one's lowest
+read-data pin broke M4 spacing to the lower one. The fragment, drop, aging and status ports are on
 the west side, jobs and descriptors leave on the east side, all within 15 um
 of mid-height.
 
@@ -141,6 +146,9 @@ Power grid
 In a partition, M1 and M2 rails follow the rows, and M5 straps (0.12 um wide,
 two nets every 5.4 um) carry the supply and are also the partition's supply
 pins. The SRAMs' own M4 rails are joined to the M5 straps that cross them.
+The SRAMs' halo for the grid is 1 um at their pin sides and 0.5 um above
+and below, so that the rail at the top of the bank's band keeps its vias to
+the straps that cross the SRAMs.
 
 The top has the same rails and M5 straps in its own logic, and an M8 and M9
 mesh (1.6 um straps, 24 um pitch) over the whole die, with via stacks down to
@@ -197,6 +205,11 @@ saved as a database under ``build/LEVEL``:
    * - ``route``
      - ``flow/detail_route.tcl``
      - detailed route
+   * - ``route_repair``
+     - ``flow/route_repair.tcl``
+     - repair on the route's own extraction, new and resized cells placed
+       with the rest locked, and the detailed route run again from the
+       guides
    * - ``final``
      - ``flow/final.tcl``
      - fill and decap cells, netlist, extracted SPEF, routed timing, and the
@@ -225,14 +238,20 @@ hold window is 50 ps wide at every corner, and their outputs start the
 slowest paths. In the bank each SRAM pin sits at the top of a channel that
 holds no cells, so it gets a stage of its own below its macro. After the
 tree, leaves that land early on placement estimates get delay stages, one
-for every 25 ps, up to the 90th percentile of the registers, and the few
-leaves that land more than 15 ps after it move up a level. The buffers and
+for every 25 ps and two at most, up to the median register, and the few
+leaves that land more than 15 ps after the 90th percentile move up a level.
+A clock gate and each of its copies stand at the middle of their own
+registers. The buffers and
 gates of the tree are SLVT. Clock nets route on M4 and above, whose
 resistance is 40 to 60% of M2's and M3's. The tree's insertion inside a
 partition is measured on its final SPEF by ``make clock-tree-LEVEL``
 (``flow/partition_clock_tree.tcl``), against the plan's 290 ps at SS before
 derates (*Partition trees built by level*). The bank's ``clk`` pin is in the
-middle of its pin edge, where the root stands.
+middle of its pin edge, where the root stands. At the top, whose upper boxes
+reach 320 um, no tree wire runs more than 60 um from its buffer: every net
+at one depth of the tree gets the repeaters that its farthest load needs,
+one chain a load along the line from the driver, so that the branches stay
+level. The partitions' clock pins get their repeaters the same way.
 
 Global routing keeps half of M2 in reserve for pin access, 20% of M3 and
 15% of M4 and M5. At the top, M6 and M7 keep no reserve. M6 is the only

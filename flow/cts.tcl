@@ -38,13 +38,18 @@ if {$level eq "reasm_top"} {
 
   strengthen_gates
   build_level_tree
+  repeat_branches [[[$block findInst clk_root] findITerm Y] getNet] clk_repeater
 
   # The AXI registers get a tree of their own behind the divider's bypass
   # mux, which is a logic cell, so a buffer takes the mux's load first
   [$block findNet axi_clk] setSigType CLOCK
   set axi_root [delay_net [$block findNet axi_clk] clk_axi_root]
   buffer_levels $axi_root clk_axi
+  repeat_branches $axi_root clk_axi_repeater
   connect_early_sinks $early_sinks
+  foreach iterm $early_sinks {
+    repeat_branches [$iterm getNet] clk_trunk_repeater
+  }
 } else {
   strengthen_gates
   build_level_tree
@@ -67,7 +72,7 @@ save_stage cts_tree
 legalize
 
 estimate_parasitics -placement
-repair_timing -setup -repair_tns 100
+repair_timing -setup -repair_tns 100 -setup_margin [dict get {reasm_buf 0 reasm_ctx 100 reasm_top 0} $level]
 # Scan links between gated branches need most of the hold buffers, so the
 # platform's delay cells are free for hold repair alone
 unset_dont_use {HB*xp67_ASAP7_75t_*}

@@ -1,7 +1,7 @@
 # Final stage: fill cells, the netlist, extracted parasitics and the routed
 # timing at both corners
 source flow/common.tcl
-load_clocked_stage $build/route.odb
+load_clocked_stage $build/route_repair.odb
 
 # The filler placer matches each gap's threshold implant, so it needs the
 # fill and decap cells of every flavour in the design

@@ -21,7 +21,7 @@ ROUTE_THREADS_reasm_buf := 6
 ROUTE_THREADS_reasm_ctx := 8
 ROUTE_THREADS_reasm_top := 8
 
-STAGES := floorplan pdn scan global_place place cts global_route route final
+STAGES := floorplan pdn scan global_place place cts global_route route route_repair final
 
 OPENROAD_RUN = openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
 
@@ -79,6 +79,7 @@ place-$(1): build/$(1)/place.odb
 cts-$(1): build/$(1)/cts.odb
 global_route-$(1): build/$(1)/global_route.odb
 route-$(1): build/$(1)/route.odb
+route_repair-$(1): build/$(1)/route_repair.odb
 final-$(1): build/$(1)/final.odb
 gds-$(1): build/$(1)/final.gds
 abstract-$(1): build/$(1)/$(1).lef build/$(1)/$(1)_SS.lib
@@ -128,7 +129,11 @@ build/$(1)/route.odb: build/$(1)/global_route.odb flow/detail_route.tcl $(FLOW_C
 	LEVEL=$(1) SDC_FILES="$(SDC_flow_$(1))" ROUTE_PASSES=$(ROUTE_PASSES_$(1)) \
 	  openroad -no_init -no_splash -threads $(ROUTE_THREADS_$(1)) -exit -log build/$(1)/logs/route.log flow/detail_route.tcl
 
-build/$(1)/final.odb build/$(1)/final.def build/$(1)/final.v build/$(1)/final.spef build/$(1)/final.latency.txt &: build/$(1)/route.odb flow/final.tcl $(FLOW_COMMON)
+build/$(1)/route_repair.odb: build/$(1)/route.odb flow/route_repair.tcl $(SDC_flow_$(1)) $(FLOW_COMMON)
+	LEVEL=$(1) SDC_FILES="$(SDC_flow_$(1))" ROUTE_PASSES=$(ROUTE_PASSES_$(1)) \
+	  openroad -no_init -no_splash -threads $(ROUTE_THREADS_$(1)) -exit -log build/$(1)/logs/route_repair.log flow/route_repair.tcl
+
+build/$(1)/final.odb build/$(1)/final.def build/$(1)/final.v build/$(1)/final.spef build/$(1)/final.latency.txt &: build/$(1)/route_repair.odb flow/final.tcl $(FLOW_COMMON)
 	LEVEL=$(1) SDC_FILES="$(SDC_flow_$(1))" $(OPENROAD_RUN) -log build/$(1)/logs/final.log flow/final.tcl
 
 # GDS: the DEF streamed with the cells' layouts, and at the top the

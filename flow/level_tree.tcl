@@ -18,6 +18,12 @@ set branch_loads 8
 set leaf_span 20
 set branch_span 40
 
+# Longest wire from a tree buffer to its load at the top, in um. The top's
+# upper boxes reach 320 um, and one branch buffer there drove eight loads
+# through 106 fF of wire with 810 ps of delay on global-route parasitics
+# (run 56). The partitions' boxes stay small enough without repeaters.
+set branch_reach [dict get {reasm_buf 0 reasm_ctx 0 reasm_top 60} $level]
+
 # A clock gate drives fewer registers than a leaf buffer: with 24, the
 # fragment queue's gate copies gave 127 ps of clock slew at TT against the
 # 60 ps limit (run 55)
@@ -106,6 +112,18 @@ proc split_loads {items max span} {
     [split_loads [lrange $sorted $cut end] $max $span]]
 }
 
+# Middle of a group's loads, {x y}
+proc group_middle {group} {
+  set x_sum 0
+  set y_sum 0
+  foreach item $group {
+    lassign $item iterm x y
+    incr x_sum $x
+    incr y_sum $y
+  }
+  return [list [expr {$x_sum / [llength $group]}] [expr {$y_sum / [llength $group]}]]
+}
+
 proc load_item {iterm} {
   set box [$iterm getBBox]
   return [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -163,6 +181,12 @@ proc clone_gate {inst} {
   set groups [split_loads $loads $gate_loads $gate_span]
   set gates [list $inst]
   set serial 0
+  # The gate itself keeps the first group and moves to its middle too. Left
+  # where global placement put it, the bank's read gate stood 75 um from its
+  # twelve registers, whose clock slew was 89 ps at TT (run 57).
+  lassign [group_middle [lindex $groups 0]] x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
   foreach group [lrange $groups 1 end] {
     set copy [odb::dbInst_create $block [$inst getMaster] [$inst getName]_copy[incr serial]]
     foreach pin {CLK ENA SE} {
@@ -403,4 +427,92 @@ proc promote_late_leaves {leaves} {
   }
   puts [format "clock tree: %d leaves after %.1f ps moved up a level" $promoted [expr {$target + 15.0}]]
   global_connect
+}
+
+# Repeaters on the long wires of a tree, from the net down. Every net at one
+# depth gets the stages that its farthest load needs, so that the branches
+# stay level, and each load gets its own chain along the line from the
+# driver.
+proc repeat_branches {top prefix} {
+  global branch_reach
+  if {$branch_reach == 0} {
+    return
+  }
+  set nets [list $top]
+  set added 0
+  while {[llength $nets] > 0} {
+    set stages 0
+    foreach net $nets {
+      set stages [expr {max($stages, [reach_stages $net])}]
+    }
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match BUF* $master] || [string match ICG* $master]} {
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend next [$output getNet]
+            }
+          }
+        }
+      }
+      if {$stages > 0} {
+        incr added [add_repeaters $net $stages $prefix]
+      }
+    }
+    set nets $next
+  }
+  puts "clock tree: $added repeaters below [$top getName]"
+  global_connect
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [load_item $iterm]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    return [list $bterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  error "no driver on [$net getName]"
+}
+
+# Repeaters that the farthest load of a net needs
+proc reach_stages {net} {
+  global branch_reach
+  lassign [net_driver $net] driver x0 y0
+  set far 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [load_item $iterm] iterm x y
+    set far [expr {max($far, abs($x - $x0) + abs($y - $y0))}]
+  }
+  set reach [expr {$branch_reach * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  return [expr {max(0, int(ceil(double($far) / $reach)) - 1)}]
+}
+
+proc add_repeaters {net stages prefix} {
+  global branch_buffer tree_serial
+  lassign [net_driver $net] driver x0 y0
+  set added 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [load_item $iterm] iterm x y
+    $iterm disconnect
+    set feed $net
+    for {set stage 1} {$stage <= $stages} {incr stage} {
+      set location [list \
+        [expr {$x0 + ($x - $x0) * $stage / ($stages + 1)}] \
+        [expr {$y0 + ($y - $y0) * $stage / ($stages + 1)}]]
+      set feed [trunk_stage ${prefix}_[incr tree_serial] $feed $location $branch_buffer]
+      incr added
+    }
+    $iterm connect $feed
+  }
+  return $added
 }

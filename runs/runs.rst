@@ -634,3 +634,13 @@ is in *Target check on a spoiled bank*.
      - 4
      - 14,114
      - *Partition trees built by level*
+   * - 58
+     - ``reasm_buf``
+     - final with repair on the routed wires; sign-off whole: SIGNOFF PASS (recorded)
+     - 40.8
+     - 0.0
+     - 5.2
+     - 0
+     - 0
+     - 8,494
+     - *Partition closure*

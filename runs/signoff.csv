@@ -7,18 +7,18 @@ reasm_buf,bench_max_staged,7
 reasm_buf,bench_reads_checked,685
 reasm_buf,bench_run_cycles,3643
 reasm_buf,bench_slots_freed_out_of_order,304
-reasm_buf,cell_area_um2,2408.48
+reasm_buf,cell_area_um2,2159.49
 reasm_buf,core_area_um2,14390.1
 reasm_buf,die_area_um2,14651
 reasm_buf,excepted_endpoints,0
 reasm_buf,exceptions,2
-reasm_buf,hold_slack_ns,-0.046023
+reasm_buf,hold_slack_ns,0.005191
 reasm_buf,period_ns,1
-reasm_buf,power_mw,36.8443
-reasm_buf,setup_slack_ns,-0.027618
+reasm_buf,power_mw,36.7519
+reasm_buf,setup_slack_ns,0.040759
 reasm_buf,synth_cells,8794
-reasm_buf,timed_endpoints,13648
-reasm_buf,wire_length_um,182576
+reasm_buf,timed_endpoints,14052
+reasm_buf,wire_length_um,149061
 reasm_ctx,bench_cycles,27769
 reasm_ctx,bench_fragment_cycles,4
 reasm_ctx,bench_in_rate,1

@@ -107,5 +107,10 @@ set sram3_box [[$block findInst $lane1_low] getBBox]
 set link_box [[$block findInst $link] getBBox]
 set row_dbu [expr {round($row * $dbu)}]
 set bottom [expr {[$core yMin] + (([$sram3_box yMin] - [$core yMin] + $row_dbu - 1) / $row_dbu) * $row_dbu}]
-set top [expr {[$core yMin] + (([$link_box yMin] - [$core yMin]) / $row_dbu) * $row_dbu}]
+# It ends at the first row boundary at or above the SRAMs' bottom edge, where
+# the blockage between the link and free-list SRAMs starts. Ended at the row
+# boundary below, it left one row open between them, and repair put its wire
+# buffers for the cell SRAMs' address pins there, whose nets then crossed
+# u_cell_sram3 on M4 (most of the 135 M4 shorts of run 57).
+set top [expr {[$core yMin] + (([$link_box yMin] - [$core yMin] + $row_dbu - 1) / $row_dbu) * $row_dbu}]
 odb::dbBlockage_create $block [$sram3_box xMax] $bottom [$core xMax] $top

@@ -50,12 +50,16 @@ proc find_macros {master} {
 # Two SRAMs of each column above the window and two below, flush with the
 # north and south edges. place_macro moves a macro by up to one M4 pitch to put
 # its pins on tracks, so the upper ones start one pitch lower.
+# Stacked SRAMs stand six M4 pitches apart. Abutted, the via at the upper
+# one's lowest read-data pin, 48 nm above the shared edge, broke M4 spacing
+# to the lower one's obstruction (four markers in runs 38 to 57).
+set stack_gap 0.288
 proc place_column {names x height orientation} {
-  global core_bottom core_top
+  global core_bottom core_top stack_gap
   lassign $names first second third fourth
   place_macro -macro_name $first -location [list $x [expr {$core_top - $height - 0.048}]] -orientation $orientation
-  place_macro -macro_name $second -location [list $x [expr {$core_top - 2 * $height - 0.048}]] -orientation $orientation
-  place_macro -macro_name $third -location [list $x [expr {$core_bottom + $height}]] -orientation $orientation
+  place_macro -macro_name $second -location [list $x [expr {$core_top - 2 * $height - 0.048 - $stack_gap}]] -orientation $orientation
+  place_macro -macro_name $third -location [list $x [expr {$core_bottom + $height + $stack_gap}]] -orientation $orientation
   place_macro -macro_name $fourth -location [list $x $core_bottom] -orientation $orientation
 }
 

@@ -1,0 +1,111 @@
+Partition closure
+=================
+
+Run 58 rebuilds both partitions with five fixes, each at a cause read in
+run 57, and adds a repair stage on the routed database. The bank's whole
+sign-off run then says SIGNOFF PASS. Run 59 tries the top's tree with
+repeaters on its long wires.
+
+Causes in run 57
+----------------
+
+**Bank shorts at the SRAM pins.** All 135 M4 shorts and the 32 supply
+shorts were on nets of the cell SRAMs' address and write-enable pins whose
+repair buffers (``wire4366``, ``load_slew4377`` and others) stood at y
+70.2 um, between the link and free-list SRAMs::
+
+    u_cell_sram0/net4374: u_cell_sram0/u_macro/addr_in[5]@17.2,108.1 u_cell_sram0/load_slew4377/Y@107.3,70.2
+    u_cell_sram3/net4363: u_cell_sram3/u_macro/addr_in[5]@80.8,108.1 u_cell_sram3/wire4366/Y@116.4,70.2
+
+The pocket between those SRAMs was meant to be closed. The blockage between
+them starts at the first row boundary above their bottom edge, and the
+blockage under them ended at the boundary below it, so one row stayed open.
+Wires from there to the cell SRAMs crossed ``u_cell_sram3`` on M4.
+
+**Clock slew behind gate copies.** ``clone_gate`` placed each copy of a
+clock gate at the middle of its registers, but left the gate itself where
+global placement had put it. The bank's read gate stood at x 88.5 um and its
+twelve registers at x 9 to 15 um, which gave 89.0 ps of clock slew at TT.
+
+**Bank IR drop.** The SRAMs' grid halo of 1 um took the via stacks off the
+VDD rail at y 27.27 um, the top of the band, wherever an SRAM stood above
+it: 9 stacks on that rail against 24 on every other. Those cells drew their
+current along the rail from the channels, 1.27% at ``u_cell_sram1``.
+
+**Context engine markers.** The four M4 spacing markers sat where two
+SRAMs of a column abut. The lowest read-data pin of the upper SRAM is 48 nm
+above the shared edge, and its via broke M4 spacing to the lower SRAM's
+obstruction.
+
+**Misses after routing.** Repair at global route works on estimates, and the
+routed wires came out longer: setup -22.6 ps and 10 slew pins in the bank,
+setup -32.8 ps, hold -22.4 ps at FF and 18 slew pins in the context engine.
+
+Fixes
+-----
+
+- The blockage under the link and free-list SRAMs ends at the row boundary
+  above their bottom edge (``flow/reasm_buf/floorplan.tcl``).
+- A clock gate moves to the middle of its own first group as its copies do
+  (``flow/level_tree.tcl``).
+- The SRAMs' grid halo is 0.5 um above and below and 1 um at the pin sides
+  (``flow/pdn.tcl``).
+- Stacked context engine SRAMs stand 0.288 um apart, six M4 pitches
+  (``flow/reasm_ctx/floorplan.tcl``).
+- A new stage, ``route_repair`` (``flow/route_repair.tcl``), extracts the
+  route, repairs slew, load, setup and hold on it with every unchanged cell
+  locked, and routes again from the guides. Run on run 57's bank with the
+  other nets' wires kept, the router routed every net a second time over
+  the first (587,883 violations in its first pass) and stopped on a broken
+  net, so every wire is destroyed and the guides, updated for the changed
+  nets, are kept. Its first version saved the database after extracting
+  the new route, and extraction drops the router's patches: sign-off then
+  found 8,157 M2 minimum-area markers, 8,099 V1 enclosure errors and three
+  wires missing from the GDS. The stage now saves first.
+
+Results
+-------
+
+Bank, run 58 (build folder of the bank, sign-off run whole with
+``--record``)::
+
+    route: Completing 100% with 0 violations.   (5 passes; run 57: 105 after 30)
+    route repair, route_repair_before: setup 39.90 ps, hold 2.35 ps, 0 slew or capacitance violators
+    route repair: 10 cells added or resized, 0 removed
+    route repair, route_repair_after: setup 41.19 ps, hold 5.19 ps, 0 slew or capacitance violators
+    reasm_buf at SS: 2945 sinks, insertion 158.2 to 216.4 ps, mean 173.8 ps (limit 290 ps)
+    SIGNOFF PASS reasm_buf: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 57
+     - run 58
+   * - detailed-route violations
+     - 105 after 30 passes
+     - 0 after 5 passes
+   * - setup at SS
+     - -22.6 ps
+     - +40.8 ps
+   * - hold at FF
+     - +3.1 ps
+     - +5.2 ps
+   * - clock slew at TT
+     - 89.0 ps
+     - 28.9 ps
+   * - port skew at SS
+     - passes
+     - 10.7 ps
+   * - IR drop on VDD
+     - 1.27%
+     - 0.79%
+   * - slew pins at SS
+     - 10
+     - 0
+   * - routing, LVS, DRC
+     - 167 shorts, one LVS short
+     - pass
+   * - cell area
+     - 2,187.3 um²
+     - 2,159.5 um²
