@@ -8,8 +8,9 @@ BUILD := build
 include flow/flow.mk
 include tb/gate/gate.mk
 include flow/checks.mk
+include eco/eco.mk
 
-ci: lock signoff-function ci-flow
+ci: lock signoff-function ci-flow eco-lint eco-unit eco-function
 
 lock:
 	signoff lock

@@ -199,3 +199,72 @@ the second fragment and the first once more, so that the datagram completes
 in a new context. The false last fragment cases of the unit case
 ``false_last`` keep their outcomes, because each of those fragments lies in a
 hole.
+
+The ECO build
+-------------
+
+The frozen RTL, testbench and scripts stay as they are, so that ``make``
+still rebuilds the frozen databases. The change is kept as three patches in
+``eco/``, which ``make eco-src`` applies, without fuzz, to a copy under
+``build/eco/src``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - patch
+     - change
+   * - ``eco/rtl.patch``
+     - The hole merge gives its in-no-hole result (``outside``) on its own.
+       The merge stage drops the datagram on it for a checked fragment of an
+       existing context, ahead of rule 1, and reports code 7. The write
+       stage's registers carry the drop as they carry ``too_many_holes``, so
+       no register is added and no pin of ``reasm_ctx`` changes.
+   * - ``eco/unit.patch``
+     - The context engine's unit testbench: the ``duplicate`` case takes the
+       new outcome, and seven cases check each kind of overlap, the four-hole
+       record, four copies, the gating on a bad frame and a missing way, a
+       queued context, the drop queue full and a fragment with no
+       descriptor left.
+   * - ``eco/tb.patch``
+     - The top testbench and its reference model. The model takes the
+       ECO rule when ``REASM_ECO_OVERLAP`` is defined, which only
+       ``designs/reasm_top_eco.json`` does, and the frozen bench is
+       unchanged without it.
+
+The top testbench adds, in its ``drops`` run, the five kinds of overlap in
+the first, an inner and the final hole of a record with four holes, every
+case of the table above, copies that end short or are malformed, a copy after
+completion and a copy refused for lack of cells, each followed by a drain
+check of the eight ``DROPS_n`` counters, the free cells of every bank and the
+contexts in use. The ``aging`` run sends a copy 100 to 640 cycles after its
+original, so that an overlap meets the aging scan of the same context in
+both orders, and the ``rst_reset`` run asserts ``rst_n`` 1 to 120 cycles
+after a copy. Three of today's cases also change their outcome in the ECO
+build and are not in the list above: the ``registers`` run sends duplicates,
+the ``order`` run sends a second copy of the true last fragment, and the
+``random`` runs insert duplicates. Their stimulus is unchanged and the model
+gives the ECO outcome.
+
+``make eco-lint eco-unit eco-function`` runs in CI. On the patched RTL the
+unit testbench passes, and ``signoff run signoff/reasm_top_eco.toml --only
+lock,design,bench,mutants,coverage`` passes all 15 bench runs, catches 30 of
+30 mutants over all modules and 20 of 20 in control logic, and covers 1,715
+of 1,715 lines and 666 of 668 branches. The throughput is unchanged from the
+frozen build: ``in_rate`` 1.000, ``out_rate`` 0.9957, ``fragment_cycles``
+4.000. Run on the frozen RTL, the ECO unit testbench fails (2,503 errors)
+and so do the ``drops``, ``aging``, ``registers``, ``order`` and both
+``random`` runs of the ECO top testbench, each reading ``DROPS_1`` where
+``DROPS_7`` is expected.
+
+Known gaps:
+
+* The merge keeps a new context out of the rule (the term
+  ``!merge_create``). No legal fragment reaches that case from the top, so
+  a mutant of that term would survive, and no test covers it.
+* Review case T3 (the aging scan and an overlap on one context in the same
+  cycle) is reached only by the sweep in the ``aging`` run, which sees both
+  orders but cannot show that the two requests met within one cycle. The
+  unit testbench does not test it.
+* An overlap with no descriptor left can only be reached in the unit
+  testbench, because at the top 1,024 held descriptors also hold every cell.
+* The unit testbench table of *Context engine* still lists the frozen cases.
