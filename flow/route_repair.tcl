@@ -39,7 +39,13 @@ proc report_misses {name} {
   puts "route repair, $name: setup [sta::format_time $setup 2] ps, hold [sta::format_time $hold 2] ps, $over slew or capacitance violators"
 }
 
+# The port budgets count from the register nearest the mean clock arrival,
+# which the SDC picks when it is read. Picked before the extraction, it was
+# another register than sign-off picks, and the context engine's input hold
+# read +5.2 ps here and -33.7 ps in sign-off (run 58).
 read_extraction route_repair_before
+read_constraints
+set_propagated_clock [all_clocks]
 report_misses route_repair_before
 
 # Every cell as the route left it, to find what repair added or resized
@@ -134,4 +140,6 @@ detailed_route \
 check_placement -verbose
 save_stage route_repair
 read_extraction route_repair_after
+read_constraints
+set_propagated_clock [all_clocks]
 report_misses route_repair_after

@@ -109,3 +109,48 @@ Bank, run 58 (build folder of the bank, sign-off run whole with
    * - cell area
      - 2,187.3 um²
      - 2,159.5 um²
+
+Context engine, run 58 (sign-off run whole): routing, DRC, LVS, IR drop
+(0.71%), clock slew (26.4 ps at TT) and port skew (44.8 ps) pass, and the
+four M4 markers are gone. Setup is worse than in run 57::
+
+    route repair, route_repair_before: setup -149.02 ps, hold -4.35 ps, 40 slew or capacitance violators
+    route repair: 227 cells added or resized, 0 removed
+    route repair, route_repair_after: setup -116.49 ps, hold 5.15 ps, 21 slew or capacitance violators
+    reasm_ctx at SS: 5550 sinks, insertion 184.2 to 339.6 ps, mean 290.3 ps (limit 290 ps)
+
+The failing paths start at ``u_merge/done_way[0]``, a way select that
+fans out to 566 sinks from y 2.4 to 258.9 um, the whole column. After the
+tree its worst path read +0.1 ps on placement estimates, and -253.2 ps on
+the global route, where repair's chain of BUFx5 buffers drove 64 to 72 fF
+each with up to 250 ps of delay. Repair at global route took it to
+-102.3 ps, and the repair on the routed wires to -116.5 ps. Sign-off also
+reads input hold at FF of -33.7 ps (``frag_key[36]``) where the repair
+stage read +5.2 ps. The port budgets count from the register nearest the
+mean clock arrival, which the SDC picks when it is read, and the stage had
+read it before the extraction, so it picked another register than sign-off
+did. The repair stage now reads the constraints again after the
+extraction. Run 60 repairs the context engine's placement and tree with a
+100 ps setup margin, since the placement estimate was about 250 ps short of
+the global route on these nets.
+
+Top, run 59
+-----------
+
+The top's cts and global-route stages were run again on run 56's placement
+(run 52's bank and run 55's context engine), with repeaters on every tree
+wire over 60 um (``repeat_branches`` in ``flow/level_tree.tcl``): 80 on the
+top's own tree and 18 in front of the partitions' clock pins. On placement
+estimates the top's registers land at 466.0 ps and the partitions' at
+425.9 to 502.7 ps. Setup after the tree is -161.4 ps (run 56: -159.7 ps).
+Global routing keeps one overflow (run 56: 45). On its parasitics every
+tree stage now takes 20 to 63 ps, where one branch buffer took 810 ps in
+run 56, but setup is still -1,302.4 ps before repair and -1,300.2 ps after
+it, on data wires between the west and east halves::
+
+     1  155.07   27.10   65.37 1192.88 v wire980/Y (BUFx16f_ASAP7_75t_R)
+     1   22.95  146.06 1467.52 2660.40 v wire979/Y (BUFx16f_ASAP7_75t_R)
+                175.31   36.91 2697.31 v u_distribute/gen_side[1].side_link[24]$_DFF_P_/D
+
+Repair at the top still runs on placement parasitics, which do not see
+these wires. The top was not routed further in this run.

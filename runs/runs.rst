@@ -644,3 +644,23 @@ is in *Target check on a spoiled bank*.
      - 0
      - 8,494
      - *Partition closure*
+   * - 58
+     - ``reasm_ctx``
+     - final with repair on the routed wires; sign-off whole (not recorded)
+     - -116.5
+     - -4,425.9
+     - -33.7
+     - 0
+     - 0
+     - 14,003
+     - *Partition closure*
+   * - 59
+     - ``reasm_top``
+     - global route on run 56's placement, tree with repeaters
+     - -1,300.2
+     - -128,461.9
+     - -72.1
+     - 1
+     -
+     - 93,647
+     - *Partition closure*

@@ -9,17 +9,18 @@ at 1.0 GHz as a top level (`reasm_top`) with four hardened cell buffer banks
 
 <img src="runs/reasm_top_place.png" width="420" alt="reasm_top after detailed placement">
 
-**Status: not signed off.** Every level has been built to GDS and run
-through `signoff`. Both partitions now build their clock trees level by
-level (run 57, the committed flow). The bank's tree is 154 to 218 ps at SS
-against the plan's 290 ps, and its sign-off fails on routing (135 M4 shorts
-at the cell SRAMs' pins), LVS (one short), setup (-22.6 ps), slew, clock
-slew and IR drop, while hold, DRC and port skew pass. The context engine's
-tree is 206 to 362 ps, and its sign-off fails on clock slew and is open on
-routing (four markers), setup (-32.8 ps), hold (-22.4 ps at FF) and slew,
-while DRC, LVS and IR drop pass. The top was last routed on older
-partitions (run 50, 25,870 violations left after four bounded passes) and
-last rebuilt through global routing in run 56. Misses stand in
+**Status: not signed off.** The bank (`reasm_buf`) is signed off: its
+whole `signoff` run says SIGNOFF PASS (run 58, figures recorded in
+`runs/signoff.csv`). The context engine (`reasm_ctx`) routes clean and
+passes DRC, LVS, IR drop and its clock checks, but is open on setup
+(-116.5 ps), hold at FF (-33.7 ps) and 21 slew pins (run 58), and its tree
+is over the plan's 290 ps. The top was last routed on older partitions
+(run 50, 25,870 violations left after four bounded passes) and was last
+rebuilt through global routing in run 59, where its clock tree now has
+repeaters but long data wires between its halves leave setup at
+-1,300 ps on global-route parasitics. The late change (the overlap rule) is
+built as RTL and testbench patches that pass bench, mutants and coverage
+in CI; its physical ECO is not built yet. Misses stand in
 `signoff/pending`. RTL freeze is declared at commit `fcc74f9` (below).
 Figures that rest on the typical-only SRAM view are estimates.
 
@@ -28,15 +29,15 @@ Figures that rest on the typical-only SRAM view are estimates.
 | target | specification | measured (run) |
 |---|---|---|
 | clock | 1.0 GHz core, 500 MHz AXI4-Lite | constrained at 1.0 GHz in every run |
-| setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 | sign-off: bank -22.6 ps (57), context engine -32.8 ps (57), top -1,046.4 ps on partition views without wires (50); flat through both levels -1,046.4 ps (50) |
-| hold at FF, 8 ps uncertainty | slack >= 0 | sign-off: bank passes (57), context engine -22.4 ps (57), top -394.8 ps (50); flat through both levels -311.3 ps (50) |
-| clock insertion | <= 595 ps (`clk`), <= 714 ps (`axi_clk`), skew <= 100 ps | flat through both levels at SS (50): `clk` 485.0 to 1,107.6 ps, skew 622.6 ps; `axi_clk` 483.8 to 491.0 ps, skew 7.3 ps. Partitions alone at SS on their final SPEF, against the plan's 290 ps: bank 154.1 to 217.9 ps, port skew passes (57); context engine 205.7 to 362.0 ps (57), best maximum 330.4 ps (53) |
-| SLVT share | <= 35% of cells | final netlists: bank 6.0% (49), context engine 18.6% (44), top 17.4% (50); not measured again on run 57 |
+| setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 | sign-off: bank +40.8 ps (58, pass), context engine -116.5 ps (58; -32.8 ps in 57), top -1,046.4 ps on partition views without wires (50); flat through both levels -1,046.4 ps (50) |
+| hold at FF, 8 ps uncertainty | slack >= 0 | sign-off: bank +5.2 ps (58, pass), context engine -33.7 ps (58), top -394.8 ps (50); flat through both levels -311.3 ps (50) |
+| clock insertion | <= 595 ps (`clk`), <= 714 ps (`axi_clk`), skew <= 100 ps | flat through both levels at SS (50): `clk` 485.0 to 1,107.6 ps, skew 622.6 ps; `axi_clk` 483.8 to 491.0 ps, skew 7.3 ps. Partitions alone at SS on their final SPEF, against the plan's 290 ps: bank 158.2 to 216.4 ps, port skew 10.7 ps (58, pass); context engine 184.2 to 339.6 ps (58), best maximum 330.4 ps (53) |
+| SLVT share | <= 35% of cells | final netlists: bank 6.0% (49), context engine 18.6% (44), top 17.4% (50); not measured again since |
 | outline | rectangle, 1.5:1; die area at most 14,720 um² (bank), 25,610 (context engine), 103,400 (top) | top 392.85 x 261.90 um (1.5000, run 36); bank 127.39 x 112.86, context engine 98.23 x 260.28 um (doc/flow.rst) |
 | starting utilization | 54% buf, 52% ctx | 54.0%, 52.0% |
 | top channels | <= 12 um | drawn at 11.80 um; the target check finds none over 12 um on run 48's placement, the placement of run 50 (run 36 had 12.01 um) |
-| routing layers | partitions M1-M5, top M1-M7, power M8-M9 | context engine routed on M2-M5 with 4 markers (57); bank 105 violations after 30 passes, 135 M4 and 32 supply shorts in sign-off (57); top 25,870 after four bounded passes, 25,188 sign-off markers (50) |
-| static IR drop | 1.0% per partition, 2.0% top | bank 1.27% (57, miss), context engine within 1.0% (57); top 10.2% on VDD and 16.0% on VSS at the context engine (50, miss) |
+| routing layers | partitions M1-M5, top M1-M7, power M8-M9 | bank and context engine routed clean, sign-off's routing, DRC and LVS pass (58); top 25,870 after four bounded passes, 25,188 sign-off markers (50) |
+| static IR drop | 1.0% per partition, 2.0% top | bank 0.79% (58), context engine 0.71% (58); top 10.2% on VDD and 16.0% on VSS at the context engine (50, miss) |
 | `in_rate` | >= 0.98 | 1.000 (bench, RTL) |
 | `out_rate` | >= 0.98 | 0.9957 (bench, RTL) |
 | `fragment_cycles` | <= 4.0 | 4.000 (bench, RTL) |
@@ -77,8 +78,12 @@ It runs `make -j4 ci`: the lock check,
 `signoff run signoff/reasm_top.toml --only lock,design,bench,mutants,coverage`,
 and `make ci-flow`, which takes the context engine through global placement,
 runs `flow/check_targets.tcl` on it and `signoff run --early` on every level
-(the bank and the top on their synthesized netlists). Items that fail stand
-in `signoff/pending` with their figure.
+(the bank and the top on their synthesized netlists), and the ECO build's
+function checks: `make eco-src` applies the patches in `eco/` to a copy,
+`eco-lint` lints it, `eco-unit` runs the context engine's patched unit
+testbench, and `eco-function` runs
+`signoff run signoff/reasm_top_eco.toml --only lock,design,bench,mutants,coverage`.
+Items that fail stand in `signoff/pending` with their figure.
 
 Outside CI, `make gds-LEVEL` builds a level to GDS (the top needs both
 partitions' GDS and views), `make signoff` runs every level to GDS and then
@@ -117,11 +122,21 @@ Closed:
   and 50), and the target check passes on the final databases of the partitions
   (runs 44 and 49) and of the top (run 50, with the plan's chain length of
   at most 1,500 flops balanced within 2%: 1,459 to 1,464).
+- The bank, signed off (run 58): SIGNOFF PASS, with setup +40.8 ps,
+  hold +5.2 ps, clock slew 28.9 ps, port skew 10.7 ps, IR drop 0.79%, and
+  routing, DRC and LVS clean (*Partition closure* in `runs/`). The repair
+  stage on the routed wires (`flow/route_repair.tcl`) closed its last setup
+  and slew misses.
+- The ECO build's function: the overlap rule as `eco/rtl.patch`, with the
+  unit testbench and the top testbench and model patched to it. In CI, the
+  patched unit testbench passes, and the patched top passes all 15 bench
+  runs, 30 of 30 and 20 of 20 mutants, and 100% of lines
+  (`doc/eco_overlap.rst`, The ECO build).
 - `make signoff`: every level to GDS, the whole sign-off run of each, and
   those checks.
-- CI: the function checks with mutants and coverage, the context engine
-  through global placement with its floorplan and scan check, and
-  `signoff run --early` on every level.
+- CI: the function checks with mutants and coverage, of the frozen build
+  and of the ECO build, the context engine through global placement with
+  its floorplan and scan check, and `signoff run --early` on every level.
 
 Open:
 
@@ -145,30 +160,30 @@ Open:
   at 414.0 to 461.7 ps on placement estimates, with 45 overflows at global
   route, but setup on global-route parasitics is -1,598.7 ps: one branch
   buffer of the top's tree drives eight loads over up to 320 um (106 fF).
-  The top's upper tree levels need repeaters before it is routed again
-  (*Partition trees built by level* in `runs/`).
-- Bank (run 57): the tree passes the plan's 290 ps, and global routing
-  ends with no overflow, but 105 violations remain after 30 detailed-route
-  passes. Sign-off finds 135 M4 shorts and 32 supply shorts where wires
-  reach the cell SRAMs' pins, one LVS short, setup -22.6 ps into
-  `u_cell_sram0` write data, 10 slew pins on hold buffers, clock slew of
-  89.0 ps at TT behind the read gate's copies and IR drop 1.27%. Hold, DRC
-  and port skew pass.
-- Context engine (run 57): the tree's latest register is at 362.0 ps
-  against 290 (best 330.4 ps in run 53, after three attempts). Sign-off
-  fails on clock slew (91.9 ps at TT behind the fragment queue's gate
-  copies) and is open on four routing markers at the SRAMs' lowest
-  read-data pins, setup -32.8 ps into the hole merge, hold -22.4 ps at FF
-  and 18 slew pins. DRC, LVS, IR drop, mutants and the gate-level run
-  pass.
+  In run 59 the top's tree got repeaters on every wire over 60 um, and
+  global routing kept one overflow, but setup on global-route parasitics
+  is still -1,300.2 ps, now on long data wires between the top's west and
+  east halves, which cross the context engine on M6 (one wire buffer there
+  drives 155 fF with 1,467 ps). The top has not been routed again
+  (*Partition closure* in `runs/`).
+- Context engine (run 58): routing, DRC, LVS, IR drop (0.71%), clock
+  slew (26.4 ps) and port skew (44.8 ps) pass. Setup is -116.5 ps from a
+  way select that fans out to 566 sinks over the whole column into
+  `u_merge/held`, 21 pins are over the slew limit on those nets, and input
+  hold at FF is -33.7 ps, where the flow picked another reference register
+  for the port budgets than sign-off does (fixed in the repair stage after
+  run 58). The tree's latest register is at 339.6 ps against 290 (best
+  330.4 ps in run 53, after three attempts). Run 60 repairs its placement
+  with a 100 ps setup margin.
 - The late change (overlap rule, drop code 7 `overlap_datagram`) is
   specified for the ECO build in `doc/plan.rst`, `doc/interface.rst` and
   `doc/eco_overlap.rst`, and both Murphi models check it beside today's
   rule (`make model`, four runs, no error). A paper review of the rule
   found eight faults (T1 to T8 in `doc/design_review.rst`), each fixed in
-  the documents. The RTL and bench patch and the physical ECO are still to
-  come. Open questions
-  are listed in `doc/eco_overlap.rst` (Choices made in the rule).
+  the documents. The RTL, unit testbench and top testbench changes are
+  patches in `eco/` (closed, below). The physical ECO is still to come.
+  Open questions are listed in `doc/eco_overlap.rst` (Choices made in the
+  rule), and the ECO build's test gaps in its section The ECO build.
 - The bank port bench's model was written after the staging RTL had been
   read, so it is not independent of it. One context engine mutant
   (`frag_valid_q` without reset) survives and is argued equivalent in
