@@ -76,6 +76,20 @@ Bank, run 58 (build folder of the bank, sign-off run whole with
     reasm_buf at SS: 2945 sinks, insertion 158.2 to 216.4 ps, mean 173.8 ps (limit 290 ps)
     SIGNOFF PASS reasm_buf: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
+Run 61 took the same bank from its repair stage again, with the stage
+reading the constraints again after the extraction. Its route repair read
+setup +39.2 ps before (run 58: +39.9 ps), made the same changes, and its
+whole sign-off run gave the same figures and SIGNOFF PASS.
+
+On run 58's final netlist and database the project's own checks pass
+(``make gate-reset-reasm_buf gate-scan-reasm_buf`` and
+``flow/check_targets.tcl``)::
+
+    GATE RESET PASS
+    GATE SCAN PASS: 3 chains, longest 980 flops
+    threshold voltage: 1160 of 12599 cells SLVT (9.2%)
+    CHECK PASS reasm_buf
+
 .. list-table::
    :header-rows: 1
 
@@ -154,3 +168,8 @@ it, on data wires between the west and east halves::
 
 Repair at the top still runs on placement parasitics, which do not see
 these wires. The top was not routed further in this run.
+
+On run 56's placement, 805 signal nets have pins on both sides of the
+context engine, whose 260 um height holds 4,066 M6 tracks, so the M6
+capacity over it is not short on its own. Why the router took the wire
+behind ``wire979`` so far round was not read before the landing.

@@ -664,3 +664,13 @@ is in *Target check on a spoiled bank*.
      -
      - 93,647
      - *Partition closure*
+   * - 61
+     - ``reasm_buf``
+     - run 58 again from the repair stage, constraints read again after extraction; SIGNOFF PASS (recorded)
+     - 40.8
+     - 0.0
+     - 5.2
+     - 0
+     - 0
+     - 8,494
+     - *Partition closure*
