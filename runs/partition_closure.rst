@@ -171,5 +171,9 @@ these wires. The top was not routed further in this run.
 
 On run 56's placement, 805 signal nets have pins on both sides of the
 context engine, whose 260 um height holds 4,066 M6 tracks, so the M6
-capacity over it is not short on its own. Why the router took the wire
-behind ``wire979`` so far round was not read before the landing.
+capacity over it is not short on its own. The global route of the net
+behind ``wire979`` (``net972``, from x 145.5 to 255.7 um at y 147 um) is 383
+guide boxes, 252 of them on M6 and 83 on M7, which step across the context
+engine from y 40 to y 244 um: a detour round congested M6 over the
+partition. How many M6 tracks the top's grid leaves over the context
+engine, and where the congestion sits, were not read before the landing.
