@@ -43,3 +43,4 @@ eco-unit: eco-src
 eco-function: eco-src
 	signoff run signoff/reasm_top_eco.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/ci/reasm_top_eco
 
+include eco/flow.mk

@@ -1,7 +1,8 @@
 # Libraries, loading and checks shared by the flow's stages
 
 set level $::env(LEVEL)
-set build build/$level
+# A stage folder other than the level's, for the ECO
+set build [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/$level"}]
 set platform $::env(FLOW_HOME)/platforms/asap7
 
 # Threshold voltages, LVT first for flops and clock buffers

@@ -674,3 +674,13 @@ is in *Target check on a spoiled bank*.
      - 0
      - 8,494
      - *Partition closure*
+   * - 62
+     - ``reasm_ctx``
+     - physical ECO (overlap rule) on run 57's routed database
+     - -192.7
+     - -10,739
+     - -8.5
+     - 0
+     - 5
+     -
+     - *First physical ECO*

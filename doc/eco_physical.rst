@@ -1,0 +1,166 @@
+Physical ECO of the context engine
+==================================
+
+The ECO build's context engine is not placed and routed again. Its overlap
+rule (*Overlap rule change*) is patched into the frozen routed database of
+``reasm_ctx``, so the outline, every pin, the SRAMs, the clock tree and every
+cell outside the changed logic stay where they are. The patched RTL is
+synthesized with the frozen level's settings, the registers whose fan-in
+changed get their new cones in the database, and the changed cells are
+legalized, repaired and routed. The frozen final stage and the views then
+run on the result as on any routed level.
+
+Stages
+------
+
+Every ECO stage writes to its own stage folder, ``build/eco/reasm_ctx``, and
+reads the frozen level's folder ``build/reasm_ctx`` without writing to it.
+The scripts find their folder through ``BUILD_DIR``, which defaults to
+``build/LEVEL``. The frozen database is ``route_repair.odb`` where it exists
+and ``route.odb`` otherwise (``ECO_FROZEN_ODB`` in ``eco/flow.mk``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - script
+     - work
+   * - ``eco-synth``
+     - ORFS synthesis
+     - the sources of ``eco-src`` with the frozen level's configuration, into
+       ``synth/1_2_yosys.v``
+   * - ``eco-patch``
+     - ``flow/eco_patch.tcl``, ``flow/eco_cones.py``
+     - cone comparison, new cells and nets, endpoints moved, dead cells
+       removed, checks, ``eco_patch.odb``
+   * - ``eco-route``
+     - ``flow/eco_route.tcl``
+     - patched cells legalized with the rest locked, repair on the extracted
+       wires, global route, detailed route from the guides,
+       ``eco_route.odb``
+   * - ``eco-final``
+     - ``flow/final.tcl``
+     - fill, netlist, SPEF and routed timing, reading ``eco_route.odb`` under
+       the frozen flow's name ``route_repair.odb``
+   * - ``eco-gds``, ``eco-views``
+     - KLayout, ``flow/abstract.tcl``
+     - GDS, abstract LEF and the Liberty view of each corner
+   * - ``eco-ctx``
+     - all of the above
+     -
+
+Synthesis of the frozen RTL through the ``eco-synth`` rule gives a netlist
+identical to the frozen one, byte for byte, so the two netlists differ only
+by the patch and by what synthesis makes of it.
+
+Cone comparison
+---------------
+
+An endpoint is an input of a register, clock gate or SRAM other than its
+clock, or an output port. Each net gets a canonical expression of library
+cell functions and pins, down to register outputs, SRAM outputs, ports and
+constants. Buffers, hold delay cells included, are passed through, two
+inverters in a row cancel, and the inputs of a cell that can be swapped
+without changing its function are sorted, because repair adds buffers,
+resizes cells, swaps pins and clones gates. Registers are matched by name
+and everything else by structure alone.
+
+Synthesis maps an unchanged module again when the design around it
+changes, so a cone can differ in structure and not in function. Every
+endpoint that differs is therefore simulated in both netlists with the same
+512 random patterns at the leaves, and the endpoints that agree are proven
+equal by SAT in one Yosys miter. An endpoint proven equal keeps its frozen
+cone. If the proof fails, every one of them is patched.
+
+Patch
+-----
+
+For each changed endpoint the patched netlist's cone is copied into the
+database from the endpoint down. A net whose expression already drives a
+net of the database is taken from there, so only the part of a cone that has
+no counterpart is copied, each cell under its patched master and named
+``eco_`` after its synthesized name. The endpoint pin is then moved to the
+new cone. A clock gate's copies move with it, and an output port moves at
+the input of its port buffer. A logic cell left with no load is removed,
+and so on down the old cone. New cells start at the middle of the cells that
+they connect to and are legalized with the route.
+
+The route stage works like the route repair stage. Only the patched cells,
+and the cells that repair adds or resizes, move, and every wire is destroyed
+before the detailed route runs again from the guides. The global route is
+run whole, with the layer reserves of the global-route stage, rather than
+incrementally: the incremental route gave no guide to any net that the
+patch had made in its own session, even with a pin of each taken off and put
+back inside the incremental session. It takes under a minute here. The stage
+stops on any patched net that the router's guide file does not list.
+
+Checks
+------
+
+The patch stage stops when one of these fails:
+
+* every endpoint of the frozen netlist has the same cone in the frozen
+  database, except ``scan_out``, which the RTL ties low;
+* no register is added or removed and no register changes its clock;
+* every scan chain traces from its ``scan_out`` to its ``scan_in`` with the
+  same number of flops before and after the patch;
+* every endpoint of the patched database has the patched netlist's cone, or
+  is proven equal and kept, or is a ``scan_out`` as the flow made it.
+
+A new register would need a scan flop, a scan link and a clock leaf, and a
+removed register would leave a gap in its chain, so the stage stops on
+either rather than patch a chain. The overlap rule adds and removes no
+register.
+
+The final netlist is checked in function with the unit testbench of the ECO
+build (``make eco-unit``), compiled with Verilator against ``final.v`` and
+the gate-level cell models of ``tb/gate`` and ``tb/models``. The kit's flops
+start at 0 in a two-state simulation, which reads as 1 through ``QN``, so the
+run starts every register at 0 with ``+verilator+rand+reset+1``. The frozen
+final netlist passes the frozen testbench in the same way.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - endpoints different in structure
+     - 739
+   * - of these proven equal
+     - 735
+   * - registers changed
+     - 4 (``u_merge/done_push``, ``u_merge/report_code[1]``,
+       ``u_merge/report_code[2]``, ``u_merge/write_valid``)
+   * - cells added by the patch
+     - 326 (311 in the hole merge, 15 in the merge pipeline)
+   * - cells removed by the patch
+     - 8
+   * - scan chains
+     - 924 flops on chains 0 to 4 and 922 on chain 5, as before
+   * - patched cells moved by legalization
+     - at most 1.5 um
+   * - repair
+     - 73 buffers and 1 hold buffer added, 177 cells resized (156 of them
+       to another threshold voltage), 235 cells changed in all outside the
+       patch
+   * - global route overflow
+     - 0
+   * - detailed route violations
+     - 5, metal spacing on M4 at SRAM read-data pins
+   * - setup, hold at SS and FF before repair
+     - -68.30 ps, -22.37 ps
+   * - setup, hold after the route
+     - -192.73 ps, -8.53 ps, with 11 slew or capacitance violators
+   * - outline and pins
+     - the frozen abstract's, unchanged
+
+The worst path after the route runs from ``u_merge/merge_last`` through the
+copied hole test to ``u_merge/done_push``, 22 cells deep. Repair saw the
+patch's nets without wires (they have no extraction before the route), so it
+judged that path met, and the patched cells keep the sizes that synthesis
+gave them. A second round of repair on the routed ECO, as in the route
+repair stage, is still needed before sign-off.
+

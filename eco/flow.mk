@@ -1,0 +1,85 @@
+# Physical ECO of the context engine: the overlap rule patched into the
+# frozen routed database, in a stage folder of its own
+
+ECO_STAGE = $(ECO_DIR)/reasm_ctx
+ECO_FROZEN ?= build/reasm_ctx
+ECO_FROZEN_ODB ?= $(firstword $(wildcard $(ECO_FROZEN)/route_repair.odb) $(ECO_FROZEN)/route.odb)
+ECO_RUN = LEVEL=reasm_ctx BUILD_DIR=$(ECO_STAGE) SDC_FILES="$(SDC_flow_reasm_ctx)"
+
+.PHONY: eco eco-synth eco-patch eco-route eco-final eco-gds eco-views eco-ctx
+
+eco-synth: $(ECO_STAGE)/synth/1_2_yosys.v
+eco-patch: $(ECO_STAGE)/eco_patch.odb
+eco-route: $(ECO_STAGE)/eco_route.odb
+eco-final: $(ECO_STAGE)/final.odb
+eco-gds: $(ECO_STAGE)/final.gds
+eco-views: $(ECO_STAGE)/reasm_ctx.lef
+eco-ctx: $(ECO_STAGE)/final.gds $(ECO_STAGE)/reasm_ctx.lef
+eco: eco-ctx
+
+# eco-src rebuilds its tree every time, so synthesis waits on a stamp. The
+# bench patches leave the netlist alone and are left out.
+$(ECO_DIR)/src.stamp: eco/rtl.patch $(RTL_reasm_ctx)
+	$(MAKE) eco-src
+	touch $@
+
+# Synthesis with the frozen level's settings. The level's configuration adds
+# rtl/ctx from ROOT on its own, so the file list is given whole, in the same
+# order.
+$(ECO_STAGE)/synth/1_2_yosys.v: $(ECO_DIR)/src.stamp $(wildcard flow/reasm_ctx/*.mk flow/reasm_ctx/blackboxes.tcl) flow/orfs.mk $(SDC_synth_reasm_ctx)
+	mkdir -p $(ECO_STAGE)/synth
+	$(MAKE) -f $(FLOW_HOME)/Makefile \
+	  DESIGN_CONFIG=$(CURDIR)/flow/reasm_ctx/config.mk \
+	  ROOT=$(CURDIR) \
+	  RTL_FILES="$(addprefix $(ECO_SRC)/,$(RTL_COMMON))" \
+	  VERILOG_FILES="$(addprefix $(ECO_SRC)/,$(RTL_reasm_ctx))" \
+	  NUM_CORES=$(FLOW_THREADS) \
+	  DONT_USE_CELLS="$(DONT_USE)" \
+	  WORK_HOME=$(ECO_STAGE)/synth \
+	  RESULTS_DIR=$(ECO_STAGE)/synth \
+	  LOG_DIR=$(ECO_STAGE)/synth/logs \
+	  REPORTS_DIR=$(ECO_STAGE)/synth/reports \
+	  OBJECTS_DIR=$(ECO_STAGE)/synth/objects \
+	  $(ECO_STAGE)/synth/1_2_yosys.v
+
+# The frozen database and netlist are read, never made: as prerequisites
+# they would pull in the frozen level's own rules
+$(ECO_STAGE)/eco_patch.odb: $(ECO_STAGE)/synth/1_2_yosys.v flow/eco_patch.tcl flow/eco_cones.py $(SDC_flow_reasm_ctx) $(FLOW_COMMON)
+	test -f $(ECO_FROZEN_ODB) && test -f $(ECO_FROZEN)/synth/1_2_yosys.v
+	mkdir -p $(ECO_STAGE)/logs $(ECO_STAGE)/reports
+	$(ECO_RUN) ECO_ODB=$(ECO_FROZEN_ODB) ECO_FROZEN_NETLIST=$(ECO_FROZEN)/synth/1_2_yosys.v \
+	  ECO_NETLIST=$(ECO_STAGE)/synth/1_2_yosys.v \
+	  $(OPENROAD_RUN) -log $(ECO_STAGE)/logs/eco_patch.log flow/eco_patch.tcl
+
+$(ECO_STAGE)/eco_route.odb: $(ECO_STAGE)/eco_patch.odb flow/eco_route.tcl $(SDC_flow_reasm_ctx) $(FLOW_COMMON)
+	$(ECO_RUN) ROUTE_PASSES=$(ROUTE_PASSES_reasm_ctx) \
+	  openroad -no_init -no_splash -threads $(ROUTE_THREADS_reasm_ctx) -exit -log $(ECO_STAGE)/logs/eco_route.log flow/eco_route.tcl
+
+# The final stage reads its input under the frozen flow's name
+$(ECO_STAGE)/final.odb $(ECO_STAGE)/final.def $(ECO_STAGE)/final.v $(ECO_STAGE)/final.spef &: $(ECO_STAGE)/eco_route.odb flow/final.tcl $(FLOW_COMMON)
+	ln -sfn eco_route.odb $(ECO_STAGE)/route_repair.odb
+	$(ECO_RUN) $(OPENROAD_RUN) -log $(ECO_STAGE)/logs/final.log flow/final.tcl
+
+# The technology file must sit beside the DEF, or the stream loses the
+# signal vias with warnings only
+$(ECO_STAGE)/final.gds: $(ECO_STAGE)/final.def
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(ASAP7)/KLayout/asap7.lyt \
+	  --output $(ECO_STAGE)/klayout.lyt \
+	  --lef-files $(ASAP7)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(LEFS_reasm_ctx) \
+	  --reference-dir $(ECO_STAGE)
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz \
+	  -rd design_name=reasm_ctx \
+	  -rd in_def=$(ECO_STAGE)/final.def \
+	  -rd in_files="$(CELL_GDS)" \
+	  -rd seal_file="" \
+	  -rd out_file=$(ECO_STAGE)/final.gds \
+	  -rd tech_file=$(ECO_STAGE)/klayout.lyt \
+	  -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(ECO_STAGE)/logs/gds.log
+	! grep -q ERROR $(ECO_STAGE)/logs/gds.log
+
+$(ECO_STAGE)/reasm_ctx.lef $(ECO_STAGE)/reasm_ctx_SS.lib $(ECO_STAGE)/reasm_ctx_TT.lib $(ECO_STAGE)/reasm_ctx_FF.lib &: $(ECO_STAGE)/final.odb flow/abstract.tcl $(FLOW_COMMON)
+	$(ECO_RUN) CORNER=SS $(OPENROAD_RUN) -log $(ECO_STAGE)/logs/abstract_SS.log flow/abstract.tcl
+	$(ECO_RUN) CORNER=TT $(OPENROAD_RUN) -log $(ECO_STAGE)/logs/abstract_TT.log flow/abstract.tcl
+	$(ECO_RUN) CORNER=FF $(OPENROAD_RUN) -log $(ECO_STAGE)/logs/abstract_FF.log flow/abstract.tcl
