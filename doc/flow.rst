@@ -271,7 +271,16 @@ channel wires up to the SRAM pins with 0.42 ns of slew (run 52). At the
 top, repair runs on placement parasitics instead, inside an incremental
 route that takes every changed net once at the end: on global-route
 parasitics each repeater made the router rerun its overflow passes, and
-``repair_design`` had not ended after 40 minutes (run 45). The tree's double-spacing rules are cleared before global
+``repair_design`` had not ended after 40 minutes (run 45). After detailed routing, the ``route_repair`` stage extracts the route,
+reads the constraints again so that the port budgets count from the
+register that sign-off also picks, and repairs slew, load, setup and hold
+on the extraction with every unchanged cell locked. The router then routes
+every net again from the guides, which repair has updated for the changed
+nets, because on a database that kept the other nets' wires it routed them
+a second time. In the context engine, placement and the tree's setup
+repair keep a margin of 100 ps, because its way selects fan out over the
+whole column and the placement estimate read them about 250 ps faster than
+the global route did (run 58). The tree's double-spacing rules are cleared before global
 routing, because the router started over for each clock net whose rule it
 relaxed. Detailed routing runs to the router's own end in the partitions
 (64 passes in the context engine). A level whose global route kept
