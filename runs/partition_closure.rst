@@ -177,3 +177,50 @@ guide boxes, 252 of them on M6 and 83 on M7, which step across the context
 engine from y 40 to y 244 um: a detour round congested M6 over the
 partition. How many M6 tracks the top's grid leaves over the context
 engine, and where the congestion sits, were not read before the landing.
+
+Context engine, run 60
+----------------------
+
+Run 60 repeats run 58 from detailed placement, with a 100 ps setup margin
+in the placement and tree repairs and with the repair stage reading the
+constraints again after the extraction::
+
+    global route (after repair): wns_ps 0.22, hold_ps -39.52   (run 58: -102.32, 0.40)
+    route repair, route_repair_before: setup -77.65 ps, hold -35.90 ps, 30 slew or capacitance violators
+    route repair, route_repair_after: setup -72.10 ps, hold -36.83 ps, 4 slew or capacitance violators
+    reasm_ctx at SS: 5550 sinks, insertion 187.4 to 348.3 ps, mean 291.3 ps (limit 290 ps)
+
+The margin cost 100 um² of cells (14,103 um² of design area against
+14,003). Sign-off (whole run, not recorded) passes DRC, LVS, IR drop
+(0.72%), clock slew (27.9 ps), mutants and the gate-level runs, and fails
+or is open on:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - run 58
+     - run 60
+   * - setup at SS
+     - -116.5 ps
+     - -72.1 ps
+   * - hold at FF
+     - -33.7 ps
+     - -38.3 ps
+   * - slew pins at SS
+     - 21, worst 0.495 ns
+     - 4, worst 0.420 ns
+   * - port skew at SS
+     - 44.8 ps
+     - 51.6 ps (limit 50)
+   * - routing
+     - clean
+     - one M4 spacing marker at an SRAM write-data pin
+
+The input hold and the port skew have one cause: the fragment key's input
+registers (``frag_key_q``) clock about 50 ps after the mean register,
+behind a branch buffer whose long wire took 137 ps at FF in run 58, while
+the budgets count from a register at the mean. Hold repair could not add
+delay on those inputs (RSZ-0064). The next attempt should move the port
+registers' leaves up the tree, as the late leaves already are, rather
+than pad the inputs.

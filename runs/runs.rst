@@ -684,3 +684,13 @@ is in *Target check on a spoiled bank*.
      - 5
      -
      - *First physical ECO*
+   * - 60
+     - ``reasm_ctx``
+     - final, 100 ps setup margin in placement and tree repair; sign-off whole (not recorded)
+     - -72.1
+     - -2,379.6
+     - -38.3
+     - 0
+     - 1
+     - 14,103
+     - *Partition closure*

@@ -10,11 +10,11 @@ at 1.0 GHz as a top level (`reasm_top`) with four hardened cell buffer banks
 <img src="runs/reasm_top_place.png" width="420" alt="reasm_top after detailed placement">
 
 **Status: not signed off.** The bank (`reasm_buf`) is signed off: its
-whole `signoff` run says SIGNOFF PASS (run 58, figures recorded in
-`runs/signoff.csv`). The context engine (`reasm_ctx`) routes clean and
-passes DRC, LVS, IR drop and its clock checks, but is open on setup
-(-116.5 ps), hold at FF (-33.7 ps) and 21 slew pins (run 58), and its tree
-is over the plan's 290 ps. The top was last routed on older partitions
+whole `signoff` run says SIGNOFF PASS (run 58, and run 61 from its repair
+stage with the committed flow, figures recorded in `runs/signoff.csv`). The context engine (`reasm_ctx`) passes DRC, LVS, IR drop and
+clock slew, but is open on setup (-72.1 ps), hold at FF (-38.3 ps), 4 slew
+pins and one routing marker, fails port skew by 1.6 ps (run 60), and its
+tree is over the plan's 290 ps. The top was last routed on older partitions
 (run 50, 25,870 violations left after four bounded passes) and was last
 rebuilt through global routing in run 59, where its clock tree now has
 repeaters but long data wires between its halves leave setup at
@@ -29,20 +29,24 @@ Figures that rest on the typical-only SRAM view are estimates.
 | target | specification | measured (run) |
 |---|---|---|
 | clock | 1.0 GHz core, 500 MHz AXI4-Lite | constrained at 1.0 GHz in every run |
-| setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 | sign-off: bank +40.8 ps (58, pass), context engine -116.5 ps (58; -32.8 ps in 57), top -1,046.4 ps on partition views without wires (50); flat through both levels -1,046.4 ps (50) |
-| hold at FF, 8 ps uncertainty | slack >= 0 | sign-off: bank +5.2 ps (58, pass), context engine -33.7 ps (58), top -394.8 ps (50); flat through both levels -311.3 ps (50) |
-| clock insertion | <= 595 ps (`clk`), <= 714 ps (`axi_clk`), skew <= 100 ps | flat through both levels at SS (50): `clk` 485.0 to 1,107.6 ps, skew 622.6 ps; `axi_clk` 483.8 to 491.0 ps, skew 7.3 ps. Partitions alone at SS on their final SPEF, against the plan's 290 ps: bank 158.2 to 216.4 ps, port skew 10.7 ps (58, pass); context engine 184.2 to 339.6 ps (58), best maximum 330.4 ps (53) |
+| setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 | sign-off: bank +40.8 ps (58 and 61, pass), context engine -72.1 ps (60; -32.8 ps in 57), top -1,046.4 ps on partition views without wires (50); flat through both levels -1,046.4 ps (50) |
+| hold at FF, 8 ps uncertainty | slack >= 0 | sign-off: bank +5.2 ps (58 and 61, pass), context engine -38.3 ps (60), top -394.8 ps (50); flat through both levels -311.3 ps (50) |
+| clock insertion | <= 595 ps (`clk`), <= 714 ps (`axi_clk`), skew <= 100 ps | flat through both levels at SS (50): `clk` 485.0 to 1,107.6 ps, skew 622.6 ps; `axi_clk` 483.8 to 491.0 ps, skew 7.3 ps. Partitions alone at SS on their final SPEF, against the plan's 290 ps: bank 158.2 to 216.4 ps, port skew 10.7 ps (58, pass); context engine 187.4 to 348.3 ps, port skew 51.6 ps (60), best maximum 330.4 ps (53) |
 | SLVT share | <= 35% of cells | final netlists: bank 6.0% (49), context engine 18.6% (44), top 17.4% (50); not measured again since |
 | outline | rectangle, 1.5:1; die area at most 14,720 um² (bank), 25,610 (context engine), 103,400 (top) | top 392.85 x 261.90 um (1.5000, run 36); bank 127.39 x 112.86, context engine 98.23 x 260.28 um (doc/flow.rst) |
 | starting utilization | 54% buf, 52% ctx | 54.0%, 52.0% |
 | top channels | <= 12 um | drawn at 11.80 um; the target check finds none over 12 um on run 48's placement, the placement of run 50 (run 36 had 12.01 um) |
-| routing layers | partitions M1-M5, top M1-M7, power M8-M9 | bank and context engine routed clean, sign-off's routing, DRC and LVS pass (58); top 25,870 after four bounded passes, 25,188 sign-off markers (50) |
-| static IR drop | 1.0% per partition, 2.0% top | bank 0.79% (58), context engine 0.71% (58); top 10.2% on VDD and 16.0% on VSS at the context engine (50, miss) |
+| routing layers | partitions M1-M5, top M1-M7, power M8-M9 | bank routed clean, sign-off's routing, DRC and LVS pass (58, 61); context engine clean in run 58, one M4 marker in run 60; top 25,870 after four bounded passes, 25,188 sign-off markers (50) |
+| static IR drop | 1.0% per partition, 2.0% top | bank 0.79% (58), context engine 0.72% (60); top 10.2% on VDD and 16.0% on VSS at the context engine (50, miss) |
 | `in_rate` | >= 0.98 | 1.000 (bench, RTL) |
 | `out_rate` | >= 0.98 | 0.9957 (bench, RTL) |
 | `fragment_cycles` | <= 4.0 | 4.000 (bench, RTL) |
 | coverage | >= 90% of lines and branches | top 100% and 99.7% (sign-off coverage check, RTL) |
 | size at synthesis | 9,000 a bank, 32,000 ctx, 42,000 top's own logic (planned, the measured sizes of the frozen RTL); sign-off allows 1.5 times | bank 8,794 at `STAGE_BEATS` 7; context engine 31,332; top's own logic 46,247 (sign-off's size item counts 46,242 and passes, on run 50) |
+
+Runs 58 and 59 were built by the flow of commit `a415abb`, runs 60 and 61
+by that of `34cc3ae`, run 62 (the physical ECO) by that of `e0af8b2`, and
+run 50 and earlier by the commits named in `runs/runs.rst`.
 
 ## Documents
 
@@ -122,11 +126,13 @@ Closed:
   and 50), and the target check passes on the final databases of the partitions
   (runs 44 and 49) and of the top (run 50, with the plan's chain length of
   at most 1,500 flops balanced within 2%: 1,459 to 1,464).
-- The bank, signed off (run 58): SIGNOFF PASS, with setup +40.8 ps,
+- The bank, signed off (runs 58 and 61): SIGNOFF PASS, with setup +40.8 ps,
   hold +5.2 ps, clock slew 28.9 ps, port skew 10.7 ps, IR drop 0.79%, and
   routing, DRC and LVS clean (*Partition closure* in `runs/`). The repair
   stage on the routed wires (`flow/route_repair.tcl`) closed its last setup
-  and slew misses.
+  and slew misses. The reset and scan shift runs and the target check pass
+  on its final netlist and database (3 chains, longest 980 flops, 9.2%
+  SLVT).
 - The ECO build's function: the overlap rule as `eco/rtl.patch`, with the
   unit testbench and the top testbench and model patched to it. In CI, the
   patched unit testbench passes, and the patched top passes all 15 bench
@@ -166,15 +172,16 @@ Open:
   east halves, which cross the context engine on M6 (one wire buffer there
   drives 155 fF with 1,467 ps). The top has not been routed again
   (*Partition closure* in `runs/`).
-- Context engine (run 58): routing, DRC, LVS, IR drop (0.71%), clock
-  slew (26.4 ps) and port skew (44.8 ps) pass. Setup is -116.5 ps from a
-  way select that fans out to 566 sinks over the whole column into
-  `u_merge/held`, 21 pins are over the slew limit on those nets, and input
-  hold at FF is -33.7 ps, where the flow picked another reference register
-  for the port budgets than sign-off does (fixed in the repair stage after
-  run 58). The tree's latest register is at 339.6 ps against 290 (best
-  330.4 ps in run 53, after three attempts). Run 60 repairs its placement
-  with a 100 ps setup margin.
+- Context engine (run 60, the committed flow): DRC, LVS, IR drop (0.72%)
+  and clock slew (27.9 ps) pass. Setup is -72.1 ps (run 58: -116.5 ps)
+  from a way select that fans out to 566 sinks over the whole column into
+  `u_merge/held`, 4 pins are over the slew limit, input hold at FF is
+  -38.3 ps and port skew 51.6 ps against 50, both because the fragment
+  key's input registers clock about 50 ps after the mean register, and
+  the router left one M4 marker at an SRAM pin (run 58 routed clean). The
+  tree's latest register is at 348.3 ps against 290 (best 330.4 ps in run
+  53, after three attempts). Placement and the tree's repair keep a 100 ps
+  setup margin (*Partition closure* in `runs/`).
 - The late change (overlap rule, drop code 7 `overlap_datagram`) is
   specified for the ECO build in `doc/plan.rst`, `doc/interface.rst` and
   `doc/eco_overlap.rst`, and both Murphi models check it beside today's
