@@ -55,9 +55,16 @@ $(ECO_STAGE)/eco_route.odb: $(ECO_STAGE)/eco_patch.odb flow/eco_route.tcl $(SDC_
 	$(ECO_RUN) ROUTE_PASSES=$(ROUTE_PASSES_reasm_ctx) \
 	  openroad -no_init -no_splash -threads $(ROUTE_THREADS_reasm_ctx) -exit -log $(ECO_STAGE)/logs/eco_route.log flow/eco_route.tcl
 
-# The final stage reads its input under the frozen flow's name
-$(ECO_STAGE)/final.odb $(ECO_STAGE)/final.def $(ECO_STAGE)/final.v $(ECO_STAGE)/final.spef &: $(ECO_STAGE)/eco_route.odb flow/final.tcl $(FLOW_COMMON)
-	ln -sfn eco_route.odb $(ECO_STAGE)/route_repair.odb
+# A second repair round on the ECO's own extraction, by the frozen flow's
+# repair stage, which reads its input as route.odb. Run 62 went from -192.7
+# to -40.4 ps of setup in it, since the first round saw the patch's nets
+# without wires.
+$(ECO_STAGE)/route_repair.odb: $(ECO_STAGE)/eco_route.odb flow/route_repair.tcl $(SDC_flow_reasm_ctx) $(FLOW_COMMON)
+	ln -sfn eco_route.odb $(ECO_STAGE)/route.odb
+	$(ECO_RUN) ROUTE_PASSES=$(ROUTE_PASSES_reasm_ctx) \
+	  openroad -no_init -no_splash -threads $(ROUTE_THREADS_reasm_ctx) -exit -log $(ECO_STAGE)/logs/route_repair.log flow/route_repair.tcl
+
+$(ECO_STAGE)/final.odb $(ECO_STAGE)/final.def $(ECO_STAGE)/final.v $(ECO_STAGE)/final.spef &: $(ECO_STAGE)/route_repair.odb flow/final.tcl $(FLOW_COMMON)
 	$(ECO_RUN) $(OPENROAD_RUN) -log $(ECO_STAGE)/logs/final.log flow/final.tcl
 
 # The technology file must sit beside the DEF, or the stream loses the

@@ -58,13 +58,28 @@ The context engine's unit testbench, patched, passed on the ECO's
 cases), and failed on the frozen ``final.v`` on the overlap cases. These
 gate-level runs were made by hand in Verilator and are not a make target.
 
+Second repair round
+-------------------
+
+The frozen flow's repair stage (``flow/route_repair.tcl``) was then run on
+the ECO's routed database, in a folder of its own, by hand::
+
+    route repair, route_repair_before: setup -192.73 ps, hold -12.30 ps, 11 slew or capacitance violators
+    route repair: 206 cells added or resized, 0 removed
+    route repair: 466 nets on changed cells
+    route repair, route_repair_after: setup -40.44 ps, hold -10.95 ps, 2 slew or capacitance violators
+    detailed route: Completing 100% with 5 violations.
+
+``eco/flow.mk`` now runs that stage after ``eco_route`` and before the
+final stage. The scripted chain with it has not been run end to end.
+
 Open
 ----
 
-- A second repair round on the routed ECO, on its own extraction, as the
-  ``route_repair`` stage does for the frozen levels. ``flow/eco_route.tcl``
-  copies that stage's steps from before it read the constraints again
-  after the extraction.
+- The ECO's setup (-40.4 ps), hold (-11.0 ps) and the five routing
+  violations, on a database whose own frozen run was not signed off.
+  ``flow/eco_route.tcl`` copies the repair stage's steps from before it
+  read the constraints again after the extraction.
 - The incremental global route gave no guide to any of the 326 nets made
   in the patch, so the ECO routes globally in full.
 - 311 cells of the hole test were copied, although equal logic stands in
