@@ -20,7 +20,10 @@ rebuilt through global routing in run 59, where its clock tree now has
 repeaters but long data wires between its halves leave setup at
 -1,300 ps on global-route parasitics. The late change (the overlap rule) is
 built as RTL and testbench patches that pass bench, mutants and coverage
-in CI; its physical ECO is not built yet. Misses stand in
+in CI, and `make eco` patches it into the context engine's routed
+database by script. Its first run, on run 57's unsigned database, keeps
+the outline, the pins and the scan chains, and is left with setup
+-40.4 ps and five routing violations after a second repair round (run 62). Misses stand in
 `signoff/pending`. RTL freeze is declared at commit `fcc74f9` (below).
 Figures that rest on the typical-only SRAM view are estimates.
 
@@ -188,7 +191,16 @@ Open:
   rule (`make model`, four runs, no error). A paper review of the rule
   found eight faults (T1 to T8 in `doc/design_review.rst`), each fixed in
   the documents. The RTL, unit testbench and top testbench changes are
-  patches in `eco/` (closed, below). The physical ECO is still to come.
+  patches in `eco/` (closed, below). The physical ECO (`make eco`,
+  `doc/eco_physical.rst`) ran once on run 57's routed context engine
+  (*First physical ECO* in `runs/`): four registers change, 326 cells are
+  added and 8 removed, and the patched netlist matches the patched
+  synthesis endpoint by endpoint, but setup is -40.4 ps, hold -11.0 ps and
+  five routing violations remain, and the chain with its second repair
+  round has not run end to end. Still to come: the ECO's sign-off
+  configurations (`signoff/reasm_ctx_eco.toml` and the physical part of
+  `signoff/reasm_top_eco.toml`), the top on the ECO's views, the hand-off
+  views and `doc/integration.rst`, and release 1.0.
   Open questions are listed in `doc/eco_overlap.rst` (Choices made in the
   rule), and the ECO build's test gaps in its section The ECO build.
 - The bank port bench's model was written after the staging RTL had been
