@@ -69,6 +69,12 @@ proc read_libraries {{corners {}}} {
   }
 }
 
+# Fanout limit of the flow's repair, by level, set with the constraints.
+# Slew repair alone buffered the context engine's way select, 566 merge
+# gates over the whole column, as a chain of nine buffers that took 665 ps
+# (run 60). Sign-off's constraints carry no fanout limit.
+set fanout_limit [dict get {reasm_buf 0 reasm_ctx 20 reasm_top 0} $level]
+
 # A constraint that matches nothing only warns in OpenSTA, so the flow stops
 # on any warning while the SDC is read.
 proc read_constraints {} {
@@ -77,6 +83,9 @@ proc read_constraints {} {
     if {[regexp {\[WARNING STA-[0-9]+\][^\n]*} $messages warning]} {
       error "$sdc: $warning"
     }
+  }
+  if {$::fanout_limit > 0} {
+    set_max_fanout $::fanout_limit [current_design]
   }
 }
 

@@ -53,6 +53,7 @@ if {$level eq "reasm_top"} {
 } else {
   strengthen_gates
   build_level_tree
+  repeat_branches [[[$block findInst clk_root] findITerm Y] getNet] clk_repeater
 }
 
 # Port budgets count from the built tree from here on
