@@ -18,15 +18,13 @@ set branch_loads 8
 set leaf_span 20
 set branch_span 40
 
-# Longest wire from a tree buffer to its load, in um. The top's upper boxes
-# reach 320 um, and one branch buffer there drove eight loads through 106 fF
-# of wire with 810 ps of delay on global-route parasitics (run 56). In the
-# context engine's column the upper branch wires run up to 80 um on M4 and
-# M5: one branch net carried 149 fF once routed, and the wire to the branch
-# over the input registers beside the clock pin took 130 ps at FF, so those
-# registers clocked 81 ps after the budgets' reference (run 60). The bank's
-# boxes stay small enough without repeaters.
-set branch_reach [dict get {reasm_buf 0 reasm_ctx 40 reasm_top 60} $level]
+# Longest wire from a tree buffer to its load at the top, in um. The top's
+# upper boxes reach 320 um, and one branch buffer there drove eight loads
+# through 106 fF of wire with 810 ps of delay on global-route parasitics
+# (run 56). In the context engine, repeaters on every wire over 40 um took
+# 783 buffers and put the leaves at 325 to 362 ps on placement estimates,
+# against 248 to 305 ps without them (run 63), so the partitions keep none.
+set branch_reach [dict get {reasm_buf 0 reasm_ctx 0 reasm_top 60} $level]
 
 # A clock gate drives fewer registers than a leaf buffer: with 24, the
 # fragment queue's gate copies gave 127 ps of clock slew at TT against the
