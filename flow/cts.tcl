@@ -69,6 +69,7 @@ if {$level eq "reasm_top"} {
   delay_partitions
   delay_axi_tree
 }
+widen_long_nets
 save_stage cts_tree
 legalize
 

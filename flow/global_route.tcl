@@ -25,10 +25,12 @@ if {$level eq "reasm_top"} {
 # to 59 ps for 24 fF (run 52).
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 
-# The tree's non-default rules only made the router start over once for
-# every clock net it relaxed, so the clock nets route on the default rule.
+# The tree builder's non-default rules only made the router start over
+# once for every clock net it relaxed, so only the flow's own wide rule on
+# the long tree nets stays.
 foreach net [[ord::get_db_block] getNets] {
-  if {[$net getNonDefaultRule] ne "NULL"} {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL" && [$rule getName] ne "clock_wide"} {
     $net setNonDefaultRule NULL
   }
 }

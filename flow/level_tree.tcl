@@ -518,3 +518,31 @@ proc add_repeaters {net stages prefix} {
   }
   return $added
 }
+
+# Wide wires on the tree's long nets, at twice the width and spacing on the
+# clock layers. In the context engine the upper branch nets carry about
+# 140 fF over up to 100 um of M4 and M5, and their far loads came 75 to
+# 120 ps after the near ones once routed (runs 60 and 64).
+set wide_reach [dict get {reasm_buf 0 reasm_ctx 40 reasm_top 40} $level]
+proc widen_long_nets {} {
+  global wide_reach
+  if {$wide_reach == 0} {
+    return
+  }
+  create_ndr -name clock_wide \
+    -width {M4 *2 M5 *2 M6 *2 M7 *2} \
+    -spacing {M4 *2 M5 *2 M6 *2 M7 *2}
+  set block [ord::get_db_block]
+  set rule [$block findNonDefaultRule clock_wide]
+  set reach [expr {$wide_reach * [$block getDbUnitsPerMicron]}]
+  set widened 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set box [$net getTermBBox]
+    if {[$box dx] + [$box dy] > $reach} {
+      $net setNonDefaultRule $rule
+      incr widened
+    }
+  }
+  puts "clock tree: $widened nets over $wide_reach um on wide wires"
+}

@@ -69,6 +69,35 @@ repair_design -slew_margin 15 -cap_margin 10
 repair_timing -setup -repair_tns 100
 unset_dont_use {HB*xp67_ASAP7_75t_*}
 repair_timing -hold -hold_margin 5 -max_buffer_percent 10
+
+# Hold repair leaves some input registers short (RSZ-0064): in run 60,
+# frag_key_q[19] kept -36.8 ps at FF behind two hold buffers, with 116 ps
+# of setup slack on the same path. Each endpoint still short gets a delay
+# cell in front of its pin, one a round, while its setup slack allows it.
+proc pad_hold_endpoints {} {
+  set block [ord::get_db_block]
+  set padded 0
+  for {set round 1} {$round <= 4} {incr round} {
+    set added 0
+    # Endpoints first: a path found before an insertion is stale after it
+    set pins {}
+    foreach path [find_timing_paths -path_delay min -group_path_count 500 -endpoint_path_count 1 -slack_max 0.0] {
+      lappend pins [get_property $path endpoint]
+    }
+    foreach pin $pins {
+      if {[get_property $pin slack_max] < 90.0} continue
+      set inst [[sta::sta_to_db_pin $pin] getInst]
+      set name hold_pad_[incr padded]
+      insert_buffer -buffer_cell HB2xp67_ASAP7_75t_R -load_pins $pin \
+        -buffer_name $name -net_name ${name}_net \
+        -location [lmap value [$inst getLocation] {expr {double($value) / [$block getDbUnitsPerMicron]}}]
+      incr added
+    }
+    puts "route repair: hold round $round, $added delay cells"
+    if {$added == 0} break
+  }
+}
+pad_hold_endpoints
 set_cell_choice
 repair_design -slew_margin 15 -cap_margin 10
 
