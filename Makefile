@@ -9,6 +9,8 @@ include flow/flow.mk
 include tb/gate/gate.mk
 include flow/checks.mk
 include eco/eco.mk
+include flow/budget.mk
+include flow/handoff.mk
 
 ci: lock signoff-function ci-flow eco-lint eco-unit eco-function
 

@@ -286,3 +286,264 @@ differ. The clock tree is measured in the functional mode alone. In shift the
 AXI registers run on ``clk`` through the bypass, and only flat timing covers
 them. Skew is taken on the late arrival of every sink, without the early
 arrival of the capturing side.
+
+Views and budgets
+-----------------
+
+The top is timed with each partition as a Liberty view, and each partition
+pin carries two budgets, one in the top's constraints and one in the
+partition's. Sign-off judges neither the views against the layouts nor the
+two levels' budgets against each other, so ``flow/budget_check.tcl`` does
+both. It reads ``FINAL_DIR`` like the scripts above, and writes its logs and
+tables to ``build/budget``::
+
+    make view-check-reasm_buf
+    make view-check-reasm_ctx
+    make budget-check
+    make budget-check TOP_STAGE=global_route
+
+View against layout
+~~~~~~~~~~~~~~~~~~~
+
+Each partition's view is checked at SS and at FF, one corner a session. Its
+arcs are read from ``LEVEL_SS.lib`` or ``LEVEL_FF.lib`` and timed again on
+``final.v`` and ``final.spef`` with the constraints the view was written
+from: ``partition.func.sdc`` alone, with propagated clocks and no driving
+cell or load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - arc of the view
+     - timed on the layout as
+   * - clock to output (``rising_edge``), at each load of its table
+     - the late arrival at the port with ``set_load`` at that load
+   * - setup (``setup_rising``), rise and fall
+     - with an input delay of 0 on ``clk``, the data delay less the capture
+       latency plus the library setup time, worst over the endpoints
+   * - hold (``hold_rising``), rise and fall
+     - the capture latency less the data delay plus the library hold time,
+       worst over the endpoints
+   * - clock tree (``min_clock_tree_path``, ``max_clock_tree_path``)
+     - the earliest and the latest arrival at any register clock pin, at
+       each clock edge
+
+A run ends with ``VIEW PASS`` or with ``VIEW FAIL`` and a non-zero exit. It
+fails when a value differs from the layout by more than 5 ps, when an arc is
+in the view or in the layout but not in both, when the view has a line,
+group or timing type that the script does not read or units other than ps
+and fF, or when the netlist has an unlinked cell or a loaded driver without
+parasitics. Every value and its difference is written to
+``LEVEL_CORNER.view.txt``.
+
+The tolerance covers one known difference. The view takes a load below the
+pin's own wire capacitance as the pin's whole load, while OpenSTA keeps the
+extracted wire, so the first point of a table (1.44 fF) moves by up to 3 ps
+on a port wire of 2.4 fF. Above that load OpenSTA also takes the load as the
+whole load, and the two agree within 0.5 ps. Note that neither then counts
+the partition's own wire from its port buffer to the pin, so the top reads
+such an output a few ps early.
+
+The view holds one clock-to-output value, taken from the late path, and the
+top's hold analysis uses the same value. The run prints how far the early
+arrival lies below it. This figure is reported and not judged.
+
+Budgets between the levels
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both sides are expressed as times from the edge of ``clk`` at the
+partition's clock pin, for each pin and each data edge, in the functional
+mode and at SS and FF. Clock uncertainty is left out on both sides, because
+each level's own check subtracts it.
+
+The partition's side comes from its final netlist and SPEF with its sign-off
+constraints (``partition.func.sdc`` and ``partition.sdc``), in which the
+budgets count from the register nearest the mean clock arrival. For an
+input, the lead is the period less the latest arrival, and the lag is the
+earliest arrival. Both are taken at the port's first cell, so they include
+the ``BUFx2`` driving cell of the constraints. For an output, the figures
+are the latest and the earliest required time at the port.
+
+The top's side comes from its netlist and parasitics with
+``reasm_top.func.sdc`` and the partitions' views. For an input pin, the lead
+is the setup slack plus the view's setup constraint, which is the time from
+the latest arrival to the capturing edge at the clock pin with clock
+reconvergence pessimism credited, and the lag is the hold slack plus the
+view's hold constraint. For an output pin, the figures are the latest
+required time less the late arrival at the clock pin and the earliest
+required time less the early arrival there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - margin
+   * - input setup
+     - lead at the top less the partition's lead
+   * - input hold
+     - lag at the top less the partition's lag
+   * - output setup
+     - latest required time at the top less the partition's
+   * - output hold
+     - the partition's earliest required time less the top's
+
+A run ends with ``BUDGET PASS`` or with ``BUDGET FAIL`` and a non-zero exit.
+It fails on a negative margin, on a pin edge that the top times with
+neither check unless the pin is tied off at the top, on a pin that the top
+times and the partition does not budget, and when a partition's table is
+missing. A pin edge with one check only is counted and listed, because the
+top's constraints leave out the setup of the scan ports in this mode. Every
+margin is written to ``reasm_top_CORNER.budget.txt``.
+
+Figures
+~~~~~~~
+
+The views are those of the bank of run 61 and the context engine of run 60,
+each against its own final netlist and SPEF. Every run passes. Setup, hold
+and clock-tree arcs agree within 0.001 ps, and the worst value is a
+clock-to-output one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - corner
+     - arcs
+     - worst difference (ps)
+     - at
+     - early arrival below the view (ps)
+   * - ``reasm_buf``
+     - SS
+     - 1,938
+     - +2.99
+     - ``rd_data[91]`` rise, 1.44 fF
+     - 17.3
+   * - ``reasm_buf``
+     - FF
+     - 1,938
+     - +1.40
+     - ``rd_data[91]`` rise, 1.44 fF
+     - 9.6
+   * - ``reasm_ctx``
+     - SS
+     - 1,042
+     - -0.11
+     - ``contexts_used[5]`` fall, 23.04 fF
+     - 26.7
+   * - ``reasm_ctx``
+     - FF
+     - 1,042
+     - -0.11
+     - ``contexts_used[5]`` rise, 5.76 fF
+     - 16.8
+
+The top has no final netlist yet, so the budgets were compared on its global
+route of run 59 with global-route parasitics (``TOP_STAGE=global_route``),
+and on the partition builds and views it was placed with. Both corners fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - check
+     - pin edges
+     - negative
+     - worst margin (ps)
+     - at
+   * - SS
+     - input setup
+     - 2,962
+     - 88
+     - -492.9
+     - ``u_buf3/wr_data[224]`` rise
+   * - SS
+     - input hold
+     - 2,998
+     - 129
+     - -52.9
+     - ``u_buf2/link_rd_cell[6]`` fall
+   * - SS
+     - output setup
+     - 2,734
+     - 4
+     - -273.2
+     - ``u_buf2/grant_valid`` fall
+   * - SS
+     - output hold
+     - 2,770
+     - 1,734
+     - -135.3
+     - ``u_ctx/desc_offset[0]`` fall
+   * - FF
+     - input setup
+     - 2,962
+     - 31
+     - -278.8
+     - ``u_buf3/wr_data[224]`` fall
+   * - FF
+     - input hold
+     - 2,998
+     - 330
+     - -62.6
+     - ``u_buf2/link_rd_cell[6]`` rise
+   * - FF
+     - output setup
+     - 2,734
+     - 1
+     - -86.7
+     - ``u_buf2/grant_valid`` fall
+   * - FF
+     - output hold
+     - 2,770
+     - 2,016
+     - -96.5
+     - ``u_ctx/desc_offset[0]`` fall
+
+The setup misses are the top's long data wires. The data to
+``u_buf3/wr_data[224]`` comes from the distribution registers through a
+wire buffer whose stage takes 980 ps. The output hold misses are in every
+partition, because the top's registers that take partition outputs are
+clocked after the partitions' reference registers, while a minimum output
+delay of 0 lets an output change as early as that register's clock. For
+example, ``desc_offset_q[0]`` is clocked at 540 ps, and the context engine's
+reference register at 403 ps (its clock pin at 122 ps and 281 ps inside).
+The top's own hold check of that path has 12.4 ps before its uncertainty
+only because the view's clock-to-output, 415 ps with the early derate, is
+far longer than the partition's constraints require. At both corners 4 pin
+edges are tied off at the top (``u_ctx/frag_length[12]`` and ``[13]``), and
+72 scan pin edges have their hold check only.
+
+Bad inputs
+~~~~~~~~~~
+
+Each check was run once at SS on inputs with a known fault, in a scratch
+folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - input
+     - output
+   * - bank view with the rise setup of ``wr_valid`` raised from 10.696 to
+       16.696 ps
+     - ``setup 664 -6.000 wr_valid rise``, then ``VIEW FAIL reasm_buf SS:
+       1938 arcs, 1 values over 5.0 ps, 0 arcs on one side only``
+   * - bank view without the timing group of ``grant_valid``
+     - ``missing grant_valid rising_edge rise: in the layout, not in the
+       view`` and the same for fall, then ``VIEW FAIL reasm_buf SS: 1936
+       arcs, 0 values over 5.0 ps, 2 arcs on one side only``
+   * - the bank view that the top was placed with, against the netlist of
+       run 61
+     - worst clock to output -120.4 ps, setup +99.0 ps, hold -105.0 ps,
+       then ``VIEW FAIL reasm_buf SS: 1938 arcs, 5574 values over 5.0 ps,
+       0 arcs on one side only``
+   * - ``partition.sdc`` with 50% of the period outside instead of 70%, for
+       the bank
+     - input setup -692.9 ps and output setup -473.2 ps, each 200 ps lower,
+       hold unchanged, then ``BUDGET FAIL SS: 2111 negative margins, 0
+       untimed and 0 unbudgeted pin edges``
+   * - no table of the context engine
+     - ``couldn't open ".../reasm_ctx_SS.assumed.txt"`` and a non-zero exit
+
+The budgets are compared in the functional mode only. The shift mode's
+budgets of 70% of 10 ns are not compared.
