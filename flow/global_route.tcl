@@ -35,7 +35,14 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 
+# At the top, the router takes the most critical nets first and keeps them
+# short. On run 59's tree stage it then routed without overflow in 39
+# minutes, against one overflow in 52, and setup on its parasitics before
+# repair read -1,131.9 ps against -1,302.4 ps (both on detours of the
+# wires across the context engine, up to five times their box).
+set critical [expr {$level eq "reasm_top" ? [list -critical_nets_percentage 30] : {}}]
 global_route_counted global_route \
+  {*}$critical \
   -congestion_iterations 30 \
   -congestion_report_file $build/reports/congestion.rpt \
   -allow_congestion \
@@ -46,17 +53,12 @@ save_stage global_route_first
 estimate_parasitics -global_routing
 report_stage_timing global_route_first
 
-# At the top, each buffer that repair adds on global-route parasitics makes
-# the router rerun its overflow passes over the whole grid (a backtrace of
-# run 45 stood in FastRouteCore::run under updateDirtyRoutes, from
-# repair_design), and repair_design had not ended after 40 minutes. The top
-# repairs on placement parasitics within the same margins, and the router
-# takes every net that repair and legalization changed in one incremental
-# pass at the end.
-if {$level eq "reasm_top"} {
-  estimate_parasitics -placement
-  global_route -start_incremental
-}
+# At the top, repair on global-route parasitics once took over 40 minutes,
+# because every buffer made the router rerun its overflow passes (run 45).
+# Run 59's top, repaired on placement parasitics instead, read -1,300.2 ps
+# on its global route. With the critical nets first the route has no
+# overflow, and repair on its parasitics took 36 minutes and left setup at
+# -30.2 ps on the same tree stage, so every level repairs on them.
 
 # Repair leaves the clock nets alone. At the top it put a repeater with
 # 407 ps of slew on the trunk (run 50).
@@ -80,6 +82,12 @@ set_cell_choice
 # channel wires up to the SRAM pins with 0.42 ns of slew (run 52), so slews
 # are repaired once more
 repair_design -slew_margin 15 -cap_margin 10
+
+# At the top the router takes the nets that legalization moves too. The
+# partitions start the incremental route after it, as they were signed off.
+if {$level eq "reasm_top"} {
+  global_route -start_incremental
+}
 legalize
 check_placement -verbose
 # The incremental route prints no overflow table. Its report, where it
