@@ -18,7 +18,7 @@ ROUTE_PASSES_reasm_top := 3
 # Detailed routing is the one stage that scales with threads, and a route
 # repeats exactly only at the same count
 ROUTE_THREADS_reasm_buf := 6
-ROUTE_THREADS_reasm_ctx := 8
+ROUTE_THREADS_reasm_ctx := 6
 ROUTE_THREADS_reasm_top := 8
 
 STAGES := floorplan pdn scan global_place place cts global_route route route_repair final

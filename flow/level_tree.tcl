@@ -520,10 +520,11 @@ proc add_repeaters {net stages prefix} {
 }
 
 # Wide wires on the tree's long nets, at twice the width and spacing on the
-# clock layers. In the context engine the upper branch nets carry about
-# 140 fF over up to 100 um of M4 and M5, and their far loads came 75 to
-# 120 ps after the near ones once routed (runs 60 and 64).
-set wide_reach [dict get {reasm_buf 0 reasm_ctx 40 reasm_top 40} $level]
+# clock layers. In the context engine, whose upper branch nets carry about
+# 140 fF over up to 100 um of M4 and M5, 20 such nets took the detailed
+# route from 6 passes to 61 with one violation left, and setup and hold on
+# the routed wires came out no better (run 66), so only the top has them.
+set wide_reach [dict get {reasm_buf 0 reasm_ctx 0 reasm_top 40} $level]
 proc widen_long_nets {} {
   global wide_reach
   if {$wide_reach == 0} {

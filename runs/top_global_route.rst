@@ -1,0 +1,88 @@
+Top global route and repair
+===========================
+
+Run 59's top kept setup at -1,300.2 ps on global-route parasitics, although
+its repair had met timing on placement parasitics. The worst path ended in
+a wire buffer that drove 155 fF, about 880 um of wire, for a net whose pins
+lie about 200 um apart. These runs read where such wires come from and try
+the router's other modes on run 59's tree-stage database, without a new
+placement. Each session ran with 4 threads.
+
+Detours across the context engine
+---------------------------------
+
+The guides of the route with critical nets (below) were read with a short
+script. Of 56,915 nets, 1,679 are longer than 100 um and take 473,000 um of
+the 989,000 um in all. 815 nets span the context engine from the west
+channel to the east one, with 330,000 um, 405 um a net on average against
+boxes of 110 to 250 um. Their extra length is vertical, on M7 over the
+context engine and the banks::
+
+    u_translator/net2129   len 725  box 225  x 137-253  y 143-252  M7 567  M6 105
+    net1449                len 834  box 284  x 140-251  y  76-249  M7 682  M6 108
+    buf_cell_ack[2]        len 804  box 274  x 141-311  y 146-251  M7 618  M6 172
+
+The horizontal part is not crowded. M6 segments over the context engine's
+middle (x = 196 um) are spread evenly over its height, 27 to 58 in each
+10 um band of y against about 156 tracks, and the router's final report
+gives M6 25% and M7 15% of their capacity. Its resource table shows no
+reduction on M6 and M7 for the top's M5 to M8 supply stacks, and why the
+router still takes these vertical detours was not found.
+
+Router modes
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - session
+     - route
+     - overflow
+     - time
+     - setup before repair (ps)
+     - after repair (ps)
+   * - run 59 (flow of ``a415abb``)
+     - FastRoute, 30 congestion passes
+     - 1
+     - 52 min
+     - -1,302.4
+     - -1,300.2, repaired on placement parasitics
+   * - CUGR
+     - ``global_route -use_cugr``
+     - 2,303 on wires, 19,306 nets
+     - 19 s
+     - -1,368.6
+     - not repaired
+   * - critical nets
+     - FastRoute, ``-critical_nets_percentage 30``
+     - 0
+     - 39 min
+     - -1,131.9
+     - -30.2, repaired on global-route parasitics
+
+CUGR is fast but leaves thousands of overflows, so it can't replace the
+stock router here. With 30% of the nets taken first as critical, FastRoute
+routes without overflow in less time, and repair on its parasitics, which
+had not ended in 40 minutes on run 45's route with overflow, finished.
+repair_design took 36 minutes for 1,787
+buffers on 949 nets and 206 resized cells, and repair_timing 4 minutes.
+Setup went from -361.8 ps after repair_design to -30.2 ps (TNS -369.7 ps,
+20 endpoints, worst at ``u_walker/frag_link_q[51]``). 33 pins stay over the
+slew limit, most of them the test-enable pins of the clock gate copies of
+``u_distribute/gen_side[1]`` (up to 476 ps), which the repair did not reach,
+and one register input at 696 ps.
+
+Reading the guides back into a fresh session is no substitute. repair_design
+on parasitics from ``read_guides`` stopped at once with RSZ-0074 (a route
+that reaches one pin of two).
+
+Flow change
+-----------
+
+``flow/global_route.tcl`` now gives the top ``-critical_nets_percentage 30``
+and repairs it on global-route parasitics like the partitions, and the nets
+that legalization moves are routed again (commit ``43b2d2a``). The
+partitions' route is unchanged. What is not known yet is whether the
+detours on M7 survive detailed routing, and whether the 33 slew pins need
+buffers planned in the channels. Run 67 takes the top through this stage on
+the partitions of runs 61 and 64.
