@@ -66,7 +66,10 @@ global_route -start_incremental
 # Nets that repair adds carry no extracted wire, so the margins are those of
 # the global-route stage
 repair_design -slew_margin 15 -cap_margin 10
-repair_timing -setup -repair_tns 100
+# The context engine's setup read 40 to 70 ps worse once the repaired nets
+# were routed again (run 64: +6.3 ps here, -39.1 ps in sign-off), so its
+# repair keeps a margin
+repair_timing -setup -repair_tns 100 -setup_margin [dict get {reasm_buf 0 reasm_ctx 50 reasm_top 0} $level]
 unset_dont_use {HB*xp67_ASAP7_75t_*}
 repair_timing -hold -hold_margin 5 -max_buffer_percent 10
 
