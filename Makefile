@@ -21,8 +21,9 @@ signoff-function:
 	signoff run signoff/reasm_top.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/ci/reasm_top
 
 # Every level to GDS, then the whole sign-off of each level in order (a
-# partition's run is read by the top's), and the project's own checks. Every
-# step runs even when an earlier one fails, and the target fails if any did.
+# partition's run is read by the top's), the ECO on the frozen engine with
+# its own sign-off run, and the project's own checks. Every step runs even
+# when an earlier one fails, and the target fails if any did.
 signoff: gds-all
 	set -o pipefail; status=0; \
 	for level in reasm_buf reasm_ctx reasm_top; do \
@@ -30,6 +31,8 @@ signoff: gds-all
 	  LEVEL=$$level ODB=$(BUILD)/$$level/final.odb $(OPENROAD_RUN) -log $(BUILD)/$$level/logs/check_final.log \
 	    flow/check_targets.tcl || status=1; \
 	done; \
+	$(MAKE) eco || status=1; \
+	signoff run signoff/reasm_ctx_eco.toml | tee $(BUILD)/signoff_reasm_ctx_eco.log || status=1; \
 	$(MAKE) -k gate flat-timing clock-tree || status=1; \
 	exit $$status
 

@@ -36,30 +36,31 @@ margin between die and core is two rows (0.54 um) on every side.
      - 7,796
      - 7,624
      - 54%
-     - 126.31 x 111.78
-     - 127.39 x 112.86
+     - 128.74 x 111.78
+     - 129.82 x 112.86
    * - ``reasm_ctx``
      - 32,000
      - 31,968
      - 13,092
      - 52%
-     - 97.15 x 259.20
-     - 98.23 x 260.28
+     - 96.82 x 259.20
+     - 97.90 x 260.28
    * - ``reasm_top``
      - 42,000 own
      - 51,261 own
      - 7,301 own
      -
-     - 391.66 x 260.82
-     - 392.74 x 261.90
+     - 391.72 x 260.82
+     - 392.80 x 261.90
 
 The planned sizes were first estimates (20,000 a bank, 22,000 for the
 context engine and 12,000 for the top's own logic, at most 36,000). They
 are now the measured sizes of the frozen RTL, which synthesizes to 8,794
 cells a bank (``STAGE_BEATS`` 7), 31,332 in the context engine and 46,247
 in the top's own logic; sign-off allows 1.5 times the planned figure and
-counts 46,242 at the top. The table's other columns are from the trial
-netlist that set the outlines.
+counts 46,242 at the top. The core and die columns are the built outlines
+(runs 61, 64 and 67), and the other columns are from the trial netlist
+that set them.
 
 The bank's height is fixed by its cell SRAMs, which are 84 um tall, plus a
 logic band of about 28 um along its pin edge, 414 rows in all. Its width
@@ -268,27 +269,40 @@ and load to 10% below the library's limits, because the first routed
 context engine had 92 pins over sign-off's 0.32 ns at SS (run 33). Slews
 are repaired once more after hold repair, whose buffers drove the bank's
 channel wires up to the SRAM pins with 0.42 ns of slew (run 52). At the
-top, repair runs on placement parasitics instead, inside an incremental
-route that takes every changed net once at the end: on global-route
-parasitics each repeater made the router rerun its overflow passes, and
-``repair_design`` had not ended after 40 minutes (run 45). After detailed routing, the ``route_repair`` stage extracts the route,
+top, the router takes 30% of the nets first as critical ones. On run 59's
+tree stage that routed without overflow, and repair on the route's
+parasitics then ended in 36 minutes and took setup from -1,131.9 to
+-30.2 ps, where repair on placement parasitics had left -1,300.2 ps (*Top
+global route and repair*). Before that, repair at the top ran on placement
+parasitics, because on a route with overflow each repeater made the router
+rerun its overflow passes and ``repair_design`` had not ended after 40
+minutes (run 45). After detailed routing, the ``route_repair`` stage extracts the route,
 reads the constraints again so that the port budgets count from the
 register that sign-off also picks, and repairs slew, load, setup and hold
 on the extraction with every unchanged cell locked. The router then routes
 every net again from the guides, which repair has updated for the changed
 nets, because on a database that kept the other nets' wires it routed them
-a second time. In the context engine, placement and the tree's setup
-repair keep a margin of 100 ps, because its way selects fan out over the
-whole column and the placement estimate read them about 250 ps faster than
-the global route did (run 58). The tree's double-spacing rules are cleared before global
-routing, because the router started over for each clock net whose rule it
-relaxed. Detailed routing runs to the router's own end in the partitions
+a second time. Endpoints whose hold repair stops (RSZ-0064) then get a
+delay cell in front of the register, as long as 90 ps of setup slack is
+left. In the context engine this stage keeps a setup margin of 50 ps,
+because its setup read 40 to 80 ps worse once the whole engine was routed
+again (runs 64 and 70). Placement and the tree's setup repair keep a margin
+of 100 ps there, because its way selects fan out over the whole column and
+the placement estimate read them about 250 ps faster than the global route
+did (run 58), and its repair has a fanout limit of 20 from the global
+placement on: slew repair alone had buffered the way select to 566 gates as
+a chain of nine buffers (run 60). The tree builder's non-default rules are
+cleared before global routing, because the router started over for each
+clock net whose rule it relaxed. The top's own wide rule, twice the width
+and spacing on M4 to M7, stays on its tree nets longer than 40 um. In the
+context engine the same rule took detailed routing from 6 passes to 61
+(run 66), so its tree keeps the default rule. Detailed routing runs to the router's own end in the partitions
 (64 passes in the context engine). A level whose global route kept
 overflow stops after eleven, as the bank did in run 49. The top's first
 pass stops after four (``ROUTE_PASSES`` in ``flow/flow.mk``, where the
 router's ``-droute_end_iter`` counts from its first pass). The violations
-left are counted by sign-off. Detailed routing runs on 8 threads in the
-context engine and at the top and on 6 in the bank, and a route repeats
+left are counted by sign-off. Detailed routing runs on 8 threads at the top
+and on 6 in the partitions, and a route repeats
 exactly only at the same count.
 
 A partition's views for the top come from its final database: the abstract

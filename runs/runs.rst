@@ -694,3 +694,63 @@ is in *Target check on a spoiled bank*.
      - 1
      - 14,103
      - *Partition closure*
+   * - 63
+     - ``reasm_ctx``
+     - tree stage, repeaters on tree wires over 40 um (stopped)
+     - -0.5
+     - -0.5
+     - 4.7
+     -
+     -
+     -
+     - *Context engine closure, second round*
+   * - 64
+     - ``reasm_ctx``
+     - final, fanout limit 20 in repair; sign-off whole (not recorded)
+     - -39.1
+     - -499.1
+     - -11.1
+     - 0
+     - 0
+     - 13,990
+     - *Context engine closure, second round*
+   * - 66
+     - ``reasm_ctx``
+     - repair on the routed wires, wide rule on 20 tree nets (stopped)
+     - -30.2
+     -
+     - -40.8
+     - 0
+     - 1
+     -
+     - *Context engine closure, second round*
+   * - 70
+     - ``reasm_ctx``
+     - run 64 again from its repair stage, hold cells and 50 ps repair margin; sign-off whole (not recorded)
+     - -29.6
+     - -368.0
+     - -7.3
+     - 0
+     - 0
+     -
+     - *Context engine closure, second round*
+   * - 67
+     - ``reasm_top``
+     - global route on runs 61 and 64, critical nets first (repair unfinished)
+     - -1,380.8
+     - -252,005.5
+     - -75.1
+     - 2
+     -
+     - 93,551
+     - *Top global route and repair*
+   * - 68
+     - ``reasm_ctx``
+     - physical ECO, whole chain, on run 64; ECO sign-off whole
+     - -74.5
+     - -1,341.3
+     - -11.1
+     - 0
+     - 2
+     -
+     - *Physical ECO, end to end*

@@ -82,7 +82,31 @@ Flow change
 ``flow/global_route.tcl`` now gives the top ``-critical_nets_percentage 30``
 and repairs it on global-route parasitics like the partitions, and the nets
 that legalization moves are routed again (commit ``43b2d2a``). The
-partitions' route is unchanged. What is not known yet is whether the
-detours on M7 survive detailed routing, and whether the 33 slew pins need
-buffers planned in the channels. Run 67 takes the top through this stage on
-the partitions of runs 61 and 64.
+partitions' route is unchanged.
+
+Run 67
+------
+
+Run 67 builds the top from its floorplan on the bank of run 61 and the
+context engine of run 64, in one build folder with both partitions' whole
+sign-off runs. Its tree puts the 65 tree nets over 40 um on a rule of twice
+the width and spacing (commit ``9168c45``), and lands the top's registers
+at 421.8 ps and the partitions' at 381.0 to 445.5 ps on placement
+estimates. Setup after the tree stage is -180.3 ps and hold -39.1 ps.
+
+Global routing with the critical nets first took about 43 minutes and kept
+2 overflows, both on M6 over the context engine where a gcell edge holds 4
+tracks::
+
+    violation type: Horizontal congestion
+      srcs: net:bank_link_rd_valid[0] net:net1544 net:u_translator/u_session/net1806 ...
+      comment: capacity:4 usage:5 overflow:1
+      bbox = (199.5000, 53.0100) - (200.0700, 53.5800)
+
+Setup on its parasitics before repair is -1,380.8 ps (TNS -252,005.5 ps)
+and hold -75.1 ps. The repair on those parasitics was still running after
+an hour, where the same repair on the route without overflow took 36
+minutes, and it had not ended when this record was written. Whether two
+overflows bring back the slow incremental reroutes of run 45, or the wide
+clock rule costs the M6 tracks that run 59's placement had, was not read.
+The top has not been routed in detail since run 50.

@@ -11,19 +11,23 @@ at 1.0 GHz as a top level (`reasm_top`) with four hardened cell buffer banks
 
 **Status: not signed off.** The bank (`reasm_buf`) is signed off: its
 whole `signoff` run says SIGNOFF PASS (run 58, and run 61 from its repair
-stage with the committed flow, figures recorded in `runs/signoff.csv`). The context engine (`reasm_ctx`) passes DRC, LVS, IR drop and
-clock slew, but is open on setup (-72.1 ps), hold at FF (-38.3 ps), 4 slew
-pins and one routing marker, fails port skew by 1.6 ps (run 60), and its
-tree is over the plan's 290 ps. The top was last routed on older partitions
-(run 50, 25,870 violations left after four bounded passes) and was last
-rebuilt through global routing in run 59, where its clock tree now has
-repeaters but long data wires between its halves leave setup at
--1,300 ps on global-route parasitics. The late change (the overlap rule) is
-built as RTL and testbench patches that pass bench, mutants and coverage
-in CI, and `make eco` patches it into the context engine's routed
-database by script. Its first run, on run 57's unsigned database, keeps
-the outline, the pins and the scan chains, and is left with setup
--40.4 ps and five routing violations after a second repair round (run 62). Misses stand in
+stage with the committed flow, figures recorded in `runs/signoff.csv`). The context engine (`reasm_ctx`) passes every
+item of its whole sign-off run but slack (run 70): setup is -29.6 ps and
+hold at FF -7.3 ps, both behind one upper branch of its clock tree whose
+routed wires differ by 45 ps, and its tree is over the plan's 290 ps
+(317.3 ps). A fanout limit in its repair (run 64) took setup from -72.1 to
+-39.1 ps and closed its slew pins, port skew and routing. The top was last
+routed on older partitions (run 50, 25,870 violations left after four
+bounded passes). Rebuilt on the bank of run 61 and the context engine of
+run 64 (run 67), it now routes its critical nets first and repairs on
+global-route parasitics, which took run 59's tree stage from -1,300.2 to
+-30.2 ps (*Top global route and repair*). The late change (the overlap
+rule) is built as RTL and testbench patches that pass bench, mutants and
+coverage in CI, and `make eco` patches it into the context engine's
+routed database by script. Its whole chain ran on run 64's engine (run
+68): outline, pins, chains and clock tree kept, 326 cells added, but
+setup -74.5 ps, hold -11.1 ps, 11 slew pins and two routing violations
+remain, and its sign-off configuration fails on those. Misses stand in
 `signoff/pending`. RTL freeze is declared at commit `fcc74f9` (below).
 Figures that rest on the typical-only SRAM view are estimates.
 
@@ -32,15 +36,15 @@ Figures that rest on the typical-only SRAM view are estimates.
 | target | specification | measured (run) |
 |---|---|---|
 | clock | 1.0 GHz core, 500 MHz AXI4-Lite | constrained at 1.0 GHz in every run |
-| setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 | sign-off: bank +40.8 ps (58 and 61, pass), context engine -72.1 ps (60; -32.8 ps in 57), top -1,046.4 ps on partition views without wires (50); flat through both levels -1,046.4 ps (50) |
-| hold at FF, 8 ps uncertainty | slack >= 0 | sign-off: bank +5.2 ps (58 and 61, pass), context engine -38.3 ps (60), top -394.8 ps (50); flat through both levels -311.3 ps (50) |
-| clock insertion | <= 595 ps (`clk`), <= 714 ps (`axi_clk`), skew <= 100 ps | flat through both levels at SS (50): `clk` 485.0 to 1,107.6 ps, skew 622.6 ps; `axi_clk` 483.8 to 491.0 ps, skew 7.3 ps. Partitions alone at SS on their final SPEF, against the plan's 290 ps: bank 158.2 to 216.4 ps, port skew 10.7 ps (58, pass); context engine 187.4 to 348.3 ps, port skew 51.6 ps (60), best maximum 330.4 ps (53) |
+| setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 | sign-off: bank +40.8 ps (58 and 61, pass), context engine -29.6 ps (70; -39.1 ps in 64, -72.1 ps in 60), top -1,046.4 ps on partition views without wires (50); flat through both levels -1,046.4 ps (50) |
+| hold at FF, 8 ps uncertainty | slack >= 0 | sign-off: bank +5.2 ps (58 and 61, pass), context engine -7.3 ps (70; -11.1 ps in 64), top -394.8 ps (50); flat through both levels -311.3 ps (50) |
+| clock insertion | <= 595 ps (`clk`), <= 714 ps (`axi_clk`), skew <= 100 ps | flat through both levels at SS (50): `clk` 485.0 to 1,107.6 ps, skew 622.6 ps; `axi_clk` 483.8 to 491.0 ps, skew 7.3 ps. Partitions alone at SS on their final SPEF, against the plan's 290 ps: bank 158.2 to 216.4 ps, port skew 10.7 ps (58, pass); context engine 168.8 to 317.3 ps (70), port skew 28.1 ps (64, pass) |
 | SLVT share | <= 35% of cells | final netlists: bank 6.0% (49), context engine 18.6% (44), top 17.4% (50); not measured again since |
-| outline | rectangle, 1.5:1; die area at most 14,720 um² (bank), 25,610 (context engine), 103,400 (top) | top 392.85 x 261.90 um (1.5000, run 36); bank 127.39 x 112.86, context engine 98.23 x 260.28 um (doc/flow.rst) |
+| outline | rectangle, 1.5:1; die area at most 14,720 um² (bank), 25,610 (context engine), 103,400 (top) | top 392.80 x 261.90 um (102,874 um², 1.4998, run 67's floorplan); bank 129.82 x 112.86 um (14,651 um², run 61), context engine 97.90 x 260.28 um (25,482 um², run 64), from sign-off's die figures and the abstracts |
 | starting utilization | 54% buf, 52% ctx | 54.0%, 52.0% |
 | top channels | <= 12 um | drawn at 11.80 um; the target check finds none over 12 um on run 48's placement, the placement of run 50 (run 36 had 12.01 um) |
-| routing layers | partitions M1-M5, top M1-M7, power M8-M9 | bank routed clean, sign-off's routing, DRC and LVS pass (58, 61); context engine clean in run 58, one M4 marker in run 60; top 25,870 after four bounded passes, 25,188 sign-off markers (50) |
-| static IR drop | 1.0% per partition, 2.0% top | bank 0.79% (58), context engine 0.72% (60); top 10.2% on VDD and 16.0% on VSS at the context engine (50, miss) |
+| routing layers | partitions M1-M5, top M1-M7, power M8-M9 | bank routed clean, sign-off's routing, DRC and LVS pass (58, 61); context engine clean (64 and 70, sign-off's routing, DRC and LVS pass); top 25,870 after four bounded passes, 25,188 sign-off markers (50) |
+| static IR drop | 1.0% per partition, 2.0% top | bank 0.79% (58), context engine 0.60% (64); top 10.2% on VDD and 16.0% on VSS at the context engine (50, miss) |
 | `in_rate` | >= 0.98 | 1.000 (bench, RTL) |
 | `out_rate` | >= 0.98 | 0.9957 (bench, RTL) |
 | `fragment_cycles` | <= 4.0 | 4.000 (bench, RTL) |
@@ -173,18 +177,26 @@ Open:
   global routing kept one overflow, but setup on global-route parasitics
   is still -1,300.2 ps, now on long data wires between the top's west and
   east halves, which cross the context engine on M6 (one wire buffer there
-  drives 155 fF with 1,467 ps). The top has not been routed again
-  (*Partition closure* in `runs/`).
-- Context engine (run 60, the committed flow): DRC, LVS, IR drop (0.72%)
-  and clock slew (27.9 ps) pass. Setup is -72.1 ps (run 58: -116.5 ps)
-  from a way select that fans out to 566 sinks over the whole column into
-  `u_merge/held`, 4 pins are over the slew limit, input hold at FF is
-  -38.3 ps and port skew 51.6 ps against 50, both because the fragment
-  key's input registers clock about 50 ps after the mean register, and
-  the router left one M4 marker at an SRAM pin (run 58 routed clean). The
-  tree's latest register is at 348.3 ps against 290 (best 330.4 ps in run
-  53, after three attempts). Placement and the tree's repair keep a 100 ps
-  setup margin (*Partition closure* in `runs/`).
+  drives 155 fF with 1,467 ps). Those wires detour on M7 over the
+  context engine, up to five times their box. With 30% of the nets routed
+  first as critical ones, run 59's tree stage routed without overflow, and
+  repair on that route's parasitics took setup to -30.2 ps. Run 67 rebuilt
+  the top on the bank of run 61 and the engine of run 64 with that flow:
+  its global route kept 2 overflows, setup was -1,380.8 ps before repair,
+  and its repair had not ended after an hour when this was written
+  (*Top global route and repair* in `runs/`). The top has not been routed
+  in detail since run 50.
+- Context engine (run 70, the committed flow, *Context engine closure,
+  second round* in `runs/`): its whole sign-off run passes every item but
+  slack. Setup is -29.6 ps from `u_merge`'s hole logic into
+  `write_record`, whose capture register clocks 75 ps before its launch
+  register, and input hold at FF is -7.3 ps on `frag_key_q`, both behind
+  one upper branch of the tree whose routed wires take 120 and 75 ps. The
+  fanout limit of run 64 closed the way select, the slew pins, port skew
+  (28.1 ps) and routing, and the repair stage on the routed wires now adds
+  delay cells for hold and keeps a 50 ps setup margin, but each of its full
+  reroutes moves setup by 40 to 80 ps. The tree's latest register is at
+  317.3 ps against 290 after four attempts.
 - The late change (overlap rule, drop code 7 `overlap_datagram`) is
   specified for the ECO build in `doc/plan.rst`, `doc/interface.rst` and
   `doc/eco_overlap.rst`, and both Murphi models check it beside today's
@@ -192,17 +204,32 @@ Open:
   found eight faults (T1 to T8 in `doc/design_review.rst`), each fixed in
   the documents. The RTL, unit testbench and top testbench changes are
   patches in `eco/` (closed, below). The physical ECO (`make eco`,
-  `doc/eco_physical.rst`) ran once on run 57's routed context engine
-  (*First physical ECO* in `runs/`): four registers change, 326 cells are
-  added and 8 removed, and the patched netlist matches the patched
-  synthesis endpoint by endpoint, but setup is -40.4 ps, hold -11.0 ps and
-  five routing violations remain, and the chain with its second repair
-  round has not run end to end. Still to come: the ECO's sign-off
-  configurations (`signoff/reasm_ctx_eco.toml` and the physical part of
-  `signoff/reasm_top_eco.toml`), the top on the ECO's views, the hand-off
-  views and `doc/integration.rst`, and release 1.0.
+  `doc/eco_physical.rst`) ran end to end on run 64's routed context engine,
+  which is not signed off (run 68, *Physical ECO, end to end* in `runs/`):
+  four registers change, 326 cells are added and 8 removed. Its sign-off
+  configuration `signoff/reasm_ctx_eco.toml` was run whole on it: the
+  frozen item (ports, pins, pin order, outline and clock tree unchanged
+  against the frozen database), equiv, rtl, LVS, DRC, bench, gate-level
+  simulation, mutants and coverage pass; slack (setup -74.5 ps into
+  `u_merge/done_push`, hold -11.1 ps at FF), 11 slew pins and two routing
+  markers at an SRAM's M4 pins fail. One control mutant of the ECO build
+  survives there (bit 1 of the drop code on the overlap path held at 0),
+  which needs a better test. Still to come: the ECO on a signed-off engine,
+  the physical part of `signoff/reasm_top_eco.toml`, the top on the ECO's
+  views, and release 1.0. `make signoff` now runs the ECO and its sign-off
+  after the frozen levels.
   Open questions are listed in `doc/eco_overlap.rst` (Choices made in the
   rule), and the ECO build's test gaps in its section The ECO build.
+- Hand-off and budgets: `make handoff` writes every level's views with a
+  manifest and refuses views that their sign-off run did not judge; it was
+  run on run 61's bank only, since the ECO's engine and the top are not
+  signed off. `make view-check-reasm_buf`, `view-check-reasm_ctx` and
+  `budget-check` compare the partitions' views with timing of their final
+  netlists (bank of run 61 and engine of run 60 within 3.0 ps at SS and
+  FF) and the top's timing at every partition pin with the partitions' own
+  budgets, which fails on run 59's global route at both corners, most of
+  it on output hold (`doc/flat.rst`, Views and budgets). `doc/integration.rst`
+  gives the chip team's notes, with the top's figures from unfinished runs.
 - The bank port bench's model was written after the staging RTL had been
   read, so it is not independent of it. One context engine mutant
   (`frag_valid_q` without reset) survives and is argued equivalent in
