@@ -52,5 +52,12 @@ nets that changed is the next step, along
 with a setup margin for the patch's cones.
 
 The ECO's sign-off configuration (``signoff/reasm_ctx_eco.toml``) was run
-whole on this build; its verdict is in the README and in
-``signoff/pending``. The top was not rebuilt on the ECO's views.
+whole on this build and says SIGNOFF FAIL. Its frozen item passes (ports,
+pins, pin order, outline and clock tree as in run 64's final database), as
+do equiv, rtl, LVS, DRC, IR drop (0.61%), bench, gate-level simulation,
+mutants and coverage. It counts 400 cells added, 8 removed, 60 resized and
+6 moved, and 28,359 nets routed again, which is the whole engine. Slack,
+11 slew pins and two M4 markers at ``gen_way[2]``'s SRAM pins fail, and
+the record item has no row until a run passes. One control mutant of the
+patched RTL survives: bit 1 of the drop code on the overlap path held at 0.
+The top was not rebuilt on the ECO's views.

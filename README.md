@@ -206,7 +206,8 @@ Open:
   patches in `eco/` (closed, below). The physical ECO (`make eco`,
   `doc/eco_physical.rst`) ran end to end on run 64's routed context engine,
   which is not signed off (run 68, *Physical ECO, end to end* in `runs/`):
-  four registers change, 326 cells are added and 8 removed. Its sign-off
+  four registers change, and sign-off counts 400 cells added, 8 removed,
+  60 resized and 6 moved, with 28,359 nets routed again. Its sign-off
   configuration `signoff/reasm_ctx_eco.toml` was run whole on it: the
   frozen item (ports, pins, pin order, outline and clock tree unchanged
   against the frozen database), equiv, rtl, LVS, DRC, bench, gate-level
