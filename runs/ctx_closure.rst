@@ -125,3 +125,12 @@ figure again (run 64: +6.3 ps before the reroute, -39.1 ps after; run 70:
 317.3 ps in run 70, four attempts in all (runs 53, 60, 64 and 66). A tree
 whose upper levels are balanced on extracted wires, or a repair stage that
 routes only the nets it changed, is the next step.
+
+.. image:: reasm_ctx_route_run70.png
+   :width: 240
+   :alt: reasm_ctx after routing, run 70
+
+Run 70's routed engine (``make picture-reasm_ctx``): the context SRAMs on
+the west edge, the descriptor SRAMs on the east edge, and the merge logic
+between them. The placed and congestion pictures are beside it
+(``reasm_ctx_place_run70.png``, ``reasm_ctx_congestion_run70.png``).
