@@ -12,8 +12,9 @@ The top has not been signed off. Its last route (run 50) was made on older
 partitions and left 25,870 violations, and its last build (run 59) stopped
 after global routing, on the partitions of runs 52 and 55. Neither run used
 the partitions that are now handed off, which are the bank of run 61
-(signed off) and the context engine of the ECO build (run 62, patched into
-run 57's database, not signed off). Every figure below names the run it
+(signed off) and the context engine of the ECO build (run 68, patched into
+run 64's database, not signed off). Run 67 rebuilt the top on runs 61 and
+64 up to its global route. Every figure below names the run it
 comes from.
 
 Outline
@@ -24,7 +25,7 @@ of 103,400 um²), with a margin of 0.54 um between die and core on every
 side. These are the figures of the floorplan that runs 56 and 59 were built
 on. The floorplan script derives the outline from the partitions' abstracts,
 and the current partitions have the same outlines as those of run 56 (bank
-129.816 x 112.86 um in run 61, context engine 97.902 x 260.28 um in run 62),
+129.816 x 112.86 um in run 61, context engine 97.902 x 260.28 um in runs 64 and 68),
 so the next floorplan will give the same die.
 
 The context engine is a full-height column in the middle. Two banks stand on
@@ -148,9 +149,9 @@ The specification allows a static drop of 3%, shared as 2.0% for the top and
      - 61 (sign-off, pass)
    * - ``reasm_ctx``
      - 1.0%
-     - 0.72%
-     - 56.7 mW
-     - 60, the frozen engine (sign-off). The ECO's engine has no figure yet.
+     - 0.61%
+     - 58.2 mW
+     - 68, the ECO's engine (sign-off, which fails on slack)
    * - ``reasm_top``
      - 2.0%
      - 10.2% on ``VDD``, 16.0% on ``VSS``
@@ -296,7 +297,7 @@ the polarity column gives.
      - ``u_ctx``
      - 924 (12 to 16), 922 (17)
      - true
-     - 50 (run 44's engine). The ECO keeps the same chains (run 62).
+     - 50 (run 44's engine). The ECO keeps the same chains (runs 62 and 68).
    * - 18 to 25
      - the top's own logic
      - 1,464 (18 to 24), 1,459 (25)
@@ -357,11 +358,10 @@ inputs are timed with a ``BUFx2_ASAP7_75t_R`` driver and the outputs with
    * - ``reasm_ctx``
      - 700 ps (min 0)
      - 7.0 ns
-     - ``frag_key_q[68]``
-     - 285.8 ps
-     - 51.6 ps, limit 50
-     - 60, the frozen engine. The ECO's engine has not been through
-       sign-off.
+     - the register nearest the mean, picked when the SDC is read
+     - 282.1 ps
+     - 26.0 ps
+     - 68, the ECO's engine (sign-off, which fails on slack)
 
 Top ports
 ~~~~~~~~~
@@ -480,9 +480,9 @@ Still to come
 - The top built, routed and signed off on the bank of run 61 and the ECO's
   context engine. The top's flow still reads the frozen engine's views, so
   the hand-off fails its check on the top until it does.
-- The ECO's sign-off configuration and run (``signoff/reasm_ctx_eco.toml``),
-  with its setup (-40.4 ps), hold (-11.0 ps) and five routing violations of
-  run 62 closed.
+- The ECO's sign-off run (``signoff/reasm_ctx_eco.toml``) passing, with
+  its setup (-74.5 ps), hold (-11.1 ps), 11 slew pins and two routing
+  markers of run 68 closed.
 - The top's abstract and Liberty views, which the hand-off does not yet
   contain.
 - The top's IR drop read with the partitions' current spread over their
