@@ -245,6 +245,14 @@ the ``order`` run sends a second copy of the true last fragment, and the
 ``random`` runs insert duplicates. Their stimulus is unchanged and the model
 gives the ECO outcome.
 
+The ``drops`` run also sends units 768 down to 1 of one datagram as 8-byte
+fragments, which have no predecessor and fill descriptor quarters 0 to 2, and
+then units 770 and 771. Unit 771 finds free descriptors only in quarter 3,
+its predecessor's, so it is dropped as ``no_resource`` (``DROPS_3``) while 255
+cells are free, and a copy of unit 770 then drops the datagram with code 7.
+For this the reference model of the ECO build follows the quarter rule of
+*Context engine*, Fragment rules.
+
 ``make eco-lint eco-unit eco-function`` runs in CI. On the patched RTL the
 unit testbench passes, and ``signoff run signoff/reasm_top_eco.toml --only
 lock,design,bench,mutants,coverage`` passes all 15 bench runs, catches 30 of
@@ -268,3 +276,8 @@ Known gaps:
 * An overlap with no descriptor left can only be reached in the unit
   testbench, because at the top 1,024 held descriptors also hold every cell.
 * The unit testbench table of *Context engine* still lists the frozen cases.
+* The reset of the fragment port register ``frag_valid_q`` is not tested. A
+  mutant that removes it changes the engine only when ``frag_valid`` is high
+  at the last edge of the engine's reset, which the top never drives, so it
+  is equivalent at every legal input, as *dryas-reasm verification*, Context
+  engine cases, explains for the frozen build.

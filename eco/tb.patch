@@ -8,7 +8,15 @@
  
    localparam int MAX_DATAGRAM = 16383;
    localparam int CELL_BYTES = 64;
-@@ -222,6 +223,14 @@
+@@ -153,6 +154,7 @@
+     int cells[BANKS];
+     int cell_count;
+     bit has_descriptor;
++    int quarter = -1;
+     longint cycle;
+   endclass
+ 
+@@ -222,6 +224,14 @@
      // Cycles by which the block's merge of a fragment may trail or lead its acceptance
      int age_margin;
  
@@ -23,7 +31,30 @@
      reasm_session_table sessions;
  
      reasm_ref_context sets[SETS][$];
-@@ -282,6 +291,7 @@
+@@ -244,6 +254,11 @@
+     int held_descriptors;
+     int pending_descriptors;
+     int stored;
++
++    // Descriptors by quarter, known until a choice of quarter is left open
++    int held_quarter[BANKS];
++    int pending_quarter[BANKS];
++    bit quarters_known;
+     bit rotation_known;
+     int completed_count;
+     int completed_since_reset;
+@@ -274,7 +289,10 @@
+       for (int b = 0; b < BANKS; b++) begin
+         held_cells[b] = 0;
+         pending_cells[b] = 0;
++        held_quarter[b] = 0;
++        pending_quarter[b] = 0;
+       end
++      quarters_known = 1'b1;
+       held_floor = 0;
+       all_ceiling = 0;
+       held_descriptors = 0;
+@@ -282,6 +300,7 @@
        stored = 0;
        rotation_known = 1'b1;
        completed_since_reset = 0;
@@ -31,7 +62,86 @@
      endfunction
  
      function void note_drop(logic [2:0] code, string reason);
-@@ -656,8 +666,6 @@
+@@ -309,6 +328,8 @@
+       all_ceiling += (fragment.cell_count + BANKS - 1) / BANKS;
+       held_descriptors++;
+       fragment.has_descriptor = 1'b1;
++      if (fragment.quarter >= 0)
++        held_quarter[fragment.quarter]++;
+     endfunction
+ 
+     // A held fragment moves to the walker
+@@ -320,6 +341,10 @@
+       held_floor -= fragment.cell_count / BANKS;
+       held_descriptors--;
+       pending_descriptors++;
++      if (fragment.quarter >= 0) begin
++        held_quarter[fragment.quarter]--;
++        pending_quarter[fragment.quarter]++;
++      end
+     endfunction
+ 
+     function void pend(reasm_ref_fragment fragment);
+@@ -360,8 +385,11 @@
+         for (int b = 0; b < BANKS; b++)
+           pending_cells[b] -= fragment.cells[b];
+         all_ceiling -= (fragment.cell_count + BANKS - 1) / BANKS;
+-        if (fragment.has_descriptor)
++        if (fragment.has_descriptor) begin
+           pending_descriptors--;
++          if (fragment.quarter >= 0)
++            pending_quarter[fragment.quarter]--;
++        end
+       end
+       if (job.owner != null) begin
+         int set;
+@@ -395,6 +423,7 @@
+       if (held_descriptors == 0) begin
+         rotation_known = 1'b1;
+         stored = 0;
++        quarters_known = 1'b1;
+       end
+     endfunction
+ 
+@@ -526,6 +555,26 @@
+       return ROOM_UNKNOWN;
+     endfunction
+ 
++    // Quarters P+1, P+2 and P+3 after the predecessor's quarter P, or 0 to 3 without a predecessor.
++    // A quarter that may hold a descriptor on its way back leaves the choice open.
++    function room_t quarter_room(bit has_pred, int pred_quarter, output int quarter);
++      bit unsure;
++      unsure = 1'b0;
++      quarter = -1;
++      for (int k = 0; k < (has_pred ? BANKS - 1 : BANKS); k++) begin
++        int q;
++        q = has_pred ? (pred_quarter + 1 + k) % BANKS : k;
++        if (held_quarter[q] + pending_quarter[q] < DESCS / BANKS) begin
++          if (!unsure)
++            quarter = q;
++          return ROOM_YES;
++        end
++        if (held_quarter[q] < DESCS / BANKS)
++          unsure = 1'b1;
++      end
++      return unsure ? ROOM_UNKNOWN : ROOM_NO;
++    endfunction
++
+     // Frame checks of the classifier
+ 
+     function string header_text(bytes_t frame);
+@@ -649,6 +698,10 @@
+       int holes_after;
+       int open_ways;
+       bit fresh;
++      bit has_pred;
++      int pred_quarter;
++      int quarter;
++      room_t room;
+ 
+       set = int'(set_hash(key, seed));
+       owner = null;
+@@ -656,8 +709,6 @@
          if (!sets[set][i].queued && sets[set][i].key == key)
            owner = sets[set][i];
        end
@@ -40,7 +150,7 @@
  
        // A new key takes a free way, and its context is kept only once the fragment has a descriptor
        fresh = owner == null;
-@@ -685,17 +693,32 @@
+@@ -685,17 +736,32 @@
        first = piece.offset;
        last = piece.offset + (piece.length + 7) / 8 - 1;
        hole = -1;
@@ -83,6 +193,40 @@
        if (hole < 0) begin
          note_drop(DROP_OVERLAP, "not inside a hole");
          void'(drop_fragment(piece));
+@@ -713,13 +779,31 @@
+         void'(queue_context(owner));
+         return;
+       end
+-      if (descriptor_room() != ROOM_YES) begin
+-        if (descriptor_room() == ROOM_UNKNOWN)
++
++      // The predecessor is the fragment just before the hole, and a hole at unit 0 has none
++      has_pred = owner.hole_first[hole] > 0;
++      pred_quarter = -1;
++      if (has_pred)
++        foreach (owner.fragments[i])
++          if (owner.fragments[i].offset < piece.offset)
++            pred_quarter = owner.fragments[i].quarter;
++      quarter = -1;
++      if (quarters_known && (!has_pred || pred_quarter >= 0)) begin
++        room = quarter_room(has_pred, pred_quarter, quarter);
++        if (room == ROOM_YES && quarter < 0)
++          quarters_known = 1'b0;
++      end else begin
++        quarters_known = 1'b0;
++        room = descriptor_room();
++      end
++      if (room != ROOM_YES) begin
++        if (room == ROOM_UNKNOWN)
+           problem("a descriptor may or may not be free");
+         note_drop(DROP_NO_RESOURCE, "no descriptor");
+         void'(drop_fragment(piece));
+         return;
+       end
++      piece.quarter = quarter;
+ 
+       if (fresh)
+         sets[set].push_back(owner);
 --- a/tb/reasm_tb.sv
 +++ b/tb/reasm_tb.sv
 @@ -506,6 +506,7 @@
@@ -117,7 +261,7 @@
      backlog_max = 0;
      last_response_cycle = 0;
      outstanding = 0;
-@@ -1903,6 +1907,445 @@
+@@ -1903,6 +1907,463 @@
          fail($sformatf("the workload dropped %0d fragments or datagrams with code %0d", model.drops[n], n));
    endtask
  
@@ -209,6 +353,24 @@
 +    age_out({where, ": 1,024 fragments aged"});
 +    case_counts({where, ": 1,024 fragments aged"}, '{0, 0, 0, 0, 0, 4, 0, 0}, 0);
 +    drained({where, ": 1,024 fragments aged"});
++  endtask
++
++  // Free descriptors left only in the predecessor's quarter
++  // Units 768 down to 1 have no predecessor and fill quarters 0 to 2. Unit
++  // 770 then takes quarter 3, so unit 771 behind it finds no descriptor while
++  // 255 cells are free. A copy of unit 770 clears the datagram.
++  task automatic quarter_drop();
++    reasm_stim_datagram datagram;
++    datagram = lone_datagram(8 * 800, 8);
++    case_open();
++    for (int i = 768; i >= 1; i--)
++      void'(send_piece(datagram, datagram.pieces[i]));
++    void'(send_piece(datagram, datagram.pieces[770]));
++    void'(send_piece(datagram, datagram.pieces[771]));
++    settle("no descriptor outside the predecessor's quarter");
++    case_counts("no descriptor outside the predecessor's quarter", '{0, 0, 0, 1, 0, 0, 0, 0}, 0);
++    void'(send_piece(datagram, datagram.pieces[770]));
++    case_close("copy after a drop for lack of a descriptor", '{0, 0, 0, 1, 0, 0, 0, 1}, 0);
 +  endtask
 +
 +  // Contexts left open by a drop for an overlap are aged out
@@ -563,7 +725,7 @@
    // Drops of every kind, and every cell and descriptor comes back
  
    task automatic run_drops();
-@@ -1911,12 +2354,18 @@
+@@ -1911,12 +2372,19 @@
      reasm_stim_piece piece;
      int short_ihl[$] = '{5, 6, 7, 8, 15};
      int waited;
@@ -573,6 +735,7 @@
 +    if (eco_build) begin
 +      watchdog_cycles += 50000;
 +      overlap_cases();
++      quarter_drop();
 +    end
  
      // Duplicates and overlaps
@@ -584,7 +747,7 @@
      datagram = make_datagram(PROTO_UDP, 3 * MAX_FRAG_BYTES, FILL_RANDOM, 1'b0);
      key_ways = WAYS;
      datagram.split(MAX_FRAG_BYTES);
-@@ -1932,6 +2381,7 @@
+@@ -1932,6 +2400,7 @@
      void'(send_piece(datagram, datagram.pieces[2]));
      send_order(datagram, '{2, 0, 1});
  
@@ -592,7 +755,7 @@
      datagram = make_datagram(PROTO_TCP, 2 * MAX_FRAG_BYTES + 600, FILL_RANDOM, 1'b0);
      datagram.split(MAX_FRAG_BYTES);
      void'(send_piece(datagram, datagram.pieces[2]));
-@@ -1940,19 +2390,28 @@
+@@ -1940,19 +2409,28 @@
      send_order(datagram, '{0, 1});
  
      datagram = make_datagram(PROTO_UDP, 1000, FILL_RANDOM, 1'b0);
@@ -623,7 +786,7 @@
          void'(send_piece(datagram, datagram.pieces[0]));
        settle("duplicates of 1,480 bytes");
      end
-@@ -2037,35 +2496,10 @@
+@@ -2037,35 +2515,10 @@
      end
  
      // Drop jobs behind a stalled egress
@@ -663,7 +826,7 @@
  
      // 42 fragments of 24 cells hold 252 cells of every bank
      group.delete();
-@@ -2082,6 +2516,13 @@
+@@ -2082,6 +2535,13 @@
          void'(send_piece(group[g], group[g].pieces[i]));
      send_order(group[4], '{0, 1});
      settle("4 cells left in every bank");
@@ -677,7 +840,7 @@
      datagram = make_datagram(PROTO_UDP, 3000, FILL_RANDOM, 1'b0);
      void'(send_piece(datagram, datagram.piece(0, MAX_FRAG_BYTES, 1'b1)));
      send_order(group[4], '{2, 3, 4});
-@@ -2139,9 +2580,22 @@
+@@ -2139,9 +2599,22 @@
        void'(send_piece(group[0], group[0].pieces[i]));
      void'(send_piece(group[1], group[1].pieces[0]));
      send_order(group[0], '{101, 103, 105, 107});
@@ -702,7 +865,7 @@
      settle("fragment drops behind a long chain");
    endtask
  
-@@ -2518,6 +2972,10 @@
+@@ -2518,6 +2991,10 @@
      background_on = 1'b0;
      cycles(2);
      settle("traffic after rst_n");
@@ -713,7 +876,7 @@
    endtask
  
    // Aging drops, never of a completed context
-@@ -2659,6 +3117,10 @@
+@@ -2659,6 +3136,10 @@
      send_all(datagram);
      settle("scans behind fragments");
      set_aging(AGE_TICK_RESET, AGE_LIMIT_RESET);
@@ -724,7 +887,7 @@
    endtask
  
    // Session misses, other protocols and checksums in a later fragment
-@@ -3098,6 +3560,8 @@
+@@ -3098,6 +3579,8 @@
        void'(send_piece(datagram, datagram.piece(8 * unit, 8, 1'b1)));
      void'(send_piece(datagram, datagram.piece(48, 32, 1'b1)));
      settle("cases of the message model");
@@ -733,7 +896,7 @@
  
      // A fifth hole drops the datagram, and the key then starts afresh
      key_ways = 2;
-@@ -3380,6 +3844,8 @@
+@@ -3380,6 +3863,8 @@
            fail($sformatf("STATUS reads %h under traffic", status));
        end
        settle($sformatf("batch %0d", epoch));
@@ -742,7 +905,7 @@
      end
    endtask
  
-@@ -3394,6 +3860,14 @@
+@@ -3394,6 +3879,14 @@
      sessions = new();
      model = new(sessions);
      model.trace = $test$plusargs("trace");
@@ -757,7 +920,7 @@
      next_id = 1;
      key_ways = WAYS;
      background_max_length = 3000;
-@@ -3430,6 +3904,8 @@
+@@ -3430,6 +3923,8 @@
      rst_assert_cycle = 0;
      axi_assert_cycle = 0;
      $display("run %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
