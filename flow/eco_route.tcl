@@ -15,6 +15,12 @@ proc read_lines {path} {
 # each corner
 proc read_extraction {name} {
   global platform build
+  # The SPEF replaces the estimate on every net it names. The patch's nets,
+  # not yet routed, and every net that repair adds or changes fall back to
+  # the estimate: with the SPEF alone they carried no wire at all, so repair
+  # counted them as free (the repair stage on the routed wires read setup
+  # +50.2 ps and then -29.6 ps once its nets were routed, run 70).
+  estimate_parasitics -placement
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $build/$name.spef
   read_spef -corner SS $build/$name.spef

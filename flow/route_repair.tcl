@@ -13,6 +13,12 @@ set block [ord::get_db_block]
 # each corner
 proc read_extraction {name} {
   global platform build
+  # The SPEF replaces the estimate on every net it names. A net that repair
+  # then adds or changes falls back to the estimate: with the SPEF alone it
+  # carried no wire at all (0.000 fF on each of run 64's repaired nets),
+  # so repair counted every wire it split or drove as free, and setup read
+  # +50.2 ps here and -29.6 ps once those nets were routed (run 70).
+  estimate_parasitics -placement
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $build/$name.spef
   read_spef -corner SS $build/$name.spef
@@ -63,20 +69,32 @@ foreach net [$block getNets] {
 
 global_route -start_incremental
 
-# Nets that repair adds carry no extracted wire, so the margins are those of
+# Nets that repair adds carry an estimated wire, so the margins are those of
 # the global-route stage
 repair_design -slew_margin 15 -cap_margin 10
-# The context engine's setup read 40 to 70 ps worse once the repaired nets
-# were routed again (run 64: +6.3 ps here, -39.1 ps in sign-off), so its
-# repair keeps a margin
-repair_timing -setup -repair_tns 100 -setup_margin [dict get {reasm_buf 0 reasm_ctx 50 reasm_top 0} $level]
+# The context engine's setup reads worse once every net is routed again,
+# so its repair keeps a margin. With 50 ps and estimated wires on the
+# repaired nets, it read +50.5 ps here and -4.8 ps once routed (run 71).
+repair_timing -setup -repair_tns 100 -setup_margin [dict get {reasm_buf 0 reasm_ctx 80 reasm_top 0} $level]
+# Hold buffers keep 40 ps of setup for the reroute. With no margin, hold
+# repair put a 114 ps HB4xp67 on frag_tos[1] that left 2.7 ps of setup here
+# and -1.3 ps once routed (run 73), and with 20 ps another on frag_tos[6],
+# which sign-off read at -2.5 ps (run 74). Only the weaker HB1xp67 and
+# HB2xp67 took two cells a path at the crowded input edge, whose routed
+# wires came out at 3 to 5 fF against about 1 fF estimated, and setup fell
+# from +30.5 ps here to -65.8 ps (run 76).
 unset_dont_use {HB*xp67_ASAP7_75t_*}
-repair_timing -hold -hold_margin 5 -max_buffer_percent 10
+repair_timing -hold -hold_margin 5 -setup_margin 40 -max_buffer_percent 10
 
 # Hold repair leaves some input registers short (RSZ-0064): in run 60,
 # frag_key_q[19] kept -36.8 ps at FF behind two hold buffers, with 116 ps
 # of setup slack on the same path. Each endpoint still short gets a delay
-# cell in front of its pin, one a round, while its setup slack allows it.
+# cell in front of its pin, one a round, sized to its setup slack. With
+# only hold buffers, which take three times their FF delay at SS (HB4xp67:
+# 41 and 116 ps on frag_key[11]), frag_key_q[11] kept -9.7 ps with 88.2 ps
+# of setup slack (run 71), so a BUFx2 pads where the slack is smaller.
+# Endpoints within the hold repair's 5 ps margin are padded too, because
+# the reroute took up to 6.7 ps from them (frag_key_q[51], run 73).
 proc pad_hold_endpoints {} {
   set block [ord::get_db_block]
   set padded 0
@@ -84,14 +102,21 @@ proc pad_hold_endpoints {} {
     set added 0
     # Endpoints first: a path found before an insertion is stale after it
     set pins {}
-    foreach path [find_timing_paths -path_delay min -group_path_count 500 -endpoint_path_count 1 -slack_max 0.0] {
+    foreach path [find_timing_paths -path_delay min -group_path_count 500 -endpoint_path_count 1 -slack_max 5.0] {
       lappend pins [get_property $path endpoint]
     }
     foreach pin $pins {
-      if {[get_property $pin slack_max] < 90.0} continue
+      set room [get_property $pin slack_max]
+      if {$room >= 90.0} {
+        set cell HB2xp67_ASAP7_75t_R
+      } elseif {$room >= 45.0} {
+        set cell BUFx2_ASAP7_75t_R
+      } else {
+        continue
+      }
       set inst [[sta::sta_to_db_pin $pin] getInst]
       set name hold_pad_[incr padded]
-      insert_buffer -buffer_cell HB2xp67_ASAP7_75t_R -load_pins $pin \
+      insert_buffer -buffer_cell $cell -load_pins $pin \
         -buffer_name $name -net_name ${name}_net \
         -location [lmap value [$inst getLocation] {expr {double($value) / [$block getDbUnitsPerMicron]}}]
       incr added
@@ -103,6 +128,8 @@ proc pad_hold_endpoints {} {
 pad_hold_endpoints
 set_cell_choice
 repair_design -slew_margin 15 -cap_margin 10
+
+report_misses route_repair_estimate
 
 # Only new and resized cells move: the rest are locked while the rows are
 # legalized
