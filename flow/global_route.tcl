@@ -43,7 +43,7 @@ foreach net [[ord::get_db_block] getNets] {
 set critical [expr {$level eq "reasm_top" ? [list -critical_nets_percentage 30] : {}}]
 global_route_counted global_route \
   {*}$critical \
-  -congestion_iterations 30 \
+  -congestion_iterations [expr {$level eq "reasm_top" ? 60 : 30}] \
   -congestion_report_file $build/reports/congestion.rpt \
   -allow_congestion \
   -verbose

@@ -524,6 +524,9 @@ proc add_repeaters {net stages prefix} {
 # 140 fF over up to 100 um of M4 and M5, 20 such nets took the detailed
 # route from 6 passes to 61 with one violation left, and setup and hold on
 # the routed wires came out no better (run 66), so only the top has them.
+# M6 keeps the default rule: it is the only horizontal layer over the
+# partitions, and the top's global route kept its 2 overflows there, on
+# gcell edges of 4 tracks (run 67).
 set wide_reach [dict get {reasm_buf 0 reasm_ctx 0 reasm_top 40} $level]
 proc widen_long_nets {} {
   global wide_reach
@@ -531,8 +534,8 @@ proc widen_long_nets {} {
     return
   }
   create_ndr -name clock_wide \
-    -width {M4 *2 M5 *2 M6 *2 M7 *2} \
-    -spacing {M4 *2 M5 *2 M6 *2 M7 *2}
+    -width {M4 *2 M5 *2 M6 *1 M7 *2} \
+    -spacing {M4 *2 M5 *2 M6 *1 M7 *2}
   set block [ord::get_db_block]
   set rule [$block findNonDefaultRule clock_wide]
   set reach [expr {$wide_reach * [$block getDbUnitsPerMicron]}]
