@@ -754,3 +754,93 @@ is in *Target check on a spoiled bank*.
      - 2
      -
      - *Physical ECO, end to end*
+   * - 71
+     - ``reasm_ctx``
+     - run 64's route, repair with estimated wires on repaired nets; sign-off whole
+     - -4.8
+     -
+     - -9.7
+     - 0
+     - 0
+     -
+     - *Context engine closure, third round*
+   * - 72
+     - ``reasm_top``
+     - global route on runs 61 and 64, M6 on the default rule, 60 congestion passes (repair unfinished)
+     - -1,432.7
+     - -252,564.3
+     - -40.8
+     - 0
+     -
+     -
+     - *Top global route and repair*
+   * - 73
+     - ``reasm_ctx``
+     - run 71 with BUFx2 hold cells and an 80 ps repair margin; sign-off whole
+     - -2.8
+     -
+     - -2.1
+     - 0
+     - 0
+     -
+     - *Context engine closure, third round*
+   * - 74
+     - ``reasm_ctx``
+     - run 73 with 20 ps of setup kept in hold repair; sign-off whole
+     - -4.4
+     -
+     - +3.8
+     - 0
+     - 0
+     -
+     - *Context engine closure, third round*
+   * - 75
+     - ``reasm_buf``
+     - run 61's route, repair stage of run 74; sign-off whole, pass
+     - +40.4
+     - 0
+     - +5.5
+     - 0
+     - 0
+     -
+     - *Context engine closure, third round*
+   * - 76
+     - ``reasm_ctx``
+     - run 74 with HB1xp67 and HB2xp67 only in hold repair (stopped before sign-off)
+     - -65.8
+     -
+     - +3.7
+     - 0
+     - 0
+     -
+     - *Context engine closure, third round*
+   * - 77
+     - ``reasm_buf``
+     - run 61's route, repair stage of run 76; sign-off whole, pass
+     - +40.0
+     - 0
+     - +5.1
+     - 0
+     - 0
+     -
+     - *Context engine closure, third round*
+   * - 78
+     - ``reasm_ctx``
+     - run 74 with 40 ps of setup kept in hold repair; sign-off whole, pass, recorded
+     - +7.5
+     - 0
+     - +3.0
+     - 0
+     - 0
+     -
+     - *Context engine closure, third round*
+   * - 79
+     - ``reasm_buf``
+     - run 61's route, repair stage of run 78; sign-off whole, pass
+     - +40.4
+     - 0
+     - +5.5
+     - 0
+     - 0
+     -
+     - *Context engine closure, third round*

@@ -26,15 +26,15 @@ reasm_ctx,bench_out_rate,0.9957
 reasm_ctx,bench_out_rate_mtu576,0.9627
 reasm_ctx,bench_steady_end_ns,27477
 reasm_ctx,bench_steady_start_ns,7077
-reasm_ctx,cell_area_um2,5282.22
+reasm_ctx,cell_area_um2,4983.98
 reasm_ctx,core_area_um2,25096.3
 reasm_ctx,die_area_um2,25481.9
 reasm_ctx,excepted_endpoints,0
 reasm_ctx,exceptions,2
-reasm_ctx,hold_slack_ns,-0.009088
+reasm_ctx,hold_slack_ns,0.003517
 reasm_ctx,period_ns,1
-reasm_ctx,power_mw,56.2339
-reasm_ctx,setup_slack_ns,-0.044799
+reasm_ctx,power_mw,58.1451
+reasm_ctx,setup_slack_ns,0.00749
 reasm_ctx,synth_cells,31332
-reasm_ctx,timed_endpoints,25736
-reasm_ctx,wire_length_um,496382
+reasm_ctx,timed_endpoints,26286
+reasm_ctx,wire_length_um,491233

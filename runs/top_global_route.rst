@@ -22,12 +22,24 @@ context engine and the banks::
     net1449                len 834  box 284  x 140-251  y  76-249  M7 682  M6 108
     buf_cell_ack[2]        len 804  box 274  x 141-311  y 146-251  M7 618  M6 172
 
-The horizontal part is not crowded. M6 segments over the context engine's
+Over the engine as a whole, M6 is not crowded. M6 segments over the context engine's
 middle (x = 196 um) are spread evenly over its height, 27 to 58 in each
 10 um band of y against about 156 tracks, and the router's final report
 gives M6 25% and M7 15% of their capacity. Its resource table shows no
-reduction on M6 and M7 for the top's M5 to M8 supply stacks, and why the
-router still takes these vertical detours was not found.
+reduction on M6 and M7 for the top's M5 to M8 supply stacks.
+
+The detours come from the floorplan. The west spine (classifier,
+distribution, registers) and the east spine (walker, return registers,
+translator) meet the context engine only in the band between its banks,
+34.56 um high. Over the engine, M6 is the only horizontal layer, and the
+router gives each of its gcell edges there 4 tracks a 0.57 um gcell, about
+7 a micron (run 67's overflow report), so the band holds about 240
+crossings in the router's count against 815 nets that cross. The router
+therefore spreads the crossings over the engine's whole height, and each
+net that crosses outside the band runs up or down on M7, over the engine
+or a bank, and back. Such a net can only be buffered in the spine, the
+channels or the edge strips, so its repair has to be done on the routed
+length.
 
 Router modes
 ------------
@@ -110,3 +122,30 @@ minutes, and it had not ended when this record was written. Whether two
 overflows bring back the slow incremental reroutes of run 45, or the wide
 clock rule costs the M6 tracks that run 59's placement had, was not read.
 The top has not been routed in detail since run 50.
+
+Run 72
+------
+
+Run 72 repeats run 67 from its tree stage with two changes. The wide clock
+rule keeps the default width and spacing on M6, the only horizontal layer
+over the partitions, and the top's global route gets 60 congestion passes
+instead of 30, since run 67 had used all 30 and kept 2 overflows. The
+route ended without overflow in about 45 minutes. Setup on its parasitics
+before repair is -1,432.7 ps (TNS -252,564.3 ps) and hold -40.8 ps.
+
+Its repair on those parasitics had not ended after more than two hours.
+A stack of the running session shows why::
+
+    grt::FastRouteCore::mazeRouteMSMD
+    grt::FastRouteCore::run()
+    grt::GlobalRouter::updateDirtyRoutes(bool)
+    est::EstimateParasitics::ensureWireParasitic(sta::Pin const*, sta::Net const*)
+    rsz::Resizer::resizeToTargetSlew(sta::Pin const*)
+    rsz::RepairDesign::makeRepeater(...)
+
+Every repeater that repair_design places makes the global router route its
+dirty nets again, maze stage included, before the repeater is sized. Repair
+on global-route parasitics therefore costs a router run for each of the
+thousands of repeaters that the long crossings need, with or without
+overflow.
+

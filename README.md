@@ -9,14 +9,14 @@ at 1.0 GHz as a top level (`reasm_top`) with four hardened cell buffer banks
 
 <img src="runs/reasm_top_place.png" width="420" alt="reasm_top after detailed placement">
 
-**Status: not signed off.** The bank (`reasm_buf`) is signed off: its
-whole `signoff` run says SIGNOFF PASS (run 58, and run 61 from its repair
-stage with the committed flow, figures recorded in `runs/signoff.csv`). The context engine (`reasm_ctx`) passes every
-item of its whole sign-off run but slack (run 70): setup is -29.6 ps and
-hold at FF -7.3 ps, both behind one upper branch of its clock tree whose
-routed wires differ by 45 ps, and its tree is over the plan's 290 ps
-(317.3 ps). A fanout limit in its repair (run 64) took setup from -72.1 to
--39.1 ps and closed its slew pins, port skew and routing. The top was last
+**Status: not signed off.** Both partitions are signed off: their whole
+`signoff` runs say SIGNOFF PASS. The bank (`reasm_buf`) passed in runs 58
+and 61, and again in run 79 from its repair stage with the committed flow.
+The context engine (`reasm_ctx`) passed in run 78 (setup +7.5 ps, hold
++3.5 ps at FF, figures recorded in `runs/signoff.csv`), once the repair
+stage on the routed wires stopped counting the nets it repairs as free
+wires (*Context engine closure, third round*). Its tree is still over the
+plan's 290 ps (315.4 ps). The top was last
 routed on older partitions (run 50, 25,870 violations left after four
 bounded passes). Rebuilt on the bank of run 61 and the context engine of
 run 64 (run 67), it now routes its critical nets first and repairs on
@@ -36,15 +36,15 @@ Figures that rest on the typical-only SRAM view are estimates.
 | target | specification | measured (run) |
 |---|---|---|
 | clock | 1.0 GHz core, 500 MHz AXI4-Lite | constrained at 1.0 GHz in every run |
-| setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 | sign-off: bank +40.8 ps (58 and 61, pass), context engine -29.6 ps (70; -39.1 ps in 64, -72.1 ps in 60), top -1,046.4 ps on partition views without wires (50); flat through both levels -1,046.4 ps (50) |
-| hold at FF, 8 ps uncertainty | slack >= 0 | sign-off: bank +5.2 ps (58 and 61, pass), context engine -7.3 ps (70; -11.1 ps in 64), top -394.8 ps (50); flat through both levels -311.3 ps (50) |
-| clock insertion | <= 595 ps (`clk`), <= 714 ps (`axi_clk`), skew <= 100 ps | flat through both levels at SS (50): `clk` 485.0 to 1,107.6 ps, skew 622.6 ps; `axi_clk` 483.8 to 491.0 ps, skew 7.3 ps. Partitions alone at SS on their final SPEF, against the plan's 290 ps: bank 158.2 to 216.4 ps, port skew 10.7 ps (58, pass); context engine 168.8 to 317.3 ps (70), port skew 28.1 ps (64, pass) |
+| setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 | sign-off: bank +40.8 ps (58 and 61, pass; +40.3 ps in 79), context engine +7.5 ps (78, pass; -29.6 ps in 70), top -1,046.4 ps on partition views without wires (50); flat through both levels -1,046.4 ps (50) |
+| hold at FF, 8 ps uncertainty | slack >= 0 | sign-off: bank +5.2 ps (58 and 61, pass; +5.5 ps in 79), context engine +3.5 ps (78, pass; -7.3 ps in 70), top -394.8 ps (50); flat through both levels -311.3 ps (50) |
+| clock insertion | <= 595 ps (`clk`), <= 714 ps (`axi_clk`), skew <= 100 ps | flat through both levels at SS (50): `clk` 485.0 to 1,107.6 ps, skew 622.6 ps; `axi_clk` 483.8 to 491.0 ps, skew 7.3 ps. Partitions alone at SS on their final SPEF, against the plan's 290 ps: bank 158.2 to 216.4 ps, port skew 10.7 ps (58, pass); context engine 169.6 to 315.4 ps (78), port skew 28.9 ps (78, pass) |
 | SLVT share | <= 35% of cells | final netlists: bank 6.0% (49), context engine 18.6% (44), top 17.4% (50); not measured again since |
 | outline | rectangle, 1.5:1; die area at most 14,720 um² (bank), 25,610 (context engine), 103,400 (top) | top 392.80 x 261.90 um (102,874 um², 1.4998, run 67's floorplan); bank 129.82 x 112.86 um (14,651 um², run 61), context engine 97.90 x 260.28 um (25,482 um², run 64), from sign-off's die figures and the abstracts |
 | starting utilization | 54% buf, 52% ctx | 54.0%, 52.0% |
 | top channels | <= 12 um | drawn at 11.80 um; the target check finds none over 12 um on run 48's placement, the placement of run 50 (run 36 had 12.01 um) |
-| routing layers | partitions M1-M5, top M1-M7, power M8-M9 | bank routed clean, sign-off's routing, DRC and LVS pass (58, 61); context engine clean (64 and 70, sign-off's routing, DRC and LVS pass); top 25,870 after four bounded passes, 25,188 sign-off markers (50) |
-| static IR drop | 1.0% per partition, 2.0% top | bank 0.79% (58), context engine 0.60% (64); top 10.2% on VDD and 16.0% on VSS at the context engine (50, miss) |
+| routing layers | partitions M1-M5, top M1-M7, power M8-M9 | bank routed clean, sign-off's routing, DRC and LVS pass (58, 61); context engine clean (64, 70 and 78, sign-off's routing, DRC and LVS pass); top 25,870 after four bounded passes, 25,188 sign-off markers (50) |
+| static IR drop | 1.0% per partition, 2.0% top | bank 0.79% (58), context engine 0.60% (64 and 78); top 10.2% on VDD and 16.0% on VSS at the context engine (50, miss) |
 | `in_rate` | >= 0.98 | 1.000 (bench, RTL) |
 | `out_rate` | >= 0.98 | 0.9957 (bench, RTL) |
 | `fragment_cycles` | <= 4.0 | 4.000 (bench, RTL) |
@@ -52,7 +52,8 @@ Figures that rest on the typical-only SRAM view are estimates.
 | size at synthesis | 9,000 a bank, 32,000 ctx, 42,000 top's own logic (planned, the measured sizes of the frozen RTL); sign-off allows 1.5 times | bank 8,794 at `STAGE_BEATS` 7; context engine 31,332; top's own logic 46,247 (sign-off's size item counts 46,242 and passes, on run 50) |
 
 Runs 58 and 59 were built by the flow of commit `a415abb`, runs 60 and 61
-by that of `34cc3ae`, run 62 (the physical ECO) by that of `e0af8b2`, and
+by that of `34cc3ae`, runs 78 and 79 by that of the commit that records
+them (the repair stage of *Context engine closure, third round*), run 62 (the physical ECO) by that of `e0af8b2`, and
 run 50 and earlier by the commits named in `runs/runs.rst`.
 
 ## Documents
@@ -133,6 +134,13 @@ Closed:
   and 50), and the target check passes on the final databases of the partitions
   (runs 44 and 49) and of the top (run 50, with the plan's chain length of
   at most 1,500 flops balanced within 2%: 1,459 to 1,464).
+- The context engine, signed off (run 78, *Context engine closure, third
+  round* in `runs/`): SIGNOFF PASS, with setup +7.5 ps, hold +3.5 ps at FF,
+  port skew 28.9 ps, clock slew 28.8 ps, IR drop 0.60%, and routing, DRC
+  and LVS clean, recorded in `runs/signoff.csv`. The repair stage on the
+  routed wires now gives the nets it repairs an estimated wire (they had
+  none, so repair counted them as free), pads hold with cells sized to the
+  setup slack, and keeps setup margins for the reroute.
 - The bank, signed off (runs 58 and 61): SIGNOFF PASS, with setup +40.8 ps,
   hold +5.2 ps, clock slew 28.9 ps, port skew 10.7 ps, IR drop 0.79%, and
   routing, DRC and LVS clean (*Partition closure* in `runs/`). The repair
@@ -182,21 +190,16 @@ Open:
   first as critical ones, run 59's tree stage routed without overflow, and
   repair on that route's parasitics took setup to -30.2 ps. Run 67 rebuilt
   the top on the bank of run 61 and the engine of run 64 with that flow:
-  its global route kept 2 overflows, setup was -1,380.8 ps before repair,
-  and its repair had not ended after an hour when this was written
-  (*Top global route and repair* in `runs/`). The top has not been routed
-  in detail since run 50.
-- Context engine (run 70, the committed flow, *Context engine closure,
-  second round* in `runs/`): its whole sign-off run passes every item but
-  slack. Setup is -29.6 ps from `u_merge`'s hole logic into
-  `write_record`, whose capture register clocks 75 ps before its launch
-  register, and input hold at FF is -7.3 ps on `frag_key_q`, both behind
-  one upper branch of the tree whose routed wires take 120 and 75 ps. The
-  fanout limit of run 64 closed the way select, the slew pins, port skew
-  (28.1 ps) and routing, and the repair stage on the routed wires now adds
-  delay cells for hold and keeps a 50 ps setup margin, but each of its full
-  reroutes moves setup by 40 to 80 ps. The tree's latest register is at
-  317.3 ps against 290 after four attempts.
+  its global route kept 2 overflows, and setup was -1,380.8 ps before
+  repair. Run 72 (the default rule on M6 and 60 congestion passes) routed
+  without overflow, but its repair on the global route's parasitics had
+  not ended after more than two hours: every repeater makes the router
+  route its dirty nets again (*Top global route and repair* in `runs/`).
+  The top has not been routed in detail since run 50, and it has not yet
+  been built on run 78's engine.
+- The context engine's tree: its latest register is at 315.4 ps at SS
+  against the plan's 290 ps (run 78), after four attempts on the tree
+  (`signoff/pending`, `clock_tree_reasm_ctx`).
 - The late change (overlap rule, drop code 7 `overlap_datagram`) is
   specified for the ECO build in `doc/plan.rst`, `doc/interface.rst` and
   `doc/eco_overlap.rst`, and both Murphi models check it beside today's
@@ -213,9 +216,11 @@ Open:
   against the frozen database), equiv, rtl, LVS, DRC, bench, gate-level
   simulation, mutants and coverage pass; slack (setup -74.5 ps into
   `u_merge/done_push`, hold -11.1 ps at FF), 11 slew pins and two routing
-  markers at an SRAM's M4 pins fail. One control mutant of the ECO build
-  survives there (bit 1 of the drop code on the overlap path held at 0),
-  which needs a better test. Still to come: the ECO on a signed-off engine,
+  markers at an SRAM's M4 pins fail. The control mutant that survived
+  there (a no-descriptor drop reported as code 1 instead of 3) is now
+  caught by a no-descriptor case in the ECO build's `drops` run; the other
+  survivor, `frag_valid_q` without reset, is equivalent at every legal
+  input and is listed in `doc/eco_overlap.rst`. Still to come: the ECO on a signed-off engine,
   the physical part of `signoff/reasm_top_eco.toml`, the top on the ECO's
   views, and release 1.0. `make signoff` now runs the ECO and its sign-off
   after the frozen levels.
