@@ -279,14 +279,20 @@ rerun its overflow passes and ``repair_design`` had not ended after 40
 minutes (run 45). After detailed routing, the ``route_repair`` stage extracts the route,
 reads the constraints again so that the port budgets count from the
 register that sign-off also picks, and repairs slew, load, setup and hold
-on the extraction with every unchanged cell locked. The router then routes
-every net again from the guides, which repair has updated for the changed
-nets, because on a database that kept the other nets' wires it routed them
-a second time. Endpoints whose hold repair stops (RSZ-0064) then get a
-delay cell in front of the register, as long as 90 ps of setup slack is
-left. In the context engine this stage keeps a setup margin of 50 ps,
-because its setup read 40 to 80 ps worse once the whole engine was routed
-again (runs 64 and 70). Placement and the tree's setup repair keep a margin
+on the extraction with every unchanged cell locked. A net that repair
+changes is no longer in the extraction, so it falls back to the placement
+estimate, which is set before the SPEF is read. Without it, such a net had
+no wire at all and repair counted it as free (run 70). The router then
+routes every net again from the guides, which repair has updated for the
+changed nets. Keeping the other nets' wires works only when the extraction
+ran in a session of its own, because extraction drops the router's patches
+from the wires it reads (*Context engine closure, third round*). Hold
+repair keeps 40 ps of setup, and endpoints within 5 ps of a hold miss then
+get a delay cell in front of the register: a hold buffer where 90 ps of
+setup slack is left, a ``BUFx2`` where 45 ps is. In the context engine the
+stage's setup repair aims 80 ps above zero, because its setup read about
+20 ps worse once the whole engine was routed again (runs 73 and 78).
+Placement and the tree's setup repair keep a margin
 of 100 ps there, because its way selects fan out over the whole column and
 the placement estimate read them about 250 ps faster than the global route
 did (run 58), and its repair has a fanout limit of 20 from the global
