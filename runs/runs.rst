@@ -844,3 +844,13 @@ is in *Target check on a spoiled bank*.
      - 0
      -
      - *Context engine closure, third round*
+   * - 80
+     - ``reasm_ctx``
+     - physical ECO, whole chain, on run 78; ECO sign-off whole
+     - -26.7
+     - -30.5
+     - -2.6
+     - 0
+     - 0
+     -
+     - *Physical ECO, end to end*
