@@ -273,10 +273,14 @@ top, the router takes 30% of the nets first as critical ones. On run 59's
 tree stage that routed without overflow, and repair on the route's
 parasitics then ended in 36 minutes and took setup from -1,131.9 to
 -30.2 ps, where repair on placement parasitics had left -1,300.2 ps (*Top
-global route and repair*). Before that, repair at the top ran on placement
-parasitics, because on a route with overflow each repeater made the router
-rerun its overflow passes and ``repair_design`` had not ended after 40
-minutes (run 45). After detailed routing, the ``route_repair`` stage extracts the route,
+global route and repair*). Repair on the live route, though, makes the
+router route its dirty nets again for every repeater, and on run 72's route
+it had not ended after two hours. The top therefore writes the route's
+parasitics to SPEF and reads them back over the placement estimate, so
+that repair times routed nets on their routes and changed nets on the
+estimate, and the router takes all changed nets at once afterwards. It does
+this in two rounds, the second on the first round's routes. The repair
+itself then takes minutes. After detailed routing, the ``route_repair`` stage extracts the route,
 reads the constraints again so that the port budgets count from the
 register that sign-off also picks, and repairs slew, load, setup and hold
 on the extraction with every unchanged cell locked. A net that repair

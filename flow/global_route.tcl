@@ -53,13 +53,6 @@ save_stage global_route_first
 estimate_parasitics -global_routing
 report_stage_timing global_route_first
 
-# At the top, repair on global-route parasitics once took over 40 minutes,
-# because every buffer made the router rerun its overflow passes (run 45).
-# Run 59's top, repaired on placement parasitics instead, read -1,300.2 ps
-# on its global route. With the critical nets first the route has no
-# overflow, and repair on its parasitics took 36 minutes and left setup at
-# -30.2 ps on the same tree stage, so every level repairs on them.
-
 # Repair leaves the clock nets alone. At the top it put a repeater with
 # 407 ps of slew on the trunk (run 50).
 foreach net [[ord::get_db_block] getNets] {
@@ -71,46 +64,71 @@ foreach net [[ord::get_db_block] getNets] {
 # Routed wires came out longer than these estimates: at 0.32 ns, sign-off's
 # slew limit at SS, the first routed context engine had 92 pins over it, the
 # worst at 0.379 ns. Slews and loads are repaired here to 15% and 10% below
-# the library's limits.
-repair_design -slew_margin 15 -cap_margin 10
-repair_timing -setup -repair_tns 100
-unset_dont_use {HB*xp67_ASAP7_75t_*}
-repair_timing -hold -hold_margin 10 -max_buffer_percent 50
-set_cell_choice
-
-# Hold buffers come after the slew repair, and in the bank they drove the
-# channel wires up to the SRAM pins with 0.42 ns of slew (run 52), so slews
-# are repaired once more
-repair_design -slew_margin 15 -cap_margin 10
-
-# At the top the router takes the nets that legalization moves too. The
-# partitions start the incremental route after it, as they were signed off.
-if {$level eq "reasm_top"} {
-  global_route -start_incremental
+# the library's limits. Hold buffers come after the slew repair, and in the
+# bank they drove the channel wires up to the SRAM pins with 0.42 ns of slew
+# (run 52), so slews are repaired once more.
+proc repair_all {} {
+  repair_design -slew_margin 15 -cap_margin 10
+  repair_timing -setup -repair_tns 100
+  unset_dont_use {HB*xp67_ASAP7_75t_*}
+  repair_timing -hold -hold_margin 10 -max_buffer_percent 50
+  set_cell_choice
+  repair_design -slew_margin 15 -cap_margin 10
 }
-legalize
-check_placement -verbose
+
+proc read_overflow {} {
+  global build
+  if {[file exists $build/reports/congestion_repair.rpt]} {
+    set overflow 0
+    set file [open $build/reports/congestion_repair.rpt]
+    foreach {match count} [regexp -all -inline {overflow:([0-9]+)} [read $file]] {
+      incr overflow $count
+    }
+    close $file
+    set file [open $build/reports/global_route.overflow.txt w]
+    puts $file "overflow $overflow"
+    close $file
+  }
+}
+
 # The incremental route prints no overflow table. Its report, where it
 # writes one, replaces the first route's count; where it writes none, the
 # first route's count stands, since repair moves few nets.
 file delete -force $build/reports/congestion_repair.rpt
-if {$level ne "reasm_top"} {
-  global_route -start_incremental
-}
-global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/congestion_repair.rpt
-if {[file exists $build/reports/congestion_repair.rpt]} {
-  set overflow 0
-  set file [open $build/reports/congestion_repair.rpt]
-  foreach {match count} [regexp -all -inline {overflow:([0-9]+)} [read $file]] {
-    incr overflow $count
+
+if {$level eq "reasm_top"} {
+  # At the top, repair on live global-route parasitics makes the router
+  # route its dirty nets again for every repeater it places, maze stage
+  # included: run 72's repair had not ended after two hours. The route's
+  # parasitics are written out and read back instead, so that repair times
+  # every routed net on its route and the nets it changes on the placement
+  # estimate, and the router then takes all changed nets in one pass. On
+  # run 72's route this repair took three minutes. Two rounds, because the
+  # second sees the first round's nets on their routes.
+  foreach round {1 2} {
+    estimate_parasitics -global_routing -spef_file $build/global_route_round$round.spef
+    estimate_parasitics -placement
+    read_spef -corner SS $build/global_route_round${round}_SS.spef
+    read_spef -corner FF $build/global_route_round${round}_FF.spef
+    global_route -start_incremental
+    repair_all
+    legalize
+    global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/congestion_repair.rpt
+    read_overflow
+    estimate_parasitics -global_routing
+    report_stage_timing global_route_round$round
   }
-  close $file
-  set file [open $build/reports/global_route.overflow.txt w]
-  puts $file "overflow $overflow"
-  close $file
+  check_placement -verbose
+} else {
+  repair_all
+  legalize
+  check_placement -verbose
+  global_route -start_incremental
+  global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/congestion_repair.rpt
+  read_overflow
+  estimate_parasitics -global_routing
 }
 
-estimate_parasitics -global_routing
 check_constrained
 report_stage_timing global_route
 report_design_area

@@ -149,3 +149,37 @@ on global-route parasitics therefore costs a router run for each of the
 thousands of repeaters that the long crossings need, with or without
 overflow.
 
+
+Repair on the route's parasitics, written out
+---------------------------------------------
+
+A probe wrote run 72's global-route parasitics to SPEF
+(``estimate_parasitics -global_routing -spef_file``, one file per corner),
+and a new session on the same database set the placement estimate and read
+the two files back. The router then is never called during repair: the
+routed nets are timed on their routes and the nets that repair changes on
+the estimate. Setup read -1,414.9 ps after the read (-1,432.7 ps in the
+routing session), and the whole repair took three minutes::
+
+    repair_design    1,218 slew and 39 load violations, 580 buffers in 1,167 nets, 34 s   setup -751.5 ps
+    repair_timing    11 buffers, 7 pin swaps, 80 s                                         setup -8.0 ps
+    hold repair      917 endpoints, 2 hold buffers                                         hold -39.1 ps
+    repair_design    572 slew violations                                                   setup -7.4 ps
+
+These figures count the repaired nets on the placement estimate, which the
+long crossings will not keep once they are routed. The top's global-route
+stage now repairs this way in two rounds, each followed by an incremental
+route of the changed nets and a fresh write of the parasitics, so that the
+second round sees the first round's nets on their routes.
+
+Run 82 runs the committed stage on run 72's tree stage, in a scratch
+folder. The route took 43 minutes and kept no overflow. Its first round
+repaired in minutes (580 buffers in 1,167 nets, 11 more for setup, 2 hold
+buffers, then 78 buffers in 904 nets for slew), and the incremental route
+of the changed nets took about 17 minutes. On that route the round read
+setup -1,121.4 ps (TNS -102,461.1 ps) and hold -35.6 ps: the repeaters'
+nets, estimated straight, came out with the crossings' detours again. The
+second round, on those routes, was running when this was written. Run 81
+builds the top afresh on run 79's bank and run 78's engine, both signed off,
+in one build folder with their whole sign-off runs, and was in its global
+route at the same time.

@@ -24,10 +24,11 @@ global-route parasitics, which took run 59's tree stage from -1,300.2 to
 -30.2 ps (*Top global route and repair*). The late change (the overlap
 rule) is built as RTL and testbench patches that pass bench, mutants and
 coverage in CI, and `make eco` patches it into the context engine's
-routed database by script. Its whole chain ran on run 64's engine (run
-68): outline, pins, chains and clock tree kept, 326 cells added, but
-setup -74.5 ps, hold -11.1 ps, 11 slew pins and two routing violations
-remain, and its sign-off configuration fails on those. Misses stand in
+routed database by script. Its whole chain ran on run 78's signed-off
+engine (run 80): outline, pins, chains and clock tree kept, 620 cells
+added in sign-off's count, routing clean, but setup -26.7 ps, hold -2.6 ps, 2 slew pins and
+clock slew on 9 pins remain, and its sign-off configuration fails on
+those. Misses stand in
 `signoff/pending`. RTL freeze is declared at commit `fcc74f9` (below).
 Figures that rest on the typical-only SRAM view are estimates.
 
@@ -195,8 +196,13 @@ Open:
   without overflow, but its repair on the global route's parasitics had
   not ended after more than two hours: every repeater makes the router
   route its dirty nets again (*Top global route and repair* in `runs/`).
-  The top has not been routed in detail since run 50, and it has not yet
-  been built on run 78's engine.
+  The top's stage now writes the route's parasitics out and repairs on them
+  read back, which takes minutes, in two rounds each followed by an
+  incremental route. On run 72's tree stage (run 82) the first round came
+  back at -1,121.4 ps once its repeaters were routed, and the second round
+  was running at this writing. Run 81, the top on the signed-off bank of
+  run 79 and engine of run 78 in one build folder, was in its global route.
+  The top has not been routed in detail since run 50.
 - The context engine's tree: its latest register is at 315.4 ps at SS
   against the plan's 290 ps (run 78), after four attempts on the tree
   (`signoff/pending`, `clock_tree_reasm_ctx`).
@@ -207,21 +213,21 @@ Open:
   found eight faults (T1 to T8 in `doc/design_review.rst`), each fixed in
   the documents. The RTL, unit testbench and top testbench changes are
   patches in `eco/` (closed, below). The physical ECO (`make eco`,
-  `doc/eco_physical.rst`) ran end to end on run 64's routed context engine,
-  which is not signed off (run 68, *Physical ECO, end to end* in `runs/`):
-  four registers change, and sign-off counts 400 cells added, 8 removed,
-  60 resized and 6 moved, with 28,359 nets routed again. Its sign-off
-  configuration `signoff/reasm_ctx_eco.toml` was run whole on it: the
-  frozen item (ports, pins, pin order, outline and clock tree unchanged
-  against the frozen database), equiv, rtl, LVS, DRC, bench, gate-level
-  simulation, mutants and coverage pass; slack (setup -74.5 ps into
-  `u_merge/done_push`, hold -11.1 ps at FF), 11 slew pins and two routing
-  markers at an SRAM's M4 pins fail. The control mutant that survived
-  there (a no-descriptor drop reported as code 1 instead of 3) is now
-  caught by a no-descriptor case in the ECO build's `drops` run; the other
-  survivor, `frag_valid_q` without reset, is equivalent at every legal
-  input and is listed in `doc/eco_overlap.rst`. Still to come: the ECO on a signed-off engine,
-  the physical part of `signoff/reasm_top_eco.toml`, the top on the ECO's
+  `doc/eco_physical.rst`) ran end to end on run 78's signed-off engine
+  (run 80, *Physical ECO, end to end* in `runs/`): the same patch of 326
+  cells, 620 cells added and 8 removed in sign-off's count, and every net
+  routed again in both repair rounds. Its
+  sign-off configuration `signoff/reasm_ctx_eco.toml` was run whole on it:
+  the frozen item (ports, pins, pin order, outline and clock tree unchanged
+  against the frozen database), routing, equiv, rtl, LVS, bench and
+  coverage pass. Slack (setup -26.7 ps at a hold pad on `scan_in[1]`, hold
+  -2.6 ps at FF), 2 slew pins and clock slew on 9 pins (61.0 ps at TT
+  against 60) fail (run 68, on run 64's engine: setup -74.5 ps). The
+  control mutant that survived there (a no-descriptor drop reported as
+  code 1 instead of 3) is now caught by a no-descriptor case in the ECO
+  build's `drops` run; the other survivor, `frag_valid_q` without reset,
+  is equivalent at every legal input and is listed in
+  `doc/eco_overlap.rst`. Still to come: the ECO's last misses, the physical part of `signoff/reasm_top_eco.toml`, the top on the ECO's
   views, and release 1.0. `make signoff` now runs the ECO and its sign-off
   after the frozen levels.
   Open questions are listed in `doc/eco_overlap.rst` (Choices made in the
