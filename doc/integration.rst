@@ -12,9 +12,11 @@ The top has not been signed off. Its last route (run 50) was made on older
 partitions and left 25,870 violations, and its last build (run 59) stopped
 after global routing, on the partitions of runs 52 and 55. Neither run used
 the partitions that are now handed off, which are the bank of run 61
-(signed off) and the context engine of the ECO build (run 68, patched into
-run 64's database, not signed off). Run 67 rebuilt the top on runs 61 and
-64 up to its global route. Every figure below names the run it
+(signed off, and again in run 79) and the context engine of the ECO build
+(run 80, patched into the database of run 78, whose frozen engine is signed
+off, while the ECO's own sign-off run fails on slack and slews). Runs 67
+and 72 rebuilt the top on the bank of run 61 and the engine of run 64 up to
+its global route. Every figure below names the run it
 comes from.
 
 Outline
