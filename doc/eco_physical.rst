@@ -33,15 +33,29 @@ and ``route.odb`` otherwise (``ECO_FROZEN_ODB`` in ``eco/flow.mk``).
      - ``flow/eco_patch.tcl``, ``flow/eco_cones.py``
      - cone comparison, new cells and nets, endpoints moved, dead cells
        removed, checks, ``eco_patch.odb``
+   * - (``eco_place``)
+     - ``flow/eco_place.tcl``
+     - patched cells legalized with the rest locked, the wires taken off every
+       net whose pins changed, ``eco_place.odb``, and the remaining wires
+       extracted after the save (``eco_place.spef``)
    * - ``eco-route``
-     - ``flow/eco_route.tcl``
-     - patched cells legalized with the rest locked, repair on the extracted
-       wires, global route, detailed route from the guides,
-       ``eco_route.odb``
+     - ``flow/eco_route.tcl`` (mode ``full``), then ``flow/eco_extract.tcl``
+     - first repair round on those wires and the patch's estimate; every net
+       but the clock nets routed again, globally and in detail,
+       ``eco_route.odb``, and its extraction in a session of its own
+   * - (``eco_repair``)
+     - ``flow/eco_route.tcl`` (mode ``incremental``), then
+       ``flow/eco_extract.tcl``
+     - second round on the first round's extracted wires; only the nets of
+       cells that repair added, moved or gave another footprint are routed
+       again, ``eco_repair.odb`` and its extraction
+   * - (``route_repair``)
+     - ``flow/eco_route.tcl`` (mode ``swap``)
+     - third round: setup repair by threshold-voltage swaps alone, which keep
+       every pin and wire, ``route_repair.odb`` under the frozen flow's name
    * - ``eco-final``
      - ``flow/final.tcl``
-     - fill, netlist, SPEF and routed timing, reading ``eco_route.odb`` under
-       the frozen flow's name ``route_repair.odb``
+     - fill, netlist, SPEF and routed timing, reading ``route_repair.odb``
    * - ``eco-gds``, ``eco-views``
      - KLayout, ``flow/abstract.tcl``
      - GDS, abstract LEF and the Liberty view of each corner
@@ -122,6 +136,9 @@ final netlist passes the frozen testbench in the same way.
 Results
 -------
 
+The table below is the first ECO, with one repair round (run 62, on run
+57's routed database); the three rounds and the signed-off result (run 87) follow it.
+
 .. list-table::
    :header-rows: 1
 
@@ -164,3 +181,11 @@ judged that path met, and the patched cells keep the sizes that synthesis
 gave them. A second round of repair on the routed ECO, as in the route
 repair stage, is still needed before sign-off.
 
+Run 87 ran the three rounds on run 78's signed-off engine (*Physical ECO,
+end to end* in ``runs/``). Setup went from +3.0 ps with the patch placed to
+-69.2 ps after the first round's new route, -44.0 ps after the second
+round's changed nets, and +5.3 ps after 78 threshold-voltage swaps in the
+third, with hold at FF +5.8 ps in sign-off. The ECO's whole sign-off run
+says SIGNOFF PASS, with 592 cells added, 8 removed, 451 resized and 58
+moved in its count, and the outline, pins and clock tree of the frozen
+engine.

@@ -279,18 +279,25 @@ it had not ended after two hours. The top therefore writes the route's
 parasitics to SPEF and reads them back over the placement estimate, so
 that repair times routed nets on their routes and changed nets on the
 estimate, and the router takes all changed nets at once afterwards. It does
-this in two rounds, the second on the first round's routes. The repair
-itself then takes minutes. After detailed routing, the ``route_repair`` stage extracts the route,
+this in up to four rounds, each on the routes of the one before, and stops
+when a round gains less than a tenth of the setup miss. Repair keeps the
+buffers it finds there, since removing one merges two nets and the router
+crashed on the merged net (run 82). The rounds take minutes each: run 83's
+three took ten in all, from -1,779.2 to -310.3 ps. ``GLOBAL_ROUTE_REUSE=1``
+restarts the repair alone from the saved route; make never sets it. After detailed routing, the ``route_repair`` stage extracts the route,
 reads the constraints again so that the port budgets count from the
 register that sign-off also picks, and repairs slew, load, setup and hold
 on the extraction with every unchanged cell locked. A net that repair
 changes is no longer in the extraction, so it falls back to the placement
 estimate, which is set before the SPEF is read. Without it, such a net had
-no wire at all and repair counted it as free (run 70). The router then
+no wire at all and repair counted it as free (run 70). At the partitions the router then
 routes every net again from the guides, which repair has updated for the
-changed nets. Keeping the other nets' wires works only when the extraction
-ran in a session of its own, because extraction drops the router's patches
-from the wires it reads (*Context engine closure, third round*). Hold
+changed nets. At the top, where a whole new route takes hours, only the
+changed nets are routed again and every other net keeps its wires; that
+works only when the extraction ran in a session of its own
+(``flow/extract.tcl``, before the stage), because extraction drops the
+router's patches from the wires it reads (*Context engine closure, third
+round*). Hold
 repair keeps 40 ps of setup, and endpoints within 5 ps of a hold miss then
 get a delay cell in front of the register: a hold buffer where 90 ps of
 setup slack is left, a ``BUFx2`` where 45 ps is. In the context engine the

@@ -51,18 +51,39 @@ $(ECO_STAGE)/eco_patch.odb: $(ECO_STAGE)/synth/1_2_yosys.v flow/eco_patch.tcl fl
 	  ECO_NETLIST=$(ECO_STAGE)/synth/1_2_yosys.v \
 	  $(OPENROAD_RUN) -log $(ECO_STAGE)/logs/eco_patch.log flow/eco_patch.tcl
 
-$(ECO_STAGE)/eco_route.odb: $(ECO_STAGE)/eco_patch.odb flow/eco_route.tcl $(SDC_flow_reasm_ctx) $(FLOW_COMMON)
-	$(ECO_RUN) ROUTE_PASSES=$(ROUTE_PASSES_reasm_ctx) \
-	  openroad -no_init -no_splash -threads $(ROUTE_THREADS_reasm_ctx) -exit -log $(ECO_STAGE)/logs/eco_route.log flow/eco_route.tcl
+# The patch's cells legalized, its nets' wires taken off, and the wires that
+# stay extracted, in one session
+ECO_SCRIPTS = flow/eco_common.tcl $(SDC_flow_reasm_ctx) $(FLOW_COMMON)
+$(ECO_STAGE)/eco_place.odb $(ECO_STAGE)/eco_place.spef &: $(ECO_STAGE)/eco_patch.odb flow/eco_place.tcl $(ECO_SCRIPTS)
+	$(ECO_RUN) $(OPENROAD_RUN) -log $(ECO_STAGE)/logs/eco_place.log flow/eco_place.tcl
 
-# A second repair round on the ECO's own extraction, by the frozen flow's
-# repair stage, which reads its input as route.odb. Run 62 went from -192.7
-# to -40.4 ps of setup in it, since the first round saw the patch's nets
-# without wires.
-$(ECO_STAGE)/route_repair.odb: $(ECO_STAGE)/eco_route.odb flow/route_repair.tcl $(SDC_flow_reasm_ctx) $(FLOW_COMMON)
-	ln -sfn eco_route.odb $(ECO_STAGE)/route.odb
-	$(ECO_RUN) ROUTE_PASSES=$(ROUTE_PASSES_reasm_ctx) \
-	  openroad -no_init -no_splash -threads $(ROUTE_THREADS_reasm_ctx) -exit -log $(ECO_STAGE)/logs/route_repair.log flow/route_repair.tcl
+# Three repair rounds (see flow/eco_route.tcl): the first routes every net
+# but the clocks again, the second only the nets that its repair changed,
+# and the third swaps threshold voltages on the second's wires, chosen in
+# one session and made in another that runs no router. Each routed
+# round's wires are extracted in a session of their own. The last round's
+# output keeps the frozen flow's name, which the final stage reads.
+ECO_ROUND = $(ECO_RUN) ROUTE_PASSES=$(ROUTE_PASSES_reasm_ctx) \
+  openroad -no_init -no_splash -threads $(ROUTE_THREADS_reasm_ctx) -exit
+$(ECO_STAGE)/eco_route.odb: $(ECO_STAGE)/eco_place.odb $(ECO_STAGE)/eco_place.spef flow/eco_route.tcl $(ECO_SCRIPTS)
+	ECO_ROUND_FROM=eco_place ECO_ROUND_TO=eco_route ECO_ROUND_MODE=full \
+	  $(ECO_ROUND) -log $(ECO_STAGE)/logs/eco_route.log flow/eco_route.tcl
+
+$(ECO_STAGE)/eco_route.spef: $(ECO_STAGE)/eco_route.odb flow/eco_extract.tcl $(ECO_SCRIPTS)
+	$(ECO_RUN) ECO_ROUND_STAGE=eco_route $(OPENROAD_RUN) -log $(ECO_STAGE)/logs/eco_route_extract.log flow/eco_extract.tcl
+
+$(ECO_STAGE)/eco_repair.odb: $(ECO_STAGE)/eco_route.spef flow/eco_route.tcl $(ECO_SCRIPTS)
+	ECO_ROUND_FROM=eco_route ECO_ROUND_TO=eco_repair ECO_ROUND_MODE=incremental \
+	  $(ECO_ROUND) -log $(ECO_STAGE)/logs/eco_repair.log flow/eco_route.tcl
+
+$(ECO_STAGE)/eco_repair.spef: $(ECO_STAGE)/eco_repair.odb flow/eco_extract.tcl $(ECO_SCRIPTS)
+	$(ECO_RUN) ECO_ROUND_STAGE=eco_repair $(OPENROAD_RUN) -log $(ECO_STAGE)/logs/eco_repair_extract.log flow/eco_extract.tcl
+
+$(ECO_STAGE)/route_repair.odb: $(ECO_STAGE)/eco_repair.spef flow/eco_route.tcl flow/eco_swap.tcl $(ECO_SCRIPTS)
+	ECO_ROUND_FROM=eco_repair ECO_ROUND_TO=route_repair ECO_ROUND_MODE=swap \
+	  $(ECO_ROUND) -log $(ECO_STAGE)/logs/route_repair.log flow/eco_route.tcl
+	ECO_ROUND_FROM=eco_repair ECO_ROUND_TO=route_repair \
+	  $(ECO_RUN) $(OPENROAD_RUN) -log $(ECO_STAGE)/logs/route_repair_swap.log flow/eco_swap.tcl
 
 $(ECO_STAGE)/final.odb $(ECO_STAGE)/final.def $(ECO_STAGE)/final.v $(ECO_STAGE)/final.spef &: $(ECO_STAGE)/route_repair.odb flow/final.tcl $(FLOW_COMMON)
 	$(ECO_RUN) $(OPENROAD_RUN) -log $(ECO_STAGE)/logs/final.log flow/final.tcl

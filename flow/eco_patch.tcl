@@ -198,6 +198,7 @@ proc net_is_dead {net} {
 }
 
 set removed {}
+set removed_inputs {}
 set queue [lsort -unique $old_nets]
 while {[llength $queue] > 0} {
   set net [$block findNet [lindex $queue 0]]
@@ -232,6 +233,7 @@ while {[llength $queue] > 0} {
   }
   if {$used} continue
   lappend removed [list [$driver getName] [$master getName]]
+  lappend removed_inputs {*}$inputs
   odb::dbInst_destroy $driver
   foreach output $outputs {
     if {[llength [$output getITerms]] == 0 && [llength [$output getBTerms]] == 0} {
@@ -294,13 +296,15 @@ exec python3 flow/eco_cones.py check \
   --report $build/reports/eco_check.txt \
   --work $build/cones >@ stdout 2>@ stderr
 
-# New cells and every net whose pins changed, for the route stage
+# New cells and every net whose pins changed, for the route stage: the
+# nets that lost or gained an endpoint, the inputs of removed cells, and
+# every net on a new cell
 set file [open $build/eco_cells.txt w]
 foreach inst $new_cells {
   puts $file [$inst getName]
 }
 close $file
-set touched [concat $old_nets $target_nets]
+set touched [concat $old_nets $target_nets $removed_inputs]
 foreach inst $new_cells {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]

@@ -9,17 +9,18 @@ PARTITIONS := reasm_buf reasm_ctx
 # Detailed routing passes by level, empty for the router's own end (see
 # flow/detail_route.tcl). The context engine routes to the router's own
 # end, 64 passes. The bank stops after 30: in run 52 it reached 126
-# violations by pass 30 and 96 by its end at pass 64, an hour later. The top's
-# first pass stops after four, so that it reaches its GDS and a whole
-# sign-off run; its global route took 1 hour 20 minutes of the stage (run 48).
+# violations by pass 30 and 96 by its end at pass 64, an hour later. The top
+# routes to the router's end too, now that its global route has no overflow
+# (its first pass stopped after four, with 25,870 violations, run 50).
 ROUTE_PASSES_reasm_buf := 30
 ROUTE_PASSES_reasm_ctx :=
-ROUTE_PASSES_reasm_top := 3
+ROUTE_PASSES_reasm_top :=
 # Detailed routing is the one stage that scales with threads, and a route
-# repeats exactly only at the same count
+# repeats exactly only at the same count. The top's passes took 19 to 32
+# minutes each on 8 threads (run 50).
 ROUTE_THREADS_reasm_buf := 6
 ROUTE_THREADS_reasm_ctx := 6
-ROUTE_THREADS_reasm_top := 8
+ROUTE_THREADS_reasm_top := 10
 
 STAGES := floorplan pdn scan global_place place cts global_route route route_repair final
 
@@ -129,9 +130,15 @@ build/$(1)/route.odb: build/$(1)/global_route.odb flow/detail_route.tcl $(FLOW_C
 	LEVEL=$(1) SDC_FILES="$(SDC_flow_$(1))" ROUTE_PASSES=$(ROUTE_PASSES_$(1)) \
 	  openroad -no_init -no_splash -threads $(ROUTE_THREADS_$(1)) -exit -log build/$(1)/logs/route.log flow/detail_route.tcl
 
-build/$(1)/route_repair.odb: build/$(1)/route.odb flow/route_repair.tcl $(SDC_flow_$(1)) $(FLOW_COMMON)
+build/$(1)/route_repair.odb: build/$(1)/route.odb flow/route_repair.tcl $(SDC_flow_$(1)) $(FLOW_COMMON) \
+    $(if $(filter reasm_top,$(1)),build/$(1)/route.spef)
 	LEVEL=$(1) SDC_FILES="$(SDC_flow_$(1))" ROUTE_PASSES=$(ROUTE_PASSES_$(1)) \
 	  openroad -no_init -no_splash -threads $(ROUTE_THREADS_$(1)) -exit -log build/$(1)/logs/route_repair.log flow/route_repair.tcl
+
+# The routed wires' parasitics in a session of their own, for a repair stage
+# that routes incrementally after it (the top's, see flow/route_repair.tcl)
+build/$(1)/route.spef: build/$(1)/route.odb flow/extract.tcl $(FLOW_COMMON)
+	LEVEL=$(1) SDC_FILES="$(SDC_flow_$(1))" EXTRACT_STAGE=route $(OPENROAD_RUN) -log build/$(1)/logs/route_extract.log flow/extract.tcl
 
 build/$(1)/final.odb build/$(1)/final.def build/$(1)/final.v build/$(1)/final.spef build/$(1)/final.latency.txt &: build/$(1)/route_repair.odb flow/final.tcl $(FLOW_COMMON)
 	LEVEL=$(1) SDC_FILES="$(SDC_flow_$(1))" $(OPENROAD_RUN) -log build/$(1)/logs/final.log flow/final.tcl

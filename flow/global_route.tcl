@@ -1,6 +1,18 @@
 # Global routing, and repair on its parasitics
 source flow/common.tcl
-load_clocked_stage $build/cts.odb
+
+# GLOBAL_ROUTE_REUSE=1 restarts the repair alone from the route that this
+# stage saved before repair (global_route_first.odb), for a rerun of the
+# repair on an unchanged tree stage. make never sets it.
+set reuse [expr {[info exists ::env(GLOBAL_ROUTE_REUSE)] && $::env(GLOBAL_ROUTE_REUSE) eq "1"}]
+if {$reuse} {
+  if {[file mtime $build/global_route_first.odb] < [file mtime $build/cts.odb]} {
+    error "global_route_first.odb is older than cts.odb: route again"
+  }
+  load_clocked_stage $build/global_route_first.odb
+} else {
+  load_clocked_stage $build/cts.odb
+}
 
 # Pin access on M2 needs room beside the cells' own M1, so M2 keeps half in
 # reserve. At 0.30 on M3 and 0.20 above, the context engine's column did not
@@ -41,15 +53,17 @@ foreach net [[ord::get_db_block] getNets] {
 # repair read -1,131.9 ps against -1,302.4 ps (both on detours of the
 # wires across the context engine, up to five times their box).
 set critical [expr {$level eq "reasm_top" ? [list -critical_nets_percentage 30] : {}}]
-global_route_counted global_route \
-  {*}$critical \
-  -congestion_iterations [expr {$level eq "reasm_top" ? 60 : 30}] \
-  -congestion_report_file $build/reports/congestion.rpt \
-  -allow_congestion \
-  -verbose
+if {!$reuse} {
+  global_route_counted global_route \
+    {*}$critical \
+    -congestion_iterations [expr {$level eq "reasm_top" ? 60 : 30}] \
+    -congestion_report_file $build/reports/congestion.rpt \
+    -allow_congestion \
+    -verbose
 
-# The route before repair, for a restart of the repair alone
-save_stage global_route_first
+  # The route before repair, for a restart of the repair alone
+  save_stage global_route_first
+}
 estimate_parasitics -global_routing
 report_stage_timing global_route_first
 
@@ -67,9 +81,9 @@ foreach net [[ord::get_db_block] getNets] {
 # the library's limits. Hold buffers come after the slew repair, and in the
 # bank they drove the channel wires up to the SRAM pins with 0.42 ns of slew
 # (run 52), so slews are repaired once more.
-proc repair_all {} {
+proc repair_all {{setup_options {}}} {
   repair_design -slew_margin 15 -cap_margin 10
-  repair_timing -setup -repair_tns 100
+  repair_timing -setup -repair_tns 100 {*}$setup_options
   unset_dont_use {HB*xp67_ASAP7_75t_*}
   repair_timing -hold -hold_margin 10 -max_buffer_percent 50
   set_cell_choice
@@ -105,18 +119,34 @@ if {$level eq "reasm_top"} {
   # estimate, and the router then takes all changed nets in one pass. On
   # run 72's route this repair took three minutes. Two rounds, because the
   # second sees the first round's nets on their routes.
-  foreach round {1 2} {
+  #
+  # In the incremental route, removing a buffer merges two nets, and the
+  # router's removal of the merged net crashed the session (signal 11 in
+  # grt::GlobalRouter::removeNet from rsz::UnbufferMove, second round of
+  # run 82), so repair here keeps the buffers that it finds.
+  #
+  # Each round starts from the routes of the one before. A round that gains
+  # less than a tenth of the setup miss ends the rounds: the rest is for the
+  # repair on the routed wires.
+  set previous [sta::worst_slack_cmd max]
+  for {set round 1} {$round <= 4} {incr round} {
     estimate_parasitics -global_routing -spef_file $build/global_route_round$round.spef
     estimate_parasitics -placement
     read_spef -corner SS $build/global_route_round${round}_SS.spef
     read_spef -corner FF $build/global_route_round${round}_FF.spef
     global_route -start_incremental
-    repair_all
+    repair_all -skip_buffer_removal
     legalize
     global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/congestion_repair.rpt
     read_overflow
     estimate_parasitics -global_routing
     report_stage_timing global_route_round$round
+    set slack [sta::worst_slack_cmd max]
+    puts "global route: round $round, setup [sta::format_time $slack 2] ps"
+    if {$slack >= 0.0 || $slack - $previous < 0.1 * abs($previous)} {
+      break
+    }
+    set previous $slack
   }
   check_placement -verbose
 } else {

@@ -49,7 +49,20 @@ proc report_misses {name} {
 # which the SDC picks when it is read. Picked before the extraction, it was
 # another register than sign-off picks, and the context engine's input hold
 # read +5.2 ps here and -33.7 ps in sign-off (run 58).
-read_extraction route_repair_before
+#
+# The top routes only the nets that repair changes, with every other net's
+# wires kept: a whole new route there takes hours. Its wires are extracted
+# in a session of their own (flow/extract.tcl), since extraction here would
+# drop the router's patches from the wires that the incremental route then
+# keeps (5,782 pins not reached on 921 nets, a probe on run 76's engine).
+set incremental [expr {$level eq "reasm_top"}]
+if {$incremental} {
+  estimate_parasitics -placement
+  read_spef -corner SS $build/route.spef
+  read_spef -corner FF $build/route.spef
+} else {
+  read_extraction route_repair_before
+}
 read_constraints
 set_propagated_clock [all_clocks]
 report_misses route_repair_before
@@ -75,7 +88,10 @@ repair_design -slew_margin 15 -cap_margin 10
 # The context engine's setup reads worse once every net is routed again,
 # so its repair keeps a margin. With 50 ps and estimated wires on the
 # repaired nets, it read +50.5 ps here and -4.8 ps once routed (run 71).
-repair_timing -setup -repair_tns 100 -setup_margin [dict get {reasm_buf 0 reasm_ctx 80 reasm_top 0} $level]
+# At the top, removing a buffer in the incremental route crashed the router
+# (see flow/global_route.tcl), so repair keeps the buffers there.
+repair_timing -setup -repair_tns 100 -setup_margin [dict get {reasm_buf 0 reasm_ctx 80 reasm_top 0} $level] \
+  {*}[expr {$level eq "reasm_top" ? "-skip_buffer_removal" : ""}]
 # Hold buffers keep 40 ps of setup for the reroute. With no margin, hold
 # repair put a 114 ps HB4xp67 on frag_tos[1] that left 2.7 ps of setup here
 # and -1.3 ps once routed (run 73), and with 20 ps another on frag_tos[6],
@@ -158,26 +174,25 @@ foreach name [dict keys $before] {
 }
 puts "route repair: [llength $changed] cells added or resized, $removed removed"
 
-# Nets on changed or moved cells get new guides. The router then routes
-# every net again from the guides: run on a database that kept the other
-# nets' wires, it routed them a second time over the first (587,883
-# violations in its first pass on run 57's bank) and stopped on a broken
-# net.
-set nets 0
+# Nets on changed or moved cells get new guides. At the partitions the
+# router then routes every net again from the guides: run on a database
+# that kept the other nets' wires, with the extraction in this session, it
+# routed them a second time over the first (587,883 violations in its first
+# pass on run 57's bank) and stopped on a broken net. The top keeps the
+# other nets' wires (see above).
+set touched_nets {}
 foreach net [$block getNets] {
-  set touched 0
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     set name [$inst getName]
     if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
-      set touched 1
+      lappend touched_nets $net
       break
     }
   }
-  incr nets $touched
 }
-puts "route repair: $nets nets on changed cells"
-foreach net [$block getNets] {
+puts "route repair: [llength $touched_nets] nets on changed cells"
+foreach net [expr {$incremental ? $touched_nets : [$block getNets]}] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire

@@ -117,3 +117,137 @@ pending row, which had nothing left to hold and is removed. The record
 item has no row until a run passes. The HB2xp67 pad on the scan input is
 the next thing to fix in the repair stage: a pad must leave the reroute's
 margin beside its own delay.
+
+Run 84: routing only the changed nets
+-------------------------------------
+
+Run 84 repeats the ECO on run 78's engine with both repair rounds routing
+only the nets whose cells changed, every other net keeping the wires of the
+frozen route. Extraction, which drops the router's patches, runs in a session
+of its own after each save (``flow/eco_place.tcl``, ``flow/eco_extract.tcl``).
+The nets that the patch made have no guide from the frozen route, and the
+router, started for an incremental route in a later session, did not take
+them as changed when a pin was taken off and put back: 326 of 560 nets were
+left without a global route, which the stage's own check caught. Their pins
+now move to nets made inside the incremental session, which the router
+routes. Both rounds' detailed routes ended with no violation (4,232 in the
+first pass of round 1), and hold was met throughout, but setup was not::
+
+    patch placed, before repair      setup   +3.0 ps   hold -2.6 ps
+    round 1, its estimate            setup  +24.2 ps   hold +3.1 ps   52 cells changed, 130 nets
+    after round 1's route            setup -376.6 ps   hold +4.1 ps   30 slew or load pins
+    round 2, its estimate            setup  +20.5 ps   hold +5.1 ps   92 cells changed, 249 nets
+    final stage                      setup -206.6 ps   hold +5.8 ps
+
+The worst path runs from ``u_merge/merge_last[5]`` through 17 cells of the
+patch's hole logic into ``u_merge/done_push``. In the engine's crowded merge
+logic the incremental global route wound the patch's nets through whatever
+capacity the kept wires left, in steps of one gcell on M2 to M4:
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - pins span (um)
+     - run 80, whole new route (fF)
+     - run 84, incremental (fF)
+   * - ``u_merge/merge_last[5]``
+     - 17.7
+     - 4.4
+     - 28.2
+   * - ``u_merge/u_holes/eco_1162_Y``
+     - 20.8
+     - 4.6
+     - 12.8
+   * - ``u_merge/u_holes/eco_2295_Y``
+     - 45.6
+     - 9.8
+     - 17.0
+   * - ``u_merge/u_holes/eco_2318_Y``
+     - 36.2
+     - 7.6
+     - 12.1
+
+In round 2, resized cells on that path had their nets routed again the same
+way, so the estimate (+20.5 ps) was lost once more. A probe on the final
+database with threshold-voltage swaps alone (``repair_timing -sequence
+vt_swap``) took setup from -206.6 ps to -112.5 ps in 420 swaps, with no
+wire changed; it first crashed in the router's callback (signal 11 in
+``grt::GlobalRouter::addDirtyNet`` from ``dbInst::swapMaster``) until the
+router was started for an incremental route, and it also swapped the pins
+of 3 cells unless told not to.
+
+The ECO now repairs in three rounds: the first routes every net but the
+clock nets again, so that the patch's nets get routes chosen with all the
+others; the second routes only the nets that its repair changed, a
+threshold-voltage swap counting as no change; the third swaps threshold
+voltages alone on the second round's extracted wires.
+
+Run 87: three rounds, signed off
+--------------------------------
+
+Run 87 repeats the ECO on run 78's engine with the three repair rounds of
+``flow/eco_route.tcl``: the first routes every net but the clock nets again,
+the second only the nets that its repair changed (a threshold-voltage swap
+counting as no change), and the third swaps threshold voltages alone. The
+swaps of the third round are chosen in one session and made in another that
+runs no router (``flow/eco_swap.tcl``): made in the session that chose them,
+with or without the router's incremental route ended, they took the wires
+off every net of a swapped cell, and sign-off's trace found 223 nets open.
+Hold pads are kept only where setup keeps 30 ps on the estimate once they
+are in.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - setup (ps)
+     - hold FF (ps)
+     - slew pins
+     - changed
+   * - patch placed, before repair
+     - +3.0
+     - -2.6
+     - 0
+     -
+   * - round 1, its estimate
+     - +7.0
+     - +5.1
+     - 0
+     - 501 cells (204 hold pads), 35,808 nets routed again
+   * - after round 1's route
+     - -69.2
+     - +2.6
+     - 8
+     -
+   * - round 2, its estimate
+     - +20.5
+     - +5.0
+     - 0
+     - 38 cells, 78 nets routed again
+   * - after round 2's route (round 3's start)
+     - -44.0
+     - +4.8
+     - 0
+     -
+   * - round 3, 78 swaps, no wire changed
+     - +5.3
+     - +4.8
+     - 0
+     -
+   * - final stage
+     - +5.3
+     - +7.7
+     -
+     -
+
+Round 1's detailed route started at 12,117 violations and ended at none;
+round 2's went 1,040, 61, 41, 9, 9, 0. The ECO's whole sign-off run
+(``runs/signoff/reasm_ctx_eco_run87.txt``, with ``--record``) says
+SIGNOFF PASS: setup +5.3 ps at SS and hold +5.8 ps at FF, no slew pin, clock
+slew and port skew within their limits, routing, DRC and LVS clean, IR drop
+0.61%, and the frozen item finds outline, ports, pins, pin order and clock
+tree unchanged. Its count of the change: 592 cells added, 8 removed, 451
+resized, 58 moved, and 30,126 nets routed again. The goals (at most 1,000
+cells added and 100 removed) pass. Bench, gate-level runs, mutants (30 of
+30, 19 of 20 in control logic) and coverage pass on the patched build.

@@ -854,3 +854,63 @@ is in *Target check on a spoiled bank*.
      - 0
      -
      - *Physical ECO, end to end*
+   * - 81
+     - ``reasm_top``
+     - afresh on run 79's bank and run 78's engine, both signed off, one build folder; global route before repair (session ended in repair)
+     - -1,779.2
+     - -306,641.7
+     - -42.5
+     - 0
+     -
+     -
+     - *Top global route and repair*
+   * - 82
+     - ``reasm_top``
+     - run 72's tree stage, two repair rounds on written-out route parasitics; first round, second crashed (signal 11 in the router)
+     - -1,121.4
+     - -102,461.1
+     - -35.6
+     - 0
+     -
+     -
+     - *Top global route and repair*
+   * - 83
+     - ``reasm_top``
+     - run 81's route, repair rounds with buffers kept (round 2 best: -292.2 ps, TNS -7,124.9 ps); figures after round 3
+     - -310.3
+     - -5,332.3
+     - -38.4
+     - 0
+     -
+     -
+     - *Top global route and repair*
+   * - 84
+     - ``reasm_ctx``
+     - ECO on run 78 with both repair rounds routing only changed nets; final stage
+     - -206.6
+     - -31,614.7
+     - +5.8
+     - 0
+     - 0
+     -
+     - *Physical ECO, end to end*
+   * - 86
+     - ``reasm_top``
+     - run 81's scan stage, the walker's cells moved east of the engine after global placement; four repair rounds at global route
+     - -434.5
+     - -9,578.4
+     - -44.5
+     - 0
+     -
+     -
+     - *Top global route and repair*
+   * - 87
+     - ``reasm_ctx``
+     - ECO on run 78 in three repair rounds (whole new route but the clocks, changed nets only, threshold-voltage swaps); ECO sign-off whole, pass, recorded
+     - +5.3
+     - 0
+     - +5.8
+     - 0
+     - 0
+     -
+     - *Physical ECO, end to end*

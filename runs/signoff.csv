@@ -38,3 +38,22 @@ reasm_ctx,setup_slack_ns,0.00749
 reasm_ctx,synth_cells,31332
 reasm_ctx,timed_endpoints,26286
 reasm_ctx,wire_length_um,491233
+reasm_ctx_eco,bench_cycles,27769
+reasm_ctx_eco,bench_fragment_cycles,4
+reasm_ctx_eco,bench_in_rate,1
+reasm_ctx_eco,bench_out_rate,0.9957
+reasm_ctx_eco,bench_out_rate_mtu576,0.9627
+reasm_ctx_eco,bench_steady_end_ns,27477
+reasm_ctx_eco,bench_steady_start_ns,7077
+reasm_ctx_eco,cell_area_um2,5051.2
+reasm_ctx_eco,core_area_um2,25096.3
+reasm_ctx_eco,die_area_um2,25481.9
+reasm_ctx_eco,excepted_endpoints,0
+reasm_ctx_eco,exceptions,2
+reasm_ctx_eco,hold_slack_ns,0.005786
+reasm_ctx_eco,period_ns,1
+reasm_ctx_eco,power_mw,58.2475
+reasm_ctx_eco,setup_slack_ns,0.005266
+reasm_ctx_eco,synth_cells,31576
+reasm_ctx_eco,timed_endpoints,26286
+reasm_ctx_eco,wire_length_um,495996

@@ -179,7 +179,96 @@ buffers, then 78 buffers in 904 nets for slew), and the incremental route
 of the changed nets took about 17 minutes. On that route the round read
 setup -1,121.4 ps (TNS -102,461.1 ps) and hold -35.6 ps: the repeaters'
 nets, estimated straight, came out with the crossings' detours again. The
-second round, on those routes, was running when this was written. Run 81
-builds the top afresh on run 79's bank and run 78's engine, both signed off,
-in one build folder with their whole sign-off runs, and was in its global
-route at the same time.
+second round, on those routes, stopped the session in repair_timing::
+
+    Signal 11 received
+     2# grt::GlobalRouter::removeNet(odb::dbNet*)
+     3# odb::dbNet::destroy(odb::dbNet*)
+     4# odb::dbNet::mergeNet(odb::dbNet*)
+     5# rsz::UnbufferMove::removeBuffer(sta::Instance*)
+
+Removing a buffer merges its two nets, and the router, which follows every
+change during an incremental route, crashed on the merged net.
+
+Run 81 builds the top afresh on run 79's bank and run 78's engine, both
+signed off, in one build folder with their whole sign-off runs (the
+floorplan to the tree as committed at ``ae2e2b2``). Its global route took 56
+minutes and kept no overflow; setup on its parasitics before repair was
+-1,779.2 ps (TNS -306,641.7 ps) and hold -42.5 ps. The session ended with the
+work session, in the incremental route of its first round.
+
+Run 83: rounds with the buffers kept
+------------------------------------
+
+The stage now keeps buffers in the top's repair (``repair_timing
+-skip_buffer_removal``), runs up to four rounds and stops when a round gains
+less than a tenth of the setup miss, and can restart the repair alone from
+the saved route (``GLOBAL_ROUTE_REUSE=1``, which make never sets). Run 83
+restarted run 81's repair that way, on 4 threads; the three rounds took 10
+minutes in all, at 3.2 GB::
+
+    first route    setup -1,779.2 ps   TNS -306,641.7 ps   hold -42.5 ps
+    round 1        setup   -355.1 ps   TNS  -12,788.5 ps   hold -38.4 ps
+    round 2        setup   -292.2 ps   TNS   -7,124.9 ps   hold -38.4 ps
+    round 3        setup   -310.3 ps   TNS   -5,332.3 ps   hold -38.4 ps
+
+Overflow stayed at 0. The worst endpoints after round 3 are the walker's
+``frag_link_q`` bits (-310.3 to -222.3 ps), its request registers for the
+west banks (``bank_rd_lane[1]`` -213.9 ps, ``bank_link_rd_cell[13]`` -211.4 ps),
+``u_translator/u_session/sum2[18]`` (-143.5 ps) and the distribution's
+east-side data (``gen_side[1].side_data[39]``, -128.6 ps). The worst path
+runs from ``u_walker/fetch_tag_bank[8]`` in the east spine over the context
+engine to a NAND2 of the link-entry select in the west, beside the west
+banks' return registers, and back to ``frag_link_q`` in the east::
+
+    u_walker/wire1412/Y (BUFx16f)    95.27 fF    50.85    857.18
+    u_walker/_4692_/Y (NAND2x2)       4.44 fF   521.24   1378.43   (west of the engine)
+    ...
+    u_walker/frag_link_q[96]/D                             1700.33   slack -310.27
+
+Run 81's placement has 26.2 um\ :sup:`2` of the walker's cells west of the
+engine, among them 53 INVx1, 23 NAND2x1 and 20 OA211x2 of the select logic
+and 31 of its request registers (the top's global placement is not
+timing-driven, since its timer aborts there), so that the select crosses
+the engine and its result crosses back in the same cycle.
+
+Run 86: the walker's cells moved east
+-------------------------------------
+
+Run 86 starts from run 81's scan stage (same floorplan, grid and chains) in
+another build folder. A fence for the walker in global placement stopped
+the placer at once::
+
+    [INFO GPL-0033] ---- Initialize Nesterov Region: walker_fence
+    [WARNING GPL-0302] Target density 0.7500 is too low for the available free area.
+    [ERROR GPL-0304] RePlAce diverged at initial iteration with steplength being nan.
+
+so run 86's global placement instead moved the walker's cells that landed
+west of the context engine to the spine's rows at its east edge, keeping
+their height and their distance from the engine (the probe script
+``runs/probes/walker_east.tcl``, sourced after the top's last global
+placement pass); 143 cells moved, and detailed placement legalized them. The route again kept
+no overflow (50 minutes), and the four repair rounds (the stage's limit) took
+18 minutes::
+
+    first route    setup   -985.3 ps   TNS -212,436.3 ps   hold -42.9 ps
+    round 1        setup   -858.7 ps   TNS  -23,792.5 ps
+    round 2        setup   -730.1 ps   TNS   -9,433.4 ps
+    round 3        setup   -526.5 ps   TNS  -11,826.2 ps
+    round 4        setup   -434.5 ps   TNS   -9,578.4 ps   hold -44.5 ps
+
+The first route is 794 ps better than run 81's, but the rounds end worse
+than run 83's (-310.3 ps). The link-entry select no longer crosses the
+engine twice; ``frag_link_q[106]`` still misses by 385.8 ps, now on one
+crossing from the return register ``link_rd_data_q[42]`` west of the engine,
+whose wire buffer drives 139.0 fF with 930.8 ps of wire to the walker. The
+worst endpoint is ``u_distribute/gen_side[1].side_link[17]`` (-434.5 ps),
+where ``wire952`` drives 152.1 fF and the wire to ``wire951`` takes
+1,059.9 ps. Both wires cross the context engine once and are several times
+longer than the crossing itself (about 100 um): the router still detours
+crossings far above or below the spine, and repair, which buffers on the
+placement's Steiner trees, does not see those detours as long wires and
+cannot place repeaters over the engine. Moving the walker removed the double
+crossing but gained nothing once repaired, so it stays a probe and the flow
+places the top as before; the detours of the crossings are the next cause to
+work on. Run 85 routes run 83's route in detail meanwhile.

@@ -16,19 +16,21 @@ The context engine (`reasm_ctx`) passed in run 78 (setup +7.5 ps, hold
 +3.5 ps at FF, figures recorded in `runs/signoff.csv`), once the repair
 stage on the routed wires stopped counting the nets it repairs as free
 wires (*Context engine closure, third round*). Its tree is still over the
-plan's 290 ps (315.4 ps). The top was last
-routed on older partitions (run 50, 25,870 violations left after four
-bounded passes). Rebuilt on the bank of run 61 and the context engine of
-run 64 (run 67), it now routes its critical nets first and repairs on
-global-route parasitics, which took run 59's tree stage from -1,300.2 to
--30.2 ps (*Top global route and repair*). The late change (the overlap
-rule) is built as RTL and testbench patches that pass bench, mutants and
-coverage in CI, and `make eco` patches it into the context engine's
-routed database by script. Its whole chain ran on run 78's signed-off
-engine (run 80): outline, pins, chains and clock tree kept, 620 cells
-added in sign-off's count, routing clean, but setup -26.7 ps, hold -2.6 ps, 2 slew pins and
-clock slew on 9 pins remain, and its sign-off configuration fails on
-those. Misses stand in
+plan's 290 ps (315.4 ps). The late change (the overlap rule) is built as
+RTL and testbench patches that pass bench, mutants and coverage in CI, and
+`make eco` patches it into the context engine's signed-off routed database
+by script, in three repair rounds. Its whole sign-off run on run 78's engine
+says SIGNOFF PASS (run 87: setup +5.3 ps, hold +5.8 ps, 592 cells added and
+8 removed, outline, pins and clock tree kept; *Physical ECO, end to end*).
+The top is not signed off. It was last routed on older partitions (run 50,
+25,870 violations left after four bounded passes). Rebuilt on the
+signed-off partitions in one build folder (run 81), its global route has no
+overflow, and repair in rounds on the route's parasitics written out took
+setup from -1,779.2 ps to -310.3 ps in ten minutes (run 83), against
+detours of the wires that cross the context engine (*Top global route and
+repair*). Its detailed route to the router's end (run 85) was running at
+this writing.
+Misses stand in
 `signoff/pending`. RTL freeze is declared at commit `fcc74f9` (below).
 Figures that rest on the typical-only SRAM view are estimates.
 
@@ -54,7 +56,7 @@ Figures that rest on the typical-only SRAM view are estimates.
 
 Runs 58 and 59 were built by the flow of commit `a415abb`, runs 60 and 61
 by that of `34cc3ae`, runs 78 and 79 by that of the commit that records
-them (the repair stage of *Context engine closure, third round*), run 62 (the physical ECO) by that of `e0af8b2`, and
+them (the repair stage of *Context engine closure, third round*), run 62 (the physical ECO) by that of `e0af8b2`, runs 83 and 87 (the top's repair rounds at global route, the ECO's three rounds) by that of the commit that records them, and
 run 50 and earlier by the commits named in `runs/runs.rst`.
 
 ## Documents
@@ -154,6 +156,15 @@ Closed:
   patched unit testbench passes, and the patched top passes all 15 bench
   runs, 30 of 30 and 20 of 20 mutants, and 100% of lines
   (`doc/eco_overlap.rst`, The ECO build).
+- The physical ECO of the context engine, signed off (run 87, *Physical
+  ECO, end to end* in `runs/`): `make eco` patches the overlap rule into run
+  78's routed database (326 cells of the patch, with only they placed and
+  the rest locked) and repairs in three rounds, the first routing every net
+  but the clocks again, the second only the nets that changed, the third by
+  threshold-voltage swaps alone (`doc/eco_physical.rst`). The whole run of
+  `signoff/reasm_ctx_eco.toml` says SIGNOFF PASS (setup +5.3 ps, hold +5.8 ps
+  at FF, frozen outline, pins and clock tree, 592 cells added and 8 removed),
+  recorded in `runs/signoff.csv`.
 - `make signoff`: every level to GDS, the whole sign-off run of each, and
   those checks.
 - CI: the function checks with mutants and coverage, of the frozen build
@@ -197,12 +208,22 @@ Open:
   not ended after more than two hours: every repeater makes the router
   route its dirty nets again (*Top global route and repair* in `runs/`).
   The top's stage now writes the route's parasitics out and repairs on them
-  read back, which takes minutes, in two rounds each followed by an
-  incremental route. On run 72's tree stage (run 82) the first round came
-  back at -1,121.4 ps once its repeaters were routed, and the second round
-  was running at this writing. Run 81, the top on the signed-off bank of
-  run 79 and engine of run 78 in one build folder, was in its global route.
-  The top has not been routed in detail since run 50.
+  read back, which takes minutes, in up to four rounds each followed by an
+  incremental route, with the buffers kept (removing one crashed the router
+  in run 82). Run 81 rebuilt the top on the signed-off bank of run 79 and
+  engine of run 78 in one build folder; its route has no overflow, and the
+  rounds (run 83) took setup from -1,779.2 ps to -310.3 ps (TNS -5,332.3 ps,
+  hold -38.4 ps). What is left is on wires that cross the context engine:
+  the router detours crossings far above or below the spine (one wire
+  buffer drives 139 to 152 fF, about 750 um, for a crossing of about
+  100 um), and repair, buffering on the placement's Steiner trees, does not
+  see them as long. Moving the walker's cells that the placer had put west
+  of the engine removed a double crossing but ended worse after the rounds
+  (run 86, -434.5 ps), so it stays a probe. Run 85 routes run 83's global
+  route in detail to the router's end (68,741 violations in the first pass
+  and 951 by the thirteenth at this writing); the top's repair stage on the
+  routed wires now routes only the nets that it changes, on wires extracted
+  in a session of their own.
 - The context engine's tree: its latest register is at 315.4 ps at SS
   against the plan's 290 ps (run 78), after four attempts on the tree
   (`signoff/pending`, `clock_tree_reasm_ctx`).
@@ -212,24 +233,14 @@ Open:
   rule (`make model`, four runs, no error). A paper review of the rule
   found eight faults (T1 to T8 in `doc/design_review.rst`), each fixed in
   the documents. The RTL, unit testbench and top testbench changes are
-  patches in `eco/` (closed, below). The physical ECO (`make eco`,
-  `doc/eco_physical.rst`) ran end to end on run 78's signed-off engine
-  (run 80, *Physical ECO, end to end* in `runs/`): the same patch of 326
-  cells, 620 cells added and 8 removed in sign-off's count, and every net
-  routed again in both repair rounds. Its
-  sign-off configuration `signoff/reasm_ctx_eco.toml` was run whole on it:
-  the frozen item (ports, pins, pin order, outline and clock tree unchanged
-  against the frozen database), routing, equiv, rtl, LVS, bench and
-  coverage pass. Slack (setup -26.7 ps at a hold pad on `scan_in[1]`, hold
-  -2.6 ps at FF), 2 slew pins and clock slew on 9 pins (61.0 ps at TT
-  against 60) fail (run 68, on run 64's engine: setup -74.5 ps). The
-  control mutant that survived there (a no-descriptor drop reported as
-  code 1 instead of 3) is now caught by a no-descriptor case in the ECO
-  build's `drops` run; the other survivor, `frag_valid_q` without reset,
-  is equivalent at every legal input and is listed in
-  `doc/eco_overlap.rst`. Still to come: the ECO's last misses, the physical part of `signoff/reasm_top_eco.toml`, the top on the ECO's
-  views, and release 1.0. `make signoff` now runs the ECO and its sign-off
-  after the frozen levels.
+  patches in `eco/`, and the context engine's physical ECO is signed off
+  (both closed, above). The control mutant that survived in run 68 (a
+  no-descriptor drop reported as code 1 instead of 3) is caught by a
+  no-descriptor case in the ECO build's `drops` run; the other survivor,
+  `frag_valid_q` without reset, is equivalent at every legal input and is
+  listed in `doc/eco_overlap.rst`. Still to come: the physical part of
+  `signoff/reasm_top_eco.toml`, the top on the ECO's views, and release 1.0.
+  `make signoff` runs the ECO and its sign-off after the frozen levels.
   Open questions are listed in `doc/eco_overlap.rst` (Choices made in the
   rule), and the ECO build's test gaps in its section The ECO build.
 - Hand-off and budgets: `make handoff` writes every level's views with a
