@@ -13,10 +13,11 @@ partitions and left 25,870 violations, and its last build (run 59) stopped
 after global routing, on the partitions of runs 52 and 55. Neither run used
 the partitions that are now handed off, which are the bank of run 61
 (signed off, and again in run 79) and the context engine of the ECO build
-(run 80, patched into the database of run 78, whose frozen engine is signed
-off, while the ECO's own sign-off run fails on slack and slews). Runs 67
-and 72 rebuilt the top on the bank of run 61 and the engine of run 64 up to
-its global route. Every figure below names the run it
+(run 87, patched into the database of run 78; both the frozen engine's and
+the ECO's own whole sign-off runs pass). Runs 67 and 72 rebuilt the top on
+the bank of run 61 and the engine of run 64 up to its global route, and
+run 81 on the bank of run 79 and the frozen engine of run 78; run 85 routes
+run 81's top in detail. Every figure below names the run it
 comes from.
 
 Outline
@@ -153,7 +154,7 @@ The specification allows a static drop of 3%, shared as 2.0% for the top and
      - 1.0%
      - 0.61%
      - 58.2 mW
-     - 68, the ECO's engine (sign-off, which fails on slack)
+     - 87, the ECO's engine (sign-off, pass)
    * - ``reasm_top``
      - 2.0%
      - 10.2% on ``VDD``, 16.0% on ``VSS``
@@ -361,9 +362,9 @@ inputs are timed with a ``BUFx2_ASAP7_75t_R`` driver and the outputs with
      - 700 ps (min 0)
      - 7.0 ns
      - the register nearest the mean, picked when the SDC is read
-     - 282.1 ps
-     - 26.0 ps
-     - 68, the ECO's engine (sign-off, which fails on slack)
+     - 282.5 ps
+     - 26.7 ps
+     - 87, the ECO's engine (sign-off, pass)
 
 Top ports
 ~~~~~~~~~
@@ -482,9 +483,6 @@ Still to come
 - The top built, routed and signed off on the bank of run 61 and the ECO's
   context engine. The top's flow still reads the frozen engine's views, so
   the hand-off fails its check on the top until it does.
-- The ECO's sign-off run (``signoff/reasm_ctx_eco.toml``) passing, with
-  its setup (-74.5 ps), hold (-11.1 ps), 11 slew pins and two routing
-  markers of run 68 closed.
 - The top's abstract and Liberty views, which the hand-off does not yet
   contain.
 - The top's IR drop read with the partitions' current spread over their
