@@ -284,7 +284,15 @@ when a round gains less than a tenth of the setup miss. Repair keeps the
 buffers it finds there, since removing one merges two nets and the router
 crashed on the merged net (run 82). The rounds take minutes each: run 83's
 three took ten in all, from -1,779.2 to -310.3 ps. ``GLOBAL_ROUTE_REUSE=1``
-restarts the repair alone from the saved route; make never sets it. After detailed routing, the ``route_repair`` stage extracts the route,
+restarts the repair alone from the saved route; make never sets it. The
+top's route then goes on in a session of its own
+(``flow/global_route_detours.tcl``): the router had wound many crossings of
+the context engine up and down its height on M7, and every signal net of
+at least 50 um whose guides are over 2.5 times its pins' half-perimeter is
+routed again, moved to a net made inside an incremental route so that the
+router takes it as new. On run 83's route that was 453 nets, and setup went
+from -310.3 to -11.8 ps (run 90); in the session of the rounds the same
+reroute made it worse (run 89). After detailed routing, the ``route_repair`` stage extracts the route,
 reads the constraints again so that the port budgets count from the
 register that sign-off also picks, and repairs slew, load, setup and hold
 on the extraction with every unchanged cell locked. A net that repair

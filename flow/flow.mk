@@ -123,8 +123,10 @@ build/$(1)/cts.odb: build/$(1)/place.odb flow/cts.tcl $(SDC_flow_$(1)) $(FLOW_CO
     $(if $(filter reasm_top,$(1)),$(foreach part,$(PARTITIONS),build/$(part)/final.latency.txt))
 	LEVEL=$(1) SDC_FILES="$(SDC_flow_$(1))" $(OPENROAD_RUN) -log build/$(1)/logs/cts.log flow/cts.tcl
 
-build/$(1)/global_route.odb: build/$(1)/cts.odb flow/global_route.tcl $(SDC_flow_$(1)) $(FLOW_COMMON)
+build/$(1)/global_route.odb: build/$(1)/cts.odb flow/global_route.tcl $(SDC_flow_$(1)) $(FLOW_COMMON) \
+    $(if $(filter reasm_top,$(1)),flow/global_route_detours.tcl)
 	LEVEL=$(1) SDC_FILES="$(SDC_flow_$(1))" $(OPENROAD_RUN) -log build/$(1)/logs/global_route.log flow/global_route.tcl
+	$(if $(filter reasm_top,$(1)),LEVEL=$(1) SDC_FILES="$(SDC_flow_$(1))" $(OPENROAD_RUN) -log build/$(1)/logs/global_route_detours.log flow/global_route_detours.tcl)
 
 build/$(1)/route.odb: build/$(1)/global_route.odb flow/detail_route.tcl $(FLOW_COMMON)
 	LEVEL=$(1) SDC_FILES="$(SDC_flow_$(1))" ROUTE_PASSES=$(ROUTE_PASSES_$(1)) \

@@ -162,4 +162,6 @@ if {$level eq "reasm_top"} {
 check_constrained
 report_stage_timing global_route
 report_design_area
-save_stage global_route
+# The top's route goes on to flow/global_route_detours.tcl, in a session of
+# its own
+save_stage [expr {$level eq "reasm_top" ? "global_route_rounds" : "global_route"}]

@@ -894,6 +894,16 @@ is in *Target check on a spoiled bank*.
      - 0
      -
      - *Physical ECO, end to end*
+   * - 85
+     - ``reasm_top``
+     - run 83's global route in detail, to the router's end on 10 threads; stopped at its 17th pass (464 violations), once run 83's detours were found; slack is run 83's, at global route
+     - -310.3
+     - -5,332.3
+     - -38.4
+     - 0
+     - 464
+     -
+     - *Top global route and repair*
    * - 86
      - ``reasm_top``
      - run 81's scan stage, the walker's cells moved east of the engine after global placement; four repair rounds at global route
@@ -914,3 +924,33 @@ is in *Target check on a spoiled bank*.
      - 0
      -
      - *Physical ECO, end to end*
+   * - 88
+     - ``reasm_top``
+     - run 81's route, detours routed again after the first route and after every repair round; stopped after round 1
+     - -815.3
+     - -51,349.1
+     - -37.9
+     - 0
+     -
+     -
+     - *Top global route and repair*
+   * - 89
+     - ``reasm_top``
+     - run 81's route, run 83's rounds again, then the detours routed again in the same session; stopped
+     - -586.5
+     - -24,807.6
+     - -38.4
+     - 0
+     -
+     -
+     - *Top global route and repair*
+   * - 90
+     - ``reasm_top``
+     - run 83's route after its rounds, 453 detours routed again in a session of their own; detailed route running
+     - -11.8
+     - -58.8
+     - -38.4
+     - 0
+     -
+     -
+     - *Top global route and repair*

@@ -272,3 +272,89 @@ cannot place repeaters over the engine. Moving the walker removed the double
 crossing but gained nothing once repaired, so it stays a probe and the flow
 places the top as before; the detours of the crossings are the next cause to
 work on. Run 85 routes run 83's route in detail meanwhile.
+
+Crossings on run 83's route, read
+---------------------------------
+
+A short script read the guides of run 83's final global route (after its
+three rounds). 809 signal nets have pins on both sides of the context
+engine. Their guides leave the pins' own band of heights by a median of
+50.1 um, by 99.8 um at the 90th percentile and by up to 117 um (the die's
+edge); 240 nets leave it by more than 60 um. Counting each guide box's
+length, the guides are 2.3 times the nets' half-perimeter at the median
+and 4.1 times at the 90th percentile. The longest are two-pin nets whose
+pins lie within 1 um of height of each other in the spine::
+
+    net            pins   half-perimeter   guides   M6        M7        guide heights
+    net1136        2      130.7 um         758.1    119.7     577.4     30.2 to 224.0 um (pins at 136)
+    net1122        2      109.8 um         733.6    111.7     593.4     45.0 to 205.8 um (pins at 137)
+    net1184        2      128.7 um         721.6    120.3     567.2     98.6 to 226.9 um (pins at 138)
+
+Such a net crosses the engine once on M6 (about 120 um) and then runs
+almost 600 um up and down on M7, below and above its pins. The spine's M6
+band holds only about a third of the 809 crossings, so most must cross
+higher or lower, but packed as closely as the band allows they would leave
+it by about 30 um at the median. The router spreads them twice as far and
+winds some of them up and down the engine's height. Rerouting the longest
+of these nets once the route has settled, and planning the crossings'
+repeaters at the engine's edges, are the next things to try.
+
+Run 85: run 83's route in detail, stopped
+-----------------------------------------
+
+Run 85 routed run 83's global route in detail to the router's end, on 10
+threads (peak 12.7 GB). Its passes took 5 to 13 minutes each::
+
+    68,741  27,569  24,895  10,789  7,187  5,487  4,769  4,166  3,511
+     3,051   2,019   1,420     951    761    602    561    464
+
+It was stopped in its seventeenth pass, after about three hours, once the
+detours above were found and routing them again had taken setup on the
+route's parasitics from -310.3 ps to -11.8 ps: a detailed route of the
+detoured nets would only have fixed their length in copper.
+
+Routing the detours again
+-------------------------
+
+A probe loaded run 83's route after its three rounds, started an incremental
+route, and moved the pins of each signal net of at least 50 um of
+half-perimeter whose guides were over 2.5 times that to a net made inside
+the incremental route, so that the router took it as new (a pin taken off
+and put back, tried first, left every net as it was: setup stayed at
+-310.27 ps). 453 nets were routed again, all with guides, at about their
+box::
+
+    _0590_   guides 293.6 um -> 108.3 um   (half-perimeter 108.5 um)
+    _0736_   guides 353.9 um -> 103.2 um   (102.8 um)
+    _0752_   guides 438.3 um -> 111.2 um   (111.2 um)
+
+and setup on the route's parasitics went from -310.3 ps (TNS -5,332.3 ps)
+to -11.8 ps (TNS -58.8 ps), the worst now a logic path inside the session
+table (``u_translator/u_session/sum1[34]``, -4.95 ps among the clock's
+endpoints, 17 cells deep), with hold unchanged at -38.4 ps.
+
+Run 88 put the same reroute into the stage after the first route and after
+every round. It routed 857 nets again after the first route (setup
+-1,779.2 to -998.7 ps) and 539 after round 1, but round 1 ended at
+-815.3 ps: a crossing that its repair had made (``wire2513``, 140.9 fF,
+1,093 ps) came back as long, since the straightened nets had taken the
+spine's band. Its incremental routes also took 17 minutes a round, against
+3 in run 83. It was stopped.
+
+Run 89 routed the detours again once, after the rounds, in the same
+session. Its rounds repeated run 83's to the hundredth of a picosecond
+(-355.10, -292.16 and -310.27 ps), and the reroute took the same 453 nets,
+but setup went to -586.5 ps (TNS -24,807.6 ps): in the session that had
+routed and repaired, the router did not route them as it did from the saved
+route. It was stopped before its detailed route had done anything. The
+reroute is now a stage script of its own (``flow/global_route_detours.tcl``),
+which reads the route saved after the rounds (``global_route_rounds.odb``)
+in a new session, as the probe did. Run 90 runs it on run 83's saved route,
+which is what the rounds of the committed stage write (run 89 repeated them
+exactly), and goes on to the detailed route.
+
+Run 90 repeated the probe's figures in the stage script: 453 nets routed
+again, no overflow, setup -11.8 ps (TNS -58.8 ps) and hold -38.4 ps on the
+route's parasitics. Its detailed route, to the router's end on 10 threads,
+started at once and was running when this was written; the top's repair on
+the routed wires, final stage and GDS follow it in the same chain.

@@ -25,11 +25,11 @@ says SIGNOFF PASS (run 87: setup +5.3 ps, hold +5.8 ps, 592 cells added and
 The top is not signed off. It was last routed on older partitions (run 50,
 25,870 violations left after four bounded passes). Rebuilt on the
 signed-off partitions in one build folder (run 81), its global route has no
-overflow, and repair in rounds on the route's parasitics written out took
-setup from -1,779.2 ps to -310.3 ps in ten minutes (run 83), against
-detours of the wires that cross the context engine (*Top global route and
-repair*). Its detailed route to the router's end (run 85) was running at
-this writing.
+overflow, repair in rounds on the route's parasitics written out took
+setup from -1,779.2 ps to -310.3 ps in ten minutes (run 83), and routing
+again the 453 nets that the router had detoured up and down the context
+engine took it to -11.8 ps (run 90; *Top global route and repair*). Run 90's
+detailed route to the router's end was running at this writing.
 Misses stand in
 `signoff/pending`. RTL freeze is declared at commit `fcc74f9` (below).
 Figures that rest on the typical-only SRAM view are estimates.
@@ -219,11 +219,17 @@ Open:
   100 um), and repair, buffering on the placement's Steiner trees, does not
   see them as long. Moving the walker's cells that the placer had put west
   of the engine removed a double crossing but ended worse after the rounds
-  (run 86, -434.5 ps), so it stays a probe. Run 85 routes run 83's global
-  route in detail to the router's end (68,741 violations in the first pass
-  and 951 by the thirteenth at this writing); the top's repair stage on the
+  (run 86, -434.5 ps), so it stays a probe. The cause was the router's:
+  two-pin crossings whose pins lie at one height ran up to 600 um on M7,
+  and routed again once the rounds had settled the route, in a session of
+  their own, 453 such nets came back at about their box and setup on the
+  route's parasitics went to -11.8 ps (TNS -58.8 ps, hold -38.4 ps; run 90).
+  Run 85 had routed run 83's detoured route in detail (464 violations at its
+  seventeenth pass) and was stopped for it. Run 90's detailed route, to the
+  router's end, was running at this writing; the top's repair stage on the
   routed wires now routes only the nets that it changes, on wires extracted
-  in a session of their own.
+  in a session of their own, and the final stage and GDS follow in the same
+  chain.
 - The context engine's tree: its latest register is at 315.4 ps at SS
   against the plan's 290 ps (run 78), after four attempts on the tree
   (`signoff/pending`, `clock_tree_reasm_ctx`).
