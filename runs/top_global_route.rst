@@ -358,3 +358,13 @@ again, no overflow, setup -11.8 ps (TNS -58.8 ps) and hold -38.4 ps on the
 route's parasitics. Its detailed route, to the router's end on 10 threads,
 started at once and was running when this was written; the top's repair on
 the routed wires, final stage and GDS follow it in the same chain.
+
+Run 90's placement (the same as run 81's) and its global route, drawn by
+``flow/picture.tcl`` with the global router's markers (none, since no
+overflow is left):
+
+.. image:: reasm_top_place_run90.png
+   :width: 500
+
+.. image:: reasm_top_congestion_run90.png
+   :width: 500

@@ -52,3 +52,31 @@ it narrowly (the bank, 1.17% in run 52). The pending row for the top's drop
 stays, with this reading. Wider partition straps or a denser M8 would lower
 the figure, but each costs routing tracks on M5 (the bank's channels) or M6
 (the only horizontal layer over the partitions), and neither was tried.
+
+OpenROAD's own solver on the same database
+------------------------------------------
+
+To see whether the figure is the item's way of placing a partition's
+current, a probe (``runs/probes/top_ir_psm.tcl``) ran OpenROAD's PDNSim on
+run 50's final database, with each partition given its own run's power
+(37.2 mW a bank, 56.2 mW the context engine), the standard cells' power
+from the timer, and bumps on PDNSim's own grid of 48 um with 16 um pads
+(close to, but not the same as, the bump map that the item reads)::
+
+    VDD   worst 54.7 mV (7.82%)   average 10.1 mV
+    VSS   worst 86.3 mV (12.33%)  average 11.9 mV
+
+PDNSim too puts each partition's current on one node at its middle (its
+worst node is u_ctx at 194.19, 130.96 um on both nets), so it is no
+independent check of the partitions' share. But the top's own cells, whose
+current it spreads over their own rails, drop by up to 45 mV (6.4%) on VDD
+in the west strip (``u_classifier`` at x = 16 um) and 53.5 mV (7.6%) on
+VSS at x = 25 um, and 8,387 cells drop more than 5% on VSS. So the top
+misses its 2.0% in its own logic as well, and the pending row stays a miss
+of the design, not a fault of the command. The top's rails and its path
+from the M8 and M9 mesh down to them are the next thing to read: in the
+spine and the strips a cell's current reaches the mesh only along the top's
+own M5 straps (0.12 um wide, a pair every 5.4 um) to the nearest M8 strap of
+its net, up to 12 um away, since each net's M8 straps are 24 um apart; the
+figures are from run 50's database, whose route was unfinished, and were not
+taken again on a later build.
