@@ -80,3 +80,15 @@ own M5 straps (0.12 um wide, a pair every 5.4 um) to the nearest M8 strap of
 its net, up to 12 um away, since each net's M8 straps are 24 um apart; the
 figures are from run 50's database, whose route was unfinished, and were not
 taken again on a later build.
+
+On run 81's placement (``runs/probes/top_grid_psm.tcl``, committed grid,
+no wires), PDNSim with the same settings reads 22.2% on VDD and 26.0% on
+VSS for 422 mW in all (the standard cells' power from the timer's default
+activity, which is higher than sign-off's simulated workload), the worst
+cells at the top of the west spine beside the west channel
+(``u_distribute/acks[3]`` at 123.1, 146.6 um and ``link_rd_data_q[20]`` at
+116.9, 146.9 um). Grids with each net's M8 straps 12 um apart, or with M5
+straps of 0.312 um, were tried by rebuilding the grid on that placed
+database, and each session stopped after the grid with ORD-2008 (unknown
+master term type) before any analysis; the comparison has to be made from
+the grid stage, and was not.
