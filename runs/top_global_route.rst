@@ -356,8 +356,10 @@ exactly), and goes on to the detailed route.
 Run 90 repeated the probe's figures in the stage script: 453 nets routed
 again, no overflow, setup -11.8 ps (TNS -58.8 ps) and hold -38.4 ps on the
 route's parasitics. Its detailed route, to the router's end on 10 threads,
-started at once and was running when this was written; the top's repair on
-the routed wires, final stage and GDS follow it in the same chain.
+started at once and was running when this was written, at 73,230, 34,717
+and 30,266 violations after its first three passes (about 28, 25 and 15
+minutes); the top's repair on the routed wires, final stage and GDS follow
+it in the same chain.
 
 Run 90's placement (the same as run 81's) and its global route, drawn by
 ``flow/picture.tcl`` with the global router's markers (none, since no

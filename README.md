@@ -29,7 +29,8 @@ overflow, repair in rounds on the route's parasitics written out took
 setup from -1,779.2 ps to -310.3 ps in ten minutes (run 83), and routing
 again the 453 nets that the router had detoured up and down the context
 engine took it to -11.8 ps (run 90; *Top global route and repair*). Run 90's
-detailed route to the router's end was running at this writing.
+detailed route to the router's end was running at this writing (30,266
+violations after its third pass).
 Misses stand in
 `signoff/pending`. RTL freeze is declared at commit `fcc74f9` (below).
 Figures that rest on the typical-only SRAM view are estimates.
@@ -226,7 +227,8 @@ Open:
   route's parasitics went to -11.8 ps (TNS -58.8 ps, hold -38.4 ps; run 90).
   Run 85 had routed run 83's detoured route in detail (464 violations at its
   seventeenth pass) and was stopped for it. Run 90's detailed route, to the
-  router's end, was running at this writing; the top's repair stage on the
+  router's end, was running at this writing (30,266 violations after its
+  third pass); the top's repair stage on the
   routed wires now routes only the nets that it changes, on wires extracted
   in a session of their own, and the final stage and GDS follow in the same
   chain.
