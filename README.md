@@ -231,7 +231,11 @@ Open:
   third pass); the top's repair stage on the
   routed wires now routes only the nets that it changes, on wires extracted
   in a session of their own, and the final stage and GDS follow in the same
-  chain.
+  chain. The top's IR drop misses in its own logic too, not only where the
+  ir item puts a partition's current: OpenROAD's PDNSim on run 50's final
+  top puts up to 6.4% (VDD) and 7.6% (VSS) on the top's own cells in the
+  west strip (*Top IR drop, read*); the top's grid in the spine and strips
+  is not yet changed.
 - The context engine's tree: its latest register is at 315.4 ps at SS
   against the plan's 290 ps (run 78), after four attempts on the tree
   (`signoff/pending`, `clock_tree_reasm_ctx`).
