@@ -151,17 +151,24 @@ The SRAMs' halo for the grid is 1 um at their pin sides and 0.5 um above
 and below, so that the rail at the top of the bank's band keeps its vias to
 the straps that cross the SRAMs.
 
-The top has the same rails and M5 straps in its own logic, and an M8 and M9
-mesh (1.6 um straps, 24 um pitch) over the whole die, with via stacks down to
-the rails and to the partitions' M5 pins. The specification's IR-drop limit
+The top has the same rails in its own logic, with M5 straps of 0.216 um (two
+nets every 5.4 um), and an M8 and M9 mesh over the whole die: 1.6 um straps,
+each net's 12 um apart, the M9 ones in VSS and VDD pairs 1.6 um apart, with
+via stacks down to the rails and to the partitions' M5 pins. A stack onto a
+partition's pin has at most four rows of cuts, so that it blocks 0.3 um of
+the M6 tracks over the partitions instead of the M8 strap's width. Up to
+run 91 the M5 straps were 0.12 um and each net's M8 and M9 straps 24 um
+apart; the top's own cells then dropped 5.2% and 6.5% in sign-off's run 50
+(*Top grid, compared* in the run records). The specification's IR-drop limit
 of 3% is shared as 2.0% for the top and 1.0% for each partition, because the
 drops add. The via arrays between M5 and M8 and between M8 and M9 get a wider
 cut pitch than the default (0.078 and 0.114 um) to meet the deck's via
 spacing.
 
 The top's drop is judged from the bumps, not from every strap. Each rail's
-bumps stand on a 48 um grid, VDD's from (7.7, 24) um and VSS's offset by
-half a pitch in both directions, 45 and 40 bumps in all. A bump's 16 um pad
+bumps stand on a 48 um grid, on every fourth M9 strap of the rail, VDD's
+from (7.7, 24) um and VSS's offset by half a pitch in both directions, 45
+and 40 bumps in all. A bump's 16 um pad
 lands on the M9 strap of its rail under it, which is fed at three points
 along the pad. ``flow/bumps.py`` writes these feed points into the top's
 sign-off configuration. A partition is fed over its own M5 supply pins.

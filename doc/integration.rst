@@ -118,18 +118,18 @@ on each output must stay within 4 fF, or the port budgets below do not hold.
 Power
 -----
 
-The supply pins are the top's M9 straps, 17 for each of ``VDD`` and ``VSS``,
-1.6 um wide at a pitch of 24 um for each net and running the core's full
+The supply pins are the top's M9 straps, 33 for each of ``VDD`` and ``VSS``,
+1.6 um wide at a pitch of 12 um for each net and running the core's full
 height (y 0.53 to 261.37 um). The first ``VSS`` strap starts at x 3.74 um and
-the first ``VDD`` strap at x 6.94 um (run 56's grid). Under them an M8 mesh of
-the same width and pitch reaches the top's M5 straps and rails and, through
-via stacks at every crossing, the partitions' own M5 straps, which are their
-supply pins.
+the first ``VDD`` strap at x 6.94 um (run 92's grid; up to run 91, 17 a net
+at a 24 um pitch). Under them an M8 mesh of 1.6 um straps, each net's 12 um
+apart, reaches the top's M5 straps and rails and, through via stacks at
+every crossing, the partitions' own M5 straps, which are their supply pins.
 
 The top's drop is judged with the supply fed from a bump map, and the chip's
 grid must feed every copy at least as densely for the figures below to
-apply. Each rail has bumps on a 48 um grid, on every second strap of its
-own, ``VDD`` from (7.74, 24) um and ``VSS`` from (28.54, 48) um, 45 and 40
+apply. Each rail has bumps on a 48 um grid, on every fourth strap of its
+own (every second one up to run 91), ``VDD`` from (7.74, 24) um and ``VSS`` from (28.54, 48) um, 45 and 40
 bumps. A bump's 16 um pad lands on the M9 strap under it and feeds it at
 three points, 6 um apart. Drop in the chip's package and grid ahead of
 these points is not part of the block's budget.

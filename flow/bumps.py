@@ -5,15 +5,15 @@ import re
 import sys
 
 # M9 straps as pdngen draws them from flow/reasm_top/pdn.tcl (read from the
-# grid stage): 17 a rail, 1.6 um wide at a 24 um pitch, their left edges
-# 3.2 um (VSS) and 6.4 um (VDD) from the core's
+# grid stage of run 92): 33 a rail, 1.6 um wide at a 12 um pitch, their left
+# edges 3.2 um (VSS) and 6.4 um (VDD) from the core's
 CORE_X = 0.54
 CORE_Y = 0.54
 DIE_HEIGHT = 261.90
-STRAP_PITCH = 24.0
+STRAP_PITCH = 12.0
 STRAP_WIDTH = 1.6
 STRAP_EDGE = {"VSS": 3.2, "VDD": 6.4}
-STRAPS = 17
+STRAPS = 33
 
 # Each rail's bumps on a 48 um grid, the two rails offset by half a pitch in
 # both directions. A bump's 16 um pad lands on the strap under it, which is
@@ -26,10 +26,13 @@ END = "# End of bump map"
 
 
 def points(rail):
-    first = 0 if rail == "VDD" else 1
+    # A bump on every fourth strap of its rail, the VSS ones half a bump
+    # pitch east of the VDD ones
+    step = round(BUMP_PITCH / STRAP_PITCH)
+    first = 0 if rail == "VDD" else step // 2
     row = BUMP_PITCH / 2 if rail == "VDD" else BUMP_PITCH
     result = []
-    for strap in range(first, STRAPS, 2):
+    for strap in range(first, STRAPS, step):
         x = CORE_X + STRAP_EDGE[rail] + strap * STRAP_PITCH + STRAP_WIDTH / 2
         y = row
         while y + max(PAD_POINTS) < DIE_HEIGHT - CORE_Y:

@@ -954,3 +954,23 @@ is in *Target check on a spoiled bank*.
      -
      -
      - *Top global route and repair*
+   * - 91
+     - ``reasm_top``
+     - run 81's floorplan with a new grid (narrow M8 straps every 6 um); first global route, stopped for the comparison of grids
+     - -1,180.8
+     - -166,286.1
+     - -54.2
+     - 0
+     -
+     -
+     - *Top grid, compared*
+   * - 92
+     - ``reasm_top``
+     - run 81's floorplan with the grid now committed (M8 and M9 every 12 um a net, M5 straps of 0.216 um); global route running
+     -
+     -
+     -
+     -
+     -
+     -
+     - *Top grid, compared*

@@ -11,12 +11,21 @@ set_voltage_domain -power VDD -ground VSS
 
 # Rails, straps and mesh. The M9 straps are the top's supply pins, where the
 # bumps land.
+#
+# Sizes from *Top grid, compared* in the run records: with 0.12 um M5 straps
+# and each net's M8 and M9 straps 24 um apart, a cell's current ran up to
+# 12 um along a thin M5 strap to its net's M8, and the top's own cells
+# dropped 5.2% (VDD) and 6.5% (VSS) in sign-off's run 50. Each net's M8 and
+# M9 straps now stand 12 um apart (the M9 ones in pairs, so that the bump
+# map keeps its places, on every fourth strap of a rail), and the M5 straps
+# are 0.216 um wide, which OpenROAD's solver put at 1.8% and 1.9% at
+# sign-off's workload power on run 81's placement.
 define_pdn_grid -name core -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 24.0 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 24.0 -offset 4.0
+add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.096 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 4.4 -pitch 12.0 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 12.0 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
@@ -24,10 +33,14 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-# Partitions: via stacks from the M8 mesh onto their M5 pins
+# Partitions: via stacks from the M8 mesh onto their M5 pins, at most four
+# rows of cuts each, so that a stack blocks 0.3 um of the M6 tracks that the
+# top routes over the partitions rather than the M8 strap's 1.6 um; twice as
+# many stacks as with the M8 straps 24 um apart, each carrying a share of the
+# partition's current
 define_pdn_grid -name partitions -macro -cells $partitions \
   -orient {R0 MX MY R180} -halo {1.0 1.0 1.0 1.0}
-add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 4
 
 pdngen
 
