@@ -33,6 +33,7 @@ signoff: gds-all
 	done; \
 	$(MAKE) eco || status=1; \
 	signoff run signoff/reasm_ctx_eco.toml | tee $(BUILD)/signoff_reasm_ctx_eco.log || status=1; \
+	signoff run signoff/reasm_top_eco.toml | tee $(BUILD)/signoff_reasm_top_eco.log || status=1; \
 	$(MAKE) -k gate flat-timing clock-tree || status=1; \
 	exit $$status
 

@@ -189,3 +189,31 @@ third, with hold at FF +5.8 ps in sign-off. The ECO's whole sign-off run
 says SIGNOFF PASS, with 592 cells added, 8 removed, 451 resized and 58
 moved in its count, and the outline, pins and clock tree of the frozen
 engine.
+
+The top on the ECO's engine
+---------------------------
+
+The top is neither placed nor routed again for the change. The ECO's engine
+keeps the frozen engine's outline and pins (its sign-off's ``[frozen]``
+table keeps ``pins``, ``pin_order`` and ``outline``), and its abstract
+differs from the frozen one only in its obstruction, whose lower edge lies
+0.072 um lower, inside the outline. ``make eco-top`` (``flow/eco_top.tcl``)
+therefore:
+
+* reads the frozen top's final database with the ECO engine's timing views
+  at SS and FF (``VIEWS_reasm_ctx`` points the top's partition views at the
+  ECO build);
+* stops unless the ECO engine's abstract has the frozen engine's size and
+  every pin shape of the database's engine, layer and place (seen to fail on
+  an abstract with one pin moved by 0.048 um: "the ECO engine's abstract
+  differs from the frozen engine's in size or pins (1 shapes)");
+* writes the database, DEF and netlist as the ECO top's, with the frozen
+  top's extracted wires, and times them at SS and FF;
+* streams the DEF with the frozen bank's GDS and the ECO engine's GDS.
+
+``signoff/reasm_top_eco.toml`` judges the result with the top's shared
+settings (``signoff/reasm_top.shared.toml``) and locked limits, the ECO
+engine's abstract, views and GDS, a ``[frozen]`` table that keeps the frozen
+top's ports, netlist, placement, clock tree, pins, outline and wires on every
+layer, and goals of no cell added or moved and no net routed again. The
+hand-off takes the top from this build.

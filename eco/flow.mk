@@ -15,7 +15,7 @@ eco-final: $(ECO_STAGE)/final.odb
 eco-gds: $(ECO_STAGE)/final.gds
 eco-views: $(ECO_STAGE)/reasm_ctx.lef
 eco-ctx: $(ECO_STAGE)/final.gds $(ECO_STAGE)/reasm_ctx.lef
-eco: eco-ctx
+eco: eco-ctx eco-top
 
 # eco-src rebuilds its tree every time, so synthesis waits on a stamp. The
 # bench patches leave the netlist alone and are left out.
@@ -111,3 +111,35 @@ $(ECO_STAGE)/reasm_ctx.lef $(ECO_STAGE)/reasm_ctx_SS.lib $(ECO_STAGE)/reasm_ctx_
 	$(ECO_RUN) CORNER=SS $(OPENROAD_RUN) -log $(ECO_STAGE)/logs/abstract_SS.log flow/abstract.tcl
 	$(ECO_RUN) CORNER=TT $(OPENROAD_RUN) -log $(ECO_STAGE)/logs/abstract_TT.log flow/abstract.tcl
 	$(ECO_RUN) CORNER=FF $(OPENROAD_RUN) -log $(ECO_STAGE)/logs/abstract_FF.log flow/abstract.tcl
+
+# The top on the ECO's engine (flow/eco_top.tcl): the frozen top's netlist,
+# places and wires, read again against the ECO's abstract and timed on its
+# views, and streamed with the ECO engine's GDS
+ECO_TOP = $(ECO_DIR)/reasm_top
+ECO_TOP_RUN = LEVEL=reasm_top BUILD_DIR=$(ECO_TOP) SDC_FILES="$(SDC_flow_reasm_top)" \
+  VIEWS_reasm_ctx=$(ECO_STAGE) FROZEN_TOP=build/reasm_top
+
+.PHONY: eco-top
+eco-top: $(ECO_TOP)/final.gds
+
+$(ECO_TOP)/final.odb $(ECO_TOP)/final.def $(ECO_TOP)/final.v $(ECO_TOP)/final.spef &: build/reasm_top/final.def build/reasm_top/final.spef \
+    $(ECO_STAGE)/reasm_ctx.lef $(ECO_STAGE)/reasm_ctx_SS.lib $(ECO_STAGE)/reasm_ctx_FF.lib flow/eco_top.tcl $(FLOW_COMMON)
+	mkdir -p $(ECO_TOP)/logs $(ECO_TOP)/reports
+	$(ECO_TOP_RUN) $(OPENROAD_RUN) -log $(ECO_TOP)/logs/final.log flow/eco_top.tcl
+
+$(ECO_TOP)/final.gds: $(ECO_TOP)/final.def build/reasm_buf/final.gds $(ECO_STAGE)/final.gds
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(ASAP7)/KLayout/asap7.lyt \
+	  --output $(ECO_TOP)/klayout.lyt \
+	  --lef-files $(ASAP7)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(CURDIR)/build/reasm_buf/reasm_buf.lef $(ECO_STAGE)/reasm_ctx.lef \
+	  --reference-dir $(ECO_TOP)
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz \
+	  -rd design_name=reasm_top \
+	  -rd in_def=$(ECO_TOP)/final.def \
+	  -rd in_files="$(CELL_GDS) build/reasm_buf/final.gds $(ECO_STAGE)/final.gds" \
+	  -rd seal_file="" \
+	  -rd out_file=$(ECO_TOP)/final.gds \
+	  -rd tech_file=$(ECO_TOP)/klayout.lyt \
+	  -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(ECO_TOP)/logs/gds.log
+	! grep -q ERROR $(ECO_TOP)/logs/gds.log

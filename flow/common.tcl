@@ -18,6 +18,15 @@ set macro_masters [dict create \
 # Routing layers by level
 set top_layer [expr {$level eq "reasm_top" ? "M7" : "M5"}]
 
+# Where the top reads a partition's views: the partition's own build folder,
+# or the folder that VIEWS_<partition> names (the ECO build of the top)
+proc partition_dir {master} {
+  if {[info exists ::env(VIEWS_$master)]} {
+    return $::env(VIEWS_$master)
+  }
+  return build/$master
+}
+
 proc read_lefs {} {
   global platform vts level macro_masters build
 
@@ -27,7 +36,7 @@ proc read_lefs {} {
   }
   foreach master [dict get $macro_masters $level] {
     if {$level eq "reasm_top"} {
-      read_lef build/$master/$master.lef
+      read_lef [partition_dir $master]/$master.lef
     } else {
       read_lef $platform/lef/$master.lef
     }
@@ -61,7 +70,7 @@ proc read_libraries {{corners {}}} {
     }
     foreach master [dict get $macro_masters $level] {
       if {$level eq "reasm_top"} {
-        read_liberty {*}$flag build/$master/${master}_$this.lib
+        read_liberty {*}$flag [partition_dir $master]/${master}_$this.lib
       } else {
         read_liberty {*}$flag $platform/lib/NLDM/$master.lib
       }

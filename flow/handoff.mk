@@ -3,21 +3,23 @@
 HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_SOURCE ?= build
 HANDOFF_ECO_SOURCE ?= $(ECO_STAGE)
+HANDOFF_ECO_TOP ?= $(ECO_TOP)
 HANDOFF_SIGNOFF ?= $(HANDOFF_SOURCE)/signoff
 HANDOFF_LEVELS ?= $(LEVELS)
 HANDOFF_CORNERS := SS TT FF
 
-# The context engine goes out as the ECO build
+# The context engine and the top go out as the ECO build
 HANDOFF_FROM_reasm_buf = $(HANDOFF_SOURCE)/reasm_buf
 HANDOFF_FROM_reasm_ctx = $(HANDOFF_ECO_SOURCE)
-HANDOFF_FROM_reasm_top = $(HANDOFF_SOURCE)/reasm_top
+HANDOFF_FROM_reasm_top = $(HANDOFF_ECO_TOP)
 
 # Sign-off configurations. A run writes to $(HANDOFF_SIGNOFF)/NAME, where NAME
-# is the configuration's name or file name, so the ECO's engine is judged in
-# reasm_ctx_eco and the frozen engine's run in reasm_ctx never stands in for it.
+# is the configuration's name or file name, so the ECO's engine and top are
+# judged in reasm_ctx_eco and reasm_top_eco, and the frozen levels' runs never
+# stand in for them.
 HANDOFF_CONFIG_reasm_buf := signoff/reasm_buf.toml
 HANDOFF_CONFIG_reasm_ctx := signoff/reasm_ctx_eco.toml
-HANDOFF_CONFIG_reasm_top := signoff/reasm_top.toml
+HANDOFF_CONFIG_reasm_top := signoff/reasm_top_eco.toml
 
 ifneq ($(filter-out $(LEVELS),$(HANDOFF_LEVELS)),)
 $(error HANDOFF_LEVELS: no level $(filter-out $(LEVELS),$(HANDOFF_LEVELS)))

@@ -1,48 +1,42 @@
-include = "signoff/reasm_top.limits.toml"
+include = ["signoff/reasm_top.limits.toml", "signoff/reasm_top.shared.toml"]
 design = "designs/reasm_top_eco.json"
 
+# The ECO build of the top (make eco-top): the frozen top's own netlist,
+# placement and wires on the ECO's context engine, whose outline and pins are
+# the frozen engine's
+[files]
+synth = "build/reasm_top/synth/1_2_yosys.v"
+odb = "build/eco/reasm_top/final.odb"
+gds = "build/eco/reasm_top/final.gds"
 
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "the top's own scan chains are stitched after global placement"
+[frozen]
+start = "build/reasm_top/final.odb"
+keep = ["ports", "netlist", "placement", "clock_tree", "pins", "pin_order", "outline"]
+layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "via"]
+reason = "the overlap rule changes only the context engine, inside its outline and behind its pins, so the top keeps its own cells, places and wires"
 
-# The one chain link from a clk flop to an axi_clk flop
-[[allow]]
-what = "latch"
-names = ["scan_lockup_*"]
-reason = "lockup latch where a scan chain changes clock"
+# The change's own size at the top: nothing added, moved or routed again
+[[goal]]
+figure = "cells_added"
+max = 0
 
-# Register slave and session response bits that the interface leaves unused
-[[allow]]
-what = "constant_output"
-names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
-reason = "the slave answers only OKAY (00) and SLVERR (10), so bit 0 of each response is 0 (dryas-reasm interface, Registers)"
+[[goal]]
+figure = "cells_moved"
+max = 0
 
-[[allow]]
-what = "unread_input"
-names = ["s_axi_wstrb[*]"]
-reason = "every write is of the whole word and wstrb is ignored (dryas-reasm interface, Registers)"
+[[goal]]
+figure = "nets_rerouted"
+max = 0
 
-[[allow]]
-what = "unread_input"
-names = ["sess_rsp_data[1]", "sess_rsp_data[2]", "sess_rsp_data[3]", "sess_rsp_data[4]", "sess_rsp_data[5]", "sess_rsp_data[6]", "sess_rsp_data[7]", "sess_rsp_data[8]", "sess_rsp_data[9]", "sess_rsp_data[10]", "sess_rsp_data[11]", "sess_rsp_data[12]", "sess_rsp_data[13]", "sess_rsp_data[14]", "sess_rsp_data[15]"]
-reason = "bits 15 to 1 of a session response are unused (dryas-reasm interface, Ports)"
-
-# SRAM models of the bench, which the ECO leaves as they are
+# Hardened partitions: the frozen bank, and the ECO's context engine
 [[macro]]
-name = "fakeram_256x128"
-model = ["tb/models/fakeram_256x128.sv"]
-
-[[macro]]
-name = "fakeram7_256x32"
-model = ["tb/models/fakeram7_256x32.sv"]
+name = "reasm_buf"
+lef = "build/reasm_buf/reasm_buf.lef"
+gds = "build/reasm_buf/final.gds"
+lib = { slow = "build/reasm_buf/reasm_buf_SS.lib", typical = "build/reasm_buf/reasm_buf_TT.lib", fast = "build/reasm_buf/reasm_buf_FF.lib" }
 
 [[macro]]
-name = "fakeram7_64x256"
-model = ["tb/models/fakeram7_64x256.sv"]
-
-[[macro]]
-name = "fakeram_256x64"
-model = ["tb/models/fakeram_256x64.sv"]
+name = "reasm_ctx"
+lef = "build/eco/reasm_ctx/reasm_ctx.lef"
+gds = "build/eco/reasm_ctx/final.gds"
+lib = { slow = "build/eco/reasm_ctx/reasm_ctx_SS.lib", typical = "build/eco/reasm_ctx/reasm_ctx_TT.lib", fast = "build/eco/reasm_ctx/reasm_ctx_FF.lib" }
