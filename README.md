@@ -257,13 +257,21 @@ Open:
   no-descriptor drop reported as code 1 instead of 3) is caught by a
   no-descriptor case in the ECO build's `drops` run; the other survivor,
   `frag_valid_q` without reset, is equivalent at every legal input and is
-  listed in `doc/eco_overlap.rst`. Still to come: the physical part of
-  `signoff/reasm_top_eco.toml`, the top on the ECO's views, and release 1.0.
+  listed in `doc/eco_overlap.rst`. The top on the ECO's engine is
+  `make eco-top` (`flow/eco_top.tcl`): the frozen top's database, netlist
+  and wires kept, timed on the ECO engine's views once its abstract is
+  checked to have the frozen engine's size and pins, and streamed with the
+  ECO engine's GDS; `signoff/reasm_top_eco.toml` now has its physical part
+  (a `[frozen]` table on the frozen top's final database, goals of nothing
+  added, moved or routed again) and shares the top's settings through
+  `signoff/reasm_top.shared.toml`. Neither has run on a routed top yet.
+  Still to come: release 1.0.
   `make signoff` runs the ECO and its sign-off after the frozen levels.
   Open questions are listed in `doc/eco_overlap.rst` (Choices made in the
   rule), and the ECO build's test gaps in its section The ECO build.
 - Hand-off and budgets: `make handoff` writes every level's views with a
-  manifest and refuses views that their sign-off run did not judge; it was
+  manifest and refuses views that their sign-off run did not judge (the
+  context engine and the top go out as the ECO build); it was
   run on run 61's bank only, since the ECO's engine and the top are not
   signed off. `make view-check-reasm_buf`, `view-check-reasm_ctx` and
   `budget-check` compare the partitions' views with timing of their final
