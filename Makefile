@@ -21,8 +21,8 @@ signoff-function:
 	signoff run signoff/reasm_top.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/ci/reasm_top
 
 # Every level to GDS, then the whole sign-off of each level in order (a
-# partition's run is read by the top's), the ECO on the frozen engine with
-# its own sign-off run, and the project's own checks. Every step runs even
+# partition's run is read by the top's), the ECO of the frozen engine and
+# top with their own sign-off runs and checks, and the project's own checks. Every step runs even
 # when an earlier one fails, and the target fails if any did.
 signoff: gds-all
 	set -o pipefail; status=0; \
@@ -34,6 +34,7 @@ signoff: gds-all
 	$(MAKE) eco || status=1; \
 	signoff run signoff/reasm_ctx_eco.toml | tee $(BUILD)/signoff_reasm_ctx_eco.log || status=1; \
 	signoff run signoff/reasm_top_eco.toml | tee $(BUILD)/signoff_reasm_top_eco.log || status=1; \
+	$(MAKE) eco-checks || status=1; \
 	$(MAKE) -k gate flat-timing clock-tree || status=1; \
 	exit $$status
 

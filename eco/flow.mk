@@ -143,3 +143,20 @@ $(ECO_TOP)/final.gds: $(ECO_TOP)/final.def build/reasm_buf/final.gds $(ECO_STAGE
 	  -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(ECO_TOP)/logs/gds.log
 	! grep -q ERROR $(ECO_TOP)/logs/gds.log
+
+# The project's own checks on the ECO build: flat timing and the clock trees
+# through both levels (the frozen bank with the ECO's engine and top), and the
+# target check on the ECO's engine and top
+.PHONY: eco-checks
+$(ECO_DIR)/reasm_buf:
+	mkdir -p $(ECO_DIR)
+	ln -sfn ../reasm_buf $@
+
+eco-checks: $(ECO_DIR)/reasm_buf $(ECO_STAGE)/final.odb $(ECO_TOP)/final.odb
+	set -o pipefail; status=0; \
+	$(MAKE) -k flat-timing clock-tree FINAL_DIR=$(ECO_DIR) FLAT_DIR=$(ECO_DIR)/flat || status=1; \
+	for level in reasm_ctx reasm_top; do \
+	  LEVEL=$$level ODB=$(ECO_DIR)/$$level/final.odb $(OPENROAD_RUN) -log $(ECO_DIR)/$$level/logs/check_final.log \
+	    flow/check_targets.tcl || status=1; \
+	done; \
+	exit $$status
