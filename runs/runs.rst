@@ -966,11 +966,11 @@ is in *Target check on a spoiled bank*.
      - *Top grid, compared*
    * - 92
      - ``reasm_top``
-     - run 81's floorplan with the grid now committed (M8 and M9 every 12 um a net, M5 straps of 0.216 um); global route running
-     -
-     -
-     -
-     -
+     - run 81's floorplan with the grid now committed (M8 and M9 every 12 um a net, M5 straps of 0.216 um); global route, three repair rounds and 894 detours routed again; not routed in detail
+     - -477.7
+     - -27,168.3
+     - -82.1
+     - 0
      -
      -
      - *Top grid, compared*

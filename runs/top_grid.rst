@@ -189,8 +189,34 @@ Runs
   Stopped at the first repair round once the comparison above favoured wide
   M8 straps.
 - Run 92: run 81's floorplan with grid f12p4 (``flow/reasm_top/pdn.tcl``
-  as now committed), through global route, repair rounds and the detours.
-  The figures are in ``runs/runs.rst``.
+  as now committed), through global route, repair rounds and the detours,
+  with 3 threads beside run 90's detailed route. The route has no overflow,
+  but setup on its parasitics is far from run 90's::
+
+      first route     -1,820.6 ps   TNS -269,232.1 ps   hold -84.8 ps
+      round 1           -627.0 ps   TNS  -78,079.8 ps
+      round 2           -433.9 ps   TNS  -31,876.9 ps
+      round 3           -736.1 ps   TNS  -39,667.3 ps
+      894 detours       -477.7 ps   TNS  -27,168.3 ps   hold -82.1 ps
+
+  (run 90 on the old grid: -1,779.2, -355.1, -292.2, -310.3, then -11.8 ps
+  after 453 detours). Twice as many nets came out detoured. The worst paths
+  all start at ``u_reset/part_rst_n[0]`` and run through a few wires of the
+  reset's fan-out: one buffer's input wire takes 518.9 ps for a 1.5 fF load
+  (``wire1683``), another 722.5 ps (``wire983``), and five AND gates behind
+  ``wire1626`` (53 fF) take 265 to 290 ps each. These are wires the detour
+  step leaves (under 2.5 times their box, or shorter than 50 um) on a route
+  whose M6 has less room over the top's own cells, where the grid's stacks
+  from M5 to M8 now stand 12 um apart at their full 1.6 um height. Whether
+  the stacks or the detour threshold is the cause is not yet read. The
+  global router does not count the stacks at all: its resource table gives
+  M6 and M7 no reduction on either grid, and M3 and M5 3.5% and 3.0% less
+  than run 86's (the wider M5 straps). A probe of the detour step with a
+  lower bar (guides over 2.0 times the box, boxes from 30 um) on run 92's
+  rounds routed 1,233 nets again and gave -421.1 ps (TNS -17,865.2 ps), so
+  the threshold is not the main cause either: net8226, which the worst paths
+  cross, has 8 pins and guides 2.8 times its box after the detours. Run 92
+  is not routed in detail, and its grid is not yet shown to route.
 
 The bump map does not change: ``flow/bumps.py`` now reads 33 straps a rail
 at a 12 um pitch and puts a bump on every fourth, and writes the same feed

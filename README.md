@@ -227,8 +227,8 @@ Open:
   route's parasitics went to -11.8 ps (TNS -58.8 ps, hold -38.4 ps; run 90).
   Run 85 had routed run 83's detoured route in detail (464 violations at its
   seventeenth pass) and was stopped for it. Run 90's detailed route, to the
-  router's end, was running at this writing (9,734 violations after its
-  sixth pass); the top's repair stage on the
+  router's end, was running at this writing (864 violations after its
+  sixteenth pass); the top's repair stage on the
   routed wires now routes only the nets that it changes, on wires extracted
   in a session of their own, and the final stage and GDS follow in the same
   chain. The top's IR drop misses in its own logic too, not only where the
@@ -239,8 +239,10 @@ Open:
   the top's own worst cell at 5.6% and 6.4% on the old grid (sign-off read
   5.2% and 6.5% in run 50) and at 1.8% and 1.9% with each net's M8 and M9
   straps 12 um apart and 0.216 um M5 straps, now the committed grid (*Top
-  grid, compared*). Run 90 keeps the old grid; run 92, the top again from
-  its grid stage on the new one, was at global route at this writing. The
+  grid, compared*). Run 90 keeps the old grid. Run 92, the top again from
+  its grid stage on the new one, routes globally without overflow, but its
+  setup after the repair rounds and detours is -477.7 ps (run 90: -11.8 ps),
+  on a few long reset fan-out wires; it is not routed in detail. The
   ir item's node for the context engine's whole current stays above 2% on
   every grid tried (3.7% to 11.0% in the probe).
 - The context engine's tree: its latest register is at 315.4 ps at SS
