@@ -128,7 +128,14 @@ if {$level eq "reasm_top"} {
   # Each round starts from the routes of the one before. A round that gains
   # less than a tenth of the setup miss ends the rounds: the rest is for the
   # repair on the routed wires.
+  #
+  # A round can also lose: the third round took setup from -292.2 to
+  # -310.3 ps in run 83 and from -433.9 to -736.1 ps in run 92, where its
+  # repeaters were routed on new detours. Each round's database is kept, and
+  # the stage goes on from the best one.
   set previous [sta::worst_slack_cmd max]
+  set best_round 0
+  set best_slack $previous
   for {set round 1} {$round <= 4} {incr round} {
     estimate_parasitics -global_routing -spef_file $build/global_route_round$round.spef
     estimate_parasitics -placement
@@ -143,6 +150,12 @@ if {$level eq "reasm_top"} {
     report_stage_timing global_route_round$round
     set slack [sta::worst_slack_cmd max]
     puts "global route: round $round, setup [sta::format_time $slack 2] ps"
+    write_db $build/global_route_round$round.odb
+    file copy -force $build/reports/global_route.overflow.txt $build/reports/global_route_round$round.overflow.txt
+    if {$slack > $best_slack} {
+      set best_round $round
+      set best_slack $slack
+    }
     if {$slack >= 0.0 || $slack - $previous < 0.1 * abs($previous)} {
       break
     }
@@ -163,5 +176,17 @@ check_constrained
 report_stage_timing global_route
 report_design_area
 # The top's route goes on to flow/global_route_detours.tcl, in a session of
-# its own
-save_stage [expr {$level eq "reasm_top" ? "global_route_rounds" : "global_route"}]
+# its own, from the best round
+if {$level eq "reasm_top"} {
+  puts "global route: round $best_round kept, setup [sta::format_time $best_slack 2] ps"
+  if {$best_round == 0} {
+    error "no repair round improved setup on the first route"
+  }
+  file copy -force $build/global_route_round$best_round.odb $build/global_route_rounds.odb
+  foreach kind {timing paths endpoints} {
+    file copy -force $build/reports/global_route_round$best_round.$kind.txt $build/reports/global_route_rounds.$kind.txt
+  }
+  file copy -force $build/reports/global_route_round$best_round.overflow.txt $build/reports/global_route.overflow.txt
+} else {
+  save_stage global_route
+}

@@ -946,7 +946,7 @@ is in *Target check on a spoiled bank*.
      - *Top global route and repair*
    * - 90
      - ``reasm_top``
-     - run 83's route after its rounds, 453 detours routed again in a session of their own; detailed route running
+     - run 83's route after its rounds, 453 detours routed again in a session of their own; detailed route stopped in its sixteenth pass (864 markers after the fourteenth, 869 after the fifteenth)
      - -11.8
      - -58.8
      - -38.4
@@ -974,3 +974,13 @@ is in *Target check on a spoiled bank*.
      -
      -
      - *Top grid, compared*
+   * - 93
+     - ``reasm_top``
+     - run 92's first route, three repair rounds read from the saved route (the best kept), 535 detours routed again; detailed route running
+     - -7.1
+     - -68.3
+     - -81.4
+     - 0
+     -
+     -
+     - *Top global route and repair*

@@ -370,3 +370,50 @@ overflow is left):
 
 .. image:: reasm_top_congestion_run90.png
    :width: 500
+
+Run 90's detailed route, stopped
+--------------------------------
+
+The first session's end stopped run 90's detailed route after its fourth
+pass. It was started again from the same global route on 12 threads: the
+first four passes repeated to the marker, and the router went on::
+
+    pass      0       1       2       3       4      5      6      7
+    markers   73,230  34,717  30,266  15,090  11,927 9,734  8,732  7,994
+    pass      8       9       10      11      12     13     14     15
+    markers   7,250   6,232   4,192   2,498   1,664  1,190  864    869
+
+After its fourteenth pass each pass took 14 to 17 minutes for under 900
+markers (about 50 minutes of processor time, three cores' worth), most of
+them on M2 to M4 (at the fourteenth pass: 846 end-of-line keep-outs and 823
+shorts on M2, 571 keep-outs on M3, 718 on M4, and 417 rect-only markers on
+M4 and M5). It was stopped in its sixteenth pass, at 4 h 10 min, without a
+routed database, for two reasons: at that rate it would not have ended, nor
+its repair, final stage and sign-off followed, within the session; and run
+90 keeps the old grid, whose drop the top misses in its own cells (*Top
+grid, compared*). Run 93, on the new grid, took its place.
+
+Run 93: the rounds keep their best
+----------------------------------
+
+Run 92's third repair round lost (-433.9 to -736.1 ps), as run 83's had
+(-292.2 to -310.3 ps). The stage now writes each round's database and goes
+on from the best round. Run 93 ran the rounds again from run 92's saved first
+route (``GLOBAL_ROUTE_REUSE=1``, 3 threads) and the detours after them::
+
+    first route      -1,820.6 ps
+    round 1            -493.2 ps   TNS -16,258.2 ps
+    round 2            -431.7 ps   TNS -16,624.1 ps
+    round 3            -403.9 ps   TNS  -9,187.6 ps   (kept)
+    535 detours          -7.1 ps   TNS      -68.3 ps   hold -81.4 ps, no overflow
+
+Its rounds did not repeat run 92's (-627.0, -433.9, -736.1 ps), although
+both ran on 3 threads: run 92 repaired in the session that had made the
+first route, run 93 from that route saved and read again, and the router's
+state differs between the two. Here the third round was the best, so the
+new rule changed nothing; the gain came from the rounds themselves. The
+worst endpoints are now ``u_regs/u_axi/s_axi_rdata[6]`` and two more
+``axi_clk`` read-data bits, at -7.1 to -4.6 ps. Run 93's detailed route, on
+14 threads to the router's end, was started at once and was running at this
+writing; its extraction, repair on the routed wires and final stage follow
+in the same chain.

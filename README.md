@@ -29,8 +29,11 @@ overflow, repair in rounds on the route's parasitics written out took
 setup from -1,779.2 ps to -310.3 ps in ten minutes (run 83), and routing
 again the 453 nets that the router had detoured up and down the context
 engine took it to -11.8 ps (run 90; *Top global route and repair*). Run 90's
-detailed route to the router's end was running at this writing (30,266
-violations after its third pass).
+detailed route was stopped in its sixteenth pass at about 860 markers, since
+it would not have ended within the session and its grid misses the top's IR
+drop. The top's grid is now denser (*Top grid, compared*), and run 93, on
+it, reaches -7.1 ps at global route without overflow; its detailed route to
+the router's end was running at this writing.
 Misses stand in
 `signoff/pending`. RTL freeze is declared at commit `fcc74f9` (below).
 Figures that rest on the typical-only SRAM view are estimates.
@@ -227,8 +230,8 @@ Open:
   route's parasitics went to -11.8 ps (TNS -58.8 ps, hold -38.4 ps; run 90).
   Run 85 had routed run 83's detoured route in detail (464 violations at its
   seventeenth pass) and was stopped for it. Run 90's detailed route, to the
-  router's end, was running at this writing (864 violations after its
-  sixteenth pass); the top's repair stage on the
+  router's end, was stopped in its sixteenth pass (864 and 869 markers after
+  passes 14 and 15, 4 h 10 min on 12 threads); the top's repair stage on the
   routed wires now routes only the nets that it changes, on wires extracted
   in a session of their own, and the final stage and GDS follow in the same
   chain. The top's IR drop misses in its own logic too, not only where the
@@ -242,7 +245,11 @@ Open:
   grid, compared*). Run 90 keeps the old grid. Run 92, the top again from
   its grid stage on the new one, routes globally without overflow, but its
   setup after the repair rounds and detours is -477.7 ps (run 90: -11.8 ps),
-  on a few long reset fan-out wires; it is not routed in detail. The
+  on a few long reset fan-out wires; it is not routed in detail. The rounds
+  now keep the best round's route, and run 93, the rounds again from run
+  92's saved first route, reached -7.1 ps (TNS -68.3 ps, hold -81.4 ps, no
+  overflow) after 535 detours; its detailed route was running at this
+  writing. The
   ir item's node for the context engine's whole current stays above 2% on
   every grid tried (3.7% to 11.0% in the probe).
 - The context engine's tree: its latest register is at 315.4 ps at SS
