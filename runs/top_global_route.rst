@@ -417,3 +417,16 @@ worst endpoints are now ``u_regs/u_axi/s_axi_rdata[6]`` and two more
 14 threads to the router's end, was started at once and was running at this
 writing; its extraction, repair on the routed wires and final stage follow
 in the same chain.
+
+Run 93's placement (run 92's, on the new grid) and its global route after
+the detours, drawn by ``flow/picture.tcl``. The one marker, at the north end
+of the west channel (134.5, 146.5 um), is the first route's congestion
+report's only entry (a horizontal edge with 24 wires for 23 tracks); the
+router's own table counts no overflow there, nor after the rounds and the
+detours:
+
+.. image:: reasm_top_place_run93.png
+   :width: 500
+
+.. image:: reasm_top_congestion_run93.png
+   :width: 500
