@@ -60,7 +60,7 @@ Figures that rest on the typical-only SRAM view are estimates.
 
 Runs 58 and 59 were built by the flow of commit `a415abb`, runs 60 and 61
 by that of `34cc3ae`, runs 78 and 79 by that of the commit that records
-them (the repair stage of *Context engine closure, third round*), run 62 (the physical ECO) by that of `e0af8b2`, runs 83 and 87 (the top's repair rounds at global route, the ECO's three rounds) by that of the commit that records them, and
+them (the repair stage of *Context engine closure, third round*), run 62 (the physical ECO) by that of `e0af8b2`, runs 83 and 87 (the top's repair rounds at global route, the ECO's three rounds) by that of the commit that records them, run 90 by that of `7036bbc`, run 92 by that of `b4c58e8` (the new grid), run 93 by that of `ebcb0d1` (the best repair round kept), and
 run 50 and earlier by the commits named in `runs/runs.rst`.
 
 ## Documents
