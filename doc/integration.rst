@@ -165,7 +165,12 @@ The top's miss sits at the middle of the context engine. The sign-off item
 puts each partition's whole current on one node at its middle, and most of
 the drop falls in the partition's own 0.12 um M5 strap next to that node, not
 in the top's mesh (*Top IR drop, read*). Every supply pin of every partition
-is reached by the mesh in run 50's database.
+is reached by the mesh in run 50's database. The top's own cells missed too
+in run 50 (5.2% and 6.5%), on the grid of that run. The grid from run 92 on
+(each net's M8 and M9 straps 12 um apart, 0.216 um M5 straps) put them at
+1.8% and 1.9% in an OpenROAD estimate on run 81's placement at sign-off's
+workload power (*Top grid, compared*); no top on that grid has been through
+sign-off yet.
 
 Clocks
 ------
