@@ -211,8 +211,8 @@ therefore:
   top's extracted wires, and times them at SS and FF;
 * streams the DEF with the frozen bank's GDS and the ECO engine's GDS.
 
-``signoff/reasm_top_eco.toml`` judges the result with the top's shared
-settings (``signoff/reasm_top.shared.toml``) and locked limits, the ECO
+``signoff/reasm_top_eco.toml`` judges the result with the top's common
+settings (``signoff/reasm_top.common.toml``) and locked limits, the ECO
 engine's abstract, views and GDS, a ``[frozen]`` table that keeps the frozen
 top's ports, netlist, placement, clock tree, pins, outline and wires on every
 layer, and goals of no cell added or moved and no net routed again. The

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Writes the top's bump map into signoff/reasm_top.shared.toml as IR-drop feed points."""
+"""Writes the top's bump map into signoff/reasm_top.common.toml as IR-drop feed points."""
 
 import re
 import sys
@@ -55,7 +55,7 @@ def block():
 
 
 def main():
-    path = sys.argv[1] if len(sys.argv) > 1 else "signoff/reasm_top.shared.toml"
+    path = sys.argv[1] if len(sys.argv) > 1 else "signoff/reasm_top.common.toml"
     with open(path) as handle:
         text = handle.read()
     pattern = re.compile(re.escape(BEGIN) + r".*?" + re.escape(END) + r"\n", re.S)

@@ -374,8 +374,8 @@ overflow is left):
 Run 90's detailed route, stopped
 --------------------------------
 
-The first session's end stopped run 90's detailed route after its fourth
-pass. It was started again from the same global route on 12 threads: the
+Run 90's first detailed route ended after its fourth pass, when all of the
+machine's runs were stopped. It was started again from the same global route on 12 threads: the
 first four passes repeated to the marker, and the router went on::
 
     pass      0       1       2       3       4      5      6      7
@@ -389,7 +389,7 @@ them on M2 to M4 (at the fourteenth pass: 846 end-of-line keep-outs and 823
 shorts on M2, 571 keep-outs on M3, 718 on M4, and 417 rect-only markers on
 M4 and M5). It was stopped in its sixteenth pass, at 4 h 10 min, without a
 routed database, for two reasons: at that rate it would not have ended, nor
-its repair, final stage and sign-off followed, within the session; and run
+its repair, final stage and sign-off followed, in the time left; and run
 90 keeps the old grid, whose drop the top misses in its own cells (*Top
 grid, compared*). Run 93, on the new grid, took its place.
 

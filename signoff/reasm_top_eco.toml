@@ -1,4 +1,4 @@
-include = ["signoff/reasm_top.limits.toml", "signoff/reasm_top.shared.toml"]
+include = ["signoff/reasm_top.limits.toml", "signoff/reasm_top.common.toml"]
 design = "designs/reasm_top_eco.json"
 
 # The ECO build of the top (make eco-top): the frozen top's own netlist,

@@ -30,7 +30,7 @@ setup from -1,779.2 ps to -310.3 ps in ten minutes (run 83), and routing
 again the 453 nets that the router had detoured up and down the context
 engine took it to -11.8 ps (run 90; *Top global route and repair*). Run 90's
 detailed route was stopped in its sixteenth pass at about 860 markers, since
-it would not have ended within the session and its grid misses the top's IR
+it would not have ended in the time left and its grid misses the top's IR
 drop. The top's grid is now denser (*Top grid, compared*), and run 93, on
 it, reaches -7.1 ps at global route without overflow; its detailed route to
 the router's end was running at this writing.
@@ -272,8 +272,8 @@ Open:
   checked to have the frozen engine's size and pins, and streamed with the
   ECO engine's GDS; `signoff/reasm_top_eco.toml` now has its physical part
   (a `[frozen]` table on the frozen top's final database, goals of nothing
-  added, moved or routed again) and shares the top's settings through
-  `signoff/reasm_top.shared.toml`. Neither has run on a routed top yet.
+  added, moved or routed again) and takes the top's common settings from
+  `signoff/reasm_top.common.toml`. Neither has run on a routed top yet.
   Still to come: release 1.0.
   `make signoff` runs the ECO and its sign-off after the frozen levels.
   Open questions are listed in `doc/eco_overlap.rst` (Choices made in the
