@@ -976,7 +976,7 @@ is in *Target check on a spoiled bank*.
      - *Top grid, compared*
    * - 93
      - ``reasm_top``
-     - run 92's first route, three repair rounds read from the saved route (the best kept), 535 detours routed again; detailed route running
+     - run 92's first route, three repair rounds read from the saved route (the best kept), 535 detours routed again; eleven detailed-route passes running (84,379 markers after the first)
      - -7.1
      - -68.3
      - -81.4

@@ -414,9 +414,13 @@ state differs between the two. Here the third round was the best, so the
 new rule changed nothing; the gain came from the rounds themselves. The
 worst endpoints are now ``u_regs/u_axi/s_axi_rdata[6]`` and two more
 ``axi_clk`` read-data bits, at -7.1 to -4.6 ps. Run 93's detailed route, on
-14 threads to the router's end, was started at once and was running at this
-writing; its extraction, repair on the routed wires and final stage follow
-in the same chain.
+14 threads to the router's end, was started at once: 84,379 markers after
+its first pass (run 90: 73,230), most of them shorts on M2 to M4 (7,717,
+5,689 and 6,489) and rect-only markers on M4 and M5 (416 and 287). Since
+run 90 had not ended in over four hours, it was stopped in its second pass
+and started again with eleven passes (``ROUTE_PASSES=11``), so that its
+database is saved with the markers' places (``reports/route_drc.rpt``) and a
+later run can go on from it. That run was going at this writing.
 
 Run 93's placement (run 92's, on the new grid) and its global route after
 the detours, drawn by ``flow/picture.tcl``. The one marker, at the north end

@@ -32,8 +32,10 @@ engine took it to -11.8 ps (run 90; *Top global route and repair*). Run 90's
 detailed route was stopped in its sixteenth pass at about 860 markers, since
 it would not have ended in the time left and its grid misses the top's IR
 drop. The top's grid is now denser (*Top grid, compared*), and run 93, on
-it, reaches -7.1 ps at global route without overflow; its detailed route to
-the router's end was running at this writing.
+it, reaches -7.1 ps at global route without overflow (84,379 markers after
+its first detailed-route pass). Eleven detailed-route passes of run 93,
+saved so that a later run can go on from them, were running at this
+writing.
 Misses stand in
 `signoff/pending`. RTL freeze is declared at commit `fcc74f9` (below).
 Figures that rest on the typical-only SRAM view are estimates.
@@ -248,8 +250,8 @@ Open:
   on a few long reset fan-out wires; it is not routed in detail. The rounds
   now keep the best round's route, and run 93, the rounds again from run
   92's saved first route, reached -7.1 ps (TNS -68.3 ps, hold -81.4 ps, no
-  overflow) after 535 detours; its detailed route was running at this
-  writing. The
+  overflow) after 535 detours; eleven passes of its detailed route were
+  running at this writing. The
   ir item's node for the context engine's whole current stays above 2% on
   every grid tried (3.7% to 11.0% in the probe).
 - The context engine's tree: its latest register is at 315.4 ps at SS
