@@ -212,7 +212,7 @@ saved as a database under ``build/LEVEL``:
      - global route with its overflow recorded, repair on its parasitics
    * - ``route``
      - ``flow/detail_route.tcl``
-     - detailed route
+     - detailed route, at the top in saved segments
    * - ``route_repair``
      - ``flow/route_repair.tcl``
      - repair on the route's own extraction, new and resized cells placed
@@ -330,12 +330,23 @@ and spacing on M4 to M7, stays on its tree nets longer than 40 um. In the
 context engine the same rule took detailed routing from 6 passes to 61
 (run 66), so its tree keeps the default rule. Detailed routing runs to the router's own end in the partitions
 (64 passes in the context engine). A level whose global route kept
-overflow stops after eleven, as the bank did in run 49. The top's first
-pass stops after four (``ROUTE_PASSES`` in ``flow/flow.mk``, where the
-router's ``-droute_end_iter`` counts from its first pass). The violations
-left are counted by sign-off. Detailed routing runs on 8 threads at the top
-and on 6 in the partitions, and a route repeats
-exactly only at the same count.
+overflow stops after eleven, as the bank did in run 49. The router counts
+its passes from 0, and ``ROUTE_PASSES`` in ``flow/flow.mk`` names the last
+one, as its ``-droute_end_iter`` does. The top routes in segments
+(``ROUTE_SEGMENTS_reasm_top``), each a session of its own that writes its
+database and the markers after every pass: passes 0 to 7 into
+``route_part1.odb``, then from that database to the router's end into
+``route.odb``. The router keeps a saved database's wires, so a segment's
+first pass starts near the count that the one before ended with (run 94,
+*Top detailed route*), and ``make`` keeps a saved segment that is newer
+than the database it went on from, so that a run stopped between segments
+goes on. ``flow/route_cleanup.tcl`` is the scripted fix for a route that
+stops converging: it takes out the wires of every signal net that the
+markers name and routes them again from their guides, every other wire
+kept (run 95 on the bank: clean after eight passes). The violations left
+are counted by sign-off. Detailed routing runs on 14 threads at the top and
+on 6 in the partitions, and a route repeats exactly only at the same
+count.
 
 A partition's views for the top come from its final database: the abstract
 LEF, and a Liberty view of each corner in a session of its own, from

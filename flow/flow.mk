@@ -15,12 +15,21 @@ PARTITIONS := reasm_buf reasm_ctx
 ROUTE_PASSES_reasm_buf := 30
 ROUTE_PASSES_reasm_ctx :=
 ROUTE_PASSES_reasm_top :=
+# The top routes in segments, each a session of its own that saves its
+# database (route_part1.odb and on) and goes on from the one before, so that
+# a run stopped between them goes on from the last one saved: each entry is
+# the last pass of a segment, counted from 0 as the router counts them, and
+# "end" runs to the router's end. Its passes take 14 to 17 minutes each on
+# 12 threads (runs 90 and 93), and it has not ended in under four hours.
+# The last segment writes route.odb.
+ROUTE_SEGMENTS_reasm_buf := $(ROUTE_PASSES_reasm_buf)
+ROUTE_SEGMENTS_reasm_ctx := end
+ROUTE_SEGMENTS_reasm_top := 7 end
 # Detailed routing is the one stage that scales with threads, and a route
-# repeats exactly only at the same count. The top's passes took 19 to 32
-# minutes each on 8 threads (run 50).
+# repeats exactly only at the same count.
 ROUTE_THREADS_reasm_buf := 6
 ROUTE_THREADS_reasm_ctx := 6
-ROUTE_THREADS_reasm_top := 10
+ROUTE_THREADS_reasm_top := 14
 
 STAGES := floorplan pdn scan global_place place cts global_route route route_repair final
 
@@ -128,9 +137,21 @@ build/$(1)/global_route.odb: build/$(1)/cts.odb flow/global_route.tcl $(SDC_flow
 	LEVEL=$(1) SDC_FILES="$(SDC_flow_$(1))" $(OPENROAD_RUN) -log build/$(1)/logs/global_route.log flow/global_route.tcl
 	$(if $(filter reasm_top,$(1)),LEVEL=$(1) SDC_FILES="$(SDC_flow_$(1))" $(OPENROAD_RUN) -log build/$(1)/logs/global_route_detours.log flow/global_route_detours.tcl)
 
+# A saved segment newer than the database it went on from is kept
 build/$(1)/route.odb: build/$(1)/global_route.odb flow/detail_route.tcl $(FLOW_COMMON)
-	LEVEL=$(1) SDC_FILES="$(SDC_flow_$(1))" ROUTE_PASSES=$(ROUTE_PASSES_$(1)) \
-	  openroad -no_init -no_splash -threads $(ROUTE_THREADS_$(1)) -exit -log build/$(1)/logs/route.log flow/detail_route.tcl
+	set -e; from=global_route; n=0; segments=($(ROUTE_SEGMENTS_$(1))); \
+	for last in "$$$${segments[@]}"; do \
+	  n=$$$$((n + 1)); to=route_part$$$$n; \
+	  if [ $$$$n = $$$${#segments[@]} ]; then to=route; fi; \
+	  if [ $$$$last = end ]; then last=; fi; \
+	  if [ $$$$to != route ] && [ build/$(1)/$$$$to.odb -nt build/$(1)/$$$$from.odb ]; then \
+	    echo "detailed route: $$$$to.odb kept"; \
+	  else \
+	    LEVEL=$(1) SDC_FILES="$(SDC_flow_$(1))" ROUTE_FROM=$$$$from ROUTE_TO=$$$$to ROUTE_PASSES=$$$$last ROUTE_REPORT_STEP=1 \
+	      openroad -no_init -no_splash -threads $(ROUTE_THREADS_$(1)) -exit -log build/$(1)/logs/$$$$to.log flow/detail_route.tcl; \
+	  fi; \
+	  from=$$$$to; \
+	done
 
 build/$(1)/route_repair.odb: build/$(1)/route.odb flow/route_repair.tcl $(SDC_flow_$(1)) $(FLOW_COMMON) \
     $(if $(filter reasm_top,$(1)),build/$(1)/route.spef)

@@ -976,7 +976,7 @@ is in *Target check on a spoiled bank*.
      - *Top grid, compared*
    * - 93
      - ``reasm_top``
-     - run 92's first route, three repair rounds read from the saved route (the best kept), 535 detours routed again; eleven detailed-route passes running (84,379 markers after the first)
+     - run 92's first route, three repair rounds read from the saved route (the best kept), 535 detours routed again; detailed route stopped after its seventh pass at 17,800 markers (run 90: 8,732), most of them beside the M5 straps' via stacks
      - -7.1
      - -68.3
      - -81.4
@@ -984,3 +984,33 @@ is in *Target check on a spoiled bank*.
      -
      -
      - *Top global route and repair*
+   * - 94
+     - ``reasm_buf``
+     - run 79's global route: three detailed-route passes saved, then one more run from the saved database (684 markers after its first pass, not a first pass's 4,514)
+     -
+     -
+     -
+     - 0
+     - 684
+     -
+     - *Top detailed route*
+   * - 95
+     - ``reasm_buf``
+     - ``flow/route_cleanup.tcl`` on run 94's database: the 432 nets that the markers name routed again, every other wire kept; clean after eight passes
+     -
+     -
+     -
+     - 0
+     - 0
+     -
+     - *Top detailed route*
+   * - 96
+     - ``reasm_top``
+     - run 81's floorplan, the grid with two-cut stacks from M2 to M5, built again from the grid stage; running
+     -
+     -
+     -
+     -
+     -
+     -
+     - *Top detailed route*

@@ -27,7 +27,17 @@ add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.096 -pitch 5.4 -offs
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 4.4 -pitch 12.0 -offset 4.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 12.0 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M5}
+# Each rail joins an M5 strap by two cuts a layer from M2 to M4. At 0.216 um
+# the strap otherwise takes six V2 and four V3 cuts under M3 and M4 pads as
+# wide as the strap at every rail, so that each strap pair closed about 14
+# M3 tracks at each row: after run 93's sixth detailed-route pass, 64% of
+# the markers lay from 0.5 um west to 0.8 um east of a strap pair, a third
+# of the die's width (*Top detailed route* in the run records). Two cuts
+# leave pads of 0.08 um. OpenROAD's solver put the top's own worst cell at
+# 1.92% (VDD) and 1.98% (VSS) with them, against 1.83% and 1.91% with the
+# full stacks and 2.16% and 2.15% with one cut (run 93's placement). The V4
+# cut stays the wide power rule's single bar.
+add_pdn_connect -grid core -layers {M2 M5} -max_columns 2
 
 # The deck's via spacing on V6 and V8 is wider than pdngen's default arrays
 add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}

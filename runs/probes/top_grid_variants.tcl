@@ -31,11 +31,24 @@ set specs {
   g2p    {5.4 0.216 12.0 1.6 12.0 pair 2 4}
   f12p4  {5.4 0.216 12.0 1.6 12.0 pair {} 4}
   f12r8p4 {5.4 0.216 12.0 1.6 12.0 pair 8 4}
+  f12p4c1 {5.4 0.216 12.0 1.6 12.0 pair {} 4 1}
+  f12p4v1 {5.4 0.216 12.0 1.6 12.0 pair {} 4 fixed}
+  f12p4s1 {5.4 0.216 12.0 1.6 12.0 pair {} 4 single}
+  f12p4c2 {5.4 0.216 12.0 1.6 12.0 pair {} 4 2}
+  f12p4c3 {5.4 0.216 12.0 1.6 12.0 pair {} 4 3}
+  f12p4n  {5.4 0.12 12.0 1.6 12.0 pair {} 4}
+  f12p4f2 {5.4 0.216 12.0 1.6 12.0 pair {} 4 fixed2}
 }
-lassign [dict get $specs $variant] m5p m5w m8p m8w m9p pair rows prows
+lassign [dict get $specs $variant] m5p m5w m8p m8w m9p pair rows prows scols
 # rows: the most rows of cuts in a via stack from an M5 strap of the top up
 # to M8 (prows: from a partition's M5 pin), so that a stack blocks a short
 # length of M6 and M7 tracks rather than the M8 strap's whole width
+# scols: the most columns of cuts in a via stack from an M2 rail up to an M5
+# strap, so that its M3 and M4 pads block fewer signal tracks than the
+# strap's whole width does; "fixed" builds each such stack of the
+# technology's own one-cut vias instead (the M5 strap's 0.216 um otherwise
+# takes the wide power via, whose V4 cut and M4 pad span it), "single"
+# one cut of each and "fixed2" two
 # pair: each net's M9 strap 1.6 um beside the other's, as the committed grid
 # draws them, so the bump map keeps its places
 if {$::env(STEP) eq "grid"} {
@@ -60,7 +73,15 @@ if {$::env(STEP) eq "grid"} {
   add_pdn_stripe -grid core -layer M8 -width $m8w -spacing [expr {$m8p / 2.0 - $m8w}] -pitch $m8p -offset 4.0
   add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing [expr {$pair eq "pair" ? 1.6 : $m9p / 2.0 - 1.6}] -pitch $m9p -offset 4.0
   add_pdn_connect -grid core -layers {M1 M2}
-  add_pdn_connect -grid core -layers {M2 M5}
+  if {$scols eq "fixed"} {
+    add_pdn_connect -grid core -layers {M2 M5} -fixed_vias {VIA23 VIA34 VIA45}
+  } elseif {$scols eq "single"} {
+    add_pdn_connect -grid core -layers {M2 M5} -fixed_vias {VIA23 VIA34 VIA45} -max_columns 1
+  } elseif {$scols eq "fixed2"} {
+    add_pdn_connect -grid core -layers {M2 M5} -fixed_vias {VIA23 VIA34 VIA45} -max_columns 2
+  } else {
+    add_pdn_connect -grid core -layers {M2 M5} {*}[expr {$scols ne "" ? [list -max_columns $scols] : {}}]
+  }
   add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078} {*}[expr {$rows ne "" ? [list -max_rows $rows] : {}}]
   add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
   define_pdn_grid -name partitions -macro -cells $partitions \
