@@ -334,9 +334,9 @@ overflow stops after eleven, as the bank did in run 49. The router counts
 its passes from 0, and ``ROUTE_PASSES`` in ``flow/flow.mk`` names the last
 one, as its ``-droute_end_iter`` does. The top routes in segments
 (``ROUTE_SEGMENTS_reasm_top``), each a session of its own that writes its
-database and the markers after every pass: passes 0 to 7 into
-``route_part1.odb``, then from that database to the router's end into
-``route.odb``. The router keeps a saved database's wires, so a segment's
+database and the markers after every pass: eight passes into
+``route_part1.odb``, eight more from it into ``route_part2.odb``, then from
+that one to the router's end into ``route.odb``. The router keeps a saved database's wires, so a segment's
 first pass starts near the count that the one before ended with (run 94,
 *Top detailed route*), and ``make`` keeps a saved segment that is newer
 than the database it went on from, so that a run stopped between segments

@@ -17,14 +17,15 @@ ROUTE_PASSES_reasm_ctx :=
 ROUTE_PASSES_reasm_top :=
 # The top routes in segments, each a session of its own that saves its
 # database (route_part1.odb and on) and goes on from the one before, so that
-# a run stopped between them goes on from the last one saved: each entry is
-# the last pass of a segment, counted from 0 as the router counts them, and
-# "end" runs to the router's end. Its passes take 14 to 17 minutes each on
-# 12 threads (runs 90 and 93), and it has not ended in under four hours.
-# The last segment writes route.odb.
+# a run stopped between them goes on from the last one saved. Each entry is
+# the last pass of a segment, which counts its own passes from 0 as the
+# router does, and "end" runs to the router's end. The top's passes take 14
+# to 17 minutes each on 12 threads (runs 90 and 93), and its route has not
+# ended in under four hours: two segments of eight passes each, then the
+# rest. The last segment writes route.odb.
 ROUTE_SEGMENTS_reasm_buf := $(ROUTE_PASSES_reasm_buf)
 ROUTE_SEGMENTS_reasm_ctx := end
-ROUTE_SEGMENTS_reasm_top := 7 end
+ROUTE_SEGMENTS_reasm_top := 7 7 end
 # Detailed routing is the one stage that scales with threads, and a route
 # repeats exactly only at the same count.
 ROUTE_THREADS_reasm_buf := 6

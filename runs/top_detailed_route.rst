@@ -61,9 +61,9 @@ whether a route saved part way goes on from where it stopped:
 
 ``flow/detail_route.tcl`` now goes on from a saved stage (``ROUTE_FROM``),
 writes a stage of another name (``ROUTE_TO``) and the markers after every
-pass. ``make`` routes the top in two segments, passes 0 to 7 into
-``route_part1.odb`` and the rest to the router's end into ``route.odb``,
-and keeps a saved segment that is newer than the database it went on from.
+pass. ``make`` routes the top in segments, eight passes into
+``route_part1.odb``, eight more into ``route_part2.odb`` and the rest to the
+router's end into ``route.odb``, and keeps a saved segment that is newer than the database it went on from.
 The clean-up stage is the scripted fix of the last markers on the routed
 database, for a route that stops converging; the flow does not run it yet.
 
