@@ -1006,7 +1006,17 @@ is in *Target check on a spoiled bank*.
      - *Top detailed route*
    * - 96
      - ``reasm_top``
-     - run 81's floorplan, the grid with two-cut stacks from M2 to M5, built again from the grid stage; running
+     - run 81's floorplan, the grid with two-cut stacks from M2 to M5 under the V4 bar, built again from the grid stage; stopped in its first repair round at global route, once the stacks were found to give the router nothing
+     -
+     -
+     -
+     -
+     -
+     -
+     - *Top detailed route*
+   * - 97
+     - ``reasm_top``
+     - run 81's floorplan, 0.312 um M5 straps with stacks of two of the technology's vias a layer, built again from the grid stage; running
      -
      -
      -

@@ -71,52 +71,90 @@ Run 96: narrower stacks under the M5 straps
 -------------------------------------------
 
 The stacks' width is pdngen's choice, not the strap's: ``add_pdn_connect
--max_columns`` caps the cuts in each of the stack's vias. On run 93's
-placement, ``runs/probes/top_grid_variants.tcl`` drew each choice and
-OpenROAD's solver read the drop at sign-off's workload power (the method of
-*Top grid, compared*; the top's own worst cell, VDD / VSS, in % of 0.7 V;
-the partitions' nodes did not move):
+-max_columns`` caps the cuts in each of the stack's vias, and
+``-fixed_vias`` builds them of the technology's own one-cut vias in place of
+the wide power rules (whose V4 is one bar as wide as the strap, under an M4
+pad as wide). On run 93's placement, ``runs/probes/top_grid_variants.tcl``
+drew each choice and OpenROAD's solver read the drop at sign-off's workload
+power (the method of *Top grid, compared*; the top's own worst cell, VDD /
+VSS, in % of 0.7 V; the partitions' nodes did not move):
 
 .. list-table::
    :header-rows: 1
 
    * - stacks from M2 to M5 (variant)
      - M3 pad (um)
+     - M4 pad (um)
      - own VDD
      - own VSS
-   * - as committed, six and four cuts, V4 bar (f12p4)
+   * - as committed before, six and four cuts, V4 bar (f12p4)
      - 0.198
+     - 0.216
      - 1.83
      - 1.91
-   * - three cuts (f12p4c3)
+   * - the technology's vias, three V4 cuts (f12p4v1)
+     - 0.198
+     - 0.162
+     - 1.85
+     - 1.92
+   * - three cuts, V4 bar (f12p4c3)
      - 0.12
+     - 0.216
      - 1.87
      - 1.94
-   * - two cuts (f12p4c2)
+   * - two cuts, V4 bar (f12p4c2)
      - 0.08
+     - 0.216
      - 1.92
      - 1.98
-   * - two of the technology's one-cut vias, V4 too (f12p4f2)
+   * - two of the technology's vias a layer (f12p4f2)
      - 0.08
+     - 0.104
      - 1.95
      - 2.00
    * - one of the technology's vias a layer (f12p4s1)
      - 0.018
+     - 0.046
      - 2.16
      - 2.15
    * - 0.12 um M5 straps, full stacks (f12p4n)
      - 0.11
+     - 0.11
      - 2.18
      - 2.22
+   * - 0.312 um M5 straps, two of the technology's vias a layer (f12p4f2w31)
+     - 0.08
+     - 0.104
+     - 1.86
+     - 1.92
 
-One cut a layer misses the 2.0%, and so do the old 0.12 um straps with
-today's M8 and M9. Two cuts keep the top's own cells under it and leave
-M3 pads of 0.08 um, against 0.198: the grid now takes them
-(``flow/reasm_top/pdn.tcl``). Routing was judged on the one-cut grid, the
-most that narrower stacks can give: ``runs/probes/top_grid_swap.tcl`` drew
-it on run 93's global route and the router ran two passes from there
-(8 threads), 77,173 markers after the first against run 93's 84,379.
+``runs/probes/top_grid_swap.tcl`` draws a grid on a later database and
+keeps its cells and global routes, so that the router can judge a grid on
+run 93's global route without a new placement. Two passes each::
 
-Run 96 builds the top again from its grid stage with the two-cut stacks,
-with ``make`` in a second build folder on the same partitions (runs 78 and
-79).
+    stacks                     pass 0    pass 1
+    f12p4 (run 93, 12 thr.)    84,379    45,704
+    f12p4s1 (8 threads)        77,173    38,214
+    f12p4c2 (10 threads)       82,081    45,243
+    f12p4f2 (7 threads)        78,427    41,746
+    f12p4v1 (7 threads)        84,411    45,396
+    run 90, old grid           73,230    34,717
+
+One cut a layer took a sixth of the markers off after the second pass, and
+the supply nets were named in 3,977 markers of its report against 5,532;
+but it misses the 2.0%, as do the old 0.12 um straps with today's M8 and
+M9. Two cuts under the V4 bar (f12p4c2) gave nothing, so the M3 pads are
+not the cause. The M4 pad is: two of the technology's V4 cuts under a
+0.104 um pad (f12p4f2) took 9% off after the second pass, three under a
+0.162 um pad (f12p4v1) nothing. Those stacks put the top's own cells at
+1.95% and 2.00%, and with the straps at the next width the technology
+allows, 0.312 um, at 1.86% and 1.92%, as before. The grid now takes that
+(``flow/reasm_top/pdn.tcl``): 0.312 um M5 straps, and stacks of two of the
+technology's vias a layer.
+
+Run 96 had been started on the two-cut stacks under the V4 bar (f12p4c2),
+from the grid stage in a second build folder, before their probe ended; it
+was stopped in its first repair round at global route. Run 97 builds the
+top again from its grid stage on the grid now committed, with ``make`` in
+that folder, on the partitions of runs 78 and 79; its detailed route runs
+in the saved segments above.

@@ -18,26 +18,30 @@ set_voltage_domain -power VDD -ground VSS
 # dropped 5.2% (VDD) and 6.5% (VSS) in sign-off's run 50. Each net's M8 and
 # M9 straps now stand 12 um apart (the M9 ones in pairs, so that the bump
 # map keeps its places, on every fourth strap of a rail), and the M5 straps
-# are 0.216 um wide, which OpenROAD's solver put at 1.8% and 1.9% at
-# sign-off's workload power on run 81's placement.
+# were 0.216 um wide, which OpenROAD's solver put at 1.8% and 1.9% at
+# sign-off's workload power on run 81's placement; they are now 0.312 um
+# wide, for the via stacks below.
 define_pdn_grid -name core -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.096 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.312 -spacing 0.096 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 4.4 -pitch 12.0 -offset 4.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 12.0 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
-# Each rail joins an M5 strap by two cuts a layer from M2 to M4. At 0.216 um
-# the strap otherwise takes six V2 and four V3 cuts under M3 and M4 pads as
-# wide as the strap at every rail, so that each strap pair closed about 14
-# M3 tracks at each row: after run 93's sixth detailed-route pass, 64% of
-# the markers lay from 0.5 um west to 0.8 um east of a strap pair, a third
-# of the die's width (*Top detailed route* in the run records). Two cuts
-# leave pads of 0.08 um. OpenROAD's solver put the top's own worst cell at
-# 1.92% (VDD) and 1.98% (VSS) with them, against 1.83% and 1.91% with the
-# full stacks and 2.16% and 2.15% with one cut (run 93's placement). The V4
-# cut stays the wide power rule's single bar.
-add_pdn_connect -grid core -layers {M2 M5} -max_columns 2
+# Each rail joins an M5 strap by a stack of the technology's own vias, two
+# cuts a layer. At 0.216 um the strap took the wide power rules instead: a
+# V4 bar under an M4 pad as wide as the strap at every rail, and six V2 and
+# four V3 cuts under a 0.198 um M3 pad. After run 93's sixth detailed-route
+# pass, 64% of the markers lay from 0.5 um west to 0.8 um east of a strap
+# pair, a third of the die's width; drawn on run 93's global route, stacks
+# with 0.104 um M4 pads left 41,746 markers after the second pass against
+# 45,704, and narrower M3 pads alone gave nothing (*Top detailed route* in
+# the run records). The straps are 0.312 um wide (the next width that the
+# technology allows), which puts the top's own worst cell back at 1.86%
+# (VDD) and 1.92% (VSS) in OpenROAD's solver, against 1.83% and 1.91% with
+# 0.216 um straps and the wide stacks, and 1.95% and 2.00% with 0.216 um
+# straps and these stacks.
+add_pdn_connect -grid core -layers {M2 M5} -fixed_vias {VIA23 VIA34 VIA45} -max_columns 2
 
 # The deck's via spacing on V6 and V8 is wider than pdngen's default arrays
 add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}

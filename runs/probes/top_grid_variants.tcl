@@ -38,6 +38,7 @@ set specs {
   f12p4c3 {5.4 0.216 12.0 1.6 12.0 pair {} 4 3}
   f12p4n  {5.4 0.12 12.0 1.6 12.0 pair {} 4}
   f12p4f2 {5.4 0.216 12.0 1.6 12.0 pair {} 4 fixed2}
+  f12p4f2w31 {5.4 0.312 12.0 1.6 12.0 pair {} 4 fixed2}
 }
 lassign [dict get $specs $variant] m5p m5w m8p m8w m9p pair rows prows scols
 # rows: the most rows of cuts in a via stack from an M5 strap of the top up

@@ -36,11 +36,12 @@ it, reaches -7.1 ps at global route without overflow (84,379 markers after
 its first detailed-route pass). Run 93's detailed route fell at half
 run 90's rate (17,800 markers after its seventh pass, run 90: 8,732), and
 64% of its markers lay beside the M5 straps, whose via stacks down to the
-rails had M3 pads as wide as the straps; it was stopped. The grid now
-builds those stacks two cuts wide (the top's own cells at 1.92% and 1.98%
-in PDNSim), and run 96 builds the top again from its grid stage on it,
-routed in saved segments (*Top detailed route*). It was running at this
-writing.
+rails had M4 pads as wide as the straps; it was stopped. The grid now
+builds those stacks of the technology's own vias, two cuts a layer, on
+0.312 um straps (the top's own cells at 1.86% and 1.92% in PDNSim; drawn
+on run 93's global route, 9% fewer markers after the second pass), and
+run 97 builds the top again from its grid stage on it, routed in saved
+segments (*Top detailed route*). It was running at this writing.
 Misses stand in
 `signoff/pending`. RTL freeze is declared at commit `fcc74f9` (below).
 Figures that rest on the typical-only SRAM view are estimates.
@@ -57,8 +58,8 @@ Figures that rest on the typical-only SRAM view are estimates.
 | outline | rectangle, 1.5:1; die area at most 14,720 um² (bank), 25,610 (context engine), 103,400 (top) | top 392.80 x 261.90 um (102,874 um², 1.4998, run 67's floorplan); bank 129.82 x 112.86 um (14,651 um², run 61), context engine 97.90 x 260.28 um (25,482 um², run 64), from sign-off's die figures and the abstracts |
 | starting utilization | 54% buf, 52% ctx | 54.0%, 52.0% |
 | top channels | <= 12 um | drawn at 11.80 um; the target check finds none over 12 um on run 48's placement, the placement of run 50 (run 36 had 12.01 um) |
-| routing layers | partitions M1-M5, top M1-M7, power M8-M9 | bank routed clean, sign-off's routing, DRC and LVS pass (58, 61); context engine clean (64, 70 and 78, sign-off's routing, DRC and LVS pass); top 25,870 after four bounded passes, 25,188 sign-off markers (50); run 90 stopped in its sixteenth pass at 869 markers; run 93 stopped after its seventh at 17,800; run 96 running |
-| static IR drop | 1.0% per partition, 2.0% top | bank 0.79% (58), context engine 0.60% (64 and 78); top 10.2% on VDD and 16.0% on VSS at the context engine (50, miss), the top's own worst cell 5.2% and 6.5% (50); on the new grid, PDNSim estimate on run 81's placement, not sign-off: own cells 1.8% and 1.9%, the context engine's node 6.8% and 11.0% (*Top grid, compared*) |
+| routing layers | partitions M1-M5, top M1-M7, power M8-M9 | bank routed clean, sign-off's routing, DRC and LVS pass (58, 61); context engine clean (64, 70 and 78, sign-off's routing, DRC and LVS pass); top 25,870 after four bounded passes, 25,188 sign-off markers (50); run 90 stopped in its sixteenth pass at 869 markers; run 93 stopped after its seventh at 17,800; run 97 running |
+| static IR drop | 1.0% per partition, 2.0% top | bank 0.79% (58), context engine 0.60% (64 and 78); top 10.2% on VDD and 16.0% on VSS at the context engine (50, miss), the top's own worst cell 5.2% and 6.5% (50); on the new grid, PDNSim estimate on run 81's placement, not sign-off: own cells 1.8% and 1.9%, the context engine's node 6.8% and 11.0% (*Top grid, compared*); on run 97's grid (narrower via stacks, 0.312 um M5 straps), on run 93's placement, 1.86% and 1.92% (*Top detailed route*) |
 | `in_rate` | >= 0.98 | 1.000 (bench, RTL) |
 | `out_rate` | >= 0.98 | 0.9957 (bench, RTL) |
 | `fragment_cycles` | <= 4.0 | 4.000 (bench, RTL) |
@@ -67,7 +68,7 @@ Figures that rest on the typical-only SRAM view are estimates.
 
 Runs 58 and 59 were built by the flow of commit `a415abb`, runs 60 and 61
 by that of `34cc3ae`, runs 78 and 79 by that of the commit that records
-them (the repair stage of *Context engine closure, third round*), run 62 (the physical ECO) by that of `e0af8b2`, runs 83 and 87 (the top's repair rounds at global route, the ECO's three rounds) by that of the commit that records them, run 90 by that of `7036bbc`, run 92 by that of `b4c58e8` (the new grid), run 93 by that of `ebcb0d1` (the best repair round kept), runs 94 to 96 by that of the commit that records them, and
+them (the repair stage of *Context engine closure, third round*), run 62 (the physical ECO) by that of `e0af8b2`, runs 83 and 87 (the top's repair rounds at global route, the ECO's three rounds) by that of the commit that records them, run 90 by that of `7036bbc`, run 92 by that of `b4c58e8` (the new grid), run 93 by that of `ebcb0d1` (the best repair round kept), runs 94 to 97 by that of the commit that records them, and
 run 50 and earlier by the commits named in `runs/runs.rst`.
 
 ## Documents
@@ -257,9 +258,9 @@ Open:
   92's saved first route, reached -7.1 ps (TNS -68.3 ps, hold -81.4 ps, no
   overflow) after 535 detours. Its detailed route was stopped after seven
   passes at 17,800 markers, twice run 90's, 64% of them beside the M5
-  straps, whose via stacks had pads as wide as the straps; the stacks are
-  now two cuts wide, and run 96 builds the top again on them (*Top detailed
-  route*). The
+  straps, whose via stacks had M4 pads as wide as the straps; the stacks
+  are now two of the technology's cuts a layer on 0.312 um straps, and run
+  97 builds the top again on them (*Top detailed route*). The
   ir item's node for the context engine's whole current stays above 2% on
   every grid tried (3.7% to 11.0% in the probe).
 - The context engine's tree: its latest register is at 315.4 ps at SS
