@@ -138,6 +138,7 @@ run 93's global route without a new placement. Two passes each::
     f12p4c2 (10 threads)       82,081    45,243
     f12p4f2 (7 threads)        78,427    41,746
     f12p4v1 (7 threads)        84,411    45,396
+    f12p4f2w31 (10 threads)    83,379    43,653
     run 90, old grid           73,230    34,717
 
 One cut a layer took a sixth of the markers off after the second pass, and
@@ -150,7 +151,10 @@ not the cause. The M4 pad is: two of the technology's V4 cuts under a
 1.95% and 2.00%, and with the straps at the next width the technology
 allows, 0.312 um, at 1.86% and 1.92%, as before. The grid now takes that
 (``flow/reasm_top/pdn.tcl``): 0.312 um M5 straps, and stacks of two of the
-technology's vias a layer.
+technology's vias a layer. The wider straps close more M5 tracks and give
+back half the gain: 43,653 markers after the second pass, 4.5% under the
+old stacks'. None of these grids changes the route's course by much; what
+is left lies in the east spine's density (above), which no grid relieves.
 
 Run 96 had been started on the two-cut stacks under the V4 bar (f12p4c2),
 from the grid stage in a second build folder, before their probe ended; it

@@ -40,7 +40,8 @@ add_pdn_connect -grid core -layers {M1 M2}
 # technology allows), which puts the top's own worst cell back at 1.86%
 # (VDD) and 1.92% (VSS) in OpenROAD's solver, against 1.83% and 1.91% with
 # 0.216 um straps and the wide stacks, and 1.95% and 2.00% with 0.216 um
-# straps and these stacks.
+# straps and these stacks; the wider straps give back half the router's
+# gain (43,653 markers).
 add_pdn_connect -grid core -layers {M2 M5} -fixed_vias {VIA23 VIA34 VIA45} -max_columns 2
 
 # The deck's via spacing on V6 and V8 is wider than pdngen's default arrays

@@ -39,7 +39,7 @@ run 90's rate (17,800 markers after its seventh pass, run 90: 8,732), and
 rails had M4 pads as wide as the straps; it was stopped. The grid now
 builds those stacks of the technology's own vias, two cuts a layer, on
 0.312 um straps (the top's own cells at 1.86% and 1.92% in PDNSim; drawn
-on run 93's global route, 9% fewer markers after the second pass), and
+on run 93's global route, 4.5% fewer markers after the second pass), and
 run 97 builds the top again from its grid stage on it, routed in saved
 segments (*Top detailed route*). It was running at this writing.
 Misses stand in
@@ -249,8 +249,8 @@ Open:
   with PDNSim, fed at the bumps and with the kit's M8 and M9 resistance, put
   the top's own worst cell at 5.6% and 6.4% on the old grid (sign-off read
   5.2% and 6.5% in run 50) and at 1.8% and 1.9% with each net's M8 and M9
-  straps 12 um apart and 0.216 um M5 straps, now the committed grid (*Top
-  grid, compared*). Run 90 keeps the old grid. Run 92, the top again from
+  straps 12 um apart and 0.216 um M5 straps (*Top grid, compared*; the
+  straps are now 0.312 um, below). Run 90 keeps the old grid. Run 92, the top again from
   its grid stage on the new one, routes globally without overflow, but its
   setup after the repair rounds and detours is -477.7 ps (run 90: -11.8 ps),
   on a few long reset fan-out wires; it is not routed in detail. The rounds
