@@ -332,18 +332,19 @@ context engine the same rule took detailed routing from 6 passes to 61
 (64 passes in the context engine). A level whose global route kept
 overflow stops after eleven, as the bank did in run 49. The router counts
 its passes from 0, and ``ROUTE_PASSES`` in ``flow/flow.mk`` names the last
-one, as its ``-droute_end_iter`` does. The top routes in segments
-(``ROUTE_SEGMENTS_reasm_top``), each a session of its own that writes its
-database and the markers after every pass: eight passes into
-``route_part1.odb``, eight more from it into ``route_part2.odb``, then from
-that one to the router's end into ``route.odb``. The router keeps a saved database's wires, so a segment's
-first pass starts near the count that the one before ended with (run 94,
-*Top detailed route*), and ``make`` keeps a saved segment that is newer
-than the database it went on from, so that a run stopped between segments
-goes on. ``flow/route_cleanup.tcl`` is the scripted fix for a route that
-stops converging: it takes out the wires of every signal net that the
-markers name and routes them again from their guides, every other wire
-kept (run 95 on the bank: clean after eight passes). The violations left
+one, as its ``-droute_end_iter`` does. A level routes in segments
+(``ROUTE_SEGMENTS`` in ``flow/flow.mk``), each a session of its own that
+writes its database and the markers after every pass, and ``make`` keeps a
+saved segment that is newer than the database it went on from, so that a
+run stopped between segments goes on. The first segment is the detailed
+route from the global route; each later one is a clean-up round
+(``flow/route_cleanup.tcl``), which takes out the wires of every signal net
+that the segment before's markers name and routes them again from their
+guides, every other wire kept (run 95 on the bank: clean after eight
+passes). A plain detailed route started again from a saved one does not
+go on: the router keeps the saved wires, but after its first pass its
+passes change nothing (runs 94 and 97's probe, *Top detailed route*). The
+top routes ten passes, then cleans up. The violations left
 are counted by sign-off. Detailed routing runs on 14 threads at the top and
 on 6 in the partitions, and a route repeats exactly only at the same
 count.

@@ -1,10 +1,11 @@
 # Detailed routing on the global routes
 source flow/common.tcl
 
-# ROUTE_FROM names a saved stage to go on from (a routed database whose
-# wires the router keeps: its first pass then starts near the count that the
-# saved run ended with), by default the global routes; ROUTE_TO names the
-# stage written, by default route
+# ROUTE_FROM names the stage to start from, by default the global routes.
+# From a routed database the router keeps the saved wires, but after its
+# first pass its passes change nothing (run 94), so a route goes on by
+# clean-up rounds (flow/route_cleanup.tcl) instead. ROUTE_TO names the stage
+# written, by default route.
 set from global_route
 if {[info exists ::env(ROUTE_FROM)] && $::env(ROUTE_FROM) ne ""} {
   set from $::env(ROUTE_FROM)

@@ -15,17 +15,22 @@ PARTITIONS := reasm_buf reasm_ctx
 ROUTE_PASSES_reasm_buf := 30
 ROUTE_PASSES_reasm_ctx :=
 ROUTE_PASSES_reasm_top :=
-# The top routes in segments, each a session of its own that saves its
-# database (route_part1.odb and on) and goes on from the one before, so that
-# a run stopped between them goes on from the last one saved. Each entry is
-# the last pass of a segment, which counts its own passes from 0 as the
-# router does, and "end" runs to the router's end. The top's passes take 14
-# to 17 minutes each on 12 threads (runs 90 and 93), and its route has not
-# ended in under four hours: two segments of eight passes each, then the
-# rest. The last segment writes route.odb.
+# A level routes in segments, each a session of its own that saves its
+# database (route_part1.odb and on), so that a run stopped between them goes
+# on from the last one saved. The first entry is the detailed route from the
+# global route, stopped after the pass named (counted from 0, as the router
+# counts them) or at the router's end ("end"). Each later entry is a clean-up
+# round on the segment before (flow/route_cleanup.tcl): the nets that its
+# markers name are routed again with every other wire kept, to the pass
+# named after "clean:" or to the router's end ("clean"). A plain detailed
+# route from a saved one does not go on: its first pass changes a little,
+# and later passes nothing (run 94, *Top detailed route*). The top's passes
+# take 14 to 17 minutes each on 12 threads (runs 90 and 93), and its route
+# has not ended in under four hours: ten passes, then clean-up. The last
+# segment writes route.odb.
 ROUTE_SEGMENTS_reasm_buf := $(ROUTE_PASSES_reasm_buf)
 ROUTE_SEGMENTS_reasm_ctx := end
-ROUTE_SEGMENTS_reasm_top := 7 7 end
+ROUTE_SEGMENTS_reasm_top := 9 clean
 # Detailed routing is the one stage that scales with threads, and a route
 # repeats exactly only at the same count.
 ROUTE_THREADS_reasm_buf := 6
@@ -139,17 +144,26 @@ build/$(1)/global_route.odb: build/$(1)/cts.odb flow/global_route.tcl $(SDC_flow
 	$(if $(filter reasm_top,$(1)),LEVEL=$(1) SDC_FILES="$(SDC_flow_$(1))" $(OPENROAD_RUN) -log build/$(1)/logs/global_route_detours.log flow/global_route_detours.tcl)
 
 # A saved segment newer than the database it went on from is kept
-build/$(1)/route.odb: build/$(1)/global_route.odb flow/detail_route.tcl $(FLOW_COMMON)
+build/$(1)/route.odb: build/$(1)/global_route.odb flow/detail_route.tcl flow/route_cleanup.tcl $(FLOW_COMMON)
 	set -e; from=global_route; n=0; segments=($(ROUTE_SEGMENTS_$(1))); \
-	for last in "$$$${segments[@]}"; do \
+	for entry in "$$$${segments[@]}"; do \
 	  n=$$$$((n + 1)); to=route_part$$$$n; \
 	  if [ $$$$n = $$$${#segments[@]} ]; then to=route; fi; \
-	  if [ $$$$last = end ]; then last=; fi; \
+	  case $$$$entry in \
+	    clean) script=flow/route_cleanup.tcl; last= ;; \
+	    clean:*) script=flow/route_cleanup.tcl; last=$$$${entry#clean:} ;; \
+	    end) script=flow/detail_route.tcl; last= ;; \
+	    *) script=flow/detail_route.tcl; last=$$$$entry ;; \
+	  esac; \
+	  if [ $$$$n -gt 1 ] && [ $$$$script = flow/detail_route.tcl ]; then \
+	    echo "ROUTE_SEGMENTS_$(1): only the first segment is a plain detailed route"; exit 1; \
+	  fi; \
 	  if [ $$$$to != route ] && [ build/$(1)/$$$$to.odb -nt build/$(1)/$$$$from.odb ]; then \
 	    echo "detailed route: $$$$to.odb kept"; \
 	  else \
 	    LEVEL=$(1) SDC_FILES="$(SDC_flow_$(1))" ROUTE_FROM=$$$$from ROUTE_TO=$$$$to ROUTE_PASSES=$$$$last ROUTE_REPORT_STEP=1 \
-	      openroad -no_init -no_splash -threads $(ROUTE_THREADS_$(1)) -exit -log build/$(1)/logs/$$$$to.log flow/detail_route.tcl; \
+	      ROUTE_CLEANUP_MARKERS=build/$(1)/reports/$$$${from}_drc.rpt \
+	      openroad -no_init -no_splash -threads $(ROUTE_THREADS_$(1)) -exit -log build/$(1)/logs/$$$$to.log $$$$script; \
 	  fi; \
 	  from=$$$$to; \
 	done

@@ -44,28 +44,35 @@ one every 0.27 um, across about 14 vertical M3 tracks, and the M4 pads
 close the rail's M4 track at every strap: 5,366 such stacks a net. Run 90's
 0.12 um straps took three V2 cuts and pads of about 0.11 um.
 
-Runs 94 and 95: a saved route goes on
--------------------------------------
+Runs 94 and 95: going on from a saved route
+-------------------------------------------
 
 Two probes on the signed-off bank's global route (run 79, 3 threads) tried
 whether a route saved part way goes on from where it stopped:
 
 - run 94: three passes (0 to 2: 4,514, 950, 747 markers), saved; then
   ``ROUTE_FROM`` that database. The router keeps the saved wires: its first
-  pass ended at 684, not at a first pass's 4,514, and its second at 684.
+  pass ended at 684, not at a first pass's 4,514, but its second stayed at
+  684, where the route from the global route went on to 33 and 0. On the
+  top the same held (the 0.312 um straps' probe below, run on from its two
+  saved passes on 10 threads): 43,653, then 41,971 after the first pass and
+  41,971 after the next two, each of those taking 4 minutes against 17. A
+  plain route started again from a saved one thus does not go on.
 - run 95: ``flow/route_cleanup.tcl`` on run 94's second database. It takes
   the wires out of every signal net that the markers name (432 nets, the
   2 supply nets kept) and routes them again from their guides, with every
   other wire kept: 3,431, 397, 286, 18, 5, 4, 4 and 0 markers, clean after
   eight passes. Given an empty marker file it stops with an error.
 
-``flow/detail_route.tcl`` now goes on from a saved stage (``ROUTE_FROM``),
-writes a stage of another name (``ROUTE_TO``) and the markers after every
-pass. ``make`` routes the top in segments, eight passes into
-``route_part1.odb``, eight more into ``route_part2.odb`` and the rest to the
-router's end into ``route.odb``, and keeps a saved segment that is newer than the database it went on from.
-The clean-up stage is the scripted fix of the last markers on the routed
-database, for a route that stops converging; the flow does not run it yet.
+``flow/detail_route.tcl`` now writes a stage of another name
+(``ROUTE_TO``) and the markers after every pass. ``make`` routes each level
+in segments, each a session that saves its database: the first from the
+global route, each later one a clean-up round on the one before. The top
+routes ten passes into ``route_part1.odb`` and then cleans up to the
+router's end into ``route.odb``; a saved segment newer than the database it
+went on from is kept, so that a run stopped between them goes on. The
+clean-up round is the scripted fix of the last markers on the routed
+database.
 
 Run 96: narrower stacks under the M5 straps
 -------------------------------------------

@@ -41,7 +41,9 @@ builds those stacks of the technology's own vias, two cuts a layer, on
 0.312 um straps (the top's own cells at 1.86% and 1.92% in PDNSim; drawn
 on run 93's global route, 4.5% fewer markers after the second pass), and
 run 97 builds the top again from its grid stage on it, routed in saved
-segments (*Top detailed route*). It was running at this writing.
+segments: ten passes, then a clean-up round that routes again the nets
+that the markers name (*Top detailed route*). It was running at this
+writing.
 Misses stand in
 `signoff/pending`. RTL freeze is declared at commit `fcc74f9` (below).
 Figures that rest on the typical-only SRAM view are estimates.
