@@ -140,7 +140,8 @@ build/$(1)/cts.odb: build/$(1)/place.odb flow/cts.tcl $(SDC_flow_$(1)) $(FLOW_CO
 
 build/$(1)/global_route.odb: build/$(1)/cts.odb flow/global_route.tcl $(SDC_flow_$(1)) $(FLOW_COMMON) \
     $(if $(filter reasm_top,$(1)),flow/global_route_detours.tcl)
-	LEVEL=$(1) SDC_FILES="$(SDC_flow_$(1))" $(OPENROAD_RUN) -log build/$(1)/logs/global_route.log flow/global_route.tcl
+	$(if $(filter reasm_top,$(1)),LEVEL=$(1) SDC_FILES="$(SDC_flow_$(1))" GLOBAL_ROUTE_FIRST=1 $(OPENROAD_RUN) -log build/$(1)/logs/global_route_first.log flow/global_route.tcl)
+	LEVEL=$(1) SDC_FILES="$(SDC_flow_$(1))" $(if $(filter reasm_top,$(1)),GLOBAL_ROUTE_REUSE=1) $(OPENROAD_RUN) -log build/$(1)/logs/global_route.log flow/global_route.tcl
 	$(if $(filter reasm_top,$(1)),LEVEL=$(1) SDC_FILES="$(SDC_flow_$(1))" $(OPENROAD_RUN) -log build/$(1)/logs/global_route_detours.log flow/global_route_detours.tcl)
 
 # A saved segment newer than the database it went on from is kept

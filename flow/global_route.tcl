@@ -2,9 +2,15 @@
 source flow/common.tcl
 
 # GLOBAL_ROUTE_REUSE=1 restarts the repair alone from the route that this
-# stage saved before repair (global_route_first.odb), for a rerun of the
-# repair on an unchanged tree stage. make never sets it.
+# stage saved before repair (global_route_first.odb). GLOBAL_ROUTE_FIRST=1
+# stops once that route is saved. At the top make runs the two in sessions
+# of their own: the rounds that followed the first route in its own session
+# ended at -477.7 ps (run 92) and -519.1 ps (run 97) after the detours, and
+# those read from the saved route in a new session at -7.1 ps (run 93, on
+# run 92's route), since the router's state after its first route differs
+# from what it reads back.
 set reuse [expr {[info exists ::env(GLOBAL_ROUTE_REUSE)] && $::env(GLOBAL_ROUTE_REUSE) eq "1"}]
+set first_only [expr {[info exists ::env(GLOBAL_ROUTE_FIRST)] && $::env(GLOBAL_ROUTE_FIRST) eq "1"}]
 if {$reuse} {
   if {[file mtime $build/global_route_first.odb] < [file mtime $build/cts.odb]} {
     error "global_route_first.odb is older than cts.odb: route again"
@@ -63,6 +69,11 @@ if {!$reuse} {
 
   # The route before repair, for a restart of the repair alone
   save_stage global_route_first
+  if {$first_only} {
+    estimate_parasitics -global_routing
+    report_stage_timing global_route_first
+    exit
+  }
 }
 estimate_parasitics -global_routing
 report_stage_timing global_route_first
