@@ -209,7 +209,9 @@ saved as a database under ``build/LEVEL``:
        repair at FF with a 10 ps margin
    * - ``global_route``
      - ``flow/global_route.tcl``
-     - global route with its overflow recorded, repair on its parasitics
+     - global route with its overflow recorded, repair on its parasitics;
+       at the top the first route, the repair rounds from it saved and
+       read back, and the detours, each a session of its own
    * - ``route``
      - ``flow/detail_route.tcl``
      - detailed route, at the top in saved segments

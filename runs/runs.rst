@@ -1016,11 +1016,11 @@ is in *Target check on a spoiled bank*.
      - *Top detailed route*
    * - 97
      - ``reasm_top``
-     - run 81's floorplan, 0.312 um M5 straps with stacks of two of the technology's vias a layer, built again from the grid stage; running
-     -
-     -
-     -
-     -
+     - run 81's floorplan, 0.312 um M5 straps with stacks of two of the technology's vias a layer, built again from the grid stage; the rounds in the first route's session and 938 detours left -519.1 ps, so its rounds run again from the saved first route
+     - -519.1
+     - -24,585.7
+     - -86.6
+     - 0
      -
      -
      - *Top detailed route*

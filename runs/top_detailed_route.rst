@@ -169,3 +169,27 @@ was stopped in its first repair round at global route. Run 97 builds the
 top again from its grid stage on the grid now committed, with ``make`` in
 that folder, on the partitions of runs 78 and 79; its detailed route runs
 in the saved segments above.
+
+Run 97's global route
+---------------------
+
+``make`` built run 97 from its grid stage to its global route on 4 threads,
+with the repair rounds in the session that made the first route, as the
+stage then did::
+
+    first route      -1,279.9 ps   TNS -284,404.4 ps
+    round 1            -959.4 ps   TNS  -89,306.3 ps
+    round 2            -887.2 ps   TNS -110,257.5 ps   (kept; gain under a tenth)
+    detours            -519.1 ps   TNS  -24,585.7 ps   hold -86.6 ps, no overflow
+
+The worst path runs from ``u_walker/fetch_tag_bank[8]`` to
+``u_walker/frag_link_q[40]``: a BUFx6f wire buffer (``u_walker/wire7527``)
+drives 101.8 fF into a NOR2x1, whose output then takes 663 ps. That is far
+from the timing that detailed routing should start on, and the chain
+stopped there. Run 92 had ended the same way (-477.7 ps) with its rounds in
+the first route's session, and run 93, with the rounds read from run 92's
+saved first route in a new session, at -7.1 ps. The stage now runs that
+way at the top (``GLOBAL_ROUTE_FIRST=1`` for the first route, then
+``GLOBAL_ROUTE_REUSE=1`` for the rounds, each a session of its own), and
+run 97's rounds were run again so from its saved first route (4 threads);
+they were running at this writing.

@@ -40,10 +40,13 @@ rails had M4 pads as wide as the straps; it was stopped. The grid now
 builds those stacks of the technology's own vias, two cuts a layer, on
 0.312 um straps (the top's own cells at 1.86% and 1.92% in PDNSim; drawn
 on run 93's global route, 4.5% fewer markers after the second pass), and
-run 97 builds the top again from its grid stage on it, routed in saved
-segments: ten passes, then a clean-up round that routes again the nets
-that the markers name (*Top detailed route*). It was running at this
-writing.
+run 97 builds the top again from its grid stage on it. Its repair rounds,
+run in the session that made its first route, left -519.1 ps after the
+detours, as run 92's had (-477.7 ps), so the stage now runs them from the
+saved first route in a session of their own, as run 93 did (-7.1 ps);
+run 97's rounds were running so at this writing. Its detailed route is to
+run in saved segments: ten passes, then a clean-up round that routes again
+the nets that the markers name (*Top detailed route*).
 Misses stand in
 `signoff/pending`. RTL freeze is declared at commit `fcc74f9` (below).
 Figures that rest on the typical-only SRAM view are estimates.
@@ -60,7 +63,7 @@ Figures that rest on the typical-only SRAM view are estimates.
 | outline | rectangle, 1.5:1; die area at most 14,720 um² (bank), 25,610 (context engine), 103,400 (top) | top 392.80 x 261.90 um (102,874 um², 1.4998, run 67's floorplan); bank 129.82 x 112.86 um (14,651 um², run 61), context engine 97.90 x 260.28 um (25,482 um², run 64), from sign-off's die figures and the abstracts |
 | starting utilization | 54% buf, 52% ctx | 54.0%, 52.0% |
 | top channels | <= 12 um | drawn at 11.80 um; the target check finds none over 12 um on run 48's placement, the placement of run 50 (run 36 had 12.01 um) |
-| routing layers | partitions M1-M5, top M1-M7, power M8-M9 | bank routed clean, sign-off's routing, DRC and LVS pass (58, 61); context engine clean (64, 70 and 78, sign-off's routing, DRC and LVS pass); top 25,870 after four bounded passes, 25,188 sign-off markers (50); run 90 stopped in its sixteenth pass at 869 markers; run 93 stopped after its seventh at 17,800; run 97 running |
+| routing layers | partitions M1-M5, top M1-M7, power M8-M9 | bank routed clean, sign-off's routing, DRC and LVS pass (58, 61); context engine clean (64, 70 and 78, sign-off's routing, DRC and LVS pass); top 25,870 after four bounded passes, 25,188 sign-off markers (50); run 90 stopped in its sixteenth pass at 869 markers; run 93 stopped after its seventh at 17,800; run 97 at global route |
 | static IR drop | 1.0% per partition, 2.0% top | bank 0.79% (58), context engine 0.60% (64 and 78); top 10.2% on VDD and 16.0% on VSS at the context engine (50, miss), the top's own worst cell 5.2% and 6.5% (50); on the new grid, PDNSim estimate on run 81's placement, not sign-off: own cells 1.8% and 1.9%, the context engine's node 6.8% and 11.0% (*Top grid, compared*); on run 97's grid (narrower via stacks, 0.312 um M5 straps), on run 93's placement, 1.86% and 1.92% (*Top detailed route*) |
 | `in_rate` | >= 0.98 | 1.000 (bench, RTL) |
 | `out_rate` | >= 0.98 | 0.9957 (bench, RTL) |
