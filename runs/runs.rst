@@ -1016,9 +1016,9 @@ is in *Target check on a spoiled bank*.
      - *Top detailed route*
    * - 97
      - ``reasm_top``
-     - run 81's floorplan, 0.312 um M5 straps with stacks of two of the technology's vias a layer, built again from the grid stage; the rounds in the first route's session and 938 detours left -519.1 ps, so its rounds run again from the saved first route
-     - -519.1
-     - -24,585.7
+     - run 81's floorplan, 0.312 um M5 straps with stacks of two of the technology's vias a layer, built again from the grid stage; the rounds in the first route's session and 938 detours left -519.1 ps; run again from the saved first route, three rounds and 451 detours left -199.9 ps (TNS -6,674.7 ps) on an input path that hold repair padded; not routed in detail
+     - -199.9
+     - -6,674.7
      - -86.6
      - 0
      -

@@ -191,5 +191,19 @@ the first route's session, and run 93, with the rounds read from run 92's
 saved first route in a new session, at -7.1 ps. The stage now runs that
 way at the top (``GLOBAL_ROUTE_FIRST=1`` for the first route, then
 ``GLOBAL_ROUTE_REUSE=1`` for the rounds, each a session of its own), and
-run 97's rounds were run again so from its saved first route (4 threads);
-they were running at this writing.
+run 97's rounds were run again so from its saved first route (4 threads)::
+
+    round 1            -909.9 ps
+    round 2            -788.6 ps
+    round 3            -713.9 ps   (kept)
+    451 detours        -199.9 ps   TNS -6,674.7 ps   hold -86.6 ps, no overflow
+
+Better than in the first route's session, but not run 93's -7.1 ps, and the
+chain again stopped before the detailed route. The worst endpoints are now
+in ``u_translator/u_session`` (``passed[3]``, ``request_index[1]``,
+``asked_put[0]``, -189.8 to -199.9 ps) from the input ``sess_req_ready``,
+whose path carries two hold delay cells (``hold8013``, 106 ps, and
+``u_translator/u_session/hold10117``, 179 ps at 148.7 ps of slew into five
+loads), timed against a register clocked through a clock gate's copy of
+``u_distribute``. It is a port path that hold repair padded, not a long
+wire; it was not worked on further here.

@@ -43,10 +43,12 @@ on run 93's global route, 4.5% fewer markers after the second pass), and
 run 97 builds the top again from its grid stage on it. Its repair rounds,
 run in the session that made its first route, left -519.1 ps after the
 detours, as run 92's had (-477.7 ps), so the stage now runs them from the
-saved first route in a session of their own, as run 93 did (-7.1 ps);
-run 97's rounds were running so at this writing. Its detailed route is to
-run in saved segments: ten passes, then a clean-up round that routes again
-the nets that the markers name (*Top detailed route*).
+saved first route in a session of their own, as run 93 did (-7.1 ps).
+So run again, run 97's rounds and detours reached -199.9 ps, on an input
+path from `sess_req_ready` that hold repair padded with two delay cells, and
+it is not routed in detail. Its detailed route is to run in saved
+segments: ten passes, then a clean-up round that routes again the nets that
+the markers name (*Top detailed route*).
 Misses stand in
 `signoff/pending`. RTL freeze is declared at commit `fcc74f9` (below).
 Figures that rest on the typical-only SRAM view are estimates.
@@ -56,14 +58,14 @@ Figures that rest on the typical-only SRAM view are estimates.
 | target | specification | measured (run) |
 |---|---|---|
 | clock | 1.0 GHz core, 500 MHz AXI4-Lite | constrained at 1.0 GHz in every run |
-| setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 | sign-off: bank +40.8 ps (58 and 61, pass; +40.3 ps in 79), context engine +7.5 ps (78, pass; -29.6 ps in 70), top -1,046.4 ps on partition views without wires (50); flat through both levels -1,046.4 ps (50); top at global route on the route's parasitics, not sign-off: -11.8 ps (90), -7.1 ps (93) |
+| setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 | sign-off: bank +40.8 ps (58 and 61, pass; +40.3 ps in 79), context engine +7.5 ps (78, pass; -29.6 ps in 70), top -1,046.4 ps on partition views without wires (50); flat through both levels -1,046.4 ps (50); top at global route on the route's parasitics, not sign-off: -11.8 ps (90), -7.1 ps (93), -199.9 ps (97) |
 | hold at FF, 8 ps uncertainty | slack >= 0 | sign-off: bank +5.2 ps (58 and 61, pass; +5.5 ps in 79), context engine +3.5 ps (78, pass; -7.3 ps in 70), top -394.8 ps (50); flat through both levels -311.3 ps (50) |
 | clock insertion | <= 595 ps (`clk`), <= 714 ps (`axi_clk`), skew <= 100 ps | flat through both levels at SS (50): `clk` 485.0 to 1,107.6 ps, skew 622.6 ps; `axi_clk` 483.8 to 491.0 ps, skew 7.3 ps. Partitions alone at SS on their final SPEF, against the plan's 290 ps: bank 158.2 to 216.4 ps, port skew 10.7 ps (58, pass); context engine 169.6 to 315.4 ps (78), port skew 28.9 ps (78, pass) |
 | SLVT share | <= 35% of cells | final netlists: bank 6.0% (49), context engine 18.6% (44), top 17.4% (50); not measured again since |
 | outline | rectangle, 1.5:1; die area at most 14,720 um² (bank), 25,610 (context engine), 103,400 (top) | top 392.80 x 261.90 um (102,874 um², 1.4998, run 67's floorplan); bank 129.82 x 112.86 um (14,651 um², run 61), context engine 97.90 x 260.28 um (25,482 um², run 64), from sign-off's die figures and the abstracts |
 | starting utilization | 54% buf, 52% ctx | 54.0%, 52.0% |
 | top channels | <= 12 um | drawn at 11.80 um; the target check finds none over 12 um on run 48's placement, the placement of run 50 (run 36 had 12.01 um) |
-| routing layers | partitions M1-M5, top M1-M7, power M8-M9 | bank routed clean, sign-off's routing, DRC and LVS pass (58, 61); context engine clean (64, 70 and 78, sign-off's routing, DRC and LVS pass); top 25,870 after four bounded passes, 25,188 sign-off markers (50); run 90 stopped in its sixteenth pass at 869 markers; run 93 stopped after its seventh at 17,800; run 97 at global route |
+| routing layers | partitions M1-M5, top M1-M7, power M8-M9 | bank routed clean, sign-off's routing, DRC and LVS pass (58, 61); context engine clean (64, 70 and 78, sign-off's routing, DRC and LVS pass); top 25,870 after four bounded passes, 25,188 sign-off markers (50); run 90 stopped in its sixteenth pass at 869 markers; run 93 stopped after its seventh at 17,800; run 97 at global route (-199.9 ps) |
 | static IR drop | 1.0% per partition, 2.0% top | bank 0.79% (58), context engine 0.60% (64 and 78); top 10.2% on VDD and 16.0% on VSS at the context engine (50, miss), the top's own worst cell 5.2% and 6.5% (50); on the new grid, PDNSim estimate on run 81's placement, not sign-off: own cells 1.8% and 1.9%, the context engine's node 6.8% and 11.0% (*Top grid, compared*); on run 97's grid (narrower via stacks, 0.312 um M5 straps), on run 93's placement, 1.86% and 1.92% (*Top detailed route*) |
 | `in_rate` | >= 0.98 | 1.000 (bench, RTL) |
 | `out_rate` | >= 0.98 | 0.9957 (bench, RTL) |
