@@ -22,8 +22,9 @@ signoff-function:
 
 # Every level to GDS, then the whole sign-off of each level in order (a
 # partition's run is read by the top's), the ECO of the frozen engine and
-# top with their own sign-off runs and checks, and the project's own checks. Every step runs even
-# when an earlier one fails, and the target fails if any did.
+# top with their own sign-off runs and checks, and the project's own checks,
+# the partitions' views and the budgets between the levels among them. Every
+# step runs even when an earlier one fails, and the target fails if any did.
 signoff: gds-all
 	set -o pipefail; status=0; \
 	for level in reasm_buf reasm_ctx reasm_top; do \
@@ -35,7 +36,7 @@ signoff: gds-all
 	signoff run signoff/reasm_ctx_eco.toml | tee $(BUILD)/signoff_reasm_ctx_eco.log || status=1; \
 	signoff run signoff/reasm_top_eco.toml | tee $(BUILD)/signoff_reasm_top_eco.log || status=1; \
 	$(MAKE) eco-checks || status=1; \
-	$(MAKE) -k gate flat-timing clock-tree || status=1; \
+	$(MAKE) -k gate flat-timing clock-tree $(VIEW_CHECKS) budget-check || status=1; \
 	exit $$status
 
 # Murphi models, outside CI

@@ -30,8 +30,10 @@ set_input_delay {*}$outside -min 0 $data_inputs
 set_output_delay {*}$outside -max 1000 $data_outputs
 set_output_delay {*}$outside -min 0 $data_outputs
 
-# Resets. Both are asserted asynchronously and reach only reasm_sync stages
-# (axi_rst_n also as the data of the divider's synchronizer), so they are not
+# Resets. Both are asynchronous inputs and reach only reasm_sync stages:
+# rst_n as the data of the core reset synchronizer, which takes it in at
+# assertion and at release, and axi_rst_n as the data of the divider's
+# synchronizer and as the asynchronous reset of the AXI one. So they are not
 # timed against a clock edge. The bound keeps their arrival within one
 # functional clk cycle of every stage, and their hold check goes with the clock.
 set_max_delay -ignore_clock_latency 1000 -from [get_ports {rst_n axi_rst_n}]

@@ -25,7 +25,10 @@ of the plan. The plan was fixed for each one before the units were written.
        in its own slot and keeps a four-entry descriptor FIFO filled toward
        the walker.
      - bench ``workload``: at least 20,000 cycles of minimum fragments with
-       no drop, ``fragment_cycles`` printed
+       no drop, ``fragment_cycles`` printed; bench ``long_short``: 20,400
+       cycles each of datagrams of two 104-byte and two 96-byte fragments at
+       session latencies of 1 to 16 cycles, no drop and
+       ``fragment_cycles`` at most 4.0
    * - R2
      - A duplicate 1,480-byte fragment, or a fifth key in a set, is
        discarded and its 24 cells are never freed. About 43 such losses empty

@@ -30,15 +30,23 @@ behaviour is that of *dryas-reasm interface*.
 Walker
 ------
 
-Jobs arrive from the context engine's edge registers into a four-entry queue
-under ``JOB_DEPTH`` credits. The queue has three pointers. The put pointer
+Jobs arrive from the context engine's edge registers into a queue of
+``WALK_JOBS`` = 8 entries. The queue has three pointers. The put pointer
 takes new jobs, the look pointer starts the header read of each complete job,
 and the take pointer starts the walk. The job's source, destination,
 protocol, length, TOS and TTL go straight into the translator's entry of the
 same index, so the walker keeps only the kind, the protocol and the head cell.
 The context engine does not send the identification, which only selects the
-context. The entry is freed by the translator, and that release returns the
-job credit.
+context. The entry is freed by the translator.
+
+The context engine holds ``JOB_DEPTH`` = 4 job credits, fewer than the
+queue's entries. The walker keeps each arriving job's credit back only while
+the entries in use, plus every job that the engine could still send on the
+credits it holds or has on its way, would not fit in the queue. Otherwise the
+credit goes back at once, one a cycle. The eight entries let a datagram of two
+minimum fragments leave every eight cycles, although each one holds its entry
+from its job's arrival, through the header read and the lookup, until its last
+beat is patched.
 
 Descriptors arrive into a four-entry FIFO under ``DESC_DEPTH`` credits. A
 fragment of more than one cell needs the link entry of its first cell before
@@ -53,8 +61,7 @@ Each cycle the walker takes one step, which is lane 0 or lane 1 of a cell,
 or a whole cell in drop mode. A step of a complete datagram needs a free place in the
 egress buffer, and a step of a drop job needs nothing, because drop mode
 reads no data. A cell is pushed back to its bank's free list with its last
-step. A descriptor credit is returned when a fragment starts and a job credit
-when the translator releases the entry.
+step. A descriptor credit is returned when a fragment starts.
 
 Header reads share the return register of a side with the stream, and link
 fetches share a bank's link port. The stream always wins, so the read latency
@@ -136,8 +143,15 @@ Job entries
 job fields when the job arrives and the L4 ports from the header read. For a
 TCP or UDP datagram it then sends a session request with the IPv4 source,
 destination, protocol and both ports. Requests, responses, verdicts and
-releases all run in job order, and at most four requests are outstanding
-because there are four entries.
+releases all run in job order. A request is put on the port only while the
+answers owed and the request already on the port leave one of the four
+session slots, so at most four requests are outstanding. An entry counts as
+looked up from the edge that takes its request.
+
+The translator counts the answers that the session block owes it, and this
+count is cleared only when ``rst_n`` and ``axi_rst_n`` are low together. At a
+reset of ``rst_n`` every owed answer becomes stale, and stale answers are
+dropped as they arrive, before any answer to a new request.
 
 The response register feeds a short pipeline that computes the checksum
 difference, the one's complement sum of the new destination address, the new
@@ -148,10 +162,13 @@ after the response, at least two cycles before the first beat of the datagram
 can reach the input register.
 
 The verdict is a drop (``no_session``) when the response has hit 0, when the
-protocol is neither TCP nor UDP, or when a UDP checksum is zero. A dropped job
-is walked in drop mode. A prefix write waits until no looked-up datagram is in
-flight, and its sum is then rebuilt one word per cycle, so every datagram uses
-one prefix for its header and its checksum.
+protocol is neither TCP nor UDP, when a UDP checksum is zero, or when the TTL
+is 0 or 1, which needs no lookup. A dropped job is walked in drop mode. A
+prefix write waits until no looked-up datagram is in flight, and no request is
+put on the port meanwhile. The switch loads the prefix and its one's
+complement sum at one edge, the sum through three levels of full adders and
+one carry-propagate adder, so an answer that comes right after the switch
+never meets a partial sum.
 
 Checksum and patch stage
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -179,9 +196,10 @@ Resets
 ------
 
 Control registers of the east side are reset synchronously by the core
-reset, and data registers have no reset. The port registers of ``out_valid`` and ``sess_req_valid`` also take the
-synchronizer output, so they fall at the first ``clk`` edge after ``rst_n``
-falls, one edge before the synchronous resets act.
+reset, and data registers have no reset. The port registers of ``out_valid``
+and ``sess_req_valid`` also take the synchronizer output, which falls one edge
+before the core reset, so they fall one edge before the synchronous resets
+act. The count of owed session answers is not reset by the core reset.
 
 Verification
 ------------
@@ -203,17 +221,17 @@ each output beat and the hold of a beat while ``out_ready`` is low.
    * - test
      - checks
    * - mixed
-     - 74 datagrams of TCP, UDP and ICMP, first fragments of 8 bytes,
+     - 76 datagrams of TCP, UDP and ICMP, first fragments of 8 bytes,
        checksums in a later fragment, session misses, UDP checksums of zero
-       and results of zero, drop jobs, with ``out_ready`` and the session
-       ready at 70%
+       and results of zero, TTLs of 0 and 1, drop jobs, with ``out_ready``
+       and the session ready at 70%
    * - stream
      - ``out_rate`` for datagrams of two and three 1,480-byte fragments
    * - short fragments
      - data and rate for fragments of 576 and 104 bytes
    * - reset
-     - ``rst_n`` in mid-traffic with a response offered during it, then
-       traffic at once after release
+     - ``rst_n`` in mid-traffic with answers owed that come 300 cycles later,
+       after the release, then traffic at once after release
    * - prefix
      - a prefix write with datagrams in flight, each frame with one prefix
    * - idle
@@ -232,11 +250,11 @@ each output beat and the hold of a beat while ``out_ready`` is low.
      - 1.000
      - none
    * - ``out_rate`` at 104-byte fragments
-     - 0.804
+     - 0.964
      - none
 
 The figures come from the bench's models of the banks, the context engine and
 the session block. The top-level bench measures the block itself. The rate at
-104-byte fragments was 0.841 with a return register for each bank. Those
-datagrams are a single cell each, and their header reads now also wait while
-the stream reads the other bank of their side.
+104-byte fragments is below the others because those datagrams are a single
+cell each, and their header reads wait while the stream reads the other bank
+of their side.

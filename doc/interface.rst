@@ -110,14 +110,24 @@ A frame is one IPv4 fragment starting at the IPv4 header in byte 0 of the
 fragment whole, and it drops for lack of cells rather than hold ``in_ready``
 low, so a buffer full of incomplete datagrams can always drain. ``in_ready``
 can still fall for some cycles while a bank's staging or grant queue refills,
-while the fragment queue toward the context engine is full, or while
-``CONTROL.enable`` is 0 (at a frame boundary only).
+while the fragment queue toward the context engine is full, while
+``CONTROL.enable`` is 0 (at a frame boundary only), or behind a header with
+options.
 
 ``in_empty`` is read on the ``in_eop`` beat alone. A frame of one beat has
 ``in_sop`` and ``in_eop`` high together. A beat with ``in_sop`` high inside a
 frame ends that frame and starts a new one. The frame that it ends is short
 (``malformed``) unless it already holds its total length, in which case it is
-a legal fragment whose padding ended early.
+a legal fragment whose padding ended early. A frame that ends before the end
+of its IPv4 header is ``malformed`` at the classifier and takes no cell.
+
+``in_ready`` is a register, gated at the port: it is low in any cycle in which
+``in_sop`` is high while ``CONTROL.enable`` is 0, and while the classifier
+reads the options of the frame before. So the source must not derive
+``in_sop`` from ``in_ready``. A frame whose header has options (IHL above 5)
+holds the next frame's first beat until ``k + 2`` cycles after the header's
+last beat, where ``k`` is the number of options read, a NOP counting as one
+(at most 40).
 
 Egress stream
 -------------
@@ -138,9 +148,10 @@ Session lookup
 --------------
 
 The translator sends one request for each complete datagram with TCP or UDP
-as its protocol. At most four requests are outstanding. The session block
-answers every request, in order, with ``sess_rsp_valid`` high for one cycle,
-at any later cycle. A response with hit 0 drops the datagram as
+as its protocol and a TTL of 2 or more. At most four requests are outstanding,
+answers still owed from before a reset of ``rst_n`` included. The session
+block answers every request, in order, with ``sess_rsp_valid`` high for one
+cycle, at any later cycle. A response with hit 0 drops the datagram as
 ``no_session``. The translator reserves a slot for every request it issues,
 so a response is never refused.
 
@@ -173,10 +184,23 @@ Cycle 0 is the first rising ``clk`` edge at which ``rst_n`` is high after a
 low. ``in_ready`` and ``sess_req_valid`` are low through edge 95 and
 ``in_ready`` is high from edge 96 with ``CONTROL.enable`` at 1, so the first
 beat can be accepted at edge 96. ``out_valid`` is low until a datagram
-completes. While ``rst_n`` is low, ``in_ready``, ``out_valid`` and
-``sess_req_valid`` are low from the first ``clk`` edge after ``rst_n`` falls
-(they are registers), responses are ignored, and status and counters read as
-zero.
+completes.
+
+``rst_n`` is synchronized at assertion too. With edge 1 the first rising
+``clk`` edge at which ``rst_n`` is low, ``in_ready``, ``out_valid`` and
+``sess_req_valid`` are low from edge 3 (they are registers) and the
+synchronous resets act at edge 4, so no transfer is taken from edge 3 on. A
+read whose address is taken from edge 3 while ``rst_n`` is low returns the
+reset value of its register, zero for status and counters. A low pulse of
+``rst_n`` that no rising edge samples has no effect.
+
+The session block has a reset of its own, and it answers every request that
+it took. Every answer owed for a request taken before the reset acted (up to
+edge 3) is discarded whenever it comes, during the reset or after it, and
+counts toward the four outstanding requests until it comes. Every datagram
+after the release gets its own answer. Only ``rst_n`` and ``axi_rst_n`` low
+together clear the count of answers owed, so both must be low together at
+power-on, and the session block must owe no answer then.
 
 ``axi_clk_out`` stands low while ``axi_rst_n`` is low, after ending the high
 phase in progress. After release, the first rising edge of ``axi_clk_out``
@@ -203,8 +227,8 @@ and held until the other half comes, as AXI4-Lite allows. ``wstrb`` is ignored
 progress. When a read and a write are both offered at one edge, both addresses
 are taken at that edge, and the read is answered only after the write's
 response has been taken, so it returns the written value. The write lands in
-its register after its response has been taken, so a write cut by
-``axi_rst_n`` changes nothing. An address not in the table answers SLVERR on
+its register at the first ``clk`` edge after the ``axi_clk`` edge that takes
+its response, so a write cut by ``axi_rst_n`` changes nothing. An address not in the table answers SLVERR on
 read and write and changes nothing.
 
 .. list-table::
@@ -224,7 +248,9 @@ read and write and changes nothing.
      - ``CONTROL``
      - RW
      - 0x0000_0001
-     - [0] ``enable``: 0 holds ``in_ready`` low from the next frame boundary
+     - [0] ``enable``: 0 holds ``in_ready`` low from the next frame boundary.
+       With enable at 0 a beat with ``in_sop`` is not taken, so a frame that
+       ends at the next ``in_sop`` stays open until enable is 1
    * - 0x008
      - ``STATUS``
      - RO
@@ -298,12 +324,14 @@ classifier or the context engine sees, and a fragment already past the
 classifier keeps its set. A changed seed therefore splits datagrams in
 flight.
 
-The translator takes a new prefix in the first cycle in which no datagram
-whose session request has been sent is waiting for its response, streaming
-or being walked. Every datagram whose session request is sent after that
-cycle uses the new prefix, in its IPv6 source and in its L4 checksum alike. A
-complete datagram whose request has not been sent yet (for example while
-``sess_req_ready`` is low) never delays the change.
+The translator takes a new prefix at the first ``clk`` edge, from the second
+after the write lands, that follows a cycle in which no datagram whose session
+request has been taken is waiting for its response, streaming or being
+walked. Every datagram whose session request is taken at that edge or later
+uses the new prefix, in its IPv6 source and in its L4 checksum alike. A
+complete datagram whose request has not been taken yet never delays the
+change, even with its request standing on the port while ``sess_req_ready``
+is low, and no new request is put on the port while a change waits.
 
 Set hash
 --------

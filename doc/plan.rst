@@ -53,14 +53,22 @@ otherwise:
 * payload length (total length minus header) of 1 to 1,480 bytes, a multiple
   of 8 when MF is set;
 * offset times 8 plus payload length at most 16,383;
+* no unexpired loose or strict source route option (types 0x83 and 0x89, RFC
+  7915, section 4.1). The options are read from byte 20 to the end of the
+  header. Type 0 ends the list, type 1 is one byte, and any other type has a
+  length byte, where a length below 2 or one that reaches past the header
+  ends the reading. A source route option counts when its length is at least
+  3 and its pointer is at most its length;
 * the frame holds at least total length bytes. Bytes past total length are
   padding and are discarded.
 
 The first three rules are decided at beat 0 (or beat 1 for a header longer
-than 32 bytes). The frame length is known only at ``in_eop``. A fragment that
-ends short has some cells written already, so it goes to the context engine
-flagged bad, and the context engine returns its cells through a one-fragment
-drop job without touching any context.
+than 32 bytes), and the options once the header is read. A frame that ends
+before the end of its header (IHL times 4 bytes) is malformed at the
+classifier too. Otherwise the frame length is known only at ``in_eop``. A
+fragment that ends short has some cells written already, so it goes to the
+context engine flagged bad, and the context engine returns its cells through a
+one-fragment drop job without touching any context.
 
 A context holds up to four holes. A new context starts with one hole covering
 units 0 to 2,047. A fragment with MF clear sets last-seen and fixes the total
@@ -269,7 +277,7 @@ and so does a datagram dropped whole.
    * - 6
      - ``no_session``
      - translator: session miss, protocol other than TCP or UDP, UDP
-       checksum of zero
+       checksum of zero, TTL of 0 or 1
      - the datagram
    * - 7
      - ``overlap_datagram``
@@ -527,7 +535,9 @@ Context engine
    * - ``job_credit``
      - in
      - 1
-     - the walker took a job from its job queue (``JOB_DEPTH`` = 4)
+     - a job credit back (``JOB_DEPTH`` = 4 credits). The walker's queue has
+       ``WALK_JOBS`` = 8 entries and returns a credit as soon as the entries
+       in use and every job that the engine could still send fit in it
    * - ``desc_valid``, ``desc_last``
      - out
      - 1, 1
@@ -568,9 +578,13 @@ the copy.
 Walker, translator and egress
 -----------------------------
 
-The walker takes jobs in order. As soon as a job arrives, it reads lane 0 of
-the job's head cell into the four-entry header queue, so the translator can
-look up the datagram while the one before it streams. For each descriptor it
+The walker takes jobs in order into a queue of eight. As soon as a job
+arrives, it reads lane 0 of the job's head cell into the translator's entry
+for the job, so the translator can look up the datagram while the ones before
+it stream. A datagram holds its entry from its job's arrival through the header
+read, the session lookup and the checksum difference until its last beat is
+patched. Eight entries keep datagrams of two minimum fragments, one every
+eight cycles, moving at session latencies of up to 16 cycles. For each descriptor it
 reads the fragment's cells in offset order, one beat per cycle, and reads each
 cell's link entry early enough to know the next cell of that bank. It pushes
 each cell back to its bank's free list after its last beat is read. For a drop
@@ -589,7 +603,8 @@ for every beat in flight. The egress buffer holds 8 beats, enough for the
 
 The translator builds the 40-byte IPv6 header: version 6, traffic class from
 TOS, flow label 0, payload length equal to the datagram length, next header
-equal to the IPv4 protocol, hop limit TTL minus 1, source equal to the 96-bit
+equal to the IPv4 protocol, hop limit TTL minus 1 (the TTL of the fragment at
+offset 0), source equal to the 96-bit
 prefix followed by the IPv4 source, destination from the session response. It
 replaces the L4 destination port with the response's port. The L4 checksum is
 updated by the one's complement difference of the pseudo-header and the port
@@ -599,15 +614,20 @@ for UDP). The header is 40 bytes and every fragment but the last is a multiple
 of 8 bytes, so each fragment lands on an 8-byte boundary of the output beat
 and the payload shifter selects among four 64-bit alignments.
 
-A session miss, a protocol other than TCP or UDP, or a UDP checksum of zero
-drops the datagram as ``no_session``. Its cells are freed as for any drop.
+A session miss, a protocol other than TCP or UDP, a UDP checksum of zero or a
+TTL of 0 or 1 drops the datagram as ``no_session``. A datagram with such a TTL
+would leave with its hop limit spent (RFC 7915, section 4.1), so it is dropped
+without a session request. Its cells are freed as for any drop.
 
 Resets
 ------
 
-Both resets are active low, asserted asynchronously and released through a
-two-stage synchronizer. Flip-flops elsewhere use a synchronous reset, because
-no ASAP7 scan flip-flop has an asynchronous one.
+Both resets are active low and asynchronous at the ports. ``rst_n`` is taken
+into the ``clk`` domain by a two-stage synchronizer at assertion and at
+release, so the reset reaches no flip-flop's data input before a ``clk``
+edge has sampled it. ``axi_rst_n`` is released through two-stage
+synchronizers, below. Flip-flops elsewhere use a synchronous reset, because no
+ASAP7 scan flip-flop has an asynchronous one.
 
 ``rst_n`` resets the ``clk`` domain: every partition, the classifier, the
 distribution, the walker, the translator, the configuration registers, the
@@ -615,7 +635,12 @@ status and the counters. After release, every bank fills its free list (64
 word writes) and the context engine clears every set and the bitmap (64
 cycles, four ways together). ``in_ready`` rises only when these are done, at
 a fixed cycle given in *dryas-reasm interface*. Any fragment, job or cell in
-flight at the reset is lost, and no old context survives it.
+flight at the reset is lost, and no old context survives it. The session
+block has its own reset and answers every request that it took, so the
+translator counts the answers that it is owed. At the reset every one of them
+becomes stale, and stale answers, which come before any new one, are
+discarded as they arrive. Only a reset of both domains together, as at
+power-on, clears that count.
 
 ``axi_rst_n`` resets the AXI handshake and the clock divider. Its synchronizer
 works on ``clk`` at both assertion and release, so the divider flip-flop never

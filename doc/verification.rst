@@ -139,13 +139,30 @@ that the model decides, and ``+seed`` changes the bench's own generator.
        cell and descriptor in use), one more is dropped, and aging clears
        them. Last, a fifth hole drops a datagram of 103 fragments and eight
        fragment drops follow it (see Context engine cases below).
+
+       Then frames that end inside their IPv4 header: 18 one-beat and
+       two-beat frames (1 to 31 bytes, IHL 5 to 15, ended by ``in_eop`` in
+       beat 0 or beat 1) whose bytes past ``in_empty`` complete a legal
+       header. After each, the free cells of a one-cell fragment show that
+       the starting bank did not move, ``DROPS_0`` counts it and
+       ``DROPS_3`` stays 0. The 18 are sent again with 4 cells left in every
+       bank. Then source route options: 14 headers with an unexpired loose or
+       strict source route (after NOPs and other options, in the second
+       header beat, pointer equal to the length) must be malformed, and 6
+       whose option is expired, follows an end of list, or is cut by a bad
+       length must be translated.
      - R2
    * - ``+test=long_short``
      - A 16,000-byte datagram, 60 short datagrams, a 16,383-byte datagram sent
        last fragment first, and 30 more short ones. Then all 256 contexts
        complete behind a stalled egress, twice (see Context engine cases
-       below).
-     - R4
+       below). Then minimum datagrams: two 4-beat fragments each (104 bytes
+       at offsets 0 and 13 units), offered in every cycle for 20,400 cycles
+       with keys over all 64 sets and every lookup a hit, and again at 96
+       bytes (offsets 0 and 12). Each stretch has four quarters at session
+       latencies of 1, 8, 16 and 1 to 16 cycles. It fails on any drop and on
+       ``fragment_cycles_104`` or ``fragment_cycles_96`` above 4.000.
+     - R4, R1
    * - ``+test=mtu576``
      - An 8,200-byte datagram in fragments of 552 bytes and six more at that
        MTU. Its egress rate is printed as ``out_rate_mtu576``, not bounded.
@@ -172,10 +189,21 @@ that the model decides, and ``+seed`` changes the bench's own generator.
        taken at the first ``axi_clk_out`` edge of the reset. During the
        reset, status and counters read 0, every configuration register
        reads its reset value (that first read included), a write is
-       answered OKAY and lost, and session responses are ignored. After
+       answered OKAY and lost, and the session block's answers owed from
+       before the reset are discarded. After
        release, with a fragment offered from cycle 0, configuration reads its
        reset values, fragments of four old keys open new contexts only, and
        the datagrams complete once their missing fragments come.
+
+       Then answers owed across ``rst_n``, in seven cases: an old answer due
+       450 cycles later, during the reset, and during the partitions'
+       initialization, requests taken at edges 1, 2 and 3 of the reset, and
+       four answers owed at once. Four new datagrams follow each reset at
+       once, and each must leave with its own answer. Last, eight ``rst_n``
+       pulses with egress stalled, falling just before and just after an
+       edge, in mid-cycle and at the bench's drive point: the port outputs
+       hold to edge 3 and are low from it, reads taken at edge 3 return reset
+       values, and a read is offered in the first cycle after release.
      - R8
    * - ``+test=aging``
      - ``AGE_TICK`` 64 and ``AGE_LIMIT`` 3. Six incomplete datagrams age out.
@@ -205,6 +233,12 @@ that the model decides, and ``+seed`` changes the bench's own generator.
        Last, a datagram of protocol 38 and one of protocol 49, which differ
        from TCP and UDP in bit 5 alone. Neither may send a session request,
        and both are dropped as ``no_session``.
+
+       Then TTLs of 0, 1, 2, 3, 64 and 255 in the first fragment, for TCP
+       and UDP, beside a UDP checksum of 0, a miss and protocol 47: TTL 0
+       and 1 send no request and count in ``DROPS_6``, and the others leave
+       with a hop limit of TTL minus 1. Then prefix changes with requests
+       held on the port, below.
      - S1, R3
    * - ``+test=registers``
      - Reset values, four patterns through every writable register, writes
@@ -219,6 +253,13 @@ that the model decides, and ``+seed`` changes the bench's own generator.
        register offered at one edge, with ``bready`` held low for 0, 3 and 6
        edges, where both addresses must be taken at that edge and the read
        must return the new value after the write's response.
+
+       Then six rounds of frames ended by the next ``in_sop`` (1, 4, 7 and 47
+       beats, with input pauses, half of them mixed with frames ended by
+       ``in_eop``), with ``CONTROL`` written 0 among them: from the fifth
+       edge after the write's response no beat with ``in_sop`` is taken, a
+       frame with ``in_eop`` in progress is taken to its end, and after
+       ``CONTROL`` is written 1 every datagram comes out.
      -
    * - ``+test=order``
      - All 24 orders of four fragments, the first four cases of the table
@@ -296,17 +337,28 @@ request was first seen valid:
      - expected prefix
    * - before the first prefix write was offered
      - old
-   * - more than 16 cycles after the last write response, with every datagram
+   * - 8 cycles or more after the last write response, with every datagram
        requested earlier already out
      - new
    * - otherwise
      - either, but the same one in the IPv6 source and in the L4 checksum
 
 A round in which no datagram is held to the old prefix or none to the new one
-fails as a stimulus fault. Every round takes three translator entries, so over
+fails as a stimulus fault. The cycle that counts is the one that takes the
+request (``sess_req_valid`` and ``sess_req_ready`` high). Every round takes three translator entries, so over
 the four rounds the held datagram and the waiting one each meet all four
 entries. On the RTL the waiting datagram and the last one were both held to
 the new prefix in every round.
+
+Two more cases run at the end of ``session``. In the first, one to eight
+complete datagrams wait behind ``sess_req_ready`` held low, the first one's
+request standing on the port, while all three prefix words are written.
+``sess_req_ready`` rises at least 8 cycles after the last write response, and
+every one of them must carry the new prefix. In the second, one prefix word
+is written and a request standing on the port is taken 0 to 10 cycles after
+the write response, with a session latency of 1. Each such datagram must
+carry one prefix in its source and its checksum, and from 8 cycles on the new
+one.
 
 Context engine cases
 --------------------
@@ -510,8 +562,9 @@ Reset timing
 ``rst_reset`` checks that ``in_ready`` and ``sess_req_valid`` are low through
 edge 95, that ``in_ready`` is high at edge 96, and that the fragment offered
 from cycle 0 is taken at edge 96. While ``rst_n`` is low, ``in_ready``,
-``out_valid`` and ``sess_req_valid`` must be low from the first ``clk`` edge
-after it fell.
+``out_valid`` and ``sess_req_valid`` must be low from the third ``clk`` edge
+that samples it low, and must hold their values before that, so an egress
+beat that waits on ``out_ready`` keeps ``out_valid`` high through edge 2.
 
 ``axi_reset`` checks on every pulse that the AXI ready outputs, ``bvalid`` and
 ``rvalid`` are low from the first sample after ``axi_rst_n`` falls until the
@@ -552,6 +605,10 @@ Figures
    * - ``FIGURE out_rate_mtu576``
      - mtu576
      - egress rate of the 8,200-byte datagram
+   * - ``FIGURE fragment_cycles_104``, ``FIGURE fragment_cycles_96``
+     - long_short
+     - cycles between the first and last accepted fragment of the minimum
+       datagrams, over the fragment count less one
    * - ``FIGURE cycles``
      - every run
      - cycles to the end of the run
@@ -573,10 +630,10 @@ noted.
 * A fragment reaches the context engine in ingress order, so datagrams
   complete in the order in which their last fragments were accepted.
 * The starting bank advances for every fragment that passed the checks at
-  beat 0, including one that later ends short.
+  beat 0, including one that later ends short. A frame shorter than its own
+  header takes no cell and leaves it where it was.
 * A frame that ends short, or is cut by ``in_sop``, counts once as
-  ``malformed``. A frame shorter than its own header may hold cells until the
-  next settle.
+  ``malformed``.
 * A fragment discarded alone does not refresh its context's stamp.
 * A write to ``AGE_TICK`` makes the age counter step within the new number of
   cycles, whatever the cycle count was.
@@ -585,11 +642,16 @@ noted.
   checked.
 * The L4 checksum is compared up to the sign of zero (0x0000 and 0xFFFF).
 * A UDP datagram with checksum 0 may or may not send a session request.
-* A session request is sent in the first cycle in which ``sess_req_valid`` is
-  high, and a prefix write reaches the translator within 16 cycles after its
-  write response.
+* A datagram's prefix is decided by the edge that takes its request, and a
+  prefix write reaches the translator within 8 cycles after its write
+  response.
 * A register read whose address is taken while ``rst_n`` is low returns the
-  reset value, from the first ``axi_clk_out`` edge after ``rst_n`` fell.
+  reset value from edge 3 of the reset. Reads taken at edges 1 and 2 are not
+  checked.
+* A beat with ``in_sop`` may still be taken up to the fourth edge after the
+  response of a write of 0 to ``CONTROL``.
+* A source route option of length 3 with pointer 3 counts, and one of length
+  2 is skipped and the reading goes on.
 * A last fragment removes the hole after it before the holes are counted, as
   *Reassembly models* decides, so it never makes a fifth hole.
 
@@ -605,12 +667,8 @@ What is not covered
 * Counter saturation at 0xFFFF_FFFF.
 * Scan, ``test_mode`` and the ``shift`` mode.
 * Aging during the random runs, whose timing the ports do not fix.
-* A frame cut by ``in_sop`` after it already holds its whole total length,
-  which *dryas-reasm interface*, Ingress stream, takes as a legal fragment. The
-  model does not know this rule yet, so the bench sends no such frame. A cut
-  frame without ``in_eop`` is
-  taken in whole beats, so ``random`` cuts it at least one beat short of its
-  total length.
+* A cut frame without ``in_eop`` is taken in whole beats, so ``random`` cuts
+  it at least one beat short of its total length.
 * A read offered while a write is already in progress, or a write while a
   read is, because the specification states the outcome only for the two
   offered at one edge. The bench never offers them apart.

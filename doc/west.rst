@@ -63,7 +63,9 @@ Header pipeline
 
 When IHL is above 8, the header ends in beat 1, so the entry waits in stage 2
 for that beat's words. If the next frame starts first, the waiting frame is
-decided as malformed. Every frame that starts with ``in_sop`` produces exactly
+decided as malformed. A frame whose bytes end before its header does, with
+``in_eop`` in beat 0 or in beat 1, is malformed too, whatever the bytes past
+``in_empty`` hold. Every frame that starts with ``in_sop`` produces exactly
 one table entry, marked as a drop when a rule fails, and every drop decided
 here counts once as ``malformed``.
 
@@ -74,6 +76,20 @@ levels before its carry-propagate add. Stage 2 gets the smaller share because
 of that add.
 The word mask of a second header beat is registered with the first beat, so
 only a first beat decodes its mask in front of the tree.
+
+Options (IHL above 5) are read from a 40-byte buffer, loaded with bytes 20
+to 31 of the first beat and bytes 32 to 59 of the second. A walker reads one
+option a cycle through a one-hot select, so the read starts from flip-flops.
+Type 0 ends the list, type 1 is one byte, and any other type has its length
+in the next byte, where a length below 2 or one that reaches past the header
+ends the walk. An unexpired loose or strict source route (type 0x83 or 0x89,
+length at least 3, pointer at most the length) clears the header flag, so the
+fragment is malformed. The decision waits for the walk, and ``block_sop`` is
+set from the acceptance of the header's last beat (beat 0 up to IHL 8, beat 1
+above) until the walk ends, so the next frame's first beat is not taken
+before. A walk of ``k`` steps takes that beat ``k + 2`` cycles after the
+header's last beat at the earliest, 3 cycles for one option and 42 for 40
+NOPs. Frames with IHL 5 keep their two cycles from acceptance to entry.
 
 The set hash only needs the top six bits of ``x * 32'h9E37_79B1``, but those
 bits depend on every lower carry. We therefore add all 19 shifted copies of
@@ -130,7 +146,13 @@ from flip-flops and not from the read multiplexer.
 ``in_ready`` also needs a free slot in the fragment table for a frame that
 might start, the start time after reset, and ``CONTROL.enable`` at 1.
 ``CONTROL.enable`` at 0 lowers ``in_ready`` once the frame in progress has
-ended.
+ended with ``in_eop``. A frame that is ended by the next ``in_sop`` has no
+such end, so the port gates ``in_ready`` with one gate: it is the register
+ANDed with the inverse of ``in_sop`` and a registered ``block_sop``, which is
+set while ``CONTROL.enable`` is 0 and while an option walk is pending
+(below). The other beats of an open frame are still taken. The input
+register's clock gate runs from the register, so ``in_sop`` never reaches a
+clock gate's enable.
 
 Distribution
 ------------
@@ -298,8 +320,8 @@ Reads
 A read captures its data on the edge that takes its address, from the port's
 address directly, so a counter reads as it stood before that edge. While
 ``rst_n`` is low, every register reads its reset value (counters, status and
-free counts zero) from the asynchronous synchronizer output, even in the two
-cycles before the synchronous resets act.
+free counts zero) once the synchronizer output has fallen, which is two edges
+before the synchronous resets act.
 
 Counters
 ~~~~~~~~
@@ -334,21 +356,36 @@ so no pulse is shorter than one ``clk`` period, whatever the phase of the reset.
 Resets
 ------
 
-``rst_n`` goes through a two-stage synchronizer with asynchronous assertion.
-Its output drives the read data of the slave at once. It also feeds the port
-registers of ``in_ready``, ``out_valid`` and ``sess_req_valid``, which are
-therefore low from the first ``clk`` edge after ``rst_n`` falls. That is one
-edge before the synchronous resets act, so no port takes a transfer while the
-logic behind it is in reset, and every output of ``reasm_top`` but
-``axi_clk_out`` and the AXI handshake outputs comes straight from a register.
-The synchronizer output is then registered once for the top's logic and once
-beside each partition, and each partition registers it again.
+``rst_n`` goes through a two-stage synchronizer at assertion as well as at
+release, so it reaches the data input of no flip-flop before a ``clk`` edge
+has sampled it. The synchronizer output selects the reset values in the read
+data of the slave. It also feeds the port registers of ``in_ready``,
+``out_valid`` and ``sess_req_valid``, so with edge 1 the first edge at which
+``rst_n`` is sampled low, the synchronizer output falls at edge 2 and those
+outputs at edge 3. The synchronizer output is registered once for the top's
+logic and once beside each partition, and each partition registers it again.
+The core reset register falls at edge 3, so the synchronous resets act at
+edge 4, one edge after the port outputs fell, and no port takes a transfer
+while the logic behind it is in reset.
+
+One register beside the synchronizers is high while both resets are low. It
+alone clears the translator's count of session answers owed, which a reset of
+``rst_n`` alone keeps.
 
 ``axi_rst_n`` has two synchronizers. The one on ``clk`` passes a clean level in
 both directions and enables the divider. The one on ``axi_clk`` asserts
 asynchronously, gates every AXI ready output and ``bvalid`` and ``rvalid`` at
 once, and holds the AXI domain in reset for two ``axi_clk`` edges after the
 divider starts, so that its synchronous resets act.
+
+The AXI synchronizer's output falls at once and is the synchronous reset of
+the slave's flip-flops, so it reaches their data inputs without a clock edge
+between. One ``axi_clk`` edge can still come before the divider stops, and a
+fall of ``axi_rst_n`` just before it can leave a handshake flip-flop
+metastable, ``commit_valid`` among them, which could then commit a write
+whose response the manager never saw. A synchronizer on ``axi_clk`` cannot
+take the assertion in, because the clock stops, and this case is not
+repaired.
 
 Timeline after ``rst_n``
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -486,8 +523,20 @@ by rebuilding its payload from the bank memories through the link entries.
    * - no cells
      - ``no_resource`` drops with the walker held, all cells back after
    * - enable and ``rst_n``
-     - ``CONTROL.enable`` at 0, ``in_ready`` low from the first edge after
-       ``rst_n`` falls, registers and counters while ``rst_n`` is low
+     - ``CONTROL.enable`` at 0, ``in_ready`` low from the third edge that
+       samples ``rst_n`` low, registers and counters while ``rst_n`` is low
+   * - short headers
+     - frames that end inside their header in beat 0 or beat 1 with a legal
+       header past ``in_empty``, frames that hold exactly their header, and
+       120 random cuts: each is malformed and ``b0`` stays
+   * - enable and ``in_sop``
+     - frames ended by the next ``in_sop`` with ``CONTROL.enable`` set to 0
+       among them: no first beat is taken, the open frame stays open, and a
+       frame with ``in_eop`` still ends
+   * - options
+     - 25 option lists for each reading rule, frames with options ended by
+       the next ``in_sop``, the first-beat gap behind one option and behind 40
+       NOPs, and 800 random option frames
 
 .. list-table::
    :header-rows: 1

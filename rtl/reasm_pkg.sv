@@ -45,7 +45,9 @@ package reasm_pkg;
   localparam int JOB_DEPTH = 4;
   localparam int DESC_DEPTH = 4;
 
-  // Walker and translator
+  // Walker and translator. The top queues more jobs than the context engine
+  // holds credits for.
+  localparam int WALK_JOBS = 8;
   localparam int HEADER_QUEUE = 4;
   localparam int EGRESS_BEATS = 8;
   localparam int SESSION_SLOTS = 4;

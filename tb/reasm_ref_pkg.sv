@@ -542,6 +542,32 @@ package reasm_ref_pkg;
       return fold(sum) == 16'hFFFF;
     endfunction
 
+    // Unexpired source route, RFC 7915 section 4.1
+    function bit source_route(bytes_t frame, int header_bytes);
+      int at;
+      at = 20;
+      while (at < header_bytes) begin
+        logic [7:0] kind;
+        int length;
+        kind = frame[at];
+        if (kind == 8'h00)
+          return 1'b0;
+        if (kind == 8'h01) begin
+          at++;
+          continue;
+        end
+        if (at + 1 >= header_bytes)
+          return 1'b0;
+        length = int'(frame[at + 1]);
+        if (length < 2 || at + length > header_bytes)
+          return 1'b0;
+        if ((kind == 8'h83 || kind == 8'h89) && length >= 3 && int'(frame[at + 2]) <= length)
+          return 1'b1;
+        at += length;
+      end
+      return 1'b0;
+    endfunction
+
     // One frame as accepted at the ingress, with ended clear when a new in_sop cut it
     function void fragment(const ref bytes_t frame, input bit ended, input longint cycle);
       int size;
@@ -562,7 +588,8 @@ package reasm_ref_pkg;
       fragments_seen++;
       size = frame.size();
       if (trace)
-        current = $sformatf("frame of %0d bytes at cycle %0d, header %s", size, cycle, header_text(frame));
+        current = $sformatf("frame of %0d bytes at cycle %0d%s, header %s", size, cycle,
+                            ended ? "" : " cut by in_sop", header_text(frame));
 
       // Header checks at beat 0 or 1
       if (size < 1 || frame[0][7:4] != 4'd4 || frame[0][3:0] < 4'd5) begin
@@ -570,17 +597,8 @@ package reasm_ref_pkg;
         return;
       end
       header_bytes = 4 * int'(frame[0][3:0]);
-      if (size < header_bytes || size < 20) begin
-        if (held_descriptors != 0 || pending_jobs.size() != 0)
-          problem("a frame shorter than its header arrived while cells were in use");
-        // Whether cells were taken is not stated, so the largest fragment is assumed until the next idle point
+      if (size < header_bytes) begin
         note_drop(DROP_MALFORMED, "frame shorter than its header");
-        rotation_known = 1'b0;
-        piece = new();
-        piece.cell_count = 24;
-        for (int b = 0; b < BANKS; b++)
-          piece.cells[b] = 6;
-        void'(drop_fragment(piece));
         return;
       end
       total_length = int'(get16(frame, 2));
@@ -593,9 +611,13 @@ package reasm_ref_pkg;
         note_drop(DROP_MALFORMED, "header fields");
         return;
       end
-      short_frame = !ended || size < total_length;
-      if (!ended && size >= total_length)
-        problem("a frame cut by in_sop already held its whole length");
+      if (source_route(frame, header_bytes)) begin
+        note_drop(DROP_MALFORMED, "source route option");
+        return;
+      end
+
+      // A frame cut by in_sop is a legal fragment once it holds its total length
+      short_frame = size < total_length;
 
       // Stored whole or not at all
       count = (payload + CELL_BYTES - 1) / CELL_BYTES;
@@ -791,13 +813,11 @@ package reasm_ref_pkg;
       protocol = owner.key[7:0];
       tos = owner.fragments[0].tos;
       ttl = owner.fragments[0].ttl;
-      if (ttl == 8'd0)
-        problem("a datagram with TTL 0 completed");
       checksum_at = checksum_offset(protocol);
 
-      // Session lookup
+      // Session lookup, never for an expired TTL
       datagram.emits = 1'b0;
-      if (checksum_at >= 0) begin
+      if (checksum_at >= 0 && ttl > 8'd1) begin
         if (payload.size() < checksum_at + 2)
           problem("a TCP or UDP datagram ends before its checksum field");
         datagram.request = {owner.key[87:56], owner.key[55:24], protocol, get16(payload, 0), get16(payload, 2)};

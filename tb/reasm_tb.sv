@@ -56,6 +56,7 @@ module reasm_tb;
     bit no_eop;
     bit has_override;
     bytes_t override_data;
+    bytes_t options;
 
     function new(int offset_units, int length_bytes, bit more);
       offset = offset_units;
@@ -281,7 +282,7 @@ module reasm_tb;
       for (int i = 3; i >= 0; i--)
         bytes.push_back(destination[8*i +: 8]);
       for (int i = 20; i < header; i++)
-        bytes.push_back(8'h01);
+        bytes.push_back(i - 20 < made.options.size() ? made.options[i - 20] : 8'h01);
       sum = add_bytes(32'h0, bytes, 0, header);
       checksum = ~fold(sum);
       if (made.bad_checksum)
@@ -310,6 +311,7 @@ module reasm_tb;
   // One frame in the ingress queue, with what the bench saw of it
   class reasm_stim_frame;
     bytes_t bytes;
+    bytes_t tail;
     bit no_eop;
     int gap;
     int hold_after;
@@ -600,6 +602,7 @@ module reasm_tb;
 
   longint rst_assert_cycle;
   longint rst_quiet_cycle;
+  bit rst_edges_check;
   longint rst_release_cycle;
   bit rst_timing_check;
   bit rst_first_beat_check;
@@ -613,11 +616,14 @@ module reasm_tb;
   bit axi_first_offered;
   bit axi_gate_check;
 
+  // rst_n passes a two-stage synchronizer at assertion too. Edge 1 is the first edge that samples it low, and the
+  // port registers clear at edge 3.
   task automatic assert_rst();
     rst_n = 1'b0;
     rst_assert_cycle = cycle;
-    rst_quiet_cycle = cycle + 1;
+    rst_quiet_cycle = cycle + 3;
     rst_timing_check = 1'b0;
+    rst_edges_check = 1'b1;
   endtask
 
   task automatic release_rst(bit exact);
@@ -626,6 +632,22 @@ module reasm_tb;
     rst_timing_check = exact;
     rst_first_beat_check = exact && !ingress_idle();
     out_quiet_check = 1'b1;
+  endtask
+
+  // rst_n alone, the session block running on
+  task automatic clk_reset_begin();
+    assert_rst();
+    ingress_abort();
+    egress_ignore = 1'b1;
+    egress_reset();
+    session_reset();
+    model.reset(cycle);
+  endtask
+
+  task automatic clk_reset_end();
+    egress_ignore = 1'b0;
+    release_rst(1'b1);
+    model.reset(cycle);
   endtask
 
   task automatic assert_axi_rst();
@@ -677,6 +699,9 @@ module reasm_tb;
   longint in_first_offer;
   longint in_last_accept;
   longint in_stalls;
+  bit control_enable_low;
+  longint control_low_cycle;
+  int control_sop_taken;
 
   function automatic logic [255:0] noise_beat();
     logic [255:0] value;
@@ -729,6 +754,12 @@ module reasm_tb;
     if (s_in_valid && s_in_ready && s_rst_n && in_current != null) begin
       if (in_beat == 0) begin
         in_current.sop_edge = cycle;
+        if (control_enable_low && cycle >= control_low_cycle) begin
+          if (control_sop_taken == 0)
+            fail($sformatf("a beat with in_sop was taken with CONTROL.enable at 0 (written 0 by cycle %0d)",
+                           control_low_cycle - 5));
+          control_sop_taken++;
+        end
         if (in_current.first_set >= 0)
           unsent_keys[in_current.first_set]--;
       end
@@ -772,6 +803,8 @@ module reasm_tb;
       at = in_beat * BEAT_BYTES + i;
       if (at < in_current.bytes.size())
         in_data[255 - 8*i -: 8] = in_current.bytes[at];
+      else if (at - in_current.bytes.size() < in_current.tail.size())
+        in_data[255 - 8*i -: 8] = in_current.tail[at - in_current.bytes.size()];
     end
     in_sop = in_beat == 0;
     in_eop = in_beat == in_current.beats() - 1 && !in_current.no_eop;
@@ -929,29 +962,34 @@ module reasm_tb;
 
   // Session block
 
+  // The session block has a reset of its own. It answers every request it took, in order, whatever rst_n does, and
+  // only a reset of both domains together clears what it owes.
   int session_latency_min;
   int session_latency_max;
   int session_ready_percent;
   logic [159:0] response_data[$];
   longint response_cycle[$];
+  bit response_owed[$];
   longint last_response_cycle;
   int outstanding;
   int outstanding_max;
   longint session_requests;
-  bit session_noise;
+  longint session_take_cycle;
+  int owed_at_reset;
+  int owed_taken;
+  int owed_in_reset;
+  int owed_after_reset;
 
-  // Requests of emitting datagrams whose frame has not come out yet, and the
-  // cycle in which the request on the port was first seen valid
+  // Requests of emitting datagrams whose frame has not come out yet
   int requests_open;
-  longint request_seen_cycle;
-  int request_seen_open;
 
-  // A prefix write under traffic. A datagram whose request was seen before
-  // the first write must carry the old prefix. One whose request was seen
-  // after the writes landed, with every earlier datagram already out, must
-  // carry the new one. In between either is allowed.
+  // A prefix write under traffic. A datagram whose request was taken before
+  // the first write must carry the old prefix. Once the writes have landed
+  // and no datagram with a request taken is left in the block, every request
+  // taken after that must carry the new one. In between either is allowed.
   bit prefix_watch;
   bit prefix_unsure;
+  bit prefix_switched;
   logic [95:0] prefix_before;
   longint prefix_offer_cycle;
   longint prefix_land_cycle;
@@ -959,23 +997,30 @@ module reasm_tb;
   int prefix_new_checked;
   int prefix_either_checked;
 
+  // Answers owed at rst_n
   function automatic void session_reset();
-    response_data.delete();
-    response_cycle.delete();
-    outstanding = 0;
-    last_response_cycle = cycle;
+    foreach (response_owed[i]) begin
+      owed_at_reset += int'(!response_owed[i]);
+      response_owed[i] = 1'b1;
+    end
     requests_open = 0;
-    request_seen_cycle = -1;
-    request_seen_open = 0;
     prefix_watch = 1'b0;
   endfunction
 
-  function automatic void choose_prefix(reasm_ref_datagram datagram, longint seen, int open_before);
+  function automatic void session_block_reset();
+    response_data.delete();
+    response_cycle.delete();
+    response_owed.delete();
+    outstanding = 0;
+    last_response_cycle = cycle;
+  endfunction
+
+  function automatic void choose_prefix(reasm_ref_datagram datagram, longint taken);
     datagram.other_frame.delete();
-    if (seen < prefix_offer_cycle) begin
+    if (taken < prefix_offer_cycle) begin
       model.retranslate(datagram, prefix_before);
       prefix_old_checked++;
-    end else if (seen > prefix_land_cycle && open_before == 0 && !prefix_unsure) begin
+    end else if (prefix_switched) begin
       model.retranslate(datagram, model.prefix);
       prefix_new_checked++;
     end else begin
@@ -986,10 +1031,26 @@ module reasm_tb;
     end
   endfunction
 
+  function automatic void session_answer(bit owed);
+    longint due;
+    due = cycle + longint'(random.range(session_latency_min, session_latency_max));
+    if (due <= last_response_cycle)
+      due = last_response_cycle + 1;
+    last_response_cycle = due;
+    response_data.push_back(sessions.answer(s_sess_req_data));
+    response_cycle.push_back(due);
+    response_owed.push_back(owed);
+    session_take_cycle = cycle;
+    outstanding++;
+    if (outstanding > SESSION_SLOTS)
+      fail($sformatf("%0d session requests outstanding (taken less answered, across rst_n), at most %0d allowed",
+                     outstanding, SESSION_SLOTS));
+    if (outstanding > outstanding_max)
+      outstanding_max = outstanding;
+  endfunction
+
   function automatic void session_request();
     reasm_ref_datagram expected;
-    logic [159:0] answer;
-    longint due;
     session_requests++;
     while (model.requests.size() > 0 && model.requests[0].request_optional &&
            model.requests[0].request != s_sess_req_data)
@@ -1005,38 +1066,34 @@ module reasm_tb;
     end
     if (expected != null && expected.emits) begin
       if (prefix_watch)
-        choose_prefix(expected, request_seen_cycle, request_seen_open);
+        choose_prefix(expected, cycle);
       requests_open++;
     end else if (prefix_watch) begin
       prefix_unsure = 1'b1;
     end
-    request_seen_cycle = -1;
-    answer = sessions.answer(s_sess_req_data);
-    due = cycle + longint'(random.range(session_latency_min, session_latency_max));
-    if (due <= last_response_cycle)
-      due = last_response_cycle + 1;
-    last_response_cycle = due;
-    response_data.push_back(answer);
-    response_cycle.push_back(due);
+    session_answer(1'b0);
     if (expected != null && !expected.emits)
-      model.release_at(expected.job, due + 32);
-    outstanding++;
-    if (outstanding > SESSION_SLOTS)
-      fail($sformatf("%0d session requests outstanding, at most %0d allowed", outstanding, SESSION_SLOTS));
-    if (outstanding > outstanding_max)
-      outstanding_max = outstanding;
+      model.release_at(expected.job, last_response_cycle + 32);
   endfunction
 
   function automatic void session_drive();
     logic [255:0] noise;
-    if (s_sess_rsp_valid && s_rst_n && outstanding > 0)
+    if (s_sess_rsp_valid && outstanding > 0)
       outstanding--;
-    if (s_sess_req_valid && s_rst_n && request_seen_cycle < 0) begin
-      request_seen_cycle = cycle;
-      request_seen_open = requests_open;
+
+    // A request taken at an edge of rst_n belongs to a datagram that the reset lost. While both resets are low the
+    // session block is held in reset too.
+    if (s_sess_req_valid && s_sess_req_ready) begin
+      if (s_rst_n && !egress_ignore) begin
+        session_request();
+      end else if (s_rst_n || axi_rst_n) begin
+        owed_taken++;
+        session_answer(1'b1);
+      end
     end
-    if (s_sess_req_valid && s_sess_req_ready && s_rst_n && !egress_ignore)
-      session_request();
+    if (prefix_watch && !prefix_switched && !prefix_unsure && requests_open == 0 && cycle + 1 >= prefix_land_cycle)
+      prefix_switched = 1'b1;
+
     noise = noise_beat();
     sess_rsp_valid = 1'b0;
     sess_rsp_data = noise[159:0];
@@ -1045,8 +1102,12 @@ module reasm_tb;
       sess_rsp_data = response_data.pop_front();
       sess_rsp_data[15:1] = 15'(random.next());
       void'(response_cycle.pop_front());
-    end else if (session_noise && !rst_n) begin
-      sess_rsp_valid = 1'b1;
+      if (response_owed.pop_front()) begin
+        if (rst_n)
+          owed_after_reset++;
+        else
+          owed_in_reset++;
+      end
     end
     sess_req_ready = random.chance(session_ready_percent);
   endfunction
@@ -1057,6 +1118,7 @@ module reasm_tb;
   reasm_stim_axi_op axi_write_op;
   reasm_stim_axi_op axi_read_op;
   int axi_bready_percent;
+  longint axi_b_cycle;
 
   function automatic void axi_abort();
     if (axi_write_op != null)
@@ -1153,6 +1215,7 @@ module reasm_tb;
       end else begin
         axi_write_op.bresp = s_bresp;
         axi_write_op.b_edge = cycle;
+        axi_b_cycle = cycle;
         axi_write_op.write_done = 1'b1;
         axi_write_op = null;
       end
@@ -1186,6 +1249,11 @@ module reasm_tb;
       end
     end
     s_axi_rready = 1'b1;
+  endfunction
+
+  // With axi_clk_out low at a drive point, the next clk edge raises it and starts the access queued now
+  function automatic bit axi_idle_before_rise();
+    return axi_rst_n && axi_clk_out === 1'b0 && axi_queue.size() == 0 && axi_write_op == null && axi_read_op == null;
   endfunction
 
   // An access that hangs is given up in drive_all
@@ -1247,9 +1315,12 @@ module reasm_tb;
 
   function automatic void sample_all();
     longint edge_index;
-    if (stall_seen && s_rst_n && rst_n && !egress_ignore) begin
+    // The egress keeps its rules until rst_n reaches the port registers at edge 3
+    if (stall_seen && (rst_n || (rst_edges_check && cycle < rst_quiet_cycle))) begin
       if (out_valid !== 1'b1)
-        fail("out_valid fell while out_ready was low");
+        fail(rst_n ? "out_valid fell while out_ready was low" :
+             $sformatf("out_valid fell at edge %0d of rst_n while out_ready was low, expected it held to edge 3",
+                       cycle - rst_assert_cycle));
       else if (out_data !== s_out_data || out_sop !== s_out_sop || out_eop !== s_out_eop ||
                out_empty !== s_out_empty)
         fail("egress data or side signals changed while out_ready was low");
@@ -1290,8 +1361,8 @@ module reasm_tb;
     // Quiet ports in rst_n
     if (!rst_n && cycle >= rst_quiet_cycle) begin
       if (in_ready !== 1'b0 || out_valid !== 1'b0 || sess_req_valid !== 1'b0)
-        fail($sformatf("in rst_n: in_ready %b out_valid %b sess_req_valid %b, expected all 0",
-                       in_ready, out_valid, sess_req_valid));
+        fail($sformatf("at edge %0d of rst_n: in_ready %b out_valid %b sess_req_valid %b, expected all 0 from edge 3",
+                       cycle - rst_assert_cycle, in_ready, out_valid, sess_req_valid));
     end
     if (rst_n && rst_timing_check) begin
       edge_index = cycle - rst_release_cycle;
@@ -1306,8 +1377,10 @@ module reasm_tb;
       end
     end
     if (rst_n && out_quiet_check && cycle >= rst_assert_cycle + 3) begin
-      if (model.completed_since_reset == 0 && out_valid !== 1'b0)
+      if (model.completed_since_reset == 0 && out_valid !== 1'b0) begin
         fail("out_valid rose before any datagram completed");
+        out_quiet_check = 1'b0;
+      end
     end
 
     // Ready outputs and axi_clk_out in axi_rst_n
@@ -1579,19 +1652,34 @@ module reasm_tb;
     model.prefix = value;
   endtask
 
-  // We allow 16 cycles after the last write response for the value to reach the translator
-  task automatic set_prefix_live(logic [95:0] value);
+  function automatic void prefix_watch_start();
     prefix_before = model.prefix;
     prefix_offer_cycle = cycle;
     prefix_land_cycle = longint'(1) << 62;
     prefix_unsure = 1'b0;
+    prefix_switched = 1'b0;
     prefix_watch = 1'b1;
     prefix_old_checked += requests_open;
+  endfunction
+
+  // The value lands within 8 cycles after the last write response
+  task automatic set_prefix_live(logic [95:0] value);
+    prefix_watch_start();
     model.prefix = value;
     reg_write(REG_PREFIX_HI, value[95:64]);
     reg_write(REG_PREFIX_MID, value[63:32]);
     reg_write(REG_PREFIX_LO, value[31:0]);
-    prefix_land_cycle = cycle + 16;
+    prefix_land_cycle = axi_b_cycle + 8;
+  endtask
+
+  // A beat with in_sop may still be taken in the 4 edges after the response of a write of 0
+  task automatic set_enable(bit value);
+    reg_write(REG_CONTROL, {31'h0, value});
+    if (control_sop_taken > 0)
+      note($sformatf("%0d frames started with CONTROL.enable at 0", control_sop_taken));
+    control_low_cycle = axi_b_cycle + 5;
+    control_enable_low = !value;
+    control_sop_taken = 0;
   endtask
 
   task automatic set_aging(logic [31:0] tick_cycles, logic [7:0] limit);
@@ -1611,6 +1699,7 @@ module reasm_tb;
     stall_seen = 1'b0;
     rst_release_cycle = 0;
     rst_quiet_cycle = 3;
+    rst_edges_check = 1'b0;
     rst_timing_check = 1'b0;
     rst_first_beat_check = 1'b0;
     out_quiet_check = 1'b0;
@@ -1644,12 +1733,10 @@ module reasm_tb;
     outstanding = 0;
     outstanding_max = 0;
     session_requests = 0;
-    session_noise = 1'b0;
     requests_open = 0;
-    request_seen_cycle = -1;
-    request_seen_open = 0;
     prefix_watch = 1'b0;
     prefix_unsure = 1'b0;
+    prefix_switched = 1'b0;
     prefix_before = '0;
     prefix_offer_cycle = 0;
     prefix_land_cycle = 0;
@@ -1676,6 +1763,15 @@ module reasm_tb;
     s_arready = 1'b0;
     s_rvalid = 1'b0;
     s_rready = 1'b0;
+    session_take_cycle = -1;
+    owed_at_reset = 0;
+    owed_taken = 0;
+    owed_in_reset = 0;
+    owed_after_reset = 0;
+    axi_b_cycle = 0;
+    control_enable_low = 1'b0;
+    control_low_cycle = 0;
+    control_sop_taken = 0;
   endfunction
 
   // Start of every run
@@ -1692,6 +1788,7 @@ module reasm_tb;
     cycles(8);
     release_axi_rst(1'b0);
     cycles(8);
+    session_block_reset();
     release_rst(exact);
     model.reset(cycle);
     waited = 0;
@@ -1836,7 +1933,7 @@ module reasm_tb;
     longint first_sop;
     longint last_sop;
     bit behind;
-    watchdog_cycles = 60000;
+    watchdog_cycles = cycle + 60000;
     session_latency_min = 8;
     session_latency_max = 8;
     power_on(1'b0);
@@ -1912,7 +2009,7 @@ module reasm_tb;
     int short_ihl[$] = '{5, 6, 7, 8, 15};
     int waited;
     longint stalls;
-    watchdog_cycles = 60000;
+    watchdog_cycles = cycle + 60000;
     power_on(1'b0);
 
     // Duplicates and overlaps
@@ -2150,7 +2247,7 @@ module reasm_tb;
   task automatic run_long_short();
     reasm_stim_datagram datagram;
     int order[$];
-    watchdog_cycles = 40000;
+    watchdog_cycles = cycle + 40000;
     power_on(1'b0);
     session_latency_min = 2;
     session_latency_max = 10;
@@ -2215,7 +2312,7 @@ module reasm_tb;
     int number;
     int beats;
     longint span;
-    watchdog_cycles = 30000;
+    watchdog_cycles = cycle + 30000;
     power_on(1'b0);
     session_latency_min = 6;
     session_latency_max = 6;
@@ -2256,7 +2353,7 @@ module reasm_tb;
     logic [95:0] prefix;
     logic [31:0] seed_value;
     logic [31:0] tick_value;
-    watchdog_cycles = 40000;
+    watchdog_cycles = cycle + 40000;
     power_on(1'b1);
     prefix = {random.next(), random.next(), random.next()};
     seed_value = random.next();
@@ -2411,7 +2508,7 @@ module reasm_tb;
     reasm_stim_datagram old[$];
     reasm_stim_axi_op early_read;
     int waited;
-    watchdog_cycles = 40000;
+    watchdog_cycles = cycle + 40000;
 
     // A fragment offered from cycle 0 is taken at edge 96
     datagram = make_datagram(PROTO_UDP, 3000, FILL_RANDOM, 1'b0);
@@ -2439,7 +2536,8 @@ module reasm_tb;
     end
     cycles(400);
     waited = 0;
-    while (!(out_frame_open && out_valid && in_current != null && in_beat > 0) && waited < 4000) begin
+    while (!(out_frame_open && out_valid && in_current != null && in_beat > 0 && axi_idle_before_rise()) &&
+           waited < 4000) begin
       @(tick);
       waited++;
     end
@@ -2447,30 +2545,21 @@ module reasm_tb;
       note("no cycle with both streams inside a frame; the reset goes in anyway");
 
     // Reset with both streams busy
-    // A read of PREFIX_HI is offered a cycle before rst_n falls, so that its
-    // address is taken at the first clk edge of the reset, before the
-    // synchronous resets have acted.
+    // A read of PREFIX_HI starts at edge 1 of rst_n, so that its address is
+    // taken at edge 3, the first at which the synchronized reset acts.
+    // Session answers still owed come during the reset and must be ignored.
     early_read = new();
     early_read.read = 1'b1;
     early_read.read_address = REG_PREFIX_HI;
-    axi_queue.push_back(early_read);
-    while (axi_read_op != early_read)
-      @(tick);
-    @(tick);
     background_pause = 1'b1;
-    session_noise = 1'b1;
-    assert_rst();
-    ingress_abort();
-    egress_ignore = 1'b1;
-    egress_reset();
-    session_reset();
-    model.reset(cycle);
+    axi_queue.push_back(early_read);
+    clk_reset_begin();
     axi_wait(early_read);
-    if (early_read.read_edge != rst_assert_cycle + 1)
-      fail($sformatf("stimulus: the read at the fall of rst_n was taken at edge %0d after it",
+    if (early_read.read_edge != rst_assert_cycle + 3)
+      fail($sformatf("stimulus: the read at the fall of rst_n was taken at edge %0d of it, not edge 3",
                      early_read.read_edge - rst_assert_cycle));
     if (early_read.rdata != PREFIX_RESET[95:64])
-      fail($sformatf("PREFIX_HI read at the first edge of rst_n returned %h, expected %h", early_read.rdata,
+      fail($sformatf("PREFIX_HI read at edge 3 of rst_n returned %h, expected %h", early_read.rdata,
                      PREFIX_RESET[95:64]));
     cycles(4);
     reg_expect(REG_STATUS, '1, 32'h0, "STATUS during rst_n");
@@ -2492,10 +2581,7 @@ module reasm_tb;
 
     // Release with a fragment of an old key offered from cycle 0
     void'(send_piece(old[0], old[0].pieces[1]));
-    egress_ignore = 1'b0;
-    session_noise = 1'b0;
-    release_rst(1'b1);
-    model.reset(cycle);
+    clk_reset_end();
     wait_ingress(2000);
     reg_expect(REG_PREFIX_HI, '1, PREFIX_RESET[95:64], "PREFIX_HI after rst_n");
     reg_expect(REG_PREFIX_MID, '1, PREFIX_RESET[63:32], "PREFIX_MID after rst_n");
@@ -2540,7 +2626,7 @@ module reasm_tb;
     reasm_stim_datagram group[$];
     logic [31:0] count;
     longint aged;
-    watchdog_cycles = 50000;
+    watchdog_cycles = cycle + 50000;
     power_on(1'b0);
     set_aging(64, 3);
 
@@ -2668,7 +2754,7 @@ module reasm_tb;
     logic [7:0] near_protocols[2];
     int order[$];
     int kind;
-    watchdog_cycles = 40000;
+    watchdog_cycles = cycle + 40000;
     power_on(1'b0);
     set_prefix({random.next(), random.next(), random.next()});
     session_latency_min = 1;
@@ -2864,7 +2950,7 @@ module reasm_tb;
     reasm_stim_frame first;
     reasm_stim_frame second;
     int waited;
-    watchdog_cycles = 40000;
+    watchdog_cycles = cycle + 40000;
     power_on(1'b0);
     check_reset_values("reset value");
 
@@ -3001,7 +3087,7 @@ module reasm_tb;
       @(tick);
       waited++;
     end
-    reg_write(REG_CONTROL, 32'h0);
+    set_enable(1'b0);
     cycles(8);
     second = send_piece(datagram, datagram.pieces[1]);
     in_hold_release = 1'b1;
@@ -3012,7 +3098,7 @@ module reasm_tb;
     if (second.sop_edge >= 0)
       fail($sformatf("a frame was taken at cycle %0d with CONTROL.enable at 0", second.sop_edge));
     reg_expect(REG_CONTROL, 32'h1, 32'h0, "CONTROL.enable");
-    reg_write(REG_CONTROL, 32'h1);
+    set_enable(1'b1);
     cycles(200);
     if (second.sop_edge < 0)
       fail("ingress did not resume after CONTROL.enable rose");
@@ -3038,7 +3124,7 @@ module reasm_tb;
     reasm_stim_datagram datagram;
     reasm_stim_datagram group[$];
     int order[$];
-    watchdog_cycles = 50000;
+    watchdog_cycles = cycle + 50000;
     power_on(1'b0);
     session_latency_min = 3;
     session_latency_max = 8;
@@ -3207,7 +3293,7 @@ module reasm_tb;
     int udp_lengths[$] = '{64, 192, 8, 128};
     int tcp_lengths[$] = '{16, 104, 64, 200};
     int unit_lengths[$];
-    watchdog_cycles = 30000;
+    watchdog_cycles = cycle + 30000;
     power_on(1'b0);
     session_latency_min = 3;
     session_latency_max = 8;
@@ -3285,7 +3371,7 @@ module reasm_tb;
     int budget;
     int count;
     logic [31:0] status;
-    watchdog_cycles = 60000;
+    watchdog_cycles = cycle + 60000;
     power_on(1'b0);
     for (int epoch = 0; epoch < 9; epoch++) begin
       in_hold_percent = random.range(0, 30);
@@ -3383,13 +3469,675 @@ module reasm_tb;
     end
   endtask
 
+  // Run helpers
+
+  // Key in a given set
+  function automatic reasm_stim_datagram datagram_in_set(logic [7:0] protocol, int length, int set);
+    reasm_stim_datagram datagram;
+    datagram = new(random);
+    datagram.protocol = protocol;
+    do begin
+      datagram.source = random.next();
+      datagram.destination = random.next();
+      datagram.id = 16'(next_id);
+      next_id++;
+    end while (int'(set_hash(datagram.key(), model.seed)) != set);
+    if (!set_has_room(set, WAYS))
+      fail($sformatf("stimulus: set %0d has no free way for a new key", set));
+    datagram.fill(length, FILL_RANDOM, 1'b0);
+    unsent_keys[set]++;
+    return datagram;
+  endfunction
+
+  // Datagram that claims no way
+  function automatic reasm_stim_datagram unclaimed_datagram(logic [7:0] protocol, int length);
+    reasm_stim_datagram datagram;
+    datagram = new(random);
+    datagram.protocol = protocol;
+    datagram.source = random.next();
+    datagram.destination = random.next();
+    datagram.id = 16'(next_id);
+    next_id++;
+    datagram.fill(length, FILL_RANDOM, 1'b0);
+    return datagram;
+  endfunction
+
+  task automatic read_free_cells(output int free[4]);
+    logic [31:0] free01;
+    logic [31:0] free23;
+    reg_read(REG_FREE_01, free01);
+    reg_read(REG_FREE_23, free23);
+    free[0] = int'(free01[8:0]);
+    free[1] = int'(free01[24:16]);
+    free[2] = int'(free23[8:0]);
+    free[3] = int'(free23[24:16]);
+  endtask
+
+  // Minimum datagrams back to back
+
+  // Feeding pauses while 64 completed datagrams wait for egress, so that a
+  // block that falls behind shows in fragment_cycles and not as a full table
+  // in the model.
+  task automatic minimum_stretch(int length, inout int set);
+    int latency_low[4] = '{1, 8, 16, 1};
+    int latency_high[4] = '{1, 8, 16, 16};
+    reasm_stim_datagram datagram;
+    reasm_stim_frame frames[$];
+    int quarter_first[5];
+    longint start;
+    longint first_sop;
+    longint last_sop;
+    longint paused;
+    real mean;
+    start = cycle;
+    paused = 0;
+    for (int quarter = 0; quarter < 4; quarter++) begin
+      session_latency_min = latency_low[quarter];
+      session_latency_max = latency_high[quarter];
+      quarter_first[quarter] = frames.size();
+      while (cycle < start + 5100 * (longint'(quarter) + 1)) begin
+        if (model.outputs.size() >= 64)
+          paused++;
+        else if (in_queue.size() < 8) begin
+          datagram = datagram_in_set(tcp_or_udp(), 2 * length, set);
+          set = (set + 1) % SETS;
+          datagram.split(length);
+          foreach (datagram.pieces[i])
+            frames.push_back(send_piece(datagram, datagram.pieces[i]));
+        end
+        @(tick);
+      end
+    end
+    quarter_first[4] = frames.size();
+    if (paused > 0)
+      note($sformatf("feeding paused for %0d cycles with 64 completed datagrams waiting for egress", paused));
+    wait_ingress(2000);
+    for (int quarter = 0; quarter < 4; quarter++) begin
+      first_sop = frames[quarter_first[quarter]].sop_edge;
+      last_sop = frames[quarter_first[quarter + 1] - 1].sop_edge;
+      note($sformatf("%0d-byte fragments at session latency %0d to %0d: %0d fragments in %0d cycles", length,
+                     latency_low[quarter], latency_high[quarter], quarter_first[quarter + 1] - quarter_first[quarter],
+                     last_sop - first_sop));
+    end
+    first_sop = frames[0].sop_edge;
+    last_sop = frames[frames.size() - 1].sop_edge;
+    mean = real'(last_sop - first_sop) / real'(frames.size() - 1);
+    $display("FIGURE fragment_cycles_%0d %0.3f", length, mean);
+
+    // Judged as printed, like the workload's figure
+    if ($rtoi(mean * 1000.0 + 0.5) > 4000)
+      fail($sformatf("%0d-byte fragments were taken %0.3f cycles apart, at most 4.0 (%0d fragments in %0d cycles)",
+                     length, mean, frames.size(), last_sop - first_sop));
+    settle($sformatf("%0d-byte fragments back to back", length));
+  endtask
+
+  task automatic run_min_datagrams();
+    int set;
+    logic [31:0] count;
+    watchdog_cycles = cycle + 70000;
+    power_on(1'b0);
+    set_seed(random.next());
+    out_mode = OUT_HIGH;
+    session_ready_percent = 100;
+    set = 0;
+    minimum_stretch(104, set);
+    minimum_stretch(96, set);
+    for (int n = 0; n < 8; n++) begin
+      reg_read(REG_DROPS + 12'(4 * n), count);
+      if (count != 0 || model.drops[n] != 0)
+        fail($sformatf("DROPS_%0d reads %0d (model %0d) after minimum datagrams, expected no drop", n, count,
+                       model.drops[n]));
+    end
+  endtask
+
+  // Session answers owed across rst_n
+
+  // With take_edge 0 rst_n falls one cycle after the last old request is
+  // taken. Otherwise a request standing on the port is taken at that edge of
+  // rst_n.
+  task automatic owed_answer_case(string what, int old_count, int old_latency, int take_edge);
+    reasm_stim_datagram datagram;
+    longint taken_before;
+    int owed_before;
+    int in_reset_before;
+    int after_before;
+    int owed;
+    int waited;
+    session_latency_min = old_latency;
+    session_latency_max = old_latency;
+    session_ready_percent = take_edge == 0 ? 100 : 0;
+    outstanding_max = 0;
+    taken_before = session_requests;
+    owed_before = owed_at_reset + owed_taken;
+    in_reset_before = owed_in_reset;
+    after_before = owed_after_reset;
+    for (int i = 0; i < old_count; i++) begin
+      datagram = make_datagram(PROTO_UDP, 300, FILL_RANDOM, 1'b0);
+      datagram.split(160);
+      send_all(datagram);
+    end
+    waited = 0;
+    if (take_edge == 0) begin
+      while (session_requests < taken_before + longint'(old_count) && waited < 3000) begin
+        @(tick);
+        waited++;
+      end
+      @(tick);
+      clk_reset_begin();
+      cycles(13);
+    end else begin
+      while (!(sess_req_valid === 1'b1 && ingress_idle()) && waited < 3000) begin
+        @(tick);
+        waited++;
+      end
+      cycles(4);
+      clk_reset_begin();
+      cycles(take_edge - 1);
+      session_ready_percent = 100;
+      sess_req_ready = 1'b1;
+      cycles(14 - take_edge);
+    end
+    if (waited >= 3000)
+      fail($sformatf("stimulus: %s: the old requests never came", what));
+
+    // Four new datagrams offered from release
+    session_latency_min = 2;
+    session_latency_max = 10;
+    session_ready_percent = 100;
+    for (int i = 0; i < 4; i++) begin
+      datagram = make_datagram(tcp_or_udp(), 200 + 8 * i, FILL_RANDOM, 1'b0);
+      datagram.split(104);
+      send_all(datagram);
+    end
+    clk_reset_end();
+    wait_ingress(2000);
+    settle(what);
+    owed = owed_at_reset + owed_taken - owed_before;
+    note($sformatf("%s: %0d answers owed at rst_n, %0d given during it and %0d after it, at most %0d outstanding",
+                   what, owed, owed_in_reset - in_reset_before, owed_after_reset - after_before, outstanding_max));
+    if (owed == 0)
+      note($sformatf("%s: no request was taken before the reset acted", what));
+    if (owed > 0 && old_latency < 13 && owed_in_reset == in_reset_before)
+      fail($sformatf("stimulus: %s: no owed answer came during the reset", what));
+    if (owed > 0 && old_latency >= 13 && owed_after_reset == after_before)
+      fail($sformatf("stimulus: %s: no owed answer came after the reset", what));
+  endtask
+
+  task automatic run_rst_session();
+    watchdog_cycles = cycle + 30000;
+    power_on(1'b0);
+    out_mode = OUT_HIGH;
+    owed_answer_case("an answer owed past the release", 1, 450, 0);
+    owed_answer_case("an answer owed within the reset", 1, 6, 0);
+    owed_answer_case("an answer owed within initialization", 1, 60, 0);
+    owed_answer_case("a request taken at edge 1 of rst_n", 1, 200, 1);
+    owed_answer_case("a request taken at edge 2 of rst_n", 1, 200, 2);
+    owed_answer_case("a request taken at edge 3 of rst_n", 1, 200, 3);
+    owed_answer_case("four answers owed", 4, 300, 0);
+  endtask
+
+  // Prefix changes and held requests
+
+  localparam logic [11:0] PREFIX_WORD[3] = '{REG_PREFIX_LO, REG_PREFIX_MID, REG_PREFIX_HI};
+
+  task automatic run_prefix_change();
+    reasm_stim_datagram datagram;
+    reasm_stim_axi_op op;
+    logic [31:0] value;
+    longint response_edge;
+    int waited;
+    watchdog_cycles = cycle + 40000;
+    power_on(1'b0);
+    out_mode = OUT_HIGH;
+    session_latency_min = 2;
+    session_latency_max = 12;
+
+    // Requests held across a prefix change
+    for (int count = 1; count <= 8; count++) begin
+      session_ready_percent = 0;
+      for (int i = 0; i < count; i++) begin
+        datagram = random_datagram(20, 1500);
+        split_random(datagram, 3);
+        send_all(datagram);
+      end
+      wait_ingress(2000);
+      cycles(300);
+      if (sess_req_valid !== 1'b1)
+        fail($sformatf("stimulus: no session request on the port with %0d datagrams waiting", count));
+      prefix_old_checked = 0;
+      prefix_new_checked = 0;
+      prefix_either_checked = 0;
+      set_prefix_live({random.next(), random.next(), random.next()});
+      cycles(random.range(7, 30));
+      session_ready_percent = 100;
+      sess_req_ready = 1'b1;
+      wait_outputs(2000);
+      prefix_watch = 1'b0;
+      if (prefix_new_checked != count)
+        fail($sformatf("stimulus: %0d of %0d datagrams held to the new prefix", prefix_new_checked, count));
+    end
+    settle("requests held across a prefix change");
+
+    // One word just before a request
+    session_latency_min = 1;
+    session_latency_max = 1;
+    for (int delay = 0; delay <= 10; delay++) begin
+      for (int word = 0; word < 3; word++) begin
+        session_ready_percent = 0;
+        datagram = random_datagram(20, 800);
+        split_random(datagram, 2);
+        send_all(datagram);
+        wait_ingress(2000);
+        cycles(150);
+        if (sess_req_valid !== 1'b1)
+          fail("stimulus: no session request on the port before a prefix write");
+        do
+          value = random.next();
+        while (value == model.prefix[32*word +: 32]);
+        prefix_old_checked = 0;
+        prefix_new_checked = 0;
+        prefix_either_checked = 0;
+        prefix_watch_start();
+        model.prefix[32*word +: 32] = value;
+        op = new();
+        op.write = 1'b1;
+        op.address = PREFIX_WORD[word];
+        op.data = value;
+        axi_queue.push_back(op);
+
+        // The response is taken at the next edge when bvalid and bready are up before a rise of axi_clk_out
+        waited = 0;
+        while (!(axi_write_op == op && s_axi_bvalid === 1'b1 && s_axi_bready === 1'b1 && axi_clk_out === 1'b0) &&
+               waited < 500) begin
+          @(tick);
+          waited++;
+        end
+        response_edge = cycle + 1;
+        prefix_land_cycle = response_edge + 8;
+        cycles(delay);
+        session_ready_percent = 100;
+        sess_req_ready = 1'b1;
+        axi_wait(op);
+        wait_outputs(2000);
+        prefix_watch = 1'b0;
+        if (op.b_edge != response_edge || session_take_cycle != response_edge + longint'(delay))
+          fail($sformatf("stimulus: request taken at cycle %0d, write response at %0d, planned %0d and %0d",
+                         session_take_cycle, op.b_edge, response_edge + longint'(delay), response_edge));
+        if ((delay >= 8 && prefix_new_checked != 1) || prefix_old_checked + prefix_new_checked +
+            prefix_either_checked != 1)
+          fail($sformatf("stimulus: the request %0d cycles after the write was not checked as planned", delay));
+      end
+    end
+    settle("requests taken right after a prefix write");
+  endtask
+
+  // Frames that end inside their IPv4 header
+
+  // The first size bytes of a legal first fragment. The rest of the last beat carries the bytes that would have
+  // completed the header, so only in_empty and in_eop tell the frame short.
+  function automatic reasm_stim_frame header_cut(int ihl, int size);
+    reasm_stim_datagram datagram;
+    reasm_stim_piece piece;
+    reasm_stim_frame frame;
+    bytes_t whole;
+    int beats;
+    datagram = unclaimed_datagram(PROTO_UDP, MAX_FRAG_BYTES);
+    piece = datagram.piece(0, ((1500 - 4 * ihl) / 8) * 8, 1'b1);
+    piece.ihl = ihl;
+    whole = datagram.frame(piece);
+    beats = (size + BEAT_BYTES - 1) / BEAT_BYTES;
+    frame = new(whole[0:size - 1]);
+    frame.tail = whole[size:beats * BEAT_BYTES - 1];
+    return frame;
+  endfunction
+
+  // Short frames of IHL 5 and 9 to 15
+  function automatic void header_cuts(ref reasm_stim_frame frames[$], ref string names[$]);
+    int ihl5_sizes[4] = '{16, 1, 12, 19};
+    int beat1_sizes[7] = '{35, 33, 43, 40, 51, 37, 59};
+    int beat0_sizes[7] = '{32, 20, 28, 31, 24, 32, 17};
+    frames.delete();
+    names.delete();
+    foreach (ihl5_sizes[i]) begin
+      frames.push_back(header_cut(5, ihl5_sizes[i]));
+      names.push_back($sformatf("a %0d-byte frame of IHL 5", ihl5_sizes[i]));
+    end
+    for (int ihl = 9; ihl <= 15; ihl++) begin
+      frames.push_back(header_cut(ihl, beat1_sizes[ihl - 9]));
+      names.push_back($sformatf("a %0d-byte frame of IHL %0d", beat1_sizes[ihl - 9], ihl));
+      frames.push_back(header_cut(ihl, beat0_sizes[ihl - 9]));
+      names.push_back($sformatf("a %0d-byte frame of IHL %0d", beat0_sizes[ihl - 9], ihl));
+    end
+  endfunction
+
+  task automatic run_short_header();
+    reasm_stim_datagram datagram;
+    reasm_stim_datagram held[$];
+    reasm_stim_frame cuts[$];
+    string names[$];
+    int free[4];
+    int expected[4];
+    int first_bank;
+    logic [31:0] count;
+    watchdog_cycles = cycle + 40000;
+    power_on(1'b0);
+
+    // Starting bank after each short frame
+    header_cuts(cuts, names);
+    first_bank = -1;
+    for (int i = -1; i < cuts.size(); i++) begin
+      if (i >= 0)
+        in_queue.push_back(cuts[i]);
+      datagram = make_datagram(PROTO_UDP, 16, FILL_RANDOM, 1'b0);
+      datagram.split(8);
+      void'(send_piece(datagram, datagram.pieces[0]));
+      held.push_back(datagram);
+      wait_ingress(2000);
+      cycles(200);
+      read_free_cells(free);
+      if (first_bank < 0) begin
+        for (int b = 0; b < BANKS; b++)
+          if (free[b] == CELLS - 1)
+            first_bank = b;
+        if (first_bank < 0) begin
+          fail($sformatf("stimulus: free cells read %0d %0d %0d %0d with one cell held", free[0], free[1], free[2],
+                         free[3]));
+          first_bank = 0;
+        end
+        continue;
+      end
+      for (int b = 0; b < BANKS; b++)
+        expected[b] = CELLS;
+      for (int p = 0; p <= i + 1; p++)
+        expected[(first_bank + p) % BANKS]--;
+      if (free[0] != expected[0] || free[1] != expected[1] || free[2] != expected[2] || free[3] != expected[3])
+        fail($sformatf("after %s the starting bank moved: free cells read %0d %0d %0d %0d, expected %0d %0d %0d %0d",
+                       names[i], free[0], free[1], free[2], free[3], expected[0], expected[1], expected[2],
+                       expected[3]));
+      reg_read(REG_DROPS + 12'(4 * DROP_MALFORMED), count);
+      if (longint'(count) != model.drops[DROP_MALFORMED])
+        fail($sformatf("after %s DROPS_0 reads %0d, expected %0d", names[i], count, model.drops[DROP_MALFORMED]));
+      reg_read(REG_DROPS + 12'(4 * DROP_NO_RESOURCE), count);
+      if (count != 0)
+        fail($sformatf("after %s DROPS_3 reads %0d, expected 0", names[i], count));
+    end
+    foreach (held[i])
+      void'(send_piece(held[i], held[i].pieces[1]));
+    settle("one-cell fragments after frames ending inside their header");
+
+    // Short frames with 4 cells a bank
+    held.delete();
+    for (int i = 0; i < 42; i++) begin
+      datagram = make_datagram(PROTO_UDP, MAX_FRAG_BYTES + 104, FILL_RANDOM, 1'b0);
+      datagram.split(MAX_FRAG_BYTES);
+      void'(send_piece(datagram, datagram.pieces[0]));
+      held.push_back(datagram);
+    end
+    settle("4 cells left in every bank");
+    header_cuts(cuts, names);
+    foreach (cuts[i])
+      in_queue.push_back(cuts[i]);
+    settle("frames ending inside their header with 4 cells left");
+
+    // Six held datagrams between settles take 3 of the 4 cells a bank, so no
+    // fragment's admission depends on how many cells the walker has returned
+    foreach (held[i]) begin
+      void'(send_piece(held[i], held[i].pieces[1]));
+      if (i % 6 == 5 || i == held.size() - 1)
+        settle("held datagrams completed");
+    end
+  endtask
+
+  // CONTROL.enable with frames ended by the next in_sop
+
+  // The last frame of a round ends by in_eop
+  task automatic enable_round(string what, int length, int datagrams, int start_after, int hold_percent,
+                              int eop_percent);
+    reasm_stim_datagram datagram;
+    reasm_stim_frame frames[$];
+    int waited;
+    in_hold_percent = hold_percent;
+    for (int i = 0; i < datagrams; i++) begin
+      datagram = make_datagram(tcp_or_udp(), 3 * length, FILL_RANDOM, 1'b0);
+      datagram.split(length);
+      foreach (datagram.pieces[p]) begin
+        datagram.pieces[p].no_eop = !random.chance(eop_percent);
+        frames.push_back(send_piece(datagram, datagram.pieces[p]));
+      end
+    end
+    frames[frames.size() - 1].no_eop = 1'b0;
+    waited = 0;
+    while (frames[start_after].sop_edge < 0 && waited < 3000) begin
+      @(tick);
+      waited++;
+    end
+    set_enable(1'b0);
+    cycles(300);
+    if (frames[frames.size() - 1].sop_edge >= 0 && frames[frames.size() - 1].sop_edge < control_low_cycle)
+      fail($sformatf("stimulus: %s: every frame was in before CONTROL.enable fell", what));
+    foreach (frames[i])
+      if (!frames[i].no_eop && frames[i].sop_edge >= 0 && frames[i].eop_edge < 0)
+        fail($sformatf("%s: the frame in progress with CONTROL.enable at 0 was not taken to its in_eop", what));
+    set_enable(1'b1);
+    wait_ingress(2000);
+    in_hold_percent = 0;
+    settle(what);
+  endtask
+
+  task automatic run_enable_sop();
+    watchdog_cycles = cycle + 30000;
+    power_on(1'b0);
+    out_mode = OUT_HIGH;
+    enable_round("4-beat frames ended by in_sop", 104, 16, 10, 0, 0);
+    enable_round("1-beat frames ended by in_sop", 8, 40, 20, 0, 0);
+    enable_round("7-beat frames ended by in_sop, with pauses", 200, 16, 8, 20, 0);
+    enable_round("47-beat frames ended by in_sop", MAX_FRAG_BYTES, 4, 2, 0, 0);
+    enable_round("4-beat frames ended by in_sop or in_eop", 104, 16, 12, 10, 50);
+    enable_round("47-beat frames ended by in_sop or in_eop", MAX_FRAG_BYTES, 4, 3, 5, 50);
+  endtask
+
+  // Expired TTL and source route options
+
+  // TTL of the first and later fragments
+  function automatic void send_ttl(logic [7:0] protocol, logic [7:0] first_ttl, logic [7:0] later_ttl, bit zero_udp);
+    reasm_stim_datagram datagram;
+    int order[$];
+    datagram = make_datagram(protocol, random.range(40, 3000), FILL_RANDOM, zero_udp);
+    datagram.ttl = first_ttl;
+    split_random(datagram, 4);
+    foreach (datagram.pieces[i])
+      if (datagram.pieces[i].offset != 0)
+        datagram.pieces[i].ttl = later_ttl;
+    datagram.random_order(order);
+    send_order(datagram, order);
+  endfunction
+
+  // Options in every fragment
+  function automatic void send_options(int ihl, bytes_t options);
+    reasm_stim_datagram datagram;
+    int order[$];
+    datagram = make_datagram(tcp_or_udp(), random.range(100, 1200), FILL_RANDOM, 1'b0);
+    split_random(datagram, 3);
+    foreach (datagram.pieces[i]) begin
+      datagram.pieces[i].ihl = ihl;
+      datagram.pieces[i].options = options;
+    end
+    datagram.random_order(order);
+    send_order(datagram, order);
+  endfunction
+
+  task automatic run_ttl();
+    reasm_stim_datagram datagram;
+    logic [7:0] ttls[6] = '{8'd0, 8'd1, 8'd2, 8'd3, 8'd64, 8'd255};
+    watchdog_cycles = cycle + 30000;
+    power_on(1'b0);
+    out_mode = OUT_HIGH;
+    session_latency_min = 2;
+    session_latency_max = 10;
+
+    // Only the TTL of the fragment at offset 0 counts
+    foreach (ttls[i]) begin
+      send_ttl(PROTO_TCP, ttls[i], 8'(random.range(2, 255)), 1'b0);
+      send_ttl(PROTO_UDP, ttls[i], 8'(random.range(0, 255)), 1'b0);
+    end
+    send_ttl(PROTO_UDP, 8'd9, 8'd1, 1'b0);
+    send_ttl(PROTO_TCP, 8'd2, 8'd0, 1'b0);
+    send_ttl(PROTO_UDP, 8'd1, 8'd64, 1'b1);
+    send_ttl(8'd47, 8'd0, 8'd64, 1'b0);
+    datagram = make_datagram(PROTO_TCP, 600, FILL_RANDOM, 1'b0);
+    datagram.ttl = 8'd1;
+    sessions.add_miss(datagram.request());
+    datagram.split(304);
+    send_all(datagram);
+    settle("expired TTL");
+  endtask
+
+  task automatic run_source_route();
+    bytes_t nops;
+    watchdog_cycles = cycle + 30000;
+    power_on(1'b0);
+    out_mode = OUT_HIGH;
+    session_latency_min = 2;
+    session_latency_max = 10;
+
+    // Source routes that count
+    send_options(7, '{8'h83, 8'h07, 8'h04, 8'hC6, 8'h33, 8'h64, 8'h01});
+    send_options(7, '{8'h89, 8'h07, 8'h04, 8'hC6, 8'h33, 8'h64, 8'h02});
+    send_options(9, '{8'h01, 8'h01, 8'h01, 8'h83, 8'h0B, 8'h04, 8'h0A, 8'h00, 8'h00, 8'h01, 8'h0A, 8'h00, 8'h00,
+                      8'h02});
+    send_options(9, '{8'h07, 8'h07, 8'h04, 8'h0A, 8'h01, 8'h01, 8'h01, 8'h89, 8'h07, 8'h04, 8'hC0, 8'h00, 8'h02,
+                      8'h01});
+    send_options(10, '{8'h44, 8'h0C, 8'h05, 8'h00, 8'h00, 8'h00, 8'h12, 8'h34, 8'h00, 8'h00, 8'h56, 8'h78, 8'h83,
+                       8'h07, 8'h04, 8'hC6, 8'h33, 8'h64, 8'h09});
+    for (int ihl = 9; ihl <= 15; ihl++) begin
+      nops.delete();
+      for (int i = 0; i < 12 + ihl - 9; i++)
+        nops.push_back(8'h01);
+      if (ihl == 9) begin
+        nops.push_back(8'h83);
+        nops.push_back(8'h04);
+        nops.push_back(8'h04);
+        nops.push_back(8'hC6);
+      end else begin
+        nops.push_back(ihl % 2 == 0 ? 8'h89 : 8'h83);
+        nops.push_back(8'h07);
+        nops.push_back(8'h04);
+        for (int i = 0; i < 4; i++)
+          nops.push_back(random.byte_value());
+      end
+      send_options(ihl, nops);
+    end
+    send_options(8, '{8'h83, 8'h02, 8'h89, 8'h07, 8'h04, 8'hC6, 8'h33, 8'h64, 8'h03});
+    send_options(9, '{8'h83, 8'h07, 8'h08, 8'hC6, 8'h33, 8'h64, 8'h04, 8'h89, 8'h07, 8'h04, 8'hC6, 8'h33, 8'h64,
+                      8'h05});
+    send_options(6, '{8'h83, 8'h03, 8'h03, 8'h00});
+    settle("unexpired source routes");
+
+    // Source routes that do not count
+    send_options(7, '{8'h00, 8'h83, 8'h07, 8'h04, 8'hC6, 8'h33, 8'h64, 8'h06});
+    send_options(7, '{8'h83, 8'h07, 8'h08, 8'hC6, 8'h33, 8'h64, 8'h07});
+    send_options(8, '{8'h89, 8'h0B, 8'h0C, 8'hC6, 8'h33, 8'h64, 8'h08, 8'hC6, 8'h33, 8'h64, 8'h09});
+    send_options(8, '{8'h07, 8'h01, 8'h83, 8'h07, 8'h04, 8'hC6, 8'h33, 8'h64, 8'h0A});
+    send_options(7, '{8'h01, 8'h83, 8'h0A, 8'h04, 8'hC6, 8'h33, 8'h64, 8'h0B});
+    send_options(6, '{8'h83, 8'h03, 8'h04, 8'h00});
+    settle("source routes that do not count");
+  endtask
+
+  // rst_n alone at several phases of clk
+
+  task automatic run_rst_assert();
+    reasm_stim_datagram datagram;
+    reasm_stim_piece piece;
+    reasm_stim_axi_op op;
+    reasm_stim_datagram next;
+    real offsets[4] = '{0.8, 0.7, 0.35, 0.0};
+    logic [11:0] read_at_3[4] = '{REG_DROPS, REG_STATUS, REG_FREE_01, REG_PREFIX_HI};
+    logic [31:0] reset_value[4] = '{32'h0, 32'h0, 32'h0, PREFIX_RESET[95:64]};
+    logic [11:0] read_at_release[4] = '{REG_DROPS, REG_PREFIX_LO, REG_STATUS, REG_CONTROL};
+    logic [31:0] release_value[4] = '{32'h0, PREFIX_RESET[31:0], 32'h0, 32'h1};
+    int waited;
+    watchdog_cycles = cycle + 40000;
+    power_on(1'b0);
+    session_latency_min = 2;
+    session_latency_max = 8;
+    for (int pulse = 0; pulse < 8; pulse++) begin
+      set_prefix({random.next(), random.next(), random.next()});
+
+      // Stalled egress, ingress inside a frame
+      datagram = unclaimed_datagram(PROTO_UDP, 200);
+      piece = datagram.piece(0, 200, 1'b1);
+      piece.bad_checksum = 1'b1;
+      send_raw(datagram, piece);
+      out_mode = OUT_LOW;
+      for (int i = 0; i < 3; i++) begin
+        datagram = random_datagram(100, 600);
+        split_random(datagram, 2);
+        send_all(datagram);
+      end
+      datagram = make_datagram(tcp_or_udp(), 3 * MAX_FRAG_BYTES, FILL_RANDOM, 1'b0);
+      datagram.split(MAX_FRAG_BYTES);
+      wait_ingress(2000);
+      send_all(datagram);
+      waited = 0;
+      while (!(stall_seen && in_current != null && in_beat > 0 && (pulse < 4 || axi_idle_before_rise())) &&
+             waited < 3000) begin
+        @(tick);
+        waited++;
+      end
+      if (waited >= 3000)
+        fail("stimulus: no cycle with the egress stalled and ingress inside a frame");
+
+      // Fall at a clk phase, or with a read at edge 3
+      op = null;
+      if (pulse >= 4) begin
+        op = new();
+        op.read = 1'b1;
+        op.read_address = read_at_3[pulse - 4];
+        axi_queue.push_back(op);
+      end else begin
+        /* verilator lint_off ZERODLY */
+        #(offsets[pulse] * period_ns * 1ns);
+        /* verilator lint_on ZERODLY */
+      end
+      clk_reset_begin();
+      if (op != null) begin
+        axi_wait(op);
+        if (op.read_edge != rst_assert_cycle + 3)
+          fail($sformatf("stimulus: a read meant for edge 3 of rst_n was taken at edge %0d",
+                         op.read_edge - rst_assert_cycle));
+        if (op.rresp != RESP_OKAY || op.rdata != reset_value[pulse - 4])
+          fail($sformatf("register %03h read at edge 3 of rst_n returned %h (response %0d), expected %h",
+                         op.read_address, op.rdata, op.rresp, reset_value[pulse - 4]));
+      end
+      cycles(random.range(8, 30));
+
+      // Access in the first cycle after release
+      out_mode = OUT_HIGH;
+      next = make_datagram(tcp_or_udp(), 400, FILL_RANDOM, 1'b0);
+      next.split(208);
+      send_all(next);
+      while (axi_write_op != null || axi_read_op != null || axi_queue.size() > 0)
+        @(tick);
+      clk_reset_end();
+      op = new();
+      op.read = 1'b1;
+      op.read_address = read_at_release[pulse % 4];
+      axi_start(op);
+      axi_wait(op);
+      if (op.rresp != RESP_OKAY || op.rdata != release_value[pulse % 4])
+        fail($sformatf("register %03h read in the first cycle after rst_n returned %h (response %0d), expected %h",
+                       op.read_address, op.rdata, op.rresp, release_value[pulse % 4]));
+      settle($sformatf("rst_n pulse %0d", pulse));
+    end
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     clear_state();
-    watchdog_cycles = 60000;
+    watchdog_cycles = cycle + 60000;
     random = new(longint'(seed));
     sessions = new();
     model = new(sessions);
@@ -3432,20 +4180,46 @@ module reasm_tb;
     $display("run %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
     case (test_name)
       "workload": run_workload();
-      "drops": run_drops();
-      "long_short": run_long_short();
+      "drops": begin
+        run_drops();
+        run_short_header();
+        run_source_route();
+      end
+      "long_short": begin
+        run_long_short();
+        run_min_datagrams();
+      end
       "mtu576": run_mtu576();
       "axi_reset": run_axi_reset();
-      "rst_reset": run_rst_reset();
+      "rst_reset": begin
+        run_rst_reset();
+        run_rst_session();
+        run_rst_assert();
+      end
       "aging": run_aging();
-      "session": run_session();
-      "registers": run_registers();
+      "session": begin
+        run_session();
+        run_ttl();
+        run_prefix_change();
+      end
+      "registers": begin
+        run_registers();
+        run_enable_sop();
+      end
       "order": begin
         run_order();
         run_ident();
       end
       "ident": run_ident();
       "random": run_random();
+      "min_datagrams": run_min_datagrams();
+      "rst_session": run_rst_session();
+      "prefix_change": run_prefix_change();
+      "short_header": run_short_header();
+      "enable_sop": run_enable_sop();
+      "ttl": run_ttl();
+      "source_route": run_source_route();
+      "rst_assert": run_rst_assert();
       default: fail($sformatf("no run named %s", test_name));
     endcase
     finish_run();

@@ -5,6 +5,8 @@
 // frame leaves at least one queue entry, the last one marked, and a frame that
 // ends before its first payload byte leaves a single token entry. When the
 // queue is full the input register and the shifter hold, and in_ready is low.
+// IPv4 options are walked one option a cycle from a buffer of their own, and
+// the next frame's first beat is refused at the port until the walk has ended.
 module reasm_classifier
   import reasm_pkg::*;
 #(
@@ -62,6 +64,8 @@ module reasm_classifier
   localparam logic [15:0] MAX_PAYLOAD = 16'(MAX_FRAG_BYTES);
   localparam logic [31:0] HASH_FACTOR = 32'h9E37_79B1;
   localparam int HASH_TERMS = $countones(HASH_FACTOR);
+  localparam int OPTION_BYTES = 40;
+  localparam int FIRST_OPTION_BYTES = 12;
 
   // Input register
   logic                      input_clk;
@@ -81,7 +85,15 @@ module reasm_classifier
   logic [QUEUE_COUNT_W-1:0]  queue_next;
   logic                      hold;
   logic                      hold_next;
+  logic                      ready;
   logic                      ready_next;
+  logic                      block_sop;
+  logic [3:0]                port_ihl;
+  logic                      second_due;
+  logic                      options_first;
+  logic                      options_second;
+  logic                      options_pending;
+  logic                      options_next;
 
   // Frame in the payload path
   logic                      frame_open;
@@ -107,6 +119,8 @@ module reasm_classifier
   logic [16:0]               head_payload_minus_one;
   logic [15:0]               head_total_minus_one;
   logic                      head_emit;
+  logic                      head_cut;
+  logic                      head_options;
 
   // Payload step
   logic                      step;
@@ -139,6 +153,8 @@ module reasm_classifier
   logic                      c1_first;
   logic                      c1_second;
   logic                      c1_ended;
+  logic                      c1_cut;
+  logic                      second_cut;
   logic [2:0][19:0]          c1_words;
   logic                      c1_version_ok;
   logic [3:0]                c1_ihl;
@@ -170,6 +186,30 @@ module reasm_classifier
   logic [4:0]                c2_cells;
   logic [3:0][31:0]          hash_vectors;
   logic [1:0][31:0]          c2_hash;
+
+  // Option walk
+  logic                      walk_first;
+  logic                      walk_second;
+  logic                      options_first_clk;
+  logic                      options_second_clk;
+  logic [FIRST_OPTION_BYTES-1:0][7:0] first_options;
+  logic [OPTION_BYTES-FIRST_OPTION_BYTES-1:0][7:0] second_options;
+  logic [OPTION_BYTES-1:0][7:0] option_bytes;
+  logic                      walk_busy;
+  logic [5:0]                walk_position;
+  logic [5:0]                walk_remaining;
+  logic [5:0]                position_next;
+  logic [5:0]                remaining_next;
+  logic [OPTION_BYTES-1:0]   walk_select;
+  logic [7:0]                option_type;
+  logic [7:0]                option_length;
+  logic [7:0]                option_pointer;
+  logic                      option_single;
+  logic                      option_broken;
+  logic                      option_route;
+  logic                      route_found;
+  logic                      walk_last;
+  logic                      walk_end;
 
   // Decision
   logic                      decide;
@@ -251,21 +291,23 @@ module reasm_classifier
 
   // Input register
   // The register takes a beat only with in_ready high, so it keeps a beat that
-  // is held by a full queue.
+  // is held by a full queue. A first beat refused by block_sop is clocked in
+  // as well but left invalid, which keeps in_sop out of the clock gate enable.
+  assign in_ready = ready && !(in_sop && block_sop);
   assign accept = in_valid && in_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
       ir_valid <= 1'b0;
-    else if (in_ready)
-      ir_valid <= in_valid;
+    else if (ready)
+      ir_valid <= accept;
     else if (!hold)
       ir_valid <= 1'b0;
   end
 
   reasm_clock_gate u_input_gate (
     .clk(clk),
-    .enable(in_ready),
+    .enable(ready),
     .test_enable(test_enable),
     .gated_clk(input_clk)
   );
@@ -281,8 +323,10 @@ module reasm_classifier
   // A frame may start only with a free fragment slot. The payload path holds
   // while the queue is full, and the same flag keeps in_ready low, so the input
   // register is free whenever in_ready is high. CONTROL.enable acts at frame
-  // boundaries. port_enable falls with rst_n, so in_ready is low from the
-  // first edge after it, one edge before the synchronous resets act.
+  // boundaries. port_enable falls an edge before the core reset does, so
+  // in_ready is low one edge before the synchronous resets act.
+  // A frame ended by the next in_sop leaves in_frame set, so the boundary is
+  // kept by block_sop instead: the port refuses a first beat while it is set.
   // The hold flag leaves out the distribution's pop of the same cycle. The
   // pop ends a long decision in the distribution, and taking it here as well
   // made a path of about 24 gates into in_ready.
@@ -300,12 +344,34 @@ module reasm_classifier
       in_frame <= 1'b0;
       slots_used <= '0;
       hold <= 1'b0;
-      in_ready <= 1'b0;
+      ready <= 1'b0;
     end else begin
       in_frame <= in_frame_next;
       slots_used <= slots_next;
       hold <= hold_next;
-      in_ready <= ready_next && port_enable;
+      ready <= ready_next && port_enable;
+    end
+  end
+
+  // First beats held back for an option walk
+  // The walk of a frame with options is pending from the acceptance of its
+  // header's last beat until the walk ends. For IHL 9 to 15 that is beat 1,
+  // so a frame that ends without beat 1 never blocks the first beat after it.
+  assign port_ihl = in_data[251:248];
+  assign options_first = accept && in_sop && port_ihl > 4'd5 && port_ihl < 4'd9;
+  assign options_second = accept && !in_sop && second_due;
+  assign options_next = options_first || options_second || (options_pending && !walk_end);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      second_due <= 1'b0;
+      options_pending <= 1'b0;
+      block_sop <= 1'b0;
+    end else begin
+      if (accept)
+        second_due <= in_sop && port_ihl > 4'd8 && !in_eop;
+      options_pending <= options_next;
+      block_sop <= !cfg_enable || options_next;
     end
   end
 
@@ -319,6 +385,9 @@ module reasm_classifier
                   && head_ihl >= 4'd5
                   && !head_payload_minus_one[16]
                   && head_payload_minus_one[15:0] < MAX_PAYLOAD;
+
+  // Frame ends inside its header
+  assign head_cut = ir_eop && 6'd32 - 6'(ir_empty) < {head_ihl, 2'b00};
 
   // Payload step
   assign step = ir_valid && !hold;
@@ -439,6 +508,7 @@ module reasm_classifier
 
   // Header words of the first beat, or of the second beat when IHL is above 8
   assign header_beat1 = continuing && frame_beat == '0 && frame_long;
+  assign second_cut = ir_eop && 6'd32 - 6'(ir_empty) < header_bytes;
 
   // The mask of a second header beat is kept from the first, so that only
   // a first beat decodes its mask in front of the adder tree.
@@ -463,6 +533,10 @@ module reasm_classifier
   always_ff @(posedge clk) begin
     if ((step && ir_sop) || header_beat1)
       c1_words <= {header_words[2][19:0], header_words[1][19:0], header_words[0][19:0]};
+    if (step && ir_sop)
+      c1_cut <= head_cut;
+    else if (header_beat1)
+      c1_cut <= second_cut;
     if (step && ir_sop) begin
       c1_ended <= ir_eop;
       c1_version_ok <= head_version == 4'd4;
@@ -522,8 +596,15 @@ module reasm_classifier
   always_ff @(posedge clk) begin
     if (c1_first || c1_second)
       c2_sum <= checksum_sum;
+    // A source route clears the header flag at once. The decision of an IHL 8
+    // frame waits for beat 1, and by then the next frame may own the walker.
+    if (c1_first)
+      c2_header_ok <= c1_version_ok && c1_ihl >= 4'd5 && !c1_cut && !route_found;
+    else if (c1_second)
+      c2_header_ok <= c2_header_ok && !c1_cut && !route_found;
+    else if (route_found)
+      c2_header_ok <= 1'b0;
     if (c1_first) begin
-      c2_header_ok <= c1_version_ok && c1_ihl >= 4'd5;
       c2_rules_ok <= c1_rules_ok;
       c2_key <= c1_key;
       c2_offset <= c1_offset[UNIT_W-1:0];
@@ -536,10 +617,113 @@ module reasm_classifier
     end
   end
 
+  // Option buffer
+  // Bytes 20 to 31 come from the first beat and bytes 32 to 59 from the second
+  // header beat. Bytes past the header's end are loaded too and never read.
+  assign head_options = head_ihl > 4'd5;
+  assign walk_first = step && ir_sop && head_options && head_ihl < 4'd9;
+  assign walk_second = header_beat1 && frame_shift != '0;
+
+  reasm_clock_gate u_options_first_gate (
+    .clk(clk),
+    .enable(step && ir_sop && head_options),
+    .test_enable(test_enable),
+    .gated_clk(options_first_clk)
+  );
+
+  always_ff @(posedge options_first_clk) begin
+    for (int i = 0; i < FIRST_OPTION_BYTES; i++)
+      first_options[i] <= ir_data[BEAT_W-1-8*(20+i) -: 8];
+  end
+
+  reasm_clock_gate u_options_second_gate (
+    .clk(clk),
+    .enable(walk_second),
+    .test_enable(test_enable),
+    .gated_clk(options_second_clk)
+  );
+
+  always_ff @(posedge options_second_clk) begin
+    for (int i = 0; i < OPTION_BYTES - FIRST_OPTION_BYTES; i++)
+      second_options[i] <= ir_data[BEAT_W-1-8*i -: 8];
+  end
+
+  assign option_bytes = {second_options, first_options};
+
+  // Option walk
+  // One option a cycle from byte 20 of the header. Type 0 ends the list, type
+  // 1 is a single byte, and any other type has its length in the next byte.
+  // A length below 2 or an option past the header's end ends the walk, and so
+  // does an unexpired loose or strict source route, which makes the frame
+  // malformed.
+  always_comb begin
+    option_type = '0;
+    option_length = '0;
+    option_pointer = '0;
+    for (int i = 0; i < OPTION_BYTES; i++) begin
+      option_type |= option_bytes[i] & {8{walk_select[i]}};
+      if (i + 1 < OPTION_BYTES)
+        option_length |= option_bytes[i + 1] & {8{walk_select[i]}};
+      if (i + 2 < OPTION_BYTES)
+        option_pointer |= option_bytes[i + 2] & {8{walk_select[i]}};
+    end
+  end
+
+  assign option_single = option_type == 8'd1;
+  assign option_broken = !option_single && (option_length < 8'd2 || option_length > 8'(walk_remaining));
+  assign option_route = (option_type == 8'h83 || option_type == 8'h89)
+                     && option_length >= 8'd3
+                     && option_pointer <= option_length;
+  assign route_found = walk_busy && option_route && !option_broken;
+  assign walk_last = option_type == 8'd0
+                  || option_broken
+                  || option_route
+                  || (option_single ? walk_remaining == 6'd1 : option_length == 8'(walk_remaining));
+  assign walk_end = walk_busy && walk_last;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      walk_busy <= 1'b0;
+    else if (walk_first || walk_second)
+      walk_busy <= 1'b1;
+    else if (walk_end)
+      walk_busy <= 1'b0;
+  end
+
+  // Next option
+  // The position is also kept as a one-hot select, decoded from the next
+  // position, so that the read of the buffer starts from flip-flops. The step
+  // of a single byte is chosen after the length adders, which keeps the type
+  // compare off the adder path.
+  always_comb begin
+    if (step && ir_sop) begin
+      position_next = '0;
+      remaining_next = {head_ihl, 2'b00} - 6'd20;
+    end else if (walk_busy && option_single) begin
+      position_next = walk_position + 6'd1;
+      remaining_next = walk_remaining - 6'd1;
+    end else if (walk_busy) begin
+      position_next = walk_position + option_length[5:0];
+      remaining_next = walk_remaining - option_length[5:0];
+    end else begin
+      position_next = walk_position;
+      remaining_next = walk_remaining;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    walk_position <= position_next;
+    walk_remaining <= remaining_next;
+    for (int i = 0; i < OPTION_BYTES; i++)
+      walk_select[i] <= position_next == 6'(i);
+  end
+
   // Decision
-  // A frame with IHL above 8 waits here for its second header beat. A new
-  // first beat behind it means that the frame ended without one.
-  assign decide = c2_valid && (!c2_waiting || c1_first);
+  // A frame with IHL above 8 waits here for its second header beat, and a
+  // frame with options for the end of its walk. A new first beat behind it
+  // means that the frame ended without beat 1, since block_sop holds back the
+  // first beat behind a walk.
+  assign decide = c2_valid && (c1_first || !(c2_waiting || walk_busy));
   assign checksum_fold = 17'(c2_sum[15:0]) + 17'(c2_sum[20:16]);
   assign legal = c2_header_ok && c2_rules_ok && !c2_waiting && checksum_fold == 17'h0FFFF;
 

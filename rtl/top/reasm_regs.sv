@@ -241,8 +241,8 @@ module reasm_regs
   end
 
   // Read data
-  // While rst_n is low every register reads its reset value, although the
-  // synchronous resets act only two edges after the assertion.
+  // While rst_sync_n is low every register reads its reset value, although
+  // the synchronous resets act only two edges later.
   always_comb begin
     logic [WORD_W-1:0] word;
 

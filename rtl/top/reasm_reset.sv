@@ -1,8 +1,9 @@
 // Reset synchronizers of both domains and the ingress start time.
-// rst_n is released through a synchronizer and a register that feeds the top's
-// logic, with one more register beside each partition. axi_rst_n is taken into
-// the clk domain at both edges for the divider, and into the axi_clk domain for
-// the slave, where it asserts at once and releases after two axi_clk edges.
+// rst_n is taken into the clk domain by a synchronizer at assertion and at
+// release, and a register after it feeds the top's logic, with one more
+// register beside each partition. axi_rst_n is taken into the clk domain at
+// both edges for the divider, and into the axi_clk domain for the slave, where
+// it asserts at once and releases after two axi_clk edges.
 module reasm_reset
   import reasm_pkg::*;
 (
@@ -18,6 +19,7 @@ module reasm_reset
   output logic [4:0] part_rst_n,
   output logic       divider_run,
   output logic       axi_run_n,
+  output logic       session_clear,
   output logic       start_time
 );
 
@@ -28,11 +30,13 @@ module reasm_reset
 
   logic [COUNT_W-1:0] warm_count;
 
-  // clk domain
+  // clk domain. The assertion is synchronized too, so that rst_sync_n,
+  // which also gates the port outputs and the register reads, changes only
+  // at clk edges.
   reasm_sync u_core_sync (
     .clk(clk),
-    .rst_n(rst_n),
-    .d(1'b1),
+    .rst_n(1'b1),
+    .d(rst_n),
     .q(rst_sync_n)
   );
 
@@ -63,6 +67,11 @@ module reasm_reset
     .d(axi_rst_n),
     .q(divider_run)
   );
+
+  // Both resets low together, as at power-on. Only this clears the count of
+  // session answers owed, which must outlive a reset of rst_n alone.
+  always_ff @(posedge clk)
+    session_clear <= !rst_sync_n && !divider_run;
 
   // AXI domain
   reasm_sync u_axi_sync (

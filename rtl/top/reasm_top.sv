@@ -65,6 +65,7 @@ module reasm_top
   logic [4:0]                         part_rst_n;
   logic                               divider_run;
   logic                               axi_run_n;
+  logic                               session_clear;
   logic                               start_time;
   logic                               start;
 
@@ -193,7 +194,7 @@ module reasm_top
   logic [BANKS-1:0]                   bank_free_valid;
   logic [BANKS-1:0][CELL_W-1:0]       bank_free_cell;
   logic                               walk_entry_valid;
-  logic [$clog2(JOB_DEPTH)-1:0]       walk_entry_index;
+  logic [$clog2(WALK_JOBS)-1:0]       walk_entry_index;
   logic                               walk_entry_complete;
   logic [31:0]                        walk_entry_source;
   logic [31:0]                        walk_entry_destination;
@@ -203,9 +204,9 @@ module reasm_top
   logic [7:0]                         walk_entry_ttl;
   logic                               walk_head_valid;
   logic                               walk_head_side;
-  logic [$clog2(JOB_DEPTH)-1:0]       walk_head_index;
+  logic [$clog2(WALK_JOBS)-1:0]       walk_head_index;
   logic                               walk_start_valid;
-  logic [$clog2(JOB_DEPTH)-1:0]       walk_start_index;
+  logic [$clog2(WALK_JOBS)-1:0]       walk_start_index;
   logic                               walk_beat_valid;
   logic                               walk_beat_side;
   logic [1:0]                         walk_beat_words;
@@ -214,9 +215,9 @@ module reasm_top
   logic                               walk_beat_checksum;
   logic [1:0]                         walk_beat_checksum_word;
   logic                               walk_beat_udp;
-  logic [$clog2(JOB_DEPTH)-1:0]       walk_beat_index;
+  logic [$clog2(WALK_JOBS)-1:0]       walk_beat_index;
   logic                               walk_verdict_valid;
-  logic [$clog2(JOB_DEPTH)-1:0]       walk_verdict_index;
+  logic [$clog2(WALK_JOBS)-1:0]       walk_verdict_index;
   logic                               walk_verdict_drop;
   logic                               walk_entry_release;
   logic                               walk_egress_credit;
@@ -241,6 +242,7 @@ module reasm_top
     .part_rst_n(part_rst_n),
     .divider_run(divider_run),
     .axi_run_n(axi_run_n),
+    .session_clear(session_clear),
     .start_time(start_time)
   );
 
@@ -699,6 +701,7 @@ module reasm_top
     .clk(clk),
     .rst_n(core_rst_n),
     .port_enable(rst_sync_n),
+    .session_clear(session_clear),
     .test_enable(scan_en),
     .side_rd_data(side_rd_data),
     .entry_valid(walk_entry_valid),

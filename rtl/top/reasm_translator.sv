@@ -10,12 +10,13 @@ module reasm_translator
   input  logic                             clk,
   input  logic                             rst_n,
   input  logic                             port_enable,
+  input  logic                             session_clear,
   input  logic                             test_enable,
 
   input  logic [1:0][BEAT_W-1:0]           side_rd_data,
 
   input  logic                             entry_valid,
-  input  logic [$clog2(JOB_DEPTH)-1:0]     entry_index,
+  input  logic [$clog2(WALK_JOBS)-1:0]     entry_index,
   input  logic                             entry_complete,
   input  logic [31:0]                      entry_source,
   input  logic [31:0]                      entry_destination,
@@ -26,10 +27,10 @@ module reasm_translator
 
   input  logic                             head_valid,
   input  logic                             head_side,
-  input  logic [$clog2(JOB_DEPTH)-1:0]     head_index,
+  input  logic [$clog2(WALK_JOBS)-1:0]     head_index,
 
   input  logic                             start_valid,
-  input  logic [$clog2(JOB_DEPTH)-1:0]     start_index,
+  input  logic [$clog2(WALK_JOBS)-1:0]     start_index,
 
   input  logic                             beat_valid,
   input  logic                             beat_side,
@@ -39,10 +40,10 @@ module reasm_translator
   input  logic                             beat_checksum,
   input  logic [1:0]                       beat_checksum_word,
   input  logic                             beat_udp,
-  input  logic [$clog2(JOB_DEPTH)-1:0]     beat_index,
+  input  logic [$clog2(WALK_JOBS)-1:0]     beat_index,
 
   output logic                             verdict_valid,
-  output logic [$clog2(JOB_DEPTH)-1:0]     verdict_index,
+  output logic [$clog2(WALK_JOBS)-1:0]     verdict_index,
   output logic                             verdict_drop,
   output logic                             entry_release,
   output logic                             egress_credit,
@@ -64,7 +65,7 @@ module reasm_translator
   output logic                             drop_no_session
 );
 
-  localparam int INDEX_W = $clog2(JOB_DEPTH);
+  localparam int INDEX_W = $clog2(WALK_JOBS);
   localparam int BUFFER_INDEX_W = $clog2(EGRESS_BEATS);
   localparam int MARK_DELAY = 4;
 
@@ -335,6 +336,7 @@ module reasm_translator
     .clk(clk),
     .rst_n(rst_n),
     .port_enable(port_enable),
+    .session_clear(session_clear),
     .test_enable(test_enable),
     .entry_valid(entry_valid),
     .entry_index(entry_index),

@@ -5,7 +5,9 @@
 // up early, and its data streams once the translator's verdict is in. Drop jobs
 // walk the same cells through their link entries without reading data. The
 // translator keeps the job fields in its own entry of the same index and
-// frees the entry, which returns the job credit. The two banks on one side of
+// frees the entry. The queue holds more jobs than the context engine has
+// credits, so a credit goes back early while the queue has room for every job
+// the engine could still send. The two banks on one side of
 // the context engine share a return register, so a header read waits while
 // the stream reads that side.
 module reasm_walker
@@ -42,7 +44,7 @@ module reasm_walker
   output logic [BANKS-1:0][CELL_W-1:0]     bank_free_cell,
 
   output logic                             entry_valid,
-  output logic [$clog2(JOB_DEPTH)-1:0]     entry_index,
+  output logic [$clog2(WALK_JOBS)-1:0]     entry_index,
   output logic                             entry_complete,
   output logic [31:0]                      entry_source,
   output logic [31:0]                      entry_destination,
@@ -53,10 +55,10 @@ module reasm_walker
 
   output logic                             head_valid,
   output logic                             head_side,
-  output logic [$clog2(JOB_DEPTH)-1:0]     head_index,
+  output logic [$clog2(WALK_JOBS)-1:0]     head_index,
 
   output logic                             start_valid,
-  output logic [$clog2(JOB_DEPTH)-1:0]     start_index,
+  output logic [$clog2(WALK_JOBS)-1:0]     start_index,
 
   output logic                             beat_valid,
   output logic                             beat_side,
@@ -66,16 +68,19 @@ module reasm_walker
   output logic                             beat_checksum,
   output logic [1:0]                       beat_checksum_word,
   output logic                             beat_udp,
-  output logic [$clog2(JOB_DEPTH)-1:0]     beat_index,
+  output logic [$clog2(WALK_JOBS)-1:0]     beat_index,
 
   input  logic                             verdict_valid,
-  input  logic [$clog2(JOB_DEPTH)-1:0]     verdict_index,
+  input  logic [$clog2(WALK_JOBS)-1:0]     verdict_index,
   input  logic                             verdict_drop,
   input  logic                             entry_release,
   input  logic                             egress_credit
 );
 
-  localparam int JOB_INDEX_W = $clog2(JOB_DEPTH);
+  localparam int JOB_INDEX_W = $clog2(WALK_JOBS);
+  localparam int HELD_W = $clog2(JOB_DEPTH + 1);
+  localparam int USED_W = $clog2(WALK_JOBS + 1);
+  localparam int ROOM_W = USED_W + 1;
   localparam int FRAG_INDEX_W = $clog2(DESC_DEPTH);
   localparam int EGRESS_COUNT_W = $clog2(EGRESS_BEATS + 1);
   localparam int LINK_STAGES = 5;
@@ -86,13 +91,20 @@ module reasm_walker
   localparam logic [LEN_W-1:0] FOUR_CELLS = LEN_W'(8 * BEAT_BYTES);
 
   // Job queue; the other job fields wait in the translator's entries
-  logic [JOB_DEPTH-1:0]                job_complete_q;
-  logic [JOB_DEPTH-1:0]                job_tcp_q;
-  logic [JOB_DEPTH-1:0]                job_udp_q;
-  logic [JOB_DEPTH-1:0][GCELL_W-1:0]   job_cell_q;
+  logic [WALK_JOBS-1:0]                job_complete_q;
+  logic [WALK_JOBS-1:0]                job_tcp_q;
+  logic [WALK_JOBS-1:0]                job_udp_q;
+  logic [WALK_JOBS-1:0][GCELL_W-1:0]   job_cell_q;
   logic [JOB_INDEX_W:0]                job_put;
   logic [JOB_INDEX_W:0]                job_look;
   logic [JOB_INDEX_W:0]                job_take;
+
+  // Entries in use and credits held back from the context engine
+  logic [USED_W-1:0]                   jobs_used;
+  logic [USED_W-1:0]                   jobs_used_next;
+  logic [HELD_W-1:0]                   credits_held;
+  logic [HELD_W-1:0]                   held_now;
+  logic                                credit_go;
 
   // Descriptor FIFO with each fragment's first link entry
   logic [DESC_DEPTH-1:0]               frag_last_q;
@@ -123,8 +135,8 @@ module reasm_walker
 
   // Egress credits and verdicts
   logic [EGRESS_COUNT_W-1:0]           egress_count;
-  logic [JOB_DEPTH-1:0]                verdict_ok;
-  logic [JOB_DEPTH-1:0]                verdict_drop_q;
+  logic [WALK_JOBS-1:0]                verdict_ok;
+  logic [WALK_JOBS-1:0]                verdict_drop_q;
 
   // Link return tags, stage 0 beside the request registers
   logic [LINK_STAGES-1:0]                    chain_tag_valid;
@@ -273,7 +285,6 @@ module reasm_walker
       job_put <= '0;
       job_look <= '0;
       job_take <= '0;
-      job_credit <= 1'b0;
       start_valid <= 1'b0;
     end else begin
       if (job_valid)
@@ -282,8 +293,29 @@ module reasm_walker
         job_look <= job_look + 1'b1;
       if (step_job_start)
         job_take <= job_take + 1'b1;
-      job_credit <= entry_release;
       start_valid <= step_job_start;
+    end
+  end
+
+  // Job credits. Each arriving job holds its credit back until the entries in
+  // use, plus every job the engine could still send on the credits it has
+  // (counting those in flight both ways), fit in the queue. One credit goes
+  // back a cycle, which is enough, since at most one job arrives and one entry
+  // is freed in a cycle.
+  assign jobs_used_next = jobs_used + USED_W'(job_valid) - USED_W'(entry_release);
+  assign held_now = credits_held + HELD_W'(job_valid);
+  assign credit_go = held_now != '0
+                     && ROOM_W'(jobs_used_next) + ROOM_W'(JOB_DEPTH + 1) <= ROOM_W'(WALK_JOBS) + ROOM_W'(held_now);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      jobs_used <= '0;
+      credits_held <= '0;
+      job_credit <= 1'b0;
+    end else begin
+      jobs_used <= jobs_used_next;
+      credits_held <= held_now - HELD_W'(credit_go);
+      job_credit <= credit_go;
     end
   end
 

@@ -16,13 +16,13 @@ module reasm_xlat_packer
   input  logic [1:0]                       head_words,
   input  logic                             head_first,
   input  logic                             head_last,
-  input  logic [$clog2(JOB_DEPTH)-1:0]     head_index,
+  input  logic [$clog2(WALK_JOBS)-1:0]     head_index,
   output logic                             pop,
 
   input  logic [5*64-1:0]                  header_words,
   input  logic [EMPTY_W-1:0]               header_empty,
   output logic                             frame_open,
-  output logic [$clog2(JOB_DEPTH)-1:0]     frame_index,
+  output logic [$clog2(WALK_JOBS)-1:0]     frame_index,
 
   output logic                             out_valid,
   input  logic                             out_ready,
@@ -147,8 +147,8 @@ module reasm_xlat_packer
     end
   end
 
-  // Port register. port_enable falls with rst_n, so out_valid is low from
-  // the first edge after it, before the synchronous resets act.
+  // Port register. port_enable falls an edge before the core reset does, so
+  // out_valid is low before the synchronous resets act.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid <= 1'b0;

@@ -2,17 +2,20 @@
 // and with the same index. An entry takes the job fields when the job arrives,
 // the L4 ports of the first cell, and the session response with its checksum
 // difference. Requests, responses, verdicts and the freeing of entries all run
-// in job order.
+// in job order. The session block answers every request it took, also across
+// a reset of rst_n alone, so the answers still owed from before such a reset
+// are counted and discarded as they come.
 module reasm_xlat_session
   import reasm_pkg::*;
 (
   input  logic                             clk,
   input  logic                             rst_n,
   input  logic                             port_enable,
+  input  logic                             session_clear,
   input  logic                             test_enable,
 
   input  logic                             entry_valid,
-  input  logic [$clog2(JOB_DEPTH)-1:0]     entry_index,
+  input  logic [$clog2(WALK_JOBS)-1:0]     entry_index,
   input  logic                             entry_complete,
   input  logic [31:0]                      entry_source,
   input  logic [31:0]                      entry_destination,
@@ -22,12 +25,12 @@ module reasm_xlat_session
   input  logic [7:0]                       entry_ttl,
 
   input  logic                             ports_valid,
-  input  logic [$clog2(JOB_DEPTH)-1:0]     ports_index,
+  input  logic [$clog2(WALK_JOBS)-1:0]     ports_index,
   input  logic [31:0]                      ports_data,
   input  logic [15:0]                      ports_udp_checksum,
 
   input  logic                             start_valid,
-  input  logic [$clog2(JOB_DEPTH)-1:0]     start_index,
+  input  logic [$clog2(WALK_JOBS)-1:0]     start_index,
 
   output logic                             sess_req_valid,
   input  logic                             sess_req_ready,
@@ -37,86 +40,97 @@ module reasm_xlat_session
   input  logic [95:0]                      cfg_prefix,
 
   output logic                             verdict_valid,
-  output logic [$clog2(JOB_DEPTH)-1:0]     verdict_index,
+  output logic [$clog2(WALK_JOBS)-1:0]     verdict_index,
   output logic                             verdict_drop,
   output logic                             entry_release,
   output logic                             drop_no_session,
 
-  input  logic [$clog2(JOB_DEPTH)-1:0]     diff_index,
+  input  logic [$clog2(WALK_JOBS)-1:0]     diff_index,
   output logic [15:0]                      diff_value,
-  input  logic [$clog2(JOB_DEPTH)-1:0]     port_index,
+  input  logic [$clog2(WALK_JOBS)-1:0]     port_index,
   output logic [15:0]                      port_value,
-  input  logic [$clog2(JOB_DEPTH)-1:0]     header_index,
+  input  logic [$clog2(WALK_JOBS)-1:0]     header_index,
   output logic [5*64-1:0]                  header_words,
   output logic [EMPTY_W-1:0]               header_empty,
 
   input  logic                             frame_open,
-  input  logic [$clog2(JOB_DEPTH)-1:0]     frame_open_index,
+  input  logic [$clog2(WALK_JOBS)-1:0]     frame_open_index,
   input  logic                             frame_passed,
-  input  logic [$clog2(JOB_DEPTH)-1:0]     frame_passed_index
+  input  logic [$clog2(WALK_JOBS)-1:0]     frame_passed_index
 );
 
-  localparam int INDEX_W = $clog2(JOB_DEPTH);
+  localparam int INDEX_W = $clog2(WALK_JOBS);
   localparam logic [7:0] PROTOCOL_TCP = 8'd6;
   localparam logic [7:0] PROTOCOL_UDP = 8'd17;
-  localparam int PREFIX_STEPS = 8;
-  localparam int STEP_W = $clog2(PREFIX_STEPS + 1);
+  localparam int OWED_W = $clog2(SESSION_SLOTS + 1);
 
   // Unused response bits
   logic unused_bits;
   assign unused_bits = ^sess_rsp_data[15:1];
 
   // Entry fields
-  logic [JOB_DEPTH-1:0][31:0]         source_q;
-  logic [JOB_DEPTH-1:0][31:0]         destination_q;
-  logic [JOB_DEPTH-1:0][7:0]          protocol_q;
-  logic [JOB_DEPTH-1:0][LEN_W-1:0]    length_q;
-  logic [JOB_DEPTH-1:0][7:0]          tos_q;
-  logic [JOB_DEPTH-1:0][7:0]          hop_q;
-  logic [JOB_DEPTH-1:0][EMPTY_W-1:0]  empty_q;
-  logic [JOB_DEPTH-1:0]               complete_q;
-  logic [JOB_DEPTH-1:0]               lookup_q;
-  logic [JOB_DEPTH-1:0]               udp_q;
-  logic [JOB_DEPTH-1:0][15:0]         source_port_q;
-  logic [JOB_DEPTH-1:0][15:0]         destination_port_q;
-  logic [JOB_DEPTH-1:0]               udp_zero_q;
-  logic [JOB_DEPTH-1:0][127:0]        address_q;
-  logic [JOB_DEPTH-1:0][15:0]         new_port_q;
-  logic [JOB_DEPTH-1:0]               hit_q;
-  logic [JOB_DEPTH-1:0][15:0]         diff_q;
+  logic [WALK_JOBS-1:0][31:0]         source_q;
+  logic [WALK_JOBS-1:0][31:0]         destination_q;
+  logic [WALK_JOBS-1:0][7:0]          protocol_q;
+  logic [WALK_JOBS-1:0][LEN_W-1:0]    length_q;
+  logic [WALK_JOBS-1:0][7:0]          tos_q;
+  logic [WALK_JOBS-1:0][7:0]          hop_q;
+  logic [WALK_JOBS-1:0][EMPTY_W-1:0]  empty_q;
+  logic [WALK_JOBS-1:0]               complete_q;
+  logic [WALK_JOBS-1:0]               lookup_q;
+  logic [WALK_JOBS-1:0]               udp_q;
+  logic [WALK_JOBS-1:0][15:0]         source_port_q;
+  logic [WALK_JOBS-1:0][15:0]         destination_port_q;
+  logic [WALK_JOBS-1:0]               udp_zero_q;
+  logic [WALK_JOBS-1:0][127:0]        address_q;
+  logic [WALK_JOBS-1:0][15:0]         new_port_q;
+  logic [WALK_JOBS-1:0]               hit_q;
+  logic [WALK_JOBS-1:0][15:0]         diff_q;
 
   // Entry flags
-  logic [JOB_DEPTH-1:0]               busy;
-  logic [JOB_DEPTH-1:0]               ports_ok;
-  logic [JOB_DEPTH-1:0]               passed;
-  logic [JOB_DEPTH-1:0]               looked;
-  logic [JOB_DEPTH-1:0]               answer_ok;
-  logic [JOB_DEPTH-1:0]               judged;
-  logic [JOB_DEPTH-1:0]               dropped;
-  logic [JOB_DEPTH-1:0]               started;
-  logic [JOB_DEPTH-1:0]               opened;
-  logic [JOB_DEPTH-1:0]               streamed;
+  logic [WALK_JOBS-1:0]               busy;
+  logic [WALK_JOBS-1:0]               ports_ok;
+  logic [WALK_JOBS-1:0]               passed;
+  logic [WALK_JOBS-1:0]               looked;
+  logic [WALK_JOBS-1:0]               answer_ok;
+  logic [WALK_JOBS-1:0]               judged;
+  logic [WALK_JOBS-1:0]               dropped;
+  logic [WALK_JOBS-1:0]               started;
+  logic [WALK_JOBS-1:0]               opened;
+  logic [WALK_JOBS-1:0]               streamed;
 
   logic [INDEX_W-1:0]                 request_index;
   logic [INDEX_W-1:0]                 judge_index;
   logic [INDEX_W-1:0]                 release_index;
 
   // Entries waiting for a response, in request order
-  logic [JOB_DEPTH-1:0][INDEX_W-1:0]  asked_index;
-  logic [INDEX_W:0]                   asked_put;
-  logic [INDEX_W:0]                   asked_take;
+  localparam int ASKED_W = $clog2(SESSION_SLOTS);
+
+  logic [SESSION_SLOTS-1:0][INDEX_W-1:0] asked_index;
+  logic [ASKED_W:0]                   asked_put;
+  logic [ASKED_W:0]                   asked_take;
+  logic [INDEX_W-1:0]                 request_entry;
+
+  // Answers owed by the session block, and those of them that belong to
+  // requests taken before the last reset
+  logic                               taken;
+  logic                               answered;
+  logic [OWED_W-1:0]                  owed;
+  logic [OWED_W-1:0]                  owed_next;
+  logic [OWED_W-1:0]                  stale;
+  logic                               request_room;
 
   // Prefix in use and its one's complement sum
   logic [95:0]                        prefix_q;
   logic [15:0]                        prefix_sum;
-  logic                               prefix_carry;
   logic                               prefix_stale;
-  logic [STEP_W-1:0]                  prefix_step;
-  logic [15:0]                        prefix_word;
-  logic                               prefix_busy;
   logic                               prefix_switch;
+  logic [1:0][18:0]                   prefix_terms;
+  logic [18:0]                        prefix_total;
+  logic [16:0]                        prefix_fold;
 
   // Response register and checksum difference pipeline
+  logic                               response_take;
   logic                               response_valid;
   logic [INDEX_W-1:0]                 response_index;
   logic [127:0]                       response_address;
@@ -146,11 +160,34 @@ module reasm_xlat_session
   logic                               judge_miss;
   logic                               release_go;
 
-  // Requests in job order. Entries of drop jobs, and of protocols other than
-  // TCP and UDP, are passed over.
+  // The six prefix words reduced to two vectors by three levels of full
+  // adders, so the sum fits the cycle that switches the prefix
+  function automatic logic [1:0][18:0] carry_save_words(logic [95:0] prefix);
+    logic [5:0][18:0] words;
+    logic [18:0]      sum_high;
+    logic [18:0]      carry_high;
+    logic [18:0]      sum_low;
+    logic [18:0]      carry_low;
+    logic [18:0]      sum_mixed;
+    logic [18:0]      carry_mixed;
+
+    for (int k = 0; k < 6; k++)
+      words[k] = 19'(prefix[95-16*k -: 16]);
+    sum_high = words[0] ^ words[1] ^ words[2];
+    carry_high = ((words[0] & words[1]) | (words[0] & words[2]) | (words[1] & words[2])) << 1;
+    sum_low = words[3] ^ words[4] ^ words[5];
+    carry_low = ((words[3] & words[4]) | (words[3] & words[5]) | (words[4] & words[5])) << 1;
+    sum_mixed = sum_high ^ carry_high ^ sum_low;
+    carry_mixed = ((sum_high & carry_high) | (sum_high & sum_low) | (carry_high & sum_low)) << 1;
+    return {sum_mixed ^ carry_mixed ^ carry_low,
+            ((sum_mixed & carry_mixed) | (sum_mixed & carry_low) | (carry_mixed & carry_low)) << 1};
+  endfunction
+
+  // Requests in job order. Entries without a lookup (drop jobs, protocols
+  // other than TCP and UDP, a TTL of 0 or 1) are passed over.
   assign request_ready = busy[request_index] && !passed[request_index]
                          && (!complete_q[request_index] || ports_ok[request_index]);
-  assign request_go = request_ready && lookup_q[request_index] && !prefix_stale && !prefix_busy
+  assign request_go = request_ready && lookup_q[request_index] && !prefix_stale && request_room
                       && (!sess_req_valid || sess_req_ready);
   assign request_skip = request_ready && !lookup_q[request_index];
 
@@ -182,7 +219,7 @@ module reasm_xlat_session
   assign hop_next = entry_ttl - 1'b1;
   assign empty_next = EMPTY_W'(24) - entry_length[EMPTY_W-1:0];
 
-  for (genvar i = 0; i < JOB_DEPTH; i++) begin : gen_entry
+  for (genvar i = 0; i < WALK_JOBS; i++) begin : gen_entry
     logic job_clk;
     logic ports_clk;
     logic answer_clk;
@@ -234,6 +271,7 @@ module reasm_xlat_session
     logic                hit;
     logic [15:0]         diff;
 
+    // A datagram whose TTL would expire is dropped without a lookup
     always_ff @(posedge job_clk) begin
       source <= entry_source;
       destination <= entry_destination;
@@ -243,7 +281,8 @@ module reasm_xlat_session
       hop <= hop_next;
       empty <= empty_next;
       complete <= entry_complete;
-      lookup <= entry_complete && (entry_protocol == PROTOCOL_TCP || entry_protocol == PROTOCOL_UDP);
+      lookup <= entry_complete && (entry_protocol == PROTOCOL_TCP || entry_protocol == PROTOCOL_UDP)
+                && entry_ttl > 8'd1;
       udp <= entry_protocol == PROTOCOL_UDP;
     end
 
@@ -320,8 +359,8 @@ module reasm_xlat_session
         request_index <= request_index + 1'b1;
         passed[request_index] <= 1'b1;
       end
-      if (request_go)
-        looked[request_index] <= 1'b1;
+      if (taken)
+        looked[request_entry] <= 1'b1;
       if (response_valid)
         answer_ok[response_index] <= 1'b1;
 
@@ -352,8 +391,10 @@ module reasm_xlat_session
   assign verdict_drop = judge_miss;
   assign entry_release = release_go;
 
-  // Session request. port_enable falls with rst_n, so the request is
-  // withdrawn from the first edge after it.
+  // Session request. port_enable falls an edge before the core reset does, so
+  // the request is withdrawn before the synchronous resets act.
+  assign taken = sess_req_valid && sess_req_ready;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sess_req_valid <= 1'b0;
@@ -368,7 +409,7 @@ module reasm_xlat_session
         sess_req_valid <= 1'b0;
       if (request_go)
         asked_put <= asked_put + 1'b1;
-      if (sess_rsp_valid && asked_put != asked_take)
+      if (response_take)
         asked_take <= asked_take + 1'b1;
     end
   end
@@ -379,20 +420,45 @@ module reasm_xlat_session
     if (!sess_req_valid || sess_req_ready)
       sess_req_data <= {source_q[request_index], destination_q[request_index], protocol_q[request_index],
                         source_port_q[request_index], destination_port_q[request_index]};
-    if (request_go)
-      asked_index[asked_put[INDEX_W-1:0]] <= request_index;
+    if (request_go) begin
+      asked_index[asked_put[ASKED_W-1:0]] <= request_index;
+      request_entry <= request_index;
+    end
   end
 
-  // Response register; a response with no request outstanding is dropped
+  // Answers owed. The session block sees at most SESSION_SLOTS requests
+  // outstanding, old ones included, so a request loads only while the owed
+  // answers and the one on the port leave a slot. At the reset every owed
+  // answer becomes stale, and stale answers are dropped as they come, since
+  // they always come first. Only a reset of both domains clears the counts.
+  assign answered = sess_rsp_valid && owed != '0;
+  assign owed_next = owed + OWED_W'(taken) - OWED_W'(answered);
+  assign request_room = owed + OWED_W'(sess_req_valid) < OWED_W'(SESSION_SLOTS);
+  assign response_take = answered && stale == '0 && rst_n;
+
+  always_ff @(posedge clk) begin
+    if (session_clear) begin
+      owed <= '0;
+      stale <= '0;
+    end else begin
+      owed <= owed_next;
+      if (!rst_n)
+        stale <= owed_next;
+      else if (answered && stale != '0)
+        stale <= stale - 1'b1;
+    end
+  end
+
+  // Response register
   always_ff @(posedge clk) begin
     if (!rst_n)
       response_valid <= 1'b0;
     else
-      response_valid <= sess_rsp_valid && asked_put != asked_take;
+      response_valid <= response_take;
   end
 
   always_ff @(posedge clk) begin
-    response_index <= asked_index[asked_take[INDEX_W-1:0]];
+    response_index <= asked_index[asked_take[ASKED_W-1:0]];
     response_address <= sess_rsp_data[159:32];
     response_port <= sess_rsp_data[31:16];
     response_hit <= sess_rsp_data[0];
@@ -441,39 +507,27 @@ module reasm_xlat_session
   assign fold = 17'(sum3[15:0]) + 17'(sum3[19:16]);
   assign folded = fold[15:0] + 16'(fold[16]);
 
-  // Prefix. A change waits until no looked-up datagram is in flight, so a
-  // datagram's header and checksum always use one prefix. The sum is then
-  // built one word a cycle with the carry deferred, and two more steps add
-  // the last carries.
-  assign prefix_busy = prefix_step != '0;
-  assign prefix_switch = prefix_stale && !(|(busy & looked)) && !prefix_busy;
-
-  always_comb begin
-    prefix_word = '0;
-    for (int k = 0; k < 6; k++) begin
-      if (prefix_step == STEP_W'(PREFIX_STEPS - k))
-        prefix_word = prefix_q[95-16*k -: 16];
-    end
-  end
+  // Prefix. A change waits until no datagram whose request was taken is in
+  // flight, so a datagram's header and checksum always use one prefix, and no
+  // request loads while it waits. The new sum is ready at the edge that
+  // switches the prefix, so an answer that comes right after never meets a
+  // partial sum.
+  assign prefix_switch = prefix_stale && !(|(busy & looked));
+  assign prefix_terms = carry_save_words(cfg_prefix);
+  assign prefix_total = prefix_terms[0] + prefix_terms[1];
+  assign prefix_fold = 17'(prefix_total[15:0]) + 17'(prefix_total[18:16]);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       prefix_q <= '0;
       prefix_sum <= '0;
-      prefix_carry <= 1'b0;
       prefix_stale <= 1'b0;
-      prefix_step <= '0;
     end else begin
       prefix_stale <= cfg_prefix != prefix_q;
       if (prefix_switch) begin
         prefix_q <= cfg_prefix;
-        prefix_sum <= '0;
-        prefix_carry <= 1'b0;
-        prefix_step <= STEP_W'(PREFIX_STEPS);
+        prefix_sum <= prefix_fold[15:0] + 16'(prefix_fold[16]);
         prefix_stale <= 1'b0;
-      end else if (prefix_busy) begin
-        {prefix_carry, prefix_sum} <= 17'(prefix_sum) + 17'(prefix_word) + 17'(prefix_carry);
-        prefix_step <= prefix_step - 1'b1;
       end
     end
   end

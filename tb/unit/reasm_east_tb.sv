@@ -34,6 +34,7 @@ module reasm_east_tb;
 
   logic                      clk = 1'b0;
   logic                      rst_n = 1'b0;
+  logic                      session_clear = 1'b1;
 
   logic                      job_valid = 1'b0;
   logic [1:0]                job_kind = '0;
@@ -62,7 +63,7 @@ module reasm_east_tb;
   logic [BANKS-1:0][2:0]         read_pipe = '0;
 
   logic              entry_valid;
-  logic [1:0]        entry_index;
+  logic [$clog2(WALK_JOBS)-1:0] entry_index;
   logic              entry_complete;
   logic [31:0]       entry_source;
   logic [31:0]       entry_destination;
@@ -72,9 +73,9 @@ module reasm_east_tb;
   logic [7:0]        entry_ttl;
   logic              head_valid;
   logic              head_side;
-  logic [1:0]        head_index;
+  logic [$clog2(WALK_JOBS)-1:0] head_index;
   logic              start_valid;
-  logic [1:0]        start_index;
+  logic [$clog2(WALK_JOBS)-1:0] start_index;
   logic              beat_valid;
   logic              beat_side;
   logic [1:0]        beat_words;
@@ -83,9 +84,9 @@ module reasm_east_tb;
   logic              beat_checksum;
   logic [1:0]        beat_checksum_word;
   logic              beat_udp;
-  logic [1:0]        beat_index;
+  logic [$clog2(WALK_JOBS)-1:0] beat_index;
   logic              verdict_valid;
-  logic [1:0]        verdict_index;
+  logic [$clog2(WALK_JOBS)-1:0] verdict_index;
   logic              verdict_drop;
   logic              entry_release;
   logic              egress_credit;
@@ -165,6 +166,7 @@ module reasm_east_tb;
     .clk(clk),
     .rst_n(rst_n),
     .port_enable(rst_n),
+    .session_clear(session_clear),
     .test_enable(1'b0),
     .side_rd_data(side_rd_data),
     .entry_valid(entry_valid),
@@ -262,7 +264,6 @@ module reasm_east_tb;
   logic [95:0] prefix_old = PREFIX_RESET;
   bit   prefix_new_seen = 1'b1;
   int   reset_edges = 0;
-  bit   stray_response = 1'b0;
   int   old_prefix_frames = 0;
 
   // One's complement sum of 16-bit words, bytes in network order
@@ -371,7 +372,7 @@ module reasm_east_tb;
       job.frags.push_back(frag);
       offset += lengths[k];
     end
-    job.lookup = kind == 0 && (protocol == TCP || protocol == UDP);
+    job.lookup = kind == 0 && (protocol == TCP || protocol == UDP) && job.ttl > 8'd1;
     job.hit = hit;
     job.address = {$urandom(), $urandom(), $urandom(), $urandom()};
     job.new_port = 16'($urandom());
@@ -571,36 +572,37 @@ module reasm_east_tb;
     end
   end
 
-  // Session block: in order, random latency, random ready
+  // Session block: in order, random latency, random ready. It has a reset
+  // of its own, so it takes and answers requests across rst_n as well.
   always @(posedge clk) begin
-    sess_rsp_valid <= stray_response;
+    sess_rsp_valid <= 1'b0;
     sess_rsp_data <= '1;
+    if (sess_req_valid && sess_req_ready) begin
+      Job job;
+      int latency;
+      if (lookups.size() == 0) begin
+        fail("session request with no lookup expected");
+      end else begin
+        job = lookups.pop_front();
+        if (sess_req_data !== {job.key[87:24], job.key[7:0], job.payload[0], job.payload[1],
+                               job.payload[2], job.payload[3]})
+          fail($sformatf("session request %h", sess_req_data));
+        outstanding++;
+        if (outstanding > SESSION_SLOTS)
+          fail("more than four lookups outstanding");
+        latency = $urandom_range(session_min, session_max);
+        last_due = (cycle + latency > last_due) ? cycle + latency : last_due + 1;
+        response_due.push_back(last_due);
+        response_data.push_back({job.address, job.new_port, 15'h0, job.hit});
+      end
+    end
+    if (response_due.size() > 0 && response_due[0] <= cycle) begin
+      void'(response_due.pop_front());
+      sess_rsp_valid <= 1'b1;
+      sess_rsp_data <= response_data.pop_front();
+      outstanding--;
+    end
     if (rst_n) begin
-      if (sess_req_valid && sess_req_ready) begin
-        Job job;
-        int latency;
-        if (lookups.size() == 0) begin
-          fail("session request with no lookup expected");
-        end else begin
-          job = lookups.pop_front();
-          if (sess_req_data !== {job.key[87:24], job.key[7:0], job.payload[0], job.payload[1],
-                                 job.payload[2], job.payload[3]})
-            fail($sformatf("session request %h", sess_req_data));
-          outstanding++;
-          if (outstanding > SESSION_SLOTS)
-            fail("more than four lookups outstanding");
-          latency = $urandom_range(session_min, session_max);
-          last_due = (cycle + latency > last_due) ? cycle + latency : last_due + 1;
-          response_due.push_back(last_due);
-          response_data.push_back({job.address, job.new_port, 15'h0, job.hit});
-        end
-      end
-      if (response_due.size() > 0 && response_due[0] <= cycle) begin
-        void'(response_due.pop_front());
-        sess_rsp_valid <= 1'b1;
-        sess_rsp_data <= response_data.pop_front();
-        outstanding--;
-      end
       sess_req_ready <= $urandom_range(0, 99) < ready_percent;
       if (drop_no_session)
         misses++;
@@ -751,9 +753,6 @@ module reasm_east_tb;
     job_credits_back = 0;
     desc_sent = 0;
     desc_credits_back = 0;
-    outstanding = 0;
-    response_due.delete();
-    response_data.delete();
     expected_misses = 0;
     misses = 0;
     in_frame = 1'b0;
@@ -802,6 +801,7 @@ module reasm_east_tb;
 
     repeat (5) @(posedge clk);
     rst_n <= 1'b1;
+    session_clear <= 1'b0;
     repeat (20) @(posedge clk);
 
     // Mixed datagrams under back-pressure
@@ -830,6 +830,15 @@ module reasm_east_tb;
     job_todo.push_back(make_datagram(0, TCP, lengths, 1'b1, 1'b0));
     lengths = '{8, 9};
     job_todo.push_back(make_datagram(0, TCP, lengths, 1'b1, 1'b0));
+    for (int ttl = 0; ttl < 2; ttl++) begin
+      Job job;
+      lengths = '{8, 200};
+      job = make_datagram(0, ttl == 0 ? TCP : UDP, lengths, 1'b1, 1'b0);
+      job.ttl = 8'(ttl);
+      job.lookup = 1'b0;
+      job.sent_out = 1'b0;
+      job_todo.push_back(job);
+    end
     lengths = '{16, 300};
     job_todo.push_back(make_zero_sum(lengths));
     lengths = '{1480, 200};
@@ -886,17 +895,20 @@ module reasm_east_tb;
     check_idle("minimum");
     $display("FIGURE out_rate_104 %0.4f", phase_rate());
 
-    // Reset in mid-traffic, a response offered during it, traffic at once after
+    // Reset in mid-traffic with answers owed, which come after the release,
+    // and traffic at once after it
+    session_min = 300;
+    session_max = 300;
     queue_stream(20, 1480, 1'b1);
     repeat (400) @(posedge clk);
+    if (outstanding == 0)
+      fail("reset: no answer owed at the reset");
     rst_n <= 1'b0;
-    repeat (3) @(posedge clk);
-    stray_response = 1'b1;
-    @(posedge clk);
-    stray_response = 1'b0;
-    repeat (3) @(posedge clk);
+    repeat (7) @(posedge clk);
     bench_reset();
     rst_n <= 1'b1;
+    session_min = 1;
+    session_max = 4;
     lengths = '{8, 9};
     job_todo.push_back(make_datagram(0, TCP, lengths, 1'b1, 1'b0));
     queue_stream(6, 1480, 1'b1);
@@ -904,6 +916,8 @@ module reasm_east_tb;
     wait_drained();
     check_idle("reset");
     $display("reset: traffic after release drained, %0d frames in all", frames_done);
+    session_min = 6;
+    session_max = 10;
 
     // Prefix change while datagrams are in flight
     queue_stream(20, 576, 1'b1);

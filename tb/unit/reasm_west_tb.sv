@@ -120,6 +120,11 @@ module reasm_west_tb;
 
   int errors = 0;
 
+  // The translator's count of owed answers is not modelled here
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic        session_clear;
+  /* verilator lint_on UNUSEDSIGNAL */
+
   reasm_reset u_reset (
     .clk(clk),
     .axi_clk(axi_clk),
@@ -130,6 +135,7 @@ module reasm_west_tb;
     .part_rst_n(part_rst_n),
     .divider_run(divider_run),
     .axi_run_n(axi_run_n),
+    .session_clear(session_clear),
     .start_time(start_time)
   );
 
@@ -468,6 +474,7 @@ module reasm_west_tb;
     bit          no_eop;
     bit          bad_checksum;
     logic [15:0] id;
+    bytes_t      options;
   } spec_t;
 
   typedef struct {
@@ -484,9 +491,15 @@ module reasm_west_tb;
   } expect_t;
 
   bytes_t    frames[$];
+  bytes_t    frame_fill[$];
   bit        frame_no_eop[$];
   expect_t   expected[$];
+  bit        expected_entries[$];
   int        expected_malformed = 0;
+  int        expected_entry_drops = 0;
+  int        expected_short = 0;
+  int        seen_entry_drops = 0;
+  int        seen_short = 0;
   int        sent_fragments = 0;
   int        seen_fragments = 0;
   int        seen_no_resource = 0;
@@ -505,9 +518,38 @@ module reasm_west_tb;
     return ~sum[15:0];
   endfunction
 
+  // An unexpired loose or strict source route in the options of a header
+  function automatic bit source_route(bytes_t header, int header_bytes);
+    int at;
+
+    at = 20;
+    while (at < header_bytes) begin
+      int kind;
+      int length;
+
+      kind = int'(header[at]);
+      if (kind == 0)
+        return 0;
+      if (kind == 1) begin
+        at++;
+        continue;
+      end
+      if (at + 1 >= header_bytes)
+        return 0;
+      length = int'(header[at + 1]);
+      if (length < 2 || at + length > header_bytes)
+        return 0;
+      if ((kind == 'h83 || kind == 'h89) && length >= 3 && int'(header[at + 2]) <= length)
+        return 1;
+      at += length;
+    end
+    return 0;
+  endfunction
+
   // Builds one frame from its description and records what the block must do with it
   task automatic add_frame(spec_t s, bit may_drop = 0);
     bytes_t      frame;
+    bytes_t      fill;
     bytes_t      header;
     logic [31:0] source;
     logic [31:0] destination;
@@ -521,6 +563,7 @@ module reasm_west_tb;
     int          declared;
     int          frame_bytes;
     bit          legal;
+    bit          entry_drop;
     expect_t     e;
 
     source = $urandom();
@@ -547,17 +590,25 @@ module reasm_west_tb;
       header.push_back(8'(source >> (8 * i)));
     for (int i = 3; i >= 0; i--)
       header.push_back(8'(destination >> (8 * i)));
+    foreach (s.options[i])
+      if (header.size() < header_bytes)
+        header.push_back(s.options[i]);
     while (header.size() < header_bytes)
-      header.push_back(8'($urandom_range(255)));
+      header.push_back(s.options.size() > 0 ? 8'h00 : 8'($urandom_range(255)));
     sum = checksum(header) ^ (s.bad_checksum ? 16'h0100 : 16'h0000);
     header[10] = sum[15:8];
     header[11] = sum[7:0];
 
+    // The bytes of a cut frame go on past in_empty in its last beat
     frame = header;
     for (int i = 0; i < s.payload + s.padding; i++)
       frame.push_back(8'($urandom_range(255)));
-    if (s.cut > 0)
+    fill = {};
+    if (s.cut > 0) begin
+      for (int i = s.cut; i < frame.size(); i++)
+        fill.push_back(frame[i]);
       frame = frame[0:s.cut - 1];
+    end
     while (s.no_eop && frame.size() % BEAT_BYTES != 0)
       frame.push_back(8'($urandom_range(255)));
     frame_bytes = frame.size();
@@ -567,6 +618,7 @@ module reasm_west_tb;
          && declared - header_bytes >= 1 && declared - header_bytes <= MAX_FRAG_BYTES
          && !(s.mf && (declared - header_bytes) % 8 != 0)
          && s.offset * 8 + declared - header_bytes <= 16383;
+    entry_drop = !legal || frame_bytes < header_bytes || (s.ihl > 5 && source_route(header, header_bytes));
 
     mixed = source ^ destination ^ {s.id, protocol, 8'h00} ^ seed_value;
     product = mixed * HASH_FACTOR;
@@ -577,8 +629,9 @@ module reasm_west_tb;
     e.tos = tos;
     e.ttl = ttl;
     e.may_drop = may_drop;
-    if (!legal) begin
+    if (entry_drop) begin
       expected_malformed++;
+      expected_entry_drops++;
     end else if (frame_bytes >= declared) begin
       e.length = declared - header_bytes;
       e.bad = 0;
@@ -586,6 +639,7 @@ module reasm_west_tb;
       expected.push_back(e);
     end else begin
       expected_malformed++;
+      expected_short++;
       if (frame_bytes > header_bytes) begin
         e.length = frame_bytes - header_bytes;
         e.bad = 1;
@@ -594,7 +648,9 @@ module reasm_west_tb;
       end
     end
     frames.push_back(frame);
+    frame_fill.push_back(fill);
     frame_no_eop.push_back(s.no_eop);
+    expected_entries.push_back(entry_drop);
   endtask
 
   function automatic spec_t legal_spec(int payload);
@@ -611,6 +667,7 @@ module reasm_west_tb;
     s.no_eop = 0;
     s.bad_checksum = 0;
     s.id = 16'(next_id);
+    s.options = {};
     next_id++;
     return s;
   endfunction
@@ -623,6 +680,10 @@ module reasm_west_tb;
   int last_accept = -1;
   int cycle = 0;
   int accepted_sops = 0;
+  int sop_cycles[$];
+  int sop_ihl[$];
+  int last_sop_cycle = -1;
+  int sop_gap_min = 0;
 
   bit take = 0;
 
@@ -637,8 +698,54 @@ module reasm_west_tb;
       if (first_accept < 0)
         first_accept = cycle;
       last_accept = cycle;
-      if (in_sop)
+      if (in_sop) begin
         accepted_sops++;
+        sop_cycles.push_back(cycle);
+        sop_ihl.push_back(int'(in_data[251:248]));
+        if (last_sop_cycle >= 0 && (sop_gap_min == 0 || cycle - last_sop_cycle < sop_gap_min))
+          sop_gap_min = cycle - last_sop_cycle;
+        last_sop_cycle = cycle;
+      end
+    end
+  end
+
+  // Table entries in frame order, each checked against the reference's
+  // decision, and the cycles from an IHL 5 first beat to its entry
+  int ihl5_latency_min = 0;
+  int ihl5_latency_max = 0;
+
+  always @(negedge clk) begin
+    if (!core_rst_n) begin
+      sop_cycles.delete();
+      sop_ihl.delete();
+    end else begin
+      if (entry_valid) begin
+        bit drop;
+        int latency;
+        int ihl;
+
+        if (expected_entries.size() == 0) begin
+          fail("table entry without a frame");
+        end else begin
+          drop = expected_entries.pop_front();
+          if (entry_drop !== drop)
+            fail($sformatf("entry %h decided with drop %b, %b expected", entry_key, entry_drop, drop));
+        end
+        if (sop_cycles.size() > 0) begin
+          latency = cycle - sop_cycles.pop_front();
+          ihl = sop_ihl.pop_front();
+          if (ihl == 5) begin
+            if (ihl5_latency_min == 0 || latency < ihl5_latency_min)
+              ihl5_latency_min = latency;
+            if (latency > ihl5_latency_max)
+              ihl5_latency_max = latency;
+          end
+        end
+      end
+      if (drop_malformed)
+        seen_entry_drops++;
+      if (drop_short)
+        seen_short++;
     end
   end
 
@@ -654,10 +761,12 @@ module reasm_west_tb;
     #0.1;
     while (frames.size() > 0) begin
       bytes_t frame;
+      bytes_t fill;
       bit     no_eop;
       int     beats;
 
       frame = frames.pop_front();
+      fill = frame_fill.pop_front();
       no_eop = frame_no_eop.pop_front();
       beats = (frame.size() + BEAT_BYTES - 1) / BEAT_BYTES;
       for (int i = 0; i < beats; i++) begin
@@ -667,6 +776,8 @@ module reasm_west_tb;
         for (int j = 0; j < BEAT_BYTES; j++) begin
           if (32 * i + j < frame.size())
             data[BEAT_W - 1 - 8 * j -: 8] = frame[32 * i + j];
+          else if (32 * i + j - frame.size() < fill.size())
+            data[BEAT_W - 1 - 8 * j -: 8] = fill[32 * i + j - frame.size()];
         end
         while (gap_percent > 0 && $urandom_range(99) < gap_percent) begin
           in_valid = 1'b0;
@@ -873,6 +984,11 @@ module reasm_west_tb;
       fail($sformatf("%s: %0d fragments never reached the context engine", what, expected.size()));
     if (seen_malformed != expected_malformed)
       fail($sformatf("%s: %0d malformed drops, %0d expected", what, seen_malformed, expected_malformed));
+    if (seen_entry_drops != expected_entry_drops || seen_short != expected_short)
+      fail($sformatf("%s: %0d drops by the classifier and %0d short, %0d and %0d expected", what,
+                     seen_entry_drops, seen_short, expected_entry_drops, expected_short));
+    if (expected_entries.size() != 0)
+      fail($sformatf("%s: %0d frames without a table entry", what, expected_entries.size()));
     check_free_counts(what);
   endtask
 
@@ -1225,11 +1341,16 @@ module reasm_west_tb;
       fail("in_ready low before rst_n falls");
     rst_n = 1'b0;
 
-    // in_ready is a register, low from the first edge after rst_n falls
+    // in_ready is a register behind the reset synchronizer, low from the
+    // third edge that samples rst_n low
+    repeat (2) @(posedge clk);
+    #0.1;
+    if (!in_ready)
+      fail("in_ready low before the third edge with rst_n low");
     @(posedge clk);
     #0.1;
     if (in_ready)
-      fail("in_ready high after the first edge with rst_n low");
+      fail("in_ready high after the third edge with rst_n low");
     expect_read(12'h04C, 32'd0, 2'b00, "counter while rst_n is low");
     expect_read(12'h028, 32'd0, 2'b00, "PREFIX_LO while rst_n is low");
     expect_read(12'h00C, 32'd0, 2'b00, "FREE_CELLS while rst_n is low");
@@ -1383,6 +1504,314 @@ module reasm_west_tb;
     $display("PASS CONTROL.enable holds the ingress");
   endtask
 
+  // Frames that end inside their header, with the rest of the header past
+  // in_empty. Each is malformed at the classifier and never moves b0, while a
+  // frame that holds its whole header and nothing more is admitted.
+  task automatic test_short_headers();
+    spec_t      s;
+    int         admitted;
+    logic [1:0] bank_before;
+    int         errors_before;
+    int         ihl_cut[10][2] = '{
+      '{5, 16}, '{7, 24}, '{8, 28}, '{12, 32}, '{9, 32},
+      '{12, 40}, '{15, 59}, '{9, 35}, '{5, 20}, '{9, 36}
+    };
+
+    errors_before = errors;
+    walker_hold = 0;
+    write_percent = 100;
+    gap_percent = 0;
+    drain(5000);
+    foreach (ihl_cut[n]) begin
+      s = legal_spec(64);
+      s.ihl = ihl_cut[n][0];
+      s.total = 4 * s.ihl + s.payload;
+      s.cut = ihl_cut[n][1];
+      // Options of zeros add nothing to the checksum, so the words of beat 0
+      // alone pass it when the frame ends there
+      for (int i = 20; i < 4 * s.ihl; i++)
+        s.options.push_back(8'h00);
+      bank_before = u_distribute.next_bank;
+      admitted = s.cut >= 4 * s.ihl ? 1 : 0;
+      add_frame(s);
+      start_driver();
+      drain(5000);
+      if (u_distribute.next_bank != 2'(bank_before + admitted))
+        fail($sformatf("IHL %0d, %0d bytes: b0 from %0d to %0d, %0d admissions expected", s.ihl, s.cut,
+                       bank_before, u_distribute.next_bank, admitted));
+    end
+    check_counts("frames ending inside the header");
+
+    // The same with gaps and slow banks, in every length
+    write_percent = 60;
+    gap_percent = 20;
+    for (int n = 0; n < 120; n++) begin
+      s = legal_spec(8 * $urandom_range(1, 20));
+      s.ihl = $urandom_range(5, 15);
+      s.total = 4 * s.ihl + s.payload;
+      s.cut = $urandom_range(1, 4 * s.ihl + 8);
+      add_frame(s);
+    end
+    start_driver();
+    drain(50000);
+    write_percent = 100;
+    gap_percent = 0;
+    check_counts("random frames ending near the header's end");
+    if (errors == errors_before)
+      $display("PASS frames ending inside their header are malformed at the classifier");
+  endtask
+
+  // CONTROL.enable at 0 in a stream of frames that end at the next in_sop:
+  // the open frame stays open, and its successor's first beat waits at the
+  // port. A frame with in_eop completes.
+  task automatic test_enable_first_beats();
+    spec_t      s;
+    logic [1:0] resp;
+    int         sops_before;
+    int         beats_before;
+    int         errors_before;
+
+    errors_before = errors;
+    for (int n = 0; n < 60; n++) begin
+      s = legal_spec(8 * $urandom_range(10, 60));
+      s.no_eop = 1;
+      add_frame(s);
+    end
+    s = legal_spec(64);
+    add_frame(s);
+    start_driver();
+    wait_cycles(20);
+    axi_write(12'h004, 32'h0, resp);
+    wait_cycles(8);
+    sops_before = accepted_sops;
+    wait_cycles(200);
+    @(negedge clk);
+    if (accepted_sops != sops_before)
+      fail($sformatf("%0d first beats taken with CONTROL.enable at 0", accepted_sops - sops_before));
+    if (frames.size() == 0 || !(in_valid && in_sop && !in_ready))
+      fail("no first beat waits at the port with CONTROL.enable at 0");
+    axi_write(12'h004, 32'h1, resp);
+    drain(20000);
+    check_counts("frames ending at the next in_sop with CONTROL.enable at 0");
+
+    // A 47-beat frame with in_eop completes, the next one waits
+    s = legal_spec(1480);
+    add_frame(s);
+    s = legal_spec(64);
+    add_frame(s);
+    sops_before = accepted_sops;
+    beats_before = accepted_beats;
+    start_driver();
+    wait (accepted_sops != sops_before);
+    axi_write(12'h004, 32'h0, resp);
+    wait_cycles(80);
+    @(negedge clk);
+    if (accepted_sops != sops_before + 1 || accepted_beats != beats_before + 47 || in_ready)
+      fail($sformatf("CONTROL.enable at 0 in a frame with in_eop: %0d first beats, %0d beats, in_ready %b",
+                     accepted_sops - sops_before, accepted_beats - beats_before, in_ready));
+    axi_write(12'h004, 32'h1, resp);
+    drain(20000);
+    check_counts("a frame with in_eop and CONTROL.enable at 0");
+    if (errors == errors_before)
+      $display("PASS CONTROL.enable at 0 holds first beats and lets open frames end");
+  endtask
+
+  // Frame with the given options and a short payload
+  task automatic add_options(int ihl, bytes_t options, int route = -1, int payload = 8);
+    spec_t  s;
+    bytes_t header;
+
+    s = legal_spec(payload);
+    s.ihl = ihl;
+    s.total = 4 * ihl + payload;
+    s.options = options;
+    if (route >= 0) begin
+      header = {};
+      for (int i = 0; i < 20; i++)
+        header.push_back(8'h45);
+      for (int i = 0; i < 4 * ihl - 20; i++)
+        header.push_back(i < options.size() ? options[i] : 8'h00);
+      if (source_route(header, 4 * ihl) != route[0])
+        fail($sformatf("reference reads the options of an IHL %0d case as route %0d", ihl, !route[0]));
+    end
+    add_frame(s);
+  endtask
+
+  function automatic bytes_t repeat_byte(byte unsigned value, int count);
+    bytes_t b;
+
+    for (int i = 0; i < count; i++)
+      b.push_back(value);
+    return b;
+  endfunction
+
+  // Random option list of a given size
+  function automatic bytes_t random_options(int room);
+    bytes_t o;
+
+    while (o.size() < room) begin
+      int left;
+      int length;
+      int kind;
+
+      left = room - o.size();
+      kind = $urandom_range(11);
+      case (kind)
+        0: o.push_back(8'h00);
+        1, 2, 3: o.push_back(8'h01);
+        4, 5, 6: begin
+          length = $urandom_range(2, left < 3 ? 3 : (left > 39 ? 39 : left));
+          o.push_back($urandom_range(1) == 1 ? 8'h83 : 8'h89);
+          o.push_back(8'(length));
+          if (length > 2)
+            o.push_back(8'($urandom_range(1) == 1 ? $urandom_range(0, length) : $urandom_range(length + 1, 255)));
+          for (int i = 3; i < length; i++)
+            o.push_back(8'($urandom_range(255)));
+        end
+        7, 8: begin
+          length = $urandom_range(2, left < 2 ? 2 : (left > 12 ? 12 : left));
+          o.push_back(8'($urandom_range(2, 255)));
+          o.push_back(8'(length));
+          for (int i = 2; i < length; i++)
+            o.push_back(8'($urandom_range(255)));
+        end
+        9: begin
+          o.push_back(8'h07);
+          o.push_back(8'($urandom_range(1) == 1 ? $urandom_range(0, 1) : left + $urandom_range(1, 8)));
+        end
+        10: o.push_back(8'($urandom_range(255)));
+        default: begin
+          o.push_back($urandom_range(1) == 1 ? 8'h03 : 8'h09);
+          o.push_back(8'h03);
+          o.push_back(8'h03);
+        end
+      endcase
+    end
+    while (o.size() > room)
+      void'(o.pop_back());
+    return o;
+  endfunction
+
+  task automatic test_options();
+    spec_t s;
+    int    gap_one;
+    int    gap_nops;
+    int    errors_before;
+
+    errors_before = errors;
+    walker_hold = 0;
+    write_percent = 100;
+    gap_percent = 0;
+    drain(5000);
+
+    // One case for each rule of the option walk
+    add_options(6, '{8'h83, 8'h03, 8'h04, 8'h00}, 0);
+    add_options(6, '{8'h83, 8'h03, 8'h03, 8'h00}, 1);
+    add_options(7, '{8'h89, 8'h07, 8'h04, 8'h0A, 8'h0B, 8'h0C, 8'h0D, 8'h00}, 1);
+    add_options(7, '{8'h89, 8'h07, 8'h08, 8'h0A, 8'h0B, 8'h0C, 8'h0D, 8'h00}, 0);
+    add_options(6, '{8'h01, 8'h01, 8'h01, 8'h00}, 0);
+    add_options(6, '{8'h00, 8'h83, 8'h03, 8'h03}, 0);
+    add_options(6, '{8'h94, 8'h04, 8'h00, 8'h00}, 0);
+    add_options(6, '{8'h07, 8'h01, 8'h83, 8'h03}, 0);
+    add_options(6, '{8'h07, 8'h05, 8'h83, 8'h03}, 0);
+    add_options(6, '{8'h83, 8'h00, 8'h03, 8'h00}, 0);
+    add_options(6, '{8'h03, 8'h03, 8'h03, 8'h00}, 0);
+    add_options(6, '{8'h83, 8'h03, 8'hFF, 8'h00}, 0);
+    add_options(7, '{8'h83, 8'h02, 8'h83, 8'h05, 8'h04, 8'h00, 8'h00, 8'h00}, 1);
+    add_options(7, '{8'h01, 8'h83, 8'h07, 8'h04, 8'h00, 8'h00, 8'h00}, 1);
+    add_options(7, '{8'h01, 8'h01, 8'h83, 8'h07, 8'h04, 8'h00}, 0);
+    add_options(8, '{8'h44, 8'h0C, 8'h05, 8'h00}, 0);
+    add_options(8, {repeat_byte(8'h01, 8), '{8'h83, 8'h03, 8'h03, 8'h00}}, 1);
+    add_options(9, {repeat_byte(8'h01, 12), '{8'h83, 8'h03, 8'h03, 8'h00}}, 1);
+    add_options(9, {repeat_byte(8'h01, 10), '{8'h83, 8'h06, 8'h04, 8'h00}}, 1);
+    add_options(10, '{8'h83, 8'h27, 8'h04}, 0);
+    add_options(15, '{8'h83, 8'h28, 8'h04}, 1);
+    add_options(15, repeat_byte(8'h01, 40), 0);
+    add_options(15, {repeat_byte(8'h01, 39), '{8'h89}}, 0);
+    add_options(15, {repeat_byte(8'h01, 36), '{8'h83, 8'h04, 8'h04, 8'h00}}, 1);
+    begin
+      bytes_t o;
+
+      for (int i = 0; i < 12; i++)
+        o = {o, '{8'h07, 8'h03, 8'h00}};
+      add_options(15, {o, '{8'h83, 8'h04, 8'h04, 8'h00}}, 1);
+    end
+    start_driver();
+    drain(10000);
+    check_counts("option cases");
+
+    // Frames of one beat without in_eop, so the next in_sop ends them. For IHL
+    // 9 to 15 the header never completes, and no walk may hold that in_sop.
+    for (int n = 0; n < 4; n++) begin
+      int ihl_of[4] = '{6, 7, 12, 15};
+
+      s = legal_spec(8);
+      s.ihl = ihl_of[n];
+      s.total = 4 * s.ihl + s.payload;
+      s.options = repeat_byte(8'h01, 4 * s.ihl - 20);
+      s.cut = 32;
+      s.no_eop = 1;
+      add_frame(s);
+    end
+    s = legal_spec(64);
+    add_frame(s);
+    start_driver();
+    drain(10000);
+    check_counts("option frames ended by the next in_sop");
+
+    // First beats behind a frame with options: a single option, then 40 of one byte
+    for (int n = 0; n < 20; n++)
+      add_options(6, '{8'h94, 8'h04, 8'h00, 8'h00});
+    sop_gap_min = 0;
+    last_sop_cycle = -1;
+    start_driver();
+    drain(10000);
+    gap_one = sop_gap_min;
+    for (int n = 0; n < 20; n++)
+      add_options(15, repeat_byte(8'h01, 40));
+    sop_gap_min = 0;
+    last_sop_cycle = -1;
+    start_driver();
+    drain(10000);
+    gap_nops = sop_gap_min;
+    $display("FIGURE first_beat_gap one_option %0d forty_nops %0d", gap_one, gap_nops);
+    if (gap_one > 3 || gap_nops > 43)
+      fail("first beats wait longer behind options than their walks need");
+    check_counts("first beats behind options");
+
+    // Random options, one-beat frames back to back among IHL 5 ones, then with
+    // gaps and slow banks
+    for (int round = 0; round < 2; round++) begin
+      write_percent = round == 0 ? 100 : 50;
+      gap_percent = round == 0 ? 0 : 20;
+      for (int n = 0; n < 400; n++) begin
+        int ihl;
+
+        ihl = $urandom_range(3) == 0 ? 5 : ($urandom_range(1) == 1 ? $urandom_range(6, 7) : $urandom_range(8, 15));
+        s = legal_spec(8 * $urandom_range(1, 8));
+        s.ihl = ihl;
+        s.total = 4 * ihl + s.payload;
+        if (ihl > 5)
+          s.options = random_options(4 * ihl - 20);
+        if ($urandom_range(15) == 0)
+          s.cut = $urandom_range(1, s.total - 1);
+        // Padding of a frame without in_eop must not land in its header
+        if ($urandom_range(15) == 0 && (s.cut == 0 || s.cut > 4 * ihl))
+          s.no_eop = 1;
+        add_frame(s);
+      end
+      s = legal_spec(64);
+      add_frame(s);
+      start_driver();
+      drain(100000);
+      check_counts(round == 0 ? "random options" : "random options with gaps and slow banks");
+    end
+    write_percent = 100;
+    gap_percent = 0;
+    if (errors == errors_before)
+      $display("PASS source routes in the options are malformed, other options are not");
+  endtask
+
   initial begin
     test_rst_n_timing();
     test_axi_reset_timing();
@@ -1417,8 +1846,15 @@ module reasm_west_tb;
     end
 
     test_rates();
+    $display("FIGURE ihl5_entry_latency %0d to %0d", ihl5_latency_min, ihl5_latency_max);
     test_no_resource();
     test_enable();
+    test_short_headers();
+    test_enable_first_beats();
+    ihl5_latency_min = 0;
+    ihl5_latency_max = 0;
+    test_options();
+    $display("FIGURE ihl5_entry_latency_among_options %0d to %0d", ihl5_latency_min, ihl5_latency_max);
     test_rst_n_from_axi();
 
     if (errors == 0)
