@@ -134,15 +134,13 @@ Egress stream
 
 Each datagram leaves as one frame: the 40-byte IPv6 header followed by the
 L4 header and data, with no gap between fragments. Datagrams leave in the
-order in which they complete. ``out_valid`` stays high from ``out_sop`` to
-``out_eop`` as long as the walker keeps pace, which it does for fragments of
-1,480 bytes. With short fragments an idle cycle can appear inside a frame,
-because each fragment starts a new cell and its last beat is partial. An
-8,200-byte datagram in fragments of 576 bytes leaves at about 0.97 beats a
-cycle.
+order in which they complete. Each fragment's last beat is partial (8 bytes
+for a 1,480-byte fragment), and the walker reads one beat a cycle, so
+``out_valid`` can fall for a cycle inside a frame. ``out_rate`` bounds the
+loss.
 
-Data and side signals hold while ``out_valid`` is high and ``out_ready`` is
-low.
+Once ``out_valid`` is high, it stays high with its data and side signals
+until the beat is taken, except at ``rst_n``.
 
 Session lookup
 --------------
@@ -153,7 +151,8 @@ answers still owed from before a reset of ``rst_n`` included. The session
 block answers every request, in order, with ``sess_rsp_valid`` high for one
 cycle, at any later cycle. A response with hit 0 drops the datagram as
 ``no_session``. The translator reserves a slot for every request it issues,
-so a response is never refused.
+so a response is never refused. Once ``sess_req_valid`` is high, it stays
+high with its data until the request is taken, except at ``rst_n``.
 
 Throughput
 ----------
@@ -192,7 +191,9 @@ completes.
 synchronous resets act at edge 4, so no transfer is taken from edge 3 on. A
 read whose address is taken from edge 3 while ``rst_n`` is low returns the
 reset value of its register, zero for status and counters. A low pulse of
-``rst_n`` that no rising edge samples has no effect.
+``rst_n`` that no rising edge samples has no effect. A frame in progress on
+the egress at ``rst_n`` ends without ``out_eop``, and a session request in
+progress is withdrawn. The neighbours drop them.
 
 The session block has a reset of its own, and it answers every request that
 it took. Every answer owed for a request taken before the reset acted (up to
@@ -202,6 +203,7 @@ after the release gets its own answer. Only ``rst_n`` and ``axi_rst_n`` low
 together clear the count of answers owed, so both must be low together at
 power-on, and the session block must owe no answer then.
 
+``axi_rst_n`` must stay low for at least four ``clk`` cycles.
 ``axi_clk_out`` stands low while ``axi_rst_n`` is low, after ending the high
 phase in progress. After release, the first rising edge of ``axi_clk_out``
 comes at the third rising ``clk`` edge after ``axi_rst_n`` rises. Every AXI
@@ -223,13 +225,17 @@ The AXI4-Lite slave has a 12-bit address space of 32-bit registers. With
 nothing in progress ``awready``, ``wready`` and ``arready`` are high. A write
 address that arrives without its data, or data without its address, is taken
 and held until the other half comes, as AXI4-Lite allows. ``wstrb`` is ignored
-(every write is of the whole word). At most one write and one read are in
-progress. When a read and a write are both offered at one edge, both addresses
+(every write is of the whole word). The slave serves one transfer at a time.
+While a write is in progress (address or data taken, response not yet taken)
+``arready`` is low, and while read data waits ``awready`` and ``wready`` are
+low. A write counts as offered when its address and data are both offered,
+so a read taken with a write's address alone returns the value before that
+write. When a read and a write are both offered at one edge, both addresses
 are taken at that edge, and the read is answered only after the write's
 response has been taken, so it returns the written value. The write lands in
 its register at the first ``clk`` edge after the ``axi_clk`` edge that takes
-its response, so a write cut by ``axi_rst_n`` changes nothing. An address not in the table answers SLVERR on
-read and write and changes nothing.
+its response, so a write cut by ``axi_rst_n`` changes nothing. An address not
+in the table answers SLVERR on read and write and changes nothing.
 
 .. list-table::
    :header-rows: 1
@@ -303,6 +309,8 @@ read and write and changes nothing.
      - drops of code ``n`` (0 to 7), saturating at 0xFFFF_FFFF; a write of
        any value clears it
 
+Bits that a row does not name read as zero, and writes to them are ignored.
+
 The code ``n`` of ``DROPS_n`` is the drop code of *dryas-reasm design plan*,
 Drop codes. ``DROPS_7`` (0x05C) counts ``overlap_datagram``, one for each
 context that the overlap rule of the ECO build drops. A datagram can count
@@ -320,12 +328,14 @@ A counter that is incremented in the cycle of a clear reads 1 afterwards. A
 read returns the counter as it stood at the ``clk`` edge on which the read
 address was taken, and an increment at that edge is not included. Writes to
 ``HASH_SEED`` and ``AGE_LIMIT`` take effect on the next fragment that the
-classifier or the context engine sees, and a fragment already past the
-classifier keeps its set. A changed seed therefore splits datagrams in
+classifier or the context engine sees, and ``AGE_LIMIT`` is used by the aging
+scanner from its next visit. A fragment already past the classifier keeps its
+set. A changed seed therefore splits datagrams in
 flight.
 
-The translator takes a new prefix at the first ``clk`` edge, from the second
-after the write lands, that follows a cycle in which no datagram whose session
+Each write of ``PREFIX_HI``, ``PREFIX_MID`` or ``PREFIX_LO`` is a change of
+its own. The translator takes a new prefix at the first ``clk`` edge, from
+the second after the write lands, that follows a cycle in which no datagram whose session
 request has been taken is waiting for its response, streaming or being
 walked. Every datagram whose session request is taken at that edge or later
 uses the new prefix, in its IPv6 source and in its L4 checksum alike. A

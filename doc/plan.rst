@@ -62,8 +62,9 @@ otherwise:
 * the frame holds at least total length bytes. Bytes past total length are
   padding and are discarded.
 
-The first three rules are decided at beat 0 (or beat 1 for a header longer
-than 32 bytes), and the options once the header is read. A frame that ends
+The first three rules are decided at beat 0 (or beat 1 when IHL is 8 or
+more, unless ``in_eop`` came at beat 0), and the options once the header is
+read. A frame that ends
 before the end of its header (IHL times 4 bytes) is malformed at the
 classifier too. Otherwise the frame length is known only at ``in_eop``. A
 fragment that ends short has some cells written already, so it goes to the
@@ -610,7 +611,8 @@ replaces the L4 destination port with the response's port. The L4 checksum is
 updated by the one's complement difference of the pseudo-header and the port
 (RFC 1624), applied as the checksum field passes in the payload stream,
 whichever fragment holds it (bytes 16 and 17 of the L4 header for TCP, 6 and 7
-for UDP). The header is 40 bytes and every fragment but the last is a multiple
+for UDP). A TCP datagram shorter than 18 bytes keeps the checksum bytes that
+it holds unchanged. The header is 40 bytes and every fragment but the last is a multiple
 of 8 bytes, so each fragment lands on an 8-byte boundary of the output beat
 and the payload shifter selects among four 64-bit alignments.
 

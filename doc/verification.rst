@@ -638,8 +638,7 @@ noted.
 * A write to ``AGE_TICK`` makes the age counter step within the new number of
   cycles, whatever the cycle count was.
 * A write to a read-only register in the table answers OKAY and changes
-  nothing. Unused bits of ``CONTROL``, ``STATUS`` and ``AGE_LIMIT`` are not
-  checked.
+  nothing.
 * The L4 checksum is compared up to the sign of zero (0x0000 and 0xFFFF).
 * A UDP datagram with checksum 0 may or may not send a session request.
 * A datagram's prefix is decided by the edge that takes its request, and a
@@ -670,8 +669,10 @@ What is not covered
 * A cut frame without ``in_eop`` is taken in whole beats, so ``random`` cuts
   it at least one beat short of its total length.
 * A read offered while a write is already in progress, or a write while a
-  read is, because the specification states the outcome only for the two
-  offered at one edge. The bench never offers them apart.
+  read is. The slave serves one transfer at a time (*dryas-reasm interface*,
+  Registers), and the bench never offers them apart.
+* Unused bits of ``CONTROL``, ``STATUS`` and ``AGE_LIMIT``, which read as
+  zero.
 
 Results
 -------

@@ -61,11 +61,14 @@ Header pipeline
    * - set
      - the final hash add, one cycle after the entry
 
-When IHL is above 8, the header ends in beat 1, so the entry waits in stage 2
-for that beat's words. If the next frame starts first, the waiting frame is
-decided as malformed. A frame whose bytes end before its header does, with
-``in_eop`` in beat 0 or in beat 1, is malformed too, whatever the bytes past
-``in_empty`` hold. Every frame that starts with ``in_sop`` produces exactly
+When IHL is 8 or more, the entry waits in stage 2 for beat 1's words, unless
+``in_eop`` came at beat 0 (above 8 the header ends in beat 1). If the next
+frame starts first, the waiting frame is decided as malformed. So a frame of
+IHL 8 that holds only its 32-byte header and ends at the next ``in_sop`` is
+malformed here and leaves ``b0`` where it was, while the same frame ended by
+``in_eop`` is admitted and then counted as short. A frame whose bytes end
+before its header does, with ``in_eop`` in beat 0 or in beat 1, is malformed
+too, whatever the bytes past ``in_empty`` hold. Every frame that starts with ``in_sop`` produces exactly
 one table entry, marked as a drop when a rule fails, and every drop decided
 here counts once as ``malformed``.
 
@@ -173,7 +176,9 @@ starting in bank ``b0`` takes ``(n + 3 - p) / 4`` cells in the bank at position
 or 1, 1, 0 and 0 for 2 cells. If every bank has that many free cells, the
 fragment is admitted, its cells are reserved and ``b0`` advances by one.
 Otherwise the fragment is dropped whole as ``no_resource`` and its beats are
-consumed without writing. Dropped and malformed fragments never move ``b0``.
+consumed without writing. A fragment that passes the classifier moves ``b0``
+at its admission, even when its frame then ends short. Fragments that the
+classifier decides as malformed, and those refused for cells, never move it.
 
 Striping and link entries
 ~~~~~~~~~~~~~~~~~~~~~~~~~
