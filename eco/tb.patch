@@ -730,7 +730,7 @@
      int short_ihl[$] = '{5, 6, 7, 8, 15};
      int waited;
 -    longint stalls;
-     watchdog_cycles = 60000;
+     watchdog_cycles = cycle + 60000;
      power_on(1'b0);
 +    if (eco_build) begin
 +      watchdog_cycles += 50000;
@@ -905,7 +905,7 @@
      end
    endtask
  
-@@ -4137,6 +4622,14 @@
+@@ -4142,6 +4627,14 @@
      sessions = new();
      model = new(sessions);
      model.trace = $test$plusargs("trace");
@@ -920,7 +920,7 @@
      next_id = 1;
      key_ways = WAYS;
      background_max_length = 3000;
-@@ -4173,6 +4666,8 @@
+@@ -4178,6 +4671,8 @@
      rst_assert_cycle = 0;
      axi_assert_cycle = 0;
      $display("run %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
@@ -928,4 +928,4 @@
 +      $display("overlap rule of the ECO build");
      case (test_name)
        "workload": run_workload();
-       "drops": run_drops();
+       "drops": begin
