@@ -1024,3 +1024,33 @@ is in *Target check on a spoiled bank*.
      -
      -
      - *Top detailed route*
+   * - 98
+     - ``reasm_buf``
+     - built again from a clean build folder on a new machine, RTL unchanged by the port repairs; GDS, views and the whole sign-off run: SIGNOFF PASS with run 79's figures
+     - +40.3
+     - 0
+     - +5.5
+     -
+     - 0
+     - 14,651
+     - *Port repairs and the rebuild*
+   * - 99
+     - ``reasm_ctx``
+     - built again from a clean build folder, RTL unchanged; routed clean, GDS and views; the whole sign-off run repeats run 78's figures and fails only its record item, on two bench figures without a row in ``runs/signoff.csv``
+     - +7.5
+     - 0
+     - +3.5
+     -
+     - 0
+     -
+     - *Port repairs and the rebuild*
+   * - 100
+     - ``reasm_top``
+     - the repaired RTL (53,371 cells) on runs 98 and 99: placed (-122.0 ps) and through the tree, on placement parasitics; global route running when recorded
+     - -348.9
+     - -18,652.3
+     - -2.75
+     -
+     -
+     -
+     - *Port repairs and the rebuild*

@@ -21,6 +21,8 @@ reasm_buf,timed_endpoints,14052
 reasm_buf,wire_length_um,149061
 reasm_ctx,bench_cycles,27769
 reasm_ctx,bench_fragment_cycles,4
+reasm_ctx,bench_fragment_cycles_104,4
+reasm_ctx,bench_fragment_cycles_96,4
 reasm_ctx,bench_in_rate,1
 reasm_ctx,bench_out_rate,0.9957
 reasm_ctx,bench_out_rate_mtu576,0.9627
@@ -40,6 +42,8 @@ reasm_ctx,timed_endpoints,26286
 reasm_ctx,wire_length_um,491233
 reasm_ctx_eco,bench_cycles,27769
 reasm_ctx_eco,bench_fragment_cycles,4
+reasm_ctx_eco,bench_fragment_cycles_104,4
+reasm_ctx_eco,bench_fragment_cycles_96,4
 reasm_ctx_eco,bench_in_rate,1
 reasm_ctx_eco,bench_out_rate,0.9957
 reasm_ctx_eco,bench_out_rate_mtu576,0.9627

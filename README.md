@@ -9,57 +9,37 @@ at 1.0 GHz as a top level (`reasm_top`) with four hardened cell buffer banks
 
 <img src="runs/reasm_top_place.png" width="420" alt="reasm_top after detailed placement">
 
-**Status: not signed off.** Both partitions are signed off: their whole
-`signoff` runs say SIGNOFF PASS. The bank (`reasm_buf`) passed in runs 58
-and 61, and again in run 79 from its repair stage with the committed flow.
-The context engine (`reasm_ctx`) passed in run 78 (setup +7.5 ps, hold
-+3.5 ps at FF, figures recorded in `runs/signoff.csv`), once the repair
-stage on the routed wires stopped counting the nets it repairs as free
-wires (*Context engine closure, third round*). Its tree is still over the
-plan's 290 ps (315.4 ps). The late change (the overlap rule) is built as
-RTL and testbench patches that pass bench, mutants and coverage in CI, and
-`make eco` patches it into the context engine's signed-off routed database
-by script, in three repair rounds. Its whole sign-off run on run 78's engine
-says SIGNOFF PASS (run 87: setup +5.3 ps, hold +5.8 ps, 592 cells added and
-8 removed, outline, pins and clock tree kept; *Physical ECO, end to end*).
-The top is not signed off. It was last routed on older partitions (run 50,
-25,870 violations left after four bounded passes). Rebuilt on the
-signed-off partitions in one build folder (run 81), its global route has no
-overflow, repair in rounds on the route's parasitics written out took
-setup from -1,779.2 ps to -310.3 ps in ten minutes (run 83), and routing
-again the 453 nets that the router had detoured up and down the context
-engine took it to -11.8 ps (run 90; *Top global route and repair*). Run 90's
-detailed route was stopped in its sixteenth pass at about 860 markers, since
-it would not have ended in the time left and its grid misses the top's IR
-drop. The top's grid is now denser (*Top grid, compared*), and run 93, on
-it, reaches -7.1 ps at global route without overflow (84,379 markers after
-its first detailed-route pass). Run 93's detailed route fell at half
-run 90's rate (17,800 markers after its seventh pass, run 90: 8,732), and
-64% of its markers lay beside the M5 straps, whose via stacks down to the
-rails had M4 pads as wide as the straps; it was stopped. The grid now
-builds those stacks of the technology's own vias, two cuts a layer, on
-0.312 um straps (the top's own cells at 1.86% and 1.92% in PDNSim; drawn
-on run 93's global route, 4.5% fewer markers after the second pass), and
-run 97 builds the top again from its grid stage on it. Its repair rounds,
-run in the session that made its first route, left -519.1 ps after the
-detours, as run 92's had (-477.7 ps), so the stage now runs them from the
-saved first route in a session of their own, as run 93 did (-7.1 ps).
-So run again, run 97's rounds and detours reached -199.9 ps, on an input
-path from `sess_req_ready` that hold repair padded with two delay cells, and
-it is not routed in detail. Its detailed route is to run in saved
-segments: ten passes, then a clean-up round that routes again the nets that
-the markers name (*Top detailed route*).
-Misses stand in
-`signoff/pending`. RTL freeze is declared at commit `fcc74f9` (below).
-Figures that rest on the typical-only SRAM view are estimates.
+**Status: not signed off.** The top's RTL was repaired after the freeze for
+faults shown at its ports, each with a bench case that fails on the frozen
+RTL: minimum datagrams at one fragment every four cycles (the walker's and
+translator's job entries went from four to eight), session answers owed
+across `rst_n`, a prefix change with a request standing on the port, frames
+that end inside their IPv4 header, `CONTROL.enable` at 0 with frames ended
+by `in_sop`, RFC 7915's expired TTL and source route options, and the
+assertion of `rst_n`, which is now synchronized. The partitions' RTL and
+netlists did not change. The build folder was lost with the machine, so both
+partitions were rebuilt from the committed flow: the bank (run 98) says
+SIGNOFF PASS again with run 79's figures, and the context engine (run 99)
+repeats run 78's figures (setup +7.49 ps, hold +3.52 ps) in a whole sign-off
+run that passed 28 items and failed only its record item, since two new
+bench figures had no row in `runs/signoff.csv`. The rows are now written,
+and that run is to be repeated. The top was synthesized again on the
+repaired RTL (53,371 cells, 46,247 before) and rebuilt on those partitions
+(run 100): it is placed (setup -122.0 ps on placement estimates) and through
+its clock tree (-348.9 ps and hold -2.75 ps, on the session response
+register and the first sum of the checksum difference), and its global route
+had not ended when this was written. Its earlier layouts (runs 50 to 97,
+*Top detailed route* and the records before it) were of the frozen RTL.
+Misses stand in `signoff/pending`. Figures that rest on the typical-only
+SRAM view are estimates.
 
 ## Targets and results
 
 | target | specification | measured (run) |
 |---|---|---|
 | clock | 1.0 GHz core, 500 MHz AXI4-Lite | constrained at 1.0 GHz in every run |
-| setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 | sign-off: bank +40.8 ps (58 and 61, pass; +40.3 ps in 79), context engine +7.5 ps (78, pass; -29.6 ps in 70), top -1,046.4 ps on partition views without wires (50); flat through both levels -1,046.4 ps (50); top at global route on the route's parasitics, not sign-off: -11.8 ps (90), -7.1 ps (93), -199.9 ps (97) |
-| hold at FF, 8 ps uncertainty | slack >= 0 | sign-off: bank +5.2 ps (58 and 61, pass; +5.5 ps in 79), context engine +3.5 ps (78, pass; -7.3 ps in 70), top -394.8 ps (50); flat through both levels -311.3 ps (50) |
+| setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 | sign-off: bank +40.8 ps (58 and 61, pass; +40.3 ps in 79 and 98), context engine +7.5 ps (78, pass; +7.5 ps in 99, whose whole run failed its record item alone; -29.6 ps in 70), top -1,046.4 ps on partition views without wires (50); flat through both levels -1,046.4 ps (50); top at global route on the route's parasitics, not sign-off: -11.8 ps (90), -7.1 ps (93), -199.9 ps (97), all on the frozen RTL; on the repaired RTL after the tree, on placement parasitics: -348.9 ps (100) |
+| hold at FF, 8 ps uncertainty | slack >= 0 | sign-off: bank +5.2 ps (58 and 61, pass; +5.5 ps in 79 and 98), context engine +3.5 ps (78, pass; +3.5 ps in 99; -7.3 ps in 70), top -394.8 ps (50); flat through both levels -311.3 ps (50) |
 | clock insertion | <= 595 ps (`clk`), <= 714 ps (`axi_clk`), skew <= 100 ps | flat through both levels at SS (50): `clk` 485.0 to 1,107.6 ps, skew 622.6 ps; `axi_clk` 483.8 to 491.0 ps, skew 7.3 ps. Partitions alone at SS on their final SPEF, against the plan's 290 ps: bank 158.2 to 216.4 ps, port skew 10.7 ps (58, pass); context engine 169.6 to 315.4 ps (78), port skew 28.9 ps (78, pass) |
 | SLVT share | <= 35% of cells | final netlists: bank 6.0% (49), context engine 18.6% (44), top 17.4% (50); not measured again since |
 | outline | rectangle, 1.5:1; die area at most 14,720 um² (bank), 25,610 (context engine), 103,400 (top) | top 392.80 x 261.90 um (102,874 um², 1.4998, run 67's floorplan); bank 129.82 x 112.86 um (14,651 um², run 61), context engine 97.90 x 260.28 um (25,482 um², run 64), from sign-off's die figures and the abstracts |
@@ -69,13 +49,13 @@ Figures that rest on the typical-only SRAM view are estimates.
 | static IR drop | 1.0% per partition, 2.0% top | bank 0.79% (58), context engine 0.60% (64 and 78); top 10.2% on VDD and 16.0% on VSS at the context engine (50, miss), the top's own worst cell 5.2% and 6.5% (50); on the new grid, PDNSim estimate on run 81's placement, not sign-off: own cells 1.8% and 1.9%, the context engine's node 6.8% and 11.0% (*Top grid, compared*); on run 97's grid (narrower via stacks, 0.312 um M5 straps), on run 93's placement, 1.86% and 1.92% (*Top detailed route*) |
 | `in_rate` | >= 0.98 | 1.000 (bench, RTL) |
 | `out_rate` | >= 0.98 | 0.9957 (bench, RTL) |
-| `fragment_cycles` | <= 4.0 | 4.000 (bench, RTL) |
+| `fragment_cycles` | <= 4.0 | 4.000 (bench, RTL), and 4.000 for datagrams of two 104-byte or two 96-byte fragments at session latencies of 1 to 16 cycles |
 | coverage | >= 90% of lines and branches | top 100% and 99.7% (sign-off coverage check, RTL) |
-| size at synthesis | 9,000 a bank, 32,000 ctx, 42,000 top's own logic (planned, the measured sizes of the frozen RTL); sign-off allows 1.5 times | bank 8,794 at `STAGE_BEATS` 7; context engine 31,332; top's own logic 46,247 (sign-off's size item counts 46,242 and passes, on run 50) |
+| size at synthesis | 9,000 a bank, 32,000 ctx, 42,000 top's own logic (planned, the measured sizes of the frozen RTL); sign-off allows 1.5 times | bank 8,794 at `STAGE_BEATS` 7; context engine 31,332; top's own logic 53,371 on the repaired RTL (run 100; 46,247 on the frozen RTL, where sign-off's size item counted 46,242 and passed, on run 50) |
 
 Runs 58 and 59 were built by the flow of commit `a415abb`, runs 60 and 61
 by that of `34cc3ae`, runs 78 and 79 by that of the commit that records
-them (the repair stage of *Context engine closure, third round*), run 62 (the physical ECO) by that of `e0af8b2`, runs 83 and 87 (the top's repair rounds at global route, the ECO's three rounds) by that of the commit that records them, run 90 by that of `7036bbc`, run 92 by that of `b4c58e8` (the new grid), run 93 by that of `ebcb0d1` (the best repair round kept), runs 94 to 97 by that of the commit that records them, and
+them (the repair stage of *Context engine closure, third round*), run 62 (the physical ECO) by that of `e0af8b2`, runs 83 and 87 (the top's repair rounds at global route, the ECO's three rounds) by that of the commit that records them, run 90 by that of `7036bbc`, run 92 by that of `b4c58e8` (the new grid), run 93 by that of `ebcb0d1` (the best repair round kept), runs 94 to 97 by that of the commit that records them, runs 98 to 100 by that of the commit that records them, and
 run 50 and earlier by the commits named in `runs/runs.rst`.
 
 ## Documents
@@ -129,15 +109,27 @@ writes the layout pictures (it needs ImageMagick's `convert`).
 Closed:
 
 - Specification, interface and review table (`doc/`), with the second
-  review's cases S1 to S5 built and covered by bench runs.
+  review's cases S1 to S5 built and covered by bench runs. The interface
+  now states the egress gaps inside a frame, when a header of IHL 8 is
+  decided, the starting bank after a frame that ends short, unused register
+  bits, one AXI transfer at a time, a short TCP datagram's checksum, the
+  aging scanner's limit, prefix words as separate changes, the shortest
+  `axi_rst_n` pulse, transfers cut by `rst_n`, and valid signals held until
+  taken.
 - The whole RTL (`rtl/`): lint clean with Verilator `-Wall`; unit benches
-  of the bank, the context engine and both sides of the top pass.
+  of the bank, the context engine and both sides of the top pass. The
+  top's RTL carries the port repairs listed under Status, each with its
+  case in the top bench (`drops`, `long_short`, `rst_reset`, `session` and
+  `registers` runs) and in the west or east unit bench. The partitions' RTL
+  is that of the freeze.
 - The top-level bench and reference model (`tb/`, `doc/verification.rst`):
   all 12 runs pass in CI, the mutant check catches 30 of 30 over all
   modules and 20 of 20 in control logic (the `session` run now sends
   protocols 38 and 49, which catch bit 5 of the job's protocol held at 0),
   and coverage of the RTL is 100% of
-  lines and 99.7% of branches (in CI). The `order` run goes on with
+  lines and 99.7% of branches (in CI). The bench's C++ takes about ten
+  minutes to compile, most of it one file, and a local CI run took 48
+  minutes on the loaded machine, well over the 20-minute aim. The `order` run goes on with
   datagrams whose keys differ only in the identification, interleaved and
   in one hash set (`doc/verification.rst`). A bench at the bank's own ports
   (`tb/buf`) fills every staging slot.
@@ -192,8 +184,22 @@ Closed:
 
 Open:
 
-- The top's first pass (run 50, *First top GDS* in `runs/`): routed with
-  four bounded detailed-route passes on run 43's bank, 25,870 violations
+- The top on the repaired RTL (run 100, *Port repairs and the rebuild* in
+  `runs/`): synthesized (53,371 cells), placed and through its clock tree
+  on the bank of run 98 and the engine of run 99; its global route was
+  running when this was written, and it has no detailed route yet. Its
+  sign-off, the flat timing and clock-tree checks, the budget check and the
+  top on the ECO's engine all wait for its routed database. The context
+  engine's whole sign-off run is to be repeated with the new bench figures
+  recorded, and the ECO of run 99's engine (`make eco-ctx`) was running.
+- The AXI slave takes its asynchronously asserted reset as the synchronous
+  reset of its own flip-flops, so a fall of `axi_rst_n` just before the
+  last `axi_clk` edge can leave one of them metastable and commit a write
+  whose response the manager never saw (*West side*, Resets). A
+  synchronizer on `axi_clk` cannot take the assertion in, because that
+  clock stops; this is not repaired.
+- The top on the frozen RTL, from its first pass (run 50, *First top GDS*
+  in `runs/`) to run 97. Run 50 was routed with four bounded detailed-route passes on run 43's bank, 25,870 violations
   left, GDS written. Sign-off fails on routing (25,188 markers, most in the
   east spine), DRC (5,386 markers on a fifth of the die), slack (setup -1,046.4 ps, hold -394.8 ps at FF), slew (3,717
   pins at SS) and IR drop (10.2% and 16.0% at the context engine). Its
@@ -301,7 +307,7 @@ Open:
   context engine and the top go out as the ECO build); it was
   run on run 61's bank only, since the ECO's engine and the top are not
   signed off. `make view-check-reasm_buf`, `view-check-reasm_ctx` and
-  `budget-check` compare the partitions' views with timing of their final
+  `budget-check`, which `make signoff` now runs, compare the partitions' views with timing of their final
   netlists (bank of run 61 and engine of run 60 within 3.0 ps at SS and
   FF) and the top's timing at every partition pin with the partitions' own
   budgets, which fails on run 59's global route at both corners, most of
