@@ -6,6 +6,16 @@ set dbu [$block getDbUnitsPerMicron]
 # up one band and down the next, so each link is short. Tcl sorts are stable.
 # Flops of the clk domain come first and those of axi_clk last, so that at
 # most one link changes clock and takes a lockup latch.
+#
+# At the top, each band is cut into tiles 20 um tall, and inside a tile the
+# flops on one clock net (the root's or one clock gate's) are linked before
+# the next net's. A link between two nets joins branches of the tree whose
+# arrivals differ, and hold repair pads it: in run 100, with bands alone,
+# 8,594 of the 13,298 links changed net, and the tree stage put 6,785 delay
+# cells in the spines, 4,821 of them in front of SI pins. Tiles of 20 um
+# leave 1,328 such links for 37% more chain wire (42,000 to 58,000 um), on
+# run 100's placement. The partitions keep the bands alone: their sign-off
+# runs were built so.
 proc clock_root {net} {
   while {$net ne "NULL"} {
     set driver ""
@@ -28,16 +38,28 @@ proc clock_root {net} {
 }
 
 set band [expr {10.0 * $dbu}]
+set tile [expr {[dict get {reasm_buf 0 reasm_ctx 0 reasm_top 20.0} $level] * $dbu}]
 set flops {}
 foreach inst [$block getInsts] {
   if {![string match SDF* [[$inst getMaster] getName]]} continue
   lassign [$inst getLocation] x y
   set column [expr {int($x / $band)}]
   set height [expr {$column % 2 ? -$y : $y}]
-  set domain [expr {[clock_root [[$inst findITerm CLK] getNet]] eq "clk" ? 0 : 1}]
-  lappend flops [list $column $height $inst $domain]
+  set clock_net [[$inst findITerm CLK] getNet]
+  set domain [expr {[clock_root $clock_net] eq "clk" ? 0 : 1}]
+  if {$tile > 0} {
+    set row [expr {int($y / $tile)}]
+    set row [expr {$column % 2 ? -$row : $row}]
+    set group [$clock_net getName]
+  } else {
+    set row 0
+    set group ""
+  }
+  lappend flops [list $column $height $inst $domain $row $group]
 }
 set flops [lsort -integer -index 1 $flops]
+set flops [lsort -index 5 $flops]
+set flops [lsort -integer -index 4 $flops]
 set flops [lsort -integer -index 0 $flops]
 set flops [lsort -integer -index 3 $flops]
 
