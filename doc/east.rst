@@ -156,10 +156,11 @@ dropped as they arrive, before any answer to a new request.
 The response register feeds a short pipeline that computes the checksum
 difference, the one's complement sum of the new destination address, the new
 port and the prefix, plus the complements of the old destination and port.
-The IPv4 source is in both pseudo-headers and cancels. The three adder stages
-keep each sum to at most three operands. The difference is ready four cycles
-after the response, at least two cycles before the first beat of the datagram
-can reach the input register.
+The IPv4 source is in both pseudo-headers and cancels. Its thirteen words are
+summed in a tree of two-operand adds, one level a cycle, and the 20-bit total
+is folded into 16 bits. The difference is ready five cycles after the
+response, at least one cycle before the first beat of the datagram can reach
+the input register.
 
 The verdict is a drop (``no_session``) when the response has hit 0, when the
 protocol is neither TCP nor UDP, when a UDP checksum is zero, or when the TTL

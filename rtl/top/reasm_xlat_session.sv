@@ -138,13 +138,16 @@ module reasm_xlat_session
   logic                               response_hit;
   logic [INDEX_W-1:0]                 sum1_index;
   logic                               sum1_valid;
-  logic [4:0][17:0]                   sum1;
+  logic [6:0][16:0]                   sum1;
   logic [INDEX_W-1:0]                 sum2_index;
   logic                               sum2_valid;
-  logic [1:0][19:0]                   sum2;
+  logic [3:0][17:0]                   sum2;
   logic [INDEX_W-1:0]                 sum3_index;
   logic                               sum3_valid;
-  logic [19:0]                        sum3;
+  logic [1:0][18:0]                   sum3;
+  logic [INDEX_W-1:0]                 sum4_index;
+  logic                               sum4_valid;
+  logic [19:0]                        sum4;
   logic [16:0]                        fold;
   logic [15:0]                        folded;
 
@@ -192,8 +195,8 @@ module reasm_xlat_session
   assign request_skip = request_ready && !lookup_q[request_index];
 
   // Verdicts in job order, for complete jobs only. A verdict may be given in
-  // the cycle its response arrives: the checksum difference follows four
-  // cycles later, still two cycles before the datagram's first beat can
+  // the cycle its response arrives: the checksum difference follows five
+  // cycles later, still one cycle before the datagram's first beat can
   // reach the translator's input register, where the difference is taken.
   assign judge_ready = busy[judge_index] && !judged[judge_index]
                        && (!complete_q[judge_index] || ports_ok[judge_index]);
@@ -248,7 +251,7 @@ module reasm_xlat_session
 
     reasm_clock_gate u_diff_gate (
       .clk(clk),
-      .enable(sum3_valid && sum3_index == INDEX_W'(i)),
+      .enable(sum4_valid && sum4_index == INDEX_W'(i)),
       .test_enable(test_enable),
       .gated_clk(diff_clk)
     );
@@ -482,29 +485,40 @@ module reasm_xlat_session
       sum1_valid <= 1'b0;
       sum2_valid <= 1'b0;
       sum3_valid <= 1'b0;
+      sum4_valid <= 1'b0;
     end else begin
       sum1_valid <= response_valid;
       sum2_valid <= sum1_valid;
       sum3_valid <= sum2_valid;
+      sum4_valid <= sum3_valid;
     end
   end
 
+  // Thirteen words in a tree of two-operand adds, one level a cycle. A sum
+  // of three words in one cycle took about 1.3 ns at SS once placed (run 101).
   always_ff @(posedge clk) begin
-    sum1[0] <= 18'(address_words[7]) + 18'(address_words[6]) + 18'(address_words[5]);
-    sum1[1] <= 18'(address_words[4]) + 18'(address_words[3]) + 18'(address_words[2]);
-    sum1[2] <= 18'(address_words[1]) + 18'(address_words[0]) + 18'(response_port);
-    sum1[3] <= 18'(prefix_sum) + 18'(inverse_high);
-    sum1[4] <= 18'(inverse_low) + 18'(inverse_port);
+    sum1[0] <= 17'(address_words[7]) + 17'(address_words[6]);
+    sum1[1] <= 17'(address_words[5]) + 17'(address_words[4]);
+    sum1[2] <= 17'(address_words[3]) + 17'(address_words[2]);
+    sum1[3] <= 17'(address_words[1]) + 17'(address_words[0]);
+    sum1[4] <= 17'(response_port) + 17'(prefix_sum);
+    sum1[5] <= 17'(inverse_high) + 17'(inverse_low);
+    sum1[6] <= 17'(inverse_port);
     sum1_index <= response_index;
-    sum2[0] <= 20'(sum1[0]) + 20'(sum1[1]) + 20'(sum1[2]);
-    sum2[1] <= 20'(sum1[3]) + 20'(sum1[4]);
+    sum2[0] <= 18'(sum1[0]) + 18'(sum1[1]);
+    sum2[1] <= 18'(sum1[2]) + 18'(sum1[3]);
+    sum2[2] <= 18'(sum1[4]) + 18'(sum1[5]);
+    sum2[3] <= 18'(sum1[6]);
     sum2_index <= sum1_index;
-    sum3 <= sum2[0] + sum2[1];
+    sum3[0] <= 19'(sum2[0]) + 19'(sum2[1]);
+    sum3[1] <= 19'(sum2[2]) + 19'(sum2[3]);
     sum3_index <= sum2_index;
+    sum4 <= 20'(sum3[0]) + 20'(sum3[1]);
+    sum4_index <= sum3_index;
   end
 
   // End-around fold of the 20-bit sum; the second carry cannot carry again
-  assign fold = 17'(sum3[15:0]) + 17'(sum3[19:16]);
+  assign fold = 17'(sum4[15:0]) + 17'(sum4[19:16]);
   assign folded = fold[15:0] + 16'(fold[16]);
 
   // Prefix. A change waits until no datagram whose request was taken is in
