@@ -134,6 +134,29 @@ proc load_clocked_stage {odb} {
   set_cell_choice
 }
 
+# Hold repair in a session with SS and FF loaded misreads the top's divided
+# clock: at FF the tree up to the divider keeps its SS delay, so a register
+# of axi_clk was clocked 39 ps late at FF at its divider alone, and the
+# input s_axi_awvalid read 74.7 ps of hold slack against 219.9 ps with FF
+# alone (run 102's tree stage). Hold repair there padded the AXI inputs
+# with up to three delay cells (413 ps at SS) on paths that then missed
+# setup by 178.8 ps. At the top, hold checks captured by axi_clk and its
+# forwarded copy are left out of such a repair, and flow/hold_fast.tcl
+# repairs them with FF alone.
+proc divided_hold_off {} {
+  global level
+  if {$level eq "reasm_top"} {
+    set_false_path -hold -to [get_clocks {axi_clk axi_clk_out}]
+  }
+}
+
+proc divided_hold_on {} {
+  global level
+  if {$level eq "reasm_top"} {
+    unset_path_exceptions -hold -to [get_clocks {axi_clk axi_clk_out}]
+  }
+}
+
 proc save_stage {name} {
   global build
   write_db $build/$name.odb

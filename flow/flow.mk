@@ -79,12 +79,12 @@ LEFS_reasm_top := $(foreach part,$(PARTITIONS),$(CURDIR)/build/$(part)/$(part).l
 flow-help:
 	@echo "synth-LEVEL floorplan-LEVEL pdn-LEVEL scan-LEVEL global_place-LEVEL place-LEVEL"
 	@echo "cts-LEVEL global_route-LEVEL route-LEVEL final-LEVEL gds-LEVEL"
-	@echo "abstract-LEVEL check-LEVEL early-LEVEL picture-LEVEL, for LEVEL in $(LEVELS); place-all; gds-all; ci-flow"
+	@echo "abstract-LEVEL check-LEVEL early-LEVEL picture-LEVEL route-probe-LEVEL, for LEVEL in $(LEVELS); place-all; gds-all; ci-flow"
 
 # Stages of one level. The top's floorplan needs the partitions' abstracts.
 define level_rules
 
-.PHONY: synth-$(1) $(foreach stage,$(STAGES),$(stage)-$(1)) gds-$(1) abstract-$(1) check-$(1) early-$(1) picture-$(1) clean-$(1)
+.PHONY: synth-$(1) $(foreach stage,$(STAGES),$(stage)-$(1)) gds-$(1) abstract-$(1) check-$(1) early-$(1) picture-$(1) route-probe-$(1) clean-$(1)
 
 synth-$(1): build/$(1)/synth/1_2_yosys.v
 floorplan-$(1): build/$(1)/floorplan.odb
@@ -135,8 +135,9 @@ build/$(1)/place.odb: build/$(1)/global_place.odb flow/detail_place.tcl $(SDC_fl
 
 build/$(1)/cts.odb: build/$(1)/place.odb flow/cts.tcl $(SDC_flow_$(1)) $(FLOW_COMMON) \
     flow/reasm_top/clock_trunk.tcl flow/level_tree.tcl \
-    $(if $(filter reasm_top,$(1)),$(foreach part,$(PARTITIONS),build/$(part)/final.latency.txt))
+    $(if $(filter reasm_top,$(1)),flow/hold_fast.tcl $(foreach part,$(PARTITIONS),build/$(part)/final.latency.txt))
 	LEVEL=$(1) SDC_FILES="$(SDC_flow_$(1))" $(OPENROAD_RUN) -log build/$(1)/logs/cts.log flow/cts.tcl
+	$(if $(filter reasm_top,$(1)),LEVEL=$(1) SDC_FILES="$(SDC_flow_$(1))" CORNER=FF HOLD_STAGE=cts $(OPENROAD_RUN) -log build/$(1)/logs/cts_hold_fast.log flow/hold_fast.tcl)
 
 build/$(1)/global_route.odb: build/$(1)/cts.odb flow/global_route.tcl $(SDC_flow_$(1)) $(FLOW_COMMON) \
     $(if $(filter reasm_top,$(1)),flow/global_route_detours.tcl)
@@ -213,6 +214,13 @@ check-$(1): build/$(1)/place.odb
 # Constraints and taps of the placed level, judged by sign-off
 early-$(1): build/$(1)/place.odb
 	signoff run signoff/$(1).toml --early build/$(1)/place.odb --out build/early/$(1)
+
+# Route probe of the tree stage (three congestion passes, no repair), with
+# its overflow markers drawn
+route-probe-$(1): build/$(1)/cts.odb flow/route_probe.tcl flow/picture.tcl $(FLOW_COMMON)
+	LEVEL=$(1) SDC_FILES="$(SDC_flow_$(1))" $(OPENROAD_RUN) -log build/$(1)/logs/route_probe.log flow/route_probe.tcl
+	QT_QPA_PLATFORM=offscreen ODB=build/$(1)/probe/route_probe.odb MARKERS="Global route" \
+	  PICTURE=$(CURDIR)/build/$(1)/probe/congestion.png timeout 600 openroad -no_init -no_splash -gui flow/picture.tcl
 
 # Layout pictures for the record, reduced to 16 colours: the placed and the
 # routed level, and the global routing with its overflow markers

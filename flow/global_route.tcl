@@ -96,7 +96,9 @@ proc repair_all {{setup_options {}}} {
   repair_design -slew_margin 15 -cap_margin 10
   repair_timing -setup -repair_tns 100 {*}$setup_options
   unset_dont_use {HB*xp67_ASAP7_75t_*}
+  divided_hold_off
   repair_timing -hold -hold_margin 10 -max_buffer_percent 50
+  divided_hold_on
   set_cell_choice
   repair_design -slew_margin 15 -cap_margin 10
 }

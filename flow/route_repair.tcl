@@ -100,7 +100,9 @@ repair_timing -setup -repair_tns 100 -setup_margin [dict get {reasm_buf 0 reasm_
 # wires came out at 3 to 5 fF against about 1 fF estimated, and setup fell
 # from +30.5 ps here to -65.8 ps (run 76).
 unset_dont_use {HB*xp67_ASAP7_75t_*}
+divided_hold_off
 repair_timing -hold -hold_margin 5 -setup_margin 40 -max_buffer_percent 10
+divided_hold_on
 
 # Hold repair leaves some input registers short (RSZ-0064): in run 60,
 # frag_key_q[19] kept -36.8 ps at FF behind two hold buffers, with 116 ps
@@ -141,7 +143,9 @@ proc pad_hold_endpoints {} {
     if {$added == 0} break
   }
 }
+divided_hold_off
 pad_hold_endpoints
+divided_hold_on
 set_cell_choice
 repair_design -slew_margin 15 -cap_margin 10
 
