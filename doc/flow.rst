@@ -231,6 +231,18 @@ saved as a database under ``build/LEVEL``:
 From the tree on, each session loads SS and FF together. Hold repair may
 use the platform's hold delay cells (``HB*xp67``), which synthesis and
 placement do not. Most hold buffers go on scan links between gated branches.
+With both corners loaded, the tree up to the top's clock divider keeps its
+SS delay at FF, so the hold checks captured by ``axi_clk`` and
+``axi_clk_out`` read up to about 150 ps too short there. At the top, hold
+repair in such a session leaves those checks out, and the tree stage
+repairs hold once more in a session with FF alone (``flow/hold_fast.tcl``).
+The route repair stage has no such pass yet.
+
+``make route-probe-LEVEL`` routes a level's tree stage globally with three
+congestion passes, every non-default rule off and no repair, and writes the
+overflow by layer and a picture of the router's markers
+(``build/LEVEL/probe``). It judges a placement in minutes, where the top's
+own first route takes up to 60 passes of several minutes each.
 
 Every level's tree is built level by level by ``flow/level_tree.tcl``,
 without the tree builder, whose binary tree took eight levels of buffers
@@ -406,7 +418,11 @@ After the power grid every ``DFFHQN`` flop is replaced by its scan twin
 asynchronous reset and stay off the chains. Every clock gate's test enable
 comes from ``scan_en``. After a first global placement the chains are
 stitched in a serpentine order over 10 um bands, in equal parts: 3 chains in
-a bank, 6 in the context engine and 8 in the top's own logic. ``SDFH`` has
+a bank, 6 in the context engine and 8 in the top's own logic. At the top,
+each band is cut into tiles 20 um tall, and inside a tile the flops on one
+clock net (the root's or one clock gate's) are linked before the next
+net's, because a link between two nets joins tree branches whose arrivals
+differ and takes hold buffers. ``SDFH`` has
 only ``QN``, so every chain inverts at each flop. At the top the ``clk``
 flops come first and the ``axi_clk`` flops last, so that one link changes
 clock, and it gets a lockup latch (``DLLx1``, open while ``clk`` is low).

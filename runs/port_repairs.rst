@@ -108,7 +108,7 @@ On placement and tree parasitics::
 
     stage             WNS (ps)   TNS (ps)     hold (ps)
     placement         -122.0     -4,534.7
-    tree              -348.9     -18,652.3    -2.75   (148 hold buffers)
+    tree              -348.9     -18,652.3    -2.75   (6,792 hold cells)
 
     clock trunk: u_ctx registers at 459.8 ps, top registers at 419.2 ps
     axi clock: AXI registers at 411.8 ps, clk registers at 419.1 ps
@@ -121,13 +121,162 @@ which now selects the old destination among eight entries. In ``axi_clk``
 the slave's ``s_axi_bresp[1]`` is at -182.8 ps. The repair rounds at global
 route take these next.
 
-The first global route (``GLOBAL_ROUTE_FIRST``), started at the end of the
-tree, had not ended after 100 minutes on 4 threads, beside the context
-engine's sign-off run, the ECO and a CI run, when this was recorded. Its
-repair rounds and detours follow in the same ``make`` call, and the detailed
-route is to start from them only with no overflow and setup near zero.
+The repair's own message counts 148 hold buffers; the database holds 6,792
+cells that hold repair added at the tree stage (6,785 ``HB4xp67`` delay
+cells), 4,821 of them in front of a scan flop's ``SI`` pin. The tree stage
+found 6,403 hold endpoints, the worst -231.7 ps at FF. A scan link from a
+flop on a gated branch to one on a free branch is where they go: the gated
+branches arrive about 70 ps early at FF (``gen_entry[6].address[5]`` at
+251.6 ps, ``u_walker/bank_link_rd_cell[25]`` at 319.5 ps), and the chains,
+stitched in bands 10 um wide, changed clock net on 8,594 of their 13,298
+links.
 
-Not done in this run yet: the detailed route, the final stage, the top's
-sign-off, flat timing and the clock-tree check, the budget check, and the
-top on the ECO's engine (``make eco-top``), which all need the routed
-database.
+The first global route was started twice, and stopped by hand the second
+time after 75 minutes, in its twentieth of 60 congestion passes, which then
+took four minutes each. A probe of the same tree stage with three passes, with the
+settings that ``flow/route_probe.tcl`` (``make route-probe-reasm_top``) now
+holds, left 26,360 overflows (M6 17,629, M4
+2,201, M3 2,182, M5 1,461, M2 1,104, M7 1,783) in three places
+(``runs/reasm_top_congestion_run100.png``):
+
+* M6 over the context engine, from 90 to 175 um high, where the spines'
+  traffic crosses it; M6 is the only horizontal layer there, four tracks to
+  a routing cell. 1,121 nets cross the engine, 762 of them in that band.
+* The east end of the east spine (x 330 to 392 um), on every layer: the
+  translator's 256-bit paths and the stream pins, and M6 over the east
+  banks next to it.
+* The north end of the east channel, at the session pins.
+
+The east side holds more than its rows take at the placement's density of
+0.75: its cells take about 6,400 um2 of about 7,900, and the placer put
+466 um2 of the translator west of the context engine, 380 entry address
+flops and 37 of the response register's among them, 100 um from the
+session pins. With 59 wide clock nets on the tree, the router, where
+overflow is left after its passes, relaxes one net's rule and starts its
+passes again (the probe saw it five times in 15 minutes), so a first route
+that does not converge does not end either. The probe clears every
+non-default rule for that reason.
+
+Run 101: scan links by clock net
+--------------------------------
+
+Run 101 is run 100 from global placement with the chains stitched by clock
+net inside 20 um tiles of each band (``flow/scan_chains.tcl``, at the top
+only; the partitions keep the bands that their signed-off runs were built
+with). On run 100's placement that leaves 1,328 links that change net, for
+16,000 um more chain wire::
+
+    stage             WNS (ps)   TNS (ps)     hold (ps)   hold cells
+    placement         -231.2     -5,723.4     10.98
+    tree              -590.5     -23,798.5    5.66        3,635 (2,034 at SI)
+
+    hold endpoints before repair: 3,147 (run 100: 6,403), TNS -46.6 ns
+    (run 100: -91.9 ns)
+    route probe: 11,401 overflows (M6 10,123, M4 892, M2 214, M3 63, M5 57,
+    M7 52); demand 1,705,386 against 2,107,834 in run 100
+
+Half the hold cells went, and the probe's overflow fell to 43%, most of it
+off the lower layers. Setup after the tree is worse: the first and second
+sums of the checksum difference (``sum1[35]`` -590.5 ps, ``sum2[14]``
+-257.9 ps). Each adds three 16-bit words in one cycle; ``sum1[35]`` runs
+from the response register through 17 gates, about 1.3 ns at SS with its
+wires, so no repair of a placement closes it. Run 100 had the same logic at
+-262.9 ps on another placement. The placer still put 360 entry flops west
+of the context engine.
+
+Run 102: the checksum difference as a tree of two-operand adds
+---------------------------------------------------------------
+
+The difference's thirteen words are now added two at a time, one level a
+cycle (``rtl/top/reasm_xlat_session.sv``), and the difference is ready five
+cycles after the response instead of four, still a cycle before the
+datagram's first beat can reach the translator's input register. On that
+RTL, ``signoff run signoff/reasm_top.toml --only
+lock,design,bench,mutants,coverage`` passed: 15 of 15 bench items, 30 of
+30 and 20 of 20 mutants, 100% of 1,809 lines and 99.7% of 694 branches.
+
+Run 102 is the top synthesized again on it (53,360 cells) and built from
+its floorplan with run 101's chains::
+
+    stage             WNS (ps)   TNS (ps)     hold (ps)   hold cells
+    placement         -164.9     -2,671.4     11.58
+    tree              -178.8     -4,115.7     -21.01      3,639 (2,161 at SI)
+
+    clk: worst -76.6 ps at sum4[19], then the response register
+    (address_words, -65.1 to -48.2 ps) and u_packer/flush (-65.5 ps)
+    axi_clk: s_axi_bresp[1] -178.8 ps; axi_clk_out: s_axi_awready -124.8 ps
+    route probe: 12,273 overflows (M6 11,683, M4 542, M2 20, M3 18, M5 4,
+    M7 6)
+
+The sums are off the list of misses, and the probe's overflow on the lower
+layers is gone: what is left is on M6 over the context engine, where the
+spines' traffic crosses it (``runs/reasm_top_congestion_run103.png`` is
+run 103's, on the same placement). The worst paths are now the AXI slave's.
+``s_axi_bresp[1]`` comes from the input ``s_axi_awvalid`` through three
+delay cells (131, 139 and 143 ps) that hold repair put there.
+
+That padding was not needed. With SS and FF loaded in one session, the tree
+up to the clock divider kept its SS delay at FF: on run 102's tree stage,
+the divider's register was clocked at 110.5 ps at FF as the capture of a
+hold check, against 71.1 ps with FF alone, and ``s_axi_awvalid`` read 74.7
+ps of hold slack against 219.9 ps. The flow's hold repair now leaves out
+the checks captured by ``axi_clk`` and ``axi_clk_out`` wherever both
+corners are loaded at the top, and the tree stage repairs hold once more in
+a session with FF alone (``flow/hold_fast.tcl``), as sign-off reads it.
+
+Run 103: the divided clock's hold with FF alone
+-----------------------------------------------
+
+Run 103 is run 102 from its tree stage with that change::
+
+    stage             WNS (ps)   TNS (ps)     hold (ps)
+    tree              -76.6      -2,255.3     +10.0 at FF alone
+                                              (4 delay cells in that pass)
+
+    axi_clk: worst +1.98 ps (s_axi_rdata[24]); axi_clk_out: worst +604.4 ps
+    clock trunk: top registers at 403.4 ps, target 411.7 ps
+    axi clock: axi_clk_out at 419.0 ps, AXI registers at 396.8 ps
+    route probe: 12,283 overflows (M6 11,544, M4 680, M3 18, M2 15, M5 14,
+    M7 12)
+
+The AXI paths meet setup, and the worst ``clk`` paths are the last sum of
+the difference, the response register after its input delay, and the
+packer's ``flush``, within 77 ps. The tree stage's own report still reads
+the divided clock's hold as the two-corner session sees it (-197.4 ps);
+the pass with FF alone reads -28.5 ps before its repair, on
+``u_translator/u_packer/out_valid``, which the two-corner repair had left
+short (RSZ-0064), and +10.0 ps after it. The hold repair of the route
+repair stage has the same exclusion but no pass with FF alone yet, so the
+divided clock's hold after detailed routing rests on sign-off's own check.
+
+The target check on its placement (``make check-reasm_top``) fails on the
+scan chains alone: each of the 8 chains holds 1,688 to 1,694 flops against
+the plan's 1,500, since the top now has 13,546 flops (11,713 on the frozen
+RTL); more chains need more scan ports at the top.
+
+Its global route, from the stage's first route of up to 60 passes, was
+started from this tree stage; the probe's M6 overflow over the context
+engine is what its passes have to spread, over the engine's full height.
+
+The context engine's whole run, repeated
+----------------------------------------
+
+The whole sign-off run of run 99's context engine was repeated with the
+rows of the two new bench figures written, on the top bench of the port
+repairs (before the checksum tree above): SIGNOFF PASS, 29 items passed
+(setup +7.49 ps, hold +3.52 ps, 31,332 cells, 58.1 mW), in 1 h 50 min with
+4 cores.
+
+Run 104: the ECO of run 99's engine
+-----------------------------------
+
+``make eco-ctx`` patched the overlap rule into run 99's routed database as
+in run 87 (326 cells of the patch) and wrote its GDS and views. Its first
+whole sign-off run failed the bench, coverage, mutants, gate-level and
+record items on the ``rst_reset`` bench case (``in rst_n: in_ready 1
+out_valid 1``): the ECO's patched copy of the sources (``make eco-src``,
+under the build folder) had been made before the top's repaired reset was
+in the working copy, so its bench ran the frozen top against the repaired
+bench. Every physical item passed, with setup +5.27 ps and hold +5.79 ps,
+as in run 87. The copy was made again from the RTL of the checksum tree and
+the run repeated.

@@ -1036,7 +1036,7 @@ is in *Target check on a spoiled bank*.
      - *Port repairs and the rebuild*
    * - 99
      - ``reasm_ctx``
-     - built again from a clean build folder, RTL unchanged; routed clean, GDS and views; the whole sign-off run repeats run 78's figures and fails only its record item, on two bench figures without a row in ``runs/signoff.csv``
+     - built again from a clean build folder, RTL unchanged; routed clean, GDS and views; the whole sign-off run repeats run 78's figures and fails only its record item, on two bench figures without a row in ``runs/signoff.csv``; repeated with the rows written: SIGNOFF PASS
      - +7.5
      - 0
      - +3.5
@@ -1046,11 +1046,51 @@ is in *Target check on a spoiled bank*.
      - *Port repairs and the rebuild*
    * - 100
      - ``reasm_top``
-     - the repaired RTL (53,371 cells) on runs 98 and 99: placed (-122.0 ps) and through the tree, on placement parasitics; global route running when recorded
+     - the repaired RTL (53,371 cells) on runs 98 and 99: placed (-122.0 ps) and through the tree, on placement parasitics, with 6,792 hold cells (4,821 at scan inputs); first global route stopped in its twentieth of 60 passes; route probe 26,360 overflows, 17,629 of them on M6
      - -348.9
      - -18,652.3
      - -2.75
+     - 26,360 (probe)
      -
      -
+     - *Port repairs and the rebuild*
+   * - 101
+     - ``reasm_top``
+     - run 100 from global placement, scan links by clock net in 20 um tiles: 3,635 hold cells (2,034 at scan inputs); the sums of the checksum difference at -590.5 ps after the tree; first global route stopped in its eighteenth pass
+     - -590.5
+     - -23,798.5
+     - +5.66
+     - 11,401 (probe)
+     -
+     -
+     - *Port repairs and the rebuild*
+   * - 102
+     - ``reasm_top``
+     - the checksum difference as a tree of two-operand adds (53,360 cells), built from synthesis; worst on the AXI inputs that hold repair padded; first global route stopped in its tenth pass for run 103
+     - -178.8
+     - -4,115.7
+     - -21.0
+     - 12,273 (probe)
+     -
+     - 94,896
+     - *Port repairs and the rebuild*
+   * - 103
+     - ``reasm_top``
+     - run 102 from its tree stage, the divided clock's hold repaired with FF alone: the AXI paths meet setup; hold at FF alone +10.0 ps; global route started
+     - -76.6
+     - -2,255.3
+     - +10.0
+     - 12,283 (probe)
+     -
+     - 94,849
+     - *Port repairs and the rebuild*
+   * - 104
+     - ``reasm_ctx``
+     - ECO of run 99's engine (``make eco-ctx``); the first whole sign-off run failed its bench-based items on a stale copy of the top's sources, every physical item passed; repeated on a fresh copy
+     - +5.3
+     - 0
+     - +5.8
+     -
+     - 0
      -
      - *Port repairs and the rebuild*

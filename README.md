@@ -16,30 +16,31 @@ translator's job entries went from four to eight), session answers owed
 across `rst_n`, a prefix change with a request standing on the port, frames
 that end inside their IPv4 header, `CONTROL.enable` at 0 with frames ended
 by `in_sop`, RFC 7915's expired TTL and source route options, and the
-assertion of `rst_n`, which is now synchronized. The partitions' RTL and
-netlists did not change. The build folder was lost with the machine, so both
-partitions were rebuilt from the committed flow: the bank (run 98) says
-SIGNOFF PASS again with run 79's figures, and the context engine (run 99)
-repeats run 78's figures (setup +7.49 ps, hold +3.52 ps) in a whole sign-off
-run that passed 28 items and failed only its record item, since two new
-bench figures had no row in `runs/signoff.csv`. The rows are now written,
-and that run is to be repeated. The top was synthesized again on the
-repaired RTL (53,371 cells, 46,247 before) and rebuilt on those partitions
-(run 100): it is placed (setup -122.0 ps on placement estimates) and through
-its clock tree (-348.9 ps and hold -2.75 ps, on the session response
-register and the first sum of the checksum difference), and its global route
-had not ended when this was written. Its earlier layouts (runs 50 to 97,
-*Top detailed route* and the records before it) were of the frozen RTL.
-Misses stand in `signoff/pending`. Figures that rest on the typical-only
-SRAM view are estimates.
+assertion of `rst_n`, which is now synchronized. For timing, the checksum
+difference now adds its words two at a time over one more cycle. The
+partitions' RTL and netlists did not change. Both partitions were rebuilt
+from the committed flow on a new machine and say SIGNOFF PASS in whole
+runs again: the bank (run 98) with run 79's figures and the context engine
+(run 99) with run 78's (setup +7.49 ps, hold +3.52 ps). The top on the
+repaired RTL is through its clock tree and not yet routed: run 103 has setup
+-76.6 ps (TNS -2,255.3 ps) and hold +10.0 ps at FF on placement
+parasitics, after three changes that runs 100 to 103 found: scan links
+grouped by clock net (6,792 hold cells in run 100, 3,635 in run 101), the
+checksum tree, and hold repair of the divided AXI clock with the fast corner
+alone (a two-corner session padded the AXI inputs with 413 ps). Its route
+probe leaves 12,283 overflows, nearly all on M6 over the context engine,
+and its first global route was running when this was written. Its earlier
+layouts (runs 50 to 97) were of the frozen RTL. Misses stand in
+`signoff/pending`. Figures that rest on the typical-only SRAM view are
+estimates.
 
 ## Targets and results
 
 | target | specification | measured (run) |
 |---|---|---|
 | clock | 1.0 GHz core, 500 MHz AXI4-Lite | constrained at 1.0 GHz in every run |
-| setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 | sign-off: bank +40.8 ps (58 and 61, pass; +40.3 ps in 79 and 98), context engine +7.5 ps (78, pass; +7.5 ps in 99, whose whole run failed its record item alone; -29.6 ps in 70), top -1,046.4 ps on partition views without wires (50); flat through both levels -1,046.4 ps (50); top at global route on the route's parasitics, not sign-off: -11.8 ps (90), -7.1 ps (93), -199.9 ps (97), all on the frozen RTL; on the repaired RTL after the tree, on placement parasitics: -348.9 ps (100) |
-| hold at FF, 8 ps uncertainty | slack >= 0 | sign-off: bank +5.2 ps (58 and 61, pass; +5.5 ps in 79 and 98), context engine +3.5 ps (78, pass; +3.5 ps in 99; -7.3 ps in 70), top -394.8 ps (50); flat through both levels -311.3 ps (50) |
+| setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 | sign-off: bank +40.8 ps (58 and 61, pass; +40.3 ps in 79 and 98), context engine +7.5 ps (78, pass; +7.5 ps in 99, pass; -29.6 ps in 70), top -1,046.4 ps on partition views without wires (50); flat through both levels -1,046.4 ps (50); top at global route on the route's parasitics, not sign-off: -11.8 ps (90), -7.1 ps (93), -199.9 ps (97), all on the frozen RTL; on the repaired RTL after the tree, on placement parasitics: -348.9 ps (100), -76.6 ps (103) |
+| hold at FF, 8 ps uncertainty | slack >= 0 | sign-off: bank +5.2 ps (58 and 61, pass; +5.5 ps in 79 and 98), context engine +3.5 ps (78, pass; +3.5 ps in 99, pass; -7.3 ps in 70), top -394.8 ps (50); flat through both levels -311.3 ps (50); top on the repaired RTL after the tree, FF alone, placement parasitics: +10.0 ps (103) |
 | clock insertion | <= 595 ps (`clk`), <= 714 ps (`axi_clk`), skew <= 100 ps | flat through both levels at SS (50): `clk` 485.0 to 1,107.6 ps, skew 622.6 ps; `axi_clk` 483.8 to 491.0 ps, skew 7.3 ps. Partitions alone at SS on their final SPEF, against the plan's 290 ps: bank 158.2 to 216.4 ps, port skew 10.7 ps (58, pass); context engine 169.6 to 315.4 ps (78), port skew 28.9 ps (78, pass) |
 | SLVT share | <= 35% of cells | final netlists: bank 6.0% (49), context engine 18.6% (44), top 17.4% (50); not measured again since |
 | outline | rectangle, 1.5:1; die area at most 14,720 um² (bank), 25,610 (context engine), 103,400 (top) | top 392.80 x 261.90 um (102,874 um², 1.4998, run 67's floorplan); bank 129.82 x 112.86 um (14,651 um², run 61), context engine 97.90 x 260.28 um (25,482 um², run 64), from sign-off's die figures and the abstracts |
@@ -51,11 +52,11 @@ SRAM view are estimates.
 | `out_rate` | >= 0.98 | 0.9957 (bench, RTL) |
 | `fragment_cycles` | <= 4.0 | 4.000 (bench, RTL), and 4.000 for datagrams of two 104-byte or two 96-byte fragments at session latencies of 1 to 16 cycles |
 | coverage | >= 90% of lines and branches | top 100% and 99.7% (sign-off coverage check, RTL) |
-| size at synthesis | 9,000 a bank, 32,000 ctx, 42,000 top's own logic (planned, the measured sizes of the frozen RTL); sign-off allows 1.5 times | bank 8,794 at `STAGE_BEATS` 7; context engine 31,332; top's own logic 53,371 on the repaired RTL (run 100; 46,247 on the frozen RTL, where sign-off's size item counted 46,242 and passed, on run 50) |
+| size at synthesis | 9,000 a bank, 32,000 ctx, 42,000 top's own logic (planned, the measured sizes of the frozen RTL); sign-off allows 1.5 times | bank 8,794 at `STAGE_BEATS` 7; context engine 31,332; top's own logic 53,360 on the repaired RTL with the checksum tree (run 102; 53,371 in run 100; 46,247 on the frozen RTL, where sign-off's size item counted 46,242 and passed, on run 50) |
 
 Runs 58 and 59 were built by the flow of commit `a415abb`, runs 60 and 61
 by that of `34cc3ae`, runs 78 and 79 by that of the commit that records
-them (the repair stage of *Context engine closure, third round*), run 62 (the physical ECO) by that of `e0af8b2`, runs 83 and 87 (the top's repair rounds at global route, the ECO's three rounds) by that of the commit that records them, run 90 by that of `7036bbc`, run 92 by that of `b4c58e8` (the new grid), run 93 by that of `ebcb0d1` (the best repair round kept), runs 94 to 97 by that of the commit that records them, runs 98 to 100 by that of the commit that records them, and
+them (the repair stage of *Context engine closure, third round*), run 62 (the physical ECO) by that of `e0af8b2`, runs 83 and 87 (the top's repair rounds at global route, the ECO's three rounds) by that of the commit that records them, run 90 by that of `7036bbc`, run 92 by that of `b4c58e8` (the new grid), run 93 by that of `ebcb0d1` (the best repair round kept), runs 94 to 97 by that of the commit that records them, runs 98 to 100 by that of `9b0d73c`, run 101 by that of `07d5da1`, run 102 by that of `0252e62`, runs 103 and 104 by that of the commit that records them, and
 run 50 and earlier by the commits named in `runs/runs.rst`.
 
 ## Documents
@@ -140,7 +141,9 @@ Closed:
   `doc/flow.rst`), with the bank's channels kept free of cells and the
   context engine globally routed without overflow.
 - Scan stitching by location with a lockup latch where a top chain changes
-  clock, and the project's own checks, each seen to fail on a bad input:
+  clock (at the top, the flops of one clock net are linked first inside
+  tiles 20 um tall, which halved the tree stage's hold cells in run 101),
+  and the project's own checks, each seen to fail on a bad input:
   the four-state reset and scan shift simulations (`tb/gate`,
   `doc/gate.rst`), flat timing and clock tree across both levels
   (`doc/flat.rst`), and the floorplan and scan target check. The reset and
@@ -149,13 +152,16 @@ Closed:
   (runs 44 and 49) and of the top (run 50, with the plan's chain length of
   at most 1,500 flops balanced within 2%: 1,459 to 1,464).
 - The context engine, signed off (run 78, *Context engine closure, third
-  round* in `runs/`): SIGNOFF PASS, with setup +7.5 ps, hold +3.5 ps at FF,
+  round* in `runs/`, and again as run 99, built from a clean folder on a
+  new machine, whose repeated whole run says SIGNOFF PASS with the same
+  figures): SIGNOFF PASS, with setup +7.5 ps, hold +3.5 ps at FF,
   port skew 28.9 ps, clock slew 28.8 ps, IR drop 0.60%, and routing, DRC
   and LVS clean, recorded in `runs/signoff.csv`. The repair stage on the
   routed wires now gives the nets it repairs an estimated wire (they had
   none, so repair counted them as free), pads hold with cells sized to the
   setup slack, and keeps setup margins for the reroute.
-- The bank, signed off (runs 58 and 61): SIGNOFF PASS, with setup +40.8 ps,
+- The bank, signed off (runs 58 and 61, and again as run 98 from a clean
+  folder on a new machine): SIGNOFF PASS, with setup +40.8 ps,
   hold +5.2 ps, clock slew 28.9 ps, port skew 10.7 ps, IR drop 0.79%, and
   routing, DRC and LVS clean (*Partition closure* in `runs/`). The repair
   stage on the routed wires (`flow/route_repair.tcl`) closed its last setup
@@ -184,14 +190,28 @@ Closed:
 
 Open:
 
-- The top on the repaired RTL (run 100, *Port repairs and the rebuild* in
-  `runs/`): synthesized (53,371 cells), placed and through its clock tree
-  on the bank of run 98 and the engine of run 99; its global route was
-  running when this was written, and it has no detailed route yet. Its
-  sign-off, the flat timing and clock-tree checks, the budget check and the
-  top on the ECO's engine all wait for its routed database. The context
-  engine's whole sign-off run is to be repeated with the new bench figures
-  recorded, and the ECO of run 99's engine (`make eco-ctx`) was running.
+- The top on the repaired RTL (runs 100 to 103, *Port repairs and the
+  rebuild* in `runs/`): run 103 is synthesized (53,360 cells), placed and
+  through its clock tree on the bank of run 98 and the engine of run 99,
+  with setup -76.6 ps and hold +10.0 ps at FF on placement parasitics; its
+  first global route was running when this was written, and it has no
+  detailed route yet. The route probe (`make route-probe-reasm_top`, three
+  congestion passes) leaves 12,283 overflows, 11,544 of them on M6 over the
+  context engine, where the spines' traffic crosses it. The placer puts
+  about 360 of the translator's entry flops west of the context engine,
+  because the east side's cells need more than its rows hold at the
+  placement density of 0.75. The route repair stage's hold repair leaves
+  the divided clock's checks out and has no pass with FF alone yet. The
+  target check (`make check-reasm_top`) fails on run 103's placement on
+  the scan chains alone: 8 chains of up to 1,694 flops against the plan's
+  1,500, since the eight job entries took the top to 13,546 flops. The
+  top's sign-off, the flat timing and clock-tree checks, the budget check
+  and the top on the ECO's engine all wait for its routed database.
+- The ECO of run 99's engine (run 104, `make eco-ctx`): built, and every
+  physical item of its first whole sign-off run passed (setup +5.27 ps,
+  hold +5.79 ps), but that run's bench-based items read a copy of the
+  sources made before the top's repaired reset and failed; the run was
+  repeated on a fresh copy and had not ended when this was written.
 - The AXI slave takes its asynchronously asserted reset as the synchronous
   reset of its own flip-flops, so a fall of `axi_rst_n` just before the
   last `axi_clk` edge can leave one of them metastable and commit a write
