@@ -8,8 +8,13 @@ load_stage $build/scan.odb
 # crowded the middle of its column at 0.60 and overflowed vertically at
 # global routing, so it is spread further. The top's own logic fills most of
 # its free area. At 0.85 it packed the east spine, where the first routed top
-# kept 21,434 of its 25,188 markers (run 50), so it is spread to 0.75.
-set density [dict get {reasm_buf 0.70 reasm_ctx 0.50 reasm_top 0.75} $level]
+# kept 21,434 of its 25,188 markers (run 50), so it was spread to 0.75. With
+# the eight job entries the east side's cells need more than its rows hold
+# at 0.75, and the placer put about 360 entry flops west of the context
+# engine (runs 100 to 103), while the route probe found the lower layers
+# nearly clean (run 103: 680 overflows below M6). At 0.80 the east side
+# holds them.
+set density [dict get {reasm_buf 0.70 reasm_ctx 0.50 reasm_top 0.80} $level]
 global_placement -skip_io -density $density -pad_left 1 -pad_right 1
 source flow/$level/pins.tcl
 source flow/scan_chains.tcl
