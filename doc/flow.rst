@@ -337,10 +337,13 @@ of 100 ps there, because its way selects fan out over the whole column and
 the placement estimate read them about 250 ps faster than the global route
 did (run 58), and its repair has a fanout limit of 20 from the global
 placement on: slew repair alone had buffered the way select to 566 gates as
-a chain of nine buffers (run 60). The tree builder's non-default rules are
-cleared before global routing, because the router started over for each
-clock net whose rule it relaxed. The top's own wide rule, twice the width
-and spacing on M4 to M7, stays on its tree nets longer than 40 um. In the
+a chain of nine buffers (run 60). Every non-default rule is
+cleared before global routing, because where overflow is left the router
+relaxes one clock net's rule at a time and starts all its passes again.
+The top's tree stage still sets its own wide rule, twice the width and
+spacing on M4 to M7, on tree nets longer than 40 um, and global routing
+clears it too: with it, run 100's first route did not end, and without it
+a route of run 105's tree stage left 299 overflows after 10 passes. In the
 context engine the same rule took detailed routing from 6 passes to 61
 (run 66), so its tree keeps the default rule. Detailed routing runs to the router's own end in the partitions
 (64 passes in the context engine). A level whose global route kept

@@ -43,12 +43,15 @@ if {$level eq "reasm_top"} {
 # to 59 ps for 24 fF (run 52).
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 
-# The tree builder's non-default rules only made the router start over
-# once for every clock net it relaxed, so only the flow's own wide rule on
-# the long tree nets stays.
+# Every non-default rule is cleared, the flow's own wide rule on the top's
+# long tree nets too. Where overflow is left after its passes, the router
+# relaxes one such net's rule and starts all its passes again: the
+# tree builder's rules made it start over once for every clock net, and at
+# the top, with 59 wide nets and up to 60 passes of several minutes each,
+# run 100's first route did not end. Without any rule, a route of run 105's
+# tree stage left 299 overflows after 10 passes (11,926 after 3).
 foreach net [[ord::get_db_block] getNets] {
-  set rule [$net getNonDefaultRule]
-  if {$rule ne "NULL" && [$rule getName] ne "clock_wide"} {
+  if {[$net getNonDefaultRule] ne "NULL"} {
     $net setNonDefaultRule NULL
   }
 }
