@@ -239,7 +239,8 @@ repairs hold once more in a session with FF alone (``flow/hold_fast.tcl``).
 The route repair stage has no such pass yet.
 
 ``make route-probe-LEVEL`` routes a level's tree stage globally with three
-congestion passes, every non-default rule off and no repair, and writes the
+congestion passes, every non-default rule off, no constraints read (so no
+net is routed first as critical) and no repair, and writes the
 overflow by layer and a picture of the router's markers
 (``build/LEVEL/probe``). It judges a placement in minutes, where the top's
 own first route takes up to 60 passes of several minutes each.

@@ -1,10 +1,10 @@
 # Route probe: a global route of the tree stage with three congestion passes
 # and no repair, to judge a placement. The stage's own first route at the
-# top takes up to 60 passes of several minutes each where it overflows,
-# and where overflow is left it drops one wide clock net's rule at a time
-# and starts its passes again. The probe writes the overflow by layer, the
-# router's congestion report and a database for the picture, and changes
-# nothing in the build.
+# top takes up to 60 passes of several minutes each where it overflows.
+# The probe reads no constraints, so it routes every net alike, where the
+# stage routes the most critical nets first. It writes the overflow by
+# layer, the router's congestion report and a database for the picture
+# under the level's probe folder, and changes no stage's database.
 source flow/common.tcl
 read_libraries
 read_db $build/cts.odb
@@ -21,16 +21,14 @@ if {$level eq "reasm_top"} {
 }
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 
-# Every non-default rule off, the top's wide one too, so that the router
-# runs its three passes once
+# Every non-default rule off, as the stage clears them
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getNonDefaultRule] ne "NULL"} {
     $net setNonDefaultRule NULL
   }
 }
 
-set critical [expr {$level eq "reasm_top" ? [list -critical_nets_percentage 30] : {}}]
-tee -variable messages [list global_route {*}$critical \
+tee -variable messages [list global_route \
   -congestion_iterations 3 \
   -congestion_report_file $probe/congestion.rpt \
   -allow_congestion -verbose]

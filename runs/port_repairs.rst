@@ -279,4 +279,82 @@ under the build folder) had been made before the top's repaired reset was
 in the working copy, so its bench ran the frozen top against the repaired
 bench. Every physical item passed, with setup +5.27 ps and hold +5.79 ps,
 as in run 87. The copy was made again from the RTL of the checksum tree and
-the run repeated.
+the run repeated: its bench (15 of 15), coverage, power, frozen, routing,
+slack and every other item but the gate-level runs, DRC and mutants had
+passed when this was recorded, 2 h 48 min in, with those three running.
+
+Run 105: placement density 0.80
+--------------------------------
+
+The east side's cells need more than its rows hold at the placement density
+of 0.75, and the placer put the rest west of the context engine, while the
+probes of runs 102 and 103 found the layers below M6 nearly clean. Run 105
+is run 103 from global placement with the top's density at 0.80
+(``flow/global_place.tcl``)::
+
+    stage             WNS (ps)   TNS (ps)     hold (ps)   hold cells
+    placement         -100.5     -1,313.2     11.38
+    tree              -68.1      -1,329.1     +10.0 at FF alone   3,414
+
+    worst: the response register (address_words[79] -68.1 ps, then
+    [96], [98], [112], [92]); axi_clk_out +591.5 ps
+    clock trunk: top registers at 415.2 ps, target 412.8 ps
+    route probe: 11,926 overflows (M6 11,647, M4 238, M2 36, M3 4, M7 1,
+    M5 0); demand 1,494,432 against 1,565,046 in run 103
+    (runs/reasm_top_congestion_run105.png; runs/reasm_top_place.png is
+    its placement)
+
+185 of the session's flops stay west of the context engine (360 in run
+103), and the translator and walker there take 246 um2 (466 um2 in run
+100). In ``axi_clk`` the worst setup endpoint, -9.9 ps, is the scan input
+of ``u_regs/u_axi/commit_data[18]``: the flow's constraints leave
+``scan_en`` free so that shift paths get hold repair, and sign-off's
+functional mode holds it at 0, where this path is not timed. The response
+register is the worst: ``sess_rsp_data[111]`` reaches ``address_words[79]``
+through two delay cells that hold repair put there (179 and 161 ps at SS)
+and the port buffer (65 ps). The port's budgets count from the register
+that the SDC picks nearest the mean clock arrival at SS,
+``u_classifier/u_queue/gen_entry[0].entry[157]`` (409.4 ps), which sits
+behind a clock gate, and gated branches arrive about 70 ps early at FF, so
+the input's hold check at FF asks for that delay. Balancing the gated
+branches at FF as well as at SS would take it and most of the scan links'
+delay cells off; that is not done. The density is now 0.80 at the top, and
+run 105's global route was started.
+
+Run 105's global route
+----------------------
+
+Run 105's first global route was started with the stage as committed then,
+which kept the top's wide rule on 59 tree nets. Probes of its tree stage
+with every non-default rule off, with more congestion passes than the
+committed probe's three, show how far the passes take the route::
+
+    passes    overflows   M6     M4    M2    demand      time
+    3         11,926      11,647 238   36    1,494,432   3 min
+    10        299         255    36    8     1,592,494   14 min
+    20        47          25     19    3     1,688,223   43 min
+
+The passes move the crossings off the spine's height onto detours (M7's
+demand went from 131,838 to 256,374), and converge, slowly. The probe reads no
+constraints, so the stage's option that routes the 30% most critical nets
+first has nothing to rank them by there: a probe of 10 passes without it
+left the same 299 overflows. The stage's first route keeps going until no
+overflow is left or its 60 passes are spent, and where overflow is left the
+router relaxes one wide net's rule and starts all its passes again, so the
+rule could keep a first route from ending. Global routing now clears every
+non-default rule (``flow/global_route.tcl``), and run 105's first route was
+stopped in its 24th pass and started again so, from the same tree stage
+(``make`` with that stage; the tree stage itself still sets the rule).
+
+The restart was first made in the build folder whose partition folders are
+links to those of runs 98 and 99, and ``make`` took the changed stage script
+as a reason to route the bank again: it ran the bank's global route (the
+same settings as before, since the bank has no wide rule) and was stopped
+in its detailed route before it wrote anything further. The bank's route,
+final database, GDS and views are those of run 98; only its global route
+database and two logs were written again.
+
+Run 103's first route, with the wide rule, was still in its passes (37 of
+60 after 2 h 5 min) when this was recorded, and run 105's, without it,
+in its first passes. Neither has reached the repair rounds.
+

@@ -1094,3 +1094,13 @@ is in *Target check on a spoiled bank*.
      - 0
      -
      - *Port repairs and the rebuild*
+   * - 105
+     - ``reasm_top``
+     - run 103 from global placement at a density of 0.80: 185 session flops west of the context engine (360 in run 103); global route started
+     - -68.1
+     - -1,329.1
+     - +10.0
+     - 11,926 (probe)
+     -
+     - 94,892
+     - *Port repairs and the rebuild*

@@ -22,14 +22,17 @@ partitions' RTL and netlists did not change. Both partitions were rebuilt
 from the committed flow on a new machine and say SIGNOFF PASS in whole
 runs again: the bank (run 98) with run 79's figures and the context engine
 (run 99) with run 78's (setup +7.49 ps, hold +3.52 ps). The top on the
-repaired RTL is through its clock tree and not yet routed: run 103 has setup
--76.6 ps (TNS -2,255.3 ps) and hold +10.0 ps at FF on placement
-parasitics, after three changes that runs 100 to 103 found: scan links
-grouped by clock net (6,792 hold cells in run 100, 3,635 in run 101), the
-checksum tree, and hold repair of the divided AXI clock with the fast corner
-alone (a two-corner session padded the AXI inputs with 413 ps). Its route
-probe leaves 12,283 overflows, nearly all on M6 over the context engine,
-and its first global route was running when this was written. Its earlier
+repaired RTL is through its clock tree and not yet routed: run 105 has setup
+-68.1 ps (TNS -1,329.1 ps) and hold +10.0 ps at FF on placement parasitics,
+after four changes that runs 100 to 105 found: scan links grouped by clock
+net (6,792 hold cells in run 100, 3,635 in run 101), the checksum tree, hold
+repair of the divided AXI clock with the fast corner alone (a two-corner
+session padded the AXI inputs with 413 ps), and a placement density of 0.80,
+so that the east side holds the translator. Its route probe leaves 11,926
+overflows after three passes, nearly all on M6 over the context engine, and
+47 after twenty. Global routing now clears the top's wide clock rule, with
+which the router restarts its passes for each net it relaxes; run 105's
+first global route was running again without it when this was written. Its earlier
 layouts (runs 50 to 97) were of the frozen RTL. Misses stand in
 `signoff/pending`. Figures that rest on the typical-only SRAM view are
 estimates.
@@ -56,7 +59,7 @@ estimates.
 
 Runs 58 and 59 were built by the flow of commit `a415abb`, runs 60 and 61
 by that of `34cc3ae`, runs 78 and 79 by that of the commit that records
-them (the repair stage of *Context engine closure, third round*), run 62 (the physical ECO) by that of `e0af8b2`, runs 83 and 87 (the top's repair rounds at global route, the ECO's three rounds) by that of the commit that records them, run 90 by that of `7036bbc`, run 92 by that of `b4c58e8` (the new grid), run 93 by that of `ebcb0d1` (the best repair round kept), runs 94 to 97 by that of the commit that records them, runs 98 to 100 by that of `9b0d73c`, run 101 by that of `07d5da1`, run 102 by that of `0252e62`, runs 103 and 104 by that of the commit that records them, and
+them (the repair stage of *Context engine closure, third round*), run 62 (the physical ECO) by that of `e0af8b2`, runs 83 and 87 (the top's repair rounds at global route, the ECO's three rounds) by that of the commit that records them, run 90 by that of `7036bbc`, run 92 by that of `b4c58e8` (the new grid), run 93 by that of `ebcb0d1` (the best repair round kept), runs 94 to 97 by that of the commit that records them, runs 98 to 100 by that of `9b0d73c`, run 101 by that of `07d5da1`, run 102 by that of `0252e62`, runs 103 and 104 by that of `7bfe092`, run 105 by that of `46e623e` to its tree stage and, for its second global route, with the stage script of `d851465`, and
 run 50 and earlier by the commits named in `runs/runs.rst`.
 
 ## Documents
@@ -190,17 +193,19 @@ Closed:
 
 Open:
 
-- The top on the repaired RTL (runs 100 to 103, *Port repairs and the
-  rebuild* in `runs/`): run 103 is synthesized (53,360 cells), placed and
+- The top on the repaired RTL (runs 100 to 105, *Port repairs and the
+  rebuild* in `runs/`): run 105 is synthesized (53,360 cells), placed and
   through its clock tree on the bank of run 98 and the engine of run 99,
-  with setup -76.6 ps and hold +10.0 ps at FF on placement parasitics; its
+  with setup -68.1 ps and hold +10.0 ps at FF on placement parasitics; its
   first global route was running when this was written, and it has no
   detailed route yet. The route probe (`make route-probe-reasm_top`, three
-  congestion passes) leaves 12,283 overflows, 11,544 of them on M6 over the
-  context engine, where the spines' traffic crosses it. The placer puts
-  about 360 of the translator's entry flops west of the context engine,
-  because the east side's cells need more than its rows hold at the
-  placement density of 0.75. The route repair stage's hold repair leaves
+  congestion passes) leaves 11,926 overflows, 11,647 of them on M6 over the
+  context engine, where the spines' traffic crosses it; twenty passes
+  leave 47. About 185 of the session's flops still sit west of the context
+  engine. The worst path takes `sess_rsp_data` through two hold delay
+  cells, because the port budget's reference register is behind a clock
+  gate, and the gated branches arrive about 70 ps early at FF.
+  The route repair stage's hold repair leaves
   the divided clock's checks out and has no pass with FF alone yet. The
   target check (`make check-reasm_top`) fails on run 103's placement on
   the scan chains alone: 8 chains of up to 1,694 flops against the plan's
@@ -210,8 +215,10 @@ Open:
 - The ECO of run 99's engine (run 104, `make eco-ctx`): built, and every
   physical item of its first whole sign-off run passed (setup +5.27 ps,
   hold +5.79 ps), but that run's bench-based items read a copy of the
-  sources made before the top's repaired reset and failed; the run was
-  repeated on a fresh copy and had not ended when this was written.
+  sources made before the top's repaired reset and failed. Repeated on a
+  fresh copy (the RTL of the checksum tree), its bench (15 of 15),
+  coverage and every item but the gate-level runs, DRC and mutants had
+  passed when this was written; those three were still running.
 - The AXI slave takes its asynchronously asserted reset as the synchronous
   reset of its own flip-flops, so a fall of `axi_rst_n` just before the
   last `axi_clk` edge can leave one of them metastable and commit a write
