@@ -185,13 +185,15 @@ low. ``in_ready`` and ``sess_req_valid`` are low through edge 95 and
 beat can be accepted at edge 96. ``out_valid`` is low until a datagram
 completes.
 
-``rst_n`` is synchronized at assertion too. With edge 1 the first rising
-``clk`` edge at which ``rst_n`` is low, ``in_ready``, ``out_valid`` and
-``sess_req_valid`` are low from edge 3 (they are registers) and the
-synchronous resets act at edge 4, so no transfer is taken from edge 3 on. A
-read whose address is taken from edge 3 while ``rst_n`` is low returns the
-reset value of its register, zero for status and counters. A low pulse of
-``rst_n`` that no rising edge samples has no effect. A frame in progress on
+``rst_n`` is synchronized at assertion too, and it must stay low for at
+least three rising ``clk`` edges. With edge 1 the first rising ``clk`` edge
+at which ``rst_n`` is low, ``in_ready``, ``out_valid`` and ``sess_req_valid``
+are registers that take the synchronizer output at edge 3, so they are low
+after edge 3, and the synchronous resets act at edge 4, so no transfer is
+taken after edge 3. A read whose address is taken from edge 3 while ``rst_n``
+is low returns the reset value of its register, zero for status and
+counters. A low pulse of ``rst_n`` that no rising edge samples has no
+effect. A frame in progress on
 the egress at ``rst_n`` ends without ``out_eop``, and a session request in
 progress is withdrawn. The neighbours drop them.
 

@@ -202,7 +202,7 @@ that the model decides, and ``+seed`` changes the bench's own generator.
        once, and each must leave with its own answer. Last, eight ``rst_n``
        pulses with egress stalled, falling just before and just after an
        edge, in mid-cycle and at the bench's drive point: the port outputs
-       hold to edge 3 and are low from it, reads taken at edge 3 return reset
+       hold through edge 3 and are low after it, reads taken at edge 3 return reset
        values, and a read is offered in the first cycle after release.
      - R8
    * - ``+test=aging``
