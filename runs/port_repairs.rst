@@ -279,9 +279,18 @@ under the build folder) had been made before the top's repaired reset was
 in the working copy, so its bench ran the frozen top against the repaired
 bench. Every physical item passed, with setup +5.27 ps and hold +5.79 ps,
 as in run 87. The copy was made again from the RTL of the checksum tree and
-the run repeated: its bench (15 of 15), coverage, power, frozen, routing,
-slack and every other item but the gate-level runs, DRC and mutants had
-passed when this was recorded, 2 h 48 min in, with those three running.
+the run repeated. It ended in 3 h 32 min with 4 cores::
+
+    PASS  bench        15 of 15 items passed, 8214 s
+    PASS  gatesim      24 of 24 items passed, 12310 s
+    PASS  drc          3 of 3 items passed, 12574 s
+    PASS  mutants      2 of 2 items passed, 12688 s
+            note: survivor 104 (control): ... reasm_ctx.sv:168: rst_n_q stuck at 1 in 'if (!rst_n_q) begin', in the logic of frag_valid_q
+    SIGNOFF PASS reasm_ctx_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The survivor is the fragment port register without its reset, the
+equivalent mutant listed in *dryas-reasm verification* beside the engine's
+other survivors.
 
 Run 105: placement density 0.80
 --------------------------------

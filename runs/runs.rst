@@ -1086,7 +1086,7 @@ is in *Target check on a spoiled bank*.
      - *Port repairs and the rebuild*
    * - 104
      - ``reasm_ctx``
-     - ECO of run 99's engine (``make eco-ctx``); the first whole sign-off run failed its bench-based items on a stale copy of the top's sources, every physical item passed; repeated on a fresh copy
+     - ECO of run 99's engine (``make eco-ctx``); the first whole sign-off run failed its bench-based items on a stale copy of the top's sources, every physical item passed; repeated on a fresh copy: SIGNOFF PASS, 30 items
      - +5.3
      - 0
      - +5.8

@@ -184,7 +184,10 @@ Closed:
   threshold-voltage swaps alone (`doc/eco_physical.rst`). The whole run of
   `signoff/reasm_ctx_eco.toml` says SIGNOFF PASS (setup +5.3 ps, hold +5.8 ps
   at FF, frozen outline, pins and clock tree, 592 cells added and 8 removed),
-  recorded in `runs/signoff.csv`.
+  recorded in `runs/signoff.csv`. The same ECO of run 99's engine (run
+  104, *Port repairs and the rebuild*) says SIGNOFF PASS in a whole run on
+  a copy of the sources with the repaired top (30 items, setup +5.27 ps,
+  hold +5.79 ps).
 - `make signoff`: every level to GDS, the whole sign-off run of each, and
   those checks.
 - CI: the function checks with mutants and coverage, of the frozen build
@@ -212,13 +215,6 @@ Open:
   1,500, since the eight job entries took the top to 13,546 flops. The
   top's sign-off, the flat timing and clock-tree checks, the budget check
   and the top on the ECO's engine all wait for its routed database.
-- The ECO of run 99's engine (run 104, `make eco-ctx`): built, and every
-  physical item of its first whole sign-off run passed (setup +5.27 ps,
-  hold +5.79 ps), but that run's bench-based items read a copy of the
-  sources made before the top's repaired reset and failed. Repeated on a
-  fresh copy (the RTL of the checksum tree), its bench (15 of 15),
-  coverage and every item but the gate-level runs, DRC and mutants had
-  passed when this was written; those three were still running.
 - The AXI slave takes its asynchronously asserted reset as the synchronous
   reset of its own flip-flops, so a fall of `axi_rst_n` just before the
   last `axi_clk` edge can leave one of them metastable and commit a write
