@@ -80,19 +80,59 @@ of that add.
 The word mask of a second header beat is registered with the first beat, so
 only a first beat decodes its mask in front of the tree.
 
-Options (IHL above 5) are read from a 40-byte buffer, loaded with bytes 20
-to 31 of the first beat and bytes 32 to 59 of the second. A walker reads one
-option a cycle through a one-hot select, so the read starts from flip-flops.
-Type 0 ends the list, type 1 is one byte, and any other type has its length
-in the next byte, where a length below 2 or one that reaches past the header
-ends the walk. An unexpired loose or strict source route (type 0x83 or 0x89,
-length at least 3, pointer at most the length) clears the header flag, so the
-fragment is malformed. The decision waits for the walk, and ``block_sop`` is
-set from the acceptance of the header's last beat (beat 0 up to IHL 8, beat 1
-above) until the walk ends, so the next frame's first beat is not taken
-before. A walk of ``k`` steps takes that beat ``k + 2`` cycles after the
-header's last beat at the earliest, 3 cycles for one option and 42 for 40
-NOPs. Frames with IHL 5 keep their two cycles from acceptance to entry.
+Options (IHL above 5) cost no cycle. Type 0 ends the list, type 1 is one
+byte, and any other type has its length in the next byte, where a length below
+2 or one that reaches past the header ends the walk. An unexpired loose or
+strict source route (type 0x83 or 0x89, length at least 3, pointer at most the
+length) clears the header flag, so the fragment is malformed. Options after
+the end of the walk are not read.
+
+Instead of following the options one at a time, we decode all 40 option
+positions (header bytes 20 to 59) at once. For each position we know where
+the walk goes next, as a one-hot set that is empty where the walk ends, and
+whether it holds a source route that fits in the header. The positions are
+grouped in blocks. Inside a block we build the walk from every entry position,
+right to left, which gives the positions it reaches inside and the first
+position past the block that it reaches, if any. The blocks are then chained
+from position 0, each exit selecting the walk of the block it enters, and a
+long option can skip whole blocks. A route counts when it lies on a position
+that the walk reaches. As an example, in an IHL 7 header with the options
+``01 01 83 03 03 00 00 00`` the walk goes from position 0 to 1 and 2, finds a
+route of length 3 with pointer 3 at 2, and the fragment is malformed.
+
+The work is spread over the cycles in which the header bytes are held in
+flip-flops, so every step reads registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - positions walked
+     - bytes from
+   * - first beat in the input register
+     - 0 to 4, from position 0
+     - input register
+   * - stage 1 holds the first beat
+     - 5 to 9, from the exit of 0 to 4. The route bit joins the first-beat
+       rules into ``c2_header_ok``, and the exit past position 9 is kept
+     - previous-beat register
+   * - beat 1 in the input register
+     - 10 to 39 from every entry, in four blocks of eight (the last of six),
+       each joined from two halves. The route bit of every position is kept
+       apart
+     - previous-beat register for positions 10 and 11, input register for
+       the rest
+   * - stage 1 holds beat 1 (``c1_second``)
+     - route bits gathered over each walk, the four blocks chained from the
+       exit past position 9, and the result into ``c2_header_ok``
+     - registers
+
+So a header with options is decided in the same cycle as the same header
+without them, and the next frame's first beat is taken at once. With IHL 8 the
+walk can still reach positions 10 and 11 (header bytes 30 and 31), but no
+source route fits there, so the walk is ended before them and beat 1 adds
+nothing. The exit past position 9 is loaded only for IHL 8 to 15, and the
+blocks of beat 1 only for IHL 9 to 15, each behind a clock gate.
 
 The set hash only needs the top six bits of ``x * 32'h9E37_79B1``, but those
 bits depend on every lower carry. We therefore add all 19 shifted copies of
@@ -152,10 +192,9 @@ might start, the start time after reset, and ``CONTROL.enable`` at 1.
 ended with ``in_eop``. A frame that is ended by the next ``in_sop`` has no
 such end, so the port gates ``in_ready`` with one gate: it is the register
 ANDed with the inverse of ``in_sop`` and a registered ``block_sop``, which is
-set while ``CONTROL.enable`` is 0 and while an option walk is pending
-(below). The other beats of an open frame are still taken. The input
-register's clock gate runs from the register, so ``in_sop`` never reaches a
-clock gate's enable.
+set while ``CONTROL.enable`` is 0. The other beats of an open frame are still
+taken. The input register's clock gate runs from the register, so ``in_sop``
+never reaches a clock gate's enable.
 
 Distribution
 ------------
@@ -378,19 +417,26 @@ alone clears the translator's count of session answers owed, which a reset of
 ``rst_n`` alone keeps.
 
 ``axi_rst_n`` has two synchronizers. The one on ``clk`` passes a clean level in
-both directions and enables the divider. The one on ``axi_clk`` asserts
-asynchronously, gates every AXI ready output and ``bvalid`` and ``rvalid`` at
-once, and holds the AXI domain in reset for two ``axi_clk`` edges after the
-divider starts, so that its synchronous resets act.
+both directions, and its output enables the divider and clears the one on
+``axi_clk``. That second synchronizer gates every AXI ready output and
+``bvalid`` and ``rvalid`` as soon as it is cleared, and holds the AXI domain
+in reset for two ``axi_clk`` edges after the divider starts, so that its
+synchronous resets act.
 
-The AXI synchronizer's output falls at once and is the synchronous reset of
-the slave's flip-flops, so it reaches their data inputs without a clock edge
-between. One ``axi_clk`` edge can still come before the divider stops, and a
-fall of ``axi_rst_n`` just before it can leave a handshake flip-flop
-metastable, ``commit_valid`` among them, which could then commit a write
-whose response the manager never saw. A synchronizer on ``axi_clk`` cannot
-take the assertion in, because the clock stops, and this case is not
-repaired.
+The clear comes from a ``clk`` flip-flop and not from the port, because a
+synchronizer on ``axi_clk`` alone could not take the assertion in while that
+clock stops. With edge 1 the first rising ``clk`` edge that samples
+``axi_rst_n`` low, the clear comes just after edge 2 and reaches the slave's
+flip-flops on a path that is timed between ``clk`` and ``axi_clk``. The
+divider stops at edge 3, so no ``axi_clk`` edge follows the clear, and no
+handshake flip-flop (``commit_valid`` among them) sees its reset change
+inside its setup window. In exchange the slave goes on working until edge 2.
+A transfer taken at an ``axi_clk`` edge up to edge 2 completes, and a write
+whose response is taken there is committed on the next update edge, at edge 3
+at the latest. Any write or read not finished by edge 2 is lost and changes
+nothing, because a commit needs ``phase`` and the divider's last high phase
+ends by edge 3. A low pulse of ``axi_rst_n`` that no rising ``clk`` edge
+samples has no effect. At power-on the AXI outputs are unknown until edge 2.
 
 Timeline after ``rst_n``
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -454,9 +500,24 @@ Here ``A1`` is the first rising ``clk`` edge after ``axi_rst_n`` rises, and
      - X3
      - the first transfer is accepted
 
-When ``axi_rst_n`` falls, the AXI outputs drop at once. Two ``clk`` edges later
-the divider enable falls, and on the next edge the divider ends its high phase
-or stays low.
+When ``axi_rst_n`` falls, the slave stops as follows, with edge 1 the first
+rising ``clk`` edge that samples it low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``clk`` edge
+     - event
+   * - 1
+     - the ``clk`` synchronizer's first stage takes 0, and the slave still
+       runs
+   * - 2
+     - the last ``axi_clk`` edge can come here and take a transfer, the
+       divider enable falls and clears the AXI synchronizer, and the AXI
+       outputs are low just after this edge
+   * - 3
+     - the divider ends its high phase or stays low, and a write whose
+       response was taken at edge 2 is committed
 
 Top level
 ---------

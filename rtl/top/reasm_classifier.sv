@@ -5,8 +5,8 @@
 // frame leaves at least one queue entry, the last one marked, and a frame that
 // ends before its first payload byte leaves a single token entry. When the
 // queue is full the input register and the shifter hold, and in_ready is low.
-// IPv4 options are walked one option a cycle from a buffer of their own, and
-// the next frame's first beat is refused at the port until the walk has ended.
+// IPv4 options are walked in parallel, in blocks of positions whose results
+// are chained a cycle later, so a header with options costs no cycle.
 module reasm_classifier
   import reasm_pkg::*;
 #(
@@ -65,7 +65,10 @@ module reasm_classifier
   localparam logic [31:0] HASH_FACTOR = 32'h9E37_79B1;
   localparam int HASH_TERMS = $countones(HASH_FACTOR);
   localparam int OPTION_BYTES = 40;
-  localparam int FIRST_OPTION_BYTES = 12;
+  localparam int HEAD_WALK = 5;
+  localparam int FIRST_WALK = 10;
+  localparam int FIRST_BEAT_OPTIONS = 12;
+  localparam int ROUTE_BIT = OPTION_BYTES;
 
   // Input register
   logic                      input_clk;
@@ -88,12 +91,6 @@ module reasm_classifier
   logic                      ready;
   logic                      ready_next;
   logic                      block_sop;
-  logic [3:0]                port_ihl;
-  logic                      second_due;
-  logic                      options_first;
-  logic                      options_second;
-  logic                      options_pending;
-  logic                      options_next;
 
   // Frame in the payload path
   logic                      frame_open;
@@ -120,7 +117,6 @@ module reasm_classifier
   logic [15:0]               head_total_minus_one;
   logic                      head_emit;
   logic                      head_cut;
-  logic                      head_options;
 
   // Payload step
   logic                      step;
@@ -188,28 +184,31 @@ module reasm_classifier
   logic [1:0][31:0]          c2_hash;
 
   // Option walk
-  logic                      walk_first;
-  logic                      walk_second;
+  logic                      options_first;
+  logic                      options_second;
   logic                      options_first_clk;
   logic                      options_second_clk;
-  logic [FIRST_OPTION_BYTES-1:0][7:0] first_options;
-  logic [OPTION_BYTES-FIRST_OPTION_BYTES-1:0][7:0] second_options;
-  logic [OPTION_BYTES-1:0][7:0] option_bytes;
-  logic                      walk_busy;
-  logic [5:0]                walk_position;
-  logic [5:0]                walk_remaining;
-  logic [5:0]                position_next;
-  logic [5:0]                remaining_next;
-  logic [OPTION_BYTES-1:0]   walk_select;
-  logic [7:0]                option_type;
-  logic [7:0]                option_length;
-  logic [7:0]                option_pointer;
-  logic                      option_single;
-  logic                      option_broken;
-  logic                      option_route;
-  logic                      route_found;
-  logic                      walk_last;
-  logic                      walk_end;
+  logic [3:0]                tail_ihl;
+  logic [OPTION_BYTES-1:0]   head_open;
+  logic [OPTION_BYTES:0]     head_fits;
+  logic [OPTION_BYTES-1:0]   first_open;
+  logic [OPTION_BYTES:0]     first_fits;
+  logic [OPTION_BYTES-1:0]   tail_open;
+  logic [OPTION_BYTES:0]     tail_fits;
+  logic [OPTION_BYTES-1:0][7:0] head_bytes;
+  logic [OPTION_BYTES-1:0][7:0] first_bytes;
+  logic [OPTION_BYTES-1:0][7:0] tail_bytes;
+  logic [OPTION_BYTES-1:0][OPTION_BYTES:0] head_steps;
+  logic [OPTION_BYTES-1:0][OPTION_BYTES:0] first_steps;
+  logic [OPTION_BYTES-1:0][OPTION_BYTES:0] tail_steps;
+  logic [OPTION_BYTES:0]     head_walk;
+  logic [OPTION_BYTES:0]     c1_walk;
+  logic [OPTION_BYTES:0]     first_walk;
+  logic [OPTION_BYTES-1:0][OPTION_BYTES:0] tail_blocks;
+  logic [OPTION_BYTES-1:0]   option_exit;
+  logic [OPTION_BYTES-1:0][OPTION_BYTES:0] option_blocks;
+  logic [OPTION_BYTES-1:0]   option_routes;
+  logic                      tail_route;
 
   // Decision
   logic                      decide;
@@ -289,6 +288,125 @@ module reasm_classifier
     return terms;
   endfunction
 
+  // Option positions below the header's end, where the walk can go on
+  function automatic logic [OPTION_BYTES-1:0] option_open(logic [3:0] ihl);
+    logic [OPTION_BYTES-1:0] open;
+
+    for (int k = 0; k < OPTION_BYTES; k++)
+      open[k] = 6'(k + 20) < {ihl, 2'b00};
+    return open;
+  endfunction
+
+  // Ends of an option that still fit in the header
+  function automatic logic [OPTION_BYTES:0] option_fits(logic [3:0] ihl);
+    logic [OPTION_BYTES:0] fits;
+
+    for (int k = 0; k <= OPTION_BYTES; k++)
+      fits[k] = 6'(k + 20) <= {ihl, 2'b00};
+    return fits;
+  endfunction
+
+  // One walk step from position i: the next position as a one-hot set, empty
+  // where the walk ends, and the route bit for an unexpired loose or strict
+  // source route that fits in the header. Type 0 ends the list, type 1 is one
+  // byte, and any other type has its length in the next byte.
+  // A route that fits makes the frame malformed whatever follows, so the step
+  // past it is left in, which keeps the pointer compare off the walk.
+  function automatic logic [OPTION_BYTES:0] option_step(logic [OPTION_BYTES-1:0][7:0] bytes, int i,
+                                                        logic [OPTION_BYTES-1:0] open,
+                                                        logic [OPTION_BYTES:0] fits);
+    logic [7:0]            kind;
+    logic [7:0]            length;
+    logic [7:0]            pointer;
+    logic                  source_route;
+    logic [OPTION_BYTES:0] result;
+
+    kind = bytes[i];
+    length = i + 1 < OPTION_BYTES ? bytes[i + 1] : 8'd0;
+    pointer = i + 2 < OPTION_BYTES ? bytes[i + 2] : 8'd0;
+    source_route = kind == 8'h83 || kind == 8'h89;
+
+    result = '0;
+    for (int k = i + 1; k < OPTION_BYTES; k++) begin
+      if (k == i + 1)
+        result[k] = kind == 8'd1 && open[k];
+      else
+        result[k] = kind[7:1] != '0 && length == 8'(k - i) && open[k];
+    end
+    for (int k = i + 3; k <= OPTION_BYTES; k++)
+      result[ROUTE_BIT] |= source_route && length == 8'(k - i) && pointer <= 8'(k - i) && fits[k];
+    return result;
+  endfunction
+
+  // Walks of one block of positions, one from each entry in it, built right
+  // to left. Inside the block a walk holds the positions that it reaches, and
+  // past the block the first position that it reaches, none when it ends
+  // inside. The route bit is added apart, because it comes late.
+  function automatic logic [OPTION_BYTES-1:0][OPTION_BYTES:0] block_walk(
+      logic [OPTION_BYTES-1:0][OPTION_BYTES:0] steps, int first, int last);
+    logic [OPTION_BYTES-1:0][OPTION_BYTES:0] walks;
+
+    walks = '0;
+    for (int j = last; j >= first; j--) begin
+      walks[j][j] = 1'b1;
+      for (int k = last + 1; k < OPTION_BYTES; k++)
+        walks[j][k] = steps[j][k];
+      for (int m = j + 1; m <= last; m++)
+        walks[j] |= walks[m] & {(OPTION_BYTES + 1){steps[j][m]}};
+    end
+    return walks;
+  endfunction
+
+  // Route bit of each walk of a block, over the positions that it reaches
+  function automatic logic [OPTION_BYTES-1:0][OPTION_BYTES:0] block_found(
+      logic [OPTION_BYTES-1:0][OPTION_BYTES:0] walks, logic [OPTION_BYTES-1:0] routes, int first, int last);
+    logic [OPTION_BYTES-1:0][OPTION_BYTES:0] found;
+
+    found = walks;
+    for (int j = first; j <= last; j++) begin
+      for (int m = j; m <= last; m++)
+        found[j][ROUTE_BIT] |= walks[j][m] && routes[m];
+    end
+    return found;
+  endfunction
+
+  // Two adjacent blocks joined into one, for every entry of the first
+  function automatic logic [OPTION_BYTES-1:0][OPTION_BYTES:0] block_join(
+      logic [OPTION_BYTES-1:0][OPTION_BYTES:0] walks, int first, int middle, int last);
+    logic [OPTION_BYTES-1:0][OPTION_BYTES:0] joined;
+
+    joined = walks;
+    for (int j = first; j < middle; j++) begin
+      for (int e = middle; e <= last; e++)
+        joined[j][e] = 1'b0;
+      for (int e = middle; e <= last; e++)
+        joined[j] |= walks[e] & {(OPTION_BYTES + 1){walks[j][e]}};
+    end
+    return joined;
+  endfunction
+
+  // The walk's position carried across one block, through one-hot selects
+  function automatic logic [OPTION_BYTES:0] block_chain(logic [OPTION_BYTES:0] walk,
+      logic [OPTION_BYTES-1:0][OPTION_BYTES:0] walks, int first, int last);
+    logic [OPTION_BYTES:0] next;
+
+    next = walk;
+    for (int j = first; j <= last; j++)
+      next |= walks[j] & {(OPTION_BYTES + 1){walk[j]}};
+    for (int j = first; j <= last; j++)
+      next[j] = 1'b0;
+    return next;
+  endfunction
+
+  // Route bits of the steps
+  function automatic logic [OPTION_BYTES-1:0] step_routes(logic [OPTION_BYTES-1:0][OPTION_BYTES:0] steps);
+    logic [OPTION_BYTES-1:0] routes;
+
+    for (int i = 0; i < OPTION_BYTES; i++)
+      routes[i] = steps[i][ROUTE_BIT];
+    return routes;
+  endfunction
+
   // Input register
   // The register takes a beat only with in_ready high, so it keeps a beat that
   // is held by a full queue. A first beat refused by block_sop is clocked in
@@ -345,33 +463,13 @@ module reasm_classifier
       slots_used <= '0;
       hold <= 1'b0;
       ready <= 1'b0;
+      block_sop <= 1'b0;
     end else begin
       in_frame <= in_frame_next;
       slots_used <= slots_next;
       hold <= hold_next;
       ready <= ready_next && port_enable;
-    end
-  end
-
-  // First beats held back for an option walk
-  // The walk of a frame with options is pending from the acceptance of its
-  // header's last beat until the walk ends. For IHL 9 to 15 that is beat 1,
-  // so a frame that ends without beat 1 never blocks the first beat after it.
-  assign port_ihl = in_data[251:248];
-  assign options_first = accept && in_sop && port_ihl > 4'd5 && port_ihl < 4'd9;
-  assign options_second = accept && !in_sop && second_due;
-  assign options_next = options_first || options_second || (options_pending && !walk_end);
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      second_due <= 1'b0;
-      options_pending <= 1'b0;
-      block_sop <= 1'b0;
-    end else begin
-      if (accept)
-        second_due <= in_sop && port_ihl > 4'd8 && !in_eop;
-      options_pending <= options_next;
-      block_sop <= !cfg_enable || options_next;
+      block_sop <= !cfg_enable;
     end
   end
 
@@ -547,6 +645,7 @@ module reasm_classifier
       c1_key <= {ir_data[159:128], ir_data[127:96], ir_data[223:208], ir_data[183:176]};
       c1_tos <= ir_data[247:240];
       c1_ttl <= ir_data[191:184];
+      c1_walk <= head_walk;
       c1_mixed <= ir_data[159:128] ^ ir_data[127:96] ^ {ir_data[223:208], ir_data[183:176], 8'h00} ^ cfg_seed;
     end
   end
@@ -596,14 +695,10 @@ module reasm_classifier
   always_ff @(posedge clk) begin
     if (c1_first || c1_second)
       c2_sum <= checksum_sum;
-    // A source route clears the header flag at once. The decision of an IHL 8
-    // frame waits for beat 1, and by then the next frame may own the walker.
     if (c1_first)
-      c2_header_ok <= c1_version_ok && c1_ihl >= 4'd5 && !c1_cut && !route_found;
+      c2_header_ok <= c1_version_ok && c1_ihl >= 4'd5 && !c1_cut && !first_walk[ROUTE_BIT];
     else if (c1_second)
-      c2_header_ok <= c2_header_ok && !c1_cut && !route_found;
-    else if (route_found)
-      c2_header_ok <= 1'b0;
+      c2_header_ok <= c2_header_ok && !c1_cut && !tail_route;
     if (c1_first) begin
       c2_rules_ok <= c1_rules_ok;
       c2_key <= c1_key;
@@ -617,113 +712,136 @@ module reasm_classifier
     end
   end
 
-  // Option buffer
-  // Bytes 20 to 31 come from the first beat and bytes 32 to 59 from the second
-  // header beat. Bytes past the header's end are loaded too and never read.
-  assign head_options = head_ihl > 4'd5;
-  assign walk_first = step && ir_sop && head_options && head_ihl < 4'd9;
-  assign walk_second = header_beat1 && frame_shift != '0;
+  // Option walk, first beat
+  // Positions 0 to 4 (header bytes 20 to 24) are walked while the first beat
+  // is in the input register, and positions 5 to 9 in the next cycle from the
+  // previous-beat register. The exit past position 9 is kept for beat 1. With
+  // IHL 8 the walk can reach positions 10 and 11, but no route fits there, so
+  // the walk is ended before them and beat 1 adds nothing.
+  assign head_open = option_open(head_ihl) & {{(OPTION_BYTES - FIRST_WALK){head_ihl > 4'd8}}, {FIRST_WALK{1'b1}}};
+  assign head_fits = option_fits(head_ihl);
+
+  always_comb begin
+    head_bytes = '0;
+    for (int p = 0; p < HEAD_WALK + 2; p++)
+      head_bytes[p] = ir_data[BEAT_W-1-8*(20+p) -: 8];
+  end
+
+  always_comb begin
+    head_steps = '0;
+    for (int i = 0; i < HEAD_WALK; i++)
+      head_steps[i] = option_step(head_bytes, i, head_open, head_fits);
+  end
+
+  assign head_walk = block_chain({1'b0, OPTION_BYTES'(1)},
+                                 block_found(block_walk(head_steps, 0, HEAD_WALK - 1),
+                                             step_routes(head_steps), 0, HEAD_WALK - 1),
+                                 0, HEAD_WALK - 1);
+
+  assign first_open = option_open(c1_ihl) & {{(OPTION_BYTES - FIRST_WALK){c1_ihl > 4'd8}}, {FIRST_WALK{1'b1}}};
+  assign first_fits = option_fits(c1_ihl);
+
+  always_comb begin
+    first_bytes = '0;
+    for (int p = HEAD_WALK; p < FIRST_WALK + 2; p++)
+      first_bytes[p] = previous[BEAT_W-1-8*(20+p) -: 8];
+  end
+
+  always_comb begin
+    first_steps = '0;
+    for (int i = HEAD_WALK; i < FIRST_WALK; i++)
+      first_steps[i] = option_step(first_bytes, i, first_open, first_fits);
+  end
+
+  assign first_walk = block_chain(c1_walk,
+                                  block_found(block_walk(first_steps, HEAD_WALK, FIRST_WALK - 1),
+                                              step_routes(first_steps), HEAD_WALK, FIRST_WALK - 1),
+                                  HEAD_WALK, FIRST_WALK - 1);
+
+  // Only IHL 9 to 15 go on into beat 1, and IHL 8 loads an empty exit
+  assign options_first = c1_first && c1_ihl[3];
 
   reasm_clock_gate u_options_first_gate (
     .clk(clk),
-    .enable(step && ir_sop && head_options),
+    .enable(options_first),
     .test_enable(test_enable),
     .gated_clk(options_first_clk)
   );
 
   always_ff @(posedge options_first_clk) begin
-    for (int i = 0; i < FIRST_OPTION_BYTES; i++)
-      first_options[i] <= ir_data[BEAT_W-1-8*(20+i) -: 8];
+    option_exit <= first_walk[OPTION_BYTES-1:0];
+  end
+
+  // Option walk, beat 1
+  // Positions 10 to 39 are walked from every entry while beat 1 is in the
+  // input register, in blocks of eight joined from two halves, with positions
+  // 10 and 11 taken from the first beat in the previous-beat register. The
+  // route bit of every position is kept apart. When stage 1 holds beat 1, the
+  // route bits are gathered over each walk and the blocks are chained from
+  // the exit of the first beat, in time for stage 2.
+  assign tail_ihl = {frame_long, frame_shift};
+  assign options_second = header_beat1 && frame_shift != '0;
+  assign tail_open = option_open(tail_ihl);
+  assign tail_fits = option_fits(tail_ihl);
+
+  always_comb begin
+    tail_bytes = '0;
+    for (int p = FIRST_WALK; p < FIRST_BEAT_OPTIONS; p++)
+      tail_bytes[p] = previous[BEAT_W-1-8*(20+p) -: 8];
+    for (int p = FIRST_BEAT_OPTIONS; p < OPTION_BYTES; p++)
+      tail_bytes[p] = ir_data[BEAT_W-1-8*(p-FIRST_BEAT_OPTIONS) -: 8];
+  end
+
+  always_comb begin
+    tail_steps = '0;
+    for (int i = FIRST_WALK; i < OPTION_BYTES; i++)
+      tail_steps[i] = option_step(tail_bytes, i, tail_open, tail_fits);
+  end
+
+  always_comb begin
+    logic [OPTION_BYTES-1:0][OPTION_BYTES:0] halves;
+
+    halves = block_walk(tail_steps, 10, 13) | block_walk(tail_steps, 14, 17)
+           | block_walk(tail_steps, 18, 21) | block_walk(tail_steps, 22, 25)
+           | block_walk(tail_steps, 26, 29) | block_walk(tail_steps, 30, 33)
+           | block_walk(tail_steps, 34, 36) | block_walk(tail_steps, 37, 39);
+    halves = block_join(halves, 10, 14, 17);
+    halves = block_join(halves, 18, 22, 25);
+    halves = block_join(halves, 26, 30, 33);
+    tail_blocks = block_join(halves, 34, 37, 39);
   end
 
   reasm_clock_gate u_options_second_gate (
     .clk(clk),
-    .enable(walk_second),
+    .enable(options_second),
     .test_enable(test_enable),
     .gated_clk(options_second_clk)
   );
 
   always_ff @(posedge options_second_clk) begin
-    for (int i = 0; i < OPTION_BYTES - FIRST_OPTION_BYTES; i++)
-      second_options[i] <= ir_data[BEAT_W-1-8*i -: 8];
+    option_blocks <= tail_blocks;
+    option_routes <= step_routes(tail_steps);
   end
 
-  assign option_bytes = {second_options, first_options};
-
-  // Option walk
-  // One option a cycle from byte 20 of the header. Type 0 ends the list, type
-  // 1 is a single byte, and any other type has its length in the next byte.
-  // A length below 2 or an option past the header's end ends the walk, and so
-  // does an unexpired loose or strict source route, which makes the frame
-  // malformed.
   always_comb begin
-    option_type = '0;
-    option_length = '0;
-    option_pointer = '0;
-    for (int i = 0; i < OPTION_BYTES; i++) begin
-      option_type |= option_bytes[i] & {8{walk_select[i]}};
-      if (i + 1 < OPTION_BYTES)
-        option_length |= option_bytes[i + 1] & {8{walk_select[i]}};
-      if (i + 2 < OPTION_BYTES)
-        option_pointer |= option_bytes[i + 2] & {8{walk_select[i]}};
-    end
-  end
+    logic [OPTION_BYTES-1:0][OPTION_BYTES:0] blocks;
+    logic [OPTION_BYTES:0]                   walk;
 
-  assign option_single = option_type == 8'd1;
-  assign option_broken = !option_single && (option_length < 8'd2 || option_length > 8'(walk_remaining));
-  assign option_route = (option_type == 8'h83 || option_type == 8'h89)
-                     && option_length >= 8'd3
-                     && option_pointer <= option_length;
-  assign route_found = walk_busy && option_route && !option_broken;
-  assign walk_last = option_type == 8'd0
-                  || option_broken
-                  || option_route
-                  || (option_single ? walk_remaining == 6'd1 : option_length == 8'(walk_remaining));
-  assign walk_end = walk_busy && walk_last;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      walk_busy <= 1'b0;
-    else if (walk_first || walk_second)
-      walk_busy <= 1'b1;
-    else if (walk_end)
-      walk_busy <= 1'b0;
-  end
-
-  // Next option
-  // The position is also kept as a one-hot select, decoded from the next
-  // position, so that the read of the buffer starts from flip-flops. The step
-  // of a single byte is chosen after the length adders, which keeps the type
-  // compare off the adder path.
-  always_comb begin
-    if (step && ir_sop) begin
-      position_next = '0;
-      remaining_next = {head_ihl, 2'b00} - 6'd20;
-    end else if (walk_busy && option_single) begin
-      position_next = walk_position + 6'd1;
-      remaining_next = walk_remaining - 6'd1;
-    end else if (walk_busy) begin
-      position_next = walk_position + option_length[5:0];
-      remaining_next = walk_remaining - option_length[5:0];
-    end else begin
-      position_next = walk_position;
-      remaining_next = walk_remaining;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    walk_position <= position_next;
-    walk_remaining <= remaining_next;
-    for (int i = 0; i < OPTION_BYTES; i++)
-      walk_select[i] <= position_next == 6'(i);
+    blocks = block_found(option_blocks, option_routes, 10, 17);
+    blocks = block_found(blocks, option_routes, 18, 25);
+    blocks = block_found(blocks, option_routes, 26, 33);
+    blocks = block_found(blocks, option_routes, 34, 39);
+    walk = block_chain({1'b0, option_exit}, blocks, 10, 17);
+    walk = block_chain(walk, blocks, 18, 25);
+    walk = block_chain(walk, blocks, 26, 33);
+    walk = block_chain(walk, blocks, 34, 39);
+    tail_route = walk[ROUTE_BIT];
   end
 
   // Decision
-  // A frame with IHL above 8 waits here for its second header beat, and a
-  // frame with options for the end of its walk. A new first beat behind it
-  // means that the frame ended without beat 1, since block_sop holds back the
-  // first beat behind a walk.
-  assign decide = c2_valid && (c1_first || !(c2_waiting || walk_busy));
+  // A frame with IHL 8 or more waits here for its second header beat. A new
+  // first beat behind it means that the frame ended without beat 1.
+  assign decide = c2_valid && (c1_first || !c2_waiting);
   assign checksum_fold = 17'(c2_sum[15:0]) + 17'(c2_sum[20:16]);
   assign legal = c2_header_ok && c2_rules_ok && !c2_waiting && checksum_fold == 17'h0FFFF;
 

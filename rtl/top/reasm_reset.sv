@@ -2,17 +2,15 @@
 // rst_n is taken into the clk domain by a synchronizer at assertion and at
 // release, and a register after it feeds the top's logic, with one more
 // register beside each partition. axi_rst_n is taken into the clk domain at
-// both edges for the divider, and into the axi_clk domain for the slave, where
-// it asserts at once and releases after two axi_clk edges.
+// both edges. That level runs the divider and clears the slave's synchronizer
+// on axi_clk, which releases two axi_clk edges after the divider starts.
 module reasm_reset
   import reasm_pkg::*;
 (
   input  logic       clk,
   input  logic       axi_clk,
   input  logic       rst_n,
-  /* verilator lint_off SYNCASYNCNET */
   input  logic       axi_rst_n,
-  /* verilator lint_on SYNCASYNCNET */
 
   output logic       rst_sync_n,
   output logic       core_rst_n,
@@ -59,8 +57,7 @@ module reasm_reset
   end
 
   // Divider enable, synchronous at both edges so that the divider flip-flop
-  // never sees the reset change inside its setup window. axi_rst_n is taken
-  // here as data and below as an asynchronous reset, on purpose.
+  // never sees the reset change inside its setup window
   reasm_sync u_divider_sync (
     .clk(clk),
     .rst_n(1'b1),
@@ -74,9 +71,13 @@ module reasm_reset
     session_clear <= !rst_sync_n && !divider_run;
 
   // AXI domain
+  // The clear is the divider enable and not the port, so the assertion reaches
+  // the slave's flip-flops from a clk flip-flop, as a timed path, and only
+  // after two clk edges have sampled it. The divider stops at the next edge,
+  // so no axi_clk edge follows the clear until the release.
   reasm_sync u_axi_sync (
     .clk(axi_clk),
-    .rst_n(axi_rst_n),
+    .rst_n(divider_run),
     .d(1'b1),
     .q(axi_run_n)
   );

@@ -63,7 +63,10 @@ module reasm_top
   logic                               rst_sync_n;
   logic                               core_rst_n;
   logic [4:0]                         part_rst_n;
+  // The divider enable is also the asynchronous clear of the AXI synchronizer
+  /* verilator lint_off SYNCASYNCNET */
   logic                               divider_run;
+  /* verilator lint_on SYNCASYNCNET */
   logic                               axi_run_n;
   logic                               session_clear;
   logic                               start_time;

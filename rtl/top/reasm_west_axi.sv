@@ -136,7 +136,7 @@ module reasm_west_axi
   assign commit_addr = aw_addr;
   assign commit_data = w_data;
 
-  // Ready and valid outputs drop as soon as axi_rst_n falls
+  // Ready and valid outputs drop as soon as axi_run_n falls
   assign s_axi_awready = awready_q && axi_run_n;
   assign s_axi_wready = wready_q && axi_run_n;
   assign s_axi_arready = arready_q && axi_run_n;
