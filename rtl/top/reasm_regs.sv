@@ -14,6 +14,7 @@ module reasm_regs
   input  logic                              divider_run,
   input  logic                              axi_clk,
   input  logic                              axi_run_n,
+  input  logic                              slave_run,
 
   input  logic [AXI_ADDR_W-1:0]             s_axi_awaddr,
   input  logic                              s_axi_awvalid,
@@ -111,6 +112,7 @@ module reasm_regs
   reasm_west_axi u_axi (
     .axi_clk(axi_clk),
     .axi_run_n(axi_run_n),
+    .slave_run(slave_run),
     .s_axi_awaddr(s_axi_awaddr),
     .s_axi_awvalid(s_axi_awvalid),
     .s_axi_awready(s_axi_awready),

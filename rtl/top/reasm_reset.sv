@@ -2,8 +2,9 @@
 // rst_n is taken into the clk domain by a synchronizer at assertion and at
 // release, and a register after it feeds the top's logic, with one more
 // register beside each partition. axi_rst_n is taken into the clk domain at
-// both edges. That level runs the divider and clears the slave's synchronizer
-// on axi_clk, which releases two axi_clk edges after the divider starts.
+// both edges. That level runs the divider, clears the slave's synchronizer on
+// axi_clk, which gates the slave's outputs, and, three clk edges later, resets
+// the slave's flip-flops.
 module reasm_reset
   import reasm_pkg::*;
 (
@@ -17,6 +18,7 @@ module reasm_reset
   output logic [4:0] part_rst_n,
   output logic       divider_run,
   output logic       axi_run_n,
+  output logic       slave_run,
   output logic       session_clear,
   output logic       start_time
 );
@@ -27,6 +29,7 @@ module reasm_reset
   localparam int COUNT_W = $clog2(START_COUNT + 1);
 
   logic [COUNT_W-1:0] warm_count;
+  logic [2:0]         slave_delay;
 
   // clk domain. The assertion is synchronized too, so that rst_sync_n,
   // which also gates the port outputs and the register reads, changes only
@@ -71,15 +74,24 @@ module reasm_reset
     session_clear <= !rst_sync_n && !divider_run;
 
   // AXI domain
-  // The clear is the divider enable and not the port, so the assertion reaches
-  // the slave's flip-flops from a clk flip-flop, as a timed path, and only
-  // after two clk edges have sampled it. The divider stops at the next edge,
-  // so no axi_clk edge follows the clear until the release.
+  // The clear is the divider enable and not the port, so the outputs fall only
+  // after two clk edges have sampled axi_rst_n. No flip-flop takes axi_run_n
+  // as data, because its fall passes the clear arc, which timing does not see.
   reasm_sync u_axi_sync (
     .clk(axi_clk),
     .rst_n(divider_run),
     .d(1'b1),
     .q(axi_run_n)
   );
+
+  // Slave reset, the divider enable three clk edges later
+  // The divider stops one edge after its enable falls, so the slave's
+  // flip-flops keep their state while axi_clk stands, and they are reset on
+  // the first two axi_clk edges after the release. The path to them is a plain
+  // clk to axi_clk path.
+  always_ff @(posedge clk)
+    slave_delay <= {slave_delay[1:0], divider_run};
+
+  assign slave_run = slave_delay[2];
 
 endmodule

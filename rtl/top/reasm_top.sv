@@ -68,6 +68,7 @@ module reasm_top
   logic                               divider_run;
   /* verilator lint_on SYNCASYNCNET */
   logic                               axi_run_n;
+  logic                               slave_run;
   logic                               session_clear;
   logic                               start_time;
   logic                               start;
@@ -245,6 +246,7 @@ module reasm_top
     .part_rst_n(part_rst_n),
     .divider_run(divider_run),
     .axi_run_n(axi_run_n),
+    .slave_run(slave_run),
     .session_clear(session_clear),
     .start_time(start_time)
   );
@@ -267,6 +269,7 @@ module reasm_top
     .divider_run(divider_run),
     .axi_clk(axi_clk),
     .axi_run_n(axi_run_n),
+    .slave_run(slave_run),
     .s_axi_awaddr(s_axi_awaddr),
     .s_axi_awvalid(s_axi_awvalid),
     .s_axi_awready(s_axi_awready),

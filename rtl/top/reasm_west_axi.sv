@@ -8,6 +8,7 @@ module reasm_west_axi
 (
   input  logic                  axi_clk,
   input  logic                  axi_run_n,
+  input  logic                  slave_run,
 
   input  logic [AXI_ADDR_W-1:0] s_axi_awaddr,
   input  logic                  s_axi_awvalid,
@@ -92,7 +93,7 @@ module reasm_west_axi
 
   // Handshake state
   always_ff @(posedge axi_clk) begin
-    if (!axi_run_n) begin
+    if (!slave_run) begin
       awready_q <= 1'b1;
       wready_q <= 1'b1;
       arready_q <= 1'b1;
@@ -136,7 +137,7 @@ module reasm_west_axi
   assign commit_addr = aw_addr;
   assign commit_data = w_data;
 
-  // Ready and valid outputs drop as soon as axi_run_n falls
+  // Ready and valid outputs drop as soon as axi_run_n falls, and rise after its release
   assign s_axi_awready = awready_q && axi_run_n;
   assign s_axi_wready = wready_q && axi_run_n;
   assign s_axi_arready = arready_q && axi_run_n;
