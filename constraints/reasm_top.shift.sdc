@@ -30,11 +30,12 @@ set_input_delay {*}$outside -min 0 $data_inputs
 set_output_delay {*}$outside -max 1000 $data_outputs
 set_output_delay {*}$outside -min 0 $data_outputs
 
-# Resets. Both are asynchronous inputs and reach only reasm_sync stages:
-# rst_n as the data of the core reset synchronizer, which takes it in at
-# assertion and at release, and axi_rst_n as the data of the divider's
-# synchronizer and as the asynchronous reset of the AXI one. So they are not
-# timed against a clock edge. The bound keeps their arrival within one
-# functional clk cycle of every stage, and their hold check goes with the clock.
+# Resets. Both are asynchronous inputs and reach only the data input of a
+# clk synchronizer, which takes each in at assertion and at release: rst_n
+# the core reset synchronizer's and axi_rst_n the divider's. So they are not
+# timed against a clock edge. The AXI synchronizer is cleared from the
+# divider's, inside the design, where its recovery and removal are timed.
+# The bound keeps their arrival within one functional clk cycle of every stage, and
+# their hold check goes with the clock.
 set_max_delay -ignore_clock_latency 1000 -from [get_ports {rst_n axi_rst_n}]
 set_false_path -hold -from [get_ports {rst_n axi_rst_n}]

@@ -249,10 +249,10 @@ rising edge comes at the third rising ``clk`` edge.
 Resets
 ------
 
-Both resets are active low, asserted asynchronously and released through
-two-stage synchronizers on ``clk`` (and on ``axi_clk`` for the AXI slave).
+Both resets are active low and asynchronous at the pins, and each is taken
+in at assertion and at release by a two-stage synchronizer on ``clk``.
 Every other flip-flop has a synchronous reset, so ``clk`` must run while
-``rst_n`` is low. The four-state reset run of the gate-level checks holds
+either reset is low. The four-state reset run of the gate-level checks holds
 both resets low for 32 ``clk`` cycles and passes on the final netlists of
 every level (runs 44, 49 and 50, and run 58's bank). The reset ports are
 bounded to 1,000 ps from the pin to the synchronizers and have no hold check,

@@ -111,8 +111,7 @@ fragment whole, and it drops for lack of cells rather than hold ``in_ready``
 low, so a buffer full of incomplete datagrams can always drain. ``in_ready``
 can still fall for some cycles while a bank's staging or grant queue refills,
 while the fragment queue toward the context engine is full, while
-``CONTROL.enable`` is 0 (at a frame boundary only), or behind a header with
-options.
+``CONTROL.enable`` is 0 (at a frame boundary only).
 
 ``in_empty`` is read on the ``in_eop`` beat alone. A frame of one beat has
 ``in_sop`` and ``in_eop`` high together. A beat with ``in_sop`` high inside a
@@ -122,12 +121,8 @@ a legal fragment whose padding ended early. A frame that ends before the end
 of its IPv4 header is ``malformed`` at the classifier and takes no cell.
 
 ``in_ready`` is a register, gated at the port: it is low in any cycle in which
-``in_sop`` is high while ``CONTROL.enable`` is 0, and while the classifier
-reads the options of the frame before. So the source must not derive
-``in_sop`` from ``in_ready``. A frame whose header has options (IHL above 5)
-holds the next frame's first beat until ``k + 2`` cycles after the header's
-last beat, where ``k`` is the number of options read, a NOP counting as one
-(at most 40).
+``in_sop`` is high while ``CONTROL.enable`` is 0. So the source must not
+derive ``in_sop`` from ``in_ready``. Options (IHL above 5) cost no cycle.
 
 Egress stream
 -------------
@@ -205,15 +200,19 @@ after the release gets its own answer. Only ``rst_n`` and ``axi_rst_n`` low
 together clear the count of answers owed, so both must be low together at
 power-on, and the session block must owe no answer then.
 
-``axi_rst_n`` must stay low for at least four ``clk`` cycles.
-``axi_clk_out`` stands low while ``axi_rst_n`` is low, after ending the high
-phase in progress. After release, the first rising edge of ``axi_clk_out``
-comes at the third rising ``clk`` edge after ``axi_rst_n`` rises. Every AXI
-ready output and ``bvalid`` and ``rvalid`` are low until the slave is out of
+``axi_rst_n`` must stay low for at least four ``clk`` cycles, and it is
+synchronized at assertion too. With edge 1 the first rising ``clk`` edge at
+which ``axi_rst_n`` is low, every AXI ready output and ``bvalid`` and
+``rvalid`` are low after edge 2, and the last transfer is taken at a rising
+edge of ``axi_clk_out`` at or before edge 2. ``axi_clk_out`` then stands low
+while ``axi_rst_n`` is low, after ending the high phase in progress. After
+release, the first rising edge of ``axi_clk_out`` comes at the third rising
+``clk`` edge after ``axi_rst_n`` rises. Every AXI ready output and ``bvalid`` and ``rvalid`` are low until the slave is out of
 reset, and the first transfer is accepted at the third rising edge of
-``axi_clk_out`` after release. A write or read in progress when ``axi_rst_n``
-falls is lost, its response never comes, and no register changes because of
-it.
+``axi_clk_out`` after release. A write whose response is taken at or before
+edge 2 lands in its register. Any other write or read in progress when
+``axi_rst_n`` falls is lost, its response never comes, and no register
+changes because of it.
 
 A reset of one domain leaves the other running. An AXI reset alone changes no
 configuration and disturbs no traffic. A ``clk`` reset alone returns every
@@ -410,4 +409,5 @@ Where requests meet
      - lost with every other fragment, context, job and cell; no output
        follows from it
    * - a transfer in flight at ``axi_rst_n``
-     - lost, with no response and no register change
+     - completed if its last handshake comes at or before edge 2 of the
+       reset, otherwise lost, with no response and no register change

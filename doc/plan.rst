@@ -624,12 +624,11 @@ without a session request. Its cells are freed as for any drop.
 Resets
 ------
 
-Both resets are active low and asynchronous at the ports. ``rst_n`` is taken
-into the ``clk`` domain by a two-stage synchronizer at assertion and at
-release, so the reset reaches no flip-flop's data input before a ``clk``
-edge has sampled it. ``axi_rst_n`` is released through two-stage
-synchronizers, below. Flip-flops elsewhere use a synchronous reset, because no
-ASAP7 scan flip-flop has an asynchronous one.
+Both resets are active low and asynchronous at the ports. Each is taken into
+the ``clk`` domain by a two-stage synchronizer at assertion and at release,
+so neither reaches a flip-flop's data input before a ``clk`` edge has
+sampled it. Flip-flops other than the synchronizers use a synchronous reset,
+because no ASAP7 scan flip-flop has an asynchronous one.
 
 ``rst_n`` resets the ``clk`` domain: every partition, the classifier, the
 distribution, the walker, the translator, the configuration registers, the
@@ -648,8 +647,10 @@ power-on, clears that count.
 works on ``clk`` at both assertion and release, so the divider flip-flop never
 sees a reset change inside its setup window. At assertion the divider finishes
 the high phase in progress and then holds ``axi_clk`` low, so no runt pulse
-reaches the slave or ``axi_clk_out``. At release the divider starts first, and
-a second synchronizer clocked by ``axi_clk`` holds the AXI domain in reset for
-two more ``axi_clk`` edges, so its synchronous resets act. That synchronizer
-asserts asynchronously and gates the ready outputs at once. The configuration
+reaches the slave or ``axi_clk_out``. The synchronizer's output clears a second
+synchronizer, clocked by ``axi_clk``, which gates the ready outputs and the
+response valids. Three ``clk`` edges later it resets the slave's flip-flops
+through a plain synchronous path, and at release that reset holds them for
+the first two ``axi_clk`` edges after the divider starts, so no flip-flop
+sees the reset change inside its setup window. The configuration
 is held in ``clk``-domain registers, so an AXI reset alone never changes it.

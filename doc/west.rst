@@ -416,27 +416,33 @@ One register beside the synchronizers is high while both resets are low. It
 alone clears the translator's count of session answers owed, which a reset of
 ``rst_n`` alone keeps.
 
-``axi_rst_n`` has two synchronizers. The one on ``clk`` passes a clean level in
-both directions, and its output enables the divider and clears the one on
-``axi_clk``. That second synchronizer gates every AXI ready output and
-``bvalid`` and ``rvalid`` as soon as it is cleared, and holds the AXI domain
-in reset for two ``axi_clk`` edges after the divider starts, so that its
-synchronous resets act.
+``axi_rst_n`` is taken into the ``clk`` domain by a two-stage synchronizer
+that passes a clean level in both directions. Its output, the divider
+enable, does three things. It runs the divider. It clears a second
+synchronizer on ``axi_clk``, whose output gates every AXI ready output and
+``bvalid`` and ``rvalid`` and rises two ``axi_clk`` edges after the divider
+starts. And, delayed by three ``clk`` registers, it is the synchronous reset
+of the slave's handshake flip-flops.
 
-The clear comes from a ``clk`` flip-flop and not from the port, because a
-synchronizer on ``axi_clk`` alone could not take the assertion in while that
-clock stops. With edge 1 the first rising ``clk`` edge that samples
-``axi_rst_n`` low, the clear comes just after edge 2 and reaches the slave's
-flip-flops on a path that is timed between ``clk`` and ``axi_clk``. The
-divider stops at edge 3, so no ``axi_clk`` edge follows the clear, and no
-handshake flip-flop (``commit_valid`` among them) sees its reset change
-inside its setup window. In exchange the slave goes on working until edge 2.
-A transfer taken at an ``axi_clk`` edge up to edge 2 completes, and a write
-whose response is taken there is committed on the next update edge, at edge 3
-at the latest. Any write or read not finished by edge 2 is lost and changes
-nothing, because a commit needs ``phase`` and the divider's last high phase
-ends by edge 3. A low pulse of ``axi_rst_n`` that no rising ``clk`` edge
-samples has no effect. At power-on the AXI outputs are unknown until edge 2.
+With edge 1 the first rising ``clk`` edge that samples ``axi_rst_n`` low, the
+divider enable falls at edge 2 and the AXI outputs are low just after it.
+The divider stops at edge 3, so no ``axi_clk`` edge comes after edge 2, and
+the handshake flip-flops keep their state while the clock stands. Their
+reset reaches them as a plain ``clk`` to ``axi_clk`` path and acts on the
+first two ``axi_clk`` edges after the release. So no flip-flop takes the
+assertion on its data input before a clock edge has sampled it, and none
+(``commit_valid`` among them) can see it change inside its setup window.
+The output gates are the only logic behind the clear of the ``axi_clk``
+synchronizer, because timing does not follow a clear to the output.
+
+In exchange the slave goes on working until edge 2. A transfer taken at an
+``axi_clk`` edge up to edge 2 completes, and a write whose response is taken
+there is committed on the next update edge, at edge 3 at the latest. Any
+write or read not finished by edge 2 is lost and changes nothing, because a
+commit needs ``phase`` and the divider's last high phase ends by edge 3. A
+low pulse of ``axi_rst_n`` that no rising ``clk`` edge samples has no effect.
+At power-on the AXI outputs are unknown until edge 2, so ``clk`` must run
+while ``axi_rst_n`` is low.
 
 Timeline after ``rst_n``
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -495,7 +501,8 @@ Here ``A1`` is the first rising ``clk`` edge after ``axi_rst_n`` rises, and
    * - A5
      - X2
      - the AXI synchronizer output rises, and ready outputs are high after
-       this edge
+       this edge; the AXI flip-flops see their reset for the last time, and
+       the slave reset rises
    * - A7
      - X3
      - the first transfer is accepted

@@ -15,8 +15,12 @@ RTL: minimum datagrams at one fragment every four cycles (the walker's and
 translator's job entries went from four to eight), session answers owed
 across `rst_n`, a prefix change with a request standing on the port, frames
 that end inside their IPv4 header, `CONTROL.enable` at 0 with frames ended
-by `in_sop`, RFC 7915's expired TTL and source route options, and the
-assertion of `rst_n`, which is now synchronized. For timing, the checksum
+by `in_sop`, RFC 7915's expired TTL and source route options, the
+assertion of `rst_n` and of `axi_rst_n`, which are now synchronized on
+`clk` before they reach any flip-flop's data input, and IPv4 options,
+which are now read in parallel and cost no cycle (4-beat fragments with
+one, three and ten options or 40 NOPs ran at 4.0, 5.0, 13.0 and 43.0
+cycles a fragment). For timing, the checksum
 difference now adds its words two at a time over one more cycle. The
 partitions' RTL and netlists did not change. Both partitions were rebuilt
 from the committed flow on a new machine and say SIGNOFF PASS in whole
@@ -215,12 +219,6 @@ Open:
   1,500, since the eight job entries took the top to 13,546 flops. The
   top's sign-off, the flat timing and clock-tree checks, the budget check
   and the top on the ECO's engine all wait for its routed database.
-- The AXI slave takes its asynchronously asserted reset as the synchronous
-  reset of its own flip-flops, so a fall of `axi_rst_n` just before the
-  last `axi_clk` edge can leave one of them metastable and commit a write
-  whose response the manager never saw (*West side*, Resets). A
-  synchronizer on `axi_clk` cannot take the assertion in, because that
-  clock stops; this is not repaired.
 - The top on the frozen RTL, from its first pass (run 50, *First top GDS*
   in `runs/`) to run 97. Run 50 was routed with four bounded detailed-route passes on run 43's bank, 25,870 violations
   left, GDS written. Sign-off fails on routing (25,188 markers, most in the
