@@ -3,7 +3,7 @@
 // release, and a register after it feeds the top's logic, with one more
 // register beside each partition. axi_rst_n is taken into the clk domain at
 // both edges. That level runs the divider, clears the slave's synchronizer on
-// axi_clk, which gates the slave's outputs, and, three clk edges later, resets
+// axi_clk, which gates the slave's outputs, and, four clk edges later, resets
 // the slave's flip-flops.
 module reasm_reset
   import reasm_pkg::*;
@@ -29,7 +29,7 @@ module reasm_reset
   localparam int COUNT_W = $clog2(START_COUNT + 1);
 
   logic [COUNT_W-1:0] warm_count;
-  logic [2:0]         slave_delay;
+  logic [3:0]         slave_delay;
 
   // clk domain. The assertion is synchronized too, so that rst_sync_n,
   // which also gates the port outputs and the register reads, changes only
@@ -84,14 +84,16 @@ module reasm_reset
     .q(axi_run_n)
   );
 
-  // Slave reset, the divider enable three clk edges later
+  // Slave reset, the divider enable four clk edges later
   // The divider stops one edge after its enable falls, so the slave's
   // flip-flops keep their state while axi_clk stands, and they are reset on
   // the first two axi_clk edges after the release. The path to them is a plain
-  // clk to axi_clk path.
+  // clk to axi_clk path. Four registers and not three, so that the release
+  // comes on an update edge, between axi_clk edges, like every other value
+  // that the slave reads from the clk domain.
   always_ff @(posedge clk)
-    slave_delay <= {slave_delay[1:0], divider_run};
+    slave_delay <= {slave_delay[2:0], divider_run};
 
-  assign slave_run = slave_delay[2];
+  assign slave_run = slave_delay[3];
 
 endmodule
