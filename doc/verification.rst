@@ -162,6 +162,18 @@ that the model decides, and ``+seed`` changes the bench's own generator.
        bytes (offsets 0 and 12). Each stretch has four quarters at session
        latencies of 1, 8, 16 and 1 to 16 cycles. It fails on any drop and on
        ``fragment_cycles_104`` or ``fragment_cycles_96`` above 4.000.
+
+       Then headers with options, in four stretches of 400 fragments of
+       exactly 4 beats offered in every cycle, two to a datagram, TCP and
+       UDP, with every lookup a hit and a session latency of 2 cycles: IHL 6
+       with one router alert option (type 0x94, length 4) and 104 bytes, IHL
+       8 with three and 96 bytes, IHL 15 with ten and 64 bytes, and IHL 15
+       with 40 NOPs and 64 bytes. Each fails above 4.000 in its own
+       ``fragment_cycles`` figure. Last, four bursts of short fragments with
+       options (1, 1 and 1 beats, 1, 2 and 1, 2 and 2, 2, 1 and 2), each sent
+       to an idle block after a twin burst whose headers are of IHL 5 and
+       padded to the same bytes. Every fragment of both must be taken right
+       after the one before it, so options cost no cycle.
      - R4, R1
    * - ``+test=mtu576``
      - An 8,200-byte datagram in fragments of 552 bytes and six more at that
@@ -176,12 +188,20 @@ that the model decides, and ``+seed`` changes the bench's own generator.
        held off by ``bready``. Each cut write must leave its register as it
        was, and the write after it must land at its own address with its own
        data. Four pulses of 4 to 40 cycles follow at random points, and
-       then eight pulses asserted at 0.05, 0.3, 0.6 and 0.7 of a
-       ``clk`` period after the bench's drive point, each with
-       ``axi_clk_out`` high and with it low, and a read of ``ID`` offered at
-       every release. Checks the timing below, every phase width of
-       ``axi_clk_out``, that no register changed, and that all traffic
-       completes unchanged.
+       then ten pulses asserted at 0.05, 0.3, 0.6, 0.7 and 0.8 of a
+       ``clk`` period after the bench's drive point (the last just after a
+       ``clk`` edge), each with ``axi_clk_out`` high and with it low, and a
+       read of ``ID`` offered at every release. Checks the timing below,
+       every phase width of ``axi_clk_out``, that no register changed, and
+       that all traffic completes unchanged.
+
+       Then 24 pulses that fall while a write or a read of ``HASH_SEED``
+       waits for its response, at 0.3, 0.7 and 0.8 of a period after the
+       drive point, with ``axi_clk_out`` high and low. In half of them
+       ``bready`` or ``rready`` is high at the last ``axi_clk_out`` edge up
+       to edge 2 of the reset alone, and the write must land or the read
+       return the register. In the other half it stays low, and the access
+       must be lost with the register unchanged.
      - R6, R9, S5
    * - ``+test=rst_reset``
      - A fragment offered from cycle 0 after power-on. ``rst_n`` then falls
@@ -566,14 +586,18 @@ from cycle 0 is taken at edge 96. While ``rst_n`` is low, ``in_ready``,
 that samples it low, and must hold their values before that, so an egress
 beat that waits on ``out_ready`` keeps ``out_valid`` high through edge 2.
 
-``axi_reset`` checks on every pulse that the AXI ready outputs, ``bvalid`` and
-``rvalid`` are low from the first sample after ``axi_rst_n`` falls until the
-second ``axi_clk_out`` edge after release, that ``axi_clk_out`` is low from the
-third ``clk`` edge after the fall, that its first rising edge is the third
-``clk`` edge after release, and that the access offered at release is taken at
-the third ``axi_clk_out`` edge. The specification gives no cycle for the stop,
-so the third edge is the bench's reading of a two-stage synchronizer followed
-by the end of the high phase in progress. Every phase of ``axi_clk_out`` must
+``axi_rst_n`` is synchronized at assertion as well. With edge 1 the first
+rising ``clk`` edge at which it is low, ``axi_reset`` checks on every pulse
+that each of the AXI ready outputs, ``bvalid`` and ``rvalid`` that was high
+when ``axi_rst_n`` fell is still high at every sample up to edge 2, unless a
+transfer at edge 1 moved it, and that all five are low from the sample after
+edge 2 until the second ``axi_clk_out`` edge after release. The AXI master
+goes on with an access in progress through edge 2 and gives it up after that
+edge, so a response can be taken at the last ``axi_clk_out`` edge up to edge
+2 and none later. It also checks that ``axi_clk_out`` is low from edge 3,
+that its first rising edge is the third ``clk`` edge after release, and that
+the access offered at release is taken at the third ``axi_clk_out`` edge.
+Every pulse is at least four ``clk`` periods long. Every phase of ``axi_clk_out`` must
 last at least one ``clk`` period, which is how a runt pulse shows. These exact checks are not made at power-on,
 because a flop that starts from a random value in a gate-level run sees no
 edge on a reset that is held from time 0.
@@ -609,6 +633,10 @@ Figures
      - long_short
      - cycles between the first and last accepted fragment of the minimum
        datagrams, over the fragment count less one
+   * - ``FIGURE fragment_cycles_ihl6``, ``_ihl8``, ``_ihl15``,
+       ``_ihl15_nop``
+     - long_short
+     - the same for the fragments with options
    * - ``FIGURE cycles``
      - every run
      - cycles to the end of the run

@@ -615,6 +615,9 @@ module reasm_tb;
   bit axi_first_check;
   bit axi_first_offered;
   bit axi_gate_check;
+  longint axi_last_edge;
+  logic [4:0] axi_held;
+  bit axi_moved;
 
   // rst_n passes a two-stage synchronizer at assertion too. Edge 1 is the first edge that samples it low, and the
   // port registers clear at edge 3.
@@ -650,12 +653,20 @@ module reasm_tb;
     model.reset(cycle);
   endtask
 
+  function automatic logic [4:0] axi_outputs();
+    return {s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid};
+  endfunction
+
+  // axi_rst_n is synchronized at assertion too. With edge 1 the first clk edge that samples it low, the slave can
+  // still take a transfer at an axi_clk_out edge up to edge 2, so the master gives up its access only after edge 2.
   task automatic assert_axi_rst();
+    axi_held = axi_outputs();
     axi_rst_n = 1'b0;
     axi_gate_check = 1'b1;
     axi_assert_cycle = cycle;
+    axi_last_edge = cycle + 2;
+    axi_moved = 1'b0;
     axi_timing_check = 1'b0;
-    axi_abort();
   endtask
 
   task automatic release_axi_rst(bit exact);
@@ -1119,6 +1130,7 @@ module reasm_tb;
   reasm_stim_axi_op axi_read_op;
   int axi_bready_percent;
   longint axi_b_cycle;
+  longint axi_response_edge;
 
   function automatic void axi_abort();
     if (axi_write_op != null)
@@ -1175,6 +1187,8 @@ module reasm_tb;
       write_busy = axi_write_op.write_started();
     if (axi_read_op != null)
       read_busy = axi_read_op.read_edge >= 0;
+    if (!axi_rst_n && (aw_taken || w_taken || ar_taken || (s_bvalid && s_bready) || (s_rvalid && s_rready)))
+      axi_moved = 1'b1;
     axi_rises++;
     if (axi_first_check) begin
       if (axi_rises < 3 && (aw_taken || w_taken || ar_taken))
@@ -1239,7 +1253,7 @@ module reasm_tb;
       end
     end
 
-    if (axi_write_op == null && axi_read_op == null && axi_queue.size() > 0)
+    if (axi_rst_n && axi_write_op == null && axi_read_op == null && axi_queue.size() > 0)
       axi_start(axi_queue.pop_front());
     s_axi_bready = random.chance(axi_bready_percent);
     if (axi_write_op != null) begin
@@ -1249,6 +1263,12 @@ module reasm_tb;
       end
     end
     s_axi_rready = 1'b1;
+
+    // Responses held for one chosen edge, the next but one
+    if (axi_response_edge >= 0) begin
+      s_axi_bready = cycle + 2 == axi_response_edge;
+      s_axi_rready = s_axi_bready;
+    end
   endfunction
 
   // With axi_clk_out low at a drive point, the next clk edge raises it and starts the access queued now
@@ -1383,11 +1403,15 @@ module reasm_tb;
       end
     end
 
-    // Ready outputs and axi_clk_out in axi_rst_n
-    if (!axi_rst_n && axi_gate_check && cycle >= axi_assert_cycle) begin
-      if (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0 || s_axi_bvalid !== 1'b0 ||
-          s_axi_rvalid !== 1'b0)
-        fail("AXI ready or response valid high during axi_rst_n");
+    // Ready outputs and axi_clk_out in axi_rst_n. Outputs high at the fall stay high up to edge 2, unless a
+    // transfer at edge 1 moved them, and are low after it.
+    if (!axi_rst_n && axi_gate_check) begin
+      if (cycle < axi_last_edge && !axi_moved && (axi_outputs() & axi_held) !== axi_held)
+        fail($sformatf("awready wready arready bvalid rvalid %b before edge %0d of axi_rst_n, %b at its fall",
+                       axi_outputs(), cycle - axi_assert_cycle + 1, axi_held));
+      if (cycle >= axi_last_edge && axi_outputs() !== 5'b0)
+        fail($sformatf("awready wready arready bvalid rvalid %b after edge %0d of axi_rst_n, expected 0 after edge 2",
+                       axi_outputs(), cycle - axi_assert_cycle));
       if (cycle >= axi_assert_cycle + 3 && axi_clk_out !== 1'b0)
         fail("axi_clk_out high while axi_rst_n is low");
     end
@@ -1415,8 +1439,10 @@ module reasm_tb;
     ingress_drive();
     egress_drive();
     session_drive();
-    if (axi_rose && axi_rst_n)
+    if (axi_rose && (axi_rst_n || cycle <= axi_last_edge))
       axi_edge();
+    if (!axi_rst_n && cycle == axi_last_edge)
+      axi_abort();
     axi_watch();
     model.advance(cycle);
     model_problems();
@@ -1710,6 +1736,10 @@ module reasm_tb;
     axi_first_check = 1'b0;
     axi_first_offered = 1'b0;
     axi_gate_check = 1'b0;
+    axi_last_edge = -1;
+    axi_held = '0;
+    axi_moved = 1'b0;
+    axi_response_edge = -1;
     axi_last_change = 0;
     axi_change_valid = 1'b0;
     axi_phases = 0;
@@ -2465,17 +2495,17 @@ module reasm_tb;
         fail($sformatf("STATUS reads %h (response %0d) in the first transfer after axi_rst_n", op.rdata, op.rresp));
     end
 
-    // Assertion across the clk period, axi_clk_out high and low
-    for (int i = 0; i < 8; i++) begin
-      real offsets[4];
-      offsets = '{0.05, 0.3, 0.6, 0.7};
+    // Assertion across the clk period, axi_clk_out high and low, the last just after a clk edge
+    for (int i = 0; i < 10; i++) begin
+      real offsets[5];
+      offsets = '{0.05, 0.3, 0.6, 0.7, 0.8};
       while (axi_clk_out !== 1'(i % 2))
         @(tick);
       /* verilator lint_off ZERODLY */
       #(offsets[i / 2] * period_ns * 1ns);
       /* verilator lint_on ZERODLY */
       assert_axi_rst();
-      cycles(random.range(3, 12));
+      cycles(random.range(5, 12));
       op = new();
       op.read = 1'b1;
       op.read_address = REG_ID;
@@ -2499,6 +2529,104 @@ module reasm_tb;
     reg_expect(REG_AGE_TICK, '1, tick_value, "AGE_TICK after AXI resets");
     reg_expect(REG_AGE_LIMIT, 32'hFF, 32'd250, "AGE_LIMIT after AXI resets");
     reg_expect(REG_CONTROL, 32'h1, 32'h1, "CONTROL after AXI resets");
+
+    axi_cut_responses(seed_value);
+    reg_expect(REG_AGE_TICK, '1, tick_value, "AGE_TICK after responses cut by axi_rst_n");
+  endtask
+
+  // Responses at the last edge before the slave stops, and cut after it
+  task automatic axi_cut_responses(inout logic [31:0] seed_value);
+    for (int phase = 0; phase < 2; phase++)
+      for (int point = 0; point < 3; point++)
+        for (int kind = 0; kind < 4; kind++)
+          axi_cut_response(kind < 2, kind % 2 == 0, phase, point, seed_value);
+  endtask
+
+  task automatic run_axi_cut();
+    logic [31:0] seed_value;
+    watchdog_cycles = cycle + 10000;
+    power_on(1'b1);
+    seed_value = random.next();
+    set_seed(seed_value);
+    axi_cut_responses(seed_value);
+  endtask
+
+  // The write or read waits for its response when axi_rst_n falls. With answered set, bready or rready is high at
+  // the last axi_clk_out edge up to edge 2 alone, and the access must complete there. Otherwise it stays low and
+  // the access must be lost. The fall comes at 0.3, 0.7 or 0.8 of a period after the drive point of a cycle in
+  // which axi_clk_out is at phase, that is in mid-cycle, just before a clk edge or just after it. The last of these
+  // falls after the next clk edge, which inverts axi_clk_out.
+  task automatic axi_cut_response(bit write, bit answered, int phase, int point, inout logic [31:0] seed_value);
+    real offsets[3] = '{0.3, 0.7, 0.8};
+    reasm_stim_axi_op op;
+    longint drive_cycle;
+    longint fall_cycle;
+    longint last_edge;
+    logic [31:0] value;
+    logic [31:0] data;
+    bit done;
+    string what;
+    value = random.next();
+    what = write ? string'("write") : string'("read");
+    what = {what, answered ? string'(" answered up to edge 2") : string'(" cut after edge 2")};
+    what = $sformatf("%s, axi_rst_n falling %0.2f of a period after the drive point with axi_clk_out %0d", what,
+                     offsets[point], (offsets[point] < 0.75) == (phase == 1));
+    op = new();
+    op.write = write;
+    op.read = !write;
+    op.address = REG_HASH_SEED;
+    op.read_address = REG_HASH_SEED;
+    op.data = value;
+    axi_response_edge = longint'(1) << 62;
+    axi_queue.push_back(op);
+    while (!(write ? op.write_taken(cycle - 2) : op.read_edge >= 0 && op.read_edge < cycle - 2))
+      @(tick);
+    if ((write ? s_axi_bvalid : s_axi_rvalid) !== 1'b1)
+      fail($sformatf("stimulus: %s: no response waiting", what));
+
+    // The last axi_clk_out rise up to edge 2 is edge 1 when axi_clk_out is low at the fall, else edge 2
+    while (axi_clk_out !== 1'(phase))
+      @(tick);
+    drive_cycle = cycle;
+    fall_cycle = offsets[point] < 0.75 ? drive_cycle : drive_cycle + 1;
+    last_edge = fall_cycle + 1 + longint'((offsets[point] < 0.75) == (phase == 1));
+    if (answered) begin
+      axi_response_edge = last_edge;
+      if (last_edge - 2 <= drive_cycle) begin
+        s_axi_bready = 1'b1;
+        s_axi_rready = 1'b1;
+      end
+    end
+    /* verilator lint_off ZERODLY */
+    #(offsets[point] * period_ns * 1ns);
+    /* verilator lint_on ZERODLY */
+    assert_axi_rst();
+    if (cycle != fall_cycle)
+      fail($sformatf("stimulus: %s: axi_rst_n fell in cycle %0d, planned for %0d", what, cycle, fall_cycle));
+    cycles(random.range(5, 10));
+    axi_response_edge = -1;
+    release_axi_rst(1'b1);
+    cycles(8);
+
+    done = write ? op.write_done : op.read_done;
+    if (answered && !done)
+      fail($sformatf("%s: no response at axi_clk_out edge %0d of axi_rst_n", what, last_edge - fall_cycle));
+    else if (answered && (write ? op.b_edge : op.r_edge) != last_edge)
+      fail($sformatf("%s: response taken at edge %0d of axi_rst_n, expected %0d", what,
+                     (write ? op.b_edge : op.r_edge) - fall_cycle, last_edge - fall_cycle));
+    if (!answered && done)
+      fail($sformatf("%s: a response was taken after edge 2", what));
+    if (answered && done && !write && op.rdata != seed_value)
+      fail($sformatf("%s: HASH_SEED reads %h, expected %h", what, op.rdata, seed_value));
+
+    // A wrong value is reported once, and the next case starts from what the register holds
+    if (answered && write)
+      seed_value = value;
+    reg_read(REG_HASH_SEED, data);
+    if (data != seed_value)
+      fail($sformatf("%s: HASH_SEED reads %h after the reset, expected %h", what, data, seed_value));
+    seed_value = data;
+    model.seed = data;
   endtask
 
   // clk reset in mid-traffic, then the old keys again
@@ -3571,10 +3699,92 @@ module reasm_tb;
     settle($sformatf("%0d-byte fragments back to back", length));
   endtask
 
+  // Two fragments of 4 beats to a datagram, every header with the same options, offered in every cycle. The
+  // session block answers 2 cycles after each request.
+  task automatic options_stretch(string name, int ihl, bytes_t options, int length, inout int set);
+    reasm_stim_datagram datagram;
+    reasm_stim_frame frames[$];
+    longint paused;
+    real mean;
+    session_latency_min = 2;
+    session_latency_max = 2;
+    paused = 0;
+    while (frames.size() < 400) begin
+      if (model.outputs.size() >= 64) begin
+        paused++;
+      end else if (in_queue.size() < 8) begin
+        datagram = datagram_in_set(tcp_or_udp(), 2 * length, set);
+        set = (set + 1) % SETS;
+        datagram.split(length);
+        foreach (datagram.pieces[i]) begin
+          datagram.pieces[i].ihl = ihl;
+          datagram.pieces[i].options = options;
+          frames.push_back(send_piece(datagram, datagram.pieces[i]));
+          if (frames[$].beats() != 4)
+            fail($sformatf("stimulus: a fragment of shape %s is %0d beats", name, frames[$].beats()));
+        end
+      end
+      @(tick);
+    end
+    if (paused > 0)
+      note($sformatf("feeding paused for %0d cycles with 64 completed datagrams waiting for egress", paused));
+    wait_ingress(2000);
+    mean = real'(frames[$].sop_edge - frames[0].sop_edge) / real'(frames.size() - 1);
+    $display("FIGURE fragment_cycles_%s %0.3f", name, mean);
+    if ($rtoi(mean * 1000.0 + 0.5) > 4000)
+      fail($sformatf("fragments of shape %s were taken %0.3f cycles apart, at most 4.0 (%0d fragments in %0d cycles)",
+                     name, mean, frames.size(), frames[$].sop_edge - frames[0].sop_edge));
+    settle($sformatf("fragments of shape %s back to back", name));
+  endtask
+
+  // A burst of short frames from an idle block, every beat offered in every cycle. Each fragment takes exactly its
+  // own beats, as does the twin burst sent before it, whose headers are of IHL 5 and padded to the same bytes.
+  task automatic option_burst(string name, int ihl[$], int lengths[$], bytes_t options[$]);
+    reasm_stim_datagram datagram;
+    reasm_stim_frame frames[$];
+    int total;
+    int at;
+    int beats;
+    total = 0;
+    foreach (lengths[i])
+      total += lengths[i];
+    for (int twin = 1; twin >= 0; twin--) begin
+      settle($sformatf("before burst %s", name));
+      datagram = make_datagram(PROTO_UDP, total, FILL_RANDOM, 1'b0);
+      at = 0;
+      foreach (lengths[i]) begin
+        datagram.pieces.push_back(datagram.piece(at, lengths[i], i < lengths.size() - 1));
+        at += lengths[i];
+        if (twin) begin
+          datagram.pieces[i].padding = 4 * (ihl[i] - 5);
+        end else begin
+          datagram.pieces[i].ihl = ihl[i];
+          datagram.pieces[i].options = options[i];
+        end
+      end
+      frames.delete();
+      foreach (datagram.pieces[i])
+        frames.push_back(send_piece(datagram, datagram.pieces[i]));
+      wait_ingress(2000);
+      beats = 0;
+      foreach (frames[i]) begin
+        if (frames[i].sop_edge != frames[0].sop_edge + beats)
+          fail($sformatf("burst %s%s: fragment %0d taken %0d cycles after the first, expected %0d", name,
+                         twin ? string'(", IHL 5 twin") : string'(""), i, frames[i].sop_edge - frames[0].sop_edge,
+                         beats));
+        beats += frames[i].beats();
+      end
+    end
+  endtask
+
   task automatic run_min_datagrams();
     int set;
     logic [31:0] count;
-    watchdog_cycles = cycle + 70000;
+    bytes_t none;
+    bytes_t alert;
+    bytes_t alerts[$];
+    bytes_t nops;
+    watchdog_cycles = cycle + 100000;
     power_on(1'b0);
     set_seed(random.next());
     out_mode = OUT_HIGH;
@@ -3582,6 +3792,22 @@ module reasm_tb;
     set = 0;
     minimum_stretch(104, set);
     minimum_stretch(96, set);
+
+    // Router alert options (type 0x94, length 4) and NOPs, none of which may cost a cycle
+    alert = '{8'h94, 8'h04, 8'h00, 8'h00};
+    alerts.push_back(none);
+    for (int n = 1; n <= 10; n++)
+      alerts.push_back({alerts[n - 1], alert});
+    for (int n = 0; n < 40; n++)
+      nops.push_back(8'h01);
+    options_stretch("ihl6", 6, alerts[1], 104, set);
+    options_stretch("ihl8", 8, alerts[3], 96, set);
+    options_stretch("ihl15", 15, alerts[10], 64, set);
+    options_stretch("ihl15_nop", 15, nops, 64, set);
+    option_burst("1 1 1", '{6, 6, 7}, '{8, 8, 4}, '{alerts[1], alerts[1], alerts[2]});
+    option_burst("1 2 1", '{6, 12, 7}, '{8, 8, 4}, '{alerts[1], alerts[7], nops[0:7]});
+    option_burst("2 2", '{14, 15}, '{8, 4}, '{nops[0:35], alerts[10]});
+    option_burst("2 1 2", '{13, 6, 9}, '{8, 8, 8}, '{nops[0:31], alerts[1], alerts[4]});
     for (int n = 0; n < 8; n++) begin
       reg_read(REG_DROPS + 12'(4 * n), count);
       if (count != 0 || model.drops[n] != 0)
@@ -4220,6 +4446,7 @@ module reasm_tb;
       "ttl": run_ttl();
       "source_route": run_source_route();
       "rst_assert": run_rst_assert();
+      "axi_cut": run_axi_cut();
       default: fail($sformatf("no run named %s", test_name));
     endcase
     finish_run();

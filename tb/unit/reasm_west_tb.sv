@@ -1293,6 +1293,9 @@ module reasm_west_tb;
   task automatic test_axi_reset_mid_write();
     logic [31:0] earlier;
     logic [1:0]  resp;
+    int          errors_before;
+
+    errors_before = errors;
 
     axi_read(12'h024, earlier, resp);
     @(posedge axi_clk_out);
@@ -1309,16 +1312,118 @@ module reasm_west_tb;
     #0.6;
     axi_rst_n = 1'b0;
     #0.1;
-    if (s_axi_bvalid || s_axi_awready || s_axi_arready)
-      fail("AXI outputs not cleared at once by axi_rst_n");
-    wait_cycles(8);
+    if (!s_axi_bvalid)
+      fail("bvalid fell before the first clk edge of axi_rst_n");
+    @(posedge clk);
+    #0.1;
+    if (!s_axi_bvalid)
+      fail("bvalid fell at edge 1 of axi_rst_n");
+    @(posedge clk);
+    #0.1;
+    if (s_axi_bvalid || s_axi_awready || s_axi_wready || s_axi_arready || s_axi_rvalid)
+      fail("AXI outputs high after edge 2 of axi_rst_n");
+    wait_cycles(6);
     #0.3;
     axi_rst_n = 1'b1;
     repeat (4) @(posedge axi_clk_out);
     if (bvalid_s)
       fail("write response after axi_rst_n");
     expect_read(12'h024, earlier, 2'b00, "PREFIX_MID after an interrupted write");
-    $display("PASS write cut by axi_rst_n leaves no response and no change");
+    if (errors == errors_before)
+      $display("PASS write cut by axi_rst_n leaves no response and no change");
+  endtask
+
+  // AXI reset at the edges of its synchronizer. P is a rising edge of axi_clk_out, and axi_rst_n falls at
+  // P + delay, so that edge 1 (the first clk edge at which it is low) and edge 2 are P + 1 and P + 2 for a delay
+  // below 1 and P + 2 and P + 3 above. Either way P + 2 is the last axi_clk_out edge up to edge 2. A write waits
+  // for its response from before P, and bready is high at P + 2 alone (kind 0) or never (kind 1). Kind 2 leaves
+  // the slave idle, with its ready outputs high.
+  task automatic axi_reset_edge_case(int kind, real delay);
+    logic [31:0] earlier;
+    logic [31:0] value;
+    logic [31:0] data;
+    logic [1:0]  resp;
+    logic [4:0]  held;
+    logic [4:0]  seen;
+    int          last_edge;
+    int          fall_cycle;
+    bit          taken;
+    string       what;
+
+    case (kind)
+      0: what = "write answered at the last edge";
+      1: what = "write cut";
+      default: what = "idle slave";
+    endcase
+    what = $sformatf("%s, axi_rst_n falling %0.2f ns after a rising edge of axi_clk_out", what, delay);
+    axi_read(12'h024, earlier, resp);
+    value = earlier ^ 32'h00FF_F00F ^ 32'(kind);
+    if (kind < 2) begin
+      @(posedge axi_clk_out);
+      #0.2;
+      s_axi_awaddr = 12'h024;
+      s_axi_wdata = value;
+      s_axi_awvalid = 1'b1;
+      s_axi_wvalid = 1'b1;
+      s_axi_bready = 1'b0;
+      do @(posedge axi_clk_out); while (!(awready_s && wready_s));
+      #0.2;
+      s_axi_awvalid = 1'b0;
+      s_axi_wvalid = 1'b0;
+    end
+    @(posedge axi_clk_out);
+    #0.01;
+    last_edge = cycle + 2;
+    if (kind == 0)
+      s_axi_bready = 1'b1;
+    #(delay - 0.01);
+    held = {s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid};
+    axi_rst_n = 1'b0;
+    fall_cycle = cycle;
+    if (kind < 2 && !held[1])
+      fail($sformatf("%s: no response waiting at the fall", what));
+
+    // Held through edge 2, low after it
+    taken = held[1];
+    while (cycle < fall_cycle + 4) begin
+      @(negedge clk);
+      #0.01;
+      seen = {s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid};
+      if (kind == 0 && cycle < last_edge)
+        taken = seen[1];
+      if (cycle < fall_cycle + 2 && !(kind == 0 && cycle >= last_edge) && (seen & held) != held)
+        fail($sformatf("%s: awready wready arready bvalid rvalid %b %0d edges after the fall, %b at the fall",
+                       what, seen, cycle - fall_cycle, held));
+      if (cycle >= fall_cycle + 2 && seen != 5'b0)
+        fail($sformatf("%s: awready wready arready bvalid rvalid %b after edge 2", what, seen));
+      if (cycle >= fall_cycle + 3 && axi_clk_out !== 1'b0)
+        fail($sformatf("%s: axi_clk_out high after edge 3", what));
+    end
+    if (kind == 0 && !taken)
+      fail($sformatf("%s: bvalid low at the last axi_clk_out edge", what));
+    s_axi_bready = 1'b0;
+    wait_cycles(4);
+    #0.3;
+    axi_rst_n = 1'b1;
+
+    repeat (4) @(posedge axi_clk_out);
+    if (bvalid_s)
+      fail($sformatf("%s: write response after axi_rst_n", what));
+    axi_read(12'h024, data, resp);
+    if (data !== (kind == 0 ? value : earlier))
+      fail($sformatf("%s: PREFIX_MID reads %h, %h expected", what, data, kind == 0 ? value : earlier));
+  endtask
+
+  task automatic test_axi_reset_edges();
+    real delays[6] = '{0.05, 0.3, 0.95, 1.05, 1.3, 1.95};
+    int  errors_before;
+
+    errors_before = errors;
+    for (int kind = 0; kind < 3; kind++)
+      foreach (delays[i])
+        axi_reset_edge_case(kind, delays[i]);
+    if (errors == errors_before)
+      $display("PASS AXI outputs held through edge 2 of axi_rst_n, a write answered up to it lands, a cut one not");
   endtask
 
   // clk-domain reset seen from the slave
@@ -1775,8 +1880,8 @@ module reasm_west_tb;
     drain(10000);
     gap_nops = sop_gap_min;
     $display("FIGURE first_beat_gap one_option %0d forty_nops %0d", gap_one, gap_nops);
-    if (gap_one > 3 || gap_nops > 43)
-      fail("first beats wait longer behind options than their walks need");
+    if (gap_one != 1 || gap_nops != 3)
+      fail("first beats wait behind frames with options");
     check_counts("first beats behind options");
 
     // Random options, one-beat frames back to back among IHL 5 ones, then with
@@ -1818,6 +1923,7 @@ module reasm_west_tb;
     test_registers();
     test_counters();
     test_axi_reset_mid_write();
+    test_axi_reset_edges();
 
     // Classifier and distribution
     seed_value = 32'h0;
