@@ -237,7 +237,7 @@
    int next_id;
    int unsent_keys[SETS];
    int key_ways;
-@@ -831,6 +832,7 @@
+@@ -842,6 +843,7 @@
    longint out_log_sop[$];
    longint out_log_eop[$];
    int out_log_beats[$];
@@ -245,7 +245,7 @@
    int backlog_max;
  
    function automatic string frame_field(int at, int checksum_at);
-@@ -938,6 +940,7 @@
+@@ -949,6 +951,7 @@
      for (int i = 0; i < count; i++)
        out_bytes.push_back(s_out_data[255 - 8*i -: 8]);
      if (s_out_eop) begin
@@ -253,7 +253,7 @@
        check_frame();
        out_frame_open = 1'b0;
      end
-@@ -1728,6 +1731,7 @@
+@@ -1758,6 +1761,7 @@
      out_frame_beats = 0;
      out_beats = 0;
      out_frames = 0;
@@ -261,7 +261,7 @@
      backlog_max = 0;
      last_response_cycle = 0;
      outstanding = 0;
-@@ -2000,6 +2004,463 @@
+@@ -2030,6 +2034,463 @@
          fail($sformatf("the workload dropped %0d fragments or datagrams with code %0d", model.drops[n], n));
    endtask
  
@@ -725,7 +725,7 @@
    // Drops of every kind, and every cell and descriptor comes back
  
    task automatic run_drops();
-@@ -2008,12 +2469,19 @@
+@@ -2038,12 +2499,19 @@
      reasm_stim_piece piece;
      int short_ihl[$] = '{5, 6, 7, 8, 15};
      int waited;
@@ -747,7 +747,7 @@
      datagram = make_datagram(PROTO_UDP, 3 * MAX_FRAG_BYTES, FILL_RANDOM, 1'b0);
      key_ways = WAYS;
      datagram.split(MAX_FRAG_BYTES);
-@@ -2029,6 +2497,7 @@
+@@ -2059,6 +2527,7 @@
      void'(send_piece(datagram, datagram.pieces[2]));
      send_order(datagram, '{2, 0, 1});
  
@@ -755,7 +755,7 @@
      datagram = make_datagram(PROTO_TCP, 2 * MAX_FRAG_BYTES + 600, FILL_RANDOM, 1'b0);
      datagram.split(MAX_FRAG_BYTES);
      void'(send_piece(datagram, datagram.pieces[2]));
-@@ -2037,19 +2506,28 @@
+@@ -2067,19 +2536,28 @@
      send_order(datagram, '{0, 1});
  
      datagram = make_datagram(PROTO_UDP, 1000, FILL_RANDOM, 1'b0);
@@ -786,7 +786,7 @@
          void'(send_piece(datagram, datagram.pieces[0]));
        settle("duplicates of 1,480 bytes");
      end
-@@ -2134,35 +2612,10 @@
+@@ -2164,35 +2642,10 @@
      end
  
      // Drop jobs behind a stalled egress
@@ -826,7 +826,7 @@
  
      // 42 fragments of 24 cells hold 252 cells of every bank
      group.delete();
-@@ -2179,6 +2632,13 @@
+@@ -2209,6 +2662,13 @@
          void'(send_piece(group[g], group[g].pieces[i]));
      send_order(group[4], '{0, 1});
      settle("4 cells left in every bank");
@@ -840,7 +840,7 @@
      datagram = make_datagram(PROTO_UDP, 3000, FILL_RANDOM, 1'b0);
      void'(send_piece(datagram, datagram.piece(0, MAX_FRAG_BYTES, 1'b1)));
      send_order(group[4], '{2, 3, 4});
-@@ -2236,9 +2696,22 @@
+@@ -2266,9 +2726,22 @@
        void'(send_piece(group[0], group[0].pieces[i]));
      void'(send_piece(group[1], group[1].pieces[0]));
      send_order(group[0], '{101, 103, 105, 107});
@@ -865,7 +865,7 @@
      settle("fragment drops behind a long chain");
    endtask
  
-@@ -2604,6 +3077,10 @@
+@@ -2732,6 +3205,10 @@
      background_on = 1'b0;
      cycles(2);
      settle("traffic after rst_n");
@@ -876,7 +876,7 @@
    endtask
  
    // Aging drops, never of a completed context
-@@ -2745,6 +3222,10 @@
+@@ -2873,6 +3350,10 @@
      send_all(datagram);
      settle("scans behind fragments");
      set_aging(AGE_TICK_RESET, AGE_LIMIT_RESET);
@@ -887,7 +887,7 @@
    endtask
  
    // Session misses, other protocols and checksums in a later fragment
-@@ -3184,6 +3665,8 @@
+@@ -3312,6 +3793,8 @@
        void'(send_piece(datagram, datagram.piece(8 * unit, 8, 1'b1)));
      void'(send_piece(datagram, datagram.piece(48, 32, 1'b1)));
      settle("cases of the message model");
@@ -896,7 +896,7 @@
  
      // A fifth hole drops the datagram, and the key then starts afresh
      key_ways = 2;
-@@ -3466,6 +3949,8 @@
+@@ -3594,6 +4077,8 @@
            fail($sformatf("STATUS reads %h under traffic", status));
        end
        settle($sformatf("batch %0d", epoch));
@@ -905,7 +905,7 @@
      end
    endtask
  
-@@ -4142,6 +4627,14 @@
+@@ -4368,6 +4853,14 @@
      sessions = new();
      model = new(sessions);
      model.trace = $test$plusargs("trace");
@@ -920,7 +920,7 @@
      next_id = 1;
      key_ways = WAYS;
      background_max_length = 3000;
-@@ -4178,6 +4671,8 @@
+@@ -4404,6 +4897,8 @@
      rst_assert_cycle = 0;
      axi_assert_cycle = 0;
      $display("run %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
