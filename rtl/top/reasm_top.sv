@@ -63,8 +63,12 @@ module reasm_top
   logic                               rst_sync_n;
   logic                               core_rst_n;
   logic [4:0]                         part_rst_n;
+  // The divider enable is also the asynchronous clear of the AXI synchronizer
+  /* verilator lint_off SYNCASYNCNET */
   logic                               divider_run;
+  /* verilator lint_on SYNCASYNCNET */
   logic                               axi_run_n;
+  logic                               slave_run;
   logic                               session_clear;
   logic                               start_time;
   logic                               start;
@@ -242,6 +246,7 @@ module reasm_top
     .part_rst_n(part_rst_n),
     .divider_run(divider_run),
     .axi_run_n(axi_run_n),
+    .slave_run(slave_run),
     .session_clear(session_clear),
     .start_time(start_time)
   );
@@ -264,6 +269,7 @@ module reasm_top
     .divider_run(divider_run),
     .axi_clk(axi_clk),
     .axi_run_n(axi_run_n),
+    .slave_run(slave_run),
     .s_axi_awaddr(s_axi_awaddr),
     .s_axi_awvalid(s_axi_awvalid),
     .s_axi_awready(s_axi_awready),
