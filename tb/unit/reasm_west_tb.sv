@@ -54,6 +54,7 @@ module reasm_west_tb;
   logic [4:0]            part_rst_n;
   logic                  divider_run;
   logic                  axi_run_n;
+  logic                  slave_run;
   logic                  start_time;
   logic                  start;
   logic                  init_all;
@@ -135,6 +136,7 @@ module reasm_west_tb;
     .part_rst_n(part_rst_n),
     .divider_run(divider_run),
     .axi_run_n(axi_run_n),
+    .slave_run(slave_run),
     .session_clear(session_clear),
     .start_time(start_time)
   );
@@ -156,6 +158,7 @@ module reasm_west_tb;
     .divider_run(divider_run),
     .axi_clk(axi_clk),
     .axi_run_n(axi_run_n),
+    .slave_run(slave_run),
     .s_axi_awaddr(s_axi_awaddr),
     .s_axi_awvalid(s_axi_awvalid),
     .s_axi_awready(s_axi_awready),
