@@ -798,6 +798,13 @@ passed). Before, ``session`` ran 6,975 cycles in 0.6 s.
    * - ``out_rate_mtu576``
      - 0.9627 (258 beats in 268 cycles)
      - none
+   * - ``fragment_cycles_ihl6``, ``_ihl8``, ``_ihl15``, ``_ihl15_nop``
+     - 4.000 each (400 fragments a shape, no drop)
+     - at most 4.0
+
+The four figures with options come from ``long_short`` (61,356 cycles) in a
+bench built by Verilator 5.046 alone, on the RTL with the option walk in
+parallel blocks.
 
 Four cases were added for mutants of the design that no run caught. Each was
 seen to fail with its mutant applied to a scratch copy of the RTL and to pass
