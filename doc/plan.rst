@@ -649,7 +649,7 @@ sees a reset change inside its setup window. At assertion the divider finishes
 the high phase in progress and then holds ``axi_clk`` low, so no runt pulse
 reaches the slave or ``axi_clk_out``. The synchronizer's output clears a second
 synchronizer, clocked by ``axi_clk``, which gates the ready outputs and the
-response valids. Three ``clk`` edges later it resets the slave's flip-flops
+response valids. Four ``clk`` edges later it resets the slave's flip-flops
 through a plain synchronous path, and at release that reset holds them for
 the first two ``axi_clk`` edges after the divider starts, so no flip-flop
 sees the reset change inside its setup window. The configuration

@@ -421,8 +421,10 @@ that passes a clean level in both directions. Its output, the divider
 enable, does three things. It runs the divider. It clears a second
 synchronizer on ``axi_clk``, whose output gates every AXI ready output and
 ``bvalid`` and ``rvalid`` and rises two ``axi_clk`` edges after the divider
-starts. And, delayed by three ``clk`` registers, it is the synchronous reset
-of the slave's handshake flip-flops.
+starts. And, delayed by four ``clk`` registers, it is the synchronous reset
+of the slave's handshake flip-flops. Four and not three, so that the reset
+is released on an update edge, like every other value that the slave reads
+from the ``clk`` domain.
 
 With edge 1 the first rising ``clk`` edge that samples ``axi_rst_n`` low, the
 divider enable falls at edge 2 and the AXI outputs are low just after it.
@@ -501,8 +503,10 @@ Here ``A1`` is the first rising ``clk`` edge after ``axi_rst_n`` rises, and
    * - A5
      - X2
      - the AXI synchronizer output rises, and ready outputs are high after
-       this edge; the AXI flip-flops see their reset for the last time, and
-       the slave reset rises
+       this edge; the AXI flip-flops see their reset for the last time
+   * - A6
+     -
+     - the slave reset rises, on an update edge
    * - A7
      - X3
      - the first transfer is accepted
