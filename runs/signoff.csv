@@ -23,6 +23,10 @@ reasm_ctx,bench_cycles,27769
 reasm_ctx,bench_fragment_cycles,4
 reasm_ctx,bench_fragment_cycles_104,4
 reasm_ctx,bench_fragment_cycles_96,4
+reasm_ctx,bench_fragment_cycles_ihl6,4
+reasm_ctx,bench_fragment_cycles_ihl8,4
+reasm_ctx,bench_fragment_cycles_ihl15,4
+reasm_ctx,bench_fragment_cycles_ihl15_nop,4
 reasm_ctx,bench_in_rate,1
 reasm_ctx,bench_out_rate,0.9957
 reasm_ctx,bench_out_rate_mtu576,0.9627
@@ -44,6 +48,10 @@ reasm_ctx_eco,bench_cycles,27769
 reasm_ctx_eco,bench_fragment_cycles,4
 reasm_ctx_eco,bench_fragment_cycles_104,4
 reasm_ctx_eco,bench_fragment_cycles_96,4
+reasm_ctx_eco,bench_fragment_cycles_ihl6,4
+reasm_ctx_eco,bench_fragment_cycles_ihl8,4
+reasm_ctx_eco,bench_fragment_cycles_ihl15,4
+reasm_ctx_eco,bench_fragment_cycles_ihl15_nop,4
 reasm_ctx_eco,bench_in_rate,1
 reasm_ctx_eco,bench_out_rate,0.9957
 reasm_ctx_eco,bench_out_rate_mtu576,0.9627
