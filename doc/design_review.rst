@@ -68,9 +68,9 @@ of the plan. The plan was fixed for each one before the units were written.
        stops, no ``axi_clk`` edge reaches the domain's synchronous resets,
        and after release the next write lands on the stale address.
      - high
-     - The divider starts first at release and a synchronizer on
-       ``axi_clk`` holds the AXI domain in reset for two more edges. The
-       ready outputs are gated by the asynchronously asserted reset.
+     - The divider starts first at release, and the AXI domain stays in
+       reset for two more ``axi_clk`` edges. The ready outputs are gated by
+       a synchronizer on ``axi_clk`` that the ``clk`` synchronizer clears.
      - bench ``axi_reset``
    * - R7
      - Without the divided clock at the boundary, an AXI master on ``clk``

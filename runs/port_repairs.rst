@@ -363,7 +363,101 @@ in its detailed route before it wrote anything further. The bank's route,
 final database, GDS and views are those of run 98; only its global route
 database and two logs were written again.
 
-Run 103's first route, with the wide rule, was still in its passes (37 of
-60 after 2 h 5 min) when this was recorded, and run 105's, without it,
-in its first passes. Neither has reached the repair rounds.
+Run 103's first route, with the wide rule, and run 105's, without it, were
+both ended with the session that ran them. Run 105's was started once
+more from its tree stage (``make`` of its global route, the stage script of
+``d851465``). That first route ended without overflow::
+
+    [INFO GRT-0096] Final congestion report:
+    M6             1529961        427480           27.94%             0 /  0 /  0
+    M7             2801822        382446           13.65%             0 /  0 /  0
+    Total          6395264       1816876           28.41%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 1231664 um
+    [INFO GRT-0303] Global routing runtime = 02:01:57
+    worst slack max -1280.87
+    tns max -133783.73
+
+On its parasitics, before any repair, the worst paths end at the walker's
+``frag_link_q``: ``fetch_tag_bank[8]`` drives 87 fF through a ``BUFx2``
+(358 ps of slew), and an ``OA211x2`` drives 106 fF, its ``NOR2x1`` load
+taking 1,116 ps. These are wires that the passes took onto detours. The
+first repair round's slew repair inserted 596 buffers, and its setup repair
+took the worst slack from -584.5 to -187.0 ps, where the worst endpoint is
+the scan input of ``u_regs/u_axi/commit_data[18]``, which the flow's
+constraints time with ``scan_en`` free and sign-off's functional mode does
+not. Its hold repair of the two-corner session inserted 94 buffers and left
+-107.7 ps. The round's incremental global route then took 1 h 55 min on one
+core, and the round ended 2 h 1 min after it began, without overflow, at
+-554.4 ps on the new route's parasitics (``u_distribute/gen_side[1].side_link[26]``,
+then ``u_translator/u_session/address_words[73]`` at -485.1 ps). The second
+round was running when this was recorded. At about two hours a round, the
+stage with its up to four rounds and the detours takes longer than the
+first route itself.
+
+Options and the AXI reset
+-------------------------
+
+Two more repairs of the top's RTL followed, each with cases in the top bench
+that fail on the RTL before them (``e08a393``):
+
+* IPv4 options are walked in parallel. Each of the 40 option positions is
+  decoded at once into its next position (one-hot) and a route bit, walks
+  from every entry are built inside blocks of four to eight positions, and
+  the blocks are chained: positions 0 to 9 over the first beat's two
+  cycles, 10 to 39 while beat 1 is in the input register and in the next
+  cycle. The port no longer holds a first beat behind a header with
+  options.
+* ``axi_rst_n`` now clears the AXI synchronizer from the ``clk``
+  synchronizer's output, and the slave's flip-flops take their reset from
+  that output delayed by four ``clk`` registers, so the assertion reaches no
+  data input before two ``clk`` edges have sampled it, and each path behind
+  it is timed. A first version with three registers released the slave
+  reset on the edge of X2, where the slave's flip-flops took the new value
+  in simulation and a transfer one edge early (``AXI transfer offered from
+  release not accepted at the third axi_clk_out edge``).
+
+::
+
+    run / check                  before (e08a393)            after
+    long_short, IHL 6, 8, 15,    fragment_cycles 4.0, 5.0,   4.000 each, no drop
+    15 with 40 NOPs              13.0, 43.0
+    long_short, short bursts     burst 2 2: fragment 1       every fragment taken
+    with options                 taken 39 cycles after the   after the one before
+                                 first, expected 2
+    axi_reset                    104 failures (outputs low   pass
+                                 before edge 1)
+    unit bench, first-beat gap   3 and 43 cycles             1 and 3 (the frame's
+    behind options                                           own length)
+
+The classifier alone, synthesized and timed without wires at SS, has its
+new paths at +239.9 to +341.3 ps, and grew from 1,858 to 2,277 um2 (2,742
+to 2,835 flops). Local CI on ``ae7062b`` ran the function checks of the
+repaired RTL: bench 15 of 15, mutants 30 of 30 and 20 of 20 (control),
+coverage 100% of 1,879 lines and 99.7% of 683 branches.
+
+Runs 106 and 107: the top with every repair
+-------------------------------------------
+
+Run 106 built the top from synthesis on the RTL with the option walk and
+the three-register slave reset (``e9d60b6``): 57,195 cells (53,360 in run
+105), setup -156.2 ps after placement and -175.3 ps after the tree (TNS
+-3,505.7 ps), hold +10.0 ps at FF alone. It was stopped in its first
+global route once the slave reset took its fourth register. Run 107 is the
+same build on ``ae7062b``: 57,197 cells, setup -245.0 ps after placement
+(TNS -3,484.1 ps), worst at ``u_translator/u_session/sum2[17]`` and
+``u_regs/drops[89]``, both with loads of about 25 fF on single-size cells
+before the tree stage's repair. ``runs/reasm_top_place.png`` is its
+placement. Its tree stage repaired both::
+
+    stage       WNS (ps)   TNS (ps)    hold (ps)            hold cells
+    placement   -245.0     -3,484.1    11.36
+    tree        -90.6      -662.2      +10.0 at FF alone    1,877 + 24
+
+    worst: u_translator/u_session/sum2[17] -90.6 ps, then u_regs/drops[76],
+    [78], [80], [67] and sum2[16], -58.4 to -47.6 ps
+
+The target check on its placement fails only on the scan chains, eight of
+1,701 to 1,706 flops (13,643 flops). Its first global route was started
+from the tree stage and was running when this was recorded.
+
 

@@ -1096,11 +1096,31 @@ is in *Target check on a spoiled bank*.
      - *Port repairs and the rebuild*
    * - 105
      - ``reasm_top``
-     - run 103 from global placement at a density of 0.80: 185 session flops west of the context engine (360 in run 103); global route started
+     - run 103 from global placement at a density of 0.80: 185 session flops west of the context engine (360 in run 103); first global route without overflow in 2 h 2 min (-1,280.9 ps before repair), first repair round -554.4 ps, second round running
      - -68.1
      - -1,329.1
      - +10.0
      - 11,926 (probe)
      -
      - 94,892
+     - *Port repairs and the rebuild*
+   * - 106
+     - ``reasm_top``
+     - the RTL with the option walk in parallel and the three-register slave reset (57,195 cells), built from synthesis through its tree; stopped in its first global route when the slave reset took a fourth register
+     - -175.3
+     - -3,505.7
+     - +10.0
+     -
+     -
+     -
+     - *Port repairs and the rebuild*
+   * - 107
+     - ``reasm_top``
+     - the RTL with every repair (57,197 cells), built from synthesis through its tree; the target check fails only on the scan chains (1,701 to 1,706 flops); first global route started
+     - -90.6
+     - -662.2
+     - +10.0
+     -
+     -
+     - 95,336
      - *Port repairs and the rebuild*

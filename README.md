@@ -26,17 +26,18 @@ partitions' RTL and netlists did not change. Both partitions were rebuilt
 from the committed flow on a new machine and say SIGNOFF PASS in whole
 runs again: the bank (run 98) with run 79's figures and the context engine
 (run 99) with run 78's (setup +7.49 ps, hold +3.52 ps). The top on the
-repaired RTL is through its clock tree and not yet routed: run 105 has setup
--68.1 ps (TNS -1,329.1 ps) and hold +10.0 ps at FF on placement parasitics,
-after four changes that runs 100 to 105 found: scan links grouped by clock
-net (6,792 hold cells in run 100, 3,635 in run 101), the checksum tree, hold
-repair of the divided AXI clock with the fast corner alone (a two-corner
-session padded the AXI inputs with 413 ps), and a placement density of 0.80,
-so that the east side holds the translator. Its route probe leaves 11,926
-overflows after three passes, nearly all on M6 over the context engine, and
-47 after twenty. Global routing now clears the top's wide clock rule, with
-which the router restarts its passes for each net it relaxes; run 105's
-first global route was running again without it when this was written. Its earlier
+RTL with every repair is through its clock tree and not yet routed: run 107
+(57,197 cells) has setup -90.6 ps (TNS -662.2 ps) and hold +10.0 ps at FF
+on placement parasitics, after four changes that runs 100 to 105 found:
+scan links grouped by clock net (6,792 hold cells in run 100, 3,635 in run
+101), the checksum tree, hold repair of the divided AXI clock with the fast
+corner alone (a two-corner session padded the AXI inputs with 413 ps), and
+a placement density of 0.80, so that the east side holds the translator.
+Global routing now clears the top's wide clock rule. On run 105's tree
+stage (the RTL before the last two repairs) the first global route ended
+without overflow after two hours, and its first repair round, two hours
+more, left -554.4 ps on the route's parasitics; run 107's first global
+route was running when this was written. Its earlier
 layouts (runs 50 to 97) were of the frozen RTL. Misses stand in
 `signoff/pending`. Figures that rest on the typical-only SRAM view are
 estimates.
@@ -46,8 +47,8 @@ estimates.
 | target | specification | measured (run) |
 |---|---|---|
 | clock | 1.0 GHz core, 500 MHz AXI4-Lite | constrained at 1.0 GHz in every run |
-| setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 | sign-off: bank +40.8 ps (58 and 61, pass; +40.3 ps in 79 and 98), context engine +7.5 ps (78, pass; +7.5 ps in 99, pass; -29.6 ps in 70), top -1,046.4 ps on partition views without wires (50); flat through both levels -1,046.4 ps (50); top at global route on the route's parasitics, not sign-off: -11.8 ps (90), -7.1 ps (93), -199.9 ps (97), all on the frozen RTL; on the repaired RTL after the tree, on placement parasitics: -348.9 ps (100), -76.6 ps (103) |
-| hold at FF, 8 ps uncertainty | slack >= 0 | sign-off: bank +5.2 ps (58 and 61, pass; +5.5 ps in 79 and 98), context engine +3.5 ps (78, pass; +3.5 ps in 99, pass; -7.3 ps in 70), top -394.8 ps (50); flat through both levels -311.3 ps (50); top on the repaired RTL after the tree, FF alone, placement parasitics: +10.0 ps (103) |
+| setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 | sign-off: bank +40.8 ps (58 and 61, pass; +40.3 ps in 79 and 98), context engine +7.5 ps (78, pass; +7.5 ps in 99, pass; -29.6 ps in 70), top -1,046.4 ps on partition views without wires (50); flat through both levels -1,046.4 ps (50); top at global route on the route's parasitics, not sign-off: -11.8 ps (90), -7.1 ps (93), -199.9 ps (97), all on the frozen RTL; on the repaired RTL after the tree, on placement parasitics: -348.9 ps (100), -76.6 ps (103), -90.6 ps (107, every repair); at global route after one repair round: -554.4 ps (105) |
+| hold at FF, 8 ps uncertainty | slack >= 0 | sign-off: bank +5.2 ps (58 and 61, pass; +5.5 ps in 79 and 98), context engine +3.5 ps (78, pass; +3.5 ps in 99, pass; -7.3 ps in 70), top -394.8 ps (50); flat through both levels -311.3 ps (50); top on the repaired RTL after the tree, FF alone, placement parasitics: +10.0 ps (103 and 107) |
 | clock insertion | <= 595 ps (`clk`), <= 714 ps (`axi_clk`), skew <= 100 ps | flat through both levels at SS (50): `clk` 485.0 to 1,107.6 ps, skew 622.6 ps; `axi_clk` 483.8 to 491.0 ps, skew 7.3 ps. Partitions alone at SS on their final SPEF, against the plan's 290 ps: bank 158.2 to 216.4 ps, port skew 10.7 ps (58, pass); context engine 169.6 to 315.4 ps (78), port skew 28.9 ps (78, pass) |
 | SLVT share | <= 35% of cells | final netlists: bank 6.0% (49), context engine 18.6% (44), top 17.4% (50); not measured again since |
 | outline | rectangle, 1.5:1; die area at most 14,720 um² (bank), 25,610 (context engine), 103,400 (top) | top 392.80 x 261.90 um (102,874 um², 1.4998, run 67's floorplan); bank 129.82 x 112.86 um (14,651 um², run 61), context engine 97.90 x 260.28 um (25,482 um², run 64), from sign-off's die figures and the abstracts |
@@ -57,13 +58,13 @@ estimates.
 | static IR drop | 1.0% per partition, 2.0% top | bank 0.79% (58), context engine 0.60% (64 and 78); top 10.2% on VDD and 16.0% on VSS at the context engine (50, miss), the top's own worst cell 5.2% and 6.5% (50); on the new grid, PDNSim estimate on run 81's placement, not sign-off: own cells 1.8% and 1.9%, the context engine's node 6.8% and 11.0% (*Top grid, compared*); on run 97's grid (narrower via stacks, 0.312 um M5 straps), on run 93's placement, 1.86% and 1.92% (*Top detailed route*) |
 | `in_rate` | >= 0.98 | 1.000 (bench, RTL) |
 | `out_rate` | >= 0.98 | 0.9957 (bench, RTL) |
-| `fragment_cycles` | <= 4.0 | 4.000 (bench, RTL), and 4.000 for datagrams of two 104-byte or two 96-byte fragments at session latencies of 1 to 16 cycles |
-| coverage | >= 90% of lines and branches | top 100% and 99.7% (sign-off coverage check, RTL) |
-| size at synthesis | 9,000 a bank, 32,000 ctx, 42,000 top's own logic (planned, the measured sizes of the frozen RTL); sign-off allows 1.5 times | bank 8,794 at `STAGE_BEATS` 7; context engine 31,332; top's own logic 53,360 on the repaired RTL with the checksum tree (run 102; 53,371 in run 100; 46,247 on the frozen RTL, where sign-off's size item counted 46,242 and passed, on run 50) |
+| `fragment_cycles` | <= 4.0 | 4.000 (bench, RTL), and 4.000 for datagrams of two 104-byte or two 96-byte fragments at session latencies of 1 to 16 cycles, and for 4-beat fragments with IPv4 options (IHL 6, 8 and 15, and 15 with 40 NOPs) |
+| coverage | >= 90% of lines and branches | top 100% of 1,879 lines and 99.7% of 683 branches (sign-off coverage check, RTL with every repair) |
+| size at synthesis | 9,000 a bank, 32,000 ctx, 42,000 top's own logic (planned, the measured sizes of the frozen RTL); sign-off allows 1.5 times | bank 8,794 at `STAGE_BEATS` 7; context engine 31,332; top's own logic 57,197 on the RTL with every repair (run 107; 53,360 with the checksum tree, run 102; 53,371 in run 100; 46,247 on the frozen RTL, where sign-off's size item counted 46,242 and passed, on run 50) |
 
 Runs 58 and 59 were built by the flow of commit `a415abb`, runs 60 and 61
 by that of `34cc3ae`, runs 78 and 79 by that of the commit that records
-them (the repair stage of *Context engine closure, third round*), run 62 (the physical ECO) by that of `e0af8b2`, runs 83 and 87 (the top's repair rounds at global route, the ECO's three rounds) by that of the commit that records them, run 90 by that of `7036bbc`, run 92 by that of `b4c58e8` (the new grid), run 93 by that of `ebcb0d1` (the best repair round kept), runs 94 to 97 by that of the commit that records them, runs 98 to 100 by that of `9b0d73c`, run 101 by that of `07d5da1`, run 102 by that of `0252e62`, runs 103 and 104 by that of `7bfe092`, run 105 by that of `46e623e` to its tree stage and, for its second global route, with the stage script of `d851465`, and
+them (the repair stage of *Context engine closure, third round*), run 62 (the physical ECO) by that of `e0af8b2`, runs 83 and 87 (the top's repair rounds at global route, the ECO's three rounds) by that of the commit that records them, run 90 by that of `7036bbc`, run 92 by that of `b4c58e8` (the new grid), run 93 by that of `ebcb0d1` (the best repair round kept), runs 94 to 97 by that of the commit that records them, runs 98 to 100 by that of `9b0d73c`, run 101 by that of `07d5da1`, run 102 by that of `0252e62`, runs 103 and 104 by that of `7bfe092`, run 105 by that of `46e623e` to its tree stage and, for its later global routes, with the stage script of `d851465`, run 106 by that of `e9d60b6`, run 107 by that of `ae7062b`, and
 run 50 and earlier by the commits named in `runs/runs.rst`.
 
 ## Documents
@@ -122,13 +123,13 @@ Closed:
   decided, the starting bank after a frame that ends short, unused register
   bits, one AXI transfer at a time, a short TCP datagram's checksum, the
   aging scanner's limit, prefix words as separate changes, the shortest
-  `axi_rst_n` pulse, transfers cut by `rst_n`, and valid signals held until
-  taken.
+  `axi_rst_n` and `rst_n` pulses, transfers cut by `rst_n` (none is taken
+  after edge 3 of the reset), and valid signals held until taken.
 - The whole RTL (`rtl/`): lint clean with Verilator `-Wall`; unit benches
   of the bank, the context engine and both sides of the top pass. The
   top's RTL carries the port repairs listed under Status, each with its
-  case in the top bench (`drops`, `long_short`, `rst_reset`, `session` and
-  `registers` runs) and in the west or east unit bench. The partitions' RTL
+  case in the top bench (`drops`, `long_short`, `rst_reset`, `session`,
+  `registers` and `axi_reset` runs) and in the west or east unit bench. The partitions' RTL
   is that of the freeze.
 - The top-level bench and reference model (`tb/`, `doc/verification.rst`):
   all 12 runs pass in CI, the mutant check catches 30 of 30 over all
@@ -136,7 +137,7 @@ Closed:
   protocols 38 and 49, which catch bit 5 of the job's protocol held at 0),
   and coverage of the RTL is 100% of
   lines and 99.7% of branches (in CI). The bench's C++ takes about ten
-  minutes to compile, most of it one file, and a local CI run took 48
+  minutes to compile, most of it one file, and a local CI run took 52
   minutes on the loaded machine, well over the 20-minute aim. The `order` run goes on with
   datagrams whose keys differ only in the identification, interleaved and
   in one hash set (`doc/verification.rst`). A bench at the bank's own ports
@@ -200,25 +201,27 @@ Closed:
 
 Open:
 
-- The top on the repaired RTL (runs 100 to 105, *Port repairs and the
-  rebuild* in `runs/`): run 105 is synthesized (53,360 cells), placed and
-  through its clock tree on the bank of run 98 and the engine of run 99,
-  with setup -68.1 ps and hold +10.0 ps at FF on placement parasitics; its
-  first global route was running when this was written, and it has no
-  detailed route yet. The route probe (`make route-probe-reasm_top`, three
-  congestion passes) leaves 11,926 overflows, 11,647 of them on M6 over the
-  context engine, where the spines' traffic crosses it; twenty passes
-  leave 47. About 185 of the session's flops still sit west of the context
-  engine. The worst path takes `sess_rsp_data` through two hold delay
-  cells, because the port budget's reference register is behind a clock
-  gate, and the gated branches arrive about 70 ps early at FF.
-  The route repair stage's hold repair leaves
-  the divided clock's checks out and has no pass with FF alone yet. The
-  target check (`make check-reasm_top`) fails on run 103's placement on
-  the scan chains alone: 8 chains of up to 1,694 flops against the plan's
-  1,500, since the eight job entries took the top to 13,546 flops. The
-  top's sign-off, the flat timing and clock-tree checks, the budget check
-  and the top on the ECO's engine all wait for its routed database.
+- The top on the RTL with every repair (runs 100 to 107, *Port repairs and
+  the rebuild* in `runs/`): run 107 is synthesized (57,197 cells), placed
+  and through its clock tree on the bank of run 98 and the engine of run
+  99, with setup -90.6 ps and hold +10.0 ps at FF on placement
+  parasitics; its first global route was running when this was written,
+  and it has no detailed route yet. On run 105's tree stage, the route
+  probe (`make route-probe-reasm_top`, three congestion passes) left 11,926
+  overflows, 11,647 of them on M6 over the context engine, where the
+  spines' traffic crosses it; the stage's first route ended without
+  overflow after 2 h 2 min, at -1,280.9 ps before repair on wires that the
+  passes took onto detours, and its first repair round took 2 h 1 min to
+  -554.4 ps. The route repair stage's hold repair leaves the divided
+  clock's checks out and has no pass with FF alone yet. Input paths from
+  `sess_rsp_data` take hold delay cells, because the port budget's
+  reference register is behind a clock gate and the gated branches arrive
+  about 70 ps early at FF. The target check (`make check-reasm_top`) fails
+  on run 107's placement on the scan chains alone: 8 chains of up to 1,706
+  flops against the plan's 1,500, since the repairs took the top to 13,643
+  flops. The top's sign-off, the flat timing and clock-tree checks, the
+  budget check and the top on the ECO's engine all wait for its routed
+  database.
 - The top on the frozen RTL, from its first pass (run 50, *First top GDS*
   in `runs/`) to run 97. Run 50 was routed with four bounded detailed-route passes on run 43's bank, 25,870 violations
   left, GDS written. Sign-off fails on routing (25,188 markers, most in the
