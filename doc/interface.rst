@@ -110,7 +110,7 @@ A frame is one IPv4 fragment starting at the IPv4 header in byte 0 of the
 fragment whole, and it drops for lack of cells rather than hold ``in_ready``
 low, so a buffer full of incomplete datagrams can always drain. ``in_ready``
 can still fall for some cycles while a bank's staging or grant queue refills,
-while the fragment queue toward the context engine is full, while
+while the fragment queue toward the context engine is full, or while
 ``CONTROL.enable`` is 0 (at a frame boundary only).
 
 ``in_empty`` is read on the ``in_eop`` beat alone. A frame of one beat has

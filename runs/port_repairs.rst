@@ -433,7 +433,11 @@ The classifier alone, synthesized and timed without wires at SS, has its
 new paths at +239.9 to +341.3 ps, and grew from 1,858 to 2,277 um2 (2,742
 to 2,835 flops). Local CI on ``ae7062b`` ran the function checks of the
 repaired RTL: bench 15 of 15, mutants 30 of 30 and 20 of 20 (control),
-coverage 100% of 1,879 lines and 99.7% of 683 branches.
+coverage 100% of 1,879 lines and 99.7% of 683 branches. The west unit
+bench, built with ``verilator --binary --timing -Wno-fatal`` on the same
+RTL, ends with ``RESULT PASS``. The east unit bench, whose modules did not
+change, and the gate-level runs, which need the top's final netlist, were
+not run.
 
 Runs 106 and 107: the top with every repair
 -------------------------------------------
