@@ -304,8 +304,15 @@ estimate, and the router takes all changed nets at once afterwards. It does
 this in up to four rounds, each on the routes of the one before, and stops
 when a round gains less than a tenth of the setup miss. Repair keeps the
 buffers it finds there, since removing one merges two nets and the router
-crashed on the merged net (run 82). The rounds take minutes each: run 83's
-three took ten in all, from -1,779.2 to -310.3 ps. ``GLOBAL_ROUTE_REUSE=1``
+crashed on the merged net (run 82). Only the cells that repair adds or
+resizes are legalized, every other cell locked meanwhile: a legalization of
+all cells moved thousands of them a fraction of a micron, so that the
+router took 24,711 nets again in two hours and ended with congestion,
+where with the rest locked it took 8,786 nets in 15 seconds without
+overflow (run 108). The router writes no congestion report after an
+incremental route, so the stage reads the overflow total that the route
+prints and counts the congested gcells that it leaves as markers, and
+records the larger. ``GLOBAL_ROUTE_REUSE=1``
 restarts the repair alone from the saved route; make never sets it. The
 top's route then goes on in a session of its own
 (``flow/global_route_detours.tcl``): the router had wound many crossings of

@@ -286,6 +286,34 @@ proc global_route_counted {name args} {
   return $overflow
 }
 
+# An incremental route, with its overflow counted. The router leaves its
+# congested gcells as markers in the database's "Global route" category, and
+# the incremental route writes no congestion report even where it ends with
+# congestion ("Global routing finished with congestion"): run 105's first
+# repair round left 289 such gcells, and the stage recorded no overflow.
+# So the category is cleared before the route, the total of the table that
+# the route prints with -verbose is read as at the first route, and the
+# count of congested gcells after it stands where it is the larger (each
+# holds at least one overflow).
+proc global_route_incremental_counted {} {
+  global build
+  set category [[ord::get_db_block] findMarkerCategory "Global route"]
+  if {$category ne "NULL"} {
+    odb::dbMarkerCategory_destroy $category
+  }
+  set overflow [global_route_counted global_route -end_incremental -verbose -allow_congestion]
+  set category [[ord::get_db_block] findMarkerCategory "Global route"]
+  set markers [expr {$category eq "NULL" ? 0 : [$category getMarkerCount]}]
+  puts "global route: incremental route, overflow $overflow, $markers congested gcells"
+  if {$markers > $overflow} {
+    set file [open $build/reports/global_route.overflow.txt w]
+    puts $file "overflow $markers"
+    close $file
+    set overflow $markers
+  }
+  return $overflow
+}
+
 # Legal rows. Repair puts buffers at SRAM pins, and in a bank those sit in
 # channels that are kept free of cells, up to 84 um from the nearest row
 # that may hold them.

@@ -89,6 +89,33 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 
+# Each cell's master, and legal rows for the cells that are new or have
+# another master since, the others locked meanwhile
+proc cell_masters {} {
+  set masters [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
+}
+
+proc legalize_changed {masters} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  puts "global route: [llength $locked] cells locked, the rest legalized"
+  legalize
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
 # Routed wires came out longer than these estimates: at 0.32 ns, sign-off's
 # slew limit at SS, the first routed context engine had 92 pins over it, the
 # worst at 0.379 ns. Slews and loads are repaired here to 15% and 10% below
@@ -105,26 +132,6 @@ proc repair_all {{setup_options {}}} {
   set_cell_choice
   repair_design -slew_margin 15 -cap_margin 10
 }
-
-proc read_overflow {} {
-  global build
-  if {[file exists $build/reports/congestion_repair.rpt]} {
-    set overflow 0
-    set file [open $build/reports/congestion_repair.rpt]
-    foreach {match count} [regexp -all -inline {overflow:([0-9]+)} [read $file]] {
-      incr overflow $count
-    }
-    close $file
-    set file [open $build/reports/global_route.overflow.txt w]
-    puts $file "overflow $overflow"
-    close $file
-  }
-}
-
-# The incremental route prints no overflow table. Its report, where it
-# writes one, replaces the first route's count; where it writes none, the
-# first route's count stands, since repair moves few nets.
-file delete -force $build/reports/congestion_repair.rpt
 
 if {$level eq "reasm_top"} {
   # At the top, repair on live global-route parasitics makes the router
@@ -145,6 +152,13 @@ if {$level eq "reasm_top"} {
   # less than a tenth of the setup miss ends the rounds: the rest is for the
   # repair on the routed wires.
   #
+  # Only the cells that repair adds or resizes are legalized, every other
+  # one locked meanwhile. A legalization of all cells moved thousands of
+  # them by a fraction of a micron to make room, and the router then took
+  # 24,711 nets again in two hours and ended with 289 congested gcells; with
+  # the rest locked it took 8,786 nets in 15 s without overflow (run 108, on
+  # run 105's saved first route; setup -525.7 ps against -554.4 ps).
+  #
   # A round can also lose: the third round took setup from -292.2 to
   # -310.3 ps in run 83 and from -433.9 to -736.1 ps in run 92, where its
   # repeaters were routed on new detours. Each round's database is kept, and
@@ -158,10 +172,10 @@ if {$level eq "reasm_top"} {
     read_spef -corner SS $build/global_route_round${round}_SS.spef
     read_spef -corner FF $build/global_route_round${round}_FF.spef
     global_route -start_incremental
+    set masters [cell_masters]
     repair_all -skip_buffer_removal
-    legalize
-    global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/congestion_repair.rpt
-    read_overflow
+    legalize_changed $masters
+    global_route_incremental_counted
     estimate_parasitics -global_routing
     report_stage_timing global_route_round$round
     set slack [sta::worst_slack_cmd max]
@@ -183,8 +197,7 @@ if {$level eq "reasm_top"} {
   legalize
   check_placement -verbose
   global_route -start_incremental
-  global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/congestion_repair.rpt
-  read_overflow
+  global_route_incremental_counted
   estimate_parasitics -global_routing
 }
 

@@ -60,7 +60,7 @@ proc reroute_detours {} {
     }
     lappend moved [list $net $fresh [$net getName]]
   }
-  global_route -end_incremental -allow_congestion -congestion_report_file $::build/reports/congestion_repair.rpt
+  global_route_incremental_counted
   foreach entry $moved {
     lassign $entry old fresh name
     odb::dbNet_destroy $old
@@ -77,19 +77,7 @@ proc reroute_detours {} {
 # instead, the detours came back: setup was -998.7 ps after the first
 # reroute and -815.3 ps after round 1, where wire2513 drove 140.9 fF
 # (1,093 ps) on a crossing that the round had made (run 88, stopped).
-file delete -force $build/reports/congestion_repair.rpt
 reroute_detours
-if {[file exists $build/reports/congestion_repair.rpt]} {
-  set overflow 0
-  set file [open $build/reports/congestion_repair.rpt]
-  foreach {match count} [regexp -all -inline {overflow:([0-9]+)} [read $file]] {
-    incr overflow $count
-  }
-  close $file
-  set file [open $build/reports/global_route.overflow.txt w]
-  puts $file "overflow $overflow"
-  close $file
-}
 estimate_parasitics -global_routing
 check_placement -verbose
 check_constrained
