@@ -135,10 +135,14 @@ Top
 North banks are placed ``R0`` and south banks ``MX``. One row is left
 between the partitions and the north and south core edges. The stream pins
 are on M6 on the west and east edges, within 30 um of the spine's middle.
-The session pins are on the north edge and the register, clock, reset and
-test pins on the south edge, on M5 and M7, over the east and the west
-channel. The banks reach both edges and leave no rows there, and every port
-needs a buffer near its pin. Rows stop 1 um from every partition and SRAM,
+The register, clock, reset and test pins are on the south edge, on M5 and
+M7, over the west channel. The session pins are on the north edge, on M7
+alone, from the context engine's east side to the east corner, over the
+east channel and the north-east bank: placed over the channel alone, 213
+of them on M5 in 10.6 um, their wires and buffers filled the channel's
+north end, which held the densest markers of a detailed route (run 105).
+The banks reach both edges and leave no rows there, so the session ports'
+buffers sit in the channel and the spine, and M7 runs over the bank. Rows stop 1 um from every partition and SRAM,
 and the same halo is a placement blockage.
 
 Power grid

@@ -86,8 +86,8 @@ floorplan. They may move within their region when the top is placed again.
      - y 122.45 to 139.34
    * - ``sess_*``
      - north
-     - M5, M7
-     - x 245.39 to 257.17
+     - M7
+     - x 245.35 to 392.80 (region)
    * - ``clk``
      - south
      - M5
