@@ -387,12 +387,16 @@ the scan input of ``u_regs/u_axi/commit_data[18]``, which the flow's
 constraints time with ``scan_en`` free and sign-off's functional mode does
 not. Its hold repair of the two-corner session inserted 94 buffers and left
 -107.7 ps. The round's incremental global route then took 1 h 55 min on one
-core, and the round ended 2 h 1 min after it began, without overflow, at
--554.4 ps on the new route's parasitics (``u_distribute/gen_side[1].side_link[26]``,
-then ``u_translator/u_session/address_words[73]`` at -485.1 ps). The second
-round was running when this was recorded. At about two hours a round, the
-stage with its up to four rounds and the detours takes longer than the
-first route itself.
+core, and the round ended 2 h 1 min after it began at -554.4 ps on the
+new route's parasitics (``u_distribute/gen_side[1].side_link[26]``,
+then ``u_translator/u_session/address_words[73]`` at -485.1 ps). The router
+printed that it finished with congestion, and it left 289 congested gcells
+(144 horizontal, 145 vertical) as markers in the round's database, but the
+stage then read overflow only from a congestion report, which the
+incremental route does not write, and recorded none (Run 108 below). The
+second round was stopped with the session that ran it. At about two hours a
+round, the stage with its up to four rounds and the detours took longer
+than the first route itself.
 
 Options and the AXI reset
 -------------------------
@@ -465,3 +469,143 @@ The target check on its placement fails only on the scan chains, eight of
 from the tree stage and was running when this was recorded.
 
 
+
+Run 108: a repair round, timed
+------------------------------
+
+Run 108 ran run 105's first repair round again from its saved first route
+(``GLOBAL_ROUTE_REUSE=1``, 4 threads), in sessions whose copy of the stage
+script printed the time after each step. With the stage as committed then
+(``flow/global_route.tcl`` of ``d851465``)::
+
+    00:33:00  round starts, the route's parasitics written
+    00:33:59  parasitics read back
+    00:34:02  slew repair: 596 buffers in 797 nets, 273 cells resized
+    00:34:36  setup repair: -584.5 to -187.0 ps, 5 buffers, 161 resized
+    00:35:54  hold repair, two corners: 94 buffers, -107.7 ps left
+    00:41:28  legalization done (every cell; 47,777 um moved in all)
+              incremental route: "rerouting 24,711 nets"
+    02:12     stopped by hand, still in the incremental route
+
+The repair takes eight minutes; the incremental route takes the rest of
+the two hours that run 105's round took. A second session that gave the
+incremental route 5 congestion passes in place of 50 was still in its
+first routing of the 24,711 nets after 38 minutes and was stopped, so the
+time goes to routing that many nets again, not to the passes. They are
+that many because the legalization of all cells moves thousands of cells
+that repair did not touch by a fraction of a micron to make room for the
+new ones, and every net of a moved cell is routed again.
+
+A third session locked every cell whose master repair had not changed
+(62,178 of 66,988) and legalized only the rest, as the route repair stage
+already does::
+
+    02:06:02  repair done (the same steps and counts as above)
+    02:07:59  legalization of 4,810 cells (32,148.7 um moved, at most 92 um)
+              incremental route: "rerouting 8,786 nets", 15 s
+              overflow 0 (its table), no congested gcell left
+    02:09:03  setup -525.65 ps (TNS -80,189.5 ps), against run 105's
+              round: -554.4 ps (TNS -133,923.0 ps) and 289 congested gcells
+
+A round now takes about 13 minutes in place of two hours. The repair
+rounds lock the unchanged cells (``flow/global_route.tcl``), and every
+incremental route of the stage (rounds, detours, the partitions' stage)
+prints the router's table, whose total is read as at the first route,
+and counts the congested gcells that the router leaves as markers; the
+larger is recorded (``global_route_incremental_counted`` in
+``flow/common.tcl``). The count of markers read 289 on run 105's round
+database, where the stage had recorded no overflow.
+
+The worst endpoint after the locked round is
+``u_translator/u_session/prefix_sum[1]``, from ``u_regs/cfg_prefix[43]``
+west of the context engine: two hold delay cells, then a ``BUFx12f``
+(``wire2392``) driving 104.3 fF, the next buffer's output 535.7 ps later,
+a crossing of the engine.
+
+Crossings of the context engine
+-------------------------------
+
+``runs/probes/top_crossings.tcl`` counts the signal nets with pins on both
+sides of the context engine. On run 107's tree stage there are 976 (815 on
+the frozen RTL's run 59), and most of them run within one unit that the
+placer cut across the engine::
+
+    277  u_translator to u_translator      93  top's own cells to u_distribute
+    222  top's own cells to top's own      61  u_classifier to u_distribute
+    138  u_regs to u_regs                  58  u_walker to u_walker
+
+The cells' area by side on the same database, in um2 (the rows on each
+side hold about 7,930 um2)::
+
+    unit           west    east
+    u_translator    106   4,193
+    u_walker         23     501
+    u_regs          489     104
+    u_distribute  1,315     150
+    u_classifier  2,477       0
+    top's own       896     984
+    all           5,318   5,933   (67% and 75% of the rows)
+
+The east side holds 75% of its rows in cells before the route's repair
+adds any, and the translator's session logic spreads over the whole east
+channel and the strip beside the east edge (run 107: 4,543 of its cells in
+the channel north of the spine, 1,857 south of it, 1,398 in the north-east
+strip, 4,817 in the spine). ``runs/probes/top_sides.tcl`` tried to keep each
+unit on its side in global placement with two placement regions, one a
+side, every cell in one of them. The placer counted every fixed instance of
+the die in each region's area (86,312 um2 against 38,617 um2), set a
+negative target density and diverged, so the flow does not use it.
+
+Run 105's detours and a detailed-route probe
+--------------------------------------------
+
+Run 105's second repair round was stopped with the session that ran it.
+Its first round's database was taken as the rounds' result, and the
+detours were routed again in a session of their own (8 minutes): 322 nets,
+setup -554.4 to -485.1 ps (TNS -71,396.9 ps). The worst path enters at
+``sess_rsp_data[105]``: a hold buffer, the port buffer ``input363``
+driving 62.8 fF at 277 ps of slew, and a hold delay cell
+(``HB4xp67``) that takes 716.7 ps on that slew, into
+``u_translator/u_session/address_words[73]``.
+
+Its detailed route was run as a probe, 10 threads, with the markers after
+every pass (``ROUTE_PASSES=9``)::
+
+    pass       0        1        2        3
+    run 105  106,718   77,537   77,943   59,979
+    run 93    84,379   45,704   40,012   24,935
+
+Each pass took about 30 minutes. After the third pass
+(``route_part1_drc.rpt-2.rpt``; ``runs/probes/route_markers.py`` lists
+43,012, the report keeps 10,000 a rule) 36,121 of the markers lie east
+of the context engine and 6,769 west of it: 17,645 over the east channel,
+10,159 of them in its column (x 240 to 260 um) from y 180 um to the north
+edge and 5,964 in the 20 um bin at the session pins, and 17,823 in the
+east spine's band east of the channel. The supply nets are named in
+6,797.
+
+Run 109: the session pins along the north edge
+----------------------------------------------
+
+The 267 session pins stood in the 10.6 um of the north edge over the east
+channel, 213 of them on M5, above the densest markers of run 105's probe.
+``flow/reasm_top/pins.tcl`` (``38988ce``) now places them first on M7
+alone, over the channel and the north-east bank, which uses M1 to M5 (run
+109: x 246.1 to 391.7 um), keeps them, and places the other pins again as
+before. Run 109 is run 107 from global placement with that script, on the
+same synthesis, floorplan and grid::
+
+    stage        run 107                     run 109
+    placement    -245.0 ps, TNS -3,484.1 ps  -476.6 ps, TNS -11,005.3 ps
+    tree         -90.6 ps, TNS -662.2 ps     -348.9 ps, TNS -30,939.7 ps
+    hold cells   1,877, then 24 at FF alone  3,070, then 177 at FF alone
+    hold at FF   +10.0 ps                    +10.0 ps
+
+The worst path after its tree is the session's ``sum1`` to ``sum2`` add,
+whose cells lie far apart: four wires of 24 to 43 fF within it, one
+``OA31x2`` taking 196.4 ps on 43.3 fF. The session logic spread further
+south in the channel (2,325 cells south of the spine against 1,857) and
+into the north-east strip (1,697 against 1,398), toward buffers of ports
+that now stand along the bank. Timing on placement is worse; whether the
+channel's detailed route gains is for its route to show. Its first global
+route was started after the tree.

@@ -1096,7 +1096,7 @@ is in *Target check on a spoiled bank*.
      - *Port repairs and the rebuild*
    * - 105
      - ``reasm_top``
-     - run 103 from global placement at a density of 0.80: 185 session flops west of the context engine (360 in run 103); first global route without overflow in 2 h 2 min (-1,280.9 ps before repair), first repair round -554.4 ps, second round running
+     - run 103 from global placement at a density of 0.80: 185 session flops west of the context engine (360 in run 103); first global route without overflow in 2 h 2 min (-1,280.9 ps before repair), first repair round -554.4 ps with 289 congested gcells that the stage recorded as no overflow, second round stopped; detours routed again on the first round (-485.1 ps); a detailed-route probe on it: 106,718, 77,537, 77,943 and 59,979 markers after passes 0 to 3 (run 93: 84,379 to 24,935), 84% east of the context engine
      - -68.1
      - -1,329.1
      - +10.0
@@ -1116,11 +1116,31 @@ is in *Target check on a spoiled bank*.
      - *Port repairs and the rebuild*
    * - 107
      - ``reasm_top``
-     - the RTL with every repair (57,197 cells), built from synthesis through its tree; the target check fails only on the scan chains (1,701 to 1,706 flops); first global route started
+     - the RTL with every repair (57,197 cells), built from synthesis through its tree; the target check fails only on the scan chains (1,701 to 1,706 flops); first global route stopped with its session in pass 24 and started again
      - -90.6
      - -662.2
      - +10.0
      -
      -
      - 95,336
+     - *Port repairs and the rebuild*
+   * - 108
+     - ``reasm_top``
+     - run 105's first repair round again from its saved first route, timed: the repair takes 8 minutes and the incremental route the rest, on 24,711 nets that the legalization of all cells moved; with the unchanged cells locked, 8,786 nets in 15 s and no overflow
+     - -525.7
+     - -80,189.5
+     -
+     - 0
+     -
+     -
+     - *Port repairs and the rebuild*
+   * - 109
+     - ``reasm_top``
+     - run 107's synthesis and floorplan, the session pins on M7 along the north edge from the context engine to the east corner, from global placement through the tree (3,070 + 177 hold cells against run 107's 1,877 + 24); first global route started
+     - -348.9
+     - -30,939.7
+     - +10.0
+     -
+     -
+     - 95,352
      - *Port repairs and the rebuild*

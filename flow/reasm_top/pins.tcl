@@ -4,10 +4,10 @@
 # edge east of the context engine, over the east channel and the north-east
 # bank: in the 10.6 um over the channel alone, 213 of them on M5, their
 # wires and port buffers filled the channel's north end, which held the
-# densest markers of a detailed route (run 105's probe: 5,964 of the 43,012
-# listed after its third pass in one 20 um bin, and 10,131 over the
-# channel from y 180 um up). The bank uses M1 to M5, so M7 runs over it to
-# the spine, where the port buffers find rows.
+# densest markers of a detailed route (run 105's probe: 5,964 of the
+# 43,012 listed after its third pass in one 20 um bin, and 10,159 over the
+# channel's column from y 180 um up). The bank uses M1 to M5, so M7 runs
+# over it to the spine, where the port buffers find rows.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set outline [$block getDieArea]

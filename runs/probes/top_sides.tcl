@@ -1,3 +1,12 @@
+# Probe, not part of the flow: global placement with the top's units held
+# on their side of the context engine by placement regions. Run on run 107's
+# scan stage (*Port repairs and the rebuild*, Run 108), the placer counted
+# every fixed instance of the die in each region's area (86,312 um2 against
+# regions of 38,617 um2), took a negative target density and diverged, so
+# the flow does not use it. Usage, from a checkout with LEVEL=reasm_top and
+# BUILD_DIR set: source it after loading the scan stage, call sides_begin,
+# run global_placement, then sides_end.
+#
 # Sides of the top for global placement. The context engine's column
 # parts the top's rows into a west and an east side, and every wire between
 # them crosses the engine on M6, which holds about 240 such wires at the
@@ -7,13 +16,14 @@
 # register cells to register cells and 58 within the walker. Each unit is
 # therefore kept on its side while the placer spreads the cells: the
 # classifier, the distribution and the registers west, the walker and the
-# translator east (*dryas-reasm architecture*, floorplan). The placer
+# translator east (*dryas-reasm physical plan*). The placer
 # gives each region's cells its own bins, and the cells of no region the
 # rest of the core, which here is the engine alone, so every cell takes a
 # side: a cell outside the units takes the side of its ports, or else the
 # side that most of its neighbours through nets of up to 32 pins took.
-# The regions hold for global placement only and are removed after it, so
-# that later stages place the tree's and repair's cells freely.
+# The regions were meant to hold for global placement only, and to be
+# removed after it so that later stages place the tree's and repair's cells
+# freely.
 
 set sides_units {
   u_classifier west u_distribute west u_regs west u_reset west u_clock_div west

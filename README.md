@@ -33,11 +33,17 @@ scan links grouped by clock net (6,792 hold cells in run 100, 3,635 in run
 101), the checksum tree, hold repair of the divided AXI clock with the fast
 corner alone (a two-corner session padded the AXI inputs with 413 ps), and
 a placement density of 0.80, so that the east side holds the translator.
-Global routing now clears the top's wide clock rule. On run 105's tree
-stage (the RTL before the last two repairs) the first global route ended
-without overflow after two hours, and its first repair round, two hours
-more, left -554.4 ps on the route's parasitics; run 107's first global
-route was running when this was written. Its earlier
+Global routing now clears the top's wide clock rule, and its repair
+rounds legalize only the cells that they add or resize: a round took two
+hours, nearly all of it routing again 24,711 nets whose cells the
+legalization had nudged, and now takes about 13 minutes (run 108). On run
+105's tree stage (the RTL before the last two repairs) the first global
+route ended without overflow after two hours, a repair round left -554.4
+ps and the detours -485.1 ps, and a detailed-route probe on that route
+fell only to 59,979 markers after four passes, 84% of them east of the
+context engine, whose side holds 75% of its rows in cells before routing.
+Run 107's first global route and run 109's (the session pins spread along
+the north edge) were running when this was written. Its earlier
 layouts (runs 50 to 97) were of the frozen RTL. Misses stand in
 `signoff/pending`. Figures that rest on the typical-only SRAM view are
 estimates.
@@ -47,7 +53,7 @@ estimates.
 | target | specification | measured (run) |
 |---|---|---|
 | clock | 1.0 GHz core, 500 MHz AXI4-Lite | constrained at 1.0 GHz in every run |
-| setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 | sign-off: bank +40.8 ps (58 and 61, pass; +40.3 ps in 79 and 98), context engine +7.5 ps (78, pass; +7.5 ps in 99, pass; -29.6 ps in 70), top -1,046.4 ps on partition views without wires (50); flat through both levels -1,046.4 ps (50); top at global route on the route's parasitics, not sign-off: -11.8 ps (90), -7.1 ps (93), -199.9 ps (97), all on the frozen RTL; on the repaired RTL after the tree, on placement parasitics: -348.9 ps (100), -76.6 ps (103), -90.6 ps (107, every repair); at global route after one repair round: -554.4 ps (105) |
+| setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 | sign-off: bank +40.8 ps (58 and 61, pass; +40.3 ps in 79 and 98), context engine +7.5 ps (78, pass; +7.5 ps in 99, pass; -29.6 ps in 70), top -1,046.4 ps on partition views without wires (50); flat through both levels -1,046.4 ps (50); top at global route on the route's parasitics, not sign-off: -11.8 ps (90), -7.1 ps (93), -199.9 ps (97), all on the frozen RTL; on the repaired RTL after the tree, on placement parasitics: -348.9 ps (100), -76.6 ps (103), -90.6 ps (107, every repair), -348.9 ps (109); at global route after one repair round: -554.4 ps (105), -525.7 ps (108, the round with unchanged cells locked), and -485.1 ps after the detours (105) |
 | hold at FF, 8 ps uncertainty | slack >= 0 | sign-off: bank +5.2 ps (58 and 61, pass; +5.5 ps in 79 and 98), context engine +3.5 ps (78, pass; +3.5 ps in 99, pass; -7.3 ps in 70), top -394.8 ps (50); flat through both levels -311.3 ps (50); top on the repaired RTL after the tree, FF alone, placement parasitics: +10.0 ps (103 and 107) |
 | clock insertion | <= 595 ps (`clk`), <= 714 ps (`axi_clk`), skew <= 100 ps | flat through both levels at SS (50): `clk` 485.0 to 1,107.6 ps, skew 622.6 ps; `axi_clk` 483.8 to 491.0 ps, skew 7.3 ps. Partitions alone at SS on their final SPEF, against the plan's 290 ps: bank 158.2 to 216.4 ps, port skew 10.7 ps (58, pass); context engine 169.6 to 315.4 ps (78), port skew 28.9 ps (78, pass) |
 | SLVT share | <= 35% of cells | final netlists: bank 6.0% (49), context engine 18.6% (44), top 17.4% (50); not measured again since |
@@ -64,7 +70,7 @@ estimates.
 
 Runs 58 and 59 were built by the flow of commit `a415abb`, runs 60 and 61
 by that of `34cc3ae`, runs 78 and 79 by that of the commit that records
-them (the repair stage of *Context engine closure, third round*), run 62 (the physical ECO) by that of `e0af8b2`, runs 83 and 87 (the top's repair rounds at global route, the ECO's three rounds) by that of the commit that records them, run 90 by that of `7036bbc`, run 92 by that of `b4c58e8` (the new grid), run 93 by that of `ebcb0d1` (the best repair round kept), runs 94 to 97 by that of the commit that records them, runs 98 to 100 by that of `9b0d73c`, run 101 by that of `07d5da1`, run 102 by that of `0252e62`, runs 103 and 104 by that of `7bfe092`, run 105 by that of `46e623e` to its tree stage and, for its later global routes, with the stage script of `d851465`, run 106 by that of `e9d60b6`, run 107 by that of `ae7062b`, and
+them (the repair stage of *Context engine closure, third round*), run 62 (the physical ECO) by that of `e0af8b2`, runs 83 and 87 (the top's repair rounds at global route, the ECO's three rounds) by that of the commit that records them, run 90 by that of `7036bbc`, run 92 by that of `b4c58e8` (the new grid), run 93 by that of `ebcb0d1` (the best repair round kept), runs 94 to 97 by that of the commit that records them, runs 98 to 100 by that of `9b0d73c`, run 101 by that of `07d5da1`, run 102 by that of `0252e62`, runs 103 and 104 by that of `7bfe092`, run 105 by that of `46e623e` to its tree stage and, for its later global routes, with the stage script of `d851465`, run 106 by that of `e9d60b6`, run 107 by that of `ae7062b` to its tree stage and, for its global route, by that of `6ae46f9`, run 108 by that of `d851465` with the steps timed and by that of `6ae46f9`, run 109 by that of `38988ce`, and
 run 50 and earlier by the commits named in `runs/runs.rst`.
 
 ## Documents
@@ -206,13 +212,26 @@ Open:
   and through its clock tree on the bank of run 98 and the engine of run
   99, with setup -90.6 ps and hold +10.0 ps at FF on placement
   parasitics; its first global route was running when this was written,
-  and it has no detailed route yet. On run 105's tree stage, the route
+  and it has no detailed route yet. Run 109 is run 107 from global
+  placement with the session pins on M7 along the north edge; it is
+  through its tree at -348.9 ps (placement parasitics) and its first
+  global route was running. The east side holds 75% of its rows in cells
+  before routing, the translator's session logic spreads over the whole
+  east channel and the north-east strip, and 976 nets cross the context
+  engine, about half of them within one unit that the placer cut across
+  it; keeping each unit on its side with placement regions made the placer
+  diverge (*Port repairs and the rebuild*, Crossings of the context
+  engine). A detailed-route probe on run 105's global route fell from
+  106,718 to 59,979 markers in four passes (run 93: to 24,935), 84% of them
+  east of the engine. On run 105's tree stage, the route
   probe (`make route-probe-reasm_top`, three congestion passes) left 11,926
   overflows, 11,647 of them on M6 over the context engine, where the
   spines' traffic crosses it; the stage's first route ended without
   overflow after 2 h 2 min, at -1,280.9 ps before repair on wires that the
   passes took onto detours, and its first repair round took 2 h 1 min to
-  -554.4 ps. The route repair stage's hold repair leaves the divided
+  -554.4 ps and left 289 congested gcells that the stage recorded as no
+  overflow; the stage now counts them, and its rounds lock the unchanged
+  cells (run 108: 15 s for the incremental route, -525.7 ps). The route repair stage's hold repair leaves the divided
   clock's checks out and has no pass with FF alone yet. Input paths from
   `sess_rsp_data` take hold delay cells, because the port budget's
   reference register is behind a clock gate and the gated branches arrive
