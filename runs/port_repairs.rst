@@ -571,11 +571,12 @@ driving 62.8 fF at 277 ps of slew, and a hold delay cell
 Its detailed route was run as a probe, 10 threads, with the markers after
 every pass (``ROUTE_PASSES=9``)::
 
-    pass       0        1        2        3
-    run 105  106,718   77,537   77,943   59,979
-    run 93    84,379   45,704   40,012   24,935
+    pass       0        1        2        3        4
+    run 105  106,718   77,537   77,943   59,979   53,872
+    run 93    84,379   45,704   40,012   24,935   21,100
 
-Each pass took about 30 minutes. After the third pass
+Each pass took about 30 minutes, and the probe was stopped after the
+fifth, at two and a half times run 93's count. After the third pass
 (``route_part1_drc.rpt-2.rpt``; ``runs/probes/route_markers.py`` lists
 43,012, the report keeps 10,000 a rule) 36,121 of the markers lie east
 of the context engine and 6,769 west of it: 17,645 over the east channel,
@@ -609,3 +610,37 @@ into the north-east strip (1,697 against 1,398), toward buffers of ports
 that now stand along the bank. Timing on placement is worse; whether the
 channel's detailed route gains is for its route to show. Its first global
 route was started after the tree.
+
+Run 107's global route
+----------------------
+
+Run 107's first global route, stopped with its session in the 24th pass,
+was started again from its tree stage (4 threads). It ran all 60 passes in
+4 h 8 min and ended with 197 overflows, all on M6, where run 105's, on the
+RTL before the option and AXI reset repairs, had ended clean after 33::
+
+    M6             1529961        447791           29.27%             1 /  0 / 197
+    Total          6394879       1992075           31.15%             1 /  0 / 197
+    [INFO GRT-0018] Total wirelength: 1349600 um      (run 105: 1,231,664 um)
+    [INFO GRT-0303] Global routing runtime = 04:08:24
+    worst slack max -1052.40
+    tns max -559137.38
+
+``runs/reasm_top_congestion_run107.png`` draws the route with the
+router's congested gcells: they stand in five bands across the context
+engine, at a few heights only, and three beside its east edge. Whether
+those heights are where the grid's stacks reach the engine's supply pins
+through M6 was not checked. ``runs/reasm_top_place_run109.png`` is run
+109's placement.
+
+Its repair rounds run with the stage of ``6ae46f9`` (the unchanged cells
+locked). In the first, slew repair inserted 838 buffers in 981 nets, and
+setup repair took the worst slack from -780.3 to -569.8 ps on the read-back
+parasitics (202 buffers, 2,387 cells resized). The two-corner hold repair
+found 5,172 endpoints, worst -502.8 ps at
+``u_translator/u_session/response_port[7]``, and inserted one buffer
+(-465.5 ps left at ``u_translator/u_packer/acc[180]``), so the hold of
+this session is not yet read. With 64,531 cells locked, the legalization
+and the incremental route followed; the router took 20,169 nets again
+(8,786 in run 108), since far more cells were resized, and was still
+routing when this was recorded.

@@ -1096,7 +1096,7 @@ is in *Target check on a spoiled bank*.
      - *Port repairs and the rebuild*
    * - 105
      - ``reasm_top``
-     - run 103 from global placement at a density of 0.80: 185 session flops west of the context engine (360 in run 103); first global route without overflow in 2 h 2 min (-1,280.9 ps before repair), first repair round -554.4 ps with 289 congested gcells that the stage recorded as no overflow, second round stopped; detours routed again on the first round (-485.1 ps); a detailed-route probe on it: 106,718, 77,537, 77,943 and 59,979 markers after passes 0 to 3 (run 93: 84,379 to 24,935), 84% east of the context engine
+     - run 103 from global placement at a density of 0.80: 185 session flops west of the context engine (360 in run 103); first global route without overflow in 2 h 2 min (-1,280.9 ps before repair), first repair round -554.4 ps with 289 congested gcells that the stage recorded as no overflow, second round stopped; detours routed again on the first round (-485.1 ps); a detailed-route probe on it: 106,718, 77,537, 77,943, 59,979 and 53,872 markers after passes 0 to 4 (run 93: 84,379 to 21,100), 84% east of the context engine, stopped
      - -68.1
      - -1,329.1
      - +10.0
@@ -1116,7 +1116,7 @@ is in *Target check on a spoiled bank*.
      - *Port repairs and the rebuild*
    * - 107
      - ``reasm_top``
-     - the RTL with every repair (57,197 cells), built from synthesis through its tree; the target check fails only on the scan chains (1,701 to 1,706 flops); first global route stopped with its session in pass 24 and started again
+     - the RTL with every repair (57,197 cells), built from synthesis through its tree; the target check fails only on the scan chains (1,701 to 1,706 flops); first global route stopped with its session in pass 24, then all 60 passes in 4 h 8 min: 197 overflows on M6, -1,052.4 ps before repair; first repair round running
      - -90.6
      - -662.2
      - +10.0

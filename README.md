@@ -40,10 +40,12 @@ legalization had nudged, and now takes about 13 minutes (run 108). On run
 105's tree stage (the RTL before the last two repairs) the first global
 route ended without overflow after two hours, a repair round left -554.4
 ps and the detours -485.1 ps, and a detailed-route probe on that route
-fell only to 59,979 markers after four passes, 84% of them east of the
+fell only to 53,872 markers after five passes, 84% of them east of the
 context engine, whose side holds 75% of its rows in cells before routing.
-Run 107's first global route and run 109's (the session pins spread along
-the north edge) were running when this was written. Its earlier
+Run 107's first global route took all 60 passes (4 h 8 min) and left 197
+overflows on M6 and -1,052.4 ps before repair; its first repair round and
+run 109's first global route (the session pins spread along the north
+edge) were running when this was written. Its earlier
 layouts (runs 50 to 97) were of the frozen RTL. Misses stand in
 `signoff/pending`. Figures that rest on the typical-only SRAM view are
 estimates.
@@ -211,8 +213,10 @@ Open:
   the rebuild* in `runs/`): run 107 is synthesized (57,197 cells), placed
   and through its clock tree on the bank of run 98 and the engine of run
   99, with setup -90.6 ps and hold +10.0 ps at FF on placement
-  parasitics; its first global route was running when this was written,
-  and it has no detailed route yet. Run 109 is run 107 from global
+  parasitics; its first global route ran all 60 passes in 4 h 8 min and
+  left 197 overflows on M6 at -1,052.4 ps before repair, its first repair
+  round was running when this was written, and it has no detailed route
+  yet. Run 109 is run 107 from global
   placement with the session pins on M7 along the north edge; it is
   through its tree at -348.9 ps (placement parasitics) and its first
   global route was running. The east side holds 75% of its rows in cells
@@ -222,8 +226,8 @@ Open:
   it; keeping each unit on its side with placement regions made the placer
   diverge (*Port repairs and the rebuild*, Crossings of the context
   engine). A detailed-route probe on run 105's global route fell from
-  106,718 to 59,979 markers in four passes (run 93: to 24,935), 84% of them
-  east of the engine. On run 105's tree stage, the route
+  106,718 to 53,872 markers in five passes (run 93: to 21,100), 84% of them
+  east of the engine, and was stopped. On run 105's tree stage, the route
   probe (`make route-probe-reasm_top`, three congestion passes) left 11,926
   overflows, 11,647 of them on M6 over the context engine, where the
   spines' traffic crosses it; the stage's first route ended without
