@@ -507,7 +507,7 @@ already does::
     02:09:03  setup -525.65 ps (TNS -80,189.5 ps), against run 105's
               round: -554.4 ps (TNS -133,923.0 ps) and 289 congested gcells
 
-A round now takes about 13 minutes in place of two hours. The repair
+That round took 13 minutes in place of two hours. The repair
 rounds lock the unchanged cells (``flow/global_route.tcl``), and every
 incremental route of the stage (rounds, detours, the partitions' stage)
 prints the router's table, whose total is read as at the first route,

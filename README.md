@@ -36,7 +36,8 @@ a placement density of 0.80, so that the east side holds the translator.
 Global routing now clears the top's wide clock rule, and its repair
 rounds legalize only the cells that they add or resize: a round took two
 hours, nearly all of it routing again 24,711 nets whose cells the
-legalization had nudged, and now takes about 13 minutes (run 108). On run
+legalization had nudged, and took 13 minutes on the same route with the
+other cells locked (run 108; run 107's first round routes 20,169 nets again). On run
 105's tree stage (the RTL before the last two repairs) the first global
 route ended without overflow after two hours, a repair round left -554.4
 ps and the detours -485.1 ps, and a detailed-route probe on that route
