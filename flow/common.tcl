@@ -265,12 +265,41 @@ proc report_stage_timing {name} {
   close $file
 }
 
+# The global router, with the top's partitions counted as plain masters.
+# Over a hardened block the router keeps under half of M6's tracks, though
+# the partitions' abstracts leave M6 free: the top's M6 held 1,529,961
+# track edges with the five partitions as blocks and 2,789,941 as plain
+# masters or with no partitions at all, while M2 to M5 kept their figures
+# from the abstracts' obstructions (run 109's tree stage). A three-pass
+# route probe then fell from 11,103 overflows, 9,094 of them on M6 over
+# the context engine, to 45. Every global route of the top, incremental ones
+# too, reads the partitions so, and they are blocks again once it returns.
+proc route_globally {args} {
+  global level
+  set masters {}
+  if {$level eq "reasm_top"} {
+    foreach lib [[ord::get_db] getLibs] {
+      foreach master [$lib getMasters] {
+        if {[$master isBlock]} {
+          lappend masters $master [$master getType]
+          $master setType CORE
+        }
+      }
+    }
+  }
+  catch {uplevel 1 [list global_route {*}$args]} result options
+  foreach {master type} $masters {
+    $master setType $type
+  }
+  return -options $options $result
+}
+
 # Global routing with its overflow counted from the router's own report,
 # which no command returns
 proc global_route_counted {name args} {
   global build
 
-  tee -variable messages [list global_route {*}$args]
+  tee -variable messages [list route_globally {*}$args]
   set overflow -1
   foreach line [split $messages "\n"] {
     if {[regexp {^Total\s.*\s([0-9]+)\s*/\s*([0-9]+)\s*/\s*([0-9]+)\s*$} $line -> horizontal vertical total]} {

@@ -35,7 +35,7 @@ set block [ord::get_db_block]
 # grt::GlobalRouter::addDirtyNet from dbInst::swapMaster, on run 84's final
 # database), so the swap round starts it too
 if {$mode in {incremental swap}} {
-  global_route -start_incremental
+  route_globally -start_incremental
 }
 
 # The patch's nets lost their wires, or never had any, in a session before
@@ -245,7 +245,7 @@ foreach net $touched {
 puts "eco round: $changed cells added, resized or moved by repair, $removed removed, [llength $touched] nets routed again"
 global_connect
 if {$mode eq "incremental"} {
-  global_route -end_incremental -allow_congestion \
+  route_globally -end_incremental -allow_congestion \
     -congestion_report_file $build/reports/${to}_congestion.rpt
   foreach entry $renamed {
     lassign $entry old fresh name

@@ -29,11 +29,12 @@ set_global_routing_layer_adjustment M4-M5 0.15
 
 # At the top, M6 is the only horizontal layer over the partitions, and every
 # wire between the west and east halves crosses the context engine on it.
-# The router derates each gcell edge in whole tracks, and an M6 edge holds
-# about five of them here: any reserve from 0.01 to 0.1 took one whole
-# track, 20% of the layer, and M7 lost 11% (measured on the top's floorplan
-# with no cells and no grid). M6 and M7 have no pins to reach at the top, so
-# they keep no reserve. With 0.05, the top kept 1,354 overflows on M6.
+# The router derates each gcell edge in whole tracks: with the partitions
+# counted as blocks an M6 edge over them held about five, and any reserve
+# from 0.01 to 0.1 took one whole track, 20% of the layer, while M7 lost 11%
+# (measured on the top's floorplan with no cells and no grid). M6 and M7
+# have no pins to reach at the top, so they keep no reserve. With 0.05, the
+# top kept 1,354 overflows on M6.
 if {$level eq "reasm_top"} {
   set_global_routing_layer_adjustment M6-M7 0.0
 }
@@ -171,7 +172,7 @@ if {$level eq "reasm_top"} {
     estimate_parasitics -placement
     read_spef -corner SS $build/global_route_round${round}_SS.spef
     read_spef -corner FF $build/global_route_round${round}_FF.spef
-    global_route -start_incremental
+    route_globally -start_incremental
     set masters [cell_masters]
     repair_all -skip_buffer_removal
     legalize_changed $masters
@@ -196,7 +197,7 @@ if {$level eq "reasm_top"} {
   repair_all
   legalize
   check_placement -verbose
-  global_route -start_incremental
+  route_globally -start_incremental
   global_route_incremental_counted
   estimate_parasitics -global_routing
 }

@@ -28,7 +28,7 @@ set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 proc reroute_detours {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  global_route -start_incremental
+  route_globally -start_incremental
   set moved {}
   foreach net [$block getNets] {
     if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0} continue

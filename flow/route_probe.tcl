@@ -28,7 +28,7 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 
-tee -variable messages [list global_route \
+tee -variable messages [list route_globally \
   -congestion_iterations 3 \
   -congestion_report_file $probe/congestion.rpt \
   -allow_congestion -verbose]

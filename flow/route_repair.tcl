@@ -80,7 +80,7 @@ foreach net [$block getNets] {
   }
 }
 
-global_route -start_incremental
+route_globally -start_incremental
 
 # Nets that repair adds carry an estimated wire, so the margins are those of
 # the global-route stage
@@ -203,7 +203,7 @@ foreach net [expr {$incremental ? $touched_nets : [$block getNets]}] {
   }
 }
 global_connect
-global_route -end_incremental -allow_congestion
+route_globally -end_incremental -allow_congestion
 set passes {}
 if {[info exists ::env(ROUTE_PASSES)] && $::env(ROUTE_PASSES) ne ""} {
   set passes [list -droute_end_iter $::env(ROUTE_PASSES)]
