@@ -145,6 +145,13 @@ The banks reach both edges and leave no rows there, so the session ports'
 buffers sit in the channel and the spine, and M7 runs over the bank. Rows stop 1 um from every partition and SRAM,
 and the same halo is a placement blockage.
 
+The top's synthesized netlist carries a buffer on every port bit that a
+module passes through or shares (4,926 in run 107, 3% of the top's cell
+area). Global placement removes them at the top before it spreads the
+cells, except the one between the ``axi_clk`` net, which the constraints
+name, and ``axi_clk_out``. The partitions keep the netlists that they were
+signed off with.
+
 Power grid
 ----------
 
@@ -283,12 +290,22 @@ level. The partitions' clock pins get their repeaters the same way.
 Global routing keeps half of M2 in reserve for pin access, 20% of M3 and
 15% of M4 and M5. At the top, M6 and M7 keep no reserve. M6 is the only
 horizontal layer over the partitions, so every wire between the west and
-east halves crosses the context engine on it. The router derates each gcell
-edge in whole tracks, and an M6 edge of the top holds about five: any
-reserve from 0.01 to 0.1 cost one whole track, 20% of the layer, and M7
-lost 11% (measured on the top's floorplan with no cells and no grid). With
-5%, the top's routes kept 536 and 1,354 overflows on M6 (runs 34 and 42);
-with none, 16 (run 45). No pins are reached on these layers. The stage
+east halves crosses the context engine on it. The router gives the area of
+a hardened block under half of M6's tracks, although the partitions'
+abstracts leave M6 free: on run 109's tree stage the top's M6 held
+1,529,961 track edges with the partitions as blocks and 2,789,941 with
+them counted as plain masters, whose obstructions still block M1 to M5.
+Every global route of the top, the incremental ones too, therefore counts
+the partitions as plain masters while the router runs (``route_globally``
+in ``flow/common.tcl``), and they are blocks again for every other step.
+A three-pass route probe of run 109 fell from 11,103 overflows, 9,094 of
+them on M6 over the context engine, to 45, and its first global route
+ended without overflow in 2 minutes 48 seconds (run 110), where run 107's
+took 4 hours 8 minutes and kept 197. The router derates each gcell edge in
+whole tracks: with the partitions as blocks an M6 edge over them held about
+five, and any reserve from 0.01 to 0.1 cost one whole track, 20% of the
+layer, while M7 lost 11%. With 5%, the top's routes kept 536 and 1,354
+overflows on M6 (runs 34 and 42); with none, 16 (run 45). No pins are reached on these layers. The stage
 saves its route before repair (``global_route_first.odb``). Repair on the
 global route's parasitics fixes slew to 15%
 and load to 10% below the library's limits, because the first routed

@@ -644,3 +644,95 @@ this session is not yet read. With 64,531 cells locked, the legalization
 and the incremental route followed; the router took 20,169 nets again
 (8,786 in run 108), since far more cells were resized, and was still
 routing when this was recorded.
+
+Runs 107 and 109 stopped
+------------------------
+
+Both sessions ended with the machine's session. Run 107's first repair
+round was in its incremental route: its legalization had moved 13,215
+cells, up to 89.8 um, and raised the half-perimeter wirelength by 24%.
+Run 109's first global route was in its 36th pass of 60, so it too kept
+overflow. Neither was started again, because of the cause below.
+
+The router's M6 over the partitions
+-----------------------------------
+
+The router's resource table gives M6 just over half of M7's track edges,
+although both have a 0.064 um pitch and M6 has no pins at the top. Each
+experiment below is a route of run 109's tree stage with no congestion
+pass (17 s), changed in one way before the route (``M6`` column: the
+router's original resources)::
+
+    as built                                      1,529,961
+    top's power grid removed                      1,553,810
+    partitions' obstructions or pins removed      1,529,961
+    context engine removed                        1,913,433
+    every partition removed                       2,789,941
+    partitions typed as plain masters (CORE)      2,789,941
+    M7 in every case                              2,801,822 to 2,810,746
+
+So the router keeps about 45% of M6's tracks over a hardened block of its
+own accord, about four of nine on each 0.57 um gcell edge, whatever the
+block's obstructions and pins. With the partitions typed as plain masters
+their abstracts' obstructions still block M1 to M5 (M2 to M5 resources
+within 2.5% of the figures as built) and M6 is whole. The
+congested gcells of run 107's route (``runs/reasm_top_congestion_run107.png``)
+were in bands over the context engine, where M6 is the only horizontal
+layer: in a three-pass probe of run 109, 5,323 of the 5,779 overflowing
+gcell edges over the engine outside the spine's height had a capacity of
+4.
+
+``flow/common.tcl`` of ``f988bb5`` wraps every global route of the top in
+``route_globally``, which types the partitions as plain masters for the
+call and restores them after it. The three-pass probe of run 109::
+
+                    before       after
+    M4 overflow      1,899           5
+    M6 overflow      9,094          39
+    total           11,103          45
+    time             220 s        86 s
+
+The global placer's routability mode runs the router inside the placer and
+still sees the partitions as blocks.
+
+Run 110: global route with the partitions as plain masters
+----------------------------------------------------------
+
+Run 110 is run 109's tree stage routed by the stage of ``f988bb5`` (4
+threads)::
+
+    [INFO GRT-0018] Total wirelength: 1094319 um     (run 107: 1,349,600 um)
+    [INFO GRT-0303] Global routing runtime = 00:02:48  (run 107: 04:08:24)
+    worst slack max -299.99                        (run 107: -1,052.40)
+    tns max -24286.10                              (run 107: -559,137.38)
+
+with no overflow on any layer. The first repair round took setup to
+-173.3 ps with 325 hold buffers and its incremental route to no overflow;
+the second lost (-192.7 ps), so the first was kept. The detours found one
+net. The stage ended at -173.3 ps (TNS -3,014.2 ps) and 95,500 um2, 21
+minutes after it started. Run 105's first route had taken 2 h 2 min and
+its first round 2 h 1 min, and run 107's first route 4 h 8 min.
+
+The paths that miss are in the session unit, most of them at -50 to -90
+ps. The worst before repair, -300.0 ps, came from ``sess_rsp_data[49]``
+through three hold delay cells (658 ps at SS, one at 365 ps of slew). The
+port's delays count from the registers' mean clock arrival, for which the
+constraints name ``u_distribute/grant_count[15]``. At SS that register
+and the session register ``address_words[17]`` are clocked 3 ps apart
+(381.6 and 384.6 ps), but at FF 104 ps apart (227.8 and 332.3 ps): the
+branch to the east spine runs through repeaters on long wires
+(``clk_repeater_551``, 53 ps at both corners) whose delay hardly falls at
+FF. Hold at FF therefore needs about 110 ps on those inputs, and the path
+kept 152.7 ps of hold slack at FF with the delay cells in place. Sign-off
+holds the registers on port paths to 30 ps of the mean at every corner, so
+the tree's east branch is to be balanced at FF too.
+
+Detailed routing of run 110 started from this route on 10 threads, with
+the top's segments (ten passes, then clean-up rounds).
+
+While run 111 was started, a make in its checkout took the changed flow
+scripts as newer than the bank's stages, which its build folder shares,
+and built the bank again from global placement to global route (with the
+flow of ``e70d391``, in which the bank's steps did not change). It was
+stopped as its detailed route started. The bank's routed, repaired and
+final databases, its GDS and its views were not written.

@@ -1116,7 +1116,7 @@ is in *Target check on a spoiled bank*.
      - *Port repairs and the rebuild*
    * - 107
      - ``reasm_top``
-     - the RTL with every repair (57,197 cells), built from synthesis through its tree; the target check fails only on the scan chains (1,701 to 1,706 flops); first global route stopped with its session in pass 24, then all 60 passes in 4 h 8 min: 197 overflows on M6, -1,052.4 ps before repair; first repair round running
+     - the RTL with every repair (57,197 cells), built from synthesis through its tree; the target check fails only on the scan chains (1,701 to 1,706 flops); first global route stopped with its session in pass 24, then all 60 passes in 4 h 8 min: 197 overflows on M6, -1,052.4 ps before repair; first repair round stopped with its session in its incremental route
      - -90.6
      - -662.2
      - +10.0
@@ -1136,11 +1136,31 @@ is in *Target check on a spoiled bank*.
      - *Port repairs and the rebuild*
    * - 109
      - ``reasm_top``
-     - run 107's synthesis and floorplan, the session pins on M7 along the north edge from the context engine to the east corner, from global placement through the tree (3,070 + 177 hold cells against run 107's 1,877 + 24); first global route started
+     - run 107's synthesis and floorplan, the session pins on M7 along the north edge from the context engine to the east corner, from global placement through the tree (3,070 + 177 hold cells against run 107's 1,877 + 24); first global route stopped with its session in pass 36 of 60; route probe 11,103 overflows with the partitions as blocks, 45 as plain masters
      - -348.9
      - -30,939.7
      - +10.0
      -
      -
      - 95,352
+     - *Port repairs and the rebuild*
+   * - 110
+     - ``reasm_top``
+     - run 109's tree stage, global route with the partitions counted as plain masters by the router: first route without overflow in 2 min 48 s (-300.0 ps before repair), first repair round kept, one detour; detailed route started
+     - -173.3
+     - -3,014.2
+     -
+     - 0
+     -
+     - 95,500
+     - *Port repairs and the rebuild*
+   * - 111
+     - ``reasm_top``
+     - run 109's scan stage from global placement with the buffers that synthesis left on module ports removed (5,537)
+     -
+     -
+     -
+     -
+     -
+     -
      - *Port repairs and the rebuild*

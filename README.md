@@ -26,28 +26,21 @@ partitions' RTL and netlists did not change. Both partitions were rebuilt
 from the committed flow on a new machine and say SIGNOFF PASS in whole
 runs again: the bank (run 98) with run 79's figures and the context engine
 (run 99) with run 78's (setup +7.49 ps, hold +3.52 ps). The top on the
-RTL with every repair is through its clock tree and not yet routed: run 107
-(57,197 cells) has setup -90.6 ps (TNS -662.2 ps) and hold +10.0 ps at FF
-on placement parasitics, after four changes that runs 100 to 105 found:
-scan links grouped by clock net (6,792 hold cells in run 100, 3,635 in run
-101), the checksum tree, hold repair of the divided AXI clock with the fast
-corner alone (a two-corner session padded the AXI inputs with 413 ps), and
-a placement density of 0.80, so that the east side holds the translator.
-Global routing now clears the top's wide clock rule, and its repair
-rounds legalize only the cells that they add or resize: a round took two
-hours, nearly all of it routing again 24,711 nets whose cells the
-legalization had nudged, and took 13 minutes on the same route with the
-other cells locked (run 108; run 107's first round routes 20,169 nets again). On run
-105's tree stage (the RTL before the last two repairs) the first global
-route ended without overflow after two hours, a repair round left -554.4
-ps and the detours -485.1 ps, and a detailed-route probe on that route
-fell only to 53,872 markers after five passes, 84% of them east of the
-context engine, whose side holds 75% of its rows in cells before routing.
-Run 107's first global route took all 60 passes (4 h 8 min) and left 197
-overflows on M6 and -1,052.4 ps before repair; its first repair round and
-run 109's first global route (the session pins spread along the north
-edge) were running when this was written. Its earlier
-layouts (runs 50 to 97) were of the frozen RTL. Misses stand in
+RTL with every repair (57,197 cells at synthesis) is through its global
+route and in detailed routing. The global router kept under half of M6's
+tracks over a hardened block, although the partitions leave M6 free, so
+every route of the top had crowded the wires that cross the context engine
+into that half: routes took hours, ended with overflow or detours, and
+read setup at -485 to -1,052 ps. The top's global routes now count the
+partitions as plain masters while the router runs, and run 110 (run
+109's tree stage) routed without overflow in 2 min 48 s, with setup at
+-173.3 ps (TNS -3,014.2 ps) on the route's parasitics after one repair
+round. Earlier changes that runs 100 to 109 found: scan links grouped by
+clock net (6,792 hold cells in run 100, 3,635 in run 101), the checksum
+tree, hold repair of the divided AXI clock with the fast corner alone, a
+placement density of 0.80, the session pins along the north edge, and
+repair rounds that legalize only the cells that they add or resize. The top's
+earlier layouts (runs 50 to 97) were of the frozen RTL. Misses stand in
 `signoff/pending`. Figures that rest on the typical-only SRAM view are
 estimates.
 
@@ -56,14 +49,14 @@ estimates.
 | target | specification | measured (run) |
 |---|---|---|
 | clock | 1.0 GHz core, 500 MHz AXI4-Lite | constrained at 1.0 GHz in every run |
-| setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 | sign-off: bank +40.8 ps (58 and 61, pass; +40.3 ps in 79 and 98), context engine +7.5 ps (78, pass; +7.5 ps in 99, pass; -29.6 ps in 70), top -1,046.4 ps on partition views without wires (50); flat through both levels -1,046.4 ps (50); top at global route on the route's parasitics, not sign-off: -11.8 ps (90), -7.1 ps (93), -199.9 ps (97), all on the frozen RTL; on the repaired RTL after the tree, on placement parasitics: -348.9 ps (100), -76.6 ps (103), -90.6 ps (107, every repair), -348.9 ps (109); at global route after one repair round: -554.4 ps (105), -525.7 ps (108, the round with unchanged cells locked), and -485.1 ps after the detours (105) |
+| setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 | sign-off: bank +40.8 ps (58 and 61, pass; +40.3 ps in 79 and 98), context engine +7.5 ps (78, pass; +7.5 ps in 99, pass; -29.6 ps in 70), top -1,046.4 ps on partition views without wires (50); flat through both levels -1,046.4 ps (50); top at global route on the route's parasitics, not sign-off: -11.8 ps (90), -7.1 ps (93), -199.9 ps (97), all on the frozen RTL; on the repaired RTL after the tree, on placement parasitics: -348.9 ps (100), -76.6 ps (103), -90.6 ps (107, every repair), -348.9 ps (109); at global route after one repair round: -554.4 ps (105), -525.7 ps (108, the round with unchanged cells locked), -485.1 ps after the detours (105), and -173.3 ps (110, the partitions counted as plain masters by the router) |
 | hold at FF, 8 ps uncertainty | slack >= 0 | sign-off: bank +5.2 ps (58 and 61, pass; +5.5 ps in 79 and 98), context engine +3.5 ps (78, pass; +3.5 ps in 99, pass; -7.3 ps in 70), top -394.8 ps (50); flat through both levels -311.3 ps (50); top on the repaired RTL after the tree, FF alone, placement parasitics: +10.0 ps (103 and 107) |
 | clock insertion | <= 595 ps (`clk`), <= 714 ps (`axi_clk`), skew <= 100 ps | flat through both levels at SS (50): `clk` 485.0 to 1,107.6 ps, skew 622.6 ps; `axi_clk` 483.8 to 491.0 ps, skew 7.3 ps. Partitions alone at SS on their final SPEF, against the plan's 290 ps: bank 158.2 to 216.4 ps, port skew 10.7 ps (58, pass); context engine 169.6 to 315.4 ps (78), port skew 28.9 ps (78, pass) |
 | SLVT share | <= 35% of cells | final netlists: bank 6.0% (49), context engine 18.6% (44), top 17.4% (50); not measured again since |
 | outline | rectangle, 1.5:1; die area at most 14,720 um² (bank), 25,610 (context engine), 103,400 (top) | top 392.80 x 261.90 um (102,874 um², 1.4998, run 67's floorplan); bank 129.82 x 112.86 um (14,651 um², run 61), context engine 97.90 x 260.28 um (25,482 um², run 64), from sign-off's die figures and the abstracts |
 | starting utilization | 54% buf, 52% ctx | 54.0%, 52.0% |
 | top channels | <= 12 um | drawn at 11.80 um; the target check finds none over 12 um on run 48's placement, the placement of run 50 (run 36 had 12.01 um) |
-| routing layers | partitions M1-M5, top M1-M7, power M8-M9 | bank routed clean, sign-off's routing, DRC and LVS pass (58, 61); context engine clean (64, 70 and 78, sign-off's routing, DRC and LVS pass); top 25,870 after four bounded passes, 25,188 sign-off markers (50); run 90 stopped in its sixteenth pass at 869 markers; run 93 stopped after its seventh at 17,800; run 97 at global route (-199.9 ps) |
+| routing layers | partitions M1-M5, top M1-M7, power M8-M9 | bank routed clean, sign-off's routing, DRC and LVS pass (58, 61); context engine clean (64, 70 and 78, sign-off's routing, DRC and LVS pass); top 25,870 after four bounded passes, 25,188 sign-off markers (50); run 90 stopped in its sixteenth pass at 869 markers; run 93 stopped after its seventh at 17,800; run 97 at global route (-199.9 ps); on the repaired RTL, run 110's global route has no overflow |
 | static IR drop | 1.0% per partition, 2.0% top | bank 0.79% (58), context engine 0.60% (64 and 78); top 10.2% on VDD and 16.0% on VSS at the context engine (50, miss), the top's own worst cell 5.2% and 6.5% (50); on the new grid, PDNSim estimate on run 81's placement, not sign-off: own cells 1.8% and 1.9%, the context engine's node 6.8% and 11.0% (*Top grid, compared*); on run 97's grid (narrower via stacks, 0.312 um M5 straps), on run 93's placement, 1.86% and 1.92% (*Top detailed route*) |
 | `in_rate` | >= 0.98 | 1.000 (bench, RTL) |
 | `out_rate` | >= 0.98 | 0.9957 (bench, RTL) |
@@ -73,7 +66,7 @@ estimates.
 
 Runs 58 and 59 were built by the flow of commit `a415abb`, runs 60 and 61
 by that of `34cc3ae`, runs 78 and 79 by that of the commit that records
-them (the repair stage of *Context engine closure, third round*), run 62 (the physical ECO) by that of `e0af8b2`, runs 83 and 87 (the top's repair rounds at global route, the ECO's three rounds) by that of the commit that records them, run 90 by that of `7036bbc`, run 92 by that of `b4c58e8` (the new grid), run 93 by that of `ebcb0d1` (the best repair round kept), runs 94 to 97 by that of the commit that records them, runs 98 to 100 by that of `9b0d73c`, run 101 by that of `07d5da1`, run 102 by that of `0252e62`, runs 103 and 104 by that of `7bfe092`, run 105 by that of `46e623e` to its tree stage and, for its later global routes, with the stage script of `d851465`, run 106 by that of `e9d60b6`, run 107 by that of `ae7062b` to its tree stage and, for its global route, by that of `6ae46f9`, run 108 by that of `d851465` with the steps timed and by that of `6ae46f9`, run 109 by that of `38988ce`, and
+them (the repair stage of *Context engine closure, third round*), run 62 (the physical ECO) by that of `e0af8b2`, runs 83 and 87 (the top's repair rounds at global route, the ECO's three rounds) by that of the commit that records them, run 90 by that of `7036bbc`, run 92 by that of `b4c58e8` (the new grid), run 93 by that of `ebcb0d1` (the best repair round kept), runs 94 to 97 by that of the commit that records them, runs 98 to 100 by that of `9b0d73c`, run 101 by that of `07d5da1`, run 102 by that of `0252e62`, runs 103 and 104 by that of `7bfe092`, run 105 by that of `46e623e` to its tree stage and, for its later global routes, with the stage script of `d851465`, run 106 by that of `e9d60b6`, run 107 by that of `ae7062b` to its tree stage and, for its global route, by that of `6ae46f9`, run 108 by that of `d851465` with the steps timed and by that of `6ae46f9`, run 109 by that of `38988ce`, run 110 by that of `38988ce` to its tree stage (run 109's) and of `f988bb5` from its global route, run 111 by that of `e70d391`, and
 run 50 and earlier by the commits named in `runs/runs.rst`.
 
 ## Documents
@@ -210,41 +203,26 @@ Closed:
 
 Open:
 
-- The top on the RTL with every repair (runs 100 to 107, *Port repairs and
-  the rebuild* in `runs/`): run 107 is synthesized (57,197 cells), placed
-  and through its clock tree on the bank of run 98 and the engine of run
-  99, with setup -90.6 ps and hold +10.0 ps at FF on placement
-  parasitics; its first global route ran all 60 passes in 4 h 8 min and
-  left 197 overflows on M6 at -1,052.4 ps before repair, its first repair
-  round was running when this was written, and it has no detailed route
-  yet. Run 109 is run 107 from global
-  placement with the session pins on M7 along the north edge; it is
-  through its tree at -348.9 ps (placement parasitics) and its first
-  global route was running. The east side holds 75% of its rows in cells
-  before routing, the translator's session logic spreads over the whole
-  east channel and the north-east strip, and 976 nets cross the context
-  engine, about half of them within one unit that the placer cut across
-  it; keeping each unit on its side with placement regions made the placer
-  diverge (*Port repairs and the rebuild*, Crossings of the context
-  engine). A detailed-route probe on run 105's global route fell from
-  106,718 to 53,872 markers in five passes (run 93: to 21,100), 84% of them
-  east of the engine, and was stopped. On run 105's tree stage, the route
-  probe (`make route-probe-reasm_top`, three congestion passes) left 11,926
-  overflows, 11,647 of them on M6 over the context engine, where the
-  spines' traffic crosses it; the stage's first route ended without
-  overflow after 2 h 2 min, at -1,280.9 ps before repair on wires that the
-  passes took onto detours, and its first repair round took 2 h 1 min to
-  -554.4 ps and left 289 congested gcells that the stage recorded as no
-  overflow; the stage now counts them, and its rounds lock the unchanged
-  cells (run 108: 15 s for the incremental route, -525.7 ps). The route repair stage's hold repair leaves the divided
-  clock's checks out and has no pass with FF alone yet. Input paths from
-  `sess_rsp_data` take hold delay cells, because the port budget's
-  reference register is behind a clock gate and the gated branches arrive
-  about 70 ps early at FF. The target check (`make check-reasm_top`) fails
-  on run 107's placement on the scan chains alone: 8 chains of up to 1,706
-  flops against the plan's 1,500, since the repairs took the top to 13,643
-  flops. The top's sign-off, the flat timing and clock-tree checks, the
-  budget check and the top on the ECO's engine all wait for its routed
+- The top on the RTL with every repair (runs 100 to 111, *Port repairs and
+  the rebuild* in `runs/`), on the bank of run 98 and the engine of run
+  99. Run 110 (run 109's tree stage: the session pins along the north
+  edge) routed globally without overflow once the router counted the
+  partitions as plain masters, and ended the stage at -173.3 ps (TNS
+  -3,014.2 ps) on the route's parasitics; its detailed route was running
+  when this was written. The paths that miss are in the session unit. The
+  worst input paths from `sess_rsp_data` carry hold delay cells, because
+  at FF the session registers are clocked 104 ps after the register that
+  the port delays count from (3 ps at SS): the tree's branch to the east
+  spine runs through repeaters on long wires, whose delay hardly falls at
+  FF, and sign-off holds port registers to 30 ps of the mean at every
+  corner. Run 111 is run 109 from global placement with the buffers that
+  synthesis left on module ports removed (4,926 at the top). The route
+  repair stage's hold repair leaves the divided clock's checks out and has
+  no pass with FF alone yet. The target check (`make check-reasm_top`)
+  fails on run 107's placement on the scan chains alone: 8 chains of up to
+  1,706 flops against the plan's 1,500, since the repairs took the top to
+  13,643 flops. The top's sign-off, the flat timing and clock-tree checks,
+  the budget check and the top on the ECO's engine all wait for its routed
   database.
 - The top on the frozen RTL, from its first pass (run 50, *First top GDS*
   in `runs/`) to run 97. Run 50 was routed with four bounded detailed-route passes on run 43's bank, 25,870 violations
