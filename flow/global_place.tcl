@@ -7,12 +7,9 @@ load_stage $build/scan.odb
 # or shares, 4,926 at the top (run 107), which the top's own rows cannot
 # spare: at 0.07 um2 each they took 3% of its cell area, and each was a
 # stage on its path. The partitions keep the netlists they were signed off
-# with. The constraints find axi_clk by its net, so that net keeps its
-# buffer to axi_clk_out.
+# with.
 if {$level eq "reasm_top"} {
-  set_dont_touch [get_nets axi_clk]
   remove_buffers
-  unset_dont_touch [get_nets axi_clk]
 }
 
 # Target density by level. The bank's logic all sits in the band along its
