@@ -3,15 +3,6 @@
 source flow/common.tcl
 load_stage $build/scan.odb
 
-# Synthesis leaves a buffer on every port bit that a module passes through
-# or shares, 4,926 at the top (run 107), which the top's own rows cannot
-# spare: at 0.07 um2 each they took 3% of its cell area, and each was a
-# stage on its path. The partitions keep the netlists they were signed off
-# with.
-if {$level eq "reasm_top"} {
-  remove_buffers
-}
-
 # Target density by level. The bank's logic all sits in the band along its
 # south edge, which it fills to about 0.55. The context engine's logic
 # crowded the middle of its column at 0.60 and overflowed vertically at
