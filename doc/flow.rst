@@ -145,13 +145,6 @@ The banks reach both edges and leave no rows there, so the session ports'
 buffers sit in the channel and the spine, and M7 runs over the bank. Rows stop 1 um from every partition and SRAM,
 and the same halo is a placement blockage.
 
-The top's synthesized netlist carries a buffer on every port bit that a
-module passes through or shares (4,926 in run 107, 3% of the top's cell
-area). Global placement removes them at the top before it spreads the
-cells, except the one between the ``axi_clk`` net, which the constraints
-name, and ``axi_clk_out``. The partitions keep the netlists that they were
-signed off with.
-
 Power grid
 ----------
 

@@ -736,3 +736,28 @@ and built the bank again from global placement to global route (with the
 flow of ``e70d391``, in which the bank's steps did not change). It was
 stopped as its detailed route started. The bank's routed, repaired and
 final databases, its GDS and its views were not written.
+
+Run 111: the synthesis buffers removed
+--------------------------------------
+
+Synthesis leaves a buffer on every port bit that a module passes through
+or shares, 4,926 in the top's netlist. Run 111 is run 109's scan stage
+placed again with them removed at the start of global placement
+(``remove_buffers``, 5,537 buffers, the one between the ``axi_clk`` net and
+``axi_clk_out`` kept because the constraints find that net by name; flow of
+``e70d391``), and routed by the stage of run 110::
+
+                              run 110 (109)   run 111
+    global placement area        11,818 um2   11,206 um2
+    design area after the tree   95,352 um2   95,414 um2
+    setup after the tree          -348.9 ps    -331.8 ps
+    first route wirelength     1,094,319 um 1,007,573 um
+    setup before repair           -300.0 ps    -406.7 ps
+    setup after the rounds        -173.3 ps    -325.3 ps
+    TNS after the rounds        -3,014.2 ps -25,226.8 ps
+
+The area came back in detailed placement and the tree, whose repair
+buffered the nets that the removal had merged, and the session unit's
+paths (``sum1``, ``sess_req_data``, ``asked_index``) read 150 to 250 ps
+worse at global route. The change was reverted, and the flow keeps the
+buffers.

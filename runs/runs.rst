@@ -1156,11 +1156,11 @@ is in *Target check on a spoiled bank*.
      - *Port repairs and the rebuild*
    * - 111
      - ``reasm_top``
-     - run 109's scan stage from global placement with the buffers that synthesis left on module ports removed (5,537)
+     - run 109's scan stage from global placement with the buffers that synthesis left on module ports removed (5,537), through its tree (-331.8 ps) and global route without overflow (first route 2 min 26 s, -406.7 ps before repair); the change was reverted
+     - -325.3
+     - -25,226.8
      -
+     - 0
      -
-     -
-     -
-     -
-     -
+     - 95,577
      - *Port repairs and the rebuild*

@@ -66,7 +66,7 @@ estimates.
 
 Runs 58 and 59 were built by the flow of commit `a415abb`, runs 60 and 61
 by that of `34cc3ae`, runs 78 and 79 by that of the commit that records
-them (the repair stage of *Context engine closure, third round*), run 62 (the physical ECO) by that of `e0af8b2`, runs 83 and 87 (the top's repair rounds at global route, the ECO's three rounds) by that of the commit that records them, run 90 by that of `7036bbc`, run 92 by that of `b4c58e8` (the new grid), run 93 by that of `ebcb0d1` (the best repair round kept), runs 94 to 97 by that of the commit that records them, runs 98 to 100 by that of `9b0d73c`, run 101 by that of `07d5da1`, run 102 by that of `0252e62`, runs 103 and 104 by that of `7bfe092`, run 105 by that of `46e623e` to its tree stage and, for its later global routes, with the stage script of `d851465`, run 106 by that of `e9d60b6`, run 107 by that of `ae7062b` to its tree stage and, for its global route, by that of `6ae46f9`, run 108 by that of `d851465` with the steps timed and by that of `6ae46f9`, run 109 by that of `38988ce`, run 110 by that of `38988ce` to its tree stage (run 109's) and of `f988bb5` from its global route, run 111 by that of `e70d391`, and
+them (the repair stage of *Context engine closure, third round*), run 62 (the physical ECO) by that of `e0af8b2`, runs 83 and 87 (the top's repair rounds at global route, the ECO's three rounds) by that of the commit that records them, run 90 by that of `7036bbc`, run 92 by that of `b4c58e8` (the new grid), run 93 by that of `ebcb0d1` (the best repair round kept), runs 94 to 97 by that of the commit that records them, runs 98 to 100 by that of `9b0d73c`, run 101 by that of `07d5da1`, run 102 by that of `0252e62`, runs 103 and 104 by that of `7bfe092`, run 105 by that of `46e623e` to its tree stage and, for its later global routes, with the stage script of `d851465`, run 106 by that of `e9d60b6`, run 107 by that of `ae7062b` to its tree stage and, for its global route, by that of `6ae46f9`, run 108 by that of `d851465` with the steps timed and by that of `6ae46f9`, run 109 by that of `38988ce`, run 110 by that of `38988ce` to its tree stage (run 109's) and of `f988bb5` from its global route, run 111 by that of `e70d391` (reverted since), and
 run 50 and earlier by the commits named in `runs/runs.rst`.
 
 ## Documents
@@ -215,8 +215,9 @@ Open:
   the port delays count from (3 ps at SS): the tree's branch to the east
   spine runs through repeaters on long wires, whose delay hardly falls at
   FF, and sign-off holds port registers to 30 ps of the mean at every
-  corner. Run 111 is run 109 from global placement with the buffers that
-  synthesis left on module ports removed (4,926 at the top). The route
+  corner. Run 111, run 109 from global placement with the buffers that
+  synthesis left on module ports removed, routed globally without overflow
+  but at -325.3 ps, and the flow keeps them. The route
   repair stage's hold repair leaves the divided clock's checks out and has
   no pass with FF alone yet. The target check (`make check-reasm_top`)
   fails on run 107's placement on the scan chains alone: 8 chains of up to
