@@ -727,8 +727,30 @@ kept 152.7 ps of hold slack at FF with the delay cells in place. Sign-off
 holds the registers on port paths to 30 ps of the mean at every corner, so
 the tree's east branch is to be balanced at FF too.
 
-Detailed routing of run 110 started from this route on 10 threads, with
-the top's segments (ten passes, then clean-up rounds).
+Detailed routing of run 110 took ten passes from this route in 1 h 44 min
+on 10 threads (peak 10.4 GB)::
+
+    pass          0       1       2       3       4      5      6    7    8    9
+    run 110  41,835  19,105  17,093   4,972   2,493  1,712  1,250  951  712  505
+    run 105 106,718  77,537  77,943  59,979  53,872  (stopped)
+
+(run 93, on the frozen RTL: 84,379 after pass 0, 21,100 after pass 4 and
+17,800 after pass 6).
+
+Of the 505 markers left, 492 lie in the strip east of the north-east bank,
+from y 180 to 261.4 um (shorts and end-of-line keep-outs on M3, the only
+vertical layer below M5 in a strip 5.3 um wide); the other 13 are in the
+west spine. That strip's rows (342 um2 north of y 180) hold 328 um2 of
+cells, 96%: 238 um2 of the session unit and the buffers of the session
+ports at the east end of the north edge, with their hold and wire buffers.
+``runs/reasm_top_route_run110.png`` draws the route with the markers of
+the tenth pass.
+
+The clean-up segment took the wires out of the 251 signal nets at the
+markers and routed them again, and the router stopped in its first pass
+with ``[ERROR DRT-1231] Pin side_rd_data\[418\]$_DFF_P_/SE does not have
+access point``, on a net that it had not changed. The ten-pass route was
+taken as the route, and the route repair, final and GDS stages followed.
 
 While run 111 was started, a make in its checkout took the changed flow
 scripts as newer than the bank's stages, which its build folder shares,

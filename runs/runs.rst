@@ -1146,12 +1146,12 @@ is in *Target check on a spoiled bank*.
      - *Port repairs and the rebuild*
    * - 110
      - ``reasm_top``
-     - run 109's tree stage, global route with the partitions counted as plain masters by the router: first route without overflow in 2 min 48 s (-300.0 ps before repair), first repair round kept, one detour; detailed route started
+     - run 109's tree stage, global route with the partitions counted as plain masters by the router: first route without overflow in 2 min 48 s (-300.0 ps before repair), first repair round kept, one detour; ten detailed-route passes in 1 h 44 min on 10 threads: 41,835 to 505 markers, 492 in the strip east of the north-east bank; the clean-up round stopped on DRT-1231
      - -173.3
      - -3,014.2
      -
      - 0
-     -
+     - 505
      - 95,500
      - *Port repairs and the rebuild*
    * - 111

@@ -26,8 +26,10 @@ partitions' RTL and netlists did not change. Both partitions were rebuilt
 from the committed flow on a new machine and say SIGNOFF PASS in whole
 runs again: the bank (run 98) with run 79's figures and the context engine
 (run 99) with run 78's (setup +7.49 ps, hold +3.52 ps). The top on the
-RTL with every repair (57,197 cells at synthesis) is through its global
-route and in detailed routing. The global router kept under half of M6's
+RTL with every repair (57,197 cells at synthesis) is routed in detail for
+the first time (run 110), with 505 markers left after ten passes, 492 of
+them in the strip east of the north-east bank, whose rows hold 96% in
+cells. The global router kept under half of M6's
 tracks over a hardened block, although the partitions leave M6 free, so
 every route of the top had crowded the wires that cross the context engine
 into that half: routes took hours, ended with overflow or detours, and
@@ -56,7 +58,7 @@ estimates.
 | outline | rectangle, 1.5:1; die area at most 14,720 um² (bank), 25,610 (context engine), 103,400 (top) | top 392.80 x 261.90 um (102,874 um², 1.4998, run 67's floorplan); bank 129.82 x 112.86 um (14,651 um², run 61), context engine 97.90 x 260.28 um (25,482 um², run 64), from sign-off's die figures and the abstracts |
 | starting utilization | 54% buf, 52% ctx | 54.0%, 52.0% |
 | top channels | <= 12 um | drawn at 11.80 um; the target check finds none over 12 um on run 48's placement, the placement of run 50 (run 36 had 12.01 um) |
-| routing layers | partitions M1-M5, top M1-M7, power M8-M9 | bank routed clean, sign-off's routing, DRC and LVS pass (58, 61); context engine clean (64, 70 and 78, sign-off's routing, DRC and LVS pass); top 25,870 after four bounded passes, 25,188 sign-off markers (50); run 90 stopped in its sixteenth pass at 869 markers; run 93 stopped after its seventh at 17,800; run 97 at global route (-199.9 ps); on the repaired RTL, run 110's global route has no overflow |
+| routing layers | partitions M1-M5, top M1-M7, power M8-M9 | bank routed clean, sign-off's routing, DRC and LVS pass (58, 61); context engine clean (64, 70 and 78, sign-off's routing, DRC and LVS pass); top 25,870 after four bounded passes, 25,188 sign-off markers (50); run 90 stopped in its sixteenth pass at 869 markers; run 93 stopped after its seventh at 17,800; run 97 at global route (-199.9 ps); on the repaired RTL, run 110's global route has no overflow, and its detailed route left 505 markers after ten passes (41,835 after the first), 492 of them in the strip east of the north-east bank |
 | static IR drop | 1.0% per partition, 2.0% top | bank 0.79% (58), context engine 0.60% (64 and 78); top 10.2% on VDD and 16.0% on VSS at the context engine (50, miss), the top's own worst cell 5.2% and 6.5% (50); on the new grid, PDNSim estimate on run 81's placement, not sign-off: own cells 1.8% and 1.9%, the context engine's node 6.8% and 11.0% (*Top grid, compared*); on run 97's grid (narrower via stacks, 0.312 um M5 straps), on run 93's placement, 1.86% and 1.92% (*Top detailed route*) |
 | `in_rate` | >= 0.98 | 1.000 (bench, RTL) |
 | `out_rate` | >= 0.98 | 0.9957 (bench, RTL) |
@@ -208,8 +210,13 @@ Open:
   99. Run 110 (run 109's tree stage: the session pins along the north
   edge) routed globally without overflow once the router counted the
   partitions as plain masters, and ended the stage at -173.3 ps (TNS
-  -3,014.2 ps) on the route's parasitics; its detailed route was running
-  when this was written. The paths that miss are in the session unit. The
+  -3,014.2 ps) on the route's parasitics. Its detailed route fell from
+  41,835 markers after the first pass to 505 after the tenth (1 h 44 min
+  on 10 threads), 492 of them in the 5.3 um strip east of the north-east
+  bank from y 180 um up, whose rows the session ports' buffers and the
+  session unit fill to 96%; the clean-up round then stopped on a pin
+  without access point (DRT-1231), and the ten-pass route went on to
+  route repair, final and GDS. The paths that miss are in the session unit. The
   worst input paths from `sess_rsp_data` carry hold delay cells, because
   at FF the session registers are clocked 104 ps after the register that
   the port delays count from (3 ps at SS): the tree's branch to the east
