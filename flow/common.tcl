@@ -294,6 +294,59 @@ proc route_globally {args} {
   return -options $options $result
 }
 
+# A detailed route that keeps other nets' wires can stop on a pin whose
+# every access point those wires block: run 110's clean-up round and its
+# route repair both stopped on [ERROR DRT-1231] at
+# side_rd_data[418]'s scan enable, a net that neither had changed. The
+# wires of that pin's net and of every signal net on the cells within 2 um
+# of it are taken out, and the route starts again, at most three times.
+proc detailed_route_clearing_access {args} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  for {set attempt 1} {1} {incr attempt} {
+    set failed [catch {tee -variable messages [list detailed_route {*}$args]} result options]
+    if {!$failed} {
+      return $result
+    }
+    if {$attempt > 3 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $messages -> name]} {
+      return -options $options $result
+    }
+    set iterm [$block findITerm $name]
+    if {$iterm eq "NULL"} {
+      set iterm [$block findITerm [string map {\\ {}} $name]]
+    }
+    if {$iterm eq "NULL"} {
+      return -options $options $result
+    }
+    set box [[$iterm getInst] getBBox]
+    set reach [expr {2 * $dbu}]
+    set nets [list [$iterm getNet]]
+    foreach inst [$block getInsts] {
+      set other [$inst getBBox]
+      if {[$other xMax] < [$box xMin] - $reach || [$other xMin] > [$box xMax] + $reach ||
+          [$other yMax] < [$box yMin] - $reach || [$other yMin] > [$box yMax] + $reach} {
+        continue
+      }
+      foreach each [$inst getITerms] {
+        set net [$each getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+          lappend nets $net
+        }
+      }
+    }
+    set cleared 0
+    foreach net [lsort -unique $nets] {
+      if {$net eq "NULL"} continue
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr cleared
+      }
+    }
+    puts "detailed route: no access point at $name, wires taken out of $cleared nets, route $attempt again"
+  }
+}
+
 # Global routing with its overflow counted from the router's own report,
 # which no command returns
 proc global_route_counted {name args} {

@@ -208,7 +208,7 @@ set passes {}
 if {[info exists ::env(ROUTE_PASSES)] && $::env(ROUTE_PASSES) ne ""} {
   set passes [list -droute_end_iter $::env(ROUTE_PASSES)]
 }
-detailed_route \
+detailed_route_clearing_access \
   -output_drc $build/reports/route_repair_drc.rpt \
   -save_guide_updates \
   {*}$passes \
