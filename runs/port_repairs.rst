@@ -783,3 +783,56 @@ buffered the nets that the removal had merged, and the session unit's
 paths (``sum1``, ``sess_req_data``, ``asked_index``) read 150 to 250 ps
 worse at global route. The change was reverted, and the flow keeps the
 buffers.
+
+Run 112: the placer's congestion with the partitions as plain masters
+---------------------------------------------------------------------
+
+The global placer's routability pass runs the global router inside the
+placer, which still counted the partitions as blocks. Run 112 is run 109's
+scan stage placed again with the partitions typed as plain masters for
+that pass (a change that was not committed), then built through the stage
+of ``066ab0a``::
+
+                              run 110 (109)    run 112
+    setup after the tree          -348.9 ps   -290.0 ps
+    first route                 2 min 48 s  3 min 10 s
+    first route wirelength     1,094,319 um 1,096,154 um
+    setup before repair           -300.0 ps   -309.8 ps
+    setup after the rounds        -173.3 ps    -97.2 ps
+    TNS after the rounds        -3,014.2 ps -10,328.5 ps
+    NE strip's rows in cells          96%          96%
+
+Both passes of the placer still ended by reverting to an earlier iteration
+(overflow 0.226 and 0.233), as in run 109, and the routability pass still
+reported that it could not reach its target. The worst slack gained 76 ps
+and the total lost 7.3 ns, all in the session unit (``sess_req_data``,
+``take_mark``), so the change stays out of the flow.
+
+Run 113: the north-east strip filled to half at most
+----------------------------------------------------
+
+The strip east of the north-east bank holds the buffers of the session
+ports at the east end of the north edge, and in runs 110 and 112 the
+session unit's logic followed them: at global route its rows north of
+y 180 um (342 um2) held 327 to 328 um2 of cells, and 492 of the 505
+markers of run 110's detailed route lay there. Run 113 is run 112 with a
+partial placement blockage of 50% over the strip, from the bank's east
+edge to the core's and from the bank's south edge to the core's north
+edge, during the placer's routability pass. The legalizer takes a partial
+blockage as a full one (1,556 cells failed to legalize with it in place on
+run 110's placement), so the blockage is removed once the pass ends::
+
+                                  run 110   run 112   run 113
+    cells in the strip after
+      global placement (um2)        178       176        69
+      global route (um2)            328       327       218
+    setup after the tree (ps)    -348.9    -290.0    -223.8
+    setup before repair (ps)     -300.0    -309.8    -247.2
+    setup after the rounds (ps)  -173.3     -97.2    -163.4
+    TNS after the rounds (ps)  -3,014.2 -10,328.5  -3,524.8
+    overflow                          0         0         0
+
+The strip ends at 64% of its rows, the rest of the buffers and hold cells
+of the session ports having come in detailed placement and the tree, and
+setup is where run 110's was. The flow takes both changes (``global_place.tcl``
+of the commit that records this run). Run 113 is not routed in detail yet.
