@@ -834,5 +834,8 @@ run 110's placement), so the blockage is removed once the pass ends::
 
 The strip ends at 64% of its rows, the rest of the buffers and hold cells
 of the session ports having come in detailed placement and the tree, and
-setup is where run 110's was. The flow takes both changes (``global_place.tcl``
-of the commit that records this run). Run 113 is not routed in detail yet.
+setup is where run 110's was. The flow takes both changes
+(``flow/global_place.tcl`` of the commit that records this run, which
+finds the north-east bank by its place where run 113's copy named
+``u_buf2``; the strip's box is the same, 387.000 to 392.256 um by 148.230
+to 261.360 um). Run 113 is not routed in detail yet.
