@@ -145,6 +145,16 @@ The banks reach both edges and leave no rows there, so the session ports'
 buffers sit in the channel and the spine, and M7 runs over the bank. Rows stop 1 um from every partition and SRAM,
 and the same halo is a placement blockage.
 
+The strip east of the north-east bank takes the buffers of the session
+ports at the east end of the north edge, and the session unit's logic
+followed them there: north of the spine its rows held 96% in cells at
+global route, and 492 of the 505 markers that the first detailed route of
+the repaired top left were in it (run 110). The top's routability pass of
+global placement therefore fills that strip to half at most, with a
+partial placement blockage that is removed before legalization, because
+the legalizer takes it as a full one. The strip then held 64% at global
+route (run 113).
+
 Power grid
 ----------
 

@@ -1164,3 +1164,23 @@ is in *Target check on a spoiled bank*.
      -
      - 95,577
      - *Port repairs and the rebuild*
+   * - 112
+     - ``reasm_top``
+     - run 109's scan stage placed again with the partitions counted as plain masters in the placer's routability pass (not committed); global route without overflow, north-east strip 96%
+     - -97.2
+     - -10,328.5
+     -
+     - 0
+     -
+     - 95,562
+     - *Port repairs and the rebuild*
+   * - 113
+     - ``reasm_top``
+     - run 112 with the north-east strip filled to half at most during that pass; global route without overflow, the strip at 64% (-247.2 ps before repair)
+     - -163.4
+     - -3,524.8
+     -
+     - 0
+     -
+     - 95,485
+     - *Port repairs and the rebuild*

@@ -68,7 +68,7 @@ estimates.
 
 Runs 58 and 59 were built by the flow of commit `a415abb`, runs 60 and 61
 by that of `34cc3ae`, runs 78 and 79 by that of the commit that records
-them (the repair stage of *Context engine closure, third round*), run 62 (the physical ECO) by that of `e0af8b2`, runs 83 and 87 (the top's repair rounds at global route, the ECO's three rounds) by that of the commit that records them, run 90 by that of `7036bbc`, run 92 by that of `b4c58e8` (the new grid), run 93 by that of `ebcb0d1` (the best repair round kept), runs 94 to 97 by that of the commit that records them, runs 98 to 100 by that of `9b0d73c`, run 101 by that of `07d5da1`, run 102 by that of `0252e62`, runs 103 and 104 by that of `7bfe092`, run 105 by that of `46e623e` to its tree stage and, for its later global routes, with the stage script of `d851465`, run 106 by that of `e9d60b6`, run 107 by that of `ae7062b` to its tree stage and, for its global route, by that of `6ae46f9`, run 108 by that of `d851465` with the steps timed and by that of `6ae46f9`, run 109 by that of `38988ce`, run 110 by that of `38988ce` to its tree stage (run 109's) and of `f988bb5` from its global route, run 111 by that of `e70d391` (reverted since), and
+them (the repair stage of *Context engine closure, third round*), run 62 (the physical ECO) by that of `e0af8b2`, runs 83 and 87 (the top's repair rounds at global route, the ECO's three rounds) by that of the commit that records them, run 90 by that of `7036bbc`, run 92 by that of `b4c58e8` (the new grid), run 93 by that of `ebcb0d1` (the best repair round kept), runs 94 to 97 by that of the commit that records them, runs 98 to 100 by that of `9b0d73c`, run 101 by that of `07d5da1`, run 102 by that of `0252e62`, runs 103 and 104 by that of `7bfe092`, run 105 by that of `46e623e` to its tree stage and, for its later global routes, with the stage script of `d851465`, run 106 by that of `e9d60b6`, run 107 by that of `ae7062b` to its tree stage and, for its global route, by that of `6ae46f9`, run 108 by that of `d851465` with the steps timed and by that of `6ae46f9`, run 109 by that of `38988ce`, run 110 by that of `38988ce` to its tree stage (run 109's) and of `f988bb5` from its global route, run 111 by that of `e70d391` (reverted since), run 112 by that of `066ab0a` with an uncommitted change, run 113 by that of `066ab0a` with the change that `8011d09` commits, and
 run 50 and earlier by the commits named in `runs/runs.rst`.
 
 ## Documents
@@ -216,7 +216,10 @@ Open:
   bank from y 180 um up, whose rows the session ports' buffers and the
   session unit fill to 96%; the clean-up round then stopped on a pin
   without access point (DRT-1231), and the ten-pass route went on to
-  route repair, final and GDS. The paths that miss are in the session unit. The
+  route repair, final and GDS. The placer's routability pass now fills
+  that strip to half at most, and run 113, run 109 placed again so, held
+  it at 64% at global route with setup at -163.4 ps (TNS -3,524.8 ps); it
+  is not routed in detail yet. The paths that miss are in the session unit. The
   worst input paths from `sess_rsp_data` carry hold delay cells, because
   at FF the session registers are clocked 104 ps after the register that
   the port delays count from (3 ps at SS): the tree's branch to the east
