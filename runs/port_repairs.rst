@@ -752,6 +752,22 @@ with ``[ERROR DRT-1231] Pin side_rd_data\[418\]$_DFF_P_/SE does not have
 access point``, on a net that it had not changed. The ten-pass route was
 taken as the route, and the route repair, final and GDS stages followed.
 
+On the route's extraction the route repair stage read setup at -260.3 ps,
+two-corner hold at -168.4 ps and 500 slew or capacitance violators, and
+after its repair -183.8 ps and 9 violators on the estimate (763 cells added
+or resized, 1,502 nets to route again). Its incremental detailed route
+stopped on the same DRT-1231 at ``side_rd_data[418]``'s scan enable. With
+``detailed_route_clearing_access`` (``flow/common.tcl`` of ``8f8659a``),
+which takes the wires out of the pin's net and the signal nets on the
+cells within 2 um and routes again, the route went on and stopped the same
+way at two other flops' scan enables, ``u_translator/gen_buffer[2].data_q[204]``
+(174 nets taken out) and ``u_distribute/frag_key[73]``, each after about a
+quarter of an hour of pin access, and the third attempt read 15,768 to
+18,671 violations halfway through its first pass. It was stopped by hand
+there. All three pins are the scan enable of an ``SDFHx1`` whose access
+points the kept wires of other nets block once the route is incremental;
+the full route from the guides found access to each of them.
+
 While run 111 was started, a make in its checkout took the changed flow
 scripts as newer than the bank's stages, which its build folder shares,
 and built the bank again from global placement to global route (with the
@@ -838,4 +854,5 @@ setup is where run 110's was. The flow takes both changes
 (``flow/global_place.tcl`` of the commit that records this run, which
 finds the north-east bank by its place where run 113's copy named
 ``u_buf2``; the strip's box is the same, 387.000 to 392.256 um by 148.230
-to 261.360 um). Run 113 is not routed in detail yet.
+to 261.360 um). Run 113's detailed route was started (10 threads) when
+this was recorded.

@@ -205,7 +205,7 @@ Closed:
 
 Open:
 
-- The top on the RTL with every repair (runs 100 to 111, *Port repairs and
+- The top on the RTL with every repair (runs 100 to 113, *Port repairs and
   the rebuild* in `runs/`), on the bank of run 98 and the engine of run
   99. Run 110 (run 109's tree stage: the session pins along the north
   edge) routed globally without overflow once the router counted the
@@ -216,10 +216,14 @@ Open:
   bank from y 180 um up, whose rows the session ports' buffers and the
   session unit fill to 96%; the clean-up round then stopped on a pin
   without access point (DRT-1231), and the ten-pass route went on to
-  route repair, final and GDS. The placer's routability pass now fills
-  that strip to half at most, and run 113, run 109 placed again so, held
-  it at 64% at global route with setup at -163.4 ps (TNS -3,524.8 ps); it
-  is not routed in detail yet. The paths that miss are in the session unit. The
+  route repair. That stage's incremental route stopped three times on a
+  flop's scan enable pin whose access points the kept wires block
+  (DRT-1231), each time at another flop after the wires around the last
+  were taken out, and was stopped, so run 110 has no final database. The
+  placer's routability pass now fills that strip to half at most, and run
+  113, run 109 placed again so, held it at 64% at global route with setup
+  at -163.4 ps (TNS -3,524.8 ps); its detailed route was started when this
+  was written. The paths that miss are in the session unit. The
   worst input paths from `sess_rsp_data` carry hold delay cells, because
   at FF the session registers are clocked 104 ps after the register that
   the port delays count from (3 ps at SS): the tree's branch to the east
@@ -242,6 +246,8 @@ Open:
   pins at SS) and IR drop (10.2% and 16.0% at the context engine). Its
   lvs item ran out of the machine's 48 GB twice and has no result
   (`tool:` row in `signoff/pending`), so the whole run was taken in parts.
+  It has not been tried again with the installed sign-off (1.6d), because
+  no GDS of the top has been built on this machine yet.
   Flat timing and the clock-tree check fail (`clk` insertion up to
   1,107.6 ps, skew 622.6 ps). The top was balanced to partition latencies
   and timed on partition views that had no wires, which the flow now fixes
