@@ -29,7 +29,9 @@ runs again: the bank (run 98) with run 79's figures and the context engine
 RTL with every repair (57,197 cells at synthesis) is routed in detail for
 the first time (run 110), with 505 markers left after ten passes, 492 of
 them in the strip east of the north-east bank, whose rows hold 96% in
-cells. The global router kept under half of M6's
+cells. Its route repair stopped on flops' scan enable pins that the kept
+wires left without access, so it has no final database, and placement now
+fills that strip to half at most (run 113). The global router kept under half of M6's
 tracks over a hardened block, although the partitions leave M6 free, so
 every route of the top had crowded the wires that cross the context engine
 into that half: routes took hours, ended with overflow or detours, and
