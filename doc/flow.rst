@@ -351,14 +351,11 @@ register that sign-off also picks, and repairs slew, load, setup and hold
 on the extraction with every unchanged cell locked. A net that repair
 changes is no longer in the extraction, so it falls back to the placement
 estimate, which is set before the SPEF is read. Without it, such a net had
-no wire at all and repair counted it as free (run 70). At the partitions the router then
+no wire at all and repair counted it as free (run 70). The router then
 routes every net again from the guides, which repair has updated for the
-changed nets. At the top, where a whole new route takes hours, only the
-changed nets are routed again and every other net keeps its wires; that
-works only when the extraction ran in a session of its own
-(``flow/extract.tcl``, before the stage), because extraction drops the
-router's patches from the wires it reads (*Context engine closure, third
-round*). Hold
+changed nets. At the top, a route that kept every other net's wires
+stopped on flops' scan enable pins whose access points those wires block
+(DRT-1231, run 110), so the top too routes every net again. Hold
 repair keeps 40 ps of setup, and endpoints within 5 ps of a hold miss then
 get a delay cell in front of the register: a hold buffer where 90 ps of
 setup slack is left, a ``BUFx2`` where 45 ps is. In the context engine the
@@ -393,8 +390,9 @@ guides, every other wire kept (run 95 on the bank: clean after eight
 passes). A plain detailed route started again from a saved one does not
 go on: the router keeps the saved wires, but after its first pass its
 passes change nothing (runs 94 and 97's probe, *Top detailed route*). The
-top routes ten passes, then cleans up. The violations left
-are counted by sign-off. Detailed routing runs on 14 threads at the top and
+top routes four passes, which give the route repair stage its wires to
+extract; that stage routes every net again to the router's end. The violations left
+are counted by sign-off. Detailed routing runs on 10 threads at the top and
 on 6 in the partitions, and a route repeats exactly only at the same
 count.
 

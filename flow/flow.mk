@@ -24,18 +24,20 @@ ROUTE_PASSES_reasm_top :=
 # markers name are routed again with every other wire kept, to the pass
 # named after "clean:" or to the router's end ("clean"). A plain detailed
 # route from a saved one does not go on: its first pass changes a little,
-# and later passes nothing (run 94, *Top detailed route*). The top's passes
-# take 14 to 17 minutes each on 12 threads (runs 90 and 93), and its route
-# has not ended in under four hours: ten passes, then clean-up. The last
+# and later passes nothing (run 94, *Top detailed route*). The top routes
+# four passes (41,835 markers after the first and 4,972 after the fourth
+# in run 110) for the route repair stage's extraction; that stage then
+# routes every net again from the guides to the router's end. The last
 # segment writes route.odb.
 ROUTE_SEGMENTS_reasm_buf := $(ROUTE_PASSES_reasm_buf)
 ROUTE_SEGMENTS_reasm_ctx := end
-ROUTE_SEGMENTS_reasm_top := 9 clean
+ROUTE_SEGMENTS_reasm_top := 3
 # Detailed routing is the one stage that scales with threads, and a route
-# repeats exactly only at the same count.
+# repeats exactly only at the same count. The top's 10 leave the machine's
+# other cores to another level's stages (peak 10.4 GB in run 110).
 ROUTE_THREADS_reasm_buf := 6
 ROUTE_THREADS_reasm_ctx := 6
-ROUTE_THREADS_reasm_top := 14
+ROUTE_THREADS_reasm_top := 10
 
 STAGES := floorplan pdn scan global_place place cts global_route route route_repair final
 
@@ -170,15 +172,9 @@ build/$(1)/route.odb: build/$(1)/global_route.odb flow/detail_route.tcl flow/rou
 	  from=$$$$to; \
 	done
 
-build/$(1)/route_repair.odb: build/$(1)/route.odb flow/route_repair.tcl $(SDC_flow_$(1)) $(FLOW_COMMON) \
-    $(if $(filter reasm_top,$(1)),build/$(1)/route.spef)
+build/$(1)/route_repair.odb: build/$(1)/route.odb flow/route_repair.tcl $(SDC_flow_$(1)) $(FLOW_COMMON)
 	LEVEL=$(1) SDC_FILES="$(SDC_flow_$(1))" ROUTE_PASSES=$(ROUTE_PASSES_$(1)) \
 	  openroad -no_init -no_splash -threads $(ROUTE_THREADS_$(1)) -exit -log build/$(1)/logs/route_repair.log flow/route_repair.tcl
-
-# The routed wires' parasitics in a session of their own, for a repair stage
-# that routes incrementally after it (the top's, see flow/route_repair.tcl)
-build/$(1)/route.spef: build/$(1)/route.odb flow/extract.tcl $(FLOW_COMMON)
-	LEVEL=$(1) SDC_FILES="$(SDC_flow_$(1))" EXTRACT_STAGE=route $(OPENROAD_RUN) -log build/$(1)/logs/route_extract.log flow/extract.tcl
 
 build/$(1)/final.odb build/$(1)/final.def build/$(1)/final.v build/$(1)/final.spef build/$(1)/final.latency.txt &: build/$(1)/route_repair.odb flow/final.tcl $(FLOW_COMMON)
 	LEVEL=$(1) SDC_FILES="$(SDC_flow_$(1))" $(OPENROAD_RUN) -log build/$(1)/logs/final.log flow/final.tcl

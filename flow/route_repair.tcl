@@ -4,7 +4,8 @@
 # bank with setup -22.6 ps and 10 slew pins, and the context engine with
 # setup -32.8 ps, hold -22.4 ps at FF and 18 slew pins, all on extracted
 # wires. Here timing reads the extraction of the route itself, only new and
-# resized cells move, and only their nets are routed again.
+# resized cells move, only their nets get new global routes, and the router
+# then routes every net again from the guides.
 source flow/common.tcl
 load_clocked_stage $build/route.odb
 set block [ord::get_db_block]
@@ -49,20 +50,7 @@ proc report_misses {name} {
 # which the SDC picks when it is read. Picked before the extraction, it was
 # another register than sign-off picks, and the context engine's input hold
 # read +5.2 ps here and -33.7 ps in sign-off (run 58).
-#
-# The top routes only the nets that repair changes, with every other net's
-# wires kept: a whole new route there takes hours. Its wires are extracted
-# in a session of their own (flow/extract.tcl), since extraction here would
-# drop the router's patches from the wires that the incremental route then
-# keeps (5,782 pins not reached on 921 nets, a probe on run 76's engine).
-set incremental [expr {$level eq "reasm_top"}]
-if {$incremental} {
-  estimate_parasitics -placement
-  read_spef -corner SS $build/route.spef
-  read_spef -corner FF $build/route.spef
-} else {
-  read_extraction route_repair_before
-}
+read_extraction route_repair_before
 read_constraints
 set_propagated_clock [all_clocks]
 report_misses route_repair_before
@@ -178,12 +166,15 @@ foreach name [dict keys $before] {
 }
 puts "route repair: [llength $changed] cells added or resized, $removed removed"
 
-# Nets on changed or moved cells get new guides. At the partitions the
-# router then routes every net again from the guides: run on a database
-# that kept the other nets' wires, with the extraction in this session, it
-# routed them a second time over the first (587,883 violations in its first
-# pass on run 57's bank) and stopped on a broken net. The top keeps the
-# other nets' wires (see above).
+# Nets on changed or moved cells get new guides, and the router then routes
+# every net again from the guides: run on a database that kept the other
+# nets' wires, with the extraction in this session, it routed them a second
+# time over the first (587,883 violations in its first pass on run 57's
+# bank) and stopped on a broken net. At the top, a route that kept the
+# other nets' wires stopped three times on a flop's scan enable whose
+# access points those wires blocked ([ERROR DRT-1231], run 110), each time
+# at another flop once the wires around the last were taken out; the full
+# route from the guides had found access to each of them.
 set touched_nets {}
 foreach net [$block getNets] {
   foreach iterm [$net getITerms] {
@@ -196,7 +187,7 @@ foreach net [$block getNets] {
   }
 }
 puts "route repair: [llength $touched_nets] nets on changed cells"
-foreach net [expr {$incremental ? $touched_nets : [$block getNets]}] {
+foreach net [$block getNets] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
