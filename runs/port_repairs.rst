@@ -856,3 +856,27 @@ finds the north-east bank by its place where run 113's copy named
 ``u_buf2``; the strip's box is the same, 387.000 to 392.256 um by 148.230
 to 261.360 um). Run 113's detailed route was started (10 threads) when
 this was recorded.
+
+Runs 114 to 116: the rebuild on another machine
+-----------------------------------------------
+
+The build folder was lost with the machine a second time, run 113's
+detailed route with it, before its result was read. On the new machine
+``make`` built every level again from a clean build folder, with the flow
+of ``74d2120``, whose partition steps are those of runs 98 and 99.
+
+The bank (run 114) took 23 minutes to its views, and its whole sign-off
+run says SIGNOFF PASS with run 98's figures::
+
+    run 114: setup_slack_ns=0.040295 hold_slack_ns=0.005539 synth_cells=8794
+             die_area_um2=14651 power_mw=36.753
+             SIGNOFF PASS reasm_buf: 29 passed; not applicable: frozen,
+             antenna, rebuilt, levels, faults
+
+The context engine (run 115) took 56 minutes to its views, and its route
+repair stage ended as in runs 78 and 99::
+
+    route repair, route_repair_estimate: setup 28.26 ps, hold 5.13 ps
+    route repair: 566 cells added or resized, 0 removed
+    route repair, route_repair_after: setup 7.49 ps, hold 3.02 ps, 0 slew or
+    capacitance violators

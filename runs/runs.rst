@@ -1184,3 +1184,79 @@ is in *Target check on a spoiled bank*.
      -
      - 95,485
      - *Port repairs and the rebuild*
+   * - 114
+     - ``reasm_buf``
+     - built again from a clean build folder on another machine; GDS, views and the whole sign-off run: SIGNOFF PASS with run 98's figures
+     - +40.3
+     - 0
+     - +5.5
+     -
+     - 0
+     - 14,651
+     - *Port repairs and the rebuild*
+   * - 115
+     - ``reasm_ctx``
+     - built again from a clean build folder; routed clean, GDS and views; the whole sign-off run: SIGNOFF PASS with run 99's figures
+     - +7.5
+     - 0
+     - +3.5
+     -
+     - 0
+     -
+     - *Port repairs and the rebuild*
+
+Flow commits
+------------
+
+Runs 1 to 57 were not tagged with the commit of their flow. Each one's row
+and record came with the commit that recorded it, and run 50's with
+``3b66024``. Runs 63 to 77, 80 to 82, 84 to 86, 88, 89 and 91 were not
+tagged either. The others were built by these commits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - runs
+     - flow
+   * - 58, 59
+     - ``a415abb``
+   * - 60, 61
+     - ``34cc3ae``
+   * - 62 (the physical ECO)
+     - ``e0af8b2``
+   * - 78, 79, 83, 87, 94 to 97
+     - the commit that records them
+   * - 90
+     - ``7036bbc``
+   * - 92
+     - ``b4c58e8``
+   * - 93
+     - ``ebcb0d1``
+   * - 98 to 100
+     - ``9b0d73c``
+   * - 101
+     - ``07d5da1``
+   * - 102
+     - ``0252e62``
+   * - 103, 104
+     - ``7bfe092``
+   * - 105
+     - ``46e623e`` to its tree stage, and the stage script of ``d851465`` for its later global routes
+   * - 106
+     - ``e9d60b6``
+   * - 107
+     - ``ae7062b`` to its tree stage, and ``6ae46f9`` for its global route
+   * - 108
+     - ``d851465`` with the steps timed, and ``6ae46f9``
+   * - 109
+     - ``38988ce``
+   * - 110
+     - ``38988ce`` to its tree stage (run 109's), and ``f988bb5`` from its global route
+   * - 111
+     - ``e70d391`` (reverted since)
+   * - 112
+     - ``066ab0a`` with an uncommitted change
+   * - 113
+     - ``066ab0a`` with the change that ``8011d09`` commits
+   * - 114 to 117
+     - ``74d2120``
