@@ -1204,6 +1204,36 @@ is in *Target check on a spoiled bank*.
      - 0
      -
      - *Port repairs and the rebuild*
+   * - 116
+     - ``reasm_top``
+     - the RTL with every repair (57,197 cells) from synthesis on runs 114 and 115; global route without overflow, one repair round kept; four detailed-route passes (50,596 to 8,934 markers), -157.6 ps on the route's extraction; RUN116_ROW
+     - -106.0
+     - -2,323.6
+     -
+     - 0
+     - 8,934
+     -
+     - *Port repairs and the rebuild*
+   * - 117
+     - ``reasm_ctx`` ECO
+     - ``make eco-ctx`` on run 115's engine; the three rounds end as run 104's (setup +5.27 ps, hold +4.82 ps, no slew or capacitance violator); GDS and views; the whole sign-off run says SIGNOFF PASS with run 104's figures (30 items)
+     - +5.3
+     - 0
+     - +5.8
+     -
+     - 0
+     -
+     - *Port repairs and the rebuild*
+   * - 118
+     - ``reasm_top``
+     - run 116's placement with the leaves padded to the 90th percentile of their arrivals, up to four stages (not committed); 2,810 hold cells at the tree, global route without overflow; not taken
+     - -95.7
+     -
+     -
+     - 0
+     -
+     -
+     - *Port repairs and the rebuild*
 
 Flow commits
 ------------

@@ -10,15 +10,16 @@ at 1.0 GHz as a top level (`reasm_top`) with four hardened cell buffer banks
 <img src="runs/reasm_top_place.png" width="420" alt="reasm_top after detailed placement">
 
 **Status: not signed off.** The bank (run 114), the context engine (run
-115) and the context engine's ECO (run 104) say SIGNOFF PASS. The top's RTL was repaired after the freeze
-for faults seen at its ports, each with a bench case that fails on the
-frozen RTL (*Port repairs and the rebuild* in `runs/`). The top on that
-RTL has not reached a final database. The last finished layout of the top
-is run 50, recorded in `3b66024`, on the frozen RTL of `fcc74f9`. It holds
-none of the repairs, and its sign-off fails on routing, DRC, slack, slew,
-port skew and IR drop. Misses stand in `signoff/pending`. Figures that rest
-on the typical-only SRAM view are estimates. `runs/runs.rst` names the
-flow commit of every run from run 58 on that was tagged with one.
+115) and the context engine's ECO (run 117) say SIGNOFF PASS. The top's
+RTL was repaired after the freeze for faults seen at its ports, each with
+a bench case that fails on the frozen RTL (*Port repairs and the rebuild*
+in `runs/`). The top on that RTL has not reached a final database. The
+last finished layout of the top is run 50, recorded in `3b66024`, on the
+frozen RTL of `fcc74f9`. It holds none of the repairs, and its sign-off
+fails on routing, DRC, slack, slew, port skew and IR drop. Misses stand in
+`signoff/pending`. Figures that rest on the typical-only SRAM view are
+estimates. `runs/runs.rst` names the flow commit of every run from run 58
+on that was tagged with one.
 
 The top on the RTL with every repair is run 116, built from synthesis
 (57,197 cells) on the bank of run 114 and the engine of run 115. Its
@@ -34,10 +35,10 @@ was written.
 | target | specification | measured (run) |
 |---|---|---|
 | clock | 1.0 GHz core, 500 MHz AXI4-Lite | constrained so in every run |
-| setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 | sign-off: bank +40.3 ps (114), context engine +7.5 ps (115), its ECO +5.3 ps (104); top not signed off: -106.0 ps at global route and -157.6 ps on the routed wires before route repair (116); last finished top -1,046.4 ps (50, frozen RTL) |
-| hold at FF, 8 ps uncertainty | slack >= 0 | sign-off: bank +5.5 ps (114), context engine +3.5 ps (115), its ECO +5.8 ps (104); last finished top -394.8 ps (50) |
+| setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 | sign-off: bank +40.3 ps (114), context engine +7.5 ps (115), its ECO +5.3 ps (117); top not signed off: -106.0 ps at global route and -157.6 ps on the routed wires before route repair (116); last finished top -1,046.4 ps (50, frozen RTL) |
+| hold at FF, 8 ps uncertainty | slack >= 0 | sign-off: bank +5.5 ps (114), context engine +3.5 ps (115), its ECO +5.8 ps (117); last finished top -394.8 ps (50) |
 | clock insertion | <= 595 ps (`clk`), <= 714 ps (`axi_clk`), skew <= 100 ps | flat through both levels at SS on the last finished top (50): `clk` 485.0 to 1,107.6 ps, skew 622.6 ps; `axi_clk` 483.8 to 491.0 ps. Partitions alone at SS against the plan's 290 ps: bank 158.2 to 216.4 ps (58), context engine 169.6 to 315.4 ps (78, miss) |
-| SLVT share | <= 35% of cells | bank 6.0% (49), context engine 18.6% (44), top 17.4% (50), not measured since |
+| SLVT share | <= 35% of cells | bank 6.0% (49) and context engine 18.6% (44) on their final netlists; top 20.9% at placement (116) |
 | outline | rectangle, 1.5:1; at most 14,720 um² (bank), 25,610 (context engine), 103,400 (top) | bank 129.82 x 112.86 um (14,651 um²), context engine 97.90 x 260.28 um (25,482 um²), top 392.80 x 261.90 um (102,874 um²) |
 | starting utilization | 54% bank, 52% context engine | 54.0%, 52.0% |
 | top channels | <= 12 um | 11.80 um as drawn |
@@ -107,7 +108,7 @@ Closed:
   about ten minutes to compile, and a local CI run takes 34 to 55 minutes,
   well over the 20-minute aim.
 - The bank and the context engine, signed off on this machine (runs 114
-  and 115), and the context engine's ECO (run 104, built again as run 117).
+  and 115), and the context engine's ECO (run 117).
 - Scan stitching with lockup latches, and the project's own checks, each
   seen to fail on a bad input: the four-state reset and scan shift
   simulations (`tb/gate`), flat timing and clock tree across both levels,
