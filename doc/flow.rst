@@ -245,6 +245,11 @@ saved as a database under ``build/LEVEL``:
 From the tree on, each session loads SS and FF together. Hold repair may
 use the platform's hold delay cells (``HB*xp67``), which synthesis and
 placement do not. Most hold buffers go on scan links between gated branches.
+Repair pads a shared net when both its loads are short, so at the top a
+scan input short of hold whose driver also feeds functional logic first
+gets an ``HB1xp67`` of its own. Without it, 31 hold cells in run 116 sat
+on such nets, and two of them put 355 ps at SS on an adder into ``sum3``
+(run 119).
 With both corners loaded, the tree up to the top's clock divider keeps its
 SS delay at FF, so the hold checks captured by ``axi_clk`` and
 ``axi_clk_out`` read up to about 150 ps too short there. At the top, hold

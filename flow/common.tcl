@@ -402,3 +402,36 @@ proc global_route_incremental_counted {} {
 proc legalize {} {
   detailed_placement -max_displacement {1000 400}
 }
+
+# Scan inputs short of hold on a net with functional loads get a delay cell
+# of their own before hold repair, which would otherwise pad the shared net
+# (two HB4xp67 on sum2[41]'s net for the link to sum3[4] cost an adder
+# 355 ps at SS in run 116)
+proc isolate_scan_inputs {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set pins {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max 0.0] {
+    set pin [get_property $path endpoint]
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [[$iterm getMTerm] getName] ne "SI"} continue
+    set shared 0
+    foreach other [[$iterm getNet] getITerms] {
+      if {$other ne $iterm && ![$other isOutputSignal] && [[$other getMTerm] getName] ne "SI"} {
+        set shared 1
+      }
+    }
+    if {$shared} {
+      lappend pins $pin
+    }
+  }
+  set serial 0
+  foreach pin $pins {
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    set name scan_hold_[incr serial]
+    insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -load_pins $pin \
+      -buffer_name $name -net_name ${name}_net \
+      -location [lmap value [$inst getLocation] {expr {double($value) / $dbu}}]
+  }
+  puts "clock tree: $serial scan inputs short of hold get a delay cell of their own"
+}

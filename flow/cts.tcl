@@ -79,6 +79,9 @@ repair_timing -setup -repair_tns 100 -setup_margin [dict get {reasm_buf 0 reasm_
 # platform's delay cells are free for hold repair alone
 unset_dont_use {HB*xp67_ASAP7_75t_*}
 divided_hold_off
+if {$level eq "reasm_top"} {
+  isolate_scan_inputs
+}
 repair_timing -hold -hold_margin 10 -max_buffer_percent 50
 divided_hold_on
 set_cell_choice

@@ -1234,6 +1234,16 @@ is in *Target check on a spoiled bank*.
      -
      -
      - *Port repairs and the rebuild*
+   * - 119
+     - ``reasm_top``
+     - run 116's placement with every scan input short of hold on a shared net given a delay cell of its own before the tree's hold repair (636 cells); global route without overflow, round 1 kept; taken into the flow
+     - -83.1
+     - -2,042.5
+     -
+     - 0
+     -
+     -
+     - *Port repairs and the rebuild*
 
 Flow commits
 ------------
@@ -1290,3 +1300,5 @@ tagged either. The others were built by these commits:
      - ``066ab0a`` with the change that ``8011d09`` commits
    * - 114 to 117
      - ``74d2120``
+   * - 118, 119
+     - ``74d2120`` with an uncommitted change (119's is committed by the commit that records it)
