@@ -1206,7 +1206,7 @@ is in *Target check on a spoiled bank*.
      - *Port repairs and the rebuild*
    * - 116
      - ``reasm_top``
-     - the RTL with every repair (57,197 cells) from synthesis on runs 114 and 115; global route without overflow, one repair round kept; four detailed-route passes (50,596 to 8,934 markers), -157.6 ps on the route's extraction; RUN116_ROW
+     - the RTL with every repair (57,197 cells) from synthesis on runs 114 and 115; global route without overflow, one repair round kept; four detailed-route passes (50,596 to 8,934 markers), -157.6 ps on the route's extraction; the route repair's route from the guides at 2,099 markers after ten passes when recorded, no final database
      - -106.0
      - -2,323.6
      -

@@ -26,23 +26,29 @@ The top on the RTL with every repair is run 116, built from synthesis
 global route has no overflow, and setup on the route's parasitics is
 -106.0 ps (TNS -2,323.6 ps) after one repair round, worst in the session
 unit's checksum difference. Four detailed-route passes left 8,934 markers,
-and its route repair stage read setup at -157.6 ps on the route's
-extraction before it routed every net again, which was running when this
-was written.
+70% of them at the north end of the east spine, between the context
+engine and the north-east bank, whose rows hold 95% in cells, four
+fifths of them the session unit's.
+The route repair stage read setup at -157.6 ps on that route's extraction
+and routes every net again. That route had 2,099 markers after its tenth
+pass and was still running when this was written, so run 116 has no final
+database. The tree stage now gives scan inputs that share a net with
+functional logic a hold cell of their own, which took the same placement
+to -83.1 ps at global route (run 119).
 
 ## Targets and results
 
 | target | specification | measured (run) |
 |---|---|---|
 | clock | 1.0 GHz core, 500 MHz AXI4-Lite | constrained so in every run |
-| setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 | sign-off: bank +40.3 ps (114), context engine +7.5 ps (115), its ECO +5.3 ps (117); top not signed off: -106.0 ps at global route and -157.6 ps on the routed wires before route repair (116); last finished top -1,046.4 ps (50, frozen RTL) |
+| setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 | sign-off: bank +40.3 ps (114), context engine +7.5 ps (115), its ECO +5.3 ps (117); top not signed off: -106.0 ps at global route (116; -83.1 ps in 119) and -157.6 ps on the four-pass route's wires before route repair (116); last finished top -1,046.4 ps (50, frozen RTL) |
 | hold at FF, 8 ps uncertainty | slack >= 0 | sign-off: bank +5.5 ps (114), context engine +3.5 ps (115), its ECO +5.8 ps (117); last finished top -394.8 ps (50) |
 | clock insertion | <= 595 ps (`clk`), <= 714 ps (`axi_clk`), skew <= 100 ps | flat through both levels at SS on the last finished top (50): `clk` 485.0 to 1,107.6 ps, skew 622.6 ps; `axi_clk` 483.8 to 491.0 ps. Partitions alone at SS against the plan's 290 ps: bank 158.2 to 216.4 ps (58), context engine 169.6 to 315.4 ps (78, miss) |
 | SLVT share | <= 35% of cells | bank 6.0% (49) and context engine 18.6% (44) on their final netlists; top 20.9% at placement (116) |
 | outline | rectangle, 1.5:1; at most 14,720 um² (bank), 25,610 (context engine), 103,400 (top) | bank 129.82 x 112.86 um (14,651 um²), context engine 97.90 x 260.28 um (25,482 um²), top 392.80 x 261.90 um (102,874 um²) |
 | starting utilization | 54% bank, 52% context engine | 54.0%, 52.0% |
 | top channels | <= 12 um | 11.80 um as drawn |
-| routing layers | partitions M1-M5, top M1-M7, power M8-M9 | partitions routed clean (114, 115); top: no overflow at global route and 8,934 markers after four detailed-route passes (116); last finished top 25,188 markers (50) |
+| routing layers | partitions M1-M5, top M1-M7, power M8-M9 | partitions routed clean (114, 115); top: no overflow at global route, 8,934 markers after four detailed-route passes and 2,099 after ten passes of the route repair's route, still running (116); last finished top 25,188 markers (50) |
 | static IR drop | 1.0% per partition, 2.0% top | bank 0.79% (58), context engine 0.60% (78); last finished top 10.2% on VDD and 16.0% on VSS at the context engine (50, miss) |
 | `in_rate`, `out_rate` | >= 0.98 | 1.000 and 0.9957 (bench, RTL) |
 | `fragment_cycles` | <= 4.0 | 4.000 (bench, RTL), also for two-fragment datagrams of 104 and 96 bytes at session latencies of 1 to 16 cycles and for 4-beat fragments with IPv4 options |
@@ -118,7 +124,9 @@ Closed:
 Open:
 
 - The top on the RTL with every repair (run 116, above): its route repair,
-  final stage, GDS and sign-off.
+  final stage, GDS and sign-off. The session unit crowds the north end of
+  the east spine, where most markers lie, and its checksum difference
+  misses setup by about 100 ps at global route.
 - The top on the ECO's engine (`make eco-top`), its sign-off, flat timing,
   the clock-tree check, the budget check and the hand-off views all wait
   for a final top.
