@@ -1206,7 +1206,7 @@ is in *Target check on a spoiled bank*.
      - *Port repairs and the rebuild*
    * - 116
      - ``reasm_top``
-     - the RTL with every repair (57,197 cells) from synthesis on runs 114 and 115; global route without overflow, one repair round kept; four detailed-route passes (50,596 to 8,934 markers), -157.6 ps on the route's extraction; the route repair's route from the guides at 2,099 markers after ten passes when recorded, no final database
+     - the RTL with every repair (57,197 cells) from synthesis on runs 114 and 115; global route without overflow, one repair round kept; four detailed-route passes (50,596 to 8,934 markers), -157.6 ps on the route's extraction; the route repair's route from the guides at 760 markers after fifteen passes when recorded, no final database
      - -106.0
      - -2,323.6
      -
@@ -1239,6 +1239,16 @@ is in *Target check on a spoiled bank*.
      - run 116's placement with every scan input short of hold on a shared net given a delay cell of its own before the tree's hold repair (636 cells); global route without overflow, round 1 kept; taken into the flow
      - -83.1
      - -2,042.5
+     -
+     - 0
+     -
+     -
+     - *Port repairs and the rebuild*
+   * - 120
+     - ``reasm_top``
+     - run 116's scan stage placed again with the east spine north of the north-east bank's south edge filled to half at most during the routability pass (not committed); -634.5 ps at detailed placement, -493.8 ps after the tree, -341.4 ps on the first global route without overflow, whose repair round lost; not taken
+     - -341.4
+     -
      -
      - 0
      -
@@ -1301,4 +1311,6 @@ tagged either. The others were built by these commits:
    * - 114 to 117
      - ``74d2120``
    * - 118, 119
-     - ``74d2120`` with an uncommitted change (119's is committed by the commit that records it)
+     - ``74d2120`` with an uncommitted change (119's is committed by ``654bc79``)
+   * - 120
+     - ``654bc79`` with an uncommitted change

@@ -30,7 +30,7 @@ unit's checksum difference. Four detailed-route passes left 8,934 markers,
 engine and the north-east bank, whose rows hold 95% in cells, four
 fifths of them the session unit's.
 The route repair stage read setup at -157.6 ps on that route's extraction
-and routes every net again. That route had 2,099 markers after its tenth
+and routes every net again. That route had 760 markers after its fifteenth
 pass and was still running when this was written, so run 116 has no final
 database. The tree stage now gives scan inputs that share a net with
 functional logic a hold cell of their own, which took the same placement
@@ -48,7 +48,7 @@ to -83.1 ps at global route (run 119).
 | outline | rectangle, 1.5:1; at most 14,720 um² (bank), 25,610 (context engine), 103,400 (top) | bank 129.82 x 112.86 um (14,651 um²), context engine 97.90 x 260.28 um (25,482 um²), top 392.80 x 261.90 um (102,874 um²) |
 | starting utilization | 54% bank, 52% context engine | 54.0%, 52.0% |
 | top channels | <= 12 um | 11.80 um as drawn |
-| routing layers | partitions M1-M5, top M1-M7, power M8-M9 | partitions routed clean (114, 115); top: no overflow at global route, 8,934 markers after four detailed-route passes and 2,099 after ten passes of the route repair's route, still running (116); last finished top 25,188 markers (50) |
+| routing layers | partitions M1-M5, top M1-M7, power M8-M9 | partitions routed clean (114, 115); top: no overflow at global route, 8,934 markers after four detailed-route passes and 760 after fifteen passes of the route repair's route, still running (116); last finished top 25,188 markers (50) |
 | static IR drop | 1.0% per partition, 2.0% top | bank 0.79% (58), context engine 0.60% (78); last finished top 10.2% on VDD and 16.0% on VSS at the context engine (50, miss) |
 | `in_rate`, `out_rate` | >= 0.98 | 1.000 and 0.9957 (bench, RTL) |
 | `fragment_cycles` | <= 4.0 | 4.000 (bench, RTL), also for two-fragment datagrams of 104 and 96 bytes at session latencies of 1 to 16 cycles and for 4-beat fragments with IPv4 options |
